@@ -1,0 +1,540 @@
+Porlock-HA interface
+====================
+
+Porlock-HA is the home agent of one ring stop. This document gives what is seen at the ports of the top level ``porlock_ha`` and of the tracker-bank partition ``ha_bank``, and the outcome wherever requests meet on one line or one resource. It is the reference for the testbench and its reference model.
+
+A cycle is one period of ``clk``. "Edge n" is the n-th rising edge of ``clk``. A value "in cycle n" is the value held between edge n and edge n+1, and it is sampled at edge n+1. Stop numbers are 0 to 23 and all stop arithmetic is modulo 24.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock, 900 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - asynchronous reset, active low
+   * - ``stop_id``
+     - in
+     - 5
+     - south
+     - this stop's number, 0 to 23, static
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - south
+     - scan shift enable and scan test mode, both 0 in normal operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10, 10
+     - south
+     - scan chains 0 to 9 (chains 0 to 7 are two per bank, 8 and 9 are the spine's)
+   * - ``pwr_idle``
+     - out
+     - 1
+     - south
+     - idle status to the power controller
+   * - ``ring_cw_in_req``, ``_rsp``, ``_data``, ``_dhdr``
+     - in
+     - 80, 24, 256, 23
+     - west
+     - clockwise ring slot from the previous stop
+   * - ``ring_cw_out_*``
+     - out
+     - 80, 24, 256, 23
+     - east
+     - clockwise ring slot to the next stop
+   * - ``ring_ccw_in_*``
+     - in
+     - 80, 24, 256, 23
+     - east
+     - counter-clockwise ring slot
+   * - ``ring_ccw_out_*``
+     - out
+     - 80, 24, 256, 23
+     - west
+     - counter-clockwise ring slot
+
+Every ring input is registered at the input and every ring output comes from a register. A slot that is not taken and not changed by this stop appears at the output two cycles after it was presented at the input. The slot moves one stop every two cycles, so a full rotation of 24 stops takes 48 cycles.
+
+Ring slots
+----------
+
+Request slot (``_req``, 80 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 79
+     - valid
+     - the slot carries a message
+   * - 78:75
+     - kind
+     - message kind, table below
+   * - 74:70
+     - dest
+     - destination stop
+   * - 69:65
+     - src
+     - source stop
+   * - 64:57
+     - tag
+     - source's tag
+   * - 56:17
+     - line
+     - line address (64-byte line), or configuration fields
+   * - 16
+     - rsv
+     - reserved-slot mark, a property of the slot position
+   * - 15:0
+     - attr
+     - request attributes, or snoop fields
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - name
+     - sent by
+     - taken by this home when dest is its stop
+   * - 1
+     - RD_SHARED
+     - requester
+     - yes
+   * - 2
+     - RD_OWN
+     - requester
+     - yes
+   * - 3
+     - UPGRADE
+     - requester holding a shared copy
+     - yes
+   * - 4
+     - WR_BACK
+     - owner of a modified line
+     - yes
+   * - 5
+     - CFG_WR
+     - any stop
+     - yes
+   * - 6
+     - CFG_RD
+     - any stop
+     - yes
+   * - 7
+     - CFG_RSP
+     - home
+     - no, passes
+   * - 8
+     - SNP_SHARED
+     - home, for RD_SHARED
+     - no, passes
+   * - 9
+     - SNP_OWN
+     - home, for RD_OWN
+     - no, passes
+   * - 10
+     - SNP_UPGRADE
+     - home, for UPGRADE
+     - no, passes
+   * - 11
+     - SNP_WR_BACK
+     - home, for WR_BACK
+     - no, passes
+
+Other kinds, and every slot whose dest is another stop, pass through unchanged. The rsv bit is never changed by the home. Requesters never place a request in a slot whose rsv bit is 1, so those slots can always carry snoops and configuration responses (see `Deadlock freedom`_).
+
+A snoop has src = home stop, tag = home tag, line = the request's line, ``attr[4:0]`` = requester stop, ``attr[12:5]`` = requester tag and ``attr[15:13]`` = 0. Its dest is the last stop it covers: home + 11 for the clockwise snoop and home + 12 for the counter-clockwise snoop. The home tag is ``{1'b0, bank[1:0], entry[4:0]}``.
+
+Response slot (``_rsp``, 24 bits): twelve 2-bit codes, field k in bits 2k+1:2k. There is no valid bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - meaning
+   * - 0
+     - NONE
+     - no copy
+   * - 1
+     - SHARED
+     - holds a shared copy (for the requester of an UPGRADE, still holds its copy)
+   * - 2
+     - OWNER
+     - holds the line modified or owned, or will, and sends both beats to the home
+   * - 3
+     - reserved
+     - counted as a protocol error and read as NONE
+
+Data slot: ``_data`` is one 256-bit beat, half of a line. ``_dhdr`` (23 bits) routes it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 22
+     - valid
+   * - 21:19
+     - kind
+   * - 18:14
+     - dest
+   * - 13:9
+     - src (sending stop)
+   * - 8:1
+     - tag
+   * - 0
+     - beat (0 = bytes 0 to 31 of the line, 1 = bytes 32 to 63)
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - name
+     - from, to
+     - tag
+   * - 0
+     - MEM_DATA
+     - memory stop to home
+     - home tag
+   * - 1
+     - OWNER_DATA
+     - owner to home
+     - home tag
+   * - 2
+     - WB_DATA
+     - writer to home
+     - home tag
+   * - 3
+     - MEM_WRITE
+     - home to memory stop
+     - home tag (memory matches src and tag)
+   * - 4
+     - DATA_SHARED
+     - home to requester, two beats
+     - requester tag
+   * - 5
+     - DATA_OWN
+     - home to requester, two beats
+     - requester tag
+   * - 6
+     - COMPLETE
+     - home to requester, beat 0 only, data zero
+     - requester tag
+   * - 7
+     - RETRY
+     - home to requester, beat 0 only, data zero
+     - requester tag
+
+The home takes a beat when valid is 1, dest is its stop and kind is 0, 1 or 2. All other beats pass through unchanged.
+
+Directions and snoop reach
+--------------------------
+
+The clockwise snoop covers stops home + 0 to home + 11. Stop home + 0 is the home's own core, which sits on the ring just after the home's clockwise output. The counter-clockwise snoop covers stops home − 1 to home − 12. Every stop is covered by exactly one of the two.
+
+The train of the clockwise snoop is presented on ``ring_ccw_in_rsp`` exactly ``R_CW`` cycles after the cycle in which the snoop was on ``ring_cw_out_req``; field k holds the answer of stop home + k. The train of the counter-clockwise snoop is presented on ``ring_cw_in_rsp`` exactly ``R_CCW`` cycles after its snoop was on ``ring_ccw_out_req``; field k holds the answer of stop home − 1 − k. After reading a train the home puts an all-zero response slot on that lane's output. A response slot that carries no train for this home passes through unchanged.
+
+The reply direction for a stop s is clockwise when (s − home) mod 24 is 0 to 11 and counter-clockwise otherwise. Replies to a requester use its reply direction. The home's memory writes use the memory stop's reply direction, which is also the direction of the snoop that covers the memory stop.
+
+Ordering
+--------
+
+In each cycle the home looks at the request slot in each lane's input register. A candidate is a valid slot with dest = ``stop_id`` and kind 1 to 6. The home orders at most one candidate per cycle. When both lanes hold a candidate, the lane that lost the last such choice wins, provided its candidate is eligible; otherwise the other lane's candidate is taken if eligible. A candidate not taken passes through to the output and comes back after a rotation. Its pass is counted in ``BOUNCED_COUNT``.
+
+A request (kind 1 to 4) is eligible when its bank has a free entry below ``ENTRY_LIMIT``, both snoop queues have at least two free places of their eight, and no quiet configuration write is waiting. A configuration request (kind 5 or 6) is eligible when the configuration decoder has no request in progress.
+
+The bank is ``line[1:0]`` when ``HASH_SEL`` is 0, and the exclusive OR of the twenty 2-bit groups ``line[2i+1:2i]`` when it is 1. The entry is the lowest-numbered free entry of that bank. The ordering cycle is the cycle in which the request is taken from the input register. Its slot leaves the output empty, unless an insertion fills it.
+
+For each ordered request the home sends two snoops, one in each direction, of the kind that matches the request. Snoops leave in ordering order in each direction. A snoop is placed in the request slot at the lane's output in the first cycle in which that slot is empty; snoops have priority over configuration responses. The snoop of a request ordered in cycle n can leave at the earliest in cycle n + 1.
+
+Tracker banks
+-------------
+
+Each bank holds ``ENTRIES`` entries (32). An entry is live from the cycle its request reaches the bank to the cycle it retires.
+
+Arrival compare. A request reaching a bank is compared in that cycle with the line of every live entry. If one or more live entries have the same line, the request is linked behind the youngest of them, which is the last one of that line to arrive; the new request becomes the youngest. An entry that retires in the arrival cycle is not a match. Entries of one line thus form a chain in ordering order.
+
+Home-side work is the reply to the requester, the memory write of a write-back, and for an UPGRADE its completion. A linked entry does its home-side work only after its predecessor has retired, except for the buffered read below. Within a chain, entries retire in ordering order.
+
+Outcome by kind, from the entry's two trains. "Owner named" means some field of either train is OWNER, except the requester's own field for a WR_BACK. "Requester's code" is the requester stop's field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - condition
+     - reply
+     - beats used
+   * - RD_SHARED
+     - owner named
+     - DATA_SHARED
+     - owner's
+   * - RD_SHARED
+     - no owner named
+     - DATA_SHARED
+     - memory's
+   * - RD_OWN
+     - owner named
+     - DATA_OWN
+     - owner's
+   * - RD_OWN
+     - no owner named
+     - DATA_OWN
+     - memory's
+   * - UPGRADE
+     - owner named
+     - DATA_OWN
+     - owner's
+   * - UPGRADE
+     - no owner, requester's code SHARED
+     - COMPLETE
+     - none
+   * - UPGRADE
+     - no owner, requester's code NONE
+     - RETRY
+     - none
+   * - WR_BACK
+     - requester's code OWNER
+     - MEM_WRITE of both beats to the memory stop
+     - writer's
+   * - WR_BACK
+     - requester's code not OWNER
+     - none (cancelled)
+     - none
+
+A read (RD_SHARED or RD_OWN) that is linked behind a write-back takes the write-back's line in place of the beats above. The line is taken from the nearest older write-back of the chain that is reached from the read through RD_SHARED entries only. A chain step through RD_OWN or UPGRADE ends the search, because the new owner may already have written the line; the read then waits for its predecessor to retire and uses its own trains. A cancelled write-back holds no line, and reads that would take its line take that of its own nearest older write-back, or none.
+
+Buffered read. A read that takes a write-back's line replies as soon as both beats of that line are buffered in the bank, without waiting for the write-back to retire. Its reply therefore can leave before its predecessor retires.
+
+An owner's beat replaces a memory beat of the same entry and beat number, and a memory beat never replaces an owner's. A write-back's beats are taken whenever they arrive, before or after its trains.
+
+Retire. An entry retires when nothing more can arrive for its tag and its work is done:
+
+* both trains have arrived;
+* for a read, both memory beats have arrived (used or dropped);
+* where a train names an owner, both owner beats have arrived;
+* for a write-back that is not cancelled, both writer's beats have arrived and its last MEM_WRITE beat entered the lane output register at least 3 cycles earlier;
+* its reply, if any, has been sent in full;
+* no read still has to take its line;
+* its predecessor, if any, has retired.
+
+A bank retires at most one entry per cycle. Retire frees the entry, releases its successor and returns a credit to the sequencer. The entry can be ordered again two cycles after the retiring edge (credit return, at most 4 by the specification).
+
+Errors. A beat or train for a free entry is dropped and counted as stray. A beat of a kind that the entry does not expect (a memory beat for an UPGRADE or WR_BACK, a writer's beat for a read, a beat for a cancelled write-back), two OWNER codes in one entry's trains, and code 3 are counted as protocol errors; the beat is dropped and the entry goes on as if it had not arrived.
+
+Data paths and sharing
+----------------------
+
+The home takes at most one beat per bank per cycle. When both lanes bring a beat for the same bank in the same cycle, one is taken and the other passes on; the lane that lost the last such conflict for that bank wins. Beats for different banks are taken in the same cycle.
+
+The home inserts at most one beat per lane per cycle, into a data slot that is empty at the lane output (no beat there, or the beat was taken by this home in that cycle). The banks that want a lane are served in turn (round robin), so the west banks (0 and 2) and the east banks (1 and 3) share a lane's free slots. The two beats of one reply leave in order, beat 0 first, in the same direction.
+
+Configuration
+-------------
+
+A CFG_WR carries the register number in ``line[7:0]`` and the data in ``line[39:8]``. A CFG_RD carries the register number in ``line[7:0]``. The home answers each with one CFG_RSP in the lane the request came in: dest = the request's src, src = home stop, tag = the request's tag, ``line[7:0]`` = register number, ``line[39:8]`` = the register's value after the access, attr = 0 but rsv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - name
+     - bits
+     - reset
+     - write
+   * - 0
+     - ID
+     - ``[4:0]`` stop_id, ``[13:8]`` ENTRIES
+     - 
+     - ignored
+   * - 1
+     - MEM_STOP
+     - ``[4:0]``
+     - 0
+     - quiet
+   * - 2
+     - R_CW
+     - ``[5:0]``
+     - 48
+     - quiet
+   * - 3
+     - R_CCW
+     - ``[5:0]``
+     - 52
+     - quiet
+   * - 4
+     - HASH_SEL
+     - ``[0]``
+     - 0
+     - quiet
+   * - 5
+     - ENTRY_LIMIT
+     - ``[5:0]``, 1 to ENTRIES
+     - ENTRIES
+     - at once; other values ignored
+   * - 6
+     - IDLE_DELAY
+     - ``[7:0]``
+     - 16
+     - at once
+   * - 7
+     - ERROR_STATUS
+     - ``[7:0]`` stray count, ``[15:8]`` protocol error count, both saturating
+     - 0
+     - clears both
+   * - 8
+     - ORDERED_COUNT
+     - ``[31:0]`` requests ordered (kinds 1 to 4)
+     - 0
+     - clears
+   * - 9
+     - BOUNCED_COUNT
+     - ``[31:0]`` candidate passes not taken
+     - 0
+     - clears
+
+Other numbers read as 0 and ignore writes. R_CW and R_CCW must be 8 to 63.
+
+A quiet write is held, and no further request is ordered, until every bank's entries are all free, both snoop queues are empty and R_CW and R_CCW cycles have passed since the last snoop left. The write then takes effect and its CFG_RSP is sent. Requests arriving meanwhile pass on and come back. A write at once takes effect in the cycle after it is ordered.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It must be held low for at least 320 cycles, which covers a rotation, the longest memory response that the system allows (128 cycles from the snoop reaching the memory stop) and the way there and back, so that no beat or train of a request ordered before the reset arrives after it. It also lets every response-table slot be written empty.
+
+While reset is applied, and until the edges given below, the lanes put empty slots on their outputs (request valid 0 with rsv passed through, response all zero, data header valid 0) and take nothing from their inputs. ``pwr_idle`` is 0. Every register and counter returns to its reset value.
+
+Let E0 be the first rising edge of ``clk`` at which ``rst_n`` is high. Slots on the ring inputs sampled at edge E0 + 3 and later are handled normally; those sampled earlier are lost. A request sampled at E0 + 3 can be ordered.
+
+With ``scan_mode`` at 1, ``rst_n`` drives the internal reset directly.
+
+Idle status
+-----------
+
+``pwr_idle`` is 1 when, for ``IDLE_DELAY`` consecutive cycles, no bank had a live entry or a transfer, both snoop queues were empty, no train was due and the configuration decoder was idle. It falls at the edge after the home takes a candidate or a beat. Pass-through traffic does not clear it.
+
+Deadlock freedom
+----------------
+
+A home that cannot send its snoops stops ordering, and its requests stay on the ring. If requesters could fill every slot of both rings with requests for one home, no slot would ever pass that home empty and it would deadlock. Slots with rsv set are never used by requests, and every message they carry (snoops and configuration responses) is removed within one rotation, so each home's snoop queues always drain.
+
+Which slots carry rsv is set by the ring at chip reset. The home passes rsv through unchanged, also while it is in reset.
+
+``ha_bank`` ports
+-----------------
+
+Every output of ``ha_bank`` comes from a register, and every input except ``xdout_ready``, ``xwake``, ``bank_rst`` and the static ``cfg_`` inputs is captured in a register at the bank's edge. The spine drives every input from its own registers, except ``xdout_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - clock, gated inside the bank
+   * - ``bank_rst``
+     - in
+     - 1
+     - synchronous reset, active high, registered in the spine
+   * - ``xwake``
+     - in
+     - 1
+     - high in the cycle before any transfer reaches the bank's input registers
+   * - ``xreq_valid``, ``xreq_entry``, ``xreq_kind``, ``xreq_line``, ``xreq_source``, ``xreq_tag``, ``xreq_dir``
+     - in
+     - 1, 5, 2, 40, 5, 8, 1
+     - ordered request; kind 0 RD_SHARED, 1 RD_OWN, 2 UPGRADE, 3 WR_BACK; source and tag are the requester's; dir is its reply direction (0 cw, 1 ccw)
+   * - ``xrsp_cw_valid``, ``xrsp_cw_entry``, ``xrsp_cw_codes``
+     - in
+     - 1, 5, 24
+     - train of an entry's clockwise snoop
+   * - ``xrsp_ccw_valid``, ``xrsp_ccw_entry``, ``xrsp_ccw_codes``
+     - in
+     - 1, 5, 24
+     - train of an entry's counter-clockwise snoop
+   * - ``xdin_valid``, ``xdin_entry``, ``xdin_beat``, ``xdin_kind``, ``xdin_data``
+     - in
+     - 1, 5, 1, 2, 256
+     - incoming beat; kind 0 MEM_DATA, 1 OWNER_DATA, 2 WB_DATA
+   * - ``xdout_valid``, ``xdout_dest``, ``xdout_tag``, ``xdout_kind``, ``xdout_beat``, ``xdout_dir``, ``xdout_data``
+     - out
+     - 1, 5, 8, 3, 1, 1, 256
+     - outgoing beat; kind as in the data header
+   * - ``xdout_ready``
+     - in
+     - 1
+     - the beat is inserted at this edge; a beat moves at an edge where valid and ready are both 1, and the bank holds it unchanged until then
+   * - ``xcred_valid``, ``xcred_entry``
+     - out
+     - 1, 5
+     - a retired entry, one cycle pulse
+   * - ``cfg_stop_id``, ``cfg_mem_stop``, ``cfg_mem_dir``
+     - in
+     - 5, 5, 1
+     - home stop, memory stop and its direction; static
+   * - ``cfg_error``
+     - out
+     - 2
+     - one-cycle pulses: bit 0 stray beat or train, bit 1 protocol error
+   * - ``bank_idle``
+     - out
+     - 1
+     - no live entry, no transfer in or out pending
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - scan shift enable and the bank's two chains
+
+Bank pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - buffered read
+     - credit return
+   * - 0
+     - ordered in the spine, snoops queued
+     - entry retires, bank credit register loaded
+   * - 1
+     - request in the spine's register for the bank
+     - spine free vector updated
+   * - 2
+     - bank input register; compare, link, header write; hit on a buffered line
+     - entry can be ordered again
+   * - 3
+     - line SRAM read of beat 0
+     - 
+   * - 4
+     - beat 0 in the bank output register, beat 1 read
+     - 
+   * - 5
+     - beat 0 into the lane output register
+     - 
+   * - 6
+     - beat 1 into the lane output register
+     - 
+
+The buffered-read latency counts from the edge that loads the ordered request into the ring-stop input register to the edge that loads its last beat into the ring-stop output register: 7 cycles without contention, against 9. The credit return counts from the edge that clears the entry to the first edge that can load a request for it into the sequencer's output: 2 cycles, against 4.
