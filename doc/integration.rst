@@ -1,0 +1,80 @@
+Porlock-HA integration notes
+============================
+
+A Porlock-HA slice is one stop of the chip's ring, and the chip places 24 of them, one per stop, joined by abutment on their west and east edges. Its ports and their behaviour are specified in *Porlock-HA interface*, and its structure, floorplan and clocking in *Porlock-HA design plan*. These notes give what the chip must provide and what it receives.
+
+Hand-off views
+--------------
+
+``make views`` writes every view under ``build/`` from the routed databases of both levels, and builds those first if they are missing.
+
+==============  =====================  ===========================================================
+view            levels                 content
+==============  =====================  ===========================================================
+GDS             porlock_ha, ha_bank    routed layout, with the SRAMs as empty cells (see Estimated figures)
+LEF abstract    porlock_ha, ha_bank    pins, routing obstructions and supply pins (M9 straps at the top, M6 in the bank)
+Liberty         porlock_ha, ha_bank    one file per corner (SS, TT, FF), each written with that corner alone loaded
+netlist         porlock_ha, ha_bank    final Verilog, the top instantiating ``ha_bank`` four times
+SPEF            porlock_ha, ha_bank    extracted parasitics, the bank's read once per instance for flat timing
+SDC             porlock_ha, ha_bank    clocks and port budgets for the func and shift modes
+ring pin order  porlock_ha             every ring bit with its layer and height above the south edge
+==============  =====================  ===========================================================
+
+The hand-off also carries the buffered-read and credit-return latencies and the idle power against full load, from the testbench's latency, idle and workload runs (to be measured).
+
+Abutment
+--------
+
+Stop numbers rise in the clockwise direction, so the east edge of stop s abuts the west edge of stop s + 1. Bit b of ``ring_cw_out_*`` leaves the east edge at the same height and on the same layer (M4 or M6) as bit b of ``ring_cw_in_*`` enters the west edge, and the same holds for ``ring_ccw_in_*`` on the east edge and ``ring_ccw_out_*`` on the west edge. Abutted slices therefore connect without routing. The ring pin order view lists the heights. Where the chip folds the ring, it routes the fold itself within the ring budgets below.
+
+Ring timing between slices
+--------------------------
+
+Each ring port leaves 576 ps to the path inside the slice (*Porlock-HA design plan*, section Clocks). Between two abutted slices the output path of one and the input path of the next share a single period, 1,111 − 35 = 1,076 ps, while the two budgets together allow 2 × 576 = 1,152 ps. The budgets alone therefore do not close the joint. Every ring input and output is registered next to its pin, so the paths inside should be far shorter than their budgets (their delays are to be measured from the views), and the chip's flat timing of two abutted slices is the check.
+
+For hold, each slice is closed with a minimum input delay of 0 ps at its own mean clock arrival. The clock skew between neighbouring slices must stay below the minimum clock-to-output delay of the ring outputs, read from the FF Liberty view.
+
+Clock
+-----
+
+``clk`` is the only clock. It enters at the centre of the south edge (111 µm from the west corner) and must run at 1.111 ns in normal operation and at 10 ns for scan shift. The latency from the ``clk`` pin to the slice's registers is in the Liberty views (to be measured), and the chip balances its clock to the ``clk`` pins of all 24 slices.
+
+Reset, straps and ring set-up
+-----------------------------
+
+``rst_n`` must be held low for at least 320 cycles with ``clk`` running, because the slice uses those cycles to write its response tables empty. Both edges of ``rst_n`` may be asynchronous to ``clk``. A slice in reset passes only the rsv marks and drops all other traffic, so the chip resets the slices together, with the ring quiet. Inputs are handled normally from the third edge after the first edge at which ``rst_n`` is high (*Porlock-HA interface*, section Reset).
+
+``stop_id`` is a strap, tied to the slice's stop number (0 to 23). It must be stable before ``rst_n`` rises and stays constant.
+
+The ring marks its reserved slots (rsv) at chip reset, and no slice changes a mark, not even in reset. At least one slot position in each direction must carry rsv, and requesters must never place a request in a marked slot. The number of marked positions sets how fast snoops drain when requests fill every other slot, and is the chip's choice.
+
+After reset, and before the first request, start-up code writes ``MEM_STOP``, ``R_CW`` and ``R_CCW`` (reset values 0, 48 and 52) to match the ring's memory stop and return times, and ``HASH_SEL`` if the hashed bank choice is wanted. These writes wait for the slice to be quiet (*Porlock-HA interface*, section Configuration).
+
+``pwr_idle`` changes only at edges of ``clk``. A power controller on another clock must synchronize it.
+
+Scan uses ``scan_en``, ``scan_mode``, ``scan_in[9:0]`` and ``scan_out[9:0]`` on the south edge, shifted at 10 ns. With ``scan_mode`` at 1, ``rst_n`` drives the internal reset directly.
+
+Power
+-----
+
+The slice has one supply, VDD and VSS, which it takes on its M9 straps. The package bumps are not drawn. The design assumes that each rail's bumps lie on a 50 µm grid, the VSS grid offset by 25 µm in both directions from the VDD grid, and takes each bump as a feed point on the nearest M9 strap of its rail. On the 222 × 212 µm slice this gives 16 feed points per rail, VDD at x and y of 25, 75, 125 and 175 µm, and VSS at 50, 100, 150 and 200 µm. The static drop limit of 3% per rail counts from these points, so the package's own drop is the chip's. A package with another bump plan needs the IR analysis run again.
+
+Response-slot reservation
+-------------------------
+
+This rule is still open. A home sends each snoop in the first empty request slot and expects the train exactly R cycles later in the other lane's response slot, and nothing yet keeps two homes from expecting their trains in the same slot.
+
+Number the counter-clockwise response slots by p = (T + 2s) mod 48 for the slot at stop s in cycle T. A home H that sends a clockwise snoop in cycle t expects its train in slot p = (t + R_CW + 2H) mod 48. Home H − 1 sending in cycle t + 2 with the same R_CW expects it in the same slot, and stops H to H + 10 would have to answer both in it. The same holds for counter-clockwise snoops with home H + 1 and p = (T − 2s) mod 48 on the clockwise response slots.
+
+The ring needs a rule, kept by all 24 homes, that gives each response slot at most one train at a time along the 12 stops that fill it, and the sequencer must then send a snoop only in a cycle whose return slot is its own. A train takes 12 stops, so each slot carries at most two trains per rotation, and the homes together can send at most 96 / 48 = 2 snoops per cycle in each direction. Until the rule is set, the slice is correct only where no two homes' trains fall in one slot, as in the testbench's ring with this home alone.
+
+Estimated figures
+-----------------
+
+The kit's SRAM views are estimates, and so is every figure that rests on them.
+
+* The Liberty views of fakeram7_64x256 and fakeregfile_32x46 are typical only (TT, 0.70 V, 25 C). They are used at every corner with a 10% derate, so every path through an SRAM at SS and FF is an estimate.
+* The kit has no layout for either SRAM, so they are empty cells in the GDS, and the chip's GDS must supply them.
+* The SRAM power in the IR analysis is the specification's 5 mW and 1.5 mW per macro, not a figure from the views.
+* The SRAM simulation models are the project's own, written to the kit's pin names.
+* The bump feed points rest on the assumption stated under Power.
