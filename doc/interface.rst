@@ -262,7 +262,7 @@ A request (kind 1 to 4) is eligible when its bank has a free entry below ``ENTRY
 
 The bank is ``line[1:0]`` when ``HASH_SEL`` is 0, and the exclusive OR of the twenty 2-bit groups ``line[2i+1:2i]`` when it is 1. The entry is the lowest-numbered free entry of that bank. The ordering cycle is the cycle in which the request is taken from the input register. Its slot leaves the output empty, unless an insertion fills it.
 
-For each ordered request the home sends two snoops, one in each direction, of the kind that matches the request. Snoops leave in ordering order in each direction. A snoop is placed in the request slot at the lane's output in the first cycle in which that slot is empty; snoops have priority over configuration responses. The snoop of a request ordered in cycle n can leave at the earliest in cycle n + 1.
+For each ordered request the home sends two snoops, one in each direction, of the kind that matches the request. Snoops leave in ordering order in each direction. The snoop of a request ordered in cycle n is first ready to leave in cycle n + 2, which is the earliest cycle in which it can be on the ring output. From then on it is placed in the request slot at the lane's output in the first cycle in which that slot is empty. A snoop that is ready has priority over a configuration response.
 
 Tracker banks
 -------------
@@ -344,7 +344,7 @@ Data paths and sharing
 
 The home takes at most one beat per bank per cycle. When both lanes bring a beat for the same bank in the same cycle, one is taken and the other passes on; the lane that lost the last such conflict for that bank wins. Beats for different banks are taken in the same cycle.
 
-The home inserts at most one beat per lane per cycle, into a data slot that is empty at the lane output (no beat there, or the beat was taken by this home in that cycle). The banks that want a lane are served in turn (round robin), so the west banks (0 and 2) and the east banks (1 and 3) share a lane's free slots. The two beats of one reply leave in order, beat 0 first, in the same direction.
+The home inserts at most one beat per lane per cycle, into a data slot that is empty at the lane output (no beat there, or the beat was taken by this home in that cycle). The banks that want a lane are served in turn (round robin), so the west banks (0 and 2) and the east banks (1 and 3) share a lane's free slots. A slot whose beat is taken at a lane's second tap (the east tap of the cw lane, the west tap of the ccw lane) can be refilled in that cycle only by a bank of that tap, because the beat bus does not run back to the first tap. The two beats of one reply leave in order, beat 0 first, in the same direction.
 
 Configuration
 -------------
@@ -480,7 +480,7 @@ Every output of ``ha_bank`` comes from a register, and every input except ``xdou
    * - ``xdout_valid``, ``xdout_dest``, ``xdout_tag``, ``xdout_kind``, ``xdout_beat``, ``xdout_dir``, ``xdout_data``
      - out
      - 1, 5, 8, 3, 1, 1, 256
-     - outgoing beat; kind as in the data header
+     - outgoing beat; kind as in the data header; for MEM_WRITE the bank gives its entry in ``xdout_tag[4:0]`` and zeros above, and the spine puts in the bank number
    * - ``xdout_ready``
      - in
      - 1

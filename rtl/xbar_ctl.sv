@@ -1,0 +1,205 @@
+module xbar_ctl (
+    input  logic              clk,
+    input  logic              rst,
+    input  logic              scan_en,
+
+    input  logic              order_valid,
+    input  logic [1:0]        order_bank,
+    input  logic [4:0]        order_entry,
+    input  logic [1:0]        order_kind,
+    input  logic [39:0]       order_line,
+    input  logic [4:0]        order_source,
+    input  logic [7:0]        order_tag,
+    input  logic              order_dir,
+
+    input  logic              cw_train_valid,
+    input  logic [1:0]        cw_train_bank,
+    input  logic [4:0]        cw_train_entry,
+    input  logic [23:0]       cw_train_codes,
+    input  logic              ccw_train_valid,
+    input  logic [1:0]        ccw_train_bank,
+    input  logic [4:0]        ccw_train_entry,
+    input  logic [23:0]       ccw_train_codes,
+
+    input  logic [3:0]        cw_beat_want,
+    input  logic [4:0]        cw_beat_entry,
+    input  logic              cw_beat_number,
+    input  logic [1:0]        cw_beat_kind,
+    input  logic [255:0]      cw_west_data,
+    input  logic [255:0]      cw_east_data,
+    output logic [3:0]        cw_beat_take,
+    input  logic [3:0]        ccw_beat_want,
+    input  logic [4:0]        ccw_beat_entry,
+    input  logic              ccw_beat_number,
+    input  logic [1:0]        ccw_beat_kind,
+    input  logic [255:0]      ccw_west_data,
+    input  logic [255:0]      ccw_east_data,
+    output logic [3:0]        ccw_beat_take,
+
+    input  logic [3:0]        cw_grant,
+    input  logic [3:0]        ccw_grant,
+    output logic [3:0]        xdout_ready,
+
+    input  logic [3:0]        xcred_valid,
+    input  logic [3:0][4:0]   xcred_entry,
+    output logic [3:0]        credit_valid,
+    output logic [3:0][4:0]   credit_entry,
+
+    output logic [3:0]        xwake,
+    output logic [3:0]        xreq_valid,
+    output logic [4:0]        xreq_entry,
+    output logic [1:0]        xreq_kind,
+    output logic [39:0]       xreq_line,
+    output logic [4:0]        xreq_source,
+    output logic [7:0]        xreq_tag,
+    output logic              xreq_dir,
+    output logic [3:0]        xrsp_cw_valid,
+    output logic [4:0]        xrsp_cw_entry,
+    output logic [23:0]       xrsp_cw_codes,
+    output logic [3:0]        xrsp_ccw_valid,
+    output logic [4:0]        xrsp_ccw_entry,
+    output logic [23:0]       xrsp_ccw_codes,
+    output logic [3:0]        xdin_valid,
+    output logic [3:0][4:0]   xdin_entry,
+    output logic [3:0]        xdin_beat,
+    output logic [3:0][1:0]   xdin_kind,
+    output logic [3:0][255:0] xdin_data,
+
+    output logic              busy
+);
+
+    // credits go straight to the sequencer for the two-cycle credit return
+    assign credit_valid = xcred_valid;
+    assign credit_entry = xcred_entry;
+
+    assign xdout_ready = cw_grant | ccw_grant;
+
+    // one beat per bank per cycle, the loser of the last conflict wins the next
+    logic [3:0] beat_priority_ccw;
+
+    assign cw_beat_take = cw_beat_want & (~ccw_beat_want | ~beat_priority_ccw);
+    assign ccw_beat_take = ccw_beat_want & (~cw_beat_want | beat_priority_ccw);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            beat_priority_ccw <= '0;
+        end else begin
+            beat_priority_ccw <= beat_priority_ccw ^ (cw_beat_want & ccw_beat_want);
+        end
+    end
+
+    // per-bank valid and wake
+    logic [3:0] request_next;
+    logic [3:0] cw_train_next;
+    logic [3:0] ccw_train_next;
+    logic [3:0] beat_next;
+
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            request_next[b] = order_valid && order_bank == 2'(b);
+            cw_train_next[b] = cw_train_valid && cw_train_bank == 2'(b);
+            ccw_train_next[b] = ccw_train_valid && ccw_train_bank == 2'(b);
+        end
+    end
+
+    assign beat_next = cw_beat_take | ccw_beat_take;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            xwake <= '0;
+            xreq_valid <= '0;
+            xrsp_cw_valid <= '0;
+            xrsp_ccw_valid <= '0;
+            xdin_valid <= '0;
+        end else begin
+            xwake <= request_next | cw_train_next | ccw_train_next | beat_next;
+            xreq_valid <= request_next;
+            xrsp_cw_valid <= cw_train_next;
+            xrsp_ccw_valid <= ccw_train_next;
+            xdin_valid <= beat_next;
+        end
+    end
+
+    assign busy = |xwake;
+
+    // request fields, shared by the four banks
+    logic request_clk;
+
+    clock_gate u_request_gate (
+        .clk        (clk),
+        .enable     (order_valid),
+        .test_enable(scan_en),
+        .gated_clk  (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+        xreq_entry <= order_entry;
+        xreq_kind <= order_kind;
+        xreq_line <= order_line;
+        xreq_source <= order_source;
+        xreq_tag <= order_tag;
+        xreq_dir <= order_dir;
+    end
+
+    // the cw snoop's train comes back in the ccw lane
+    logic cw_train_clk;
+    logic ccw_train_clk;
+
+    clock_gate u_cw_train_gate (
+        .clk        (clk),
+        .enable     (cw_train_valid),
+        .test_enable(scan_en),
+        .gated_clk  (cw_train_clk)
+    );
+
+    clock_gate u_ccw_train_gate (
+        .clk        (clk),
+        .enable     (ccw_train_valid),
+        .test_enable(scan_en),
+        .gated_clk  (ccw_train_clk)
+    );
+
+    always_ff @(posedge cw_train_clk) begin
+        xrsp_cw_entry <= cw_train_entry;
+        xrsp_cw_codes <= cw_train_codes;
+    end
+
+    always_ff @(posedge ccw_train_clk) begin
+        xrsp_ccw_entry <= ccw_train_entry;
+        xrsp_ccw_codes <= ccw_train_codes;
+    end
+
+    // beats, taken at the west tap for banks 0 and 2 and at the east tap for 1 and 3
+    for (genvar b = 0; b < 4; b++) begin : g_beat
+        logic         beat_clk;
+        logic [255:0] cw_tap_data;
+        logic [255:0] ccw_tap_data;
+        logic [4:0]   entry_q;
+        logic         beat_q;
+        logic [1:0]   kind_q;
+        logic [255:0] data_q;
+
+        assign cw_tap_data = (b % 2 == 0) ? cw_west_data : cw_east_data;
+        assign ccw_tap_data = (b % 2 == 0) ? ccw_west_data : ccw_east_data;
+
+        clock_gate u_gate (
+            .clk        (clk),
+            .enable     (beat_next[b]),
+            .test_enable(scan_en),
+            .gated_clk  (beat_clk)
+        );
+
+        always_ff @(posedge beat_clk) begin
+            entry_q <= ccw_beat_take[b] ? ccw_beat_entry : cw_beat_entry;
+            beat_q <= ccw_beat_take[b] ? ccw_beat_number : cw_beat_number;
+            kind_q <= ccw_beat_take[b] ? ccw_beat_kind : cw_beat_kind;
+            data_q <= ccw_beat_take[b] ? ccw_tap_data : cw_tap_data;
+        end
+
+        assign xdin_entry[b] = entry_q;
+        assign xdin_beat[b] = beat_q;
+        assign xdin_kind[b] = kind_q;
+        assign xdin_data[b] = data_q;
+    end
+
+endmodule
