@@ -1,0 +1,986 @@
+`timescale 1ns / 1ps
+
+package ha_home_model_pkg;
+  import ha_bench_pkg::*;
+
+  class home_txn;
+    int id;
+    int kind;
+    int requester;
+    int req_tag;
+    logic [39:0] line;
+    int lane;
+    int presented;
+    int ordered;
+    int hash_sel;
+    int r_cycles[2];
+    int mem_stop;
+    int entry_limit;
+    int bank = -1;
+    int entry = -1;
+    logic [7:0] home_tag;
+    int snoop_out[2];
+    bit train_in[2];
+    int train_cycle[2];
+    logic [23:0] train[2];
+    bit mem_in[2];
+    bit own_in[2];
+    bit wb_in[2];
+    logic [255:0] mem_beat[2];
+    logic [255:0] own_beat[2];
+    logic [255:0] wb_beat[2];
+    int last_in = -1;
+    int mem_last = -1;
+    int own_last = -1;
+    int wb_last = -1;
+    int mw_first = -1;
+    int reused_at = -1;
+    bit decided;
+    bit owner_named;
+    int requester_code;
+    bit cancelled;
+    int reply_kind = -1;
+    int reply_beats;
+    int reply_seen;
+    int reply_first = -1;
+    int reply_last = -1;
+    logic [255:0] expect_data[2];
+    bit buffered;
+    int mw_seen;
+    int mw_last = -1;
+    home_txn prev;
+    home_txn pred;
+    home_txn succ;
+    bit link_checked;
+    bit complete;
+    int complete_cycle;
+    int lb;
+    bit stuck_reported;
+
+    function new();
+      snoop_out = '{-1, -1};
+      train_cycle = '{-1, -1};
+    endfunction
+
+    function string text();
+      return $sformatf("%s#%0d from %0d tag %02h line %010h (bank %0d entry %0d, ordered %0d%s)",
+                       kind_name(kind), id, requester, req_tag, line, bank, entry, ordered,
+                       (pred == null) ? "" : $sformatf(", behind #%0d", pred.id));
+    endfunction
+  endclass
+
+  // queues in arrays are kept in holders: indexed push_back into a class's queue array is lost
+  class txn_fifo;
+    home_txn items[$];
+  endclass
+
+  class event_list;
+    int cycles[$];
+  endclass
+
+  class cfg_txn;
+    int kind;
+    int reg_num;
+    logic [31:0] wdata;
+    int src;
+    int tag;
+    int lane;
+    int ordered;
+    bit quiet;
+    int r_old[2];
+    bit exact;
+    logic [31:0] value;
+    int counter = -1;
+    bit counter_clears;
+    home_txn prior[$];
+    bit done;
+    logic [31:0] result;
+    int rsp_cycle;
+  endclass
+
+  class home_model;
+    int home;
+    int entries = 32;
+    bit entries_known;
+
+    int reg_mem_stop;
+    int reg_r[2];
+    int reg_hash_sel;
+    int reg_entry_limit;
+    int reg_idle_delay;
+
+    // counter events by cycle: 0 ordered, 1 bounced, 2 stray, 3 protocol
+    event_list events[4];
+    event_list bank_bounces[4];
+    int clear_lo[4];
+    int clear_hi[4];
+
+    home_txn slot_txn[4][32];
+    home_txn last_of_line[logic [39:0]];
+    int line_open[logic [39:0]];
+    home_txn open_txns[$];
+    txn_fifo snoop_fifo[2];
+    home_txn train_due[2][int];
+    home_txn reply_map[int];
+    cfg_txn cfg_open[$];
+    cfg_txn quiet_write;
+    cfg_txn last_cfg;
+    int next_id;
+    int last_snoop_out[2];
+    int last_activity;
+    int max_lb;
+    int reset_end;
+    bit stuck_checks = 1;
+    bit trace;
+
+    // results kept for the tests
+    int buffered_latency[$];
+    home_txn finished_log[$];
+    bit keep_log;
+
+    function new(int home_stop);
+      home = home_stop;
+      reset_state(0);
+    endfunction
+
+    function void reset_state(int cycle);
+      reg_mem_stop = 0;
+      reg_r[CW] = 48;
+      reg_r[CCW] = 52;
+      reg_hash_sel = 0;
+      reg_entry_limit = entries;
+      reg_idle_delay = 16;
+      for (int i = 0; i < 4; i++) begin
+        events[i] = new();
+        bank_bounces[i] = new();
+        clear_lo[i] = -1000;
+        clear_hi[i] = -1000;
+      end
+      foreach (slot_txn[b, e])
+        slot_txn[b][e] = null;
+      last_of_line.delete();
+      line_open.delete();
+      open_txns.delete();
+      snoop_fifo[0] = new();
+      snoop_fifo[1] = new();
+      train_due[0].delete();
+      train_due[1].delete();
+      reply_map.delete();
+      cfg_open.delete();
+      quiet_write = null;
+      last_snoop_out = '{-1000, -1000};
+      last_activity = cycle;
+      max_lb = cycle;
+      reset_end = cycle;
+    endfunction
+
+    function int count_events(int which, int from_cycle, int to_cycle);
+      event_list list;
+      int total;
+      list = events[which];
+      total = 0;
+      foreach (list.cycles[i])
+        if (list.cycles[i] >= from_cycle && list.cycles[i] <= to_cycle)
+          total++;
+      return total;
+    endfunction
+
+    function void add_event(int which, int cycle);
+      event_list list;
+      list = events[which];
+      list.cycles.push_back(cycle);
+    endfunction
+
+    function bit busy();
+      foreach (open_txns[i])
+        if (!open_txns[i].complete)
+          return 1;
+      return (cfg_open.size() != 0) || (snoop_fifo[0].items.size() != 0) || (snoop_fifo[1].items.size() != 0);
+    endfunction
+
+    // ordering
+
+    function home_txn take_request(int lane, req_slot_t req, int cycle);
+      home_txn txn;
+      int key;
+      if (quiet_write != null)
+        check_quiet(cycle, $sformatf("%s ordered", kind_name(int'(req.kind))));
+      txn = new();
+      txn.id = next_id++;
+      txn.kind = int'(req.kind);
+      txn.requester = int'(req.src);
+      txn.req_tag = int'(req.tag);
+      txn.line = req.line;
+      txn.lane = lane;
+      txn.presented = cycle - 1;
+      txn.ordered = cycle;
+      txn.hash_sel = reg_hash_sel;
+      txn.r_cycles = reg_r;
+      txn.mem_stop = reg_mem_stop;
+      txn.entry_limit = reg_entry_limit;
+      if (txn.kind == RD_SHARED || txn.kind == RD_OWN) begin
+        txn.reply_kind = (txn.kind == RD_SHARED) ? DATA_SHARED : DATA_OWN;
+        txn.reply_beats = 2;
+      end
+      txn.prev = last_of_line.exists(req.line) ? last_of_line[req.line] : null;
+      last_of_line[req.line] = txn;
+      if (line_open.exists(req.line))
+        line_open[req.line]++;
+      else
+        line_open[req.line] = 1;
+      for (int lane = 0; lane < 2; lane++) begin
+        txn_fifo fifo;
+        fifo = snoop_fifo[lane];
+
+        // two places of eight must be free; one more is allowed for the cycle the queue takes
+        if (fifo.items.size() > 7)
+          bench_log::fail($sformatf("%s ordered with %0d snoops waiting in the %s lane", txn.text(), fifo.items.size(),
+                                    lane_name(lane)));
+        fifo.items.push_back(txn);
+      end
+      if (txn.kind != WR_BACK) begin
+        key = txn.requester * 256 + txn.req_tag;
+        if (reply_map.exists(key)) begin
+          home_txn older;
+          older = reply_map[key];
+          if (older.reply_seen < older.reply_beats)
+            bench_log::fail($sformatf("bench reused tag %02h of stop %0d", txn.req_tag, txn.requester));
+        end
+        reply_map[key] = txn;
+      end
+      add_event(0, cycle);
+      if (trace)
+        $display("trace %0d: ordered %s", cycle, txn.text());
+      open_txns.push_back(txn);
+      last_activity = cycle;
+      return txn;
+    endfunction
+
+    function void take_bounce(int cycle, int bank);
+      event_list list;
+      add_event(1, cycle);
+      if (bank >= 0) begin
+        list = bank_bounces[bank];
+        list.cycles.push_back(cycle);
+      end
+    endfunction
+
+    function logic [31:0] id_value();
+      return {18'd0, 6'(entries), 3'd0, 5'(home)};
+    endfunction
+
+    function cfg_txn take_config(int lane, req_slot_t req, int cycle);
+      cfg_txn cfg;
+      int value;
+      if (quiet_write != null)
+        check_quiet(cycle, "configuration request ordered");
+      cfg = new();
+      cfg.kind = int'(req.kind);
+      cfg.reg_num = int'(req.line[7:0]);
+      cfg.wdata = req.line[39:8];
+      cfg.src = int'(req.src);
+      cfg.tag = int'(req.tag);
+      cfg.lane = lane;
+      cfg.ordered = cycle;
+      cfg.exact = 1;
+      cfg.r_old = reg_r;
+      last_activity = cycle;
+      if (cfg.kind == CFG_WR) begin
+        case (cfg.reg_num)
+          REG_MEM_STOP: begin
+            reg_mem_stop = int'(cfg.wdata[4:0]);
+            cfg.quiet = 1;
+          end
+          REG_R_CW: begin
+            reg_r[CW] = int'(cfg.wdata[5:0]);
+            cfg.quiet = 1;
+          end
+          REG_R_CCW: begin
+            reg_r[CCW] = int'(cfg.wdata[5:0]);
+            cfg.quiet = 1;
+          end
+          REG_HASH_SEL: begin
+            reg_hash_sel = int'(cfg.wdata[0]);
+            cfg.quiet = 1;
+          end
+          REG_ENTRY_LIMIT: begin
+            value = int'(cfg.wdata);
+            if (value >= 1 && value <= entries)
+              reg_entry_limit = value;
+          end
+          REG_IDLE_DELAY: reg_idle_delay = int'(cfg.wdata[7:0]);
+          REG_ERROR_STATUS, REG_ORDERED_COUNT, REG_BOUNCED_COUNT: begin
+            cfg.counter = cfg.reg_num;
+            cfg.counter_clears = 1;
+            cfg.exact = 0;
+            if (cfg.reg_num == REG_ERROR_STATUS) begin
+              clear_lo[2] = cycle - 10;
+              clear_hi[2] = cycle + 2;
+              clear_lo[3] = cycle - 10;
+              clear_hi[3] = cycle + 2;
+            end else begin
+              clear_lo[cfg.reg_num - 8] = cycle - 4;
+              clear_hi[cfg.reg_num - 8] = cycle + 2;
+            end
+          end
+          default: ;
+        endcase
+      end else if (cfg.reg_num == REG_ERROR_STATUS || cfg.reg_num == REG_ORDERED_COUNT ||
+                   cfg.reg_num == REG_BOUNCED_COUNT) begin
+        cfg.counter = cfg.reg_num;
+        cfg.exact = 0;
+      end
+      if (cfg.exact)
+        cfg.value = register_value(cfg.reg_num);
+      if (cfg.quiet) begin
+        foreach (open_txns[i])
+          if (!open_txns[i].complete)
+            cfg.prior.push_back(open_txns[i]);
+        quiet_write = cfg;
+      end
+      cfg_open.push_back(cfg);
+      last_cfg = cfg;
+      return cfg;
+    endfunction
+
+    function logic [31:0] register_value(int number);
+      case (number)
+        REG_ID: return id_value();
+        REG_MEM_STOP: return 32'(reg_mem_stop);
+        REG_R_CW: return 32'(reg_r[CW]);
+        REG_R_CCW: return 32'(reg_r[CCW]);
+        REG_HASH_SEL: return 32'(reg_hash_sel);
+        REG_ENTRY_LIMIT: return 32'(reg_entry_limit);
+        REG_IDLE_DELAY: return 32'(reg_idle_delay);
+        default: return 32'd0;
+      endcase
+    endfunction
+
+    // a quiet write takes effect only with every entry free, the snoop queues empty and both
+    // trains of the last snoops back
+    // requests ordered after the write took effect may send snoops before its CFG_RSP leaves, so
+    // only the requests ordered before it count
+    function void check_quiet(int cycle, string what);
+      int earliest;
+      home_txn txn;
+      earliest = -1000;
+      foreach (quiet_write.prior[i]) begin
+        txn = quiet_write.prior[i];
+        if (!txn.complete) begin
+          bench_log::fail($sformatf("%s while a quiet write of register %0d waits for %s", what,
+                                    quiet_write.reg_num, txn.text()));
+          return;
+        end
+        earliest = max_int(earliest, txn.lb);
+        earliest = max_int(earliest, txn.snoop_out[CW] + quiet_write.r_old[CW]);
+        earliest = max_int(earliest, txn.snoop_out[CCW] + quiet_write.r_old[CCW]);
+      end
+      if (cycle <= earliest)
+        bench_log::fail($sformatf("%s in cycle %0d, before the quiet write of register %0d could take effect (%0d)",
+                                  what, cycle, quiet_write.reg_num, earliest));
+    endfunction
+
+    function int max_int(int a, int b);
+      return (a > b) ? a : b;
+    endfunction
+
+    // snoops
+
+    function void snoop_out(int lane, req_slot_t snoop, int cycle);
+      home_txn txn;
+      home_txn previous;
+      int other;
+      int bank;
+      int entry;
+      int due;
+      int in_lane;
+      txn_fifo fifo;
+      fifo = snoop_fifo[lane];
+      if (fifo.items.size() == 0) begin
+        bench_log::fail($sformatf("%s snoop with no request ordered: %s", lane_name(lane), req_text(snoop)));
+        return;
+      end
+      txn = fifo.items.pop_front();
+      other = 1 - lane;
+      last_activity = cycle;
+      last_snoop_out[lane] = cycle;
+      if (int'(snoop.kind) != txn.kind + 7 || int'(snoop.src) != home ||
+          int'(snoop.dest) != wrap(home + ((lane == CW) ? 11 : 12)) || snoop.line != txn.line ||
+          snoop.attr != {3'b000, 8'(txn.req_tag), 5'(txn.requester)} || snoop.tag[7] != 1'b0)
+        bench_log::fail($sformatf("%s snoop %s does not match %s", lane_name(lane), req_text(snoop), txn.text()));
+      if (cycle < txn.ordered + 2)
+        bench_log::fail($sformatf("%s snoop of %s left before it was ready", lane_name(lane), txn.text()));
+      if (txn.snoop_out[other] < 0) begin
+        bank = int'(snoop.tag[6:5]);
+        entry = int'(snoop.tag[4:0]);
+        txn.bank = bank;
+        txn.entry = entry;
+        txn.home_tag = snoop.tag;
+        if (bank != bank_of(txn.line, txn.hash_sel))
+          bench_log::fail($sformatf("%s went to bank %0d, hash gives %0d", txn.text(), bank,
+                                    bank_of(txn.line, txn.hash_sel)));
+        if (entry >= txn.entry_limit || entry >= entries)
+          bench_log::fail($sformatf("%s took entry %0d with ENTRY_LIMIT %0d", txn.text(), entry, txn.entry_limit));
+        previous = slot_txn[bank][entry];
+        if (previous != null) begin
+          if (!previous.complete)
+            bench_log::fail($sformatf("%s reuses the entry of %s, which can still receive beats or trains or owes work",
+                                      txn.text(), previous.text()));
+          else if (txn.ordered < previous.lb)
+            bench_log::fail($sformatf("%s reuses the entry of %s before it could retire (%0d)", txn.text(),
+                                      previous.text(), previous.lb));
+          if (previous.complete)
+            previous.reused_at = txn.ordered;
+          if (trace && previous.complete)
+            $display("trace %0d: entry reused %0d cycles after %s could retire", cycle, txn.ordered - previous.lb,
+                     kind_name(previous.kind));
+        end
+        for (int lower = 0; lower < entry; lower++)
+          if (certainly_free(slot_txn[bank][lower], txn.ordered))
+            bench_log::fail($sformatf("%s took entry %0d while entry %0d was free", txn.text(), entry, lower));
+        slot_txn[bank][entry] = txn;
+      end else if (snoop.tag != txn.home_tag) begin
+        bench_log::fail($sformatf("%s snoops carry tags %02h and %02h", txn.text(), txn.home_tag, snoop.tag));
+      end
+      txn.snoop_out[lane] = cycle;
+      if (trace)
+        $display("trace %0d: %s snoop of %s", cycle, lane_name(lane), txn.text());
+      in_lane = other;
+      due = cycle + txn.r_cycles[lane];
+      if (train_due[in_lane].exists(due))
+        bench_log::fail($sformatf("two trains due on the %s input in cycle %0d", lane_name(in_lane), due));
+      train_due[in_lane][due] = txn;
+    endfunction
+
+    function bit certainly_free(home_txn txn, int cycle);
+      if (txn == null)
+        return 1;
+      if (!txn.complete || cycle <= txn.lb + 48 || cycle <= txn.complete_cycle + 48)
+        return 0;
+      return line_open[txn.line] == 0;
+    endfunction
+
+    // the snoop of a request ordered in cycle n is ready from cycle n + 2 on
+    function bit snoop_waiting(int lane, int cycle);
+      home_txn head;
+      txn_fifo fifo;
+      fifo = snoop_fifo[lane];
+      if (fifo.items.size() == 0)
+        return 0;
+      head = fifo.items[0];
+      return head.ordered + 2 <= cycle;
+    endfunction
+
+    // trains
+
+    function bit rsp_in(int lane, logic [23:0] value, int cycle);
+      home_txn txn;
+      int snoop_lane;
+      if (!train_due[lane].exists(cycle))
+        return 0;
+      txn = train_due[lane][cycle];
+      train_due[lane].delete(cycle);
+      snoop_lane = 1 - lane;
+      txn.train[snoop_lane] = value;
+      txn.train_in[snoop_lane] = 1;
+      txn.train_cycle[snoop_lane] = cycle;
+      txn.last_in = max_int(txn.last_in, cycle);
+      last_activity = cycle;
+      for (int field = 0; field < 12; field++)
+        if (code_at(value, field) == CODE_BAD)
+          add_event(3, cycle + 1);
+      if (txn.train_in[CW] && txn.train_in[CCW])
+        decide(txn, cycle);
+      update_complete(txn, cycle);
+      return 1;
+    endfunction
+
+    function int code_of(home_txn txn, int stop);
+      int lane;
+      int code;
+      lane = reply_lane(stop, home);
+      code = code_at(txn.train[lane], field_of(stop, home));
+      return (code == CODE_BAD) ? CODE_NONE : code;
+    endfunction
+
+    function void decide(home_txn txn, int cycle);
+      int owners;
+      owners = 0;
+      for (int stop = 0; stop < STOPS; stop++) begin
+        if (txn.kind == WR_BACK && stop == txn.requester)
+          continue;
+        if (code_of(txn, stop) == CODE_OWNER)
+          owners++;
+      end
+      txn.owner_named = owners > 0;
+      if (owners > 1)
+        add_event(3, cycle + 1);
+      txn.requester_code = code_of(txn, txn.requester);
+      txn.decided = 1;
+      case (txn.kind)
+        UPGRADE: begin
+          if (txn.owner_named) begin
+            txn.reply_kind = DATA_OWN;
+            txn.reply_beats = 2;
+          end else begin
+            txn.reply_kind = (txn.requester_code == CODE_SHARED) ? COMPLETE : RETRY;
+            txn.reply_beats = 1;
+          end
+        end
+        WR_BACK: txn.cancelled = txn.requester_code != CODE_OWNER;
+        default: ;
+      endcase
+    endfunction
+
+    // beats into the home
+
+    function void beat_in(data_header_t header, logic [255:0] data, int cycle);
+      home_txn txn;
+      int beat;
+      last_activity = cycle;
+      txn = slot_txn[header.tag[6:5]][header.tag[4:0]];
+      beat = int'(header.beat);
+      if (header.tag[7] || txn == null) begin
+        add_event(2, cycle + 1);
+        return;
+      end
+      if (txn.complete) begin
+        if (cycle > txn.complete_cycle + 64 && cycle > txn.lb + 64)
+          add_event(2, cycle + 1);
+        else
+          bench_log::fail($sformatf("bench sent %s for %s, which may or may not have retired",
+                                    beat_text(header), txn.text()));
+        return;
+      end
+      txn.last_in = max_int(txn.last_in, cycle);
+      case (int'(header.kind))
+        MEM_DATA: begin
+          if (txn.kind == RD_SHARED || txn.kind == RD_OWN) begin
+            if (txn.mem_in[beat])
+              bench_log::fail($sformatf("bench sent a second memory beat %0d for %s", beat, txn.text()));
+            txn.mem_in[beat] = 1;
+            txn.mem_beat[beat] = data;
+            txn.mem_last = cycle;
+          end else begin
+            add_event(3, cycle + 1);
+          end
+        end
+        OWNER_DATA: begin
+          if (txn.kind == WR_BACK && txn.decided && txn.cancelled) begin
+            add_event(3, cycle + 1);
+          end else begin
+            if (txn.own_in[beat])
+              bench_log::fail($sformatf("bench sent a second owner beat %0d for %s", beat, txn.text()));
+            txn.own_in[beat] = 1;
+            txn.own_beat[beat] = data;
+            txn.own_last = cycle;
+          end
+        end
+        default: begin
+          if (txn.kind == RD_SHARED || txn.kind == RD_OWN || (txn.decided && txn.cancelled)) begin
+            add_event(3, cycle + 1);
+          end else if (txn.kind == UPGRADE) begin
+            bench_log::fail($sformatf("bench sent a writer's beat for %s", txn.text()));
+          end else begin
+            txn.wb_in[beat] = 1;
+            txn.wb_beat[beat] = data;
+            txn.wb_last = cycle;
+          end
+        end
+      endcase
+      update_complete(txn, cycle);
+    endfunction
+
+    // beats out of the home
+
+    // a read takes the line of the nearest older write-back reached through RD_SHARED requests;
+    // if that write-back has retired, memory holds its line, so the value is the same either way
+    function bit predict_read(home_txn txn, output logic [255:0] data [2]);
+      home_txn older;
+      older = txn.prev;
+      while (older != null) begin
+        if (older.kind == RD_SHARED) begin
+          older = older.prev;
+        end else if (older.kind == WR_BACK) begin
+          if (older.wb_in[0] && older.wb_in[1]) begin
+            data = older.wb_beat;
+            txn.buffered = 1;
+            return 1;
+          end
+          if (older.decided && older.cancelled) begin
+            older = older.prev;
+          end else begin
+            bench_log::fail($sformatf("%s replied before the line of %s was in", txn.text(), older.text()));
+            return 0;
+          end
+        end else begin
+          break;
+        end
+      end
+      if (!txn.decided) begin
+        bench_log::fail($sformatf("%s replied before both trains were in", txn.text()));
+        return 0;
+      end
+      if (txn.owner_named) begin
+        if (!(txn.own_in[0] && txn.own_in[1])) begin
+          bench_log::fail($sformatf("%s replied before the owner's beats were in", txn.text()));
+          return 0;
+        end
+        data = txn.own_beat;
+        return 1;
+      end
+      if (!(txn.mem_in[0] && txn.mem_in[1])) begin
+        bench_log::fail($sformatf("%s replied before memory's beats were in", txn.text()));
+        return 0;
+      end
+      data = txn.mem_beat;
+      return 1;
+    endfunction
+
+    function void check_after_predecessor(home_txn txn, int cycle, string what);
+      if (txn.pred == null || txn.buffered)
+        return;
+      if (!txn.pred.complete)
+        bench_log::fail($sformatf("%s of %s left before its predecessor %s could retire", what, txn.text(),
+                                  txn.pred.text()));
+      else if (cycle <= txn.pred.lb)
+        bench_log::fail($sformatf("%s of %s left in cycle %0d, predecessor %s retires no earlier than %0d", what,
+                                  txn.text(), cycle, txn.pred.text(), txn.pred.lb));
+    endfunction
+
+    function int reply_out(int lane, data_header_t header, logic [255:0] data, int cycle);
+      home_txn txn;
+      int key;
+      int beat;
+      logic [255:0] expected [2];
+      last_activity = cycle;
+      key = int'(header.dest) * 256 + int'(header.tag);
+      if (!reply_map.exists(key)) begin
+        bench_log::fail($sformatf("%s reply with no request: %s", lane_name(lane), beat_text(header)));
+        return -1;
+      end
+      txn = reply_map[key];
+      if (trace)
+        $display("trace %0d: %s lane reply %s for %s", cycle, lane_name(lane), beat_text(header), txn.text());
+      if (txn.reply_seen == 0) begin
+        txn.reply_first = cycle;
+        if (txn.kind == UPGRADE) begin
+          if (!txn.decided) begin
+            bench_log::fail($sformatf("%s replied before both trains were in", txn.text()));
+            txn.reply_kind = int'(header.kind);
+            txn.reply_beats = (txn.reply_kind == DATA_OWN) ? 2 : 1;
+          end
+          if (txn.reply_kind == DATA_OWN) begin
+            if (!(txn.own_in[0] && txn.own_in[1]))
+              bench_log::fail($sformatf("%s replied before the owner's beats were in", txn.text()));
+            txn.expect_data = txn.own_beat;
+          end else begin
+            txn.expect_data = '{256'd0, 256'd0};
+          end
+        end else if (predict_read(txn, expected)) begin
+          txn.expect_data = expected;
+        end else begin
+          txn.expect_data = '{data, data};
+        end
+        check_after_predecessor(txn, cycle, "reply");
+      end
+      beat = txn.reply_seen;
+      if (txn.reply_kind < 0 || beat >= txn.reply_beats) begin
+        bench_log::fail($sformatf("extra reply beat %s for %s", beat_text(header), txn.text()));
+        return txn.bank;
+      end
+      if (int'(header.kind) != txn.reply_kind || int'(header.beat) != beat || int'(header.src) != home ||
+          lane != reply_lane(txn.requester, home))
+        bench_log::fail($sformatf("%s reply %s, expected %s beat %0d in the %s lane", txn.text(),
+                                  beat_text(header), beat_kind_name(txn.reply_kind), beat,
+                                  lane_name(reply_lane(txn.requester, home))));
+      else if (data != txn.expect_data[beat])
+        bench_log::fail($sformatf("%s reply beat %0d carries wrong data", txn.text(), beat));
+      txn.reply_seen++;
+      if (txn.reply_seen == txn.reply_beats) begin
+        txn.reply_last = cycle;
+        if (txn.buffered && txn.pred != null)
+          buffered_latency.push_back(cycle - (txn.presented + 1));
+      end
+      update_complete(txn, cycle);
+      return txn.bank;
+    endfunction
+
+    function int memory_write_out(int lane, data_header_t header, logic [255:0] data, int cycle);
+      home_txn txn;
+      int beat;
+      last_activity = cycle;
+      txn = slot_txn[header.tag[6:5]][header.tag[4:0]];
+      if (trace)
+        $display("trace %0d: %s lane %s", cycle, lane_name(lane), beat_text(header));
+      if (header.tag[7] || txn == null || txn.kind != WR_BACK || txn.home_tag != header.tag) begin
+        bench_log::fail($sformatf("%s MEM_WRITE for no write-back: %s", lane_name(lane), beat_text(header)));
+        return int'(header.tag[6:5]);
+      end
+      beat = txn.mw_seen;
+      if (!txn.decided || txn.cancelled || !(txn.wb_in[0] && txn.wb_in[1])) begin
+        bench_log::fail($sformatf("%s wrote memory before its trains and beats allowed it", txn.text()));
+        return int'(header.tag[6:5]);
+      end
+      if (beat == 0)
+        check_after_predecessor(txn, cycle, "memory write");
+      if (beat >= 2) begin
+        bench_log::fail($sformatf("extra MEM_WRITE beat for %s", txn.text()));
+        return int'(header.tag[6:5]);
+      end
+      if (int'(header.dest) != txn.mem_stop || int'(header.src) != home || int'(header.beat) != beat ||
+          lane != reply_lane(txn.mem_stop, home))
+        bench_log::fail($sformatf("%s MEM_WRITE %s in the %s lane, expected beat %0d to stop %0d", txn.text(),
+                                  beat_text(header), lane_name(lane), beat, txn.mem_stop));
+      else if (data != txn.wb_beat[beat])
+        bench_log::fail($sformatf("%s MEM_WRITE beat %0d carries wrong data", txn.text(), beat));
+      txn.mw_seen++;
+      if (txn.mw_seen == 1)
+        txn.mw_first = cycle;
+      if (txn.mw_seen == 2)
+        txn.mw_last = cycle;
+      update_complete(txn, cycle);
+      return int'(header.tag[6:5]);
+    endfunction
+
+    function void cfg_rsp_out(int lane, req_slot_t rsp, int cycle);
+      cfg_txn cfg;
+      int index;
+      logic [31:0] value;
+      index = -1;
+      last_activity = cycle;
+      foreach (cfg_open[i])
+        if (cfg_open[i].src == int'(rsp.dest) && cfg_open[i].tag == int'(rsp.tag)) begin
+          index = i;
+          break;
+        end
+      if (index < 0) begin
+        bench_log::fail($sformatf("%s CFG_RSP with no request: %s", lane_name(lane), req_text(rsp)));
+        return;
+      end
+      cfg = cfg_open[index];
+      cfg_open.delete(index);
+      value = rsp.line[39:8];
+      if (lane != cfg.lane || int'(rsp.src) != home || int'(rsp.line[7:0]) != cfg.reg_num || rsp.attr != 16'd0)
+        bench_log::fail($sformatf("CFG_RSP %s in the %s lane does not match the request in the %s lane",
+                                  req_text(rsp), lane_name(lane), lane_name(cfg.lane)));
+      if (cfg.reg_num == REG_ID && !entries_known) begin
+        entries = int'(value[13:8]);
+        entries_known = 1;
+        if (entries < 24 || entries > 32)
+          bench_log::fail($sformatf("ID reads ENTRIES %0d, outside 24 to 32", entries));
+        if (reg_entry_limit > entries || reg_entry_limit == 32)
+          reg_entry_limit = entries;
+        cfg.value = id_value();
+      end
+      if (cfg.exact) begin
+        if (value != cfg.value)
+          bench_log::fail($sformatf("CFG_RSP of register %0d reads %08h, expected %08h", cfg.reg_num, value,
+                                    cfg.value));
+      end else begin
+        check_counter(cfg, value, cycle);
+      end
+      if (cfg.quiet) begin
+        check_quiet(cycle, $sformatf("CFG_RSP of register %0d", cfg.reg_num));
+        quiet_write = null;
+      end
+      cfg.result = value;
+      cfg.rsp_cycle = cycle;
+      cfg.done = 1;
+    endfunction
+
+    function void counter_range(int which, int from_cycle, int to_cycle, int lag, output int low, output int high);
+      low = count_events(which, clear_hi[which] + 1, from_cycle - 1 - lag);
+      high = count_events(which, clear_lo[which], to_cycle);
+    endfunction
+
+    function void check_counter(cfg_txn cfg, logic [31:0] value, int cycle);
+      int low;
+      int high;
+      int low2;
+      int high2;
+      if (cfg.counter_clears) begin
+        if (cfg.reg_num == REG_ERROR_STATUS) begin
+          if (value[15:8] > 8'(count_events(3, cfg.ordered - 10, cycle)) ||
+              value[7:0] > 8'(count_events(2, cfg.ordered - 10, cycle)))
+            bench_log::fail($sformatf("ERROR_STATUS after a clear reads %04h", value[15:0]));
+        end else if (int'(value) > count_events(cfg.reg_num - 8, cfg.ordered - 4, cycle)) begin
+          bench_log::fail($sformatf("register %0d after a clear reads %0d", cfg.reg_num, value));
+        end
+        return;
+      end
+      if (cfg.reg_num == REG_ERROR_STATUS) begin
+        counter_range(2, cfg.ordered, cycle, 10, low, high);
+        counter_range(3, cfg.ordered, cycle, 10, low2, high2);
+        if (value[31:16] != 0 || int'(value[7:0]) < saturate(low) || int'(value[7:0]) > saturate(high) ||
+            int'(value[15:8]) < saturate(low2) || int'(value[15:8]) > saturate(high2))
+          bench_log::fail($sformatf("ERROR_STATUS reads stray %0d protocol %0d, expected %0d to %0d and %0d to %0d",
+                                    value[7:0], value[15:8], saturate(low), saturate(high), saturate(low2),
+                                    saturate(high2)));
+      end else begin
+        counter_range(cfg.reg_num - 8, cfg.ordered, cycle, 4, low, high);
+        if (int'(value) < low || int'(value) > high)
+          bench_log::fail($sformatf("register %0d reads %0d, expected %0d to %0d", cfg.reg_num, value, low, high));
+      end
+    endfunction
+
+    function int saturate(int count);
+      return (count > 255) ? 255 : count;
+    endfunction
+
+    // retire bounds seen at the ports
+
+    function void update_complete(home_txn txn, int cycle);
+      int bound;
+      if (txn.complete || !(txn.train_in[CW] && txn.train_in[CCW]))
+        return;
+      if ((txn.kind == RD_SHARED || txn.kind == RD_OWN) && !(txn.mem_in[0] && txn.mem_in[1]))
+        return;
+      if (txn.owner_named && !(txn.own_in[0] && txn.own_in[1]))
+        return;
+      if (txn.kind == WR_BACK && !txn.cancelled && (!(txn.wb_in[0] && txn.wb_in[1]) || txn.mw_seen < 2))
+        return;
+      if (txn.reply_seen < txn.reply_beats)
+        return;
+      if (!txn.link_checked)
+        return;
+      if (txn.pred != null && !txn.pred.complete)
+        return;
+      bound = max_int(txn.train_cycle[CW], txn.train_cycle[CCW]) + 1;
+      bound = max_int(bound, txn.last_in + 1);
+      bound = max_int(bound, txn.reply_last);
+      if (txn.mw_last >= 0)
+        bound = max_int(bound, txn.mw_last + 3);
+      if (txn.pred != null)
+        bound = max_int(bound, txn.pred.lb + 1);
+      txn.lb = bound;
+      if (trace)
+        $display("trace %0d: life %0d reply %0d of %s", cycle, bound - txn.ordered,
+                 (txn.reply_last >= 0) ? txn.reply_last - txn.ordered : -1, kind_name(txn.kind));
+      txn.complete = 1;
+      txn.complete_cycle = cycle;
+      max_lb = max_int(max_lb, bound);
+      line_open[txn.line]--;
+      if (keep_log)
+        finished_log.push_back(txn);
+      if (txn.succ != null)
+        update_complete(txn.succ, cycle);
+    endfunction
+
+    function void tick(int cycle);
+      home_txn txn;
+      home_txn older;
+      int kept;
+      kept = 0;
+      foreach (open_txns[i]) begin
+        txn = open_txns[i];
+        if (!txn.link_checked && cycle >= txn.ordered + 4 && txn.bank >= 0) begin
+          older = txn.prev;
+          if (older != null && older.bank == txn.bank &&
+              (!older.complete || older.lb > txn.ordered + 3)) begin
+            txn.pred = older;
+            older.succ = txn;
+          end
+          txn.link_checked = 1;
+          update_complete(txn, cycle);
+        end
+        if (stuck_checks && !txn.complete && !txn.stuck_reported && cycle > txn.ordered + 3000) begin
+          txn.stuck_reported = 1;
+          bench_log::fail($sformatf("%s still open after 3000 cycles: trains %0d%0d mem %0d%0d owner %0d%0d wb %0d%0d reply %0d/%0d mw %0d",
+                                    txn.text(), txn.train_in[0], txn.train_in[1], txn.mem_in[0], txn.mem_in[1],
+                                    txn.own_in[0], txn.own_in[1], txn.wb_in[0], txn.wb_in[1], txn.reply_seen,
+                                    txn.reply_beats, txn.mw_seen));
+        end
+      end
+      if (cycle % 64 == 0) begin
+        foreach (open_txns[i])
+          if (!open_txns[i].complete || cycle < open_txns[i].complete_cycle + 200)
+            open_txns[kept++] = open_txns[i];
+        while (open_txns.size() > kept)
+          void'(open_txns.pop_back());
+      end
+    endfunction
+
+    // where the time of the requests ordered in a window goes, by kind, counted from the
+    // ordering cycle: snoops out, trains in, inputs complete (with the predecessor's earliest
+    // retire), first and last beat out, earliest retire, and the next ordering into the entry
+    function void timing_report(int from_cycle, int to_cycle);
+      string names[4];
+      real total[4][9];
+      int count[4];
+      int reused[4];
+      home_txn txn;
+      event_list list;
+      int k;
+      int ready;
+      int first;
+      int last;
+      names = '{"RD_SHARED", "RD_OWN", "UPGRADE", "WR_BACK"};
+      foreach (total[i, j])
+        total[i][j] = 0.0;
+      count = '{0, 0, 0, 0};
+      reused = '{0, 0, 0, 0};
+      foreach (finished_log[i]) begin
+        txn = finished_log[i];
+        if (txn.ordered < from_cycle || txn.ordered >= to_cycle || (txn.kind == WR_BACK && txn.cancelled))
+          continue;
+        k = txn.kind - 1;
+        ready = max_int(txn.train_cycle[CW], txn.train_cycle[CCW]);
+        if (txn.kind == WR_BACK)
+          ready = max_int(ready, txn.wb_last);
+        else if (txn.owner_named)
+          ready = max_int(ready, txn.own_last);
+        else if (txn.kind != UPGRADE)
+          ready = max_int(ready, txn.mem_last);
+        if (txn.pred != null)
+          ready = max_int(ready, txn.pred.lb);
+        first = (txn.kind == WR_BACK) ? txn.mw_first : txn.reply_first;
+        last = (txn.kind == WR_BACK) ? txn.mw_last : txn.reply_last;
+        count[k]++;
+        total[k][0] += max_int(txn.snoop_out[CW], txn.snoop_out[CCW]) - txn.ordered;
+        total[k][1] += max_int(txn.train_cycle[CW], txn.train_cycle[CCW]) - txn.ordered;
+        total[k][2] += ready - txn.ordered;
+        total[k][3] += first - txn.ordered;
+        total[k][4] += last - txn.ordered;
+        total[k][5] += txn.lb - txn.ordered;
+        if (txn.reused_at >= 0) begin
+          reused[k]++;
+          total[k][6] += txn.reused_at - txn.lb;
+          total[k][7] += txn.reused_at - txn.ordered;
+        end
+      end
+      $display("note timing by kind, mean cycles after ordering: count, snoops out, trains in, inputs complete, first beat out, last beat out, earliest retire, reordered (reuses)");
+      for (int i = 0; i < 4; i++) begin
+        if (count[i] == 0)
+          continue;
+        $display("note timing %-9s %4d %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f (%0d)", names[i], count[i],
+                 total[i][0] / count[i], total[i][1] / count[i], total[i][2] / count[i], total[i][3] / count[i],
+                 total[i][4] / count[i], total[i][5] / count[i],
+                 (reused[i] == 0) ? 0.0 : total[i][7] / reused[i], reused[i]);
+        $display("note timing %-9s inputs to first beat %5.1f, first to last beat %5.1f, earliest retire to reorder %5.1f",
+                 names[i], (total[i][3] - total[i][2]) / count[i], (total[i][4] - total[i][3]) / count[i],
+                 (reused[i] == 0) ? 0.0 : total[i][6] / reused[i]);
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        list = bank_bounces[bank];
+        k = 0;
+        foreach (list.cycles[i])
+          if (list.cycles[i] >= from_cycle && list.cycles[i] < to_cycle)
+            k++;
+        $display("note bank %0d bounced %0d candidates in the window", bank, k);
+      end
+    endfunction
+
+    // what must still happen before the run may end
+    function string outstanding();
+      foreach (open_txns[i])
+        if (!open_txns[i].complete)
+          return open_txns[i].text();
+      if (cfg_open.size() != 0)
+        return $sformatf("configuration request for register %0d", cfg_open[0].reg_num);
+      return "";
+    endfunction
+
+  endclass
+
+endpackage

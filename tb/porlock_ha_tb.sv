@@ -1,0 +1,1283 @@
+`timescale 1ns / 1ps
+
+module porlock_ha_tb;
+  import ha_bench_pkg::*;
+  import ha_home_model_pkg::*;
+  import ha_ring_pkg::*;
+
+  localparam int RESET_CYCLES = 320;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [4:0] stop_id = 5'd0;
+  logic [9:0] scan_out;
+  logic pwr_idle;
+  slot_t in_slot [2];
+  slot_t out_slot [2];
+  logic [79:0] cw_out_req;
+  logic [23:0] cw_out_rsp;
+  logic [255:0] cw_out_data;
+  logic [22:0] cw_out_dhdr;
+  logic [79:0] ccw_out_req;
+  logic [23:0] ccw_out_rsp;
+  logic [255:0] ccw_out_data;
+  logic [22:0] ccw_out_dhdr;
+
+  porlock_ha dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .stop_id         (stop_id),
+    .scan_en         (1'b0),
+    .scan_mode       (1'b0),
+    .scan_in         (10'd0),
+    .scan_out        (scan_out),
+    .pwr_idle        (pwr_idle),
+    .ring_cw_in_req  (in_slot[CW].req),
+    .ring_cw_in_rsp  (in_slot[CW].rsp),
+    .ring_cw_in_data (in_slot[CW].data),
+    .ring_cw_in_dhdr (in_slot[CW].dhdr),
+    .ring_cw_out_req (cw_out_req),
+    .ring_cw_out_rsp (cw_out_rsp),
+    .ring_cw_out_data(cw_out_data),
+    .ring_cw_out_dhdr(cw_out_dhdr),
+    .ring_ccw_in_req (in_slot[CCW].req),
+    .ring_ccw_in_rsp (in_slot[CCW].rsp),
+    .ring_ccw_in_data(in_slot[CCW].data),
+    .ring_ccw_in_dhdr(in_slot[CCW].dhdr),
+    .ring_ccw_out_req (ccw_out_req),
+    .ring_ccw_out_rsp (ccw_out_rsp),
+    .ring_ccw_out_data(ccw_out_data),
+    .ring_ccw_out_dhdr(ccw_out_dhdr)
+  );
+
+  string test_name;
+  int seed = 1;
+  int home = 0;
+  int cfg_stop = 0;
+  int watchdog_cycles = 40000;
+  real period_ns = 1.111;
+  logic [39:0] trace_line = '1;
+
+  home_model model;
+  ring_model ring;
+
+  // gate simulation fills uninitialised variables at random, so every one starts from a value
+  int cycle = 0;
+  int reset_request = 0;
+  int reset_length = RESET_CYCLES;
+  int reset_start = 0;
+  int e0 = 1 << 30;
+  bit reset_applied = 1;
+  bit first_reset = 1;
+  slot_t in_hist [2][4];
+  bit train_hist [2][4];
+  bit pwr_prev = 0;
+  bit took_at [4];
+
+  // arbitration memory
+  int request_favoured = -1;
+  int beat_favoured [4] = '{-1, -1, -1, -1};
+
+  // figures
+  int window_start = -1;
+  int window_end = -1;
+  int window_ordered = 0;
+  int window_beats_in = 0;
+  int window_beats_out = 0;
+  int window_idle_slots [2] = '{0, 0};
+  int mw_last_cycle[int];
+  int reply_count = 0;
+  int cfg_accesses = 0;
+  int pwr_rise_cycle = -1;
+
+  // clock
+
+  initial begin
+    real half_a;
+    real half_b;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    half_a = $floor(period_ns * 500.0) / 1000.0;
+    half_b = period_ns - half_a;
+    clk = 1'b0;
+    forever begin
+      #(half_a) clk = 1'b1;
+      #(half_b) clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // output slots of the home
+
+  always_comb begin
+    out_slot[CW].req = cw_out_req;
+    out_slot[CW].rsp = cw_out_rsp;
+    out_slot[CW].data = cw_out_data;
+    out_slot[CW].dhdr = cw_out_dhdr;
+    out_slot[CCW].req = ccw_out_req;
+    out_slot[CCW].rsp = ccw_out_rsp;
+    out_slot[CCW].data = ccw_out_data;
+    out_slot[CCW].dhdr = ccw_out_dhdr;
+  end
+
+  function automatic bit is_candidate(req_slot_t req);
+    return req.valid && int'(req.dest) == home && req.kind >= RD_SHARED && req.kind <= CFG_RD;
+  endfunction
+
+  function automatic bit is_home_beat(data_header_t header);
+    return header.valid && int'(header.dest) == home && header.kind <= WB_DATA;
+  endfunction
+
+  function automatic bit in_window(int at);
+    return window_start >= 0 && at >= window_start && at < window_end;
+  endfunction
+
+  // the slot presented in cycle c - 2 against the slot leaving in cycle c
+  function automatic void check_lanes(int c);
+    slot_t slot_in [2];
+    slot_t slot_out [2];
+    bit candidate [2];
+    bit taken [2];
+    bit home_beat [2];
+    bit beat_taken [2];
+    int winner;
+    int bank [2];
+    int t;
+    int order;
+    int refill_bank;
+    t = c - 2;
+    order = t + 1;
+    took_at[order % 4] = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      slot_in[lane] = in_hist[lane][t % 4];
+      slot_out[lane] = out_slot[lane];
+    end
+
+    // requests taken or passed
+    for (int lane = 0; lane < 2; lane++) begin
+      candidate[lane] = is_candidate(slot_in[lane].req);
+      taken[lane] = 0;
+      if (candidate[lane]) begin
+        taken[lane] = slot_out[lane].req != slot_in[lane].req;
+      end else if (slot_in[lane].req.valid && slot_out[lane].req != slot_in[lane].req) begin
+        bench_log::fail($sformatf("%s passing request %s left as %s", lane_name(lane), req_text(slot_in[lane].req),
+                                  req_text(slot_out[lane].req)));
+      end
+    end
+    if (taken[CW] && taken[CCW])
+      bench_log::fail("both lanes' candidates ordered in one cycle");
+    if (candidate[CW] && candidate[CCW] && (taken[CW] || taken[CCW])) begin
+      winner = taken[CW] ? CW : CCW;
+      if (request_favoured >= 0 && winner != request_favoured && same_eligibility(slot_in[CW].req, slot_in[CCW].req))
+        bench_log::fail($sformatf("the %s lane won twice in a row with equally eligible candidates",
+                                  lane_name(winner)));
+      request_favoured = 1 - winner;
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      if (taken[lane]) begin
+        took_at[order % 4] = 1;
+        if (slot_in[lane].req.kind <= WR_BACK) begin
+          void'(model.take_request(lane, slot_in[lane].req, order));
+          if (in_window(order))
+            window_ordered++;
+        end else begin
+          void'(model.take_config(lane, slot_in[lane].req, order));
+        end
+        ring.ordered(slot_in[lane].req, order);
+      end else if (candidate[lane]) begin
+        model.take_bounce(order, (slot_in[lane].req.kind <= WR_BACK) ?
+                          bank_of(slot_in[lane].req.line, model.reg_hash_sel) : -1);
+      end
+    end
+
+    // beats taken or passed
+    for (int lane = 0; lane < 2; lane++) begin
+      home_beat[lane] = is_home_beat(slot_in[lane].dhdr);
+      beat_taken[lane] = 0;
+      bank[lane] = int'(slot_in[lane].dhdr.tag[6:5]);
+      if (home_beat[lane]) begin
+        beat_taken[lane] = slot_out[lane].dhdr != slot_in[lane].dhdr || slot_out[lane].data != slot_in[lane].data;
+      end else if (slot_in[lane].dhdr.valid &&
+                   (slot_out[lane].dhdr != slot_in[lane].dhdr || slot_out[lane].data != slot_in[lane].data)) begin
+        bench_log::fail($sformatf("%s passing beat %s left as %s", lane_name(lane), beat_text(slot_in[lane].dhdr),
+                                  beat_text(slot_out[lane].dhdr)));
+      end
+    end
+    if (home_beat[CW] && home_beat[CCW] && bank[CW] == bank[CCW]) begin
+      if (beat_taken[CW] == beat_taken[CCW]) begin
+        bench_log::fail($sformatf("both lanes brought beats for bank %0d, %0d taken", bank[CW],
+                                  beat_taken[CW] + beat_taken[CCW]));
+      end else begin
+        winner = beat_taken[CW] ? CW : CCW;
+        if (beat_favoured[bank[CW]] >= 0 && beat_favoured[bank[CW]] != winner)
+          bench_log::fail($sformatf("the %s lane won two beat conflicts for bank %0d in a row", lane_name(winner),
+                                    bank[CW]));
+        beat_favoured[bank[CW]] = 1 - winner;
+      end
+    end else begin
+      for (int lane = 0; lane < 2; lane++)
+        if (home_beat[lane] && !beat_taken[lane])
+          bench_log::fail($sformatf("%s beat %s for the home passed with no conflict", lane_name(lane),
+                                    beat_text(slot_in[lane].dhdr)));
+    end
+    for (int lane = 0; lane < 2; lane++)
+      if (beat_taken[lane]) begin
+        took_at[order % 4] = 1;
+        model.beat_in(slot_in[lane].dhdr, slot_in[lane].data, t);
+        if (in_window(order))
+          window_beats_in++;
+      end
+
+    // response slots
+    for (int lane = 0; lane < 2; lane++) begin
+      if (train_hist[lane][t % 4]) begin
+        if (slot_out[lane].rsp != 24'd0)
+          bench_log::fail($sformatf("%s response slot after a train reads %06h, not zero", lane_name(lane),
+                                    slot_out[lane].rsp));
+      end else if (slot_out[lane].rsp != slot_in[lane].rsp) begin
+        bench_log::fail($sformatf("%s passing response slot %06h left as %06h", lane_name(lane), slot_in[lane].rsp,
+                                  slot_out[lane].rsp));
+      end
+    end
+
+    // what the home put into empty slots
+    for (int lane = 0; lane < 2; lane++) begin
+      if (in_window(c) && !slot_out[lane].dhdr.valid)
+        window_idle_slots[lane]++;
+      if ((!slot_in[lane].req.valid || taken[lane]) && slot_out[lane].req.valid) begin
+        if (int'(slot_out[lane].req.src) != home ||
+            !(slot_out[lane].req.kind >= CFG_RSP && slot_out[lane].req.kind <= SNP_WR_BACK)) begin
+          bench_log::fail($sformatf("%s output %s in an empty slot", lane_name(lane), req_text(slot_out[lane].req)));
+        end else if (int'(slot_out[lane].req.kind) == CFG_RSP) begin
+          if (model.snoop_waiting(lane, c))
+            bench_log::fail($sformatf("%s CFG_RSP left ahead of a waiting snoop", lane_name(lane)));
+          model.cfg_rsp_out(lane, slot_out[lane].req, c);
+        end else begin
+          model.snoop_out(lane, slot_out[lane].req, c);
+          ring.snoop_sent(lane, slot_out[lane].req, c);
+        end
+      end else if (!slot_out[lane].req.valid && model.snoop_waiting(lane, c)) begin
+        bench_log::fail($sformatf("%s request slot left empty while a snoop waited", lane_name(lane)));
+      end
+      if ((!slot_in[lane].dhdr.valid || beat_taken[lane]) && slot_out[lane].dhdr.valid) begin
+        if (int'(slot_out[lane].dhdr.src) != home || slot_out[lane].dhdr.kind < MEM_WRITE) begin
+          bench_log::fail($sformatf("%s output beat %s in an empty slot", lane_name(lane),
+                                    beat_text(slot_out[lane].dhdr)));
+        end else begin
+          if (slot_out[lane].dhdr.kind == MEM_WRITE) begin
+            refill_bank = model.memory_write_out(lane, slot_out[lane].dhdr, slot_out[lane].data, c);
+            if (slot_out[lane].dhdr.beat)
+              mw_last_cycle[int'(slot_out[lane].dhdr.tag)] = c;
+          end else begin
+            refill_bank = model.reply_out(lane, slot_out[lane].dhdr, slot_out[lane].data, c);
+            reply_count++;
+          end
+
+          // the beat bus of the second tap does not run back to the first
+          if (beat_taken[lane] && refill_bank >= 0 && at_second_tap(lane, bank[lane]) &&
+              !at_second_tap(lane, refill_bank))
+            bench_log::fail($sformatf("%s slot emptied by bank %0d at the second tap refilled by bank %0d: %s",
+                                      lane_name(lane), bank[lane], refill_bank, beat_text(slot_out[lane].dhdr)));
+          if (in_window(c) && slot_out[lane].dhdr.kind <= DATA_OWN)
+            window_beats_out++;
+        end
+      end
+    end
+  endfunction
+
+  // the east tap is the cw lane's second, the west tap the ccw lane's
+  function automatic bit at_second_tap(int lane, int bank);
+    return (lane == CW) ? (bank % 2 == 1) : (bank % 2 == 0);
+  endfunction
+
+  // two candidates that the eligibility rule cannot tell apart
+  function automatic bit same_eligibility(req_slot_t a, req_slot_t b);
+    if (a.kind >= CFG_WR && b.kind >= CFG_WR)
+      return 1;
+    if (a.kind <= WR_BACK && b.kind <= WR_BACK)
+      return bank_of(a.line, model.reg_hash_sel) == bank_of(b.line, model.reg_hash_sel);
+    return 0;
+  endfunction
+
+  function automatic void check_idle(int c);
+    int quiet_since;
+    if (took_at[(c - 1) % 4] && pwr_idle)
+      bench_log::fail("pwr_idle high in the cycle after the home took a candidate or a beat");
+    if (pwr_prev && !pwr_idle && !took_at[(c - 1) % 4])
+      bench_log::fail("pwr_idle fell with nothing taken");
+    if (!pwr_prev && pwr_idle)
+      pwr_rise_cycle = c;
+    quiet_since = (model.last_activity > model.max_lb) ? model.last_activity : model.max_lb;
+    if (pwr_idle) begin
+      if (model.busy())
+        bench_log::fail($sformatf("pwr_idle high with %s open", model.outstanding()));
+      else if (c < quiet_since + model.reg_idle_delay - 1)
+        bench_log::fail($sformatf("pwr_idle high %0d cycles after the last activity, IDLE_DELAY %0d", c - quiet_since,
+                                  model.reg_idle_delay));
+    end else if (!model.busy() && c > quiet_since + model.reg_idle_delay + 24) begin
+      bench_log::fail($sformatf("pwr_idle still low %0d cycles after the last activity, IDLE_DELAY %0d",
+                                c - quiet_since, model.reg_idle_delay));
+      model.last_activity = c;
+    end
+  endfunction
+
+  // one bench cycle, in the middle of clock cycle `cycle`
+  always @(negedge clk) begin
+    int c;
+    bit judged;
+    bit blank;
+    bit due;
+    slot_t inputs [2];
+    c = cycle;
+    bench_log::cycle = c;
+    if (model != null) begin
+
+      // reset, asserted and released in the middle of a cycle
+      if (reset_request > 0 && !reset_applied) begin
+        rst_n = 1'b0;
+        reset_applied = 1;
+        reset_start = c;
+        reset_length = reset_request;
+        reset_request = 0;
+        model.reset_state(c);
+        ring.home_reset();
+        request_favoured = -1;
+        beat_favoured = '{-1, -1, -1, -1};
+        mw_last_cycle.delete();
+      end else if (reset_applied && c == reset_start + reset_length) begin
+        rst_n = 1'b1;
+        reset_applied = 0;
+        e0 = c + 1;
+        model.reset_state(e0);
+        ring.home_reset();
+        first_reset = 0;
+      end
+
+      blank = c < reset_start + (first_reset ? 8 : 4);
+      judged = !reset_applied && c - 2 >= e0 + 2 && !blank;
+
+      // rsv marks pass through, also in reset
+      if (c >= 4)
+        for (int lane = 0; lane < 2; lane++)
+          if (out_slot[lane].req.rsv !== in_hist[lane][(c - 2) % 4].req.rsv)
+            bench_log::fail($sformatf("%s rsv mark changed", lane_name(lane)));
+
+      if (!judged && !blank) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          if (out_slot[lane].req.valid || out_slot[lane].rsp != 0 || out_slot[lane].dhdr.valid)
+            bench_log::fail($sformatf("%s output not empty in reset: %s, %s, rsp %06h", lane_name(lane),
+                                      req_text(out_slot[lane].req), beat_text(out_slot[lane].dhdr),
+                                      out_slot[lane].rsp));
+        end
+        if (pwr_idle !== 1'b0)
+          bench_log::fail("pwr_idle not low in reset");
+      end
+      if (!judged && c >= 2)
+        for (int lane = 0; lane < 2; lane++)
+          if (is_candidate(in_hist[lane][(c - 2) % 4].req))
+            ring.lost(in_hist[lane][(c - 2) % 4].req);
+      if (judged) begin
+        check_lanes(c);
+        check_idle(c);
+      end else if (c >= 1) begin
+        took_at[(c - 1) % 4] = 0;
+      end
+      pwr_prev = judged ? pwr_idle : 1'b0;
+      model.tick(c);
+
+      ring.step(c, out_slot, blank || (!judged && reset_applied), inputs);
+      for (int lane = 0; lane < 2; lane++) begin
+        due = 0;
+        if (!reset_applied && c >= e0 + 2)
+          due = model.rsp_in(lane, inputs[lane].rsp, c);
+        train_hist[lane][c % 4] = due;
+        in_hist[lane][c % 4] = inputs[lane];
+        in_slot[lane] = inputs[lane];
+      end
+
+      if (c > watchdog_cycles) begin
+        bench_log::fail($sformatf("watchdog: %s not finished after %0d cycles", test_name, watchdog_cycles));
+        finish_run();
+      end
+    end
+  end
+
+  // test steps
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic apply_reset(int length);
+    reset_request = length;
+    while (!reset_applied)
+      @(posedge clk);
+    while (reset_applied)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_replied(stim_txn txn, int limit = 3000);
+    int start;
+    start = cycle;
+    while (!txn.replied && !txn.lost && cycle < start + limit)
+      @(posedge clk);
+    if (!txn.replied)
+      bench_log::fail($sformatf("%s from stop %0d tag %02h got no reply in %0d cycles", kind_name(txn.kind),
+                                txn.requester, txn.tag, limit));
+  endtask
+
+  task automatic wait_ordered(stim_txn txn, int limit = 2000);
+    int start;
+    start = cycle;
+    while (txn.ordered < 0 && !txn.lost && cycle < start + limit)
+      @(posedge clk);
+    if (txn.ordered < 0)
+      bench_log::fail($sformatf("%s from stop %0d tag %02h not ordered in %0d cycles", kind_name(txn.kind),
+                                txn.requester, txn.tag, limit));
+  endtask
+
+  task automatic cfg_access(int kind, int number, logic [31:0] data, output logic [31:0] result);
+    stim_txn txn;
+    cfg_accesses++;
+    txn = ring.config_request(cfg_stop, kind, number, data);
+    wait_replied(txn, 4000);
+    result = txn.cfg_result;
+  endtask
+
+  task automatic cfg_write(int number, logic [31:0] data);
+    logic [31:0] result;
+    cfg_access(CFG_WR, number, data, result);
+  endtask
+
+  task automatic cfg_read(int number, output logic [31:0] result);
+    cfg_access(CFG_RD, number, 32'd0, result);
+  endtask
+
+  task automatic expect_register(int number, logic [31:0] value);
+    logic [31:0] result;
+    cfg_read(number, result);
+    if (result !== value)
+      bench_log::fail($sformatf("register %0d reads %08h, expected %08h", number, result, value));
+  endtask
+
+  task automatic drain(int limit = 4000);
+    int start;
+    start = cycle;
+    while ((model.outstanding() != "" || !ring.idle()) && cycle < start + limit)
+      @(posedge clk);
+    if (model.outstanding() != "" || !ring.idle())
+      bench_log::fail($sformatf("not drained after %0d cycles: %s %s", limit, model.outstanding(), ring.busy_text()));
+    wait_cycles(8);
+  endtask
+
+  // first cycle at or after earliest in which a slot of the stop's lane reaches the home
+  // unmarked and late enough for the stop to fill it
+  function automatic int arrival_for(int stop, int earliest);
+    int lane;
+    int hop;
+    int soonest;
+    lane = home_lane(stop, home);
+    hop = hop_of(lane, stop, home);
+    soonest = cycle + 2 + ((hop == 0) ? 45 : 46 - 2 * hop);
+    if (earliest < soonest)
+      earliest = soonest;
+    while (ring.rsv_of(lane, (earliest + 2) % ROTATION))
+      earliest++;
+    return earliest;
+  endfunction
+
+  // cycle in which a write-back's last MEM_WRITE beat left, or -1
+  function automatic int memory_write_end(stim_txn writer);
+    int key;
+    key = int'(writer.home_tag);
+    if (writer.ordered < 0 || !mw_last_cycle.exists(key))
+      return -1;
+    return (mw_last_cycle[key] > writer.ordered) ? mw_last_cycle[key] : -1;
+  endfunction
+
+  // the first of two stops whose lane brings an unmarked slot to the home in that cycle
+  function automatic int unmarked_stop(int at, int first, int second);
+    return ring.rsv_of(home_lane(first, home), (at + 2) % ROTATION) ? second : first;
+  endfunction
+
+  function automatic logic [39:0] line_in_bank(int bank);
+    return ring.new_line(bank);
+  endfunction
+
+  function automatic int rel(int offset);
+    return wrap(home + offset);
+  endfunction
+
+  task automatic finish_run();
+    string open;
+    open = model.outstanding();
+    $display("note %0d requests ordered, %0d reply beats, %0d configuration accesses, %0d cycles", model.next_id,
+             reply_count, cfg_accesses, cycle);
+    if (bench_log::errors == 0)
+      $display("BENCH PASS");
+    else begin
+      bench_log::summary();
+      $display("BENCH FAIL %0d failures in %s", bench_log::errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // runs
+
+  task automatic test_workload();
+    int start;
+    logic [31:0] value;
+    cfg_write(REG_MEM_STOP, 32'(rel(12)));
+    ring.fill_pools(240);
+    model.keep_log = 1;
+    ring.workload_on = 1;
+    start = cycle;
+    window_start = start + 400;
+    window_end = window_start + 2000;
+    wait_cycles(2400 + 100);
+    ring.workload_on = 0;
+    drain();
+    $display("FIGURE ordered_per_kcycle %0d", (window_ordered * 1000 + (window_end - window_start) / 2) /
+             (window_end - window_start));
+    $display("FIGURE beats_in_per_kcycle %0d", (window_beats_in * 1000 + (window_end - window_start) / 2) /
+             (window_end - window_start));
+    $display("FIGURE beats_out_per_kcycle %0d", (window_beats_out * 1000 + (window_end - window_start) / 2) /
+             (window_end - window_start));
+    $display("FIGURE workload_window_start_ns %0d", int'(window_start * period_ns));
+    $display("FIGURE workload_window_end_ns %0d", int'(window_end * period_ns));
+    $display("FIGURE cycles %0d", cycle);
+    $display("note workload offered %0d, no line for %0d, slot taken for %0d, ordered in window %0d, empty data slots out cw %0d ccw %0d",
+             ring.workload_count, ring.workload_missed, ring.workload_dropped, window_ordered, window_idle_slots[CW],
+             window_idle_slots[CCW]);
+    model.timing_report(window_start, window_end);
+    cfg_read(REG_ORDERED_COUNT, value);
+  endtask
+
+  // buffered read: a read linked behind a write-back whose beats are already in the bank
+  task automatic buffered_read(int bank, int reader);
+    logic [39:0] line;
+    stim_txn writer;
+    stim_txn read;
+    int writer_stop;
+    line = line_in_bank(bank);
+    writer_stop = rel(1);
+    ring.set_owner(line, writer_stop);
+    writer = ring.request(writer_stop, WR_BACK, line);
+    wait_ordered(writer);
+    read = ring.request(reader, RD_SHARED, line, arrival_for(reader, writer.ordered + 16), 1);
+    wait_replied(read);
+    drain();
+  endtask
+
+  // credit return: with ENTRY_LIMIT at 1, a write-back's entry is the bank's only one. The
+  // retire is not seen at the ports; the last event that allows it is the write-back's last
+  // MEM_WRITE beat entering the output register at edge X, after which the interface allows the
+  // retire no earlier than edge X + 3. A candidate for the bank is presented in every cycle from
+  // X + 1 on. The first one taken, presented in cycle p, enters the sequencer's output at edge
+  // p + 2, so (p + 2) - (X + 3) bounds the credit return from above and equals it when the
+  // entry retires at X + 3.
+  task automatic credit_return(int bank, ref int worst);
+    logic [39:0] line;
+    stim_txn writer;
+    stim_txn flood[$];
+    int writer_stop;
+    int last_beat;
+    int measured;
+    int first_taken;
+    writer_stop = rel(-1);
+    line = line_in_bank(bank);
+    ring.set_owner(line, writer_stop);
+    writer = ring.request(writer_stop, WR_BACK, line);
+    wait_ordered(writer);
+    while (memory_write_end(writer) < 0 && cycle < writer.ordered + 400)
+      @(posedge clk);
+    if (cycle >= writer.ordered + 400) begin
+      bench_log::fail("write-back of the credit measurement sent no MEM_WRITE");
+      return;
+    end
+    last_beat = memory_write_end(writer);
+    for (int p = last_beat + 1; p <= last_beat + 12; p++) begin
+      int stop;
+      stop = unmarked_stop(p, rel(-1), rel(1));
+      flood.push_back(ring.request(stop, RD_SHARED, line_in_bank(bank), p, 1));
+    end
+    wait_cycles(16);
+    first_taken = -1;
+    foreach (flood[i])
+      if (flood[i].ordered >= 0 && (first_taken < 0 || flood[i].ordered < first_taken))
+        first_taken = flood[i].ordered;
+    if (first_taken < 0) begin
+      bench_log::fail($sformatf("bank %0d: no request ordered within 12 cycles of the retire", bank));
+      measured = 99;
+    end else begin
+      measured = (first_taken - 1 + 2) - (last_beat + 3);
+    end
+    $display("note bank %0d credit return %0d cycles (last MEM_WRITE beat %0d, re-ordered %0d)", bank, measured,
+             last_beat, first_taken);
+    if (measured > worst)
+      worst = measured;
+    cfg_write(REG_ENTRY_LIMIT, 32'(model.entries));
+    drain();
+    cfg_write(REG_ENTRY_LIMIT, 32'd1);
+  endtask
+
+  task automatic test_latency();
+    int worst_credit;
+    int worst_read;
+    worst_credit = -100;
+    worst_read = -100;
+    for (int bank = 0; bank < 4; bank++) begin
+      buffered_read(bank, rel(5));
+      buffered_read(bank, rel(-7));
+    end
+    foreach (model.buffered_latency[i])
+      if (model.buffered_latency[i] > worst_read)
+        worst_read = model.buffered_latency[i];
+    if (model.buffered_latency.size() != 8)
+      bench_log::fail($sformatf("%0d of 8 reads were buffered reads", model.buffered_latency.size()));
+    cfg_write(REG_ENTRY_LIMIT, 32'd1);
+    for (int bank = 0; bank < 4; bank++)
+      credit_return(bank, worst_credit);
+    cfg_write(REG_ENTRY_LIMIT, 32'(model.entries));
+    drain();
+    $display("FIGURE buffered_read_cycles %0d", worst_read);
+    $display("FIGURE credit_return_cycles %0d", worst_credit);
+    if (worst_read > 9 || worst_read < 0)
+      bench_log::fail($sformatf("buffered read takes %0d cycles, the specification's limit is 9", worst_read));
+    if (worst_credit > 4 || worst_credit < 0)
+      bench_log::fail($sformatf("credit return takes %0d cycles, the specification's limit is 4", worst_credit));
+  endtask
+
+  // a write-back whose writer sits on the ccw side, so that its own train is the later one
+  task automatic write_back_then_read(int bank, int offset, int calibration, int read_kind, int reader,
+                                      output int last_beat);
+    logic [39:0] line;
+    stim_txn writer;
+    stim_txn read;
+    int writer_stop;
+    int train_due;
+    int target;
+    writer_stop = rel(-3);
+    line = line_in_bank(bank);
+    ring.set_owner(line, writer_stop);
+    writer = ring.request(writer_stop, WR_BACK, line);
+    wait_ordered(writer);
+    wait_cycles(2);
+    train_due = writer.ordered + 2 + model.reg_r[CCW];
+    read = null;
+    if (calibration >= 0) begin
+      // ordered at the earliest retire minus offset
+      target = train_due + calibration + 3 - offset;
+      reader = unmarked_stop(target - 1, reader, rel(-wrap(reader - home)));
+      read = ring.request(reader, read_kind, line, target - 1, 1);
+      if (target - 1 < arrival_for(reader, 0))
+        bench_log::fail("bench: read of the retire sweep scheduled too late");
+    end
+    while (memory_write_end(writer) < 0 && cycle < writer.ordered + 400)
+      @(posedge clk);
+    last_beat = memory_write_end(writer) - train_due;
+    if (read != null) begin
+      wait_replied(read);
+      $display("note retire sweep offset %0d: read ordered %0d, last MEM_WRITE beat %0d", offset, read.ordered,
+               memory_write_end(writer));
+    end
+    drain();
+  endtask
+
+  task automatic two_upgrades(int first, int second, int gap);
+    logic [39:0] line;
+    stim_txn up [2];
+    int at;
+    line = line_in_bank($urandom_range(3));
+    ring.add_sharer(line, first);
+    ring.add_sharer(line, second);
+    at = arrival_for(first, cycle + 60);
+    while (ring.rsv_of(home_lane(second, home), (at + gap + 2) % ROTATION))
+      at = arrival_for(first, at + 1);
+    up[0] = ring.request(first, UPGRADE, line, at, 1);
+    up[1] = ring.request(second, UPGRADE, line, at + gap, 1);
+    wait_replied(up[0]);
+    wait_replied(up[1]);
+    if (up[0].ordered > up[1].ordered) begin
+      stim_txn first_ordered;
+      first_ordered = up[1];
+      up[1] = up[0];
+      up[0] = first_ordered;
+    end
+    if (up[0].reply_kind != COMPLETE || up[1].reply_kind != DATA_OWN)
+      bench_log::fail($sformatf("two upgrades got %s and %s, expected COMPLETE and DATA_OWN",
+                                beat_kind_name(up[0].reply_kind), beat_kind_name(up[1].reply_kind)));
+    drain();
+  endtask
+
+  task automatic write_back_then_reads(int writer_stop, int readers [3], int gap);
+    logic [39:0] line;
+    stim_txn writer;
+    stim_txn read [3];
+    int at;
+    int buffered_before;
+    line = line_in_bank($urandom_range(3));
+    ring.set_owner(line, writer_stop);
+    buffered_before = model.buffered_latency.size();
+    at = cycle + 60;
+    writer = ring.request(writer_stop, WR_BACK, line, arrival_for(writer_stop, at), 1);
+    at = writer.arrive_at;
+    for (int i = 0; i < 3; i++) begin
+      at = at + gap;
+      while (ring.rsv_of(home_lane(readers[i], home), (at + 2) % ROTATION))
+        at++;
+      read[i] = ring.request(readers[i], RD_SHARED, line, at, 1);
+    end
+    for (int i = 0; i < 3; i++) begin
+      wait_replied(read[i]);
+      if (read[i].replied && {read[i].reply_data[1], read[i].reply_data[0]} !== ring.lines[line].value[writer_stop])
+        bench_log::fail($sformatf("read %0d behind a write-back did not get the written line", i));
+    end
+    drain();
+  endtask
+
+  task automatic upgrade_then_read(int offset, int calibration, output int complete_at);
+    logic [39:0] line;
+    stim_txn up;
+    stim_txn read;
+    int train_due;
+    int sharer;
+    sharer = rel(-5);
+    line = line_in_bank(offset & 3);
+    ring.add_sharer(line, sharer);
+    up = ring.request(sharer, UPGRADE, line);
+    wait_ordered(up);
+    wait_cycles(2);
+    train_due = up.ordered + 2 + model.reg_r[CCW];
+    read = null;
+    if (calibration >= 0)
+      read = ring.request(unmarked_stop(train_due + calibration - offset - 1, rel(9), rel(-9)), RD_SHARED, line,
+                          train_due + calibration - offset - 1, 1);
+    wait_replied(up);
+    complete_at = -1;
+    foreach (model.open_txns[i])
+      if (model.open_txns[i].requester == sharer && model.open_txns[i].line == line)
+        complete_at = model.open_txns[i].reply_last - train_due;
+    if (read != null)
+      wait_replied(read);
+    drain();
+  endtask
+
+  task automatic test_conflict();
+    int delay;
+    int ignored;
+    int readers [3];
+
+    // reads ordered from 4 cycles before a write-back's earliest retire to 3 after it
+    write_back_then_read(0, 0, -1, 0, 0, delay);
+    $display("note MEM_WRITE ends %0d cycles after the writer's train", delay);
+    for (int offset = -3; offset <= 4; offset++)
+      write_back_then_read((offset + 4) % 4, offset, delay, (offset % 2 == 0) ? RD_OWN : RD_SHARED,
+                           (offset % 2 == 0) ? rel(8) : rel(-9), ignored);
+
+    // the same around an upgrade's retire
+    upgrade_then_read(0, -1, delay);
+    for (int offset = -2; offset <= 3; offset++)
+      upgrade_then_read(offset, delay, ignored);
+
+    // two upgrades a cycle apart from two sharers, across and along a lane
+    two_upgrades(rel(4), rel(-6), 1);
+    two_upgrades(rel(-2), rel(-8), 1);
+    two_upgrades(rel(3), rel(7), 2);
+    two_upgrades(rel(10), rel(-10), 0);
+
+    // a write-back then three reads a cycle apart, with the writer near and far
+    readers[0] = rel(10);
+    readers[1] = rel(14);
+    readers[2] = rel(20);
+    write_back_then_reads(rel(2), readers, 1);
+    readers[0] = rel(-4);
+    readers[1] = rel(6);
+    readers[2] = rel(12);
+    write_back_then_reads(rel(11), readers, 1);
+    readers[0] = rel(1);
+    readers[1] = rel(23);
+    readers[2] = rel(5);
+    write_back_then_reads(rel(-11), readers, 2);
+  endtask
+
+  // DR-1: an owner close by and a slow memory far away; the entry must not be reused before
+  // memory's beats are in
+  task automatic slow_memory_reuse(int bank);
+    logic [39:0] line;
+    stim_txn read;
+    stim_txn next [$];
+    int mem_ready;
+    int mem_arrival;
+    int owner_stop;
+    owner_stop = rel(2);
+    line = line_in_bank(bank);
+    ring.set_owner(line, owner_stop);
+    read = ring.request(rel(5), RD_SHARED, line);
+    wait_ordered(read);
+
+    // one request for the bank circulates from the reply on
+    wait_replied(read);
+    next.push_back(ring.request(rel(-1), RD_SHARED, line_in_bank(bank)));
+    mem_ready = -1;
+    while (mem_ready < 0 && cycle < read.ordered + 400) begin
+      foreach (ring.queues[model.reg_mem_stop].beats[i])
+        if (ring.queues[model.reg_mem_stop].beats[i].header.tag == read.home_tag)
+          mem_ready = ring.queues[model.reg_mem_stop].beats[i].ready;
+      @(posedge clk);
+    end
+    mem_arrival = mem_ready + 46 - 2 * hop_of(home_lane(model.reg_mem_stop, home), model.reg_mem_stop, home);
+    for (int p = mem_arrival - 2; p <= mem_arrival + 8; p++) begin
+      int stop;
+      stop = unmarked_stop(p, rel(-1), rel(1));
+      if (p > cycle + 1)
+        next.push_back(ring.request(stop, RD_SHARED, line_in_bank(bank), p, 1));
+    end
+    foreach (next[i])
+      wait_replied(next[i], 6000);
+    drain(6000);
+  endtask
+
+  task automatic test_reuse();
+    ring.mem_latency = 128;
+    cfg_write(REG_MEM_STOP, 32'(rel(12)));
+    cfg_write(REG_ENTRY_LIMIT, 32'd1);
+    for (int bank = 0; bank < 4; bank++)
+      slow_memory_reuse(bank);
+    cfg_write(REG_ENTRY_LIMIT, 32'(model.entries));
+    ring.mem_latency = 54;
+
+    // light traffic with gaps over 64 cycles, and foreign trains in the response slots
+    ring.foreign_rsp_rate = 400;
+    for (int i = 0; i < 14; i++) begin
+      stim_txn txn;
+      logic [39:0] line;
+      int stop;
+      line = line_in_bank(i % 4);
+      stop = $urandom_range(STOPS - 1);
+      case (i % 3)
+        0: txn = ring.request(stop, RD_OWN, line);
+        1: begin
+          ring.add_sharer(line, stop);
+          txn = ring.request(stop, UPGRADE, line);
+        end
+        default: begin
+          ring.set_owner(line, stop);
+          txn = ring.request(stop, WR_BACK, line);
+        end
+      endcase
+      wait_ordered(txn);
+      drain();
+      wait_cycles(65 + $urandom_range(80));
+    end
+    ring.foreign_rsp_rate = 0;
+  endtask
+
+  // every stop as requester, owner, sharer and writer, with memory at the antipode and an owner
+  // in the home's own core
+  task automatic test_reach();
+    stim_txn txns [$];
+    cfg_write(REG_MEM_STOP, 32'(rel(12)));
+    for (int stop = 0; stop < STOPS; stop++) begin
+      logic [39:0] line;
+      line = line_in_bank(stop % 4);
+      ring.set_owner(line, wrap(stop + 7));
+      txns.push_back(ring.request(stop, RD_SHARED, line));
+      line = line_in_bank((stop + 1) % 4);
+      if (stop != home)
+        ring.set_owner(line, home);
+      txns.push_back(ring.request(stop, RD_OWN, line));
+      line = line_in_bank((stop + 2) % 4);
+      ring.add_sharer(line, stop);
+      ring.add_sharer(line, wrap(stop + 5));
+      txns.push_back(ring.request(stop, UPGRADE, line));
+      line = line_in_bank((stop + 3) % 4);
+      ring.add_sharer(line, wrap(stop + 9));
+      txns.push_back(ring.request(stop, UPGRADE, line));
+      line = line_in_bank(stop % 4);
+      ring.set_owner(line, stop);
+      txns.push_back(ring.request(stop, WR_BACK, line));
+      line = line_in_bank((stop + 1) % 4);
+      txns.push_back(ring.request(stop, RD_SHARED, line));
+      if (stop % 6 == 5)
+        drain();
+    end
+    drain();
+    foreach (txns[i])
+      if (!txns[i].replied)
+        bench_log::fail($sformatf("%s from stop %0d was not answered (inserted %0d, ordered %0d)", kind_name(txns[i].kind),
+                                  txns[i].requester, txns[i].inserted, txns[i].ordered));
+    for (int i = 0; i < txns.size(); i += 6)
+      if (txns[i + 2].reply_kind != COMPLETE || txns[i + 3].reply_kind != RETRY)
+        bench_log::fail($sformatf("upgrades from stop %0d got %s and %s", i / 6, beat_kind_name(txns[i + 2].reply_kind),
+                                  beat_kind_name(txns[i + 3].reply_kind)));
+  endtask
+
+  task automatic stress_lines(int count, int banks);
+    ring.stress_lines.delete();
+    for (int i = 0; i < count; i++)
+      ring.stress_lines.push_back(line_in_bank(i % banks));
+  endtask
+
+  task automatic test_config();
+    logic [31:0] value;
+    int ordered_before;
+    stress_lines(24, 4);
+    ring.stress_rate = 150;
+    ring.foreign_req_rate = 6;
+    ring.foreign_beat_rate = 6;
+    ring.foreign_rsp_rate = 100;
+    wait_cycles(300);
+    cfg_write(REG_HASH_SEL, 32'd1);
+    wait_cycles(300);
+    cfg_write(REG_R_CW, 32'd40);
+    cfg_write(REG_R_CCW, 32'd61);
+    wait_cycles(300);
+    cfg_write(REG_MEM_STOP, 32'(rel(6)));
+    wait_cycles(200);
+    cfg_write(REG_ENTRY_LIMIT, 32'd2);
+    expect_register(REG_ENTRY_LIMIT, 32'd2);
+    wait_cycles(200);
+    cfg_write(REG_ENTRY_LIMIT, 32'd0);
+    cfg_write(REG_ENTRY_LIMIT, 32'(model.entries + 1));
+    cfg_write(REG_ENTRY_LIMIT, 32'd63);
+    expect_register(REG_ENTRY_LIMIT, 32'd2);
+    cfg_write(REG_ENTRY_LIMIT, 32'(model.entries));
+    cfg_write(REG_HASH_SEL, 32'd0);
+    cfg_write(REG_R_CW, 32'd8);
+    wait_cycles(200);
+    cfg_read(REG_ORDERED_COUNT, value);
+    cfg_read(REG_BOUNCED_COUNT, value);
+    cfg_write(REG_R_CW, 32'd63);
+    cfg_write(REG_MEM_STOP, 32'(rel(-9)));
+    cfg_write(REG_HASH_SEL, 32'h3);
+    wait_cycles(300);
+    cfg_write(REG_BOUNCED_COUNT, 32'd0);
+    cfg_write(REG_IDLE_DELAY, 32'd40);
+    cfg_read(REG_ERROR_STATUS, value);
+    ring.stress_rate = 0;
+    ring.foreign_req_rate = 0;
+    ring.foreign_beat_rate = 0;
+    ring.foreign_rsp_rate = 0;
+    drain();
+
+    // with the slice quiet every register reads exactly
+    expect_register(REG_ID, model.id_value());
+    expect_register(REG_MEM_STOP, 32'(rel(-9)));
+    expect_register(REG_R_CW, 32'd63);
+    expect_register(REG_R_CCW, 32'd61);
+    expect_register(REG_HASH_SEL, 32'd1);
+    expect_register(REG_ENTRY_LIMIT, 32'(model.entries));
+    expect_register(REG_IDLE_DELAY, 32'd40);
+    expect_register(REG_ERROR_STATUS, 32'd0);
+    ordered_before = model.count_events(0, model.clear_hi[0] + 1, cycle);
+    expect_register(REG_ORDERED_COUNT, 32'(ordered_before));
+    cfg_write(REG_ORDERED_COUNT, 32'd5);
+    expect_register(REG_ORDERED_COUNT, 32'd0);
+    cfg_write(REG_ID, 32'hffff_ffff);
+    expect_register(REG_ID, model.id_value());
+    cfg_write(12, 32'h1234);
+    expect_register(12, 32'd0);
+    expect_register(255, 32'd0);
+    cfg_write(REG_IDLE_DELAY, 32'h1ff);
+    expect_register(REG_IDLE_DELAY, 32'hff);
+    cfg_write(REG_IDLE_DELAY, 32'd16);
+    cfg_write(REG_R_CW, 32'd48);
+    cfg_write(REG_R_CCW, 32'd52);
+    stress_lines(8, 2);
+    ring.stress_rate = 200;
+    wait_cycles(300);
+    ring.stress_rate = 0;
+    drain();
+  endtask
+
+  task automatic test_reset();
+    stim_txn early [3];
+    logic [31:0] value;
+    ring.mem_latency = 128;
+    cfg_write(REG_MEM_STOP, 32'(rel(12)));
+    cfg_write(REG_R_CW, 32'd44);
+    cfg_write(REG_HASH_SEL, 32'd1);
+    cfg_write(REG_IDLE_DELAY, 32'd9);
+    cfg_write(REG_ENTRY_LIMIT, 32'd20);
+    stress_lines(20, 4);
+    ring.stress_rate = 300;
+    wait_cycles(400);
+
+    // reads outstanding when the reset arrives
+    for (int i = 0; i < 6; i++)
+      void'(ring.request(rel(3 * i + 1), RD_SHARED, line_in_bank(i % 4)));
+    wait_cycles(30);
+    ring.stress_rate = 0;
+    apply_reset(RESET_CYCLES);
+
+    // the home takes nothing sampled before E0 + 3, and a request sampled at E0 + 3 is ordered
+    ring.mem_latency = 54;
+    early[0] = ring.request(unmarked_stop(e0, rel(-1), rel(1)), RD_SHARED, line_in_bank(0), e0, 1);
+    early[1] = ring.request(unmarked_stop(e0 + 1, rel(1), rel(-1)), RD_SHARED, line_in_bank(1), e0 + 1, 1);
+    early[2] = ring.request(unmarked_stop(e0 + 2, rel(-1), rel(1)), RD_OWN, line_in_bank(2), e0 + 2, 1);
+    wait_replied(early[2]);
+    if (early[2].ordered != e0 + 3)
+      bench_log::fail($sformatf("request sampled at E0 + 3 ordered in cycle %0d, not %0d", early[2].ordered, e0 + 3));
+    if (!early[0].lost || !early[1].lost)
+      bench_log::fail("a request sampled before E0 + 3 was taken");
+    expect_register(REG_MEM_STOP, 32'd0);
+    expect_register(REG_R_CW, 32'd48);
+    expect_register(REG_R_CCW, 32'd52);
+    expect_register(REG_HASH_SEL, 32'd0);
+    expect_register(REG_ENTRY_LIMIT, 32'(model.entries));
+    expect_register(REG_IDLE_DELAY, 32'd16);
+    expect_register(REG_ERROR_STATUS, 32'd0);
+    expect_register(REG_ORDERED_COUNT, 32'd1);
+
+    // traffic again, and no beat from before the reset turns up
+    ring.stress_rate = 300;
+    wait_cycles(300);
+    ring.stress_rate = 0;
+    drain();
+    expect_register(REG_ERROR_STATUS, 32'd0);
+
+    // a reset while idle, and a configuration access first
+    apply_reset(RESET_CYCLES);
+    early[0] = ring.config_request(unmarked_stop(e0 + 2, rel(-1), rel(1)), CFG_RD, REG_ID, 0);
+    early[0].arrive_at = e0 + 2;
+    early[0].exact = 1;
+    wait_replied(early[0]);
+    drain();
+  endtask
+
+  task automatic test_idle();
+    stim_txn txn;
+    int idle_from;
+    drain();
+    wait_cycles(40);
+    if (!pwr_idle)
+      bench_log::fail("pwr_idle low with the slice quiet");
+    idle_from = cycle;
+    $display("FIGURE idle_start_ns %0d", int'((idle_from + 1) * period_ns));
+    wait_cycles(800);
+    $display("FIGURE idle_end_ns %0d", int'(cycle * period_ns));
+    if (!pwr_idle || pwr_rise_cycle > idle_from)
+      bench_log::fail("pwr_idle fell in the idle window");
+
+    // passing traffic does not wake the home
+    ring.foreign_req_rate = 40;
+    ring.foreign_beat_rate = 40;
+    ring.foreign_rsp_rate = 300;
+    wait_cycles(300);
+    ring.foreign_req_rate = 0;
+    ring.foreign_beat_rate = 0;
+    ring.foreign_rsp_rate = 0;
+    if (!pwr_idle)
+      bench_log::fail("pwr_idle fell with only passing traffic");
+
+    // one request at a time under three idle delays
+    for (int i = 0; i < 3; i++) begin
+      int delay;
+      delay = (i == 0) ? 4 : (i == 1) ? 200 : 16;
+      cfg_write(REG_IDLE_DELAY, 32'(delay));
+      drain();
+      wait_cycles(delay + 30);
+      txn = ring.request(rel(6), RD_SHARED, line_in_bank(i));
+      wait_replied(txn);
+      drain();
+      wait_cycles(delay + 30);
+      if (!pwr_idle)
+        bench_log::fail($sformatf("pwr_idle low %0d cycles after the slice went quiet, IDLE_DELAY %0d", delay + 30,
+                                  delay));
+    end
+  endtask
+
+  task automatic expect_errors(int stray, int protocol);
+    logic [31:0] value;
+    drain();
+    cfg_read(REG_ERROR_STATUS, value);
+    if (int'(value[7:0]) != stray || int'(value[15:8]) != protocol)
+      bench_log::fail($sformatf("ERROR_STATUS reads stray %0d protocol %0d, expected %0d and %0d", value[7:0],
+                                value[15:8], stray, protocol));
+  endtask
+
+  task automatic test_errors();
+    stim_txn txn;
+    stim_txn blocker;
+    logic [39:0] line;
+    int stray;
+    int protocol;
+    ring.foreign_req_rate = 10;
+    ring.foreign_beat_rate = 10;
+    ring.foreign_rsp_rate = 150;
+
+    // stray beats: entries that were never used
+    for (int i = 0; i < 10; i++)
+      ring.queue_beat(rel(i * 2 + 1), i % 3, home, 8'(32 * (i % 4) + 16 + i), i % 2, random_beat(), cycle + i);
+    stray = 10;
+    protocol = 0;
+    expect_errors(stray, protocol);
+
+    // a memory beat for an upgrade, while it waits for its trains
+    line = line_in_bank(1);
+    ring.add_sharer(line, rel(4));
+    txn = ring.request(rel(4), UPGRADE, line);
+    wait_ordered(txn);
+    wait_cycles(10);
+    ring.queue_beat(rel(-2), MEM_DATA, home, txn.home_tag, 0, random_beat(), cycle);
+    wait_replied(txn);
+    protocol++;
+    if (txn.reply_kind != COMPLETE)
+      bench_log::fail("upgrade with a stray memory beat did not complete");
+    expect_errors(stray, protocol);
+
+    // a writer's beat for a read, and a beat for a cancelled write-back behind a slow read
+    ring.mem_latency = 128;
+    cfg_write(REG_MEM_STOP, 32'(rel(12)));
+    line = line_in_bank(2);
+    ring.set_owner(line, rel(7));
+    blocker = ring.request(rel(3), RD_OWN, line);
+    wait_ordered(blocker);
+    wait_cycles(4);
+    ring.queue_beat(rel(-5), WB_DATA, home, blocker.home_tag, 1, random_beat(), cycle);
+    protocol++;
+    txn = ring.request(rel(7), WR_BACK, line);
+    wait_ordered(txn);
+    wait_cycles(model.reg_r[CCW] + 20);
+    ring.queue_beat(rel(7), WB_DATA, home, txn.home_tag, 0, random_beat(), cycle);
+    protocol++;
+    wait_replied(blocker);
+    ring.mem_latency = 54;
+    expect_errors(stray, protocol);
+
+    // two owners named, and code 3 in a train
+    line = line_in_bank(3);
+    ring.set_owner(line, rel(9));
+    txn = ring.request(rel(-4), RD_SHARED, line);
+    txn.second_owner = rel(-8);
+    wait_replied(txn);
+    protocol++;
+    line = line_in_bank(0);
+    ring.add_sharer(line, rel(2));
+    ring.add_sharer(line, rel(-3));
+    txn = ring.request(rel(2), UPGRADE, line);
+    txn.bad_code_stop = rel(-6);
+    wait_replied(txn);
+    protocol++;
+    if (txn.reply_kind != COMPLETE)
+      bench_log::fail("code 3 in another stop's field changed an upgrade's outcome");
+    line = line_in_bank(1);
+    ring.add_sharer(line, rel(5));
+    txn = ring.request(rel(5), UPGRADE, line);
+    txn.bad_code_stop = rel(5);
+    wait_replied(txn);
+    protocol++;
+    if (txn.reply_kind != RETRY)
+      bench_log::fail("code 3 in the requester's field was not read as NONE");
+    expect_errors(stray, protocol);
+
+    // both counts saturate, and a write clears them
+    for (int i = 0; i < 300; i++)
+      ring.queue_beat(rel(1 + i % 22), MEM_DATA, home, 8'(32 * (i % 4) + 16 + i % 8), i % 2, random_beat(),
+                      cycle + i / 4);
+    stray = 255;
+    expect_errors(stray, protocol);
+    cfg_write(REG_ERROR_STATUS, 32'd0);
+    expect_errors(0, 0);
+    ring.foreign_req_rate = 0;
+    ring.foreign_beat_rate = 0;
+    ring.foreign_rsp_rate = 0;
+  endtask
+
+  task automatic test_stress();
+    logic [31:0] value;
+    int count;
+    stress_lines(28, 4);
+    ring.stress_rate = 320;
+    ring.foreign_req_rate = 6;
+    ring.foreign_beat_rate = 6;
+    ring.foreign_rsp_rate = 200;
+    ring.write_percent = 70;
+    cfg_write(REG_MEM_STOP, 32'($urandom_range(STOPS - 1)));
+    wait_cycles(1500);
+    ring.mem_latency = 90;
+    cfg_write(REG_HASH_SEL, 32'd1);
+    wait_cycles(1500);
+    ring.stress_rate = 0;
+    ring.foreign_req_rate = 0;
+    ring.foreign_beat_rate = 0;
+    ring.foreign_rsp_rate = 0;
+    drain();
+    count = model.count_events(0, model.clear_hi[0] + 1, cycle);
+    expect_register(REG_ORDERED_COUNT, 32'(count));
+    expect_register(REG_ERROR_STATUS, 32'd0);
+  endtask
+
+  task automatic test_contention();
+    ring.fill_pools(100);
+    ring.workload_banks = 4'b1001;
+    ring.workload_both_lanes = 1;
+    ring.workload_on = 1;
+    wait_cycles(1200);
+    ring.workload_on = 0;
+    drain(6000);
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    case (test_name)
+      "workload": home = 7;
+      "latency": home = 12;
+      "conflict": home = 3;
+      "reuse": home = 20;
+      "reach": home = 0;
+      "config": home = 23;
+      "reset": home = 9;
+      "idle": home = 14;
+      "errors": home = 17;
+      "contention": home = 5;
+      default: home = wrap(1 + 10 * seed);
+    endcase
+    void'($value$plusargs("home=%d", home));
+    cfg_stop = wrap(home + 3);
+    void'($value$plusargs("trace_line=%h", trace_line));
+    stop_id = 5'(home);
+    for (int lane = 0; lane < 2; lane++) begin
+      in_slot[lane] = '0;
+      for (int i = 0; i < 4; i++) begin
+        in_hist[lane][i] = '0;
+        train_hist[lane][i] = 0;
+        took_at[i] = 0;
+      end
+    end
+    model = new(home);
+    ring = new(home);
+    ring.mem_stop = 0;
+    ring.trace_line = trace_line;
+    model.trace = $test$plusargs("trace");
+    while (reset_applied)
+      @(posedge clk);
+    cfg_read(REG_ID, value);
+    model.reg_entry_limit = model.entries;
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "conflict": test_conflict();
+      "reuse": test_reuse();
+      "reach": test_reach();
+      "config": test_config();
+      "reset": test_reset();
+      "idle": test_idle();
+      "errors": test_errors();
+      "stress": test_stress();
+      "contention": test_contention();
+      default: bench_log::fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    finish_run();
+  end
+
+endmodule
