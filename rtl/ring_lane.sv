@@ -141,8 +141,15 @@ module ring_lane #(
     // insertion, round robin from the bank whose turn it is
     function automatic logic [3:0] round_robin(input logic [3:0] wanted, input logic [3:0] turn);
         logic [3:0] grant;
+        logic [1:0] next;
+        logic [1:0] opposite;
+        logic [1:0] previous;
+        // yosys read the wrapped index as a cast of the int sum and lost two grants, so the sums stay two bits wide
         for (int b = 0; b < 4; b++) begin
-            grant[b] = wanted[b] && !((wanted[2'(b + 3)] && !turn[b]) || (wanted[2'(b + 2)] && (turn[2'(b + 1)] || turn[2'(b + 2)])) || (wanted[2'(b + 1)] && turn[2'(b + 1)]));
+            next = b[1:0] + 2'd1;
+            opposite = b[1:0] + 2'd2;
+            previous = b[1:0] + 2'd3;
+            grant[b] = wanted[b] && !((wanted[previous] && !turn[b]) || (wanted[opposite] && (turn[next] || turn[opposite])) || (wanted[next] && turn[next]));
         end
         return grant;
     endfunction

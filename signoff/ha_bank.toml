@@ -2,9 +2,32 @@ include = "signoff/ha_bank.limits.toml"
 design = "designs/ha_bank.json"
 
 [files]
-synth = "build/ha_bank/synth.v"
-odb = "build/ha_bank/final.odb"
-gds = "build/ha_bank/final.gds"
+synth = "build/ha_bank/results/asap7/ha_bank/base/1_2_yosys.v"
+odb = "build/ha_bank/results/asap7/ha_bank/base/6_final.odb"
+gds = "build/ha_bank/results/asap7/ha_bank/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ha_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ha_bank.sdc"]
+
+# the spine's lane arbitration answers a bank's own output within the cycle
+[[timing.port]]
+name = "xdout_ready"
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# every other port meets a spine register one tile away
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.761]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
 
 [[macro]]
 name = "fakeram7_64x256"
