@@ -1,0 +1,68 @@
+# times in ps, loads in fF
+# sign-off names the mode; the flow reads this file with no mode and leaves
+# scan_en free, so that the shift paths get hold repair
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# clk
+set clk_period 1111
+if {$mode eq "shift"} {
+    set clk_period 10000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM views are typical only, so their delays get 10% each way
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeregfile_32x46}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# scan_en
+# func mode is normal operation, in which scan_en is low
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+# shift mode moves the chains, so scan_en stays high
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# port budgets
+# the spine launches every bank input from a register and captures every bank
+# output in one. Of the 1,076 ps after uncertainty, 350 ps go to the spine's
+# register and wires up to an input pin, and 350 ps to the bank from its
+# registers to an output pin, which leaves the spine 726 ps for the wires to
+# its taps and its insertion logic.
+
+# inputs from spine registers
+# the cfg_ inputs are static, and they too come from the spine's configuration
+# registers (stop_id is registered there)
+set registered [get_ports {bank_rst xwake xreq_* xrsp_* xdin_* cfg_stop_id* cfg_mem_stop* cfg_mem_dir scan_en scan_in*}]
+set_input_delay {*}$outside -max 350 $registered
+set_input_delay {*}$outside -min 0 $registered
+
+# xdout_ready is combinational in the spine: xdout_valid at 350 ps, about 100 ps
+# of wire to the tap, 150 ps of lane arbitration and 100 ps back. The bank keeps
+# 376 ps for the enable of its output registers.
+set_input_delay {*}$outside -max 700 [get_ports xdout_ready]
+set_input_delay {*}$outside -min 0 [get_ports xdout_ready]
+
+# outputs to spine registers
+set_output_delay {*}$outside -max [expr {$clk_period - 350}] [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

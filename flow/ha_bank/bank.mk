@@ -1,0 +1,90 @@
+BANK_CORES ?= 4
+BANK_WORK = $(BUILD)/ha_bank
+BANK_RESULTS = $(BANK_WORK)/results/asap7/ha_bank/base
+BANK_PLACED = $(BANK_WORK)/ci/3_place.odb
+
+# the platform sets DONT_USE_CELLS itself, so it is given here. DFFHQx4 has no
+# scan twin, and the ICG that clock_gate instantiates must stay usable. The scan
+# flops stay usable too, so that repair can size them after the swap; synthesis
+# maps no flop onto their scan mux.
+BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/ha_bank/config.mk \
+	WORK_HOME=$(BANK_WORK) \
+	NUM_CORES=$(BANK_CORES) \
+	DONT_USE_CELLS='$(BANK_DONT_USE)'
+
+bank_setting = $(shell $(BANK_ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+BANK_LIBS = $(call bank_setting,LIB_FILES)
+
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-ci bank-checks bank-check-floorplan \
+	bank-check-floorplan-bad bank-ci-checks-bad bank-early bank-timing bank-clean
+
+bank-synth:
+	$(BANK_ORFS) synth
+
+bank-floorplan:
+	$(BANK_ORFS) floorplan
+
+bank-place:
+	$(BANK_ORFS) place
+	mkdir -p $(dir $(BANK_PLACED))
+	cp $(BANK_RESULTS)/3_place.odb $(BANK_PLACED)
+
+bank-cts: bank-place
+	$(BANK_ORFS) cts
+
+bank-ci: bank-place
+	$(MAKE) --no-print-directory bank-checks bank-check-floorplan bank-timing
+
+# the committed SDC in both sign-off modes, on the placed database. In shift,
+# scan_en holds the root clock gate open, which OpenSTA can't time through.
+bank-checks:
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode CHECK_GATE_HELD_OPEN=$$( [ $$mode = shift ] && echo 1 || echo 0 ) \
+	    CHECK_ODB=$(BANK_PLACED) CHECK_SDC=$(ROOT)/constraints/ha_bank.sdc CHECK_LIBS="$(BANK_LIBS)" \
+	    openroad -exit -no_init -threads $(BANK_CORES) $(ROOT)/flow/common/ci_checks.tcl \
+	    > $(BANK_WORK)/ci_checks_$$mode.log 2>&1 \
+	  || { tail -30 $(BANK_WORK)/ci_checks_$$mode.log; exit 1; }; \
+	  grep "^ci checks" $(BANK_WORK)/ci_checks_$$mode.log; \
+	done
+
+bank-check-floorplan:
+	CHECK_ODB=$(BANK_PLACED) MAX_ROUTING_LAYER=$(call bank_setting,MAX_ROUTING_LAYER) \
+	  openroad -exit -no_init $(ROOT)/scripts/check_floorplan.tcl
+
+# a copy of the placed database with one fault of each kind, which the check must refuse
+bank-check-floorplan-bad: $(BANK_PLACED)
+	mkdir -p $(BANK_WORK)/tests
+	CHECK_ODB=$(BANK_PLACED) BAD_ODB=$(BANK_WORK)/tests/floorplan_bad.odb \
+	  openroad -exit -no_init $(ROOT)/tests/cases/check_floorplan_bad.tcl
+	! CHECK_ODB=$(BANK_WORK)/tests/floorplan_bad.odb MAX_ROUTING_LAYER=M7 \
+	  openroad -exit -no_init $(ROOT)/scripts/check_floorplan.tcl > $(BANK_WORK)/tests/floorplan_bad.log 2>&1
+	grep -q "^check_floorplan: [1-9][0-9]* misses" $(BANK_WORK)/tests/floorplan_bad.log
+	grep -E "^(MISS|check_floorplan)" $(BANK_WORK)/tests/floorplan_bad.log
+
+# the landing checks on a faulty copy of the placed database and SDC, which they must refuse
+bank-ci-checks-bad: $(BANK_PLACED)
+	mkdir -p $(BANK_WORK)/tests
+	CHECK_ODB=$(BANK_PLACED) BAD_ODB=$(BANK_WORK)/tests/ci_checks_bad.odb \
+	  openroad -exit -no_init $(ROOT)/tests/cases/ci_checks_bad.tcl
+	sed -f $(ROOT)/tests/cases/ci_checks_bad.sed $(ROOT)/constraints/ha_bank.sdc > $(BANK_WORK)/tests/ci_checks_bad.sdc
+	! SIGNOFF_MODE=func CHECK_ODB=$(BANK_WORK)/tests/ci_checks_bad.odb CHECK_SDC=$(BANK_WORK)/tests/ci_checks_bad.sdc \
+	  CHECK_LIBS="$(BANK_LIBS)" openroad -exit -no_init -threads $(BANK_CORES) $(ROOT)/flow/common/ci_checks.tcl \
+	  > $(BANK_WORK)/tests/ci_checks_bad.log 2>&1
+	grep -q "^ci checks (func): [1-9][0-9]* failed" $(BANK_WORK)/tests/ci_checks_bad.log
+	grep -E "^(FAIL|ci checks)" $(BANK_WORK)/tests/ci_checks_bad.log
+
+# placed timing at SS under the committed constraints
+bank-timing:
+	set -o pipefail; CHECK_ODB=$(BANK_PLACED) CHECK_SDC=$(ROOT)/constraints/ha_bank.sdc CHECK_LIBS="$(BANK_LIBS)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -exit -no_init -threads $(BANK_CORES) $(ROOT)/flow/common/placed_timing.tcl \
+	  | tee $(BANK_WORK)/placed_timing.log | sed -n '/^placed timing/,$$p'
+
+bank-early: $(BANK_PLACED)
+	signoff run signoff/ha_bank.toml --early $(BANK_PLACED)
+
+bank-clean:
+	rm -rf $(BANK_WORK)

@@ -1,0 +1,70 @@
+BANK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export BANK_ROOT
+BANK_FLOW := $(BANK_ROOT)/flow/ha_bank
+
+export DESIGN_NAME = ha_bank
+export DESIGN_NICKNAME = ha_bank
+export PLATFORM = asap7
+
+export SKIP_REPORT_METRICS ?= 1
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(wildcard $(BANK_ROOT)/rtl/ha_bank.sv $(BANK_ROOT)/rtl/bank_*.sv) \
+                        $(BANK_ROOT)/rtl/clock_gate.sv $(BANK_ROOT)/rtl/sync_2ff.sv \
+                        $(BANK_ROOT)/rtl/sram_hdr_32x46.sv $(BANK_ROOT)/rtl/sram_line_64x256.sv
+export SDC_FILE = $(BANK_ROOT)/constraints/ha_bank.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis
+# the stock adder map and an RVT-first library leave a 20,000-cell block short of
+# its clock, so adders go through ABC and LVT gives the flops and clock buffers
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+# FSM extraction enumerated the transitions of a round-robin pointer for over 12
+# minutes; recoding state registers brings nothing here
+export SYNTH_ARGS = -noabc -nofsm
+
+# floorplan
+# the first synthesis gave 23,146 cells (2,926 um2 besides the SRAMs); with
+# scan flops, taps and placement buffers 3,218 um2 were placed. The tree and repair
+# add about 10%, and the SRAMs take 1,658 um2, so 53% needs a core of
+# (1.10 * 3,218 + 1,658) / 0.53 = 9,808 um2. At the plan's aspect of 1.31 that is
+# 113.5 x 86.4 um (320 rows), inside a 1.08 um margin for pin access.
+export BANK_WIDTH = 115.668
+export BANK_HEIGHT = 88.560
+export BANK_INSET = 1.080
+export DIE_AREA = 0 0 $(BANK_WIDTH) $(BANK_HEIGHT)
+export CORE_AREA = $(BANK_INSET) $(BANK_INSET) \
+                   $(shell echo "$(BANK_WIDTH) - $(BANK_INSET)" | bc) \
+                   $(shell echo "$(BANK_HEIGHT) - $(BANK_INSET)" | bc)
+export FOOTPRINT_TCL = $(BANK_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(BANK_FLOW)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(BANK_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+# the routability mode's estimate never settled at the pin edge (7 to 14 rounds,
+# 40 to 130 s), while a global route of its placement had no overflow either way
+export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/post_place.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BANK_ROOT)/flow/common/pre_cts.tcl
+export POST_CTS_TCL = $(BANK_ROOT)/flow/common/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)

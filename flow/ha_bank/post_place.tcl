@@ -1,0 +1,2 @@
+# port and repair buffers join the supplies
+global_connect

@@ -1,0 +1,2 @@
+source $::env(BANK_ROOT)/scripts/scan_stitch.tcl
+scan_replace_flops scan_en
