@@ -1,0 +1,73 @@
+ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_FLOW := $(ROOT)/flow/porlock_ha
+
+export PLATFORM = asap7
+export DESIGN_NAME = porlock_ha
+export DESIGN_NICKNAME = porlock_ha
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+# the design file's sources; ha_bank stays a black box, but its SRAM wrappers parse only beside the
+# macros' models
+TOP_SOURCES := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' $(ROOT)/designs/porlock_ha.json)
+export VERILOG_FILES ?= $(addprefix $(ROOT)/,$(TOP_SOURCES)) $(wildcard $(ROOT)/rtl/models/*.sv)
+export SDC_FILE = $(ROOT)/constraints/porlock_ha.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export SYNTH_BLACKBOXES = ha_bank
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_blackbox.tcl
+# units keep their names (u_lane_cw/...), so that reports and placement queries find them
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# adders go through ABC and LVT gives the flops and clock buffers, as in the bank
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# corners for repair; the bank views come from its own flow
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_BANK_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_BANK_FAST_LIB)
+ifneq ($(TOP_BANK_LEF),)
+export ADDITIONAL_LEFS = $(TOP_BANK_LEF)
+export ADDITIONAL_LIBS = $(TOP_BANK_SLOW_LIB)
+endif
+
+# floorplan
+# Channel between the banks of a pair: 10 um, under the specification's 12.
+# Spine: 186 rows (50.22 um). The 766 ring pins of an edge take 42 um on every second M4 and M6
+# track, and the 19 pairs of M6 supply straps among them take the rest.
+export TOP_CHANNEL = 10
+export TOP_SPINE_ROWS = 186
+ifneq ($(TOP_BANK_LEF),)
+TOP_OUTLINE := $(shell tclsh $(TOP_FLOW)/outline.tcl $(TOP_BANK_LEF) $(TOP_CHANNEL) $(TOP_SPINE_ROWS))
+export DIE_AREA = 0 0 $(word 1,$(TOP_OUTLINE)) $(word 2,$(TOP_OUTLINE))
+export CORE_AREA = $(DIE_AREA)
+endif
+export TOP_RING_PINS = $(ROOT)/scripts/ring_pin_order.txt
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/banks.tcl
+# rows stop 20 sites and 2 rows short of the banks, which leaves their pin edge to the router
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+
+# power grid
+# M6 straps in the spine: 0.288 um, the nets alternating every 2.7 um, the first VDD 1.35 um up.
+# scripts/ring_pin_order.tcl takes the same figures, so that no ring pin lies under a strap.
+export TOP_M6_STRAP = 0.288 2.7 1.35
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
+
+# placement
+# The spine's cells (3,100 um2 synthesized, 3,600 placed) fill 28% of the spine and channels
+# (12,800 um2). A target density of 0.45 lets them gather at their pins and taps and still leaves
+# room for repair.
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
+export SKIP_LAST_GASP = 1

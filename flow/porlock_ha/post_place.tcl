@@ -1,0 +1,2 @@
+# port, repair and scan buffers join the supplies
+global_connect

@@ -1,0 +1,72 @@
+ROOT ?= $(CURDIR)
+BUILD ?= $(ROOT)/build
+NUM_CORES ?= 4
+
+TOP_WORK := $(BUILD)/porlock_ha
+TOP_CONFIG := $(ROOT)/flow/porlock_ha/config.mk
+TOP_RESULTS := $(TOP_WORK)/results/asap7/porlock_ha/base
+
+# bank abstract and timing views, written by the bank's flow
+BANK_VIEWS ?= $(BUILD)/ha_bank/views
+TOP_BANK_LEF ?= $(BANK_VIEWS)/ha_bank.lef
+TOP_BANK_SLOW_LIB ?= $(BANK_VIEWS)/ha_bank_slow.lib
+TOP_BANK_FAST_LIB ?= $(BANK_VIEWS)/ha_bank_fast.lib
+TOP_BANK_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_SLOW_LIB) $(TOP_BANK_FAST_LIB)
+
+# the platform's list is replaced on the command line; DFFHQx4 has no scan twin, and the ICGs
+# that clock_gate instantiates stay free to be resized
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+    WORK_HOME=$(TOP_WORK) ROOT=$(ROOT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
+TOP_ORFS_PLACED = $(TOP_ORFS) TOP_BANK_LEF=$(TOP_BANK_LEF) \
+    TOP_BANK_SLOW_LIB=$(TOP_BANK_SLOW_LIB) TOP_BANK_FAST_LIB=$(TOP_BANK_FAST_LIB)
+
+TOP_SOURCES := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' $(ROOT)/designs/porlock_ha.json)
+TOP_FLOW_FILES := $(TOP_CONFIG) $(ROOT)/constraints/porlock_ha.sdc $(ROOT)/flow/porlock_ha/synth_blackbox.tcl
+TOP_SETTING = $(shell sed -n 's/^export $(1) = //p' $(TOP_CONFIG))
+
+.PHONY: top-synth top-floorplan top-place top-report top-ring-pins
+
+top-synth: $(TOP_WORK)/synth.v
+top-floorplan: $(TOP_WORK)/floorplan.odb
+top-place: $(TOP_WORK)/place.odb
+top-report: $(TOP_WORK)/place_timing_func.rpt
+top-ring-pins: $(ROOT)/scripts/ring_pin_order.txt
+
+$(TOP_WORK)/synth.v: $(addprefix $(ROOT)/,$(TOP_SOURCES)) $(wildcard $(ROOT)/rtl/models/*.sv) $(TOP_FLOW_FILES)
+	mkdir -p $(TOP_WORK)
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+$(TOP_BANK_VIEWS):
+	@echo "missing bank view $@: build the bank's views, or give BANK_VIEWS"
+	@false
+
+# heights of the ring pins follow the bank's height and the spine's M6 straps
+$(ROOT)/scripts/ring_pin_order.txt: $(ROOT)/scripts/ring_pin_order.tcl $(TOP_BANK_LEF) $(TOP_CONFIG)
+	tclsh $(ROOT)/scripts/ring_pin_order.tcl \
+	    $(wordlist 3,4,$(shell tclsh $(ROOT)/flow/porlock_ha/outline.tcl $(TOP_BANK_LEF) \
+	        $(call TOP_SETTING,TOP_CHANNEL) $(call TOP_SETTING,TOP_SPINE_ROWS))) \
+	    $(call TOP_SETTING,TOP_M6_STRAP) > $@.new
+	mv $@.new $@
+
+$(TOP_WORK)/floorplan.odb: $(TOP_WORK)/synth.v $(TOP_BANK_VIEWS) $(ROOT)/scripts/ring_pin_order.txt \
+        $(addprefix $(ROOT)/flow/porlock_ha/,outline.tcl pins.tcl banks.tcl pdn.tcl scan_swap.tcl)
+	$(TOP_ORFS_PLACED) do-1_synth do-floorplan
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+
+$(TOP_WORK)/place.odb: $(TOP_WORK)/floorplan.odb $(ROOT)/scripts/scan_stitch.tcl \
+        $(addprefix $(ROOT)/flow/porlock_ha/,scan_stitch.tcl post_place.tcl)
+	$(TOP_ORFS_PLACED) do-place
+	cp $(TOP_RESULTS)/3_place.odb $@
+
+# placed timing in the flow's constraints and in each sign-off mode, and the bank port budgets (func)
+$(TOP_WORK)/place_timing_func.rpt: $(TOP_WORK)/place.odb $(ROOT)/flow/porlock_ha/report.tcl
+	rm -f $(TOP_WORK)/place_timing_*.rpt $(TOP_WORK)/bank_budgets.rpt
+	for mode in flow func shift; do \
+	    $(TOP_ORFS_PLACED) TOP_REPORT_DIR=$(TOP_WORK) TOP_REPORT_MODE=$$mode RUN_LOG_NAME_STEM=top_report_$$mode \
+	        RUN_SCRIPT=$(ROOT)/flow/porlock_ha/report.tcl run || exit 1; \
+	    test -s $(TOP_WORK)/place_timing_$$mode.rpt || exit 1; \
+	done
+	test -s $(TOP_WORK)/bank_budgets.rpt

@@ -1,0 +1,4 @@
+.PHONY: ci
+
+ci:
+	scripts/ci.sh
