@@ -67,7 +67,8 @@
   "model": "tb/ha_home_model.sv",
   "macros": [
     "fakeram7_64x256",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "ha_bank"
   ],
   "platform": "asap7",
   "flow": {
