@@ -46,6 +46,20 @@ The first views of the scratch bank were written from its placed database, with 
 
 Every path from a bank output read 4.7 ns early, so the top's placement could not see them. Views written without the gate give 186 ps from ``clk`` to ``xdout_valid``. The bank's own views must come from a database whose clock is ideal or built, never from a placed one with the gate in front of an unbuffered tree.
 
+Rails on the die edge
+---------------------
+
+The core is the die, so the lowest row's VSS rail lies on the south edge, half outside the die. pdngen dropped its vias to the M5 straps::
+
+    [WARNING PDN-0195] Removing 225 via(s) between M1 and M2 at (111.1320 um, 0.0010 um) for VSS
+
+and ``check_power_grid`` found the rail and the port buffers on it floating in the south channel::
+
+    [WARNING PSM-0038] Unconnected shape on net VSS at (107.082um, -0.009um) - (115.182um, 0.009um), layer: M1.
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The macro placement step now removes the rows on the south and north edges. After it both nets pass ``check_power_grid`` on the placed database, with every bank's M6 pins joined to the M7 straps, and ``analyze_power_grid`` runs once M8 and M9 have a resistance.
+
 Sign-off modes
 --------------
 
