@@ -128,6 +128,7 @@ package ha_home_model_pkg;
     int next_id;
     int last_snoop_out[2];
     int last_activity;
+    int last_config = -1000;
     int max_lb;
     int reset_end;
     bit stuck_checks = 1;
@@ -137,6 +138,9 @@ package ha_home_model_pkg;
     int buffered_latency[$];
     home_txn finished_log[$];
     bit keep_log;
+    int slot_missed[2];
+    int slot_missed_idle[2];
+    int slot_offered[2];
 
     function new(int home_stop);
       home = home_stop;
@@ -232,8 +236,8 @@ package ha_home_model_pkg;
         txn_fifo fifo;
         fifo = snoop_fifo[lane];
 
-        // two places of eight must be free; one more is allowed for the cycle the queue takes
-        if (fifo.items.size() > 7)
+        // two places of eight must be free
+        if (fifo.items.size() > 6)
           bench_log::fail($sformatf("%s ordered with %0d snoops waiting in the %s lane", txn.text(), fifo.items.size(),
                                     lane_name(lane)));
         fifo.items.push_back(txn);
@@ -282,6 +286,7 @@ package ha_home_model_pkg;
       cfg.tag = int'(req.tag);
       cfg.lane = lane;
       cfg.ordered = cycle;
+      last_config = cycle;
       cfg.exact = 1;
       cfg.r_old = reg_r;
       last_activity = cycle;
@@ -461,6 +466,25 @@ package ha_home_model_pkg;
     endfunction
 
     // the snoop of a request ordered in cycle n is ready from cycle n + 2 on
+    // a request for the bank would have been eligible: an entry below ENTRY_LIMIT certainly free,
+    // two free places in both snoop queues and no quiet write waiting
+    // the entry of a request shows only with its snoops, so requests ordered for the bank whose
+    // snoops have not left yet may hold any of the free entries
+    function bit surely_eligible(int bank, int cycle);
+      int free;
+      if (quiet_write != null || snoop_fifo[0].items.size() > 6 || snoop_fifo[1].items.size() > 6 ||
+          cycle < last_config + 3)
+        return 0;
+      free = 0;
+      for (int entry = 0; entry < reg_entry_limit && entry < entries; entry++)
+        if (certainly_free(slot_txn[bank][entry], cycle))
+          free++;
+      foreach (open_txns[i])
+        if (open_txns[i].bank < 0 && bank_of(open_txns[i].line, open_txns[i].hash_sel) == bank)
+          free--;
+      return free > 0;
+    endfunction
+
     function bit snoop_waiting(int lane, int cycle);
       home_txn head;
       txn_fifo fifo;
@@ -901,6 +925,127 @@ package ha_home_model_pkg;
       end
     endfunction
 
+    // cycle by which every input that the first beat of a transaction's work needs was in, or -1
+    function int inputs_done(home_txn txn);
+      int ready;
+      if (!(txn.train_in[CW] && txn.train_in[CCW]))
+        return -1;
+      ready = max_int(txn.train_cycle[CW], txn.train_cycle[CCW]);
+      if (txn.kind == WR_BACK) begin
+        if (txn.cancelled || !(txn.wb_in[0] && txn.wb_in[1]))
+          return -1;
+        ready = max_int(ready, txn.wb_last);
+      end else if (txn.owner_named) begin
+        if (!(txn.own_in[0] && txn.own_in[1]))
+          return -1;
+        ready = max_int(ready, txn.own_last);
+      end else if (txn.kind != UPGRADE) begin
+        if (!(txn.mem_in[0] && txn.mem_in[1]))
+          return -1;
+        ready = max_int(ready, txn.mem_last);
+      end
+      if (txn.pred != null) begin
+        if (!txn.pred.complete)
+          return -1;
+        ready = max_int(ready, txn.pred.lb);
+      end
+      return ready;
+    endfunction
+
+    // An empty data slot at a lane output in cycle c that a bank could have filled with a beat
+    // whose inputs were in at least `lag` cycles earlier. usable[lane] says the slot left the
+    // home empty, first_only[lane] that only the banks of the second tap could fill it, and
+    // sent[bank] that the bank put a beat on either lane in that cycle.
+    function void slot_account(int c, int lag, bit usable [2], bit second_only [2], bit sent [4]);
+      bit owed [4][2];
+      home_txn txn;
+      int ready;
+      int lane;
+      int first;
+      foreach (owed[b, l])
+        owed[b][l] = 0;
+      foreach (open_txns[i]) begin
+        txn = open_txns[i];
+        if (txn.complete || txn.bank < 0)
+          continue;
+        if (txn.kind == WR_BACK) begin
+          lane = reply_lane(txn.mem_stop, home);
+          first = txn.mw_first;
+          if (txn.mw_seen >= 2)
+            continue;
+        end else begin
+          lane = reply_lane(txn.requester, home);
+          first = txn.reply_first;
+          if (txn.reply_kind < 0 || txn.reply_seen >= txn.reply_beats)
+            continue;
+        end
+        ready = inputs_done(txn);
+        if (first >= 0 || (ready >= 0 && c >= ready + lag))
+          owed[txn.bank][lane] = 1;
+      end
+      for (int l = 0; l < 2; l++) begin
+        bit missed;
+        bit idle;
+        if (!usable[l])
+          continue;
+        slot_offered[l]++;
+        missed = 0;
+        idle = 0;
+        for (int b = 0; b < 4; b++) begin
+          if (second_only[l] && ((l == CW) ? (b % 2 == 0) : (b % 2 == 1)))
+            continue;
+          if (owed[b][l]) begin
+            missed = 1;
+            if (!sent[b])
+              idle = 1;
+          end
+        end
+        slot_missed[l] += missed;
+        slot_missed_idle[l] += idle;
+      end
+    endfunction
+
+    function int first_out(home_txn txn);
+      return (txn.kind == WR_BACK) ? txn.mw_first : txn.reply_first;
+    endfunction
+
+    function int last_out(home_txn txn);
+      return (txn.kind == WR_BACK) ? txn.mw_last : txn.reply_last;
+    endfunction
+
+    // a bank's beats leave one at a time: the gap from the last beat of one reply to the first
+    // beat of the next, counted only where the next one's inputs were in before the first left
+    function void service_report(int bank, int from_cycle, int to_cycle);
+      home_txn done[$];
+      home_txn txn;
+      int gaps;
+      int least;
+      int total;
+      int beats;
+      foreach (finished_log[i]) begin
+        txn = finished_log[i];
+        if (txn.bank != bank || first_out(txn) < from_cycle || first_out(txn) >= to_cycle)
+          continue;
+        done.push_back(txn);
+      end
+      done.sort() with (first_out(item));
+      gaps = 0;
+      least = 1000;
+      total = 0;
+      beats = 0;
+      foreach (done[i]) begin
+        beats += (done[i].kind == WR_BACK || done[i].reply_kind <= DATA_OWN) ? 2 : 1;
+        if (i == 0 || inputs_done(done[i]) >= first_out(done[i - 1]))
+          continue;
+        gaps++;
+        total += first_out(done[i]) - last_out(done[i - 1]);
+        if (first_out(done[i]) - last_out(done[i - 1]) < least)
+          least = first_out(done[i]) - last_out(done[i - 1]);
+      end
+      $display("note bank %0d sent %0d replies and memory writes (%0d beats); between two waiting ones %0d times, mean gap %0.1f, least %0d",
+               bank, done.size(), beats, gaps, (gaps == 0) ? 0.0 : real'(total) / gaps, least);
+    endfunction
+
     // where the time of the requests ordered in a window goes, by kind, counted from the
     // ordering cycle: snoops out, trains in, inputs complete (with the predecessor's earliest
     // retire), first and last beat out, earliest retire, and the next ordering into the entry
@@ -915,11 +1060,15 @@ package ha_home_model_pkg;
       int ready;
       int first;
       int last;
+      int shortest[4];
+      int held[4];
       names = '{"RD_SHARED", "RD_OWN", "UPGRADE", "WR_BACK"};
       foreach (total[i, j])
         total[i][j] = 0.0;
       count = '{0, 0, 0, 0};
       reused = '{0, 0, 0, 0};
+      shortest = '{1000, 1000, 1000, 1000};
+      held = '{0, 0, 0, 0};
       foreach (finished_log[i]) begin
         txn = finished_log[i];
         if (txn.ordered < from_cycle || txn.ordered >= to_cycle || (txn.kind == WR_BACK && txn.cancelled))
@@ -937,6 +1086,8 @@ package ha_home_model_pkg;
         first = (txn.kind == WR_BACK) ? txn.mw_first : txn.reply_first;
         last = (txn.kind == WR_BACK) ? txn.mw_last : txn.reply_last;
         count[k]++;
+        if (first - ready < shortest[k])
+          shortest[k] = first - ready;
         total[k][0] += max_int(txn.snoop_out[CW], txn.snoop_out[CCW]) - txn.ordered;
         total[k][1] += max_int(txn.train_cycle[CW], txn.train_cycle[CCW]) - txn.ordered;
         total[k][2] += ready - txn.ordered;
@@ -947,6 +1098,18 @@ package ha_home_model_pkg;
           reused[k]++;
           total[k][6] += txn.reused_at - txn.lb;
           total[k][7] += txn.reused_at - txn.ordered;
+
+          // a candidate for the bank passing after the credit could have returned shows that
+          // the entry had not retired two cycles before
+          list = bank_bounces[txn.bank];
+          ready = -1;
+          foreach (list.cycles[j])
+            if (list.cycles[j] >= txn.lb + 2 && list.cycles[j] < txn.reused_at)
+              ready = list.cycles[j];
+          if (ready >= 0) begin
+            held[k]++;
+            total[k][8] += ready - 1 - txn.lb;
+          end
         end
       end
       $display("note timing by kind, mean cycles after ordering: count, snoops out, trains in, inputs complete, first beat out, last beat out, earliest retire, reordered (reuses)");
@@ -957,9 +1120,11 @@ package ha_home_model_pkg;
                  total[i][0] / count[i], total[i][1] / count[i], total[i][2] / count[i], total[i][3] / count[i],
                  total[i][4] / count[i], total[i][5] / count[i],
                  (reused[i] == 0) ? 0.0 : total[i][7] / reused[i], reused[i]);
-        $display("note timing %-9s inputs to first beat %5.1f, first to last beat %5.1f, earliest retire to reorder %5.1f",
-                 names[i], (total[i][3] - total[i][2]) / count[i], (total[i][4] - total[i][3]) / count[i],
+        $display("note timing %-9s inputs to first beat %5.1f (least %0d), first to last beat %5.1f, earliest retire to reorder %5.1f",
+                 names[i], (total[i][3] - total[i][2]) / count[i], shortest[i], (total[i][4] - total[i][3]) / count[i],
                  (reused[i] == 0) ? 0.0 : total[i][6] / reused[i]);
+        $display("note timing %-9s held past its earliest retire at least %5.1f, where a passing candidate shows it (%0d)",
+                 names[i], (held[i] == 0) ? 0.0 : total[i][8] / held[i], held[i]);
       end
       for (int bank = 0; bank < 4; bank++) begin
         list = bank_bounces[bank];
@@ -969,6 +1134,11 @@ package ha_home_model_pkg;
             k++;
         $display("note bank %0d bounced %0d candidates in the window", bank, k);
       end
+      for (int bank = 0; bank < 4; bank++)
+        service_report(bank, from_cycle, to_cycle);
+      for (int l = 0; l < 2; l++)
+        $display("note %s lane: %0d data slots left empty, %0d of them with a beat overdue for it, %0d with its bank sending nothing",
+                 lane_name(l), slot_offered[l], slot_missed[l], slot_missed_idle[l]);
     endfunction
 
     // what must still happen before the run may end

@@ -968,6 +968,14 @@ package ha_ring_pkg;
       state = line_of(line);
       if (state.pending[stop])
         return;
+
+      // a stop whose copy a later request has taken still holds it until that snoop reaches
+      // it, so it asks for nothing until then
+      if (state.has_data[stop] && state.owner != stop && !state.sharers[stop])
+        return;
+      foreach (state.owed[i])
+        if (state.owed[i].stop == stop)
+          return;
       pick = $urandom_range(99);
       kind = 0;
       if (state.owner == stop) begin

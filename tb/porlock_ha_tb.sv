@@ -89,6 +89,8 @@ module porlock_ha_tb;
   int reply_count = 0;
   int cfg_accesses = 0;
   int pwr_rise_cycle = -1;
+  int overdue_lag = 8;
+  bit timing_all = 0;
 
   // clock
 
@@ -147,6 +149,9 @@ module porlock_ha_tb;
     int t;
     int order;
     int refill_bank;
+    bit slot_usable [2];
+    bit slot_second_only [2];
+    bit bank_sent [4];
     t = c - 2;
     order = t + 1;
     took_at[order % 4] = 0;
@@ -187,8 +192,12 @@ module porlock_ha_tb;
         end
         ring.ordered(slot_in[lane].req, order);
       end else if (candidate[lane]) begin
-        model.take_bounce(order, (slot_in[lane].req.kind <= WR_BACK) ?
+        model.take_bounce(order, (slot_in[lane].req.kind <= WR_BACK && !taken[1 - lane]) ?
                           bank_of(slot_in[lane].req.line, model.reg_hash_sel) : -1);
+        if (!taken[1 - lane] && slot_in[lane].req.kind <= WR_BACK &&
+            model.surely_eligible(bank_of(slot_in[lane].req.line, model.reg_hash_sel), order))
+          bench_log::fail($sformatf("%s candidate %s passed with an entry of its bank free", lane_name(lane),
+                                    req_text(slot_in[lane].req)));
       end
     end
 
@@ -243,7 +252,11 @@ module porlock_ha_tb;
     end
 
     // what the home put into empty slots
+    for (int b = 0; b < 4; b++)
+      bank_sent[b] = 0;
     for (int lane = 0; lane < 2; lane++) begin
+      slot_usable[lane] = (!slot_in[lane].dhdr.valid || beat_taken[lane]) && !slot_out[lane].dhdr.valid;
+      slot_second_only[lane] = beat_taken[lane] && at_second_tap(lane, bank[lane]);
       if (in_window(c) && !slot_out[lane].dhdr.valid)
         window_idle_slots[lane]++;
       if ((!slot_in[lane].req.valid || taken[lane]) && slot_out[lane].req.valid) begin
@@ -282,9 +295,13 @@ module porlock_ha_tb;
                                       lane_name(lane), bank[lane], refill_bank, beat_text(slot_out[lane].dhdr)));
           if (in_window(c) && slot_out[lane].dhdr.kind <= DATA_OWN)
             window_beats_out++;
+          if (refill_bank >= 0)
+            bank_sent[refill_bank] = 1;
         end
       end
     end
+    if (model.keep_log && in_window(c))
+      model.slot_account(c, overdue_lag, slot_usable, slot_second_only, bank_sent);
   endfunction
 
   // the east tap is the cw lane's second, the west tap the ccw lane's
@@ -513,6 +530,8 @@ module porlock_ha_tb;
   task automatic finish_run();
     string open;
     open = model.outstanding();
+    if (timing_all)
+      model.timing_report(0, cycle);
     $display("note %0d requests ordered, %0d reply beats, %0d configuration accesses, %0d cycles", model.next_id,
              reply_count, cfg_accesses, cycle);
     if (bench_log::errors == 0)
@@ -1242,6 +1261,7 @@ module porlock_ha_tb;
       default: home = wrap(1 + 10 * seed);
     endcase
     void'($value$plusargs("home=%d", home));
+    void'($value$plusargs("overdue_lag=%d", overdue_lag));
     cfg_stop = wrap(home + 3);
     void'($value$plusargs("trace_line=%h", trace_line));
     stop_id = 5'(home);
@@ -1258,6 +1278,8 @@ module porlock_ha_tb;
     ring.mem_stop = 0;
     ring.trace_line = trace_line;
     model.trace = $test$plusargs("trace");
+    timing_all = $test$plusargs("timing");
+    model.keep_log = timing_all;
     while (reset_applied)
       @(posedge clk);
     cfg_read(REG_ID, value);
