@@ -107,3 +107,18 @@ The plan was worked through concrete cases before design work began, and it was 
      - high
      - ``xdin_kind`` tells memory's, the owner's and the writer's beats apart. An owner's beat replaces memory's, never the reverse.
      - ``+test=conflict``, ``+test=errors``, bank pipeline model
+   * - DR-20
+     - Found by the message model (*Protocol models*, finding F1). A stop whose UPGRADE lost its copy before ordering cannot tell, when a later snoop passes it before its reply, whether the outcome will be DATA_OWN or RETRY. Answering NONE lets a later read return memory's old line; answering OWNER deadlocks a later read when the outcome is RETRY.
+     - high
+     - Open. Proposed: an UPGRADE whose requester's code is NONE always completes with RETRY, and when a train names an owner the home writes the owner's beats to memory like a write-back. The specification, RTL and bench still follow the outcome table as first written.
+     - message model runs ``as_written_stale_upgrade`` and ``as_written_stale_upgrade_owner``
+   * - DR-21
+     - Found by the message model (F2). An RD_OWN that takes a write-back's buffered line replies with DATA_OWN before its trains show that every shared copy is invalidated, so a reader still holds a copy while the new owner writes.
+     - high
+     - Open. Proposed: a buffered RD_OWN replies only after both trains are in; the 9-cycle bound applies to RD_SHARED.
+     - message model run ``as_written_buffered_own``
+   * - DR-22
+     - Found by the message model (F3). A write-back retires while a read's chain search rests on a younger write-back whose outcome is still open; that one is then cancelled, the read finds no line and returns memory's beats from before the memory write.
+     - high
+     - The bank RTL already holds such a write-back (a retire waits while a younger write-back on the read's RD_SHARED path is undecided). The specification's retire list does not state it yet.
+     - message model run ``as_written_open_search``; a bench test is still to be written

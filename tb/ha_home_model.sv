@@ -465,11 +465,8 @@ package ha_home_model_pkg;
       return line_open[txn.line] == 0;
     endfunction
 
-    // the snoop of a request ordered in cycle n is ready from cycle n + 2 on
-    // a request for the bank would have been eligible: an entry below ENTRY_LIMIT certainly free,
-    // two free places in both snoop queues and no quiet write waiting
-    // the entry of a request shows only with its snoops, so requests ordered for the bank whose
-    // snoops have not left yet may hold any of the free entries
+    // An entry of a request shows only with its snoops, so each request ordered for the bank whose
+    // snoops have not left yet may hold one of the free entries.
     function bit surely_eligible(int bank, int cycle);
       int free;
       if (quiet_write != null || snoop_fifo[0].items.size() > 6 || snoop_fifo[1].items.size() > 6 ||
@@ -485,6 +482,7 @@ package ha_home_model_pkg;
       return free > 0;
     endfunction
 
+    // the snoop of a request ordered in cycle n is ready from cycle n + 2 on
     function bit snoop_waiting(int lane, int cycle);
       home_txn head;
       txn_fifo fifo;
@@ -944,7 +942,7 @@ package ha_home_model_pkg;
           return -1;
         ready = max_int(ready, txn.mem_last);
       end
-      if (txn.pred != null) begin
+      if (txn.pred != null && !txn.buffered) begin
         if (!txn.pred.complete)
           return -1;
         ready = max_int(ready, txn.pred.lb);
@@ -952,10 +950,7 @@ package ha_home_model_pkg;
       return ready;
     endfunction
 
-    // An empty data slot at a lane output in cycle c that a bank could have filled with a beat
-    // whose inputs were in at least `lag` cycles earlier. usable[lane] says the slot left the
-    // home empty, first_only[lane] that only the banks of the second tap could fill it, and
-    // sent[bank] that the bank put a beat on either lane in that cycle.
+    // empty data slots that a bank with an overdue beat for that lane could have filled
     function void slot_account(int c, int lag, bit usable [2], bit second_only [2], bit sent [4]);
       bit owed [4][2];
       home_txn txn;
@@ -1062,6 +1057,7 @@ package ha_home_model_pkg;
       int last;
       int shortest[4];
       int held[4];
+      int passed;
       names = '{"RD_SHARED", "RD_OWN", "UPGRADE", "WR_BACK"};
       foreach (total[i, j])
         total[i][j] = 0.0;
@@ -1074,17 +1070,9 @@ package ha_home_model_pkg;
         if (txn.ordered < from_cycle || txn.ordered >= to_cycle || (txn.kind == WR_BACK && txn.cancelled))
           continue;
         k = txn.kind - 1;
-        ready = max_int(txn.train_cycle[CW], txn.train_cycle[CCW]);
-        if (txn.kind == WR_BACK)
-          ready = max_int(ready, txn.wb_last);
-        else if (txn.owner_named)
-          ready = max_int(ready, txn.own_last);
-        else if (txn.kind != UPGRADE)
-          ready = max_int(ready, txn.mem_last);
-        if (txn.pred != null)
-          ready = max_int(ready, txn.pred.lb);
-        first = (txn.kind == WR_BACK) ? txn.mw_first : txn.reply_first;
-        last = (txn.kind == WR_BACK) ? txn.mw_last : txn.reply_last;
+        ready = inputs_done(txn);
+        first = first_out(txn);
+        last = last_out(txn);
         count[k]++;
         if (first - ready < shortest[k])
           shortest[k] = first - ready;
@@ -1102,13 +1090,13 @@ package ha_home_model_pkg;
           // a candidate for the bank passing after the credit could have returned shows that
           // the entry had not retired two cycles before
           list = bank_bounces[txn.bank];
-          ready = -1;
+          passed = -1;
           foreach (list.cycles[j])
             if (list.cycles[j] >= txn.lb + 2 && list.cycles[j] < txn.reused_at)
-              ready = list.cycles[j];
-          if (ready >= 0) begin
+              passed = list.cycles[j];
+          if (passed >= 0) begin
             held[k]++;
-            total[k][8] += ready - 1 - txn.lb;
+            total[k][8] += passed - 1 - txn.lb;
           end
         end
       end

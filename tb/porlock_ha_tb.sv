@@ -89,7 +89,7 @@ module porlock_ha_tb;
   int reply_count = 0;
   int cfg_accesses = 0;
   int pwr_rise_cycle = -1;
-  int overdue_lag = 8;
+  localparam int OVERDUE_LAG = 8;
   bit timing_all = 0;
 
   // clock
@@ -301,7 +301,7 @@ module porlock_ha_tb;
       end
     end
     if (model.keep_log && in_window(c))
-      model.slot_account(c, overdue_lag, slot_usable, slot_second_only, bank_sent);
+      model.slot_account(c, OVERDUE_LAG, slot_usable, slot_second_only, bank_sent);
   endfunction
 
   // the east tap is the cw lane's second, the west tap the ccw lane's
@@ -1261,7 +1261,6 @@ module porlock_ha_tb;
       default: home = wrap(1 + 10 * seed);
     endcase
     void'($value$plusargs("home=%d", home));
-    void'($value$plusargs("overdue_lag=%d", overdue_lag));
     cfg_stop = wrap(home + 3);
     void'($value$plusargs("trace_line=%h", trace_line));
     stop_id = 5'(home);

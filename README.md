@@ -32,7 +32,8 @@ Figures resting on the SRAMs' typical-only views are estimates. Placed timing is
 
 ## What is open
 
-* Workload throughput misses its goal: ordered 928 and beats out 912 per 1,000 cycles against 990. The banks fill to all 32 entries and replies leave later than the specification's pipeline would give.
+* Workload throughput misses its goal: ordered 928 and beats out 912 per 1,000 cycles against 990. Replies wait 50 to 62 cycles after their last train or beat, against about 37 for a home timed to the specification, so all 32 entries of each bank fill. The bank's output side (line reads behind incoming writes, a two-place output buffer, one held beat for both lanes) is the cause; a home timed to the specification with one held beat per bank still reaches only 966, so the interface needs a change too.
+* The protocol models found three faults in the specification (*Design review*, DR-20 to DR-22): an UPGRADE that lost its copy, a buffered RD_OWN that replies before its trains, and a retire during an open chain search. The RTL holds the third; the first two are not yet changed in the specification, RTL or bench.
 * The response trains of two homes can land in the same response slot. The home cannot prevent this alone; it needs a reservation rule for the whole ring (*Porlock-HA integration notes*, section Response-slot reservation).
 * Clock trees, routing, GDS, hand-off views, scan flush simulation, four-state reset simulation, flat timing, IR drop, idle power and a whole `signoff run` at both levels.
 * Coverage has not been measured and is not yet in CI.
