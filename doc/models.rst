@@ -156,7 +156,7 @@ Properties
 Sizes and results
 -----------------
 
-Runs were made on the project's build machine with 4 threads, shared with other work. The whole of ``make model``, with the runs of the next section, takes about 25 minutes.
+Runs were made on the project's build machine with 4 threads, shared with other work. The whole of ``make model``, with the runs of the next section, takes about 16 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -169,27 +169,27 @@ Runs were made on the project's build machine with 4 threads, shared with other 
    * - ``messages``
      - 2 stops, memory stop, 3 entries, one line, one beat, 2 values
      - 19,100,444
-     - 232 s
+     - 208 s
      - no error
    * - ``messages_three_stops``
      - 3 stops, memory stop, 2 entries, one line, one beat, 2 values
      - 11,888,140
-     - 252 s
+     - 213 s
      - no error
    * - ``bank_pipeline``
      - 2 entries, 2 beats, one line, all kinds, output stalls
      - 3,196,319
-     - 27 s
+     - 21 s
      - no error
    * - ``bank_two_lines``
      - 2 entries, 1 beat, two lines, all kinds, output stalls
      - 6,953,293
-     - 53 s
+     - 49 s
      - no error
    * - ``bank_chain``
      - 3 entries, 1 beat, one line, no UPGRADE, output stalls
      - 20,724,733
-     - 239 s
+     - 216 s
      - no error
 
 The full bank model (3 entries, 2 beats, all kinds) did not finish within 15 minutes, and two lines with 2 beats did not finish within 10 minutes, so the bank is run in three cut-down configurations. ``bank_pipeline`` covers the two beats of a line, the UPGRADE outcomes and the output stalls with two entries of one line. ``bank_two_lines`` adds a second line, so the CAM compare can miss, with one beat per line. ``bank_chain`` covers chains of three entries with one beat per line and without UPGRADE. No configuration has three entries together with two beats or with UPGRADE. The longest drain seen in ``bank_pipeline`` is 11 cycles (the run with a 10-cycle bound fails).
