@@ -37,7 +37,11 @@ if {$mode eq "shift"} {
 }
 
 # port environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the hand-off timing views are written without the driver, because
+# write_timing_model would count it into every arc and hide hold at the top
+if {![info exists ::views_without_driver]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

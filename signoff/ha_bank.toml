@@ -29,6 +29,13 @@ output_ns = [0.0, 0.761]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# the flow swaps flops for scan flops and stitches the chains after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement, so the synthesized netlist has none"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]

@@ -14,6 +14,13 @@ sdc = ["constraints/porlock_ha.sdc"]
 name = "shift"
 sdc = ["constraints/porlock_ha.sdc"]
 
+# the flow swaps flops for scan flops and stitches the chains after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement, so the synthesized netlist has none"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]

@@ -88,3 +88,30 @@ bank-early: $(BANK_PLACED)
 
 bank-clean:
 	rm -rf $(BANK_WORK)
+
+.PHONY: bank-route bank-final
+bank-route: bank-place
+	$(BANK_ORFS) route
+
+bank-final: bank-place
+	$(BANK_ORFS) finish
+
+# a clean build runs the whole bank flow once; later runs go through bank-final
+$(BANK_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory bank-final
+
+# hand-off views: LEF abstract, one Liberty per corner (each in a session of its own), netlist, SPEF
+BANK_VIEWS_DIR = $(BANK_WORK)/views
+.PHONY: bank-views
+bank-views: $(BANK_VIEWS_DIR)/ha_bank_slow.lib $(BANK_VIEWS_DIR)/ha_bank_fast.lib
+	cp $(BANK_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.spef $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS_DIR)/
+	cp $(ROOT)/constraints/ha_bank.sdc $(BANK_VIEWS_DIR)/
+
+$(BANK_VIEWS_DIR)/ha_bank_%.lib: $(BANK_RESULTS)/6_final.odb $(ROOT)/flow/ha_bank/views.tcl $(ROOT)/constraints/ha_bank.sdc
+	mkdir -p $(BANK_VIEWS_DIR)
+	$(BANK_ORFS) CORNERS=$* VIEWS_CORNER=$* VIEWS_DIR=$(BANK_VIEWS_DIR) \
+	    RUN_SCRIPT=$(ROOT)/flow/ha_bank/views.tcl RUN_LOG_NAME_STEM=views_$* run > $(BANK_WORK)/views_$*.log 2>&1 \
+	  || { tail -20 $(BANK_WORK)/views_$*.log; exit 1; }
+	test -s $@
+
+$(BANK_VIEWS_DIR)/ha_bank.lef: $(BANK_VIEWS_DIR)/ha_bank_slow.lib

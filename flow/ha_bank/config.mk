@@ -68,3 +68,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BANK_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(BANK_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
+
+# corners for repair: the stock flow repairs one corner unless given both lists,
+# and the SRAMs' typical-only views stand in at each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# flat timing reads hold inside a block 4 to 6 ps worse than the block alone
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

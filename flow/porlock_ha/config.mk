@@ -71,3 +71,20 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export SKIP_LAST_GASP = 1
+export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+# The tree starts at clk on the south edge and climbs the south channel. The builder reads each
+# bank's insertion delay from its Liberty view and balances the spine's registers against it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(ROOT)/flow/common/pre_cts.tcl
+export POST_CTS_TCL = $(ROOT)/flow/common/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+
+# routing: M7 crosses the banks, M8 and M9 carry the supply mesh only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# stream-out: the banks' own GDS, whose SRAMs are empty cells
+export ADDITIONAL_GDS = $(TOP_BANK_GDS)
+export GDS_ALLOW_EMPTY = fake.*

@@ -11,6 +11,7 @@ BANK_VIEWS ?= $(BUILD)/ha_bank/views
 TOP_BANK_LEF ?= $(BANK_VIEWS)/ha_bank.lef
 TOP_BANK_SLOW_LIB ?= $(BANK_VIEWS)/ha_bank_slow.lib
 TOP_BANK_FAST_LIB ?= $(BANK_VIEWS)/ha_bank_fast.lib
+TOP_BANK_GDS ?= $(BANK_VIEWS)/6_final.gds
 TOP_BANK_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_SLOW_LIB) $(TOP_BANK_FAST_LIB)
 
 # the platform's list is replaced on the command line; DFFHQx4 has no scan twin, and the ICGs
@@ -20,18 +21,21 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
     WORK_HOME=$(TOP_WORK) ROOT=$(ROOT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_ORFS_PLACED = $(TOP_ORFS) TOP_BANK_LEF=$(TOP_BANK_LEF) \
-    TOP_BANK_SLOW_LIB=$(TOP_BANK_SLOW_LIB) TOP_BANK_FAST_LIB=$(TOP_BANK_FAST_LIB)
+    TOP_BANK_SLOW_LIB=$(TOP_BANK_SLOW_LIB) TOP_BANK_FAST_LIB=$(TOP_BANK_FAST_LIB) TOP_BANK_GDS=$(TOP_BANK_GDS)
 
 TOP_SOURCES := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' $(ROOT)/designs/porlock_ha.json)
 TOP_FLOW_FILES := $(TOP_CONFIG) $(ROOT)/constraints/porlock_ha.sdc $(ROOT)/flow/porlock_ha/synth_blackbox.tcl
 TOP_SETTING = $(shell sed -n 's/^export $(1) = //p' $(TOP_CONFIG))
 
-.PHONY: top-synth top-floorplan top-place top-report top-ring-pins
+.PHONY: top-synth top-floorplan top-place top-report top-ring-pins top-cts top-route top-final
 
 top-synth: $(TOP_WORK)/synth.v
 top-floorplan: $(TOP_WORK)/floorplan.odb
 top-place: $(TOP_WORK)/place.odb
 top-report: $(TOP_WORK)/place_timing_func.rpt
+top-cts: $(TOP_WORK)/cts.odb
+top-route: $(TOP_WORK)/route.odb
+top-final: $(TOP_WORK)/final.odb
 top-ring-pins: $(ROOT)/scripts/ring_pin_order.txt
 
 $(TOP_WORK)/synth.v: $(addprefix $(ROOT)/,$(TOP_SOURCES)) $(wildcard $(ROOT)/rtl/models/*.sv) $(TOP_FLOW_FILES)
@@ -39,9 +43,6 @@ $(TOP_WORK)/synth.v: $(addprefix $(ROOT)/,$(TOP_SOURCES)) $(wildcard $(ROOT)/rtl
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 
-$(TOP_BANK_VIEWS):
-	@echo "missing bank view $@: build the bank's views, or give BANK_VIEWS"
-	@false
 
 # heights of the ring pins follow the bank's height and the spine's M6 straps
 $(ROOT)/scripts/ring_pin_order.txt: $(ROOT)/scripts/ring_pin_order.tcl $(TOP_BANK_LEF) $(TOP_CONFIG)
@@ -70,3 +71,16 @@ $(TOP_WORK)/place_timing_func.rpt: $(TOP_WORK)/place.odb $(ROOT)/flow/porlock_ha
 	    test -s $(TOP_WORK)/place_timing_$$mode.rpt || exit 1; \
 	done
 	test -s $(TOP_WORK)/bank_budgets.rpt
+
+$(TOP_WORK)/cts.odb: $(TOP_WORK)/place.odb $(addprefix $(ROOT)/flow/common/,pre_cts.tcl post_cts.tcl)
+	$(TOP_ORFS_PLACED) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+$(TOP_WORK)/route.odb: $(TOP_WORK)/cts.odb
+	$(TOP_ORFS_PLACED) do-route
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+$(TOP_WORK)/final.odb: $(TOP_WORK)/route.odb $(TOP_BANK_GDS) $(ROOT)/flow/porlock_ha/final_report.tcl
+	$(TOP_ORFS_PLACED) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+	cp $(TOP_RESULTS)/6_final.odb $@
