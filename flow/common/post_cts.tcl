@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+# the top's port registers need about 50 ps of hold each at FF, more buffers than the default share
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -55,6 +55,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # placement
+# repair aims 20% inside the slew and load limits: a fanout of 90 behind one
+# BUFx10 met them at global route and missed the slew by 50 ps once extracted
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export GPL_TIMING_DRIVEN = 1
 # the routability mode's estimate never settled at the pin edge (7 to 14 rounds,
 # 40 to 130 s), while a global route of its placement had no overflow either way

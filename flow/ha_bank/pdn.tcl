@@ -17,14 +17,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMs
-# M5 straps cross the macros' M4 supply bars and join the M6 straps above; the
-# narrow header SRAM gets them twice as often so that it has two pairs
+# M5 straps cross the macros' M4 supply bars and join the M6 straps above. The
+# header SRAM draws its current through 6 um bars, and with two pairs of straps
+# its far end dropped 1.25% at sign-off, so it gets a pair every 1.35 um.
 define_pdn_grid -name line_sram -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid line_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid line_sram -layers {M4 M5}
 add_pdn_connect -grid line_sram -layers {M5 M6}
 
 define_pdn_grid -name header_sram -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid header_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid header_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid header_sram -layers {M4 M5}
 add_pdn_connect -grid header_sram -layers {M5 M6}

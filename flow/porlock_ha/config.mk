@@ -64,6 +64,10 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
 # (12,800 um2). A target density of 0.45 lets them gather at their pins and taps and still leaves
 # room for repair.
 export PLACE_DENSITY = 0.45
+# repair aims 20% inside the slew and load limits: a fanout of 90 behind one
+# BUFx10 met them at global route and missed the slew by 50 ps once extracted
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
