@@ -271,9 +271,9 @@ Each bank holds ``ENTRIES`` entries (32). An entry is live from the cycle its re
 
 Arrival compare. A request reaching a bank is compared in that cycle with the line of every live entry. If one or more live entries have the same line, the request is linked behind the youngest of them, which is the last one of that line to arrive; the new request becomes the youngest. An entry that retires in the arrival cycle is not a match. Entries of one line thus form a chain in ordering order.
 
-Home-side work is the reply to the requester, the memory write of a write-back, and for an UPGRADE its completion. A linked entry does its home-side work only after its predecessor has retired, except for the buffered read below. Within a chain, entries retire in ordering order.
+Home-side work is the reply to the requester, the completion of an UPGRADE, and the memory write of a write-back or of an UPGRADE that takes an owner's line. A linked entry does its home-side work only after its predecessor has retired, except for the buffered read below. Within a chain, entries retire in ordering order.
 
-Outcome by kind, from the entry's two trains. "Owner named" means some field of either train is OWNER, except the requester's own field for a WR_BACK. "Requester's code" is the requester stop's field.
+Outcome by kind, from the entry's two trains. "Owner named" means some field of either train is OWNER, except the requester's own field for a WR_BACK. "Requester's code" is the requester stop's field. For an UPGRADE, a requester's code other than SHARED counts as NONE.
 
 .. list-table::
    :header-rows: 1
@@ -299,16 +299,20 @@ Outcome by kind, from the entry's two trains. "Owner named" means some field of 
      - DATA_OWN
      - memory's
    * - UPGRADE
-     - owner named
+     - requester's code SHARED, owner named
      - DATA_OWN
      - owner's
    * - UPGRADE
-     - no owner, requester's code SHARED
+     - requester's code SHARED, no owner named
      - COMPLETE
      - none
    * - UPGRADE
-     - no owner, requester's code NONE
-     - RETRY
+     - requester's code NONE, owner named
+     - RETRY, then MEM_WRITE of both beats to the memory stop
+     - owner's, to memory
+   * - UPGRADE
+     - requester's code NONE, no owner named
+     - RETRY (cancelled)
      - none
    * - WR_BACK
      - requester's code OWNER
@@ -319,9 +323,35 @@ Outcome by kind, from the entry's two trains. "Owner named" means some field of 
      - none (cancelled)
      - none
 
-A read (RD_SHARED or RD_OWN) that is linked behind a write-back takes the write-back's line in place of the beats above. The line is taken from the nearest older write-back of the chain that is reached from the read through RD_SHARED entries only. A chain step through RD_OWN or UPGRADE ends the search, because the new owner may already have written the line; the read then waits for its predecessor to retire and uses its own trains. A cancelled write-back holds no line, and reads that would take its line take that of its own nearest older write-back, or none.
+An UPGRADE whose requester answered NONE lost its copy before it was ordered. It always gets RETRY, so that the requester knows its outcome as soon as its own snoop has passed it (rule S7 of `Rules kept by the stops`_). When a train also names an owner, that owner has already given up the line to this entry, and the home writes the owner's two beats to the memory stop as it does for a write-back. The RETRY is sent once both trains are in and the predecessor has retired, and the MEM_WRITE follows it once both owner beats are buffered. The requester then sends RD_OWN.
 
-Buffered read. A read that takes a write-back's line replies as soon as both beats of that line are buffered in the bank, without waiting for the write-back to retire. Its reply therefore can leave before its predecessor retires.
+Chain search. A read (RD_SHARED or RD_OWN) can take a line that is buffered in the bank for memory in place of the beats of the outcome table. The line holders are write-backs and UPGRADEs. The search starts at the read's predecessor and steps to older entries of the chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry reached
+     - step
+   * - RD_SHARED
+     - passes on to its predecessor
+   * - RD_OWN
+     - ends the search, because the new owner may already have written the line
+   * - WR_BACK with both writer's beats buffered, or with requester's code OWNER
+     - holds the writer's line, which the read takes
+   * - WR_BACK with requester's code not OWNER
+     - cancelled, passes on to its predecessor
+   * - UPGRADE with requester's code SHARED
+     - ends the search
+   * - UPGRADE with requester's code NONE, owner named
+     - holds the owner's line, which the read takes
+   * - UPGRADE with requester's code NONE, no owner named
+     - cancelled, passes on to its predecessor
+   * - WR_BACK or UPGRADE not yet decided by the rows above
+     - open, and the read waits until it is decided
+
+A read whose search ends, or passes the oldest entry of the chain, takes no buffered line. It waits for its predecessor to retire and uses its own beats as in the outcome table. A writer sends its beats only after answering OWNER, so a write-back whose writer's beats are both buffered holds its line before its trains are in.
+
+Buffered read. A read that takes a line replies once both beats of that line are buffered, without waiting for the line holder or its own predecessor to retire. An RD_SHARED replies at once. An RD_OWN also waits until both of its own trains are in, because DATA_OWN grants a write and only the trains show that every other copy has been invalidated. The 9-cycle bound of the specification applies to the buffered RD_SHARED.
 
 An owner's beat replaces a memory beat of the same entry and beat number, and a memory beat never replaces an owner's. A write-back's beats are taken whenever they arrive, before or after its trains.
 
@@ -330,14 +360,14 @@ Retire. An entry retires when nothing more can arrive for its tag and its work i
 * both trains have arrived;
 * for a read, both memory beats have arrived (used or dropped);
 * where a train names an owner, both owner beats have arrived;
-* for a write-back that is not cancelled, both writer's beats have arrived and its last MEM_WRITE beat entered the lane output register at least 3 cycles earlier;
+* for an entry that writes memory (a write-back that is not cancelled, or an UPGRADE whose requester's code is NONE and whose trains name an owner), its last MEM_WRITE beat entered the lane output register at least 3 cycles earlier;
 * its reply, if any, has been sent in full;
-* no read still has to take its line;
+* no read that has not sent its reply can still reach it, which means that no such read takes its line, and that no such read's search rests on a younger write-back or UPGRADE of the chain that is still open and would pass the search on to it if cancelled;
 * its predecessor, if any, has retired.
 
 A bank retires at most one entry per cycle. Retire frees the entry, releases its successor and returns a credit to the sequencer. The entry can be ordered again two cycles after the retiring edge (credit return, at most 4 by the specification).
 
-Errors. A beat or train for a free entry is dropped and counted as stray. A beat of a kind that the entry does not expect (a memory beat for an UPGRADE or WR_BACK, a writer's beat for a read, a beat for a cancelled write-back), two OWNER codes in one entry's trains, and code 3 are counted as protocol errors; the beat is dropped and the entry goes on as if it had not arrived.
+Errors. A beat or train for a free entry is dropped and counted as stray. A beat of a kind that the entry does not expect (a memory beat for an UPGRADE or WR_BACK, a writer's beat for a read or an UPGRADE, a beat for a cancelled write-back), two OWNER codes in one entry's trains, and code 3 are counted as protocol errors; the beat is dropped and the entry goes on as if it had not arrived.
 
 Data paths and sharing
 ----------------------
@@ -430,6 +460,33 @@ Idle status
 
 ``pwr_idle`` is 1 when, for ``IDLE_DELAY`` consecutive cycles, no bank had a live entry or a transfer, both snoop queues were empty, no train was due and the configuration decoder was idle. It falls at the edge after the home takes a candidate or a beat. Pass-through traffic does not clear it.
 
+Rules kept by the stops
+-----------------------
+
+The outcomes above are correct only when every caching stop on the ring keeps the rules below, and the testbench's stop models keep them. A stop holds each line in one of four states: I (no copy), S (a shared copy), O (a modified copy that others may share) and M (the only copy, modified). The home's own core behaves as any other stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - behaviour
+   * - S1 requests
+     - A stop has at most one request outstanding for a line. It sends RD_SHARED or RD_OWN from I, UPGRADE from S or O, and WR_BACK from O or M. It may drop an S copy without a message. It gives up O or M only by WR_BACK or in answer to a snoop.
+   * - S2 logical state
+     - A stop answers each snoop from its logical state at that snoop's place in the ordering order. Until its own snoop has passed it, this is its present state. From its own snoop until its reply has arrived and every line it promised has been sent, it is the state that its own request and the later snoops will leave it in (S7).
+   * - S3 own snoop
+     - The requester of a read answers NONE. The requester of an UPGRADE answers SHARED while it still holds S or O, and NONE once it has lost its copy. A writer that still holds O or M answers OWNER, sends both WB_DATA beats and goes to I. A writer that has lost the line answers NONE and sends nothing.
+   * - S4 codes
+     - A stop in I answers NONE, in S answers SHARED, and in O or M answers OWNER. To another stop's SNP_WR_BACK a stop in O or M answers SHARED and keeps its line, because an owner beat for a write-back is a protocol error.
+   * - S5 state change
+     - SNP_SHARED moves M to O and leaves O, S and I as they are. SNP_OWN and SNP_UPGRADE move every state to I. Another stop's SNP_WR_BACK changes nothing. A stop that answers OWNER sends both OWNER_DATA beats with the snoop's home tag.
+   * - S6 promised lines
+     - A stop that answers OWNER from a future O or M records the snoop's home tag. After its own reply has arrived it may write the line, and it then sends the recorded lines in order, each with the state change of S5. It sends no new request while a line is still promised.
+   * - S7 future state
+     - RD_SHARED leaves S, RD_OWN leaves M and WR_BACK leaves I. UPGRADE leaves M when the stop answered its own snoop SHARED, and I (its reply is RETRY) when it answered NONE. A stop waiting for DATA_SHARED that sees a later SNP_OWN or SNP_UPGRADE uses the line for the access that waits for it and then drops it.
+
+No order is required of a stop between a snoop and a reply beat that leave the home in the same cycle. The memory stop reads the line when a read snoop reaches it, and may take a snoop and a MEM_WRITE beat that reach it in one slot in either order.
+
 Deadlock freedom
 ----------------
 
@@ -513,7 +570,7 @@ Bank pipeline
    :header-rows: 1
 
    * - cycle
-     - buffered read
+     - buffered RD_SHARED
      - credit return
    * - 0
      - ordered in the spine, snoops queued
@@ -537,4 +594,4 @@ Bank pipeline
      - beat 1 into the lane output register
      - 
 
-The buffered-read latency counts from the edge that loads the ordered request into the ring-stop input register to the edge that loads its last beat into the ring-stop output register: 7 cycles without contention, against 9. The credit return counts from the edge that clears the entry to the first edge that can load a request for it into the sequencer's output: 2 cycles, against 4.
+The latency of a buffered RD_SHARED counts from the edge that loads the ordered request into the ring-stop input register to the edge that loads its last beat into the ring-stop output register: 7 cycles without contention, against 9. The credit return counts from the edge that clears the entry to the first edge that can load a request for it into the sequencer's output: 2 cycles, against 4.

@@ -20,36 +20,22 @@ A line is one beat with one of two values. A write in a modified copy changes th
 Home rules
 ~~~~~~~~~~
 
-The home follows the Tracker banks section of the interface specification, with the three changes proposed under `Findings`_. The chain search, the buffered read, the owner beat replacing a memory beat, the cancelled write-back and the retire conditions are as specified.
+The home follows the Tracker banks section of the interface specification, which contains the three changes of `Findings`_. The chain search, the buffered read, the owner beat replacing a memory beat, the cancelled write-back and the retire conditions are as specified.
 
 Stop rules
 ~~~~~~~~~~
 
-The specification leaves the cache side open. The model uses the following rules, the simplest found with which the model passes.
+The model's stops keep rules S1 to S7 of *Porlock-HA interface*, section Rules kept by the stops, which were the simplest rules found with which the model passes. The model adds one rule of its own.
 
 .. list-table::
    :header-rows: 1
 
    * - rule
      - behaviour
-   * - S1 requests
-     - A stop has at most one request outstanding for a line. It sends RD_SHARED or RD_OWN from I, UPGRADE from S or O, and WR_BACK from O or M. It may drop an S copy without a message, and gives up O or M only through WR_BACK or a snoop.
-   * - S2 logical state
-     - A stop answers every snoop from its logical state at that snoop's place in the order. Until its own snoop has passed it, that is its present state. From its own snoop until its reply has arrived and every promised line has been sent, it is the state its request and the later snoops will leave it in.
-   * - S3 own snoop
-     - The requester of a read answers NONE. The requester of an UPGRADE answers SHARED while it still holds S or O, and NONE once it has lost the copy. A writer answers OWNER and sends both WB_DATA beats while it holds O or M, and goes to I. A writer that has lost the line answers NONE and sends nothing.
-   * - S4 codes
-     - I answers NONE, S answers SHARED, O and M answer OWNER. A stop never answers OWNER to another stop's SNP_WR_BACK. It answers SHARED and keeps its line, because an owner beat for a write-back is a protocol error.
-   * - S5 state change
-     - SNP_SHARED moves M to O and leaves O, S and I. SNP_OWN and SNP_UPGRADE move every state to I. SNP_WR_BACK of another stop changes nothing. An owner that answers OWNER sends both OWNER_DATA beats with the entry's tag.
-   * - S6 promised lines
-     - A stop that answers OWNER from a future O or M records the snoop's entry. After its reply has arrived it may write, and then sends the recorded lines in order, each with the state change of S5. It sends no new request while a line is still promised.
-   * - S7 future state
-     - RD_SHARED leaves S, RD_OWN leaves M, WR_BACK leaves I. UPGRADE leaves M when the stop answered its own snoop SHARED, and I (RETRY) when it answered NONE. A stop waiting for DATA_SHARED that sees a later SNP_OWN or SNP_UPGRADE uses the line for the access that waits for it and then drops it.
    * - S8 slot order
      - The model lets a reply beat and a snoop that enter the lane output register in the same cycle reach the stop in either order, so no order within one slot is required of a stop.
 
-Rule S7 for an UPGRADE that lost its copy holds only with the first proposed change. With the outcome table as written, the stop cannot know its outcome when a later snoop passes it (finding F1).
+Rule S7 for an UPGRADE that lost its copy holds only with the outcome of finding F1. With the outcome table as first written, the stop cannot know its outcome when a later snoop passes it.
 
 Properties
 ~~~~~~~~~~
@@ -208,21 +194,21 @@ Answering NONE (run ``as_written_stale_upgrade``): B holds the line shared. RD_O
 
 Answering OWNER (run ``as_written_stale_upgrade_owner``): B holds the line shared and its UPGRADE is on the ring. RD_OWN from A is ordered and invalidates B. A gets the line, sends WR_BACK, which is ordered, and then RD_SHARED. B's UPGRADE is ordered between the two, so no owner is named and B gets RETRY. B has promised its line to A's read, and A's read waits for owner beats that never come (deadlock).
 
-Change: an UPGRADE whose requester's code is NONE always completes with RETRY. When a train names an owner, the owner has already given up the line, so the home writes the owner's two beats to the memory stop as it does for a write-back, and holds the entry for the 3 cycles that a write-back holds. For the chain search such an entry is a write-back: it holds the owner's line when an owner is named and is cancelled otherwise. The requester then knows its outcome at its own snoop (rule S7). The review case of two upgrades a cycle apart (DR-3) still completes correctly: the second requester gets RETRY, the first one's written line goes to memory, and the second requester's RD_OWN returns it.
+Change: an UPGRADE whose requester's code is NONE always completes with RETRY. When a train names an owner, the owner has already given up the line, so the home writes the owner's two beats to the memory stop as it does for a write-back, and holds the entry for the 3 cycles that a write-back holds. For the chain search such an entry is a write-back: it holds the owner's line when an owner is named and is cancelled otherwise. The requester then knows its outcome at its own snoop (rule S7). The review case of two upgrades a cycle apart (DR-3) still completes correctly: the second requester gets RETRY, the first one's written line goes to memory, and the second requester's RD_OWN returns it. The outcome table and the chain search of the interface specification now state this change.
 
 F2 A buffered RD_OWN must wait for its trains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run ``as_written_buffered_own``: B writes the line back, RD_SHARED from A is ordered next and takes the write-back's line, and RD_OWN from B is ordered after it. B's RD_OWN finds the write-back through A's read and replies at once with DATA_OWN. B is then a writer while A, which has not yet seen B's snoop, still holds its S copy.
 
-Change: an RD_OWN that takes a buffered line replies only after both of its trains are in. The DATA_OWN grants a write, and only the trains show that every other copy has been invalidated. The 9-cycle bound of the buffered read applies to RD_SHARED.
+Change: an RD_OWN that takes a buffered line replies only after both of its trains are in. The DATA_OWN grants a write, and only the trains show that every other copy has been invalidated. The 9-cycle bound of the buffered read applies to RD_SHARED. The buffered read of the interface specification now states this.
 
 F3 A line source must outlive a search that has not ended
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run ``as_written_open_search``: entry W holds a line for memory, a write-back C behind it has not yet got its trains, and RD_SHARED R behind C. R's search rests on C, so no read "still has to take" W's line, and W retires. C then turns out cancelled, R's search passes it and finds no line, and R returns memory's beats, which were read before W's memory write arrived.
 
-Change: an entry does not retire while a read that has not sent its reply can still reach it, that is while the read's search rests on it or on a younger write-back or UPGRADE whose outcome is still open. In the bank this is rule B3.
+Change: an entry does not retire while a read that has not sent its reply can still reach it, that is while the read's search rests on it or on a younger write-back or UPGRADE whose outcome is still open. In the bank this is rule B3. The retire conditions of the interface specification now state it.
 
 F4 The write-back hold of 3 cycles has no spare cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
