@@ -367,7 +367,7 @@ Retire. An entry retires when nothing more can arrive for its tag and its work i
 
 A bank retires at most one entry per cycle. Retire frees the entry, releases its successor and returns a credit to the sequencer. The entry can be ordered again two cycles after the retiring edge (credit return, at most 4 by the specification).
 
-Errors. A beat or train for a free entry is dropped and counted as stray. A beat of a kind that the entry does not expect (a memory beat for an UPGRADE or WR_BACK, a writer's beat for a read or an UPGRADE, a beat for a cancelled write-back), two OWNER codes in one entry's trains, and code 3 are counted as protocol errors; the beat is dropped and the entry goes on as if it had not arrived.
+Errors. A beat or train for a free entry is dropped and counted as stray. A beat of a kind that the entry does not expect (a memory beat for an UPGRADE or WR_BACK, a writer's beat for a read or an UPGRADE, a beat for a cancelled write-back, an owner's beat for a cancelled UPGRADE), two OWNER codes in one entry's trains, and code 3 are counted as protocol errors; the beat is dropped and the entry goes on as if it had not arrived.
 
 Data paths and sharing
 ----------------------

@@ -13,8 +13,10 @@ module bank_chain #(
     input  logic [ENTRIES-1:0]      read_shared,
     input  logic [ENTRIES-1:0]      read,
     input  logic [ENTRIES-1:0]      write_back,
+    input  logic [ENTRIES-1:0]      upgrade,
     input  logic [ENTRIES-1:0]      determined,
     input  logic [ENTRIES-1:0]      cancelled,
+    input  logic [ENTRIES-1:0]      closed,
     input  logic [ENTRIES-1:0]      sent,
     input  logic [ENTRIES-1:0]      line_ready,
     input  logic                    fire_valid,
@@ -49,14 +51,16 @@ module bank_chain #(
     logic       payload_valid;
     logic [4:0] payload_entry;
 
-    // line offered to a successor
+    // line offered to a successor, by a write-back or UPGRADE that holds or may hold one
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
+            logic holder;
             logic offer_pass;
 
             retiring_source[i] = fire_valid && source[i] == fire_entry;
-            offer_self[i] = write_back[i] && !cancelled[i];
-            offer_pass = read_shared[i] || (write_back[i] && cancelled[i]);
+            holder = write_back[i] || upgrade[i];
+            offer_self[i] = holder && !cancelled[i] && !closed[i];
+            offer_pass = read_shared[i] || (holder && cancelled[i]);
             offer_valid[i] = offer_self[i] || (offer_pass && forward[i] && !retiring_source[i]);
             offer_entry[i] = offer_self[i] ? 5'(i) : source[i];
             offer_ready[i] = offer_self[i] ? line_ready[i] : source_ready[i];
@@ -81,7 +85,7 @@ module bank_chain #(
         end
     end
 
-    assign hit = arrive_valid && !arrive_kind[1] && selected_ready && !cancel_pending;
+    assign hit = arrive_valid && arrive_kind == 2'd0 && selected_ready && !cancel_pending;
     assign hit_source = selected_entry;
 
     // readiness of each entry's source line, one cycle late
@@ -104,10 +108,10 @@ module bank_chain #(
         return request & ~below;
     endfunction
 
-    // redirect after a cancelled write-back
+    // redirect after a cancelled write-back or UPGRADE, and clear the sources of a granted UPGRADE
     always_comb begin
         for (int i = 0; i < ENTRIES; i++)
-            pending[i] = live[i] && cancelled[i] && !redirected[i];
+            pending[i] = live[i] && (cancelled[i] || closed[i]) && !redirected[i];
         cancel_pending = |pending;
 
         first_pending = lowest(pending);
@@ -121,7 +125,7 @@ module bank_chain #(
         payload_entry = '0;
         for (int i = 0; i < ENTRIES; i++) begin
             if (redirect_entry == 5'(i)) begin
-                payload_valid = forward[i] && !retiring_source[i];
+                payload_valid = forward[i] && !retiring_source[i] && !closed[i];
                 payload_entry = source[i];
             end
         end
@@ -157,7 +161,7 @@ module bank_chain #(
             for (int i = 0; i < ENTRIES; i++) begin
                 if (arrive[i]) begin
                     has_predecessor[i] <= linked;
-                    forward[i] <= arrive_kind != 2'd2 && selected_valid;
+                    forward[i] <= selected_valid;
                     source_ready[i] <= 1'b0;
                     redirected[i] <= 1'b0;
                 end
@@ -188,14 +192,14 @@ module bank_chain #(
         end
     end
 
-    // a write-back stays while a read may still take its line
+    // a line holder stays while a read may still take its line
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
             logic reader;
             logic holder;
 
             reader = read[i] && !sent[i];
-            holder = write_back[i] && (!determined[i] || (cancelled[i] && !redirected[i]));
+            holder = (write_back[i] || upgrade[i]) && (!determined[i] || (cancelled[i] && !redirected[i]));
             need[i] = live[i] && forward[i] && (reader || holder) && source[i] == pick_entry;
         end
         need_hit = |need;

@@ -40,7 +40,6 @@ module bank_data #(
 
     localparam logic [2:0] MEM_WRITE = 3'd3;
     localparam logic [2:0] DATA_SHARED = 3'd4;
-    localparam logic [2:0] DATA_OWN = 3'd5;
 
     typedef struct packed {
         logic [4:0] dest;
@@ -137,12 +136,12 @@ module bank_data #(
         end
     end
 
-    // an arriving read has the first claim on a free slot
+    // an arriving RD_SHARED has the first claim on a free slot
     logic arrival_read;
     logic fast_load;
     logic slow_load;
 
-    assign arrival_read = arrive_valid && !arrive_kind[1];
+    assign arrival_read = arrive_valid && arrive_kind == 2'd0;
     assign fast_load = arrival_read && slot_free;
     assign slow_load = slot_free && !arrival_read && pick_valid;
     assign pick_advance = !pick_valid || slow_load;
@@ -189,7 +188,7 @@ module bank_data #(
         if (fast_load) begin
             slot_entry <= arrive_entry;
             slot_source <= hit_source;
-            slot_kind <= arrive_kind[0] ? DATA_OWN : DATA_SHARED;
+            slot_kind <= DATA_SHARED;
             slot_beat <= 1'b0;
         end
         else if (slow_load) begin

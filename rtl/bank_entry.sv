@@ -27,7 +27,9 @@ module bank_entry #(
     output logic [ENTRIES-1:0]      read_shared,
     output logic [ENTRIES-1:0]      read,
     output logic [ENTRIES-1:0]      write_back,
+    output logic [ENTRIES-1:0]      upgrade,
     output logic [ENTRIES-1:0]      cancelled,
+    output logic [ENTRIES-1:0]      closed,
     output logic [ENTRIES-1:0]      line_ready,
     output logic [ENTRIES-1:0]      sent,
     output logic [ENTRIES-1:0]      want,
@@ -51,7 +53,8 @@ module bank_entry #(
 
     logic [1:0]              kind [ENTRIES];
     logic [ENTRIES-1:0]      started;
-    logic [ENTRIES-1:0]      upgrade;
+    logic [ENTRIES-1:0]      retried;
+    logic [ENTRIES-1:0]      memory_upgrade;
 
     // memory beats of a read, writer beats of a write-back
     logic [1:0]              line_beats [ENTRIES];
@@ -114,6 +117,7 @@ module bank_entry #(
         if (reset) begin
             live <= '0;
             started <= '0;
+            retried <= '0;
             sent <= '0;
             for (int i = 0; i < ENTRIES; i++) begin
                 line_beats[i] <= '0;
@@ -127,6 +131,7 @@ module bank_entry #(
                     line_beats[i] <= '0;
                     owner_beats[i] <= '0;
                     started[i] <= 1'b0;
+                    retried[i] <= 1'b0;
                     sent[i] <= 1'b0;
                 end
                 else begin
@@ -140,8 +145,15 @@ module bank_entry #(
                     end
                     if (first_issue && slot_entry == 5'(i))
                         started[i] <= 1'b1;
-                    if (sent_valid && sent_entry == 5'(i))
-                        sent[i] <= 1'b1;
+                    if (sent_valid && sent_entry == 5'(i)) begin
+                        if (memory_upgrade[i] && !retried[i]) begin
+                            retried[i] <= 1'b1;
+                            started[i] <= 1'b0;
+                        end
+                        else begin
+                            sent[i] <= 1'b1;
+                        end
+                    end
                 end
             end
         end
@@ -159,24 +171,30 @@ module bank_entry #(
             read[i] = !kind[i][1];
             upgrade[i] = kind[i] == 2'd2;
             write_back[i] = kind[i] == 2'd3;
-            cancelled[i] = write_back[i] && determined[i] && requester_code[i] != 2'd2;
-            line_ready[i] = live[i] && write_back[i] && !cancelled[i] && &line_beats[i];
+            closed[i] = upgrade[i] && determined[i] && requester_code[i] == 2'd1;
+            memory_upgrade[i] = upgrade[i] && determined[i] && requester_code[i] != 2'd1 && owner_named[i];
+            cancelled[i] = determined[i] && ((write_back[i] && requester_code[i] != 2'd2) || (upgrade[i] && requester_code[i] != 2'd1 && !owner_named[i]));
+            line_ready[i] = live[i] && ((write_back[i] && !cancelled[i] && &line_beats[i]) || (memory_upgrade[i] && &owner_beats[i]));
 
             released = !has_predecessor[i] && determined[i];
             own_data = owner_named[i] ? &owner_beats[i] : &line_beats[i];
 
+            // a buffered RD_OWN grants a write, so it also waits for its own trains
             if (read[i]) begin
-                ready = forward[i] ? source_ready[i] : released && own_data;
+                ready = forward[i] ? source_ready[i] && (read_shared[i] || determined[i]) : released && own_data;
                 work_kind[i] = read_shared[i] ? DATA_SHARED : DATA_OWN;
             end
-            else if (upgrade[i]) begin
+            else if (closed[i]) begin
                 ready = released && (!owner_named[i] || &owner_beats[i]);
-                if (owner_named[i])
-                    work_kind[i] = DATA_OWN;
-                else if (requester_code[i] == 2'd1)
-                    work_kind[i] = COMPLETE;
-                else
-                    work_kind[i] = RETRY;
+                work_kind[i] = owner_named[i] ? DATA_OWN : COMPLETE;
+            end
+            else if (upgrade[i] && !retried[i]) begin
+                ready = released;
+                work_kind[i] = RETRY;
+            end
+            else if (upgrade[i]) begin
+                ready = released && &owner_beats[i];
+                work_kind[i] = MEM_WRITE;
             end
             else begin
                 ready = released && !cancelled[i] && &line_beats[i];
@@ -186,7 +204,12 @@ module bank_entry #(
             work_source[i] = read[i] && forward[i] ? source[i] : 5'(i);
             want[i] = live[i] && !started[i] && !(slot_valid && slot_entry == 5'(i)) && ready;
 
-            finished = write_back[i] && cancelled[i] ? redirected[i] : sent[i];
+            if (write_back[i] && cancelled[i])
+                finished = redirected[i];
+            else if (cancelled[i] || closed[i])
+                finished = sent[i] && redirected[i];
+            else
+                finished = sent[i];
             retire_ready[i] = live[i] && released && (!read[i] || &line_beats[i]) && (!owner_named[i] || &owner_beats[i]) && finished;
         end
     end

@@ -109,7 +109,9 @@ module ha_bank #(
     logic [ENTRIES-1:0]      read_shared;
     logic [ENTRIES-1:0]      read;
     logic [ENTRIES-1:0]      write_back;
+    logic [ENTRIES-1:0]      upgrade;
     logic [ENTRIES-1:0]      cancelled;
+    logic [ENTRIES-1:0]      closed;
     logic [ENTRIES-1:0]      line_ready;
     logic [ENTRIES-1:0]      sent;
     logic [ENTRIES-1:0]      want;
@@ -189,8 +191,10 @@ module ha_bank #(
         .read_shared    (read_shared),
         .read           (read),
         .write_back     (write_back),
+        .upgrade        (upgrade),
         .determined     (determined),
         .cancelled      (cancelled),
+        .closed         (closed),
         .sent           (sent),
         .line_ready     (line_ready),
         .fire_valid     (fire_valid),
@@ -256,7 +260,9 @@ module ha_bank #(
         .read_shared    (read_shared),
         .read           (read),
         .write_back     (write_back),
+        .upgrade        (upgrade),
         .cancelled      (cancelled),
+        .closed         (closed),
         .line_ready     (line_ready),
         .sent           (sent),
         .want           (want),
