@@ -110,15 +110,15 @@ The plan was worked through concrete cases before design work began, and it was 
    * - DR-20
      - Found by the message model (*Protocol models*, finding F1). A stop whose UPGRADE lost its copy before ordering cannot tell, when a later snoop passes it before its reply, whether the outcome will be DATA_OWN or RETRY. Answering NONE lets a later read return memory's old line; answering OWNER deadlocks a later read when the outcome is RETRY.
      - high
-     - Open. Proposed: an UPGRADE whose requester's code is NONE always completes with RETRY, and when a train names an owner the home writes the owner's beats to memory like a write-back. The specification, RTL and bench still follow the outcome table as first written.
-     - message model runs ``as_written_stale_upgrade`` and ``as_written_stale_upgrade_owner``
+     - An UPGRADE whose requester's code is NONE always completes with RETRY. When a train names an owner, the home then sends the owner's two beats to the memory stop as MEM_WRITE and holds the entry 3 cycles, as for a write-back. For the chain search such an UPGRADE holds the owner's line, or is cancelled when no owner is named. The specification and the bank RTL follow this.
+     - message model runs ``as_written_stale_upgrade`` and ``as_written_stale_upgrade_owner``, bench directed test (to be added)
    * - DR-21
      - Found by the message model (F2). An RD_OWN that takes a write-back's buffered line replies with DATA_OWN before its trains show that every shared copy is invalidated, so a reader still holds a copy while the new owner writes.
      - high
-     - Open. Proposed: a buffered RD_OWN replies only after both trains are in; the 9-cycle bound applies to RD_SHARED.
-     - message model run ``as_written_buffered_own``
+     - A buffered RD_OWN replies only after both of its own trains are in, and the 9-cycle bound applies to the buffered RD_SHARED. The specification and the bank RTL follow this.
+     - message model run ``as_written_buffered_own``, bench directed test (to be added)
    * - DR-22
      - Found by the message model (F3). A write-back retires while a read's chain search rests on a younger write-back whose outcome is still open; that one is then cancelled, the read finds no line and returns memory's beats from before the memory write.
      - high
-     - The bank RTL already holds such a write-back (a retire waits while a younger write-back on the read's RD_SHARED path is undecided). The specification's retire list does not state it yet.
-     - message model run ``as_written_open_search``; a bench test is still to be written
+     - An entry does not retire while a read that has not sent its reply can still reach it, which includes a search resting on a younger write-back or UPGRADE whose outcome is open. The specification's retire list states this. The bank RTL held it for write-backs and now holds it for UPGRADEs, which became line holders with DR-20.
+     - message model run ``as_written_open_search``, bank model run ``bank_open_search``, bench directed test (to be added)
