@@ -65,20 +65,21 @@ module bank_data #(
     logic       inflight_last;
 
     beat_header_t out_header;
-    beat_header_t skid_header;
+    beat_header_t skid_header [2];
     beat_header_t incoming_header;
-    logic         skid_valid;
-    logic [255:0] skid_data;
+    logic [1:0]   skid_count;
+    logic [255:0] skid_data [2];
     logic [255:0] incoming_data;
     logic [255:0] line_data;
     logic [45:0]  header_data;
 
-    // issue one beat when the line sram is free and the buffer has room
+    // issue one beat when the buffer has room and, for a line read, the line sram is free.
+    // room counts the beat in flight but not a pop in this cycle, because xdout_ready arrives late.
     logic room;
     logic issue;
 
-    assign room = !skid_valid && !(xdout_valid && inflight_valid);
-    assign issue = slot_valid && !beat_valid && room;
+    assign room = skid_count == 2'd0 || (skid_count == 2'd1 && !inflight_valid);
+    assign issue = slot_valid && (slot_zero || !beat_valid) && room;
     assign slot_zero = slot_kind[2] && slot_kind[1];
     assign slot_last = slot_beat || slot_zero;
     assign slot_free = !slot_valid || (issue && slot_last);
@@ -252,28 +253,32 @@ module bank_data #(
         incoming_data = inflight_kind[2] && inflight_kind[1] ? '0 : line_data;
     end
 
-    // output register and skid, ready only enables the output register
+    // output register and a two-place skid, ready only enables the output register
     logic         pop;
     logic         advance;
     logic         load;
+    logic         shift;
+    logic         push;
     beat_header_t next_header;
     logic [255:0] next_data;
 
     assign pop = xdout_valid && xdout_ready;
     assign advance = !xdout_valid || pop;
-    assign load = advance && (skid_valid || inflight_valid);
-    assign next_header = skid_valid ? skid_header : incoming_header;
-    assign next_data = skid_valid ? skid_data : incoming_data;
+    assign load = advance && (skid_count != 2'd0 || inflight_valid);
+    assign shift = advance && skid_count != 2'd0;
+    assign push = inflight_valid && !(advance && skid_count == 2'd0);
+    assign next_header = skid_count != 2'd0 ? skid_header[0] : incoming_header;
+    assign next_data = skid_count != 2'd0 ? skid_data[0] : incoming_data;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             xdout_valid <= 1'b0;
-            skid_valid <= 1'b0;
+            skid_count <= '0;
             out_header <= '0;
         end
         else begin
             xdout_valid <= !advance || load;
-            skid_valid <= xdout_valid && (pop ? skid_valid && inflight_valid : skid_valid || inflight_valid);
+            skid_count <= skid_count - 2'(shift) + 2'(push);
             if (load)
                 out_header <= next_header;
         end
@@ -282,9 +287,17 @@ module bank_data #(
     always_ff @(posedge clk) begin
         if (load)
             xdout_data <= next_data;
-        if (inflight_valid && xdout_valid) begin
-            skid_header <= incoming_header;
-            skid_data <= incoming_data;
+        if (shift) begin
+            skid_header[0] <= skid_count == 2'd2 || !push ? skid_header[1] : incoming_header;
+            skid_data[0] <= skid_count == 2'd2 || !push ? skid_data[1] : incoming_data;
+        end
+        else if (push && skid_count == 2'd0) begin
+            skid_header[0] <= incoming_header;
+            skid_data[0] <= incoming_data;
+        end
+        if (push && skid_count == (shift ? 2'd2 : 2'd1)) begin
+            skid_header[1] <= incoming_header;
+            skid_data[1] <= incoming_data;
         end
     end
 
