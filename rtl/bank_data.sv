@@ -108,16 +108,39 @@ module bank_data #(
         return request & ~below;
     endfunction
 
-    // round robin from the entry after the last one served
+    // direction of each entry's reply, and the lane that refused the last beat
+    logic [ENTRIES-1:0] reply_direction;
+    logic               stalled_valid;
+    logic               stalled_direction;
+
+    always_ff @(posedge clk) begin
+        if (arrive_valid)
+            reply_direction[arrive_entry] <= arrive_direction;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            stalled_valid <= 1'b0;
+        else
+            stalled_valid <= xdout_valid && !xdout_ready;
+        stalled_direction <= out_header.direction;
+    end
+
+    // round robin from the entry after the last one served, preferring the other direction while a lane refuses
     always_comb begin
         logic [ENTRIES-1:0] upper;
+        logic [ENTRIES-1:0] other;
+        logic [ENTRIES-1:0] pool;
 
         for (int i = 0; i < ENTRIES; i++)
             held[i] = pick_valid && pick_entry == 5'(i);
         eligible = work_request & ~held;
         for (int i = 0; i < ENTRIES; i++)
-            upper[i] = eligible[i] && 5'(i) > last_pick;
-        pick = lowest((|upper) ? upper : eligible);
+            other[i] = eligible[i] && (work_kind[i] == MEM_WRITE ? memory_direction : reply_direction[i]) != stalled_direction;
+        pool = stalled_valid && |other ? other : eligible;
+        for (int i = 0; i < ENTRIES; i++)
+            upper[i] = pool[i] && 5'(i) > last_pick;
+        pick = lowest((|upper) ? upper : pool);
 
         next_entry = '0;
         for (int i = 0; i < ENTRIES; i++) begin
@@ -270,6 +293,20 @@ module bank_data #(
     assign next_header = skid_count != 2'd0 ? skid_header[0] : incoming_header;
     assign next_data = skid_count != 2'd0 ? skid_data[0] : incoming_data;
 
+    // a beat the lane did not take makes way for the oldest buffered beat of the other direction.
+    // a held beat for a busy lane would otherwise block the other lane's free slots.
+    logic         other_first;
+    logic         other_second;
+    logic         swap;
+    beat_header_t other_header;
+    logic [255:0] other_data;
+
+    assign other_first = skid_count != 2'd0 && skid_header[0].direction != out_header.direction;
+    assign other_second = skid_count == 2'd2 && !other_first && skid_header[1].direction != out_header.direction;
+    assign other_header = other_first ? skid_header[0] : skid_header[1];
+    assign other_data = other_first ? skid_data[0] : skid_data[1];
+    assign swap = !advance && (other_first || other_second);
+
     always_ff @(posedge clk) begin
         if (reset) begin
             xdout_valid <= 1'b0;
@@ -281,12 +318,16 @@ module bank_data #(
             skid_count <= skid_count - 2'(shift) + 2'(push);
             if (load)
                 out_header <= next_header;
+            else if (swap)
+                out_header <= other_header;
         end
     end
 
     always_ff @(posedge clk) begin
         if (load)
             xdout_data <= next_data;
+        else if (swap)
+            xdout_data <= other_data;
         if (shift) begin
             skid_header[0] <= skid_count == 2'd2 || !push ? skid_header[1] : incoming_header;
             skid_data[0] <= skid_count == 2'd2 || !push ? skid_data[1] : incoming_data;
@@ -298,6 +339,14 @@ module bank_data #(
         if (push && skid_count == (shift ? 2'd2 : 2'd1)) begin
             skid_header[1] <= incoming_header;
             skid_data[1] <= incoming_data;
+        end
+        if (swap) begin
+            skid_header[0] <= out_header;
+            skid_data[0] <= xdout_data;
+        end
+        if (swap && other_second) begin
+            skid_header[1] <= skid_header[0];
+            skid_data[1] <= skid_data[0];
         end
     end
 
