@@ -40,7 +40,6 @@ module bank_data #(
 
     localparam logic [2:0] MEM_WRITE = 3'd3;
     localparam logic [2:0] DATA_SHARED = 3'd4;
-    localparam logic [2:0] DATA_OWN = 3'd5;
 
     typedef struct packed {
         logic [4:0] dest;
@@ -66,20 +65,21 @@ module bank_data #(
     logic       inflight_last;
 
     beat_header_t out_header;
-    beat_header_t skid_header;
+    beat_header_t skid_header [2];
     beat_header_t incoming_header;
-    logic         skid_valid;
-    logic [255:0] skid_data;
+    logic [1:0]   skid_count;
+    logic [255:0] skid_data [2];
     logic [255:0] incoming_data;
     logic [255:0] line_data;
     logic [45:0]  header_data;
 
-    // issue one beat when the line sram is free and the buffer has room
+    // issue one beat when the buffer has room and, for a line read, the line sram is free.
+    // room counts the beat in flight but not a pop in this cycle, because xdout_ready arrives late.
     logic room;
     logic issue;
 
-    assign room = !skid_valid && !(xdout_valid && inflight_valid);
-    assign issue = slot_valid && !beat_valid && room;
+    assign room = skid_count == 2'd0 || (skid_count == 2'd1 && !inflight_valid);
+    assign issue = slot_valid && (slot_zero || !beat_valid) && room;
     assign slot_zero = slot_kind[2] && slot_kind[1];
     assign slot_last = slot_beat || slot_zero;
     assign slot_free = !slot_valid || (issue && slot_last);
@@ -108,16 +108,39 @@ module bank_data #(
         return request & ~below;
     endfunction
 
-    // round robin from the entry after the last one served
+    // direction of each entry's reply, and the lane that refused the last beat
+    logic [ENTRIES-1:0] reply_direction;
+    logic               stalled_valid;
+    logic               stalled_direction;
+
+    always_ff @(posedge clk) begin
+        if (arrive_valid)
+            reply_direction[arrive_entry] <= arrive_direction;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            stalled_valid <= 1'b0;
+        else
+            stalled_valid <= xdout_valid && !xdout_ready;
+        stalled_direction <= out_header.direction;
+    end
+
+    // round robin from the entry after the last one served, preferring the other direction while a lane refuses
     always_comb begin
         logic [ENTRIES-1:0] upper;
+        logic [ENTRIES-1:0] other;
+        logic [ENTRIES-1:0] pool;
 
         for (int i = 0; i < ENTRIES; i++)
             held[i] = pick_valid && pick_entry == 5'(i);
         eligible = work_request & ~held;
         for (int i = 0; i < ENTRIES; i++)
-            upper[i] = eligible[i] && 5'(i) > last_pick;
-        pick = lowest((|upper) ? upper : eligible);
+            other[i] = eligible[i] && (work_kind[i] == MEM_WRITE ? memory_direction : reply_direction[i]) != stalled_direction;
+        pool = stalled_valid && |other ? other : eligible;
+        for (int i = 0; i < ENTRIES; i++)
+            upper[i] = pool[i] && 5'(i) > last_pick;
+        pick = lowest((|upper) ? upper : pool);
 
         next_entry = '0;
         for (int i = 0; i < ENTRIES; i++) begin
@@ -137,12 +160,12 @@ module bank_data #(
         end
     end
 
-    // an arriving read has the first claim on a free slot
+    // an arriving RD_SHARED has the first claim on a free slot
     logic arrival_read;
     logic fast_load;
     logic slow_load;
 
-    assign arrival_read = arrive_valid && !arrive_kind[1];
+    assign arrival_read = arrive_valid && arrive_kind == 2'd0;
     assign fast_load = arrival_read && slot_free;
     assign slow_load = slot_free && !arrival_read && pick_valid;
     assign pick_advance = !pick_valid || slow_load;
@@ -189,7 +212,7 @@ module bank_data #(
         if (fast_load) begin
             slot_entry <= arrive_entry;
             slot_source <= hit_source;
-            slot_kind <= arrive_kind[0] ? DATA_OWN : DATA_SHARED;
+            slot_kind <= DATA_SHARED;
             slot_beat <= 1'b0;
         end
         else if (slow_load) begin
@@ -253,39 +276,77 @@ module bank_data #(
         incoming_data = inflight_kind[2] && inflight_kind[1] ? '0 : line_data;
     end
 
-    // output register and skid, ready only enables the output register
+    // output register and a two-place skid, ready only enables the output register
     logic         pop;
     logic         advance;
     logic         load;
+    logic         shift;
+    logic         push;
     beat_header_t next_header;
     logic [255:0] next_data;
 
     assign pop = xdout_valid && xdout_ready;
     assign advance = !xdout_valid || pop;
-    assign load = advance && (skid_valid || inflight_valid);
-    assign next_header = skid_valid ? skid_header : incoming_header;
-    assign next_data = skid_valid ? skid_data : incoming_data;
+    assign load = advance && (skid_count != 2'd0 || inflight_valid);
+    assign shift = advance && skid_count != 2'd0;
+    assign push = inflight_valid && !(advance && skid_count == 2'd0);
+    assign next_header = skid_count != 2'd0 ? skid_header[0] : incoming_header;
+    assign next_data = skid_count != 2'd0 ? skid_data[0] : incoming_data;
+
+    // a beat the lane did not take makes way for the oldest buffered beat of the other direction.
+    // a held beat for a busy lane would otherwise block the other lane's free slots.
+    logic         other_first;
+    logic         other_second;
+    logic         swap;
+    beat_header_t other_header;
+    logic [255:0] other_data;
+
+    assign other_first = skid_count != 2'd0 && skid_header[0].direction != out_header.direction;
+    assign other_second = skid_count == 2'd2 && !other_first && skid_header[1].direction != out_header.direction;
+    assign other_header = other_first ? skid_header[0] : skid_header[1];
+    assign other_data = other_first ? skid_data[0] : skid_data[1];
+    assign swap = !advance && (other_first || other_second);
 
     always_ff @(posedge clk) begin
         if (reset) begin
             xdout_valid <= 1'b0;
-            skid_valid <= 1'b0;
+            skid_count <= '0;
             out_header <= '0;
         end
         else begin
             xdout_valid <= !advance || load;
-            skid_valid <= xdout_valid && (pop ? skid_valid && inflight_valid : skid_valid || inflight_valid);
+            skid_count <= skid_count - 2'(shift) + 2'(push);
             if (load)
                 out_header <= next_header;
+            else if (swap)
+                out_header <= other_header;
         end
     end
 
     always_ff @(posedge clk) begin
         if (load)
             xdout_data <= next_data;
-        if (inflight_valid && xdout_valid) begin
-            skid_header <= incoming_header;
-            skid_data <= incoming_data;
+        else if (swap)
+            xdout_data <= other_data;
+        if (shift) begin
+            skid_header[0] <= skid_count == 2'd2 || !push ? skid_header[1] : incoming_header;
+            skid_data[0] <= skid_count == 2'd2 || !push ? skid_data[1] : incoming_data;
+        end
+        else if (push && skid_count == 2'd0) begin
+            skid_header[0] <= incoming_header;
+            skid_data[0] <= incoming_data;
+        end
+        if (push && skid_count == (shift ? 2'd2 : 2'd1)) begin
+            skid_header[1] <= incoming_header;
+            skid_data[1] <= incoming_data;
+        end
+        if (swap) begin
+            skid_header[0] <= out_header;
+            skid_data[0] <= xdout_data;
+        end
+        if (swap && other_second) begin
+            skid_header[1] <= skid_header[0];
+            skid_data[1] <= skid_data[0];
         end
     end
 
