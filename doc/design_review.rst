@@ -86,27 +86,27 @@ The plan was worked through concrete cases before design work began, and it was 
      - Two homes write back lines to one memory stop with the same home tag. The data header carried only destination and tag, so the memory stop could not tell which beats belong to which write-back.
      - high
      - The data header carries the sending stop (23 bits), and memory matches a MEM_WRITE by source and tag.
-     - ``+test=workload``, message model
+     - ``+test=conflict`` (two other homes' write-backs to the memory stop under this home's tag), message model
    * - DR-16
      - Requesters fill every slot of both rings with requests for one home whose banks are full. The requests circle without end, no slot passes the home empty, its snoops never leave and its entries never retire.
      - high
      - Slots marked rsv are never used by requests. Their snoops and configuration responses leave the ring within a rotation, so every home's snoop queues drain.
-     - ``+test=workload``, message model
+     - ``+test=contention`` (every unmarked slot of both rings holds a request for the home while its banks are full), message model
    * - DR-17
      - A WR_BACK is followed in one chain by an RD_OWN and then an RD_SHARED. The RD_SHARED took the write-back's buffered line at once, after the RD_OWN's requester had become owner and could have written the line, and so returned an old line.
      - high
      - The buffered read looks only through RD_SHARED entries. An RD_OWN or UPGRADE ends the search, and the read waits for its predecessor and uses its own trains.
-     - ``+test=conflict``, bank pipeline model
+     - ``+test=conflict`` (reads behind an RD_OWN or UPGRADE holding the old owner's or a write-back's line), bank pipeline model
    * - DR-18
      - A write-back is ordered after a request that took the line from its writer. The writer no longer holds the data, and a memory write of what it sends would overwrite the newer line.
      - high
      - The writer sends nothing and answers NONE. The home retires the write-back without a memory write, and linked reads skip it to the next older write-back.
-     - ``+test=conflict``, message model
+     - ``+test=conflict`` (reads arriving before and after the cancel), ``+test=reach`` (every entry of every bank), message model
    * - DR-19
      - A read whose trains name an owner also receives memory's beats, and the bank saw only valid, entry and beat on its data input. A memory beat that came after the owner's overwrote the newer line.
      - high
      - ``xdin_kind`` tells memory's, the owner's and the writer's beats apart. An owner's beat replaces memory's, never the reverse.
-     - ``+test=conflict``, ``+test=errors``, bank pipeline model
+     - ``+test=conflict`` (owner's beats before, between and after memory's), ``+test=errors``, bank pipeline model
    * - DR-20
      - Found by the message model (*Protocol models*, finding F1). A stop whose UPGRADE lost its copy before ordering cannot tell, when a later snoop passes it before its reply, whether the outcome will be DATA_OWN or RETRY. Answering NONE lets a later read return memory's old line; answering OWNER deadlocks a later read when the outcome is RETRY.
      - high

@@ -56,6 +56,7 @@ package ha_home_model_pkg;
     int complete_cycle;
     int lb;
     bit stuck_reported;
+    string arrivals = "";
 
     function new();
       snoop_out = '{-1, -1};
@@ -575,6 +576,8 @@ package ha_home_model_pkg;
         return;
       end
       txn.last_in = max_int(txn.last_in, cycle);
+      txn.arrivals = {txn.arrivals, (header.kind == MEM_DATA) ? "M" : (header.kind == OWNER_DATA) ? "O" : "W",
+                      header.beat ? "1" : "0"};
       case (int'(header.kind))
         MEM_DATA: begin
           if (txn.kind == RD_SHARED || txn.kind == RD_OWN) begin

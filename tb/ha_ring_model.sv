@@ -33,6 +33,7 @@ package ha_ring_pkg;
     int second_owner = -1;
     bit [STOPS-1:0] reached;
     int snoops_gone;
+    int snoop_cycle = -1;
   endclass
 
   class obligation;
@@ -99,6 +100,17 @@ package ha_ring_pkg;
     int mem_latency = 54;
     logic [23:0] trains[2][int];
     int write_percent = 50;
+
+    // extra cycles before each beat of an owner or of memory is ready
+    int owner_delay[2] = '{0, 0};
+    int mem_delay[2] = '{0, 0};
+    int writer_delay = 0;
+    int mem_writes_matched;
+
+    // every non-rsv slot of both lanes carries a request for the home
+    bit flood_on;
+    int flood_count;
+    int flood_banks = 4'b1111;
 
     // traffic for other stops, per thousand slots
     int foreign_req_rate;
@@ -402,6 +414,7 @@ package ha_ring_pkg;
       value = '0;
       if (txn != null && txn.ordered >= 0) begin
         txn.home_tag = snoop.tag;
+        txn.snoop_cycle = cycle;
         for (int field = 0; field < 12; field++)
           value[2 * field +: 2] = 2'(txn.answers[field_stop(lane, field, home)]);
         due = cycle + txn.r_cycles[lane];
@@ -417,7 +430,8 @@ package ha_ring_pkg;
       line_state state;
       state = line_of(txn.line);
       for (int beat = 0; beat < 2; beat++)
-        queue_beat(stop, OWNER_DATA, home, txn.home_tag, beat, state.value[stop][256 * beat +: 256], cycle + 1);
+        queue_beat(stop, OWNER_DATA, home, txn.home_tag, beat, state.value[stop][256 * beat +: 256],
+                   cycle + 1 + owner_delay[beat]);
       if (txn.kind == RD_OWN || txn.kind == UPGRADE)
         state.has_data[stop] = 0;
     endfunction
@@ -429,11 +443,12 @@ package ha_ring_pkg;
       obligation owed;
       txn = find(int'(snoop.attr[4:0]), int'(snoop.attr[12:5]));
       if (stop == mem_stop_of(txn)) begin
-        mem_tag_line[stop * 256 + int'(snoop.tag)] = snoop.line;
+        mem_tag_line[mem_key(stop, int'(snoop.src), int'(snoop.tag))] = snoop.line;
         if (int'(snoop.kind) == SNP_SHARED || int'(snoop.kind) == SNP_OWN) begin
           value = memory_line(snoop.line);
           for (int beat = 0; beat < 2; beat++)
-            queue_beat(stop, MEM_DATA, home, snoop.tag, beat, value[256 * beat +: 256], cycle + mem_latency);
+            queue_beat(stop, MEM_DATA, home, snoop.tag, beat, value[256 * beat +: 256],
+                       cycle + mem_latency + mem_delay[beat]);
         end
       end
       if (txn == null || txn.ordered < 0)
@@ -469,7 +484,8 @@ package ha_ring_pkg;
       if (stop == txn.requester && txn.kind == WR_BACK) begin
         if (txn.writer_owns) begin
           for (int beat = 0; beat < 2; beat++)
-            queue_beat(stop, WB_DATA, home, snoop.tag, beat, state.value[stop][256 * beat +: 256], cycle + 1);
+            queue_beat(stop, WB_DATA, home, snoop.tag, beat, state.value[stop][256 * beat +: 256],
+                       cycle + 1 + writer_delay);
           state.has_data[stop] = 0;
         end
         state.pending[stop] = 0;
@@ -533,20 +549,36 @@ package ha_ring_pkg;
       endcase
     endfunction
 
+    // the memory stop takes a MEM_WRITE into the line of the snoop with the same source and tag
+    function int mem_key(int stop, int src, int tag);
+      return (stop * 32 + src) * 256 + tag;
+    endfunction
+
     function void deliver(int stop, data_header_t header, logic [255:0] data, int cycle);
       logic [511:0] value;
-      stim_txn txn;
-      if (int'(header.src) != home)
-        return;
+      int key;
       if (int'(header.kind) == MEM_WRITE) begin
-        if (mem_tag_line.exists(stop * 256 + int'(header.tag))) begin
-          value = memory_line(mem_tag_line[stop * 256 + int'(header.tag)]);
+        key = mem_key(stop, int'(header.src), int'(header.tag));
+        if (mem_tag_line.exists(key)) begin
+          value = memory_line(mem_tag_line[key]);
           value[256 * header.beat +: 256] = data;
-          memory[mem_tag_line[stop * 256 + int'(header.tag)]] = value;
+          memory[mem_tag_line[key]] = value;
+          if (int'(header.src) == home)
+            mem_writes_matched++;
+        end else if (int'(header.src) == home) begin
+          bench_log::fail($sformatf("memory stop %0d cannot match %s to a snoop it saw", stop, beat_text(header)));
         end
-      end else if (int'(header.kind) >= DATA_SHARED) begin
+      end else if (int'(header.src) == home && int'(header.kind) >= DATA_SHARED) begin
         reply_reach(stop, header, data, cycle);
       end
+    endfunction
+
+    // another home's write-back to the memory stop, registered as its snoop reaches memory
+    function void foreign_write_back(int writer_home, logic [7:0] tag, logic [39:0] line, logic [511:0] value,
+                                     int ready);
+      mem_tag_line[mem_key(mem_stop, writer_home, int'(tag))] = line;
+      for (int beat = 0; beat < 2; beat++)
+        queue_beat(writer_home, MEM_WRITE, mem_stop, tag, beat, value[256 * beat +: 256], ready);
     endfunction
 
     function void config_reach(int stop, req_slot_t rsp, int cycle);
@@ -621,6 +653,9 @@ package ha_ring_pkg;
         plan[lane][id] = null;
       end
       outbox = queues[stop];
+      if (flood_on && !ring[lane][id].req.valid && !ring[lane][id].req.rsv && home_lane(stop, home) == lane &&
+          outbox.reqs.size() == 0)
+        flood_request(stop);
       if (!ring[lane][id].req.valid && !ring[lane][id].req.rsv && home_lane(stop, home) == lane &&
           outbox.reqs.size() != 0) begin
         item = outbox.reqs[0];
@@ -953,6 +988,17 @@ package ha_ring_pkg;
           lane_count[lane]++;
         end
       end
+    endfunction
+
+    function void flood_request(int stop);
+      int bank;
+      for (int tries = 0; tries < 4; tries++) begin
+        bank = flood_count % 4;
+        flood_count++;
+        if (flood_banks[bank])
+          break;
+      end
+      void'(request(stop, (flood_count % 3 == 0) ? RD_OWN : RD_SHARED, new_line(bank)));
     endfunction
 
     // random traffic on a handful of lines, each stop keeping to its own cache state

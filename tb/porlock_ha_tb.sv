@@ -92,6 +92,12 @@ module porlock_ha_tb;
   localparam int OVERDUE_LAG = 8;
   bit timing_all = 0;
 
+  // request slots while every unmarked slot is full
+  bit flood_window = 0;
+  int flood_gaps [2] = '{0, 0};
+  int rsv_snoops [2] = '{0, 0};
+  int rsv_cfg_rsps = 0;
+
   // clock
 
   initial begin
@@ -255,6 +261,8 @@ module porlock_ha_tb;
     for (int b = 0; b < 4; b++)
       bank_sent[b] = 0;
     for (int lane = 0; lane < 2; lane++) begin
+      if (flood_window && !slot_in[lane].req.valid && !slot_in[lane].req.rsv)
+        flood_gaps[lane]++;
       slot_usable[lane] = (!slot_in[lane].dhdr.valid || beat_taken[lane]) && !slot_out[lane].dhdr.valid;
       slot_second_only[lane] = beat_taken[lane] && at_second_tap(lane, bank[lane]);
       if (in_window(c) && !slot_out[lane].dhdr.valid)
@@ -266,8 +274,12 @@ module porlock_ha_tb;
         end else if (int'(slot_out[lane].req.kind) == CFG_RSP) begin
           if (model.snoop_waiting(lane, c))
             bench_log::fail($sformatf("%s CFG_RSP left ahead of a waiting snoop", lane_name(lane)));
+          if (slot_out[lane].req.rsv)
+            rsv_cfg_rsps++;
           model.cfg_rsp_out(lane, slot_out[lane].req, c);
         end else begin
+          if (slot_out[lane].req.rsv)
+            rsv_snoops[lane]++;
           model.snoop_out(lane, slot_out[lane].req, c);
           ring.snoop_sent(lane, slot_out[lane].req, c);
         end
@@ -784,6 +796,210 @@ module porlock_ha_tb;
     drain();
   endtask
 
+  function automatic home_txn model_txn(stim_txn txn);
+    foreach (model.open_txns[i])
+      if (model.open_txns[i].requester == txn.requester && model.open_txns[i].req_tag == txn.tag &&
+          model.open_txns[i].ordered == txn.ordered)
+        return model.open_txns[i];
+    return null;
+  endfunction
+
+  function automatic logic [511:0] reply_line(stim_txn txn);
+    return {txn.reply_data[1], txn.reply_data[0]};
+  endfunction
+
+  // DR-15: two other homes write back to the same memory stop with this home's tag
+  task automatic shared_memory_tag();
+    logic [39:0] line;
+    logic [39:0] other_line [2];
+    logic [511:0] other_value [2];
+    logic [511:0] written;
+    stim_txn writer;
+    stim_txn read;
+    int other_home [2];
+    int writer_stop;
+    int matched;
+    writer_stop = rel(5);
+    other_home = '{rel(-7), rel(9)};
+    line = line_in_bank(2);
+    ring.set_owner(line, writer_stop);
+    written = ring.lines[line].value[writer_stop];
+    matched = ring.mem_writes_matched;
+    writer = ring.request(writer_stop, WR_BACK, line);
+    wait_ordered(writer);
+    while (writer.snoop_cycle < 0 && cycle < writer.ordered + 100)
+      @(posedge clk);
+    for (int i = 0; i < 2; i++) begin
+      other_line[i] = line_in_bank(i);
+      other_value[i] = {random_beat(), random_beat()};
+      ring.foreign_write_back(other_home[i], writer.home_tag, other_line[i], other_value[i], cycle + 4 * i);
+    end
+    drain();
+    if (ring.mem_writes_matched != matched + 2)
+      bench_log::fail($sformatf("memory matched %0d of this home's 2 MEM_WRITE beats", ring.mem_writes_matched - matched));
+    if (ring.memory_line(line) !== written)
+      bench_log::fail("memory does not hold this home's written-back line");
+    for (int i = 0; i < 2; i++)
+      if (ring.memory_line(other_line[i]) !== other_value[i])
+        bench_log::fail($sformatf("memory does not hold the line of stop %0d written back with tag %02h", other_home[i],
+                                  writer.home_tag));
+    read = ring.request(rel(-2), RD_SHARED, line);
+    wait_replied(read);
+    if (reply_line(read) !== written)
+      bench_log::fail("read after a write-back that shared its tag with other homes returned another line");
+    drain();
+  endtask
+
+  // DR-17: a read linked behind an RD_OWN or UPGRADE whose entry holds a line (the old owner's
+  // beats, or a write-back's buffered line) waits for it and returns the line the new owner wrote
+  task automatic read_behind_new_owner(int first_kind, int gap, bit behind_write_back);
+    logic [39:0] line;
+    logic [511:0] old_value;
+    stim_txn first;
+    stim_txn read;
+    int old_owner;
+    int new_owner;
+    int reader;
+    int at;
+    old_owner = rel(7);
+    new_owner = rel(-5);
+    reader = rel(10);
+    line = line_in_bank(gap & 3);
+    ring.set_owner(line, old_owner);
+    if (first_kind == UPGRADE)
+      ring.add_sharer(line, new_owner);
+    old_value = ring.lines[line].value[old_owner];
+    ring.write_percent = 100;
+    at = arrival_for(old_owner, cycle + 4);
+    if (behind_write_back) begin
+      void'(ring.request(old_owner, WR_BACK, line, at, 1));
+      at = arrival_for(new_owner, at + 1);
+    end else begin
+      at = arrival_for(new_owner, at);
+    end
+    first = ring.request(new_owner, first_kind, line, at, 1);
+    at = arrival_for(reader, at + gap);
+    read = ring.request(reader, RD_SHARED, line, at, 1);
+    wait_replied(first);
+    wait_replied(read);
+    ring.write_percent = 50;
+    if (first.reply_kind != DATA_OWN)
+      bench_log::fail($sformatf("%s from the sharer of an owned line got %s", kind_name(first_kind),
+                                beat_kind_name(first.reply_kind)));
+    if (reply_line(read) !== ring.lines[line].value[new_owner] || reply_line(read) === old_value)
+      bench_log::fail($sformatf("read ordered %0d cycles behind %s%s did not return the new owner's line", gap,
+                                kind_name(first_kind), behind_write_back ? " behind a write-back" : ""));
+    drain();
+  endtask
+
+  // DR-18: a write-back ordered after its writer lost the line is cancelled and writes no
+  // memory, and a read linked behind it looks past it, whether it arrives before the write-back
+  // is known cancelled or after
+  task automatic stale_write_back(bit taker_writes_back, int read_gap);
+    logic [39:0] line;
+    logic [511:0] written;
+    stim_txn take;
+    stim_txn stale;
+    stim_txn read;
+    home_txn entry;
+    int stale_stop;
+    int taker;
+    int reader;
+    int at;
+    int matched;
+    stale_stop = rel(6);
+    taker = rel(-4);
+    reader = rel(11);
+    line = line_in_bank(read_gap & 3);
+    ring.set_owner(line, stale_stop);
+    ring.write_percent = 100;
+    take = ring.request(taker, RD_OWN, line);
+    wait_replied(take);
+    ring.write_percent = 50;
+    written = ring.lines[line].value[taker];
+    matched = ring.mem_writes_matched;
+
+    // a late writer keeps its line out of memory until after the read's snoop
+    ring.writer_delay = 150;
+    at = arrival_for(taker, cycle + 4);
+    if (taker_writes_back) begin
+      void'(ring.request(taker, WR_BACK, line, at, 1));
+      at = arrival_for(stale_stop, at + 1);
+    end else begin
+      at = arrival_for(stale_stop, at);
+    end
+    stale = ring.request(stale_stop, WR_BACK, line, at, 1);
+    at = arrival_for(reader, at + read_gap);
+    read = ring.request(reader, RD_SHARED, line, at, 1);
+    wait_ordered(stale);
+    wait_replied(read);
+    ring.writer_delay = 0;
+    entry = model_txn(stale);
+    if (entry == null || !entry.decided || !entry.cancelled)
+      bench_log::fail("bench: the write-back of a stop that lost its line was not seen cancelled");
+    else if (read_gap > 1 && model.max_int(entry.train_cycle[CW], entry.train_cycle[CCW]) + 6 > read.ordered)
+      bench_log::fail("bench: the read reached the bank before the stale write-back was known cancelled");
+    drain();
+    if (ring.mem_writes_matched != matched + (taker_writes_back ? 2 : 0))
+      bench_log::fail($sformatf("%0d MEM_WRITE beats reached memory around a cancelled write-back, expected %0d",
+                                ring.mem_writes_matched - matched, taker_writes_back ? 2 : 0));
+    if (reply_line(read) !== written)
+      bench_log::fail($sformatf("read %0d cycles behind a cancelled write-back did not return the taker's line (%s)",
+                                read_gap, taker_writes_back ? "taker wrote back" : "taker still owns"));
+    expect_register(REG_ERROR_STATUS, 32'd0);
+  endtask
+
+  // DR-19: the owner's beats replace memory's in any order of arrival, all before the trains
+  task automatic owner_and_memory_beats(int owner_delay [2], int mem_delay [2], string expected);
+    logic [39:0] line;
+    stim_txn read;
+    home_txn entry;
+    int owner;
+    owner = rel(2);
+    line = line_in_bank(expected.len() % 4);
+    ring.set_owner(line, owner);
+    ring.mem_latency = 10;
+    ring.owner_delay = owner_delay;
+    ring.mem_delay = mem_delay;
+    read = ring.request(rel(-6), RD_SHARED, line);
+    wait_ordered(read);
+    wait_replied(read);
+    entry = model_txn(read);
+    ring.mem_latency = 54;
+    ring.owner_delay = '{0, 0};
+    ring.mem_delay = '{0, 0};
+    if (entry == null || entry.arrivals != expected)
+      bench_log::fail($sformatf("bench: beats reached the home as %s, not %s", (entry == null) ? "?" : entry.arrivals,
+                                expected));
+    if (reply_line(read) !== ring.lines[line].value[owner])
+      bench_log::fail($sformatf("read with an owner named did not return the owner's line (beats %s)", expected));
+    drain();
+    expect_register(REG_ERROR_STATUS, 32'd0);
+  endtask
+
+  task automatic review_cases();
+    int none [2];
+    int late [2];
+    int both_late [2];
+    none = '{0, 0};
+    shared_memory_tag();
+    read_behind_new_owner(RD_OWN, 1, 0);
+    read_behind_new_owner(RD_OWN, 40, 0);
+    read_behind_new_owner(UPGRADE, 40, 0);
+    read_behind_new_owner(RD_OWN, 1, 1);
+    read_behind_new_owner(RD_OWN, 20, 1);
+    stale_write_back(1, 1);
+    stale_write_back(1, 70);
+    stale_write_back(0, 1);
+    late = '{0, 25};
+    owner_and_memory_beats(late, none, "O0M0M1O1");
+    late = '{20, 20};
+    both_late = '{0, 15};
+    owner_and_memory_beats(late, both_late, "M0O0O1M1");
+    late = '{25, 25};
+    owner_and_memory_beats(late, none, "M0M1O0O1");
+  endtask
+
   task automatic test_conflict();
     int delay;
     int ignored;
@@ -820,6 +1036,8 @@ module porlock_ha_tb;
     readers[1] = rel(23);
     readers[2] = rel(5);
     write_back_then_reads(rel(-11), readers, 2);
+
+    review_cases();
   endtask
 
   // DR-1: an owner close by and a slow memory far away; the entry must not be reused before
@@ -932,6 +1150,104 @@ module porlock_ha_tb;
       if (txns[i + 2].reply_kind != COMPLETE || txns[i + 3].reply_kind != RETRY)
         bench_log::fail($sformatf("upgrades from stop %0d got %s and %s", i / 6, beat_kind_name(txns[i + 2].reply_kind),
                                   beat_kind_name(txns[i + 3].reply_kind)));
+
+    // every entry of every bank in each place of a chain
+    for (int base = 0; base < 9; base++)
+      if (base < 3 || base > 5)
+        entry_sweep(base);
+    expect_register(REG_ERROR_STATUS, 32'd0);
+  endtask
+
+  // a requester whose lane brings an unmarked slot to the home in cycle at
+  function automatic int stop_for(int at, int pick);
+    int lane;
+    lane = pick % 2;
+    if (ring.rsv_of(lane, (at + 2) % ROTATION))
+      lane = 1 - lane;
+    return (lane == CW) ? rel(12 + (pick / 2) % 12) : rel(1 + (pick / 2) % 11);
+  endfunction
+
+  // Every entry of every bank in each place of a chain on one line: a write-back whose writer
+  // sends late, a read behind it, a write-back from a stop without the line, and a read that
+  // arrives once that one is known cancelled. The entries below base and above the chains hold
+  // reads of other lines. Each bank's requests arrive in entry order while nothing retires, so
+  // the lowest free entry is the planned one.
+  task automatic entry_sweep(int base);
+    localparam int CHAINS = 8;
+    logic [39:0] chain_line [4][CHAINS];
+    int writer [4][CHAINS];
+    stim_txn planned [4][32];
+    stim_txn second_read [4][CHAINS];
+    int at;
+    int pick;
+    int place;
+    int chain;
+    home_txn entry;
+    ring.writer_delay = 300;
+    ring.mem_latency = 128;
+    at = cycle + 60;
+    pick = base;
+    for (int e = 0; e < model.entries; e++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        int stop;
+        logic [39:0] line;
+        at = at + 1;
+        stop = stop_for(at, pick++);
+        place = (e >= base && e < base + 3 * CHAINS) ? (e - base) % 3 : -1;
+        chain = (e - base) / 3;
+        case (place)
+          0: begin
+            line = line_in_bank(bank);
+            chain_line[bank][chain] = line;
+            writer[bank][chain] = stop;
+            ring.set_owner(line, stop);
+            planned[bank][e] = ring.request(stop, WR_BACK, line, at, 1);
+          end
+          1: begin
+            if (stop == writer[bank][chain])
+              stop = stop_for(at, pick++ + 2);
+            planned[bank][e] = ring.request(stop, RD_SHARED, chain_line[bank][chain], at, 1);
+          end
+          2: begin
+            if (stop == writer[bank][chain])
+              stop = stop_for(at, pick++ + 2);
+            planned[bank][e] = ring.request(stop, WR_BACK, chain_line[bank][chain], at, 1);
+          end
+          default: planned[bank][e] = ring.request(stop, RD_SHARED, line_in_bank(bank), at, 1);
+        endcase
+      end
+    end
+
+    // the second reads, once every stale write-back has its trains
+    while (cycle < at + 70)
+      @(posedge clk);
+    for (int bank = 0; bank < 4; bank++)
+      for (int c = 0; c < CHAINS; c++)
+        second_read[bank][c] = ring.request(stop_for(cycle + 60, pick++), RD_SHARED, chain_line[bank][c]);
+    for (int bank = 0; bank < 4; bank++)
+      for (int e = 0; e < model.entries; e++) begin
+        wait_ordered(planned[bank][e]);
+        entry = model_txn(planned[bank][e]);
+        if (entry != null && (entry.bank != bank || entry.entry != e))
+          bench_log::fail($sformatf("bench: sweep request for bank %0d entry %0d took bank %0d entry %0d", bank, e,
+                                    entry.bank, entry.entry));
+      end
+    for (int bank = 0; bank < 4; bank++)
+      for (int c = 0; c < CHAINS; c++) begin
+        logic [511:0] written;
+        written = ring.lines[chain_line[bank][c]].value[writer[bank][c]];
+        wait_replied(planned[bank][base + 3 * c + 1]);
+        wait_replied(second_read[bank][c]);
+        if (reply_line(planned[bank][base + 3 * c + 1]) !== written)
+          bench_log::fail($sformatf("read in bank %0d entry %0d behind a write-back did not return its line", bank,
+                                    base + 3 * c + 1));
+        if (reply_line(second_read[bank][c]) !== written)
+          bench_log::fail($sformatf("read behind the cancelled write-back in bank %0d entry %0d did not return the line of entry %0d",
+                                    bank, base + 3 * c + 2, base + 3 * c));
+      end
+    ring.writer_delay = 0;
+    ring.mem_latency = 54;
+    drain(6000);
   endtask
 
   task automatic stress_lines(int count, int banks);
@@ -1193,6 +1509,29 @@ module porlock_ha_tb;
       bench_log::fail("code 3 in the requester's field was not read as NONE");
     expect_errors(stray, protocol);
 
+    // two owners named in trains that arrive in one cycle, in every bank
+    ring.foreign_req_rate = 0;
+    ring.foreign_beat_rate = 0;
+    ring.foreign_rsp_rate = 0;
+    cfg_write(REG_R_CCW, 32'(model.reg_r[CW]));
+    for (int bank = 0; bank < 4; bank++) begin
+      home_txn entry;
+      line = line_in_bank(bank);
+      ring.set_owner(line, rel(9));
+      txn = ring.request(rel(-4), RD_SHARED, line);
+      txn.second_owner = rel(-8);
+      wait_replied(txn);
+      protocol++;
+      entry = model_txn(txn);
+      if (entry == null || entry.train_cycle[CW] != entry.train_cycle[CCW])
+        bench_log::fail("bench: the two trains of the two-owner read did not arrive in one cycle");
+    end
+    cfg_write(REG_R_CCW, 32'd52);
+    expect_errors(stray, protocol);
+    ring.foreign_req_rate = 10;
+    ring.foreign_beat_rate = 10;
+    ring.foreign_rsp_rate = 150;
+
     // both counts saturate, and a write clears them
     for (int i = 0; i < 300; i++)
       ring.queue_beat(rel(1 + i % 22), MEM_DATA, home, 8'(32 * (i % 4) + 16 + i % 8), i % 2, random_beat(),
@@ -1230,6 +1569,45 @@ module porlock_ha_tb;
     expect_register(REG_ERROR_STATUS, 32'd0);
   endtask
 
+  // DR-16: every unmarked slot of both lanes carries a request for this home while its banks
+  // are full, so its snoops and configuration responses can leave only in marked slots
+  task automatic flood();
+    stim_txn cfg;
+    int ordered_before;
+    int start;
+    cfg_write(REG_MEM_STOP, 32'(rel(12)));
+    cfg_write(REG_ENTRY_LIMIT, 32'd3);
+    ring.mem_latency = 128;
+    ring.flood_on = 1;
+    wait_cycles(2 * ROTATION);
+    start = cycle;
+    rsv_snoops = '{0, 0};
+    rsv_cfg_rsps = 0;
+    flood_gaps = '{0, 0};
+    ordered_before = model.next_id;
+    flood_window = 1;
+    cfg = ring.config_request(rel(12), CFG_RD, REG_ENTRY_LIMIT, 0);
+    wait_cycles(600);
+    flood_window = 0;
+    ring.flood_on = 0;
+    $display("note flood: %0d ordered, %0d passed, snoops in marked slots cw %0d ccw %0d, CFG_RSP %0d, empty unmarked slots %0d %0d",
+             model.next_id - ordered_before, model.count_events(1, start, cycle), rsv_snoops[CW], rsv_snoops[CCW],
+             rsv_cfg_rsps, flood_gaps[CW], flood_gaps[CCW]);
+    if (flood_gaps[CW] + flood_gaps[CCW] != 0)
+      bench_log::fail("bench: unmarked request slots reached the home empty during the flood");
+    if (model.count_events(1, start, cycle) == 0)
+      bench_log::fail("bench: no candidate passed during the flood, so the banks were never full");
+    if (rsv_snoops[CW] == 0 || rsv_snoops[CCW] == 0)
+      bench_log::fail("no snoop left in a marked slot during the flood");
+    if (model.next_id - ordered_before < 20)
+      bench_log::fail($sformatf("only %0d requests ordered in 600 cycles of flood", model.next_id - ordered_before));
+    if (!cfg.replied)
+      bench_log::fail("configuration read sent during the flood was not answered within it");
+    drain(8000);
+    ring.mem_latency = 54;
+    cfg_write(REG_ENTRY_LIMIT, 32'(model.entries));
+  endtask
+
   task automatic test_contention();
     ring.fill_pools(100);
     ring.workload_banks = 4'b1001;
@@ -1238,6 +1616,7 @@ module porlock_ha_tb;
     wait_cycles(1200);
     ring.workload_on = 0;
     drain(6000);
+    flood();
   endtask
 
   initial begin
