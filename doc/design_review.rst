@@ -21,7 +21,7 @@ The plan was worked through concrete cases before design work began, and it was 
      - A write-back forwards its last beat in cycle 1 and retires in cycle 2. An RD_OWN of the same line ordered in cycle 0 reaches its bank in cycle 2 and misses the write-back in the compare. Its snoop travels beside the last beat, so the memory stop may read the line before writing it.
      - high
      - A write-back sends its beats in the direction of the snoop that covers the memory stop, and retires no earlier than 3 cycles after its last beat enters the lane output register, so a missed request's snoop follows the data.
-     - ``+test=conflict``, message model
+     - ``+test=conflict`` (reads ordered from 2 cycles before to 2 after the last MEM_WRITE beat is handed to the lane), message model
    * - DR-3
      - Stops 1 and 2 share a line. Stop 1's UPGRADE is ordered in cycle 0 and stop 2's in cycle 1. The first snoop invalidates stop 2, stop 1 writes the line, and stop 2 then gets a completion without data for a line it no longer holds.
      - high
@@ -111,14 +111,14 @@ The plan was worked through concrete cases before design work began, and it was 
      - Found by the message model (*Protocol models*, finding F1). A stop whose UPGRADE lost its copy before ordering cannot tell, when a later snoop passes it before its reply, whether the outcome will be DATA_OWN or RETRY. Answering NONE lets a later read return memory's old line; answering OWNER deadlocks a later read when the outcome is RETRY.
      - high
      - An UPGRADE whose requester's code is NONE always completes with RETRY. When a train names an owner, the home then sends the owner's two beats to the memory stop as MEM_WRITE and holds the entry 3 cycles, as for a write-back. For the chain search such an UPGRADE holds the owner's line, or is cancelled when no owner is named. The specification and the bank RTL follow this.
-     - message model runs ``as_written_stale_upgrade`` and ``as_written_stale_upgrade_owner``, bench directed test (to be added)
+     - message model runs ``as_written_stale_upgrade`` and ``as_written_stale_upgrade_owner``, ``+test=conflict`` (an UPGRADE that lost its copy, with and without an owner named, and two upgrades a cycle apart)
    * - DR-21
      - Found by the message model (F2). An RD_OWN that takes a write-back's buffered line replies with DATA_OWN before its trains show that every shared copy is invalidated, so a reader still holds a copy while the new owner writes.
      - high
      - A buffered RD_OWN replies only after both of its own trains are in, and the 9-cycle bound applies to the buffered RD_SHARED. The specification and the bank RTL follow this.
-     - message model run ``as_written_buffered_own``, bench directed test (to be added)
+     - message model run ``as_written_buffered_own``, ``+test=conflict`` (RD_OWN behind a write-back and an RD_SHARED)
    * - DR-22
      - Found by the message model (F3). A write-back retires while a read's chain search rests on a younger write-back whose outcome is still open; that one is then cancelled, the read finds no line and returns memory's beats from before the memory write.
      - high
      - An entry does not retire while a read that has not sent its reply can still reach it, which includes a search resting on a younger write-back or UPGRADE whose outcome is open. The specification's retire list states this. The bank RTL held it for write-backs and now holds it for UPGRADEs, which became line holders with DR-20.
-     - message model run ``as_written_open_search``, bank model run ``bank_open_search``, bench directed test (to be added)
+     - message model run ``as_written_open_search``, bank model run ``bank_open_search``, ``+test=conflict`` (a read resting on a write-back kept open while the older one could retire)

@@ -39,6 +39,8 @@ package ha_home_model_pkg;
     bit owner_named;
     int requester_code;
     bit cancelled;
+    bit writes_memory;
+    home_txn holder;
     int reply_kind = -1;
     int reply_beats;
     int reply_seen;
@@ -541,16 +543,25 @@ package ha_home_model_pkg;
       txn.requester_code = code_of(txn, txn.requester);
       txn.decided = 1;
       case (txn.kind)
+        // an UPGRADE whose requester lost its copy gets RETRY, and a named owner's line goes to memory
         UPGRADE: begin
-          if (txn.owner_named) begin
+          if (txn.requester_code != CODE_SHARED) begin
+            txn.reply_kind = RETRY;
+            txn.reply_beats = 1;
+            txn.writes_memory = txn.owner_named;
+            txn.cancelled = !txn.owner_named;
+          end else if (txn.owner_named) begin
             txn.reply_kind = DATA_OWN;
             txn.reply_beats = 2;
           end else begin
-            txn.reply_kind = (txn.requester_code == CODE_SHARED) ? COMPLETE : RETRY;
+            txn.reply_kind = COMPLETE;
             txn.reply_beats = 1;
           end
         end
-        WR_BACK: txn.cancelled = txn.requester_code != CODE_OWNER;
+        WR_BACK: begin
+          txn.cancelled = txn.requester_code != CODE_OWNER;
+          txn.writes_memory = !txn.cancelled;
+        end
         default: ;
       endcase
     endfunction
@@ -591,7 +602,7 @@ package ha_home_model_pkg;
           end
         end
         OWNER_DATA: begin
-          if (txn.kind == WR_BACK && txn.decided && txn.cancelled) begin
+          if ((txn.kind == WR_BACK || txn.kind == UPGRADE) && txn.decided && txn.cancelled) begin
             add_event(3, cycle + 1);
           end else begin
             if (txn.own_in[beat])
@@ -602,10 +613,8 @@ package ha_home_model_pkg;
           end
         end
         default: begin
-          if (txn.kind == RD_SHARED || txn.kind == RD_OWN || (txn.decided && txn.cancelled)) begin
+          if (txn.kind != WR_BACK || (txn.decided && txn.cancelled)) begin
             add_event(3, cycle + 1);
-          end else if (txn.kind == UPGRADE) begin
-            bench_log::fail($sformatf("bench sent a writer's beat for %s", txn.text()));
           end else begin
             txn.wb_in[beat] = 1;
             txn.wb_beat[beat] = data;
@@ -618,34 +627,48 @@ package ha_home_model_pkg;
 
     // beats out of the home
 
-    // a read takes the line of the nearest older write-back reached through RD_SHARED requests;
-    // if that write-back has retired, memory holds its line, so the value is the same either way
+    // The chain search of a read, from its predecessor towards older entries: RD_SHARED passes,
+    // RD_OWN and an UPGRADE that kept its copy end it, a write-back or UPGRADE holding a line gives
+    // it, a cancelled one passes. An entry that has retired passes on what it held, because
+    // memory then holds the same line.
     function bit predict_read(home_txn txn, output logic [255:0] data [2]);
       home_txn older;
       older = txn.prev;
       while (older != null) begin
         if (older.kind == RD_SHARED) begin
           older = older.prev;
-        end else if (older.kind == WR_BACK) begin
-          if (older.wb_in[0] && older.wb_in[1]) begin
-            data = older.wb_beat;
-            txn.buffered = 1;
-            return 1;
-          end
-          if (older.decided && older.cancelled) begin
-            older = older.prev;
-          end else begin
+        end else if (older.kind == RD_OWN) begin
+          break;
+        end else if (older.kind == WR_BACK && older.wb_in[0] && older.wb_in[1] && !(older.decided && older.cancelled)) begin
+          data = older.wb_beat;
+          txn.buffered = 1;
+          txn.holder = older;
+          break;
+        end else if (!older.decided) begin
+          bench_log::fail($sformatf("%s replied while its search rested on the open %s", txn.text(), older.text()));
+          return 0;
+        end else if (older.cancelled) begin
+          older = older.prev;
+        end else if (older.kind == UPGRADE && !older.writes_memory) begin
+          break;
+        end else begin
+          if (older.kind == WR_BACK || !(older.own_in[0] && older.own_in[1])) begin
             bench_log::fail($sformatf("%s replied before the line of %s was in", txn.text(), older.text()));
             return 0;
           end
-        end else begin
+          data = older.own_beat;
+          txn.buffered = 1;
+          txn.holder = older;
           break;
         end
       end
-      if (!txn.decided) begin
+      // a buffered RD_OWN grants a write only once its trains show every other copy gone
+      if (!txn.decided && !(txn.buffered && txn.kind == RD_SHARED)) begin
         bench_log::fail($sformatf("%s replied before both trains were in", txn.text()));
         return 0;
       end
+      if (txn.buffered)
+        return 1;
       if (txn.owner_named) begin
         if (!(txn.own_in[0] && txn.own_in[1])) begin
           bench_log::fail($sformatf("%s replied before the owner's beats were in", txn.text()));
@@ -704,6 +727,9 @@ package ha_home_model_pkg;
           end
         end else if (predict_read(txn, expected)) begin
           txn.expect_data = expected;
+          if (txn.holder != null && txn.holder.complete && txn.holder.lb > txn.ordered + 3 && txn.holder.reused_at >= 0)
+            bench_log::fail($sformatf("%s took the line of %s after its entry was ordered again in cycle %0d", txn.text(),
+                                      txn.holder.text(), txn.holder.reused_at));
         end else begin
           txn.expect_data = '{data, data};
         end
@@ -738,15 +764,20 @@ package ha_home_model_pkg;
       txn = slot_txn[header.tag[6:5]][header.tag[4:0]];
       if (trace)
         $display("trace %0d: %s lane %s", cycle, lane_name(lane), beat_text(header));
-      if (header.tag[7] || txn == null || txn.kind != WR_BACK || txn.home_tag != header.tag) begin
+      if (header.tag[7] || txn == null || !(txn.kind == WR_BACK || txn.kind == UPGRADE) || txn.home_tag != header.tag) begin
         bench_log::fail($sformatf("%s MEM_WRITE for no write-back: %s", lane_name(lane), beat_text(header)));
         return int'(header.tag[6:5]);
       end
       beat = txn.mw_seen;
-      if (!txn.decided || txn.cancelled || !(txn.wb_in[0] && txn.wb_in[1])) begin
+      if (!txn.decided || !txn.writes_memory || (txn.kind == WR_BACK && !(txn.wb_in[0] && txn.wb_in[1])) ||
+          (txn.kind == UPGRADE && !(txn.own_in[0] && txn.own_in[1]))) begin
         bench_log::fail($sformatf("%s wrote memory before its trains and beats allowed it", txn.text()));
         return int'(header.tag[6:5]);
       end
+
+      // the RETRY of an UPGRADE goes ahead of its memory write
+      if (txn.kind == UPGRADE && txn.reply_seen < txn.reply_beats)
+        bench_log::fail($sformatf("%s wrote memory before its RETRY", txn.text()));
       if (beat == 0)
         check_after_predecessor(txn, cycle, "memory write");
       if (beat >= 2) begin
@@ -757,7 +788,7 @@ package ha_home_model_pkg;
           lane != reply_lane(txn.mem_stop, home))
         bench_log::fail($sformatf("%s MEM_WRITE %s in the %s lane, expected beat %0d to stop %0d", txn.text(),
                                   beat_text(header), lane_name(lane), beat, txn.mem_stop));
-      else if (data != txn.wb_beat[beat])
+      else if (data != ((txn.kind == WR_BACK) ? txn.wb_beat[beat] : txn.own_beat[beat]))
         bench_log::fail($sformatf("%s MEM_WRITE beat %0d carries wrong data", txn.text(), beat));
       txn.mw_seen++;
       if (txn.mw_seen == 1)
@@ -863,7 +894,9 @@ package ha_home_model_pkg;
         return;
       if (txn.owner_named && !(txn.own_in[0] && txn.own_in[1]))
         return;
-      if (txn.kind == WR_BACK && !txn.cancelled && (!(txn.wb_in[0] && txn.wb_in[1]) || txn.mw_seen < 2))
+      if (txn.kind == WR_BACK && !txn.cancelled && !(txn.wb_in[0] && txn.wb_in[1]))
+        return;
+      if (txn.writes_memory && txn.mw_seen < 2)
         return;
       if (txn.reply_seen < txn.reply_beats)
         return;

@@ -118,6 +118,10 @@ package ha_ring_pkg;
     int foreign_rsp_rate;
     int foreign_sent;
 
+    // passing traffic of another home in every request slot that reaches the home empty
+    int block_from[2] = '{0, 0};
+    int block_until[2] = '{0, 0};
+
     // sustained workload
     bit workload_on;
     int workload_count;
@@ -330,26 +334,31 @@ package ha_ring_pkg;
           state.has_data[requester] = 0;
           state.sharers = '0;
         end
+        // a requester that still holds S or O gets the line; one that lost its copy gets RETRY,
+        // and a named owner gives its line up to memory
         UPGRADE: begin
-          if (state.owner >= 0 && state.owner != requester) begin
-            txn.owner_stop = state.owner;
-            if (state.sharers[requester])
-              txn.answers[requester] = CODE_SHARED;
-            state.owner = requester;
-          end else if (state.sharers[requester]) begin
+          if (state.sharers[requester] || state.owner == requester) begin
             txn.answers[requester] = CODE_SHARED;
+            if (state.owner >= 0 && state.owner != requester)
+              txn.owner_stop = state.owner;
             state.owner = requester;
+          end else if (state.owner >= 0) begin
+            txn.owner_stop = state.owner;
+            state.owner = -1;
           end
           // an owner keeps its data until it has forwarded it
           state.has_data &= ~state.sharers;
           state.has_data[requester] = 0;
           state.sharers = '0;
         end
+        // an owner answers another stop's write-back SHARED and keeps its line
         default: begin
           txn.writer_owns = state.owner == requester;
           if (txn.writer_owns) begin
             txn.answers[requester] = CODE_OWNER;
             state.owner = -1;
+          end else if (state.owner >= 0) begin
+            txn.answers[state.owner] = CODE_SHARED;
           end
         end
       endcase
@@ -751,6 +760,14 @@ package ha_ring_pkg;
         for (int hop = (lane == CW) ? 0 : 1; hop < STOPS; hop++)
           stop_act(lane, hop, ((cycle - 1 - pos_of_hop(hop)) % ROTATION + ROTATION) % ROTATION, cycle);
         id = (cycle + 2) % ROTATION;
+        if (cycle >= block_from[lane] && cycle < block_until[lane] && !ring[lane][id].req.valid) begin
+          ring[lane][id].req = '0;
+          ring[lane][id].req.valid = 1;
+          ring[lane][id].req.kind = 4'(SNP_SHARED);
+          ring[lane][id].req.src = 5'(wrap(home - 6));
+          ring[lane][id].req.dest = 5'(stop_at(lane, 1, home));
+          ring[lane][id].req.line = {8'($urandom), 32'($urandom)};
+        end
         inputs[lane] = ring[lane][id];
         inputs[lane].req.rsv = rsv_of(lane, id);
         if (trains[lane].exists(cycle)) begin

@@ -591,13 +591,19 @@ module porlock_ha_tb;
     logic [39:0] line;
     stim_txn writer;
     stim_txn read;
+    home_txn entry;
     int writer_stop;
     line = line_in_bank(bank);
     writer_stop = rel(1);
     ring.set_owner(line, writer_stop);
     writer = ring.request(writer_stop, WR_BACK, line);
     wait_ordered(writer);
-    read = ring.request(reader, RD_SHARED, line, arrival_for(reader, writer.ordered + 16), 1);
+
+    // the bound holds for a line already buffered, so the read follows the writer's beats
+    entry = model_txn(writer);
+    while (entry != null && !(entry.wb_in[0] && entry.wb_in[1]) && cycle < writer.ordered + 200)
+      @(posedge clk);
+    read = ring.request(reader, RD_SHARED, line, arrival_for(reader, cycle + 4), 1);
     wait_replied(read);
     drain();
   endtask
@@ -737,9 +743,23 @@ module porlock_ha_tb;
       up[1] = up[0];
       up[0] = first_ordered;
     end
-    if (up[0].reply_kind != COMPLETE || up[1].reply_kind != DATA_OWN)
-      bench_log::fail($sformatf("two upgrades got %s and %s, expected COMPLETE and DATA_OWN",
+    if (up[0].reply_kind != COMPLETE || up[1].reply_kind != RETRY)
+      bench_log::fail($sformatf("two upgrades got %s and %s, expected COMPLETE and RETRY",
                                 beat_kind_name(up[0].reply_kind), beat_kind_name(up[1].reply_kind)));
+
+    // the first one's line went to memory through the second's entry
+    drain();
+    retry_takes_line(up[1].requester, line, ring.lines[line].value[up[0].requester]);
+  endtask
+
+  task automatic retry_takes_line(int stop, logic [39:0] line, logic [511:0] expected);
+    stim_txn own;
+    own = ring.request(stop, RD_OWN, line);
+    wait_replied(own);
+    if (reply_line(own) !== expected)
+      bench_log::fail($sformatf("RD_OWN from stop %0d after its RETRY did not return the line the owner gave up", stop));
+    if (ring.memory_line(line) !== expected)
+      bench_log::fail("memory does not hold the line that an owner gave up to a retried UPGRADE");
     drain();
   endtask
 
@@ -802,6 +822,11 @@ module porlock_ha_tb;
           model.open_txns[i].ordered == txn.ordered)
         return model.open_txns[i];
     return null;
+  endfunction
+
+  // a cycle before either train of the request could have arrived
+  function automatic bit before_trains(home_txn txn, int at);
+    return at < txn.ordered + 2 + ((txn.r_cycles[CW] < txn.r_cycles[CCW]) ? txn.r_cycles[CW] : txn.r_cycles[CCW]);
   endfunction
 
   function automatic logic [511:0] reply_line(stim_txn txn);
@@ -977,6 +1002,232 @@ module porlock_ha_tb;
     expect_register(REG_ERROR_STATUS, 32'd0);
   endtask
 
+  // F1: two sharers upgrade a cycle apart. The second lost its copy to the first, so it gets
+  // RETRY, and the line the first one writes goes to memory through the second's entry.
+  task automatic stale_upgrade_with_owner();
+    logic [39:0] line;
+    logic [511:0] written;
+    stim_txn up [2];
+    stim_txn read;
+    int sharer [2];
+    int at;
+    int matched;
+    sharer = '{rel(4), rel(-6)};
+    line = line_in_bank(1);
+    ring.add_sharer(line, sharer[0]);
+    ring.add_sharer(line, sharer[1]);
+    matched = ring.mem_writes_matched;
+    ring.write_percent = 100;
+    at = arrival_for(sharer[0], cycle + 4);
+    up[0] = ring.request(sharer[0], UPGRADE, line, at, 1);
+    at = arrival_for(sharer[1], at + 1);
+    up[1] = ring.request(sharer[1], UPGRADE, line, at, 1);
+    wait_replied(up[0]);
+    ring.write_percent = 50;
+    written = ring.lines[line].value[sharer[0]];
+
+    // the first one has sent its line to the second's entry and reads it again
+    read = ring.request(sharer[0], RD_SHARED, line);
+    wait_replied(up[1]);
+    wait_replied(read);
+    if (up[0].reply_kind != COMPLETE || up[1].reply_kind != RETRY)
+      bench_log::fail($sformatf("upgrades of two sharers got %s and %s, expected COMPLETE and RETRY",
+                                beat_kind_name(up[0].reply_kind), beat_kind_name(up[1].reply_kind)));
+    if (reply_line(read) !== written)
+      bench_log::fail("owner's read after its line went to a retried UPGRADE did not return the line it wrote");
+    drain();
+    if (ring.mem_writes_matched != matched + 2)
+      bench_log::fail($sformatf("retried UPGRADE with an owner named sent %0d MEM_WRITE beats, expected 2",
+                                ring.mem_writes_matched - matched));
+    retry_takes_line(sharer[1], line, written);
+    expect_register(REG_ERROR_STATUS, 32'd0);
+  endtask
+
+  // F1: an UPGRADE from a stop that lost its copy, ordered between the new owner's write-back
+  // and its read, gets RETRY with no owner named, and the read takes the write-back's line
+  task automatic stale_upgrade_no_owner();
+    logic [39:0] line;
+    logic [511:0] written;
+    stim_txn take;
+    stim_txn up;
+    stim_txn read;
+    int owner;
+    int sharer;
+    int at;
+    owner = rel(-4);
+    sharer = rel(7);
+    line = line_in_bank(2);
+    ring.add_sharer(line, sharer);
+    ring.write_percent = 100;
+    take = ring.request(owner, RD_OWN, line);
+    wait_replied(take);
+    ring.write_percent = 50;
+    written = ring.lines[line].value[owner];
+    at = arrival_for(owner, cycle + 4);
+    void'(ring.request(owner, WR_BACK, line, at, 1));
+    at = arrival_for(sharer, at + 1);
+    up = ring.request(sharer, UPGRADE, line, at, 1);
+    at = arrival_for(owner, at + 1);
+    read = ring.request(owner, RD_SHARED, line, at, 1);
+    wait_replied(up);
+    wait_replied(read);
+    if (up.reply_kind != RETRY)
+      bench_log::fail($sformatf("UPGRADE of a stop that lost its copy got %s", beat_kind_name(up.reply_kind)));
+    if (reply_line(read) !== written)
+      bench_log::fail("read behind a retried UPGRADE did not return the write-back's line");
+    drain();
+    expect_register(REG_ERROR_STATUS, 32'd0);
+  endtask
+
+  // F2: an RD_OWN that takes a write-back's buffered line through an RD_SHARED waits for its
+  // own trains, while the RD_SHARED replies without waiting for its own
+  task automatic buffered_own();
+    logic [39:0] line;
+    logic [511:0] written;
+    stim_txn read;
+    stim_txn own;
+    home_txn read_entry;
+    home_txn own_entry;
+    int writer;
+    int at;
+    writer = rel(1);
+    line = line_in_bank(3);
+    ring.set_owner(line, writer);
+    written = ring.lines[line].value[writer];
+    at = arrival_for(writer, cycle + 4);
+    void'(ring.request(writer, WR_BACK, line, at, 1));
+    at = arrival_for(rel(10), at + 1);
+    read = ring.request(rel(10), RD_SHARED, line, at, 1);
+    at = arrival_for(rel(-8), at + 1);
+    own = ring.request(rel(-8), RD_OWN, line, at, 1);
+    wait_replied(read);
+    wait_replied(own);
+    read_entry = model_txn(read);
+    own_entry = model_txn(own);
+    if (read_entry == null || own_entry == null || !read_entry.buffered || !own_entry.buffered)
+      bench_log::fail("bench: the reads behind the write-back were not both buffered reads");
+    else if (!before_trains(read_entry, read_entry.reply_last))
+      bench_log::fail("buffered RD_SHARED waited for its trains");
+    if (reply_line(read) !== written || reply_line(own) !== written)
+      bench_log::fail("reads behind a write-back did not return its line");
+    drain();
+  endtask
+
+  // F3: a write-back whose line a read may still need, because the read rests on a younger
+  // write-back that is still open, stays until the read has replied. The lane whose snoops do
+  // not reach memory is kept full, so the younger write-back's train in it comes late while the
+  // read's memory beats are read before the older write-back's memory write.
+  task automatic open_search();
+    logic [39:0] line;
+    logic [511:0] written;
+    stim_txn take;
+    stim_txn writer;
+    stim_txn stale;
+    stim_txn read;
+    home_txn writer_entry;
+    home_txn stale_entry;
+    int owner;
+    int old_owner;
+    int at;
+    int blocked;
+    owner = rel(-4);
+    old_owner = rel(6);
+    line = line_in_bank(0);
+    ring.set_owner(line, old_owner);
+    ring.write_percent = 100;
+    take = ring.request(owner, RD_OWN, line);
+    wait_replied(take);
+    ring.write_percent = 50;
+    written = ring.lines[line].value[owner];
+    blocked = 1 - reply_lane(model.reg_mem_stop, home);
+    at = arrival_for(owner, cycle + 80);
+
+    // two reads of other lines keep the home active, so that it holds its return slots and
+    // the older write-back's snoops leave at once
+    void'(ring.request(rel(-2), RD_SHARED, line_in_bank(1), arrival_for(rel(-2), at - 66)));
+    void'(ring.request(rel(-2), RD_SHARED, line_in_bank(2), arrival_for(rel(-2), at - 20)));
+    writer = ring.request(owner, WR_BACK, line, at, 1);
+    ring.block_from[blocked] = at + 2;
+    ring.block_until[blocked] = at + 80;
+    at = arrival_for(rel(9), at + 1);
+    stale = ring.request(rel(9), WR_BACK, line, at, 1);
+    at = arrival_for(rel(11), at + 1);
+    read = ring.request(rel(11), RD_SHARED, line, at, 1);
+    wait_replied(read);
+    writer_entry = model_txn(writer);
+    stale_entry = model_txn(stale);
+    if (writer_entry == null || stale_entry == null || !stale_entry.cancelled ||
+        model.max_int(stale_entry.train_cycle[CW], stale_entry.train_cycle[CCW]) < writer_entry.mw_last + 6)
+      bench_log::fail("bench: the younger write-back was not still open when the older one could retire");
+    if (reply_line(read) !== written)
+      bench_log::fail("read resting on an open write-back did not return the older write-back's line");
+    drain();
+    ring.block_until[blocked] = 0;
+    expect_register(REG_ERROR_STATUS, 32'd0);
+  endtask
+
+  // F4: reads ordered up to the cycle in which the write-back's last MEM_WRITE beat is handed to
+  // the lane are linked and take its line at once; later ones get the same line from memory
+  task automatic write_back_hold(int offset, ref int delay);
+    logic [39:0] line;
+    logic [511:0] written;
+    stim_txn writer;
+    stim_txn read;
+    home_txn entry;
+    int writer_stop;
+    int reader;
+    int at;
+    int handed;
+    writer_stop = rel(-3);
+    reader = rel(-9);
+    line = line_in_bank(offset & 3);
+
+    // every run starts with the home idle, holding no response slot
+    wait_cycles(100);
+    ring.set_owner(line, writer_stop);
+    written = ring.lines[line].value[writer_stop];
+    at = arrival_for(writer_stop, cycle + 4);
+    while (ring.rsv_of(home_lane(reader, home), (at + delay + offset + 2) % ROTATION))
+      at = arrival_for(writer_stop, at + 1);
+    writer = ring.request(writer_stop, WR_BACK, line, at, 1);
+    read = null;
+    if (delay >= 0)
+      read = ring.request(reader, RD_SHARED, line, at + delay + offset, 1);
+    wait_ordered(writer);
+    while (memory_write_end(writer) < 0 && cycle < writer.ordered + 400)
+      @(posedge clk);
+    handed = memory_write_end(writer) - 1;
+    if (read == null) begin
+      delay = handed - writer.ordered;
+      drain();
+      return;
+    end
+    wait_replied(read);
+    entry = model_txn(read);
+    if (read.ordered - handed != offset)
+      bench_log::fail($sformatf("bench: read ordered %0d cycles after the last MEM_WRITE beat was handed over, not %0d",
+                                read.ordered - handed, offset));
+    if (read.ordered <= handed && (entry == null || !before_trains(entry, entry.reply_last)))
+      bench_log::fail($sformatf("read ordered %0d cycles before the last MEM_WRITE beat was handed over was not linked",
+                                handed - read.ordered));
+    if (reply_line(read) !== written)
+      bench_log::fail($sformatf("read ordered %0d cycles after the last MEM_WRITE beat was handed over did not return the written line",
+                                read.ordered - handed));
+    drain();
+  endtask
+
+  task automatic model_findings();
+    int delay;
+    stale_upgrade_with_owner();
+    stale_upgrade_no_owner();
+    buffered_own();
+    open_search();
+    delay = -1;
+    write_back_hold(0, delay);
+    for (int offset = -2; offset <= 2; offset++)
+      write_back_hold(offset, delay);
+  endtask
+
   task automatic review_cases();
     int none [2];
     int late [2];
@@ -1038,6 +1289,7 @@ module porlock_ha_tb;
     write_back_then_reads(rel(-11), readers, 2);
 
     review_cases();
+    model_findings();
   endtask
 
   // DR-1: an owner close by and a slow memory far away; the entry must not be reused before
