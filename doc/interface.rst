@@ -46,24 +46,24 @@ Top-level ports
      - 1
      - south
      - idle status to the power controller
-   * - ``ring_cw_in_req``, ``_rsp``, ``_data``, ``_dhdr``
+   * - ``ring_cw_in_req``, ``_rsp``, ``_rsp_claim``, ``_data``, ``_dhdr``
      - in
-     - 80, 24, 256, 23
+     - 80, 24, 6, 256, 23
      - west
      - clockwise ring slot from the previous stop
    * - ``ring_cw_out_*``
      - out
-     - 80, 24, 256, 23
+     - 80, 24, 6, 256, 23
      - east
      - clockwise ring slot to the next stop
    * - ``ring_ccw_in_*``
      - in
-     - 80, 24, 256, 23
+     - 80, 24, 6, 256, 23
      - east
      - counter-clockwise ring slot
    * - ``ring_ccw_out_*``
      - out
-     - 80, 24, 256, 23
+     - 80, 24, 6, 256, 23
      - west
      - counter-clockwise ring slot
 
@@ -244,12 +244,133 @@ Data slot: ``_data`` is one 256-bit beat, half of a line. ``_dhdr`` (23 bits) ro
 
 The home takes a beat when valid is 1, dest is its stop and kind is 0, 1 or 2. All other beats pass through unchanged.
 
+Response-slot claims
+~~~~~~~~~~~~~~~~~~~~
+
+Every response slot carries a claim field (``_rsp_claim``, 6 bits) beside its codes. A home sends a snoop only when it holds the response slot in which the snoop's train will return, and a slot is held by at most one home at a time, so a response slot carries at most one home's train. Stops other than the holder pass the claim unchanged. Answering stops write their codes as before, whatever the claim.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 5
+     - valid
+     - the slot is held
+   * - 4:0
+     - owner
+     - stop number of the home that holds it
+
+Each lane has 48 response slots, told apart by their position. The slot on ``ring_cw_in_rsp`` of stop s in cycle T is clockwise slot (T − 2s) mod 48, and the slot on ``ring_ccw_in_rsp`` of stop s in cycle T is counter-clockwise slot (T + 2s) mod 48, where T counts cycles across the chip. A home needs no such count. A slot that is on a lane's input in cycle c is on its output in cycle c + 2 and back on its input in cycle c + 48, so the home tells the slots apart by a count of its own modulo 48.
+
+The trains of clockwise snoops return in counter-clockwise response slots. A home therefore claims counter-clockwise slots for its clockwise snoops and clockwise slots for its counter-clockwise snoops, and keeps the two directions apart. The rules below are given for clockwise snoops. For counter-clockwise snoops, cw and ccw are swapped and ``R_CCW`` takes the place of ``R_CW``. The following terms refer to one home:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - meaning
+   * - pass
+     - a ccw slot passes the home when it is on ``ring_ccw_in_rsp_claim`` in cycle c and on ``ring_ccw_out_rsp_claim`` in cycle u = c + 2; the rules for a pass use the home's state before it
+   * - held in cycle t
+     - the slot's last pass with u before t left with the home's claim (valid 1, owner ``stop_id``)
+   * - waiting
+     - a clockwise snoop is waiting in cycle u when its request was ordered in cycle u − 2 or earlier and the snoop was not on ``ring_cw_out_req`` before cycle u
+   * - active
+     - the home is active in cycle u when a clockwise snoop was waiting in at least one of the cycles u − 47 to u
+   * - return slot of cycle t
+     - the ccw slot that is on ``ring_ccw_in_rsp`` in cycle t + ``R_CW``
+   * - train due
+     - a train is due in a slot's next pass when a clockwise snoop that was on ``ring_cw_out_req`` before cycle u has its train on ``ring_ccw_in_rsp`` in cycle c + 48
+
+Each pass of a ccw slot is handled by the first rule that applies:
+
+1. A slot that the home holds is released, and leaves with all six claim bits 0, when no train is due in its next pass and either the home is not active in cycle u or it holds more than ``CLAIM_LIMIT`` ccw slots. Otherwise it leaves with the home's claim.
+2. A slot is free to the home when its claim valid is 0, its owner is 24 to 31, or its owner is the home's own stop (a claim left from before a reset of the home). A free slot leaves with the home's claim when the home is active in cycle u and holds fewer than ``CLAIM_LIMIT`` ccw slots, and with all six claim bits 0 otherwise.
+3. A slot held by another home passes unchanged.
+
+A clockwise snoop can be on ``ring_cw_out_req`` in cycle t only if the home holds the return slot of cycle t. Rule 1 then keeps the slot until the train has arrived, because ``R_CW`` is at most 63, so at most one pass lies between the send and the arrival, and in that pass the train is due in the next one. A waiting snoop leaves in the first cycle in which the request slot at the output is empty and the home holds the return slot of that cycle. In the other cycles the snoop does not count as ready (section Ordering), and a configuration response can take the empty request slot. With ``R_CW`` = 46 the return slot passes the home in cycle t itself. If that pass releases it, the snoop waits.
+
+The home reads its train from a slot that it holds and puts all-zero codes on the output, as given in `Directions and snoop reach`_.
+
+Under load. A home that has a snoop waiting in every cycle claims every free slot that passes until it holds ``CLAIM_LIMIT`` slots, and keeps them. Alone on the ring, with ``CLAIM_LIMIT`` at 48, it holds every slot one rotation after it became active and from then on sends one snoop per cycle in each direction whenever the request slot is empty. A slot carries one train per rotation, so the homes of the ring together send at most one snoop per cycle in each direction.
+
+After idle or reset. When the first snoop is waiting in cycle t0 at a home that holds no slot, and the slots passing from then on are free, the snoop can leave at the earliest in cycle t0 + W, with W = ((45 − ``R_CW``) mod 48) + 1. The snoops after it can then follow one per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``R_CW`` or ``R_CCW``
+     - 8
+     - 40
+     - 45
+     - 46
+     - 47
+     - 48
+     - 52
+     - 61
+     - 63
+   * - W (cycles)
+     - 38
+     - 6
+     - 1
+     - 48
+     - 47
+     - 46
+     - 42
+     - 33
+     - 31
+
+Draining. A home that has had no snoop waiting in a direction for 48 cycles is no longer active and releases each of its slots in that direction at its next pass, because every train it expects has arrived by then (``R_CW`` is at most 63). If the last snoop was waiting in cycle u, every slot the home held is free again by cycle u + 95.
+
+Sharing. A home that stays active keeps up to ``CLAIM_LIMIT`` slots of each lane for as long as it stays active, and other homes can use only the rest. With the reset value of 48 a single busy home can take every slot of a lane. The snoops of every other home then wait until that home has been without a waiting snoop for 48 cycles, their queues fill and their requests stay on the ring. This is starvation, not deadlock, and it ends only when the busy home drains. When the limits of all homes that can be busy together add up to 48 or less (for example 2 on each of the 24 homes), the other homes never hold more than 48 − ``CLAIM_LIMIT`` slots of a lane, so slots for every home's limit exist, and a home that holds its limit sends up to ``CLAIM_LIMIT`` snoops per rotation in each direction.
+
+Example. Homes 1 and 0 hold no slot, use ``R_CW`` = 48, and have a clockwise snoop waiting in every cycle from cycle 2 on. ``CLAIM_LIMIT`` is 1 on home 1 and 48 on home 0. X is the ccw slot that is on home 1's ``ring_ccw_in_rsp`` in cycle 0, and Y is the slot after it. Without claims, home 1 sending in cycle 48 and home 0 sending in cycle 50 would both expect their trains in X, and stops 1 to 11 would answer both in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - home 1
+     - home 0
+   * - 0
+     - X on its input, free
+     - 
+   * - 2
+     - X leaves with claim (1, 1)
+     - X on its input, held by stop 1
+   * - 3
+     - Y leaves with claim bits 0, because home 1 holds its limit of one slot
+     - Y on its input, free
+   * - 4
+     - 
+     - X leaves unchanged
+   * - 5
+     - 
+     - Y leaves with claim (1, 0)
+   * - 48
+     - snoop leaves, return slot X
+     - snoop leaves, return slot claimed by home 0 in cycle 2
+   * - 50
+     - X leaves with its claim, because a train is due in its next pass
+     - the waiting snoop's return slot is X, which home 0 does not hold, so it waits
+   * - 51
+     - 
+     - snoop leaves, return slot Y
+   * - 96
+     - train read from X
+     - 
+   * - 99
+     - 
+     - train read from Y
+
 Directions and snoop reach
 --------------------------
 
 The clockwise snoop covers stops home + 0 to home + 11. Stop home + 0 is the home's own core, which sits on the ring just after the home's clockwise output. The counter-clockwise snoop covers stops home − 1 to home − 12. Every stop is covered by exactly one of the two.
 
-The train of the clockwise snoop is presented on ``ring_ccw_in_rsp`` exactly ``R_CW`` cycles after the cycle in which the snoop was on ``ring_cw_out_req``; field k holds the answer of stop home + k. The train of the counter-clockwise snoop is presented on ``ring_cw_in_rsp`` exactly ``R_CCW`` cycles after its snoop was on ``ring_ccw_out_req``; field k holds the answer of stop home − 1 − k. After reading a train the home puts an all-zero response slot on that lane's output. A response slot that carries no train for this home passes through unchanged.
+The train of the clockwise snoop is presented on ``ring_ccw_in_rsp`` exactly ``R_CW`` cycles after the cycle in which the snoop was on ``ring_cw_out_req``; field k holds the answer of stop home + k. The train of the counter-clockwise snoop is presented on ``ring_cw_in_rsp`` exactly ``R_CCW`` cycles after its snoop was on ``ring_ccw_out_req``; field k holds the answer of stop home − 1 − k. After reading a train the home puts all-zero codes on that lane's output. A response slot that carries no train for this home passes through with its codes unchanged. The claim field follows `Response-slot claims`_, and a snoop leaves only in a cycle whose return slot the home holds.
 
 The reply direction for a stop s is clockwise when (s − home) mod 24 is 0 to 11 and counter-clockwise otherwise. Replies to a requester use its reply direction. The home's memory writes use the memory stop's reply direction, which is also the direction of the snoop that covers the memory stop.
 
@@ -409,8 +530,13 @@ A CFG_WR carries the register number in ``line[7:0]`` and the data in ``line[39:
      - ``[31:0]`` candidate passes not taken
      - 0
      - clears
+   * - 10
+     - CLAIM_LIMIT
+     - ``[5:0]``, 1 to 48, response slots a home may hold in each lane
+     - 48
+     - at once; other values ignored
 
-Other numbers read as 0 and ignore writes. R_CW and R_CCW must be 8 to 63.
+Other numbers read as 0 and ignore writes. R_CW and R_CCW must be 8 to 63. A CLAIM_LIMIT written by a request ordered in cycle n applies to slots that leave the home in cycle n + 3 and later. Lowering it releases no slot at once; the slots above the new limit are released as they pass with no train due (`Response-slot claims`_, rule 1).
 
 A quiet write is held, and no further request is ordered, until every bank's entries are all free, both snoop queues are empty and R_CW and R_CCW cycles have passed since the last snoop left. The write then takes effect and its CFG_RSP is sent. Requests arriving meanwhile pass on and come back. A write at once takes effect in the cycle after it is ordered.
 
@@ -419,9 +545,11 @@ Reset
 
 ``rst_n`` is asynchronous and active low. It must be held low for at least 320 cycles, which covers a rotation, the longest memory response that the system allows (128 cycles from the snoop reaching the memory stop) and the way there and back, so that no beat or train of a request ordered before the reset arrives after it. It also lets every response-table slot be written empty.
 
-While reset is applied, and until the edges given below, the lanes put empty slots on their outputs (request valid 0 with rsv passed through, response all zero, data header valid 0) and take nothing from their inputs. ``pwr_idle`` is 0. Every register and counter returns to its reset value.
+While reset is applied, and until the edges given below, the lanes put empty slots on their outputs (request valid 0 with rsv passed through, response codes all zero, claim passed through, data header valid 0) and take nothing from their inputs. ``pwr_idle`` is 0. Every register and counter returns to its reset value.
 
-Let E0 be the first rising edge of ``clk`` at which ``rst_n`` is high. Slots on the ring inputs sampled at edge E0 + 3 and later are handled normally; those sampled earlier are lost. A request sampled at E0 + 3 can be ordered.
+Let E0 be the first rising edge of ``clk`` at which ``rst_n`` is high. Slots on the ring inputs sampled at edge E0 + 3 and later are handled normally; those sampled earlier are lost, except their rsv bit and claim field, which leave unchanged two cycles after they were on the input. A request sampled at E0 + 3 can be ordered.
+
+The claims of other homes thus survive a reset of this home. The home itself holds no slot after reset, so a claim that still names its stop is free to it (rule 2 of `Response-slot claims`_) and is taken again or cleared in its first rotation. A claim whose owner is 24 to 31, such as a random value after power-up, is cleared in the same way by the first home that it reaches, so every stale claim is gone one rotation after the last home leaves reset.
 
 With ``scan_mode`` at 1, ``rst_n`` drives the internal reset directly.
 
@@ -436,6 +564,8 @@ Deadlock freedom
 A home that cannot send its snoops stops ordering, and its requests stay on the ring. If requesters could fill every slot of both rings with requests for one home, no slot would ever pass that home empty and it would deadlock. Slots with rsv set are never used by requests, and every message they carry (snoops and configuration responses) is removed within one rotation, so each home's snoop queues always drain.
 
 Which slots carry rsv is set by the ring at chip reset. The home passes rsv through unchanged, also while it is in reset.
+
+A snoop also needs its return slot (`Response-slot claims`_). An active home below its limit takes every free slot that reaches it, and a home that drains releases all its slots within 96 cycles of its last waiting snoop. A home that holds a slot never waits for another home to send, so the claims add no cycle of waits. When the limits of the homes add up to 48 or less, the others never hold all the slots that a home needs. With larger limits a home can wait for a slot for as long as other homes stay active. Its snoops are then delayed without bound, but the ring does not deadlock, because the homes that hold the slots keep sending.
 
 ``ha_bank`` ports
 -----------------
