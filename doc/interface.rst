@@ -279,18 +279,20 @@ The trains of clockwise snoops return in counter-clockwise response slots. A hom
      - a clockwise snoop is waiting in cycle u when its request was ordered in cycle u − 2 or earlier and the snoop was not on ``ring_cw_out_req`` before cycle u
    * - active
      - the home is active in cycle u when a clockwise snoop was waiting in at least one of the cycles u − 47 to u
+   * - stuck
+     - the home is stuck in cycle u when a clockwise snoop was waiting in every one of the cycles u − 96 to u − 1 and none was on ``ring_cw_out_req`` in them
    * - return slot of cycle t
      - the ccw slot that is on ``ring_ccw_in_rsp`` in cycle t + ``R_CW``
    * - train due
-     - a train is due in a slot's next pass when a clockwise snoop that was on ``ring_cw_out_req`` before cycle u has its train on ``ring_ccw_in_rsp`` in cycle c + 48
+     - a train is due in a slot's next pass when a clockwise snoop that is on ``ring_cw_out_req`` in cycle u or before has its train on ``ring_ccw_in_rsp`` in cycle c + 48
 
 Each pass of a ccw slot is handled by the first rule that applies:
 
-1. A slot that the home holds is released, and leaves with all six claim bits 0, when no train is due in its next pass and either the home is not active in cycle u or it holds more than ``CLAIM_LIMIT`` ccw slots. Otherwise it leaves with the home's claim.
+1. A slot that the home holds is released, and leaves with all six claim bits 0, when no train is due in its next pass and the home is not active in cycle u, is stuck in cycle u, or holds more than ``CLAIM_LIMIT`` ccw slots. Otherwise it leaves with the home's claim.
 2. A slot is free to the home when its claim valid is 0, its owner is 24 to 31, or its owner is the home's own stop (a claim left from before a reset of the home). A free slot leaves with the home's claim when the home is active in cycle u and holds fewer than ``CLAIM_LIMIT`` ccw slots, and with all six claim bits 0 otherwise.
 3. A slot held by another home passes unchanged.
 
-A clockwise snoop can be on ``ring_cw_out_req`` in cycle t only if the home holds the return slot of cycle t. Rule 1 then keeps the slot until the train has arrived, because ``R_CW`` is at most 63, so at most one pass lies between the send and the arrival, and in that pass the train is due in the next one. A waiting snoop leaves in the first cycle in which the request slot at the output is empty and the home holds the return slot of that cycle. In the other cycles the snoop does not count as ready (section Ordering), and a configuration response can take the empty request slot. With ``R_CW`` = 46 the return slot passes the home in cycle t itself. If that pass releases it, the snoop waits.
+A clockwise snoop can be on ``ring_cw_out_req`` in cycle t only if the home holds the return slot of cycle t. Rule 1 then keeps the slot until the train has arrived, because ``R_CW`` is at most 63, so at most one pass lies between the send and the arrival, and in that pass the train is due in the next one. (With ``R_CW`` = 46 that pass is the one in cycle t itself.) A waiting snoop leaves in the first cycle in which the request slot at the output is empty and the home holds the return slot of that cycle. In the other cycles the snoop does not count as ready (section Ordering), and a configuration response can take the empty request slot.
 
 The home reads its train from a slot that it holds and puts all-zero codes on the output, as given in `Directions and snoop reach`_.
 
@@ -323,6 +325,8 @@ After idle or reset. When the first snoop is waiting in cycle t0 at a home that 
      - 31
 
 Draining. A home that has had no snoop waiting in a direction for 48 cycles is no longer active and releases each of its slots in that direction at its next pass, because every train it expects has arrived by then (``R_CW`` is at most 63). If the last snoop was waiting in cycle u, every slot the home held is free again by cycle u + 95.
+
+Stuck homes. When every request slot but the rsv ones carries a request, a home can send only in the few cycles whose request slot is empty, and only if it holds the return slots of those cycles. Two such homes can each hold the slots that the other needs. A stuck home therefore releases every slot that has no train due as it passes, and takes free slots again as they come back. Each slot it takes gives it one chance to send in the following rotation, and the slots that stuck homes release pass on to the next active home downstream. The limit of 96 cycles is longer than the largest wait for a first slot (48 cycles), so a home that has just become active is never stuck. This rule removes the deadlock in which homes hold each other's slots. It does not bound how long a stuck home waits.
 
 Sharing. A home that stays active keeps up to ``CLAIM_LIMIT`` slots of each lane for as long as it stays active, and other homes can use only the rest. With the reset value of 48 a single busy home can take every slot of a lane. The snoops of every other home then wait until that home has been without a waiting snoop for 48 cycles, their queues fill and their requests stay on the ring. This is starvation, not deadlock, and it ends only when the busy home drains. When the limits of all homes that can be busy together add up to 48 or less (for example 2 on each of the 24 homes), the other homes never hold more than 48 − ``CLAIM_LIMIT`` slots of a lane, so slots for every home's limit exist, and a home that holds its limit sends up to ``CLAIM_LIMIT`` snoops per rotation in each direction.
 
@@ -565,7 +569,7 @@ A home that cannot send its snoops stops ordering, and its requests stay on the 
 
 Which slots carry rsv is set by the ring at chip reset. The home passes rsv through unchanged, also while it is in reset.
 
-A snoop also needs its return slot (`Response-slot claims`_). An active home below its limit takes every free slot that reaches it, and a home that drains releases all its slots within 96 cycles of its last waiting snoop. A home that holds a slot never waits for another home to send, so the claims add no cycle of waits. When the limits of the homes add up to 48 or less, the others never hold all the slots that a home needs. With larger limits a home can wait for a slot for as long as other homes stay active. Its snoops are then delayed without bound, but the ring does not deadlock, because the homes that hold the slots keep sending.
+A snoop also needs its return slot (`Response-slot claims`_), and on a full ring a home can send only in an rsv slot whose return slot it holds. Homes that hold slots they cannot use would then wait for each other. A home that is stuck releases its unused slots at their next pass, so slots move on among the waiting homes and no home keeps a slot that it cannot use. A home that drains releases all its slots within 96 cycles of its last waiting snoop. With the limits of the homes adding up to more than 48, a home can still wait for a slot for as long as other homes stay active and keep sending. Its snoops are then delayed without bound, although the ring does not deadlock.
 
 ``ha_bank`` ports
 -----------------
