@@ -39,7 +39,8 @@ module cfg_decode #(
     output logic [5:0]  r_ccw,
     output logic        hash_sel,
     input  logic [5:0]  entry_limit,
-    output logic [7:0]  idle_delay
+    output logic [7:0]  idle_delay,
+    output logic [5:0]  claim_limit
 );
 
     localparam logic [2:0] IDLE = 3'd0;
@@ -69,6 +70,7 @@ module cfg_decode #(
     logic        quiet_write;
     logic        apply_write;
     logic        write_idle_delay;
+    logic        write_claim_limit;
     logic        clear_errors;
     logic        clear_ordered;
     logic        clear_bounced;
@@ -95,6 +97,7 @@ module cfg_decode #(
     // writes at once act from the registered request, a cycle before the value is read back
     assign apply_write = state == APPLY && write;
     assign write_idle_delay = apply_write && number == 8'd6;
+    assign write_claim_limit = apply_write && number == 8'd10 && value[5:0] >= 6'd1 && value[5:0] <= 6'd48;
     assign clear_errors = apply_write && number == 8'd7;
     assign clear_ordered = apply_write && number == 8'd8;
     assign clear_bounced = apply_write && number == 8'd9;
@@ -199,6 +202,14 @@ module cfg_decode #(
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            claim_limit <= 6'd48;
+        end else if (write_claim_limit) begin
+            claim_limit <= value[5:0];
+        end
+    end
+
     // error counts, saturating
     logic [2:0] stray_add;
     logic [2:0] protocol_add;
@@ -264,6 +275,7 @@ module cfg_decode #(
             8'd7: read_value = {16'd0, protocol_count, stray_count};
             8'd8: read_value = ordered_count;
             8'd9: read_value = bounced_count;
+            8'd10: read_value = {26'd0, claim_limit};
             default: read_value = '0;
         endcase
     end

@@ -10,18 +10,22 @@ module porlock_ha (
 
     input  logic [79:0]  ring_cw_in_req,
     input  logic [23:0]  ring_cw_in_rsp,
+    input  logic [5:0]   ring_cw_in_rsp_claim,
     input  logic [255:0] ring_cw_in_data,
     input  logic [22:0]  ring_cw_in_dhdr,
     output logic [79:0]  ring_cw_out_req,
     output logic [23:0]  ring_cw_out_rsp,
+    output logic [5:0]   ring_cw_out_rsp_claim,
     output logic [255:0] ring_cw_out_data,
     output logic [22:0]  ring_cw_out_dhdr,
     input  logic [79:0]  ring_ccw_in_req,
     input  logic [23:0]  ring_ccw_in_rsp,
+    input  logic [5:0]   ring_ccw_in_rsp_claim,
     input  logic [255:0] ring_ccw_in_data,
     input  logic [22:0]  ring_ccw_in_dhdr,
     output logic [79:0]  ring_ccw_out_req,
     output logic [23:0]  ring_ccw_out_rsp,
+    output logic [5:0]   ring_ccw_out_rsp_claim,
     output logic [255:0] ring_ccw_out_data,
     output logic [22:0]  ring_ccw_out_dhdr
 );
@@ -273,6 +277,7 @@ module porlock_ha (
     logic        hash_sel;
     logic [5:0]  entry_limit;
     logic [7:0]  idle_delay;
+    logic [5:0]  claim_limit;
     logic        response_cw;
     logic        response_ccw;
     logic [77:0] response_payload;
@@ -307,6 +312,8 @@ module porlock_ha (
     logic [1:0]  cw_snoop_bank;
     logic [4:0]  cw_snoop_entry;
     logic        cw_snoop_sent;
+    logic        cw_return_held;
+    logic        cw_snoop_ready;
     logic        cw_room;
     logic        cw_empty;
     logic        ccw_snoop_valid;
@@ -314,6 +321,8 @@ module porlock_ha (
     logic [1:0]  ccw_snoop_bank;
     logic [4:0]  ccw_snoop_entry;
     logic        ccw_snoop_sent;
+    logic        ccw_return_held;
+    logic        ccw_snoop_ready;
     logic        ccw_room;
     logic        ccw_empty;
     logic        cw_config_sent;
@@ -326,6 +335,12 @@ module porlock_ha (
     logic [4:0]  ccw_train_entry;
     logic [23:0] cw_rsp;
     logic [23:0] ccw_rsp;
+    logic [5:0]  cw_slot_claim;
+    logic        cw_claim_update;
+    logic [5:0]  cw_claim_next;
+    logic [5:0]  ccw_slot_claim;
+    logic        ccw_claim_update;
+    logic [5:0]  ccw_claim_next;
 
     // beats
     logic [3:0]   cw_beat_want;
@@ -387,7 +402,8 @@ module porlock_ha (
         .r_ccw           (r_ccw),
         .hash_sel        (hash_sel),
         .entry_limit     (entry_limit),
-        .idle_delay      (idle_delay)
+        .idle_delay      (idle_delay),
+        .claim_limit     (claim_limit)
     );
 
     // ring lanes
@@ -400,15 +416,17 @@ module porlock_ha (
         .stop          (stop),
         .in_req        (ring_cw_in_req),
         .in_rsp        (ring_cw_in_rsp),
+        .in_claim      (ring_cw_in_rsp_claim),
         .in_data       (ring_cw_in_data),
         .in_dhdr       (ring_cw_in_dhdr),
         .out_req       (ring_cw_out_req),
         .out_rsp       (ring_cw_out_rsp),
+        .out_claim     (ring_cw_out_rsp_claim),
         .out_data      (ring_cw_out_data),
         .out_dhdr      (ring_cw_out_dhdr),
         .request       (cw_request),
         .take          (take_cw),
-        .snoop_valid   (cw_snoop_valid),
+        .snoop_valid   (cw_snoop_ready),
         .snoop_payload (cw_snoop_payload),
         .snoop_sent    (cw_snoop_sent),
         .config_valid  (response_cw),
@@ -416,6 +434,9 @@ module porlock_ha (
         .config_sent   (cw_config_sent),
         .rsp           (cw_rsp),
         .train_read    (ccw_train_valid),
+        .claim         (cw_slot_claim),
+        .claim_update  (cw_claim_update),
+        .claim_next    (cw_claim_next),
         .beat_want     (cw_beat_want),
         .beat_entry    (cw_beat_entry),
         .beat_number   (cw_beat_number),
@@ -442,15 +463,17 @@ module porlock_ha (
         .stop          (stop),
         .in_req        (ring_ccw_in_req),
         .in_rsp        (ring_ccw_in_rsp),
+        .in_claim      (ring_ccw_in_rsp_claim),
         .in_data       (ring_ccw_in_data),
         .in_dhdr       (ring_ccw_in_dhdr),
         .out_req       (ring_ccw_out_req),
         .out_rsp       (ring_ccw_out_rsp),
+        .out_claim     (ring_ccw_out_rsp_claim),
         .out_data      (ring_ccw_out_data),
         .out_dhdr      (ring_ccw_out_dhdr),
         .request       (ccw_request),
         .take          (take_ccw),
-        .snoop_valid   (ccw_snoop_valid),
+        .snoop_valid   (ccw_snoop_ready),
         .snoop_payload (ccw_snoop_payload),
         .snoop_sent    (ccw_snoop_sent),
         .config_valid  (response_ccw),
@@ -458,6 +481,9 @@ module porlock_ha (
         .config_sent   (ccw_config_sent),
         .rsp           (ccw_rsp),
         .train_read    (cw_train_valid),
+        .claim         (ccw_slot_claim),
+        .claim_update  (ccw_claim_update),
+        .claim_next    (ccw_claim_next),
         .beat_want     (ccw_beat_want),
         .beat_entry    (ccw_beat_entry),
         .beat_number   (ccw_beat_number),
@@ -556,34 +582,52 @@ module porlock_ha (
         .empty       (ccw_empty)
     );
 
-    // response trains
+    // response trains and the claims of their return slots, which lie in the other lane
     rsp_assoc u_rsa_cw (
-        .clk        (clk),
-        .rst        (rst),
-        .scan_en    (scan_en),
-        .delay      (r_cw),
-        .clear      (quiet_apply),
-        .send       (cw_snoop_sent),
-        .send_bank  (cw_snoop_bank),
-        .send_entry (cw_snoop_entry),
-        .train_valid(cw_train_valid),
-        .train_bank (cw_train_bank),
-        .train_entry(cw_train_entry)
+        .clk         (clk),
+        .rst         (rst),
+        .scan_en     (scan_en),
+        .stop        (stop),
+        .delay       (r_cw),
+        .clear       (quiet_apply),
+        .claim_limit (claim_limit),
+        .waiting     (cw_snoop_valid),
+        .return_held (cw_return_held),
+        .send        (cw_snoop_sent),
+        .send_bank   (cw_snoop_bank),
+        .send_entry  (cw_snoop_entry),
+        .train_valid (cw_train_valid),
+        .train_bank  (cw_train_bank),
+        .train_entry (cw_train_entry),
+        .slot_claim  (ccw_slot_claim),
+        .claim_update(ccw_claim_update),
+        .claim_next  (ccw_claim_next)
     );
 
     rsp_assoc u_rsa_ccw (
-        .clk        (clk),
-        .rst        (rst),
-        .scan_en    (scan_en),
-        .delay      (r_ccw),
-        .clear      (quiet_apply),
-        .send       (ccw_snoop_sent),
-        .send_bank  (ccw_snoop_bank),
-        .send_entry (ccw_snoop_entry),
-        .train_valid(ccw_train_valid),
-        .train_bank (ccw_train_bank),
-        .train_entry(ccw_train_entry)
+        .clk         (clk),
+        .rst         (rst),
+        .scan_en     (scan_en),
+        .stop        (stop),
+        .delay       (r_ccw),
+        .clear       (quiet_apply),
+        .claim_limit (claim_limit),
+        .waiting     (ccw_snoop_valid),
+        .return_held (ccw_return_held),
+        .send        (ccw_snoop_sent),
+        .send_bank   (ccw_snoop_bank),
+        .send_entry  (ccw_snoop_entry),
+        .train_valid (ccw_train_valid),
+        .train_bank  (ccw_train_bank),
+        .train_entry (ccw_train_entry),
+        .slot_claim  (cw_slot_claim),
+        .claim_update(cw_claim_update),
+        .claim_next  (cw_claim_next)
     );
+
+    // a snoop leaves only in a cycle whose return slot is held
+    assign cw_snoop_ready = cw_snoop_valid && cw_return_held;
+    assign ccw_snoop_ready = ccw_snoop_valid && ccw_return_held;
 
     // crossbar
     xbar_ctl u_xbar (

@@ -8,10 +8,12 @@ module ring_lane #(
 
     input  logic [79:0]       in_req,
     input  logic [23:0]       in_rsp,
+    input  logic [5:0]        in_claim,
     input  logic [255:0]      in_data,
     input  logic [22:0]       in_dhdr,
     output logic [79:0]       out_req,
     output logic [23:0]       out_rsp,
+    output logic [5:0]        out_claim,
     output logic [255:0]      out_data,
     output logic [22:0]       out_dhdr,
 
@@ -26,6 +28,9 @@ module ring_lane #(
 
     output logic [23:0]       rsp,
     input  logic              train_read,
+    output logic [5:0]        claim,
+    input  logic              claim_update,
+    input  logic [5:0]        claim_next,
 
     output logic [3:0]        beat_want,
     output logic [4:0]        beat_entry,
@@ -97,9 +102,10 @@ module ring_lane #(
         end
     end
 
-    // rsv belongs to the slot position and passes in reset too
+    // rsv and the claim belong to the slot position and pass in reset too
     always_ff @(posedge clk) begin
         req_rsv <= in_req[16];
+        claim <= in_claim;
     end
 
     always_ff @(posedge in_req_clk) begin
@@ -235,6 +241,7 @@ module ring_lane #(
 
     always_ff @(posedge clk) begin
         out_req_rsv <= req_rsv;
+        out_claim <= claim_update ? claim_next : claim;
     end
 
     always_ff @(posedge out_req_clk) begin
