@@ -326,7 +326,7 @@ After idle or reset. When the first snoop is waiting in cycle t0 at a home that 
 
 Draining. A home that has had no snoop waiting in a direction for 48 cycles is no longer active and releases each of its slots in that direction at its next pass, because every train it expects has arrived by then (``R_CW`` is at most 63). If the last snoop was waiting in cycle u, every slot the home held is free again by cycle u + 95.
 
-Stuck homes. When every request slot but the rsv ones carries a request, a home can send only in the few cycles whose request slot is empty, and only if it holds the return slots of those cycles. Two such homes can each hold the slots that the other needs. A stuck home therefore releases every slot that has no train due as it passes, and takes free slots again as they come back. Each slot it takes gives it one chance to send in the following rotation, and the slots that stuck homes release pass on to the next active home downstream. The limit of 96 cycles is longer than the largest wait for a first slot (48 cycles), so a home that has just become active is never stuck. This rule removes the deadlock in which homes hold each other's slots. It does not bound how long a stuck home waits.
+Stuck homes. When every request slot but the rsv ones carries a request, a home can send only in the few cycles whose request slot is empty, and only if it holds the return slots of those cycles. Two such homes can each hold the slots that the other needs. A stuck home therefore releases every slot that has no train due as it passes, and takes free slots again as they come back. Each slot it takes gives it one chance to send in the following rotation, and the slots that stuck homes release pass on to the next active home downstream. The limit of 96 cycles is longer than the largest wait for a first slot (48 cycles), so a home that has just become active is never stuck. With this rule the slots of stuck homes keep moving among them, in place of staying with homes that cannot use them. No bound on the wait of a stuck home is given, and the rule has not been checked with a model of several homes.
 
 Sharing. A home that stays active keeps up to ``CLAIM_LIMIT`` slots of each lane for as long as it stays active, and other homes can use only the rest. With the reset value of 48 a single busy home can take every slot of a lane. The snoops of every other home then wait until that home has been without a waiting snoop for 48 cycles, their queues fill and their requests stay on the ring. This is starvation, not deadlock, and it ends only when the busy home drains. When the limits of all homes that can be busy together add up to 48 or less (for example 2 on each of the 24 homes), the other homes never hold more than 48 − ``CLAIM_LIMIT`` slots of a lane, so slots for every home's limit exist, and a home that holds its limit sends up to ``CLAIM_LIMIT`` snoops per rotation in each direction.
 
@@ -569,7 +569,7 @@ A home that cannot send its snoops stops ordering, and its requests stay on the 
 
 Which slots carry rsv is set by the ring at chip reset. The home passes rsv through unchanged, also while it is in reset.
 
-A snoop also needs its return slot (`Response-slot claims`_), and on a full ring a home can send only in an rsv slot whose return slot it holds. Homes that hold slots they cannot use would then wait for each other. A home that is stuck releases its unused slots at their next pass, so slots move on among the waiting homes and no home keeps a slot that it cannot use. A home that drains releases all its slots within 96 cycles of its last waiting snoop. With the limits of the homes adding up to more than 48, a home can still wait for a slot for as long as other homes stay active and keep sending. Its snoops are then delayed without bound, although the ring does not deadlock.
+A snoop also needs its return slot (`Response-slot claims`_), and on a full ring a home can send only in an rsv slot whose return slot it holds. Homes that hold slots they cannot use would then wait for each other. A home that is stuck releases its unused slots at their next pass, so a home that cannot send does not keep its slots. A home that drains releases all its slots within 96 cycles of its last waiting snoop. With the limits of the homes adding up to more than 48, a home can still wait for a slot for as long as other homes stay active and keep sending. Its snoops are then delayed without bound, although the ring does not deadlock.
 
 ``ha_bank`` ports
 -----------------
