@@ -80,8 +80,8 @@ The plan was worked through concrete cases before design work began, and it was 
    * - DR-14
      - Home 5 sends a clockwise snoop in cycle t and home 4 one in cycle t + 2, both with R_CW = 48. The counter-clockwise response slot that reaches home 5 in cycle t + 48 reaches home 4 in cycle t + 50, so both trains are due in one slot, and stops 5 to 15 would have to answer both in it.
      - high
-     - Open. The ring needs a rule that reserves response slots for all homes together (*Porlock-HA integration notes*, section Response-slot reservation).
-     - none until the rule is set
+     - Every response slot carries a claim (valid and owner stop). A home claims free slots while a snoop waits, sends a snoop only in a cycle whose return slot it holds, keeps a slot while a train is due in it, and releases it when idle, over ``CLAIM_LIMIT`` or stuck. Releasing when stuck was added because two homes on a ring full of requests could each hold the slots that the other needs. After a reset a home treats claims that name its own stop as free (*Porlock-HA interface*, section Response-slot claims).
+     - ring-model claim check (to be added)
    * - DR-15
      - Two homes write back lines to one memory stop with the same home tag. The data header carried only destination and tag, so the memory stop could not tell which beats belong to which write-back.
      - high

@@ -62,11 +62,13 @@ The slice has one supply, VDD and VSS, which it takes on its M9 straps. The pack
 Response-slot reservation
 -------------------------
 
-This rule is still open. A home sends each snoop in the first empty request slot and expects the train exactly R cycles later in the other lane's response slot, and nothing yet keeps two homes from expecting their trains in the same slot.
+Every response slot carries a 6-bit claim field (``ring_*_rsp_claim``) beside its 24 code bits, and every home keeps the rules of *Porlock-HA interface*, section Response-slot claims. A home sends a snoop only in a cycle whose return slot it holds, and a slot is held by one home at a time, so two homes never expect their trains in one slot. The claim pins abut like the other ring pins. Each core's ring interface writes its codes as before and must pass the claim field unchanged.
 
-Number the counter-clockwise response slots by p = (T + 2s) mod 48 for the slot at stop s in cycle T. A home H that sends a clockwise snoop in cycle t expects its train in slot p = (t + R_CW + 2H) mod 48. Home H − 1 sending in cycle t + 2 with the same R_CW expects it in the same slot, and stops H to H + 10 would have to answer both in it. The same holds for counter-clockwise snoops with home H + 1 and p = (T − 2s) mod 48 on the clockwise response slots.
+``CLAIM_LIMIT`` (reset value 48) bounds the slots that one home holds in each lane. At 48 a single busy home can take every slot of a lane and hold it for as long as it has snoops waiting, while the snoops of the other homes wait. Start-up code that wants every home to keep a share writes a limit such that the limits of all homes that can be busy together add up to 48 or less, for example 2 on each of the 24 homes. A home that holds its limit sends at most that many snoops per rotation in each direction.
 
-The ring needs a rule, kept by all 24 homes, that gives each response slot at most one train at a time along the 12 stops that fill it, and the sequencer must then send a snoop only in a cycle whose return slot is its own. A train takes 12 stops, so each slot carries at most two trains per rotation, and the homes together can send at most 96 / 48 = 2 snoops per cycle in each direction. Until the rule is set, the slice is correct only where no two homes' trains fall in one slot, as in the testbench's ring with this home alone.
+A held slot carries one train per rotation, so the 24 homes together send at most one snoop per cycle in each direction. A train fills only the 12 stops before its home, and the trains of two opposite homes (H and H + 12) could share one slot in a rotation. The claim field names a single owner, so that sharing is not used, and the ring carries half the trains that its response slots could hold.
+
+A home that has been idle holds no slot, and its first snoop waits up to 48 cycles for one (the wait W in the interface specification). Nothing has to be done at chip reset. Claims left in the ring by a reset, or random after power-up, are cleared within a rotation after the last home leaves reset.
 
 Estimated figures
 -----------------

@@ -33,7 +33,7 @@ reset_ctl        u_rst                     reset synchronizer and one registered
 idle_monitor     u_idle                    ``pwr_idle``
 ===============  ========================  ===========================================================
 
-The data half of the crossbar is built into the lanes. Each lane's 383-bit bundle crosses the spine anyway, so the west banks (0 and 2) take and insert beats at a tap near the west end and the east banks (1 and 3) at a tap near the east end. The only long horizontal buses are then the two lanes (2 × 383 = 766 bits), and the four 256-bit bank buses run vertically into their tap without crossing the spine. Pass-through traffic has priority at a tap. An insertion waits for an empty slot, and the two taps of a lane share its free slots in turn.
+The data half of the crossbar is built into the lanes. Each lane's 389-bit bundle crosses the spine anyway, so the west banks (0 and 2) take and insert beats at a tap near the west end and the east banks (1 and 3) at a tap near the east end. The only long horizontal buses are then the two lanes (2 × 389 = 778 bits), and the four 256-bit bank buses run vertically into their tap without crossing the spine. Pass-through traffic has priority at a tap. An insertion waits for an empty slot, and the two taps of a lane share its free slots in turn.
 
 Cells that are not plain logic sit behind wrappers: ``clock_gate`` (ICGx1), ``sync_2ff``, ``sram_hdr_32x46`` (fakeregfile_32x46, one read and one write port) and ``sram_line_64x256`` (fakeram7_64x256, single port). The kit's simulation models of both SRAMs have the wrong ports or none, so the project has its own behavioural models.
 
@@ -60,7 +60,7 @@ The arrival compare is the bank's critical path. In one cycle, 32 comparators of
 Ring slots and hop timing
 -------------------------
 
-Each direction (cw and ccw) carries one slot a cycle, made of a request slot (80 bits), a response slot (24), a data beat (256) and its data header (23), so a lane is 80 + 24 + 256 + 23 = 383 bits wide. The fields are given in *Porlock-HA interface*, section Ring slots. The data header carries the sending stop, so a memory stop can tell apart write-back beats from two homes that use the same home tag.
+Each direction (cw and ccw) carries one slot a cycle, made of a request slot (80 bits), a response slot (24) with its claim field (6), a data beat (256) and its data header (23), so a lane is 80 + 24 + 6 + 256 + 23 = 389 bits wide. The fields are given in *Porlock-HA interface*, section Ring slots. The data header carries the sending stop, so a memory stop can tell apart write-back beats from two homes that use the same home tag.
 
 A stop registers the slot at its input and at its output. A slot therefore moves one stop every 2 cycles, and a rotation of 24 stops takes 48 cycles. The cw ring enters on the west edge and leaves on the east edge, and the ccw ring does the reverse. Each input pin and the matching output pin on the opposite edge sit at the same height and on the same layer, so abutted slices join straight across.
 
@@ -199,7 +199,7 @@ The 106 µm edge has 106 / 0.048 = 2,208 M5 tracks. With a pin on every second t
 
 Inside ha_bank (drawn in R0) the line SRAM sits at the outer edge, its lower edge on the crossbar edge, in MY, so that its pins face the logic. It obstructs only M1 to M4, so the data pins below it leave on M5 and M6. A keep-out on its pin edge holds the hold buffers on its inputs. The header SRAM sits beside the CAM in the inner half.
 
-Spine height. Each of the west and east edges carries 2 × 383 = 766 ring pins, on M4 (48 nm tracks) and M6 (64 nm tracks). With a pin on every second track (96 nm on M4, 128 nm on M6) an edge holds 1 / 0.096 + 1 / 0.128 = 18.2 pins per µm, so the pins need 766 / 18.2 = 42 µm. The spine is 50 µm tall, which leaves 8 µm for supply straps among the pins. Its 766 lane wires use 42% of the 1,041 M4 and 781 M6 tracks across it. The spine's 16,000 cells (1,760 to 2,080 µm²) fill only 14 to 16% of the spine and channels, so the spine's size is set by its pins and lanes.
+Spine height. Each of the west and east edges carries 2 × 389 = 778 ring pins, on M4 (48 nm tracks) and M6 (64 nm tracks). With a pin on every second track (96 nm on M4, 128 nm on M6) an edge holds 1 / 0.096 + 1 / 0.128 = 18.2 pins per µm, so the pins need 778 / 18.2 = 43 µm. The spine is 50 µm tall, which leaves 7 µm for supply straps among the pins. Its 778 lane wires use 43% of the 1,041 M4 and 781 M6 tracks across it. The spine's 16,000 cells (1,760 to 2,080 µm²) fill only 14 to 16% of the spine and channels, so the spine's size is set by its pins and lanes.
 
 Top outline. The top is 106 + 10 + 106 = 222 µm wide and 81 + 50 + 81 = 212 µm tall (47,064 µm²), an aspect of 222 / 212 = 1.05. At 8,563 µm² per bank, bank widths from 103 to 115 µm keep the aspect within 1.0 to 1.2, which leaves room to resize after the first synthesis. The channels between the two banks of a pair are 10 µm, 2 µm under the limit. The south channel carries the clock trunk and the other 29 south-edge signals on its 208 M5 tracks.
 

@@ -33,6 +33,7 @@ set slots [lsort -integer -index 0 $slots]
 set fields {}
 for {set b 0} {$b < 40} {incr b} { lappend fields [list req $b] }
 for {set b 0} {$b < 24} {incr b} { lappend fields [list rsp $b] }
+for {set b 0} {$b < 6} {incr b} { lappend fields [list rsp_claim $b] }
 for {set b 0} {$b < 256} {incr b} { lappend fields [list data $b] }
 for {set b 0} {$b < 23} {incr b} { lappend fields [list dhdr $b] }
 for {set b 40} {$b < 80} {incr b} { lappend fields [list req $b] }
