@@ -183,7 +183,17 @@ module rsp_assoc (
     assign claim_update = live && (held_here || free_here);
     assign claim_next = (keep_here || take_here) ? {1'b1, stop} : 6'd0;
 
-    always_ff @(posedge clk) begin
+    // the slot state changes only while active, holding a slot or reading a train
+    logic claim_clk;
+
+    clock_gate u_claim_gate (
+        .clk        (clk),
+        .enable     (rst || active || held_count != 6'd0 || train_valid),
+        .test_enable(scan_en),
+        .gated_clk  (claim_clk)
+    );
+
+    always_ff @(posedge claim_clk) begin
         if (rst) begin
             held <= '0;
             held_count <= '0;
@@ -194,7 +204,7 @@ module rsp_assoc (
     end
 
     // trains due per slot; with delay above 46 a slot can have two
-    always_ff @(posedge clk) begin
+    always_ff @(posedge claim_clk) begin
         for (int q = 0; q < 48; q++) begin
             if (rst) begin
                 due[q] <= '0;
