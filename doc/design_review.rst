@@ -81,7 +81,7 @@ The plan was worked through concrete cases before design work began, and it was 
      - Home 5 sends a clockwise snoop in cycle t and home 4 one in cycle t + 2, both with R_CW = 48. The counter-clockwise response slot that reaches home 5 in cycle t + 48 reaches home 4 in cycle t + 50, so both trains are due in one slot, and stops 5 to 15 would have to answer both in it.
      - high
      - Every response slot carries a claim (valid and owner stop). A home claims free slots while a snoop waits, sends a snoop only in a cycle whose return slot it holds, keeps a slot while a train is due in it, and releases it when idle, over ``CLAIM_LIMIT`` or stuck. Releasing when stuck was added because two homes on a ring full of requests could each hold the slots that the other needs. After a reset a home treats claims that name its own stop as free (*Porlock-HA interface*, section Response-slot claims).
-     - ring-model claim check (to be added)
+     - every run (a snoop only with its return slot held, other homes' claims passed unchanged, at most ``CLAIM_LIMIT`` slots held, claims passed in reset), ``+test=stress`` (claims of three other homes and claims naming no stop), ``+test=config`` (``CLAIM_LIMIT`` of 2)
    * - DR-15
      - Two homes write back lines to one memory stop with the same home tag. The data header carried only destination and tag, so the memory stop could not tell which beats belong to which write-back.
      - high

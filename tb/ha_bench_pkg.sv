@@ -31,6 +31,7 @@ package ha_bench_pkg;
   typedef struct packed {
     req_slot_t    req;
     logic [23:0]  rsp;
+    logic [5:0]   claim;
     data_header_t dhdr;
     logic [255:0] data;
   } slot_t;
@@ -75,6 +76,7 @@ package ha_bench_pkg;
   localparam int REG_ERROR_STATUS = 7;
   localparam int REG_ORDERED_COUNT = 8;
   localparam int REG_BOUNCED_COUNT = 9;
+  localparam int REG_CLAIM_LIMIT = 10;
 
   class bench_log;
     static int errors = 0;

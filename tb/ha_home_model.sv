@@ -111,6 +111,7 @@ package ha_home_model_pkg;
     int reg_hash_sel;
     int reg_entry_limit;
     int reg_idle_delay;
+    int reg_claim_limit;
 
     // counter events by cycle: 0 ordered, 1 bounced, 2 stray, 3 protocol
     event_list events[4];
@@ -157,6 +158,7 @@ package ha_home_model_pkg;
       reg_hash_sel = 0;
       reg_entry_limit = entries;
       reg_idle_delay = 16;
+      reg_claim_limit = 48;
       for (int i = 0; i < 4; i++) begin
         events[i] = new();
         bank_bounces[i] = new();
@@ -317,6 +319,11 @@ package ha_home_model_pkg;
               reg_entry_limit = value;
           end
           REG_IDLE_DELAY: reg_idle_delay = int'(cfg.wdata[7:0]);
+          REG_CLAIM_LIMIT: begin
+            value = int'(cfg.wdata);
+            if (value >= 1 && value <= ROTATION)
+              reg_claim_limit = value;
+          end
           REG_ERROR_STATUS, REG_ORDERED_COUNT, REG_BOUNCED_COUNT: begin
             cfg.counter = cfg.reg_num;
             cfg.counter_clears = 1;
@@ -360,6 +367,7 @@ package ha_home_model_pkg;
         REG_HASH_SEL: return 32'(reg_hash_sel);
         REG_ENTRY_LIMIT: return 32'(reg_entry_limit);
         REG_IDLE_DELAY: return 32'(reg_idle_delay);
+        REG_CLAIM_LIMIT: return 32'(reg_claim_limit);
         default: return 32'd0;
       endcase
     endfunction
@@ -483,6 +491,13 @@ package ha_home_model_pkg;
         if (open_txns[i].bank < 0 && bank_of(open_txns[i].line, open_txns[i].hash_sel) == bank)
           free--;
       return free > 0;
+    endfunction
+
+    // R of the snoop at the head of a lane's queue
+    function int head_r(int lane);
+      txn_fifo fifo;
+      fifo = snoop_fifo[lane];
+      return (fifo.items.size() == 0) ? reg_r[lane] : fifo.items[0].r_cycles[lane];
     endfunction
 
     // the snoop of a request ordered in cycle n is ready from cycle n + 2 on

@@ -118,6 +118,13 @@ package ha_ring_pkg;
     int foreign_rsp_rate;
     int foreign_sent;
 
+    // other homes that claim response slots, up to a limit each, while claims_on is set
+    bit [STOPS-1:0] claim_homes;
+    bit claims_on;
+    int foreign_claim_limit = 4;
+    int claims_held[2][STOPS];
+    int foreign_claims_seen;
+
     // passing traffic of another home in every request slot that reaches the home empty
     int block_from[2] = '{0, 0};
     int block_until[2] = '{0, 0};
@@ -629,6 +636,22 @@ package ha_ring_pkg;
       stop = stop_at(lane, hop, home);
       arrival = (hop == 0) ? cycle + 45 : cycle + 46 - 2 * hop;
 
+      // response-slot claims of other homes
+      if (claim_homes[stop] && stop != home) begin
+        logic [5:0] claim;
+        claim = ring[lane][id].claim;
+        if (claim[5] && int'(claim[4:0]) == stop) begin
+          if (!claims_on) begin
+            ring[lane][id].claim = '0;
+            claims_held[lane][stop]--;
+          end
+        end else if ((!claim[5] || int'(claim[4:0]) >= STOPS) && claims_on &&
+                     claims_held[lane][stop] < foreign_claim_limit) begin
+          ring[lane][id].claim = {1'b1, 5'(stop)};
+          claims_held[lane][stop]++;
+        end
+      end
+
       // request slot
       if (ring[lane][id].req.valid) begin
         if (int'(ring[lane][id].req.src) == home && ring[lane][id].req.kind >= SNP_SHARED &&
@@ -745,6 +768,12 @@ package ha_ring_pkg;
       for (int lane = 0; lane < 2; lane++) begin
         id = cycle % ROTATION;
         entering = home_blank ? '0 : out[lane];
+
+        // the claim passes the home also in reset
+        if (home_blank)
+          entering.claim = $isunknown(out[lane].claim) ? 6'd0 : out[lane].claim;
+        if (entering.claim[5] && int'(entering.claim[4:0]) != home && int'(entering.claim[4:0]) < STOPS)
+          foreign_claims_seen++;
         // traffic of other stops for this stop, or for no stop, has been seen passing and leaves
         if (entering.req.valid && int'(entering.req.src) != home && (int'(entering.req.dest) >= STOPS ||
             (int'(entering.req.dest) == home && !(entering.req.kind >= RD_SHARED && entering.req.kind <= CFG_RD))))
@@ -770,6 +799,9 @@ package ha_ring_pkg;
         end
         inputs[lane] = ring[lane][id];
         inputs[lane].req.rsv = rsv_of(lane, id);
+        if (trains[lane].exists(cycle) && ring[lane][id].claim != {1'b1, 5'(home)})
+          bench_log::fail($sformatf("train due on the %s input in a response slot that carries claim %02h, not this home's",
+                                    lane_name(lane), ring[lane][id].claim));
         if (trains[lane].exists(cycle)) begin
           inputs[lane].rsp = trains[lane][cycle];
           trains[lane].delete(cycle);
@@ -781,6 +813,14 @@ package ha_ring_pkg;
       end
       if (stress_rate > 0 && $urandom_range(999) < stress_rate)
         stress_request();
+    endfunction
+
+    // claims left on the ring by a power-up, with owners that are no stop
+    function void junk_claims(int count);
+      for (int i = 0; i < count; i++)
+        for (int lane = 0; lane < 2; lane++)
+          if (!ring[lane][(7 * i + 3) % ROTATION].claim[5])
+            ring[lane][(7 * i + 3) % ROTATION].claim = {1'b1, 5'(STOPS + i % 8)};
     endfunction
 
     function bit train_scheduled(int lane, int cycle);

@@ -16,10 +16,12 @@ module porlock_ha_tb;
   slot_t out_slot [2];
   logic [79:0] cw_out_req;
   logic [23:0] cw_out_rsp;
+  logic [5:0] cw_out_claim;
   logic [255:0] cw_out_data;
   logic [22:0] cw_out_dhdr;
   logic [79:0] ccw_out_req;
   logic [23:0] ccw_out_rsp;
+  logic [5:0] ccw_out_claim;
   logic [255:0] ccw_out_data;
   logic [22:0] ccw_out_dhdr;
 
@@ -34,18 +36,22 @@ module porlock_ha_tb;
     .pwr_idle        (pwr_idle),
     .ring_cw_in_req  (in_slot[CW].req),
     .ring_cw_in_rsp  (in_slot[CW].rsp),
+    .ring_cw_in_rsp_claim(in_slot[CW].claim),
     .ring_cw_in_data (in_slot[CW].data),
     .ring_cw_in_dhdr (in_slot[CW].dhdr),
     .ring_cw_out_req (cw_out_req),
     .ring_cw_out_rsp (cw_out_rsp),
+    .ring_cw_out_rsp_claim(cw_out_claim),
     .ring_cw_out_data(cw_out_data),
     .ring_cw_out_dhdr(cw_out_dhdr),
     .ring_ccw_in_req (in_slot[CCW].req),
     .ring_ccw_in_rsp (in_slot[CCW].rsp),
+    .ring_ccw_in_rsp_claim(in_slot[CCW].claim),
     .ring_ccw_in_data(in_slot[CCW].data),
     .ring_ccw_in_dhdr(in_slot[CCW].dhdr),
     .ring_ccw_out_req (ccw_out_req),
     .ring_ccw_out_rsp (ccw_out_rsp),
+    .ring_ccw_out_rsp_claim(ccw_out_claim),
     .ring_ccw_out_data(ccw_out_data),
     .ring_ccw_out_dhdr(ccw_out_dhdr)
   );
@@ -98,6 +104,11 @@ module porlock_ha_tb;
   int rsv_snoops [2] = '{0, 0};
   int rsv_cfg_rsps = 0;
 
+  // claims that left the home, by lane and cycle
+  logic [5:0] claim_out_hist [2][128];
+  int claims_taken [2] = '{0, 0};
+  int claim_limit_set = 0;
+
   // clock
 
   initial begin
@@ -122,10 +133,12 @@ module porlock_ha_tb;
   always_comb begin
     out_slot[CW].req = cw_out_req;
     out_slot[CW].rsp = cw_out_rsp;
+    out_slot[CW].claim = cw_out_claim;
     out_slot[CW].data = cw_out_data;
     out_slot[CW].dhdr = cw_out_dhdr;
     out_slot[CCW].req = ccw_out_req;
     out_slot[CCW].rsp = ccw_out_rsp;
+    out_slot[CCW].claim = ccw_out_claim;
     out_slot[CCW].data = ccw_out_data;
     out_slot[CCW].dhdr = ccw_out_dhdr;
   end
@@ -257,6 +270,24 @@ module porlock_ha_tb;
       end
     end
 
+    // claims: another home's passes unchanged, and the home puts on only its own or none
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [5:0] claim_in;
+      logic [5:0] claim_out;
+      claim_in = slot_in[lane].claim;
+      claim_out = slot_out[lane].claim;
+      if (claim_in[5] && int'(claim_in[4:0]) < STOPS && int'(claim_in[4:0]) != home) begin
+        if (claim_out != claim_in)
+          bench_log::fail($sformatf("%s response slot claimed by stop %0d left with claim %02h", lane_name(lane),
+                                    claim_in[4:0], claim_out));
+      end else if (claim_out != claim_in && claim_out != 6'd0 && claim_out != {1'b1, 5'(home)}) begin
+        bench_log::fail($sformatf("%s response slot with claim %02h left with claim %02h", lane_name(lane), claim_in,
+                                  claim_out));
+      end
+      if (claim_out == {1'b1, 5'(home)} && claim_in != claim_out)
+        claims_taken[lane]++;
+    end
+
     // what the home put into empty slots
     for (int b = 0; b < 4; b++)
       bank_sent[b] = 0;
@@ -272,7 +303,7 @@ module porlock_ha_tb;
             !(slot_out[lane].req.kind >= CFG_RSP && slot_out[lane].req.kind <= SNP_WR_BACK)) begin
           bench_log::fail($sformatf("%s output %s in an empty slot", lane_name(lane), req_text(slot_out[lane].req)));
         end else if (int'(slot_out[lane].req.kind) == CFG_RSP) begin
-          if (model.snoop_waiting(lane, c))
+          if (snoop_ready(lane, c))
             bench_log::fail($sformatf("%s CFG_RSP left ahead of a waiting snoop", lane_name(lane)));
           if (slot_out[lane].req.rsv)
             rsv_cfg_rsps++;
@@ -280,10 +311,12 @@ module porlock_ha_tb;
         end else begin
           if (slot_out[lane].req.rsv)
             rsv_snoops[lane]++;
+          if (!holds_return(lane, c, model.head_r(lane)))
+            bench_log::fail($sformatf("%s snoop left without holding the response slot of its train", lane_name(lane)));
           model.snoop_out(lane, slot_out[lane].req, c);
           ring.snoop_sent(lane, slot_out[lane].req, c);
         end
-      end else if (!slot_out[lane].req.valid && model.snoop_waiting(lane, c)) begin
+      end else if (!slot_out[lane].req.valid && snoop_ready(lane, c)) begin
         bench_log::fail($sformatf("%s request slot left empty while a snoop waited", lane_name(lane)));
       end
       if ((!slot_in[lane].dhdr.valid || beat_taken[lane]) && slot_out[lane].dhdr.valid) begin
@@ -314,6 +347,39 @@ module porlock_ha_tb;
     end
     if (model.keep_log && in_window(c))
       model.slot_account(c, OVERDUE_LAG, slot_usable, slot_second_only, bank_sent);
+  endfunction
+
+  // The return slot of a snoop sent in cycle t is on the other lane's input in cycle t + R; the
+  // home holds it when that slot's last pass before t left with the home's claim.
+  function automatic bit holds_return(int lane, int t, int r);
+    int u;
+    u = t + r + 2;
+    while (u >= t)
+      u -= ROTATION;
+    if (u < 0)
+      return 0;
+    return claim_out_hist[1 - lane][u % 128] == {1'b1, 5'(home)};
+  endfunction
+
+  // with CLAIM_LIMIT unchanged for a while, the home holds at most that many slots of a lane
+  function automatic void check_claim_count(int c);
+    int held;
+    if (c < claim_limit_set + 3 * ROTATION || c < e0 + 3 * ROTATION)
+      return;
+    for (int lane = 0; lane < 2; lane++) begin
+      held = 0;
+      for (int i = 0; i < ROTATION; i++)
+        if (claim_out_hist[lane][(c - i) % 128] == {1'b1, 5'(home)})
+          held++;
+      if (held > model.reg_claim_limit)
+        bench_log::fail($sformatf("home holds %0d %s response slots, CLAIM_LIMIT %0d", held, lane_name(lane),
+                                  model.reg_claim_limit));
+    end
+  endfunction
+
+  // a waiting snoop counts as ready only in a cycle whose return slot the home holds
+  function automatic bit snoop_ready(int lane, int c);
+    return model.snoop_waiting(lane, c) && holds_return(lane, c, model.head_r(lane));
   endfunction
 
   // the east tap is the cw lane's second, the west tap the ccw lane's
@@ -392,6 +458,16 @@ module porlock_ha_tb;
         for (int lane = 0; lane < 2; lane++)
           if (out_slot[lane].req.rsv !== in_hist[lane][(c - 2) % 4].req.rsv)
             bench_log::fail($sformatf("%s rsv mark changed", lane_name(lane)));
+      // a claim passed on from an input that the home did not handle is not its own
+      for (int lane = 0; lane < 2; lane++)
+        claim_out_hist[lane][c % 128] = judged ? out_slot[lane].claim : 6'd0;
+
+      // claims also pass while the home is in reset
+      if (!judged && !blank)
+        for (int lane = 0; lane < 2; lane++)
+          if (out_slot[lane].claim !== in_hist[lane][(c - 2) % 4].claim)
+            bench_log::fail($sformatf("%s claim %02h left as %02h in reset", lane_name(lane),
+                                      in_hist[lane][(c - 2) % 4].claim, out_slot[lane].claim));
 
       if (!judged && !blank) begin
         for (int lane = 0; lane < 2; lane++) begin
@@ -410,6 +486,7 @@ module porlock_ha_tb;
       if (judged) begin
         check_lanes(c);
         check_idle(c);
+        check_claim_count(c);
       end else if (c >= 1) begin
         took_at[(c - 1) % 4] = 0;
       end
@@ -454,6 +531,17 @@ module porlock_ha_tb;
       @(posedge clk);
     if (!txn.replied)
       bench_log::fail($sformatf("%s from stop %0d tag %02h got no reply in %0d cycles", kind_name(txn.kind),
+                                txn.requester, txn.tag, limit));
+  endtask
+
+  // the home tag of a request is known once its snoop has left
+  task automatic wait_snooped(stim_txn txn, int limit = 2000);
+    int start;
+    start = cycle;
+    while (txn.snoop_cycle < 0 && !txn.lost && cycle < start + limit)
+      @(posedge clk);
+    if (txn.snoop_cycle < 0)
+      bench_log::fail($sformatf("%s from stop %0d tag %02h sent no snoop in %0d cycles", kind_name(txn.kind),
                                 txn.requester, txn.tag, limit));
   endtask
 
@@ -1443,7 +1531,10 @@ module porlock_ha_tb;
       for (int bank = 0; bank < 4; bank++) begin
         int stop;
         logic [39:0] line;
-        at = at + 1;
+
+        // the first request makes the home claim its response slots, so that the rest are
+        // ordered one a cycle
+        at = (e == 0 && bank == 1) ? at + 50 : at + 1;
         stop = stop_for(at, pick++);
         place = (e >= base && e < base + 3 * CHAINS) ? (e - base) % 3 : -1;
         chain = (e - base) / 3;
@@ -1571,6 +1662,12 @@ module porlock_ha_tb;
     cfg_write(REG_IDLE_DELAY, 32'h1ff);
     expect_register(REG_IDLE_DELAY, 32'hff);
     cfg_write(REG_IDLE_DELAY, 32'd16);
+    expect_register(REG_CLAIM_LIMIT, 32'd48);
+    cfg_write(REG_CLAIM_LIMIT, 32'd2);
+    cfg_write(REG_CLAIM_LIMIT, 32'd0);
+    cfg_write(REG_CLAIM_LIMIT, 32'd49);
+    expect_register(REG_CLAIM_LIMIT, 32'd2);
+    claim_limit_set = cycle;
     cfg_write(REG_R_CW, 32'd48);
     cfg_write(REG_R_CCW, 32'd52);
     stress_lines(8, 2);
@@ -1616,6 +1713,7 @@ module porlock_ha_tb;
     expect_register(REG_HASH_SEL, 32'd0);
     expect_register(REG_ENTRY_LIMIT, 32'(model.entries));
     expect_register(REG_IDLE_DELAY, 32'd16);
+    expect_register(REG_CLAIM_LIMIT, 32'd48);
     expect_register(REG_ERROR_STATUS, 32'd0);
     expect_register(REG_ORDERED_COUNT, 32'd1);
 
@@ -1707,7 +1805,7 @@ module porlock_ha_tb;
     line = line_in_bank(1);
     ring.add_sharer(line, rel(4));
     txn = ring.request(rel(4), UPGRADE, line);
-    wait_ordered(txn);
+    wait_snooped(txn);
     wait_cycles(10);
     ring.queue_beat(rel(-2), MEM_DATA, home, txn.home_tag, 0, random_beat(), cycle);
     wait_replied(txn);
@@ -1722,12 +1820,12 @@ module porlock_ha_tb;
     line = line_in_bank(2);
     ring.set_owner(line, rel(7));
     blocker = ring.request(rel(3), RD_OWN, line);
-    wait_ordered(blocker);
+    wait_snooped(blocker);
     wait_cycles(4);
     ring.queue_beat(rel(-5), WB_DATA, home, blocker.home_tag, 1, random_beat(), cycle);
     protocol++;
     txn = ring.request(rel(7), WR_BACK, line);
-    wait_ordered(txn);
+    wait_snooped(txn);
     wait_cycles(model.reg_r[CCW] + 20);
     ring.queue_beat(rel(7), WB_DATA, home, txn.home_tag, 0, random_beat(), cycle);
     protocol++;
@@ -1800,6 +1898,15 @@ module porlock_ha_tb;
   task automatic test_stress();
     logic [31:0] value;
     int count;
+
+    // three other homes hold response slots before the traffic starts, and a few claims
+    // name no stop
+    ring.junk_claims(6);
+    ring.claim_homes[rel(5)] = 1;
+    ring.claim_homes[rel(-7)] = 1;
+    ring.claim_homes[rel(13)] = 1;
+    ring.claims_on = 1;
+    wait_cycles(2 * ROTATION);
     stress_lines(28, 4);
     ring.stress_rate = 320;
     ring.foreign_req_rate = 6;
@@ -1815,6 +1922,11 @@ module porlock_ha_tb;
     ring.foreign_req_rate = 0;
     ring.foreign_beat_rate = 0;
     ring.foreign_rsp_rate = 0;
+    ring.claims_on = 0;
+    $display("note foreign claims seen leaving the home %0d, slots claimed by the home cw %0d ccw %0d",
+             ring.foreign_claims_seen, claims_taken[CW], claims_taken[CCW]);
+    if (ring.foreign_claims_seen == 0)
+      bench_log::fail("bench: no claim of another home passed the home");
     drain();
     count = model.count_events(0, model.clear_hi[0] + 1, cycle);
     expect_register(REG_ORDERED_COUNT, 32'(count));
@@ -1897,6 +2009,8 @@ module porlock_ha_tb;
     stop_id = 5'(home);
     for (int lane = 0; lane < 2; lane++) begin
       in_slot[lane] = '0;
+      for (int i = 0; i < 128; i++)
+        claim_out_hist[lane][i] = '0;
       for (int i = 0; i < 4; i++) begin
         in_hist[lane][i] = '0;
         train_hist[lane][i] = 0;
