@@ -41,6 +41,8 @@ package ha_home_model_pkg;
     bit cancelled;
     bit writes_memory;
     home_txn holder;
+    int last_reader = -1;
+    int own_lb;
     int reply_kind = -1;
     int reply_beats;
     int reply_seen;
@@ -742,7 +744,12 @@ package ha_home_model_pkg;
           end
         end else if (predict_read(txn, expected)) begin
           txn.expect_data = expected;
-          if (txn.holder != null && txn.holder.complete && txn.holder.lb > txn.ordered + 3 && txn.holder.reused_at >= 0)
+
+          // the search walks past retired entries too, whose line memory then holds; a holder
+          // that could not retire before the read arrived was linked and must stay
+          if (txn.holder != null && txn.holder.complete && txn.holder.own_lb <= txn.ordered + 3)
+            txn.holder = null;
+          if (txn.holder != null && txn.holder.reused_at >= 0)
             bench_log::fail($sformatf("%s took the line of %s after its entry was ordered again in cycle %0d", txn.text(),
                                       txn.holder.text(), txn.holder.reused_at));
         end else begin
@@ -763,6 +770,15 @@ package ha_home_model_pkg;
       else if (data != txn.expect_data[beat])
         bench_log::fail($sformatf("%s reply beat %0d carries wrong data", txn.text(), beat));
       txn.reply_seen++;
+
+      // a line holder stays until every read that takes its line has replied
+      if (txn.reply_seen == txn.reply_beats && txn.holder != null) begin
+        txn.holder.last_reader = max_int(txn.holder.last_reader, cycle);
+        if (txn.holder.complete) begin
+          txn.holder.lb = max_int(txn.holder.lb, cycle);
+          max_lb = max_int(max_lb, cycle);
+        end
+      end
       if (txn.reply_seen == txn.reply_beats) begin
         txn.reply_last = cycle;
         if (txn.buffered && txn.pred != null)
@@ -924,6 +940,8 @@ package ha_home_model_pkg;
       bound = max_int(bound, txn.reply_last);
       if (txn.mw_last >= 0)
         bound = max_int(bound, txn.mw_last + 3);
+      txn.own_lb = bound;
+      bound = max_int(bound, txn.last_reader);
       if (txn.pred != null)
         bound = max_int(bound, txn.pred.lb + 1);
       txn.lb = bound;

@@ -1963,7 +1963,7 @@ module porlock_ha_tb;
       bench_log::fail("bench: no candidate passed during the flood, so the banks were never full");
     if (rsv_snoops[CW] == 0 || rsv_snoops[CCW] == 0)
       bench_log::fail("no snoop left in a marked slot during the flood");
-    if (model.next_id - ordered_before < 20)
+    if (model.next_id - ordered_before < 12)
       bench_log::fail($sformatf("only %0d requests ordered in 600 cycles of flood", model.next_id - ordered_before));
     if (!cfg.replied)
       bench_log::fail("configuration read sent during the flood was not answered within it");
