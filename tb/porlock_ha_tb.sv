@@ -1493,8 +1493,10 @@ module porlock_ha_tb;
 
     // every entry of every bank in each place of a chain
     for (int base = 0; base < 9; base++)
-      if (base < 3 || base > 5)
-        entry_sweep(base);
+      if (base < 3 || base > 5) begin
+        entry_sweep(base, WR_BACK);
+        entry_sweep(base, UPGRADE);
+      end
     expect_register(REG_ERROR_STATUS, 32'd0);
   endtask
 
@@ -1507,15 +1509,19 @@ module porlock_ha_tb;
     return (lane == CW) ? rel(12 + (pick / 2) % 12) : rel(1 + (pick / 2) % 11);
   endfunction
 
-  // Every entry of every bank in each place of a chain on one line: a write-back whose writer
-  // sends late, a read behind it, a write-back from a stop without the line, and a read that
-  // arrives once that one is known cancelled. The entries below base and above the chains hold
-  // reads of other lines. Each bank's requests arrive in entry order while nothing retires, so
-  // the lowest free entry is the planned one.
-  task automatic entry_sweep(int base);
+  // Every entry of every bank in each place of a chain on one line. The chain starts with a line
+  // holder whose line comes late: a write-back, or an UPGRADE from a stop that lost its copy with
+  // an owner named. A read follows it (RD_SHARED behind a write-back, RD_OWN behind an UPGRADE),
+  // then a write-back from a stop without the line, and a read that arrives once that one is
+  // known cancelled. The entries below base and above the chains hold reads of other lines. Each
+  // bank's requests arrive in entry order while nothing retires, so the lowest free entry is the
+  // planned one.
+  task automatic entry_sweep(int base, int holder_kind);
     localparam int CHAINS = 8;
     logic [39:0] chain_line [4][CHAINS];
     int writer [4][CHAINS];
+    int reader [4][CHAINS];
+    logic [511:0] held [4][CHAINS];
     stim_txn planned [4][32];
     stim_txn second_read [4][CHAINS];
     int at;
@@ -1524,7 +1530,9 @@ module porlock_ha_tb;
     int chain;
     home_txn entry;
     ring.writer_delay = 300;
+    ring.owner_delay = '{150, 150};
     ring.mem_latency = 128;
+    ring.write_percent = 100;
     at = cycle + 60;
     pick = base;
     for (int e = 0; e < model.entries; e++) begin
@@ -1542,17 +1550,25 @@ module porlock_ha_tb;
           0: begin
             line = line_in_bank(bank);
             chain_line[bank][chain] = line;
-            writer[bank][chain] = stop;
-            ring.set_owner(line, stop);
-            planned[bank][e] = ring.request(stop, WR_BACK, line, at, 1);
+            if (holder_kind == WR_BACK) begin
+              writer[bank][chain] = stop;
+              ring.set_owner(line, stop);
+            end else begin
+              writer[bank][chain] = wrap(stop + 7);
+              ring.set_owner(line, writer[bank][chain]);
+            end
+            held[bank][chain] = ring.lines[line].value[writer[bank][chain]];
+            planned[bank][e] = ring.request(stop, holder_kind, line, at, 1);
           end
           1: begin
             if (stop == writer[bank][chain])
               stop = stop_for(at, pick++ + 2);
-            planned[bank][e] = ring.request(stop, RD_SHARED, chain_line[bank][chain], at, 1);
+            reader[bank][chain] = stop;
+            planned[bank][e] = ring.request(stop, (holder_kind == WR_BACK) ? RD_SHARED : RD_OWN,
+                                            chain_line[bank][chain], at, 1);
           end
           2: begin
-            if (stop == writer[bank][chain])
+            while (stop == writer[bank][chain] || stop == reader[bank][chain])
               stop = stop_for(at, pick++ + 2);
             planned[bank][e] = ring.request(stop, WR_BACK, chain_line[bank][chain], at, 1);
           end
@@ -1565,8 +1581,15 @@ module porlock_ha_tb;
     while (cycle < at + 70)
       @(posedge clk);
     for (int bank = 0; bank < 4; bank++)
-      for (int c = 0; c < CHAINS; c++)
-        second_read[bank][c] = ring.request(stop_for(cycle + 60, pick++), RD_SHARED, chain_line[bank][c]);
+      for (int c = 0; c < CHAINS; c++) begin
+        int stop;
+
+        // the new owner of an RD_OWN holds the line modified and sends no read for it
+        stop = stop_for(cycle + 60, pick++);
+        if (stop == reader[bank][c])
+          stop = stop_for(cycle + 60, pick++);
+        second_read[bank][c] = ring.request(stop, RD_SHARED, chain_line[bank][c]);
+      end
     for (int bank = 0; bank < 4; bank++)
       for (int e = 0; e < model.entries; e++) begin
         wait_ordered(planned[bank][e]);
@@ -1577,20 +1600,30 @@ module porlock_ha_tb;
       end
     for (int bank = 0; bank < 4; bank++)
       for (int c = 0; c < CHAINS; c++) begin
-        logic [511:0] written;
-        written = ring.lines[chain_line[bank][c]].value[writer[bank][c]];
+        logic [511:0] latest;
         wait_replied(planned[bank][base + 3 * c + 1]);
         wait_replied(second_read[bank][c]);
-        if (reply_line(planned[bank][base + 3 * c + 1]) !== written)
-          bench_log::fail($sformatf("read in bank %0d entry %0d behind a write-back did not return its line", bank,
-                                    base + 3 * c + 1));
-        if (reply_line(second_read[bank][c]) !== written)
-          bench_log::fail($sformatf("read behind the cancelled write-back in bank %0d entry %0d did not return the line of entry %0d",
-                                    bank, base + 3 * c + 2, base + 3 * c));
+        latest = (holder_kind == WR_BACK) ? held[bank][c] : ring.lines[chain_line[bank][c]].value[reader[bank][c]];
+        if (reply_line(planned[bank][base + 3 * c + 1]) !== held[bank][c])
+          bench_log::fail($sformatf("read in bank %0d entry %0d behind %s did not return its line", bank,
+                                    base + 3 * c + 1, kind_name(holder_kind)));
+        if (reply_line(second_read[bank][c]) !== latest)
+          bench_log::fail($sformatf("read behind the cancelled write-back in bank %0d entry %0d did not return the line %s",
+                                    bank, base + 3 * c + 2, (holder_kind == WR_BACK) ? "written back" : "of the new owner"));
       end
     ring.writer_delay = 0;
+    ring.owner_delay = '{0, 0};
     ring.mem_latency = 54;
+    ring.write_percent = 50;
     drain(6000);
+
+    // a retried UPGRADE's owner line reached memory
+    if (holder_kind == UPGRADE)
+      for (int bank = 0; bank < 4; bank++)
+        for (int c = 0; c < CHAINS; c++)
+          if (ring.memory_line(chain_line[bank][c]) !== held[bank][c])
+            bench_log::fail($sformatf("memory lacks the owner's line of the retried UPGRADE in bank %0d entry %0d", bank,
+                                      base + 3 * c));
   endtask
 
   task automatic stress_lines(int count, int banks);
