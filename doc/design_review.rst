@@ -111,7 +111,7 @@ The plan was worked through concrete cases before design work began, and it was 
      - Found by the message model (*Protocol models*, finding F1). A stop whose UPGRADE lost its copy before ordering cannot tell, when a later snoop passes it before its reply, whether the outcome will be DATA_OWN or RETRY. Answering NONE lets a later read return memory's old line; answering OWNER deadlocks a later read when the outcome is RETRY.
      - high
      - An UPGRADE whose requester's code is NONE always completes with RETRY. When a train names an owner, the home then sends the owner's two beats to the memory stop as MEM_WRITE and holds the entry 3 cycles, as for a write-back. For the chain search such an UPGRADE holds the owner's line, or is cancelled when no owner is named. The specification and the bank RTL follow this.
-     - message model runs ``as_written_stale_upgrade`` and ``as_written_stale_upgrade_owner``, ``+test=conflict`` (an UPGRADE that lost its copy, with and without an owner named, and two upgrades a cycle apart)
+     - message model runs ``as_written_stale_upgrade`` and ``as_written_stale_upgrade_owner``, ``+test=conflict`` (an UPGRADE that lost its copy, with and without an owner named, and two upgrades a cycle apart), ``+test=reach`` (a retried UPGRADE holding an owner's line in every entry of every bank)
    * - DR-21
      - Found by the message model (F2). An RD_OWN that takes a write-back's buffered line replies with DATA_OWN before its trains show that every shared copy is invalidated, so a reader still holds a copy while the new owner writes.
      - high
