@@ -21,7 +21,7 @@ The plan was worked through concrete cases before design work began, and it was 
      - A write-back forwards its last beat in cycle 1 and retires in cycle 2. An RD_OWN of the same line ordered in cycle 0 reaches its bank in cycle 2 and misses the write-back in the compare. Its snoop travels beside the last beat, so the memory stop may read the line before writing it.
      - high
      - A write-back sends its beats in the direction of the snoop that covers the memory stop, and retires no earlier than 3 cycles after its last beat enters the lane output register, so a missed request's snoop follows the data.
-     - ``+test=conflict``, message model
+     - ``+test=conflict`` (reads ordered from 2 cycles before to 2 after the last MEM_WRITE beat is handed to the lane), message model
    * - DR-3
      - Stops 1 and 2 share a line. Stop 1's UPGRADE is ordered in cycle 0 and stop 2's in cycle 1. The first snoop invalidates stop 2, stop 1 writes the line, and stop 2 then gets a completion without data for a line it no longer holds.
      - high
@@ -80,45 +80,45 @@ The plan was worked through concrete cases before design work began, and it was 
    * - DR-14
      - Home 5 sends a clockwise snoop in cycle t and home 4 one in cycle t + 2, both with R_CW = 48. The counter-clockwise response slot that reaches home 5 in cycle t + 48 reaches home 4 in cycle t + 50, so both trains are due in one slot, and stops 5 to 15 would have to answer both in it.
      - high
-     - Open. The ring needs a rule that reserves response slots for all homes together (*Porlock-HA integration notes*, section Response-slot reservation).
-     - none until the rule is set
+     - Every response slot carries a claim (valid and owner stop). A home claims free slots while a snoop waits, sends a snoop only in a cycle whose return slot it holds, keeps a slot while a train is due in it, and releases it when idle, over ``CLAIM_LIMIT`` or stuck. Releasing when stuck was added because two homes on a ring full of requests could each hold the slots that the other needs. After a reset a home treats claims that name its own stop as free (*Porlock-HA interface*, section Response-slot claims).
+     - every run (a snoop only with its return slot held, other homes' claims passed unchanged, at most ``CLAIM_LIMIT`` slots held, claims passed in reset), ``+test=stress`` (claims of three other homes and claims naming no stop), ``+test=config`` (``CLAIM_LIMIT`` of 2)
    * - DR-15
      - Two homes write back lines to one memory stop with the same home tag. The data header carried only destination and tag, so the memory stop could not tell which beats belong to which write-back.
      - high
      - The data header carries the sending stop (23 bits), and memory matches a MEM_WRITE by source and tag.
-     - ``+test=workload``, message model
+     - ``+test=conflict`` (two other homes' write-backs to the memory stop under this home's tag), message model
    * - DR-16
      - Requesters fill every slot of both rings with requests for one home whose banks are full. The requests circle without end, no slot passes the home empty, its snoops never leave and its entries never retire.
      - high
      - Slots marked rsv are never used by requests. Their snoops and configuration responses leave the ring within a rotation, so every home's snoop queues drain.
-     - ``+test=workload``, message model
+     - ``+test=contention`` (every unmarked slot of both rings holds a request for the home while its banks are full), message model
    * - DR-17
      - A WR_BACK is followed in one chain by an RD_OWN and then an RD_SHARED. The RD_SHARED took the write-back's buffered line at once, after the RD_OWN's requester had become owner and could have written the line, and so returned an old line.
      - high
      - The buffered read looks only through RD_SHARED entries. An RD_OWN or UPGRADE ends the search, and the read waits for its predecessor and uses its own trains.
-     - ``+test=conflict``, bank pipeline model
+     - ``+test=conflict`` (reads behind an RD_OWN or UPGRADE holding the old owner's or a write-back's line), bank pipeline model
    * - DR-18
      - A write-back is ordered after a request that took the line from its writer. The writer no longer holds the data, and a memory write of what it sends would overwrite the newer line.
      - high
      - The writer sends nothing and answers NONE. The home retires the write-back without a memory write, and linked reads skip it to the next older write-back.
-     - ``+test=conflict``, message model
+     - ``+test=conflict`` (reads arriving before and after the cancel), ``+test=reach`` (every entry of every bank), message model
    * - DR-19
      - A read whose trains name an owner also receives memory's beats, and the bank saw only valid, entry and beat on its data input. A memory beat that came after the owner's overwrote the newer line.
      - high
      - ``xdin_kind`` tells memory's, the owner's and the writer's beats apart. An owner's beat replaces memory's, never the reverse.
-     - ``+test=conflict``, ``+test=errors``, bank pipeline model
+     - ``+test=conflict`` (owner's beats before, between and after memory's), ``+test=errors``, bank pipeline model
    * - DR-20
      - Found by the message model (*Protocol models*, finding F1). A stop whose UPGRADE lost its copy before ordering cannot tell, when a later snoop passes it before its reply, whether the outcome will be DATA_OWN or RETRY. Answering NONE lets a later read return memory's old line; answering OWNER deadlocks a later read when the outcome is RETRY.
      - high
      - An UPGRADE whose requester's code is NONE always completes with RETRY. When a train names an owner, the home then sends the owner's two beats to the memory stop as MEM_WRITE and holds the entry 3 cycles, as for a write-back. For the chain search such an UPGRADE holds the owner's line, or is cancelled when no owner is named. The specification and the bank RTL follow this.
-     - message model runs ``as_written_stale_upgrade`` and ``as_written_stale_upgrade_owner``, bench directed test (to be added)
+     - message model runs ``as_written_stale_upgrade`` and ``as_written_stale_upgrade_owner``, ``+test=conflict`` (an UPGRADE that lost its copy, with and without an owner named, and two upgrades a cycle apart), ``+test=reach`` (a retried UPGRADE holding an owner's line in every entry of every bank)
    * - DR-21
      - Found by the message model (F2). An RD_OWN that takes a write-back's buffered line replies with DATA_OWN before its trains show that every shared copy is invalidated, so a reader still holds a copy while the new owner writes.
      - high
      - A buffered RD_OWN replies only after both of its own trains are in, and the 9-cycle bound applies to the buffered RD_SHARED. The specification and the bank RTL follow this.
-     - message model run ``as_written_buffered_own``, bench directed test (to be added)
+     - message model run ``as_written_buffered_own``, ``+test=conflict`` (RD_OWN behind a write-back and an RD_SHARED)
    * - DR-22
      - Found by the message model (F3). A write-back retires while a read's chain search rests on a younger write-back whose outcome is still open; that one is then cancelled, the read finds no line and returns memory's beats from before the memory write.
      - high
      - An entry does not retire while a read that has not sent its reply can still reach it, which includes a search resting on a younger write-back or UPGRADE whose outcome is open. The specification's retire list states this. The bank RTL held it for write-backs and now holds it for UPGRADEs, which became line holders with DR-20.
-     - message model run ``as_written_open_search``, bank model run ``bank_open_search``, bench directed test (to be added)
+     - message model run ``as_written_open_search``, bank model run ``bank_open_search``, ``+test=conflict`` (a read resting on a write-back kept open while the older one could retire)

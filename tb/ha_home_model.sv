@@ -39,6 +39,10 @@ package ha_home_model_pkg;
     bit owner_named;
     int requester_code;
     bit cancelled;
+    bit writes_memory;
+    home_txn holder;
+    int last_reader = -1;
+    int own_lb;
     int reply_kind = -1;
     int reply_beats;
     int reply_seen;
@@ -56,6 +60,7 @@ package ha_home_model_pkg;
     int complete_cycle;
     int lb;
     bit stuck_reported;
+    string arrivals = "";
 
     function new();
       snoop_out = '{-1, -1};
@@ -108,6 +113,7 @@ package ha_home_model_pkg;
     int reg_hash_sel;
     int reg_entry_limit;
     int reg_idle_delay;
+    int reg_claim_limit;
 
     // counter events by cycle: 0 ordered, 1 bounced, 2 stray, 3 protocol
     event_list events[4];
@@ -154,6 +160,7 @@ package ha_home_model_pkg;
       reg_hash_sel = 0;
       reg_entry_limit = entries;
       reg_idle_delay = 16;
+      reg_claim_limit = 48;
       for (int i = 0; i < 4; i++) begin
         events[i] = new();
         bank_bounces[i] = new();
@@ -314,6 +321,11 @@ package ha_home_model_pkg;
               reg_entry_limit = value;
           end
           REG_IDLE_DELAY: reg_idle_delay = int'(cfg.wdata[7:0]);
+          REG_CLAIM_LIMIT: begin
+            value = int'(cfg.wdata);
+            if (value >= 1 && value <= ROTATION)
+              reg_claim_limit = value;
+          end
           REG_ERROR_STATUS, REG_ORDERED_COUNT, REG_BOUNCED_COUNT: begin
             cfg.counter = cfg.reg_num;
             cfg.counter_clears = 1;
@@ -357,6 +369,7 @@ package ha_home_model_pkg;
         REG_HASH_SEL: return 32'(reg_hash_sel);
         REG_ENTRY_LIMIT: return 32'(reg_entry_limit);
         REG_IDLE_DELAY: return 32'(reg_idle_delay);
+        REG_CLAIM_LIMIT: return 32'(reg_claim_limit);
         default: return 32'd0;
       endcase
     endfunction
@@ -482,6 +495,13 @@ package ha_home_model_pkg;
       return free > 0;
     endfunction
 
+    // R of the snoop at the head of a lane's queue
+    function int head_r(int lane);
+      txn_fifo fifo;
+      fifo = snoop_fifo[lane];
+      return (fifo.items.size() == 0) ? reg_r[lane] : fifo.items[0].r_cycles[lane];
+    endfunction
+
     // the snoop of a request ordered in cycle n is ready from cycle n + 2 on
     function bit snoop_waiting(int lane, int cycle);
       home_txn head;
@@ -540,16 +560,25 @@ package ha_home_model_pkg;
       txn.requester_code = code_of(txn, txn.requester);
       txn.decided = 1;
       case (txn.kind)
+        // an UPGRADE whose requester lost its copy gets RETRY, and a named owner's line goes to memory
         UPGRADE: begin
-          if (txn.owner_named) begin
+          if (txn.requester_code != CODE_SHARED) begin
+            txn.reply_kind = RETRY;
+            txn.reply_beats = 1;
+            txn.writes_memory = txn.owner_named;
+            txn.cancelled = !txn.owner_named;
+          end else if (txn.owner_named) begin
             txn.reply_kind = DATA_OWN;
             txn.reply_beats = 2;
           end else begin
-            txn.reply_kind = (txn.requester_code == CODE_SHARED) ? COMPLETE : RETRY;
+            txn.reply_kind = COMPLETE;
             txn.reply_beats = 1;
           end
         end
-        WR_BACK: txn.cancelled = txn.requester_code != CODE_OWNER;
+        WR_BACK: begin
+          txn.cancelled = txn.requester_code != CODE_OWNER;
+          txn.writes_memory = !txn.cancelled;
+        end
         default: ;
       endcase
     endfunction
@@ -575,6 +604,8 @@ package ha_home_model_pkg;
         return;
       end
       txn.last_in = max_int(txn.last_in, cycle);
+      txn.arrivals = {txn.arrivals, (header.kind == MEM_DATA) ? "M" : (header.kind == OWNER_DATA) ? "O" : "W",
+                      header.beat ? "1" : "0"};
       case (int'(header.kind))
         MEM_DATA: begin
           if (txn.kind == RD_SHARED || txn.kind == RD_OWN) begin
@@ -588,7 +619,7 @@ package ha_home_model_pkg;
           end
         end
         OWNER_DATA: begin
-          if (txn.kind == WR_BACK && txn.decided && txn.cancelled) begin
+          if ((txn.kind == WR_BACK || txn.kind == UPGRADE) && txn.decided && txn.cancelled) begin
             add_event(3, cycle + 1);
           end else begin
             if (txn.own_in[beat])
@@ -599,10 +630,8 @@ package ha_home_model_pkg;
           end
         end
         default: begin
-          if (txn.kind == RD_SHARED || txn.kind == RD_OWN || (txn.decided && txn.cancelled)) begin
+          if (txn.kind != WR_BACK || (txn.decided && txn.cancelled)) begin
             add_event(3, cycle + 1);
-          end else if (txn.kind == UPGRADE) begin
-            bench_log::fail($sformatf("bench sent a writer's beat for %s", txn.text()));
           end else begin
             txn.wb_in[beat] = 1;
             txn.wb_beat[beat] = data;
@@ -615,34 +644,48 @@ package ha_home_model_pkg;
 
     // beats out of the home
 
-    // a read takes the line of the nearest older write-back reached through RD_SHARED requests;
-    // if that write-back has retired, memory holds its line, so the value is the same either way
+    // The chain search of a read, from its predecessor towards older entries: RD_SHARED passes,
+    // RD_OWN and an UPGRADE that kept its copy end it, a write-back or UPGRADE holding a line gives
+    // it, a cancelled one passes. An entry that has retired passes on what it held, because
+    // memory then holds the same line.
     function bit predict_read(home_txn txn, output logic [255:0] data [2]);
       home_txn older;
       older = txn.prev;
       while (older != null) begin
         if (older.kind == RD_SHARED) begin
           older = older.prev;
-        end else if (older.kind == WR_BACK) begin
-          if (older.wb_in[0] && older.wb_in[1]) begin
-            data = older.wb_beat;
-            txn.buffered = 1;
-            return 1;
-          end
-          if (older.decided && older.cancelled) begin
-            older = older.prev;
-          end else begin
+        end else if (older.kind == RD_OWN) begin
+          break;
+        end else if (older.kind == WR_BACK && older.wb_in[0] && older.wb_in[1] && !(older.decided && older.cancelled)) begin
+          data = older.wb_beat;
+          txn.buffered = 1;
+          txn.holder = older;
+          break;
+        end else if (!older.decided) begin
+          bench_log::fail($sformatf("%s replied while its search rested on the open %s", txn.text(), older.text()));
+          return 0;
+        end else if (older.cancelled) begin
+          older = older.prev;
+        end else if (older.kind == UPGRADE && !older.writes_memory) begin
+          break;
+        end else begin
+          if (older.kind == WR_BACK || !(older.own_in[0] && older.own_in[1])) begin
             bench_log::fail($sformatf("%s replied before the line of %s was in", txn.text(), older.text()));
             return 0;
           end
-        end else begin
+          data = older.own_beat;
+          txn.buffered = 1;
+          txn.holder = older;
           break;
         end
       end
-      if (!txn.decided) begin
+      // a buffered RD_OWN grants a write only once its trains show every other copy gone
+      if (!txn.decided && !(txn.buffered && txn.kind == RD_SHARED)) begin
         bench_log::fail($sformatf("%s replied before both trains were in", txn.text()));
         return 0;
       end
+      if (txn.buffered)
+        return 1;
       if (txn.owner_named) begin
         if (!(txn.own_in[0] && txn.own_in[1])) begin
           bench_log::fail($sformatf("%s replied before the owner's beats were in", txn.text()));
@@ -701,6 +744,14 @@ package ha_home_model_pkg;
           end
         end else if (predict_read(txn, expected)) begin
           txn.expect_data = expected;
+
+          // the search walks past retired entries too, whose line memory then holds; a holder
+          // that could not retire before the read arrived was linked and must stay
+          if (txn.holder != null && txn.holder.complete && txn.holder.own_lb <= txn.ordered + 3)
+            txn.holder = null;
+          if (txn.holder != null && txn.holder.reused_at >= 0)
+            bench_log::fail($sformatf("%s took the line of %s after its entry was ordered again in cycle %0d", txn.text(),
+                                      txn.holder.text(), txn.holder.reused_at));
         end else begin
           txn.expect_data = '{data, data};
         end
@@ -719,6 +770,15 @@ package ha_home_model_pkg;
       else if (data != txn.expect_data[beat])
         bench_log::fail($sformatf("%s reply beat %0d carries wrong data", txn.text(), beat));
       txn.reply_seen++;
+
+      // a line holder stays until every read that takes its line has replied
+      if (txn.reply_seen == txn.reply_beats && txn.holder != null) begin
+        txn.holder.last_reader = max_int(txn.holder.last_reader, cycle);
+        if (txn.holder.complete) begin
+          txn.holder.lb = max_int(txn.holder.lb, cycle);
+          max_lb = max_int(max_lb, cycle);
+        end
+      end
       if (txn.reply_seen == txn.reply_beats) begin
         txn.reply_last = cycle;
         if (txn.buffered && txn.pred != null)
@@ -735,15 +795,20 @@ package ha_home_model_pkg;
       txn = slot_txn[header.tag[6:5]][header.tag[4:0]];
       if (trace)
         $display("trace %0d: %s lane %s", cycle, lane_name(lane), beat_text(header));
-      if (header.tag[7] || txn == null || txn.kind != WR_BACK || txn.home_tag != header.tag) begin
+      if (header.tag[7] || txn == null || !(txn.kind == WR_BACK || txn.kind == UPGRADE) || txn.home_tag != header.tag) begin
         bench_log::fail($sformatf("%s MEM_WRITE for no write-back: %s", lane_name(lane), beat_text(header)));
         return int'(header.tag[6:5]);
       end
       beat = txn.mw_seen;
-      if (!txn.decided || txn.cancelled || !(txn.wb_in[0] && txn.wb_in[1])) begin
+      if (!txn.decided || !txn.writes_memory || (txn.kind == WR_BACK && !(txn.wb_in[0] && txn.wb_in[1])) ||
+          (txn.kind == UPGRADE && !(txn.own_in[0] && txn.own_in[1]))) begin
         bench_log::fail($sformatf("%s wrote memory before its trains and beats allowed it", txn.text()));
         return int'(header.tag[6:5]);
       end
+
+      // the RETRY of an UPGRADE goes ahead of its memory write
+      if (txn.kind == UPGRADE && txn.reply_seen < txn.reply_beats)
+        bench_log::fail($sformatf("%s wrote memory before its RETRY", txn.text()));
       if (beat == 0)
         check_after_predecessor(txn, cycle, "memory write");
       if (beat >= 2) begin
@@ -754,7 +819,7 @@ package ha_home_model_pkg;
           lane != reply_lane(txn.mem_stop, home))
         bench_log::fail($sformatf("%s MEM_WRITE %s in the %s lane, expected beat %0d to stop %0d", txn.text(),
                                   beat_text(header), lane_name(lane), beat, txn.mem_stop));
-      else if (data != txn.wb_beat[beat])
+      else if (data != ((txn.kind == WR_BACK) ? txn.wb_beat[beat] : txn.own_beat[beat]))
         bench_log::fail($sformatf("%s MEM_WRITE beat %0d carries wrong data", txn.text(), beat));
       txn.mw_seen++;
       if (txn.mw_seen == 1)
@@ -860,7 +925,9 @@ package ha_home_model_pkg;
         return;
       if (txn.owner_named && !(txn.own_in[0] && txn.own_in[1]))
         return;
-      if (txn.kind == WR_BACK && !txn.cancelled && (!(txn.wb_in[0] && txn.wb_in[1]) || txn.mw_seen < 2))
+      if (txn.kind == WR_BACK && !txn.cancelled && !(txn.wb_in[0] && txn.wb_in[1]))
+        return;
+      if (txn.writes_memory && txn.mw_seen < 2)
         return;
       if (txn.reply_seen < txn.reply_beats)
         return;
@@ -873,6 +940,8 @@ package ha_home_model_pkg;
       bound = max_int(bound, txn.reply_last);
       if (txn.mw_last >= 0)
         bound = max_int(bound, txn.mw_last + 3);
+      txn.own_lb = bound;
+      bound = max_int(bound, txn.last_reader);
       if (txn.pred != null)
         bound = max_int(bound, txn.pred.lb + 1);
       txn.lb = bound;

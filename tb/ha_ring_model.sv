@@ -33,6 +33,7 @@ package ha_ring_pkg;
     int second_owner = -1;
     bit [STOPS-1:0] reached;
     int snoops_gone;
+    int snoop_cycle = -1;
   endclass
 
   class obligation;
@@ -100,11 +101,33 @@ package ha_ring_pkg;
     logic [23:0] trains[2][int];
     int write_percent = 50;
 
+    // extra cycles before each beat of an owner or of memory is ready
+    int owner_delay[2] = '{0, 0};
+    int mem_delay[2] = '{0, 0};
+    int writer_delay = 0;
+    int mem_writes_matched;
+
+    // every non-rsv slot of both lanes carries a request for the home
+    bit flood_on;
+    int flood_count;
+    int flood_banks = 4'b1111;
+
     // traffic for other stops, per thousand slots
     int foreign_req_rate;
     int foreign_beat_rate;
     int foreign_rsp_rate;
     int foreign_sent;
+
+    // other homes that claim response slots, up to a limit each, while claims_on is set
+    bit [STOPS-1:0] claim_homes;
+    bit claims_on;
+    int foreign_claim_limit = 4;
+    int claims_held[2][STOPS];
+    int foreign_claims_seen;
+
+    // passing traffic of another home in every request slot that reaches the home empty
+    int block_from[2] = '{0, 0};
+    int block_until[2] = '{0, 0};
 
     // sustained workload
     bit workload_on;
@@ -318,26 +341,31 @@ package ha_ring_pkg;
           state.has_data[requester] = 0;
           state.sharers = '0;
         end
+        // a requester that still holds S or O gets the line; one that lost its copy gets RETRY,
+        // and a named owner gives its line up to memory
         UPGRADE: begin
-          if (state.owner >= 0 && state.owner != requester) begin
-            txn.owner_stop = state.owner;
-            if (state.sharers[requester])
-              txn.answers[requester] = CODE_SHARED;
-            state.owner = requester;
-          end else if (state.sharers[requester]) begin
+          if (state.sharers[requester] || state.owner == requester) begin
             txn.answers[requester] = CODE_SHARED;
+            if (state.owner >= 0 && state.owner != requester)
+              txn.owner_stop = state.owner;
             state.owner = requester;
+          end else if (state.owner >= 0) begin
+            txn.owner_stop = state.owner;
+            state.owner = -1;
           end
           // an owner keeps its data until it has forwarded it
           state.has_data &= ~state.sharers;
           state.has_data[requester] = 0;
           state.sharers = '0;
         end
+        // an owner answers another stop's write-back SHARED and keeps its line
         default: begin
           txn.writer_owns = state.owner == requester;
           if (txn.writer_owns) begin
             txn.answers[requester] = CODE_OWNER;
             state.owner = -1;
+          end else if (state.owner >= 0) begin
+            txn.answers[state.owner] = CODE_SHARED;
           end
         end
       endcase
@@ -402,6 +430,7 @@ package ha_ring_pkg;
       value = '0;
       if (txn != null && txn.ordered >= 0) begin
         txn.home_tag = snoop.tag;
+        txn.snoop_cycle = cycle;
         for (int field = 0; field < 12; field++)
           value[2 * field +: 2] = 2'(txn.answers[field_stop(lane, field, home)]);
         due = cycle + txn.r_cycles[lane];
@@ -417,7 +446,8 @@ package ha_ring_pkg;
       line_state state;
       state = line_of(txn.line);
       for (int beat = 0; beat < 2; beat++)
-        queue_beat(stop, OWNER_DATA, home, txn.home_tag, beat, state.value[stop][256 * beat +: 256], cycle + 1);
+        queue_beat(stop, OWNER_DATA, home, txn.home_tag, beat, state.value[stop][256 * beat +: 256],
+                   cycle + 1 + owner_delay[beat]);
       if (txn.kind == RD_OWN || txn.kind == UPGRADE)
         state.has_data[stop] = 0;
     endfunction
@@ -429,11 +459,12 @@ package ha_ring_pkg;
       obligation owed;
       txn = find(int'(snoop.attr[4:0]), int'(snoop.attr[12:5]));
       if (stop == mem_stop_of(txn)) begin
-        mem_tag_line[stop * 256 + int'(snoop.tag)] = snoop.line;
+        mem_tag_line[mem_key(stop, int'(snoop.src), int'(snoop.tag))] = snoop.line;
         if (int'(snoop.kind) == SNP_SHARED || int'(snoop.kind) == SNP_OWN) begin
           value = memory_line(snoop.line);
           for (int beat = 0; beat < 2; beat++)
-            queue_beat(stop, MEM_DATA, home, snoop.tag, beat, value[256 * beat +: 256], cycle + mem_latency);
+            queue_beat(stop, MEM_DATA, home, snoop.tag, beat, value[256 * beat +: 256],
+                       cycle + mem_latency + mem_delay[beat]);
         end
       end
       if (txn == null || txn.ordered < 0)
@@ -469,7 +500,8 @@ package ha_ring_pkg;
       if (stop == txn.requester && txn.kind == WR_BACK) begin
         if (txn.writer_owns) begin
           for (int beat = 0; beat < 2; beat++)
-            queue_beat(stop, WB_DATA, home, snoop.tag, beat, state.value[stop][256 * beat +: 256], cycle + 1);
+            queue_beat(stop, WB_DATA, home, snoop.tag, beat, state.value[stop][256 * beat +: 256],
+                       cycle + 1 + writer_delay);
           state.has_data[stop] = 0;
         end
         state.pending[stop] = 0;
@@ -533,20 +565,36 @@ package ha_ring_pkg;
       endcase
     endfunction
 
+    // the memory stop takes a MEM_WRITE into the line of the snoop with the same source and tag
+    function int mem_key(int stop, int src, int tag);
+      return (stop * 32 + src) * 256 + tag;
+    endfunction
+
     function void deliver(int stop, data_header_t header, logic [255:0] data, int cycle);
       logic [511:0] value;
-      stim_txn txn;
-      if (int'(header.src) != home)
-        return;
+      int key;
       if (int'(header.kind) == MEM_WRITE) begin
-        if (mem_tag_line.exists(stop * 256 + int'(header.tag))) begin
-          value = memory_line(mem_tag_line[stop * 256 + int'(header.tag)]);
+        key = mem_key(stop, int'(header.src), int'(header.tag));
+        if (mem_tag_line.exists(key)) begin
+          value = memory_line(mem_tag_line[key]);
           value[256 * header.beat +: 256] = data;
-          memory[mem_tag_line[stop * 256 + int'(header.tag)]] = value;
+          memory[mem_tag_line[key]] = value;
+          if (int'(header.src) == home)
+            mem_writes_matched++;
+        end else if (int'(header.src) == home) begin
+          bench_log::fail($sformatf("memory stop %0d cannot match %s to a snoop it saw", stop, beat_text(header)));
         end
-      end else if (int'(header.kind) >= DATA_SHARED) begin
+      end else if (int'(header.src) == home && int'(header.kind) >= DATA_SHARED) begin
         reply_reach(stop, header, data, cycle);
       end
+    endfunction
+
+    // another home's write-back to the memory stop, registered as its snoop reaches memory
+    function void foreign_write_back(int writer_home, logic [7:0] tag, logic [39:0] line, logic [511:0] value,
+                                     int ready);
+      mem_tag_line[mem_key(mem_stop, writer_home, int'(tag))] = line;
+      for (int beat = 0; beat < 2; beat++)
+        queue_beat(writer_home, MEM_WRITE, mem_stop, tag, beat, value[256 * beat +: 256], ready);
     endfunction
 
     function void config_reach(int stop, req_slot_t rsp, int cycle);
@@ -588,6 +636,22 @@ package ha_ring_pkg;
       stop = stop_at(lane, hop, home);
       arrival = (hop == 0) ? cycle + 45 : cycle + 46 - 2 * hop;
 
+      // response-slot claims of other homes
+      if (claim_homes[stop] && stop != home) begin
+        logic [5:0] claim;
+        claim = ring[lane][id].claim;
+        if (claim[5] && int'(claim[4:0]) == stop) begin
+          if (!claims_on) begin
+            ring[lane][id].claim = '0;
+            claims_held[lane][stop]--;
+          end
+        end else if ((!claim[5] || int'(claim[4:0]) >= STOPS) && claims_on &&
+                     claims_held[lane][stop] < foreign_claim_limit) begin
+          ring[lane][id].claim = {1'b1, 5'(stop)};
+          claims_held[lane][stop]++;
+        end
+      end
+
       // request slot
       if (ring[lane][id].req.valid) begin
         if (int'(ring[lane][id].req.src) == home && ring[lane][id].req.kind >= SNP_SHARED &&
@@ -621,6 +685,9 @@ package ha_ring_pkg;
         plan[lane][id] = null;
       end
       outbox = queues[stop];
+      if (flood_on && !ring[lane][id].req.valid && !ring[lane][id].req.rsv && home_lane(stop, home) == lane &&
+          outbox.reqs.size() == 0)
+        flood_request(stop);
       if (!ring[lane][id].req.valid && !ring[lane][id].req.rsv && home_lane(stop, home) == lane &&
           outbox.reqs.size() != 0) begin
         item = outbox.reqs[0];
@@ -701,6 +768,12 @@ package ha_ring_pkg;
       for (int lane = 0; lane < 2; lane++) begin
         id = cycle % ROTATION;
         entering = home_blank ? '0 : out[lane];
+
+        // the claim passes the home also in reset
+        if (home_blank)
+          entering.claim = $isunknown(out[lane].claim) ? 6'd0 : out[lane].claim;
+        if (entering.claim[5] && int'(entering.claim[4:0]) != home && int'(entering.claim[4:0]) < STOPS)
+          foreign_claims_seen++;
         // traffic of other stops for this stop, or for no stop, has been seen passing and leaves
         if (entering.req.valid && int'(entering.req.src) != home && (int'(entering.req.dest) >= STOPS ||
             (int'(entering.req.dest) == home && !(entering.req.kind >= RD_SHARED && entering.req.kind <= CFG_RD))))
@@ -716,8 +789,19 @@ package ha_ring_pkg;
         for (int hop = (lane == CW) ? 0 : 1; hop < STOPS; hop++)
           stop_act(lane, hop, ((cycle - 1 - pos_of_hop(hop)) % ROTATION + ROTATION) % ROTATION, cycle);
         id = (cycle + 2) % ROTATION;
+        if (cycle >= block_from[lane] && cycle < block_until[lane] && !ring[lane][id].req.valid) begin
+          ring[lane][id].req = '0;
+          ring[lane][id].req.valid = 1;
+          ring[lane][id].req.kind = 4'(SNP_SHARED);
+          ring[lane][id].req.src = 5'(wrap(home - 6));
+          ring[lane][id].req.dest = 5'(stop_at(lane, 1, home));
+          ring[lane][id].req.line = {8'($urandom), 32'($urandom)};
+        end
         inputs[lane] = ring[lane][id];
         inputs[lane].req.rsv = rsv_of(lane, id);
+        if (trains[lane].exists(cycle) && ring[lane][id].claim != {1'b1, 5'(home)})
+          bench_log::fail($sformatf("train due on the %s input in a response slot that carries claim %02h, not this home's",
+                                    lane_name(lane), ring[lane][id].claim));
         if (trains[lane].exists(cycle)) begin
           inputs[lane].rsp = trains[lane][cycle];
           trains[lane].delete(cycle);
@@ -729,6 +813,14 @@ package ha_ring_pkg;
       end
       if (stress_rate > 0 && $urandom_range(999) < stress_rate)
         stress_request();
+    endfunction
+
+    // claims left on the ring by a power-up, with owners that are no stop
+    function void junk_claims(int count);
+      for (int i = 0; i < count; i++)
+        for (int lane = 0; lane < 2; lane++)
+          if (!ring[lane][(7 * i + 3) % ROTATION].claim[5])
+            ring[lane][(7 * i + 3) % ROTATION].claim = {1'b1, 5'(STOPS + i % 8)};
     endfunction
 
     function bit train_scheduled(int lane, int cycle);
@@ -953,6 +1045,17 @@ package ha_ring_pkg;
           lane_count[lane]++;
         end
       end
+    endfunction
+
+    function void flood_request(int stop);
+      int bank;
+      for (int tries = 0; tries < 4; tries++) begin
+        bank = flood_count % 4;
+        flood_count++;
+        if (flood_banks[bank])
+          break;
+      end
+      void'(request(stop, (flood_count % 3 == 0) ? RD_OWN : RD_SHARED, new_line(bank)));
     endfunction
 
     // random traffic on a handful of lines, each stop keeping to its own cache state

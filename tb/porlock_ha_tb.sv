@@ -16,10 +16,12 @@ module porlock_ha_tb;
   slot_t out_slot [2];
   logic [79:0] cw_out_req;
   logic [23:0] cw_out_rsp;
+  logic [5:0] cw_out_claim;
   logic [255:0] cw_out_data;
   logic [22:0] cw_out_dhdr;
   logic [79:0] ccw_out_req;
   logic [23:0] ccw_out_rsp;
+  logic [5:0] ccw_out_claim;
   logic [255:0] ccw_out_data;
   logic [22:0] ccw_out_dhdr;
 
@@ -34,18 +36,22 @@ module porlock_ha_tb;
     .pwr_idle        (pwr_idle),
     .ring_cw_in_req  (in_slot[CW].req),
     .ring_cw_in_rsp  (in_slot[CW].rsp),
+    .ring_cw_in_rsp_claim(in_slot[CW].claim),
     .ring_cw_in_data (in_slot[CW].data),
     .ring_cw_in_dhdr (in_slot[CW].dhdr),
     .ring_cw_out_req (cw_out_req),
     .ring_cw_out_rsp (cw_out_rsp),
+    .ring_cw_out_rsp_claim(cw_out_claim),
     .ring_cw_out_data(cw_out_data),
     .ring_cw_out_dhdr(cw_out_dhdr),
     .ring_ccw_in_req (in_slot[CCW].req),
     .ring_ccw_in_rsp (in_slot[CCW].rsp),
+    .ring_ccw_in_rsp_claim(in_slot[CCW].claim),
     .ring_ccw_in_data(in_slot[CCW].data),
     .ring_ccw_in_dhdr(in_slot[CCW].dhdr),
     .ring_ccw_out_req (ccw_out_req),
     .ring_ccw_out_rsp (ccw_out_rsp),
+    .ring_ccw_out_rsp_claim(ccw_out_claim),
     .ring_ccw_out_data(ccw_out_data),
     .ring_ccw_out_dhdr(ccw_out_dhdr)
   );
@@ -92,6 +98,17 @@ module porlock_ha_tb;
   localparam int OVERDUE_LAG = 8;
   bit timing_all = 0;
 
+  // request slots while every unmarked slot is full
+  bit flood_window = 0;
+  int flood_gaps [2] = '{0, 0};
+  int rsv_snoops [2] = '{0, 0};
+  int rsv_cfg_rsps = 0;
+
+  // claims that left the home, by lane and cycle
+  logic [5:0] claim_out_hist [2][128];
+  int claims_taken [2] = '{0, 0};
+  int claim_limit_set = 0;
+
   // clock
 
   initial begin
@@ -116,10 +133,12 @@ module porlock_ha_tb;
   always_comb begin
     out_slot[CW].req = cw_out_req;
     out_slot[CW].rsp = cw_out_rsp;
+    out_slot[CW].claim = cw_out_claim;
     out_slot[CW].data = cw_out_data;
     out_slot[CW].dhdr = cw_out_dhdr;
     out_slot[CCW].req = ccw_out_req;
     out_slot[CCW].rsp = ccw_out_rsp;
+    out_slot[CCW].claim = ccw_out_claim;
     out_slot[CCW].data = ccw_out_data;
     out_slot[CCW].dhdr = ccw_out_dhdr;
   end
@@ -251,10 +270,30 @@ module porlock_ha_tb;
       end
     end
 
+    // claims: another home's passes unchanged, and the home puts on only its own or none
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [5:0] claim_in;
+      logic [5:0] claim_out;
+      claim_in = slot_in[lane].claim;
+      claim_out = slot_out[lane].claim;
+      if (claim_in[5] && int'(claim_in[4:0]) < STOPS && int'(claim_in[4:0]) != home) begin
+        if (claim_out != claim_in)
+          bench_log::fail($sformatf("%s response slot claimed by stop %0d left with claim %02h", lane_name(lane),
+                                    claim_in[4:0], claim_out));
+      end else if (claim_out != claim_in && claim_out != 6'd0 && claim_out != {1'b1, 5'(home)}) begin
+        bench_log::fail($sformatf("%s response slot with claim %02h left with claim %02h", lane_name(lane), claim_in,
+                                  claim_out));
+      end
+      if (claim_out == {1'b1, 5'(home)} && claim_in != claim_out)
+        claims_taken[lane]++;
+    end
+
     // what the home put into empty slots
     for (int b = 0; b < 4; b++)
       bank_sent[b] = 0;
     for (int lane = 0; lane < 2; lane++) begin
+      if (flood_window && !slot_in[lane].req.valid && !slot_in[lane].req.rsv)
+        flood_gaps[lane]++;
       slot_usable[lane] = (!slot_in[lane].dhdr.valid || beat_taken[lane]) && !slot_out[lane].dhdr.valid;
       slot_second_only[lane] = beat_taken[lane] && at_second_tap(lane, bank[lane]);
       if (in_window(c) && !slot_out[lane].dhdr.valid)
@@ -264,14 +303,20 @@ module porlock_ha_tb;
             !(slot_out[lane].req.kind >= CFG_RSP && slot_out[lane].req.kind <= SNP_WR_BACK)) begin
           bench_log::fail($sformatf("%s output %s in an empty slot", lane_name(lane), req_text(slot_out[lane].req)));
         end else if (int'(slot_out[lane].req.kind) == CFG_RSP) begin
-          if (model.snoop_waiting(lane, c))
+          if (snoop_ready(lane, c))
             bench_log::fail($sformatf("%s CFG_RSP left ahead of a waiting snoop", lane_name(lane)));
+          if (slot_out[lane].req.rsv)
+            rsv_cfg_rsps++;
           model.cfg_rsp_out(lane, slot_out[lane].req, c);
         end else begin
+          if (slot_out[lane].req.rsv)
+            rsv_snoops[lane]++;
+          if (!holds_return(lane, c, model.head_r(lane)))
+            bench_log::fail($sformatf("%s snoop left without holding the response slot of its train", lane_name(lane)));
           model.snoop_out(lane, slot_out[lane].req, c);
           ring.snoop_sent(lane, slot_out[lane].req, c);
         end
-      end else if (!slot_out[lane].req.valid && model.snoop_waiting(lane, c)) begin
+      end else if (!slot_out[lane].req.valid && snoop_ready(lane, c)) begin
         bench_log::fail($sformatf("%s request slot left empty while a snoop waited", lane_name(lane)));
       end
       if ((!slot_in[lane].dhdr.valid || beat_taken[lane]) && slot_out[lane].dhdr.valid) begin
@@ -302,6 +347,39 @@ module porlock_ha_tb;
     end
     if (model.keep_log && in_window(c))
       model.slot_account(c, OVERDUE_LAG, slot_usable, slot_second_only, bank_sent);
+  endfunction
+
+  // The return slot of a snoop sent in cycle t is on the other lane's input in cycle t + R; the
+  // home holds it when that slot's last pass before t left with the home's claim.
+  function automatic bit holds_return(int lane, int t, int r);
+    int u;
+    u = t + r + 2;
+    while (u >= t)
+      u -= ROTATION;
+    if (u < 0)
+      return 0;
+    return claim_out_hist[1 - lane][u % 128] == {1'b1, 5'(home)};
+  endfunction
+
+  // with CLAIM_LIMIT unchanged for a while, the home holds at most that many slots of a lane
+  function automatic void check_claim_count(int c);
+    int held;
+    if (c < claim_limit_set + 3 * ROTATION || c < e0 + 3 * ROTATION)
+      return;
+    for (int lane = 0; lane < 2; lane++) begin
+      held = 0;
+      for (int i = 0; i < ROTATION; i++)
+        if (claim_out_hist[lane][(c - i) % 128] == {1'b1, 5'(home)})
+          held++;
+      if (held > model.reg_claim_limit)
+        bench_log::fail($sformatf("home holds %0d %s response slots, CLAIM_LIMIT %0d", held, lane_name(lane),
+                                  model.reg_claim_limit));
+    end
+  endfunction
+
+  // a waiting snoop counts as ready only in a cycle whose return slot the home holds
+  function automatic bit snoop_ready(int lane, int c);
+    return model.snoop_waiting(lane, c) && holds_return(lane, c, model.head_r(lane));
   endfunction
 
   // the east tap is the cw lane's second, the west tap the ccw lane's
@@ -380,6 +458,16 @@ module porlock_ha_tb;
         for (int lane = 0; lane < 2; lane++)
           if (out_slot[lane].req.rsv !== in_hist[lane][(c - 2) % 4].req.rsv)
             bench_log::fail($sformatf("%s rsv mark changed", lane_name(lane)));
+      // a claim passed on from an input that the home did not handle is not its own
+      for (int lane = 0; lane < 2; lane++)
+        claim_out_hist[lane][c % 128] = judged ? out_slot[lane].claim : 6'd0;
+
+      // claims also pass while the home is in reset
+      if (!judged && !blank)
+        for (int lane = 0; lane < 2; lane++)
+          if (out_slot[lane].claim !== in_hist[lane][(c - 2) % 4].claim)
+            bench_log::fail($sformatf("%s claim %02h left as %02h in reset", lane_name(lane),
+                                      in_hist[lane][(c - 2) % 4].claim, out_slot[lane].claim));
 
       if (!judged && !blank) begin
         for (int lane = 0; lane < 2; lane++) begin
@@ -398,6 +486,7 @@ module porlock_ha_tb;
       if (judged) begin
         check_lanes(c);
         check_idle(c);
+        check_claim_count(c);
       end else if (c >= 1) begin
         took_at[(c - 1) % 4] = 0;
       end
@@ -442,6 +531,17 @@ module porlock_ha_tb;
       @(posedge clk);
     if (!txn.replied)
       bench_log::fail($sformatf("%s from stop %0d tag %02h got no reply in %0d cycles", kind_name(txn.kind),
+                                txn.requester, txn.tag, limit));
+  endtask
+
+  // the home tag of a request is known once its snoop has left
+  task automatic wait_snooped(stim_txn txn, int limit = 2000);
+    int start;
+    start = cycle;
+    while (txn.snoop_cycle < 0 && !txn.lost && cycle < start + limit)
+      @(posedge clk);
+    if (txn.snoop_cycle < 0)
+      bench_log::fail($sformatf("%s from stop %0d tag %02h sent no snoop in %0d cycles", kind_name(txn.kind),
                                 txn.requester, txn.tag, limit));
   endtask
 
@@ -579,13 +679,19 @@ module porlock_ha_tb;
     logic [39:0] line;
     stim_txn writer;
     stim_txn read;
+    home_txn entry;
     int writer_stop;
     line = line_in_bank(bank);
     writer_stop = rel(1);
     ring.set_owner(line, writer_stop);
     writer = ring.request(writer_stop, WR_BACK, line);
     wait_ordered(writer);
-    read = ring.request(reader, RD_SHARED, line, arrival_for(reader, writer.ordered + 16), 1);
+
+    // the bound holds for a line already buffered, so the read follows the writer's beats
+    entry = model_txn(writer);
+    while (entry != null && !(entry.wb_in[0] && entry.wb_in[1]) && cycle < writer.ordered + 200)
+      @(posedge clk);
+    read = ring.request(reader, RD_SHARED, line, arrival_for(reader, cycle + 4), 1);
     wait_replied(read);
     drain();
   endtask
@@ -725,9 +831,23 @@ module porlock_ha_tb;
       up[1] = up[0];
       up[0] = first_ordered;
     end
-    if (up[0].reply_kind != COMPLETE || up[1].reply_kind != DATA_OWN)
-      bench_log::fail($sformatf("two upgrades got %s and %s, expected COMPLETE and DATA_OWN",
+    if (up[0].reply_kind != COMPLETE || up[1].reply_kind != RETRY)
+      bench_log::fail($sformatf("two upgrades got %s and %s, expected COMPLETE and RETRY",
                                 beat_kind_name(up[0].reply_kind), beat_kind_name(up[1].reply_kind)));
+
+    // the first one's line went to memory through the second's entry
+    drain();
+    retry_takes_line(up[1].requester, line, ring.lines[line].value[up[0].requester]);
+  endtask
+
+  task automatic retry_takes_line(int stop, logic [39:0] line, logic [511:0] expected);
+    stim_txn own;
+    own = ring.request(stop, RD_OWN, line);
+    wait_replied(own);
+    if (reply_line(own) !== expected)
+      bench_log::fail($sformatf("RD_OWN from stop %0d after its RETRY did not return the line the owner gave up", stop));
+    if (ring.memory_line(line) !== expected)
+      bench_log::fail("memory does not hold the line that an owner gave up to a retried UPGRADE");
     drain();
   endtask
 
@@ -784,6 +904,441 @@ module porlock_ha_tb;
     drain();
   endtask
 
+  function automatic home_txn model_txn(stim_txn txn);
+    foreach (model.open_txns[i])
+      if (model.open_txns[i].requester == txn.requester && model.open_txns[i].req_tag == txn.tag &&
+          model.open_txns[i].ordered == txn.ordered)
+        return model.open_txns[i];
+    return null;
+  endfunction
+
+  // a cycle before either train of the request could have arrived
+  function automatic bit before_trains(home_txn txn, int at);
+    return at < txn.ordered + 2 + ((txn.r_cycles[CW] < txn.r_cycles[CCW]) ? txn.r_cycles[CW] : txn.r_cycles[CCW]);
+  endfunction
+
+  function automatic logic [511:0] reply_line(stim_txn txn);
+    return {txn.reply_data[1], txn.reply_data[0]};
+  endfunction
+
+  // DR-15: two other homes write back to the same memory stop with this home's tag
+  task automatic shared_memory_tag();
+    logic [39:0] line;
+    logic [39:0] other_line [2];
+    logic [511:0] other_value [2];
+    logic [511:0] written;
+    stim_txn writer;
+    stim_txn read;
+    int other_home [2];
+    int writer_stop;
+    int matched;
+    writer_stop = rel(5);
+    other_home = '{rel(-7), rel(9)};
+    line = line_in_bank(2);
+    ring.set_owner(line, writer_stop);
+    written = ring.lines[line].value[writer_stop];
+    matched = ring.mem_writes_matched;
+    writer = ring.request(writer_stop, WR_BACK, line);
+    wait_ordered(writer);
+    while (writer.snoop_cycle < 0 && cycle < writer.ordered + 100)
+      @(posedge clk);
+    for (int i = 0; i < 2; i++) begin
+      other_line[i] = line_in_bank(i);
+      other_value[i] = {random_beat(), random_beat()};
+      ring.foreign_write_back(other_home[i], writer.home_tag, other_line[i], other_value[i], cycle + 4 * i);
+    end
+    drain();
+    if (ring.mem_writes_matched != matched + 2)
+      bench_log::fail($sformatf("memory matched %0d of this home's 2 MEM_WRITE beats", ring.mem_writes_matched - matched));
+    if (ring.memory_line(line) !== written)
+      bench_log::fail("memory does not hold this home's written-back line");
+    for (int i = 0; i < 2; i++)
+      if (ring.memory_line(other_line[i]) !== other_value[i])
+        bench_log::fail($sformatf("memory does not hold the line of stop %0d written back with tag %02h", other_home[i],
+                                  writer.home_tag));
+    read = ring.request(rel(-2), RD_SHARED, line);
+    wait_replied(read);
+    if (reply_line(read) !== written)
+      bench_log::fail("read after a write-back that shared its tag with other homes returned another line");
+    drain();
+  endtask
+
+  // DR-17: a read linked behind an RD_OWN or UPGRADE whose entry holds a line (the old owner's
+  // beats, or a write-back's buffered line) waits for it and returns the line the new owner wrote
+  task automatic read_behind_new_owner(int first_kind, int gap, bit behind_write_back);
+    logic [39:0] line;
+    logic [511:0] old_value;
+    stim_txn first;
+    stim_txn read;
+    int old_owner;
+    int new_owner;
+    int reader;
+    int at;
+    old_owner = rel(7);
+    new_owner = rel(-5);
+    reader = rel(10);
+    line = line_in_bank(gap & 3);
+    ring.set_owner(line, old_owner);
+    if (first_kind == UPGRADE)
+      ring.add_sharer(line, new_owner);
+    old_value = ring.lines[line].value[old_owner];
+    ring.write_percent = 100;
+    at = arrival_for(old_owner, cycle + 4);
+    if (behind_write_back) begin
+      void'(ring.request(old_owner, WR_BACK, line, at, 1));
+      at = arrival_for(new_owner, at + 1);
+    end else begin
+      at = arrival_for(new_owner, at);
+    end
+    first = ring.request(new_owner, first_kind, line, at, 1);
+    at = arrival_for(reader, at + gap);
+    read = ring.request(reader, RD_SHARED, line, at, 1);
+    wait_replied(first);
+    wait_replied(read);
+    ring.write_percent = 50;
+    if (first.reply_kind != DATA_OWN)
+      bench_log::fail($sformatf("%s from the sharer of an owned line got %s", kind_name(first_kind),
+                                beat_kind_name(first.reply_kind)));
+    if (reply_line(read) !== ring.lines[line].value[new_owner] || reply_line(read) === old_value)
+      bench_log::fail($sformatf("read ordered %0d cycles behind %s%s did not return the new owner's line", gap,
+                                kind_name(first_kind), behind_write_back ? " behind a write-back" : ""));
+    drain();
+  endtask
+
+  // DR-18: a write-back ordered after its writer lost the line is cancelled and writes no
+  // memory, and a read linked behind it looks past it, whether it arrives before the write-back
+  // is known cancelled or after
+  task automatic stale_write_back(bit taker_writes_back, int read_gap);
+    logic [39:0] line;
+    logic [511:0] written;
+    stim_txn take;
+    stim_txn stale;
+    stim_txn read;
+    home_txn entry;
+    int stale_stop;
+    int taker;
+    int reader;
+    int at;
+    int matched;
+    stale_stop = rel(6);
+    taker = rel(-4);
+    reader = rel(11);
+    line = line_in_bank(read_gap & 3);
+    ring.set_owner(line, stale_stop);
+    ring.write_percent = 100;
+    take = ring.request(taker, RD_OWN, line);
+    wait_replied(take);
+    ring.write_percent = 50;
+    written = ring.lines[line].value[taker];
+    matched = ring.mem_writes_matched;
+
+    // a late writer keeps its line out of memory until after the read's snoop
+    ring.writer_delay = 150;
+    at = arrival_for(taker, cycle + 4);
+    if (taker_writes_back) begin
+      void'(ring.request(taker, WR_BACK, line, at, 1));
+      at = arrival_for(stale_stop, at + 1);
+    end else begin
+      at = arrival_for(stale_stop, at);
+    end
+    stale = ring.request(stale_stop, WR_BACK, line, at, 1);
+    at = arrival_for(reader, at + read_gap);
+    read = ring.request(reader, RD_SHARED, line, at, 1);
+    wait_ordered(stale);
+    wait_replied(read);
+    ring.writer_delay = 0;
+    entry = model_txn(stale);
+    if (entry == null || !entry.decided || !entry.cancelled)
+      bench_log::fail("bench: the write-back of a stop that lost its line was not seen cancelled");
+    else if (read_gap > 1 && model.max_int(entry.train_cycle[CW], entry.train_cycle[CCW]) + 6 > read.ordered)
+      bench_log::fail("bench: the read reached the bank before the stale write-back was known cancelled");
+    drain();
+    if (ring.mem_writes_matched != matched + (taker_writes_back ? 2 : 0))
+      bench_log::fail($sformatf("%0d MEM_WRITE beats reached memory around a cancelled write-back, expected %0d",
+                                ring.mem_writes_matched - matched, taker_writes_back ? 2 : 0));
+    if (reply_line(read) !== written)
+      bench_log::fail($sformatf("read %0d cycles behind a cancelled write-back did not return the taker's line (%s)",
+                                read_gap, taker_writes_back ? "taker wrote back" : "taker still owns"));
+    expect_register(REG_ERROR_STATUS, 32'd0);
+  endtask
+
+  // DR-19: the owner's beats replace memory's in any order of arrival, all before the trains
+  task automatic owner_and_memory_beats(int owner_delay [2], int mem_delay [2], string expected);
+    logic [39:0] line;
+    stim_txn read;
+    home_txn entry;
+    int owner;
+    owner = rel(2);
+    line = line_in_bank(expected.len() % 4);
+    ring.set_owner(line, owner);
+    ring.mem_latency = 10;
+    ring.owner_delay = owner_delay;
+    ring.mem_delay = mem_delay;
+    read = ring.request(rel(-6), RD_SHARED, line);
+    wait_ordered(read);
+    wait_replied(read);
+    entry = model_txn(read);
+    ring.mem_latency = 54;
+    ring.owner_delay = '{0, 0};
+    ring.mem_delay = '{0, 0};
+    if (entry == null || entry.arrivals != expected)
+      bench_log::fail($sformatf("bench: beats reached the home as %s, not %s", (entry == null) ? "?" : entry.arrivals,
+                                expected));
+    if (reply_line(read) !== ring.lines[line].value[owner])
+      bench_log::fail($sformatf("read with an owner named did not return the owner's line (beats %s)", expected));
+    drain();
+    expect_register(REG_ERROR_STATUS, 32'd0);
+  endtask
+
+  // F1: two sharers upgrade a cycle apart. The second lost its copy to the first, so it gets
+  // RETRY, and the line the first one writes goes to memory through the second's entry.
+  task automatic stale_upgrade_with_owner();
+    logic [39:0] line;
+    logic [511:0] written;
+    stim_txn up [2];
+    stim_txn read;
+    int sharer [2];
+    int at;
+    int matched;
+    sharer = '{rel(4), rel(-6)};
+    line = line_in_bank(1);
+    ring.add_sharer(line, sharer[0]);
+    ring.add_sharer(line, sharer[1]);
+    matched = ring.mem_writes_matched;
+    ring.write_percent = 100;
+    at = arrival_for(sharer[0], cycle + 4);
+    up[0] = ring.request(sharer[0], UPGRADE, line, at, 1);
+    at = arrival_for(sharer[1], at + 1);
+    up[1] = ring.request(sharer[1], UPGRADE, line, at, 1);
+    wait_replied(up[0]);
+    ring.write_percent = 50;
+    written = ring.lines[line].value[sharer[0]];
+
+    // the first one has sent its line to the second's entry and reads it again
+    read = ring.request(sharer[0], RD_SHARED, line);
+    wait_replied(up[1]);
+    wait_replied(read);
+    if (up[0].reply_kind != COMPLETE || up[1].reply_kind != RETRY)
+      bench_log::fail($sformatf("upgrades of two sharers got %s and %s, expected COMPLETE and RETRY",
+                                beat_kind_name(up[0].reply_kind), beat_kind_name(up[1].reply_kind)));
+    if (reply_line(read) !== written)
+      bench_log::fail("owner's read after its line went to a retried UPGRADE did not return the line it wrote");
+    drain();
+    if (ring.mem_writes_matched != matched + 2)
+      bench_log::fail($sformatf("retried UPGRADE with an owner named sent %0d MEM_WRITE beats, expected 2",
+                                ring.mem_writes_matched - matched));
+    retry_takes_line(sharer[1], line, written);
+    expect_register(REG_ERROR_STATUS, 32'd0);
+  endtask
+
+  // F1: an UPGRADE from a stop that lost its copy, ordered between the new owner's write-back
+  // and its read, gets RETRY with no owner named, and the read takes the write-back's line
+  task automatic stale_upgrade_no_owner();
+    logic [39:0] line;
+    logic [511:0] written;
+    stim_txn take;
+    stim_txn up;
+    stim_txn read;
+    int owner;
+    int sharer;
+    int at;
+    owner = rel(-4);
+    sharer = rel(7);
+    line = line_in_bank(2);
+    ring.add_sharer(line, sharer);
+    ring.write_percent = 100;
+    take = ring.request(owner, RD_OWN, line);
+    wait_replied(take);
+    ring.write_percent = 50;
+    written = ring.lines[line].value[owner];
+    at = arrival_for(owner, cycle + 4);
+    void'(ring.request(owner, WR_BACK, line, at, 1));
+    at = arrival_for(sharer, at + 1);
+    up = ring.request(sharer, UPGRADE, line, at, 1);
+    at = arrival_for(owner, at + 1);
+    read = ring.request(owner, RD_SHARED, line, at, 1);
+    wait_replied(up);
+    wait_replied(read);
+    if (up.reply_kind != RETRY)
+      bench_log::fail($sformatf("UPGRADE of a stop that lost its copy got %s", beat_kind_name(up.reply_kind)));
+    if (reply_line(read) !== written)
+      bench_log::fail("read behind a retried UPGRADE did not return the write-back's line");
+    drain();
+    expect_register(REG_ERROR_STATUS, 32'd0);
+  endtask
+
+  // F2: an RD_OWN that takes a write-back's buffered line through an RD_SHARED waits for its
+  // own trains, while the RD_SHARED replies without waiting for its own
+  task automatic buffered_own();
+    logic [39:0] line;
+    logic [511:0] written;
+    stim_txn read;
+    stim_txn own;
+    home_txn read_entry;
+    home_txn own_entry;
+    int writer;
+    int at;
+    writer = rel(1);
+    line = line_in_bank(3);
+    ring.set_owner(line, writer);
+    written = ring.lines[line].value[writer];
+    at = arrival_for(writer, cycle + 4);
+    void'(ring.request(writer, WR_BACK, line, at, 1));
+    at = arrival_for(rel(10), at + 1);
+    read = ring.request(rel(10), RD_SHARED, line, at, 1);
+    at = arrival_for(rel(-8), at + 1);
+    own = ring.request(rel(-8), RD_OWN, line, at, 1);
+    wait_replied(read);
+    wait_replied(own);
+    read_entry = model_txn(read);
+    own_entry = model_txn(own);
+    if (read_entry == null || own_entry == null || !read_entry.buffered || !own_entry.buffered)
+      bench_log::fail("bench: the reads behind the write-back were not both buffered reads");
+    else if (!before_trains(read_entry, read_entry.reply_last))
+      bench_log::fail("buffered RD_SHARED waited for its trains");
+    if (reply_line(read) !== written || reply_line(own) !== written)
+      bench_log::fail("reads behind a write-back did not return its line");
+    drain();
+  endtask
+
+  // F3: a write-back whose line a read may still need, because the read rests on a younger
+  // write-back that is still open, stays until the read has replied. The lane whose snoops do
+  // not reach memory is kept full, so the younger write-back's train in it comes late while the
+  // read's memory beats are read before the older write-back's memory write.
+  task automatic open_search();
+    logic [39:0] line;
+    logic [511:0] written;
+    stim_txn take;
+    stim_txn writer;
+    stim_txn stale;
+    stim_txn read;
+    home_txn writer_entry;
+    home_txn stale_entry;
+    int owner;
+    int old_owner;
+    int at;
+    int blocked;
+    owner = rel(-4);
+    old_owner = rel(6);
+    line = line_in_bank(0);
+    ring.set_owner(line, old_owner);
+    ring.write_percent = 100;
+    take = ring.request(owner, RD_OWN, line);
+    wait_replied(take);
+    ring.write_percent = 50;
+    written = ring.lines[line].value[owner];
+    blocked = 1 - reply_lane(model.reg_mem_stop, home);
+    at = arrival_for(owner, cycle + 80);
+
+    // two reads of other lines keep the home active, so that it holds its return slots and
+    // the older write-back's snoops leave at once
+    void'(ring.request(rel(-2), RD_SHARED, line_in_bank(1), arrival_for(rel(-2), at - 66)));
+    void'(ring.request(rel(-2), RD_SHARED, line_in_bank(2), arrival_for(rel(-2), at - 20)));
+    writer = ring.request(owner, WR_BACK, line, at, 1);
+    ring.block_from[blocked] = at + 2;
+    ring.block_until[blocked] = at + 80;
+    at = arrival_for(rel(9), at + 1);
+    stale = ring.request(rel(9), WR_BACK, line, at, 1);
+    at = arrival_for(rel(11), at + 1);
+    read = ring.request(rel(11), RD_SHARED, line, at, 1);
+    wait_replied(read);
+    writer_entry = model_txn(writer);
+    stale_entry = model_txn(stale);
+    if (writer_entry == null || stale_entry == null || !stale_entry.cancelled ||
+        model.max_int(stale_entry.train_cycle[CW], stale_entry.train_cycle[CCW]) < writer_entry.mw_last + 6)
+      bench_log::fail("bench: the younger write-back was not still open when the older one could retire");
+    if (reply_line(read) !== written)
+      bench_log::fail("read resting on an open write-back did not return the older write-back's line");
+    drain();
+    ring.block_until[blocked] = 0;
+    expect_register(REG_ERROR_STATUS, 32'd0);
+  endtask
+
+  // F4: reads ordered up to the cycle in which the write-back's last MEM_WRITE beat is handed to
+  // the lane are linked and take its line at once; later ones get the same line from memory
+  task automatic write_back_hold(int offset, ref int delay);
+    logic [39:0] line;
+    logic [511:0] written;
+    stim_txn writer;
+    stim_txn read;
+    home_txn entry;
+    int writer_stop;
+    int reader;
+    int at;
+    int handed;
+    writer_stop = rel(-3);
+    reader = rel(-9);
+    line = line_in_bank(offset & 3);
+
+    // every run starts with the home idle, holding no response slot
+    wait_cycles(100);
+    ring.set_owner(line, writer_stop);
+    written = ring.lines[line].value[writer_stop];
+    at = arrival_for(writer_stop, cycle + 4);
+    while (ring.rsv_of(home_lane(reader, home), (at + delay + offset + 2) % ROTATION))
+      at = arrival_for(writer_stop, at + 1);
+    writer = ring.request(writer_stop, WR_BACK, line, at, 1);
+    read = null;
+    if (delay >= 0)
+      read = ring.request(reader, RD_SHARED, line, at + delay + offset, 1);
+    wait_ordered(writer);
+    while (memory_write_end(writer) < 0 && cycle < writer.ordered + 400)
+      @(posedge clk);
+    handed = memory_write_end(writer) - 1;
+    if (read == null) begin
+      delay = handed - writer.ordered;
+      drain();
+      return;
+    end
+    wait_replied(read);
+    entry = model_txn(read);
+    if (read.ordered - handed != offset)
+      bench_log::fail($sformatf("bench: read ordered %0d cycles after the last MEM_WRITE beat was handed over, not %0d",
+                                read.ordered - handed, offset));
+    if (read.ordered <= handed && (entry == null || !before_trains(entry, entry.reply_last)))
+      bench_log::fail($sformatf("read ordered %0d cycles before the last MEM_WRITE beat was handed over was not linked",
+                                handed - read.ordered));
+    if (reply_line(read) !== written)
+      bench_log::fail($sformatf("read ordered %0d cycles after the last MEM_WRITE beat was handed over did not return the written line",
+                                read.ordered - handed));
+    drain();
+  endtask
+
+  task automatic model_findings();
+    int delay;
+    stale_upgrade_with_owner();
+    stale_upgrade_no_owner();
+    buffered_own();
+    open_search();
+    delay = -1;
+    write_back_hold(0, delay);
+    for (int offset = -2; offset <= 2; offset++)
+      write_back_hold(offset, delay);
+  endtask
+
+  task automatic review_cases();
+    int none [2];
+    int late [2];
+    int both_late [2];
+    none = '{0, 0};
+    shared_memory_tag();
+    read_behind_new_owner(RD_OWN, 1, 0);
+    read_behind_new_owner(RD_OWN, 40, 0);
+    read_behind_new_owner(UPGRADE, 40, 0);
+    read_behind_new_owner(RD_OWN, 1, 1);
+    read_behind_new_owner(RD_OWN, 20, 1);
+    stale_write_back(1, 1);
+    stale_write_back(1, 70);
+    stale_write_back(0, 1);
+    late = '{0, 25};
+    owner_and_memory_beats(late, none, "O0M0M1O1");
+    late = '{20, 20};
+    both_late = '{0, 15};
+    owner_and_memory_beats(late, both_late, "M0O0O1M1");
+    late = '{25, 25};
+    owner_and_memory_beats(late, none, "M0M1O0O1");
+  endtask
+
   task automatic test_conflict();
     int delay;
     int ignored;
@@ -820,6 +1375,9 @@ module porlock_ha_tb;
     readers[1] = rel(23);
     readers[2] = rel(5);
     write_back_then_reads(rel(-11), readers, 2);
+
+    review_cases();
+    model_findings();
   endtask
 
   // DR-1: an owner close by and a slow memory far away; the entry must not be reused before
@@ -932,6 +1490,140 @@ module porlock_ha_tb;
       if (txns[i + 2].reply_kind != COMPLETE || txns[i + 3].reply_kind != RETRY)
         bench_log::fail($sformatf("upgrades from stop %0d got %s and %s", i / 6, beat_kind_name(txns[i + 2].reply_kind),
                                   beat_kind_name(txns[i + 3].reply_kind)));
+
+    // every entry of every bank in each place of a chain
+    for (int base = 0; base < 9; base++)
+      if (base < 3 || base > 5) begin
+        entry_sweep(base, WR_BACK);
+        entry_sweep(base, UPGRADE);
+      end
+    expect_register(REG_ERROR_STATUS, 32'd0);
+  endtask
+
+  // a requester whose lane brings an unmarked slot to the home in cycle at
+  function automatic int stop_for(int at, int pick);
+    int lane;
+    lane = pick % 2;
+    if (ring.rsv_of(lane, (at + 2) % ROTATION))
+      lane = 1 - lane;
+    return (lane == CW) ? rel(12 + (pick / 2) % 12) : rel(1 + (pick / 2) % 11);
+  endfunction
+
+  // Every entry of every bank in each place of a chain on one line. The chain starts with a line
+  // holder whose line comes late: a write-back, or an UPGRADE from a stop that lost its copy with
+  // an owner named. A read follows it (RD_SHARED behind a write-back, RD_OWN behind an UPGRADE),
+  // then a write-back from a stop without the line, and a read that arrives once that one is
+  // known cancelled. The entries below base and above the chains hold reads of other lines. Each
+  // bank's requests arrive in entry order while nothing retires, so the lowest free entry is the
+  // planned one.
+  task automatic entry_sweep(int base, int holder_kind);
+    localparam int CHAINS = 8;
+    logic [39:0] chain_line [4][CHAINS];
+    int writer [4][CHAINS];
+    int reader [4][CHAINS];
+    logic [511:0] held [4][CHAINS];
+    stim_txn planned [4][32];
+    stim_txn second_read [4][CHAINS];
+    int at;
+    int pick;
+    int place;
+    int chain;
+    home_txn entry;
+    ring.writer_delay = 300;
+    ring.owner_delay = '{150, 150};
+    ring.mem_latency = 128;
+    ring.write_percent = 100;
+    at = cycle + 60;
+    pick = base;
+    for (int e = 0; e < model.entries; e++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        int stop;
+        logic [39:0] line;
+
+        // the first request makes the home claim its response slots, so that the rest are
+        // ordered one a cycle
+        at = (e == 0 && bank == 1) ? at + 50 : at + 1;
+        stop = stop_for(at, pick++);
+        place = (e >= base && e < base + 3 * CHAINS) ? (e - base) % 3 : -1;
+        chain = (e - base) / 3;
+        case (place)
+          0: begin
+            line = line_in_bank(bank);
+            chain_line[bank][chain] = line;
+            if (holder_kind == WR_BACK) begin
+              writer[bank][chain] = stop;
+              ring.set_owner(line, stop);
+            end else begin
+              writer[bank][chain] = wrap(stop + 7);
+              ring.set_owner(line, writer[bank][chain]);
+            end
+            held[bank][chain] = ring.lines[line].value[writer[bank][chain]];
+            planned[bank][e] = ring.request(stop, holder_kind, line, at, 1);
+          end
+          1: begin
+            if (stop == writer[bank][chain])
+              stop = stop_for(at, pick++ + 2);
+            reader[bank][chain] = stop;
+            planned[bank][e] = ring.request(stop, (holder_kind == WR_BACK) ? RD_SHARED : RD_OWN,
+                                            chain_line[bank][chain], at, 1);
+          end
+          2: begin
+            while (stop == writer[bank][chain] || stop == reader[bank][chain])
+              stop = stop_for(at, pick++ + 2);
+            planned[bank][e] = ring.request(stop, WR_BACK, chain_line[bank][chain], at, 1);
+          end
+          default: planned[bank][e] = ring.request(stop, RD_SHARED, line_in_bank(bank), at, 1);
+        endcase
+      end
+    end
+
+    // the second reads, once every stale write-back has its trains
+    while (cycle < at + 70)
+      @(posedge clk);
+    for (int bank = 0; bank < 4; bank++)
+      for (int c = 0; c < CHAINS; c++) begin
+        int stop;
+
+        // the new owner of an RD_OWN holds the line modified and sends no read for it
+        stop = stop_for(cycle + 60, pick++);
+        if (stop == reader[bank][c])
+          stop = stop_for(cycle + 60, pick++);
+        second_read[bank][c] = ring.request(stop, RD_SHARED, chain_line[bank][c]);
+      end
+    for (int bank = 0; bank < 4; bank++)
+      for (int e = 0; e < model.entries; e++) begin
+        wait_ordered(planned[bank][e]);
+        entry = model_txn(planned[bank][e]);
+        if (entry != null && (entry.bank != bank || entry.entry != e))
+          bench_log::fail($sformatf("bench: sweep request for bank %0d entry %0d took bank %0d entry %0d", bank, e,
+                                    entry.bank, entry.entry));
+      end
+    for (int bank = 0; bank < 4; bank++)
+      for (int c = 0; c < CHAINS; c++) begin
+        logic [511:0] latest;
+        wait_replied(planned[bank][base + 3 * c + 1]);
+        wait_replied(second_read[bank][c]);
+        latest = (holder_kind == WR_BACK) ? held[bank][c] : ring.lines[chain_line[bank][c]].value[reader[bank][c]];
+        if (reply_line(planned[bank][base + 3 * c + 1]) !== held[bank][c])
+          bench_log::fail($sformatf("read in bank %0d entry %0d behind %s did not return its line", bank,
+                                    base + 3 * c + 1, kind_name(holder_kind)));
+        if (reply_line(second_read[bank][c]) !== latest)
+          bench_log::fail($sformatf("read behind the cancelled write-back in bank %0d entry %0d did not return the line %s",
+                                    bank, base + 3 * c + 2, (holder_kind == WR_BACK) ? "written back" : "of the new owner"));
+      end
+    ring.writer_delay = 0;
+    ring.owner_delay = '{0, 0};
+    ring.mem_latency = 54;
+    ring.write_percent = 50;
+    drain(6000);
+
+    // a retried UPGRADE's owner line reached memory
+    if (holder_kind == UPGRADE)
+      for (int bank = 0; bank < 4; bank++)
+        for (int c = 0; c < CHAINS; c++)
+          if (ring.memory_line(chain_line[bank][c]) !== held[bank][c])
+            bench_log::fail($sformatf("memory lacks the owner's line of the retried UPGRADE in bank %0d entry %0d", bank,
+                                      base + 3 * c));
   endtask
 
   task automatic stress_lines(int count, int banks);
@@ -1003,6 +1695,12 @@ module porlock_ha_tb;
     cfg_write(REG_IDLE_DELAY, 32'h1ff);
     expect_register(REG_IDLE_DELAY, 32'hff);
     cfg_write(REG_IDLE_DELAY, 32'd16);
+    expect_register(REG_CLAIM_LIMIT, 32'd48);
+    cfg_write(REG_CLAIM_LIMIT, 32'd2);
+    cfg_write(REG_CLAIM_LIMIT, 32'd0);
+    cfg_write(REG_CLAIM_LIMIT, 32'd49);
+    expect_register(REG_CLAIM_LIMIT, 32'd2);
+    claim_limit_set = cycle;
     cfg_write(REG_R_CW, 32'd48);
     cfg_write(REG_R_CCW, 32'd52);
     stress_lines(8, 2);
@@ -1048,6 +1746,7 @@ module porlock_ha_tb;
     expect_register(REG_HASH_SEL, 32'd0);
     expect_register(REG_ENTRY_LIMIT, 32'(model.entries));
     expect_register(REG_IDLE_DELAY, 32'd16);
+    expect_register(REG_CLAIM_LIMIT, 32'd48);
     expect_register(REG_ERROR_STATUS, 32'd0);
     expect_register(REG_ORDERED_COUNT, 32'd1);
 
@@ -1139,7 +1838,7 @@ module porlock_ha_tb;
     line = line_in_bank(1);
     ring.add_sharer(line, rel(4));
     txn = ring.request(rel(4), UPGRADE, line);
-    wait_ordered(txn);
+    wait_snooped(txn);
     wait_cycles(10);
     ring.queue_beat(rel(-2), MEM_DATA, home, txn.home_tag, 0, random_beat(), cycle);
     wait_replied(txn);
@@ -1154,12 +1853,12 @@ module porlock_ha_tb;
     line = line_in_bank(2);
     ring.set_owner(line, rel(7));
     blocker = ring.request(rel(3), RD_OWN, line);
-    wait_ordered(blocker);
+    wait_snooped(blocker);
     wait_cycles(4);
     ring.queue_beat(rel(-5), WB_DATA, home, blocker.home_tag, 1, random_beat(), cycle);
     protocol++;
     txn = ring.request(rel(7), WR_BACK, line);
-    wait_ordered(txn);
+    wait_snooped(txn);
     wait_cycles(model.reg_r[CCW] + 20);
     ring.queue_beat(rel(7), WB_DATA, home, txn.home_tag, 0, random_beat(), cycle);
     protocol++;
@@ -1193,6 +1892,29 @@ module porlock_ha_tb;
       bench_log::fail("code 3 in the requester's field was not read as NONE");
     expect_errors(stray, protocol);
 
+    // two owners named in trains that arrive in one cycle, in every bank
+    ring.foreign_req_rate = 0;
+    ring.foreign_beat_rate = 0;
+    ring.foreign_rsp_rate = 0;
+    cfg_write(REG_R_CCW, 32'(model.reg_r[CW]));
+    for (int bank = 0; bank < 4; bank++) begin
+      home_txn entry;
+      line = line_in_bank(bank);
+      ring.set_owner(line, rel(9));
+      txn = ring.request(rel(-4), RD_SHARED, line);
+      txn.second_owner = rel(-8);
+      wait_replied(txn);
+      protocol++;
+      entry = model_txn(txn);
+      if (entry == null || entry.train_cycle[CW] != entry.train_cycle[CCW])
+        bench_log::fail("bench: the two trains of the two-owner read did not arrive in one cycle");
+    end
+    cfg_write(REG_R_CCW, 32'd52);
+    expect_errors(stray, protocol);
+    ring.foreign_req_rate = 10;
+    ring.foreign_beat_rate = 10;
+    ring.foreign_rsp_rate = 150;
+
     // both counts saturate, and a write clears them
     for (int i = 0; i < 300; i++)
       ring.queue_beat(rel(1 + i % 22), MEM_DATA, home, 8'(32 * (i % 4) + 16 + i % 8), i % 2, random_beat(),
@@ -1209,6 +1931,15 @@ module porlock_ha_tb;
   task automatic test_stress();
     logic [31:0] value;
     int count;
+
+    // three other homes hold response slots before the traffic starts, and a few claims
+    // name no stop
+    ring.junk_claims(6);
+    ring.claim_homes[rel(5)] = 1;
+    ring.claim_homes[rel(-7)] = 1;
+    ring.claim_homes[rel(13)] = 1;
+    ring.claims_on = 1;
+    wait_cycles(2 * ROTATION);
     stress_lines(28, 4);
     ring.stress_rate = 320;
     ring.foreign_req_rate = 6;
@@ -1224,10 +1955,54 @@ module porlock_ha_tb;
     ring.foreign_req_rate = 0;
     ring.foreign_beat_rate = 0;
     ring.foreign_rsp_rate = 0;
+    ring.claims_on = 0;
+    $display("note foreign claims seen leaving the home %0d, slots claimed by the home cw %0d ccw %0d",
+             ring.foreign_claims_seen, claims_taken[CW], claims_taken[CCW]);
+    if (ring.foreign_claims_seen == 0)
+      bench_log::fail("bench: no claim of another home passed the home");
     drain();
     count = model.count_events(0, model.clear_hi[0] + 1, cycle);
     expect_register(REG_ORDERED_COUNT, 32'(count));
     expect_register(REG_ERROR_STATUS, 32'd0);
+  endtask
+
+  // DR-16: every unmarked slot of both lanes carries a request for this home while its banks
+  // are full, so its snoops and configuration responses can leave only in marked slots
+  task automatic flood();
+    stim_txn cfg;
+    int ordered_before;
+    int start;
+    cfg_write(REG_MEM_STOP, 32'(rel(12)));
+    cfg_write(REG_ENTRY_LIMIT, 32'd3);
+    ring.mem_latency = 128;
+    ring.flood_on = 1;
+    wait_cycles(2 * ROTATION);
+    start = cycle;
+    rsv_snoops = '{0, 0};
+    rsv_cfg_rsps = 0;
+    flood_gaps = '{0, 0};
+    ordered_before = model.next_id;
+    flood_window = 1;
+    cfg = ring.config_request(rel(12), CFG_RD, REG_ENTRY_LIMIT, 0);
+    wait_cycles(600);
+    flood_window = 0;
+    ring.flood_on = 0;
+    $display("note flood: %0d ordered, %0d passed, snoops in marked slots cw %0d ccw %0d, CFG_RSP %0d, empty unmarked slots %0d %0d",
+             model.next_id - ordered_before, model.count_events(1, start, cycle), rsv_snoops[CW], rsv_snoops[CCW],
+             rsv_cfg_rsps, flood_gaps[CW], flood_gaps[CCW]);
+    if (flood_gaps[CW] + flood_gaps[CCW] != 0)
+      bench_log::fail("bench: unmarked request slots reached the home empty during the flood");
+    if (model.count_events(1, start, cycle) == 0)
+      bench_log::fail("bench: no candidate passed during the flood, so the banks were never full");
+    if (rsv_snoops[CW] == 0 || rsv_snoops[CCW] == 0)
+      bench_log::fail("no snoop left in a marked slot during the flood");
+    if (model.next_id - ordered_before < 12)
+      bench_log::fail($sformatf("only %0d requests ordered in 600 cycles of flood", model.next_id - ordered_before));
+    if (!cfg.replied)
+      bench_log::fail("configuration read sent during the flood was not answered within it");
+    drain(8000);
+    ring.mem_latency = 54;
+    cfg_write(REG_ENTRY_LIMIT, 32'(model.entries));
   endtask
 
   task automatic test_contention();
@@ -1238,6 +2013,7 @@ module porlock_ha_tb;
     wait_cycles(1200);
     ring.workload_on = 0;
     drain(6000);
+    flood();
   endtask
 
   initial begin
@@ -1266,6 +2042,8 @@ module porlock_ha_tb;
     stop_id = 5'(home);
     for (int lane = 0; lane < 2; lane++) begin
       in_slot[lane] = '0;
+      for (int i = 0; i < 128; i++)
+        claim_out_hist[lane][i] = '0;
       for (int i = 0; i < 4; i++) begin
         in_hist[lane][i] = '0;
         train_hist[lane][i] = 0;
