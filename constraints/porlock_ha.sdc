@@ -14,6 +14,9 @@ if {$timing_mode eq "flow"} {
     # the flow times the synchronized reset: scan_mode only switches between test sessions, and with
     # it free the bypass from rst_n to every bank register missed by 311 ps
     set_case_analysis 0 [get_ports scan_mode]
+    # scan_en stays free for hold repair on the shift paths, but it changes only in shift mode,
+    # whose 10 ns cycle sign-off times on its own; at the func cycle its 7,000 loads missed by 230 ps
+    set_false_path -setup -from [get_ports scan_en]
 } elseif {$timing_mode eq "func"} {
     # func mode: scan shift and the scan reset bypass are off
     set_case_analysis 0 [get_ports scan_en]

@@ -80,13 +80,10 @@ module porlock_ha (
     logic [3:0]        bank_idle;
 
     // a bank does not know its own number, so memory writes get it here
-    always_comb begin
-        for (int b = 0; b < 4; b++) begin
-            home_tag[b] = xdout_tag[b];
-            if (xdout_kind[b] == 3'd3)
-                home_tag[b] = {1'b0, 2'(b), xdout_tag[b][4:0]};
-        end
+    for (genvar b = 0; b < 4; b++) begin : g_home_tag
+        assign home_tag[b] = xdout_kind[b] == 3'd3 ? {1'b0, 2'(b), xdout_tag[b][4:0]} : xdout_tag[b];
     end
+
     logic [4:0]        cfg_stop_id;
     logic [4:0]        cfg_mem_stop;
     logic              cfg_mem_dir;

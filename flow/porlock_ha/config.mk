@@ -35,8 +35,8 @@ endif
 
 # floorplan
 # Channel between the banks of a pair: 10 um, under the specification's 12.
-# Spine: 186 rows (50.22 um). The 766 ring pins of an edge take 42 um on every second M4 and M6
-# track, and the 19 M6 supply straps among them take most of the rest.
+# Spine: 186 rows (50.22 um). The 778 ring pins of an edge, on every second M4 and M6 track between
+# the 19 M6 supply straps, span 48.2 um of it.
 export TOP_CHANNEL = 10
 export TOP_SPINE_ROWS = 186
 ifneq ($(TOP_BANK_LEF),)

@@ -29,9 +29,9 @@ while {[gets $handle line] >= 0} {
     incr count 2
 }
 close $handle
-# 383 bits a slot, in and out, both directions
-if {$count != 1532} {
-    utl::error FLW 803 "the ring pin order names $count pins, not 1532"
+# 389 bits a lane, in and out, both directions
+if {$count != 1556} {
+    utl::error FLW 803 "the ring pin order names $count pins, not 1556"
 }
 
 # south edge, in the channel between u_bank2 and u_bank3
