@@ -1,0 +1,115 @@
+ROOT ?= $(CURDIR)
+BUILD ?= $(ROOT)/build
+
+SIM_WORK ?= $(BUILD)/sim
+SIM_TIMEOUT ?= 7200
+SIM_BANK_ODB ?= $(BUILD)/ha_bank/results/asap7/ha_bank/base/6_final.odb
+SIM_TOP_ODB ?= $(BUILD)/porlock_ha/results/asap7/porlock_ha/base/6_final.odb
+SIM_RTL ?= $(ROOT)/rtl
+SIM_RESET_BANK_NETLIST ?= $(SIM_WORK)/ha_bank.v
+SIM_RESET_TOP_NETLIST ?= $(SIM_WORK)/porlock_ha.v
+
+SIM_CELL_SOURCES = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+SIM_CELLS = $(SIM_WORK)/asap7_cells.v
+SIM_RTL_NAMES := $(shell sed -n 's/^ *"rtl\/\([^"]*\.sv\)",\{0,1\}$$/\1/p' $(ROOT)/designs/porlock_ha.json)
+SIM_IVERILOG = iverilog -g2012 -Wno-timescale
+SIM_KNOWN_NOTES = ifnone with an edge-sensitive path|constant selects in always_
+
+count_cells = $$(grep -cE '^ *$(1)_ASAP7_75t_[A-Z]+ ' $(2) || true)
+
+.PHONY: sim-checks sim-scan sim-scan-bank sim-scan-bad sim-reset sim-reset-bad sim-reset-netlist
+
+sim-checks: sim-scan-bank sim-scan sim-scan-bad sim-reset sim-reset-bad sim-reset-netlist
+
+# cell models
+# The kit's models are given for RVT only, and the LVT and SLVT cells have the
+# same functions, so each set is renamed. Flop and latch outputs get 50 ps,
+# because the models have no delays and a zero-delay clock tree would let a
+# chain shift through two flops at one edge.
+$(SIM_CELLS):
+	test -n "$(SIM_CELL_SOURCES)" || { echo "no ASAP7 cell models under $(FLOW_HOME)"; exit 1; }
+	mkdir -p $(SIM_WORK)
+	for vt in R L SL; do \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	      -e 's/^\([[:space:]]*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #0.05 (\2, \3);/' \
+	      $(SIM_CELL_SOURCES) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v; \
+	done > $@.new
+	test $$(grep -c 'buf #0.05 (QN\?,' $@.new) -gt 0
+	mv $@.new $@
+
+# netlists, written from each level's database
+$(SIM_WORK)/ha_bank.v: $(SIM_BANK_ODB)
+	mkdir -p $(SIM_WORK)
+	SIM_ODB=$< SIM_NETLIST=$@ openroad -exit -no_init $(ROOT)/tests/sim/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+$(SIM_WORK)/porlock_ha.v: $(SIM_TOP_ODB)
+	mkdir -p $(SIM_WORK)
+	SIM_ODB=$< SIM_NETLIST=$@ openroad -exit -no_init $(ROOT)/tests/sim/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+# scan flush: $(1) run name, $(2) defines, $(3) netlists, $(4) scan flops, $(5) flops without scan
+define sim_scan_run
+	$(SIM_IVERILOG) $(2) -s scan_flush_tb -o $(SIM_WORK)/$(1).vvp $(ROOT)/tests/sim/scan_flush_tb.sv \
+	  $(SIM_CELLS) $(wildcard $(ROOT)/rtl/models/*.sv) $(3) > $(SIM_WORK)/$(1).compile.log 2>&1 \
+	  || { grep -vE '$(SIM_KNOWN_NOTES)' $(SIM_WORK)/$(1).compile.log | head -20; exit 1; }
+	start=$$(date +%s); \
+	timeout $(SIM_TIMEOUT) vvp -n $(SIM_WORK)/$(1).vvp +scan_flops=$(strip $(4)) +plain_flops=$(strip $(5)) > $(SIM_WORK)/$(1).log 2>&1; \
+	status=$$?; \
+	echo "run time $$(( $$(date +%s) - start )) s, exit $$status" >> $(SIM_WORK)/$(1).log
+	grep -E '^(chain|scan|shift|run time)' $(SIM_WORK)/$(1).log
+endef
+
+sim-scan-bank: $(SIM_CELLS) $(SIM_WORK)/ha_bank.v
+	$(call sim_scan_run,scan_bank,-DSCAN_BANK,$(SIM_WORK)/ha_bank.v,\
+	  $(call count_cells,SDF[HL]x[0-9],$(SIM_WORK)/ha_bank.v),\
+	  $(call count_cells,(DFF|DHL|DLL)[A-Za-z0-9]*,$(SIM_WORK)/ha_bank.v))
+	grep -q '^scan flush: PASS' $(SIM_WORK)/scan_bank.log
+
+# chains 0 to 7 run through the four bank instances
+sim-scan: $(SIM_CELLS) $(SIM_WORK)/ha_bank.v $(SIM_WORK)/porlock_ha.v
+	banks=$$(grep -cE '^ *ha_bank ' $(SIM_WORK)/porlock_ha.v || true); test "$$banks" -eq 4
+	$(call sim_scan_run,scan_top,,$(SIM_WORK)/porlock_ha.v $(SIM_WORK)/ha_bank.v,\
+	  $$(( $(call count_cells,SDF[HL]x[0-9],$(SIM_WORK)/porlock_ha.v) + 4 * $(call count_cells,SDF[HL]x[0-9],$(SIM_WORK)/ha_bank.v) )),\
+	  $$(( $(call count_cells,(DFF|DHL|DLL)[A-Za-z0-9]*,$(SIM_WORK)/porlock_ha.v) + 4 * $(call count_cells,(DFF|DHL|DLL)[A-Za-z0-9]*,$(SIM_WORK)/ha_bank.v) )))
+	grep -q '^scan flush: PASS' $(SIM_WORK)/scan_top.log
+
+# a copy of the bank's netlist with one chain cut, which the flush must refuse
+sim-scan-bad: $(SIM_CELLS) $(SIM_WORK)/ha_bank.v
+	sed -f $(ROOT)/tests/cases/scan_chain_broken.sed $(SIM_WORK)/ha_bank.v > $(SIM_WORK)/ha_bank_broken.v
+	! cmp -s $(SIM_WORK)/ha_bank.v $(SIM_WORK)/ha_bank_broken.v
+	$(call sim_scan_run,scan_bad,-DSCAN_BANK,$(SIM_WORK)/ha_bank_broken.v,\
+	  $(call count_cells,SDF[HL]x[0-9],$(SIM_WORK)/ha_bank_broken.v),\
+	  $(call count_cells,(DFF|DHL|DLL)[A-Za-z0-9]*,$(SIM_WORK)/ha_bank_broken.v))
+	grep -q '^scan flush: FAIL' $(SIM_WORK)/scan_bad.log
+	grep -q '^chain [01]: FAIL' $(SIM_WORK)/scan_bad.log
+
+# four-state reset: $(1) run name, $(2) sources
+define sim_reset_run
+	$(SIM_IVERILOG) -s reset_x_tb -o $(SIM_WORK)/$(1).vvp $(ROOT)/tests/sim/reset_x_tb.sv \
+	  $(2) $(wildcard $(ROOT)/rtl/models/*.sv) $(SIM_CELLS) > $(SIM_WORK)/$(1).compile.log 2>&1 \
+	  || { grep -vE '$(SIM_KNOWN_NOTES)' $(SIM_WORK)/$(1).compile.log | head -20; exit 1; }
+	start=$$(date +%s); \
+	timeout $(SIM_TIMEOUT) vvp -n $(SIM_WORK)/$(1).vvp > $(SIM_WORK)/$(1).log 2>&1; \
+	status=$$?; \
+	echo "run time $$(( $$(date +%s) - start )) s, exit $$status" >> $(SIM_WORK)/$(1).log
+	grep -vE '^(VCD|.*\$$finish called)' $(SIM_WORK)/$(1).log
+endef
+
+sim-reset: $(SIM_CELLS)
+	$(call sim_reset_run,reset_rtl,$(addprefix $(SIM_RTL)/,$(SIM_RTL_NAMES)))
+	grep -q '^reset x check: PASS' $(SIM_WORK)/reset_rtl.log
+
+# a copy of the RTL with one reset taken out, which the check must refuse
+sim-reset-bad: $(SIM_CELLS)
+	rm -rf $(SIM_WORK)/rtl_bad
+	mkdir -p $(SIM_WORK)/rtl_bad
+	cp $(SIM_RTL)/*.sv $(SIM_WORK)/rtl_bad/
+	sed -i -f $(ROOT)/tests/cases/reset_removed.sed $(SIM_WORK)/rtl_bad/bank_entry.sv
+	! cmp -s $(SIM_RTL)/bank_entry.sv $(SIM_WORK)/rtl_bad/bank_entry.sv
+	$(call sim_reset_run,reset_bad,$(addprefix $(SIM_WORK)/rtl_bad/,$(SIM_RTL_NAMES)))
+	grep -q '^reset x check: FAIL' $(SIM_WORK)/reset_bad.log
+
+sim-reset-netlist: $(SIM_CELLS) $(SIM_RESET_BANK_NETLIST) $(SIM_RESET_TOP_NETLIST)
+	$(call sim_reset_run,reset_netlist,$(SIM_RESET_TOP_NETLIST) $(SIM_RESET_BANK_NETLIST))
+	grep -q '^reset x check: PASS' $(SIM_WORK)/reset_netlist.log

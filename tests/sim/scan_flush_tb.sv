@@ -1,0 +1,169 @@
+`timescale 1ns/1ps
+
+// Every scan flop of the netlist starts unknown, so a chain's output stays X
+// until the first bit shifted in reaches it: the cycle of the first known bit
+// is the chain's length. From there on each bit must be the one shifted in
+// that many cycles earlier, inverted once per stage (SDFH drives only QN).
+module scan_flush_tb;
+
+`ifdef SCAN_BANK
+    localparam int CHAINS = 2;
+`else
+    localparam int CHAINS = 10;
+`endif
+    localparam int CHECKED_BITS = 512;
+
+    logic              clk = 1'b0;
+    logic [CHAINS-1:0] scan_in = '0;
+    wire  [CHAINS-1:0] scan_out;
+
+    // shift mode, 10 ns
+    always #5 clk = !clk;
+
+`ifdef SCAN_BANK
+    ha_bank dut (
+        .clk           (clk),
+        .bank_rst      (1'b0),
+        .xwake         (1'b0),
+        .xreq_valid    (1'b0),
+        .xreq_entry    (5'd0),
+        .xreq_kind     (2'd0),
+        .xreq_line     (40'd0),
+        .xreq_source   (5'd0),
+        .xreq_tag      (8'd0),
+        .xreq_dir      (1'b0),
+        .xrsp_cw_valid (1'b0),
+        .xrsp_cw_entry (5'd0),
+        .xrsp_cw_codes (24'd0),
+        .xrsp_ccw_valid(1'b0),
+        .xrsp_ccw_entry(5'd0),
+        .xrsp_ccw_codes(24'd0),
+        .xdin_valid    (1'b0),
+        .xdin_entry    (5'd0),
+        .xdin_beat     (1'b0),
+        .xdin_kind     (2'd0),
+        .xdin_data     (256'd0),
+        .xdout_ready   (1'b0),
+        .cfg_stop_id   (5'd0),
+        .cfg_mem_stop  (5'd0),
+        .cfg_mem_dir   (1'b0),
+        .scan_en       (1'b1),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out)
+    );
+`else
+    porlock_ha dut (
+        .clk             (clk),
+        .rst_n           (1'b1),
+        .stop_id         (5'd0),
+        .scan_en         (1'b1),
+        .scan_mode       (1'b1),
+        .scan_in         (scan_in),
+        .scan_out        (scan_out),
+        .ring_cw_in_req  (80'd0),
+        .ring_cw_in_rsp  (24'd0),
+        .ring_cw_in_data (256'd0),
+        .ring_cw_in_dhdr (23'd0),
+        .ring_ccw_in_req (80'd0),
+        .ring_ccw_in_rsp (24'd0),
+        .ring_ccw_in_data(256'd0),
+        .ring_ccw_in_dhdr(23'd0)
+    );
+`endif
+
+    // counts taken from the netlist by the make recipe
+    int scan_flops;
+    int plain_flops;
+    int max_cycles;
+
+    // per chain: pattern in, the same pattern as expected at the output, length once known
+    logic [31:0] lfsr [CHAINS];
+    logic [31:0] expected [CHAINS];
+    int          length [CHAINS];
+    int          compared [CHAINS];
+    int          mismatches [CHAINS];
+
+    function automatic logic [31:0] lfsr_step(logic [31:0] value);
+        return {value[30:0], value[31] ^ value[21] ^ value[1] ^ value[0]};
+    endfunction
+
+    function automatic bit all_done();
+        for (int c = 0; c < CHAINS; c++) begin
+            if (compared[c] < CHECKED_BITS)
+                return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    int cycle;
+    int total;
+    int failed;
+
+    initial begin
+        if (!$value$plusargs("scan_flops=%d", scan_flops) || !$value$plusargs("plain_flops=%d", plain_flops) || scan_flops < CHAINS) begin
+            $display("scan flush: FAIL, +scan_flops (at least one flop a chain) and +plain_flops must be given");
+            $finish;
+        end
+        max_cycles = scan_flops + CHECKED_BITS + 16;
+
+        for (int c = 0; c < CHAINS; c++) begin
+            lfsr[c] = 32'h1234_5678 + 32'(c) * 32'h0101_0101;
+            expected[c] = lfsr[c];
+            length[c] = 0;
+            compared[c] = 0;
+            mismatches[c] = 0;
+        end
+
+        // shift; the bit in place after cycle k shifts is sampled on the falling edge
+        cycle = 0;
+        while (cycle < max_cycles && !all_done()) begin
+            for (int c = 0; c < CHAINS; c++) begin
+                scan_in[c] = lfsr[c][0];
+                lfsr[c] = lfsr_step(lfsr[c]);
+            end
+            @(posedge clk);
+            @(negedge clk);
+            cycle++;
+
+            for (int c = 0; c < CHAINS; c++) begin
+                if (length[c] == 0 && !$isunknown(scan_out[c]))
+                    length[c] = cycle;
+                if (length[c] != 0 && compared[c] < CHECKED_BITS) begin
+                    if (scan_out[c] !== (expected[c][0] ^ (length[c] % 2 == 1)))
+                        mismatches[c]++;
+                    expected[c] = lfsr_step(expected[c]);
+                    compared[c]++;
+                end
+            end
+        end
+
+        // verdict per chain
+        total = 0;
+        failed = 0;
+        for (int c = 0; c < CHAINS; c++) begin
+            if (length[c] == 0) begin
+                $display("chain %0d: FAIL, output unknown after %0d shifts", c, cycle);
+                failed++;
+            end else if (compared[c] < CHECKED_BITS || mismatches[c] != 0) begin
+                $display("chain %0d: FAIL, length %0d, %0d of %0d bits wrong", c, length[c], mismatches[c], compared[c]);
+                failed++;
+            end else begin
+                $display("chain %0d: pass, length %0d, %0d bits compared", c, length[c], compared[c]);
+            end
+            total += length[c];
+        end
+
+        // every flop must sit on one of the chains
+        $display("scan flops %0d in the netlist, %0d on the chains, %0d flops without scan", scan_flops, total, plain_flops);
+        if (total != scan_flops || plain_flops != 0)
+            failed++;
+
+        $display("shift cycles %0d", cycle);
+        if (failed != 0)
+            $display("scan flush: FAIL");
+        else
+            $display("scan flush: PASS");
+        $finish;
+    end
+
+endmodule
