@@ -6,8 +6,8 @@ SIM_TIMEOUT ?= 7200
 SIM_BANK_ODB ?= $(BUILD)/ha_bank/results/asap7/ha_bank/base/6_final.odb
 SIM_TOP_ODB ?= $(BUILD)/porlock_ha/results/asap7/porlock_ha/base/6_final.odb
 SIM_RTL ?= $(ROOT)/rtl
-SIM_RESET_BANK_NETLIST ?= $(SIM_WORK)/ha_bank.v
-SIM_RESET_TOP_NETLIST ?= $(SIM_WORK)/porlock_ha.v
+SIM_BANK_NETLIST ?= $(SIM_WORK)/ha_bank.v
+SIM_TOP_NETLIST ?= $(SIM_WORK)/porlock_ha.v
 
 SIM_CELL_SOURCES = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 SIM_CELLS = $(SIM_WORK)/asap7_cells.v
@@ -22,10 +22,10 @@ count_cells = $$(grep -cE '^ *$(1)_ASAP7_75t_[A-Z]+ ' $(2) || true)
 sim-checks: sim-scan-bank sim-scan sim-scan-bad sim-reset sim-reset-bad sim-reset-netlist
 
 # cell models
-# The kit's models are given for RVT only, and the LVT and SLVT cells have the
-# same functions, so each set is renamed. Flop and latch outputs get 50 ps,
-# because the models have no delays and a zero-delay clock tree would let a
-# chain shift through two flops at one edge.
+# the kit's models are given for RVT only, and the LVT and SLVT cells have the
+# same functions, so each set is renamed. The models have no delays, so flop
+# and latch outputs get 50 ps to keep a flop from taking its neighbour's new
+# value at the same edge where the clock tree's branches differ in depth.
 $(SIM_CELLS):
 	test -n "$(SIM_CELL_SOURCES)" || { echo "no ASAP7 cell models under $(FLOW_HOME)"; exit 1; }
 	mkdir -p $(SIM_WORK)
@@ -60,24 +60,24 @@ define sim_scan_run
 	grep -E '^(chain|scan|shift|run time)' $(SIM_WORK)/$(1).log
 endef
 
-sim-scan-bank: $(SIM_CELLS) $(SIM_WORK)/ha_bank.v
-	$(call sim_scan_run,scan_bank,-DSCAN_BANK,$(SIM_WORK)/ha_bank.v,\
-	  $(call count_cells,SDF[HL]x[0-9],$(SIM_WORK)/ha_bank.v),\
-	  $(call count_cells,(DFF|DHL|DLL)[A-Za-z0-9]*,$(SIM_WORK)/ha_bank.v))
+sim-scan-bank: $(SIM_CELLS) $(SIM_BANK_NETLIST)
+	$(call sim_scan_run,scan_bank,-DSCAN_BANK,$(SIM_BANK_NETLIST),\
+	  $(call count_cells,SDF[HL]x[0-9],$(SIM_BANK_NETLIST)),\
+	  $(call count_cells,(DFF|DHL|DLL)[A-Za-z0-9]*,$(SIM_BANK_NETLIST)))
 	grep -q '^scan flush: PASS' $(SIM_WORK)/scan_bank.log
 
 # chains 0 to 7 run through the four bank instances
-sim-scan: $(SIM_CELLS) $(SIM_WORK)/ha_bank.v $(SIM_WORK)/porlock_ha.v
-	banks=$$(grep -cE '^ *ha_bank ' $(SIM_WORK)/porlock_ha.v || true); test "$$banks" -eq 4
-	$(call sim_scan_run,scan_top,,$(SIM_WORK)/porlock_ha.v $(SIM_WORK)/ha_bank.v,\
-	  $$(( $(call count_cells,SDF[HL]x[0-9],$(SIM_WORK)/porlock_ha.v) + 4 * $(call count_cells,SDF[HL]x[0-9],$(SIM_WORK)/ha_bank.v) )),\
-	  $$(( $(call count_cells,(DFF|DHL|DLL)[A-Za-z0-9]*,$(SIM_WORK)/porlock_ha.v) + 4 * $(call count_cells,(DFF|DHL|DLL)[A-Za-z0-9]*,$(SIM_WORK)/ha_bank.v) )))
+sim-scan: $(SIM_CELLS) $(SIM_BANK_NETLIST) $(SIM_TOP_NETLIST)
+	banks=$$(grep -cE '^ *ha_bank ' $(SIM_TOP_NETLIST) || true); test "$$banks" -eq 4
+	$(call sim_scan_run,scan_top,,$(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST),\
+	  $$(( $(call count_cells,SDF[HL]x[0-9],$(SIM_TOP_NETLIST)) + 4 * $(call count_cells,SDF[HL]x[0-9],$(SIM_BANK_NETLIST)) )),\
+	  $$(( $(call count_cells,(DFF|DHL|DLL)[A-Za-z0-9]*,$(SIM_TOP_NETLIST)) + 4 * $(call count_cells,(DFF|DHL|DLL)[A-Za-z0-9]*,$(SIM_BANK_NETLIST)) )))
 	grep -q '^scan flush: PASS' $(SIM_WORK)/scan_top.log
 
 # a copy of the bank's netlist with one chain cut, which the flush must refuse
-sim-scan-bad: $(SIM_CELLS) $(SIM_WORK)/ha_bank.v
-	sed -f $(ROOT)/tests/cases/scan_chain_broken.sed $(SIM_WORK)/ha_bank.v > $(SIM_WORK)/ha_bank_broken.v
-	! cmp -s $(SIM_WORK)/ha_bank.v $(SIM_WORK)/ha_bank_broken.v
+sim-scan-bad: $(SIM_CELLS) $(SIM_BANK_NETLIST)
+	sed -f $(ROOT)/tests/cases/scan_chain_broken.sed $(SIM_BANK_NETLIST) > $(SIM_WORK)/ha_bank_broken.v
+	! cmp -s $(SIM_BANK_NETLIST) $(SIM_WORK)/ha_bank_broken.v
 	$(call sim_scan_run,scan_bad,-DSCAN_BANK,$(SIM_WORK)/ha_bank_broken.v,\
 	  $(call count_cells,SDF[HL]x[0-9],$(SIM_WORK)/ha_bank_broken.v),\
 	  $(call count_cells,(DFF|DHL|DLL)[A-Za-z0-9]*,$(SIM_WORK)/ha_bank_broken.v))
@@ -110,6 +110,6 @@ sim-reset-bad: $(SIM_CELLS)
 	$(call sim_reset_run,reset_bad,$(addprefix $(SIM_WORK)/rtl_bad/,$(SIM_RTL_NAMES)))
 	grep -q '^reset x check: FAIL' $(SIM_WORK)/reset_bad.log
 
-sim-reset-netlist: $(SIM_CELLS) $(SIM_RESET_BANK_NETLIST) $(SIM_RESET_TOP_NETLIST)
-	$(call sim_reset_run,reset_netlist,$(SIM_RESET_TOP_NETLIST) $(SIM_RESET_BANK_NETLIST))
+sim-reset-netlist: $(SIM_CELLS) $(SIM_BANK_NETLIST) $(SIM_TOP_NETLIST)
+	$(call sim_reset_run,reset_netlist,$(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST))
 	grep -q '^reset x check: PASS' $(SIM_WORK)/reset_netlist.log

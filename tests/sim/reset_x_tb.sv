@@ -1,9 +1,5 @@
 `timescale 1ns/1ps
 
-// Every register starts unknown. rst_n is held low for the specification's
-// minimum length with the ring empty, then the control outputs must be known
-// in every cycle. Fields that a valid bit qualifies are driven unknown at the
-// inputs, so that no control output can lean on them.
 module reset_x_tb;
 
     localparam int RESET_CYCLES = 320;
@@ -15,7 +11,8 @@ module reset_x_tb;
 
     always #0.5555 clk = !clk;
 
-    // empty slots; rsv marks every fourth slot
+    // empty slots with rsv on every fourth; the fields that a valid bit
+    // qualifies are unknown, so that no control output can depend on them
     logic [79:0]  cw_in_req;
     logic [79:0]  ccw_in_req;
     logic [22:0]  cw_in_dhdr;
@@ -107,7 +104,7 @@ module reset_x_tb;
         end
         scan_out_unknown = 0;
 
-        // reset at its minimum length
+        // the specification's minimum reset length
         repeat (RESET_CYCLES) @(posedge clk);
         #0.1 rst_n = 1'b1;
 

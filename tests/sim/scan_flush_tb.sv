@@ -1,9 +1,5 @@
 `timescale 1ns/1ps
 
-// Every scan flop of the netlist starts unknown, so a chain's output stays X
-// until the first bit shifted in reaches it: the cycle of the first known bit
-// is the chain's length. From there on each bit must be the one shifted in
-// that many cycles earlier, inverted once per stage (SDFH drives only QN).
 module scan_flush_tb;
 
 `ifdef SCAN_BANK
@@ -114,7 +110,10 @@ module scan_flush_tb;
             mismatches[c] = 0;
         end
 
-        // shift; the bit in place after cycle k shifts is sampled on the falling edge
+        // every flop starts unknown, so a chain's output stays X until the first
+        // bit shifted in reaches it, and that cycle is the chain's length. Each
+        // later bit is the one shifted in that many cycles earlier, inverted once
+        // per flop because SDFH has only QN.
         cycle = 0;
         while (cycle < max_cycles && !all_done()) begin
             for (int c = 0; c < CHAINS; c++) begin
