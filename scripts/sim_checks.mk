@@ -74,15 +74,21 @@ sim-scan: $(SIM_CELLS) $(SIM_BANK_NETLIST) $(SIM_TOP_NETLIST)
 	  $$(( $(call count_cells,(DFF|DHL|DLL)[A-Za-z0-9]*,$(SIM_TOP_NETLIST)) + 4 * $(call count_cells,(DFF|DHL|DLL)[A-Za-z0-9]*,$(SIM_BANK_NETLIST)) )))
 	grep -q '^scan flush: PASS' $(SIM_WORK)/scan_top.log
 
-# a copy of the bank's netlist with one chain cut, which the flush must refuse
+# copies of the bank's netlist with one chain cut and with one flop left out of
+# its chain, which the flush must refuse
 sim-scan-bad: $(SIM_CELLS) $(SIM_BANK_NETLIST)
 	sed -f $(ROOT)/tests/cases/scan_chain_broken.sed $(SIM_BANK_NETLIST) > $(SIM_WORK)/ha_bank_broken.v
 	! cmp -s $(SIM_BANK_NETLIST) $(SIM_WORK)/ha_bank_broken.v
-	$(call sim_scan_run,scan_bad,-DSCAN_BANK,$(SIM_WORK)/ha_bank_broken.v,\
+	$(call sim_scan_run,scan_broken,-DSCAN_BANK,$(SIM_WORK)/ha_bank_broken.v,\
 	  $(call count_cells,SDF[HL]x[0-9],$(SIM_WORK)/ha_bank_broken.v),\
 	  $(call count_cells,(DFF|DHL|DLL)[A-Za-z0-9]*,$(SIM_WORK)/ha_bank_broken.v))
-	grep -q '^scan flush: FAIL' $(SIM_WORK)/scan_bad.log
-	grep -q '^chain [01]: FAIL' $(SIM_WORK)/scan_bad.log
+	grep -q '^scan flush: FAIL' $(SIM_WORK)/scan_broken.log
+	grep -q '^chain [01]: FAIL' $(SIM_WORK)/scan_broken.log
+	awk -f $(ROOT)/tests/cases/scan_flop_bypassed.awk $(SIM_BANK_NETLIST) $(SIM_BANK_NETLIST) > $(SIM_WORK)/ha_bank_bypassed.v
+	$(call sim_scan_run,scan_bypassed,-DSCAN_BANK,$(SIM_WORK)/ha_bank_bypassed.v,\
+	  $(call count_cells,SDF[HL]x[0-9],$(SIM_WORK)/ha_bank_bypassed.v),\
+	  $(call count_cells,(DFF|DHL|DLL)[A-Za-z0-9]*,$(SIM_WORK)/ha_bank_bypassed.v))
+	grep -q '^scan flush: FAIL' $(SIM_WORK)/scan_bypassed.log
 
 # four-state reset: $(1) run name, $(2) sources
 define sim_reset_run

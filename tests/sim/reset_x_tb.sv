@@ -132,7 +132,7 @@ module reset_x_tb;
             end
         end
         $display("%-32s unknown in %0d of %0d cycles, not counted", "scan_out[9:0]", scan_out_unknown, CHECK_CYCLES);
-        $display("pwr_idle at the end %b", pwr_idle);
+        $display("at the end pwr_idle %b, scan_out %b", pwr_idle, scan_out);
 
         if (failed != 0)
             $display("reset x check: FAIL");
