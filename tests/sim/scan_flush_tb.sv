@@ -72,20 +72,32 @@ module scan_flush_tb;
     int plain_flops;
     int max_cycles;
 
-    // per chain: pattern in, the same pattern as expected at the output, length once known
+    // per chain: pattern state, length once found; the streams in and out are
+    // kept flat, chain c at c * max_cycles
     logic [31:0] lfsr [CHAINS];
-    logic [31:0] expected [CHAINS];
     int          length [CHAINS];
-    int          compared [CHAINS];
-    int          mismatches [CHAINS];
+    logic        shifted [];
+    logic        observed [];
 
     function automatic logic [31:0] lfsr_step(logic [31:0] value);
         return {value[30:0], value[31] ^ value[21] ^ value[1] ^ value[0]};
     endfunction
 
-    function automatic bit all_done();
+    // a chain of length n shows after n + k shifts the bit shifted in at k,
+    // inverted once per flop because SDFH has only QN
+    function automatic bit pattern_at(int chain, int candidate);
+        int base;
+        base = chain * max_cycles;
+        for (int k = 0; k < CHECKED_BITS; k++) begin
+            if (observed[base + candidate + k] !== (shifted[base + k] ^ (candidate % 2 == 1)))
+                return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic bit all_found();
         for (int c = 0; c < CHAINS; c++) begin
-            if (compared[c] < CHECKED_BITS)
+            if (length[c] == 0)
                 return 1'b0;
         end
         return 1'b1;
@@ -101,23 +113,21 @@ module scan_flush_tb;
             $finish;
         end
         max_cycles = scan_flops + CHECKED_BITS + 16;
+        shifted = new[CHAINS * max_cycles];
+        observed = new[CHAINS * max_cycles];
 
         for (int c = 0; c < CHAINS; c++) begin
             lfsr[c] = 32'h1234_5678 + 32'(c) * 32'h0101_0101;
-            expected[c] = lfsr[c];
             length[c] = 0;
-            compared[c] = 0;
-            mismatches[c] = 0;
         end
 
-        // every flop starts unknown, so a chain's output stays X until the first
-        // bit shifted in reaches it, and that cycle is the chain's length. Each
-        // later bit is the one shifted in that many cycles earlier, inverted once
-        // per flop because SDFH has only QN.
+        // the shortest length whose first bits match is the chain's length; a
+        // wrong one would have to match the pattern's first CHECKED_BITS bits
         cycle = 0;
-        while (cycle < max_cycles && !all_done()) begin
+        while (cycle < max_cycles - 1 && !all_found()) begin
             for (int c = 0; c < CHAINS; c++) begin
                 scan_in[c] = lfsr[c][0];
+                shifted[c * max_cycles + cycle] = lfsr[c][0];
                 lfsr[c] = lfsr_step(lfsr[c]);
             end
             @(posedge clk);
@@ -125,14 +135,9 @@ module scan_flush_tb;
             cycle++;
 
             for (int c = 0; c < CHAINS; c++) begin
-                if (length[c] == 0 && !$isunknown(scan_out[c]))
-                    length[c] = cycle;
-                if (length[c] != 0 && compared[c] < CHECKED_BITS) begin
-                    if (scan_out[c] !== (expected[c][0] ^ (length[c] % 2 == 1)))
-                        mismatches[c]++;
-                    expected[c] = lfsr_step(expected[c]);
-                    compared[c]++;
-                end
+                observed[c * max_cycles + cycle] = scan_out[c];
+                if (length[c] == 0 && cycle >= CHECKED_BITS && pattern_at(c, cycle - CHECKED_BITS + 1))
+                    length[c] = cycle - CHECKED_BITS + 1;
             end
         end
 
@@ -141,13 +146,10 @@ module scan_flush_tb;
         failed = 0;
         for (int c = 0; c < CHAINS; c++) begin
             if (length[c] == 0) begin
-                $display("chain %0d: FAIL, output unknown after %0d shifts", c, cycle);
-                failed++;
-            end else if (compared[c] < CHECKED_BITS || mismatches[c] != 0) begin
-                $display("chain %0d: FAIL, length %0d, %0d of %0d bits wrong", c, length[c], mismatches[c], compared[c]);
+                $display("chain %0d: FAIL, the pattern did not come out within %0d shifts", c, cycle);
                 failed++;
             end else begin
-                $display("chain %0d: pass, length %0d, %0d bits compared", c, length[c], compared[c]);
+                $display("chain %0d: pass, length %0d, %0d bits compared", c, length[c], CHECKED_BITS);
             end
             total += length[c];
         end
