@@ -41,8 +41,8 @@ $(SIM_CELLS):
 	test $$(grep -c 'buf #0.05 (QN\?,' $@.new) -gt 0
 	mv $@.new $@
 
-# the scan flush's models for Verilator, which can't read the tables of the
-# kit's Verilog models; the liberty functions come through yosys
+# Verilator can't read the tables of the kit's Verilog models, so the scan
+# flush takes the liberty functions through yosys
 $(SIM_LIBERTY_CELLS): $(ROOT)/tests/sim/asap7_icg.v
 	test $(words $(SIM_LIBERTY)) -eq 15 || { echo "expected 15 TT liberty files under $(FLOW_HOME)"; exit 1; }
 	mkdir -p $(SIM_WORK)

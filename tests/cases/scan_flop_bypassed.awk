@@ -1,5 +1,5 @@
-# the first scan flop with a successor on its chain is left out: the successor
-# takes the flop's own scan input, so the chain is one shorter and still shifts
+# the successor of the first scan flop that has one takes that flop's scan
+# input, so the chain is one flop shorter and still shifts
 FNR == 1 { pass++ }
 
 pass == 1 && /^ *SDF[HL]x[0-9]+_ASAP7_75t_/ { inside = 1; qn = ""; si = "" }

@@ -72,8 +72,8 @@ module scan_flush_tb;
     int plain_flops;
     int max_cycles;
 
-    // per chain: pattern state, length once found; the streams in and out are
-    // kept flat, chain c at c * max_cycles
+    // pattern and length of each chain, with the streams in and out kept flat
+    // (chain c from c * max_cycles)
     logic [31:0] lfsr [CHAINS];
     int          length [CHAINS];
     logic        shifted [];
@@ -121,8 +121,8 @@ module scan_flush_tb;
             length[c] = 0;
         end
 
-        // the shortest length whose first bits match is the chain's length; a
-        // wrong one would have to match the pattern's first CHECKED_BITS bits
+        // the chain's length is the shortest at which the pattern's first
+        // CHECKED_BITS bits come out
         cycle = 0;
         while (cycle < max_cycles - 1 && !all_found()) begin
             for (int c = 0; c < CHAINS; c++) begin
