@@ -15,6 +15,7 @@ all: check
 -include flow/porlock_ha/top.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/sim_checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -300,9 +300,14 @@ module bank_data #(
     logic         swap;
     beat_header_t other_header;
     logic [255:0] other_data;
+    beat_header_t skid_first;
+    beat_header_t skid_second;
 
-    assign other_first = skid_count != 2'd0 && skid_header[0].direction != out_header.direction;
-    assign other_second = skid_count == 2'd2 && !other_first && skid_header[1].direction != out_header.direction;
+    // Icarus cannot select a member of an array element in an assign
+    assign skid_first = skid_header[0];
+    assign skid_second = skid_header[1];
+    assign other_first = skid_count != 2'd0 && skid_first.direction != out_header.direction;
+    assign other_second = skid_count == 2'd2 && !other_first && skid_second.direction != out_header.direction;
     assign other_header = other_first ? skid_header[0] : skid_header[1];
     assign other_data = other_first ? skid_data[0] : skid_data[1];
     assign swap = !advance && (other_first || other_second);

@@ -4,7 +4,7 @@ module reset_x_tb;
 
     localparam int RESET_CYCLES = 320;
     localparam int CHECK_CYCLES = 256;
-    localparam int CONTROLS = 9;
+    localparam int CONTROLS = 11;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
@@ -37,6 +37,8 @@ module reset_x_tb;
     wire [23:0]  ccw_out_rsp;
     wire [255:0] ccw_out_data;
     wire [22:0]  ccw_out_dhdr;
+    wire [5:0]   cw_out_claim;
+    wire [5:0]   ccw_out_claim;
 
     porlock_ha dut (
         .clk              (clk),
@@ -49,6 +51,8 @@ module reset_x_tb;
         .pwr_idle         (pwr_idle),
         .ring_cw_in_req   (cw_in_req),
         .ring_cw_in_rsp   (24'd0),
+        .ring_cw_in_rsp_claim (6'd0),
+        .ring_cw_out_rsp_claim(cw_out_claim),
         .ring_cw_in_data  (256'bx),
         .ring_cw_in_dhdr  (cw_in_dhdr),
         .ring_cw_out_req  (cw_out_req),
@@ -57,6 +61,8 @@ module reset_x_tb;
         .ring_cw_out_dhdr (cw_out_dhdr),
         .ring_ccw_in_req  (ccw_in_req),
         .ring_ccw_in_rsp  (24'd0),
+        .ring_ccw_in_rsp_claim (6'd0),
+        .ring_ccw_out_rsp_claim(ccw_out_claim),
         .ring_ccw_in_data (256'bx),
         .ring_ccw_in_dhdr (ccw_in_dhdr),
         .ring_ccw_out_req (ccw_out_req),
@@ -81,6 +87,8 @@ module reset_x_tb;
         names[6] = "ring_ccw_out_req[16] (rsv)";
         names[7] = "ring_ccw_out_rsp[23:0]";
         names[8] = "ring_ccw_out_dhdr[22] (valid)";
+        names[9] = "ring_cw_out_rsp_claim[5:0]";
+        names[10] = "ring_ccw_out_rsp_claim[5:0]";
     end
 
     assign unknown[0] = $isunknown(pwr_idle);
@@ -92,6 +100,8 @@ module reset_x_tb;
     assign unknown[6] = $isunknown(ccw_out_req[16]);
     assign unknown[7] = $isunknown(ccw_out_rsp);
     assign unknown[8] = $isunknown(ccw_out_dhdr[22]);
+    assign unknown[9] = $isunknown(cw_out_claim);
+    assign unknown[10] = $isunknown(ccw_out_claim);
 
     int cycle;
     int failed;
