@@ -47,9 +47,13 @@ check-layout-bad: $(BANK_FINAL_ODB) $(TOP_FINAL_ODB)
 check-ir-split:
 	python3 $(ROOT)/scripts/check_ir_split.py $(BANK_REPORT) $(TOP_REPORT)
 
+# the top over its share on VDD, so that the sum passes 3%
 check-ir-split-bad:
+	mkdir -p $(OWN_WORK)/tests
 	! python3 $(ROOT)/scripts/check_ir_split.py $(ROOT)/tests/cases/ir_split_bad_bank.json \
-	    $(ROOT)/tests/cases/ir_split_bad_top.json
+	    $(ROOT)/tests/cases/ir_split_bad_top.json > $(OWN_WORK)/tests/ir_split_bad.log 2>&1
+	cat $(OWN_WORK)/tests/ir_split_bad.log
+	grep -q "^check_ir_split: FAIL" $(OWN_WORK)/tests/ir_split_bad.log
 
 # Standard-cell power in the bench's idle and workload runs, each over its own window. The two
 # configurations add only a [power] table to each level's own, and their runs go to OWN_WORK.
@@ -70,9 +74,14 @@ check-idle-power:
 	    --level $(OWN_WORK)/power/porlock_ha-idle/report.json $(OWN_WORK)/power/porlock_ha-workload/report.json 1 \
 	    --level $(OWN_WORK)/power/ha_bank-idle/report.json $(OWN_WORK)/power/ha_bank-workload/report.json 4
 
+# idle at 21% of the workload
 check-idle-power-bad:
+	mkdir -p $(OWN_WORK)/tests
 	! python3 $(ROOT)/scripts/check_idle_power.py \
-	    --level $(ROOT)/tests/cases/idle_power_bad_idle.json $(ROOT)/tests/cases/idle_power_bad_workload.json 1
+	    --level $(ROOT)/tests/cases/idle_power_bad_idle.json $(ROOT)/tests/cases/idle_power_bad_workload.json 1 \
+	    > $(OWN_WORK)/tests/idle_power_bad.log 2>&1
+	cat $(OWN_WORK)/tests/idle_power_bad.log
+	grep -q "^check_idle_power: FAIL" $(OWN_WORK)/tests/idle_power_bad.log
 
 # flat timing of both levels, one mode and corner a session
 FLAT_LIBS_SS = $(call OWN_ORFS_SETTING,WC_NLDM_LIB_FILES)
