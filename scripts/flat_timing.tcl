@@ -86,16 +86,18 @@ if {$hold < 0} { fail "hold slack is negative" }
 # paths that cross a bank's edge
 set edge_pins [get_pins [lmap bank $banks { string cat $bank /* }]]
 foreach {check side} {setup max hold min} {
-    set paths [find_timing_paths -through $edge_pins -path_delay $side -group_path_count $path_count \
+    set ends [find_timing_paths -through $edge_pins -path_delay $side -group_path_count $path_count \
         -endpoint_path_count 1 -sort_by_slack]
-    if {![llength $paths]} {
+    if {![llength $ends]} {
         fail "no $check path crosses a bank's edge"
         continue
     }
-    puts [format "%s across a bank edge: worst slack %.3f ns" $check [expr {[[lindex $paths 0] slack] * 1e9}]]
-    report_checks -through $edge_pins -path_delay $side -group_path_count $path_count -endpoint_path_count 1 \
-        -format end
-    report_checks -through $edge_pins -path_delay $side -fields {slew cap fanout} -digits 3
+    puts [format "%s across a bank edge: worst slack %.3f ns" $check [expr {[[lindex $ends 0] slack] * 1e9}]]
+    sta::set_report_path_format end
+    sta::report_path_ends $ends
+    sta::set_report_path_format full
+    sta::set_report_path_fields 0 0 0 1 1 1 0 0
+    sta::report_path_ends [lrange $ends 0 0]
 }
 
 puts "note: paths through the SRAMs use their typical-only views, so their figures are estimates"
