@@ -9,8 +9,11 @@ RUNS = {"idle": "test=idle", "workload": "test=workload"}
 
 # standard-cell power: the total less the macros (SRAMs, and a hardened block's own run) and pads
 def cell_power_mw(path, kind):
-    with open(path) as handle:
-        report = json.load(handle)
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        sys.exit(f"{path}: no report to read ({error})")
     check = report["checks"]["power"]
     if check["status"] != "pass":
         sys.exit(f"{path}: the power check is {check['status']}, so its figures are not usable")

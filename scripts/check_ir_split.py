@@ -8,8 +8,11 @@ MAX_TOTAL_PCT = 3.0
 
 
 def drops(path):
-    with open(path) as handle:
-        report = json.load(handle)
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        sys.exit(f"{path}: no report to read ({error})")
     check = report["checks"]["ir"]
     if check["status"] not in ("pass", "fail"):
         sys.exit(f"{path}: the ir check is {check['status']}, so it gives no drop")
