@@ -16,6 +16,7 @@ all: check
 -include model/model.mk
 -include scripts/checks.mk
 -include scripts/sim_checks.mk
+-include scripts/own_checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -57,7 +57,7 @@ Scan uses ``scan_en``, ``scan_mode``, ``scan_in[9:0]`` and ``scan_out[9:0]`` on 
 Power
 -----
 
-The slice has one supply, VDD and VSS, which it takes on its M9 straps. The package bumps are not drawn. The design assumes that each rail's bumps lie on a 50 µm grid, the VSS grid offset by 25 µm in both directions from the VDD grid, and takes each bump as a feed point on the nearest M9 strap of its rail. On the 222 × 212 µm slice this gives 16 feed points per rail, VDD at x and y of 25, 75, 125 and 175 µm, and VSS at 50, 100, 150 and 200 µm. The static drop limit of 3% per rail counts from these points, so the package's own drop is the chip's. A package with another bump plan needs the IR analysis run again.
+The slice has one supply, VDD and VSS, which it takes on its M9 straps. The package bumps are not drawn. The design assumes that each rail's bumps lie on a 50 µm grid over its own straps, the VSS straps and bumps at 25 µm plus multiples of 50 µm and the VDD ones at 50 µm plus multiples of 50 µm, and takes each bump as a feed point on its strap. The static drop limit of 3% per rail counts from these points, so the package's own drop is the chip's. A package with another bump plan needs the IR analysis run again.
 
 Response-slot reservation
 -------------------------

@@ -6,7 +6,7 @@ set utilization_tolerance 2.0
 set growth_after_placement 1.10
 set keepout_width {fakeram7_64x256 5.0 fakeregfile_32x46 3.0}
 set line_sram_orient MY
-set line_sram_channel 5.4
+set line_sram_channel 10.8
 set signal_layer M5
 set supply_layer M6
 set top_layer M6

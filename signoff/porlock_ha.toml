@@ -34,6 +34,11 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.sv"]
 
-# the hardened partition; its views are added once the bank is routed
+# the hardened partition, with the views that its flow writes (make bank-views)
 [[macro]]
 name = "ha_bank"
+lef = "build/ha_bank/views/ha_bank.lef"
+gds = "build/ha_bank/views/6_final.gds"
+lib = { slow = "build/ha_bank/views/ha_bank_slow.lib", typical = "build/ha_bank/views/ha_bank_typ.lib", fast = "build/ha_bank/views/ha_bank_fast.lib" }
+netlist = "build/ha_bank/views/6_final.v"
+report = "build/signoff/ha_bank/report.json"

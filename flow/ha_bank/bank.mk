@@ -103,7 +103,7 @@ $(BANK_RESULTS)/6_final.odb:
 # hand-off views: LEF abstract, one Liberty per corner (each in a session of its own), netlist, SPEF
 BANK_VIEWS_DIR = $(BANK_WORK)/views
 .PHONY: bank-views
-bank-views: $(BANK_VIEWS_DIR)/ha_bank_slow.lib $(BANK_VIEWS_DIR)/ha_bank_fast.lib
+bank-views: $(BANK_VIEWS_DIR)/ha_bank_slow.lib $(BANK_VIEWS_DIR)/ha_bank_typ.lib $(BANK_VIEWS_DIR)/ha_bank_fast.lib
 	cp $(BANK_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.spef $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS_DIR)/
 	cp $(ROOT)/constraints/ha_bank.sdc $(BANK_VIEWS_DIR)/
 

@@ -34,13 +34,14 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc -nofsm
 
 # floorplan
-# the first synthesis gave 23,146 cells (2,926 um2 besides the SRAMs); with
-# scan flops, taps and placement buffers 3,218 um2 were placed. The tree and repair
-# add about 10%, and the SRAMs take 1,658 um2, so 53% needs a core of
-# (1.10 * 3,218 + 1,658) / 0.53 = 9,808 um2. At the plan's aspect of 1.31 that is
-# 113.5 x 86.4 um (320 rows), inside a 1.08 um margin for pin access.
-export BANK_WIDTH = 115.668
-export BANK_HEIGHT = 88.560
+# The bank with its third output buffer place placed 3,779 um2 of cells besides
+# the SRAMs (1,658 um2). The tree and repair add about 10%, so 53% needs a core of
+# (1.10 * 3,779 + 1,658) / 0.53 = 10,972 um2, 120.42 x 91.26 um (338 rows) at the
+# plan's aspect of 1.31, inside a 1.08 um margin for pin access. The width grows
+# in steps of 1.728 um, a whole number of sites and of M5 pitches, so that the
+# pins stay on the top's M5 tracks when a bank is mirrored.
+export BANK_WIDTH = 122.580
+export BANK_HEIGHT = 93.420
 export BANK_INSET = 1.080
 export DIE_AREA = 0 0 $(BANK_WIDTH) $(BANK_HEIGHT)
 export CORE_AREA = $(BANK_INSET) $(BANK_INSET) \
@@ -78,6 +79,8 @@ export FLOW_SDC = $(SDC_FILE)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# the typical set serves only the typical hand-off view
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # flat timing reads hold inside a block 4 to 6 ps worse than the block alone
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

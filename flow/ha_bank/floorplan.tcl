@@ -10,11 +10,12 @@ set die_width [microns [$die dx]]
 
 # line SRAM
 # it sits in the outer (west) corner, mirrored so that its pins face east. A
-# 5.4 um channel (20 rows) below it holds the data port registers and lets the
-# pins under it leave on M2 to M4, which the macro blocks. Its lower edge is on
-# the M4 pin grid (0.048 um).
+# 10.8 um channel (40 rows) below it holds the data port registers and lets the
+# pins under it leave on M2 to M4, which the macro blocks. With 5.4 um the data
+# nets overflowed the channel's mouth at the SRAM's east edge once the output
+# buffer had three places. Its lower edge is on the M4 pin grid (0.048 um).
 set line_sram [insts_of_master fakeram7_64x256]
-set line_bottom [expr {ceil(($core_bottom + 5.4) / 0.048) * 0.048}]
+set line_bottom [expr {ceil(($core_bottom + 10.8) / 0.048) * 0.048}]
 place_macro -macro_name [$line_sram getName] -location [list $core_left $line_bottom] -orientation MY
 
 # header SRAM
