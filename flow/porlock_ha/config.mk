@@ -88,6 +88,9 @@ export FLOW_SDC = $(SDC_FILE)
 # routing: M7 crosses the banks, M8 and M9 carry the supply mesh only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The first top route stood at 21,660 violations after two passes of 25 minutes each, so detailed
+# routing stops after eight passes and writes its markers after every pass.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 8 -drc_report_iter_step 1 -verbose 1
 
 # stream-out: the banks' own GDS, whose SRAMs are empty cells
 export ADDITIONAL_GDS = $(TOP_BANK_GDS)
