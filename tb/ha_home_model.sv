@@ -68,9 +68,12 @@ package ha_home_model_pkg;
     endfunction
 
     function string text();
+      string behind;
+      behind = "";
+      if (pred != null)
+        behind = $sformatf(", behind #%0d", pred.id);
       return $sformatf("%s#%0d from %0d tag %02h line %010h (bank %0d entry %0d, ordered %0d%s)",
-                       kind_name(kind), id, requester, req_tag, line, bank, entry, ordered,
-                       (pred == null) ? "" : $sformatf(", behind #%0d", pred.id));
+                       kind_name(kind), id, requester, req_tag, line, bank, entry, ordered, behind);
     endfunction
   endclass
 
@@ -747,11 +750,13 @@ package ha_home_model_pkg;
 
           // the search walks past retired entries too, whose line memory then holds; a holder
           // that could not retire before the read arrived was linked and must stay
-          if (txn.holder != null && txn.holder.complete && txn.holder.own_lb <= txn.ordered + 3)
-            txn.holder = null;
-          if (txn.holder != null && txn.holder.reused_at >= 0)
-            bench_log::fail($sformatf("%s took the line of %s after its entry was ordered again in cycle %0d", txn.text(),
-                                      txn.holder.text(), txn.holder.reused_at));
+          if (txn.holder != null)
+            if (txn.holder.complete && txn.holder.own_lb <= txn.ordered + 3)
+              txn.holder = null;
+          if (txn.holder != null)
+            if (txn.holder.reused_at >= 0)
+              bench_log::fail($sformatf("%s took the line of %s after its entry was ordered again in cycle %0d",
+                                        txn.text(), txn.holder.text(), txn.holder.reused_at));
         end else begin
           txn.expect_data = '{data, data};
         end
@@ -791,11 +796,15 @@ package ha_home_model_pkg;
     function int memory_write_out(int lane, data_header_t header, logic [255:0] data, int cycle);
       home_txn txn;
       int beat;
+      bit matched;
       last_activity = cycle;
       txn = slot_txn[header.tag[6:5]][header.tag[4:0]];
       if (trace)
         $display("trace %0d: %s lane %s", cycle, lane_name(lane), beat_text(header));
-      if (header.tag[7] || txn == null || !(txn.kind == WR_BACK || txn.kind == UPGRADE) || txn.home_tag != header.tag) begin
+      matched = 0;
+      if (!header.tag[7] && txn != null)
+        matched = (txn.kind == WR_BACK || txn.kind == UPGRADE) && txn.home_tag == header.tag;
+      if (!matched) begin
         bench_log::fail($sformatf("%s MEM_WRITE for no write-back: %s", lane_name(lane), beat_text(header)));
         return int'(header.tag[6:5]);
       end
@@ -933,8 +942,9 @@ package ha_home_model_pkg;
         return;
       if (!txn.link_checked)
         return;
-      if (txn.pred != null && !txn.pred.complete)
-        return;
+      if (txn.pred != null)
+        if (!txn.pred.complete)
+          return;
       bound = max_int(txn.train_cycle[CW], txn.train_cycle[CCW]) + 1;
       bound = max_int(bound, txn.last_in + 1);
       bound = max_int(bound, txn.reply_last);
@@ -967,10 +977,11 @@ package ha_home_model_pkg;
         txn = open_txns[i];
         if (!txn.link_checked && cycle >= txn.ordered + 4 && txn.bank >= 0) begin
           older = txn.prev;
-          if (older != null && older.bank == txn.bank &&
-              (!older.complete || older.lb > txn.ordered + 3)) begin
-            txn.pred = older;
-            older.succ = txn;
+          if (older != null) begin
+            if (older.bank == txn.bank && (!older.complete || older.lb > txn.ordered + 3)) begin
+              txn.pred = older;
+              older.succ = txn;
+            end
           end
           txn.link_checked = 1;
           update_complete(txn, cycle);

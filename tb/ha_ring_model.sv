@@ -278,6 +278,14 @@ package ha_ring_pkg;
       beats_queued++;
     endfunction
 
+    // the guard and the access stay in separate statements, because a simulator may evaluate both
+    // operands of || when instrumented for coverage
+    function bit is_ordered(stim_txn txn);
+      if (txn == null)
+        return 0;
+      return txn.ordered >= 0;
+    endfunction
+
     function stim_txn find(int stop, int tag);
       int key;
       key = stop * 256 + tag;
@@ -384,7 +392,9 @@ package ha_ring_pkg;
     function void lost(req_slot_t req);
       stim_txn txn;
       txn = find(int'(req.src), int'(req.tag));
-      if (txn == null || txn.ordered >= 0)
+      if (txn == null)
+        return;
+      if (txn.ordered >= 0)
         return;
       txn.lost = 1;
       if (txn.kind <= WR_BACK)
@@ -428,7 +438,7 @@ package ha_ring_pkg;
       int due;
       txn = find(int'(snoop.attr[4:0]), int'(snoop.attr[12:5]));
       value = '0;
-      if (txn != null && txn.ordered >= 0) begin
+      if (is_ordered(txn)) begin
         txn.home_tag = snoop.tag;
         txn.snoop_cycle = cycle;
         for (int field = 0; field < 12; field++)
@@ -467,7 +477,7 @@ package ha_ring_pkg;
                        cycle + mem_latency + mem_delay[beat]);
         end
       end
-      if (txn == null || txn.ordered < 0)
+      if (!is_ordered(txn))
         return;
 
       // every stop sees exactly one of the two snoops
@@ -511,7 +521,9 @@ package ha_ring_pkg;
     endfunction
 
     function int mem_stop_of(stim_txn txn);
-      return (txn != null && txn.ordered >= 0) ? txn.mem_stop : mem_stop;
+      if (is_ordered(txn))
+        return txn.mem_stop;
+      return mem_stop;
     endfunction
 
     function void run_obligations(line_state state, int stop, int cycle);
@@ -529,7 +541,9 @@ package ha_ring_pkg;
       stim_txn txn;
       line_state state;
       txn = find(stop, int'(header.tag));
-      if (txn == null || txn.kind > UPGRADE || txn.ordered < 0)
+      if (!is_ordered(txn))
+        return;
+      if (txn.kind > UPGRADE)
         return;
       txn.reply_kind = int'(header.kind);
       txn.reply_data[header.beat] = data;
@@ -600,7 +614,9 @@ package ha_ring_pkg;
     function void config_reach(int stop, req_slot_t rsp, int cycle);
       stim_txn txn;
       txn = find(stop, int'(rsp.tag));
-      if (txn == null || txn.kind < CFG_WR)
+      if (txn == null)
+        return;
+      if (txn.kind < CFG_WR)
         return;
       txn.cfg_result = rsp.line[39:8];
       txn.replied = 1;
@@ -611,7 +627,9 @@ package ha_ring_pkg;
     function bit may_insert(out_req item, int arrival);
       stim_txn txn;
       txn = item.txn;
-      if (txn == null || txn.arrive_at < 0)
+      if (txn == null)
+        return 1;
+      if (txn.arrive_at < 0)
         return 1;
       if (!txn.exact)
         return arrival >= txn.arrive_at;
@@ -1003,7 +1021,9 @@ package ha_ring_pkg;
     function int plan_stop(int lane, int id);
       stim_txn txn;
       txn = plan[lane][id];
-      return (txn == null) ? -1 : txn.requester;
+      if (txn == null)
+        return -1;
+      return txn.requester;
     endfunction
 
     function void plan_dropped(stim_txn txn);

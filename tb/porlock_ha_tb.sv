@@ -689,8 +689,9 @@ module porlock_ha_tb;
 
     // the bound holds for a line already buffered, so the read follows the writer's beats
     entry = model_txn(writer);
-    while (entry != null && !(entry.wb_in[0] && entry.wb_in[1]) && cycle < writer.ordered + 200)
-      @(posedge clk);
+    if (entry != null)
+      while (!(entry.wb_in[0] && entry.wb_in[1]) && cycle < writer.ordered + 200)
+        @(posedge clk);
     read = ring.request(reader, RD_SHARED, line, arrival_for(reader, cycle + 4), 1);
     wait_replied(read);
     drain();
@@ -1048,7 +1049,9 @@ module porlock_ha_tb;
     wait_replied(read);
     ring.writer_delay = 0;
     entry = model_txn(stale);
-    if (entry == null || !entry.decided || !entry.cancelled)
+    if (entry == null)
+      bench_log::fail("bench: the write-back of a stop that lost its line was not seen cancelled");
+    else if (!entry.decided || !entry.cancelled)
       bench_log::fail("bench: the write-back of a stop that lost its line was not seen cancelled");
     else if (read_gap > 1 && model.max_int(entry.train_cycle[CW], entry.train_cycle[CCW]) + 6 > read.ordered)
       bench_log::fail("bench: the read reached the bank before the stale write-back was known cancelled");
@@ -1081,9 +1084,10 @@ module porlock_ha_tb;
     ring.mem_latency = 54;
     ring.owner_delay = '{0, 0};
     ring.mem_delay = '{0, 0};
-    if (entry == null || entry.arrivals != expected)
-      bench_log::fail($sformatf("bench: beats reached the home as %s, not %s", (entry == null) ? "?" : entry.arrivals,
-                                expected));
+    if (entry == null)
+      bench_log::fail($sformatf("bench: beats reached the home as ?, not %s", expected));
+    else if (entry.arrivals != expected)
+      bench_log::fail($sformatf("bench: beats reached the home as %s, not %s", entry.arrivals, expected));
     if (reply_line(read) !== ring.lines[line].value[owner])
       bench_log::fail($sformatf("read with an owner named did not return the owner's line (beats %s)", expected));
     drain();
@@ -1192,7 +1196,9 @@ module porlock_ha_tb;
     wait_replied(own);
     read_entry = model_txn(read);
     own_entry = model_txn(own);
-    if (read_entry == null || own_entry == null || !read_entry.buffered || !own_entry.buffered)
+    if (read_entry == null || own_entry == null)
+      bench_log::fail("bench: the reads behind the write-back were not both buffered reads");
+    else if (!read_entry.buffered || !own_entry.buffered)
       bench_log::fail("bench: the reads behind the write-back were not both buffered reads");
     else if (!before_trains(read_entry, read_entry.reply_last))
       bench_log::fail("buffered RD_SHARED waited for its trains");
@@ -1244,8 +1250,10 @@ module porlock_ha_tb;
     wait_replied(read);
     writer_entry = model_txn(writer);
     stale_entry = model_txn(stale);
-    if (writer_entry == null || stale_entry == null || !stale_entry.cancelled ||
-        model.max_int(stale_entry.train_cycle[CW], stale_entry.train_cycle[CCW]) < writer_entry.mw_last + 6)
+    if (writer_entry == null || stale_entry == null)
+      bench_log::fail("bench: the younger write-back was not still open when the older one could retire");
+    else if (!stale_entry.cancelled ||
+             model.max_int(stale_entry.train_cycle[CW], stale_entry.train_cycle[CCW]) < writer_entry.mw_last + 6)
       bench_log::fail("bench: the younger write-back was not still open when the older one could retire");
     if (reply_line(read) !== written)
       bench_log::fail("read resting on an open write-back did not return the older write-back's line");
@@ -1266,6 +1274,7 @@ module porlock_ha_tb;
     int reader;
     int at;
     int handed;
+    bit linked;
     writer_stop = rel(-3);
     reader = rel(-9);
     line = line_in_bank(offset & 3);
@@ -1295,7 +1304,10 @@ module porlock_ha_tb;
     if (read.ordered - handed != offset)
       bench_log::fail($sformatf("bench: read ordered %0d cycles after the last MEM_WRITE beat was handed over, not %0d",
                                 read.ordered - handed, offset));
-    if (read.ordered <= handed && (entry == null || !before_trains(entry, entry.reply_last)))
+    linked = 0;
+    if (entry != null)
+      linked = before_trains(entry, entry.reply_last);
+    if (read.ordered <= handed && !linked)
       bench_log::fail($sformatf("read ordered %0d cycles before the last MEM_WRITE beat was handed over was not linked",
                                 handed - read.ordered));
     if (reply_line(read) !== written)
@@ -1594,9 +1606,10 @@ module porlock_ha_tb;
       for (int e = 0; e < model.entries; e++) begin
         wait_ordered(planned[bank][e]);
         entry = model_txn(planned[bank][e]);
-        if (entry != null && (entry.bank != bank || entry.entry != e))
-          bench_log::fail($sformatf("bench: sweep request for bank %0d entry %0d took bank %0d entry %0d", bank, e,
-                                    entry.bank, entry.entry));
+        if (entry != null)
+          if (entry.bank != bank || entry.entry != e)
+            bench_log::fail($sformatf("bench: sweep request for bank %0d entry %0d took bank %0d entry %0d", bank, e,
+                                      entry.bank, entry.entry));
       end
     for (int bank = 0; bank < 4; bank++)
       for (int c = 0; c < CHAINS; c++) begin
@@ -1906,7 +1919,9 @@ module porlock_ha_tb;
       wait_replied(txn);
       protocol++;
       entry = model_txn(txn);
-      if (entry == null || entry.train_cycle[CW] != entry.train_cycle[CCW])
+      if (entry == null)
+        bench_log::fail("bench: the two trains of the two-owner read did not arrive in one cycle");
+      else if (entry.train_cycle[CW] != entry.train_cycle[CCW])
         bench_log::fail("bench: the two trains of the two-owner read did not arrive in one cycle");
     end
     cfg_write(REG_R_CCW, 32'd52);
