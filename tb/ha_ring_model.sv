@@ -28,6 +28,8 @@ package ha_ring_pkg;
     int replied_cycle = -1;
     logic [31:0] cfg_result;
     bit workload;
+    // a writer that keeps its beats until the test lets them go
+    bit hold_beats;
     // deliberate protocol faults
     int bad_code_stop = -1;
     int second_owner = -1;
@@ -84,6 +86,9 @@ package ha_ring_pkg;
       items.push_back(item);
     endfunction
   endclass
+
+  // ready cycle of a beat that its writer holds
+  localparam int HELD = 1 << 30;
 
   class ring_model;
     int home;
@@ -511,13 +516,24 @@ package ha_ring_pkg;
         if (txn.writer_owns) begin
           for (int beat = 0; beat < 2; beat++)
             queue_beat(stop, WB_DATA, home, snoop.tag, beat, state.value[stop][256 * beat +: 256],
-                       cycle + 1 + writer_delay);
+                       txn.hold_beats ? HELD : cycle + 1 + writer_delay);
           state.has_data[stop] = 0;
         end
         state.pending[stop] = 0;
         txn.replied = 1;
         maybe_release(txn);
       end
+    endfunction
+
+    // a held writer's beats leave from the given cycle on
+    function void release_beats(stim_txn txn, int cycle);
+      stop_queue outbox;
+      txn.hold_beats = 0;
+      outbox = queues[txn.requester];
+      foreach (outbox.beats[i])
+        if (outbox.beats[i].ready == HELD && int'(outbox.beats[i].header.kind) == WB_DATA &&
+            outbox.beats[i].header.tag == txn.home_tag)
+          outbox.beats[i].ready = cycle;
     endfunction
 
     function int mem_stop_of(stim_txn txn);

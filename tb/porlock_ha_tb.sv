@@ -749,6 +749,129 @@ module porlock_ha_tb;
     cfg_write(REG_ENTRY_LIMIT, 32'd1);
   endtask
 
+  // Entries below the one under test hold write-backs whose writers keep their beats, so the
+  // lowest free entry is the one a request takes.
+  function automatic stim_txn held_filler(int bank, int writer);
+    logic [39:0] line;
+    stim_txn filler;
+    line = line_in_bank(bank);
+    ring.set_owner(line, writer);
+    filler = ring.request(writer, WR_BACK, line);
+    filler.hold_beats = 1;
+    return filler;
+  endfunction
+
+  task automatic expect_entry(stim_txn txn, int bank, int expected, string role);
+    home_txn entry;
+    wait_snooped(txn);
+    entry = model_txn(txn);
+    if (entry == null)
+      bench_log::fail($sformatf("bench: %s for bank %0d entry %0d was not seen ordered", role, bank, expected));
+    else if (entry.bank != bank || entry.entry != expected)
+      bench_log::fail($sformatf("bench: %s for bank %0d entry %0d took bank %0d entry %0d", role, bank, expected,
+                                entry.bank, entry.entry));
+  endtask
+
+  task automatic wait_complete(stim_txn txn, int limit = 1000);
+    home_txn entry;
+    int start;
+    start = cycle;
+    entry = model_txn(txn);
+    if (entry != null)
+      while (!entry.complete && cycle < start + limit)
+        @(posedge clk);
+  endtask
+
+  // Every entry of every bank as a write-back holding a buffered line. A read arriving behind it
+  // takes the line at once, within the 9-cycle bound. Once the write-back has retired, a held
+  // write-back takes its entry and a second read arrives behind the first, which has replied but
+  // still waits for memory. The second read must not follow the first to the reused entry.
+  task automatic buffered_sweep();
+    stim_txn fillers [$];
+    stim_txn holder [4];
+    stim_txn first [4];
+    stim_txn second [4];
+    logic [39:0] line [4];
+    home_txn entry;
+    int latency;
+    model.stuck_checks = 0;
+    ring.mem_latency = 128;
+    drain();
+    for (int e = 0; e < model.entries - 1; e++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        line[bank] = line_in_bank(bank);
+        ring.set_owner(line[bank], rel(2 + bank));
+        holder[bank] = ring.request(rel(2 + bank), WR_BACK, line[bank]);
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        wait_ordered(holder[bank]);
+        entry = model_txn(holder[bank]);
+        if (entry != null)
+          while (!(entry.wb_in[0] && entry.wb_in[1]) && cycle < holder[bank].ordered + 200)
+            @(posedge clk);
+      end
+
+      // reads a few cycles apart, so that no two replies meet in a lane
+      for (int bank = 0; bank < 4; bank++)
+        first[bank] = ring.request(rel(-1 - bank), RD_SHARED, line[bank], arrival_for(rel(-1 - bank), cycle + 4 + 6 * bank),
+                                   1);
+      for (int bank = 0; bank < 4; bank++) begin
+        wait_replied(first[bank]);
+        expect_entry(holder[bank], bank, e, "write-back");
+        expect_entry(first[bank], bank, e + 1, "buffered read");
+        entry = model_txn(first[bank]);
+        if (entry != null) begin
+          latency = entry.reply_last - (entry.presented + 1);
+          if (!entry.buffered)
+            bench_log::fail($sformatf("read behind the write-back in bank %0d entry %0d did not take its buffered line",
+                                      bank, e));
+          else if (latency > 9)
+            bench_log::fail($sformatf("buffered read behind bank %0d entry %0d takes %0d cycles, the specification's limit is 9",
+                                      bank, e, latency));
+        end
+      end
+
+      // the write-back retires 3 cycles after its last MEM_WRITE beat
+      for (int bank = 0; bank < 4; bank++)
+        while (memory_write_end(holder[bank]) < 0 && cycle < holder[bank].ordered + 400)
+          @(posedge clk);
+      wait_cycles(6);
+      for (int bank = 0; bank < 4; bank++) begin
+        fillers.push_back(held_filler(bank, rel(6 + bank)));
+        wait_ordered(fillers[$]);
+        expect_entry(fillers[$], bank, e, "held write-back");
+      end
+      if (e + 2 < model.entries) begin
+        for (int bank = 0; bank < 4; bank++)
+          second[bank] = ring.request(rel(-6 - bank), RD_SHARED, line[bank]);
+        for (int bank = 0; bank < 4; bank++) begin
+          wait_ordered(second[bank]);
+          expect_entry(second[bank], bank, e + 2, "second read");
+          entry = model_txn(first[bank]);
+          if (entry != null)
+            if (entry.complete)
+              bench_log::fail($sformatf("bench: first read in bank %0d entry %0d could retire before the second arrived",
+                                        bank, e + 1));
+        end
+        for (int bank = 0; bank < 4; bank++)
+          wait_replied(second[bank]);
+      end
+
+      // both reads retire once memory's beats are in
+      for (int bank = 0; bank < 4; bank++) begin
+        wait_complete(first[bank]);
+        if (e + 2 < model.entries)
+          wait_complete(second[bank]);
+      end
+      wait_cycles(12);
+    end
+    foreach (fillers[i])
+      ring.release_beats(fillers[i], cycle);
+    drain(6000);
+    ring.mem_latency = 54;
+    model.stuck_checks = 1;
+  endtask
+
   task automatic test_latency();
     int worst_credit;
     int worst_read;
@@ -774,6 +897,8 @@ module porlock_ha_tb;
       bench_log::fail($sformatf("buffered read takes %0d cycles, the specification's limit is 9", worst_read));
     if (worst_credit > 4 || worst_credit < 0)
       bench_log::fail($sformatf("credit return takes %0d cycles, the specification's limit is 4", worst_credit));
+    buffered_sweep();
+    expect_register(REG_ERROR_STATUS, 32'd0);
   endtask
 
   // a write-back whose writer sits on the ccw side, so that its own train is the later one
@@ -1351,6 +1476,73 @@ module porlock_ha_tb;
     owner_and_memory_beats(late, none, "M0M1O0O1");
   endtask
 
+  // Every read entry behind every entry of a line holder: a write-back whose writer keeps its
+  // beats, then up to 23 reads of its line from other stops, all waiting for it. The writer
+  // then lets its beats go and each read must take them. Entries below the holder hold other
+  // held write-backs.
+  task automatic chain_sweep();
+    stim_txn fillers [$];
+    stim_txn holder [4];
+    stim_txn reads [$];
+    int writer [4];
+    int last;
+    int count;
+    model.stuck_checks = 0;
+    drain();
+    for (int e = 0; e < model.entries - 1; e++) begin
+      last = (e + 23 < model.entries - 1) ? e + 23 : model.entries - 1;
+      for (int bank = 0; bank < 4; bank++) begin
+        writer[bank] = rel(3 * bank + e);
+        holder[bank] = held_filler(bank, writer[bank]);
+      end
+      for (int bank = 0; bank < 4; bank++)
+        expect_entry(holder[bank], bank, e, "held write-back");
+      reads.delete();
+      for (int bank = 0; bank < 4; bank++) begin
+        count = 0;
+        for (int stop = 0; stop < STOPS && e + 1 + count <= last; stop++)
+          if (stop != writer[bank]) begin
+            reads.push_back(ring.request(stop, RD_SHARED, holder[bank].line));
+            count++;
+          end
+      end
+      foreach (reads[i])
+        wait_ordered(reads[i]);
+      foreach (reads[i])
+        wait_snooped(reads[i]);
+      wait_cycles(4);
+      foreach (reads[i]) begin
+        home_txn entry;
+        entry = model_txn(reads[i]);
+        if (entry != null)
+          if (entry.entry <= e || entry.entry > last || entry.pred == null)
+            bench_log::fail($sformatf("bench: read of the chain sweep took bank %0d entry %0d, not one linked above %0d",
+                                      entry.bank, entry.entry, e));
+      end
+      for (int bank = 0; bank < 4; bank++)
+        ring.release_beats(holder[bank], cycle);
+      foreach (reads[i])
+        wait_replied(reads[i]);
+
+      // the write-back's entry takes a held write-back once the write-back has retired
+      for (int bank = 0; bank < 4; bank++)
+        while (memory_write_end(holder[bank]) < 0 && cycle < holder[bank].ordered + 800)
+          @(posedge clk);
+      wait_cycles(6);
+      for (int bank = 0; bank < 4; bank++) begin
+        fillers.push_back(held_filler(bank, rel(-1 - bank)));
+        expect_entry(fillers[$], bank, e, "held write-back");
+      end
+      foreach (reads[i])
+        wait_complete(reads[i]);
+      wait_cycles(12);
+    end
+    foreach (fillers[i])
+      ring.release_beats(fillers[i], cycle);
+    drain(6000);
+    model.stuck_checks = 1;
+  endtask
+
   task automatic test_conflict();
     int delay;
     int ignored;
@@ -1390,6 +1582,8 @@ module porlock_ha_tb;
 
     review_cases();
     model_findings();
+    chain_sweep();
+    expect_register(REG_ERROR_STATUS, 32'd0);
   endtask
 
   // DR-1: an owner close by and a slow memory far away; the entry must not be reused before
@@ -1429,6 +1623,45 @@ module porlock_ha_tb;
     drain(6000);
   endtask
 
+  // DR-1 on every entry of every bank: reads that name an owner close by while memory is slow
+  // and far, so that each reply leaves long before memory's beats. An entry that retired before
+  // them would count them as stray.
+  task automatic owner_sweep();
+    stim_txn reads [$];
+    bit [31:0] seen [4];
+    home_txn entry;
+    logic [39:0] line;
+    int at;
+    int pick;
+    int stop;
+    drain();
+    at = cycle + 60;
+    pick = 0;
+    for (int e = 0; e < model.entries; e++)
+      for (int bank = 0; bank < 4; bank++) begin
+        // the first request makes the home claim its response slots
+        at = (e == 0 && bank == 1) ? at + 50 : at + 1;
+        stop = stop_for(at, pick++);
+        line = line_in_bank(bank);
+        ring.set_owner(line, (stop == rel(2)) ? rel(3) : rel(2));
+        reads.push_back(ring.request(stop, (e % 2 == 0) ? RD_SHARED : RD_OWN, line, at, 1));
+      end
+    foreach (reads[i])
+      wait_replied(reads[i]);
+    seen = '{0, 0, 0, 0};
+    foreach (reads[i]) begin
+      entry = model_txn(reads[i]);
+      if (entry != null)
+        if (entry.bank >= 0)
+          seen[entry.bank][entry.entry] = 1;
+    end
+    for (int bank = 0; bank < 4; bank++)
+      if (seen[bank] != 32'hffffffff)
+        bench_log::fail($sformatf("bench: owner sweep reached entries %08h of bank %0d only", seen[bank], bank));
+    drain(6000);
+    expect_register(REG_ERROR_STATUS, 32'd0);
+  endtask
+
   task automatic test_reuse();
     ring.mem_latency = 128;
     cfg_write(REG_MEM_STOP, 32'(rel(12)));
@@ -1436,6 +1669,7 @@ module porlock_ha_tb;
     for (int bank = 0; bank < 4; bank++)
       slow_memory_reuse(bank);
     cfg_write(REG_ENTRY_LIMIT, 32'(model.entries));
+    owner_sweep();
     ring.mem_latency = 54;
 
     // light traffic with gaps over 64 cycles, and foreign trains in the response slots
