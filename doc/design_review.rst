@@ -16,7 +16,7 @@ The plan was worked through concrete cases before design work began, and it was 
      - An RD_SHARED in bank 0 entry 5 gets its line from an owner two stops away and retires once both trains are in, near cycle 63. Memory, 12 stops away, saw the read snoop at cycle 25, so its two beats for entry 5 arrive after the entry is ordered again for a new read at cycle 66, which returns them as its own line. A reset in mid-traffic leaves the same stray beats.
      - high
      - An entry retires only when nothing more can arrive for its tag, memory's beats after a read snoop included. A beat or train for a free entry is dropped and counted. The minimum reset length covers a rotation and the longest memory response.
-     - ``+test=reuse``, ``+test=reset``, message model
+     - ``+test=reuse`` (also reads naming a near owner in every entry of every bank, with memory far and slow), ``+test=reset``, message model
    * - DR-2
      - A write-back forwards its last beat in cycle 1 and retires in cycle 2. An RD_OWN of the same line ordered in cycle 0 reaches its bank in cycle 2 and misses the write-back in the compare. Its snoop travels beside the last beat, so the memory stop may read the line before writing it.
      - high
@@ -41,7 +41,7 @@ The plan was worked through concrete cases before design work began, and it was 
      - A WR_BACK is ordered in cycle 0, an RD_SHARED from stop 10 is linked behind it in cycle 1, and an RD_SHARED from stop 14 behind that in cycle 2. The second read's predecessor is a read, so it was given memory's line, which is older than the write-back.
      - high
      - The buffered read searches along the chain for the nearest older write-back, past reads, as limited by DR-17.
-     - ``+test=conflict``, bank pipeline model
+     - ``+test=conflict`` (also up to 23 reads waiting behind a write-back in every entry of every bank), bank pipeline model
    * - DR-7
      - Twelve stops each way from stop 0 reach stops 1 to 12 and 23 to 12. A memory stop at 12 starts two reads for one request, and a modified copy in the home's own core is never snooped.
      - high
@@ -66,7 +66,7 @@ The plan was worked through concrete cases before design work began, and it was 
      - The header SRAM row written at the end of cycle 2 can be read one edge later, so reply fields read from it reach the bank output register a cycle late.
      - medium
      - The reply's destination and tag are registered from the arriving request beside the header write.
-     - ``+test=latency``, every bank
+     - ``+test=latency``, with the line-holding write-back in every entry of every bank
    * - DR-12
      - The size check allows 1.5 times ``cells``, so with keys of 32,000 and 48,000 a spine of 48,000 cells or a bank of 72,000 would pass.
      - medium

@@ -10,6 +10,7 @@ module porlock_ha_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic [4:0] stop_id = 5'd0;
+  logic scan_mode = 1'b0;
   logic [9:0] scan_out;
   logic pwr_idle;
   slot_t in_slot [2];
@@ -30,7 +31,7 @@ module porlock_ha_tb;
     .rst_n           (rst_n),
     .stop_id         (stop_id),
     .scan_en         (1'b0),
-    .scan_mode       (1'b0),
+    .scan_mode       (scan_mode),
     .scan_in         (10'd0),
     .scan_out        (scan_out),
     .pwr_idle        (pwr_idle),
@@ -79,6 +80,7 @@ module porlock_ha_tb;
   bit train_hist [2][4];
   bit pwr_prev = 0;
   bit took_at [4];
+  bit scan_in_reset = 0;
 
   // arbitration memory
   int request_favoured = -1;
@@ -449,6 +451,9 @@ module porlock_ha_tb;
         ring.home_reset();
         first_reset = 0;
       end
+
+      // scan mode for a while inside a reset takes the reset from the pin and must hold it
+      scan_mode = scan_in_reset && reset_applied && c >= reset_start + 16 && c < reset_start + 48;
 
       blank = c < reset_start + (first_reset ? 8 : 4);
       judged = !reset_applied && c - 2 >= e0 + 2 && !blank;
@@ -1895,6 +1900,12 @@ module porlock_ha_tb;
     wait_cycles(300);
     cfg_write(REG_MEM_STOP, 32'(rel(6)));
     wait_cycles(200);
+
+    // the limit written from a stop of each lane
+    cfg_stop = rel(-3);
+    cfg_write(REG_ENTRY_LIMIT, 32'd4);
+    expect_register(REG_ENTRY_LIMIT, 32'd4);
+    cfg_stop = rel(3);
     cfg_write(REG_ENTRY_LIMIT, 32'd2);
     expect_register(REG_ENTRY_LIMIT, 32'd2);
     wait_cycles(200);
@@ -2004,8 +2015,10 @@ module porlock_ha_tb;
     drain();
     expect_register(REG_ERROR_STATUS, 32'd0);
 
-    // a reset while idle, and a configuration access first
+    // a reset while idle with scan mode raised inside it, and a configuration access first
+    scan_in_reset = 1;
     apply_reset(RESET_CYCLES);
+    scan_in_reset = 0;
     early[0] = ring.config_request(unmarked_stop(e0 + 2, rel(-1), rel(1)), CFG_RD, REG_ID, 0);
     early[0].arrive_at = e0 + 2;
     early[0].exact = 1;
@@ -2054,6 +2067,15 @@ module porlock_ha_tb;
                                   delay));
     end
   endtask
+
+  // a beat of that kind and home tag still waits at some stop
+  function automatic bit beats_for(logic [7:0] tag, int kind);
+    foreach (ring.queues[stop])
+      foreach (ring.queues[stop].beats[i])
+        if (ring.queues[stop].beats[i].header.tag == tag && int'(ring.queues[stop].beats[i].header.kind) == kind)
+          return 1;
+    return 0;
+  endfunction
 
   task automatic expect_errors(int stray, int protocol);
     logic [31:0] value;
@@ -2169,6 +2191,17 @@ module porlock_ha_tb;
       ring.queue_beat(rel(1 + i % 22), MEM_DATA, home, 8'(32 * (i % 4) + 16 + i % 8), i % 2, random_beat(),
                       cycle + i / 4);
     stray = 255;
+
+    // memory beats for a write-back whose writer holds its beats
+    blocker = held_filler(2, rel(6));
+    wait_snooped(blocker);
+    for (int i = 0; i < 260; i++)
+      ring.queue_beat(rel(1 + i % 22), MEM_DATA, home, blocker.home_tag, i % 2, random_beat(), cycle + i / 4);
+    while (beats_for(blocker.home_tag, MEM_DATA) && cycle < blocker.ordered + 2000)
+      @(posedge clk);
+    wait_cycles(60);
+    ring.release_beats(blocker, cycle);
+    protocol = 255;
     expect_errors(stray, protocol);
     cfg_write(REG_ERROR_STATUS, 32'd0);
     expect_errors(0, 0);
