@@ -2250,10 +2250,12 @@ module porlock_ha_tb;
 
   // DR-16: every unmarked slot of both lanes carries a request for this home while its banks
   // are full, so its snoops and configuration responses can leave only in marked slots
-  task automatic flood();
+  task automatic flood(int claim_limit);
     stim_txn cfg;
     int ordered_before;
     int start;
+    cfg_write(REG_CLAIM_LIMIT, 32'(claim_limit));
+    claim_limit_set = cycle;
     cfg_write(REG_MEM_STOP, 32'(rel(12)));
     cfg_write(REG_ENTRY_LIMIT, 32'd3);
     ring.mem_latency = 128;
@@ -2278,13 +2280,18 @@ module porlock_ha_tb;
       bench_log::fail("bench: no candidate passed during the flood, so the banks were never full");
     if (rsv_snoops[CW] == 0 || rsv_snoops[CCW] == 0)
       bench_log::fail("no snoop left in a marked slot during the flood");
-    if (model.next_id - ordered_before < 12)
+    // the specification bounds no wait of a stuck home, so with one slot only progress is checked
+    if (model.next_id - ordered_before < ((claim_limit < 12) ? 1 : 12))
       bench_log::fail($sformatf("only %0d requests ordered in 600 cycles of flood", model.next_id - ordered_before));
-    if (!cfg.replied)
+    if (!cfg.replied && claim_limit >= 12)
       bench_log::fail("configuration read sent during the flood was not answered within it");
     drain(8000);
+    if (!cfg.replied)
+      bench_log::fail("configuration read sent during the flood was not answered");
     ring.mem_latency = 54;
     cfg_write(REG_ENTRY_LIMIT, 32'(model.entries));
+    cfg_write(REG_CLAIM_LIMIT, 32'd48);
+    claim_limit_set = cycle;
   endtask
 
   task automatic test_contention();
@@ -2295,7 +2302,11 @@ module porlock_ha_tb;
     wait_cycles(1200);
     ring.workload_on = 0;
     drain(6000);
-    flood();
+    flood(48);
+
+    // with one return slot a lane, the slot seldom matches a marked request slot, so the home
+    // gets stuck, lets the slot go and takes another
+    flood(1);
   endtask
 
   initial begin
