@@ -28,6 +28,8 @@ package ha_ring_pkg;
     int replied_cycle = -1;
     logic [31:0] cfg_result;
     bit workload;
+    // a writer that keeps its beats until the test lets them go
+    bit hold_beats;
     // deliberate protocol faults
     int bad_code_stop = -1;
     int second_owner = -1;
@@ -84,6 +86,9 @@ package ha_ring_pkg;
       items.push_back(item);
     endfunction
   endclass
+
+  // ready cycle of a beat that its writer holds
+  localparam int HELD = 1 << 30;
 
   class ring_model;
     int home;
@@ -278,6 +283,14 @@ package ha_ring_pkg;
       beats_queued++;
     endfunction
 
+    // the guard and the access stay in separate statements, because a simulator may evaluate both
+    // operands of || when instrumented for coverage
+    function bit is_ordered(stim_txn txn);
+      if (txn == null)
+        return 0;
+      return txn.ordered >= 0;
+    endfunction
+
     function stim_txn find(int stop, int tag);
       int key;
       key = stop * 256 + tag;
@@ -384,7 +397,9 @@ package ha_ring_pkg;
     function void lost(req_slot_t req);
       stim_txn txn;
       txn = find(int'(req.src), int'(req.tag));
-      if (txn == null || txn.ordered >= 0)
+      if (txn == null)
+        return;
+      if (txn.ordered >= 0)
         return;
       txn.lost = 1;
       if (txn.kind <= WR_BACK)
@@ -428,7 +443,7 @@ package ha_ring_pkg;
       int due;
       txn = find(int'(snoop.attr[4:0]), int'(snoop.attr[12:5]));
       value = '0;
-      if (txn != null && txn.ordered >= 0) begin
+      if (is_ordered(txn)) begin
         txn.home_tag = snoop.tag;
         txn.snoop_cycle = cycle;
         for (int field = 0; field < 12; field++)
@@ -467,7 +482,7 @@ package ha_ring_pkg;
                        cycle + mem_latency + mem_delay[beat]);
         end
       end
-      if (txn == null || txn.ordered < 0)
+      if (!is_ordered(txn))
         return;
 
       // every stop sees exactly one of the two snoops
@@ -501,7 +516,7 @@ package ha_ring_pkg;
         if (txn.writer_owns) begin
           for (int beat = 0; beat < 2; beat++)
             queue_beat(stop, WB_DATA, home, snoop.tag, beat, state.value[stop][256 * beat +: 256],
-                       cycle + 1 + writer_delay);
+                       txn.hold_beats ? HELD : cycle + 1 + writer_delay);
           state.has_data[stop] = 0;
         end
         state.pending[stop] = 0;
@@ -510,8 +525,21 @@ package ha_ring_pkg;
       end
     endfunction
 
+    // a held writer's beats leave from the given cycle on
+    function void release_beats(stim_txn txn, int cycle);
+      stop_queue outbox;
+      txn.hold_beats = 0;
+      outbox = queues[txn.requester];
+      foreach (outbox.beats[i])
+        if (outbox.beats[i].ready == HELD && int'(outbox.beats[i].header.kind) == WB_DATA &&
+            outbox.beats[i].header.tag == txn.home_tag)
+          outbox.beats[i].ready = cycle;
+    endfunction
+
     function int mem_stop_of(stim_txn txn);
-      return (txn != null && txn.ordered >= 0) ? txn.mem_stop : mem_stop;
+      if (is_ordered(txn))
+        return txn.mem_stop;
+      return mem_stop;
     endfunction
 
     function void run_obligations(line_state state, int stop, int cycle);
@@ -529,7 +557,9 @@ package ha_ring_pkg;
       stim_txn txn;
       line_state state;
       txn = find(stop, int'(header.tag));
-      if (txn == null || txn.kind > UPGRADE || txn.ordered < 0)
+      if (!is_ordered(txn))
+        return;
+      if (txn.kind > UPGRADE)
         return;
       txn.reply_kind = int'(header.kind);
       txn.reply_data[header.beat] = data;
@@ -600,7 +630,9 @@ package ha_ring_pkg;
     function void config_reach(int stop, req_slot_t rsp, int cycle);
       stim_txn txn;
       txn = find(stop, int'(rsp.tag));
-      if (txn == null || txn.kind < CFG_WR)
+      if (txn == null)
+        return;
+      if (txn.kind < CFG_WR)
         return;
       txn.cfg_result = rsp.line[39:8];
       txn.replied = 1;
@@ -611,7 +643,9 @@ package ha_ring_pkg;
     function bit may_insert(out_req item, int arrival);
       stim_txn txn;
       txn = item.txn;
-      if (txn == null || txn.arrive_at < 0)
+      if (txn == null)
+        return 1;
+      if (txn.arrive_at < 0)
         return 1;
       if (!txn.exact)
         return arrival >= txn.arrive_at;
@@ -1003,7 +1037,9 @@ package ha_ring_pkg;
     function int plan_stop(int lane, int id);
       stim_txn txn;
       txn = plan[lane][id];
-      return (txn == null) ? -1 : txn.requester;
+      if (txn == null)
+        return -1;
+      return txn.requester;
     endfunction
 
     function void plan_dropped(stim_txn txn);

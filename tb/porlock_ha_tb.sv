@@ -10,6 +10,7 @@ module porlock_ha_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic [4:0] stop_id = 5'd0;
+  logic scan_mode = 1'b0;
   logic [9:0] scan_out;
   logic pwr_idle;
   slot_t in_slot [2];
@@ -30,7 +31,7 @@ module porlock_ha_tb;
     .rst_n           (rst_n),
     .stop_id         (stop_id),
     .scan_en         (1'b0),
-    .scan_mode       (1'b0),
+    .scan_mode       (scan_mode),
     .scan_in         (10'd0),
     .scan_out        (scan_out),
     .pwr_idle        (pwr_idle),
@@ -79,6 +80,7 @@ module porlock_ha_tb;
   bit train_hist [2][4];
   bit pwr_prev = 0;
   bit took_at [4];
+  bit scan_in_reset = 0;
 
   // arbitration memory
   int request_favoured = -1;
@@ -450,6 +452,9 @@ module porlock_ha_tb;
         first_reset = 0;
       end
 
+      // scan mode for a while inside a reset takes the reset from the pin and must hold it
+      scan_mode = scan_in_reset && reset_applied && c >= reset_start + 16 && c < reset_start + 48;
+
       blank = c < reset_start + (first_reset ? 8 : 4);
       judged = !reset_applied && c - 2 >= e0 + 2 && !blank;
 
@@ -689,8 +694,9 @@ module porlock_ha_tb;
 
     // the bound holds for a line already buffered, so the read follows the writer's beats
     entry = model_txn(writer);
-    while (entry != null && !(entry.wb_in[0] && entry.wb_in[1]) && cycle < writer.ordered + 200)
-      @(posedge clk);
+    if (entry != null)
+      while (!(entry.wb_in[0] && entry.wb_in[1]) && cycle < writer.ordered + 200)
+        @(posedge clk);
     read = ring.request(reader, RD_SHARED, line, arrival_for(reader, cycle + 4), 1);
     wait_replied(read);
     drain();
@@ -748,6 +754,129 @@ module porlock_ha_tb;
     cfg_write(REG_ENTRY_LIMIT, 32'd1);
   endtask
 
+  // Entries below the one under test hold write-backs whose writers keep their beats, so the
+  // lowest free entry is the one a request takes.
+  function automatic stim_txn held_filler(int bank, int writer);
+    logic [39:0] line;
+    stim_txn filler;
+    line = line_in_bank(bank);
+    ring.set_owner(line, writer);
+    filler = ring.request(writer, WR_BACK, line);
+    filler.hold_beats = 1;
+    return filler;
+  endfunction
+
+  task automatic expect_entry(stim_txn txn, int bank, int expected, string role);
+    home_txn entry;
+    wait_snooped(txn);
+    entry = model_txn(txn);
+    if (entry == null)
+      bench_log::fail($sformatf("bench: %s for bank %0d entry %0d was not seen ordered", role, bank, expected));
+    else if (entry.bank != bank || entry.entry != expected)
+      bench_log::fail($sformatf("bench: %s for bank %0d entry %0d took bank %0d entry %0d", role, bank, expected,
+                                entry.bank, entry.entry));
+  endtask
+
+  task automatic wait_complete(stim_txn txn, int limit = 1000);
+    home_txn entry;
+    int start;
+    start = cycle;
+    entry = model_txn(txn);
+    if (entry != null)
+      while (!entry.complete && cycle < start + limit)
+        @(posedge clk);
+  endtask
+
+  // Every entry of every bank as a write-back holding a buffered line. A read arriving behind it
+  // takes the line at once, within the 9-cycle bound. Once the write-back has retired, a held
+  // write-back takes its entry and a second read arrives behind the first, which has replied but
+  // still waits for memory. The second read must not follow the first to the reused entry.
+  task automatic buffered_sweep();
+    stim_txn fillers [$];
+    stim_txn holder [4];
+    stim_txn first [4];
+    stim_txn second [4];
+    logic [39:0] line [4];
+    home_txn entry;
+    int latency;
+    model.stuck_checks = 0;
+    ring.mem_latency = 128;
+    drain();
+    for (int e = 0; e < model.entries - 1; e++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        line[bank] = line_in_bank(bank);
+        ring.set_owner(line[bank], rel(2 + bank));
+        holder[bank] = ring.request(rel(2 + bank), WR_BACK, line[bank]);
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        wait_ordered(holder[bank]);
+        entry = model_txn(holder[bank]);
+        if (entry != null)
+          while (!(entry.wb_in[0] && entry.wb_in[1]) && cycle < holder[bank].ordered + 200)
+            @(posedge clk);
+      end
+
+      // reads a few cycles apart, so that no two replies meet in a lane
+      for (int bank = 0; bank < 4; bank++)
+        first[bank] = ring.request(rel(-1 - bank), RD_SHARED, line[bank], arrival_for(rel(-1 - bank), cycle + 4 + 6 * bank),
+                                   1);
+      for (int bank = 0; bank < 4; bank++) begin
+        wait_replied(first[bank]);
+        expect_entry(holder[bank], bank, e, "write-back");
+        expect_entry(first[bank], bank, e + 1, "buffered read");
+        entry = model_txn(first[bank]);
+        if (entry != null) begin
+          latency = entry.reply_last - (entry.presented + 1);
+          if (!entry.buffered)
+            bench_log::fail($sformatf("read behind the write-back in bank %0d entry %0d did not take its buffered line",
+                                      bank, e));
+          else if (latency > 9)
+            bench_log::fail($sformatf("buffered read behind bank %0d entry %0d takes %0d cycles, the specification's limit is 9",
+                                      bank, e, latency));
+        end
+      end
+
+      // the write-back retires 3 cycles after its last MEM_WRITE beat
+      for (int bank = 0; bank < 4; bank++)
+        while (memory_write_end(holder[bank]) < 0 && cycle < holder[bank].ordered + 400)
+          @(posedge clk);
+      wait_cycles(6);
+      for (int bank = 0; bank < 4; bank++) begin
+        fillers.push_back(held_filler(bank, rel(6 + bank)));
+        wait_ordered(fillers[$]);
+        expect_entry(fillers[$], bank, e, "held write-back");
+      end
+      if (e + 2 < model.entries) begin
+        for (int bank = 0; bank < 4; bank++)
+          second[bank] = ring.request(rel(-6 - bank), RD_SHARED, line[bank]);
+        for (int bank = 0; bank < 4; bank++) begin
+          wait_ordered(second[bank]);
+          expect_entry(second[bank], bank, e + 2, "second read");
+          entry = model_txn(first[bank]);
+          if (entry != null)
+            if (entry.complete)
+              bench_log::fail($sformatf("bench: first read in bank %0d entry %0d could retire before the second arrived",
+                                        bank, e + 1));
+        end
+        for (int bank = 0; bank < 4; bank++)
+          wait_replied(second[bank]);
+      end
+
+      // both reads retire once memory's beats are in
+      for (int bank = 0; bank < 4; bank++) begin
+        wait_complete(first[bank]);
+        if (e + 2 < model.entries)
+          wait_complete(second[bank]);
+      end
+      wait_cycles(12);
+    end
+    foreach (fillers[i])
+      ring.release_beats(fillers[i], cycle);
+    drain(6000);
+    ring.mem_latency = 54;
+    model.stuck_checks = 1;
+  endtask
+
   task automatic test_latency();
     int worst_credit;
     int worst_read;
@@ -773,6 +902,8 @@ module porlock_ha_tb;
       bench_log::fail($sformatf("buffered read takes %0d cycles, the specification's limit is 9", worst_read));
     if (worst_credit > 4 || worst_credit < 0)
       bench_log::fail($sformatf("credit return takes %0d cycles, the specification's limit is 4", worst_credit));
+    buffered_sweep();
+    expect_register(REG_ERROR_STATUS, 32'd0);
   endtask
 
   // a write-back whose writer sits on the ccw side, so that its own train is the later one
@@ -1048,7 +1179,9 @@ module porlock_ha_tb;
     wait_replied(read);
     ring.writer_delay = 0;
     entry = model_txn(stale);
-    if (entry == null || !entry.decided || !entry.cancelled)
+    if (entry == null)
+      bench_log::fail("bench: the write-back of a stop that lost its line was not seen cancelled");
+    else if (!entry.decided || !entry.cancelled)
       bench_log::fail("bench: the write-back of a stop that lost its line was not seen cancelled");
     else if (read_gap > 1 && model.max_int(entry.train_cycle[CW], entry.train_cycle[CCW]) + 6 > read.ordered)
       bench_log::fail("bench: the read reached the bank before the stale write-back was known cancelled");
@@ -1081,9 +1214,10 @@ module porlock_ha_tb;
     ring.mem_latency = 54;
     ring.owner_delay = '{0, 0};
     ring.mem_delay = '{0, 0};
-    if (entry == null || entry.arrivals != expected)
-      bench_log::fail($sformatf("bench: beats reached the home as %s, not %s", (entry == null) ? "?" : entry.arrivals,
-                                expected));
+    if (entry == null)
+      bench_log::fail($sformatf("bench: beats reached the home as ?, not %s", expected));
+    else if (entry.arrivals != expected)
+      bench_log::fail($sformatf("bench: beats reached the home as %s, not %s", entry.arrivals, expected));
     if (reply_line(read) !== ring.lines[line].value[owner])
       bench_log::fail($sformatf("read with an owner named did not return the owner's line (beats %s)", expected));
     drain();
@@ -1192,7 +1326,9 @@ module porlock_ha_tb;
     wait_replied(own);
     read_entry = model_txn(read);
     own_entry = model_txn(own);
-    if (read_entry == null || own_entry == null || !read_entry.buffered || !own_entry.buffered)
+    if (read_entry == null || own_entry == null)
+      bench_log::fail("bench: the reads behind the write-back were not both buffered reads");
+    else if (!read_entry.buffered || !own_entry.buffered)
       bench_log::fail("bench: the reads behind the write-back were not both buffered reads");
     else if (!before_trains(read_entry, read_entry.reply_last))
       bench_log::fail("buffered RD_SHARED waited for its trains");
@@ -1244,8 +1380,10 @@ module porlock_ha_tb;
     wait_replied(read);
     writer_entry = model_txn(writer);
     stale_entry = model_txn(stale);
-    if (writer_entry == null || stale_entry == null || !stale_entry.cancelled ||
-        model.max_int(stale_entry.train_cycle[CW], stale_entry.train_cycle[CCW]) < writer_entry.mw_last + 6)
+    if (writer_entry == null || stale_entry == null)
+      bench_log::fail("bench: the younger write-back was not still open when the older one could retire");
+    else if (!stale_entry.cancelled ||
+             model.max_int(stale_entry.train_cycle[CW], stale_entry.train_cycle[CCW]) < writer_entry.mw_last + 6)
       bench_log::fail("bench: the younger write-back was not still open when the older one could retire");
     if (reply_line(read) !== written)
       bench_log::fail("read resting on an open write-back did not return the older write-back's line");
@@ -1266,6 +1404,7 @@ module porlock_ha_tb;
     int reader;
     int at;
     int handed;
+    bit linked;
     writer_stop = rel(-3);
     reader = rel(-9);
     line = line_in_bank(offset & 3);
@@ -1295,7 +1434,10 @@ module porlock_ha_tb;
     if (read.ordered - handed != offset)
       bench_log::fail($sformatf("bench: read ordered %0d cycles after the last MEM_WRITE beat was handed over, not %0d",
                                 read.ordered - handed, offset));
-    if (read.ordered <= handed && (entry == null || !before_trains(entry, entry.reply_last)))
+    linked = 0;
+    if (entry != null)
+      linked = before_trains(entry, entry.reply_last);
+    if (read.ordered <= handed && !linked)
       bench_log::fail($sformatf("read ordered %0d cycles before the last MEM_WRITE beat was handed over was not linked",
                                 handed - read.ordered));
     if (reply_line(read) !== written)
@@ -1339,6 +1481,73 @@ module porlock_ha_tb;
     owner_and_memory_beats(late, none, "M0M1O0O1");
   endtask
 
+  // Every read entry behind every entry of a line holder: a write-back whose writer keeps its
+  // beats, then up to 23 reads of its line from other stops, all waiting for it. The writer
+  // then lets its beats go and each read must take them. Entries below the holder hold other
+  // held write-backs.
+  task automatic chain_sweep();
+    stim_txn fillers [$];
+    stim_txn holder [4];
+    stim_txn reads [$];
+    int writer [4];
+    int last;
+    int count;
+    model.stuck_checks = 0;
+    drain();
+    for (int e = 0; e < model.entries - 1; e++) begin
+      last = (e + 23 < model.entries - 1) ? e + 23 : model.entries - 1;
+      for (int bank = 0; bank < 4; bank++) begin
+        writer[bank] = rel(3 * bank + e);
+        holder[bank] = held_filler(bank, writer[bank]);
+      end
+      for (int bank = 0; bank < 4; bank++)
+        expect_entry(holder[bank], bank, e, "held write-back");
+      reads.delete();
+      for (int bank = 0; bank < 4; bank++) begin
+        count = 0;
+        for (int stop = 0; stop < STOPS && e + 1 + count <= last; stop++)
+          if (stop != writer[bank]) begin
+            reads.push_back(ring.request(stop, RD_SHARED, holder[bank].line));
+            count++;
+          end
+      end
+      foreach (reads[i])
+        wait_ordered(reads[i]);
+      foreach (reads[i])
+        wait_snooped(reads[i]);
+      wait_cycles(4);
+      foreach (reads[i]) begin
+        home_txn entry;
+        entry = model_txn(reads[i]);
+        if (entry != null)
+          if (entry.entry <= e || entry.entry > last || entry.pred == null)
+            bench_log::fail($sformatf("bench: read of the chain sweep took bank %0d entry %0d, not one linked above %0d",
+                                      entry.bank, entry.entry, e));
+      end
+      for (int bank = 0; bank < 4; bank++)
+        ring.release_beats(holder[bank], cycle);
+      foreach (reads[i])
+        wait_replied(reads[i]);
+
+      // the write-back's entry takes a held write-back once the write-back has retired
+      for (int bank = 0; bank < 4; bank++)
+        while (memory_write_end(holder[bank]) < 0 && cycle < holder[bank].ordered + 800)
+          @(posedge clk);
+      wait_cycles(6);
+      for (int bank = 0; bank < 4; bank++) begin
+        fillers.push_back(held_filler(bank, rel(-1 - bank)));
+        expect_entry(fillers[$], bank, e, "held write-back");
+      end
+      foreach (reads[i])
+        wait_complete(reads[i]);
+      wait_cycles(12);
+    end
+    foreach (fillers[i])
+      ring.release_beats(fillers[i], cycle);
+    drain(6000);
+    model.stuck_checks = 1;
+  endtask
+
   task automatic test_conflict();
     int delay;
     int ignored;
@@ -1378,6 +1587,8 @@ module porlock_ha_tb;
 
     review_cases();
     model_findings();
+    chain_sweep();
+    expect_register(REG_ERROR_STATUS, 32'd0);
   endtask
 
   // DR-1: an owner close by and a slow memory far away; the entry must not be reused before
@@ -1417,6 +1628,45 @@ module porlock_ha_tb;
     drain(6000);
   endtask
 
+  // DR-1 on every entry of every bank: reads that name an owner close by while memory is slow
+  // and far, so that each reply leaves long before memory's beats. An entry that retired before
+  // them would count them as stray.
+  task automatic owner_sweep();
+    stim_txn reads [$];
+    bit [31:0] seen [4];
+    home_txn entry;
+    logic [39:0] line;
+    int at;
+    int pick;
+    int stop;
+    drain();
+    at = cycle + 60;
+    pick = 0;
+    for (int e = 0; e < model.entries; e++)
+      for (int bank = 0; bank < 4; bank++) begin
+        // the first request makes the home claim its response slots
+        at = (e == 0 && bank == 1) ? at + 50 : at + 1;
+        stop = stop_for(at, pick++);
+        line = line_in_bank(bank);
+        ring.set_owner(line, (stop == rel(2)) ? rel(3) : rel(2));
+        reads.push_back(ring.request(stop, (e % 2 == 0) ? RD_SHARED : RD_OWN, line, at, 1));
+      end
+    foreach (reads[i])
+      wait_replied(reads[i]);
+    seen = '{0, 0, 0, 0};
+    foreach (reads[i]) begin
+      entry = model_txn(reads[i]);
+      if (entry != null)
+        if (entry.bank >= 0)
+          seen[entry.bank][entry.entry] = 1;
+    end
+    for (int bank = 0; bank < 4; bank++)
+      if (seen[bank] != 32'hffffffff)
+        bench_log::fail($sformatf("bench: owner sweep reached entries %08h of bank %0d only", seen[bank], bank));
+    drain(6000);
+    expect_register(REG_ERROR_STATUS, 32'd0);
+  endtask
+
   task automatic test_reuse();
     ring.mem_latency = 128;
     cfg_write(REG_MEM_STOP, 32'(rel(12)));
@@ -1424,6 +1674,7 @@ module porlock_ha_tb;
     for (int bank = 0; bank < 4; bank++)
       slow_memory_reuse(bank);
     cfg_write(REG_ENTRY_LIMIT, 32'(model.entries));
+    owner_sweep();
     ring.mem_latency = 54;
 
     // light traffic with gaps over 64 cycles, and foreign trains in the response slots
@@ -1594,9 +1845,10 @@ module porlock_ha_tb;
       for (int e = 0; e < model.entries; e++) begin
         wait_ordered(planned[bank][e]);
         entry = model_txn(planned[bank][e]);
-        if (entry != null && (entry.bank != bank || entry.entry != e))
-          bench_log::fail($sformatf("bench: sweep request for bank %0d entry %0d took bank %0d entry %0d", bank, e,
-                                    entry.bank, entry.entry));
+        if (entry != null)
+          if (entry.bank != bank || entry.entry != e)
+            bench_log::fail($sformatf("bench: sweep request for bank %0d entry %0d took bank %0d entry %0d", bank, e,
+                                      entry.bank, entry.entry));
       end
     for (int bank = 0; bank < 4; bank++)
       for (int c = 0; c < CHAINS; c++) begin
@@ -1648,6 +1900,12 @@ module porlock_ha_tb;
     wait_cycles(300);
     cfg_write(REG_MEM_STOP, 32'(rel(6)));
     wait_cycles(200);
+
+    // the limit written from a stop of each lane
+    cfg_stop = rel(-3);
+    cfg_write(REG_ENTRY_LIMIT, 32'd4);
+    expect_register(REG_ENTRY_LIMIT, 32'd4);
+    cfg_stop = rel(3);
     cfg_write(REG_ENTRY_LIMIT, 32'd2);
     expect_register(REG_ENTRY_LIMIT, 32'd2);
     wait_cycles(200);
@@ -1757,8 +2015,10 @@ module porlock_ha_tb;
     drain();
     expect_register(REG_ERROR_STATUS, 32'd0);
 
-    // a reset while idle, and a configuration access first
+    // a reset while idle with scan mode raised inside it, and a configuration access first
+    scan_in_reset = 1;
     apply_reset(RESET_CYCLES);
+    scan_in_reset = 0;
     early[0] = ring.config_request(unmarked_stop(e0 + 2, rel(-1), rel(1)), CFG_RD, REG_ID, 0);
     early[0].arrive_at = e0 + 2;
     early[0].exact = 1;
@@ -1807,6 +2067,15 @@ module porlock_ha_tb;
                                   delay));
     end
   endtask
+
+  // a beat of that kind and home tag still waits at some stop
+  function automatic bit beats_for(logic [7:0] tag, int kind);
+    foreach (ring.queues[stop])
+      foreach (ring.queues[stop].beats[i])
+        if (ring.queues[stop].beats[i].header.tag == tag && int'(ring.queues[stop].beats[i].header.kind) == kind)
+          return 1;
+    return 0;
+  endfunction
 
   task automatic expect_errors(int stray, int protocol);
     logic [31:0] value;
@@ -1906,7 +2175,9 @@ module porlock_ha_tb;
       wait_replied(txn);
       protocol++;
       entry = model_txn(txn);
-      if (entry == null || entry.train_cycle[CW] != entry.train_cycle[CCW])
+      if (entry == null)
+        bench_log::fail("bench: the two trains of the two-owner read did not arrive in one cycle");
+      else if (entry.train_cycle[CW] != entry.train_cycle[CCW])
         bench_log::fail("bench: the two trains of the two-owner read did not arrive in one cycle");
     end
     cfg_write(REG_R_CCW, 32'd52);
@@ -1920,6 +2191,17 @@ module porlock_ha_tb;
       ring.queue_beat(rel(1 + i % 22), MEM_DATA, home, 8'(32 * (i % 4) + 16 + i % 8), i % 2, random_beat(),
                       cycle + i / 4);
     stray = 255;
+
+    // memory beats for a write-back whose writer holds its beats
+    blocker = held_filler(2, rel(6));
+    wait_snooped(blocker);
+    for (int i = 0; i < 260; i++)
+      ring.queue_beat(rel(1 + i % 22), MEM_DATA, home, blocker.home_tag, i % 2, random_beat(), cycle + i / 4);
+    while (beats_for(blocker.home_tag, MEM_DATA) && cycle < blocker.ordered + 2000)
+      @(posedge clk);
+    wait_cycles(60);
+    ring.release_beats(blocker, cycle);
+    protocol = 255;
     expect_errors(stray, protocol);
     cfg_write(REG_ERROR_STATUS, 32'd0);
     expect_errors(0, 0);
@@ -1968,10 +2250,12 @@ module porlock_ha_tb;
 
   // DR-16: every unmarked slot of both lanes carries a request for this home while its banks
   // are full, so its snoops and configuration responses can leave only in marked slots
-  task automatic flood();
+  task automatic flood(int claim_limit);
     stim_txn cfg;
     int ordered_before;
     int start;
+    cfg_write(REG_CLAIM_LIMIT, 32'(claim_limit));
+    claim_limit_set = cycle;
     cfg_write(REG_MEM_STOP, 32'(rel(12)));
     cfg_write(REG_ENTRY_LIMIT, 32'd3);
     ring.mem_latency = 128;
@@ -1996,13 +2280,18 @@ module porlock_ha_tb;
       bench_log::fail("bench: no candidate passed during the flood, so the banks were never full");
     if (rsv_snoops[CW] == 0 || rsv_snoops[CCW] == 0)
       bench_log::fail("no snoop left in a marked slot during the flood");
-    if (model.next_id - ordered_before < 12)
+    // the specification bounds no wait of a stuck home, so with one slot only progress is checked
+    if (model.next_id - ordered_before < ((claim_limit < 12) ? 1 : 12))
       bench_log::fail($sformatf("only %0d requests ordered in 600 cycles of flood", model.next_id - ordered_before));
-    if (!cfg.replied)
+    if (!cfg.replied && claim_limit >= 12)
       bench_log::fail("configuration read sent during the flood was not answered within it");
     drain(8000);
+    if (!cfg.replied)
+      bench_log::fail("configuration read sent during the flood was not answered");
     ring.mem_latency = 54;
     cfg_write(REG_ENTRY_LIMIT, 32'(model.entries));
+    cfg_write(REG_CLAIM_LIMIT, 32'd48);
+    claim_limit_set = cycle;
   endtask
 
   task automatic test_contention();
@@ -2013,7 +2302,11 @@ module porlock_ha_tb;
     wait_cycles(1200);
     ring.workload_on = 0;
     drain(6000);
-    flood();
+    flood(48);
+
+    // with one return slot a lane, the slot seldom matches a marked request slot, so the home
+    // gets stuck, lets the slot go and takes another
+    flood(1);
   endtask
 
   initial begin
