@@ -122,3 +122,23 @@ The plan was worked through concrete cases before design work began, and it was 
      - high
      - An entry does not retire while a read that has not sent its reply can still reach it, which includes a search resting on a younger write-back or UPGRADE whose outcome is open. The specification's retire list states this. The bank RTL held it for write-backs and now holds it for UPGRADEs, which became line holders with DR-20.
      - message model run ``as_written_open_search``, bank model run ``bank_open_search``, ``+test=conflict`` (a read resting on a write-back kept open while the older one could retire)
+   * - DR-23
+     - Found while writing the bench's claim checks. A home in reset passes each response slot's claim field but drives all-zero response codes, so the train of another home that crosses this stop during the reset loses the answers already written into it.
+     - high
+     - Open. Either the lanes pass the codes through in reset as they pass the claims, or the specification requires the ring to be quiet while any home is in reset.
+     - none yet
+   * - DR-24
+     - Found while writing the bench's sweeps (scratch run, not committed). A cancelled write-back whose trains carry another stop's OWNER code waits for that owner's beats, which the Errors section drops as a protocol error, so the entry never retires.
+     - medium
+     - Open. The specification must say whether such an entry retires on the protocol error or counts the beats.
+     - none yet
+   * - DR-25
+     - Writer's beats for a write-back that is not cancelled are a protocol error by the stop rules (S4), but the Errors section does not name them and the RTL accepts them silently. The chain-search table and the outcome table also disagree on writer's beats that arrive before a code other than OWNER.
+     - low
+     - Open, a wording fix in the specification.
+     - none yet
+   * - DR-26
+     - The specification leaves open which rule wins when a buffered RD_OWN's trains also name an owner (outcome table against buffered read), and states the retire condition for an open search with a single open entry only.
+     - low
+     - Open, a wording fix in the specification. Both cases need a protocol error or several open entries in a row, which the bench reaches only in part.
+     - ``+test=conflict`` (F2 and F3 cases, one open entry)

@@ -20,10 +20,10 @@ step() {
     fi
 }
 
-# bench, coverage-free function checks and mutants on 8 cores
+# bench, coverage and mutants on 8 cores
 function_lane() {
     step lock signoff lock
-    step function signoff run signoff/porlock_ha.toml --only lock,design,bench,mutants -j 8 --out "$build/signoff/ci-function"
+    step function signoff run signoff/porlock_ha.toml --only lock,design,bench,coverage,mutants -j 8 --out "$build/signoff/ci-function"
 }
 
 # each level's flow and constraints on 4 cores; a later step needs the earlier one's database
