@@ -346,7 +346,8 @@ module porlock_ha (
     logic [1:0]   cw_beat_kind;
     logic [255:0] cw_west_data;
     logic [255:0] cw_east_data;
-    logic [3:0]   cw_beat_take;
+    logic [3:0]   cw_next_want;
+    logic [3:0]   cw_next_take;
     logic [3:0]   cw_grant;
     logic [3:0]   ccw_beat_want;
     logic [4:0]   ccw_beat_entry;
@@ -354,7 +355,8 @@ module porlock_ha (
     logic [1:0]   ccw_beat_kind;
     logic [255:0] ccw_west_data;
     logic [255:0] ccw_east_data;
-    logic [3:0]   ccw_beat_take;
+    logic [3:0]   ccw_next_want;
+    logic [3:0]   ccw_next_take;
     logic [3:0]   ccw_grant;
     logic         transfer_pending;
 
@@ -440,7 +442,8 @@ module porlock_ha (
         .beat_kind     (cw_beat_kind),
         .west_data     (cw_west_data),
         .east_data     (cw_east_data),
-        .beat_take     (cw_beat_take),
+        .next_want     (cw_next_want),
+        .next_take     (cw_next_take),
         .bank_valid    (xdout_valid),
         .bank_dir      (xdout_dir),
         .bank_kind     (xdout_kind),
@@ -487,7 +490,8 @@ module porlock_ha (
         .beat_kind     (ccw_beat_kind),
         .west_data     (ccw_west_data),
         .east_data     (ccw_east_data),
-        .beat_take     (ccw_beat_take),
+        .next_want     (ccw_next_want),
+        .next_take     (ccw_next_take),
         .bank_valid    (xdout_valid),
         .bank_dir      (xdout_dir),
         .bank_kind     (xdout_kind),
@@ -653,14 +657,16 @@ module porlock_ha (
         .cw_beat_kind   (cw_beat_kind),
         .cw_west_data   (cw_west_data),
         .cw_east_data   (cw_east_data),
-        .cw_beat_take   (cw_beat_take),
+        .cw_next_want   (cw_next_want),
+        .cw_next_take   (cw_next_take),
         .ccw_beat_want  (ccw_beat_want),
         .ccw_beat_entry (ccw_beat_entry),
         .ccw_beat_number(ccw_beat_number),
         .ccw_beat_kind  (ccw_beat_kind),
         .ccw_west_data  (ccw_west_data),
         .ccw_east_data  (ccw_east_data),
-        .ccw_beat_take  (ccw_beat_take),
+        .ccw_next_want  (ccw_next_want),
+        .ccw_next_take  (ccw_next_take),
         .cw_grant       (cw_grant),
         .ccw_grant      (ccw_grant),
         .xdout_ready    (xdout_ready),

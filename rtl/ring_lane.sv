@@ -38,7 +38,8 @@ module ring_lane #(
     output logic [1:0]        beat_kind,
     output logic [255:0]      west_data,
     output logic [255:0]      east_data,
-    input  logic [3:0]        beat_take,
+    output logic [3:0]        next_want,
+    input  logic [3:0]        next_take,
 
     input  logic [3:0]        bank_valid,
     input  logic [3:0]        bank_dir,
@@ -130,19 +131,36 @@ module ring_lane #(
     assign config_sent = req_free && !snoop_valid && config_valid;
     assign insert_payload = snoop_valid ? snoop_payload : config_payload;
 
-    // beats for this home
-    logic home_beat;
+    // beats for this home, decided at the input pins and registered beside the slot so that
+    // xdout_ready starts at registers. stop is a strap, so comparing it a cycle early is exact.
+    logic arriving_home;
+    logic first_free;
+    logic second_free;
 
-    assign home_beat = beat_valid && beat_header[18:14] == stop && beat_header[21:19] <= 3'd2;
-    assign beat_entry = beat_header[5:1];
-    assign beat_number = beat_header[0];
-    assign beat_kind = beat_header[20:19];
+    assign arriving_home = in_dhdr[22] && in_dhdr[18:14] == stop && in_dhdr[21:19] <= 3'd2;
 
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            beat_want[b] = home_beat && beat_header[7:6] == 2'(b);
+            next_want[b] = arriving_home && in_dhdr[7:6] == 2'(b);
         end
     end
+
+    // a beat taken at the second tap still occupies the lane at the first tap
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            beat_want <= '0;
+            first_free <= 1'b1;
+            second_free <= 1'b1;
+        end else begin
+            beat_want <= next_want;
+            first_free <= !in_dhdr[22] || |(next_take & FIRST_TAP);
+            second_free <= !in_dhdr[22] || |next_take;
+        end
+    end
+
+    assign beat_entry = beat_header[5:1];
+    assign beat_number = beat_header[0];
+    assign beat_kind = beat_header[20:19];
 
     // insertion, round robin from the bank whose turn it is
     function automatic logic [3:0] round_robin(input logic [3:0] wanted, input logic [3:0] turn);
@@ -160,8 +178,6 @@ module ring_lane #(
         return grant;
     endfunction
 
-    logic        first_free;
-    logic        second_free;
     logic [3:0]  bank_request;
     logic [3:0]  turn;
     logic [3:0]  grant_any;
@@ -170,12 +186,9 @@ module ring_lane #(
     logic        second_insert;
     logic [21:0] insert_header;
 
-    // a beat taken at the second tap still occupies the lane at the first tap
-    assign first_free = !beat_valid || |(beat_take & FIRST_TAP);
-    assign second_free = !beat_valid || |beat_take;
     assign bank_request = bank_valid & (DIRECTION ? bank_dir : ~bank_dir);
 
-    // both grants come from registers, and the late free bits only pick one
+    // both grants come from the banks' registers, and the free bits only pick one
     assign grant_any = round_robin(bank_request, turn);
     assign grant_second = round_robin(bank_request & ~FIRST_TAP, turn);
     assign bank_grant = first_free ? grant_any : (second_free ? grant_second : 4'b0000);
@@ -235,7 +248,7 @@ module ring_lane #(
         end else begin
             out_req_valid <= (req_valid && !take) || req_insert;
             out_rsp <= train_read ? '0 : rsp;
-            out_beat_valid <= (beat_valid && !(|beat_take)) || first_insert || second_insert;
+            out_beat_valid <= !second_free || first_insert || second_insert;
         end
     end
 

@@ -27,14 +27,16 @@ module xbar_ctl (
     input  logic [1:0]        cw_beat_kind,
     input  logic [255:0]      cw_west_data,
     input  logic [255:0]      cw_east_data,
-    output logic [3:0]        cw_beat_take,
+    input  logic [3:0]        cw_next_want,
+    output logic [3:0]        cw_next_take,
     input  logic [3:0]        ccw_beat_want,
     input  logic [4:0]        ccw_beat_entry,
     input  logic              ccw_beat_number,
     input  logic [1:0]        ccw_beat_kind,
     input  logic [255:0]      ccw_west_data,
     input  logic [255:0]      ccw_east_data,
-    output logic [3:0]        ccw_beat_take,
+    input  logic [3:0]        ccw_next_want,
+    output logic [3:0]        ccw_next_take,
 
     input  logic [3:0]        cw_grant,
     input  logic [3:0]        ccw_grant,
@@ -74,17 +76,26 @@ module xbar_ctl (
 
     assign xdout_ready = cw_grant | ccw_grant;
 
-    // one beat per bank per cycle, the loser of the last conflict wins the next
+    // one beat per bank per cycle, the loser of the last conflict wins the next.
+    // the takes are decided for the beats at the lanes' input pins, where the lanes register their free bits.
     logic [3:0] beat_priority_ccw;
+    logic [3:0] next_priority_ccw;
+    logic [3:0] cw_beat_take;
+    logic [3:0] ccw_beat_take;
 
-    assign cw_beat_take = cw_beat_want & (~ccw_beat_want | ~beat_priority_ccw);
-    assign ccw_beat_take = ccw_beat_want & (~cw_beat_want | beat_priority_ccw);
+    assign next_priority_ccw = beat_priority_ccw ^ (cw_beat_want & ccw_beat_want);
+    assign cw_next_take = cw_next_want & (~ccw_next_want | ~next_priority_ccw);
+    assign ccw_next_take = ccw_next_want & (~cw_next_want | next_priority_ccw);
 
     always_ff @(posedge clk) begin
         if (rst) begin
             beat_priority_ccw <= '0;
+            cw_beat_take <= '0;
+            ccw_beat_take <= '0;
         end else begin
-            beat_priority_ccw <= beat_priority_ccw ^ (cw_beat_want & ccw_beat_want);
+            beat_priority_ccw <= next_priority_ccw;
+            cw_beat_take <= cw_next_take;
+            ccw_beat_take <= ccw_next_take;
         end
     end
 
