@@ -348,6 +348,8 @@ module porlock_ha (
     logic [255:0] cw_east_data;
     logic [3:0]   cw_next_want;
     logic [3:0]   cw_next_take;
+    logic         cw_first_free;
+    logic         cw_second_free;
     logic [3:0]   cw_grant;
     logic [3:0]   ccw_beat_want;
     logic [4:0]   ccw_beat_entry;
@@ -357,6 +359,8 @@ module porlock_ha (
     logic [255:0] ccw_east_data;
     logic [3:0]   ccw_next_want;
     logic [3:0]   ccw_next_take;
+    logic         ccw_first_free;
+    logic         ccw_second_free;
     logic [3:0]   ccw_grant;
     logic         transfer_pending;
 
@@ -444,8 +448,8 @@ module porlock_ha (
         .east_data     (cw_east_data),
         .next_want     (cw_next_want),
         .next_take     (cw_next_take),
-        .bank_valid    (xdout_valid),
-        .bank_dir      (xdout_dir),
+        .first_free    (cw_first_free),
+        .second_free   (cw_second_free),
         .bank_kind     (xdout_kind),
         .bank_dest     (xdout_dest),
         .bank_tag      (home_tag),
@@ -492,8 +496,8 @@ module porlock_ha (
         .east_data     (ccw_east_data),
         .next_want     (ccw_next_want),
         .next_take     (ccw_next_take),
-        .bank_valid    (xdout_valid),
-        .bank_dir      (xdout_dir),
+        .first_free    (ccw_first_free),
+        .second_free   (ccw_second_free),
         .bank_kind     (xdout_kind),
         .bank_dest     (xdout_dest),
         .bank_tag      (home_tag),
@@ -667,6 +671,12 @@ module porlock_ha (
         .ccw_east_data  (ccw_east_data),
         .ccw_next_want  (ccw_next_want),
         .ccw_next_take  (ccw_next_take),
+        .cw_first_free  (cw_first_free),
+        .cw_second_free (cw_second_free),
+        .ccw_first_free (ccw_first_free),
+        .ccw_second_free(ccw_second_free),
+        .xdout_valid    (xdout_valid),
+        .xdout_dir      (xdout_dir),
         .cw_grant       (cw_grant),
         .ccw_grant      (ccw_grant),
         .xdout_ready    (xdout_ready),

@@ -40,15 +40,15 @@ module ring_lane #(
     output logic [255:0]      east_data,
     output logic [3:0]        next_want,
     input  logic [3:0]        next_take,
+    output logic              first_free,
+    output logic              second_free,
 
-    input  logic [3:0]        bank_valid,
-    input  logic [3:0]        bank_dir,
     input  logic [3:0][2:0]   bank_kind,
     input  logic [3:0][4:0]   bank_dest,
     input  logic [3:0][7:0]   bank_tag,
     input  logic [3:0]        bank_beat,
     input  logic [3:0][255:0] bank_data,
-    output logic [3:0]        bank_grant
+    input  logic [3:0]        bank_grant
 );
 
     // the cw lane meets the west banks (0, 2) first, the ccw lane the east banks (1, 3)
@@ -134,8 +134,6 @@ module ring_lane #(
     // beats for this home, decided at the input pins and registered beside the slot so that
     // xdout_ready starts at registers. stop is a strap, so comparing it a cycle early is exact.
     logic arriving_home;
-    logic first_free;
-    logic second_free;
 
     assign arriving_home = in_dhdr[22] && in_dhdr[18:14] == stop && in_dhdr[21:19] <= 3'd2;
 
@@ -162,47 +160,13 @@ module ring_lane #(
     assign beat_number = beat_header[0];
     assign beat_kind = beat_header[20:19];
 
-    // insertion, round robin from the bank whose turn it is
-    function automatic logic [3:0] round_robin(input logic [3:0] wanted, input logic [3:0] turn);
-        logic [3:0] grant;
-        logic [1:0] next;
-        logic [1:0] opposite;
-        logic [1:0] previous;
-        // yosys read the wrapped index as a cast of the int sum and lost two grants, so the sums stay two bits wide
-        for (int b = 0; b < 4; b++) begin
-            next = b[1:0] + 2'd1;
-            opposite = b[1:0] + 2'd2;
-            previous = b[1:0] + 2'd3;
-            grant[b] = wanted[b] && !((wanted[previous] && !turn[b]) || (wanted[opposite] && (turn[next] || turn[opposite])) || (wanted[next] && turn[next]));
-        end
-        return grant;
-    endfunction
-
-    logic [3:0]  bank_request;
-    logic [3:0]  turn;
-    logic [3:0]  grant_any;
-    logic [3:0]  grant_second;
+    // insertion, granted by the xbar at most one bank a cycle
     logic        first_insert;
     logic        second_insert;
     logic [21:0] insert_header;
 
-    assign bank_request = bank_valid & (DIRECTION ? bank_dir : ~bank_dir);
-
-    // both grants come from the banks' registers, and the free bits only pick one
-    assign grant_any = round_robin(bank_request, turn);
-    assign grant_second = round_robin(bank_request & ~FIRST_TAP, turn);
-    assign bank_grant = first_free ? grant_any : (second_free ? grant_second : 4'b0000);
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            turn <= 4'b0001;
-        end else if (|bank_grant) begin
-            turn <= {bank_grant[2:0], bank_grant[3]};
-        end
-    end
-
-    assign first_insert = first_free && |(grant_any & FIRST_TAP);
-    assign second_insert = first_free ? |(grant_any & ~FIRST_TAP) : second_free && |grant_second;
+    assign first_insert = |(bank_grant & FIRST_TAP);
+    assign second_insert = |(bank_grant & ~FIRST_TAP);
 
     always_comb begin
         insert_header = '0;
@@ -217,7 +181,7 @@ module ring_lane #(
     logic [255:0] second_data;
     logic [255:0] next_data;
 
-    assign first_data = grant_any[FIRST_LOW] ? bank_data[FIRST_LOW] : bank_data[FIRST_HIGH];
+    assign first_data = bank_grant[FIRST_LOW] ? bank_data[FIRST_LOW] : bank_data[FIRST_HIGH];
     assign middle_data = first_insert ? first_data : beat_data;
     assign second_data = bank_grant[SECOND_LOW] ? bank_data[SECOND_LOW] : bank_data[SECOND_HIGH];
     assign next_data = second_insert ? second_data : middle_data;

@@ -38,8 +38,14 @@ module xbar_ctl (
     input  logic [3:0]        ccw_next_want,
     output logic [3:0]        ccw_next_take,
 
-    input  logic [3:0]        cw_grant,
-    input  logic [3:0]        ccw_grant,
+    input  logic              cw_first_free,
+    input  logic              cw_second_free,
+    input  logic              ccw_first_free,
+    input  logic              ccw_second_free,
+    input  logic [3:0]        xdout_valid,
+    input  logic [3:0]        xdout_dir,
+    output logic [3:0]        cw_grant,
+    output logic [3:0]        ccw_grant,
     output logic [3:0]        xdout_ready,
 
     input  logic [3:0]        xcred_valid,
@@ -73,6 +79,60 @@ module xbar_ctl (
     // credits go straight to the sequencer for the two-cycle credit return
     assign credit_valid = xcred_valid;
     assign credit_entry = xcred_entry;
+
+    // data-slot insertion, round robin from the bank whose turn it is
+    function automatic logic [3:0] round_robin(input logic [3:0] wanted, input logic [3:0] turn);
+        logic [3:0] grant;
+        logic [1:0] next;
+        logic [1:0] opposite;
+        logic [1:0] previous;
+        // yosys read the wrapped index as a cast of the int sum and lost two grants, so the sums stay two bits wide
+        for (int b = 0; b < 4; b++) begin
+            next = b[1:0] + 2'd1;
+            opposite = b[1:0] + 2'd2;
+            previous = b[1:0] + 2'd3;
+            grant[b] = wanted[b] && !((wanted[previous] && !turn[b]) || (wanted[opposite] && (turn[next] || turn[opposite])) || (wanted[next] && turn[next]));
+        end
+        return grant;
+    endfunction
+
+    // the cw lane meets the west banks (0, 2) first, the ccw lane the east banks (1, 3).
+    // xdout_ready is taken from the grants here, ahead of the select loads of the lanes' tap muxes.
+    localparam logic [3:0] CW_FIRST_TAP = 4'b0101;
+    localparam logic [3:0] CCW_FIRST_TAP = 4'b1010;
+
+    logic [3:0] cw_offer;
+    logic [3:0] ccw_offer;
+    logic [3:0] cw_turn;
+    logic [3:0] ccw_turn;
+
+    assign cw_offer = xdout_valid & ~xdout_dir;
+    assign ccw_offer = xdout_valid & xdout_dir;
+
+    always_comb begin
+        cw_grant = '0;
+        if (cw_first_free)
+            cw_grant = round_robin(cw_offer, cw_turn);
+        else if (cw_second_free)
+            cw_grant = round_robin(cw_offer & ~CW_FIRST_TAP, cw_turn);
+        ccw_grant = '0;
+        if (ccw_first_free)
+            ccw_grant = round_robin(ccw_offer, ccw_turn);
+        else if (ccw_second_free)
+            ccw_grant = round_robin(ccw_offer & ~CCW_FIRST_TAP, ccw_turn);
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            cw_turn <= 4'b0001;
+            ccw_turn <= 4'b0001;
+        end else begin
+            if (|cw_grant)
+                cw_turn <= {cw_grant[2:0], cw_grant[3]};
+            if (|ccw_grant)
+                ccw_turn <= {ccw_grant[2:0], ccw_grant[3]};
+        end
+    end
 
     assign xdout_ready = cw_grant | ccw_grant;
 
