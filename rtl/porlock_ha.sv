@@ -346,7 +346,10 @@ module porlock_ha (
     logic [1:0]   cw_beat_kind;
     logic [255:0] cw_west_data;
     logic [255:0] cw_east_data;
-    logic [3:0]   cw_beat_take;
+    logic [3:0]   cw_next_want;
+    logic [3:0]   cw_next_take;
+    logic         cw_first_free;
+    logic         cw_second_free;
     logic [3:0]   cw_grant;
     logic [3:0]   ccw_beat_want;
     logic [4:0]   ccw_beat_entry;
@@ -354,7 +357,10 @@ module porlock_ha (
     logic [1:0]   ccw_beat_kind;
     logic [255:0] ccw_west_data;
     logic [255:0] ccw_east_data;
-    logic [3:0]   ccw_beat_take;
+    logic [3:0]   ccw_next_want;
+    logic [3:0]   ccw_next_take;
+    logic         ccw_first_free;
+    logic         ccw_second_free;
     logic [3:0]   ccw_grant;
     logic         transfer_pending;
 
@@ -440,9 +446,10 @@ module porlock_ha (
         .beat_kind     (cw_beat_kind),
         .west_data     (cw_west_data),
         .east_data     (cw_east_data),
-        .beat_take     (cw_beat_take),
-        .bank_valid    (xdout_valid),
-        .bank_dir      (xdout_dir),
+        .next_want     (cw_next_want),
+        .next_take     (cw_next_take),
+        .first_free    (cw_first_free),
+        .second_free   (cw_second_free),
         .bank_kind     (xdout_kind),
         .bank_dest     (xdout_dest),
         .bank_tag      (home_tag),
@@ -487,9 +494,10 @@ module porlock_ha (
         .beat_kind     (ccw_beat_kind),
         .west_data     (ccw_west_data),
         .east_data     (ccw_east_data),
-        .beat_take     (ccw_beat_take),
-        .bank_valid    (xdout_valid),
-        .bank_dir      (xdout_dir),
+        .next_want     (ccw_next_want),
+        .next_take     (ccw_next_take),
+        .first_free    (ccw_first_free),
+        .second_free   (ccw_second_free),
         .bank_kind     (xdout_kind),
         .bank_dest     (xdout_dest),
         .bank_tag      (home_tag),
@@ -653,14 +661,22 @@ module porlock_ha (
         .cw_beat_kind   (cw_beat_kind),
         .cw_west_data   (cw_west_data),
         .cw_east_data   (cw_east_data),
-        .cw_beat_take   (cw_beat_take),
+        .cw_next_want   (cw_next_want),
+        .cw_next_take   (cw_next_take),
         .ccw_beat_want  (ccw_beat_want),
         .ccw_beat_entry (ccw_beat_entry),
         .ccw_beat_number(ccw_beat_number),
         .ccw_beat_kind  (ccw_beat_kind),
         .ccw_west_data  (ccw_west_data),
         .ccw_east_data  (ccw_east_data),
-        .ccw_beat_take  (ccw_beat_take),
+        .ccw_next_want  (ccw_next_want),
+        .ccw_next_take  (ccw_next_take),
+        .cw_first_free  (cw_first_free),
+        .cw_second_free (cw_second_free),
+        .ccw_first_free (ccw_first_free),
+        .ccw_second_free(ccw_second_free),
+        .xdout_valid    (xdout_valid),
+        .xdout_dir      (xdout_dir),
         .cw_grant       (cw_grant),
         .ccw_grant      (ccw_grant),
         .xdout_ready    (xdout_ready),
