@@ -61,10 +61,11 @@ set registered [get_ports {bank_rst xwake xreq_* xrsp_* xdin_* cfg_stop_id* cfg_
 set_input_delay {*}$outside -max 350 $registered
 set_input_delay {*}$outside -min 0 $registered
 
-# xdout_ready is combinational in the spine: xdout_valid at 350 ps, about 100 ps
-# of wire to the tap, 150 ps of lane arbitration and 100 ps back. The bank keeps
-# 376 ps for the enable of its output registers.
-set_input_delay {*}$outside -max 700 [get_ports xdout_ready]
+# xdout_ready is combinational in the spine: the crossbar grants from registered
+# lane state and the banks' xdout_valid, and the placed top reached the bank pins
+# 569 ps after the clock at the latest. The bank keeps 476 ps for the enable of
+# its output registers, which the third buffer place and the beat swap need.
+set_input_delay {*}$outside -max 600 [get_ports xdout_ready]
 set_input_delay {*}$outside -min 0 [get_ports xdout_ready]
 
 # outputs to spine registers

@@ -14,10 +14,10 @@ sdc = ["constraints/ha_bank.sdc"]
 name = "shift"
 sdc = ["constraints/ha_bank.sdc"]
 
-# the spine's lane arbitration answers a bank's own output within the cycle
+# the spine's crossbar answers a bank's own output within the cycle
 [[timing.port]]
 name = "xdout_ready"
-input_ns = [0.0, 0.7]
+input_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
