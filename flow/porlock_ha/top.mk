@@ -83,4 +83,6 @@ $(TOP_WORK)/route.odb: $(TOP_WORK)/cts.odb
 $(TOP_WORK)/final.odb: $(TOP_WORK)/route.odb $(TOP_BANK_GDS) $(ROOT)/flow/porlock_ha/final_report.tcl
 	$(TOP_ORFS_PLACED) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_WORK)/final.spef
 	cp $(TOP_RESULTS)/6_final.odb $@
