@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something, with the record that describes it. Timing is func setup at SS with 5% derates and 35 ps uncertainty, ideal clocks and placement parasitics, so no hold figure exists before the clock tree. Overflow comes from trial global routes outside the flow, and no run has reached detailed routing, so there is no DRC count yet. Cells are synthesized counts. The top's figures rest on a scratch bank abstract of the planned size and are estimates across the bank edge.
+Each row is a run that decided something, with the record that describes it. Timing is func setup at SS with 5% derates and 35 ps uncertainty. Rows up to bank run 8 and the first three top rows use ideal clocks and placement parasitics, so they have no hold figure, and their overflow comes from trial global routes. Rows from bank run 9 on come from the flow's own global route and, for the banks, from a whole sign-off run with extracted parasitics; hold is the worst of SS and FF. The top rows marked (flow) give the flow's own timing, in which scan_en is free. Cells are synthesized counts. Top rows before the first tree rest on a scratch bank abstract of the planned size and are estimates across the bank edge.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +96,43 @@ Each row is a run that decided something, with the record that describes it. Tim
      -
      - 22,949
      - *porlock_ha placement*
+   * - bank
+     - 9, first route (RTL ``bf201d7``)
+     - GDS, whole sign-off
+     - +5.1
+     - 0
+     - +5.5
+     - 0
+     - 0 (router)
+     - 23,699
+     - *ha_bank first route and sign-off run*
+   * - bank
+     - 10, 122.6 x 93.4 µm, third output place
+     - GDS, whole sign-off
+     - −8.5
+     - −33
+     - +3.4
+     - 0
+     - 0 (router)
+     - 27,344
+     - *ha_bank second route and sign-off run*
+   * - top
+     - first tree on the routed bank
+     - detailed route, stopped
+     - −231.7 (flow, scan_en)
+     -
+     - +10.0
+     - 0
+     - 21,660 after two passes
+     - 22,945
+     - *porlock_ha first clock tree on the routed bank's views*
+   * - top
+     - current RTL, 50.22 µm spine
+     - global route, overflow
+     - +0.3 (flow)
+     -
+     - +10.0
+     - 222 regions at pass 25
+     -
+     - 27,791
+     - *porlock_ha spine congestion*

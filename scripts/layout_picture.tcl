@@ -1,7 +1,10 @@
 # writes a picture of a database: openroad -gui layout_picture.tcl with PICTURE_ODB, PICTURE_PNG and PICTURE_RESOLUTION (um per pixel) set
 read_db $::env(PICTURE_ODB)
 
-gui::set_display_controls "Nets/*" visible false
+# routed pictures keep their wires (PICTURE_NETS=1)
+if {![info exists ::env(PICTURE_NETS)]} {
+    gui::set_display_controls "Nets/*" visible false
+}
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
 

@@ -35,10 +35,12 @@ endif
 
 # floorplan
 # Channel between the banks of a pair: 10 um, under the specification's 12.
-# Spine: 186 rows (50.22 um). The 778 ring pins of an edge, on every second M4 and M6 track between
-# the 19 M6 supply straps, span 48.2 um of it.
+# Spine: 230 rows (62.1 um). The 778 ring pins of an edge, on every second M4 and M6 track between
+# the M6 supply straps, need 48.2 um. With 186 rows (50.22 um) the spine's centre overflowed in
+# global routing on M2, M4 and M6 once the claim logic and 7,700 hold buffers were in, so the
+# spine grows for horizontal tracks.
 export TOP_CHANNEL = 10
-export TOP_SPINE_ROWS = 186
+export TOP_SPINE_ROWS = 230
 ifneq ($(TOP_BANK_LEF),)
 TOP_OUTLINE := $(shell tclsh $(TOP_FLOW)/outline.tcl $(TOP_BANK_LEF) $(TOP_CHANNEL) $(TOP_SPINE_ROWS))
 export DIE_AREA = 0 0 $(word 1,$(TOP_OUTLINE)) $(word 2,$(TOP_OUTLINE))
