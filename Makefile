@@ -7,9 +7,9 @@ BUILD ?= $(ROOT)/build
 THREADS ?= 8
 export ROOT BUILD THREADS
 
-.PHONY: all check model signoff clean
+.PHONY: all model signoff clean
 
-all: check
+all: ci
 
 -include flow/ha_bank/bank.mk
 -include flow/porlock_ha/top.mk
@@ -20,3 +20,14 @@ all: check
 
 clean:
 	rm -rf $(BUILD)/*
+
+# every level from committed files to GDS, its whole sign-off run, and the project's own checks.
+# A failed step does not stop the later ones, and the target fails if any step did.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory bank-final bank-views BANK_CORES=$(THREADS) || status=1; \
+	signoff run signoff/ha_bank.toml -j 4 --out $(BUILD)/signoff/ha_bank || status=1; \
+	$(MAKE) --no-print-directory top-final NUM_CORES=$(THREADS) || status=1; \
+	signoff run signoff/porlock_ha.toml -j 4 --out $(BUILD)/signoff/porlock_ha || status=1; \
+	$(MAKE) --no-print-directory -k sim-checks own-checks || status=1; \
+	exit $$status

@@ -2,44 +2,49 @@
 
 Porlock-HA is the home agent of one stop of a 24-slice ring server processor. It takes the requests for its own address range off two counter-rotating rings, orders one per cycle, snoops every other stop, tracks each request in one of four tracker banks and returns the line. It is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts and the project's own Tcl hooks, as a top level `porlock_ha` (the spine) holding four copies of the hardened partition `ha_bank`.
 
-![First placement of the top level](doc/images/top_place.png)
+![Routed tracker bank](doc/images/bank_route.png)
 
-The picture shows the first placement of the top (spine cells between the four bank abstracts, which carry their M6 supply straps). It was made with the planned 106 by 81 um bank abstract, before the bank grew to 115.7 by 88.6 um.
+The picture shows the routed `ha_bank` (122.58 x 93.42 um): the line SRAM on the west edge above its 10.8 um pin channel, the header SRAM on the east edge, and the crossbar pins along the south edge. The top level has not been routed yet, so this is the latest routed layout.
 
-**Status: not signed off.** The RTL, testbench, constraints and both levels through placement exist. Routing, GDS, the hand-off views and a whole sign-off run have not been made yet. The bench and mutant figures below come from commit `851c6fd`; the placement figures come from the runs recorded in `runs/` on the RTL of that commit.
+**Status: not signed off.** The bank has been taken to GDS and through a whole `signoff run`, which passes every check but setup on five endpoints (-8.5 ps) and the record row. The top has been placed and its clock tree built on the bank's routed views, but it has not been routed, so there is no top GDS and no whole sign-off run at the top. RTL freeze has not been declared, because the top's routing and timing may still call for RTL changes.
+
+Figures come from these commits: bench, coverage and mutants from the CI run on `806166f`; the bank's layout figures from its second route (RTL of `8302f48`, sign-off at `51d2dc7`); top figures from the runs recorded in `runs/`.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 900 MHz (1.111 ns) at SS | placed WNS +32.6 ps (bank), +38.1 ps (top, func) | runs: ha_bank placement run 8, porlock_ha placement; ideal clocks, no tree |
-| ordered requests | at least 990 per 1,000 cycles | 928 | bench `+test=workload` |
-| beats in / out | at least 990 per 1,000 cycles each | 1,036 / 912 | bench `+test=workload` |
+| clock, bank | 900 MHz (1.111 ns), SS and FF, extracted | setup -8.5 ps (5 of 7,949 endpoints), hold +3.4 ps | ha_bank second route, sign-off |
+| clock, top | 900 MHz | after the tree, flow timing +0.3 ps setup, hold met with 7,734 buffers; not routed | porlock_ha spine congestion |
+| ordered requests | at least 990 per 1,000 cycles | 987 | bench `+test=workload`, CI on `806166f` |
+| beats in / out | at least 990 per 1,000 cycles each | 1,112 / 985 | bench `+test=workload` |
 | buffered read latency | at most 9 cycles | 7 | bench `+test=latency` |
 | credit return | at most 4 cycles | 2 | bench `+test=latency` |
-| bank cells | 24,000 estimate | 23,701 synthesized | bank flow, latest synthesis |
-| spine cells | 16,000 estimate | 22,949 synthesized, 24,153 placed (estimate to be corrected in the plan) | porlock_ha placement, current RTL |
-| bank utilization | 53% | 50.0% placed, 53.3% projected after tree and repair | bank floorplan check |
-| bank outline | plan 106 x 81 um | 115.668 x 88.560 um | ha_bank first synthesis record |
-| top aspect | 1.0 to 1.2 | 1.047 with the planned bank (222.3 x 212.2 um); 1.06 expected with the real bank | porlock_ha placement |
-| channels | at most 12 um | 10.26 um | porlock_ha placement |
-| SLVT share | at most 28% of cells | 11.9% (bank), 25.4% (top) placed | placement reports |
-| static IR drop | 3% per rail (1.0% bank, 2.0% top) | not measured | |
-| idle power | at most 15% of full load | not measured | |
-| mutants | 26 of 30, 14 of 20 control | passed (8 survivors listed) | `signoff --only mutants` |
+| bank cells | 24,000 estimate | 27,344 synthesized, 30,716 placed | ha_bank second route |
+| spine cells | 16,000 estimate | 27,791 synthesized | porlock_ha spine congestion |
+| bank utilization | 53% | 52.6% routed | `scripts/check_layout.tcl` on the routed bank |
+| bank outline | plan 106 x 81 um | 122.580 x 93.420 um (11,451 um2) | *Porlock-HA design plan*, Floorplan |
+| top outline | | 255.528 x 248.94 um (63,611 um2) planned from the routed bank and a 62.1 um spine; not yet placed | `flow/porlock_ha/outline.tcl` |
+| top aspect | 1.0 to 1.2 | 1.026 planned | as above |
+| channels | at most 12 um | 10.37 um | porlock_ha first tree (first bank); same channel setting now |
+| SLVT share | at most 28% of cells | 16.5% (bank, routed); 19.3% (top after its first tree) | check_layout |
+| static IR drop | 1.0% bank, 2.0% top, 3% together | bank 0.70%; top not measured | bank sign-off |
+| idle power | at most 15% of full load | not measured on the top | |
+| scan | ten chains, flushed | bank: 2 chains of 1,914 and 1,915 flops flush; top not measured | `make sim-scan-bank` |
+| four-state reset | no control output unknown | pass on the RTL | `make sim-reset` |
+| coverage | 90% of lines and branches | top 99.8% / 99.5%, bank 99.6% / 99.5% | CI on `806166f`, bank sign-off |
+| mutants | 85% of 30, 70% of 20 control | top 28 of 30, 20 of 20; bank 30 of 30, 19 of 20 | CI on `806166f`, bank sign-off |
 
-Figures resting on the SRAMs' typical-only views are estimates. Placed timing is at SS with 5% derates and 35 ps uncertainty, with ideal clocks and placement parasitics.
+Figures that pass through the SRAMs rest on their typical-only views and are estimates, and so are the power and IR figures, which take the SRAMs' power from the specification.
 
 ## What is open
 
-* Workload throughput misses its goal: ordered 928 and beats out 912 per 1,000 cycles against 990. Replies wait 50 to 62 cycles after their last train or beat, against about 37 for a home timed to the specification, so all 32 entries of each bank fill. The bank's output side (line reads behind incoming writes, a two-place output buffer, one held beat for both lanes) is the cause; a home timed to the specification with one held beat per bank still reaches only 966, so the interface needs a change too.
-* The protocol models found three faults in the specification (*Design review*, DR-20 to DR-22): an UPGRADE that lost its copy, a buffered RD_OWN that replies before its trains, and a retire during an open chain search. The RTL holds the third; the first two are not yet changed in the specification, RTL or bench.
-* The response trains of two homes can land in the same response slot. The home cannot prevent this alone; it needs a reservation rule for the whole ring (*Porlock-HA integration notes*, section Response-slot reservation).
-* Clock trees, routing, GDS, hand-off views, scan flush simulation, four-state reset simulation, flat timing, IR drop, idle power and a whole `signoff run` at both levels.
-* Coverage has not been measured and is not yet in CI.
-* The top level has not been placed with the real bank abstract.
-
-Open sign-off items stand in `signoff/pending` with their figures.
+* The top is not routed. With a 50.22 um spine its centre overflowed in global routing on the horizontal layers (M2, M4, M6), and the spine is now 62.1 um tall; that run was still in progress at this commit. A first top on the previous RTL routed globally but stood at 21,660 violations after two detailed-routing passes.
+* No whole sign-off run at the top, and so none of the checks that need the routed top: flat timing, the IR split, idle power, the top's scan flush and layout check (`signoff/pending` lists them).
+* The bank misses setup by 8.5 ps on five endpoints from the static input `cfg_mem_dir`; no ECO stage has been run yet. runs/signoff.csv has no row yet.
+* Workload throughput is 987 ordered and 985 beats out per 1,000 cycles against 990. A bank still holds a beat that its lane does not take in about half the cycles; one beat output per lane would need a port change. One mutant that narrows the bank's output-buffer room raised the figures to 992 and 998 on one seed, which is worth a look.
+* Review rows DR-23 to DR-26 are open: response codes erased by a home in reset, a cancelled write-back that never retires when another stop answers OWNER, and wording gaps in the specification (*Porlock-HA design review*).
+* The response-slot claims are checked by the bench with one home and random foreign claims, not with several homes together, and the protocol models do not include them.
 
 ## Layout of the repository
 
@@ -50,20 +55,32 @@ Open sign-off items stand in `signoff/pending` with their figures.
 | `model/` | Murphi models of the message protocol and the bank pipeline (`make model`) |
 | `constraints/` | SDC of both levels; the mode comes from `SIGNOFF_MODE` (func, shift) |
 | `flow/` | ORFS configuration and Tcl hooks by level, with shared scripts in `flow/common/` |
-| `scripts/` | scan stitching, floorplan check, ring pin order, layout picture, CI driver |
-| `signoff/`, `designs/` | sign-off configuration and design descriptions |
+| `scripts/` | scan stitching, floorplan and layout checks, IR split, idle power, flat timing, ring pin order, layout picture, CI driver |
+| `tests/` | the scan flush and four-state reset benches (`tests/sim/`) and the bad inputs of the project's checks (`tests/cases/`) |
+| `signoff/`, `designs/` | sign-off configuration, open items and design descriptions |
 | `doc/` | plan, interface, design review, protocol models, integration notes |
 | `runs/` | run table and records |
 
 ## Tools and tests
 
-The project needs the tools installed on this machine: `signoff` (the sign-off command), Yosys with slang, OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Verilator, Icarus Verilog and the ASAP7 kit; `make model` also needs rumur. `build/` holds every result and may be a link to a cache folder.
+The project needs the tools installed on this machine: `signoff` (the sign-off command), Yosys with slang, OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), KLayout, Verilator, Icarus Verilog and the ASAP7 kit; `make model` also needs rumur. `build/` holds every result and may be a link to a cache folder.
 
 The test command is `make ci` (run by `.ci/run`). It runs, in two lanes side by side:
 
-* `signoff lock` and `signoff run signoff/porlock_ha.toml --only lock,design,bench,mutants`;
+* `signoff lock` and `signoff run signoff/porlock_ha.toml --only lock,design,bench,coverage,mutants`;
 * the bank's flow through placement (`make bank-ci`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
-* the floorplan and scan check on the placed bank (`make bank-check-floorplan`; `make bank-check-floorplan-bad` shows it failing on a damaged database);
+* the floorplan and scan check on the placed bank (`make bank-check-floorplan`);
 * `signoff run --early` on the placed bank and on the top's synthesized netlist.
 
-Other targets: `make bank-synth bank-floorplan bank-place`, `make top-synth top-floorplan top-place`, `make model`.
+Build targets, each rebuilding what it needs from committed files:
+
+| target | result |
+|---|---|
+| `make bank-final` | the bank to GDS (`build/ha_bank/results/asap7/ha_bank/base/6_final.*`) |
+| `make bank-views` | the bank's hand-off views in `build/ha_bank/views/`: LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF, GDS, SDC |
+| `make top-place top-cts top-route top-final` | the top's stages, ending in `build/porlock_ha/final.{odb,gds,v,spef}` |
+| `make sim-checks` | scan flush of every chain and the four-state reset simulation |
+| `make own-checks` | layout, IR split, idle power and flat timing checks on the final databases |
+| `make own-checks-bad`, `make bank-check-floorplan-bad` | each check run on a bad input, which it must refuse |
+| `make model` | the protocol models (outside CI, 16 to 25 minutes) |
+| `make signoff` | every level from a clean checkout to GDS, its whole `signoff run`, and the project's own checks; hours, outside CI |
