@@ -6,7 +6,7 @@ Porlock-HA is the home agent of one stop of a 24-slice ring server processor. It
 
 The picture shows the routed `ha_bank` (122.58 x 93.42 um): the line SRAM on the west edge above its 10.8 um pin channel, the header SRAM on the east edge, and the crossbar pins along the south edge. The top level has not been routed yet, so this is the latest routed layout.
 
-**Status: not signed off.** The bank has been taken to GDS and through a whole `signoff run`, which passes every check but setup on five endpoints (-8.5 ps) and the record row. The top has been placed and its clock tree built on the bank's routed views, but it has not been routed, so there is no top GDS and no whole sign-off run at the top. RTL freeze has not been declared, because the top's routing and timing may still call for RTL changes.
+**Status: not signed off.** The bank has been taken to GDS and through a whole `signoff run`, which passes every check but setup on five endpoints (-8.5 ps) and the record row. The top has been placed, its clock tree built and globally routed without overflow on the bank's routed views, but its detailed routing was not finished, so there is no top GDS and no whole sign-off run at the top. RTL freeze has not been declared, because the top's routing and timing may still call for RTL changes.
 
 Figures come from these commits: bench, coverage and mutants from the CI run on `806166f`; the bank's layout figures from its second route (RTL of `8302f48`, sign-off at `51d2dc7`); top figures from the runs recorded in `runs/`.
 
@@ -15,7 +15,7 @@ Figures come from these commits: bench, coverage and mutants from the CI run on 
 | target | specification | measured | source |
 |---|---|---|---|
 | clock, bank | 900 MHz (1.111 ns), SS and FF, extracted | setup -8.5 ps (5 of 7,949 endpoints), hold +3.4 ps | ha_bank second route, sign-off |
-| clock, top | 900 MHz | after the tree, flow timing +0.3 ps setup, hold met with 7,734 buffers; not routed | porlock_ha spine congestion |
+| clock, top | 900 MHz | at global route, flow timing +0.7 ps setup and +10.0 ps hold (7,121 hold buffers); not routed | porlock_ha spine congestion |
 | ordered requests | at least 990 per 1,000 cycles | 987 | bench `+test=workload`, CI on `806166f` |
 | beats in / out | at least 990 per 1,000 cycles each | 1,112 / 985 | bench `+test=workload` |
 | buffered read latency | at most 9 cycles | 7 | bench `+test=latency` |
@@ -24,8 +24,8 @@ Figures come from these commits: bench, coverage and mutants from the CI run on 
 | spine cells | 16,000 estimate | 27,791 synthesized | porlock_ha spine congestion |
 | bank utilization | 53% | 52.6% routed | `scripts/check_layout.tcl` on the routed bank |
 | bank outline | plan 106 x 81 um | 122.580 x 93.420 um (11,451 um2) | *Porlock-HA design plan*, Floorplan |
-| top outline | | 255.528 x 248.94 um (63,611 um2) planned from the routed bank and a 62.1 um spine; not yet placed | `flow/porlock_ha/outline.tcl` |
-| top aspect | 1.0 to 1.2 | 1.026 planned | as above |
+| top outline | | 255.528 x 248.94 um (63,611 um2), from the routed bank and a 62.1 um spine | top flow at global route |
+| top aspect | 1.0 to 1.2 | 1.026 | as above |
 | channels | at most 12 um | 10.37 um | porlock_ha first tree (first bank); same channel setting now |
 | SLVT share | at most 28% of cells | 16.5% (bank, routed); 19.3% (top after its first tree) | check_layout |
 | static IR drop | 1.0% bank, 2.0% top, 3% together | bank 0.70%; top not measured | bank sign-off |
@@ -39,7 +39,7 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 
 ## What is open
 
-* The top is not routed. With a 50.22 um spine its centre overflowed in global routing on the horizontal layers (M2, M4, M6), and the spine is now 62.1 um tall; that run was still in progress at this commit. A first top on the previous RTL routed globally but stood at 21,660 violations after two detailed-routing passes.
+* The top is not routed. With a 50.22 um spine its centre overflowed in global routing on the horizontal layers (M2, M4, M6). With the spine at 62.1 um global routing has no overflow, and the first detailed-routing pass ended at 16,758 violations; that run was still routing at this commit (*porlock_ha spine congestion*).
 * No whole sign-off run at the top, and so none of the checks that need the routed top: flat timing, the IR split, idle power, the top's scan flush and layout check (`signoff/pending` lists them).
 * The bank misses setup by 8.5 ps on five endpoints from the static input `cfg_mem_dir`; no ECO stage has been run yet. runs/signoff.csv has no row yet.
 * Workload throughput is 987 ordered and 985 beats out per 1,000 cycles against 990. A bank still holds a beat that its lane does not take in about half the cycles; one beat output per lane would need a port change. One mutant that narrows the bank's output-buffer room raised the figures to 992 and 998 on one seed, which is worth a look.
