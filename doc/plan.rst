@@ -214,7 +214,7 @@ u_bank3    (116, 0)             R180         north
 
 The spine spans y = 81 to 131 µm. Its west end holds the cw input and ccw output registers and its east end the reverse. The taps sit above and below the lanes at the banks' data pins, and the sequencer, crossbar control, response tables, configuration, reset and idle logic sit at the centre.
 
-Measured sizes. The first synthesis gave 23,146 bank cells and 22,949 spine cells, and the bank grew to 115.668 × 88.560 µm for its scan flops, taps and a pin channel under the line SRAM. The response-slot claims then took the spine to 27,654 cells (3,711 µm²), and the bank's third output buffer place and beat swap raised its placed cell area from 3,248 to 3,779 µm². At 53% after the tree and repair the bank core needs (1.10 × 3,779 + 1,658) / 0.53 = 10,972 µm², so the bank is now 122.580 × 93.420 µm (338 rows inside a 1.08 µm margin). Its width changed by a whole number of 1.728 µm steps, which keeps the pins on the top's M5 tracks in every orientation. The channel under the line SRAM is 10.8 µm (40 rows), since 5.4 µm overflowed at its mouth with the larger output buffer. Those 3,711 µm² fill a quarter of the spine and channels (50.22 × 255.16 + 2 × 10 × 93.42 = 14,682 µm²), so the spine's size is still set by its pins and lanes.
+Measured sizes. The first synthesis gave 23,146 bank cells and 22,949 spine cells, and the bank grew to 115.668 × 88.560 µm for its scan flops, taps and a pin channel under the line SRAM. The response-slot claims then took the spine to 27,654 cells (3,711 µm²), and the bank's third output buffer place and beat swap raised its placed cell area from 3,248 to 3,779 µm². At 53% after the tree and repair the bank core needs (1.10 × 3,779 + 1,658) / 0.53 = 10,972 µm², so the bank is now 122.580 × 93.420 µm (338 rows inside a 1.08 µm margin). Its width changed by a whole number of 1.728 µm steps, which keeps the pins on the top's M5 tracks in every orientation. The channel under the line SRAM is 10.8 µm (40 rows), since 5.4 µm overflowed at its mouth with the larger output buffer. The faster xdout_ready brought the spine to 27,791 cells (3,597 µm²). The 50.22 µm spine then overflowed in global routing at its centre, where M2, M4 and M6 carry the two lanes' 778 wires across it beside the sequencer, the response tables and about 7,000 hold buffers, so the spine is now 62.1 µm (230 rows) and the top 255.528 × 248.94 µm, an aspect of 1.026. Its cells fill a fifth of the spine and channels (62.1 × 255.528 + 2 × 10.368 × 93.42 = 17,806 µm²), so the spine's size is set by its horizontal tracks.
 
 Power grid and IR
 -----------------
