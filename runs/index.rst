@@ -136,3 +136,13 @@ Each row is a run that decided something, with the record that describes it. Tim
      -
      - 27,791
      - *porlock_ha spine congestion*
+   * - top
+     - current RTL, 62.1 µm spine
+     - detailed route, first pass
+     - +0.7 (flow)
+     -
+     - +10.0
+     - 0
+     - 16,758 after the first pass
+     - 27,791
+     - *porlock_ha spine congestion*
