@@ -138,11 +138,11 @@ Each row is a run that decided something, with the record that describes it. Tim
      - *porlock_ha spine congestion*
    * - top
      - current RTL, 62.1 µm spine
-     - detailed route, second pass
+     - detailed route, third pass
      - +0.7 (flow)
      -
      - +10.0
      - 0
-     - 2,637 after the second pass
+     - 1,908 after the third pass
      - 27,791
      - *porlock_ha spine congestion*

@@ -30,8 +30,9 @@ Repair at global route left setup at +0.7 ps and hold at +10.0 ps in the flow's 
     Short                0      1   1615     54    276     10    472     26     41     12    241      0
     eolKeepOut           0      0   4329      0    815      0    770      0     66      0     30      0
 
-That is about 30 violations per mm of wire, against 55 in the bank's first pass, which routed clean in seven passes. The second pass (19.5 minutes) brought the top to 2,637 violations::
+That is about 30 violations per mm of wire, against 55 in the bank's first pass, which routed clean in seven passes. The second pass (19.5 minutes) brought the top to 2,637 violations and the third to 1,908::
 
     [INFO DRT-0199]   Number of violations = 2637.
+    [INFO DRT-0199]   Number of violations = 1908.
 
 The run was still routing when this record was written, so whether the top routes clean within its eight passes, and its timing after extraction, are not known.

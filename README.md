@@ -39,7 +39,7 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 
 ## What is open
 
-* The top is not routed. With a 50.22 um spine its centre overflowed in global routing on the horizontal layers (M2, M4, M6). With the spine at 62.1 um global routing has no overflow, and detailed routing went from 16,758 violations after its first pass to 2,637 after its second; that run was still routing at this commit (*porlock_ha spine congestion*).
+* The top is not routed. With a 50.22 um spine its centre overflowed in global routing on the horizontal layers (M2, M4, M6). With the spine at 62.1 um global routing has no overflow, and detailed routing went from 16,758 violations after its first pass to 2,637 and 1,908 after its second and third; that run was still routing at this commit (*porlock_ha spine congestion*).
 * No whole sign-off run at the top, and so none of the checks that need the routed top: flat timing, the IR split, idle power, the top's scan flush and layout check (`signoff/pending` lists them).
 * The bank misses setup by 8.5 ps on five endpoints from the static input `cfg_mem_dir`; no ECO stage has been run yet. runs/signoff.csv has no row yet.
 * Workload throughput is 987 ordered and 985 beats out per 1,000 cycles against 990. A bank still holds a beat that its lane does not take in about half the cycles; one beat output per lane would need a port change. One mutant that narrows the bank's output-buffer room raised the figures to 992 and 998 on one seed, which is worth a look.
