@@ -1,7 +1,7 @@
 OWN_WORK ?= $(BUILD)/own
 OWN_THREADS ?= 2
 
-BANK_FINAL ?= $(BUILD)/ha_bank/results/asap7/ha_bank/base/6_final
+BANK_FINAL ?= $(BUILD)/ha_bank/results/asap7/ha_bank/eco/6_final
 BANK_FINAL_ODB ?= $(BANK_FINAL).odb
 BANK_FINAL_V ?= $(BANK_FINAL).v
 BANK_FINAL_SPEF ?= $(BANK_FINAL).spef

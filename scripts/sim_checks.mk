@@ -3,7 +3,7 @@ BUILD ?= $(ROOT)/build
 
 SIM_WORK ?= $(BUILD)/sim
 SIM_TIMEOUT ?= 7200
-SIM_BANK_ODB ?= $(BUILD)/ha_bank/results/asap7/ha_bank/base/6_final.odb
+SIM_BANK_ODB ?= $(BUILD)/ha_bank/results/asap7/ha_bank/eco/6_final.odb
 SIM_TOP_ODB ?= $(BUILD)/porlock_ha/results/asap7/porlock_ha/base/6_final.odb
 SIM_RTL ?= $(ROOT)/rtl
 SIM_BANK_NETLIST ?= $(SIM_WORK)/ha_bank.v

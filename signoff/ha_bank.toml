@@ -3,8 +3,8 @@ design = "designs/ha_bank.json"
 
 [files]
 synth = "build/ha_bank/results/asap7/ha_bank/base/1_2_yosys.v"
-odb = "build/ha_bank/results/asap7/ha_bank/base/6_final.odb"
-gds = "build/ha_bank/results/asap7/ha_bank/base/6_final.gds"
+odb = "build/ha_bank/results/asap7/ha_bank/eco/6_final.odb"
+gds = "build/ha_bank/results/asap7/ha_bank/eco/6_final.gds"
 
 [[mode]]
 name = "func"

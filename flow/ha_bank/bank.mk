@@ -100,17 +100,39 @@ bank-final: bank-place
 $(BANK_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory bank-final
 
-# hand-off views: LEF abstract, one Liberty per corner (each in a session of its own), netlist, SPEF
+# ECO stage on the routed bank: setup and hold repair against its extracted
+# parasitics, incremental routing of the touched nets, then the flow's own final
+# report and GDS stages in the variant "eco". Margins in ps: setup by 15 for the
+# sign-off's difference from the flow's extraction, hold by 10 for flat timing,
+# which reads hold inside a block 4 to 6 ps worse than the block alone.
+BANK_ECO = $(BANK_WORK)/results/asap7/ha_bank/eco
+BANK_ECO_ORFS = $(BANK_ORFS) FLOW_VARIANT=eco
+.PHONY: bank-eco
+bank-eco: $(BANK_ECO)/6_final.odb
+
+$(BANK_ECO)/6_1_fill.odb: $(BANK_RESULTS)/6_final.odb $(ROOT)/flow/common/eco.tcl $(ROOT)/constraints/ha_bank.sdc
+	mkdir -p $(BANK_ECO) $(BANK_WORK)/logs/asap7/ha_bank/eco $(BANK_WORK)/reports/asap7/ha_bank/eco
+	$(BANK_ECO_ORFS) ECO_IN_ODB=$(BANK_RESULTS)/6_final.odb ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10 \
+	    RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(BANK_RESULTS)/6_1_fill.sdc $(BANK_ECO)/6_1_fill.sdc
+	cp $(BANK_RESULTS)/6_1_fill.sdc $(BANK_ECO)/6_final.sdc
+
+$(BANK_ECO)/6_final.odb: $(BANK_ECO)/6_1_fill.odb
+	$(BANK_ECO_ORFS) do-6_report do-gds
+	test -s $(BANK_ECO)/6_final.gds
+
+# hand-off views from the ECO's result: LEF abstract, one Liberty per corner (each
+# in a session of its own), netlist, SPEF, GDS, SDC
 BANK_VIEWS_DIR = $(BANK_WORK)/views
 .PHONY: bank-views
 bank-views: $(BANK_VIEWS_DIR)/ha_bank_slow.lib $(BANK_VIEWS_DIR)/ha_bank_typ.lib $(BANK_VIEWS_DIR)/ha_bank_fast.lib
-	cp $(BANK_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.spef $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS_DIR)/
+	cp $(BANK_ECO)/6_final.v $(BANK_ECO)/6_final.spef $(BANK_ECO)/6_final.gds $(BANK_VIEWS_DIR)/
 	cp $(ROOT)/constraints/ha_bank.sdc $(BANK_VIEWS_DIR)/
 
-$(BANK_VIEWS_DIR)/ha_bank_%.lib: $(BANK_RESULTS)/6_final.odb $(ROOT)/flow/ha_bank/views.tcl $(ROOT)/constraints/ha_bank.sdc
+$(BANK_VIEWS_DIR)/ha_bank_%.lib: $(BANK_ECO)/6_final.odb $(ROOT)/flow/common/views.tcl $(ROOT)/constraints/ha_bank.sdc
 	mkdir -p $(BANK_VIEWS_DIR)
-	$(BANK_ORFS) CORNERS=$* VIEWS_CORNER=$* VIEWS_DIR=$(BANK_VIEWS_DIR) \
-	    RUN_SCRIPT=$(ROOT)/flow/ha_bank/views.tcl RUN_LOG_NAME_STEM=views_$* run > $(BANK_WORK)/views_$*.log 2>&1 \
+	$(BANK_ECO_ORFS) CORNERS=$* VIEWS_CORNER=$* VIEWS_DIR=$(BANK_VIEWS_DIR) \
+	    RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$* run > $(BANK_WORK)/views_$*.log 2>&1 \
 	  || { tail -20 $(BANK_WORK)/views_$*.log; exit 1; }
 	test -s $@
 
