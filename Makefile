@@ -27,7 +27,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory bank-final bank-views BANK_CORES=$(THREADS) || status=1; \
 	signoff run signoff/ha_bank.toml -j 4 --out $(BUILD)/signoff/ha_bank || status=1; \
-	$(MAKE) --no-print-directory top-final NUM_CORES=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory top-final top-views NUM_CORES=$(THREADS) || status=1; \
 	signoff run signoff/porlock_ha.toml -j 4 --out $(BUILD)/signoff/porlock_ha || status=1; \
 	$(MAKE) --no-print-directory -k sim-checks own-checks || status=1; \
 	exit $$status

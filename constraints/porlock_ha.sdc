@@ -41,7 +41,11 @@ if {[llength $typical_only]} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the hand-off timing views are written without the driver, which write_timing_model
+# would count into every arc
+if {![info exists ::views_without_driver]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -65,9 +69,10 @@ set_output_delay {*}$outside -min 0 $south_outputs
 
 # reset
 # rst_n is asynchronous and enters through sync_2ff in reset_ctl, so it gets no south-edge budget.
-# It is timed from the pin and bounded to one core period, which also holds the scan_mode path
-# that drives the internal reset directly.
+# It is timed from the pin and bounded to one period of the mode's clock. In shift mode that bound
+# holds the scan_mode path, on which rst_n drives the internal reset directly and the tester moves
+# it against the 10 ns shift clock.
 set_input_delay {*}$outside 0 [get_ports rst_n]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $cycle -ignore_clock_latency -from [get_ports rst_n]
 # asynchronous input: a hold check against clk has no meaning for it
 set_false_path -hold -from [get_ports rst_n]

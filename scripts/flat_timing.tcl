@@ -44,8 +44,33 @@ puts "parasitics: $unannotated drivers unannotated, $partial partially"
 if {$unannotated || $partial} {
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
-    set names [lsearch -all -inline -regexp [split [sta::redirect_string_end] "\n"] {^ }]
-    fail "[expr {$unannotated + $partial}] drivers lack parasitics, such as[join [lrange $names 0 4] ,]"
+    set lines [lsearch -all -inline -regexp [split [sta::redirect_string_end] "\n"] {^ }]
+    if {[llength $lines] != $unannotated + $partial} {
+        error "unread list of unannotated drivers: [llength $lines] lines for [expr {$unannotated + $partial}] drivers"
+    }
+
+    # The clock tree's dummy loads drive no net, and the header SRAM's unused read bits drive nets
+    # that reach no other pin, so neither has anything to annotate or time.
+    set floating 0
+    set missing {}
+    foreach line $lines {
+        set name [lindex [string trim $line] 0]
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            lappend missing $name
+            continue
+        }
+        set net [$pin net]
+        if {$net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] == 1} {
+            incr floating
+        } else {
+            lappend missing $name
+        }
+    }
+    puts "parasitics: $floating of them drive no load"
+    if {[llength $missing]} {
+        fail "[llength $missing] drivers lack parasitics, such as [join [lrange $missing 0 4] {, }]"
+    }
 }
 
 # constraints

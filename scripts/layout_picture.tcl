@@ -5,6 +5,11 @@ read_db $::env(PICTURE_ODB)
 if {![info exists ::env(PICTURE_NETS)]} {
     gui::set_display_controls "Nets/*" visible false
 }
+# the top's supply mesh covers its signal wires (PICTURE_SUPPLY=0)
+if {[info exists ::env(PICTURE_SUPPLY)] && !$::env(PICTURE_SUPPLY)} {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+}
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
 

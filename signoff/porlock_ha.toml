@@ -1,5 +1,7 @@
 include = "signoff/porlock_ha.limits.toml"
 design = "designs/porlock_ha.json"
+# four banks and the spine, about 150,000 cells flat: every tool gets three times its time
+patience = 3
 
 [files]
 synth = "build/porlock_ha/synth.v"

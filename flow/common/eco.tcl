@@ -47,9 +47,10 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -d
 
 remove_fillers
 global_route -start_incremental
-# rebuffering needs whole global routes, which a reloaded routed database lacks (RSZ-0074), so setup
-# is repaired by sizing and pin swaps
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -verbose
+# rebuffering and buffer removal need whole global routes, which a reloaded routed database
+# lacks (RSZ-0074), so setup is repaired by sizing and pin swaps
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -verbose
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
@@ -89,12 +90,14 @@ if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
 global_connect
 check_placement
 
+# extraction drops the router's patches, so the database is written ahead of it
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
 eco_extract after
 eco_report after
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
 if {$drc > 0} {
     puts "eco: written with $drc routing violations"
 }

@@ -102,17 +102,19 @@ $(BANK_RESULTS)/6_final.odb:
 
 # ECO stage on the routed bank: setup and hold repair against its extracted
 # parasitics, incremental routing of the touched nets, then the flow's own final
-# report and GDS stages in the variant "eco". Margins in ps: setup by 15 for the
-# sign-off's difference from the flow's extraction, hold by 10 for flat timing,
-# which reads hold inside a block 4 to 6 ps worse than the block alone.
+# report and GDS stages in the variant "eco". Margins in ps: setup by 60, because
+# routing again from the guides moved the worst path by 12 to 33 ps (margins of 15
+# and 30 left +2.9 and -3.0 ps) and sign-off reads 3 ps less than the flow; hold by
+# 10 for flat timing, which reads hold inside a block 4 to 6 ps worse than alone.
 BANK_ECO = $(BANK_WORK)/results/asap7/ha_bank/eco
 BANK_ECO_ORFS = $(BANK_ORFS) FLOW_VARIANT=eco
 .PHONY: bank-eco
 bank-eco: $(BANK_ECO)/6_final.odb
 
-$(BANK_ECO)/6_1_fill.odb: $(BANK_RESULTS)/6_final.odb $(ROOT)/flow/common/eco.tcl $(ROOT)/constraints/ha_bank.sdc
+$(BANK_ECO)/6_1_fill.odb: $(BANK_RESULTS)/6_final.odb $(ROOT)/flow/common/eco.tcl $(ROOT)/constraints/ha_bank.sdc \
+        $(ROOT)/flow/ha_bank/bank.mk
 	mkdir -p $(BANK_ECO) $(BANK_WORK)/logs/asap7/ha_bank/eco $(BANK_WORK)/reports/asap7/ha_bank/eco
-	$(BANK_ECO_ORFS) ECO_IN_ODB=$(BANK_RESULTS)/6_final.odb ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10 \
+	$(BANK_ECO_ORFS) ECO_IN_ODB=$(BANK_RESULTS)/6_final.odb ECO_SETUP_MARGIN=60 ECO_HOLD_MARGIN=10 \
 	    RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(BANK_RESULTS)/6_1_fill.sdc $(BANK_ECO)/6_1_fill.sdc
 	cp $(BANK_RESULTS)/6_1_fill.sdc $(BANK_ECO)/6_final.sdc

@@ -28,6 +28,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_BANK_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_BANK_FAST_LIB)
+# the typical set serves only the typical hand-off view
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TOP_BANK_TYP_LIB)
 ifneq ($(TOP_BANK_LEF),)
 export ADDITIONAL_LEFS = $(TOP_BANK_LEF)
 export ADDITIONAL_LIBS = $(TOP_BANK_SLOW_LIB)

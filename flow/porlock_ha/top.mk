@@ -11,6 +11,7 @@ BANK_VIEWS ?= $(BUILD)/ha_bank/views
 TOP_BANK_LEF ?= $(BANK_VIEWS)/ha_bank.lef
 TOP_BANK_SLOW_LIB ?= $(BANK_VIEWS)/ha_bank_slow.lib
 TOP_BANK_FAST_LIB ?= $(BANK_VIEWS)/ha_bank_fast.lib
+TOP_BANK_TYP_LIB ?= $(BANK_VIEWS)/ha_bank_typ.lib
 TOP_BANK_GDS ?= $(BANK_VIEWS)/6_final.gds
 TOP_BANK_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_SLOW_LIB) $(TOP_BANK_FAST_LIB)
 
@@ -21,13 +22,14 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
     WORK_HOME=$(TOP_WORK) ROOT=$(ROOT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_ORFS_PLACED = $(TOP_ORFS) TOP_BANK_LEF=$(TOP_BANK_LEF) \
-    TOP_BANK_SLOW_LIB=$(TOP_BANK_SLOW_LIB) TOP_BANK_FAST_LIB=$(TOP_BANK_FAST_LIB) TOP_BANK_GDS=$(TOP_BANK_GDS)
+    TOP_BANK_SLOW_LIB=$(TOP_BANK_SLOW_LIB) TOP_BANK_FAST_LIB=$(TOP_BANK_FAST_LIB) TOP_BANK_TYP_LIB=$(TOP_BANK_TYP_LIB) \
+    TOP_BANK_GDS=$(TOP_BANK_GDS)
 
 TOP_SOURCES := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' $(ROOT)/designs/porlock_ha.json)
 TOP_FLOW_FILES := $(TOP_CONFIG) $(ROOT)/constraints/porlock_ha.sdc $(ROOT)/flow/porlock_ha/synth_blackbox.tcl
 TOP_SETTING = $(shell sed -n 's/^export $(1) = //p' $(TOP_CONFIG))
 
-.PHONY: top-synth top-floorplan top-place top-report top-ring-pins top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-place top-report top-ring-pins top-cts top-route top-final top-views
 
 top-synth: $(TOP_WORK)/synth.v
 top-floorplan: $(TOP_WORK)/floorplan.odb
@@ -86,3 +88,19 @@ $(TOP_WORK)/final.odb: $(TOP_WORK)/route.odb $(TOP_BANK_GDS) $(ROOT)/flow/porloc
 	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_WORK)/final.spef
 	cp $(TOP_RESULTS)/6_final.odb $@
+
+# hand-off views of the slice: LEF abstract, one Liberty per corner (each in a session of its own),
+# netlist, SPEF, GDS, SDC
+TOP_VIEWS_DIR = $(TOP_WORK)/views
+top-views: $(TOP_VIEWS_DIR)/porlock_ha_slow.lib $(TOP_VIEWS_DIR)/porlock_ha_typ.lib $(TOP_VIEWS_DIR)/porlock_ha_fast.lib
+	cp $(TOP_WORK)/final.v $(TOP_WORK)/final.spef $(TOP_WORK)/final.gds $(TOP_VIEWS_DIR)/
+	cp $(ROOT)/constraints/porlock_ha.sdc $(TOP_VIEWS_DIR)/
+
+$(TOP_VIEWS_DIR)/porlock_ha_%.lib: $(TOP_WORK)/final.odb $(ROOT)/flow/common/views.tcl
+	mkdir -p $(TOP_VIEWS_DIR)
+	$(TOP_ORFS_PLACED) CORNERS=$* VIEWS_CORNER=$* VIEWS_DIR=$(TOP_VIEWS_DIR) \
+	    RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$* run > $(TOP_WORK)/views_$*.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/views_$*.log; exit 1; }
+	test -s $@
+
+$(TOP_VIEWS_DIR)/porlock_ha.lef: $(TOP_VIEWS_DIR)/porlock_ha_slow.lib
