@@ -300,6 +300,7 @@ module porlock_ha (
     logic [7:0]  order_tag;
     logic        order_dir;
     logic        all_free;
+    logic [3:0]  nearly_full;
     logic [3:0]  credit_valid;
     logic [3:0][4:0] credit_entry;
 
@@ -537,7 +538,8 @@ module porlock_ha (
         .order_tag   (order_tag),
         .order_dir   (order_dir),
         .entry_limit (entry_limit),
-        .all_free    (all_free)
+        .all_free    (all_free),
+        .nearly_full (nearly_full)
     );
 
     // snoop injection
@@ -677,6 +679,7 @@ module porlock_ha (
         .ccw_second_free(ccw_second_free),
         .xdout_valid    (xdout_valid),
         .xdout_dir      (xdout_dir),
+        .nearly_full    (nearly_full),
         .cw_grant       (cw_grant),
         .ccw_grant      (ccw_grant),
         .xdout_ready    (xdout_ready),

@@ -31,7 +31,8 @@ module seq_order #(
     output logic [7:0]              order_tag,
     output logic                    order_dir,
     output logic [5:0]              entry_limit,
-    output logic                    all_free
+    output logic                    all_free,
+    output logic [3:0]              nearly_full
 );
 
     function automatic logic [1:0] bank_hash(input logic [39:0] line, input logic fold);
@@ -197,5 +198,22 @@ module seq_order #(
     end
 
     assign all_free = &free;
+
+    // banks with few usable entries left, whose beats the data-slot arbitration serves first
+    localparam int FEW_FREE = 8;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            nearly_full <= '0;
+        end else begin
+            for (int b = 0; b < 4; b++) begin
+                logic [5:0] usable;
+                usable = '0;
+                for (int e = 0; e < ENTRIES; e++)
+                    usable = usable + 6'(free[b][e] && limit_mask[e]);
+                nearly_full[b] <= usable <= 6'(FEW_FREE);
+            end
+        end
+    end
 
 endmodule

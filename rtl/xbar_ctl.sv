@@ -44,6 +44,7 @@ module xbar_ctl (
     input  logic              ccw_second_free,
     input  logic [3:0]        xdout_valid,
     input  logic [3:0]        xdout_dir,
+    input  logic [3:0]        nearly_full,
     output logic [3:0]        cw_grant,
     output logic [3:0]        ccw_grant,
     output logic [3:0]        xdout_ready,
@@ -80,18 +81,34 @@ module xbar_ctl (
     assign credit_valid = xcred_valid;
     assign credit_entry = xcred_entry;
 
-    // data-slot insertion, round robin from the bank whose turn it is
-    function automatic logic [3:0] round_robin(input logic [3:0] wanted, input logic [3:0] turn);
+    // data-slot insertion in three classes, nearly full banks, the lane's first tap and the rest, each in turn.
+    // the second tap also refills the slots whose beat it takes, so a slot free at both taps goes to the first.
+    function automatic logic [3:0] arbitrate(input logic [3:0] wanted, input logic [3:0] nearly_full,
+                                             input logic [3:0] first_tap, input logic [3:0] turn);
         logic [3:0] grant;
-        logic [1:0] next;
-        logic [1:0] opposite;
-        logic [1:0] previous;
+        logic [1:0] other;
+        logic [1:0] step;
+        logic       rotation_first;
+        logic       ahead;
+
         // yosys read the wrapped index as a cast of the int sum and lost two grants, so the sums stay two bits wide
         for (int b = 0; b < 4; b++) begin
-            next = b[1:0] + 2'd1;
-            opposite = b[1:0] + 2'd2;
-            previous = b[1:0] + 2'd3;
-            grant[b] = wanted[b] && !((wanted[previous] && !turn[b]) || (wanted[opposite] && (turn[next] || turn[opposite])) || (wanted[next] && turn[next]));
+            grant[b] = wanted[b];
+            for (int distance = 1; distance < 4; distance++) begin
+                other = b[1:0] + 2'(distance);
+                rotation_first = 1'b0;
+                for (int k = 1; k <= distance; k++) begin
+                    step = b[1:0] + 2'(k);
+                    rotation_first = rotation_first || turn[step];
+                end
+                if (nearly_full[other] != nearly_full[b])
+                    ahead = nearly_full[other];
+                else if (first_tap[other] != first_tap[b])
+                    ahead = first_tap[other];
+                else
+                    ahead = rotation_first;
+                grant[b] = grant[b] && !(wanted[other] && ahead);
+            end
         end
         return grant;
     endfunction
@@ -101,26 +118,17 @@ module xbar_ctl (
     localparam logic [3:0] CW_FIRST_TAP = 4'b0101;
     localparam logic [3:0] CCW_FIRST_TAP = 4'b1010;
 
-    logic [3:0] cw_offer;
-    logic [3:0] ccw_offer;
+    logic [3:0] cw_open;
+    logic [3:0] ccw_open;
     logic [3:0] cw_turn;
     logic [3:0] ccw_turn;
 
-    assign cw_offer = xdout_valid & ~xdout_dir;
-    assign ccw_offer = xdout_valid & xdout_dir;
+    // banks that may fill the slot, from the lanes' registered free bits
+    assign cw_open = {4{cw_first_free}} | ({4{cw_second_free}} & ~CW_FIRST_TAP);
+    assign ccw_open = {4{ccw_first_free}} | ({4{ccw_second_free}} & ~CCW_FIRST_TAP);
 
-    always_comb begin
-        cw_grant = '0;
-        if (cw_first_free)
-            cw_grant = round_robin(cw_offer, cw_turn);
-        else if (cw_second_free)
-            cw_grant = round_robin(cw_offer & ~CW_FIRST_TAP, cw_turn);
-        ccw_grant = '0;
-        if (ccw_first_free)
-            ccw_grant = round_robin(ccw_offer, ccw_turn);
-        else if (ccw_second_free)
-            ccw_grant = round_robin(ccw_offer & ~CCW_FIRST_TAP, ccw_turn);
-    end
+    assign cw_grant = arbitrate(xdout_valid & ~xdout_dir & cw_open, nearly_full, CW_FIRST_TAP, cw_turn);
+    assign ccw_grant = arbitrate(xdout_valid & xdout_dir & ccw_open, nearly_full, CCW_FIRST_TAP, ccw_turn);
 
     always_ff @(posedge clk) begin
         if (rst) begin
