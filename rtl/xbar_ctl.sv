@@ -83,17 +83,17 @@ module xbar_ctl (
 
     // data-slot insertion in three classes, nearly full banks, the lane's first tap and the rest, each in turn.
     // the second tap also refills the slots whose beat it takes, so a slot free at both taps goes to the first.
-    function automatic logic [3:0] arbitrate(input logic [3:0] wanted, input logic [3:0] nearly_full,
-                                             input logic [3:0] first_tap, input logic [3:0] turn);
-        logic [3:0] grant;
-        logic [1:0] other;
-        logic [1:0] step;
-        logic       rotation_first;
-        logic       ahead;
+    // ahead[o][b] says that bank o goes before bank b.
+    function automatic logic [3:0][3:0] precedence(input logic [3:0] nearly_full, input logic [3:0] first_tap,
+                                                   input logic [3:0] turn);
+        logic [3:0][3:0] ahead;
+        logic [1:0]      other;
+        logic [1:0]      step;
+        logic            rotation_first;
 
         // yosys read the wrapped index as a cast of the int sum and lost two grants, so the sums stay two bits wide
+        ahead = '0;
         for (int b = 0; b < 4; b++) begin
-            grant[b] = wanted[b];
             for (int distance = 1; distance < 4; distance++) begin
                 other = b[1:0] + 2'(distance);
                 rotation_first = 1'b0;
@@ -102,14 +102,21 @@ module xbar_ctl (
                     rotation_first = rotation_first || turn[step];
                 end
                 if (nearly_full[other] != nearly_full[b])
-                    ahead = nearly_full[other];
+                    ahead[other][b] = nearly_full[other];
                 else if (first_tap[other] != first_tap[b])
-                    ahead = first_tap[other];
+                    ahead[other][b] = first_tap[other];
                 else
-                    ahead = rotation_first;
-                grant[b] = grant[b] && !(wanted[other] && ahead);
+                    ahead[other][b] = rotation_first;
             end
         end
+        return ahead;
+    endfunction
+
+    function automatic logic [3:0] arbitrate(input logic [3:0] wanted, input logic [3:0][3:0] ahead);
+        logic [3:0] grant;
+
+        for (int b = 0; b < 4; b++)
+            grant[b] = wanted[b] && !(|(wanted & {ahead[3][b], ahead[2][b], ahead[1][b], ahead[0][b]}));
         return grant;
     endfunction
 
@@ -118,27 +125,37 @@ module xbar_ctl (
     localparam logic [3:0] CW_FIRST_TAP = 4'b0101;
     localparam logic [3:0] CCW_FIRST_TAP = 4'b1010;
 
-    logic [3:0] cw_open;
-    logic [3:0] ccw_open;
-    logic [3:0] cw_turn;
-    logic [3:0] ccw_turn;
+    logic [3:0]      cw_open;
+    logic [3:0]      ccw_open;
+    logic [3:0]      cw_turn;
+    logic [3:0]      ccw_turn;
+    logic [3:0]      cw_turn_next;
+    logic [3:0]      ccw_turn_next;
+    logic [3:0][3:0] cw_ahead;
+    logic [3:0][3:0] ccw_ahead;
 
     // banks that may fill the slot, from the lanes' registered free bits
     assign cw_open = {4{cw_first_free}} | ({4{cw_second_free}} & ~CW_FIRST_TAP);
     assign ccw_open = {4{ccw_first_free}} | ({4{ccw_second_free}} & ~CCW_FIRST_TAP);
 
-    assign cw_grant = arbitrate(xdout_valid & ~xdout_dir & cw_open, nearly_full, CW_FIRST_TAP, cw_turn);
-    assign ccw_grant = arbitrate(xdout_valid & xdout_dir & ccw_open, nearly_full, CCW_FIRST_TAP, ccw_turn);
+    assign cw_grant = arbitrate(xdout_valid & ~xdout_dir & cw_open, cw_ahead);
+    assign ccw_grant = arbitrate(xdout_valid & xdout_dir & ccw_open, ccw_ahead);
+
+    // the order for the next cycle is registered, so that the grants see flops only
+    assign cw_turn_next = |cw_grant ? {cw_grant[2:0], cw_grant[3]} : cw_turn;
+    assign ccw_turn_next = |ccw_grant ? {ccw_grant[2:0], ccw_grant[3]} : ccw_turn;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             cw_turn <= 4'b0001;
             ccw_turn <= 4'b0001;
+            cw_ahead <= precedence('0, CW_FIRST_TAP, 4'b0001);
+            ccw_ahead <= precedence('0, CCW_FIRST_TAP, 4'b0001);
         end else begin
-            if (|cw_grant)
-                cw_turn <= {cw_grant[2:0], cw_grant[3]};
-            if (|ccw_grant)
-                ccw_turn <= {ccw_grant[2:0], ccw_grant[3]};
+            cw_turn <= cw_turn_next;
+            ccw_turn <= ccw_turn_next;
+            cw_ahead <= precedence(nearly_full, CW_FIRST_TAP, cw_turn_next);
+            ccw_ahead <= precedence(nearly_full, CCW_FIRST_TAP, ccw_turn_next);
         end
     end
 
