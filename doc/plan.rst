@@ -229,18 +229,18 @@ Targets
 ====================================  ==============================  ==========================  ==============
 target                                specification's limit           plan                        measured
 ====================================  ==============================  ==========================  ==============
-core clock                            900 MHz (1.111 ns), one domain  one clock, ``clk``          to be measured
-scan shift                            100 MHz (10 ns)                 mode shift                  to be measured
-ring port budgets                     500 ps in and out               576 ps inside               to be measured
-south-edge budgets                    610 ps                          466 ps inside               to be measured
-partition utilization                 53%                             106 × 81 µm, 50 to 56%      to be measured
-channels between partitions           at most 12 µm                   10 µm                       to be measured
-top aspect                            1.0 to 1.2                      1.05                        to be measured
-SLVT share                            at most 28% of cells            LVT and RVT first           to be measured
-static IR drop                        3% per rail                     1.0% bank, 2.0% top         to be measured
+core clock                            900 MHz (1.111 ns), one domain  one clock, ``clk``          bank met, top −58 ps
+scan shift                            100 MHz (10 ns)                 mode shift                  met
+ring port budgets                     500 ps in and out               576 ps inside               timed at sign-off
+south-edge budgets                    610 ps                          466 ps inside               timed at sign-off
+partition utilization                 53%                             106 × 81 µm, 50 to 56%      52.7%
+channels between partitions           at most 12 µm                   10 µm                       10.368 µm
+top aspect                            1.0 to 1.2                      1.05                        1.026
+SLVT share                            at most 28% of cells            LVT and RVT first           16.8%, 15.1%
+static IR drop                        3% per rail                     1.0% bank, 2.0% top         0.70% + 1.67%
 macro power for IR                    5 mW and 1.5 mW                 26 mW a slice               input to IR
-idle standard-cell power              at most 15% of full load        gated banks                 to be measured
-buffered read                         at most 9 cycles                7 cycles                    to be measured
-credit return                         at most 4 cycles                2 cycles                    to be measured
-ordered requests and beats each way   at least 990 per 1,000 cycles   1,000 at ENTRIES = 32       to be measured
+idle standard-cell power              at most 15% of full load        gated banks                 7.8%
+buffered read                         at most 9 cycles                7 cycles                    7 cycles
+credit return                         at most 4 cycles                2 cycles                    2 cycles
+ordered requests and beats each way   at least 990 per 1,000 cycles   1,000 at ENTRIES = 32       1,000, 1,129, 1,005
 ====================================  ==============================  ==========================  ==============

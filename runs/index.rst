@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something, with the record that describes it. Timing is func setup at SS with 5% derates and 35 ps uncertainty. Rows up to bank run 8 and the first three top rows use ideal clocks and placement parasitics, so they have no hold figure, and their overflow comes from trial global routes. Rows from bank run 9 on come from the flow's own global route and, for the banks, from a whole sign-off run with extracted parasitics; hold is the worst of SS and FF. The top rows marked (flow) give the flow's own timing, in which scan_en is free. Cells are synthesized counts. Top rows before the first tree rest on a scratch bank abstract of the planned size and are estimates across the bank edge.
+Each row is a run that decided something, with the record that describes it. Timing is func setup at SS with 5% derates and 35 ps uncertainty. Rows up to bank run 8 and the first three top rows use ideal clocks and placement parasitics, so they have no hold figure, and their overflow comes from trial global routes. Rows from bank run 9 on come from the flow's own global route and, for the banks and the routed top, from a whole sign-off run with extracted parasitics; hold is the worst of SS and FF. The top rows marked (flow) give the flow's own timing, in which scan_en is free. Cells are synthesized counts. Top rows before the first tree rest on a scratch bank abstract of the planned size and are estimates across the bank edge.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +146,23 @@ Each row is a run that decided something, with the record that describes it. Tim
      - 1,908 after the third pass
      - 27,791
      - *porlock_ha spine congestion*
+   * - bank
+     - 11, ECO on the second route (margin 60 ps)
+     - GDS, whole sign-off, ``SIGNOFF PASS``
+     - +22.6
+     - 0
+     - +8.2
+     - 0
+     - 0 (router)
+     - 27,344
+     - *ha_bank ECO on the routed database*
+   * - top
+     - first route, 62.1 µm spine (spine RTL of ``fab62f4``)
+     - GDS, whole sign-off
+     - −58.0
+     - −6,303
+     - −8.1
+     - 0
+     - 0 (router)
+     - 27,787
+     - *porlock_ha first route and sign-off run*

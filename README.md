@@ -2,47 +2,55 @@
 
 Porlock-HA is the home agent of one stop of a 24-slice ring server processor. It takes the requests for its own address range off two counter-rotating rings, orders one per cycle, snoops every other stop, tracks each request in one of four tracker banks and returns the line. It is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts and the project's own Tcl hooks, as a top level `porlock_ha` (the spine) holding four copies of the hardened partition `ha_bank`.
 
-![Routed tracker bank](doc/images/bank_route.png)
+![Routed top level](doc/images/top_route.png)
 
-The picture shows the routed `ha_bank` (122.58 x 93.42 um): the line SRAM on the west edge above its 10.8 um pin channel, the header SRAM on the east edge, and the crossbar pins along the south edge. The top level has not been routed yet, so this is the latest routed layout.
+The picture shows the routed `porlock_ha` (255.528 x 248.94 um) without its supply mesh: the four banks as hardened blocks in the corners, the 62.1 um spine across the middle with the two ring lanes on its horizontal layers, and the south channel that carries the clock trunk and the south-edge signals. The routed bank itself is shown in `doc/images/bank_route.png`.
 
-**Status: not signed off.** The bank has been taken to GDS and through a whole `signoff run`, which passes every check but setup on five endpoints (-8.5 ps) and the record row. The top has been placed, its clock tree built and globally routed without overflow on the bank's routed views, but its detailed routing was not finished, so there is no top GDS and no whole sign-off run at the top. RTL freeze has not been declared, because the top's routing and timing may still call for RTL changes.
+**Status: not signed off.** Both levels are routed to GDS and have been through a whole `signoff run`. The bank is signed off: after its ECO stage a whole run gave `SIGNOFF PASS ha_bank` (*ha_bank ECO on the routed database*). The top routes clean but misses setup by 58 ps on 392 endpoints, hold by 8.1 ps on one static input, and the slew limit on two pins (*porlock_ha first route and sign-off run*). RTL freeze is declared below.
 
-Figures come from these commits: bench, coverage and mutants from the CI run on `806166f`; the bank's layout figures from its second route (RTL of `8302f48`, sign-off at `51d2dc7`); top figures from the runs recorded in `runs/`.
+## RTL freeze
+
+The RTL is frozen at commit `d6f7328`. Changes to `rtl/` after it need a reason from a report, a review row or a failing test, and the commit that makes one says which. The bank's RTL at the freeze is the one that was routed. The spine's RTL at the freeze adds the data-slot precedence, whose reason was the workload run (987 ordered and 985 beats out per 1,000 cycles against 990); the routed top and its sign-off figures are of the spine before it, at commit `fab62f4`, so the top must be built again from the frozen RTL.
+
+Measured outline at the freeze: the top is 255.528 x 248.94 um (63,611 um2, aspect 1.026), and each bank is 122.580 x 93.420 um (11,451 um2).
 
 ## Targets and results
 
+Bench, coverage and mutants come from CI on `7025b18` (frozen RTL). The bank's layout figures come from its ECO stage and the whole sign-off run (`SIGNOFF PASS`) on the configuration of this commit; the top's from its first route and the whole sign-off run at `fab62f4`; own checks from the same databases.
+
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, bank | 900 MHz (1.111 ns), SS and FF, extracted | setup -8.5 ps (5 of 7,949 endpoints), hold +3.4 ps | ha_bank second route, sign-off |
-| clock, top | 900 MHz | at global route, flow timing +0.7 ps setup and +10.0 ps hold (7,121 hold buffers); not routed | porlock_ha spine congestion |
-| ordered requests | at least 990 per 1,000 cycles | 987 | bench `+test=workload`, CI on `806166f` |
-| beats in / out | at least 990 per 1,000 cycles each | 1,112 / 985 | bench `+test=workload` |
+| clock, bank | 900 MHz (1.111 ns), SS and FF, extracted | setup +22.6 ps, hold +8.2 ps | ha_bank ECO, sign-off |
+| clock, top | 900 MHz | setup -58.0 ps (392 of 12,892 endpoints, bank output `xdout_valid` to the crossbar's beat registers), hold -8.1 ps (`stop_id[3]` to `u_cfg/stop[3]`) | porlock_ha first route, sign-off |
+| flat timing, both levels | SS and FF, func and shift | func SS setup -41 ps, hold -17 ps; func FF hold under 0 by less than 0.5 ps; shift SS hold -4 ps; shift FF pass; across a bank edge hold +25 ps or more | `make flat-timing` |
+| ordered requests | at least 990 per 1,000 cycles | 1,000 | bench `+test=workload`, CI on `7025b18` |
+| beats in / out | at least 990 per 1,000 cycles each | 1,129 / 1,005 | bench `+test=workload` |
 | buffered read latency | at most 9 cycles | 7 | bench `+test=latency` |
 | credit return | at most 4 cycles | 2 | bench `+test=latency` |
-| bank cells | 24,000 estimate | 27,344 synthesized, 30,716 placed | ha_bank second route |
-| spine cells | 16,000 estimate | 27,791 synthesized | porlock_ha spine congestion |
-| bank utilization | 53% | 52.6% routed | `scripts/check_layout.tcl` on the routed bank |
-| bank outline | plan 106 x 81 um | 122.580 x 93.420 um (11,451 um2) | *Porlock-HA design plan*, Floorplan |
-| top outline | | 255.528 x 248.94 um (63,611 um2), from the routed bank and a 62.1 um spine | top flow at global route |
-| top aspect | 1.0 to 1.2 | 1.026 | as above |
-| channels | at most 12 um | 10.37 um | porlock_ha first tree (first bank); same channel setting now |
-| SLVT share | at most 28% of cells | 16.5% (bank, routed); 19.3% (top after its first tree) | check_layout |
-| static IR drop | 1.0% bank, 2.0% top, 3% together | bank 0.70%; top not measured | bank sign-off |
-| idle power | at most 15% of full load | not measured on the top | |
-| scan | ten chains, flushed | bank: 2 chains of 1,914 and 1,915 flops flush; top not measured | `make sim-scan-bank` |
+| bank cells | 24,000 estimate | 27,344 synthesized, 30,790 placed | ha_bank ECO, sign-off |
+| spine cells | 16,000 estimate | 27,787 synthesized; 39,902 placed at the top level with the tree, repair and hold buffers (spine RTL of `fab62f4`) | porlock_ha first route |
+| bank utilization | 53% | 52.7% | `make check-layout` |
+| top aspect | 1.0 to 1.2 | 1.026 | `make check-layout` |
+| channels | at most 12 um | 10.368 um | `make check-layout` |
+| SLVT share | at most 28% of cells | bank 16.8%, top 15.1% | `make check-layout` |
+| static IR drop | 1.0% bank, 2.0% top, 3% together | bank 0.70%, top 1.67% (VDD); together 2.37% VDD, 1.93% VSS | sign-off, `make check-ir-split` |
+| idle power | at most 15% of full load | 5.5 mW idle against 70.7 mW under the workload (7.8%), standard cells of the spine and four banks | `make power-idle check-idle-power` |
+| scan | ten chains, flushed | 10 chains (1,914 and 1,915 flops in each bank, 2,779 and 2,780 in the spine) flush; all 20,875 scan flops on a chain | `make sim-scan` |
 | four-state reset | no control output unknown | pass on the RTL | `make sim-reset` |
-| coverage | 90% of lines and branches | top 99.8% / 99.5%, bank 99.6% / 99.5% | CI on `806166f`, bank sign-off |
-| mutants | 85% of 30, 70% of 20 control | top 28 of 30, 20 of 20; bank 30 of 30, 19 of 20 | CI on `806166f`, bank sign-off |
+| coverage | 90% of lines and branches | top 99.8% / 99.5%, bank 99.6% / 99.5% | CI on `7025b18`, bank sign-off |
+| mutants | 85% of 30, 70% of 20 control | top 29 of 30, 20 of 20; bank 30 of 30, 19 of 20 | CI on `7025b18`, bank sign-off |
 
 Figures that pass through the SRAMs rest on their typical-only views and are estimates, and so are the power and IR figures, which take the SRAMs' power from the specification.
 
 ## What is open
 
-* The top is not routed. With a 50.22 um spine its centre overflowed in global routing on the horizontal layers (M2, M4, M6). With the spine at 62.1 um global routing has no overflow, and detailed routing went from 16,758 violations after its first pass to 2,637 and 1,908 after its second and third; that run was still routing at this commit (*porlock_ha spine congestion*).
-* No whole sign-off run at the top, and so none of the checks that need the routed top: flat timing, the IR split, idle power, the top's scan flush and layout check (`signoff/pending` lists them).
-* The bank misses setup by 8.5 ps on five endpoints from the static input `cfg_mem_dir`; no ECO stage has been run yet. runs/signoff.csv has no row yet.
-* Workload throughput is 987 ordered and 985 beats out per 1,000 cycles against 990. A bank still holds a beat that its lane does not take in about half the cycles; one beat output per lane would need a port change. One mutant that narrows the bank's output-buffer room raised the figures to 992 and 998 on one seed, which is worth a look.
+* Top setup misses by 58 ps on 392 endpoints. The worst path runs from a bank's `xdout_valid` (507 ps after the bank's clock pin) through the crossbar's grant and the clockwise lane's insertion select (fanouts of 49 and 52) to the crossbar's beat data registers. The flow's own timing had read it as met at global route; detailed routing added wire on the select nets in the crowded spine centre. It needs a rebuilt top, with this path's placement or its RTL looked at, rather than an ECO.
+* Top hold misses by 8.1 ps at SS on one endpoint from the static input `stop_id[3]`, and two repair buffers (`place9190`, `place9200`) exceed the slew limit (345 and 324 ps against 320 ps). Both are ECO-sized, but the top has no ECO stage yet.
+* The spine's clock tree spreads its registers' arrivals from about 280 to 390 ps at FF, and its hold repair added about 8,200 buffers, mostly on scan paths into the snoop queues, response tables and crossbar and on the ring input registers. The tree needs balancing before the top is built again.
+* The routed top is of the spine before the data-slot precedence; it must be built again from the frozen RTL.
+* The ECO stage routes the whole bank again from its guides, because an incremental route failed; each run moves the worst path by tens of picoseconds. The top has no ECO stage yet.
+* The bench's reference model judges a tracker allocation with the line state of the snoop-out cycle instead of the ordering cycle. This gave a false failure in the run of one mutant (29), which therefore counts as caught for a wrong reason.
+* One mutant survives at the top: the bank clock gate's enable with `bank_idle` stuck at 0, which changes only when a bank's clock runs.
 * Review rows DR-23 to DR-26 are open: response codes erased by a home in reset, a cancelled write-back that never retires when another stop answers OWNER, and wording gaps in the specification (*Porlock-HA design review*).
 * The response-slot claims are checked by the bench with one home and random foreign claims, not with several homes together, and the protocol models do not include them.
 
@@ -77,8 +85,10 @@ Build targets, each rebuilding what it needs from committed files:
 | target | result |
 |---|---|
 | `make bank-final` | the bank to GDS (`build/ha_bank/results/asap7/ha_bank/base/6_final.*`) |
-| `make bank-views` | the bank's hand-off views in `build/ha_bank/views/`: LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF, GDS, SDC |
+| `make bank-eco` | the ECO stage on the routed bank, its final report and GDS (`.../ha_bank/eco/6_final.*`) |
+| `make bank-views` | the bank's hand-off views from the ECO's result in `build/ha_bank/views/`: LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF, GDS, SDC |
 | `make top-place top-cts top-route top-final` | the top's stages, ending in `build/porlock_ha/final.{odb,gds,v,spef}` |
+| `make top-views` | the slice's hand-off views in `build/porlock_ha/views/`: LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF, GDS, SDC |
 | `make sim-checks` | scan flush of every chain and the four-state reset simulation |
 | `make own-checks` | layout, IR split, idle power and flat timing checks on the final databases |
 | `make own-checks-bad`, `make bank-check-floorplan-bad` | each check run on a bad input, which it must refuse |
