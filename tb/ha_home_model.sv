@@ -126,7 +126,6 @@ package ha_home_model_pkg;
 
     home_txn slot_txn[4][32];
     home_txn last_of_line[logic [39:0]];
-    int line_open[logic [39:0]];
     home_txn open_txns[$];
     txn_fifo snoop_fifo[2];
     home_txn train_due[2][int];
@@ -173,7 +172,6 @@ package ha_home_model_pkg;
       foreach (slot_txn[b, e])
         slot_txn[b][e] = null;
       last_of_line.delete();
-      line_open.delete();
       open_txns.delete();
       snoop_fifo[0] = new();
       snoop_fifo[1] = new();
@@ -238,10 +236,6 @@ package ha_home_model_pkg;
       end
       txn.prev = last_of_line.exists(req.line) ? last_of_line[req.line] : null;
       last_of_line[req.line] = txn;
-      if (line_open.exists(req.line))
-        line_open[req.line]++;
-      else
-        line_open[req.line] = 1;
       for (int lane = 0; lane < 2; lane++) begin
         txn_fifo fifo;
         fifo = snoop_fifo[lane];
@@ -473,12 +467,24 @@ package ha_home_model_pkg;
       train_due[in_lane][due] = txn;
     endfunction
 
+    // judged on the state of the ordering cycle n, whose free vector shows the retires up to n - 2,
+    // and not of the later cycle in which the snoop shows the entry. an entry also waits for the
+    // younger requests of its line that reached the bank in time (ordered before n - 4), and 48
+    // cycles cover the retire queue and the credit return.
     function bit certainly_free(home_txn txn, int cycle);
+      home_txn younger;
       if (txn == null)
         return 1;
       if (!txn.complete || cycle <= txn.lb + 48 || cycle <= txn.complete_cycle + 48)
         return 0;
-      return line_open[txn.line] == 0;
+      younger = last_of_line.exists(txn.line) ? last_of_line[txn.line] : null;
+      while (younger != null && younger != txn) begin
+        if (younger.ordered < cycle - 4)
+          if (!younger.complete || cycle <= younger.complete_cycle + 48)
+            return 0;
+        younger = younger.prev;
+      end
+      return 1;
     endfunction
 
     // An entry of a request shows only with its snoops, so each request ordered for the bank whose
@@ -961,7 +967,6 @@ package ha_home_model_pkg;
       txn.complete = 1;
       txn.complete_cycle = cycle;
       max_lb = max_int(max_lb, bound);
-      line_open[txn.line]--;
       if (keep_log)
         finished_log.push_back(txn);
       if (txn.succ != null)
