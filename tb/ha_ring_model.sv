@@ -134,6 +134,10 @@ package ha_ring_pkg;
     int block_from[2] = '{0, 0};
     int block_until[2] = '{0, 0};
 
+    // a passing beat of another stop in every fifth data slot that reaches the home empty
+    int pass_from[2] = '{0, 0};
+    int pass_until[2] = '{0, 0};
+
     // sustained workload
     bit workload_on;
     int workload_count;
@@ -830,6 +834,14 @@ package ha_ring_pkg;
           ring[lane][id].req.src = 5'(wrap(home - 6));
           ring[lane][id].req.dest = 5'(stop_at(lane, 1, home));
           ring[lane][id].req.line = {8'($urandom), 32'($urandom)};
+        end
+        if (cycle >= pass_from[lane] && cycle < pass_until[lane] && cycle % 5 == 0 && !ring[lane][id].dhdr.valid) begin
+          ring[lane][id].dhdr = '0;
+          ring[lane][id].dhdr.valid = 1;
+          ring[lane][id].dhdr.kind = 3'(OWNER_DATA);
+          ring[lane][id].dhdr.src = 5'(stop_at(lane, 18, home));
+          ring[lane][id].dhdr.dest = 5'(stop_at(lane, 1, home));
+          ring[lane][id].data = random_beat();
         end
         inputs[lane] = ring[lane][id];
         inputs[lane].req.rsv = rsv_of(lane, id);

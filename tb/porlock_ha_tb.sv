@@ -106,6 +106,15 @@ module porlock_ha_tb;
   int rsv_snoops [2] = '{0, 0};
   int rsv_cfg_rsps = 0;
 
+  // one bank's beats into one lane, from its first beat out to its last
+  int burst_bank = -1;
+  int burst_lane = CW;
+  int burst_left = 0;
+  bit burst_started = 0;
+  int burst_gaps = 0;
+  int burst_passing = 0;
+  int burst_beats_in = 0;
+
   // claims that left the home, by lane and cycle
   logic [5:0] claim_out_hist [2][128];
   int claims_taken [2] = '{0, 0};
@@ -256,6 +265,8 @@ module porlock_ha_tb;
       if (beat_taken[lane]) begin
         took_at[order % 4] = 1;
         model.beat_in(slot_in[lane].dhdr, slot_in[lane].data, t);
+        if (burst_started && burst_left > 0 && bank[lane] == burst_bank)
+          burst_beats_in++;
         if (in_window(order))
           window_beats_in++;
       end
@@ -300,6 +311,18 @@ module porlock_ha_tb;
       slot_second_only[lane] = beat_taken[lane] && at_second_tap(lane, bank[lane]);
       if (in_window(c) && !slot_out[lane].dhdr.valid)
         window_idle_slots[lane]++;
+      if (burst_bank >= 0 && lane == burst_lane && burst_left > 0) begin
+        if (slot_out[lane].dhdr.valid && int'(slot_out[lane].dhdr.src) == home &&
+            int'(slot_out[lane].dhdr.tag[6:5]) == burst_bank) begin
+          burst_started = 1;
+          burst_left--;
+        end else if (burst_started) begin
+          if (slot_usable[lane] && !(slot_second_only[lane] && !at_second_tap(lane, burst_bank)))
+            burst_gaps++;
+          else
+            burst_passing++;
+        end
+      end
       if ((!slot_in[lane].req.valid || taken[lane]) && slot_out[lane].req.valid) begin
         if (int'(slot_out[lane].req.src) != home ||
             !(slot_out[lane].req.kind >= CFG_RSP && slot_out[lane].req.kind <= SNP_WR_BACK)) begin
@@ -2294,6 +2317,61 @@ module porlock_ha_tb;
     claim_limit_set = cycle;
   endtask
 
+  // Six write-backs ordered in quick succession become ready in turn, so their MEM_WRITE beats
+  // queue up in the bank for one lane while a passing beat takes every fifth slot there. With no
+  // beat arriving for the bank, the beats read behind a refused one must fill every free slot
+  // until the last has left. Six is as many as an idle home's snoop queues take in a row, and
+  // refusals five slots apart let the output buffer drain, which is where a late refill shows.
+  task automatic refused_burst(int bank, int lane);
+    stim_txn writers [$];
+    int arrival [6];
+    logic [39:0] line;
+    int first;
+    int start;
+    cfg_write(REG_MEM_STOP, 32'(rel((lane == CW) ? 6 : -6)));
+    drain();
+
+    // one writer, so that its beats reach the bank in one lane and never meet
+    first = arrival_for(rel(-1), cycle + 8);
+    for (int i = 0; i < 6; i++) begin
+      arrival[i] = arrival_for(rel(-1), (i == 0) ? first : arrival[i - 1] + 1);
+      line = line_in_bank(bank);
+      ring.set_owner(line, rel(-1));
+      writers.push_back(ring.request(rel(-1), WR_BACK, line, arrival[i], 1));
+    end
+    burst_bank = bank;
+    burst_lane = lane;
+    burst_left = 12;
+    burst_beats_in = 0;
+    burst_started = 0;
+    burst_gaps = 0;
+    burst_passing = 0;
+    ring.pass_from[lane] = first;
+    ring.pass_until[lane] = first + 400;
+    start = cycle;
+    while (burst_left > 0 && cycle < start + 400)
+      @(posedge clk);
+    ring.pass_until[lane] = 0;
+    $display("note bank %0d %s burst: %0d of 12 beats out, %0d slots passing or taken by others, %0d left empty",
+             bank, lane_name(lane), 12 - burst_left, burst_passing, burst_gaps);
+    if (burst_left > 0)
+      bench_log::fail($sformatf("bank %0d sent %0d of 12 MEM_WRITE beats in 400 cycles", bank, 12 - burst_left));
+    else if (burst_beats_in != 0)
+      bench_log::fail($sformatf("bench: %0d beats reached bank %0d during its burst", burst_beats_in, bank));
+    else if (burst_passing < 2)
+      bench_log::fail($sformatf("bench: only %0d of bank %0d's offers in the %s lane met a passing beat", burst_passing,
+                                bank, lane_name(lane)));
+    if (burst_gaps != 0)
+      bench_log::fail($sformatf("bank %0d left %0d %s data slots empty with MEM_WRITE beats waiting", bank, burst_gaps,
+                                lane_name(lane)));
+    burst_bank = -1;
+    foreach (writers[i])
+      if (writers[i].ordered != arrival[i] + 1)
+        bench_log::fail($sformatf("bench: write-back %0d of the burst was ordered in cycle %0d, not %0d", i,
+                                  writers[i].ordered, arrival[i] + 1));
+    drain();
+  endtask
+
   task automatic test_contention();
     ring.fill_pools(100);
     ring.workload_banks = 4'b1001;
@@ -2302,6 +2380,10 @@ module porlock_ha_tb;
     wait_cycles(1200);
     ring.workload_on = 0;
     drain(6000);
+    for (int bank = 0; bank < 4; bank++) begin
+      refused_burst(bank, CW);
+      refused_burst(bank, CCW);
+    end
     flood(48);
 
     // with one return slot a lane, the slot seldom matches a marked request slot, so the home
