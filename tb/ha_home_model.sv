@@ -785,10 +785,8 @@ package ha_home_model_pkg;
       // a line holder stays until every read that takes its line has replied
       if (txn.reply_seen == txn.reply_beats && txn.holder != null) begin
         txn.holder.last_reader = max_int(txn.holder.last_reader, cycle);
-        if (txn.holder.complete) begin
-          txn.holder.lb = max_int(txn.holder.lb, cycle);
-          max_lb = max_int(max_lb, cycle);
-        end
+        if (txn.holder.complete)
+          raise_bound(txn.holder, cycle);
       end
       if (txn.reply_seen == txn.reply_beats) begin
         txn.reply_last = cycle;
@@ -797,6 +795,16 @@ package ha_home_model_pkg;
       end
       update_complete(txn, cycle);
       return txn.bank;
+    endfunction
+
+    // a holder that retires later holds back its complete successors, which retire after it
+    function void raise_bound(home_txn txn, int bound);
+      while (txn != null && txn.complete && bound > txn.lb) begin
+        txn.lb = bound;
+        max_lb = max_int(max_lb, bound);
+        txn = txn.succ;
+        bound++;
+      end
     endfunction
 
     function int memory_write_out(int lane, data_header_t header, logic [255:0] data, int cycle);
