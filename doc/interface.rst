@@ -675,7 +675,7 @@ Every output of ``ha_bank`` comes from a register, and every input except ``xdou
    * - ``xdout_ready``
      - in
      - 1
-     - the beat is inserted at this edge; a beat moves at an edge where valid and ready are both 1. A beat that is not taken stays offered, except that the bank may replace it at the next edge by its oldest waiting beat of the other direction. The beats of one direction leave in the order in which the bank read them
+     - the beat is inserted at this edge; a beat moves at an edge where valid and ready are both 1. A beat that is not taken stays offered, except that the bank may replace it at the next edge by its oldest waiting beat of the other direction. The beats of one direction leave in the order in which the bank read them. While it holds a waiting beat, the bank offers one at every edge, after a refused beat too
    * - ``xcred_valid``, ``xcred_entry``
      - out
      - 1, 5

@@ -16,14 +16,14 @@ Measured outline at the freeze: the top is 255.528 x 248.94 um (63,611 um2, aspe
 
 ## Targets and results
 
-Bench, coverage and mutants come from CI on `7025b18` (frozen RTL). The bank's layout figures come from its ECO stage and the whole sign-off run (`SIGNOFF PASS`) on the configuration of this commit; the top's from its first route and the whole sign-off run at `fab62f4`; own checks from the same databases.
+Bench, coverage and mutants come from CI on the commit that lands this README (frozen RTL, bench of `e5d364b`). The bank's layout figures come from its ECO stage and the whole sign-off run (`SIGNOFF PASS`) on the configuration of this commit; the top's from its first route and the whole sign-off run at `fab62f4`; own checks from the same databases.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | clock, bank | 900 MHz (1.111 ns), SS and FF, extracted | setup +22.6 ps, hold +8.2 ps | ha_bank ECO, sign-off |
 | clock, top | 900 MHz | setup -58.0 ps (392 of 12,892 endpoints, bank output `xdout_valid` to the crossbar's beat registers), hold -8.1 ps (`stop_id[3]` to `u_cfg/stop[3]`) | porlock_ha first route, sign-off |
 | flat timing, both levels | SS and FF, func and shift | func SS setup -41 ps, hold -17 ps; func FF hold under 0 by less than 0.5 ps; shift SS hold -4 ps; shift FF pass; across a bank edge hold +25 ps or more | `make flat-timing` |
-| ordered requests | at least 990 per 1,000 cycles | 1,000 | bench `+test=workload`, CI on `7025b18` |
+| ordered requests | at least 990 per 1,000 cycles | 1,000 | bench `+test=workload`, CI |
 | beats in / out | at least 990 per 1,000 cycles each | 1,129 / 1,005 | bench `+test=workload` |
 | buffered read latency | at most 9 cycles | 7 | bench `+test=latency` |
 | credit return | at most 4 cycles | 2 | bench `+test=latency` |
@@ -37,8 +37,8 @@ Bench, coverage and mutants come from CI on `7025b18` (frozen RTL). The bank's l
 | idle power | at most 15% of full load | 5.5 mW idle against 70.7 mW under the workload (7.8%), standard cells of the spine and four banks | `make power-idle check-idle-power` |
 | scan | ten chains, flushed | 10 chains (1,914 and 1,915 flops in each bank, 2,779 and 2,780 in the spine) flush; all 20,875 scan flops on a chain | `make sim-scan` |
 | four-state reset | no control output unknown | pass on the RTL | `make sim-reset` |
-| coverage | 90% of lines and branches | top 99.8% / 99.5%, bank 99.6% / 99.5% | CI on `7025b18`, bank sign-off |
-| mutants | 85% of 30, 70% of 20 control | top 29 of 30, 20 of 20; bank 30 of 30, 19 of 20 | CI on `7025b18`, bank sign-off |
+| coverage | 90% of lines and branches | top 99.8% / 99.5%, bank 99.6% / 99.5% | CI, bank sign-off |
+| mutants | 85% of 30, 70% of 20 control | top 29 of 30, 20 of 20; bank 30 of 30, 19 of 20 | CI, bank sign-off |
 
 Figures that pass through the SRAMs rest on their typical-only views and are estimates, and so are the power and IR figures, which take the SRAMs' power from the specification.
 
@@ -49,8 +49,8 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 * The spine's clock tree spreads its registers' arrivals from about 280 to 390 ps at FF, and its hold repair added about 8,200 buffers, mostly on scan paths into the snoop queues, response tables and crossbar and on the ring input registers. The tree needs balancing before the top is built again.
 * The routed top is of the spine before the data-slot precedence; it must be built again from the frozen RTL.
 * The ECO stage routes the whole bank again from its guides, because an incremental route failed; each run moves the worst path by tens of picoseconds. The top has no ECO stage yet.
-* The bench's reference model judges a tracker allocation with the line state of the snoop-out cycle instead of the ordering cycle. This gave a false failure in the run of one mutant (29), which therefore counts as caught for a wrong reason.
-* One mutant survives at the top: the bank clock gate's enable with `bank_idle` stuck at 0, which changes only when a bank's clock runs.
+* The bench judges a tracker allocation only where an entry is surely free, with 48-cycle margins, so an allocation error inside those margins goes unseen. The refused-beat burst in `+test=contention` covers memory writes, not reply bursts.
+* One mutant survives at the top: the bank clock gate's enable with `bank_idle` stuck at 0, which keeps a bank's clock running and changes no port. The idle-power check would see it; no bench check does.
 * Review rows DR-23 to DR-26 are open: response codes erased by a home in reset, a cancelled write-back that never retires when another stop answers OWNER, and wording gaps in the specification (*Porlock-HA design review*).
 * The response-slot claims are checked by the bench with one home and random foreign claims, not with several homes together, and the protocol models do not include them.
 
