@@ -398,7 +398,7 @@ Arrival compare. A request reaching a bank is compared in that cycle with the li
 
 Home-side work is the reply to the requester, the completion of an UPGRADE, and the memory write of a write-back or of an UPGRADE that takes an owner's line. A linked entry does its home-side work only after its predecessor has retired, except for the buffered read below. Within a chain, entries retire in ordering order.
 
-Outcome by kind, from the entry's two trains. "Owner named" means some field of either train is OWNER, except the requester's own field for a WR_BACK. "Requester's code" is the requester stop's field. For an UPGRADE, a requester's code other than SHARED counts as NONE.
+Outcome by kind, from the entry's two trains. "Owner named" means some field of either train is OWNER, for a read or an UPGRADE. A WR_BACK never has an owner named: by rule S4 of `Rules kept by the stops`_ only its writer may answer OWNER, so an OWNER code in any other field of its trains is a protocol error (see Errors) and changes nothing else. "Requester's code" is the requester stop's field. For an UPGRADE, a requester's code other than SHARED counts as NONE.
 
 .. list-table::
    :header-rows: 1
@@ -461,10 +461,10 @@ Chain search. A read (RD_SHARED or RD_OWN) can take a line that is buffered in t
      - passes on to its predecessor
    * - RD_OWN
      - ends the search, because the new owner may already have written the line
-   * - WR_BACK with both writer's beats buffered, or with requester's code OWNER
+   * - WR_BACK with both trains in and requester's code not OWNER
+     - cancelled, passes on to its predecessor, whatever writer's beats it has buffered
+   * - WR_BACK with requester's code OWNER, or with both writer's beats buffered before both trains are in
      - holds the writer's line, which the read takes
-   * - WR_BACK with requester's code not OWNER
-     - cancelled, passes on to its predecessor
    * - UPGRADE with requester's code SHARED
      - ends the search
    * - UPGRADE with requester's code NONE, owner named
@@ -474,9 +474,11 @@ Chain search. A read (RD_SHARED or RD_OWN) can take a line that is buffered in t
    * - WR_BACK or UPGRADE not yet decided by the rows above
      - open, and the read waits until it is decided
 
-A read whose search ends, or passes the oldest entry of the chain, takes no buffered line. It waits for its predecessor to retire and uses its own beats as in the outcome table. A writer sends its beats only after answering OWNER, so a write-back whose writer's beats are both buffered holds its line before its trains are in.
+A read whose search ends, or passes the oldest entry of the chain, takes no buffered line. It waits for its predecessor to retire and uses its own beats as in the outcome table. A writer sends its beats only after answering OWNER (rule S3), so a write-back whose writer's beats are both buffered holds its line before its trains are in. If its requester's code then turns out not OWNER, the writer has broken rule S3. The write-back is cancelled and a protocol error is counted (see Errors). A read that has already replied with the writer's line keeps that reply, and a read that has not replied passes its search on to the write-back's predecessor.
 
 Buffered read. A read that takes a line replies once both beats of that line are buffered, without waiting for the line holder or its own predecessor to retire. An RD_SHARED replies at once. An RD_OWN also waits until both of its own trains are in, because DATA_OWN grants a write and only the trains show that every other copy has been invalidated. The 9-cycle bound of the specification applies to the buffered RD_SHARED.
+
+The buffered read takes precedence over the outcome table. A read that takes a line replies with it even when its own trains name an owner. It then still waits for the owner's two beats and for memory's before it retires (see Retire), and uses neither. No protocol error is counted for this.
 
 An owner's beat replaces a memory beat of the same entry and beat number, and a memory beat never replaces an owner's. A write-back's beats are taken whenever they arrive, before or after its trains.
 
@@ -487,12 +489,20 @@ Retire. An entry retires when nothing more can arrive for its tag and its work i
 * where a train names an owner, both owner beats have arrived;
 * for an entry that writes memory (a write-back that is not cancelled, or an UPGRADE whose requester's code is NONE and whose trains name an owner), its last MEM_WRITE beat entered the lane output register at least 3 cycles earlier;
 * its reply, if any, has been sent in full;
-* no read that has not sent its reply can still reach it, which means that no such read takes its line, and that no such read's search rests on a younger write-back or UPGRADE of the chain that is still open and would pass the search on to it if cancelled;
+* no younger entry of the chain has its search resting on it (it holds the line that entry takes, or, being cancelled, would pass that entry's search on) while that entry is a read that has not sent its reply, or a write-back or UPGRADE whose trains are not both in, or one that has been cancelled and whose search has not yet been passed on. Several open entries in a row thus hold each other in turn: the oldest holder retires only once the write-back or UPGRADE just younger than it has both trains in, whether or not a read waits behind them;
 * its predecessor, if any, has retired.
 
 A bank retires at most one entry per cycle. Retire frees the entry, releases its successor and returns a credit to the sequencer. The entry can be ordered again two cycles after the retiring edge (credit return, at most 4 by the specification).
 
-Errors. A beat or train for a free entry is dropped and counted as stray. A beat of a kind that the entry does not expect (a memory beat for an UPGRADE or WR_BACK, a writer's beat for a read or an UPGRADE, a beat for a cancelled write-back, an owner's beat for a cancelled UPGRADE), two OWNER codes in one entry's trains, and code 3 are counted as protocol errors; the beat is dropped and the entry goes on as if it had not arrived.
+Errors. A beat or train for a free entry is dropped and counted as stray. The following are counted as protocol errors:
+
+* a beat of a kind that the entry does not expect: a memory beat for an UPGRADE or WR_BACK, a writer's beat for a read or an UPGRADE, an owner's beat for a WR_BACK (cancelled or not, rule S4), a writer's beat that arrives after its write-back is cancelled, and an owner's beat for a cancelled UPGRADE;
+* a train of a WR_BACK with OWNER in any field but the requester's own;
+* two OWNER codes in the trains of a read or an UPGRADE;
+* code 3 in any train;
+* a write-back that is cancelled after it buffered one or more writer's beats, counted once, when it retires.
+
+A beat that is counted is dropped, and the entry goes on as if it had not arrived. An entry never waits for a beat whose arrival would be a protocol error. The protocol errors of one bank in one cycle count as one, and so do its stray beats and trains.
 
 Data paths and sharing
 ----------------------
@@ -579,11 +589,13 @@ Reset
 
 ``rst_n`` is asynchronous and active low. It must be held low for at least 320 cycles, which covers a rotation, the longest memory response that the system allows (128 cycles from the snoop reaching the memory stop) and the way there and back, so that no beat or train of a request ordered before the reset arrives after it. It also lets every response-table slot be written empty.
 
-While reset is applied, and until the edges given below, the lanes put empty slots on their outputs (request valid 0 with rsv passed through, response codes all zero, claim passed through, data header valid 0) and take nothing from their inputs. ``pwr_idle`` is 0. Every register and counter returns to its reset value.
+While reset is applied the home takes nothing from the ring and inserts nothing into it. Every slot leaves two cycles after it was on the input with every field unchanged (request, rsv, response codes, claim, data and data header), except a beat addressed to this home (data header valid 1, dest = ``stop_id``, kind 0 to 2). That beat is dropped, and its data slot leaves with valid 0. A request addressed to this home is not taken, so it passes and comes back after a rotation, and its pass is not counted in ``BOUNCED_COUNT``. A train of a snoop that this home sent before the reset passes with its codes unchanged. ``pwr_idle`` is 0. Every register that holds the home's state, and every counter, returns to its reset value.
 
-Let E0 be the first rising edge of ``clk`` at which ``rst_n`` is high. Slots on the ring inputs sampled at edge E0 + 3 and later are handled normally; those sampled earlier are lost, except their rsv bit and claim field, which leave unchanged two cycles after they were on the input. A request sampled at E0 + 3 can be ordered.
+Let F1 be the first rising edge of ``clk`` at which ``rst_n`` is low, and E0 the first rising edge at which it is high again. Slots on the ring inputs sampled at edges F1 + 2 to E0 + 2 are handled as in reset, with one exception at the first of them: a beat for this home sampled at edge F1 + 2 is taken or passed as in normal operation, and a beat that is taken is lost. Slots sampled at edge E0 + 3 and later are handled normally, and a request sampled at E0 + 3 can be ordered. Before F1 + 2 the home works normally, but whatever it takes in those cycles is lost with its state.
 
-The claims of other homes thus survive a reset of this home. The home itself holds no slot after reset, so a claim that still names its stop is free to it (rule 2 of `Response-slot claims`_) and is taken again or cleared in its first rotation. A claim whose owner is 24 to 31, such as a random value after power-up, is cleared in the same way by the first home that it reaches, so every stale claim is gone one rotation after the last home leaves reset.
+Traffic between other stops, other homes' trains and claims, and the rsv marks therefore survive a reset of this home. Only beats for this home are lost, and the reset length makes sure that none of them belongs to a request ordered after the reset.
+
+The home holds no slot after reset, so a claim that still names its stop is free to it (rule 2 of `Response-slot claims`_) and is taken again or cleared in its first rotation. A claim whose owner is 24 to 31, such as a random value after power-up, is cleared in the same way by the first home that it reaches, so every stale claim is gone one rotation after the last home leaves reset.
 
 With ``scan_mode`` at 1, ``rst_n`` drives the internal reset directly.
 
