@@ -91,23 +91,24 @@ module ring_lane #(
         .gated_clk  (in_data_clk)
     );
 
+    // every slot passes in reset too, so that other homes' traffic survives it
     always_ff @(posedge clk) begin
-        if (rst) begin
-            req_valid <= 1'b0;
-            rsp <= '0;
-            beat_valid <= 1'b0;
-        end else begin
-            req_valid <= in_req[79];
-            rsp <= in_rsp;
-            beat_valid <= in_dhdr[22];
-        end
+        req_valid <= in_req[79];
+        req_rsv <= in_req[16];
+        rsp <= in_rsp;
+        claim <= in_claim;
+        beat_valid <= in_dhdr[22];
     end
 
-    // rsv and the claim belong to the slot position and pass in reset too
+    // the first cycle after reset still holds a slot sampled in reset
+    logic reset_previous;
+    logic halted;
+
     always_ff @(posedge clk) begin
-        req_rsv <= in_req[16];
-        claim <= in_claim;
+        reset_previous <= rst;
     end
+
+    assign halted = rst || reset_previous;
 
     always_ff @(posedge in_req_clk) begin
         req_payload <= {in_req[78:17], in_req[15:0]};
@@ -118,7 +119,7 @@ module ring_lane #(
         beat_data <= in_data;
     end
 
-    assign request = {req_valid, req_payload[77:16]};
+    assign request = {req_valid && !halted, req_payload[77:16]};
 
     // request slot
     logic req_free;
@@ -126,9 +127,9 @@ module ring_lane #(
     logic [77:0] insert_payload;
 
     assign req_free = !req_valid || take;
-    assign req_insert = req_free && (snoop_valid || config_valid);
-    assign snoop_sent = req_free && snoop_valid;
-    assign config_sent = req_free && !snoop_valid && config_valid;
+    assign req_insert = req_free && !halted && (snoop_valid || config_valid);
+    assign snoop_sent = req_free && !halted && snoop_valid;
+    assign config_sent = req_free && !halted && !snoop_valid && config_valid;
     assign insert_payload = snoop_valid ? snoop_payload : config_payload;
 
     // beats for this home, decided at the input pins and registered beside the slot so that
@@ -143,12 +144,13 @@ module ring_lane #(
         end
     end
 
-    // a beat taken at the second tap still occupies the lane at the first tap
+    // a beat taken at the second tap still occupies the lane at the first tap.
+    // in reset a beat for this home is dropped and every other beat passes.
     always_ff @(posedge clk) begin
         if (rst) begin
             beat_want <= '0;
-            first_free <= 1'b1;
-            second_free <= 1'b1;
+            first_free <= !in_dhdr[22] || arriving_home;
+            second_free <= !in_dhdr[22] || arriving_home;
         end else begin
             beat_want <= next_want;
             first_free <= !in_dhdr[22] || |(next_take & FIRST_TAP);
@@ -165,8 +167,8 @@ module ring_lane #(
     logic        second_insert;
     logic [21:0] insert_header;
 
-    assign first_insert = |(bank_grant & FIRST_TAP);
-    assign second_insert = |(bank_grant & ~FIRST_TAP);
+    assign first_insert = !halted && |(bank_grant & FIRST_TAP);
+    assign second_insert = !halted && |(bank_grant & ~FIRST_TAP);
 
     always_comb begin
         insert_header = '0;
@@ -205,20 +207,11 @@ module ring_lane #(
     );
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            out_req_valid <= 1'b0;
-            out_rsp <= '0;
-            out_beat_valid <= 1'b0;
-        end else begin
-            out_req_valid <= (req_valid && !take) || req_insert;
-            out_rsp <= train_read ? '0 : rsp;
-            out_beat_valid <= !second_free || first_insert || second_insert;
-        end
-    end
-
-    always_ff @(posedge clk) begin
+        out_req_valid <= (req_valid && !take) || req_insert;
         out_req_rsv <= req_rsv;
+        out_rsp <= (train_read && !halted) ? '0 : rsp;
         out_claim <= claim_update ? claim_next : claim;
+        out_beat_valid <= !second_free || first_insert || second_insert;
     end
 
     always_ff @(posedge out_req_clk) begin
