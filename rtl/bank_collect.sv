@@ -57,6 +57,7 @@ module bank_collect #(
     logic [1:0]       train_two;
     logic [1:0]       train_bad;
     logic [1:0]       train_held;
+    logic [1:0]       train_write_back;
     logic [1:0]       train_requester;
     logic [1:0][1:0]  train_code;
 
@@ -92,6 +93,7 @@ module bank_collect #(
 
             // the writer's own owner code counts toward two owners
             train_held[d] = train_held[d] || (entry_write_back && entry_code == OWNER);
+            train_write_back[d] = entry_write_back;
             train_requester[d] = entry_ccw == d[0];
 
             train_named[d] = 1'b0;
@@ -138,7 +140,7 @@ module bank_collect #(
                         ccw_done[i] <= 1'b1;
                     for (int d = 0; d < 2; d++) begin
                         if (train_valid[d] && train_entry[d] == 5'(i)) begin
-                            if (train_named[d])
+                            if (train_named[d] && !train_write_back[d])
                                 owner_named[i] <= 1'b1;
                             if (train_requester[d])
                                 requester_code[i] <= train_code[d];
@@ -151,11 +153,11 @@ module bank_collect #(
 
     assign determined = cw_done & ccw_done;
 
-    // errors
+    // errors. only the writer may answer a write-back's snoop with OWNER.
     logic [1:0] train_error;
     logic       both_owners;
 
-    assign train_error = train_valid & train_live & (train_bad | train_two | (train_any & train_held));
+    assign train_error = train_valid & train_live & (train_bad | train_two | (train_any & train_held) | (train_named & train_write_back));
     assign both_owners = &train_valid && cw_entry == ccw_entry && train_live[0] && &train_any;
     assign stray = |(train_valid & ~train_live);
     assign protocol_error = |train_error || both_owners;

@@ -98,7 +98,7 @@ module bank_entry #(
             MEM_DATA:
                 beat_expected = beat_read;
             OWNER_DATA:
-                beat_expected = !beat_cancelled;
+                beat_expected = !beat_cancelled && !beat_write_back;
             WB_DATA:
                 beat_expected = beat_write_back && !beat_cancelled;
             default:
@@ -108,9 +108,18 @@ module bank_entry #(
 
     // an owner beat replaces a memory beat, never the reverse
     assign beat_accept = beat_valid && beat_live && beat_expected;
-    assign beat_write = beat_accept && !(beat_kind == MEM_DATA && beat_owner_held) && !(beat_kind == OWNER_DATA && beat_write_back);
+    assign beat_write = beat_accept && !(beat_kind == MEM_DATA && beat_owner_held);
     assign stray = beat_valid && !beat_live;
-    assign protocol_error = beat_valid && beat_live && !beat_expected;
+
+    // a writer that answered other than OWNER must not have sent beats
+    logic [ENTRIES-1:0] cancel_after_beats;
+
+    always_comb begin
+        for (int i = 0; i < ENTRIES; i++)
+            cancel_after_beats[i] = fire[i] && write_back[i] && cancelled[i] && |line_beats[i];
+    end
+
+    assign protocol_error = (beat_valid && beat_live && !beat_expected) || |cancel_after_beats;
 
     // entry state
     always_ff @(posedge clk) begin
