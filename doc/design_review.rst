@@ -125,20 +125,20 @@ The plan was worked through concrete cases before design work began, and it was 
    * - DR-23
      - Found while writing the bench's claim checks. A home in reset passes each response slot's claim field but drives all-zero response codes, so the train of another home that crosses this stop during the reset loses the answers already written into it.
      - high
-     - Open. Either the lanes pass the codes through in reset as they pass the claims, or the specification requires the ring to be quiet while any home is in reset.
-     - none yet
+     - A home in reset passes every slot unchanged two cycles later, response codes, requests and other stops' beats included, and drops only beats addressed to itself. A request for the home passes and comes back after a rotation. The edges at which this starts and ends are given in *Porlock-HA interface*, section Reset, and the lane RTL follows it.
+     - ``+test=reset`` (another home's train, snoop, request and beat crossing the stop in reset and at edges E0 + 2 and E0 + 3)
    * - DR-24
      - Found while writing the bench's sweeps (scratch run, not committed). A cancelled write-back whose trains carry another stop's OWNER code waits for that owner's beats, which the Errors section drops as a protocol error, so the entry never retires.
      - medium
-     - Open. The specification must say whether such an entry retires on the protocol error or counts the beats.
-     - none yet
+     - A write-back never has an owner named. By rule S4 only its writer answers OWNER, so another stop's OWNER code on its trains, and any owner's beat for it, is counted as a protocol error and the entry waits for no owner beats. The bank RTL follows this.
+     - ``+test=errors`` (a cancelled and a completed write-back whose train names another stop as OWNER, with and without its owner's beats)
    * - DR-25
-     - Writer's beats for a write-back that is not cancelled are a protocol error by the stop rules (S4), but the Errors section does not name them and the RTL accepts them silently. The chain-search table and the outcome table also disagree on writer's beats that arrive before a code other than OWNER.
+     - Owner's beats for a write-back that is not cancelled are a protocol error by the stop rules (S4), but the Errors section does not name them and the RTL accepts them silently. The chain-search table and the outcome table also disagree on writer's beats that arrive before a code other than OWNER.
      - low
-     - Open, a wording fix in the specification.
-     - none yet
+     - The Errors section lists owner's beats for any write-back, and the bank counts and drops them. A write-back whose requester's code is not OWNER is cancelled even when it has buffered writer's beats, and counts one protocol error when it retires. A read that replied with that line before the cancel keeps its reply, and the chain-search table now says so.
+     - ``+test=errors`` (owner's beat for a write-back), ``+test=conflict`` (writer's beats buffered, then the writer's NONE, with a read behind)
    * - DR-26
      - The specification leaves open which rule wins when a buffered RD_OWN's trains also name an owner (outcome table against buffered read), and states the retire condition for an open search with a single open entry only.
      - low
-     - Open, a wording fix in the specification. Both cases need a protocol error or several open entries in a row, which the bench reaches only in part.
-     - ``+test=conflict`` (F2 and F3 cases, one open entry)
+     - Wording only, to match the bank RTL, which was not changed. The buffered read wins: a read that takes a line replies with it even when its own trains name an owner, and still waits for the owner's and memory's beats before it retires. An entry does not retire while a younger write-back or UPGRADE whose search rests on it has a train still to come, whether or not a read waits behind it, so several open entries in a row hold each other in turn.
+     - ``+test=conflict`` (F2 and F3 cases, and two and three open write-backs in a row with a read behind), ``+test=errors`` (a buffered RD_OWN whose train names an owner)

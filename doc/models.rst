@@ -180,7 +180,7 @@ Runs were made on the project's build machine with 4 threads, shared with other 
 
 The full bank model (3 entries, 2 beats, all kinds) did not finish within 15 minutes, and two lines with 2 beats did not finish within 10 minutes, so the bank is run in three cut-down configurations. ``bank_pipeline`` covers the two beats of a line, the UPGRADE outcomes and the output stalls with two entries of one line. ``bank_two_lines`` adds a second line, so the CAM compare can miss, with one beat per line. ``bank_chain`` covers chains of three entries with one beat per line and without UPGRADE. No configuration has three entries together with two beats or with UPGRADE. The longest drain seen in ``bank_pipeline`` is 11 cycles (the run with a 10-cycle bound fails).
 
-The message model holds one line. Left out of both models: configuration requests and quiet writes, resets, the hash and the other banks, the header SRAM's contents (only the reply's routing reads them), the response-table timing, and more than one home.
+The message model holds one line. Left out of both models: configuration requests and quiet writes, resets, the hash and the other banks, the header SRAM's contents (only the reply's routing reads them), the response-table timing, and more than one home. Because the stops keep the rules, neither model sends what the Errors section counts as a protocol error (an OWNER code from a stop other than the writer on a write-back's train, an owner's beat for a write-back, writer's beats followed by a code other than OWNER), so the retire and counting of those cases are left to the testbench. The message model's home asserts that no owner's beat for a write-back and no unexpected writer's beat arrives. What a home in reset passes on is a matter of the ring and of other homes, and is left out with the resets.
 
 Findings
 --------

@@ -203,13 +203,15 @@ begin
   return entries[e].code[entries[e].requester];
 end;
 
+-- a write-back never names an owner, since only its writer may answer OWNER
 function owner_named(e: entry_t): boolean;
 begin
+  if entries[e].kind = WR_BACK then
+    return false;
+  end;
   for c: cache_t do
     if !isundefined(entries[e].code[c]) & entries[e].code[c] = OWNER then
-      if !(entries[e].kind = WR_BACK & c = entries[e].requester) then
-        return true;
-      end;
+      return true;
     end;
   end;
   return false;

@@ -12,6 +12,8 @@ The picture shows the routed `porlock_ha` (255.528 x 248.94 um) without its supp
 
 The RTL is frozen at commit `d6f7328`. Changes to `rtl/` after it need a reason from a report, a review row or a failing test, and the commit that makes one says which. The bank's RTL at the freeze is the one that was routed. The spine's RTL at the freeze adds the data-slot precedence, whose reason was the workload run (987 ordered and 985 beats out per 1,000 cycles against 990); the routed top and its sign-off figures are of the spine before it, at commit `fab62f4`, so the top must be built again from the frozen RTL.
 
+Changes after the freeze, each named by its review row in *Porlock-HA design review*: the lanes pass every slot through a home in reset except its own beats (DR-23, `ring_lane`), and a write-back never waits for owner beats, which with early writer's beats are now counted as protocol errors (DR-24 and DR-25, `bank_collect` and `bank_entry`). Both levels must therefore be built again, the bank included. The bench's reset run still expects empty outputs in reset and fails on this RTL until it follows the specification's Reset section.
+
 Measured outline at the freeze: the top is 255.528 x 248.94 um (63,611 um2, aspect 1.026), and each bank is 122.580 x 93.420 um (11,451 um2).
 
 ## Targets and results
