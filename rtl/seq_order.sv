@@ -207,10 +207,13 @@ module seq_order #(
             nearly_full <= '0;
         end else begin
             for (int b = 0; b < 4; b++) begin
-                logic [5:0] usable;
+                logic [ENTRIES-1:0] bank_free;
+                logic [5:0]         usable;
+                // copied out because Icarus cannot select a bit of a packed row chosen by a variable
+                bank_free = free[b];
                 usable = '0;
                 for (int e = 0; e < ENTRIES; e++)
-                    usable = usable + 6'(free[b][e] && limit_mask[e]);
+                    usable = usable + 6'(bank_free[e] && limit_mask[e]);
                 nearly_full[b] <= usable <= 6'(FEW_FREE);
             end
         end

@@ -87,6 +87,7 @@ module xbar_ctl (
     function automatic logic [3:0][3:0] precedence(input logic [3:0] nearly_full, input logic [3:0] first_tap,
                                                    input logic [3:0] turn);
         logic [3:0][3:0] ahead;
+        logic [3:0]      row;
         logic [1:0]      other;
         logic [1:0]      step;
         logic            rotation_first;
@@ -101,12 +102,15 @@ module xbar_ctl (
                     step = b[1:0] + 2'(k);
                     rotation_first = rotation_first || turn[step];
                 end
+                // the row is copied out because Icarus cannot assign a bit of a packed row chosen by a variable
+                row = ahead[other];
                 if (nearly_full[other] != nearly_full[b])
-                    ahead[other][b] = nearly_full[other];
+                    row[b] = nearly_full[other];
                 else if (first_tap[other] != first_tap[b])
-                    ahead[other][b] = first_tap[other];
+                    row[b] = first_tap[other];
                 else
-                    ahead[other][b] = rotation_first;
+                    row[b] = rotation_first;
+                ahead[other] = row;
             end
         end
         return ahead;
