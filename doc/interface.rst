@@ -292,11 +292,13 @@ Each pass of a ccw slot is handled by the first rule that applies:
 2. A slot is free to the home when its claim valid is 0, its owner is 24 to 31, or its owner is the home's own stop (a claim left from before a reset of the home). A free slot leaves with the home's claim when the home is active in cycle u and holds fewer than ``CLAIM_LIMIT`` ccw slots, and with all six claim bits 0 otherwise.
 3. A slot held by another home passes unchanged.
 
-A clockwise snoop can be on ``ring_cw_out_req`` in cycle t only if the home holds the return slot of cycle t. Rule 1 then keeps the slot until the train has arrived, because ``R_CW`` is at most 63, so at most one pass lies between the send and the arrival, and in that pass the train is due in the next one. (With ``R_CW`` = 46 that pass is the one in cycle t itself.) A waiting snoop leaves in the first cycle in which the request slot at the output is empty and the home holds the return slot of that cycle. In the other cycles the snoop does not count as ready (section Ordering), and a configuration response can take the empty request slot.
+A clockwise snoop can be on ``ring_cw_out_req`` in cycle t only if the home holds the return slot of cycle t and holds no more than ``CLAIM_LIMIT`` ccw slots in cycle t. Rule 1 then keeps the slot until the train has arrived, because ``R_CW`` is at most 63, so at most one pass lies between the send and the arrival, and in that pass the train is due in the next one. (With ``R_CW`` = 46 that pass is the one in cycle t itself.) A waiting snoop leaves in the first cycle in which the request slot at the output is empty and both conditions hold. In the other cycles the snoop does not count as ready (section Ordering), and a configuration response can take the empty request slot.
 
 The home reads its train from a slot that it holds and puts all-zero codes on the output, as given in `Directions and snoop reach`_.
 
 Under load. A home that has a snoop waiting in every cycle claims every free slot that passes until it holds ``CLAIM_LIMIT`` slots, and keeps them. Alone on the ring, with ``CLAIM_LIMIT`` at 48, it holds every slot one rotation after it became active and from then on sends one snoop per cycle in each direction whenever the request slot is empty. A slot carries one train per rotation, so the homes of the ring together send at most one snoop per cycle in each direction.
+
+Lowering the limit. A home that holds more than ``CLAIM_LIMIT`` ccw slots sends no clockwise snoop. Each of its ccw slots then has no new train due, so the slots above the limit are released at their first pass after the last train in them has arrived. Without this, a home sending in every cycle with ``R_CW`` of 46 or more would find a train due at every pass and keep all its slots. The bound on the count after a write is given in `Configuration`_.
 
 After idle or reset. When the first snoop is waiting in cycle t0 at a home that holds no slot, and the slots passing from then on are free, the snoop can leave at the earliest in cycle t0 + W, with W = ((45 − ``R_CW``) mod 48) + 1. The snoops after it can then follow one per cycle.
 
@@ -326,9 +328,11 @@ After idle or reset. When the first snoop is waiting in cycle t0 at a home that 
 
 Draining. A home that has had no snoop waiting in a direction for 48 cycles is no longer active and releases each of its slots in that direction at its next pass, because every train it expects has arrived by then (``R_CW`` is at most 63). If the last snoop was waiting in cycle u, every slot the home held is free again by cycle u + 95.
 
-Stuck homes. When every request slot but the rsv ones carries a request, a home can send only in the few cycles whose request slot is empty, and only if it holds the return slots of those cycles. Two such homes can each hold the slots that the other needs. A stuck home therefore releases every slot that has no train due as it passes, and takes free slots again as they come back. Each slot it takes gives it one chance to send in the following rotation, and the slots that stuck homes release pass on to the next active home downstream. The limit of 96 cycles is longer than the largest wait for a first slot (48 cycles), so a home that has just become active is never stuck. With this rule the slots of stuck homes keep moving among them, in place of staying with homes that cannot use them. No bound on the wait of a stuck home is given, and the rule has not been checked with a model of several homes.
+Stuck homes. When every request slot but the rsv ones carries a request, a home can send only in the few cycles whose request slot is empty, and only if it holds the return slots of those cycles. Two such homes can each hold the slots that the other needs. A stuck home therefore releases every slot that has no train due as it passes, and takes free slots again as they come back. Each slot it takes gives it one chance to send in the following rotation, and the slots that stuck homes release pass on to the next active home downstream. The limit of 96 cycles is longer than the largest wait for a first slot (48 cycles), so a home that has just become active is never stuck. With this rule the slots of stuck homes keep moving among them, in place of staying with homes that cannot use them. Each chance to send also needs the request slot of that cycle to reach the home empty, which the home cannot ensure (`Deadlock freedom`_). The wait can be long with a small ``CLAIM_LIMIT``. With a limit of 1 a stuck home's one slot moves on by one position per rotation, so two stuck homes that start out holding each other's slot can wait about 48 rotations before the first send. No bound on the wait of a stuck home is given, and the rule has not been checked with a model of several homes.
 
-Sharing. A home that stays active keeps up to ``CLAIM_LIMIT`` slots of each lane for as long as it stays active, and other homes can use only the rest. With the reset value of 48 a single busy home can take every slot of a lane. The snoops of every other home then wait until that home has been without a waiting snoop for 48 cycles, their queues fill and their requests stay on the ring. This is starvation, not deadlock, and it ends only when the busy home drains. When the limits of all homes that can be busy together add up to 48 or less (for example 2 on each of the 24 homes), the other homes never hold more than 48 − ``CLAIM_LIMIT`` slots of a lane, so slots for every home's limit exist, and a home that holds its limit sends up to ``CLAIM_LIMIT`` snoops per rotation in each direction.
+Sharing. A home that stays active keeps up to ``CLAIM_LIMIT`` slots of each lane for as long as it stays active, and other homes can use only the rest. With the reset value of 48 a single busy home can take every slot of a lane. The snoops of every other home then wait until that home has been without a waiting snoop for 48 cycles, their queues fill and their requests stay on the ring. This is starvation, not deadlock, and it ends only when the busy home drains. When the limits of all homes that can be busy together add up to 48 or less (for example 2 on each of the 24 homes), the other homes never hold more than 48 − ``CLAIM_LIMIT`` slots of a lane, so every home can reach its limit, and a home that holds its limit sends up to ``CLAIM_LIMIT`` snoops per rotation in each direction whenever the request slots of those cycles reach it empty.
+
+That does not hold on a full ring, where a home can send only in the cycles in which an rsv slot reaches its output empty, and only with the return slots of those cycles. With one rsv position per lane, homes h and g need the same return slot for their clockwise snoops when 4h + ``R_CW`` of h and 4g + ``R_CW`` of g are equal modulo 48, as for two antipodal homes with equal ``R_CW``, or homes 0 and 1 with ``R_CW`` of 48 and 44. The home that takes that slot first sends in it once per rotation, so it is neither stuck nor idle, and rule 1 keeps the slot for it. The other home then sends no clockwise snoop for as long as the first keeps receiving requests, whatever the limits add up to.
 
 Example. Homes 1 and 0 hold no slot, use ``R_CW`` = 48, and have a clockwise snoop waiting in every cycle from cycle 2 on. ``CLAIM_LIMIT`` is 1 on home 1 and 48 on home 0. X is the ccw slot that is on home 1's ``ring_ccw_in_rsp`` in cycle 0, and Y is the slot after it. Without claims, home 1 sending in cycle 48 and home 0 sending in cycle 50 would both expect their trains in X, and stops 1 to 11 would answer both in it.
 
@@ -356,6 +360,9 @@ Example. Homes 1 and 0 hold no slot, use ``R_CW`` = 48, and have a clockwise sno
    * - 48
      - snoop leaves, return slot X
      - snoop leaves, return slot claimed by home 0 in cycle 2
+   * - 49
+     - 
+     - snoop leaves, return slot claimed by home 0 in cycle 3
    * - 50
      - X leaves with its claim, because a train is due in its next pass
      - the waiting snoop's return slot is X, which home 0 does not hold, so it waits
@@ -580,9 +587,9 @@ A CFG_WR carries the register number in ``line[7:0]`` and the data in ``line[39:
      - 48
      - at once; other values ignored
 
-Other numbers read as 0 and ignore writes. R_CW and R_CCW must be 8 to 63. A CLAIM_LIMIT written by a request ordered in cycle n applies to slots that leave the home in cycle n + 3 and later. Lowering it releases no slot at once; the slots above the new limit are released as they pass with no train due (`Response-slot claims`_, rule 1).
+Other numbers read as 0 and ignore writes. R_CW and R_CCW must be 8 to 63. A CLAIM_LIMIT written by a request ordered in cycle n applies to slots and snoops that leave the home in cycle n + 3 and later. Lowering it releases no slot at once. While the home holds more than the new limit in a lane it sends no snoop whose train returns in that lane, and the slots above the limit are released as they pass with no train due (`Response-slot claims`_, rule 1). From cycle n + 67 on the home holds at most CLAIM_LIMIT slots of each lane, because every slot passes within 48 cycles of n + 3, and the train of a snoop that left by cycle n + 2 is on the input by n + 65.
 
-A quiet write is held, and no further request is ordered, until every bank's entries are all free, both snoop queues are empty and R_CW and R_CCW cycles have passed since the last snoop left. The write then takes effect and its CFG_RSP is sent. Requests arriving meanwhile pass on and come back. A write at once takes effect in the cycle after it is ordered.
+A quiet write is held, and no further request is ordered, until every bank's entries are all free, both snoop queues are empty and, for each direction, as many cycles as the R_CW or R_CCW value in force before the write have passed since the last snoop left in it. The write then takes effect and its CFG_RSP is sent. Requests arriving meanwhile pass on and come back. A write at once takes effect in the cycle after it is ordered.
 
 Reset
 -----
@@ -595,7 +602,7 @@ Let F1 be the first rising edge of ``clk`` at which ``rst_n`` is low, and E0 the
 
 Traffic between other stops, other homes' trains and claims, and the rsv marks therefore survive a reset of this home. Only beats for this home are lost, and the reset length makes sure that none of them belongs to a request ordered after the reset.
 
-The home holds no slot after reset, so a claim that still names its stop is free to it (rule 2 of `Response-slot claims`_) and is taken again or cleared in its first rotation. A claim whose owner is 24 to 31, such as a random value after power-up, is cleared in the same way by the first home that it reaches, so every stale claim is gone one rotation after the last home leaves reset.
+The home holds no slot after reset, so a claim that still names its stop is free to it (rule 2 of `Response-slot claims`_) and is taken again or cleared in its first rotation. A claim whose owner is 24 to 31, such as a random value after power-up, is cleared in the same way by the first home that it reaches, so every stale claim is gone by cycle E0 + 51 of the last home to leave reset. (A slot on a home's input in cycle E0 + 1 still passes as in reset, is on the input again in E0 + 49 and leaves cleared in E0 + 51.)
 
 With ``scan_mode`` at 1, ``rst_n`` drives the internal reset directly.
 
@@ -603,6 +610,8 @@ Idle status
 -----------
 
 ``pwr_idle`` is 1 when, for ``IDLE_DELAY`` consecutive cycles, no bank had a live entry or a transfer, both snoop queues were empty, no train was due and the configuration decoder was idle. It falls at the edge after the home takes a candidate or a beat. Pass-through traffic does not clear it.
+
+Response-slot claims are not part of the condition. ``pwr_idle`` can therefore be 1 while the home still holds response slots, up to 96 cycles after its last waiting snoop (`Response-slot claims`_, Draining). It does not by itself allow the stop to be reset or its clock stopped. Claims pass a home in reset unchanged, so slots held when the reset starts stay out of every other home's reach until the home has left reset (section Reset).
 
 Rules kept by the stops
 -----------------------
@@ -634,11 +643,21 @@ No order is required of a stop between a snoop and a reply beat that leave the h
 Deadlock freedom
 ----------------
 
-A home that cannot send its snoops stops ordering, and its requests stay on the ring. If requesters could fill every slot of both rings with requests for one home, no slot would ever pass that home empty and it would deadlock. Slots with rsv set are never used by requests, and every message they carry (snoops and configuration responses) is removed within one rotation, so each home's snoop queues always drain.
+A home that cannot send its snoops stops ordering, and its requests stay on the ring. If requesters could fill every slot of both rings with requests for one home, no slot would ever pass that home empty and it would deadlock. Slots with rsv set are never used by requests, and every message they carry (snoops and configuration responses) is removed within one rotation, so the ring does not deadlock.
+
+The rsv slots do not make every home's snoop queues drain. A snoop stays in its request slot from its home's output to stop home + 11 (clockwise) or home + 12 (counter-clockwise), and a home may put a snoop in any empty rsv slot. A home that has a busy home fewer than 12 stops upstream can therefore find every rsv slot full. On a full ring with one rsv position per lane, home 0 busy and sending a clockwise snoop in the rsv slot in every rotation, home 1 never sends a clockwise snoop. The ring has no fairness rule for rsv slots, and the number and spacing of rsv positions that would bound this wait are not stated.
 
 Which slots carry rsv is set by the ring at chip reset. The home passes rsv through unchanged, also while it is in reset.
 
-A snoop also needs its return slot (`Response-slot claims`_), and on a full ring a home can send only in an rsv slot whose return slot it holds. Homes that hold slots they cannot use would then wait for each other. A home that is stuck releases its unused slots at their next pass, so a home that cannot send does not keep its slots. A home that drains releases all its slots within 96 cycles of its last waiting snoop. With the limits of the homes adding up to more than 48, a home can still wait for a slot for as long as other homes stay active and keep sending. Its snoops are then delayed without bound, although the ring does not deadlock.
+A snoop also needs its return slot (`Response-slot claims`_), and on a full ring a home can send only in an rsv slot whose return slot it holds. Homes that hold slots they cannot use would then wait for each other. A home that is stuck releases its unused slots at their next pass, so a home that cannot send does not keep its slots. A home that drains releases all its slots within 96 cycles of its last waiting snoop.
+
+A home's snoops can be delayed without bound, although the ring does not deadlock, when the ring stays full of requests and one of the following holds for as long as other homes stay busy:
+
+* The limits of the busy homes add up to more than 48, so the slots that the home needs stay with homes that keep sending.
+* Another busy home needs the same return slots and keeps sending in them (`Response-slot claims`_, Sharing).
+* A busy home fewer than 12 stops upstream fills the rsv slots that reach the home.
+
+The home cannot prevent the last two. Its requests then stay on the ring, and its requesters wait.
 
 ``ha_bank`` ports
 -----------------

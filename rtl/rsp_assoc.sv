@@ -214,6 +214,7 @@ module rsp_assoc (
         end
     end
 
-    assign return_held = held[target];
+    // a home over its limit sends nothing, so that its excess slots have no train due and are released
+    assign return_held = held[target] && held_count <= claim_limit;
 
 endmodule
