@@ -3,6 +3,8 @@ Porlock-HA design review
 
 The plan was worked through concrete cases before design work began, and it was fixed wherever a case failed. Each row gives the failing case as it stood on the plan before the fix, its severity, the fix or the reason for none, and the testbench run or flow run that covers it. Testbench runs are named by their plusargs (``+test=conflict``). The message model and the bank pipeline model are the protocol models that ``make model`` runs.
 
+Rows DR-27 on come from a review of the response-slot claim rules made after the rules were added, by reviewers who were given only the requirements and the specification's sections on the ring slots, the claims, snoop reach, ordering, configuration, reset, idle status and deadlock freedom. Where those rows give figures from runs, the figures come from a cycle model of the claim rules of one lane that was written for the review and is kept outside the repository. No run of the project's testbench or protocol models is behind them.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 44 8 28 14
@@ -142,3 +144,40 @@ The plan was worked through concrete cases before design work began, and it was 
      - low
      - Wording only, to match the bank RTL, which was not changed. The buffered read wins: a read that takes a line replies with it even when its own trains name an owner, and still waits for the owner's and memory's beats before it retires. An entry does not retire while a younger write-back or UPGRADE whose search rests on it has a train still to come, whether or not a read waits behind it, so several open entries in a row hold each other in turn.
      - ``+test=conflict`` (F2 and F3 cases, and two and three open write-backs in a row with a read behind), ``+test=errors`` (a buffered RD_OWN whose train names an owner)
+   * - DR-27
+     - Home 0 orders an RD_OWN for line L from requester stop 20 in cycle 100. Stop 8 holds L modified and the memory stop is 3. The clockwise SNP_OWN leaves in cycle 102 (``R_CW`` = 48), and ``rst_n`` of home 5 falls in cycle 105 for 320 cycles. With lanes that emitted empty requests, zero codes and no beats in reset, the snoop was removed at stop 5 and stop 8 never saw it. Home 0's train lost its answers at stop 5, read NONE and sent DATA_OWN with memory's stale line, while stop 8 kept its modified copy. Beats for other stops, memory's beats for other homes' entries included, were dropped as well, so those entries never retired.
+     - high
+     - The lane pass-through of DR-23 fixes it. A home in reset passes every slot unchanged two cycles later and drops only beats addressed to itself, so the snoop, the codes and other stops' beats cross stop 5.
+     - ``+test=reset``, as for DR-23. The check that requests and beats for other stops cross the stop in reset is to be added to that run.
+   * - DR-28
+     - All 24 homes power up with random claims, about a quarter of the valid ones naming stops 24 to 31, and leave reset on edges up to 40 cycles apart. A slot on a home's input in cycle E0 + 1 still passes as in reset and leaves cleared in E0 + 51. The cycle model found the last stale claim leaving a home cleared in cycle E0 + 51 of the last home to leave reset, never later, over 300 runs. The Reset section said that stale claims are gone one rotation after the last home leaves reset, which reads as E0 + 48, so a check written from it fails by three cycles.
+     - low
+     - Wording only. The Reset section gives the bound as cycle E0 + 51 of the last home to leave reset, with the pass that sets it. The rules and the RTL are unchanged.
+     - ``+test=stress`` places claims naming stops 24 to 31 outside reset. Random claims through a power-up reset and the E0 + 51 bound are not checked.
+   * - DR-29
+     - Home 3 runs the sustained workload with ``R_CW`` = 48, sends a clockwise snoop in every cycle and holds all 48 ccw slots. A CFG_WR of ``CLAIM_LIMIT`` = 2 is ordered in cycle 500. The pass of the return slot of cycle t leaves in t + 2 and sees the snoop of cycle t with its train due in t + 48, so rule 1 keeps every slot at every pass and the limit never takes effect. The same holds for every ``R_CW`` or ``R_CCW`` from 46 to 63. In the cycle model the home still held 48 slots 2,400 cycles after the write, and 42 when its queue was empty one cycle in 200. The Sharing guarantee then fails while traffic runs.
+     - medium
+     - A home that holds more than ``CLAIM_LIMIT`` slots of a lane sends no snoop whose train returns in that lane, so each excess slot has no train due at its next pass and is released. The Configuration section states that the home holds at most ``CLAIM_LIMIT`` slots of each lane from cycle n + 67 on, and the send condition in Response-slot claims names the limit. ``rsp_assoc`` follows this. In the cycle model with this rule the count fell to 2 within 45 to 62 cycles of n + 3 for ``R_CW`` of 46 to 63, and no slot carried two trains.
+     - ``+test=config``, ``+test=stress``, ``+test=workload`` and ``+test=latency`` were run on the changed RTL. No run lowers ``CLAIM_LIMIT`` while the home sends at full rate. That case and the bound of n + 67 are to be added to ``+test=stress``.
+   * - DR-30
+     - The ring is full of requests with one rsv position per lane, and ``CLAIM_LIMIT`` is 2 on all 24 homes. Homes 0 and 12 are busy with ``R_CW`` = 48. Home 0 can send only in cycles t ≡ 2 (mod 48) and home 12 only in t ≡ 26, and both return slots are ccw slot 2. In general homes h and g need the same slot when 4h + ``R_CW`` of h and 4g + ``R_CW`` of g are equal modulo 48. Home 0 takes slot 2 first and sends in it once per rotation, so it is neither stuck nor idle, and rule 1 keeps the slot. In the cycle model home 0 sent 413 snoops in 20,000 cycles and home 12 none, and the same with ``CLAIM_LIMIT`` 48, with home 12 first, and with homes 0 and 1 at ``R_CW`` 48 and 44. The Sharing paragraph and the Deadlock freedom section claimed that limits adding up to 48 or less leave slots for every home.
+     - medium
+     - Open. The fix is a change of the claim protocol: a hold cap for a holder that is not stuck (after keeping a slot for 4 rotations a home sends no new snoop in it and releases it at its next pass with no train due), and a stuck home that takes a free slot only where its request slot was empty a rotation earlier. In the cycle model this let homes 0 and 12 send 152 snoops each, at a cost of 304 snoops in place of 413. It is left open because it changes the rules of every home, its bound must be derived and checked with a model of several homes, and a bench with one home can show only its own half. The Sharing and Deadlock freedom text now states the condition under which a home starves.
+     - Not covered. The bench runs one home, and no protocol model includes the claims.
+   * - DR-31
+     - The ring is full of requests with one rsv position per lane. Homes 0 and 1 are busy with ``R_CW`` = 48 and ``CLAIM_LIMIT`` 2, and their return slots differ, so the claims keep them apart. Home 0 puts its clockwise snoop into the rsv slot in every rotation, and the snoop stays in it up to stop 11, so the rsv slot is full at home 1's output and home 1 never sends, whatever slots it holds. In the cycle model home 1 sent nothing in 20,000 cycles. With homes 0 to 11 busy, 11 of 12 sent nothing with one rsv position and 5 of 12 with six, and the fix proposed for DR-30 did not change this. The Deadlock freedom section said that every home's snoop queues drain, and the Stuck homes argument assumed that each held slot gives a chance to send.
+     - medium
+     - Open. The fault lies outside the home, in how the ring provides rsv slots. It needs a fairness rule for rsv request slots, such as a reservation mark that upstream homes respect, or a stated number and spacing of rsv positions with the bound that follows from them. The Deadlock freedom section now says that the ring does not deadlock but that a home's snoops can be delayed without bound, and names the conditions. The Stuck homes paragraph says that each chance to send also needs an empty request slot.
+     - Not covered. No bench run has another home fill the rsv slots upstream of the home under test.
+   * - DR-32
+     - Home 7 (``R_CW`` = 8, ``CLAIM_LIMIT`` 48) is busy from cycle 100 to 999 and holds all 48 ccw slots. Its last snoop waits in cycle 999, and its slots are free again by cycle 1094 (cycle model). ``pwr_idle`` needs no live entry, empty snoop queues, no train due and an idle decoder for ``IDLE_DELAY`` (16) cycles, so it can rise near cycle 1024 while the home holds up to 48 slots of each lane. A power controller that resets the slice on ``pwr_idle`` would leave those claims on the ring, because they pass a home in reset unchanged, and other homes would wait for them.
+     - low
+     - The Idle status section states that ``pwr_idle`` can be 1 while the home still holds response slots, up to 96 cycles after its last waiting snoop, and that it does not by itself allow the stop to be reset or its clock stopped. The condition in the RTL was not extended to held slots, because ``+test=idle`` requires ``pwr_idle`` within ``IDLE_DELAY`` + 24 cycles of the last activity.
+     - Wording only, no check.
+   * - DR-33
+     - Home 4 runs with ``R_CW`` = 63 and ``CLAIM_LIMIT`` 48, and a quiet write sets ``R_CW`` to 8 after the last clockwise snoop left in cycle 999. Counted with the new value, the write would take effect in cycle 1007 while the last train is due in 1062, and the home would read its trains 8 cycles after each send and could release a slot before its old train arrived. The Configuration section said only that R_CW and R_CCW cycles must have passed.
+     - low
+     - Wording only. The Configuration section now counts the R_CW and R_CCW values in force before the write, which is what the RTL does (the write takes effect in cycle 1062).
+     - ``+test=config`` (``R_CW`` lowered from 40 to 8 under traffic, with the write required to wait for each earlier snoop plus the old R)
+
+Four further cases of the same review hold. Home 5 alone on the ring with ``R_CW`` from 8 to 63 has at most one pass of the return slot between a send and its train, and in that pass the train is due, so rule 1 keeps the slot, and the cycle model gives the specification's table of W. The specification's example of homes 1 and 0 is reproduced by the cycle model. The example's table now also shows home 0's send in cycle 49, which it had left out. A home reset while it holds slots with trains due drops those trains in reset, its claims pass unchanged so no other home takes the slots meanwhile, and from E0 + 3 it treats claims naming its own stop as free; no old train can be due after that because the minimum reset of 320 cycles exceeds the largest R plus a rotation (400 random runs of the cycle model). Two stuck homes with ``CLAIM_LIMIT`` 1 that start out holding each other's slot resolve, but slowly, because a stuck home's one slot moves on by one position per rotation (first send after about 45 rotations in the cycle model). The Stuck homes paragraph now says so.

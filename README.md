@@ -12,7 +12,7 @@ The picture shows the routed `porlock_ha` (255.528 x 248.94 um) without its supp
 
 The RTL is frozen at commit `d6f7328`. Changes to `rtl/` after it need a reason from a report, a review row or a failing test, and the commit that makes one says which. The bank's RTL at the freeze is the one that was routed. The spine's RTL at the freeze adds the data-slot precedence, whose reason was the workload run (987 ordered and 985 beats out per 1,000 cycles against 990); the routed top and its sign-off figures are of the spine before it, at commit `fab62f4`, so the top must be built again from the frozen RTL.
 
-Changes after the freeze, each named by its review row in *Porlock-HA design review*: the lanes pass every slot through a home in reset except its own beats (DR-23, `ring_lane`), and a write-back never waits for owner beats, which with early writer's beats are now counted as protocol errors (DR-24 and DR-25, `bank_collect` and `bank_entry`). Both levels must therefore be built again, the bank included. The bench's reset run still expects empty outputs in reset and fails on this RTL until it follows the specification's Reset section.
+Changes after the freeze, each named by its review row in *Porlock-HA design review*: the lanes pass every slot through a home in reset except its own beats (DR-23, `ring_lane`), and a write-back never waits for owner beats, which with early writer's beats are now counted as protocol errors (DR-24 and DR-25, `bank_collect` and `bank_entry`). A home that holds more response slots of a lane than its `CLAIM_LIMIT` sends no snoop whose train returns in that lane (DR-29, `rsp_assoc`). The bank count in `seq_order` and the data-slot precedence in `xbar_ctl` copy out the packed row they index, because Icarus refused the old form and `make sim-reset` could not compile; yosys proves both modules unchanged. Both levels must therefore be built again, the bank included. The bench's reset run still expects empty outputs in reset and fails on this RTL until it follows the specification's Reset section.
 
 Measured outline at the freeze: the top is 255.528 x 248.94 um (63,611 um2, aspect 1.026), and each bank is 122.580 x 93.420 um (11,451 um2).
 
@@ -55,6 +55,7 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 * One mutant survives at the top: the bank clock gate's enable with `bank_idle` stuck at 0, which keeps a bank's clock running and changes no port. The idle-power check would see it; no bench check does.
 * Review rows DR-23 to DR-26 are open: response codes erased by a home in reset, a cancelled write-back that never retires when another stop answers OWNER, and wording gaps in the specification (*Porlock-HA design review*).
 * The response-slot claims are checked by the bench with one home and random foreign claims, not with several homes together, and the protocol models do not include them.
+* Review rows DR-30 and DR-31 are open: on a ring full of requests a home can starve when another busy home needs the same return slots, or when a busy home upstream fills the rsv slots. Both need a change of the ring protocol (*Porlock-HA design review*). No bench run lowers `CLAIM_LIMIT` while the home sends at full rate (DR-29).
 
 ## Layout of the repository
 
