@@ -16,10 +16,10 @@ OWN_ORFS_SETTING = $(shell $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_C
 FLAT_SRAM_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_64x256.lib fakeregfile_32x46.lib)
 
 .PHONY: own-checks own-checks-bad check-layout check-layout-bad check-ir-split check-ir-split-bad \
-    power-idle check-idle-power check-idle-power-bad flat-timing flat-timing-bad
+    power-idle check-idle-power check-idle-power-bad flat-timing flat-timing-bad clock-skew clock-skew-bad
 
-own-checks: check-layout check-ir-split check-idle-power flat-timing
-own-checks-bad: check-layout-bad check-ir-split-bad check-idle-power-bad flat-timing-bad
+own-checks: check-layout check-ir-split check-idle-power flat-timing clock-skew
+own-checks-bad: check-layout-bad check-ir-split-bad check-idle-power-bad flat-timing-bad clock-skew-bad
 
 # utilization, channels, aspect and SLVT share of the routed databases
 check-layout: $(BANK_FINAL_ODB) $(TOP_FINAL_ODB)
@@ -87,9 +87,10 @@ check-idle-power-bad:
 FLAT_LIBS_SS = $(call OWN_ORFS_SETTING,WC_NLDM_LIB_FILES)
 FLAT_LIBS_FF = $(call OWN_ORFS_SETTING,BC_NLDM_LIB_FILES)
 FLAT_INPUTS = $(BANK_FINAL_V) $(BANK_FINAL_SPEF) $(TOP_FINAL_V) $(TOP_FINAL_SPEF)
-flat_session = SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
+flat_env = SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
     FLAT_SRAM_LIBS="$(FLAT_SRAM_LIBS)" FLAT_TOP_NETLIST=$(TOP_FINAL_V) FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) \
-    FLAT_BANK_NETLIST=$(BANK_FINAL_V) FLAT_BANK_SPEF=$(BANK_FINAL_SPEF) \
+    FLAT_BANK_NETLIST=$(BANK_FINAL_V) FLAT_BANK_SPEF=$(4)
+flat_session = $(call flat_env,$(1),$(2),$(3),$(BANK_FINAL_SPEF)) \
     sta -no_init -no_splash -threads $(OWN_THREADS) -exit $(ROOT)/scripts/flat_timing.tcl > $(4) 2>&1
 
 flat-timing: $(FLAT_INPUTS)
@@ -109,3 +110,23 @@ flat-timing-bad: $(FLAT_INPUTS)
 	! $(call flat_session,func,SS,$(OWN_WORK)/tests/flat_timing_bad.sdc,$(OWN_WORK)/tests/flat_timing_bad.log)
 	grep -q "^flat timing func SS: FAIL" $(OWN_WORK)/tests/flat_timing_bad.log
 	grep -E "^(FAIL|flat timing|setup|hold)" $(OWN_WORK)/tests/flat_timing_bad.log
+
+# clock arrival at the spine's registers and the banks' port registers, one corner a session
+skew_session = $(call flat_env,func,$(1),$(ROOT)/constraints/porlock_ha.sdc,$(2)) \
+    sta -no_init -no_splash -threads $(OWN_THREADS) -exit $(ROOT)/scripts/clock_skew.tcl > $(3) 2>&1
+
+clock-skew: $(FLAT_INPUTS)
+	mkdir -p $(OWN_WORK)/skew
+	status=0; \
+	$(foreach corner,SS FF, \
+	    $(call skew_session,$(corner),$(BANK_FINAL_SPEF),$(OWN_WORK)/skew/$(corner).log) || status=1; \
+	    sed -n '/^\(FAIL\|clock skew\)/,$$p' $(OWN_WORK)/skew/$(corner).log;) \
+	exit $$status
+
+# the bank's SPEF missing, which the check must refuse
+clock-skew-bad: $(FLAT_INPUTS)
+	mkdir -p $(OWN_WORK)/tests
+	! test -e $(OWN_WORK)/tests/clock_skew_missing.spef
+	! $(call skew_session,FF,$(OWN_WORK)/tests/clock_skew_missing.spef,$(OWN_WORK)/tests/clock_skew_bad.log)
+	grep -q "^clock skew func FF: FAIL" $(OWN_WORK)/tests/clock_skew_bad.log
+	grep -E "^(FAIL|clock skew)" $(OWN_WORK)/tests/clock_skew_bad.log
