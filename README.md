@@ -46,7 +46,7 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 
 * Top setup misses by 58 ps on 392 endpoints. The worst path runs from a bank's `xdout_valid` (507 ps after the bank's clock pin) through the crossbar's grant and the clockwise lane's insertion select (fanouts of 49 and 52) to the crossbar's beat data registers. The flow's own timing had read it as met at global route; detailed routing added wire on the select nets in the crowded spine centre. It needs a rebuilt top, with this path's placement or its RTL looked at, rather than an ECO.
 * Top hold misses by 8.1 ps at SS on one endpoint from the static input `stop_id[3]`, and two repair buffers (`place9190`, `place9200`) exceed the slew limit (345 and 324 ps against 320 ps). Both are ECO-sized, but the top has no ECO stage yet.
-* The spine's clock tree spreads its registers' arrivals from about 280 to 390 ps at FF, and its hold repair added about 8,200 buffers, mostly on scan paths into the snoop queues, response tables and crossbar and on the ring input registers. The tree needs balancing before the top is built again.
+* The top's clock tree is the stock builder's. With both levels' parasitics, `make clock-skew` finds the late clock arrival at the spine's 5,559 registers and the banks' 8,248 port registers between 282.6 and 343.9 ps at FF (61.3 ps of skew) and between 465.4 and 526.7 ps at SS (61.3 ps), against an aim of 50 ps at FF for the new tree. The port registers of one bank spread by 28.7 ps at FF behind its root gate, and the banks' root gates are clocked between 148.7 and 163.6 ps, so the new tree has about 21 ps for the bank pins and the spine's registers together. The tree's hold repair added about 8,200 buffers, mostly on scan paths into the snoop queues, response tables and crossbar and on the ring input registers. The tree needs balancing before the top is built again.
 * The routed top is of the spine before the data-slot precedence; it must be built again from the frozen RTL.
 * The ECO stage routes the whole bank again from its guides, because an incremental route failed; each run moves the worst path by tens of picoseconds. The top has no ECO stage yet.
 * The bench judges a tracker allocation only where an entry is surely free, with 48-cycle margins, so an allocation error inside those margins goes unseen. The refused-beat burst in `+test=contention` covers memory writes, not reply bursts.
@@ -63,7 +63,7 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 | `model/` | Murphi models of the message protocol and the bank pipeline (`make model`) |
 | `constraints/` | SDC of both levels; the mode comes from `SIGNOFF_MODE` (func, shift) |
 | `flow/` | ORFS configuration and Tcl hooks by level, with shared scripts in `flow/common/` |
-| `scripts/` | scan stitching, floorplan and layout checks, IR split, idle power, flat timing, ring pin order, layout picture, CI driver |
+| `scripts/` | scan stitching, floorplan and layout checks, IR split, idle power, flat timing, clock skew, ring pin order, layout picture, CI driver |
 | `tests/` | the scan flush and four-state reset benches (`tests/sim/`) and the bad inputs of the project's checks (`tests/cases/`) |
 | `signoff/`, `designs/` | sign-off configuration, open items and design descriptions |
 | `doc/` | plan, interface, design review, protocol models, integration notes |
@@ -90,7 +90,7 @@ Build targets, each rebuilding what it needs from committed files:
 | `make top-place top-cts top-route top-final` | the top's stages, ending in `build/porlock_ha/final.{odb,gds,v,spef}` |
 | `make top-views` | the slice's hand-off views in `build/porlock_ha/views/`: LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF, GDS, SDC |
 | `make sim-checks` | scan flush of every chain and the four-state reset simulation |
-| `make own-checks` | layout, IR split, idle power and flat timing checks on the final databases |
+| `make own-checks` | layout, IR split, idle power, flat timing and clock skew checks on the final databases |
 | `make own-checks-bad`, `make bank-check-floorplan-bad` | each check run on a bad input, which it must refuse |
 | `make model` | the protocol models (outside CI, 16 to 25 minutes) |
 | `make signoff` | every level from a clean checkout to GDS, its whole `signoff run`, and the project's own checks; hours, outside CI |
