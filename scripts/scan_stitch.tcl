@@ -185,10 +185,37 @@ proc scan::column_order {flops columns} {
     return $ordered
 }
 
+# after the clock tree: the flops of one clock leaf net follow each other, the leaves in the
+# order in which their members come in the column order
+proc scan::leaf_order {flops columns} {
+    set rank [dict create]
+    set index 0
+    foreach inst [scan::column_order $flops $columns] {
+        dict set rank $inst $index
+        incr index
+    }
+    set leaves [dict create]
+    foreach inst $flops {
+        set net [[$inst findITerm CLK] getNet]
+        dict lappend leaves [expr {$net eq "NULL" ? "" : [$net getName]}] $inst
+    }
+    set keyed {}
+    dict for {leaf members} $leaves {
+        set sum 0
+        foreach inst $members { incr sum [dict get $rank $inst] }
+        lappend keyed [list [expr {double($sum) / [llength $members]}] [scan::column_order $members 2]]
+    }
+    set ordered {}
+    foreach entry [lsort -real -index 0 $keyed] {
+        lappend ordered {*}[lindex $entry 1]
+    }
+    return $ordered
+}
+
 # chains is a list of {scan_in_port scan_out_port}; the flops are split by x in
 # equal shares, west to east. The kit's scan flop has only QN, so every stage
 # of a chain inverts.
-proc scan_stitch_chains {chains {column_pitch 5.4}} {
+proc scan_stitch_chains {chains {column_pitch 5.4} {order column}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
@@ -219,7 +246,7 @@ proc scan_stitch_chains {chains {column_pitch 5.4}} {
         foreach inst $members { lappend xs [lindex [scan::center $inst] 0] }
         set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
         set columns [expr {max(2, 2 * int(ceil($span / $column_pitch / 2)))}]
-        set ordered [scan::column_order $members $columns]
+        set ordered [scan::${order}_order $members $columns]
 
         # a synchroniser's first stage must not drive the scan output
         set tail [lindex $ordered end]

@@ -77,7 +77,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
 export TNS_END_PERCENT = 100
-export SETUP_SLACK_MARGIN = 0
+# The crossbar's grant into the cw lane's insertion select met at global route and missed by 58 ps
+# once routed and extracted, so repair aims 60 ps inside the period.
+export SETUP_SLACK_MARGIN = 60
 export SKIP_LAST_GASP = 1
 export HOLD_SLACK_MARGIN = 10
 
@@ -86,7 +88,11 @@ export HOLD_SLACK_MARGIN = 10
 # bank's insertion delay from its Liberty view and balances the spine's registers against it.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ROOT)/flow/common/pre_cts.tcl
-export POST_CTS_TCL = $(ROOT)/flow/common/post_cts.tcl
+# After the tree, the spine's chains are stitched again leaf by leaf, and the gates of the lanes'
+# ring input registers move up the tree by up to their hold miss plus 30 ps (see post_cts.tcl).
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export TOP_CHAIN_BY_LEAF ?= 1
+export TOP_RING_EARLY ?= 30
 export FLOW_SDC = $(SDC_FILE)
 
 # routing: M7 crosses the banks, M8 and M9 carry the supply mesh only
