@@ -50,7 +50,7 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 * The routed top is of the spine before the data-slot precedence; it must be built again from the frozen RTL.
 * The ECO stage routes the whole bank again from its guides, because an incremental route failed; each run moves the worst path by tens of picoseconds. The top has no ECO stage yet.
 * The bench judges a tracker allocation only where an entry is surely free, with 48-cycle margins, so an allocation error inside those margins goes unseen. The refused-beat burst in `+test=contention` covers memory writes, not reply bursts.
-* One mutant survives at the top: the bank clock gate's enable with `bank_idle` stuck at 0, which keeps a bank's clock running and changes no port. The idle-power check would see it; no bench check does.
+* One mutant survives at the top: the bank clock gate's enable with `bank_idle` stuck at 0, which keeps an idle bank's clock running. No port of `porlock_ha` can show it. While a bank is idle (no live entry, no valid port register, no credit or error pulse and `xwake` low), an extra edge changes only registers that are read beside a valid bit that stays 0 (the data fields of the port registers and the entry numbers of the retire, credit and reply pickers), and `bank_idle`, which feeds `pwr_idle`, loads the value it already holds. A copy of the RTL with the enable held at 1 in all four banks gave the same value on every output of `porlock_ha` in every cycle of all twelve bench runs. The check that sees it is `make power-idle check-idle-power`. Under the workload a bank's standard cells draw 12.2 mW, 4.5 mW of it in the clock network, against 0.1 mW idle, so banks clocked through idle would lift the slice's idle share well past 15%. That is an estimate from the figures above; the check was not run on such a netlist.
 * Review rows DR-23 to DR-26 are open: response codes erased by a home in reset, a cancelled write-back that never retires when another stop answers OWNER, and wording gaps in the specification (*Porlock-HA design review*).
 * The response-slot claims are checked by the bench with one home and random foreign claims, not with several homes together, and the protocol models do not include them.
 
