@@ -29,6 +29,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement, so the synthesized netlist has none"
 
+# the bench's allocation checks on both sides of the retire window: a late credit must be
+# refused as a candidate passed with an entry free, an early one as an entry reused before its retire
+[[fault]]
+patch = "tests/cases/credit_late.patch"
+fails = "bench:run/test=reach"
+
+[[fault]]
+patch = "tests/cases/credit_early.patch"
+fails = "bench:run/test=workload"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]

@@ -43,6 +43,9 @@ package ha_home_model_pkg;
     home_txn holder;
     int last_reader = -1;
     int own_lb;
+    int retire_by = 1 << 30;
+    int unproven_cycle = -1;
+    int unproven_horizon;
     int reply_kind = -1;
     int reply_beats;
     int reply_seen;
@@ -121,6 +124,7 @@ package ha_home_model_pkg;
     // counter events by cycle: 0 ordered, 1 bounced, 2 stray, 3 protocol
     event_list events[4];
     event_list bank_bounces[4];
+    event_list bank_orders[4];
     int clear_lo[4];
     int clear_hi[4];
 
@@ -140,6 +144,11 @@ package ha_home_model_pkg;
     int max_lb;
     int reset_end;
     bit stuck_checks = 1;
+    int now;
+
+    // entries below a taken one judged held and left open; refusals for a full bank or a quiet
+    // write, for snoop room, and left open
+    int judged[5];
     bit trace;
 
     // results kept for the tests
@@ -166,6 +175,7 @@ package ha_home_model_pkg;
       for (int i = 0; i < 4; i++) begin
         events[i] = new();
         bank_bounces[i] = new();
+        bank_orders[i] = new();
         clear_lo[i] = -1000;
         clear_hi[i] = -1000;
       end
@@ -214,6 +224,7 @@ package ha_home_model_pkg;
 
     function home_txn take_request(int lane, req_slot_t req, int cycle);
       home_txn txn;
+      event_list list;
       int key;
       if (quiet_write != null)
         check_quiet(cycle, $sformatf("%s ordered", kind_name(int'(req.kind))));
@@ -257,6 +268,8 @@ package ha_home_model_pkg;
         reply_map[key] = txn;
       end
       add_event(0, cycle);
+      list = bank_orders[bank_of(req.line, reg_hash_sel)];
+      list.cycles.push_back(cycle);
       if (trace)
         $display("trace %0d: ordered %s", cycle, txn.text());
       open_txns.push_back(txn);
@@ -441,18 +454,23 @@ package ha_home_model_pkg;
           if (!previous.complete)
             bench_log::fail($sformatf("%s reuses the entry of %s, which can still receive beats or trains or owes work",
                                       txn.text(), previous.text()));
-          else if (txn.ordered < previous.lb)
-            bench_log::fail($sformatf("%s reuses the entry of %s before it could retire (%0d)", txn.text(),
-                                      previous.text(), previous.lb));
+          else if (txn.ordered <= previous.lb)
+            bench_log::fail($sformatf("%s reuses the entry of %s, which retires no earlier than cycle %0d",
+                                      txn.text(), previous.text(), previous.lb));
           if (previous.complete)
             previous.reused_at = txn.ordered;
           if (trace && previous.complete)
             $display("trace %0d: entry reused %0d cycles after %s could retire", cycle, txn.ordered - previous.lb,
                      kind_name(previous.kind));
         end
-        for (int lower = 0; lower < entry; lower++)
-          if (certainly_free(slot_txn[bank][lower], txn.ordered))
+        for (int lower = 0; lower < entry; lower++) begin
+          if (surely_free(slot_txn[bank][lower], txn.ordered))
             bench_log::fail($sformatf("%s took entry %0d while entry %0d was free", txn.text(), entry, lower));
+          else if (surely_busy(slot_txn[bank][lower], txn.ordered))
+            judged[0]++;
+          else
+            judged[1]++;
+        end
         slot_txn[bank][entry] = txn;
       end else if (snoop.tag != txn.home_tag) begin
         bench_log::fail($sformatf("%s snoops carry tags %02h and %02h", txn.text(), txn.home_tag, snoop.tag));
@@ -467,28 +485,163 @@ package ha_home_model_pkg;
       train_due[in_lane][due] = txn;
     endfunction
 
-    // judged on the state of the ordering cycle n, whose free vector shows the retires up to n - 2,
-    // and not of the later cycle in which the snoop shows the entry. an entry also waits for the
-    // younger requests of its line that reached the bank in time (ordered before n - 4), and 48
-    // cycles cover the retire queue and the credit return.
-    function bit certainly_free(home_txn txn, int cycle);
-      home_txn younger;
+    // Retire window. The specification gives an entry's earliest retire (lb) but no latest, so the
+    // bench takes the bank to retire it within RETIRE_PIPE cycles of its last own condition or
+    // CHAIN_STEP cycles of its predecessor's retire, once its younger requests of the line no
+    // longer need it, and then a cycle later for every other entry of the bank that the bank may
+    // retire first and every request that reaches the bank meanwhile. Before lb + 1 the entry is
+    // surely busy for an ordering, from that bound + 3 on surely free, and in between not judged.
+    localparam int RETIRE_PIPE = 6;
+    localparam int CHAIN_STEP = 3;
+    localparam int REDIRECT = 4;
+    localparam int NEVER = 1 << 30;
+
+    function bit closed(home_txn txn);
+      return txn.kind == UPGRADE && txn.decided && txn.requester_code == CODE_SHARED;
+    endfunction
+
+    // The latest cycle in which the entry retires, from what is known up to cycle horizon, or NEVER
+    // when that does not show it retired by then. Any cycle x with latest_retire(x) <= x bounds the
+    // retire, and the least one is found by stepping up from the entry's own conditions. A bound
+    // holds once shown, so it is kept; a failed search is kept for the rest of the cycle.
+    function int retire_bound(home_txn txn, int horizon, int depth = 0);
+      int bound;
+      int next;
       if (txn == null)
-        return 1;
-      if (!txn.complete || cycle <= txn.lb + 48 || cycle <= txn.complete_cycle + 48)
-        return 0;
+        return -NEVER;
+      if (txn.retire_by < NEVER)
+        return txn.retire_by;
+      if (!txn.complete || txn.bank < 0 || depth > 64)
+        return NEVER;
+      if (txn.unproven_cycle == now && horizon <= txn.unproven_horizon)
+        return NEVER;
+      bound = txn.own_lb;
+      for (int round = 0; round < 200; round++) begin
+        next = latest_retire(txn, bound, depth);
+        if (next > horizon) begin
+          txn.unproven_cycle = now;
+          txn.unproven_horizon = horizon;
+          return NEVER;
+        end
+        if (next <= bound)
+          break;
+        bound = next;
+      end
+      txn.retire_by = bound;
+      return bound;
+    endfunction
+
+    // The entry retires by the returned cycle if it has not by limit; only events up to limit count.
+    function int latest_retire(home_txn txn, int limit, int depth);
+      int base;
+      int bound;
+      int others;
+      int redirects;
+      int arrivals;
+      int rounds;
+      home_txn older;
+      home_txn younger;
+      home_txn occupant;
+      event_list list;
+      base = txn.own_lb + RETIRE_PIPE;
+      if (txn.cancelled || closed(txn))
+        base += REDIRECT;
+
+      // the bank links it behind the older request of its line that may still be live
+      older = txn.prev;
+      if (older != null)
+        if (older.bank == txn.bank) begin
+          bound = retire_bound(older, limit - CHAIN_STEP, depth + 1);
+          if (bound == NEVER)
+            return NEVER;
+          if (bound >= txn.ordered)
+            base = max_int(base, bound + CHAIN_STEP);
+        end
+
+      // a younger read may still take a line holder's line, and a younger holder may still
+      // pass a read's search on to it
+      rounds = 1;
       younger = last_of_line.exists(txn.line) ? last_of_line[txn.line] : null;
       while (younger != null && younger != txn) begin
-        if (younger.ordered < cycle - 4)
-          if (!younger.complete || cycle <= younger.complete_cycle + 48)
-            return 0;
+        if (younger.ordered + 2 <= limit && bank_of(younger.line, younger.hash_sel) == txn.bank) begin
+          if (younger.ordered + 2 >= txn.own_lb - CHAIN_STEP)
+            rounds = 2;
+          if (txn.kind == WR_BACK || txn.kind == UPGRADE) begin
+            if (younger.kind == RD_SHARED || younger.kind == RD_OWN) begin
+              if (younger.reply_seen < younger.reply_beats)
+                return NEVER;
+              base = max_int(base, younger.reply_last + RETIRE_PIPE);
+            end else begin
+              if (!younger.decided)
+                return NEVER;
+              base = max_int(base, max_int(younger.train_cycle[CW], younger.train_cycle[CCW]) + RETIRE_PIPE + REDIRECT);
+            end
+          end
+        end
         younger = younger.prev;
       end
-      return 1;
+
+      // other entries that the bank may retire or redirect first, each once
+      others = 0;
+      redirects = 0;
+      for (int entry = 0; entry < entries; entry++) begin
+        occupant = slot_txn[txn.bank][entry];
+        if (entry == txn.entry || occupant == null)
+          continue;
+        if (occupant.ordered >= base - RETIRE_PIPE - CHAIN_STEP) begin
+          others++;
+        end else if (occupant.complete && occupant.own_lb <= limit) begin
+          if (retire_bound(occupant, base - RETIRE_PIPE, depth + 1) > base - RETIRE_PIPE) begin
+            others++;
+            if (occupant.cancelled || closed(occupant))
+              redirects++;
+          end
+        end
+      end
+
+      // requests reaching the bank, each of which may cost a pick or a redirect cycle
+      arrivals = 0;
+      list = bank_orders[txn.bank];
+      foreach (list.cycles[i])
+        if (list.cycles[i] + 2 >= base - RETIRE_PIPE - CHAIN_STEP && list.cycles[i] + 2 <= limit)
+          arrivals++;
+      if (txn.cancelled || closed(txn))
+        base += REDIRECT * redirects;
+      return base + others * rounds + arrivals;
+    endfunction
+
+    // an entry that retires in cycle r can be ordered again from cycle r + 1, and surely from r + 3
+    function bit surely_free(home_txn txn, int cycle);
+      return retire_bound(txn, cycle - 3) <= cycle - 3;
+    endfunction
+
+    // an entry whose occupant retires no earlier than cycle lb cannot be ordered before lb + 1
+    function bit surely_busy(home_txn txn, int cycle);
+      if (txn == null)
+        return 0;
+      return !txn.complete || cycle <= txn.lb;
     endfunction
 
     // An entry of a request shows only with its snoops, so each request ordered for the bank whose
-    // snoops have not left yet may hold one of the free entries.
+    // snoops have not left yet holds one of the entries that look free.
+    function int unsnooped(int bank);
+      int count;
+      count = 0;
+      foreach (open_txns[i])
+        if (open_txns[i].bank < 0 && bank_of(open_txns[i].line, open_txns[i].hash_sel) == bank)
+          count++;
+      return count;
+    endfunction
+
+    function int possibly_free(int bank, int cycle);
+      int free;
+      free = 0;
+      for (int entry = 0; entry < reg_entry_limit && entry < entries; entry++)
+        if (!surely_busy(slot_txn[bank][entry], cycle))
+          free++;
+      return free - unsnooped(bank);
+    endfunction
+
     function bit surely_eligible(int bank, int cycle);
       int free;
       if (quiet_write != null || snoop_fifo[0].items.size() > 6 || snoop_fifo[1].items.size() > 6 ||
@@ -496,12 +649,9 @@ package ha_home_model_pkg;
         return 0;
       free = 0;
       for (int entry = 0; entry < reg_entry_limit && entry < entries; entry++)
-        if (certainly_free(slot_txn[bank][entry], cycle))
+        if (surely_free(slot_txn[bank][entry], cycle))
           free++;
-      foreach (open_txns[i])
-        if (open_txns[i].bank < 0 && bank_of(open_txns[i].line, open_txns[i].hash_sel) == bank)
-          free--;
-      return free > 0;
+      return free > unsnooped(bank);
     endfunction
 
     // R of the snoop at the head of a lane's queue
@@ -986,6 +1136,7 @@ package ha_home_model_pkg;
       home_txn older;
       int kept;
       kept = 0;
+      now = cycle + 1;
       foreach (open_txns[i]) begin
         txn = open_txns[i];
         if (!txn.link_checked && cycle >= txn.ordered + 4 && txn.bank >= 0) begin
@@ -1008,6 +1159,12 @@ package ha_home_model_pkg;
         end
       end
       if (cycle % 64 == 0) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          event_list list;
+          list = bank_orders[bank];
+          while (list.cycles.size() != 0 && list.cycles[0] < cycle - 1000)
+            void'(list.cycles.pop_front());
+        end
         foreach (open_txns[i])
           if (!open_txns[i].complete || cycle < open_txns[i].complete_cycle + 200)
             open_txns[kept++] = open_txns[i];

@@ -883,6 +883,8 @@ package ha_ring_pkg;
       foreach (ring[lane, id]) begin
         if (ring[lane][id].dhdr.valid && int'(ring[lane][id].dhdr.dest) == home && ring[lane][id].dhdr.kind <= WB_DATA)
           return "beats for the home on the ring";
+        if (ring[lane][id].dhdr.valid && int'(ring[lane][id].dhdr.src) == home && ring[lane][id].dhdr.kind >= MEM_WRITE)
+          return "beats from the home on the ring";
         if (ring[lane][id].req.valid && int'(ring[lane][id].req.dest) == home && ring[lane][id].req.kind >= RD_SHARED &&
             ring[lane][id].req.kind <= CFG_RD)
           return "requests for the home on the ring";

@@ -214,6 +214,11 @@ module porlock_ha_tb;
       if (taken[lane]) begin
         took_at[order % 4] = 1;
         if (slot_in[lane].req.kind <= WR_BACK) begin
+          bank[lane] = bank_of(slot_in[lane].req.line, model.reg_hash_sel);
+          if (order >= model.last_config + 3 && model.quiet_write == null &&
+              model.possibly_free(bank[lane], order) <= 0)
+            bench_log::fail($sformatf("%s candidate %s ordered with every entry of bank %0d held", lane_name(lane),
+                                      req_text(slot_in[lane].req), bank[lane]));
           void'(model.take_request(lane, slot_in[lane].req, order));
           if (in_window(order))
             window_ordered++;
@@ -224,10 +229,19 @@ module porlock_ha_tb;
       end else if (candidate[lane]) begin
         model.take_bounce(order, (slot_in[lane].req.kind <= WR_BACK && !taken[1 - lane]) ?
                           bank_of(slot_in[lane].req.line, model.reg_hash_sel) : -1);
-        if (!taken[1 - lane] && slot_in[lane].req.kind <= WR_BACK &&
-            model.surely_eligible(bank_of(slot_in[lane].req.line, model.reg_hash_sel), order))
-          bench_log::fail($sformatf("%s candidate %s passed with an entry of its bank free", lane_name(lane),
-                                    req_text(slot_in[lane].req)));
+        if (!taken[1 - lane] && slot_in[lane].req.kind <= WR_BACK) begin
+          bank[lane] = bank_of(slot_in[lane].req.line, model.reg_hash_sel);
+          if (model.surely_eligible(bank[lane], order))
+            bench_log::fail($sformatf("%s candidate %s passed with an entry of its bank free", lane_name(lane),
+                                      req_text(slot_in[lane].req)));
+          else if (model.quiet_write != null || (order >= model.last_config + 3 &&
+                                                  model.possibly_free(bank[lane], order) <= 0))
+            model.judged[2]++;
+          else if (model.snoop_fifo[CW].items.size() > 5 || model.snoop_fifo[CCW].items.size() > 5)
+            model.judged[3]++;
+          else
+            model.judged[4]++;
+        end
       end
     end
 
@@ -662,6 +676,8 @@ module porlock_ha_tb;
       model.timing_report(0, cycle);
     $display("note %0d requests ordered, %0d reply beats, %0d configuration accesses, %0d cycles", model.next_id,
              reply_count, cfg_accesses, cycle);
+    $display("note entries below a taken one: %0d judged held, %0d in the retire window; refused candidates: %0d with the bank full or a quiet write, %0d with a snoop queue nearly full, %0d in the retire window",
+             model.judged[0], model.judged[1], model.judged[2], model.judged[3], model.judged[4]);
     if (bench_log::errors == 0)
       $display("BENCH PASS");
     else begin

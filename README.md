@@ -49,7 +49,10 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 * The spine's clock tree spreads its registers' arrivals from about 280 to 390 ps at FF, and its hold repair added about 8,200 buffers, mostly on scan paths into the snoop queues, response tables and crossbar and on the ring input registers. The tree needs balancing before the top is built again.
 * The routed top is of the spine before the data-slot precedence; it must be built again from the frozen RTL.
 * The ECO stage routes the whole bank again from its guides, because an incremental route failed; each run moves the worst path by tens of picoseconds. The top has no ECO stage yet.
-* The bench judges a tracker allocation only where an entry is surely free, with 48-cycle margins, so an allocation error inside those margins goes unseen. The refused-beat burst in `+test=contention` covers memory writes, not reply bursts.
+* The specification gives an entry's earliest retire but no latest. The bench takes a bank to retire an entry within 6 cycles of its last own condition or 3 cycles of its predecessor's retire, 4 more for a cancelled or completed UPGRADE or a cancelled write-back, after the younger requests of its line that may still need it, and one cycle later for every other entry of the bank that may retire first and every request that reaches the bank meanwhile. An ordering into an entry before its earliest retire, an ordering with every entry of the bank held, a refused candidate with an entry free past that bound, and a higher entry taken over such a free one all fail; the window between is not judged. In the twelve runs 1,260 of 130,915 lower entries passed over by an ordering, and 255 of 12,416 refused candidates, fell in that window (a refusal is also left unjudged while a snoop queue is nearly full, 6,542 times). The bound is the bench's own assumption about the bank's retire pipeline, and a slower but correct pipeline would fail it. Two planted faults, which `signoff run signoff/porlock_ha.toml --only faults` applies to a copy, show both sides: credits that reach the sequencer 10 cycles late fail `+test=reach` with refused candidates, and a credit loaded a cycle before the retiring edge fails `+test=workload` with entries reused before their retire. The bench before this check caught the first only through the credit measurement of `+test=latency` and passed the second.
+* A line holder stays live until every younger write-back or UPGRADE of its line is decided, not only those on which a read's search rests (`+test=config`: an UPGRADE 84 cycles past its earliest retire). The specification sets no latest retire, so no check fails on it.
+* The directed cases are placed for their own home stop. With another home (`+home=N`), `+test=conflict` misses its planned beat orders and `+test=latency` finds 5 of 8 buffered reads, as the bench's own `bench:` messages say.
+* The refused-beat burst in `+test=contention` covers memory writes, not reply bursts.
 * One mutant survives at the top: the bank clock gate's enable with `bank_idle` stuck at 0, which keeps an idle bank's clock running. No port of `porlock_ha` can show it. While a bank is idle (no live entry, no valid port register, no credit or error pulse and `xwake` low), an extra edge changes only registers that are read beside a valid bit that stays 0 (the data fields of the port registers and the entry numbers of the retire, credit and reply pickers), and `bank_idle`, which feeds `pwr_idle`, loads the value it already holds. A copy of the RTL with the enable held at 1 in all four banks gave the same value on every output of `porlock_ha` in every cycle of all twelve bench runs. The check that sees it is `make power-idle check-idle-power`. Under the workload a bank's standard cells draw 12.2 mW, 4.5 mW of it in the clock network, against 0.1 mW idle, so banks clocked through idle would lift the slice's idle share well past 15%. That is an estimate from the figures above; the check was not run on such a netlist.
 * Review rows DR-23 to DR-26 are open: response codes erased by a home in reset, a cancelled write-back that never retires when another stop answers OWNER, and wording gaps in the specification (*Porlock-HA design review*).
 * The response-slot claims are checked by the bench with one home and random foreign claims, not with several homes together, and the protocol models do not include them.
