@@ -105,13 +105,17 @@ package ha_bench_pkg;
     static function string failure_kind(string text);
       string kind;
       string word;
+      string previous;
       int depth;
       kind = "";
       word = "";
+      previous = "";
       depth = 0;
       for (int i = 0; i <= text.len(); i++) begin
         if (i == text.len() || text[i] == " " || text[i] == "(" || text[i] == ")" || text[i] == ",") begin
+          // a field's value in hex can read as a word
           if (depth == 0 && word.len() > 1 && word != "from" && word != "tag" && word != "line" && word != "behind" &&
+              word != "attr" && previous != "tag" && previous != "line" && previous != "attr" &&
               word.toupper() != word && kind.len() < 48) begin
             bit plain;
             plain = 1;
@@ -121,6 +125,8 @@ package ha_bench_pkg;
             if (plain)
               kind = {kind, (kind.len() == 0) ? "" : " ", word};
           end
+          if (word.len() > 0)
+            previous = word;
           word = "";
           if (i < text.len() && text[i] == "(")
             depth++;

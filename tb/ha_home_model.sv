@@ -43,6 +43,7 @@ package ha_home_model_pkg;
     home_txn holder;
     int last_reader = -1;
     int own_lb;
+    int held_until = -1;
     int retire_by = 1 << 30;
     int unproven_cycle = -1;
     int unproven_horizon;
@@ -125,6 +126,7 @@ package ha_home_model_pkg;
     event_list events[4];
     event_list bank_bounces[4];
     event_list bank_orders[4];
+    bit error_seen[bit [47:0]];
     int clear_lo[4];
     int clear_hi[4];
 
@@ -179,6 +181,7 @@ package ha_home_model_pkg;
         clear_lo[i] = -1000;
         clear_hi[i] = -1000;
       end
+      error_seen.delete();
       foreach (slot_txn[b, e])
         slot_txn[b][e] = null;
       last_of_line.delete();
@@ -207,8 +210,14 @@ package ha_home_model_pkg;
       return total;
     endfunction
 
-    function void add_event(int which, int cycle);
+    // the errors of one bank in one cycle count once
+    function void add_event(int which, int cycle, int bank = -1);
       event_list list;
+      if (bank >= 0) begin
+        if (error_seen.exists({8'(which), 8'(bank), 32'(cycle)}))
+          return;
+        error_seen[{8'(which), 8'(bank), 32'(cycle)}] = 1;
+      end
       list = events[which];
       list.cycles.push_back(cycle);
     endfunction
@@ -687,9 +696,13 @@ package ha_home_model_pkg;
       txn.train_cycle[snoop_lane] = cycle;
       txn.last_in = max_int(txn.last_in, cycle);
       last_activity = cycle;
-      for (int field = 0; field < 12; field++)
+      for (int field = 0; field < 12; field++) begin
         if (code_at(value, field) == CODE_BAD)
-          add_event(3, cycle + 1);
+          add_event(3, cycle + 1, txn.bank);
+        if (txn.kind == WR_BACK && code_at(value, field) == CODE_OWNER &&
+            field_stop(snoop_lane, field, home) != txn.requester)
+          add_event(3, cycle + 1, txn.bank);
+      end
       if (txn.train_in[CW] && txn.train_in[CCW])
         decide(txn, cycle);
       update_complete(txn, cycle);
@@ -705,17 +718,37 @@ package ha_home_model_pkg;
     endfunction
 
     function void decide(home_txn txn, int cycle);
+      home_txn older;
       int owners;
+
+      // the line holder that a younger write-back's or UPGRADE's search rests on stays until that
+      // entry's trains are both in; one that may have retired before the younger one arrived is
+      // left alone, and so is a cancelled one, whose search has moved on by now
+      if (txn.kind == WR_BACK || txn.kind == UPGRADE) begin
+        older = txn.pred;
+        while (older != null) begin
+          if (older.complete && older.complete_cycle <= txn.ordered + 3 && older.lb <= txn.ordered + 3)
+            break;
+          if (older.kind == RD_SHARED || (older.decided && older.cancelled)) begin
+            older = older.pred;
+          end else begin
+            if (older.kind == WR_BACK || (older.kind == UPGRADE && !closed(older))) begin
+              older.held_until = max_int(older.held_until, cycle + 1);
+              if (older.complete)
+                raise_bound(older, cycle + 1);
+            end
+            break;
+          end
+        end
+      end
+
       owners = 0;
-      for (int stop = 0; stop < STOPS; stop++) begin
-        if (txn.kind == WR_BACK && stop == txn.requester)
-          continue;
+      for (int stop = 0; stop < STOPS; stop++)
         if (code_of(txn, stop) == CODE_OWNER)
           owners++;
-      end
-      txn.owner_named = owners > 0;
-      if (owners > 1)
-        add_event(3, cycle + 1);
+      txn.owner_named = owners > 0 && txn.kind != WR_BACK;
+      if (owners > 1 && txn.kind != WR_BACK)
+        add_event(3, cycle + 1, txn.bank);
       txn.requester_code = code_of(txn, txn.requester);
       txn.decided = 1;
       case (txn.kind)
@@ -751,12 +784,12 @@ package ha_home_model_pkg;
       txn = slot_txn[header.tag[6:5]][header.tag[4:0]];
       beat = int'(header.beat);
       if (header.tag[7] || txn == null) begin
-        add_event(2, cycle + 1);
+        add_event(2, cycle + 1, int'(header.tag[6:5]));
         return;
       end
       if (txn.complete) begin
         if (cycle > txn.complete_cycle + 64 && cycle > txn.lb + 64)
-          add_event(2, cycle + 1);
+          add_event(2, cycle + 1, int'(header.tag[6:5]));
         else
           bench_log::fail($sformatf("bench sent %s for %s, which may or may not have retired",
                                     beat_text(header), txn.text()));
@@ -774,12 +807,13 @@ package ha_home_model_pkg;
             txn.mem_beat[beat] = data;
             txn.mem_last = cycle;
           end else begin
-            add_event(3, cycle + 1);
+            add_event(3, cycle + 1, txn.bank);
           end
         end
+        // only the writer answers a write-back's snoop OWNER, so an owner's beat for one is an error
         OWNER_DATA: begin
-          if ((txn.kind == WR_BACK || txn.kind == UPGRADE) && txn.decided && txn.cancelled) begin
-            add_event(3, cycle + 1);
+          if (txn.kind == WR_BACK || (txn.kind == UPGRADE && txn.decided && txn.cancelled)) begin
+            add_event(3, cycle + 1, txn.bank);
           end else begin
             if (txn.own_in[beat])
               bench_log::fail($sformatf("bench sent a second owner beat %0d for %s", beat, txn.text()));
@@ -790,7 +824,7 @@ package ha_home_model_pkg;
         end
         default: begin
           if (txn.kind != WR_BACK || (txn.decided && txn.cancelled)) begin
-            add_event(3, cycle + 1);
+            add_event(3, cycle + 1, txn.bank);
           end else begin
             txn.wb_in[beat] = 1;
             txn.wb_beat[beat] = data;
@@ -1116,9 +1150,14 @@ package ha_home_model_pkg;
         bound = max_int(bound, txn.mw_last + 3);
       txn.own_lb = bound;
       bound = max_int(bound, txn.last_reader);
+      bound = max_int(bound, txn.held_until);
       if (txn.pred != null)
         bound = max_int(bound, txn.pred.lb + 1);
       txn.lb = bound;
+
+      // a writer that sent its beats and then answered other than OWNER broke rule S3
+      if (txn.kind == WR_BACK && txn.cancelled && (txn.wb_in[0] || txn.wb_in[1]))
+        add_event(3, bound, txn.bank);
       if (trace)
         $display("trace %0d: life %0d reply %0d of %s", cycle, bound - txn.ordered,
                  (txn.reply_last >= 0) ? txn.reply_last - txn.ordered : -1, kind_name(txn.kind));

@@ -122,6 +122,8 @@ package ha_ring_pkg;
     int foreign_beat_rate;
     int foreign_rsp_rate;
     int foreign_sent;
+    int foreign_from = 0;
+    int foreign_until = 1 << 30;
 
     // other homes that claim response slots, up to a limit each, while claims_on is set
     bit [STOPS-1:0] claim_homes;
@@ -137,6 +139,10 @@ package ha_ring_pkg;
     // a passing beat of another stop in every fifth data slot that reaches the home empty
     int pass_from[2] = '{0, 0};
     int pass_until[2] = '{0, 0};
+
+    // traffic of other stops that a test places in the slot reaching the home's input in a cycle
+    slot_t placed[2][int];
+    logic [23:0] placed_rsp[2][int];
 
     // sustained workload
     bit workload_on;
@@ -739,7 +745,7 @@ package ha_ring_pkg;
           end
         end
       end
-      if (!ring[lane][id].req.valid && !ring[lane][id].req.rsv && foreign_req_rate > 0 && hop >= 2 &&
+      if (!ring[lane][id].req.valid && !ring[lane][id].req.rsv && foreign_req_rate > 0 && hop >= 2 && foreign_now(cycle) &&
           $urandom_range(999) < foreign_req_rate) begin
         foreign = '0;
         foreign.valid = 1;
@@ -778,7 +784,7 @@ package ha_ring_pkg;
           ring[lane][id].data = beat.data;
         end
       end
-      if (!ring[lane][id].dhdr.valid && foreign_beat_rate > 0 && hop >= 2 &&
+      if (!ring[lane][id].dhdr.valid && foreign_beat_rate > 0 && hop >= 2 && foreign_now(cycle) &&
           $urandom_range(999) < foreign_beat_rate) begin
         header = '0;
         header.valid = 1;
@@ -843,6 +849,10 @@ package ha_ring_pkg;
           ring[lane][id].dhdr.dest = 5'(stop_at(lane, 1, home));
           ring[lane][id].data = random_beat();
         end
+        if (placed[lane].exists(cycle)) begin
+          place(lane, id, cycle, placed[lane][cycle]);
+          placed[lane].delete(cycle);
+        end
         inputs[lane] = ring[lane][id];
         inputs[lane].req.rsv = rsv_of(lane, id);
         if (trains[lane].exists(cycle) && ring[lane][id].claim != {1'b1, 5'(home)})
@@ -851,7 +861,10 @@ package ha_ring_pkg;
         if (trains[lane].exists(cycle)) begin
           inputs[lane].rsp = trains[lane][cycle];
           trains[lane].delete(cycle);
-        end else if (foreign_rsp_rate > 0 && $urandom_range(999) < foreign_rsp_rate) begin
+        end else if (placed_rsp[lane].exists(cycle)) begin
+          inputs[lane].rsp = placed_rsp[lane][cycle];
+          placed_rsp[lane].delete(cycle);
+        end else if (foreign_rsp_rate > 0 && foreign_now(cycle) && $urandom_range(999) < foreign_rsp_rate) begin
           inputs[lane].rsp = 24'($urandom);
         end else begin
           inputs[lane].rsp = '0;
@@ -859,6 +872,43 @@ package ha_ring_pkg;
       end
       if (stress_rate > 0 && $urandom_range(999) < stress_rate)
         stress_request();
+    endfunction
+
+    function bit foreign_now(int cycle);
+      return cycle >= foreign_from && cycle < foreign_until;
+    endfunction
+
+    // A placed request or beat takes the place of random traffic of other stops but of nothing
+    // that this home sends or is sent, and a request needs an unmarked slot. A placed train needs
+    // a cycle with no train of this home due.
+    function void place(int lane, int id, int cycle, slot_t slot);
+      if (slot.req.valid) begin
+        if ((ring[lane][id].req.valid && (int'(ring[lane][id].req.src) == home ||
+             (int'(ring[lane][id].req.dest) == home && ring[lane][id].req.kind >= RD_SHARED &&
+              ring[lane][id].req.kind <= CFG_RD))) || (slot.req.kind <= CFG_RD && rsv_of(lane, id)))
+          bench_log::fail($sformatf("bench could not place %s in the %s lane for cycle %0d", req_text(slot.req),
+                                    lane_name(lane), cycle));
+        else
+          ring[lane][id].req = slot.req;
+        ring[lane][id].req.rsv = rsv_of(lane, id);
+      end
+      if (slot.dhdr.valid) begin
+        if (ring[lane][id].dhdr.valid && (int'(ring[lane][id].dhdr.src) == home ||
+            (int'(ring[lane][id].dhdr.dest) == home && ring[lane][id].dhdr.kind <= WB_DATA))) begin
+          bench_log::fail($sformatf("bench could not place %s in the %s lane for cycle %0d", beat_text(slot.dhdr),
+                                    lane_name(lane), cycle));
+        end else begin
+          ring[lane][id].dhdr = slot.dhdr;
+          ring[lane][id].data = slot.data;
+        end
+      end
+      if (slot.rsp != 0) begin
+        if (trains[lane].exists(cycle))
+          bench_log::fail($sformatf("bench could not place a train in the %s lane for cycle %0d", lane_name(lane), cycle));
+        else
+          placed_rsp[lane][cycle] = slot.rsp;
+        ring[lane][id].claim = slot.claim;
+      end
     endfunction
 
     // claims left on the ring by a power-up, with owners that are no stop

@@ -71,6 +71,7 @@ module porlock_ha_tb;
   // gate simulation fills uninitialised variables at random, so every one starts from a value
   int cycle = 0;
   int reset_request = 0;
+  int reset_at = 0;
   int reset_length = RESET_CYCLES;
   int reset_start = 0;
   int e0 = 1 << 30;
@@ -114,6 +115,9 @@ module porlock_ha_tb;
   int burst_gaps = 0;
   int burst_passing = 0;
   int burst_beats_in = 0;
+
+  // passes in reset: other homes' trains and snoops, requests and beats for the home, other beats
+  int reset_passes [5] = '{0, 0, 0, 0, 0};
 
   // claims that left the home, by lane and cycle
   logic [5:0] claim_out_hist [2][128];
@@ -435,6 +439,43 @@ module porlock_ha_tb;
     return 0;
   endfunction
 
+  // In reset every slot leaves as it came, but a beat for the home, which is dropped. A beat for
+  // the home sampled at F1 + 2 is still handled as in normal operation, so it may also be taken.
+  function automatic void check_reset_pass(int lane, int c);
+    slot_t slot_in;
+    slot_t slot_out;
+    slot_in = in_hist[lane][(c - 2) % 4];
+    slot_out = out_slot[lane];
+    if (slot_out.req.valid !== slot_in.req.valid || (slot_in.req.valid && slot_out.req !== slot_in.req))
+      bench_log::fail($sformatf("%s request slot %s left as %s in reset", lane_name(lane), req_text(slot_in.req),
+                                req_text(slot_out.req)));
+    if (slot_out.rsp !== slot_in.rsp)
+      bench_log::fail($sformatf("%s response slot %06h left as %06h in reset", lane_name(lane), slot_in.rsp,
+                                slot_out.rsp));
+    if (is_home_beat(slot_in.dhdr)) begin
+      if (slot_out.dhdr.valid !== 1'b0 && !(c == reset_start + 4 && slot_out.dhdr === slot_in.dhdr))
+        bench_log::fail($sformatf("%s beat %s for the home left as %s in reset", lane_name(lane),
+                                  beat_text(slot_in.dhdr), beat_text(slot_out.dhdr)));
+      if (c > reset_start + 4)
+        reset_passes[3]++;
+    end else if (slot_out.dhdr.valid !== slot_in.dhdr.valid ||
+                 (slot_in.dhdr.valid && (slot_out.dhdr !== slot_in.dhdr || slot_out.data !== slot_in.data))) begin
+      bench_log::fail($sformatf("%s beat %s left as %s in reset", lane_name(lane), beat_text(slot_in.dhdr),
+                                beat_text(slot_out.dhdr)));
+    end
+
+    // what crossed the stop: another home's train, a snoop of another home, a request, a beat
+    if (slot_in.rsp != 0 && slot_in.claim[5] && int'(slot_in.claim[4:0]) != home)
+      reset_passes[0]++;
+    if (slot_in.req.valid && int'(slot_in.req.src) != home && slot_in.req.kind >= SNP_SHARED &&
+        slot_in.req.kind <= SNP_WR_BACK)
+      reset_passes[1]++;
+    if (is_candidate(slot_in.req))
+      reset_passes[2]++;
+    if (slot_in.dhdr.valid && !is_home_beat(slot_in.dhdr))
+      reset_passes[4]++;
+  endfunction
+
   function automatic void check_idle(int c);
     int quiet_since;
     if (took_at[(c - 1) % 4] && pwr_idle)
@@ -469,7 +510,7 @@ module porlock_ha_tb;
     if (model != null) begin
 
       // reset, asserted and released in the middle of a cycle
-      if (reset_request > 0 && !reset_applied) begin
+      if (reset_request > 0 && !reset_applied && c >= reset_at) begin
         rst_n = 1'b0;
         reset_applied = 1;
         reset_start = c;
@@ -512,18 +553,16 @@ module porlock_ha_tb;
                                       in_hist[lane][(c - 2) % 4].claim, out_slot[lane].claim));
 
       if (!judged && !blank) begin
-        for (int lane = 0; lane < 2; lane++) begin
-          if (out_slot[lane].req.valid || out_slot[lane].rsp != 0 || out_slot[lane].dhdr.valid)
-            bench_log::fail($sformatf("%s output not empty in reset: %s, %s, rsp %06h", lane_name(lane),
-                                      req_text(out_slot[lane].req), beat_text(out_slot[lane].dhdr),
-                                      out_slot[lane].rsp));
-        end
+        for (int lane = 0; lane < 2; lane++)
+          check_reset_pass(lane, c);
         if (pwr_idle !== 1'b0)
           bench_log::fail("pwr_idle not low in reset");
       end
+
+      // a request taken in the cycles before the reset acts is lost with the home's state
       if (!judged && c >= 2)
         for (int lane = 0; lane < 2; lane++)
-          if (is_candidate(in_hist[lane][(c - 2) % 4].req))
+          if (is_candidate(in_hist[lane][(c - 2) % 4].req) && out_slot[lane].req != in_hist[lane][(c - 2) % 4].req)
             ring.lost(in_hist[lane][(c - 2) % 4].req);
       if (judged) begin
         check_lanes(c);
@@ -535,7 +574,7 @@ module porlock_ha_tb;
       pwr_prev = judged ? pwr_idle : 1'b0;
       model.tick(c);
 
-      ring.step(c, out_slot, blank || (!judged && reset_applied), inputs);
+      ring.step(c, out_slot, blank && first_reset, inputs);
       for (int lane = 0; lane < 2; lane++) begin
         due = 0;
         if (!reset_applied && c >= e0 + 2)
@@ -558,7 +597,9 @@ module porlock_ha_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  task automatic apply_reset(int length);
+  // rst_n falls in the middle of cycle at, or of the next cycle, so F1 is edge at + 1
+  task automatic apply_reset(int length, int at = 0);
+    reset_at = at;
     reset_request = length;
     while (!reset_applied)
       @(posedge clk);
@@ -1376,16 +1417,17 @@ module porlock_ha_tb;
     drain();
   endtask
 
-  // F3: a write-back whose line a read may still need, because the read rests on a younger
-  // write-back that is still open, stays until the read has replied. The lane whose snoops do
-  // not reach memory is kept full, so the younger write-back's train in it comes late while the
-  // read's memory beats are read before the older write-back's memory write.
-  task automatic open_search();
+  // F3: a write-back whose line a read may still need, because the read rests on younger
+  // write-backs that are still open, stays until the read has replied. The lane whose snoops do not
+  // reach memory is kept full, so the younger write-backs' trains in it come late while the read's
+  // memory beats are read before the older write-back's memory write. With several open ones in a
+  // row (DR-26), each holds the one before it until its own trains are in.
+  task automatic open_search(int open);
     logic [39:0] line;
     logic [511:0] written;
     stim_txn take;
     stim_txn writer;
-    stim_txn stale;
+    stim_txn stale [$];
     stim_txn read;
     home_txn writer_entry;
     home_txn stale_entry;
@@ -1395,7 +1437,7 @@ module porlock_ha_tb;
     int blocked;
     owner = rel(-4);
     old_owner = rel(6);
-    line = line_in_bank(0);
+    line = line_in_bank(open - 1);
     ring.set_owner(line, old_owner);
     ring.write_percent = 100;
     take = ring.request(owner, RD_OWN, line);
@@ -1412,20 +1454,26 @@ module porlock_ha_tb;
     writer = ring.request(owner, WR_BACK, line, at, 1);
     ring.block_from[blocked] = at + 2;
     ring.block_until[blocked] = at + 80;
-    at = arrival_for(rel(9), at + 1);
-    stale = ring.request(rel(9), WR_BACK, line, at, 1);
+    for (int i = 0; i < open; i++) begin
+      at = arrival_for(rel(9 - i), at + 1);
+      stale.push_back(ring.request(rel(9 - i), WR_BACK, line, at, 1));
+    end
     at = arrival_for(rel(11), at + 1);
     read = ring.request(rel(11), RD_SHARED, line, at, 1);
     wait_replied(read);
     writer_entry = model_txn(writer);
-    stale_entry = model_txn(stale);
-    if (writer_entry == null || stale_entry == null)
-      bench_log::fail("bench: the younger write-back was not still open when the older one could retire");
-    else if (!stale_entry.cancelled ||
-             model.max_int(stale_entry.train_cycle[CW], stale_entry.train_cycle[CCW]) < writer_entry.mw_last + 6)
-      bench_log::fail("bench: the younger write-back was not still open when the older one could retire");
+    foreach (stale[i]) begin
+      stale_entry = model_txn(stale[i]);
+      if (writer_entry == null || stale_entry == null)
+        bench_log::fail($sformatf("bench: younger write-back %0d of %0d was not still open when the older one could retire",
+                                  i + 1, open));
+      else if (!stale_entry.cancelled ||
+               model.max_int(stale_entry.train_cycle[CW], stale_entry.train_cycle[CCW]) < writer_entry.mw_last + 6)
+        bench_log::fail($sformatf("bench: younger write-back %0d of %0d was not still open when the older one could retire",
+                                  i + 1, open));
+    end
     if (reply_line(read) !== written)
-      bench_log::fail("read resting on an open write-back did not return the older write-back's line");
+      bench_log::fail($sformatf("read resting on %0d open write-backs did not return the older write-back's line", open));
     drain();
     ring.block_until[blocked] = 0;
     expect_register(REG_ERROR_STATUS, 32'd0);
@@ -1485,12 +1533,65 @@ module porlock_ha_tb;
     drain();
   endtask
 
+  // DR-25: a writer that does not own the line sends its beats and then answers NONE, which rule S3
+  // forbids. A read arriving while the beats are buffered and the trains are out takes them and
+  // keeps its reply; a read arriving after the cancel passes the write-back and gets memory's
+  // line. The cancelled write-back counts one protocol error when it retires.
+  task automatic early_writer_beats(int bank);
+    logic [39:0] line;
+    logic [511:0] sent;
+    logic [511:0] kept;
+    stim_txn writer;
+    stim_txn first;
+    stim_txn second;
+    home_txn entry;
+    logic [31:0] value;
+    int writer_stop;
+    line = line_in_bank(bank);
+    kept = ring.memory_line(line);
+    sent = {random_beat(), random_beat()};
+    writer_stop = rel(4);
+    writer = ring.request(writer_stop, WR_BACK, line);
+    wait_snooped(writer);
+    for (int beat = 0; beat < 2; beat++)
+      ring.queue_beat(writer_stop, WB_DATA, home, writer.home_tag, beat, sent[256 * beat +: 256], cycle);
+    entry = model_txn(writer);
+    if (entry != null)
+      while (!(entry.wb_in[0] && entry.wb_in[1]) && cycle < writer.ordered + 200)
+        @(posedge clk);
+    first = ring.request(rel(-1), RD_SHARED, line, arrival_for(rel(-1), cycle + 2), 1);
+    wait_replied(first);
+    if (entry != null)
+      while (!entry.decided && cycle < writer.ordered + 400)
+        @(posedge clk);
+    second = ring.request(rel(-6), RD_SHARED, line, arrival_for(rel(-6), cycle + 8), 1);
+    wait_replied(second);
+    if (entry == null)
+      bench_log::fail("bench: the write-back with early writer's beats was not seen");
+    else if (!entry.cancelled || first.ordered >= model.max_int(entry.train_cycle[CW], entry.train_cycle[CCW]))
+      bench_log::fail("bench: the first read did not arrive before the write-back was cancelled");
+    if (reply_line(first) !== sent)
+      bench_log::fail("read that took a write-back's early beats before its cancel did not keep them");
+    if (reply_line(second) !== kept)
+      bench_log::fail("read after a write-back cancelled with early beats did not return memory's line");
+    drain();
+    cfg_read(REG_ERROR_STATUS, value);
+    if (value[15:0] != 16'h0100)
+      bench_log::fail($sformatf("ERROR_STATUS reads stray %0d protocol %0d after a write-back cancelled with early beats, expected 0 and 1",
+                                value[7:0], value[15:8]));
+    cfg_write(REG_ERROR_STATUS, 32'd0);
+  endtask
+
   task automatic model_findings();
     int delay;
     stale_upgrade_with_owner();
     stale_upgrade_no_owner();
     buffered_own();
-    open_search();
+    open_search(1);
+    open_search(2);
+    open_search(3);
+    early_writer_beats(1);
+    early_writer_beats(2);
     delay = -1;
     write_back_hold(0, delay);
     for (int offset = -2; offset <= 2; offset++)
@@ -2007,9 +2108,47 @@ module porlock_ha_tb;
     drain();
   endtask
 
+  // Traffic placed in the slots that reach the home in cycle at: another home's train and snoop
+  // and a beat for the home in one lane, a beat for another stop in the other, whose request slot
+  // is left for a request for the home.
+  task automatic cross_reset(int at, int lane);
+    slot_t slot;
+    int other;
+    other = 1 - lane;
+    slot = '0;
+    slot.req.valid = 1;
+    slot.req.kind = 4'(SNP_OWN);
+    slot.req.src = 5'(stop_at(lane, 20, home));
+    slot.req.dest = 5'(stop_at(lane, 3, home));
+    slot.req.tag = 8'(at);
+    slot.req.line = line_in_bank(0);
+    slot.req.attr = 16'h1234;
+    slot.rsp = 24'h9a6a59 ^ 24'(at);
+    slot.claim = {1'b1, 5'(stop_at(lane, 9, home))};
+    ring.claim_homes[stop_at(lane, 9, home)] = 1;
+    slot.dhdr.valid = 1;
+    slot.dhdr.kind = 3'(MEM_DATA);
+    slot.dhdr.src = 5'(stop_at(lane, 6, home));
+    slot.dhdr.dest = 5'(home);
+    slot.dhdr.tag = {1'b0, 2'd1, 5'd30};
+    slot.data = random_beat();
+    ring.placed[lane][at] = slot;
+    slot = '0;
+    slot.dhdr.valid = 1;
+    slot.dhdr.kind = 3'(DATA_SHARED);
+    slot.dhdr.src = 5'(stop_at(other, 15, home));
+    slot.dhdr.dest = 5'(stop_at(other, 4, home));
+    slot.dhdr.tag = 8'(at);
+    slot.data = random_beat();
+    ring.placed[other][at] = slot;
+  endtask
+
   task automatic test_reset();
     stim_txn early [3];
+    stim_txn crossing;
     logic [31:0] value;
+    int start;
+    int raised;
     ring.mem_latency = 128;
     cfg_write(REG_MEM_STOP, 32'(rel(12)));
     cfg_write(REG_R_CW, 32'd44);
@@ -2019,24 +2158,59 @@ module porlock_ha_tb;
     stress_lines(20, 4);
     ring.stress_rate = 300;
     wait_cycles(400);
+    ring.stress_rate = 0;
+    wait_cycles(150);
 
     // reads outstanding when the reset arrives
     for (int i = 0; i < 6; i++)
       void'(ring.request(rel(3 * i + 1), RD_SHARED, line_in_bank(i % 4)));
     wait_cycles(30);
-    ring.stress_rate = 0;
-    apply_reset(RESET_CYCLES);
 
-    // the home takes nothing sampled before E0 + 3, and a request sampled at E0 + 3 is ordered
+    // Other stops' traffic crosses the stop through the reset, placed also at the edges where the
+    // reset starts and stops acting: F1 + 2 and F1 + 3 (sampled in cycles start + 2, start + 3),
+    // E0 + 2 and E0 + 3 (raised + 1, raised + 2). Requests for the home sampled in reset pass and
+    // come back a rotation later.
+    reset_passes = '{0, 0, 0, 0, 0};
+    start = cycle + 60;
+    raised = start + RESET_CYCLES + 1;
+    ring.foreign_req_rate = 30;
+    ring.foreign_beat_rate = 30;
+    ring.foreign_rsp_rate = 300;
+    ring.foreign_from = start + 8;
+    ring.foreign_until = raised - 60;
+    crossing = ring.request(unmarked_stop(start + 2, rel(-1), rel(1)), RD_SHARED, line_in_bank(3), start + 2, 1);
+    early[0] = ring.request(unmarked_stop(raised, rel(-1), rel(1)), RD_SHARED, line_in_bank(0), raised, 1);
+    early[1] = ring.request(unmarked_stop(raised + 1, rel(1), rel(-1)), RD_SHARED, line_in_bank(1), raised + 1, 1);
+    early[2] = ring.request(unmarked_stop(raised + 2, rel(-1), rel(1)), RD_OWN, line_in_bank(2), raised + 2, 1);
+    cross_reset(start + 2, 1 - crossing.lane);
+    cross_reset(start + 3, CW);
+    cross_reset(raised + 1, 1 - early[1].lane);
+    cross_reset(raised + 2, 1 - early[2].lane);
+    apply_reset(RESET_CYCLES, start);
+    if (e0 != raised)
+      bench_log::fail($sformatf("bench: reset released at edge %0d, not %0d", e0, raised));
+    ring.foreign_req_rate = 0;
+    ring.foreign_beat_rate = 0;
+    ring.foreign_rsp_rate = 0;
+    ring.foreign_from = 0;
+    ring.foreign_until = 1 << 30;
     ring.mem_latency = 54;
-    early[0] = ring.request(unmarked_stop(e0, rel(-1), rel(1)), RD_SHARED, line_in_bank(0), e0, 1);
-    early[1] = ring.request(unmarked_stop(e0 + 1, rel(1), rel(-1)), RD_SHARED, line_in_bank(1), e0 + 1, 1);
-    early[2] = ring.request(unmarked_stop(e0 + 2, rel(-1), rel(1)), RD_OWN, line_in_bank(2), e0 + 2, 1);
+
+    // the request sampled at E0 + 3 is ordered at once, those sampled before come back
     wait_replied(early[2]);
     if (early[2].ordered != e0 + 3)
       bench_log::fail($sformatf("request sampled at E0 + 3 ordered in cycle %0d, not %0d", early[2].ordered, e0 + 3));
-    if (!early[0].lost || !early[1].lost)
-      bench_log::fail("a request sampled before E0 + 3 was taken");
+    wait_replied(crossing);
+    wait_replied(early[0]);
+    wait_replied(early[1]);
+    if (crossing.ordered <= start + 3 || early[0].ordered < e0 + ROTATION || early[1].ordered < e0 + ROTATION)
+      bench_log::fail($sformatf("a request sampled in reset was taken: ordered %0d, %0d, %0d", crossing.ordered,
+                                early[0].ordered, early[1].ordered));
+    $display("note in reset passed %0d trains and %0d snoops of other homes, %0d requests for the home, %0d other beats, and dropped %0d beats for the home",
+             reset_passes[0], reset_passes[1], reset_passes[2], reset_passes[4], reset_passes[3]);
+    if (reset_passes[0] == 0 || reset_passes[1] == 0 || reset_passes[2] == 0 || reset_passes[3] == 0 ||
+        reset_passes[4] == 0)
+      bench_log::fail("bench: some kind of traffic did not cross the stop in reset");
     expect_register(REG_MEM_STOP, 32'd0);
     expect_register(REG_R_CW, 32'd48);
     expect_register(REG_R_CCW, 32'd52);
@@ -2044,8 +2218,12 @@ module porlock_ha_tb;
     expect_register(REG_ENTRY_LIMIT, 32'(model.entries));
     expect_register(REG_IDLE_DELAY, 32'd16);
     expect_register(REG_CLAIM_LIMIT, 32'd48);
-    expect_register(REG_ERROR_STATUS, 32'd0);
-    expect_register(REG_ORDERED_COUNT, 32'd1);
+    expect_register(REG_ORDERED_COUNT, 32'd4);
+    expect_register(REG_BOUNCED_COUNT, 32'd0);
+
+    // of the beats for the home, only the one sampled at E0 + 3 was taken, as a stray
+    expect_register(REG_ERROR_STATUS, 32'd1);
+    cfg_write(REG_ERROR_STATUS, 32'd0);
 
     // traffic again, and no beat from before the reset turns up
     ring.stress_rate = 300;
@@ -2123,6 +2301,90 @@ module porlock_ha_tb;
     if (int'(value[7:0]) != stray || int'(value[15:8]) != protocol)
       bench_log::fail($sformatf("ERROR_STATUS reads stray %0d protocol %0d, expected %0d and %0d", value[7:0],
                                 value[15:8], stray, protocol));
+  endtask
+
+  // DR-24, DR-25: another stop answers a write-back's snoop OWNER, which only its writer may do.
+  // The train and each beat that stop sends are protocol errors, and the write-back, cancelled
+  // or not, waits for no owner's beat and retires; a request for its bank then takes its entry.
+  task automatic write_back_named_owner(int bank, bit cancelled, bit owner_beats);
+    logic [39:0] line;
+    logic [511:0] unwritten;
+    logic [511:0] written;
+    stim_txn writer;
+    stim_txn follower;
+    home_txn entry;
+    int writer_stop;
+    int other_owner;
+    int matched;
+    writer_stop = rel(5);
+    other_owner = rel(-7);
+    line = line_in_bank(bank);
+    if (!cancelled)
+      ring.set_owner(line, writer_stop);
+    unwritten = ring.memory_line(line);
+    written = unwritten;
+    if (!cancelled)
+      written = ring.lines[line].value[writer_stop];
+    matched = ring.mem_writes_matched;
+    writer = ring.request(writer_stop, WR_BACK, line);
+    writer.second_owner = other_owner;
+    wait_snooped(writer);
+    if (owner_beats)
+      for (int beat = 0; beat < 2; beat++)
+        ring.queue_beat(other_owner, OWNER_DATA, home, writer.home_tag, beat, random_beat(), cycle + 2 * beat);
+    drain();
+    entry = model_txn(writer);
+    if (entry == null)
+      bench_log::fail("bench: the write-back naming another owner was not seen");
+    else if (entry.cancelled != cancelled || entry.owner_named)
+      bench_log::fail($sformatf("bench: the write-back naming another owner was %s", entry.cancelled ? "cancelled" :
+                                "not cancelled"));
+    if (ring.mem_writes_matched != matched + (cancelled ? 0 : 2) || ring.memory_line(line) !== written)
+      bench_log::fail($sformatf("%s write-back whose train names another owner%s wrote memory wrongly",
+                                cancelled ? "cancelled" : "completed", owner_beats ? ", with its beats," : ""));
+    follower = ring.request(rel(-2), RD_SHARED, line_in_bank(bank));
+    if (entry != null)
+      expect_entry(follower, entry.bank, entry.entry, "request after a write-back that named another owner");
+    wait_replied(follower);
+    drain();
+  endtask
+
+  // DR-26: an RD_OWN behind a write-back takes its buffered line although its own train names an
+  // owner (a fault of that stop). It replies with the write-back's line, waits for the owner's and
+  // memory's beats, uses neither, and counts no error.
+  task automatic buffered_own_named_owner(int bank);
+    logic [39:0] line;
+    logic [511:0] written;
+    stim_txn writer;
+    stim_txn own;
+    home_txn entry;
+    int writer_stop;
+    int other_owner;
+    writer_stop = rel(1);
+    other_owner = rel(9);
+    line = line_in_bank(bank);
+    ring.set_owner(line, writer_stop);
+    written = ring.lines[line].value[writer_stop];
+    writer = ring.request(writer_stop, WR_BACK, line);
+    wait_ordered(writer);
+    entry = model_txn(writer);
+    if (entry != null)
+      while (!(entry.wb_in[0] && entry.wb_in[1]) && cycle < writer.ordered + 200)
+        @(posedge clk);
+    own = ring.request(rel(-4), RD_OWN, line, arrival_for(rel(-4), cycle + 4), 1);
+    own.second_owner = other_owner;
+    wait_snooped(own);
+    for (int beat = 0; beat < 2; beat++)
+      ring.queue_beat(other_owner, OWNER_DATA, home, own.home_tag, beat, random_beat(), cycle + 2 * beat);
+    wait_replied(own);
+    entry = model_txn(own);
+    if (entry == null)
+      bench_log::fail("bench: the RD_OWN behind the write-back was not a buffered read naming an owner");
+    else if (!entry.buffered || !entry.owner_named)
+      bench_log::fail("bench: the RD_OWN behind the write-back was not a buffered read naming an owner");
+    if (own.reply_kind != DATA_OWN || reply_line(own) !== written)
+      bench_log::fail("buffered RD_OWN whose train names an owner did not reply with the write-back's line");
+    drain();
   endtask
 
   task automatic test_errors();
@@ -2224,6 +2486,17 @@ module porlock_ha_tb;
     ring.foreign_req_rate = 10;
     ring.foreign_beat_rate = 10;
     ring.foreign_rsp_rate = 150;
+
+    // DR-24, DR-25: trains of a write-back that name another stop as OWNER
+    for (int i = 0; i < 4; i++) begin
+      write_back_named_owner(i % 4, i < 2, i % 2 == 1);
+      protocol += (i % 2 == 1) ? 3 : 1;
+      expect_errors(stray, protocol);
+    end
+
+    // DR-26: a buffered RD_OWN whose train names an owner
+    buffered_own_named_owner(2);
+    expect_errors(stray, protocol);
 
     // both counts saturate, and a write clears them
     for (int i = 0; i < 300; i++)
