@@ -292,11 +292,13 @@ Each pass of a ccw slot is handled by the first rule that applies:
 2. A slot is free to the home when its claim valid is 0, its owner is 24 to 31, or its owner is the home's own stop (a claim left from before a reset of the home). A free slot leaves with the home's claim when the home is active in cycle u and holds fewer than ``CLAIM_LIMIT`` ccw slots, and with all six claim bits 0 otherwise.
 3. A slot held by another home passes unchanged.
 
-A clockwise snoop can be on ``ring_cw_out_req`` in cycle t only if the home holds the return slot of cycle t. Rule 1 then keeps the slot until the train has arrived, because ``R_CW`` is at most 63, so at most one pass lies between the send and the arrival, and in that pass the train is due in the next one. (With ``R_CW`` = 46 that pass is the one in cycle t itself.) A waiting snoop leaves in the first cycle in which the request slot at the output is empty and the home holds the return slot of that cycle. In the other cycles the snoop does not count as ready (section Ordering), and a configuration response can take the empty request slot.
+A clockwise snoop can be on ``ring_cw_out_req`` in cycle t only if the home holds the return slot of cycle t and holds no more than ``CLAIM_LIMIT`` ccw slots in cycle t. Rule 1 then keeps the slot until the train has arrived, because ``R_CW`` is at most 63, so at most one pass lies between the send and the arrival, and in that pass the train is due in the next one. (With ``R_CW`` = 46 that pass is the one in cycle t itself.) A waiting snoop leaves in the first cycle in which the request slot at the output is empty and both conditions hold. In the other cycles the snoop does not count as ready (section Ordering), and a configuration response can take the empty request slot.
 
 The home reads its train from a slot that it holds and puts all-zero codes on the output, as given in `Directions and snoop reach`_.
 
 Under load. A home that has a snoop waiting in every cycle claims every free slot that passes until it holds ``CLAIM_LIMIT`` slots, and keeps them. Alone on the ring, with ``CLAIM_LIMIT`` at 48, it holds every slot one rotation after it became active and from then on sends one snoop per cycle in each direction whenever the request slot is empty. A slot carries one train per rotation, so the homes of the ring together send at most one snoop per cycle in each direction.
+
+Lowering the limit. A home that holds more than ``CLAIM_LIMIT`` ccw slots sends no clockwise snoop. Each of its ccw slots then has no new train due, so the slots above the limit are released at their first pass after the last train in them has arrived. Without this, a home sending in every cycle with ``R_CW`` of 46 or more would find a train due at every pass and keep all its slots. The bound on the count after a write is given in `Configuration`_.
 
 After idle or reset. When the first snoop is waiting in cycle t0 at a home that holds no slot, and the slots passing from then on are free, the snoop can leave at the earliest in cycle t0 + W, with W = ((45 − ``R_CW``) mod 48) + 1. The snoops after it can then follow one per cycle.
 
@@ -326,9 +328,11 @@ After idle or reset. When the first snoop is waiting in cycle t0 at a home that 
 
 Draining. A home that has had no snoop waiting in a direction for 48 cycles is no longer active and releases each of its slots in that direction at its next pass, because every train it expects has arrived by then (``R_CW`` is at most 63). If the last snoop was waiting in cycle u, every slot the home held is free again by cycle u + 95.
 
-Stuck homes. When every request slot but the rsv ones carries a request, a home can send only in the few cycles whose request slot is empty, and only if it holds the return slots of those cycles. Two such homes can each hold the slots that the other needs. A stuck home therefore releases every slot that has no train due as it passes, and takes free slots again as they come back. Each slot it takes gives it one chance to send in the following rotation, and the slots that stuck homes release pass on to the next active home downstream. The limit of 96 cycles is longer than the largest wait for a first slot (48 cycles), so a home that has just become active is never stuck. With this rule the slots of stuck homes keep moving among them, in place of staying with homes that cannot use them. No bound on the wait of a stuck home is given, and the rule has not been checked with a model of several homes.
+Stuck homes. When every request slot but the rsv ones carries a request, a home can send only in the few cycles whose request slot is empty, and only if it holds the return slots of those cycles. Two such homes can each hold the slots that the other needs. A stuck home therefore releases every slot that has no train due as it passes, and takes free slots again as they come back. Each slot it takes gives it one chance to send in the following rotation, and the slots that stuck homes release pass on to the next active home downstream. The limit of 96 cycles is longer than the largest wait for a first slot (48 cycles), so a home that has just become active is never stuck. With this rule the slots of stuck homes keep moving among them, in place of staying with homes that cannot use them. Each chance to send also needs the request slot of that cycle to reach the home empty, which the home cannot ensure (`Deadlock freedom`_). The wait can be long with a small ``CLAIM_LIMIT``. With a limit of 1 a stuck home's one slot moves on by one position per rotation, so two stuck homes that start out holding each other's slot can wait about 48 rotations before the first send. No bound on the wait of a stuck home is given, and the rule has not been checked with a model of several homes.
 
-Sharing. A home that stays active keeps up to ``CLAIM_LIMIT`` slots of each lane for as long as it stays active, and other homes can use only the rest. With the reset value of 48 a single busy home can take every slot of a lane. The snoops of every other home then wait until that home has been without a waiting snoop for 48 cycles, their queues fill and their requests stay on the ring. This is starvation, not deadlock, and it ends only when the busy home drains. When the limits of all homes that can be busy together add up to 48 or less (for example 2 on each of the 24 homes), the other homes never hold more than 48 − ``CLAIM_LIMIT`` slots of a lane, so slots for every home's limit exist, and a home that holds its limit sends up to ``CLAIM_LIMIT`` snoops per rotation in each direction.
+Sharing. A home that stays active keeps up to ``CLAIM_LIMIT`` slots of each lane for as long as it stays active, and other homes can use only the rest. With the reset value of 48 a single busy home can take every slot of a lane. The snoops of every other home then wait until that home has been without a waiting snoop for 48 cycles, their queues fill and their requests stay on the ring. This is starvation, not deadlock, and it ends only when the busy home drains. When the limits of all homes that can be busy together add up to 48 or less (for example 2 on each of the 24 homes), the other homes never hold more than 48 − ``CLAIM_LIMIT`` slots of a lane, so every home can reach its limit, and a home that holds its limit sends up to ``CLAIM_LIMIT`` snoops per rotation in each direction whenever the request slots of those cycles reach it empty.
+
+That does not hold on a full ring, where a home can send only in the cycles in which an rsv slot reaches its output empty, and only with the return slots of those cycles. With one rsv position per lane, homes h and g need the same return slot for their clockwise snoops when 4h + ``R_CW`` of h and 4g + ``R_CW`` of g are equal modulo 48, as for two antipodal homes with equal ``R_CW``, or homes 0 and 1 with ``R_CW`` of 48 and 44. The home that takes that slot first sends in it once per rotation, so it is neither stuck nor idle, and rule 1 keeps the slot for it. The other home then sends no clockwise snoop for as long as the first keeps receiving requests, whatever the limits add up to.
 
 Example. Homes 1 and 0 hold no slot, use ``R_CW`` = 48, and have a clockwise snoop waiting in every cycle from cycle 2 on. ``CLAIM_LIMIT`` is 1 on home 1 and 48 on home 0. X is the ccw slot that is on home 1's ``ring_ccw_in_rsp`` in cycle 0, and Y is the slot after it. Without claims, home 1 sending in cycle 48 and home 0 sending in cycle 50 would both expect their trains in X, and stops 1 to 11 would answer both in it.
 
@@ -356,6 +360,9 @@ Example. Homes 1 and 0 hold no slot, use ``R_CW`` = 48, and have a clockwise sno
    * - 48
      - snoop leaves, return slot X
      - snoop leaves, return slot claimed by home 0 in cycle 2
+   * - 49
+     - 
+     - snoop leaves, return slot claimed by home 0 in cycle 3
    * - 50
      - X leaves with its claim, because a train is due in its next pass
      - the waiting snoop's return slot is X, which home 0 does not hold, so it waits
@@ -398,7 +405,7 @@ Arrival compare. A request reaching a bank is compared in that cycle with the li
 
 Home-side work is the reply to the requester, the completion of an UPGRADE, and the memory write of a write-back or of an UPGRADE that takes an owner's line. A linked entry does its home-side work only after its predecessor has retired, except for the buffered read below. Within a chain, entries retire in ordering order.
 
-Outcome by kind, from the entry's two trains. "Owner named" means some field of either train is OWNER, except the requester's own field for a WR_BACK. "Requester's code" is the requester stop's field. For an UPGRADE, a requester's code other than SHARED counts as NONE.
+Outcome by kind, from the entry's two trains. "Owner named" means some field of either train is OWNER, for a read or an UPGRADE. A WR_BACK never has an owner named: by rule S4 of `Rules kept by the stops`_ only its writer may answer OWNER, so an OWNER code in any other field of its trains is a protocol error (see Errors) and changes nothing else. "Requester's code" is the requester stop's field. For an UPGRADE, a requester's code other than SHARED counts as NONE.
 
 .. list-table::
    :header-rows: 1
@@ -461,10 +468,10 @@ Chain search. A read (RD_SHARED or RD_OWN) can take a line that is buffered in t
      - passes on to its predecessor
    * - RD_OWN
      - ends the search, because the new owner may already have written the line
-   * - WR_BACK with both writer's beats buffered, or with requester's code OWNER
+   * - WR_BACK with both trains in and requester's code not OWNER
+     - cancelled, passes on to its predecessor, whatever writer's beats it has buffered
+   * - WR_BACK with requester's code OWNER, or with both writer's beats buffered before both trains are in
      - holds the writer's line, which the read takes
-   * - WR_BACK with requester's code not OWNER
-     - cancelled, passes on to its predecessor
    * - UPGRADE with requester's code SHARED
      - ends the search
    * - UPGRADE with requester's code NONE, owner named
@@ -474,9 +481,11 @@ Chain search. A read (RD_SHARED or RD_OWN) can take a line that is buffered in t
    * - WR_BACK or UPGRADE not yet decided by the rows above
      - open, and the read waits until it is decided
 
-A read whose search ends, or passes the oldest entry of the chain, takes no buffered line. It waits for its predecessor to retire and uses its own beats as in the outcome table. A writer sends its beats only after answering OWNER, so a write-back whose writer's beats are both buffered holds its line before its trains are in.
+A read whose search ends, or passes the oldest entry of the chain, takes no buffered line. It waits for its predecessor to retire and uses its own beats as in the outcome table. A writer sends its beats only after answering OWNER (rule S3), so a write-back whose writer's beats are both buffered holds its line before its trains are in. If its requester's code then turns out not OWNER, the writer has broken rule S3. The write-back is cancelled and a protocol error is counted (see Errors). A read that has already replied with the writer's line keeps that reply, and a read that has not replied passes its search on to the write-back's predecessor.
 
 Buffered read. A read that takes a line replies once both beats of that line are buffered, without waiting for the line holder or its own predecessor to retire. An RD_SHARED replies at once. An RD_OWN also waits until both of its own trains are in, because DATA_OWN grants a write and only the trains show that every other copy has been invalidated. The 9-cycle bound of the specification applies to the buffered RD_SHARED.
+
+The buffered read takes precedence over the outcome table. A read that takes a line replies with it even when its own trains name an owner. It then still waits for the owner's two beats and for memory's before it retires (see Retire), and uses neither. No protocol error is counted for this.
 
 An owner's beat replaces a memory beat of the same entry and beat number, and a memory beat never replaces an owner's. A write-back's beats are taken whenever they arrive, before or after its trains.
 
@@ -487,12 +496,20 @@ Retire. An entry retires when nothing more can arrive for its tag and its work i
 * where a train names an owner, both owner beats have arrived;
 * for an entry that writes memory (a write-back that is not cancelled, or an UPGRADE whose requester's code is NONE and whose trains name an owner), its last MEM_WRITE beat entered the lane output register at least 3 cycles earlier;
 * its reply, if any, has been sent in full;
-* no read that has not sent its reply can still reach it, which means that no such read takes its line, and that no such read's search rests on a younger write-back or UPGRADE of the chain that is still open and would pass the search on to it if cancelled;
+* no younger entry of the chain has its search resting on it (it holds the line that entry takes, or, being cancelled, would pass that entry's search on) while that entry is a read that has not sent its reply, or a write-back or UPGRADE whose trains are not both in, or one that has been cancelled and whose search has not yet been passed on. Several open entries in a row thus hold each other in turn: the oldest holder retires only once the write-back or UPGRADE just younger than it has both trains in, whether or not a read waits behind them;
 * its predecessor, if any, has retired.
 
 A bank retires at most one entry per cycle. Retire frees the entry, releases its successor and returns a credit to the sequencer. The entry can be ordered again two cycles after the retiring edge (credit return, at most 4 by the specification).
 
-Errors. A beat or train for a free entry is dropped and counted as stray. A beat of a kind that the entry does not expect (a memory beat for an UPGRADE or WR_BACK, a writer's beat for a read or an UPGRADE, a beat for a cancelled write-back, an owner's beat for a cancelled UPGRADE), two OWNER codes in one entry's trains, and code 3 are counted as protocol errors; the beat is dropped and the entry goes on as if it had not arrived.
+Errors. A beat or train for a free entry is dropped and counted as stray. The following are counted as protocol errors:
+
+* a beat of a kind that the entry does not expect: a memory beat for an UPGRADE or WR_BACK, a writer's beat for a read or an UPGRADE, an owner's beat for a WR_BACK (cancelled or not, rule S4), a writer's beat that arrives after its write-back is cancelled, and an owner's beat for a cancelled UPGRADE;
+* a train of a WR_BACK with OWNER in any field but the requester's own;
+* two OWNER codes in the trains of a read or an UPGRADE;
+* code 3 in any train;
+* a write-back that is cancelled after it buffered one or more writer's beats, counted once, when it retires.
+
+A beat that is counted is dropped, and the entry goes on as if it had not arrived. An entry never waits for a beat whose arrival would be a protocol error. The protocol errors of one bank in one cycle count as one, and so do its stray beats and trains.
 
 Data paths and sharing
 ----------------------
@@ -570,20 +587,22 @@ A CFG_WR carries the register number in ``line[7:0]`` and the data in ``line[39:
      - 48
      - at once; other values ignored
 
-Other numbers read as 0 and ignore writes. R_CW and R_CCW must be 8 to 63. A CLAIM_LIMIT written by a request ordered in cycle n applies to slots that leave the home in cycle n + 3 and later. Lowering it releases no slot at once; the slots above the new limit are released as they pass with no train due (`Response-slot claims`_, rule 1).
+Other numbers read as 0 and ignore writes. R_CW and R_CCW must be 8 to 63. A CLAIM_LIMIT written by a request ordered in cycle n applies to slots and snoops that leave the home in cycle n + 3 and later. Lowering it releases no slot at once. While the home holds more than the new limit in a lane it sends no snoop whose train returns in that lane, and the slots above the limit are released as they pass with no train due (`Response-slot claims`_, rule 1). From cycle n + 67 on the home holds at most CLAIM_LIMIT slots of each lane, because every slot passes within 48 cycles of n + 3, and the train of a snoop that left by cycle n + 2 is on the input by n + 65.
 
-A quiet write is held, and no further request is ordered, until every bank's entries are all free, both snoop queues are empty and R_CW and R_CCW cycles have passed since the last snoop left. The write then takes effect and its CFG_RSP is sent. Requests arriving meanwhile pass on and come back. A write at once takes effect in the cycle after it is ordered.
+A quiet write is held, and no further request is ordered, until every bank's entries are all free, both snoop queues are empty and, for each direction, as many cycles as the R_CW or R_CCW value in force before the write have passed since the last snoop left in it. The write then takes effect and its CFG_RSP is sent. Requests arriving meanwhile pass on and come back. A write at once takes effect in the cycle after it is ordered.
 
 Reset
 -----
 
 ``rst_n`` is asynchronous and active low. It must be held low for at least 320 cycles, which covers a rotation, the longest memory response that the system allows (128 cycles from the snoop reaching the memory stop) and the way there and back, so that no beat or train of a request ordered before the reset arrives after it. It also lets every response-table slot be written empty.
 
-While reset is applied, and until the edges given below, the lanes put empty slots on their outputs (request valid 0 with rsv passed through, response codes all zero, claim passed through, data header valid 0) and take nothing from their inputs. ``pwr_idle`` is 0. Every register and counter returns to its reset value.
+While reset is applied the home takes nothing from the ring and inserts nothing into it. Every slot leaves two cycles after it was on the input with every field unchanged (request, rsv, response codes, claim, data and data header), except a beat addressed to this home (data header valid 1, dest = ``stop_id``, kind 0 to 2). That beat is dropped, and its data slot leaves with valid 0. A request addressed to this home is not taken, so it passes and comes back after a rotation, and its pass is not counted in ``BOUNCED_COUNT``. A train of a snoop that this home sent before the reset passes with its codes unchanged. ``pwr_idle`` is 0. Every register that holds the home's state, and every counter, returns to its reset value.
 
-Let E0 be the first rising edge of ``clk`` at which ``rst_n`` is high. Slots on the ring inputs sampled at edge E0 + 3 and later are handled normally; those sampled earlier are lost, except their rsv bit and claim field, which leave unchanged two cycles after they were on the input. A request sampled at E0 + 3 can be ordered.
+Let F1 be the first rising edge of ``clk`` at which ``rst_n`` is low, and E0 the first rising edge at which it is high again. Slots on the ring inputs sampled at edges F1 + 2 to E0 + 2 are handled as in reset, with one exception at the first of them: a beat for this home sampled at edge F1 + 2 is taken or passed as in normal operation, and a beat that is taken is lost. Slots sampled at edge E0 + 3 and later are handled normally, and a request sampled at E0 + 3 can be ordered. Before F1 + 2 the home works normally, but whatever it takes in those cycles is lost with its state.
 
-The claims of other homes thus survive a reset of this home. The home itself holds no slot after reset, so a claim that still names its stop is free to it (rule 2 of `Response-slot claims`_) and is taken again or cleared in its first rotation. A claim whose owner is 24 to 31, such as a random value after power-up, is cleared in the same way by the first home that it reaches, so every stale claim is gone one rotation after the last home leaves reset.
+Traffic between other stops, other homes' trains and claims, and the rsv marks therefore survive a reset of this home. Only beats for this home are lost, and the reset length makes sure that none of them belongs to a request ordered after the reset.
+
+The home holds no slot after reset, so a claim that still names its stop is free to it (rule 2 of `Response-slot claims`_) and is taken again or cleared in its first rotation. A claim whose owner is 24 to 31, such as a random value after power-up, is cleared in the same way by the first home that it reaches, so every stale claim is gone by cycle E0 + 51 of the last home to leave reset. (A slot on a home's input in cycle E0 + 1 still passes as in reset, is on the input again in E0 + 49 and leaves cleared in E0 + 51.)
 
 With ``scan_mode`` at 1, ``rst_n`` drives the internal reset directly.
 
@@ -591,6 +610,8 @@ Idle status
 -----------
 
 ``pwr_idle`` is 1 when, for ``IDLE_DELAY`` consecutive cycles, no bank had a live entry or a transfer, both snoop queues were empty, no train was due and the configuration decoder was idle. It falls at the edge after the home takes a candidate or a beat. Pass-through traffic does not clear it.
+
+Response-slot claims are not part of the condition. ``pwr_idle`` can therefore be 1 while the home still holds response slots, up to 96 cycles after its last waiting snoop (`Response-slot claims`_, Draining). It does not by itself allow the stop to be reset or its clock stopped. Claims pass a home in reset unchanged, so slots held when the reset starts stay out of every other home's reach until the home has left reset (section Reset).
 
 Rules kept by the stops
 -----------------------
@@ -622,11 +643,21 @@ No order is required of a stop between a snoop and a reply beat that leave the h
 Deadlock freedom
 ----------------
 
-A home that cannot send its snoops stops ordering, and its requests stay on the ring. If requesters could fill every slot of both rings with requests for one home, no slot would ever pass that home empty and it would deadlock. Slots with rsv set are never used by requests, and every message they carry (snoops and configuration responses) is removed within one rotation, so each home's snoop queues always drain.
+A home that cannot send its snoops stops ordering, and its requests stay on the ring. If requesters could fill every slot of both rings with requests for one home, no slot would ever pass that home empty and it would deadlock. Slots with rsv set are never used by requests, and every message they carry (snoops and configuration responses) is removed within one rotation, so the ring does not deadlock.
+
+The rsv slots do not make every home's snoop queues drain. A snoop stays in its request slot from its home's output to stop home + 11 (clockwise) or home + 12 (counter-clockwise), and a home may put a snoop in any empty rsv slot. A home that has a busy home fewer than 12 stops upstream can therefore find every rsv slot full. On a full ring with one rsv position per lane, home 0 busy and sending a clockwise snoop in the rsv slot in every rotation, home 1 never sends a clockwise snoop. The ring has no fairness rule for rsv slots, and the number and spacing of rsv positions that would bound this wait are not stated.
 
 Which slots carry rsv is set by the ring at chip reset. The home passes rsv through unchanged, also while it is in reset.
 
-A snoop also needs its return slot (`Response-slot claims`_), and on a full ring a home can send only in an rsv slot whose return slot it holds. Homes that hold slots they cannot use would then wait for each other. A home that is stuck releases its unused slots at their next pass, so a home that cannot send does not keep its slots. A home that drains releases all its slots within 96 cycles of its last waiting snoop. With the limits of the homes adding up to more than 48, a home can still wait for a slot for as long as other homes stay active and keep sending. Its snoops are then delayed without bound, although the ring does not deadlock.
+A snoop also needs its return slot (`Response-slot claims`_), and on a full ring a home can send only in an rsv slot whose return slot it holds. Homes that hold slots they cannot use would then wait for each other. A home that is stuck releases its unused slots at their next pass, so a home that cannot send does not keep its slots. A home that drains releases all its slots within 96 cycles of its last waiting snoop.
+
+A home's snoops can be delayed without bound, although the ring does not deadlock, when the ring stays full of requests and one of the following holds for as long as other homes stay busy:
+
+* The limits of the busy homes add up to more than 48, so the slots that the home needs stay with homes that keep sending.
+* Another busy home needs the same return slots and keeps sending in them (`Response-slot claims`_, Sharing).
+* A busy home fewer than 12 stops upstream fills the rsv slots that reach the home.
+
+The home cannot prevent the last two. Its requests then stay on the ring, and its requesters wait.
 
 ``ha_bank`` ports
 -----------------
