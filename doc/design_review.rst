@@ -148,7 +148,7 @@ Rows DR-27 on come from a review of the response-slot claim rules made after the
      - Home 0 orders an RD_OWN for line L from requester stop 20 in cycle 100. Stop 8 holds L modified and the memory stop is 3. The clockwise SNP_OWN leaves in cycle 102 (``R_CW`` = 48), and ``rst_n`` of home 5 falls in cycle 105 for 320 cycles. With lanes that emitted empty requests, zero codes and no beats in reset, the snoop was removed at stop 5 and stop 8 never saw it. Home 0's train lost its answers at stop 5, read NONE and sent DATA_OWN with memory's stale line, while stop 8 kept its modified copy. Beats for other stops, memory's beats for other homes' entries included, were dropped as well, so those entries never retired.
      - high
      - The lane pass-through of DR-23 fixes it. A home in reset passes every slot unchanged two cycles later and drops only beats addressed to itself, so the snoop, the codes and other stops' beats cross stop 5.
-     - ``+test=reset``, as for DR-23. That run still expects empty outputs in reset and fails on this RTL (23 failures, the same before and after DR-29). The check that requests and beats for other stops cross the stop in reset is to be added to it.
+     - ``+test=reset``, as for DR-23: every slot on the output in reset must equal the one on the input two cycles earlier, but for beats to the home, while other stops' snoops, requests and beats and other homes' trains cross the stop.
    * - DR-28
      - All 24 homes power up with random claims, about a quarter of the valid ones naming stops 24 to 31, and leave reset on edges up to 40 cycles apart. A slot on a home's input in cycle E0 + 1 still passes as in reset and leaves cleared in E0 + 51. The cycle model found the last stale claim leaving a home cleared in cycle E0 + 51 of the last home to leave reset, never later, over 300 runs. The Reset section said that stale claims are gone one rotation after the last home leaves reset, which reads as E0 + 48, so a check written from it fails by three cycles.
      - low
@@ -158,7 +158,7 @@ Rows DR-27 on come from a review of the response-slot claim rules made after the
      - Home 3 runs the sustained workload with ``R_CW`` = 48, sends a clockwise snoop in every cycle and holds all 48 ccw slots. A CFG_WR of ``CLAIM_LIMIT`` = 2 is ordered in cycle 500. The pass of the return slot of cycle t leaves in t + 2 and sees the snoop of cycle t with its train due in t + 48, so rule 1 keeps every slot at every pass and the limit never takes effect. The same holds for every ``R_CW`` or ``R_CCW`` from 46 to 63. In the cycle model the home still held 48 slots 2,400 cycles after the write, and 42 when its queue was empty one cycle in 200. The Sharing guarantee then fails while traffic runs.
      - medium
      - A home that holds more than ``CLAIM_LIMIT`` slots of a lane sends no snoop whose train returns in that lane, so each excess slot has no train due at its next pass and is released. The Configuration section states that the home holds at most ``CLAIM_LIMIT`` slots of each lane from cycle n + 67 on, and the send condition in Response-slot claims names the limit. ``rsp_assoc`` follows this. In the cycle model with this rule the count fell to 2 within 45 to 62 cycles of n + 3 for ``R_CW`` of 46 to 63, and no slot carried two trains.
-     - ``+test=config``, ``+test=stress``, ``+test=workload`` and ``+test=latency`` pass on the changed RTL. A scratch copy of the workload run (not committed) that writes ``CLAIM_LIMIT`` 2 in mid-run saw the home keep 47 slots of each lane for 300 cycles before the change, and hold 2 of each lane 54 cycles after the new limit reached the reference model with it. No committed run lowers ``CLAIM_LIMIT`` while the home sends at full rate. That case and the bound of n + 67 are to be added to ``+test=stress``, whose check of a waiting snoop must then count it ready only within the limit.
+     - ``+test=workload``, after its measured window: ``CLAIM_LIMIT`` is lowered to 2 while the home sends at full rate, every snoop must leave with the home holding no more than the limit, and from n + 67 it holds at most the limit. On the RTL before the change the run fails with snoops sent while 48 slots are held.
    * - DR-30
      - The ring is full of requests with one rsv position per lane, and ``CLAIM_LIMIT`` is 2 on all 24 homes. Homes 0 and 12 are busy with ``R_CW`` = 48. Home 0 can send only in cycles t ≡ 2 (mod 48) and home 12 only in t ≡ 26, and both return slots are ccw slot 2. In general homes h and g need the same slot when 4h + ``R_CW`` of h and 4g + ``R_CW`` of g are equal modulo 48. Home 0 takes slot 2 first and sends in it once per rotation, so it is neither stuck nor idle, and rule 1 keeps the slot. In the cycle model home 0 sent 413 snoops in 20,000 cycles and home 12 none, and the same with ``CLAIM_LIMIT`` 48, with home 12 first, and with homes 0 and 1 at ``R_CW`` 48 and 44. The Sharing paragraph and the Deadlock freedom section claimed that limits adding up to 48 or less leave slots for every home.
      - medium

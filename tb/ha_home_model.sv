@@ -122,6 +122,10 @@ package ha_home_model_pkg;
     int reg_idle_delay;
     int reg_claim_limit;
 
+    // a CLAIM_LIMIT written by a request ordered in cycle n applies from n + 3 on
+    int claim_limit_before;
+    int claim_limit_from;
+
     // counter events by cycle: 0 ordered, 1 bounced, 2 stray, 3 protocol
     event_list events[4];
     event_list bank_bounces[4];
@@ -174,6 +178,8 @@ package ha_home_model_pkg;
       reg_entry_limit = entries;
       reg_idle_delay = 16;
       reg_claim_limit = 48;
+      claim_limit_before = 48;
+      claim_limit_from = cycle;
       for (int i = 0; i < 4; i++) begin
         events[i] = new();
         bank_bounces[i] = new();
@@ -342,8 +348,11 @@ package ha_home_model_pkg;
           REG_IDLE_DELAY: reg_idle_delay = int'(cfg.wdata[7:0]);
           REG_CLAIM_LIMIT: begin
             value = int'(cfg.wdata);
-            if (value >= 1 && value <= ROTATION)
+            if (value >= 1 && value <= ROTATION) begin
+              claim_limit_before = reg_claim_limit;
+              claim_limit_from = cycle + 3;
               reg_claim_limit = value;
+            end
           end
           REG_ERROR_STATUS, REG_ORDERED_COUNT, REG_BOUNCED_COUNT: begin
             cfg.counter = cfg.reg_num;
@@ -661,6 +670,15 @@ package ha_home_model_pkg;
         if (surely_free(slot_txn[bank][entry], cycle))
           free++;
       return free > unsnooped(bank);
+    endfunction
+
+    // the limit in force in a cycle, the lower or the higher of the two while a write takes effect
+    function int claim_limit(int cycle, bit higher);
+      if (cycle >= claim_limit_from)
+        return reg_claim_limit;
+      if (higher)
+        return max_int(reg_claim_limit, claim_limit_before);
+      return (reg_claim_limit < claim_limit_before) ? reg_claim_limit : claim_limit_before;
     endfunction
 
     // R of the snoop at the head of a lane's queue

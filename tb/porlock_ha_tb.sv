@@ -356,6 +356,10 @@ module porlock_ha_tb;
             rsv_snoops[lane]++;
           if (!holds_return(lane, c, model.head_r(lane)))
             bench_log::fail($sformatf("%s snoop left without holding the response slot of its train", lane_name(lane)));
+          if (held_count(1 - lane, c) > model.claim_limit(c, 1))
+            bench_log::fail($sformatf("%s snoop left while the home held %0d %s response slots, CLAIM_LIMIT %0d",
+                                      lane_name(lane), held_count(1 - lane, c), lane_name(1 - lane),
+                                      model.claim_limit(c, 1)));
           model.snoop_out(lane, slot_out[lane].req, c);
           ring.snoop_sent(lane, slot_out[lane].req, c);
         end
@@ -407,7 +411,7 @@ module porlock_ha_tb;
   // with CLAIM_LIMIT unchanged for a while, the home holds at most that many slots of a lane
   function automatic void check_claim_count(int c);
     int held;
-    if (c < claim_limit_set + 3 * ROTATION || c < e0 + 3 * ROTATION)
+    if (c < model.claim_limit_from - 3 + 67 || c < claim_limit_set || c < e0 + 3 * ROTATION)
       return;
     for (int lane = 0; lane < 2; lane++) begin
       held = 0;
@@ -422,7 +426,19 @@ module porlock_ha_tb;
 
   // a waiting snoop counts as ready only in a cycle whose return slot the home holds
   function automatic bit snoop_ready(int lane, int c);
-    return model.snoop_waiting(lane, c) && holds_return(lane, c, model.head_r(lane));
+    return model.snoop_waiting(lane, c) && holds_return(lane, c, model.head_r(lane)) &&
+           held_count(1 - lane, c) <= model.claim_limit(c, 0);
+  endfunction
+
+  // slots of a lane that the home holds in cycle t, whose last pass before t left with its claim
+  function automatic int held_count(int lane, int t);
+    int held;
+    held = 0;
+    for (int i = 1; i <= ROTATION; i++)
+      if (t - i >= 0)
+        if (claim_out_hist[lane][(t - i) % 128] == {1'b1, 5'(home)})
+          held++;
+    return held;
   endfunction
 
   // the east tap is the cw lane's second, the west tap the ccw lane's
@@ -740,9 +756,16 @@ module porlock_ha_tb;
     start = cycle;
     window_start = start + 400;
     window_end = window_start + 2000;
-    wait_cycles(2400 + 100);
+    wait_cycles(2400);
+
+    // DR-29: CLAIM_LIMIT lowered while the home sends at full rate, after the measured window
+    cfg_write(REG_CLAIM_LIMIT, 32'd2);
+    wait_cycles(160);
+    $display("note with CLAIM_LIMIT 2 the home holds %0d cw and %0d ccw response slots", held_count(CW, cycle),
+             held_count(CCW, cycle));
     ring.workload_on = 0;
     drain();
+    cfg_write(REG_CLAIM_LIMIT, 32'd48);
     $display("FIGURE ordered_per_kcycle %0d", (window_ordered * 1000 + (window_end - window_start) / 2) /
              (window_end - window_start));
     $display("FIGURE beats_in_per_kcycle %0d", (window_beats_in * 1000 + (window_end - window_start) / 2) /

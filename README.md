@@ -12,7 +12,7 @@ The picture shows the routed `porlock_ha` (255.528 x 248.94 um) without its supp
 
 The RTL is frozen at commit `d6f7328`. Changes to `rtl/` after it need a reason from a report, a review row or a failing test, and the commit that makes one says which. The bank's RTL at the freeze is the one that was routed. The spine's RTL at the freeze adds the data-slot precedence, whose reason was the workload run (987 ordered and 985 beats out per 1,000 cycles against 990); the routed top and its sign-off figures are of the spine before it, at commit `fab62f4`, so the top must be built again from the frozen RTL.
 
-Changes after the freeze, each named by its review row in *Porlock-HA design review*: the lanes pass every slot through a home in reset except its own beats (DR-23, `ring_lane`), and a write-back never waits for owner beats, which with early writer's beats are now counted as protocol errors (DR-24 and DR-25, `bank_collect` and `bank_entry`). A home that holds more response slots of a lane than its `CLAIM_LIMIT` sends no snoop whose train returns in that lane (DR-29, `rsp_assoc`). The bank count in `seq_order` and the data-slot precedence in `xbar_ctl` copy out the packed row they index, because Icarus refused the old form and `make sim-reset` could not compile; yosys proves both modules unchanged. Both levels must therefore be built again, the bank included. The bench's reset run still expects empty outputs in reset and fails on this RTL until it follows the specification's Reset section.
+Changes after the freeze, each named by its review row in *Porlock-HA design review*: the lanes pass every slot through a home in reset except its own beats (DR-23, `ring_lane`), and a write-back never waits for owner beats, which with early writer's beats are now counted as protocol errors (DR-24 and DR-25, `bank_collect` and `bank_entry`). A home that holds more response slots of a lane than its `CLAIM_LIMIT` sends no snoop whose train returns in that lane (DR-29, `rsp_assoc`). The bank count in `seq_order` and the data-slot precedence in `xbar_ctl` copy out the packed row they index, because Icarus refused the old form and `make sim-reset` could not compile; yosys proves both modules unchanged. Both levels must therefore be built again, the bank included. The bench follows the settled rules, and its cases for these rows fail on the RTL before each change (*Porlock-HA design review*).
 
 Measured outline at the freeze: the top is 255.528 x 248.94 um (63,611 um2, aspect 1.026), and each bank is 122.580 x 93.420 um (11,451 um2).
 
@@ -51,14 +51,13 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 * The spine's clock tree spreads its registers' arrivals from about 280 to 390 ps at FF, and its hold repair added about 8,200 buffers, mostly on scan paths into the snoop queues, response tables and crossbar and on the ring input registers. The tree needs balancing before the top is built again.
 * The routed top is of the spine before the data-slot precedence; it must be built again from the frozen RTL.
 * The ECO stage routes the whole bank again from its guides, because an incremental route failed; each run moves the worst path by tens of picoseconds. The top has no ECO stage yet.
-* The specification gives an entry's earliest retire but no latest. The bench takes a bank to retire an entry within 6 cycles of its last own condition or 3 cycles of its predecessor's retire, 4 more for a cancelled or completed UPGRADE or a cancelled write-back, after the younger requests of its line that may still need it, and one cycle later for every other entry of the bank that may retire first and every request that reaches the bank meanwhile. An ordering into an entry before its earliest retire, an ordering with every entry of the bank held, a refused candidate with an entry free past that bound, and a higher entry taken over such a free one all fail; the window between is not judged. In the twelve runs 1,260 of 130,915 lower entries passed over by an ordering, and 255 of 12,416 refused candidates, fell in that window (a refusal is also left unjudged while a snoop queue is nearly full, 6,542 times). The bound is the bench's own assumption about the bank's retire pipeline, and a slower but correct pipeline would fail it. Two planted faults, which `signoff run signoff/porlock_ha.toml --only faults` applies to a copy, show both sides: credits that reach the sequencer 10 cycles late fail `+test=reach` with refused candidates, and a credit loaded a cycle before the retiring edge fails `+test=workload` with entries reused before their retire. The bench before this check caught the first only through the credit measurement of `+test=latency` and passed the second.
-* A line holder stays live until every younger write-back or UPGRADE of its line is decided, not only those on which a read's search rests (`+test=config`: an UPGRADE 84 cycles past its earliest retire). The specification sets no latest retire, so no check fails on it.
+* The specification gives an entry's earliest retire but no latest. The bench takes a bank to retire an entry within 6 cycles of its last own condition or 3 cycles of its predecessor's retire, 4 more for a cancelled or completed UPGRADE or a cancelled write-back, after the younger requests of its line that may still need it, and one cycle later for every other entry of the bank that may retire first and every request that reaches the bank meanwhile. An ordering into an entry before its earliest retire, an ordering with every entry of the bank held, a refused candidate with an entry free past that bound, and a higher entry taken over such a free one all fail; the window between is not judged. In the twelve runs 1,230 of 130,038 lower entries passed over by an ordering, and 254 of 13,195 refused candidates, fell in that window (a refusal is also left unjudged while a snoop queue is nearly full, 7,323 times). The bound is the bench's own assumption about the bank's retire pipeline, and a slower but correct pipeline would fail it. Two planted faults, which `signoff run signoff/porlock_ha.toml --only faults` applies to a copy, show both sides: credits that reach the sequencer 10 cycles late fail `+test=reach` with refused candidates, and a credit loaded a cycle before the retiring edge fails `+test=workload` with entries reused before their retire. The bench before this check caught the first only through the credit measurement of `+test=latency` and passed the second.
 * The directed cases are placed for their own home stop. With another home (`+home=N`), `+test=conflict` misses its planned beat orders and `+test=latency` finds 5 of 8 buffered reads, as the bench's own `bench:` messages say.
 * The refused-beat burst in `+test=contention` covers memory writes, not reply bursts.
 * One mutant survives at the top: the bank clock gate's enable with `bank_idle` stuck at 0, which keeps an idle bank's clock running. No port of `porlock_ha` can show it. While a bank is idle (no live entry, no valid port register, no credit or error pulse and `xwake` low), an extra edge changes only registers that are read beside a valid bit that stays 0 (the data fields of the port registers and the entry numbers of the retire, credit and reply pickers), and `bank_idle`, which feeds `pwr_idle`, loads the value it already holds. A copy of the RTL with the enable held at 1 in all four banks gave the same value on every output of `porlock_ha` in every cycle of all twelve bench runs. The check that sees it is `make power-idle check-idle-power`. Under the workload a bank's standard cells draw 12.2 mW, 4.5 mW of it in the clock network, against 0.1 mW idle, so banks clocked through idle would lift the slice's idle share well past 15%. That is an estimate from the figures above; the check was not run on such a netlist.
-* Review rows DR-23 to DR-26 are open: response codes erased by a home in reset, a cancelled write-back that never retires when another stop answers OWNER, and wording gaps in the specification (*Porlock-HA design review*).
+* The bench reaches the retire rule of DR-26 (a line holder stays until the write-back or UPGRADE just younger than it has both trains in, with or without a read behind) only through reads behind open write-backs and the allocation check; no run reuses a holder's entry while the younger one's trains are out.
 * The response-slot claims are checked by the bench with one home and random foreign claims, not with several homes together, and the protocol models do not include them.
-* Review rows DR-30 and DR-31 are open: on a ring full of requests a home can starve when another busy home needs the same return slots, or when a busy home upstream fills the rsv slots. Both need a change of the ring protocol (*Porlock-HA design review*). No bench run lowers `CLAIM_LIMIT` while the home sends at full rate (DR-29).
+* Review rows DR-30 and DR-31 are open: on a ring full of requests a home can starve when another busy home needs the same return slots, or when a busy home upstream fills the rsv slots. Both need a change of the ring protocol (*Porlock-HA design review*). `CLAIM_LIMIT` is lowered at full rate only at the end of `+test=workload`, outside its measured window (DR-29).
 
 ## Layout of the repository
 
