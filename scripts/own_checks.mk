@@ -5,9 +5,10 @@ BANK_FINAL ?= $(BUILD)/ha_bank/results/asap7/ha_bank/eco/6_final
 BANK_FINAL_ODB ?= $(BANK_FINAL).odb
 BANK_FINAL_V ?= $(BANK_FINAL).v
 BANK_FINAL_SPEF ?= $(BANK_FINAL).spef
-TOP_FINAL_ODB ?= $(BUILD)/porlock_ha/final.odb
-TOP_FINAL_V ?= $(BUILD)/porlock_ha/final.v
-TOP_FINAL_SPEF ?= $(BUILD)/porlock_ha/final.spef
+TOP_FINAL ?= $(BUILD)/porlock_ha/results/asap7/porlock_ha/eco/6_final
+TOP_FINAL_ODB ?= $(TOP_FINAL).odb
+TOP_FINAL_V ?= $(TOP_FINAL).v
+TOP_FINAL_SPEF ?= $(TOP_FINAL).spef
 BANK_REPORT ?= $(BUILD)/signoff/ha_bank/report.json
 TOP_REPORT ?= $(BUILD)/signoff/porlock_ha/report.json
 

@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/porlock_ha/synth.v"
-odb = "build/porlock_ha/final.odb"
-gds = "build/porlock_ha/final.gds"
+odb = "build/porlock_ha/results/asap7/porlock_ha/eco/6_final.odb"
+gds = "build/porlock_ha/results/asap7/porlock_ha/eco/6_final.gds"
 
 # the bumps as feed points on the M9 straps, each rail on a 50 um grid over its own straps
 # (Porlock-HA integration notes, section Power), for the 255.528 x 248.94 um outline

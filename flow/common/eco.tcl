@@ -12,19 +12,39 @@ if {[info exists ::env(PRE_FINAL_REPORT_TCL)] && $::env(PRE_FINAL_REPORT_TCL) ne
     source $::env(PRE_FINAL_REPORT_TCL)
 }
 
+proc eco_setting {name {default 0}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set threads $::env(NUM_CORES)
 set_thread_count $threads
+set start [clock seconds]
 
 proc eco_extract {tag} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(RESULTS_DIR)/eco_$tag.spef
     write_spef $spef
+    # Without estimates the resizer times every net it changes with no wire at all (EST-0027),
+    # and setup sizing read -58 ps as met. The extracted parasitics replace the estimates on
+    # every other net.
+    if {$::incremental} {
+        estimate_parasitics -placement
+    }
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
+    }
+    # Port budgets count from the tree's mean arrival, which the SDC measures as it is read.
+    # Read before the parasitics, the top's hold at stop_id[3] came out 3 ps better than sign-off's.
+    if {$::incremental} {
+        read_sdc $::env(FLOW_SDC)
+        set_propagated_clock [all_clocks]
     }
 }
 
@@ -34,54 +54,247 @@ proc eco_report {tag} {
     report_tns -digits 1
 }
 
+proc eco_time {step} {
+    puts [format "eco: %s after %.1f min" $step [expr {([clock seconds] - $::start) / 60.0}]]
+}
+
+# outline and pin shapes of a master, to tell a swap of threshold voltage from a resize
+proc pin_shapes {master} {
+    global shapes_of
+    set name [$master getName]
+    if {![info exists shapes_of($name)]} {
+        set shapes [list [list [$master getWidth] [$master getHeight]]]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend shapes [list [$mterm getName] [$box getTechLayer] [$box xMin] [$box yMin] \
+                        [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        set shapes_of($name) [lsort $shapes]
+    }
+    return $shapes_of($name)
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc routed_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc destroy_wire {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    odb::dbWire_destroy $wire
+    return 1
+}
+
+# guides of the nets that keep their wires, set aside for a second route
+proc keep_guides {net} {
+    global kept_guides
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend kept_guides([$net getName]) [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+}
+
+proc restore_guides {net} {
+    global kept_guides
+    set name [$net getName]
+    if {![info exists kept_guides($name)]} {
+        return
+    }
+    set tech [[ord::get_db] getTech]
+    foreach guide $kept_guides($name) {
+        lassign $guide layer via_layer x1 y1 x2 y2 congested to_term
+        set box [odb::Rect]
+        $box init $x1 $y1 $x2 $y2
+        set restored [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box $congested]
+        $restored setIsConnectedToTerm $to_term
+    }
+    unset kept_guides($name)
+}
+
+# With ECO_INCREMENTAL at 1, only the nets whose pins changed or moved lose their wires, and the
+# repair times the nets it changes by placement estimates, the rest by extraction.
+set incremental [eco_setting ECO_INCREMENTAL]
+
 # cells before the repair: master and place of each
 set block [ord::get_db_block]
 array set before {}
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+if {$incremental} {
+    array set pins_before {}
+    foreach net [routed_nets $block] {
+        set pins_before([$net getName]) [net_pins $net]
+    }
+}
+
+# Fillers are removed and the incremental global route opened ahead of the estimates: in the
+# other order nets were left pending estimation, and the repair stopped (EST-0104).
+remove_fillers
+global_route -start_incremental
 
 eco_extract before
 eco_report before
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
+eco_time "extraction"
 
-remove_fillers
-global_route -start_incremental
-# rebuffering and buffer removal need whole global routes, which a reloaded routed database
-# lacks (RSZ-0074), so setup is repaired by sizing and pin swaps
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
-    -skip_gate_cloning -verbose
+# slew and load, in percent of the limits
+if {[eco_setting ECO_SLEW_MARGIN ""] ne ""} {
+    log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+}
+
+# Rebuffering and buffer removal need whole global routes, which a reloaded routed database
+# lacks (RSZ-0074), so setup is repaired by sizing and pin swaps, or by the moves that
+# ECO_SETUP_MOVES lists.
+if {[eco_setting ECO_SETUP_MOVES ""] ne ""} {
+    log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) -verbose
+} else {
+    log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
+        -skip_gate_cloning -verbose
+}
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_time "repair"
+
+# Unchanged cells and those swapped in place are locked while the new and resized ones
+# are legalized, so that no neighbour moves and loses its wires.
+set locked {}
+if {$incremental} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![info exists before($name)]} {
+            continue
+        }
+        set master [[ord::get_db] findMaster [lindex $before($name) 0]]
+        if {[pin_shapes $master] eq [pin_shapes [$inst getMaster]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # cells new, resized or moved
 set changed_insts 0
+set swapped 0
+set reroute [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {![info exists before($name)] || $before($name) ne $now} {
-        incr changed_insts
+    if {[info exists before($name)] && $before($name) eq $now} {
+        continue
     }
+    incr changed_insts
+    if {!$incremental} {
+        continue
+    }
+    # a swap of threshold voltage in place leaves every pin where it was
+    if {[info exists before($name)] && [lrange $before($name) 1 2] eq [lrange $now 1 2]} {
+        set master [[ord::get_db] findMaster [lindex $before($name) 0]]
+        if {[pin_shapes $master] eq [pin_shapes [$inst getMaster]]} {
+            incr swapped
+            continue
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set reroute [$net getName] $net
+        }
+    }
+}
+
+# wires of the nets whose pins changed or moved
+if {$incremental} {
+    foreach net [routed_nets $block] {
+        set name [$net getName]
+        if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+            dict set reroute $name $net
+        }
+    }
+    set destroyed 0
+    dict for {name net} $reroute {
+        incr destroyed [destroy_wire $net]
+    }
+    puts "eco: $changed_insts cells new, resized or moved, $swapped of them swapped in place;\
+        wires of $destroyed of [dict size $reroute] touched nets removed"
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+eco_time "global route"
 
-# Detailed routing starts again from the guides with every signal wire removed. With only the
-# touched nets' wires removed, its first pass read 753,388 violations on the bank.
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} { continue }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
+if {$incremental} {
+    # The router's track assignment lays new segments along every guide it reads, on top of the
+    # wires kept: with all guides left in, its first pass read 783,046 violations at 30% on the
+    # top. Only the nets without wires keep their guides. The global router has removed the wires
+    # of every net it marked dirty, swaps in place included.
+    set unrouted 0
+    foreach net [routed_nets $block] {
+        if {[$net getWire] ne "NULL"} {
+            keep_guides $net
+        } elseif {[llength [net_pins $net]] > 1} {
+            incr unrouted
+        }
+    }
+    puts "eco: $unrouted nets to route"
+} else {
+    # Detailed routing starts again from the guides with every signal wire removed. With only the
+    # touched nets' wires removed, its first pass read 753,388 violations on the bank.
+    set destroyed 0
+    foreach net [routed_nets $block] {
+        incr destroyed [destroy_wire $net]
+    }
+    puts "eco: $changed_insts cells new, resized or moved; wires of $destroyed nets removed"
+}
+
+# A moved cell can leave a pin of an untouched net without access (DRT-1231), which stops
+# the router. The wires of such nets are removed as well and the route is run again.
+set attempts 0
+while {[catch {tee -variable route_log {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1}} message]} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {!$incremental || ![string match *DRT-1231* $message] || ![llength $pins] || [incr attempts] > 3} {
+        error $message
+    }
+    foreach {line pin} $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        puts "eco: $pin has no access point; wires of [$net getName] removed"
+        destroy_wire $net
+        restore_guides $net
     }
 }
-puts "eco: $changed_insts cells new, resized or moved; wires of $destroyed nets removed"
-
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+unset route_log
 set drc [drt::detailed_route_num_drvs]
 puts "eco: detailed routing left $drc violations"
+eco_time "detailed route"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log
 
 if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
@@ -97,6 +310,8 @@ eco_extract after
 eco_report after
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
+eco_time "done"
 
 if {$drc > 0} {
     puts "eco: written with $drc routing violations"

@@ -89,16 +89,38 @@ $(TOP_WORK)/final.odb: $(TOP_WORK)/route.odb $(TOP_BANK_GDS) $(ROOT)/flow/porloc
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_WORK)/final.spef
 	cp $(TOP_RESULTS)/6_final.odb $@
 
-# hand-off views of the slice: LEF abstract, one Liberty per corner (each in a session of its own),
-# netlist, SPEF, GDS, SDC
+# ECO stage on the routed top, in the variant "eco": slew repair, setup by sizing and Vt swaps,
+# hold repair, then routing of the touched nets only, where the bank's stage routes everything
+# again. Hold by 10 ps as in the flow. Slew and load by 10% of the limits, half the flow's margin,
+# so that only nets close to a limit are touched.
+TOP_ECO := $(TOP_WORK)/results/asap7/porlock_ha/eco
+TOP_ECO_ORFS = $(TOP_ORFS_PLACED) FLOW_VARIANT=eco
+.PHONY: top-eco
+top-eco: $(TOP_ECO)/6_final.odb
+
+$(TOP_ECO)/6_1_fill.odb: $(TOP_WORK)/final.odb $(ROOT)/flow/common/eco.tcl $(ROOT)/constraints/porlock_ha.sdc \
+        $(ROOT)/flow/porlock_ha/top.mk
+	mkdir -p $(TOP_ECO) $(TOP_WORK)/logs/asap7/porlock_ha/eco $(TOP_WORK)/reports/asap7/porlock_ha/eco
+	$(TOP_ECO_ORFS) ECO_IN_ODB=$(TOP_WORK)/final.odb ECO_INCREMENTAL=1 \
+	    ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_SETUP_MOVES=sizeup,vt_swap ECO_HOLD_MARGIN=10 \
+	    RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
+
+$(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_1_fill.odb
+	$(TOP_ECO_ORFS) do-6_report do-gds
+	test -s $(TOP_ECO)/6_final.gds
+
+# hand-off views of the slice from the ECO's result: LEF abstract, one Liberty per corner (each in
+# a session of its own), netlist, SPEF, GDS, SDC
 TOP_VIEWS_DIR = $(TOP_WORK)/views
 top-views: $(TOP_VIEWS_DIR)/porlock_ha_slow.lib $(TOP_VIEWS_DIR)/porlock_ha_typ.lib $(TOP_VIEWS_DIR)/porlock_ha_fast.lib
-	cp $(TOP_WORK)/final.v $(TOP_WORK)/final.spef $(TOP_WORK)/final.gds $(TOP_VIEWS_DIR)/
+	cp $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.spef $(TOP_ECO)/6_final.gds $(TOP_VIEWS_DIR)/
 	cp $(ROOT)/constraints/porlock_ha.sdc $(TOP_VIEWS_DIR)/
 
-$(TOP_VIEWS_DIR)/porlock_ha_%.lib: $(TOP_WORK)/final.odb $(ROOT)/flow/common/views.tcl
+$(TOP_VIEWS_DIR)/porlock_ha_%.lib: $(TOP_ECO)/6_final.odb $(ROOT)/flow/common/views.tcl
 	mkdir -p $(TOP_VIEWS_DIR)
-	$(TOP_ORFS_PLACED) CORNERS=$* VIEWS_CORNER=$* VIEWS_DIR=$(TOP_VIEWS_DIR) \
+	$(TOP_ECO_ORFS) CORNERS=$* VIEWS_CORNER=$* VIEWS_DIR=$(TOP_VIEWS_DIR) \
 	    RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$* run > $(TOP_WORK)/views_$*.log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/views_$*.log; exit 1; }
 	test -s $@
