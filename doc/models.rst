@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-The ordering and coherence rules of the home agent are checked by two Murphi models in ``model/``, run by ``make model`` with rumur. The message model holds the home, the stops' caches, the memory stop and the ring's order, and checks the outcomes of the interface specification against every interleaving of a few requests to one line. The bank pipeline model holds one tracker bank cycle by cycle with its tables, and checks that the bank keeps the chain order and returns the newest line under every timing of trains, beats and output stalls. Both models are written at the smallest size at which requests collide. Each protocol or bank rule that the specification leaves open, or that the models found wrong, is a constant in the model file, so a run with one rule taken out shows the failure that the rule prevents.
+The ordering and coherence rules of the home agent are checked by three Murphi models in ``model/``, run by ``make model`` with rumur. The message model holds the home, the stops' caches, the memory stop and the ring's order, and checks the outcomes of the interface specification against every interleaving of a few requests to one line. The bank pipeline model holds one tracker bank cycle by cycle with its tables, and checks that the bank keeps the chain order and returns the newest line under every timing of trains, beats and output stalls. The claims model holds two neighbouring homes and the response slots that pass them, and checks the response-slot claims. Each model is written at the smallest size at which requests collide. Each protocol or bank rule that the specification leaves open, or that the models found wrong, is a constant in the model file, so a run with one rule taken out shows the failure that the rule prevents.
 
 Message model
 -------------
@@ -139,10 +139,187 @@ Properties
    * - drain
      - Once every train and beat has been delivered, with no stall and no new request, the bank is empty within 16 cycles.
 
+Response-slot claims model
+--------------------------
+
+Contents
+~~~~~~~~
+
+The model holds two homes on neighbouring stops, cycle by cycle, with the counter-clockwise response slots that carry the trains of their clockwise snoops. A slot passes home 1 and two cycles later home 0, and a clockwise snoop of home 0 passes the output of home 1 two cycles after it leaves. The counter-clockwise snoops use the other lane with the roles of the two stops exchanged, so one direction stands for both. One rule firing is one clock edge. In it each home may order a request, sends its oldest waiting snoop when the request slot at its output is empty and it holds the return slot of that cycle, and handles the slot that passes it by rules 1 to 3 of *Porlock-HA interface*, section Response-slot claims. Waiting, active, stuck, held and train due are counted as that section defines them, from the home's state before the pass. A home knows which slots it holds from its own record of its passes, which reset clears, so a claim that names its own stop after a reset is free to it.
+
+The request slots are abstract. The one rsv position is empty at home 0, and empty at home 1 unless it carries home 0's snoop. Every other request slot at either output is empty in every cycle, full in every cycle, or either in each cycle, by the setting ``REQUESTS``. Either home can be reset once per run, in any cycle. Reset clears the home's records and queue, and for 12 cycles, longer than any train of the model takes, the home passes every claim unchanged and drops the trains that reach it. At the start any slot can carry a claim of either home or one that names no stop, as after power-up. One configuration lets ``CLAIM_LIMIT`` of either home be written between 2 and 1 at any edge.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - chip
+     - model
+   * - stops
+     - 24
+     - 3
+   * - response slots per lane, and cycles per rotation
+     - 48
+     - 6
+   * - ``R_CW`` of home 0 and home 1
+     - 8 to 63, 48 at reset
+     - 6 and 6, 3 and 3, 4 and 4, 3 and 4
+   * - ``CLAIM_LIMIT``
+     - 1 to 48, 48 at reset
+     - 2 on each home, written to 1 in one configuration
+   * - snoop queue places
+     - 8
+     - 2, and 4 in one run
+   * - active window, stuck window, drain bound
+     - 48, 96, 95 cycles
+     - 6, 12, 11 cycles
+   * - reset length
+     - 320 cycles
+     - 12 cycles
+   * - rsv positions per lane
+     - at least one
+     - one
+
+Two homes on neighbouring stops keep the case of review row DR-14. With equal R, a snoop of home 1 in cycle t and one of home 0 in cycle t + 2 expect their trains in the same slot, and the stops that both snoops cover would have to answer both in it. A cover point requires the model to reach this cycle with the claim in the way: home 0 has a snoop waiting and an empty request slot, and its return slot carries home 1's claim and a train of home 1. The third stop is needed because the return slots that the two homes need for one rsv request slot lie four slots apart, which on a ring of two stops is the same slot and on the chip never is.
+
+The specification gives its windows in rotations, and they scale with the ring. R is taken from each of the three ranges that the rules treat differently. An R of at most a rotation less 3 (45 on the chip) leaves no pass of the return slot between a snoop and its train. A rotation less 2 (46) puts that pass in the cycle of the snoop, and longer R up to 63 put one pass between them, in which the train is due. R of 6 stands for the reset value of 48.
+
+A limit of 2 is the smallest at which a home can hold a slot that it cannot use beside one that it can, and the two limits together (4) stay within a rotation (6), the condition under which the specification expects every home to reach its limit. Two queue places are the smallest with which a request is ordered at all, since ordering needs two free places, and they let each home send the one snoop that two trains in one slot need. With two places a home sends at most one snoop in three cycles, so the wait is also checked with four, the smallest queue with which a home sends in every cycle.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - check
+   * - two trains
+     - When home 0 reads its train from a slot, home 1 did not read a train from that slot in its pass two cycles earlier.
+   * - claims
+     - A slot that a home holds carries its claim, and a home holds at most ``CLAIM_LIMIT`` slots. No train of a home from before its reset arrives after the reset.
+   * - stale claims
+     - One rotation after the start, and one rotation after a reset ends, no slot carries a claim that names no stop or names a home that does not hold it.
+   * - drain
+     - A home whose last snoop waited in cycle u holds no slot after its pass in cycle u + 11 (u + 95 on the chip, paragraph Draining of the specification).
+   * - wait
+     - A home that has a snoop waiting sends one within ``WAIT_BOUND`` cycles. Snoops leave in order from a queue of at most four, so this bounds the wait of every snoop, and a home can be stuck for at most ``WAIT_BOUND`` less 12 cycles.
+   * - progress
+     - On a ring full of requests, never ``PROGRESS_BOUND`` cycles in a row pass in which a snoop waits and none is sent.
+
+The waits are checked by counters and invariants, not by rumur's liveness property. That property asks only that a good state can be reached from every state, which the model's requesters always allow by stopping, and in a trial on this model its proof pass had not finished after two minutes. Deadlock detection finds only states without a move, and the clock rule always moves. A bounded wait is the stronger property. A wait without bound shows as a trace that exceeds every bound and repeats a state, as in finding F5.
+
+Results
+~~~~~~~
+
+Runs were made with ``make model-claims``, which ``make model`` also runs, on the project's build machine with 2 threads (1 for ``claims_full_ring``, so that its trace is always the same), shared with other work. The target took 6 min 46 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setting
+     - states
+     - time
+     - result
+   * - ``claims``
+     - R 6, any request slots, one reset, start claims
+     - 2,670,929
+     - 55 s
+     - no error
+   * - ``claims_r3``
+     - as ``claims``, R 3
+     - 1,623,146
+     - 35 s
+     - no error
+   * - ``claims_r4``
+     - as ``claims``, R 4
+     - 1,848,442
+     - 40 s
+     - no error
+   * - ``claims_r3_r4``
+     - as ``claims``, R 3 on home 0 and 4 on home 1
+     - 1,757,925
+     - 37 s
+     - no error
+   * - ``claims_limit_write``
+     - R 6, any request slots, limit writes, no reset, no start claims
+     - 3,841,180
+     - 122 s
+     - no error
+   * - ``claims_wait``
+     - R 6, other request slots empty, wait below 8
+     - 128,803
+     - 2 s
+     - no error
+   * - ``claims_wait_r3``
+     - as ``claims_wait``, R 3, wait below 17
+     - 64,052
+     - 1 s
+     - no error
+   * - ``claims_wait_r4``
+     - as ``claims_wait``, R 4, wait below 22
+     - 116,389
+     - 2 s
+     - no error
+   * - ``claims_wait_queue4``
+     - as ``claims_wait``, 4 queue places, wait below 25
+     - 2,140,046
+     - 61 s
+     - no error
+   * - ``claims_full_ring_progress``
+     - R 6, all other request slots full, progress below 51
+     - 22,694
+     - 0 s
+     - no error
+   * - ``claims_full_ring``
+     - R 6, all other request slots full, wait below 48
+     - 36,481
+     - 1 s
+     - wait exceeded (F5)
+
+No train of one home ever shares a slot with a train of the other, under any request traffic, with a reset of either home in any cycle and with any claims left at the start. The bounds of the wait and progress runs are the smallest that pass. A bound one lower fails in each, in runs made by hand outside the target. With no other requests on the ring and R of a rotation, a snoop therefore waits at most 7 cycles, a rotation and one cycle, against the largest wait for a first slot of one rotation that the specification gives (paragraph Stuck homes). With R of 3 or 4, or with a neighbour that sends in every cycle, a home can be stuck before it finds a slot that it can use, and waits up to 16, 21 and 24 cycles. On a ring full of requests both homes together never go more than 50 cycles without a snoop leaving, but one home can wait for good (F5).
+
+Each claim rule taken out is found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule taken out
+     - run
+     - states
+     - error found
+   * - a snoop is sent only with its return slot held
+     - ``claims_send_unheld``
+     - 340,167
+     - two trains in one response slot
+   * - a held slot is kept while a train is due (R 3 and 4)
+     - ``claims_release_due``
+     - 136,564
+     - two trains in one response slot
+   * - a stuck home releases its slots (full ring)
+     - ``claims_stuck_keeps``
+     - 3,119
+     - no home sends for 51 cycles
+   * - a claim that names the home's own stop is free to it
+     - ``claims_own_claim_kept``
+     - 24,549
+     - stale claim left a rotation after a reset
+
+Keeping a slot while its train is due is needed in the model only when the homes' R differ. With equal R, a slot that a home releases in the pass before its train arrives reaches the other home too late for a train in the same rotation, and with the rule taken out, runs made by hand at R 3, 4 and 6 find no error. With R 4 on home 1 and 3 on home 0 (46 and 45 on the chip), a stuck home 1 sends in the cycle of its pass and releases the slot in that pass, and home 0 takes it two cycles later and sends a snoop whose train falls in the same rotation. With limit writes the run with the rule taken out did not finish within 5 minutes.
+
+Left out
+~~~~~~~~
+
+The model leaves out the other 22 homes with their claims and their snoops in the request slots, claims left at power-up that name another stop, the counter-clockwise lane (it is the same with the stops exchanged), and the coupling of the two directions through the room that ordering needs in both snoop queues. Configuration responses, which can take an empty request slot only when no snoop is ready, are left out. The answering stops and the codes are not modelled, so the loss of the other home's trains that pass a home in reset, which the Reset section of the specification implies, is not checked. A reset of both homes in one run was not tried. Resets together with limit writes, and a queue of 4 with request traffic, did not finish within 5 minutes and are not run. The wait bounds hold for the model's ring of 6 slots. The bounds on the chip are not derived.
+
 Sizes and results
 -----------------
 
-Runs were made on the project's build machine with 4 threads, shared with other work. The whole of ``make model``, with the runs of the next section, takes about 16 minutes.
+Runs of the message and bank pipeline models were made on the project's build machine with 4 threads, shared with other work. With the runs of the next section they take about 16 minutes of ``make model``, and the claims runs add about 7 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +357,7 @@ Runs were made on the project's build machine with 4 threads, shared with other 
 
 The full bank model (3 entries, 2 beats, all kinds) did not finish within 15 minutes, and two lines with 2 beats did not finish within 10 minutes, so the bank is run in three cut-down configurations. ``bank_pipeline`` covers the two beats of a line, the UPGRADE outcomes and the output stalls with two entries of one line. ``bank_two_lines`` adds a second line, so the CAM compare can miss, with one beat per line. ``bank_chain`` covers chains of three entries with one beat per line and without UPGRADE. No configuration has three entries together with two beats or with UPGRADE. The longest drain seen in ``bank_pipeline`` is 11 cycles (the run with a 10-cycle bound fails).
 
-The message model holds one line. Left out of both models: configuration requests and quiet writes, resets, the hash and the other banks, the header SRAM's contents (only the reply's routing reads them), the response-table timing, and more than one home.
+The message model holds one line. Left out of the message and bank pipeline models: configuration requests and quiet writes, resets, the hash and the other banks, the header SRAM's contents (only the reply's routing reads them), the response-table timing, and more than one home.
 
 Findings
 --------
@@ -214,6 +391,13 @@ F4 The write-back hold of 3 cycles has no spare cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run ``bank_dr2`` (hold of 2 cycles): the last MEM_WRITE beat of a write-back is handed to the lane in cycle 9 and enters the lane output register at edge 10. RD_SHARED ordered in cycle 9 arrives in cycle 11, the write-back retires in that cycle, the read is not linked, and its snoop can share the lane slot of the beat. With the snoop taken first at the memory stop, the read returns beat 0 new and beat 1 old. With 3 cycles the write-back is still live in cycle 11 and the read takes its line. The hold of 3 is therefore exact when the memory stop's order within one slot is left open, and 2 would do only if the memory stop took the data field before the request field.
+
+F5 A stuck home can wait for good on a ring full of requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``claims_full_ring``, with the claim rules as specified: one rsv position, ``CLAIM_LIMIT`` of 2 on both homes and every other request slot full, so each home can send only in the rsv slot and only while it holds that cycle's return slot. Home 1 becomes stuck, releases its two slots at their next pass (rule 1) and takes the next free ones (rule 2), so its claims walk around the ring. Home 0 orders one request every three rotations. Its snoop takes the rsv slot in the one rotation in which home 1 holds the return slot of home 1's rsv cycle, and reaches home 1's output in that cycle, so home 1 cannot send. After 18 cycles every register and claim is as before, and home 1's snoop never leaves. The loop is written out cycle by cycle in ``tests/cases/claims_counterexample_1.txt``.
+
+This contradicts section Deadlock freedom of the specification, which states that each home's snoop queues always drain and that snoops wait without bound only when the limits add up to more than a rotation. Here they add up to 4 of 6. The ring as a whole does not stall (run ``claims_full_ring_progress``), and the release of a stuck home is what keeps it moving (run ``claims_stuck_keeps``). The claim rules are left as specified, and the case is open.
 
 Review cases
 ~~~~~~~~~~~~
@@ -263,11 +447,23 @@ Every fix of the review is taken out in one run, and each run must find an error
      - ``bank_open_search``
      - a pending write-back does not hold its source
      - reply with memory's old line
+   * - DR-14
+     - ``claims_send_unheld``, ``claims_release_due``
+     - a snoop sent without its return slot held, a slot released while a train is due
+     - two trains in one response slot
+   * - DR-14 stuck homes
+     - ``claims_stuck_keeps``
+     - a stuck home keeps its slots
+     - no home sends for 51 cycles on a full ring
+   * - DR-14 reset
+     - ``claims_own_claim_kept``
+     - a claim naming the home's own stop is not free after its reset
+     - stale claim left a rotation after the reset
 
 Cases outside a single home
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two homes' response trains in one response slot cannot occur in a model of one home, because the slot a train uses follows from each home's R and snoop cycle. It needs a ring model with two homes, or a bench run with two home models. The memory stop's matching of memory-write beats by source stop and tag is likewise a matter of two homes, and the model matches by entry alone. Snoops starved by requests for one home are outside the model too: its stops always take their messages, which is what the rsv slots guarantee, so the model shows that the protocol has no deadlock given that guarantee.
+Two homes' response trains in one response slot cannot occur in a model of one home, because the slot a train uses follows from each home's R and snoop cycle. The claims model checks it with two homes (`Response-slot claims model`_). The memory stop's matching of memory-write beats by source stop and tag is likewise a matter of two homes, and the model matches by entry alone. Snoops starved by requests for one home are outside the model too: its stops always take their messages, which is what the rsv slots are meant to guarantee, so the model shows that the protocol has no deadlock given that guarantee. Finding F5 shows a case in which the rsv slots do not give it.
 
 Bench cases
 -----------
