@@ -168,7 +168,7 @@ Rows DR-27 on come from a review of the response-slot claim rules made after the
      - The ring is full of requests with one rsv position per lane. Homes 0 and 1 are busy with ``R_CW`` = 48 and ``CLAIM_LIMIT`` 2, and their return slots differ, so the claims keep them apart. Home 0 puts its clockwise snoop into the rsv slot in every rotation, and the snoop stays in it up to stop 11, so the rsv slot is full at home 1's output and home 1 never sends, whatever slots it holds. In the cycle model home 1 sent nothing in 20,000 cycles. With homes 0 to 11 busy, 11 of 12 sent nothing with one rsv position and 5 of 12 with six, and the fix proposed for DR-30 did not change this. The Deadlock freedom section said that every home's snoop queues drain, and the Stuck homes argument assumed that each held slot gives a chance to send.
      - medium
      - Open. The fault lies outside the home, in how the ring provides rsv slots. It needs a fairness rule for rsv request slots, such as a reservation mark that upstream homes respect, or a stated number and spacing of rsv positions with the bound that follows from them. The Deadlock freedom section now says that the ring does not deadlock but that a home's snoops can be delayed without bound, and names the conditions. The Stuck homes paragraph says that each chance to send also needs an empty request slot.
-     - Not covered. No bench run has another home fill the rsv slots upstream of the home under test.
+     - Claims model run ``claims_full_ring`` (finding F5 in *Protocol models*), which reaches the same starvation on a reduced ring with claims walking as the Stuck homes rule lets them; its trace is kept as a case for a directed bench test. No bench run has another home fill the rsv slots upstream of the home under test.
    * - DR-32
      - Home 7 (``R_CW`` = 8, ``CLAIM_LIMIT`` 48) is busy from cycle 100 to 999 and holds all 48 ccw slots. Its last snoop waits in cycle 999, and its slots are free again by cycle 1094 (cycle model). ``pwr_idle`` needs no live entry, empty snoop queues, no train due and an idle decoder for ``IDLE_DELAY`` (16) cycles, so it can rise near cycle 1024 while the home holds up to 48 slots of each lane. A power controller that resets the slice on ``pwr_idle`` would leave those claims on the ring, because they pass a home in reset unchanged, and other homes would wait for them.
      - low

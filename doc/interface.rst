@@ -328,7 +328,7 @@ After idle or reset. When the first snoop is waiting in cycle t0 at a home that 
 
 Draining. A home that has had no snoop waiting in a direction for 48 cycles is no longer active and releases each of its slots in that direction at its next pass, because every train it expects has arrived by then (``R_CW`` is at most 63). If the last snoop was waiting in cycle u, every slot the home held is free again by cycle u + 95.
 
-Stuck homes. When every request slot but the rsv ones carries a request, a home can send only in the few cycles whose request slot is empty, and only if it holds the return slots of those cycles. Two such homes can each hold the slots that the other needs. A stuck home therefore releases every slot that has no train due as it passes, and takes free slots again as they come back. Each slot it takes gives it one chance to send in the following rotation, and the slots that stuck homes release pass on to the next active home downstream. The limit of 96 cycles is longer than the largest wait for a first slot (48 cycles), so a home that has just become active is never stuck. With this rule the slots of stuck homes keep moving among them, in place of staying with homes that cannot use them. Each chance to send also needs the request slot of that cycle to reach the home empty, which the home cannot ensure (`Deadlock freedom`_). The wait can be long with a small ``CLAIM_LIMIT``. With a limit of 1 a stuck home's one slot moves on by one position per rotation, so two stuck homes that start out holding each other's slot can wait about 48 rotations before the first send. No bound on the wait of a stuck home is given. The claims model of *Porlock-HA protocol models* checks the rule with two adjacent homes on a reduced ring: no slot carries two trains and the ring keeps moving, but on a ring full of requests one home can wait for good (finding F5).
+Stuck homes. When every request slot but the rsv ones carries a request, a home can send only in the few cycles whose request slot is empty, and only if it holds the return slots of those cycles. Two such homes can each hold the slots that the other needs. A stuck home therefore releases every slot that has no train due as it passes, and takes free slots again as they come back. Each slot it takes gives it one chance to send in the following rotation, and the slots that stuck homes release pass on to the next active home downstream. The limit of 96 cycles is longer than the largest wait for a first slot (48 cycles), so a home that has just become active is never stuck. With this rule the slots of stuck homes keep moving among them, in place of staying with homes that cannot use them. Each chance to send also needs the request slot of that cycle to reach the home empty, which the home cannot ensure (`Deadlock freedom`_). The wait can be long with a small ``CLAIM_LIMIT``. With a limit of 1 a stuck home's one slot moves on by one position per rotation, so two stuck homes that start out holding each other's slot can wait about 48 rotations before the first send. No bound on the wait of a stuck home is given. The claims model (*Protocol models*) checks the rule with two adjacent homes on a reduced ring: no slot carries two trains and the ring keeps moving, but on a ring full of requests one home can wait for good (finding F5).
 
 Sharing. A home that stays active keeps up to ``CLAIM_LIMIT`` slots of each lane for as long as it stays active, and other homes can use only the rest. With the reset value of 48 a single busy home can take every slot of a lane. The snoops of every other home then wait until that home has been without a waiting snoop for 48 cycles, their queues fill and their requests stay on the ring. This is starvation, not deadlock, and it ends only when the busy home drains. When the limits of all homes that can be busy together add up to 48 or less (for example 2 on each of the 24 homes), the other homes never hold more than 48 − ``CLAIM_LIMIT`` slots of a lane, so every home can reach its limit, and a home that holds its limit sends up to ``CLAIM_LIMIT`` snoops per rotation in each direction whenever the request slots of those cycles reach it empty.
 
