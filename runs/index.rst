@@ -166,3 +166,23 @@ Each row is a run that decided something, with the record that describes it. Tim
      - 0 (router)
      - 27,787
      - *porlock_ha first route and sign-off run*
+   * - top
+     - tree-stage variants on the first route's placement (spine RTL of ``fab62f4``)
+     - tree, hold repair
+     - \-
+     - \-
+     - 7,115 to 1,971 hold buffers
+     - \-
+     - \-
+     - 27,787
+     - *porlock_ha clock tree and hold buffers*
+   * - top
+     - second build (flow), RTL of DR-23 to DR-26, setup margin 60 ps, chains by leaf
+     - global route
+     - +65.0
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - 29,036
+     - *porlock_ha clock tree and hold buffers*

@@ -6,7 +6,7 @@ Porlock-HA is the home agent of one stop of a 24-slice ring server processor. It
 
 The picture shows the routed `porlock_ha` (255.528 x 248.94 um) without its supply mesh: the four banks as hardened blocks in the corners, the 62.1 um spine across the middle with the two ring lanes on its horizontal layers, and the south channel that carries the clock trunk and the south-edge signals. The routed bank itself is shown in `doc/images/bank_route.png`.
 
-**Status: not signed off.** Both levels are routed to GDS and have been through a whole `signoff run`. The bank is signed off: after its ECO stage a whole run gave `SIGNOFF PASS ha_bank` (*ha_bank ECO on the routed database*). The top routes clean but misses setup by 58 ps on 392 endpoints, hold by 8.1 ps on one static input, and the slew limit on two pins (*porlock_ha first route and sign-off run*). RTL freeze is declared below.
+**Status: not signed off.** Both levels have been routed to GDS and through a whole `signoff run`, but the RTL has changed since at both levels for the review rows DR-23 to DR-29, so neither routed database matches the RTL of this commit and both must be built again. On the RTL before those changes the bank was signed off after its ECO stage (`SIGNOFF PASS ha_bank`, *ha_bank ECO on the routed database*), and the top routed clean but missed setup by 58 ps, hold by 8.1 ps and the slew limit on two pins (*porlock_ha first route and sign-off run*). The top now has an ECO stage (`make top-eco`) that routes only the nets it touches, and a tree stage that stitches the spine's chains leaf by leaf and moves the ring input gates up the tree, which took the tree stage's hold buffers from 7,115 to 1,971 (*porlock_ha clock tree and hold buffers*). RTL freeze is declared below.
 
 ## RTL freeze
 
@@ -46,18 +46,18 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 
 ## What is open
 
-* Top setup misses by 58 ps on 392 endpoints. The worst path runs from a bank's `xdout_valid` (507 ps after the bank's clock pin) through the crossbar's grant and the clockwise lane's insertion select (fanouts of 49 and 52) to the crossbar's beat data registers. The flow's own timing had read it as met at global route; detailed routing added wire on the select nets in the crowded spine centre. It needs a rebuilt top, with this path's placement or its RTL looked at, rather than an ECO.
-* Top hold misses by 8.1 ps at SS on one endpoint from the static input `stop_id[3]`, and two repair buffers (`place9190`, `place9200`) exceed the slew limit (345 and 324 ps against 320 ps). Both are ECO-sized, but the top has no ECO stage yet.
-* The top's clock tree is the stock builder's. With both levels' parasitics, `make clock-skew` finds the late clock arrival at the spine's 5,559 registers and the banks' 8,248 port registers between 282.6 and 343.9 ps at FF (61.3 ps of skew) and between 465.4 and 526.7 ps at SS (61.3 ps), against an aim of 50 ps at FF for the new tree. The port registers of one bank spread by 28.7 ps at FF behind its root gate, and the banks' root gates are clocked between 148.7 and 163.6 ps, so the new tree has about 21 ps for the bank pins and the spine's registers together. The tree's hold repair added about 8,200 buffers, mostly on scan paths into the snoop queues, response tables and crossbar and on the ring input registers. The tree needs balancing before the top is built again.
-* The routed top is of the spine before the data-slot precedence; it must be built again from the frozen RTL.
-* The ECO stage routes the whole bank again from its guides, because an incremental route failed; each run moves the worst path by tens of picoseconds. The top has no ECO stage yet.
+* Both levels must be built again from this commit's RTL and signed off. The figures in the table above for the bank's and the top's layout, timing, power and checks are of the RTL before DR-23 to DR-29.
+* Top setup missed by 58 ps on 392 endpoints in the first route, on the path from a bank's `xdout_valid` through the crossbar's grant and the clockwise lane's insertion select (fanouts of 49 and 52) to the crossbar's beat data registers, which the flow had read as met at global route. The top's flow now repairs setup with a 60 ps margin; a top built on the RTL of DR-23 to DR-26 reached global route with no overflow and +65 ps in the flow's timing, and has not been extracted yet. The select's reach across the spine is unchanged.
+* The first route's hold miss (8.1 ps at SS on `stop_id[3]` to `u_cfg/stop[3]`) and its two slews (345 and 324 ps on repair buffers) are what `make top-eco` is for (*porlock_ha ECO on the routed top*); the ECO stage has not yet run on a top of the current RTL.
+* The top's clock tree is still the stock builder's, edited after it is built. `make clock-skew` finds 61.3 ps of skew at FF on the first route across the spine's 5,559 registers and the banks' 8,248 port registers (282.6 to 343.9 ps) against an aim of 50 ps, and the tree-stage edits raise the spread on purpose for the ring input registers. Hold repair still adds about 2,000 buffers at the tree stage against an aim of fewer than 1,000. A trunk and distribution of placed drivers has not been built.
+* The bank's ECO stage routes the whole bank again from its guides; the incremental mode written for the top (`ECO_INCREMENTAL`) has not been tried on the bank.
 * The specification gives an entry's earliest retire but no latest. The bench takes a bank to retire an entry within 6 cycles of its last own condition or 3 cycles of its predecessor's retire, 4 more for a cancelled or completed UPGRADE or a cancelled write-back, after the younger requests of its line that may still need it, and one cycle later for every other entry of the bank that may retire first and every request that reaches the bank meanwhile. An ordering into an entry before its earliest retire, an ordering with every entry of the bank held, a refused candidate with an entry free past that bound, and a higher entry taken over such a free one all fail; the window between is not judged. In the twelve runs 1,230 of 130,038 lower entries passed over by an ordering, and 254 of 13,195 refused candidates, fell in that window (a refusal is also left unjudged while a snoop queue is nearly full, 7,323 times). The bound is the bench's own assumption about the bank's retire pipeline, and a slower but correct pipeline would fail it. Two planted faults, which `signoff run signoff/porlock_ha.toml --only faults` applies to a copy, show both sides: credits that reach the sequencer 10 cycles late fail `+test=reach` with refused candidates, and a credit loaded a cycle before the retiring edge fails `+test=workload` with entries reused before their retire. The bench before this check caught the first only through the credit measurement of `+test=latency` and passed the second.
 * The directed cases are placed for their own home stop. With another home (`+home=N`), `+test=conflict` misses its planned beat orders and `+test=latency` finds 5 of 8 buffered reads, as the bench's own `bench:` messages say.
 * The refused-beat burst in `+test=contention` covers memory writes, not reply bursts.
 * One mutant survives at the top: the bank clock gate's enable with `bank_idle` stuck at 0, which keeps an idle bank's clock running. No port of `porlock_ha` can show it. While a bank is idle (no live entry, no valid port register, no credit or error pulse and `xwake` low), an extra edge changes only registers that are read beside a valid bit that stays 0 (the data fields of the port registers and the entry numbers of the retire, credit and reply pickers), and `bank_idle`, which feeds `pwr_idle`, loads the value it already holds. A copy of the RTL with the enable held at 1 in all four banks gave the same value on every output of `porlock_ha` in every cycle of all twelve bench runs. The check that sees it is `make power-idle check-idle-power`. Under the workload a bank's standard cells draw 12.2 mW, 4.5 mW of it in the clock network, against 0.1 mW idle, so banks clocked through idle would lift the slice's idle share well past 15%. That is an estimate from the figures above; the check was not run on such a netlist.
 * The bench reaches the retire rule of DR-26 (a line holder stays until the write-back or UPGRADE just younger than it has both trains in, with or without a read behind) only through reads behind open write-backs and the allocation check; no run reuses a holder's entry while the younger one's trains are out.
-* The response-slot claims are checked by the bench with one home and random foreign claims, not with several homes together, and the protocol models do not include them.
-* Review rows DR-30 and DR-31 are open: on a ring full of requests a home can starve when another busy home needs the same return slots, or when a busy home upstream fills the rsv slots. Both need a change of the ring protocol (*Porlock-HA design review*). `CLAIM_LIMIT` is lowered at full rate only at the end of `+test=workload`, outside its measured window (DR-29).
+* The response-slot claims are checked by the bench with one home and random foreign claims. The claims model checks two adjacent homes on a reduced ring of 3 stops (*Protocol models*, section Response-slot claims model); the other 22 homes, the counter-clockwise lane and chip-scale wait bounds are left out.
+* Review rows DR-30 and DR-31 are open: on a ring full of requests a home can starve when another busy home needs the same return slots, or when a busy home upstream fills the rsv slots. The claims model reaches the second (finding F5). Both need a change of the ring protocol (*Porlock-HA design review*). `CLAIM_LIMIT` is lowered at full rate only at the end of `+test=workload`, outside its measured window (DR-29).
 
 ## Layout of the repository
 
