@@ -38,4 +38,9 @@ Arrivals are at the spine's 5,559 registers, read after the tree with placement 
 
 The leaf stitch halves the buffers, and moving the input gates takes off another tenth, at the price of skew: the moved gates bring their registers up to 60 ps ahead of the rest, which shows as the lower minimum arrival. The figures stay well above the aim of fewer than 1,000 buffers. What remains is the spread itself, about 64 ps at FF and 99 ps at SS with the stock builder, which balances gated branches against ungated registers only coarsely. The routed top's spread, measured by ``make clock-skew`` over the spine's registers and the banks' port registers with extracted parasitics, was 61.3 ps at FF and SS. A trunk and distribution of placed drivers, as the plan asks, has not been built yet.
 
+That top, with the flow's setup margin of 60 ps, reached global route with no overflow on any layer (28.9% of the routing resource used), the flow's setup at +65.0 ps and hold at +10.0 ps after 75 more hold buffers, 2,046 in all::
+
+    final |       0 |      66 |        1 |      0 |     2 |    +0.0% |   65.001 |    -1177.5 |        0.0 |      0 | u_bank0/scan_in[0]
+    [INFO RSZ-0032] Inserted 75 hold buffers.
+
 Not checked: the variants were not routed, and their figures are from the flow's placement parasitics only.
