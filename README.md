@@ -18,7 +18,7 @@ Measured outline at the freeze: the top is 255.528 x 248.94 um (63,611 um2, aspe
 
 ## Targets and results
 
-Bench, coverage and mutants come from CI on the commit that lands this README (frozen RTL, bench of `e5d364b`). The bank's layout figures come from its ECO stage and the whole sign-off run (`SIGNOFF PASS`) on the configuration of this commit; the top's from its first route and the whole sign-off run at `fab62f4`; own checks from the same databases.
+Bench, coverage and mutants come from the CI function lane (`signoff run signoff/porlock_ha.toml --only lock,design,bench,coverage,mutants`) on the RTL with the changes after the freeze and the bench that follows them. The bank's layout figures come from its ECO stage and the whole sign-off run (`SIGNOFF PASS`) on the configuration of this commit; the top's from its first route and the whole sign-off run at `fab62f4`; own checks from the same databases.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -56,6 +56,7 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 * The refused-beat burst in `+test=contention` covers memory writes, not reply bursts.
 * One mutant survives at the top: the bank clock gate's enable with `bank_idle` stuck at 0, which keeps an idle bank's clock running. No port of `porlock_ha` can show it. While a bank is idle (no live entry, no valid port register, no credit or error pulse and `xwake` low), an extra edge changes only registers that are read beside a valid bit that stays 0 (the data fields of the port registers and the entry numbers of the retire, credit and reply pickers), and `bank_idle`, which feeds `pwr_idle`, loads the value it already holds. A copy of the RTL with the enable held at 1 in all four banks gave the same value on every output of `porlock_ha` in every cycle of all twelve bench runs. The check that sees it is `make power-idle check-idle-power`. Under the workload a bank's standard cells draw 12.2 mW, 4.5 mW of it in the clock network, against 0.1 mW idle, so banks clocked through idle would lift the slice's idle share well past 15%. That is an estimate from the figures above; the check was not run on such a netlist.
 * The bench reaches the retire rule of DR-26 (a line holder stays until the write-back or UPGRADE just younger than it has both trains in, with or without a read behind) only through reads behind open write-backs and the allocation check; no run reuses a holder's entry while the younger one's trains are out.
+* One control mutant survives at the bank level: `pick_blocked` in `bank_data` held at 0, so that a forwarded read picked while a cancelled entry's redirect is pending is not dropped. Reaching it needs a read waiting on a write-back whose writer's beats become complete a cycle or two before the train that cancels it, which only a writer that breaks rule S3 can cause, and the reference model would then have to accept either line for a reply that leaves within the bank's pipeline delay of the cancel. No bench case does this yet.
 * The response-slot claims are checked by the bench with one home and random foreign claims, not with several homes together, and the protocol models do not include them.
 * Review rows DR-30 and DR-31 are open: on a ring full of requests a home can starve when another busy home needs the same return slots, or when a busy home upstream fills the rsv slots. Both need a change of the ring protocol (*Porlock-HA design review*). `CLAIM_LIMIT` is lowered at full rate only at the end of `+test=workload`, outside its measured window (DR-29).
 
