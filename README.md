@@ -46,7 +46,7 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 
 ## What is open
 
-* Both levels must be built again from this commit's RTL and signed off. The figures in the table above for the bank's and the top's layout, timing, power and checks are of the RTL before DR-23 to DR-29.
+* Both levels must be built again from this commit's RTL and signed off. The figures in the table above for the bank's and the top's layout, timing, power and checks are of the RTL before DR-23 to DR-29. The bank was built again from this RTL through its ECO stage (`make bank-views`, 6 threads), where the flow's own timing after the ECO read setup +5.3 ps and hold +8.6 ps with detailed routing left clean; no `signoff run` has been made on it yet.
 * Top setup missed by 58 ps on 392 endpoints in the first route, on the path from a bank's `xdout_valid` through the crossbar's grant and the clockwise lane's insertion select (fanouts of 49 and 52) to the crossbar's beat data registers, which the flow had read as met at global route. The top's flow now repairs setup with a 60 ps margin; a top built on the RTL of DR-23 to DR-26 reached global route with no overflow and +65 ps in the flow's timing, and has not been extracted yet. The select's reach across the spine is unchanged.
 * The first route's hold miss (8.1 ps at SS on `stop_id[3]` to `u_cfg/stop[3]`) and its two slews (345 and 324 ps on repair buffers) are what `make top-eco` is for (*porlock_ha ECO on the routed top*); the ECO stage has not yet run on a top of the current RTL.
 * The top's clock tree is still the stock builder's, edited after it is built. `make clock-skew` finds 61.3 ps of skew at FF on the first route across the spine's 5,559 registers and the banks' 8,248 port registers (282.6 to 343.9 ps) against an aim of 50 ps, and the tree-stage edits raise the spread on purpose for the ring input registers. Hold repair still adds about 2,000 buffers at the tree stage against an aim of fewer than 1,000. A trunk and distribution of placed drivers has not been built.
