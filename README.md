@@ -48,7 +48,7 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 
 * Both levels must be built again from this commit's RTL and signed off. The figures in the table above for the bank's and the top's layout, timing, power and checks are of the RTL before DR-23 to DR-29. The bank was built again from this RTL through its ECO stage (`make bank-views`, 6 threads), where the flow's own timing after the ECO read setup +5.3 ps and hold +8.6 ps with detailed routing left clean; no `signoff run` has been made on it yet.
 * Top setup missed by 58 ps on 392 endpoints in the first route, on the path from a bank's `xdout_valid` through the crossbar's grant and the clockwise lane's insertion select (fanouts of 49 and 52) to the crossbar's beat data registers, which the flow had read as met at global route. The top's flow now repairs setup with a 60 ps margin; a top built on the RTL of DR-23 to DR-26 reached global route with no overflow and +65 ps in the flow's timing, and has not been extracted yet. The select's reach across the spine is unchanged.
-* The first route's hold miss (8.1 ps at SS on `stop_id[3]` to `u_cfg/stop[3]`) and its two slews (345 and 324 ps on repair buffers) are what `make top-eco` is for (*porlock_ha ECO on the routed top*); the ECO stage has not yet run on a top of the current RTL.
+* The first route's hold miss (8.1 ps at SS on `stop_id[3]` to `u_cfg/stop[3]`) and its two slews (345 and 324 ps on repair buffers) are what `make top-eco` is for. Its trial on a copy of the first routed top had not finished when this README was written, and the stage has not run on a top of the current RTL.
 * The top's clock tree is still the stock builder's, edited after it is built. `make clock-skew` finds 61.3 ps of skew at FF on the first route across the spine's 5,559 registers and the banks' 8,248 port registers (282.6 to 343.9 ps) against an aim of 50 ps, and the tree-stage edits raise the spread on purpose for the ring input registers. Hold repair still adds about 2,000 buffers at the tree stage against an aim of fewer than 1,000. A trunk and distribution of placed drivers has not been built.
 * The bank's ECO stage routes the whole bank again from its guides; the incremental mode written for the top (`ECO_INCREMENTAL`) has not been tried on the bank.
 * The specification gives an entry's earliest retire but no latest. The bench takes a bank to retire an entry within 6 cycles of its last own condition or 3 cycles of its predecessor's retire, 4 more for a cancelled or completed UPGRADE or a cancelled write-back, after the younger requests of its line that may still need it, and one cycle later for every other entry of the bank that may retire first and every request that reaches the bank meanwhile. An ordering into an entry before its earliest retire, an ordering with every entry of the bank held, a refused candidate with an entry free past that bound, and a higher entry taken over such a free one all fail; the window between is not judged. In the twelve runs 1,230 of 130,038 lower entries passed over by an ordering, and 254 of 13,195 refused candidates, fell in that window (a refusal is also left unjudged while a snoop queue is nearly full, 7,323 times). The bound is the bench's own assumption about the bank's retire pipeline, and a slower but correct pipeline would fail it. Two planted faults, which `signoff run signoff/porlock_ha.toml --only faults` applies to a copy, show both sides: credits that reach the sequencer 10 cycles late fail `+test=reach` with refused candidates, and a credit loaded a cycle before the retiring edge fails `+test=workload` with entries reused before their retire. The bench before this check caught the first only through the credit measurement of `+test=latency` and passed the second.
