@@ -88,6 +88,26 @@ export HOLD_SLACK_MARGIN = 10
 # bank's insertion delay from its Liberty view and balances the spine's registers against it.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ROOT)/flow/common/pre_cts.tcl
+# stock: TritonCTS builds the whole tree. designed: tree_build.tcl places the trunk, the bank feed,
+# the spine's delay stages and an H-tree down to taps of 32 um, TritonCTS builds only the trees below
+# the taps and the gates, and tree_balance.tcl then picks each gate's tap by its measured arrival.
+export TOP_CLOCK_TREE ?= stock
+ifeq ($(TOP_CLOCK_TREE),designed)
+export PRE_CTS_TCL = $(TOP_FLOW)/tree_build.tcl
+endif
+export TOP_TREE_BUFFER = BUFx24_ASAP7_75t_L
+export TOP_TRUNK_STEP = 130
+export TOP_TREE_TAP = 16
+export TOP_TREE_DELAY_STAGES ?= 2
+export TOP_TREE_CORNERS = fast slow
+export TOP_LEAF_SIZE = 16
+export TOP_GATE_FANOUT = 8
+export TOP_GATE_SLOW_BUFFER = BUFx4f_ASAP7_75t_L
+export TOP_GATE_DIRECT = 4
+export TOP_GATE_REACH = 20
+export TOP_GATE_MOVES = 200
+export TOP_TREE_STAGE = 20
+export TOP_GATE_TOLERANCE = 6
 # After the tree, the spine's chains are stitched again leaf by leaf, and the gates of the lanes'
 # ring input registers move up the tree by up to their hold miss plus 30 ps (see post_cts.tcl).
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl

@@ -3,6 +3,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# designed tree: gates to their taps and the spine to the banks
+if {$::env(TOP_CLOCK_TREE) eq "designed"} {
+    source $::env(ROOT)/flow/porlock_ha/tree_balance.tcl
+}
+
 # spine scan chains follow the clock leaves, so that neighbours on a chain share a leaf driver
 if {$::env(TOP_CHAIN_BY_LEAF)} {
     source $::env(ROOT)/scripts/scan_stitch.tcl

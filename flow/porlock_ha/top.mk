@@ -75,7 +75,8 @@ $(TOP_WORK)/place_timing_func.rpt: $(TOP_WORK)/place.odb $(ROOT)/flow/porlock_ha
 	test -s $(TOP_WORK)/bank_budgets.rpt
 
 $(TOP_WORK)/cts.odb: $(TOP_WORK)/place.odb $(addprefix $(ROOT)/flow/common/,pre_cts.tcl post_cts.tcl) \
-        $(addprefix $(ROOT)/flow/porlock_ha/,post_cts.tcl tree_hold.tcl tree_edit.tcl) $(ROOT)/scripts/scan_stitch.tcl
+        $(addprefix $(ROOT)/flow/porlock_ha/,post_cts.tcl tree_hold.tcl tree_edit.tcl tree_build.tcl tree_balance.tcl) \
+        $(ROOT)/scripts/scan_stitch.tcl
 	$(TOP_ORFS_PLACED) do-cts
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
