@@ -88,21 +88,25 @@ export HOLD_SLACK_MARGIN = 10
 # bank's insertion delay from its Liberty view and balances the spine's registers against it.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ROOT)/flow/common/pre_cts.tcl
-# stock: TritonCTS builds the whole tree. designed: tree_build.tcl places the trunk, the bank feed,
-# the spine's delay stages and an H-tree down to taps of 32 um, TritonCTS builds only the trees below
-# the taps and the gates, and tree_balance.tcl then picks each gate's tap by its measured arrival.
+# stock: TritonCTS builds the whole tree. designed: tree_build.tcl places the trunk up the south
+# channel, a driver for each pair of bank pins, delay stages and an H-tree over the spine down to
+# taps of 16 um, with the ungated registers in clusters of 16 behind a leaf driver each. TritonCTS
+# builds only the gates' own trees. tree_balance.tcl then sets the delay stages so that the ungated
+# registers meet the bank's port registers at FF, and hangs each gate on the node whose arrival plus
+# the measured delay of the gate and its tree meets them too.
 export TOP_CLOCK_TREE ?= stock
 ifeq ($(TOP_CLOCK_TREE),designed)
 export PRE_CTS_TCL = $(TOP_FLOW)/tree_build.tcl
 endif
 export TOP_TREE_BUFFER = BUFx24_ASAP7_75t_L
-export TOP_TRUNK_STEP = 130
+export TOP_TRUNK_STEP = 62
 export TOP_TREE_TAP = 16
-export TOP_TREE_DELAY_STAGES ?= 2
-export TOP_TREE_CORNERS = fast slow
+export TOP_TREE_DELAY_STAGES ?= 1
+export TOP_TREE_CORNERS = fast
 export TOP_LEAF_SIZE = 16
+# gates: at most 8 on a gate driver within 20 um of them, 4 directly on a node's branch; a stage is
+# taken as 20 ps until a branch is measured, and a gate within 6 ps of the target stays
 export TOP_GATE_FANOUT = 8
-export TOP_GATE_SLOW_BUFFER = BUFx4f_ASAP7_75t_L
 export TOP_GATE_DIRECT = 4
 export TOP_GATE_REACH = 20
 export TOP_GATE_MOVES = 200

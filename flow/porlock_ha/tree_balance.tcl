@@ -77,10 +77,10 @@ for {set round 0} {$round < 4} {incr round} {
 
 # gates
 # The delay through a gate and its own tree does not depend on where the gate hangs. A gate is off
-# by the larger of its errors at the two corners, the second scaled to the first by the ratio of
-# their targets, so that the spread stays small at both. Each gate first goes to the node and option
-# whose arrival at its clock pin plus that delay comes nearest the target: direct on the node's
-# branch (one stage below the node) or on a gate driver there (two).
+# by the larger of its errors at the corners of TOP_TREE_CORNERS, each scaled to the first by the
+# ratio of their targets. Each gate first goes to the node and option whose arrival at its clock pin
+# plus that delay comes nearest the target: direct on the node's branch (one stage below the node)
+# or on a gate driver there (two).
 estimate_parasitics -placement
 set state [tree::gate_state $gates $bank_pins $insertion $corners]
 set targets [dict get $state targets]
@@ -101,13 +101,13 @@ foreach entry $order {
     set best {}
     set best_score {}
     foreach node [tree::nearest_by_level $gate $candidates] {
-        foreach option {direct driven slow} {
+        foreach option {direct driven} {
             set net [lindex [dict get $node record] 0]
             if {$option eq "direct" && [dict exists $tree::branches $net] \
                     && [tree::gate_count [dict get $tree::branches $net]] >= $::env(TOP_GATE_DIRECT)} continue
             set errors {}
             foreach name $corners {
-                set offset [expr {[dict get $driven $name] * [dict get {direct 0.5 driven 1.0 slow 1.25} $option]}]
+                set offset [expr {[dict get $driven $name] * ($option eq "direct" ? 0.5 : 1.0)}]
                 set now [dict get $state gates $gate $name now]
                 lappend errors $name [expr {[dict get $state gates $gate $name error] \
                     + [dict get $node arrival $name] + $offset - $now}]
@@ -170,7 +170,7 @@ for {set step 0} {$step < $::env(TOP_GATE_MOVES)} {incr step} {
     set best {}
     set best_score [expr {$score - $::env(TOP_GATE_TOLERANCE) / 2.0}]
     foreach node [tree::nearest_by_level $gate [tree::candidates $corners]] {
-        foreach option {direct driven slow} {
+        foreach option {direct driven} {
             set errors {}
             foreach name $corners {
                 set arrival [tree::expected_arrival [dict get $node record] $option $gate [dict get $at_net $name] \

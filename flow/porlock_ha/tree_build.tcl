@@ -69,13 +69,14 @@ for {set i 0} {$i < $stages} {incr i} {
     set y [expr {$port_y + $i * ($centre_y - $port_y) / $stages}]
     set net [tree::add_driver clk_trunk_$i $port_x [expr {max($y, $port_y + $micron)}] $net trunk]
 }
-set centre $net
+set centre [tree::add_driver clk_centre $centre_x $centre_y $net trunk]
 
 # banks
-# The bank pins of each side lie on the spine's edge, equally far from the centre. One driver a side
-# at the centre keeps their slew low (a single driver for all four gave 128 ps at FF) and both the
-# same. They come off the trunk ahead of the spine's delay stages, because each bank's own tree must
-# see the edge earlier by its insertion delay.
+# The bank pins of each side lie on the spine's edge, equally far from the centre. One driver a side,
+# next to its two pins and fed from the centre, keeps their slew low and both the same: a single
+# driver for all four gave 128 ps of slew at FF, and drivers at the centre 95 ps. They come off the
+# trunk ahead of the spine's delay stages, because each bank's own tree must see the edge earlier by
+# its insertion delay.
 foreach side {south north} {
     set pins {}
     set x 0
@@ -90,7 +91,8 @@ foreach side {south north} {
         }
     }
     set x [expr {$x / [llength $pins]}]
-    set net [tree::add_driver clk_bank_$side $x $centre_y $centre banks]
+    set y [expr {$y / [llength $pins] + ($side eq "south" ? 2 : -2) * $micron}]
+    set net [tree::add_driver clk_bank_$side $x $y $centre banks]
     foreach iterm $pins {
         $iterm connect $net
     }

@@ -19,9 +19,9 @@ proc tree::gate_of {inst} {
     return "NULL"
 }
 
+# the database keeps a name's brackets escaped, as get_pins wants them
 proc tree::arrival {inst pin} {
-    set name [string map {[ \\[ ] \\]} "[$inst getName]/$pin"]
-    return [get_property [get_pins $name] arrival_max_rise]
+    return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
 }
 
 # move a gate's clock input up the tree, one buffer at a time, while it gains no more than
@@ -49,15 +49,12 @@ proc tree::move_up {gate shift} {
 }
 
 # a placed clock driver at (x, y) in dbu, fed from net; returns its output net
-proc tree::add_driver {name x y input kind {level 0} {master ""}} {
+proc tree::add_driver {name x y input kind {level 0}} {
     variable buffer
     variable nodes
-    if {$master eq ""} {
-        set master $buffer
-    }
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    set inst [odb::dbInst_create $block $buffer $name]
+    $inst setLocation [expr {$x - [$buffer getWidth] / 2}] [expr {$y - [$buffer getHeight] / 2}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
     lappend tree::touched [$input getName]
@@ -233,13 +230,12 @@ proc tree::hang_gate {iterm node option} {
         lappend touched [$branch getName]
         return
     }
-    set master [tree::gate_master $option]
     set reach [expr {$::env(TOP_GATE_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
     lassign [tree::centre_of [$iterm getInst]] x y
     foreach load [$branch getITerms] {
         if {![$load isInputSignal]} continue
         set driver [$load getInst]
-        if {![string match clk_gates_* [$driver getName]] || [$driver getMaster] ne $master} continue
+        if {![string match clk_gates_* [$driver getName]]} continue
         set output [[$driver findITerm Y] getNet]
         lassign [tree::centre_of $driver] driver_x driver_y
         if {[llength [$output getITerms]] - 1 < $::env(TOP_GATE_FANOUT) \
@@ -249,18 +245,17 @@ proc tree::hang_gate {iterm node option} {
             return
         }
     }
-    set output [tree::add_driver clk_gates_[incr gate_drivers] $x $y $branch gates 0 $master]
+    set output [tree::add_driver clk_gates_[incr gate_drivers] $x $y $branch gates]
     $iterm connect $output
     lappend touched [$output getName]
 }
 
 # where a gate hangs now: its node and option
 proc tree::hung_at {iterm} {
-    variable branches
     set driver [[$iterm getNet] getFirstOutput]
     set option direct
     if {[string match clk_gates_* [[$driver getInst] getName]]} {
-        set option [expr {[[$driver getInst] getMaster] eq [tree::gate_master slow] ? "slow" : "driven"}]
+        set option driven
         set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
     }
     set feed [[[$driver getInst] findITerm A] getNet]
@@ -298,7 +293,7 @@ proc tree::drop_idle_drivers {} {
 proc tree::expected_arrival {node option gate at_net node_arrival} {
     variable branches
     set net [lindex $node 0]
-    set stages [dict get {direct 1.0 driven 2.0 slow 2.5} $option]
+    set stages [expr {$option eq "direct" ? 1 : 2}]
     set estimate [expr {$node_arrival + $stages * $::env(TOP_TREE_STAGE)}]
     if {![dict exists $branches $net]} {
         return $estimate
@@ -322,7 +317,6 @@ proc tree::expected_arrival {node option gate at_net node_arrival} {
     foreach load [$branch getITerms] {
         set driver [$load getInst]
         if {![$load isInputSignal] || ![string match clk_gates_* [$driver getName]]} continue
-        if {[$driver getMaster] ne [tree::gate_master $option]} continue
         set output [[$driver findITerm Y] getNet]
         lassign [tree::centre_of $driver] driver_x driver_y
         if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
@@ -436,12 +430,4 @@ proc tree::candidates {corners} {
         lappend found [dict create record $node arrival $arrival]
     }
     return $found
-}
-
-# gate drivers: the tree's buffer, or a weaker one half a stage slower
-proc tree::gate_master {option} {
-    if {$option eq "slow"} {
-        return [[ord::get_db] findMaster $::env(TOP_GATE_SLOW_BUFFER)]
-    }
-    return $tree::buffer
 }
