@@ -186,3 +186,13 @@ Each row is a run that decided something, with the record that describes it. Tim
      - \-
      - 29,036
      - *porlock_ha clock tree and hold buffers*
+   * - top
+     - designed clock tree on the current RTL's placement (flow)
+     - global route
+     - +58.2
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - 29,029
+     - *porlock_ha designed clock tree*

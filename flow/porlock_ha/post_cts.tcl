@@ -41,5 +41,11 @@ if {$::env(TOP_RING_EARLY) >= 0} {
     }
 }
 
+# a gate driver that a moved gate left without loads goes
+if {$::env(TOP_CLOCK_TREE) eq "designed"} {
+    tree::drop_idle_drivers
+    estimate_parasitics -placement
+}
+
 source $::env(ROOT)/flow/porlock_ha/tree_hold.tcl
 source $::env(ROOT)/flow/common/post_cts.tcl
