@@ -30,7 +30,7 @@ Top-level ports
      - in
      - 5
      - south
-     - this stop's number, 0 to 23, static
+     - this stop's number, 0 to 23, stable before ``rst_n`` rises and constant after
    * - ``scan_en``, ``scan_mode``
      - in
      - 1, 1
@@ -40,7 +40,7 @@ Top-level ports
      - in, out
      - 10, 10
      - south
-     - scan chains 0 to 9 (chains 0 to 7 are two per bank, 8 and 9 are the spine's)
+     - scan chains 0 to 9. Chains 2b and 2b + 1 run through ``u_bank<b>``, and chains 8 and 9 through the spine
    * - ``pwr_idle``
      - out
      - 1
@@ -68,6 +68,8 @@ Top-level ports
      - counter-clockwise ring slot
 
 Every ring input is registered at the input and every ring output comes from a register. A slot that is not taken and not changed by this stop appears at the output two cycles after it was presented at the input. The slot moves one stop every two cycles, so a full rotation of 24 stops takes 48 cycles.
+
+The scan chains are stitched into the netlist by the flow after placement. In the RTL every ``scan_out`` bit is 0 and ``scan_in`` is not used. ``scan_en`` also opens every clock gate, so that gated registers shift.
 
 Ring slots
 ----------
@@ -157,7 +159,7 @@ Request slot (``_req``, 80 bits):
      - home, for WR_BACK
      - no, passes
 
-Other kinds, and every slot whose dest is another stop, pass through unchanged. The rsv bit is never changed by the home. Requesters never place a request in a slot whose rsv bit is 1, so those slots can always carry snoops and configuration responses (see `Deadlock freedom`_).
+Other kinds, and every slot whose dest is another stop, pass through unchanged. The home reads a request's kind, src, tag and line and ignores its attr field. The rsv bit is never changed by the home. Requesters never place a request in a slot whose rsv bit is 1, so those slots can always carry snoops and configuration responses (see `Deadlock freedom`_).
 
 A snoop has src = home stop, tag = home tag, line = the request's line, ``attr[4:0]`` = requester stop, ``attr[12:5]`` = requester tag and ``attr[15:13]`` = 0. Its dest is the last stop it covers: home + 11 for the clockwise snoop and home + 12 for the counter-clockwise snoop. The home tag is ``{1'b0, bank[1:0], entry[4:0]}``.
 
@@ -242,7 +244,7 @@ Data slot: ``_data`` is one 256-bit beat, half of a line. ``_dhdr`` (23 bits) ro
      - home to requester, beat 0 only, data zero
      - requester tag
 
-The home takes a beat when valid is 1, dest is its stop and kind is 0, 1 or 2. All other beats pass through unchanged.
+The home takes a beat when valid is 1, dest is its stop and kind is 0, 1 or 2. It gives the beat to bank ``tag[6:5]`` as entry ``tag[4:0]`` and does not check ``tag[7]``. All other beats pass through unchanged.
 
 Response-slot claims
 ~~~~~~~~~~~~~~~~~~~~
@@ -388,13 +390,13 @@ The reply direction for a stop s is clockwise when (s − home) mod 24 is 0 to 1
 Ordering
 --------
 
-In each cycle the home looks at the request slot in each lane's input register. A candidate is a valid slot with dest = ``stop_id`` and kind 1 to 6. The home orders at most one candidate per cycle. When both lanes hold a candidate, the lane that lost the last such choice wins, provided its candidate is eligible; otherwise the other lane's candidate is taken if eligible. A candidate not taken passes through to the output and comes back after a rotation. Its pass is counted in ``BOUNCED_COUNT``.
+In each cycle the home looks at the request slot in each lane's input register. A candidate is a valid slot with dest = ``stop_id`` and kind 1 to 6. The home orders at most one candidate per cycle. When both lanes hold a candidate, the lane that lost the last such choice wins, provided its candidate is eligible; otherwise the other lane's candidate is taken if eligible. A choice is lost by the lane whose candidate is not taken in a cycle in which both lanes hold one and one is taken. After reset the clockwise lane wins the first choice. Requests and configuration requests take part in the same choice. A candidate not taken passes through to the output and comes back after a rotation. Its pass is counted in ``BOUNCED_COUNT``.
 
-A request (kind 1 to 4) is eligible when its bank has a free entry below ``ENTRY_LIMIT``, both snoop queues have at least two free places of their eight, and no quiet configuration write is waiting. A configuration request (kind 5 or 6) is eligible when the configuration decoder has no request in progress.
+A request (kind 1 to 4) is eligible when its bank has a free entry below ``ENTRY_LIMIT``, both snoop queues have at least two free places of their eight, and no quiet configuration write is waiting. A configuration request (kind 5 or 6) is eligible when the configuration decoder has no request in progress, that is from the cycle in which the CFG_RSP of the previous one is on the ring output.
 
 The bank is ``line[1:0]`` when ``HASH_SEL`` is 0, and the exclusive OR of the twenty 2-bit groups ``line[2i+1:2i]`` when it is 1. The entry is the lowest-numbered free entry of that bank. The ordering cycle is the cycle in which the request is taken from the input register. Its slot leaves the output empty, unless an insertion fills it.
 
-For each ordered request the home sends two snoops, one in each direction, of the kind that matches the request. Snoops leave in ordering order in each direction. The snoop of a request ordered in cycle n is first ready to leave in cycle n + 2, which is the earliest cycle in which it can be on the ring output. From then on it is placed in the request slot at the lane's output in the first cycle in which that slot is empty. A snoop that is ready has priority over a configuration response.
+For each ordered request the home sends two snoops, one in each direction, of the kind that matches the request. Snoops leave in ordering order in each direction. The snoop of a request ordered in cycle n is first ready to leave in cycle n + 2, which is the earliest cycle in which it can be on the ring output. From then on it is placed in the request slot at the lane's output in the first cycle in which that slot is empty and the home holds its return slot (`Response-slot claims`_). A snoop that is ready has priority over a configuration response.
 
 Tracker banks
 -------------
@@ -499,7 +501,7 @@ Retire. An entry retires when nothing more can arrive for its tag and its work i
 * no younger entry of the chain has its search resting on it (it holds the line that entry takes, or, being cancelled, would pass that entry's search on) while that entry is a read that has not sent its reply, or a write-back or UPGRADE whose trains are not both in, or one that has been cancelled and whose search has not yet been passed on. Several open entries in a row thus hold each other in turn: the oldest holder retires only once the write-back or UPGRADE just younger than it has both trains in, whether or not a read waits behind them;
 * its predecessor, if any, has retired.
 
-A bank retires at most one entry per cycle. Retire frees the entry, releases its successor and returns a credit to the sequencer. The entry can be ordered again two cycles after the retiring edge (credit return, at most 4 by the specification).
+A bank retires at most one entry per cycle. Retire frees the entry, releases its successor and returns a credit to the sequencer. The entry can be ordered again two cycles after the retiring edge (credit return, at most 4 by the specification). The list above gives the earliest retire. When several entries of a bank can retire, the order in which they do is free, and no latest cycle for a retire is specified.
 
 Errors. A beat or train for a free entry is dropped and counted as stray. The following are counted as protocol errors:
 
@@ -511,17 +513,21 @@ Errors. A beat or train for a free entry is dropped and counted as stray. The fo
 
 A beat that is counted is dropped, and the entry goes on as if it had not arrived. An entry never waits for a beat whose arrival would be a protocol error. The protocol errors of one bank in one cycle count as one, and so do its stray beats and trains.
 
+The home does not check two cases that the stop rules exclude, and counts no error for them. An owner's beat for a read, or for an UPGRADE that is not cancelled, is taken whether or not the entry's trains name an owner. When they name none, the owner's beat still replaces memory's beat of the same number in the bank, so a read that has not yet sent that beat of its reply sends the owner's data, and an UPGRADE ignores it. A second beat of the same entry, kind and beat number is taken as the first was, and its data replaces the first, except that a memory beat never replaces an owner's.
+
 Data paths and sharing
 ----------------------
 
-The home takes at most one beat per bank per cycle. When both lanes bring a beat for the same bank in the same cycle, one is taken and the other passes on; the lane that lost the last such conflict for that bank wins. Beats for different banks are taken in the same cycle.
+The home takes at most one beat per bank per cycle. When both lanes bring a beat for the same bank in the same cycle, one is taken and the other passes on and comes back after a rotation. The lane that lost the last such conflict for that bank wins, and after reset the clockwise lane wins the first conflict for each bank. Beats for different banks are taken in the same cycle.
 
-The home inserts at most one beat per lane per cycle, into a data slot that is empty at the lane output (no beat there, or the beat was taken by this home in that cycle). The banks that want a lane are served in three classes. A nearly full bank comes first, then a bank at the lane's first tap (the west tap of the cw lane, the east tap of the ccw lane), then the others, and the banks of one class are served in turn (round robin). A bank is nearly full in a cycle when the sequencer's free vector of two cycles before shows at most 8 free entries below ``ENTRY_LIMIT`` for it. The first tap goes ahead of the second because the second tap can also fill the slots whose beat it takes, and a nearly full bank goes ahead of both because its next request would otherwise soon bounce. A slot whose beat is taken at a lane's second tap (the east tap of the cw lane, the west tap of the ccw lane) can be refilled in that cycle only by a bank of that tap, because the beat bus does not run back to the first tap. The two beats of one reply leave in order, beat 0 first, in the same direction.
+The home inserts at most one beat per lane per cycle, into a data slot that is empty at the lane output (no beat there, or the beat was taken by this home in that cycle). The banks that want a lane are served in three classes. A nearly full bank comes first, then a bank at the lane's first tap (the west tap of the cw lane, the east tap of the ccw lane), then the others. Within a class each lane serves the banks in turn, starting from the bank after the last one granted in that lane, whatever its class, and from bank 0 after reset. A bank is nearly full in a cycle when the sequencer's free vector of two cycles before shows at most 8 free entries below ``ENTRY_LIMIT`` for it. The first tap goes ahead of the second because the second tap can also fill the slots whose beat it takes, and a nearly full bank goes ahead of both because its next request would otherwise soon bounce. A slot whose beat is taken at a lane's second tap (the east tap of the cw lane, the west tap of the ccw lane) can be refilled in that cycle only by a bank of that tap, because the beat bus does not run back to the first tap. The two beats of one reply leave in order, beat 0 first, in the same direction.
+
+A bank reads its transfers (replies, COMPLETE, RETRY and MEM_WRITE) one at a time, and in one direction the beats of one transfer are never separated by another transfer of the same bank. The order in which a bank sends the transfers of different entries is free, and so is the order between banks beyond the insertion rule above. A transfer whose lane refuses its beat can be passed by a transfer of the same bank in the other direction (``xdout_ready`` in `ha_bank ports`_).
 
 Configuration
 -------------
 
-A CFG_WR carries the register number in ``line[7:0]`` and the data in ``line[39:8]``. A CFG_RD carries the register number in ``line[7:0]``. The home answers each with one CFG_RSP in the lane the request came in: dest = the request's src, src = home stop, tag = the request's tag, ``line[7:0]`` = register number, ``line[39:8]`` = the register's value after the access, attr = 0 but rsv.
+A CFG_WR carries the register number in ``line[7:0]`` and the data in ``line[39:8]``. A CFG_RD carries the register number in ``line[7:0]``. The home answers each with one CFG_RSP in the lane the request came in: dest = the request's src, src = home stop, tag = the request's tag, ``line[7:0]`` = register number, ``line[39:8]`` = the register's value after the access, and attr = 0. The rsv bit stays as the slot carried it.
 
 .. list-table::
    :header-rows: 1
@@ -534,21 +540,21 @@ A CFG_WR carries the register number in ``line[7:0]`` and the data in ``line[39:
    * - 0
      - ID
      - ``[4:0]`` stop_id, ``[13:8]`` ENTRIES
-     - 
+     - ``stop_id``, 32
      - ignored
    * - 1
      - MEM_STOP
-     - ``[4:0]``
+     - ``[4:0]``, 0 to 23
      - 0
      - quiet
    * - 2
      - R_CW
-     - ``[5:0]``
+     - ``[5:0]``, 8 to 63
      - 48
      - quiet
    * - 3
      - R_CCW
-     - ``[5:0]``
+     - ``[5:0]``, 8 to 63
      - 52
      - quiet
    * - 4
@@ -568,17 +574,17 @@ A CFG_WR carries the register number in ``line[7:0]`` and the data in ``line[39:
      - at once
    * - 7
      - ERROR_STATUS
-     - ``[7:0]`` stray count, ``[15:8]`` protocol error count, both saturating
+     - ``[7:0]`` stray count, ``[15:8]`` protocol error count, both saturating at 255
      - 0
      - clears both
    * - 8
      - ORDERED_COUNT
-     - ``[31:0]`` requests ordered (kinds 1 to 4)
+     - ``[31:0]`` requests ordered (kinds 1 to 4), wrapping
      - 0
      - clears
    * - 9
      - BOUNCED_COUNT
-     - ``[31:0]`` candidate passes not taken
+     - ``[31:0]`` candidate passes not taken, wrapping
      - 0
      - clears
    * - 10
@@ -587,29 +593,71 @@ A CFG_WR carries the register number in ``line[7:0]`` and the data in ``line[39:
      - 48
      - at once; other values ignored
 
-Other numbers read as 0 and ignore writes. R_CW and R_CCW must be 8 to 63. A CLAIM_LIMIT written by a request ordered in cycle n applies to slots and snoops that leave the home in cycle n + 3 and later. Lowering it releases no slot at once. While the home holds more than the new limit in a lane it sends no snoop whose train returns in that lane, and the slots above the limit are released as they pass with no train due (`Response-slot claims`_, rule 1). From cycle n + 67 on the home holds at most CLAIM_LIMIT slots of each lane, because every slot passes within 48 cycles of n + 3, and the train of a snoop that left by cycle n + 2 is on the input by n + 65.
+A write uses only the bits of its register's field and ignores the bits above it, also when it judges whether a value is allowed. Other numbers read as 0 and ignore writes. The home does not check the ranges of MEM_STOP, R_CW and R_CCW. A value outside them is stored, and the outcome of traffic under it is not specified.
 
-A quiet write is held, and no further request is ordered, until every bank's entries are all free, both snoop queues are empty and, for each direction, as many cycles as the R_CW or R_CCW value in force before the write have passed since the last snoop left in it. The write then takes effect and its CFG_RSP is sent. Requests arriving meanwhile pass on and come back. A write at once takes effect in the cycle after it is ordered.
+Timing of an access. For a request ordered in cycle n:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - takes effect
+     - value returned
+     - CFG_RSP on the ring output
+   * - CFG_RD, or a write to ID or an unused number
+     - nothing is written
+     - as in cycle n + 2
+     - cycle n + 4 or later
+   * - ENTRY_LIMIT
+     - candidates from cycle n + 1
+     - as in cycle n + 2
+     - cycle n + 4 or later
+   * - IDLE_DELAY, CLAIM_LIMIT, and the clears of registers 7 to 9
+     - at edge n + 2
+     - as in cycle n + 2
+     - cycle n + 4 or later
+   * - quiet write (registers 1 to 4), applied in cycle q
+     - at edge q + 1
+     - as in cycle q + 1
+     - cycle q + 3 or later
+
+The CFG_RSP is placed in the request slot at its lane's output in the first of these cycles in which that slot is empty and no snoop of the lane is ready to leave.
+
+A quiet write is held from cycle n + 1, and no request is ordered from then until it is applied. It is applied in the first cycle q from n + 1 on in which every entry of every bank is free in the sequencer (its credit has returned), both snoop queues are empty, and for each direction the train of the last snoop sent has been on the ring input in cycle q − 1 or earlier, counted with the R_CW or R_CCW value in force before the write. Requests arriving meanwhile pass on, are counted in ``BOUNCED_COUNT`` and come back. Requests can be ordered again from cycle q + 1.
+
+Lowering ENTRY_LIMIT leaves the live entries at or above the new limit to complete and retire as usual. They are not ordered again while the limit stays below them.
+
+A CLAIM_LIMIT written by a request ordered in cycle n applies to slots and snoops that leave the home in cycle n + 3 and later. Lowering it releases no slot at once. While the home holds more than the new limit in a lane it sends no snoop whose train returns in that lane, and the slots above the limit are released as they pass with no train due (`Response-slot claims`_, rule 1). From cycle n + 67 on the home holds at most CLAIM_LIMIT slots of each lane, because every slot passes within 48 cycles of n + 3, and the train of a snoop that left by cycle n + 2 is on the input by n + 65.
+
+Counts. A request ordered in cycle m is counted in ``ORDERED_COUNT`` at edge m + 2, and a candidate that passes in cycle m in ``BOUNCED_COUNT`` at edge m + 2. An error caused by a beat or a train on the ring input in cycle x is counted in ``ERROR_STATUS`` at edge x + 5, and the error of a cancelled write-back when the entry retires. So a CFG_RD ordered in cycle n returns the requests ordered before cycle n, the passes up to and including cycle n, and the errors of beats and trains on the input up to cycle n − 3. A clear ordered in cycle n keeps the events that the same rule places after it: requests ordered after cycle n, passes from cycle n on (the other lane's candidate in cycle n included) and errors of beats and trains from cycle n − 3 on.
 
 Reset
 -----
 
-``rst_n`` is asynchronous and active low. It must be held low for at least 320 cycles, which covers a rotation, the longest memory response that the system allows (128 cycles from the snoop reaching the memory stop) and the way there and back, so that no beat or train of a request ordered before the reset arrives after it. It also lets every response-table slot be written empty.
+``rst_n`` is asynchronous and active low. It must be held low for at least 320 cycles, which covers a rotation, the longest memory response that the system allows (128 cycles from the snoop reaching the memory stop) and the way there and back, so that no beat or train of a request ordered before the reset arrives after it. ``clk`` must run while ``rst_n`` is low, because the home acts on the reset only at clock edges.
 
-While reset is applied the home takes nothing from the ring and inserts nothing into it. Every slot leaves two cycles after it was on the input with every field unchanged (request, rsv, response codes, claim, data and data header), except a beat addressed to this home (data header valid 1, dest = ``stop_id``, kind 0 to 2). That beat is dropped, and its data slot leaves with valid 0. A request addressed to this home is not taken, so it passes and comes back after a rotation, and its pass is not counted in ``BOUNCED_COUNT``. A train of a snoop that this home sent before the reset passes with its codes unchanged. ``pwr_idle`` is 0. Every register that holds the home's state, and every counter, returns to its reset value.
+While reset is applied the home takes nothing from the ring and inserts nothing into it. Every slot leaves two cycles after it was on the input with every field unchanged (request, rsv, response codes, claim, data and data header), except a beat addressed to this home (data header valid 1, dest = ``stop_id``, kind 0 to 2). That beat is dropped, and its data slot leaves with valid 0. A request addressed to this home is not taken, so it passes and comes back after a rotation, and its pass is not counted in ``BOUNCED_COUNT``. A train of a snoop that this home sent before the reset passes with its codes unchanged. Every register that holds the home's state, and every counter, returns to its reset value, and both response tables are emptied. The banks are reset in the same cycles as the spine (``bank_rst`` in `Bank reset`_).
 
-Let F1 be the first rising edge of ``clk`` at which ``rst_n`` is low, and E0 the first rising edge at which it is high again. Slots on the ring inputs sampled at edges F1 + 2 to E0 + 2 are handled as in reset, with one exception at the first of them: a beat for this home sampled at edge F1 + 2 is taken or passed as in normal operation, and a beat that is taken is lost. Slots sampled at edge E0 + 3 and later are handled normally, and a request sampled at E0 + 3 can be ordered. Before F1 + 2 the home works normally, but whatever it takes in those cycles is lost with its state.
+Let F1 be the first rising edge of ``clk`` at which ``rst_n`` is low, and E0 the first rising edge at which it is high again. Slots on the ring inputs sampled at edges F1 + 2 to E0 + 2 are handled as in reset, with one exception at the first of them: a beat for this home sampled at edge F1 + 2 is taken or passed as in normal operation, and a beat that is taken is lost. Slots sampled at edge E0 + 3 and later are handled normally, and a request sampled at E0 + 3 can be ordered. Before F1 + 2 the home works normally, but whatever it takes in those cycles is lost with its state. ``pwr_idle`` is 0 from edge F1 + 3, and with no traffic for the home it rises again at edge E0 + 18, since ``IDLE_DELAY`` is 16 after reset (`Idle status`_).
 
 Traffic between other stops, other homes' trains and claims, and the rsv marks therefore survive a reset of this home. Only beats for this home are lost, and the reset length makes sure that none of them belongs to a request ordered after the reset.
 
 The home holds no slot after reset, so a claim that still names its stop is free to it (rule 2 of `Response-slot claims`_) and is taken again or cleared in its first rotation. A claim whose owner is 24 to 31, such as a random value after power-up, is cleared in the same way by the first home that it reaches, so every stale claim is gone by cycle E0 + 51 of the last home to leave reset. (A slot on a home's input in cycle E0 + 1 still passes as in reset, is on the input again in E0 + 49 and leaves cleared in E0 + 51.)
 
-With ``scan_mode`` at 1, ``rst_n`` drives the internal reset directly.
+With ``scan_mode`` at 1, the spine's reset and every ``bank_rst`` follow ``rst_n`` directly, without the synchronizer, so the edges above do not apply. Normal operation keeps ``scan_mode`` at 0.
 
 Idle status
 -----------
 
-``pwr_idle`` is 1 when, for ``IDLE_DELAY`` consecutive cycles, no bank had a live entry or a transfer, both snoop queues were empty, no train was due and the configuration decoder was idle. It falls at the edge after the home takes a candidate or a beat. Pass-through traffic does not clear it.
+``pwr_idle`` comes from a register. It is 1 in cycle x + 1 when the home was quiet in each of the ``IDLE_DELAY`` cycles up to and including cycle x, and an ``IDLE_DELAY`` of 0 acts as 1. The home is quiet in a cycle when all of the following hold:
+
+* it takes no candidate, and neither lane's input register holds a beat addressed to it (kind 0 to 2);
+* no bank holds a live entry or a transfer in or out (every ``bank_idle`` is 1), and the spine sends no transfer to a bank;
+* both snoop queues are empty;
+* in each direction the train of the last snoop sent was on the ring input in an earlier cycle;
+* the configuration decoder has no request in progress.
+
+``pwr_idle`` therefore falls at the edge that ends the cycle in which the home takes a candidate or holds a beat for itself in an input register, which is edge y + 2 for a slot on the ring input in cycle y. Pass-through traffic, and candidates that pass, do not clear it.
 
 Response-slot claims are not part of the condition. ``pwr_idle`` can therefore be 1 while the home still holds response slots, up to 96 cycles after its last waiting snoop (`Response-slot claims`_, Draining). It does not by itself allow the stop to be reset or its clock stopped. Claims pass a home in reset unchanged, so slots held when the reset starts stay out of every other home's reach until the home has left reset (section Reset).
 
@@ -662,7 +710,9 @@ The home cannot prevent the last two. Its requests then stay on the ring, and it
 ``ha_bank`` ports
 -----------------
 
-Every output of ``ha_bank`` comes from a register, and every input except ``xdout_ready``, ``xwake``, ``bank_rst`` and the static ``cfg_`` inputs is captured in a register at the bank's edge. The spine drives every input from its own registers, except ``xdout_ready``.
+``ha_bank`` has one parameter, ``ENTRIES`` (24 to 32, default 32), which the top leaves at its default. Every output of ``ha_bank`` comes from a register, and every input except ``xdout_ready``, ``xwake``, ``bank_rst`` and the static ``cfg_`` inputs is captured in a register at the bank's edge. The spine drives every input from its own registers, except ``xdout_ready``.
+
+A request, a train of each direction and an incoming beat each take one cycle with their valid at 1 and have no handshake. The bank takes every one of them, at most one of each kind per cycle. Outgoing beats move under ``xdout_ready``, and credits and error pulses have no handshake.
 
 .. list-table::
    :header-rows: 1
@@ -682,7 +732,7 @@ Every output of ``ha_bank`` comes from a register, and every input except ``xdou
    * - ``xwake``
      - in
      - 1
-     - high in the cycle before any transfer reaches the bank's input registers
+     - high in the cycle before any transfer reaches the bank's input registers, which is the cycle in which one of the four input valids is 1
    * - ``xreq_valid``, ``xreq_entry``, ``xreq_kind``, ``xreq_line``, ``xreq_source``, ``xreq_tag``, ``xreq_dir``
      - in
      - 1, 5, 2, 40, 5, 8, 1
@@ -702,19 +752,19 @@ Every output of ``ha_bank`` comes from a register, and every input except ``xdou
    * - ``xdout_valid``, ``xdout_dest``, ``xdout_tag``, ``xdout_kind``, ``xdout_beat``, ``xdout_dir``, ``xdout_data``
      - out
      - 1, 5, 8, 3, 1, 1, 256
-     - outgoing beat; kind as in the data header; for MEM_WRITE the bank gives its entry in ``xdout_tag[4:0]`` and zeros above, and the spine puts in the bank number
+     - outgoing beat; kind as in the data header. A reply goes to the requester (``xreq_source``, ``xreq_tag`` and ``xreq_dir`` of its request). A MEM_WRITE goes to ``cfg_mem_stop`` in direction ``cfg_mem_dir``, with the bank's entry in ``xdout_tag[4:0]`` and zeros above, and the spine puts in the bank number. COMPLETE and RETRY carry zero data
    * - ``xdout_ready``
      - in
      - 1
-     - the beat is inserted at this edge; a beat moves at an edge where valid and ready are both 1. A beat that is not taken stays offered, except that the bank may replace it at the next edge by its oldest waiting beat of the other direction. The beats of one direction leave in the order in which the bank read them. While it holds a waiting beat, the bank offers one at every edge, after a refused beat too
+     - the beat is inserted at this edge; a beat moves at an edge where valid and ready are both 1. A beat that is not taken stays offered, except that when the bank holds a waiting beat of the other direction, the oldest such beat replaces it at the next edge and the refused beat waits. The beats of one direction leave in the order in which the bank read them. While it holds a waiting beat, the bank offers one at every edge, after a refused beat too
    * - ``xcred_valid``, ``xcred_entry``
      - out
      - 1, 5
-     - a retired entry, one cycle pulse
+     - a retired entry, one-cycle pulse loaded at the retiring edge
    * - ``cfg_stop_id``, ``cfg_mem_stop``, ``cfg_mem_dir``
      - in
      - 5, 5, 1
-     - home stop, memory stop and its direction; static
+     - home stop, memory stop and its direction (0 cw, 1 ccw); they change only while the bank has no live entry
    * - ``cfg_error``
      - out
      - 2
@@ -722,11 +772,18 @@ Every output of ``ha_bank`` comes from a register, and every input except ``xdou
    * - ``bank_idle``
      - out
      - 1
-     - no live entry, no transfer in or out pending
+     - 1 when in the cycle before the bank held no live entry, no transfer in its input registers and no credit or error pulse, and 1 from the first edge of a reset
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 2, 2
-     - scan shift enable and the bank's two chains
+     - scan shift enable, which also opens the root clock gate, and the bank's two chains (``scan_out`` is 0 in the RTL)
+
+Bank reset
+~~~~~~~~~~
+
+``bank_rst`` is synchronous and active high, and its minimum length is one cycle. At every edge that ends a cycle in which it is 1, the bank frees every entry and clears its port registers, its output buffer and its retire and reply choices. From the first such edge ``xdout_valid``, ``xcred_valid`` and ``cfg_error`` are 0 and ``bank_idle`` is 1. The root clock gate passes the clock while ``bank_rst`` is 1, so one cycle is enough whatever the bank was doing. A transfer presented in a cycle in which ``bank_rst`` is 1 is dropped, and ``xdout_ready`` is ignored. A transfer presented in the first cycle with ``bank_rst`` at 0 is taken. The line and header SRAMs keep their contents, and no entry reads a row before its own request or beats have written it.
+
+The spine loads every ``bank_rst`` from the same register stage as its own reset, so each bank is in reset in cycles F1 + 2 to E0 + 1 of `Reset`_, together with the sequencer, whose free vectors then show every entry free. A bank is never reset alone.
 
 Bank pipeline
 -------------
