@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something, with the record that describes it. Timing is func setup at SS with 5% derates and 35 ps uncertainty. Rows up to bank run 8 and the first three top rows use ideal clocks and placement parasitics, so they have no hold figure, and their overflow comes from trial global routes. Rows from bank run 9 on come from the flow's own global route and, for the banks and the routed top, from a whole sign-off run with extracted parasitics; hold is the worst of SS and FF. The top rows marked (flow) give the flow's own timing, in which scan_en is free. Cells are synthesized counts. Top rows before the first tree rest on a scratch bank abstract of the planned size and are estimates across the bank edge.
+Each row is a run that decided something, with the record that describes it. Timing is func setup at SS with 5% derates and 35 ps of uncertainty. Placement rows use ideal clocks and placement parasitics, and their overflow, where given, comes from a global route run outside the flow. Rows that reached GDS give sign-off's figures with extracted parasitics, and their hold is the worst of SS and FF. Figures marked (flow) are the flow's own timing, not sign-off's, and in the top's flow ``scan_en`` is free. A cell reads "not run" where the record says that the step was not run, and "not recorded" where the record gives no figure. Die area is the outline's, cell area is the standard cells' without the SRAMs, and cells are synthesized counts unless marked placed. Top rows before the first tree rest on a scratch bank abstract of the planned size and are estimates across the bank edge.
 
 .. list-table::
    :header-rows: 1
@@ -11,151 +11,373 @@ Each row is a run that decided something, with the record that describes it. Tim
      - stage reached
      - WNS (ps)
      - TNS (ps)
-     - hold
+     - hold (ps)
      - overflow
      - DRC
+     - die area (µm²)
+     - cell area (µm²)
      - cells
      - record
    * - bank
-     - 1, planned outline
-     - placement
-     - −105.4
-     - −2,912
-     -
-     -
-     -
-     - 23,146
-     - *ha_bank first synthesis*
+     - flow bring-up on a scratch module with the bank's ports
+     - placement, early sign-off
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - *ha_bank flow bring-up*
    * - bank
-     - 2, 115.7 x 88.6 um
+     - 1, planned outline 106.056 × 81.000 µm
+     - placement
+     - −105.4, re-timed −3.7
+     - −2,912, re-timed −10.4
+     - not run
+     - not run
+     - not run
+     - 8,591
+     - 3,218 placed
+     - 23,146
+     - *ha_bank first synthesis and outline*
+   * - bank
+     - 2, outline 115.668 × 88.560 µm
      - placement
      - +3.9
      - 0
-     -
-     - 971 (trial route)
-     -
+     - not run
+     - 971 (trial global route)
+     - not run
+     - 10,244
+     - not recorded
      - 23,146
-     - *ha_bank pin channel*
+     - *ha_bank first synthesis and outline*, *ha_bank data pins below the line SRAM*
    * - bank
-     - 3, pin channel
+     - 3, line SRAM 5.4 µm above the crossbar edge
      - placement
      - +20.1
      - 0
-     -
-     - 0 (trial route)
-     -
-     -
-     - *ha_bank pin channel*
+     - not run
+     - 0 (trial global route)
+     - not run
+     - not recorded
+     - not recorded
+     - 23,399 placed
+     - *ha_bank data pins below the line SRAM*, *ha_bank placement time*
    * - bank
      - 5, scan flops not sizable
      - placement
      - −7.5
-     -
-     -
-     -
-     -
-     -
+     - −102.1
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - 23,511 placed
      - *ha_bank scan flop sizing*
    * - bank
-     - 8, current RTL
+     - 6, scan flops sizable
+     - placement, early sign-off
+     - +12.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - 23,488 placed
+     - *ha_bank scan flop sizing*
+   * - bank
+     - 7, routability-driven placement
+     - placement
+     - +19.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - 23,908
+     - *ha_bank placement time*
+   * - bank
+     - 8, timing-driven placement only
      - placement
      - +32.6
      - 0
-     -
-     -
-     -
+     - not run
+     - 0 (trial global route)
+     - not run
+     - not recorded
+     - not recorded
      - 23,701
      - *ha_bank placement time*
+   * - bank
+     - synthesis with the FSM pass
+     - synthesis, stopped after 17 minutes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - *ha_bank synthesis time*
+   * - bank
+     - tree and repair on a placed database
+     - clock tree
+     - +1.6
+     - not recorded
+     - +0.05
+     - not run
+     - not run
+     - not recorded
+     - 3,440 (3,269 placed)
+     - 23,511 placed
+     - *ha_bank area after the tree and repair*
+   * - bank
+     - 9, first route (RTL of ``bf201d7``)
+     - GDS, whole sign-off
+     - +5.1
+     - 0
+     - +5.5
+     - 0
+     - 0 at routing, sign-off pass
+     - 10,244
+     - 3,546.6
+     - 23,699
+     - *ha_bank first route and sign-off run*
+   * - bank
+     - RTL of ``8302f48`` on the 115.668 × 88.560 µm outline
+     - global route, overflow
+     - not recorded
+     - not recorded
+     - not recorded
+     - 22
+     - not run
+     - 10,244
+     - 3,779 placed
+     - 27,344
+     - *ha_bank second route and sign-off run*
+   * - bank
+     - 122.580 × 93.420 µm with a 5.4 µm channel
+     - global route, overflow
+     - not recorded
+     - not recorded
+     - not recorded
+     - 37
+     - not run
+     - 11,451
+     - not recorded
+     - 27,344
+     - *ha_bank second route and sign-off run*
+   * - bank
+     - 10, second route, 10.8 µm channel
+     - GDS, whole sign-off
+     - −8.5
+     - −33
+     - +3.4
+     - 0
+     - 0 at routing, sign-off pass
+     - 11,451
+     - not recorded
+     - 27,344 (30,716 placed)
+     - *ha_bank second route and sign-off run*
+   * - bank
+     - ECO with rebuffering
+     - ECO repair, stopped (RSZ-0074)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - 11,451
+     - not recorded
+     - 27,344
+     - *ha_bank ECO on the routed database*
+   * - bank
+     - ECO removing the touched nets' wires only
+     - detailed route, stopped in the first pass
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 753,388 at 60% of the first pass
+     - 11,451
+     - not recorded
+     - 27,344
+     - *ha_bank ECO on the routed database*
+   * - bank
+     - ECO, setup margin 15 ps
+     - GDS, whole sign-off
+     - −0.4 (flow +2.9)
+     - not recorded
+     - +7.9 (flow)
+     - not recorded
+     - 0 at routing, sign-off routing and LVS failed (7,572 M2 minimum-area markers)
+     - 11,451
+     - not recorded
+     - 27,344
+     - *ha_bank ECO on the routed database*
+   * - bank
+     - ECO, setup margin 30 ps
+     - GDS
+     - −3.0 (flow)
+     - not recorded
+     - +7.1 (flow)
+     - not recorded
+     - 0 at routing, sign-off not run
+     - 11,451
+     - not recorded
+     - 27,344
+     - *ha_bank ECO on the routed database*
+   * - bank
+     - 11, ECO, setup margin 60 ps
+     - GDS, whole sign-off, ``SIGNOFF PASS``
+     - +22.6
+     - 0
+     - +8.2
+     - not recorded
+     - 0 at routing, sign-off pass
+     - 11,451.4
+     - 4,096.0
+     - 27,344 (30,790 placed)
+     - *ha_bank ECO on the routed database*
+   * - top
+     - flow bring-up on a scratch top and a scratch bank
+     - placement, early sign-off
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 222.264 µm wide, height not recorded
+     - not recorded
+     - not recorded
+     - *porlock_ha flow bring-up*
+   * - top
+     - no scan
+     - placement
+     - +13.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - *porlock_ha placement*
    * - top
      - scan, three Vt
      - placement
      - −16.2
      - −84.7
-     -
-     -
-     -
-     -
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
      - *porlock_ha placement*
    * - top
      - scan, LVT and RVT
      - placement
      - −85.3
      - −20,290
-     -
-     -
-     -
-     -
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
      - *porlock_ha placement*
    * - top
-     - current RTL
+     - scan, bank views without the root gate
+     - placement
+     - +45.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - *porlock_ha placement*
+   * - top
+     - scan, all four banks inserting
      - placement
      - +23.2
      - 0
-     -
-     -
-     -
-     - 22,949
+     - not run
+     - not run
+     - not run
+     - 47,169
+     - 3,697 placed (3,176 synthesized)
+     - 22,949 (24,153 placed)
      - *porlock_ha placement*
-   * - bank
-     - 9, first route (RTL ``bf201d7``)
-     - GDS, whole sign-off
-     - +5.1
-     - 0
-     - +5.5
-     - 0
-     - 0 (router)
-     - 23,699
-     - *ha_bank first route and sign-off run*
-   * - bank
-     - 10, 122.6 x 93.4 µm, third output place
-     - GDS, whole sign-off
-     - −8.5
-     - −33
-     - +3.4
-     - 0
-     - 0 (router)
-     - 27,344
-     - *ha_bank second route and sign-off run*
    * - top
-     - first tree on the routed bank
-     - detailed route, stopped
-     - −231.7 (flow, scan_en)
-     -
-     - +10.0
-     - 0
-     - 21,660 after two passes
-     - 22,945
+     - first tree on the first routed bank's views
+     - clock tree, hold repair stopped
+     - not recorded
+     - not recorded
+     - 3,352 endpoints failing after 5,601 buffers
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
      - *porlock_ha first clock tree on the routed bank's views*
    * - top
-     - current RTL, 50.22 µm spine
-     - global route, overflow
+     - first tree, second run, 50.22 µm spine
+     - detailed route, stopped after two passes
+     - −231.7 (flow, scan_en)
+     - not recorded
+     - +10.0 (flow)
+     - 0
+     - 21,660 after two passes
+     - not recorded
+     - not recorded
+     - not recorded
+     - *porlock_ha first clock tree on the routed bank's views*, *porlock_ha spine congestion*
+   * - top
+     - RTL of ``806166f``, 50.22 µm spine
+     - global route, overflow, stopped
      - +0.3 (flow)
-     -
-     - +10.0
-     - 222 regions at pass 25
-     -
+     - not recorded
+     - +10.0 (flow)
+     - 222 regions after 25 passes
+     - not run
+     - not recorded
+     - not recorded
      - 27,791
      - *porlock_ha spine congestion*
    * - top
-     - current RTL, 62.1 µm spine
+     - RTL of ``806166f``, 62.1 µm spine
      - detailed route, third pass
      - +0.7 (flow)
-     -
-     - +10.0
+     - not recorded
+     - +10.0 (flow)
      - 0
      - 1,908 after the third pass
+     - 63,611
+     - not recorded
      - 27,791
      - *porlock_ha spine congestion*
-   * - bank
-     - 11, ECO on the second route (margin 60 ps)
-     - GDS, whole sign-off, ``SIGNOFF PASS``
-     - +22.6
+   * - top
+     - sign-off with the views of the bank's first ECO
+     - whole sign-off
+     - shift −166 on 426 endpoints
+     - not recorded
+     - not recorded
      - 0
-     - +8.2
-     - 0
-     - 0 (router)
-     - 27,344
-     - *ha_bank ECO on the routed database*
+     - 0 at routing, ``macros`` failed
+     - 63,611
+     - not recorded
+     - not recorded
+     - *porlock_ha first route and sign-off run*
    * - top
      - first route, 62.1 µm spine (spine RTL of ``fab62f4``)
      - GDS, whole sign-off
@@ -163,26 +385,34 @@ Each row is a run that decided something, with the record that describes it. Tim
      - −6,303
      - −8.1
      - 0
-     - 0 (router)
-     - 27,787
+     - 0 at routing, sign-off pass on 130 of 650 sampled windows
+     - 63,611.1
+     - 5,364.6
+     - 27,787 (39,902 placed)
      - *porlock_ha first route and sign-off run*
    * - top
      - tree-stage variants on the first route's placement (spine RTL of ``fab62f4``)
-     - tree, hold repair
-     - \-
-     - \-
+     - clock tree, hold repair
+     - not recorded
+     - not recorded
      - 7,115 to 1,971 hold buffers
-     - \-
-     - \-
-     - 27,787
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
      - *porlock_ha clock tree and hold buffers*
    * - top
-     - second build (flow), RTL of DR-23 to DR-26, setup margin 60 ps, chains by leaf
+     - second build, RTL of DR-23 to DR-26, setup margin 60 ps, chains by leaf
      - global route
-     - +65.0
+     - +65.0 (flow)
+     - not recorded
+     - +10.0 (flow)
      - 0
-     - +10.0
-     - 0
-     - \-
-     - 29,036
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
      - *porlock_ha clock tree and hold buffers*
+
+Two runs of the current RTL, each to be entered here with its record, have no row yet: the bank's sign-off after its rebuild through the ECO stage, and the top's build.
