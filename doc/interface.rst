@@ -817,3 +817,9 @@ Bank pipeline
      - 
 
 The latency of a buffered RD_SHARED counts from the edge that loads the ordered request into the ring-stop input register to the edge that loads its last beat into the ring-stop output register: 7 cycles without contention, against 9. The credit return counts from the edge that clears the entry to the first edge that can load a request for it into the sequencer's output: 2 cycles, against 4.
+
+Each of the following is contention, which delays a reply without changing its content:
+
+* an incoming beat, which takes the bank's single-port line SRAM in the cycle after its capture and makes a read wait;
+* a transfer of the same bank that started ahead of the reply;
+* a data slot that is not free at the bank's tap.
