@@ -651,11 +651,11 @@ Idle status
 
 ``pwr_idle`` comes from a register. It is 1 in cycle x + 1 when the home was quiet in each of the ``IDLE_DELAY`` cycles up to and including cycle x, and an ``IDLE_DELAY`` of 0 acts as 1. The home is quiet in a cycle when all of the following hold:
 
-* it takes no candidate, and neither lane's input register holds a beat addressed to it (kind 0 to 2);
-* no bank holds a live entry or a transfer in or out (every ``bank_idle`` is 1), and the spine sends no transfer to a bank;
-* both snoop queues are empty;
-* in each direction the train of the last snoop sent was on the ring input in an earlier cycle;
-* the configuration decoder has no request in progress.
+* it takes no candidate, and neither lane's input register holds a beat addressed to it (kind 0 to 2)
+* no bank holds a live entry or a transfer in or out (every ``bank_idle`` is 1), and the spine sends no transfer to a bank
+* both snoop queues are empty
+* in each direction the train of the last snoop sent was on the ring input in an earlier cycle
+* the configuration decoder has no request in progress
 
 ``pwr_idle`` therefore falls at the edge that ends the cycle in which the home takes a candidate or holds a beat for itself in an input register, which is edge y + 2 for a slot on the ring input in cycle y. Pass-through traffic, and candidates that pass, do not clear it.
 
@@ -752,7 +752,7 @@ A request, a train of each direction and an incoming beat each take one cycle wi
    * - ``xdout_valid``, ``xdout_dest``, ``xdout_tag``, ``xdout_kind``, ``xdout_beat``, ``xdout_dir``, ``xdout_data``
      - out
      - 1, 5, 8, 3, 1, 1, 256
-     - outgoing beat; kind as in the data header. A reply goes to the requester (``xreq_source``, ``xreq_tag`` and ``xreq_dir`` of its request). A MEM_WRITE goes to ``cfg_mem_stop`` in direction ``cfg_mem_dir``, with the bank's entry in ``xdout_tag[4:0]`` and zeros above, and the spine puts in the bank number. COMPLETE and RETRY carry zero data
+     - outgoing beat, with its kind as in the data header. A reply goes to the requester (``xreq_source``, ``xreq_tag`` and ``xreq_dir`` of its request). A MEM_WRITE goes to ``cfg_mem_stop`` in direction ``cfg_mem_dir``, with the bank's entry in ``xdout_tag[4:0]`` and zeros above, and the spine puts in the bank number. COMPLETE and RETRY carry zero data
    * - ``xdout_ready``
      - in
      - 1
@@ -764,7 +764,7 @@ A request, a train of each direction and an incoming beat each take one cycle wi
    * - ``cfg_stop_id``, ``cfg_mem_stop``, ``cfg_mem_dir``
      - in
      - 5, 5, 1
-     - home stop, memory stop and its direction (0 cw, 1 ccw); they change only while the bank has no live entry
+     - home stop, memory stop and its direction (0 cw, 1 ccw), which change only while the bank has no live entry
    * - ``cfg_error``
      - out
      - 2
@@ -820,6 +820,6 @@ The latency of a buffered RD_SHARED counts from the edge that loads the ordered 
 
 Each of the following is contention, which delays a reply without changing its content:
 
-* an incoming beat, which takes the bank's single-port line SRAM in the cycle after its capture and makes a read wait;
-* a transfer of the same bank that started ahead of the reply;
-* a data slot that is not free at the bank's tap.
+* an incoming beat, which takes the bank's single-port line SRAM in the cycle after its capture and makes a read wait
+* a transfer of the same bank that started ahead of the reply
+* a data slot that is not free at the bank's tap
