@@ -159,7 +159,7 @@ Request slot (``_req``, 80 bits):
      - home, for WR_BACK
      - no, passes
 
-Other kinds, and every slot whose dest is another stop, pass through unchanged. The home reads a request's kind, src, tag and line and ignores its attr field. The rsv bit is never changed by the home. Requesters never place a request in a slot whose rsv bit is 1, so those slots can always carry snoops and configuration responses (see `Deadlock freedom`_).
+Other kinds, and every slot whose dest is another stop, pass through unchanged. The home reads a request's kind, src, tag and line and ignores its attr field. The rsv bit is never changed by the home. Requesters never place a request in a slot whose rsv bit is 1, so those slots can always carry snoops and configuration responses (see `Deadlock freedom`_). The home does not check this, and a request that it finds in such a slot is handled like any other.
 
 A snoop has src = home stop, tag = home tag, line = the request's line, ``attr[4:0]`` = requester stop, ``attr[12:5]`` = requester tag and ``attr[15:13]`` = 0. Its dest is the last stop it covers: home + 11 for the clockwise snoop and home + 12 for the counter-clockwise snoop. The home tag is ``{1'b0, bank[1:0], entry[4:0]}``.
 
