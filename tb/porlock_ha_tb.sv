@@ -983,11 +983,26 @@ module porlock_ha_tb;
   task automatic test_latency();
     int worst_credit;
     int worst_read;
+    int bank_read [4];
+    int bank_credit [4];
+    int readers [2];
+    int count;
+    int latency;
     worst_credit = -100;
     worst_read = -100;
+    readers = '{5, -7};
     for (int bank = 0; bank < 4; bank++) begin
-      buffered_read(bank, rel(5));
-      buffered_read(bank, rel(-7));
+      bank_read[bank] = -100;
+      foreach (readers[r]) begin
+        count = model.buffered_latency.size();
+        buffered_read(bank, rel(readers[r]));
+        if (model.buffered_latency.size() == count + 1) begin
+          latency = model.buffered_latency[count];
+          $display("note bank %0d buffered read %0d cycles, reader at stop %0d", bank, latency, rel(readers[r]));
+          if (latency > bank_read[bank])
+            bank_read[bank] = latency;
+        end
+      end
     end
     foreach (model.buffered_latency[i])
       if (model.buffered_latency[i] > worst_read)
@@ -995,10 +1010,22 @@ module porlock_ha_tb;
     if (model.buffered_latency.size() != 8)
       bench_log::fail($sformatf("%0d of 8 reads were buffered reads", model.buffered_latency.size()));
     cfg_write(REG_ENTRY_LIMIT, 32'd1);
-    for (int bank = 0; bank < 4; bank++)
-      credit_return(bank, worst_credit);
+    for (int bank = 0; bank < 4; bank++) begin
+      latency = -100;
+      credit_return(bank, latency);
+      bank_credit[bank] = latency;
+      if (latency > worst_credit)
+        worst_credit = latency;
+    end
     cfg_write(REG_ENTRY_LIMIT, 32'(model.entries));
     drain();
+
+    // a bank without a buffered read prints no read figure
+    for (int bank = 0; bank < 4; bank++) begin
+      if (bank_read[bank] >= 0)
+        $display("FIGURE bank%0d_buffered_read_cycles %0d", bank, bank_read[bank]);
+      $display("FIGURE bank%0d_credit_return_cycles %0d", bank, bank_credit[bank]);
+    end
     $display("FIGURE buffered_read_cycles %0d", worst_read);
     $display("FIGURE credit_return_cycles %0d", worst_credit);
     if (worst_read > 9 || worst_read < 0)
