@@ -17,6 +17,7 @@ all: ci
 -include scripts/checks.mk
 -include scripts/sim_checks.mk
 -include scripts/own_checks.mk
+-include scripts/figures.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,1 @@
+/^FIGURE bank1_/d
