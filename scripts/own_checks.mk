@@ -73,7 +73,8 @@ power-idle:
 check-idle-power:
 	python3 $(ROOT)/scripts/check_idle_power.py \
 	    --level $(OWN_WORK)/power/porlock_ha-idle/report.json $(OWN_WORK)/power/porlock_ha-workload/report.json 1 \
-	    --level $(OWN_WORK)/power/ha_bank-idle/report.json $(OWN_WORK)/power/ha_bank-workload/report.json 4
+	    --level $(OWN_WORK)/power/ha_bank-idle/report.json $(OWN_WORK)/power/ha_bank-workload/report.json 4 \
+	    --sram-limits $(ROOT)/signoff/ha_bank.limits.toml
 
 # idle at 21% of the workload
 check-idle-power-bad:
