@@ -35,9 +35,9 @@ for line in failures[:5]:
 # figures of each bank
 figures = {}
 for line in lines:
-    match = re.match(r"^FIGURE bank(\d+)_(buffered_read|credit_return)_cycles (-?\d+)$", line)
+    match = re.match(r"^bank (\d+) latency: (buffered read|credit return) (-?\d+) cycles$", line)
     if match:
-        figures[(int(match.group(1)), match.group(2))] = int(match.group(3))
+        figures[(int(match.group(1)), match.group(2).replace(" ", "_"))] = int(match.group(3))
 
 print(f"latency {arguments.name}, bench run +test=latency")
 print(f"{'bank':<6}{'buffered read':>15}{'credit return':>15}")

@@ -1,1 +1,1 @@
-/^FIGURE bank1_/d
+/^bank 1 latency:/d

@@ -1,1 +1,1 @@
-s/^FIGURE bank3_buffered_read_cycles [0-9]*$/FIGURE bank3_buffered_read_cycles 10/
+s/^bank 3 latency: buffered read [0-9]* cycles$/bank 3 latency: buffered read 10 cycles/
