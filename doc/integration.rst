@@ -70,6 +70,50 @@ A held slot carries one train per rotation, so the 24 homes together send at mos
 
 A home that has been idle holds no slot, and its first snoop waits up to 48 cycles for one (the wait W in the interface specification). Nothing has to be done at chip reset. Claims left in the ring by a reset, or random after power-up, are cleared within a rotation after the last home leaves reset.
 
+Latency
+-------
+
+The ring protocol fixes two latencies. Buffered read data from any bank must leave the ring-stop output within 9 cycles of the request's ordering, without contention, and a retiring entry's credit must be usable by the sequencer within 4 cycles. Both are counted as in *Porlock-HA interface*, section Bank pipeline, and are measured by the testbench's latency run (``+test=latency``). In each bank two reads, from the stops 5 and 7 away from the home on either side, arrive behind a write-back whose beats are already in the bank. The credit is measured with ``ENTRY_LIMIT`` at 1, so the write-back's entry is the bank's only one. Every bank is measured, so the farthest from the ring pins is among them.
+
+``make latency`` runs the latency run on the RTL. ``make latency-netlist`` runs it on the final netlists of the top and the bank (``LATENCY_TOP_NETLIST`` and ``LATENCY_BANK_NETLIST``, by default those that ``make flat-timing`` reads), with the standard cells taken from their Liberty functions and the SRAM simulation models. The netlist simulation has zero delay, so it shows the netlist's cycle counts and leaves its timing to static timing analysis. Both targets print a row for each bank and fail when a bound is missed, when a bank is missing from the table and when the run fails or times out.
+
+=====  ===============  ===============  ===============  ===============
+bank   buffered read    buffered read    credit return    credit return
+       RTL (cycles)     netlist          RTL (cycles)     netlist
+=====  ===============  ===============  ===============  ===============
+0      7                7                2                2
+1      7                7                2                2
+2      7                7                2                2
+3      7                7                2                2
+limit  9                9                4                4
+=====  ===============  ===============  ===============  ===============
+
+The RTL figures are of this commit's RTL and testbench. The netlist figures come from a trial run on a routed top of the spine before DR-29 (with the older forms of ``seq_order`` and ``xbar_ctl``), with four copies of the bank netlist of this commit's RTL after its ECO stage. They show that the netlist flow works and are not the release figures, which must come from ``make latency-netlist`` on the final build of both levels. The 2 cycles of margin on the read are the ones that the plan keeps for registers on the path to the farthest bank, and none has been needed.
+
+Idle power
+----------
+
+With the clock running and the rings empty, the slice's standard cells must draw at most 15% of their power under full load. ``make power-idle`` runs the sign-off power check on each level's final database twice, with the activity of the testbench's idle run (``+test=idle``, 800 cycles after the slice has drained) and of its workload run (``+test=workload``, a 2,000-cycle window at nearly one ordered request a cycle), each over the window that the run prints. The analysis is at TT in the func mode with extracted parasitics. ``make check-idle-power`` then adds the spine and four copies of the bank and prints the table below. A level's standard-cell power is its total less its macros and pads, so the spine's figure is the top level without its banks.
+
+==================  ======  ============  ===============  ==========
+part                copies  idle (mW)     workload (mW)    idle share
+==================  ======  ============  ===============  ==========
+spine               1       5.104         21.928           23.3%
+banks               4       0.420         48.781           0.9%
+slice                       5.524         70.710           7.8%
+==================  ======  ============  ===============  ==========
+
+The idle window runs from 468 to 1,355 ns and the workload window from 915 to 3,137 ns. The spine's figures come from the top of *porlock_ha first route and sign-off run* (spine RTL of ``fab62f4``) and the banks' from the bank of *ha_bank ECO on the routed database*, with the testbench of that time. Both databases are older than this commit's RTL, so the figures must be measured again on the final build. The spine's clock network keeps running when the slice is idle, while each bank gates its clock at its root, which is why the spine draws nearly all of the idle power.
+
+The SRAMs are outside the 15% limit and their power is an estimate. The specification gives only their power at full load, 5 mW for each fakeram7_64x256 and 1.5 mW for each fakeregfile_32x46, and the sign-off power check adds that to every SRAM in both runs, beside the kit's Liberty figures.
+
+==================  ======  ===================  =======================  ============================
+SRAM                count   Liberty, idle (mW)   Liberty, workload (mW)   specification, full load (mW)
+==================  ======  ===================  =======================  ============================
+fakeram7_64x256     4       0.516                10.374                   20.0
+fakeregfile_32x46   4       0.516                19.919                   6.0
+==================  ======  ===================  =======================  ============================
+
 Estimated figures
 -----------------
 
