@@ -103,7 +103,7 @@ banks               4       0.420         48.781           0.9%
 slice                       5.524         70.710           7.8%
 ==================  ======  ============  ===============  ==========
 
-The idle window runs from 468 to 1,355 ns and the workload window from 915 to 3,137 ns. The spine's figures come from the top of *porlock_ha first route and sign-off run* (spine RTL of ``fab62f4``) and the banks' from the bank of *ha_bank ECO on the routed database*, with the testbench of that time. Both databases are older than this commit's RTL, so the figures must be measured again on the final build. The spine's clock network keeps running when the slice is idle, while each bank gates its clock at its root, which is why the spine draws nearly all of the idle power.
+The idle window runs from 468 to 1,355 ns and the workload window from 915 to 3,137 ns. The spine's figures come from the top of *porlock_ha first route and sign-off run* (spine RTL of ``fab62f4``) and the banks' from the bank of *ha_bank ECO on the routed database*, with the testbench of that time. Both databases are older than this commit's RTL, so the figures must be measured again on the final build. A trial on the bank of this commit's RTL after its ECO stage gave 0.102 mW idle and 12.137 mW under the workload for each bank, which leaves the share at 7.8% with the spine above. The spine of a later routed top (before DR-29) drew 5.148 mW idle, but its workload run fails the testbench's DR-29 check on that spine, so no share was formed from it. The spine's clock network keeps running when the slice is idle, while each bank gates its clock at its root, which is why the spine draws nearly all of the idle power.
 
 The SRAMs are outside the 15% limit and their power is an estimate. The specification gives only their power at full load, 5 mW for each fakeram7_64x256 and 1.5 mW for each fakeregfile_32x46, and the sign-off power check adds that to every SRAM in both runs, beside the kit's Liberty figures.
 
