@@ -988,6 +988,7 @@ module porlock_ha_tb;
     int readers [2];
     int count;
     int latency;
+    int credit;
     worst_credit = -100;
     worst_read = -100;
     readers = '{5, -7};
@@ -1011,11 +1012,11 @@ module porlock_ha_tb;
       bench_log::fail($sformatf("%0d of 8 reads were buffered reads", model.buffered_latency.size()));
     cfg_write(REG_ENTRY_LIMIT, 32'd1);
     for (int bank = 0; bank < 4; bank++) begin
-      latency = -100;
-      credit_return(bank, latency);
-      bank_credit[bank] = latency;
-      if (latency > worst_credit)
-        worst_credit = latency;
+      credit = -100;
+      credit_return(bank, credit);
+      bank_credit[bank] = credit;
+      if (credit > worst_credit)
+        worst_credit = credit;
     end
     cfg_write(REG_ENTRY_LIMIT, 32'(model.entries));
     drain();
