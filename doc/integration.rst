@@ -75,7 +75,7 @@ Latency
 
 The ring protocol fixes two latencies. Buffered read data from any bank must leave the ring-stop output within 9 cycles of the request's ordering, without contention, and a retiring entry's credit must be usable by the sequencer within 4 cycles. Both are counted as in *Porlock-HA interface*, section Bank pipeline, and are measured by the testbench's latency run (``+test=latency``). In each bank two reads, from the stops 5 and 7 away from the home on either side, arrive behind a write-back whose beats are already in the bank. The credit is measured with ``ENTRY_LIMIT`` at 1, so the write-back's entry is the bank's only one. Every bank is measured, so the farthest from the ring pins is among them.
 
-``make latency`` runs the latency run on the RTL. ``make latency-netlist`` runs it on the final netlists of the top and the bank (``LATENCY_TOP_NETLIST`` and ``LATENCY_BANK_NETLIST``, by default those that ``make flat-timing`` reads), with the standard cells taken from their Liberty functions and the SRAM simulation models. The netlist simulation has zero delay, so it shows the netlist's cycle counts and leaves its timing to static timing analysis. Both targets print a row for each bank and fail when a bound is missed, when a bank is missing from the table and when the run fails or times out.
+``make latency`` runs the latency run on the RTL. ``make latency-netlist`` runs it on the final netlists of the top and the bank (``LATENCY_TOP_NETLIST`` and ``LATENCY_BANK_NETLIST``, by default those that ``make flat-timing`` reads), with the standard cells taken from their Liberty functions and the SRAM simulation models. The netlist simulation has zero delay, so it shows the netlist's cycle counts and leaves its timing to static timing analysis. Both targets print a row for each bank and fail when a bound is missed, when a bank is missing from the table, or when the run fails or times out.
 
 =====  ===============  ===============  ===============  ===============
 bank   buffered read    buffered read    credit return    credit return
@@ -88,7 +88,7 @@ bank   buffered read    buffered read    credit return    credit return
 limit  9                9                4                4
 =====  ===============  ===============  ===============  ===============
 
-The RTL figures are of this commit's RTL and testbench. The netlist figures come from a trial run on a routed top of the spine before DR-29 (with the older forms of ``seq_order`` and ``xbar_ctl``), with four copies of the bank netlist of this commit's RTL after its ECO stage. They show that the netlist flow works and are not the release figures, which must come from ``make latency-netlist`` on the final build of both levels. The 2 cycles of margin on the read are the ones that the plan keeps for registers on the path to the farthest bank, and none has been needed.
+The RTL figures are of this commit's RTL and testbench. The netlist figures come from a trial run on a routed top of the spine before DR-29 (with the older forms of ``seq_order`` and ``xbar_ctl``), with four copies of the bank netlist of *ha_bank sign-off on the RTL after the review fixes*. They show that the netlist flow works and are not the release figures, which must come from ``make latency-netlist`` on the final build of both levels. The 2 cycles of margin on the read are the ones that the plan keeps for registers on the path to the farthest bank, and none has been needed.
 
 Idle power
 ----------
@@ -103,9 +103,9 @@ banks               4       0.420         48.781           0.9%
 slice                       5.524         70.710           7.8%
 ==================  ======  ============  ===============  ==========
 
-The idle window runs from 468 to 1,355 ns and the workload window from 915 to 3,137 ns. The spine's figures come from the top of *porlock_ha first route and sign-off run* (spine RTL of ``fab62f4``) and the banks' from the bank of *ha_bank ECO on the routed database*, with the testbench of that time. Both databases are older than this commit's RTL, so the figures must be measured again on the final build. A trial on the bank of this commit's RTL after its ECO stage gave 0.102 mW idle and 12.137 mW under the workload for each bank, which leaves the share at 7.8% with the spine above. The spine of a later routed top (before DR-29) drew 5.148 mW idle, but its workload run fails the testbench's DR-29 check on that spine, so no share was formed from it. The spine's clock network keeps running when the slice is idle, while each bank gates its clock at its root, which is why the spine draws nearly all of the idle power.
+The idle window runs from 468 to 1,355 ns and the workload window from 915 to 3,137 ns. The spine's figures come from the top of *porlock_ha first route and sign-off run* (spine RTL of ``fab62f4``) and the banks' from the bank of *ha_bank ECO on the routed database*, with the testbench of that time. Both databases are older than this commit's RTL, so the figures must be measured again on the final build. A trial on the bank of *ha_bank sign-off on the RTL after the review fixes* gave 0.102 mW idle and 12.137 mW under the workload for each bank, which leaves the share at 7.8% with the spine above. The spine of a later routed top (before DR-29) drew 5.148 mW idle, but its workload run fails the testbench's DR-29 check on that spine, so no share was formed from it. Each bank gates its clock at its root while it is idle, so the spine draws nearly all of the idle power, 3.3 mW of it in its clock network.
 
-The SRAMs are outside the 15% limit and their power is an estimate. The specification gives only their power at full load, 5 mW for each fakeram7_64x256 and 1.5 mW for each fakeregfile_32x46, and the sign-off power check adds that to every SRAM in both runs, beside the kit's Liberty figures.
+The SRAMs are outside the 15% limit and their power is an estimate. The specification gives only their power at full load, 5 mW for each fakeram7_64x256 and 1.5 mW for each fakeregfile_32x46, and the sign-off power check adds that to every SRAM in both runs, beside the kit's Liberty figures. The table gives both for the bank runs above.
 
 ==================  ======  ===================  =======================  ============================
 SRAM                count   Liberty, idle (mW)   Liberty, workload (mW)   specification, full load (mW)
