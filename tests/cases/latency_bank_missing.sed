@@ -1,0 +1,1 @@
+/^bank 1 latency:/d
