@@ -18,6 +18,7 @@ all: ci
 -include scripts/sim_checks.mk
 -include scripts/own_checks.mk
 -include scripts/figures.mk
+-include scripts/counts.mk
 
 clean:
 	rm -rf $(BUILD)/*
