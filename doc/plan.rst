@@ -15,7 +15,7 @@ top        porlock_ha  1          16,000 (spine)  32,000
 partition  ha_bank     4          24,000          48,000
 =========  ==========  =========  ==============  ===================
 
-The slice places 16,000 + 4 × 24,000 = 112,000 cells, of which 16,000 + 24,000 = 40,000 are unique, and 8 SRAMs. Each ``cells`` key is twice the estimate, because synthesis settings alone move the count by half. The estimates are corrected from the first synthesis (cells per level to be measured at the first synthesis). Nothing is padded or cut to meet them.
+The estimates give 16,000 + 4 × 24,000 = 112,000 placed cells, of which 16,000 + 24,000 = 40,000 are unique, and 8 SRAMs. Each ``cells`` key is twice the estimate, because synthesis settings alone move the count by half. The measured counts replace the estimates in the planned size (see Cell counts), which is now about 160,000 placed cells. Nothing is padded or cut to meet it.
 
 Spine units
 -----------
@@ -64,7 +64,7 @@ Each direction (cw and ccw) carries one slot a cycle, made of a request slot (80
 
 A stop registers the slot at its input and at its output. A slot therefore moves one stop every 2 cycles, and a rotation of 24 stops takes 48 cycles. The cw ring enters on the west edge and leaves on the east edge, and the ccw ring does the reverse. Each input pin and the matching output pin on the opposite edge sit at the same height and on the same layer, so abutted slices join straight across.
 
-The clockwise snoop covers the home's own stop and the next 11, and the counter-clockwise snoop the 12 stops on the other side, so every stop answers each request exactly once. A snoop's train returns in the other direction's response slot exactly R cycles after the snoop left (``R_CW`` and ``R_CCW``, 8 to 63, set by configuration). The table in rsp_assoc has 64 entries and is indexed by the cycle count, so with R at most 63 every entry is read before it is written again. Its valid bit is written every cycle, set when a snoop leaves and cleared otherwise, so a cycle in which no snoop left never yields a train. Which response slot a train may use is not yet reserved across homes (*Porlock-HA integration notes*, section Response-slot reservation).
+The clockwise snoop covers the home's own stop and the next 11, and the counter-clockwise snoop the 12 stops on the other side, so every stop answers each request exactly once. A snoop's train returns in the other direction's response slot exactly R cycles after the snoop left (``R_CW`` and ``R_CCW``, 8 to 63, set by configuration). The table in rsp_assoc has 64 entries and is indexed by the cycle count, so with R at most 63 every entry is read before it is written again. Its valid bit is written every cycle, set when a snoop leaves and cleared otherwise, so a cycle in which no snoop left never yields a train. A home sends a snoop only in a cycle whose return slot it holds by the claim field, so two homes never expect their trains in one slot (*Porlock-HA interface*, section Response-slot claims).
 
 Transactions
 ------------
@@ -140,7 +140,7 @@ ENTRIES  bounce rate  ordered per 1,000 cycles
 32       0.04%        1,000
 =======  ===========  ===========================
 
-ENTRIES is therefore 28 to 32, and 32 is chosen from the first synthesis as the value nearest 24,000 cells per bank (cells per bank to be measured at the first synthesis). With a memory at the longest response the system allows (128 cycles), a read lives 24 + 128 + 24 + 3 = 179 cycles, the mix 0.25 × 179 + 0.75 × 55 ≈ 86 and 0.25 × 86 = 21.5 entries are live, and 32 entries still bounce only 0.8%.
+ENTRIES is therefore 28 to 32, and 32 is used. Its cost in cells is given under Cell counts. With a memory at the longest response the system allows (128 cycles), a read lives 24 + 128 + 24 + 3 = 179 cycles, the mix 0.25 × 179 + 0.75 × 55 ≈ 86 and 0.25 × 86 = 21.5 entries are live, and 32 entries still bounce only 0.8%.
 
 Clocks
 ------
@@ -154,18 +154,29 @@ func   1.111 ns  0            0              setup at SS (0.63 V, 100 C), hold a
 shift  10 ns     1            1              as func
 =====  ========  ===========  =============  =========================================
 
-Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. Derates are 5% early and late on cells and nets, and 10% on the SRAMs, whose timing views are typical only. A ring port has 1,111 − 500 − 35 = 576 ps inside the slice, and a south-edge port 1,111 − 610 − 35 = 466 ps.
+Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. Derates are 5% early and late on cells and nets, and 10% on the SRAMs, whose timing views are typical only.
 
-``clk`` enters at the centre of the south edge and runs as a balanced trunk up the south channel to the centre of the spine. From there the spine tree and four equal branches reach the banks' ``clk`` pins, which sit at the inner corners of the banks, next to the spine centre. Each bank gates its whole tree at the root (bank_gate). The gate is enabled by the bank's own activity or by ``xwake``, which the spine raises in the cycle before any transfer reaches the bank's input registers.
+``clk`` enters at the centre of the south edge (x = 127.788 µm), at the foot of the channel between ``u_bank2`` and ``u_bank3``. The flow's tree builder builds the top's tree from that pin. It climbs the channel and reaches the spine's registers and the four banks' ``clk`` pins, which sit at the banks' inner corners beside the channel. A bank pin is a sink with the bank's own insertion delay, which the builder reads from the bank's Liberty view (``min_clock_tree_path`` and ``max_clock_tree_path``), so the spine's registers are balanced against the bank's registers and not against its pin. The views of the rebuilt bank give 139.5 to 180.9 ps at FF and 224.3 to 281.8 ps at SS. Inside each bank the root gate (bank_gate) drives the bank's whole tree. It is enabled by the bank's own activity or by ``xwake``, which the spine raises in the cycle before any transfer reaches the bank's input registers.
 
-The root gate delays the bank's registers against the spine's, which puts the port registers at risk of hold. Each bank is closed for hold against a launch at its own mean clock arrival. The top tree is built to the bank's clock latency from the bank's timing view, so that the spine's port registers are clocked no earlier than the bank's. Flat timing with both levels' parasitics is the final check.
+The tree stage edits the tree before hold repair. The spine's two scan chains are stitched again leaf by leaf, so that neighbours on a chain share a leaf driver. The clock gates of the lanes' ring input registers are moved up the tree, one buffer at a time, until those registers see the clock up to their worst hold miss plus 30 ps (``TOP_RING_EARLY``) earlier, because a ring input comes with no minimum delay and the registers sit one gate and two buffer levels below the mean arrival that the ring budgets count from. In the second top build the data input gates moved up 4 and 2 levels (107 and 65 ps) and the request input gates one level each (*porlock_ha clock tree and hold buffers*). The trunk of placed drivers and the balanced distribution in the spine that this plan first asked for have not been built, so the tree is the stock builder's with these edits.
 
-The spine gates its lane data registers by slot valid and writes the response tables' tags only when a snoop leaves. An idle slice then clocks little beyond its trunk, the spine tree and the four root gates.
+The root gate delays the bank's registers against the spine's, which puts the port registers at risk of hold. Each bank is closed for hold against a launch at its own mean clock arrival, with a margin of 10 ps, because flat timing reads hold inside a bank 4 to 6 ps worse than the bank alone. Flat timing with both levels' parasitics is the final check.
+
+``make clock-skew`` measures the clock arrival at the spine's registers and at the banks' port registers, with both levels' extracted parasitics. On the first routed top (spine RTL of ``fab62f4``) the arrivals spread from 282.6 to 343.9 ps at FF, a skew of 61.3 ps against an aim of 50 ps. The skew and insertion delay of the final build are to be measured by ``make clock-skew`` on its databases.
+
+The spine gates its lane data registers by slot valid and writes the response tables' tags only when a snoop leaves. An idle slice then clocks little beyond the top's tree and the four root gates.
+
+Port budgets
+------------
+
+A ring port has 500 ps outside the slice, so 1,111 − 500 − 35 = 576 ps are left inside it, and a south-edge port 1,111 − 610 − 35 = 466 ps. Every ring input and output is registered next to its pin, and the joint between two abutted slices is treated in *Porlock-HA integration notes*, section Ring timing between slices.
+
+Between the spine and a bank every transfer leaves a register and ends in one. Of the 1,076 ps after uncertainty, 350 ps go to the spine from its register to a bank input pin and 350 ps to the bank from its registers to an output pin, which leaves the spine 726 ps for its wires to the taps and its insertion logic. ``xdout_ready`` is the one bank input that is not registered in the spine. The crossbar grants it from registered lane state and the banks' ``xdout_valid``, and the placed top reached the bank pins with it 569 ps after the clock, so it is given 600 ps, which leaves the bank 1,111 − 600 − 35 = 476 ps for the enable of its output registers. Every input has a minimum delay of 0 ps at the mean clock arrival.
 
 Resets
 ------
 
-``rst_n`` is asynchronous and active low. reset_ctl synchronizes it and sends a registered synchronous reset (``bank_rst``) to each bank. With ``scan_mode`` at 1 the pin drives the internal reset directly. While reset is applied the lanes send empty slots and take nothing, as given in *Porlock-HA interface*, section Reset.
+``rst_n`` is asynchronous and active low. reset_ctl synchronizes it and sends a registered synchronous reset (``bank_rst``) to each bank. With ``scan_mode`` at 1 the pin drives the internal reset directly. While reset is applied the home takes nothing from the ring and inserts nothing into it. Every slot passes unchanged two cycles later, except a beat addressed to this home, which is dropped, as given in *Porlock-HA interface*, section Reset.
 
 The minimum length covers every beat and train that a request ordered before the reset can still cause. A slot already on the ring returns within a rotation (48 cycles). A read snoop needs up to 24 cycles to reach the memory stop, memory may take up to 128 cycles (the longest response the system allows) and the beats need up to 24 cycles back, so 48 + 24 + 128 + 24 = 224 cycles. The specification sets 320 cycles, 96 above that sum. The same length writes every entry of both 64-entry response tables empty.
 
@@ -174,10 +185,73 @@ Scan
 
 Scan uses ten chains, two in each bank (chains 0 to 7) and two in the spine (8 and 9), shifted at 10 ns. The kit's scan flop (SDFH) has only an inverted output and no reset, so the chains are stitched by the project's odb script, which swaps the flops and stitches by location. The banks' root gates pass the clock while ``scan_en`` is 1, so the gated trees shift.
 
+Cell counts
+-----------
+
+``make cell-counts`` counts every unit's cells at both levels, synthesized and placed, and writes its tables to ``build/counts/``. The synthesized counts come from netlists that keep each unit as a module. The top is synthesized that way (``SYNTH_HIERARCHICAL``). The bank's own netlist is flat, so the target synthesizes the bank a second time with the same settings and its seven units kept (``SYNTH_KEEP_MODULES``). That netlist has 28,479 cells against the flat one's 27,924, because kept units are not optimized across their boundaries.
+
+The placed counts come from the final database. At the top every cell's name begins with its unit. In the bank only the registers, the SRAMs and the tie cells keep their unit in their names, and every other cell is given the unit of the nearest registers, macros or ports upstream of it. Where those are the port registers of ``ha_bank`` itself, which feed every unit, it takes the unit of the nearest ones downstream instead. On the kept-unit netlist, where the names give the answer, this rule puts 21,907 of 24,647 unnamed cells in their own unit and moves no unit of more than 500 cells by more than 13% (``u_collect`` +12%, ``u_retire`` +13%, the rest within 6%). Of the 488 unnamed cells of ``ha_bank`` itself it keeps 210. The bank's placed counts by unit carry that error, and its register counts are exact. The cells that the flow adds are counted apart: the clock tree, repair buffers (port buffers included), hold buffers, taps with the row end caps, and fill. The hold and repair columns give the unit that each buffer serves, found by the same rule.
+
+The figures below come from two databases. The bank is the rebuild on the current RTL after its ECO stage, which has not been signed off. The spine is the second top build (spine RTL of DR-23 to DR-26, before DR-29 and the rewrite of ``seq_order`` and ``xbar_ctl``), routed on older bank views. The release figures are to be taken from ``make cell-counts`` on the final build.
+
+==================  ===========  =========  ======  =====  ======
+bank unit           synthesized  registers  placed  hold   repair
+==================  ===========  =========  ======  =====  ======
+u_cam               6,370        1,312      5,813   160    308
+u_chain             7,017        454        6,066   50     265
+u_collect           3,285        320        3,017   17     136
+u_data (2 SRAMs)    6,771        946        6,605   1,335  715
+u_entry             3,539        320        2,423   16     192
+u_gate              6            1          5       0      3
+u_retire            614          87         582     6      44
+ha_bank itself      877          389        879     1,590  409
+units               28,479       3,829      25,390  3,174  2,072
+clock tree                                  435
+taps and end caps                           1,273
+fill                                        39,876
+placed cells                                31,071
+==================  ===========  =========  ======  =====  ======
+
+==================  ===========  =========  ======  =====  ======
+spine unit          synthesized  registers  placed  hold   repair
+==================  ===========  =========  ======  =====  ======
+u_lane_cw           4,728        785        4,322   1,082  1,423
+u_lane_ccw          4,728        785        4,322   1,286  1,383
+u_seq               2,658        143        2,486   11     30
+u_snq_cw            1,456        506        1,347   100    34
+u_snq_ccw           1,451        506        1,343   87     39
+u_rsa_cw            3,790        710        3,501   166    98
+u_rsa_ccw           3,815        710        3,538   260    88
+u_xbar              5,061        1,239      4,788   225    365
+u_cfg               1,204        193        1,109   49     55
+u_rst               13           3          9       12     35
+u_idle              97           9          95      1      2
+porlock_ha itself   31           0          28      0      22
+units               29,032       5,589      26,888  3,279  3,574
+clock tree                                  1,476
+taps and end caps                           2,980
+fill                                        69,559
+placed cells                                35,217
+==================  ===========  =========  ======  =====  ======
+
+Placed cells are counted without taps, end caps and fill, with the tree, repair and hold buffers. The hold buffers are counted in the database, which holds more of them than the resizer's own report gives (2,682 in the second top build after its tree stage, where the log reports 1,971).
+
+The third top build, on the current RTL, synthesized 29,025 spine cells. Its ``u_seq`` has 53 cells fewer and its response tables 13 and 33 more, and every other unit is the same. It held 34,599 cells after its tree stage.
+
+Against the estimates. The bank synthesizes to 27,924 cells against 24,000 (+16%) and places 31,071 (+29%). The spine synthesizes to 29,032 against 16,000 (+81%) and places 35,217 (+120%). The netlists show where the cells go.
+
+* Registers. The spine holds 5,589 registers. The crossbar's four beat registers take 1,024 of them (``g_beat[].data_q``, 256 bits a bank), the lanes' input and output registers 2 × 785, the response tables 2 × 710 (64 rows of a 7-bit tag, the due and valid bits, and the held slots of the claims), and the snoop queues 2 × 496 in their eight places. The bank holds 3,829, of which 1,280 are the CAM's lines (32 × 40), 768 the three places of its output buffer (``skid_data`` and ``xdout_data``) and 256 the port register of ``xdin_data`` (``beat_data``).
+* Logic. ``u_chain`` is the bank's largest unit (7,017 cells on 454 registers). Every entry keeps the entry whose line a buffered read would take (rule 5), compares it each cycle with the retiring and the redirected entry, and selects that entry's line readiness out of 32, so the unit grows with the square of ``ENTRIES``. The CAM's 1,236 XOR and XNOR cells are the 32 comparators of 40 bits. A third of each lane's synthesized cells (1,501 of 4,728) are buffers and inverters, most of which placement removes.
+* History. The bank's first synthesis gave 23,146 cells. The third output buffer place, the beat swap and the protocol-model fixes took it to 27,344 (*ha_bank second route and sign-off run*), and the changes since, the write-back rules of DR-24 and DR-25 among them, to 27,924. The spine's first synthesis gave 22,949 cells. The response-slot claims took it to 27,654, and the changes up to the lane pass-through of DR-23 to 29,032 (29,036 in the run table, which counts the four bank instances).
+
+From synthesis to placement. In the bank, placement removes the 2,610 buffers of synthesis and replaces the two tie cells by 78, one for each pin that they tie, which leaves 25,390 cells. The flow then adds 686 port buffers and 2 scan-out buffers, 1,384 repair buffers, 435 tree cells and 3,174 hold buffers. Of the hold buffers, 1,590 serve the ports and port registers of ``ha_bank`` itself, whose inputs are closed for hold with 10 ps of margin against a launch at the mean clock arrival, and 1,335 serve ``u_data``, whose line SRAM's 264 inputs the floorplan expects to need about 1,320. In the spine, placement removes 2,169 buffers and adds 25 tie cells, and the flow adds 1,552 port buffers, 2 scan-out buffers, 2,020 other repair buffers, 1,476 tree cells and 3,279 hold buffers. The lanes take 2,368 of the hold buffers.
+
+Planned size. The estimates are replaced by the measured counts, rounded. A bank is about 28,000 cells synthesized and 31,100 placed, and the spine about 29,000 synthesized and 35,200 placed. The slice places 4 × 31,071 + 35,217 = 159,501 cells, about 160,000 against the 112,000 estimated, of which 31,071 + 35,217 = 66,288 are unique, and 8 SRAMs. The taps and end caps add 4 × 1,273 + 2,980 = 8,072. The synthesized counts stand at 58% of the bank's ``cells`` key and 91% of the spine's. Nothing has been padded or cut to reach these counts.
+
 Floorplan
 ---------
 
-Bank outline. The two SRAMs take 33.25 × 46.8 = 1,556.1 µm² (fakeram7_64x256) and 6.08 × 16.8 = 102.1 µm² (fakeregfile_32x46), 1,658 µm² in all. The cells take 24,000 × 0.11 to 0.13 = 2,640 to 3,120 µm². At 53% utilization the core needs (2,640 + 1,658) / 0.53 = 8,110 to (3,120 + 1,658) / 0.53 = 9,016 µm², and 8,563 µm² at the middle figure of 0.12 µm². The bank is 106 × 81 µm (8,586 µm², 300 rows of 0.27 µm), which gives 50 to 56% over the range of the estimate.
+Bank outline. The two SRAMs take 33.25 × 46.8 = 1,556.1 µm² (fakeram7_64x256) and 6.08 × 16.8 = 102.1 µm² (fakeregfile_32x46), 1,658 µm² in all. The bank was first sized for 24,000 cells of 0.11 to 0.13 µm² at 106 × 81 µm, and is now sized from its placed cells. Before its tree the bank placed 3,779 µm² of cells (RTL of *ha_bank second route and sign-off run*), and the tree and repair add about 10%, so at 53% utilization the core must take (1.10 × 3,779 + 1,658) / 0.53 = 10,972 µm². Near the first outline's aspect of 1.31 that is a core of 120.420 × 91.260 µm (10,990 µm², 338 rows of 0.27 µm). A margin of 1.08 µm (20 sites, four rows) round the core for pin access makes the bank 122.580 × 93.420 µm. Its width changes only in steps of 1.728 µm (32 sites, 36 M5 tracks), which keeps its pins on the top's M5 tracks in every orientation. The rebuilt bank places 4,119 µm² of cells with its tree, repair and hold buffers, and 37 µm² of taps, so its utilization is (4,119 + 37 + 1,658) / 10,990 = 52.9% (``make check-layout``).
 
 Bank pins. Every signal pin is on M5 on the crossbar edge.
 
@@ -195,52 +269,55 @@ group                                               pins
 total                                               691
 ==================================================  ====
 
-The 106 µm edge has 106 / 0.048 = 2,208 M5 tracks. With a pin on every second track (96 nm) the pins take 691 × 0.096 = 66.3 µm. The 512 data pins of ``xdin_data`` and ``xdout_data``, interleaved bit by bit, take 49.2 µm of the 53 µm outer half. The remaining 179 pins spread over the inner half, with ``clk`` at the inner corner. Mirroring keeps every bank's data at its outer tap and its clock next to the spine centre, so one pin plan serves all four orientations.
+The 122.580 µm edge has 2,553 M5 tracks. The 512 pins of ``xdin_data`` and ``xdout_data``, interleaved bit by bit on every second track (96 nm), take 49.2 µm from 1.104 µm, inside the outer half of 61.29 µm. The other 178 pins spread from 62.29 µm on every sixth track (0.288 µm), and ``clk`` sits 1.104 µm from the inner corner. Mirroring keeps every bank's data at its outer tap and its clock next to the spine centre, so one pin plan serves all four orientations.
 
-Inside ha_bank (drawn in R0) the line SRAM sits at the outer edge, its lower edge on the crossbar edge, in MY, so that its pins face the logic. It obstructs only M1 to M4, so the data pins below it leave on M5 and M6. A keep-out on its pin edge holds the hold buffers on its inputs. The header SRAM sits beside the CAM in the inner half.
+Inside ha_bank (drawn in R0) the line SRAM sits at the outer edge in MY, so that its pins face the logic, and its lower edge lies 10.8 µm (40 rows) above the crossbar edge. The channel below it holds the data port registers and lets the nets of the pins under the SRAM run on M2 to M4, which the macro itself blocks. With 5.4 µm the data nets overflowed the channel's mouth once the output buffer had its third place. A soft keep-out on the SRAM's pin edge holds the hold buffers of its 264 inputs. The header SRAM sits on the inner edge 20 µm up, with its pins facing the CAM.
 
-Spine height. Each of the west and east edges carries 2 × 389 = 778 ring pins, on M4 (48 nm tracks) and M6 (64 nm tracks). With a pin on every second track (96 nm on M4, 128 nm on M6) an edge holds 1 / 0.096 + 1 / 0.128 = 18.2 pins per µm, so the pins need 778 / 18.2 = 43 µm. The spine is 50 µm tall, which leaves 7 µm for supply straps among the pins. Its 778 lane wires use 43% of the 1,041 M4 and 781 M6 tracks across it. The spine's 16,000 cells (1,760 to 2,080 µm²) fill only 14 to 16% of the spine and channels, so the spine's size is set by its pins and lanes.
+Spine height. Each of the west and east edges carries 2 × 389 = 778 ring pins, and every input pin sits at the height of the matching output pin on the other edge. The pins take every second track of M4 (96 nm) and of M6 (128 nm) between 1 µm above the spine's lower edge and 1 µm below its upper edge. No M6 pin may lie within 208 nm of the centre of an M6 supply strap (half the 0.288 µm strap, half the 32 nm pin and 48 nm of spacing). With a strap every 2.7 µm that removes 15% of the M6 places, so an edge offers 10.4 M4 and 6.6 M6 places per µm, and the 778 pins need 177 rows (47.79 µm). The first spine of 186 rows (50.22 µm) placed and took its tree, but global routing overflowed at its centre, because M2, M4 and M6 are its only horizontal layers and the lanes' 778 wires cross the sequencer, the response tables and the crossbar there together with their hold buffers (*porlock_ha spine congestion*). The spine has therefore 230 rows (62.1 µm), on which global routing ended without overflow at 61% of M4 and 57% of M6. The ring pin order places the 778 pin pairs on 475 of the 626 M4 places and 303 of the 399 M6 places, from 94.476 to 154.476 µm above the south edge.
 
-Top outline. The top is 106 + 10 + 106 = 222 µm wide and 81 + 50 + 81 = 212 µm tall (47,064 µm²), an aspect of 222 / 212 = 1.05. At 8,563 µm² per bank, bank widths from 103 to 115 µm keep the aspect within 1.0 to 1.2, which leaves room to resize after the first synthesis. The channels between the two banks of a pair are 10 µm, 2 µm under the limit. The south channel carries the clock trunk and the other 29 south-edge signals on its 208 M5 tracks.
+Top outline. Two banks and the channel between them give 2 × 122.580 + 10 = 255.160 µm. The die is widened to 255.528 µm, the next width that is a whole number of 0.054 µm sites and that puts the mirrored banks' M5 pins on the top's tracks (the width less twice the 12 nm track offset must be a multiple of 48 nm). The channels between the two banks of a pair are therefore 255.528 − 2 × 122.580 = 10.368 µm, 1.632 µm under the limit of 12 µm. The height is 2 × 93.420 + 230 × 0.27 = 248.940 µm (922 rows), and the aspect 255.528 / 248.940 = 1.026.
 
 =========  ===================  ===========  ==================
 instance   lower-left (µm)      orientation  crossbar edge
 =========  ===================  ===========  ==================
-u_bank0    (0, 131)             R0           south
-u_bank1    (116, 131)           MY           south
+u_bank0    (0, 155.520)         R0           south
+u_bank1    (132.948, 155.520)   MY           south
 u_bank2    (0, 0)               MX           north
-u_bank3    (116, 0)             R180         north
+u_bank3    (132.948, 0)         R180         north
 =========  ===================  ===========  ==================
 
-The spine spans y = 81 to 131 µm. Its west end holds the cw input and ccw output registers and its east end the reverse. The taps sit above and below the lanes at the banks' data pins, and the sequencer, crossbar control, response tables, configuration, reset and idle logic sit at the centre.
+The spine spans y = 93.420 to 155.520 µm. Its west end holds the cw input and ccw output registers and its east end the reverse. The taps sit above and below the lanes at the banks' data pins, and the sequencer, crossbar control, response tables, configuration, reset and idle logic sit at the centre. The spine's cells (3,760 µm² synthesized in the second top build) fill about a fifth of the spine and the two channels (62.1 × 255.528 + 2 × 10.368 × 93.420 = 17,806 µm²), so the spine's size is set by its pins and horizontal tracks.
 
-Measured sizes. The first synthesis gave 23,146 bank cells and 22,949 spine cells, and the bank grew to 115.668 × 88.560 µm for its scan flops, taps and a pin channel under the line SRAM. The response-slot claims then took the spine to 27,654 cells (3,711 µm²), and the bank's third output buffer place and beat swap raised its placed cell area from 3,248 to 3,779 µm². At 53% after the tree and repair the bank core needs (1.10 × 3,779 + 1,658) / 0.53 = 10,972 µm², so the bank is now 122.580 × 93.420 µm (338 rows inside a 1.08 µm margin). Its width changed by a whole number of 1.728 µm steps, which keeps the pins on the top's M5 tracks in every orientation. The channel under the line SRAM is 10.8 µm (40 rows), since 5.4 µm overflowed at its mouth with the larger output buffer. The faster xdout_ready brought the spine to 27,791 cells (3,597 µm²). The 50.22 µm spine then overflowed in global routing at its centre, where M2, M4 and M6 carry the two lanes' 778 wires across it beside the sequencer, the response tables and about 7,000 hold buffers, so the spine is now 62.1 µm (230 rows) and the top 255.528 × 248.94 µm, an aspect of 1.026. Its cells fill a fifth of the spine and channels (62.1 × 255.528 + 2 × 10.368 × 93.42 = 17,806 µm²), so the spine's size is set by its horizontal tracks.
+South edge. The channel between ``u_bank2`` and ``u_bank3`` carries the clock and the other 29 south-edge signals up to the spine. Their pins take every fourth M5 track (0.192 µm) on both sides of ``clk``, with one empty place on each side of it, about 6 µm of the channel's 216 tracks. The chains of each bank pair lie on that pair's side.
 
 Power grid and IR
 -----------------
 
-ha_bank uses M1 to M6. It has rails on M1 and M2, straps on M5 and M6, M5 straps across the SRAMs' M4 supply pins, and its supply pins on M6. The top routes signals on M1 to M7, drops M7 straps onto the banks' M6 pins and the spine, and carries a mesh of M8 and M9 straps no wider than 2 µm (the widest M8 and M9 shape the deck allows). The bumps are not drawn. Sign-off takes them as feed points on the M9 straps, each rail on a 50 µm grid, which is an assumption stated in *Porlock-HA integration notes*, section Power.
+ha_bank uses M1 to M6. It has rails on M1 and M2, straps on M5 (0.12 µm every 5.4 µm) and M6 (0.288 µm every 5.4 µm), M5 straps across the SRAMs' M4 supply pins, and its supply pins on M6. The header SRAM draws its current through 6 µm bars, so its straps come in pairs every 1.35 µm. The top routes signals on M1 to M7. Its M6 straps in the spine alternate every 2.7 µm and leave the ring pins' tracks free, and its M7 straps (0.544 µm, nets alternating every 5.4 µm) run over the banks and drop onto all their M6 supply pins. A mesh of M8 and M9 straps 1.6 µm wide, each rail on a 50 µm grid and VSS 25 µm from VDD, stays within the widest M8 and M9 shape that the deck allows (2 µm). The bumps are not drawn. Sign-off takes them as feed points on the M9 straps, each rail on its 50 µm grid, which is an assumption stated in *Porlock-HA integration notes*, section Power.
 
-The static drop limit of 3% per rail covers both levels, and a bank's drop adds to the top's at the bank's pins. It is split as 1.0% inside a bank and 2.0% at the top (7 mV and 14 mV at the typical 0.70 V), because the top carries the current of all four banks and the spine through the thin M9. IR analysis adds 5 mW to each fakeram7_64x256 and 1.5 mW to each fakeregfile_32x46, 6.5 mW a bank and 26 mW for the slice.
+The static drop limit of 3% per rail covers both levels, and a bank's drop adds to the top's at the bank's pins. It is split as 1.0% inside a bank and 2.0% at the top (7 mV and 14 mV at the typical 0.70 V), because the top carries the current of all four banks and the spine through the thin M9. IR analysis adds 5 mW to each fakeram7_64x256 and 1.5 mW to each fakeregfile_32x46, 6.5 mW a bank and 26 mW for the slice. The signed-off bank of the RTL before DR-23 dropped 0.70% (*ha_bank ECO on the routed database*), and the first routed top (spine RTL of ``fab62f4``) 1.67% on VDD, which ``make check-ir-split`` adds to 2.37% on VDD and 1.93% on VSS. These figures rest on the specification's SRAM power and are estimates. Neither database is of the current RTL.
 
 Targets
 -------
 
-====================================  ==============================  ==========================  ==============
-target                                specification's limit           plan                        measured
-====================================  ==============================  ==========================  ==============
-core clock                            900 MHz (1.111 ns), one domain  one clock, ``clk``          bank met, top −58 ps
-scan shift                            100 MHz (10 ns)                 mode shift                  met
-ring port budgets                     500 ps in and out               576 ps inside               timed at sign-off
-south-edge budgets                    610 ps                          466 ps inside               timed at sign-off
-partition utilization                 53%                             106 × 81 µm, 50 to 56%      52.7%
-channels between partitions           at most 12 µm                   10 µm                       10.368 µm
-top aspect                            1.0 to 1.2                      1.05                        1.026
-SLVT share                            at most 28% of cells            LVT and RVT first           16.8%, 15.1%
-static IR drop                        3% per rail                     1.0% bank, 2.0% top         0.70% + 1.67%
-macro power for IR                    5 mW and 1.5 mW                 26 mW a slice               input to IR
-idle standard-cell power              at most 15% of full load        gated banks                 7.8%
-buffered read                         at most 9 cycles                7 cycles                    7 cycles
-credit return                         at most 4 cycles                2 cycles                    2 cycles
-ordered requests and beats each way   at least 990 per 1,000 cycles   1,000 at ENTRIES = 32       1,000, 1,129, 1,005
-====================================  ==============================  ==========================  ==============
+The measured column takes timing and static drop from the signed-off bank of the RTL before DR-23 and the first routed top, the layout figures and cell counts from the rebuilt bank and the second top build, and the bench figures from the CI function lane, as the sections above and the README say.
+
+====================================  ==============================  ===========================  ==========================
+target                                specification's limit           plan                         measured
+====================================  ==============================  ===========================  ==========================
+core clock                            900 MHz (1.111 ns), one domain  one clock, ``clk``           bank +22.6 ps, top −58.0 ps
+scan shift                            100 MHz (10 ns)                 mode shift                   met
+ring port budgets                     500 ps in and out               576 ps inside                timed at sign-off
+south-edge budgets                    610 ps                          466 ps inside                timed at sign-off
+partition utilization                 53%                             122.580 × 93.420 µm, 53%     52.9%
+channels between partitions           at most 12 µm                   10.368 µm                    10.368 µm
+top aspect                            1.0 to 1.2                      1.026                        1.026
+placed cells                          about 112,000                   about 160,000                159,501
+SLVT share                            at most 28% of cells            LVT and RVT first            bank 17.1%, top 14.9%
+static IR drop                        3% per rail                     1.0% bank, 2.0% top          0.70% + 1.67%
+macro power for IR                    5 mW and 1.5 mW                 26 mW a slice                input to IR
+idle standard-cell power              at most 15% of full load        gated banks                  7.8%
+buffered read                         at most 9 cycles                7 cycles                     7 cycles
+credit return                         at most 4 cycles                2 cycles                     2 cycles
+ordered requests and beats each way   at least 990 per 1,000 cycles   1,000 at ENTRIES = 32        1,000, 1,129, 1,005
+====================================  ==============================  ===========================  ==========================
