@@ -190,7 +190,7 @@ Cell counts
 
 ``make cell-counts`` counts every unit's cells at both levels, synthesized and placed, and writes its tables to ``build/counts/``. The synthesized counts come from netlists that keep each unit as a module. The top is synthesized that way (``SYNTH_HIERARCHICAL``). The bank's own netlist is flat, so the target synthesizes the bank a second time with the same settings and its seven units kept (``SYNTH_KEEP_MODULES``). That netlist has 28,479 cells against the flat one's 27,924, because kept units are not optimized across their boundaries.
 
-The placed counts come from the final database. At the top every cell's name begins with its unit. In the bank only the registers, the SRAMs and the tie cells keep their unit in their names, and every other cell is given the unit of the nearest registers, macros or ports upstream of it. Where those are the port registers of ``ha_bank`` itself, which feed every unit, it takes the unit of the nearest ones downstream instead. On the kept-unit netlist, where the names give the answer, this rule puts 21,907 of 24,647 unnamed cells in their own unit and moves no unit of more than 500 cells by more than 13% (``u_collect`` +12%, ``u_retire`` +13%, the rest within 6%). Of the 488 unnamed cells of ``ha_bank`` itself it keeps 210. The bank's placed counts by unit carry that error, and its register counts are exact. The cells that the flow adds are counted apart: the clock tree, repair buffers (port buffers included), hold buffers, taps with the row end caps, and fill. The hold and repair columns give the unit that each buffer serves, found by the same rule.
+The placed counts come from the final database. At the top every cell's name begins with its unit. In the bank only the registers, the clock gate, the SRAMs and the tie cells keep their unit in their names, and every other cell is given the unit of the nearest registers, macros or ports upstream of it. Where those are the port registers of ``ha_bank`` itself, which feed every unit, it takes the unit of the nearest ones downstream instead. On the kept-unit netlist, where the names give the answer, this rule puts 21,907 of 24,647 unnamed cells in their own unit and moves no unit of more than 500 cells by more than 14% (``u_collect`` +12%, ``u_retire`` +13%, the others within 6%). It gives ``ha_bank`` itself 210 unnamed cells, where the netlist has 488. The bank's placed counts by unit carry that error, and its register counts are exact. The cells that the flow adds are counted apart: the clock tree, repair buffers (port buffers included), hold buffers, taps with the row end caps, and fill. The hold and repair columns give the unit that each buffer serves, found by the same rule.
 
 The figures below come from two databases. The bank is the rebuild on the current RTL after its ECO stage, which has not been signed off. The spine is the second top build (spine RTL of DR-23 to DR-26, before DR-29 and the rewrite of ``seq_order`` and ``xbar_ctl``), routed on older bank views. The release figures are to be taken from ``make cell-counts`` on the final build.
 

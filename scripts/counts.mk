@@ -12,7 +12,7 @@ COUNT_TOP_NETLIST ?= $(BUILD)/porlock_ha/results/asap7/porlock_ha/base/1_2_yosys
 COUNT_BANK_RESULTS = $(COUNT_WORK)/ha_bank/results/asap7/ha_bank/base
 COUNT_BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/ha_bank/config.mk WORK_HOME=$(COUNT_WORK)/ha_bank NUM_CORES=2 \
-	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*'
+	DONT_USE_CELLS='$(BANK_DONT_USE)'
 
 $(COUNT_BANK_RESULTS)/1_synth.odb: $(wildcard $(ROOT)/rtl/ha_bank.sv $(ROOT)/rtl/bank_*.sv) \
         $(addprefix $(ROOT)/rtl/,clock_gate.sv sync_2ff.sv sram_hdr_32x46.sv sram_line_64x256.sv) $(ROOT)/flow/ha_bank/config.mk

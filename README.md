@@ -98,5 +98,6 @@ Build targets, each rebuilding what it needs from committed files:
 | `make sim-checks` | scan flush of every chain and the four-state reset simulation |
 | `make own-checks` | layout, IR split, idle power, flat timing and clock skew checks on the final databases |
 | `make own-checks-bad`, `make bank-check-floorplan-bad` | each check run on a bad input, which it must refuse |
+| `make cell-counts` | cells by unit of the bank and the spine, synthesized and placed, in `build/counts/` (`make cell-counts-bad` shows it refusing a bad input) |
 | `make model` | the protocol models (outside CI, 16 to 25 minutes) |
 | `make signoff` | every level from a clean checkout to GDS, its whole `signoff run`, and the project's own checks; hours, outside CI |
