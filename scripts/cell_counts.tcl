@@ -102,7 +102,7 @@ if {![dict size $synthesized]} {
 }
 dict set synthesized $level [list $top_cells $top_registers]
 dict for {unit counts} $synthesized {
-    if {[lindex $counts 0] == 0} {
+    if {$unit ne $level && [lindex $counts 0] == 0} {
         fail "unit $unit has no cells in $netlist_file"
     }
 }
@@ -316,10 +316,11 @@ foreach unit [dict keys $placed] {
     }
 }
 foreach unit [dict keys $synthesized] {
-    if {![dict exists $placed $unit]} {
+    if {$unit ne $level && ![dict exists $placed $unit]} {
         fail "unit $unit of $netlist_file has no cells in $odb_file"
     }
 }
+if {![dict exists $placed $level]} { dict set placed $level {0 0} }
 
 # attribution against the names, where a database still has them
 if {!$hierarchical} { set by_name [dict create] }
