@@ -240,7 +240,7 @@ The third top build, on the current RTL, synthesized 29,025 spine cells. Its ``u
 
 Against the estimates. The bank synthesizes to 27,924 cells against 24,000 (+16%) and places 31,071 (+29%). The spine synthesizes to 29,032 against 16,000 (+81%) and places 35,217 (+120%). The netlists show where the cells go.
 
-* Registers. The spine holds 5,589 registers. The crossbar's four beat registers take 1,024 of them (``g_beat[].data_q``, 256 bits a bank), the lanes' input and output registers 2 × 785, the response tables 2 × 710 (64 rows of a 7-bit tag, the due and valid bits, and the held slots of the claims), and the snoop queues 2 × 496 in their eight places. The bank holds 3,829, of which 1,280 are the CAM's lines (32 × 40), 768 the three places of its output buffer (``skid_data`` and ``xdout_data``) and 256 the port register of ``xdin_data`` (``beat_data``).
+* Registers. The spine holds 5,589 registers. The crossbar's four beat registers take 1,024 of them (``g_beat[].data_q``, 256 bits a bank), the lanes 2 × 785, all but 7 of them in their 389-bit input and output registers, the response tables 2 × 710 (64 rows of a 7-bit tag, the due and valid bits, and the held slots of the claims), and the snoop queues 2 × 496 in their eight places. The bank holds 3,829, of which 1,280 are the CAM's lines (32 × 40), 768 the three places of its output buffer (``skid_data`` and ``xdout_data``) and 256 the port register of ``xdin_data`` (``beat_data``).
 * Logic. ``u_chain`` is the bank's largest unit (7,017 cells on 454 registers). Every entry keeps the entry whose line a buffered read would take (rule 5), compares it each cycle with the retiring and the redirected entry, and selects that entry's line readiness out of 32, so the unit grows with the square of ``ENTRIES``. The CAM's 1,236 XOR and XNOR cells are the 32 comparators of 40 bits. A third of each lane's synthesized cells (1,501 of 4,728) are buffers and inverters, most of which placement removes.
 * History. The bank's first synthesis gave 23,146 cells. The third output buffer place, the beat swap and the protocol-model fixes took it to 27,344 (*ha_bank second route and sign-off run*), and the changes since, the write-back rules of DR-24 and DR-25 among them, to 27,924. The spine's first synthesis gave 22,949 cells. The response-slot claims took it to 27,654, and the changes up to the lane pass-through of DR-23 to 29,032 (29,036 in the run table, which counts the four bank instances).
 
