@@ -162,7 +162,16 @@ The tree stage edits the tree before hold repair. The spine's two scan chains ar
 
 The root gate delays the bank's registers against the spine's, which puts the port registers at risk of hold. Each bank is closed for hold against a launch at its own mean clock arrival, with a margin of 10 ps, because flat timing reads hold inside a bank 4 to 6 ps worse than the bank alone. Flat timing with both levels' parasitics is the final check.
 
-``make clock-skew`` measures the clock arrival at the spine's registers and at the banks' port registers, with both levels' extracted parasitics. On the first routed top (spine RTL of ``fab62f4``) the arrivals spread from 282.6 to 343.9 ps at FF, a skew of 61.3 ps against an aim of 50 ps. The skew and insertion delay of the final build are to be measured by ``make clock-skew`` on its databases.
+``make clock-skew`` measures the late clock arrival at the spine's 5,589 registers and the banks' 8,248 port registers, with both levels' extracted parasitics. On the third top build it reads the following.
+
+=======  =====================  ====================  ===========================
+corner   spine registers (ps)   bank port registers   together
+=======  =====================  ====================  ===========================
+FF       265.8 to 355.1         304.8 to 351.8        89.3 ps of skew
+SS       429.1 to 570.9         488.4 to 552.1        141.8 ps of skew
+=======  =====================  ====================  ===========================
+
+The check fails at FF, where the aim is 50 ps. The earliest registers are those of the cw lane's ring inputs, whose gate the tree stage moves up on purpose, and the latest are in the ccw snoop queue. The banks' root gates see the clock at 161.2 to 176.1 ps at FF. On the first routed top (spine RTL of ``fab62f4``) the skew was 61.3 ps at FF. The skew and insertion delay of the final build are to be measured by ``make clock-skew`` on its databases.
 
 The spine gates its lane data registers by slot valid and writes the response tables' tags only when a snoop leaves. An idle slice then clocks little beyond the top's tree and the four root gates.
 
