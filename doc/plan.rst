@@ -164,12 +164,12 @@ The root gate delays the bank's registers against the spine's, which puts the po
 
 ``make clock-skew`` measures the late clock arrival at the spine's 5,589 registers and the banks' 8,248 port registers, with both levels' extracted parasitics. On the third top build it reads the following.
 
-=======  =====================  ====================  ===========================
-corner   spine registers (ps)   bank port registers   together
-=======  =====================  ====================  ===========================
-FF       265.8 to 355.1         304.8 to 351.8        89.3 ps of skew
-SS       429.1 to 570.9         488.4 to 552.1        141.8 ps of skew
-=======  =====================  ====================  ===========================
+=======  ====================  =========================  =============
+corner   spine registers (ps)  bank port registers (ps)   skew (ps)
+=======  ====================  =========================  =============
+FF       265.8 to 355.1        304.8 to 351.8             89.3
+SS       429.1 to 570.9        488.4 to 552.1             141.8
+=======  ====================  =========================  =============
 
 The check fails at FF, where the aim is 50 ps. The earliest registers are those of the cw lane's ring inputs, whose gate the tree stage moves up on purpose, and the latest are in the ccw snoop queue. The banks' root gates see the clock at 161.2 to 176.1 ps at FF. On the first routed top (spine RTL of ``fab62f4``) the skew was 61.3 ps at FF. The skew and insertion delay of the final build are to be measured by ``make clock-skew`` on its databases.
 
