@@ -88,7 +88,7 @@ Rows DR-27 on come from a review of the response-slot claim rules made after the
      - medium
      - No change. The keys stay at twice each estimate because synthesis settings alone move the count by half. The estimate is corrected from the first synthesis, and the outline joins the limits at RTL freeze. Utilization, channels and aspect are measured by the project's own script.
      - cells per level at the first synthesis
-     - closed, no change. The first synthesis gave 23,146 bank and 22,949 spine cells, and the RTL of the last routed builds 27,344 and 27,787, within keys of 48,000 and 32,000. The outline joined the limits at RTL freeze as a goal on die area. The level table of *Porlock-HA design plan* still shows the first estimates, and its section Floorplan gives the measured counts.
+     - closed, no change. The first synthesis gave 23,146 bank and 22,949 spine cells, and the RTL of the last routed builds 27,344 and 27,787, within keys of 48,000 and 32,000. The outline joined the limits at RTL freeze as a goal on die area. The level table of *Porlock-HA design plan* still shows the first estimates, and its section Cell counts gives the measured counts by unit.
    * - DR-13
      - 24,000 cells at 0.11 to 0.13 µm² and 1,658 µm² of SRAM fill only 43 to 48% of the first bank outline of 115 × 87 µm.
      - medium

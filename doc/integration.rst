@@ -30,14 +30,14 @@ Stop numbers rise in the clockwise direction, so the east edge of stop s abuts t
 Ring timing between slices
 --------------------------
 
-Each ring port leaves 576 ps to the path inside the slice (*Porlock-HA design plan*, section Clocks). Between two abutted slices the output path of one and the input path of the next share a single period, 1,111 − 35 = 1,076 ps, while the two budgets together allow 2 × 576 = 1,152 ps. The budgets alone therefore do not close the joint. Every ring input and output is registered next to its pin, so the paths inside should be far shorter than their budgets (their delays are to be measured from the views), and the chip's flat timing of two abutted slices is the check.
+Each ring port leaves 576 ps to the path inside the slice (*Porlock-HA design plan*, section Port budgets). Between two abutted slices the output path of one and the input path of the next share a single period, 1,111 − 35 = 1,076 ps, while the two budgets together allow 2 × 576 = 1,152 ps. The budgets alone therefore do not close the joint. Every ring input and output is registered next to its pin, so the paths inside should be far shorter than their budgets (their delays are to be measured from the views), and the chip's flat timing of two abutted slices is the check.
 
 For hold, each slice is closed with a minimum input delay of 0 ps at its own mean clock arrival. The clock skew between neighbouring slices must stay below the minimum clock-to-output delay of the ring outputs, read from the FF Liberty view.
 
 Clock
 -----
 
-``clk`` is the only clock. It enters at the centre of the south edge (111 µm from the west corner) and must run at 1.111 ns in normal operation and at 10 ns for scan shift. The latency from the ``clk`` pin to the slice's registers is in the Liberty views (to be measured), and the chip balances its clock to the ``clk`` pins of all 24 slices.
+``clk`` is the only clock. It enters at the centre of the south edge (127.788 µm from the west corner) and must run at 1.111 ns in normal operation and at 10 ns for scan shift. The latency from the ``clk`` pin to the slice's registers is in the Liberty views (to be measured), and the chip balances its clock to the ``clk`` pins of all 24 slices.
 
 Reset, straps and ring set-up
 -----------------------------

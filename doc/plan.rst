@@ -201,7 +201,7 @@ Cell counts
 
 The placed counts come from the final database. At the top every cell's name begins with its unit. In the bank only the registers, the clock gate, the SRAMs and the tie cells keep their unit in their names, and every other cell is given the unit of the nearest registers, macros or ports upstream of it. Where those are the port registers of ``ha_bank`` itself, which feed every unit, it takes the unit of the nearest ones downstream instead. On the kept-unit netlist, where the names give the answer, this rule puts 21,907 of 24,647 unnamed cells in their own unit and moves no unit of more than 500 cells by more than 14% (``u_collect`` +12%, ``u_retire`` +13%, the others within 6%). It gives ``ha_bank`` itself 210 unnamed cells, where the netlist has 488. The bank's placed counts by unit carry that error, and its register counts are exact. The cells that the flow adds are counted apart: the clock tree, repair buffers (port buffers included), hold buffers, taps with the row end caps, and fill. The hold and repair columns give the unit that each buffer serves, found by the same rule.
 
-The figures below come from the third top build, the first on the current RTL at both levels, routed but without the top's ECO stage. Its bank is the rebuild on the current RTL after the bank's ECO stage, which has not been signed off. The release figures are to be taken from ``make cell-counts`` on the final build.
+The figures below come from the third top build, the first on the current RTL at both levels, routed but without the top's ECO stage. Its bank is the rebuild on the current RTL after the bank's ECO stage, which has been signed off (*ha_bank sign-off on the RTL after the review fixes*). Sign-off counts 27,922 synthesized cells for it, two fewer than the flat netlist's 27,924 counted here, which include the two SRAMs. The release figures are to be taken from ``make cell-counts`` on the final build.
 
 ==================  ===========  =========  ======  =====  ======
 bank unit           synthesized  registers  placed  hold   repair
@@ -304,17 +304,17 @@ Power grid and IR
 
 ha_bank uses M1 to M6. It has rails on M1 and M2, straps on M5 (0.12 µm every 5.4 µm) and M6 (0.288 µm every 5.4 µm), M5 straps across the SRAMs' M4 supply pins, and its supply pins on M6. The header SRAM draws its current through 6 µm bars, so its straps come in pairs every 1.35 µm. The top routes signals on M1 to M7. Its M6 straps in the spine alternate every 2.7 µm and leave the ring pins' tracks free, and its M7 straps (0.544 µm, nets alternating every 5.4 µm) run over the banks and drop onto all their M6 supply pins. A mesh of M8 and M9 straps 1.6 µm wide, each rail on a 50 µm grid and VSS 25 µm from VDD, stays within the widest M8 and M9 shape that the deck allows (2 µm). The bumps are not drawn. Sign-off takes them as feed points on the M9 straps, each rail on its 50 µm grid, which is an assumption stated in *Porlock-HA integration notes*, section Power.
 
-The static drop limit of 3% per rail covers both levels, and a bank's drop adds to the top's at the bank's pins. It is split as 1.0% inside a bank and 2.0% at the top (7 mV and 14 mV at the typical 0.70 V), because the top carries the current of all four banks and the spine through the thin M9. IR analysis adds 5 mW to each fakeram7_64x256 and 1.5 mW to each fakeregfile_32x46, 6.5 mW a bank and 26 mW for the slice. The signed-off bank of the RTL before DR-23 dropped 0.70% (*ha_bank ECO on the routed database*), and the first routed top (spine RTL of ``fab62f4``) 1.67% on VDD, which ``make check-ir-split`` adds to 2.37% on VDD and 1.93% on VSS. These figures rest on the specification's SRAM power and are estimates. Neither database is of the current RTL.
+The static drop limit of 3% per rail covers both levels, and a bank's drop adds to the top's at the bank's pins. It is split as 1.0% inside a bank and 2.0% at the top (7 mV and 14 mV at the typical 0.70 V), because the top carries the current of all four banks and the spine through the thin M9. IR analysis adds 5 mW to each fakeram7_64x256 and 1.5 mW to each fakeregfile_32x46, 6.5 mW a bank and 26 mW for the slice. The signed-off bank of the RTL before DR-23 dropped 0.70% (*ha_bank ECO on the routed database*), and the first routed top (spine RTL of ``fab62f4``) 1.67% on VDD, which ``make check-ir-split`` adds to 2.37% on VDD and 1.93% on VSS. The bank on the current RTL drops 0.69% on VDD and 0.57% on VSS (*ha_bank sign-off on the RTL after the review fixes*). No top of the current RTL has been through sign-off, so the split has not been checked on it. These figures rest on the specification's SRAM power and are estimates.
 
 Targets
 -------
 
-The measured column takes timing and static drop from the signed-off bank of the RTL before DR-23 and the first routed top, the layout figures and cell counts from the rebuilt bank and the third top build, and the bench figures from the CI function lane, as the sections above and the README say.
+The measured column takes timing and static drop from the bank's sign-off on the current RTL and the first routed top, the layout figures and cell counts from the rebuilt bank and the third top build, and the bench figures from the CI function lane, as the sections above and the README say.
 
 ====================================  ==============================  ===========================  ==========================
 target                                specification's limit           plan                         measured
 ====================================  ==============================  ===========================  ==========================
-core clock                            900 MHz (1.111 ns), one domain  one clock, ``clk``           bank +22.6 ps, top −58.0 ps
+core clock                            900 MHz (1.111 ns), one domain  one clock, ``clk``           bank +6.7 ps, top −58.0 ps
 scan shift                            100 MHz (10 ns)                 mode shift                   met
 ring port budgets                     500 ps in and out               576 ps inside                timed at sign-off
 south-edge budgets                    610 ps                          466 ps inside                timed at sign-off
@@ -323,7 +323,7 @@ channels between partitions           at most 12 µm                   10.368 µ
 top aspect                            1.0 to 1.2                      1.026                        1.026
 placed cells                          about 112,000                   about 160,000                159,512
 SLVT share                            at most 28% of cells            LVT and RVT first            bank 17.1%, top 15.5%
-static IR drop                        3% per rail                     1.0% bank, 2.0% top          0.70% + 1.67%
+static IR drop                        3% per rail                     1.0% bank, 2.0% top          0.69% + 1.67%
 macro power for IR                    5 mW and 1.5 mW                 26 mW a slice                input to IR
 idle standard-cell power              at most 15% of full load        gated banks                  7.8%
 buffered read                         at most 9 cycles                7 cycles                     7 cycles
