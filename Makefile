@@ -19,6 +19,7 @@ all: ci
 -include scripts/own_checks.mk
 -include scripts/figures.mk
 -include scripts/counts.mk
+-include scripts/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*
