@@ -1,12 +1,19 @@
 Porlock-HA integration notes
 ============================
 
-A Porlock-HA slice is one stop of the chip's ring, and the chip places 24 of them, one per stop, joined by abutment on their west and east edges. Its ports and their behaviour are specified in *Porlock-HA interface*, and its structure, floorplan and clocking in *Porlock-HA design plan*. These notes give what the chip must provide and what it receives.
+A Porlock-HA slice is one stop of the chip's ring, and the chip places 24 of them, one per stop, joined by abutment on their west and east edges. Its ports and their behaviour are specified in *Porlock-HA interface*, and its structure, floorplan and clocking in *Porlock-HA design plan*. These notes give what the chip must provide and what it receives, and the budgets on which the hardened bank was closed.
+
+Every figure below names the run that gave it. None is from the release build yet. The present figures come from two runs:
+
+* the second top build, on the RTL of DR-23 to DR-26 (before DR-29) and the bank views of its day, which *Runs* lists at global route and which has since been routed to its final database, without its ECO stage;
+* the bank built again on the RTL of this commit through its ECO stage, with no sign-off run yet.
+
+Where the release build gives a figure, the table names the target that writes it, and the place stays open until that target has run on the final databases.
 
 Hand-off views
 --------------
 
-``make views`` writes every view under ``build/`` from the routed databases of both levels, and builds those first if they are missing.
+``make bank-views`` and ``make top-views`` write each level's views under ``build/`` from the result of its ECO stage, and build that result first if it is missing.
 
 ==============  =====================  ===========================================================
 view            levels                 content
@@ -17,47 +24,275 @@ Liberty         porlock_ha, ha_bank    one file per corner (SS, TT, FF), each wr
 netlist         porlock_ha, ha_bank    final Verilog, the top instantiating ``ha_bank`` four times
 SPEF            porlock_ha, ha_bank    extracted parasitics, the bank's read once per instance for flat timing
 SDC             porlock_ha, ha_bank    clocks and port budgets for the func and shift modes
-ring pin order  porlock_ha             every ring bit with its layer and height above the south edge
+ring pin order  porlock_ha             every ring bit with its layer and height above the south edge (``scripts/ring_pin_order.txt``)
 ==============  =====================  ===========================================================
 
-The hand-off also carries the buffered-read and credit-return latencies and the idle power against full load, from the testbench's latency, idle and workload runs (to be measured).
+Three targets check the hand-off and print the figures of these notes. None builds anything, and each fails when one of its inputs is missing. Each input can be set on the command line to read another run's files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - inputs
+   * - ``make bank-arrivals``
+     - arrivals and required times at the bank pins of the routed top at SS, against the bank's budgets, in func and shift mode
+     - top netlist and SPEF, the bank's slow Liberty view, both SDCs
+   * - ``make check-ring-pins``
+     - the committed ring pin order against its generator, and every ring pin of the top's abstract on its edge, layer and height
+     - ``build/porlock_ha/views/porlock_ha.lef`` (``RING_PINS_LEF``)
+   * - ``make scan-chains``
+     - the ten scan chains, traced from their ports in the routed databases
+     - routed databases of both levels
+
+``make ring-pins-abstract`` writes an abstract of any routed top (``RING_PINS_ODB``) for the pin check. Each target has a bad-input twin (``make bank-arrivals-bad``, ``check-ring-pins-bad``, ``scan-chains-bad``) that must fail.
+
+The hand-off also carries the buffered-read and credit-return latencies and the idle power against full load, from the testbench's latency, idle and workload runs (to be measured on the release build).
 
 Abutment
 --------
 
-Stop numbers rise in the clockwise direction, so the east edge of stop s abuts the west edge of stop s + 1. Bit b of ``ring_cw_out_*`` leaves the east edge at the same height and on the same layer (M4 or M6) as bit b of ``ring_cw_in_*`` enters the west edge, and the same holds for ``ring_ccw_in_*`` on the east edge and ``ring_ccw_out_*`` on the west edge. Abutted slices therefore connect without routing. The ring pin order view lists the heights. Where the chip folds the ring, it routes the fold itself within the ring budgets below.
+Stop numbers rise in the clockwise direction, so the east edge of stop s abuts the west edge of stop s + 1. Bit b of ``ring_cw_out_*`` leaves the east edge at the same height and on the same layer as bit b of ``ring_cw_in_*`` enters the west edge, and the same holds for ``ring_ccw_in_*`` on the east edge and ``ring_ccw_out_*`` on the west edge. Abutted slices therefore connect without routing. Where the chip folds the ring, it routes the fold itself within the ring budgets below.
+
+Ring pin order
+--------------
+
+The 1,556 ring pins lie on M4 and M6 within the spine, 93.42 to 155.52 µm above the south edge. Each bit takes two rows, first ``ring_cw_in`` on the west edge with ``ring_cw_out`` on the east edge, then ``ring_ccw_out`` on the west edge with ``ring_ccw_in`` on the east edge. The fields follow from south to north as listed below, with the data in the middle of the spine. The rows are spread evenly over the free tracks, which are every second M4 track and every second M6 track clear of the spine's M6 supply straps, at least 1 µm inside the spine. Pins are 0.3 µm long, 24 nm wide on M4 and 32 nm on M6, and each height is the pin's centre line.
+
+``scripts/ring_pin_order.tcl`` writes the order from the bank's height, the spine's top and the spine's M6 strap width, pitch and offset (``make top-ring-pins``), and the result is committed as ``scripts/ring_pin_order.txt``. Its first line names the generator and its arguments (``93.42 155.52 0.288 2.7 1.35``). The floorplan places the pins from that file, and the file lists every pin with its layer and height.
+
+The bands below are printed by ``make check-ring-pins`` from the committed order. Pin counts are over both edges.
+
+=========  ======  ============  =========  ====  ====
+field      bits    bottom (µm)   top (µm)   M4    M6
+=========  ======  ============  =========  ====  ====
+req        0-39    94.476        100.496    92    68
+rsp        0-23    100.524       104.268    64    32
+rsp_claim  0-5     104.336       105.132    14    10
+data       0-255   105.228       144.780    626   398
+dhdr       0-22    144.784       148.332    56    36
+req        40-79   148.368       154.476    98    62
+=========  ======  ============  =========  ====  ====
+
+``make check-ring-pins`` first writes the order again with the arguments that the committed file names and requires the same text, then requires every pin of the order in the abstract, as a single shape on its layer, at its height within 0.5 nm and on its edge, and no other ring pin. On an abstract written from the second top build's final database it found all 1,556 pins in place. A copy of the order with the west pins of ``ring_cw_in_data[0]`` and ``ring_cw_in_data[1]`` swapped (``make check-ring-pins-bad``) fails with both pins named.
+
+The 30 south-edge pins are on M5 in the channel between ``u_bank2`` and ``u_bank3``, 0.192 µm apart. ``clk`` is at the centre, and the others follow outward in this order (from the same abstract).
+
+=============  =====================================================================================================
+side           pins, from the centre outward
+=============  =====================================================================================================
+centre         ``clk`` at 127.788 µm from the west corner
+west of clk    ``rst_n``, ``scan_en``, ``scan_mode``, then ``scan_in`` and ``scan_out`` of chains 0, 1, 4, 5, 8 and 9 (in before out), ending at 124.716 µm
+east of clk    ``pwr_idle``, then ``scan_in`` and ``scan_out`` of chains 2, 3, 6 and 7, then ``stop_id[0]`` to ``stop_id[4]``, ending at 130.668 µm
+=============  =====================================================================================================
+
+One place is left empty on each side of ``clk``.
 
 Ring timing between slices
 --------------------------
 
-Each ring port leaves 576 ps to the path inside the slice (*Porlock-HA design plan*, section Port budgets). Between two abutted slices the output path of one and the input path of the next share a single period, 1,111 − 35 = 1,076 ps, while the two budgets together allow 2 × 576 = 1,152 ps. The budgets alone therefore do not close the joint. Every ring input and output is registered next to its pin, so the paths inside should be far shorter than their budgets (their delays are to be measured from the views), and the chip's flat timing of two abutted slices is the check.
+Each ring port leaves 576 ps to the path inside the slice (*Porlock-HA design plan*, section Clocks). Between two abutted slices the output path of one and the input path of the next share a single period, 1,111 − 35 = 1,076 ps, while the two budgets together allow 2 × 576 = 1,152 ps. The budgets alone therefore do not close the joint. Every ring input and output is registered next to its pin, so the paths inside should be far shorter than their budgets (their delays are to be measured from the views), and the chip's flat timing of two abutted slices is the check.
 
 For hold, each slice is closed with a minimum input delay of 0 ps at its own mean clock arrival. The clock skew between neighbouring slices must stay below the minimum clock-to-output delay of the ring outputs, read from the FF Liberty view.
+
+Bank port budgets
+-----------------
+
+Each bank was closed against delays at its own pins, counted from the mean clock arrival at its registers. The spine launches every functional bank input from a register except ``xdout_ready``, and captures every bank output except ``scan_out`` in a register. Of the 1,076 ps left of a cycle after uncertainty, 350 ps go to the spine's launching register and its wires up to a bank input, and the bank keeps 350 ps from its registers to an output pin. The spine then has 726 ps from a bank output to its own register, for the wires to its taps and its insertion logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - dir
+     - delay, max / min (ps)
+     - reason
+   * - ``xreq_*``, ``xwake``, ``xrsp_cw_*``, ``xrsp_ccw_*``, ``xdin_*``
+     - in
+     - 350 / 0
+     - launched by the crossbar's and the lanes' registers one tile away
+   * - ``cfg_stop_id``, ``cfg_mem_stop``, ``cfg_mem_dir``
+     - in
+     - 350 / 0
+     - static, from the configuration registers (``stop_id`` is registered in the spine)
+   * - ``bank_rst``
+     - in
+     - 350 / 0
+     - registered in reset_ctl
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 350 / 0
+     - set with the registered inputs, although both come from the south-edge pins through buffers only. ``scan_en`` is constant in each mode, and ``scan_in`` matters only in shift mode at 10 ns.
+   * - ``xdout_ready``
+     - in
+     - 600 / 0
+     - combinational in the spine, which grants from registered lane state and the banks' ``xdout_valid``. The placed top reached the bank pins 569 ps after the clock.
+   * - ``xdout_*``, ``xcred_*``, ``cfg_error``, ``bank_idle``
+     - out
+     - period − 350 / 0
+     - captured by spine registers; 761 ps in func mode and 9,650 ps in shift mode
+   * - ``scan_out``
+     - out
+     - period − 350 / 0
+     - leaves the slice on the south edge and matters only in shift mode
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. The hand-off timing views are written without that driver, which ``write_timing_model`` would add to every arc. The bank's sign-off configuration states the same budgets as limits: ``xdout_ready`` input 0.0 and 0.6 ns, every other port input 0.0 and 0.35 ns and output 0.0 and 0.761 ns, each with the same driver and load. The shift mode's output delay of 9,650 ps meets that limit, which asks for at least 761 ps.
+
+Arrivals at the bank pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bank-arrivals`` times the routed top with its SPEF at SS, with the four banks by the bank's slow Liberty view and the top's SDC in func and shift mode. For each bank pin it gives the outside delay as the bank's SDC would state it from this layout. For an input this is the latest (setup) or earliest (hold) arrival after the bank's mean clock arrival. For an output it is the period less the earliest required time (setup), or the mean less the latest hold required time (hold). The bank's mean clock arrival is taken as the mid of the early and late arrival at its ``clk`` pin plus the mid of the view's shortest and longest clock-tree paths (224.3 and 281.8 ps at SS in the present view). The bank's own mean lies between those two paths, so the reference can be off by up to 29 ps. The report also gives the setup slack at each pin against the bank view's own arcs, which is the timing that the top sees.
+
+The present figures come from the second top build timed against the views of the bank built again on this commit's RTL, which are not the views the top was built with. Setup at SS in func mode, with the scan groups from shift mode, in ps after the bank's mean clock arrival:
+
+==================  ======  =======  =======  =======  =======  ==============  ===========
+group               budget  u_bank0  u_bank1  u_bank2  u_bank3  slack at pins   final run
+==================  ======  =======  =======  =======  =======  ==============  ===========
+xreq                350     376      369      398      420      490             
+xwake               350     215      205      230      225      405             
+xrsp_cw             350     357      369      336      336      519             
+xrsp_ccw            350     327      316      301      293      562             
+xdin_data           350     286      283      211      257      620             
+xdin_control        350     205      202      200      184      683             
+xdout_ready         600     578      598      543      579      88              
+xdout_data          761     434      462      454      472      412             
+xdout_control       761     828      764      810      787      37              
+xcred               761     479      511      531      466      377             
+cfg_in              350     325      396      317      312      189             
+cfg_error           761     343      345      355      358      432             
+bank_rst            350     452      406      354      333      119             
+bank_idle           761     202      202      205      207      693             
+scan_in (shift)     350     804      772      765      780      8,942           
+scan_out (shift)    9,650   696      684      666      676      9,100           
+==================  ======  =======  =======  =======  =======  ==============  ===========
+
+``scan_en`` is held constant in both modes and has no figure. The final run column is to be filled from ``make bank-arrivals`` on the release build's ``build/porlock_ha/results/asap7/porlock_ha/eco/6_final.{v,spef}`` and ``build/ha_bank/views/ha_bank_slow.lib``.
+
+In this run five groups take more of the cycle than their budget: ``xreq`` by 70 ps, ``xrsp_cw`` by 19, ``cfg_in`` by 46, ``bank_rst`` by 102 and the output ``xdout_valid`` by 67. Their pins still have setup slack against the bank view, because the bank's paths behind those pins are shorter than the budget allows for. The tightest is ``xdout_valid`` with 37 ps, on the path through the crossbar's grant and the clockwise lane's insertion select to the crossbar's beat registers. A budget is the bank's closing assumption and not a check of the top, and the flat timing of both levels (``make flat-timing``) is that check. ``scan_in`` arrives 454 ps past its budget because it comes from the south-edge pins with their 610 ps outside delay, and it has 8,942 ps of slack at the 10 ns shift clock.
+
+On the hold side every group stays at or above its minimum of 0 ps except ``xcred`` at ``u_bank1``, where the top needs ``xcred_entry[4]`` held 22 ps past the bank's mean clock arrival. The next smallest are ``bank_idle`` at 10 ps and ``xdout_data`` at 17 ps. Hold at SS is reported only, and hold across the bank edges is judged at SS and FF by flat timing.
+
+``make bank-arrivals-bad`` runs the script once with a SPEF that does not exist and once with a bank SDC in which the inputs from spine registers have no delay (``tests/cases/bank_arrivals_bad.sed``). It fails both times, the second time on 1,608 pins without a budget.
 
 Clock
 -----
 
-``clk`` is the only clock. It enters at the centre of the south edge (127.788 µm from the west corner) and must run at 1.111 ns in normal operation and at 10 ns for scan shift. The latency from the ``clk`` pin to the slice's registers is in the Liberty views (to be measured), and the chip balances its clock to the ``clk`` pins of all 24 slices.
+``clk`` is the only clock. It enters on M5 at the centre of the south edge, 127.788 µm from the west corner in the second top build, and must run at 1.111 ns in normal operation and at 10 ns for scan shift. The top's tree starts at the pin and climbs the south channel, and its builder balances the spine's registers against each bank's insertion delay from the bank's Liberty view. The banks' ``clk`` pins sit at their inner corners, next to the spine centre, and each bank gates its whole tree at its root. The chip balances its clock to the ``clk`` pins of all 24 slices.
 
-Reset, straps and ring set-up
------------------------------
+The figures below are the latest arrivals of the rising edge from the ``clk`` pin, as ``make clock-skew`` prints them from the flat design of both levels with their parasitics.
 
-``rst_n`` must be held low for at least 320 cycles with ``clk`` running, because the slice uses those cycles to write its response tables empty. Both edges of ``rst_n`` may be asynchronous to ``clk``. A slice in reset passes only the rsv marks and drops all other traffic, so the chip resets the slices together, with the ring quiet. Inputs are handled normally from the third edge after the first edge at which ``rst_n`` is high (*Porlock-HA interface*, section Reset).
+======================================  ==============================  ==============================  ====================
+figure                                  SS                              FF                              source
+======================================  ==============================  ==============================  ====================
+spine registers, earliest to latest     final run                       final run                       ``make clock-skew``
+banks' port registers                   final run                       final run                       ``make clock-skew``
+skew over both groups                   final run                       final run (aim 50 ps)           ``make clock-skew``
+bank view, clock-tree paths from clk    224.3 to 281.8 ps (present)     final run                       ``ha_bank_*.lib``
+slice view, clock-tree paths from clk   final run                       final run                       ``porlock_ha_*.lib``
+======================================  ==============================  ==============================  ====================
 
-``stop_id`` is a strap, tied to the slice's stop number (0 to 23). It must be stable before ``rst_n`` rises and stays constant.
+On the first route of the top (spine RTL of ``fab62f4``) ``make clock-skew`` read 282.6 to 343.9 ps at FF over the spine's 5,559 registers and the banks' 8,248 port registers, a skew of 61.3 ps.
 
-The ring marks its reserved slots (rsv) at chip reset, and no slice changes a mark, not even in reset. At least one slot position in each direction must carry rsv, and requesters must never place a request in a marked slot. The number of marked positions sets how fast snoops drain when requests fill every other slot, and is the chip's choice.
+Reset
+-----
 
-After reset, and before the first request, start-up code writes ``MEM_STOP``, ``R_CW`` and ``R_CCW`` (reset values 0, 48 and 52) to match the ring's memory stop and return times, and ``HASH_SEL`` if the hashed bank choice is wanted. These writes wait for the slice to be quiet (*Porlock-HA interface*, section Configuration).
+``rst_n`` is asynchronous and active low, and both its edges may come at any time in the cycle. reset_ctl passes it through a two-flop synchronizer and one more register, which drives the spine's reset and a separate registered ``bank_rst`` to each bank. Let F1 be the first rising edge of ``clk`` at which ``rst_n`` is low and E0 the first at which it is high again. The internal reset is then high from edge F1 + 2 to edge E0 + 2. Every reset in the design is synchronous, because the kit's scan flop has no reset pin. Every register that holds the home's state is reset at the first edge of the internal reset, the valid bits of both response tables and the slot claims included, and the banks' root gates pass the clock while ``bank_rst`` is high. With ``scan_mode`` at 1, ``rst_n`` drives the internal reset directly.
+
+``rst_n`` must be held low for at least 320 cycles with ``clk`` running (*Porlock-HA interface*, section Reset). The logic alone is cleared within a few edges, so the length is set by the ring. It covers every beat and train that a request ordered before the reset can still cause.
+
+=====================================================  ============
+part                                                   cycles
+=====================================================  ============
+a slot already on the ring comes round again            48
+a read snoop reaches the memory stop                    up to 24
+the longest memory response that the system allows      128
+memory's beats come back                                up to 24
+sum                                                     224
+=====================================================  ============
+
+The specification sets 320 cycles, 96 above that sum. It also exceeds the longest return delay R (63 cycles) plus a rotation, so no train is due in a slot that the home held before the reset.
+
+While reset is applied the home takes nothing from the ring and inserts nothing. Every slot leaves two cycles after it arrived with all its fields unchanged, except a beat addressed to this home, which is dropped. A request for this home passes and comes back after a rotation, and ``pwr_idle`` is 0. Traffic between other stops, other homes' trains and claims, and the rsv marks survive the reset of one slice. Whatever the home had taken before the reset is lost with its state. Slots sampled at edge E0 + 3 and later are handled normally, and a request sampled at E0 + 3 can be ordered (*Porlock-HA interface*, section Reset).
+
+Straps and configuration
+------------------------
+
+``stop_id`` is a strap, tied to the slice's stop number (0 to 23). It must be stable before ``rst_n`` rises and stay constant. The spine registers it every cycle and hands it to the banks as ``cfg_stop_id``.
+
+The configuration registers are read and written by CFG_RD and CFG_WR packets on the request slot (*Porlock-HA interface*, section Configuration). Their reset values come from the RTL (``cfg_decode``, and ``seq_order`` for ``ENTRY_LIMIT``).
+
+======  ==============  =============================================  ===========  ===================================
+number  name            field                                          reset        write
+======  ==============  =============================================  ===========  ===================================
+0       ID              ``[4:0]`` stop_id, ``[13:8]`` ENTRIES          read only    ignored
+1       MEM_STOP        ``[4:0]``                                      0            quiet
+2       R_CW            ``[5:0]``, 8 to 63                             48           quiet
+3       R_CCW           ``[5:0]``, 8 to 63                             52           quiet
+4       HASH_SEL        ``[0]``                                        0            quiet
+5       ENTRY_LIMIT     ``[5:0]``, 1 to 32                             32           at once, other values ignored
+6       IDLE_DELAY      ``[7:0]``                                      16           at once
+7       ERROR_STATUS    ``[7:0]`` stray count, ``[15:8]`` protocol     0            clears both
+                        error count, both saturating
+8       ORDERED_COUNT   ``[31:0]`` requests ordered                    0            clears
+9       BOUNCED_COUNT   ``[31:0]`` candidate passes not taken          0            clears
+10      CLAIM_LIMIT     ``[5:0]``, 1 to 48                             48           at once, other values ignored
+======  ==============  =============================================  ===========  ===================================
+
+After reset, and before the first request, start-up code writes ``MEM_STOP``, ``R_CW`` and ``R_CCW`` to match the ring's memory stop and return times, and ``HASH_SEL`` if the hashed bank choice is wanted. A quiet write waits until every bank is empty, both snoop queues are empty and, in each direction, the return delay in force has passed since the last snoop. ``ENTRY_LIMIT`` and ``CLAIM_LIMIT`` act at once.
 
 ``pwr_idle`` changes only at edges of ``clk``. A power controller on another clock must synchronize it.
 
-Scan uses ``scan_en``, ``scan_mode``, ``scan_in[9:0]`` and ``scan_out[9:0]`` on the south edge, shifted at 10 ns. With ``scan_mode`` at 1, ``rst_n`` drives the internal reset directly.
+Scan
+----
+
+Scan uses ``scan_en``, ``scan_mode``, ``scan_in[9:0]`` and ``scan_out[9:0]`` on the south edge, shifted at 10 ns with both ``scan_en`` and ``scan_mode`` at 1. The kit's scan flop (SDFH) has only an inverted output, so every stage of a chain inverts, and a chain of odd length returns the shifted pattern inverted. Each bank holds two chains, which run from the top's ports straight to the bank's pins and back with no spine flop on the way. The spine holds chains 8 and 9.
+
+=====  ==========================  ========  ===========================  ================
+chain  ports                       holder    flops                        output inverted
+=====  ==========================  ========  ===========================  ================
+0      scan_in[0], scan_out[0]     u_bank0   1,914                        no
+1      scan_in[1], scan_out[1]     u_bank0   1,915                        yes
+2      scan_in[2], scan_out[2]     u_bank1   1,914                        no
+3      scan_in[3], scan_out[3]     u_bank1   1,915                        yes
+4      scan_in[4], scan_out[4]     u_bank2   1,914                        no
+5      scan_in[5], scan_out[5]     u_bank2   1,915                        yes
+6      scan_in[6], scan_out[6]     u_bank3   1,914                        no
+7      scan_in[7], scan_out[7]     u_bank3   1,915                        yes
+8      scan_in[8], scan_out[8]     spine     2,794                        no
+9      scan_in[9], scan_out[9]     spine     2,795                        yes
+=====  ==========================  ========  ===========================  ================
+
+The lengths were traced by ``make scan-chains`` in the routed databases, the bank's chains in the bank built again on this commit's RTL (3,829 scan flops, all on a chain) and the spine's in the second top build (5,589, all on a chain). Both agree with their flows' stitch logs. The release build's lengths are to be read by the same target. ``make scan-chains-bad`` cuts one flop's scan input in a copy of the bank's database and fails on the broken chain and the flops left off it.
+
+With ``scan_mode`` at 1 the internal reset comes straight from ``rst_n``, so the tester controls it without the synchronizer's delay.
 
 Power
 -----
 
 The slice has one supply, VDD and VSS, which it takes on its M9 straps. The package bumps are not drawn. The design assumes that each rail's bumps lie on a 50 µm grid over its own straps, the VSS straps and bumps at 25 µm plus multiples of 50 µm and the VDD ones at 50 µm plus multiples of 50 µm, and takes each bump as a feed point on its strap. The static drop limit of 3% per rail counts from these points, so the package's own drop is the chip's. A package with another bump plan needs the IR analysis run again.
+
+The 3% is split as 1.0% inside a bank and 2.0% at the top, since a bank's drop adds to the top's at the bank's supply pins. ``make check-ir-split`` adds the two levels' figures from their sign-off reports.
+
+==========  ==========  ==========  ==========  =====================================
+rail        bank        top         together    source
+==========  ==========  ==========  ==========  =====================================
+VDD         final run   final run   final run   ``make check-ir-split``
+VSS         final run   final run   final run   ``make check-ir-split``
+==========  ==========  ==========  ==========  =====================================
+
+On the bank's ECO stage on its second route and the top's first route (spine RTL of ``fab62f4``) the drop was 0.70% in the bank and 1.67% at the top on VDD, 2.37% together, and 1.93% together on VSS.
+
+Standard-cell power is measured per level in the testbench's idle and workload runs by ``make power-idle check-idle-power``, and the slice's idle power must stay at most 15% of its power under the workload.
+
+==========================  ===========  =============  =====================================
+level                       idle (mW)    workload (mW)  source
+==========================  ===========  =============  =====================================
+spine (porlock_ha)          final run    final run      ``make power-idle check-idle-power``
+one bank (ha_bank)          final run    final run      ``make power-idle check-idle-power``
+slice, with four banks      final run    final run      ``make power-idle check-idle-power``
+==========================  ===========  =============  =====================================
+
+On the same two databases the slice drew 5.5 mW idle against 70.7 mW under the workload (7.8%), and a bank 0.1 mW idle and 12.2 mW under the workload, 4.5 mW of it in its clock network. The SRAMs' power in the IR analysis is the specification's 5 mW per fakeram7_64x256 and 1.5 mW per fakeregfile_32x46.
 
 Response-slot reservation
 -------------------------
@@ -70,50 +305,6 @@ A held slot carries one train per rotation, so the 24 homes together send at mos
 
 A home that has been idle holds no slot, and its first snoop waits up to 48 cycles for one (the wait W in the interface specification). Nothing has to be done at chip reset. Claims left in the ring by a reset, or random after power-up, are cleared within a rotation after the last home leaves reset.
 
-Latency
--------
-
-The ring protocol fixes two latencies. Buffered read data from any bank must leave the ring-stop output within 9 cycles of the request's ordering, without contention, and a retiring entry's credit must be usable by the sequencer within 4 cycles. Both are counted as in *Porlock-HA interface*, section Bank pipeline, and are measured by the testbench's latency run (``+test=latency``). In each bank two reads, from the stops 5 and 7 away from the home on either side, arrive behind a write-back whose beats are already in the bank. The credit is measured with ``ENTRY_LIMIT`` at 1, so the write-back's entry is the bank's only one. Every bank is measured, so the farthest from the ring pins is among them.
-
-``make latency`` runs the latency run on the RTL. ``make latency-netlist`` runs it on the final netlists of the top and the bank (``LATENCY_TOP_NETLIST`` and ``LATENCY_BANK_NETLIST``, by default those that ``make flat-timing`` reads), with the standard cells taken from their Liberty functions and the SRAM simulation models. The netlist simulation has zero delay, so it shows the netlist's cycle counts and leaves its timing to static timing analysis. Both targets print a row for each bank and fail when a bound is missed, when a bank is missing from the table, or when the run fails or times out.
-
-=====  ===============  ===============  ===============  ===============
-bank   buffered read    buffered read    credit return    credit return
-       RTL (cycles)     netlist          RTL (cycles)     netlist
-=====  ===============  ===============  ===============  ===============
-0      7                7                2                2
-1      7                7                2                2
-2      7                7                2                2
-3      7                7                2                2
-limit  9                9                4                4
-=====  ===============  ===============  ===============  ===============
-
-The RTL figures are of this commit's RTL and testbench. The netlist figures come from a trial run on a routed top of the spine before DR-29 (with the older forms of ``seq_order`` and ``xbar_ctl``), with four copies of the bank netlist of *ha_bank sign-off on the RTL after the review fixes*. They show that the netlist flow works and are not the release figures, which must come from ``make latency-netlist`` on the final build of both levels. The 2 cycles of margin on the read are the ones that the plan keeps for registers on the path to the farthest bank, and none has been needed.
-
-Idle power
-----------
-
-With the clock running and the rings empty, the slice's standard cells must draw at most 15% of their power under full load. ``make power-idle`` runs the sign-off power check on each level's final database twice, with the activity of the testbench's idle run (``+test=idle``, 800 cycles after the slice has drained) and of its workload run (``+test=workload``, a 2,000-cycle window at nearly one ordered request a cycle), each over the window that the run prints. The analysis is at TT in the func mode with extracted parasitics. ``make check-idle-power`` then adds the spine and four copies of the bank and prints the table below. A level's standard-cell power is its total less its macros and pads, so the spine's figure is the top level without its banks.
-
-==================  ======  ============  ===============  ==========
-part                copies  idle (mW)     workload (mW)    idle share
-==================  ======  ============  ===============  ==========
-spine               1       5.104         21.928           23.3%
-banks               4       0.420         48.781           0.9%
-slice                       5.524         70.710           7.8%
-==================  ======  ============  ===============  ==========
-
-The idle window runs from 468 to 1,355 ns and the workload window from 915 to 3,137 ns. The spine's figures come from the top of *porlock_ha first route and sign-off run* (spine RTL of ``fab62f4``) and the banks' from the bank of *ha_bank ECO on the routed database*, with the testbench of that time. Both databases are older than this commit's RTL, so the figures must be measured again on the final build. A trial on the bank of *ha_bank sign-off on the RTL after the review fixes* gave 0.102 mW idle and 12.137 mW under the workload for each bank, which leaves the share at 7.8% with the spine above. The spine of a later routed top (before DR-29) drew 5.148 mW idle, but its workload run fails the testbench's DR-29 check on that spine, so no share was formed from it. Each bank gates its clock at its root while it is idle, so the spine draws nearly all of the idle power, 3.3 mW of it in its clock network.
-
-The SRAMs are outside the 15% limit and their power is an estimate. The specification gives only their power at full load, 5 mW for each fakeram7_64x256 and 1.5 mW for each fakeregfile_32x46, and the sign-off power check adds that to every SRAM in both runs, beside the kit's Liberty figures. The table gives both for the bank runs above.
-
-==================  ======  ===================  =======================  ============================
-SRAM                count   Liberty, idle (mW)   Liberty, workload (mW)   specification, full load (mW)
-==================  ======  ===================  =======================  ============================
-fakeram7_64x256     4       0.516                10.374                   20.0
-fakeregfile_32x46   4       0.516                19.919                   6.0
-==================  ======  ===================  =======================  ============================
-
 Estimated figures
 -----------------
 
@@ -124,3 +315,4 @@ The kit's SRAM views are estimates, and so is every figure that rests on them.
 * The SRAM power in the IR analysis is the specification's 5 mW and 1.5 mW per macro, not a figure from the views.
 * The SRAM simulation models are the project's own, written to the kit's pin names.
 * The bump feed points rest on the assumption stated under Power.
+* The arrivals at the bank pins rest on the bank's timing view and on its clock-tree paths as the bank's mean clock arrival, within 29 ps (section Arrivals at the bank pins).
