@@ -74,7 +74,7 @@ dhdr       0-22    144.784       148.332    56    36
 req        40-79   148.368       154.476    98    62
 =========  ======  ============  =========  ====  ====
 
-``make check-ring-pins`` first writes the order again with the arguments that the committed file names and requires the same text, then requires every pin of the order in the abstract, as a single shape on its layer, at its height within 0.5 nm and on its edge, and no other ring pin. On an abstract written from the second top build's final database it found all 1,556 pins in place. A copy of the order with the west pins of ``ring_cw_in_data[0]`` and ``ring_cw_in_data[1]`` swapped (``make check-ring-pins-bad``) fails with both pins named.
+``make check-ring-pins`` first writes the order again with the arguments that the committed file names and requires the same text, then requires every pin of the order in the abstract, as a single shape on its layer, at its height within 0.5 nm and on its edge, and no other ring pin. On abstracts written from the second top build's final database and from the tree stage of the top build of this commit's RTL it found all 1,556 pins in place. A copy of the order with the west pins of ``ring_cw_in_data[0]`` and ``ring_cw_in_data[1]`` swapped (``make check-ring-pins-bad``) fails with both pins named.
 
 The 30 south-edge pins are on M5 in the channel between ``u_bank2`` and ``u_bank3``, 0.192 µm apart. ``clk`` is at the centre, and the others follow outward in this order (from the same abstract).
 
@@ -262,7 +262,7 @@ chain  ports                       holder    flops                        output
 9      scan_in[9], scan_out[9]     spine     2,795                        yes
 =====  ==========================  ========  ===========================  ================
 
-The lengths were traced by ``make scan-chains`` in the routed databases, the bank's chains in the bank built again on this commit's RTL (3,829 scan flops, all on a chain) and the spine's in the second top build (5,589, all on a chain). Both agree with their flows' stitch logs. The release build's lengths are to be read by the same target. ``make scan-chains-bad`` cuts one flop's scan input in a copy of the bank's database and fails on the broken chain and the flops left off it.
+The lengths were traced by ``make scan-chains`` in the routed databases, the bank's chains in the bank built again on this commit's RTL (3,829 scan flops, all on a chain) and the spine's in the second top build (5,589, all on a chain). Both agree with their flows' stitch logs, and the top build of this commit's RTL has the same spine chains at its tree stage. The release build's lengths are to be read by the same target. ``make scan-chains-bad`` cuts one flop's scan input in a copy of the bank's database and fails on the broken chain and the flops left off it.
 
 With ``scan_mode`` at 1 the internal reset comes straight from ``rst_n``, so the tester controls it without the synchronizer's delay.
 

@@ -69,7 +69,7 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 | `model/` | Murphi models of the message protocol and the bank pipeline (`make model`) |
 | `constraints/` | SDC of both levels; the mode comes from `SIGNOFF_MODE` (func, shift) |
 | `flow/` | ORFS configuration and Tcl hooks by level, with shared scripts in `flow/common/` |
-| `scripts/` | scan stitching, floorplan and layout checks, IR split, idle power, flat timing, clock skew, ring pin order, layout picture, CI driver |
+| `scripts/` | scan stitching, floorplan and layout checks, IR split, idle power, flat timing, clock skew, ring pin order, hand-off checks, layout picture, CI driver |
 | `tests/` | the scan flush and four-state reset benches (`tests/sim/`) and the bad inputs of the project's checks (`tests/cases/`) |
 | `signoff/`, `designs/` | sign-off configuration, open items and design descriptions |
 | `doc/` | plan, interface, design review, protocol models, integration notes |
@@ -97,7 +97,8 @@ Build targets, each rebuilding what it needs from committed files:
 | `make top-views` | the slice's hand-off views in `build/porlock_ha/views/`: LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF, GDS, SDC |
 | `make sim-checks` | scan flush of every chain and the four-state reset simulation |
 | `make own-checks` | layout, IR split, idle power, flat timing and clock skew checks on the final databases |
-| `make own-checks-bad`, `make bank-check-floorplan-bad` | each check run on a bad input, which it must refuse |
+| `make bank-arrivals check-ring-pins scan-chains` | hand-off checks in `build/handoff/`: arrivals at the bank pins of the routed top against the bank's budgets, every ring pin of the top's abstract against the committed order, and the chains' lengths in the routed databases (*Porlock-HA integration notes*) |
+| `make own-checks-bad`, `make bank-check-floorplan-bad`, `make bank-arrivals-bad check-ring-pins-bad scan-chains-bad` | each check run on a bad input, which it must refuse |
 | `make cell-counts` | cells by unit of the bank and the spine, synthesized and placed, in `build/counts/` (`make cell-counts-bad` shows it refusing a bad input) |
 | `make model` | the protocol models (outside CI, 16 to 25 minutes) |
 | `make signoff` | every level from a clean checkout to GDS, its whole `signoff run`, and the project's own checks; hours, outside CI |
