@@ -77,9 +77,10 @@ check-ring-pins-bad:
 # chain lengths of the routed databases
 scan-chains:
 	mkdir -p $(HANDOFF_WORK)
-	status=0; \
+	status=0; count=0; \
 	for odb in $(CHAIN_DATABASES); do \
-	    log=$(HANDOFF_WORK)/chains_$$(basename $$(dirname $$odb))_$$(basename $$odb .odb).log; \
+	    count=$$((count + 1)); \
+	    log=$(HANDOFF_WORK)/chains_$$count.log; \
 	    CHAIN_ODB=$$odb openroad -threads $(HANDOFF_THREADS) -exit -no_init $(ROOT)/scripts/scan_chains.tcl \
 	        > $$log 2>&1 || status=1; \
 	    grep -E "^(FAIL|chain|scan_chains)" $$log || tail -5 $$log; \
