@@ -141,7 +141,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Th
 Arrivals at the bank pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make bank-arrivals`` times the routed top with its SPEF at SS, with the four banks by the bank's slow Liberty view and the top's SDC in func and shift mode. For each bank pin it gives the outside delay as the bank's SDC would state it from this layout. For an input this is the latest (setup) or earliest (hold) arrival after the bank's mean clock arrival. For an output it is the period less the earliest required time (setup), or the mean less the latest hold required time (hold). The bank's mean clock arrival is taken as the mid of the early and late arrival at its ``clk`` pin plus the mid of the view's shortest and longest clock-tree paths (224.3 and 281.8 ps at SS in the present view). The bank's own mean lies between those two paths, so the reference can be off by up to 29 ps. The report also gives the setup slack at each pin against the bank view's own arcs, which is the timing that the top sees.
+``make bank-arrivals`` times the routed top with its SPEF at SS, with the four banks by the bank's slow Liberty view and the top's SDC in func and shift mode. For each bank pin it gives the outside delay as the bank's SDC would state it from this layout. For an input this is the latest (setup) or earliest (hold) arrival after the bank's mean clock arrival. For an output it is the period less the earliest required time (setup), or the mean less the latest hold required time (hold). The bank's mean clock arrival is taken as the mid of the early and late arrival at its ``clk`` pin plus the mid of the view's shortest and longest clock-tree paths (224.3 and 281.8 ps at SS in the present view). The bank's own mean lies between those two paths, so the reference can be off by up to 29 ps. The report also gives the setup slack at each pin against the bank view's own arcs, which is the timing that the top sees, and each group's latest arrival or earliest required time in ps from the edge at the ``clk`` port.
 
 The present figures come from the second top build timed against the views of the bank built again on this commit's RTL, which are not the views the top was built with. Setup at SS in func mode, with the scan groups from shift mode, in ps after the bank's mean clock arrival:
 

@@ -222,17 +222,22 @@ foreach bank [dict keys $reference] {
         set late {}
         set early {}
         set slack {}
+        set raw {}
         foreach edge {rise fall} {
             set arrival_max [figure $pin arrival_max_$edge]
             set arrival_min [figure $pin arrival_min_$edge]
             set slack_max [figure $pin slack_max_$edge]
             set slack_min [figure $pin slack_min_$edge]
             if {$direction eq "input"} {
-                if {$arrival_max ne ""} { lappend late [expr {$arrival_max - $mean}] }
+                if {$arrival_max ne ""} {
+                    lappend late [expr {$arrival_max - $mean}]
+                    lappend raw $arrival_max
+                }
                 if {$arrival_min ne ""} { lappend early [expr {$arrival_min - $mean}] }
             } else {
                 if {$arrival_max ne "" && $slack_max ne ""} {
                     lappend late [expr {$mean + $period - ($arrival_max + $slack_max)}]
+                    lappend raw [expr {$arrival_max + $slack_max}]
                 }
                 if {$arrival_min ne "" && $slack_min ne ""} {
                     lappend early [expr {$mean - ($arrival_min - $slack_min)}]
@@ -240,7 +245,8 @@ foreach bank [dict keys $reference] {
             }
             if {$slack_max ne ""} { lappend slack $slack_max }
         }
-        foreach {side values pick} [list max $late max min $early min slack $slack min] {
+        set raw_pick [expr {$direction eq "input" ? "max" : "min"}]
+        foreach {side values pick} [list max $late max min $early min slack $slack min raw $raw $raw_pick] {
             if {![llength $values]} continue
             set value [tcl::mathfunc::$pick {*}$values]
             set key [list $group $bank $side]
@@ -331,6 +337,15 @@ foreach {side heading} {
     }
 }
 puts "slack: the worst setup slack at the group's pins against the bank view's own arcs"
+
+# the same pins in ps from the clock edge at the top's clk port
+puts "setup, ps from the edge at clk: latest arrival at the inputs, earliest required time at the outputs"
+puts [format "  %-14s %-4s %8s %8s %8s %8s" group dir {*}$banks]
+foreach {group pattern} $groups {
+    if {![dict exists $directions $group]} continue
+    puts [format "  %-14s %-4s %8s %8s %8s %8s" $group [dict get $directions $group] \
+        {*}[lmap bank $banks { cell [list $group $bank raw] }]]
+}
 
 if {!$rows} {
     fail "the table is empty"
