@@ -126,6 +126,36 @@ if {[catch {
         error "unread parasitic annotation report: $annotation"
     }
 
+    # The clock tree's dummy loads drive no net, and a driver whose net reaches no other pin has
+    # nothing to annotate. Any other driver without parasitics stops the report.
+    set floating 0
+    if {$unannotated || $partial} {
+        sta::redirect_string_begin
+        report_parasitic_annotation -report_unannotated
+        set lines [lsearch -all -inline -regexp [split [sta::redirect_string_end] "\n"] {^ }]
+        if {[llength $lines] != $unannotated + $partial} {
+            error "unread list of unannotated drivers: [llength $lines] lines for [expr {$unannotated + $partial}] drivers"
+        }
+        set missing {}
+        foreach line $lines {
+            set name [lindex [string trim $line] 0]
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1} {
+                lappend missing $name
+                continue
+            }
+            set net [$pin net]
+            if {$net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] == 1} {
+                incr floating
+            } else {
+                lappend missing $name
+            }
+        }
+        if {[llength $missing]} {
+            error "[llength $missing] drivers lack parasitics, such as [join [lrange $missing 0 4] {, }]"
+        }
+    }
+
     set clock_tree_built 1
     read_sdc $::env(ARRIVAL_TOP_SDC)
 
@@ -151,7 +181,7 @@ if {[catch {
     exit 1
 }
 puts "$title: [file tail $::env(ARRIVAL_TOP_NETLIST)] with [file tail $::env(ARRIVAL_TOP_SPEF)], bank view [file tail $::env(ARRIVAL_BANK_LIB)]"
-puts "parasitics: $unannotated drivers unannotated, $partial partially"
+puts "parasitics: $unannotated drivers unannotated, $partial partially, $floating of them with no load"
 puts "clock gates held open by the mode: [llength $held_open]"
 puts [format "bank tree in the view: %.1f to %.1f ps from clk, %.1f ps taken as the mean" $tree_min $tree_max $internal]
 
