@@ -6,7 +6,7 @@ A Porlock-HA slice is one stop of the chip's ring, and the chip places 24 of the
 Every figure below names the run that gave it. None is from the release build yet. The present figures come from two runs:
 
 * the second top build, on the RTL of DR-23 to DR-26 (before DR-29) and the bank views of its day, which *Runs* lists at global route and which has since been routed to its final database, without its ECO stage;
-* the bank built again on the RTL of this commit through its ECO stage, with no sign-off run yet.
+* the bank built again on the RTL of this commit through its ECO stage and signed off (*ha_bank sign-off on the RTL after the review fixes*).
 
 Where the release build gives a figure, the table names the target that writes it, and the place stays open until that target has run on the final databases.
 
@@ -188,6 +188,7 @@ spine registers, earliest to latest     final run                       final ru
 banks' port registers                   final run                       final run                       ``make clock-skew``
 skew over both groups                   final run                       final run (aim 50 ps)           ``make clock-skew``
 bank view, clock-tree paths from clk    224.3 to 281.8 ps (present)     final run                       ``ha_bank_*.lib``
+bank at its own sign-off, latency       283 ps, skew 35.3 ps (present)  not reported                    bank sign-off
 slice view, clock-tree paths from clk   final run                       final run                       ``porlock_ha_*.lib``
 ======================================  ==============================  ==============================  ====================
 
@@ -196,9 +197,9 @@ On the first route of the top (spine RTL of ``fab62f4``) ``make clock-skew`` rea
 Reset
 -----
 
-``rst_n`` is asynchronous and active low, and both its edges may come at any time in the cycle. reset_ctl passes it through a two-flop synchronizer and one more register, which drives the spine's reset and a separate registered ``bank_rst`` to each bank. Let F1 be the first rising edge of ``clk`` at which ``rst_n`` is low and E0 the first at which it is high again. The internal reset is then high from edge F1 + 2 to edge E0 + 2. Every reset in the design is synchronous, because the kit's scan flop has no reset pin. Every register that holds the home's state is reset at the first edge of the internal reset, the valid bits of both response tables and the slot claims included, and the banks' root gates pass the clock while ``bank_rst`` is high. With ``scan_mode`` at 1, ``rst_n`` drives the internal reset directly.
+``rst_n`` is asynchronous and active low, and both its edges may come at any time in the cycle. reset_ctl passes it through a two-flop synchronizer and one more register, which drives the spine's reset and a separate registered ``bank_rst`` to each bank. Let F1 be the first rising edge of ``clk`` at which ``rst_n`` is low and E0 the first at which it is high again. The spine and every bank are then in reset in cycles F1 + 2 to E0 + 1 (*Porlock-HA interface*, sections Reset and Bank reset). Every reset in the design is synchronous, because the kit's scan flop has no reset pin. Every register that holds the home's state is reset at the first edge of the internal reset, the valid bits of both response tables and the slot claims included, and the banks' root gates pass the clock while ``bank_rst`` is high. With ``scan_mode`` at 1, ``rst_n`` drives the internal reset directly.
 
-``rst_n`` must be held low for at least 320 cycles with ``clk`` running (*Porlock-HA interface*, section Reset). The logic alone is cleared within a few edges, so the length is set by the ring. It covers every beat and train that a request ordered before the reset can still cause.
+``rst_n`` must be held low for at least 320 cycles with ``clk`` running (*Porlock-HA interface*, section Reset). The logic alone would be cleared by one cycle of internal reset, which is also the minimum length of ``bank_rst``, so the length is set by the ring. It covers every beat and train that a request ordered before the reset can still cause.
 
 =====================================================  ============
 part                                                   cycles
@@ -212,7 +213,7 @@ sum                                                     224
 
 The specification sets 320 cycles, 96 above that sum. It also exceeds the longest return delay R (63 cycles) plus a rotation, so no train is due in a slot that the home held before the reset.
 
-While reset is applied the home takes nothing from the ring and inserts nothing. Every slot leaves two cycles after it arrived with all its fields unchanged, except a beat addressed to this home, which is dropped. A request for this home passes and comes back after a rotation, and ``pwr_idle`` is 0. Traffic between other stops, other homes' trains and claims, and the rsv marks survive the reset of one slice. Whatever the home had taken before the reset is lost with its state. Slots sampled at edge E0 + 3 and later are handled normally, and a request sampled at E0 + 3 can be ordered (*Porlock-HA interface*, section Reset).
+While reset is applied the home takes nothing from the ring and inserts nothing. Every slot leaves two cycles after it arrived with all its fields unchanged, except a beat addressed to this home, which is dropped. A request for this home passes and comes back after a rotation. ``pwr_idle`` is 0 from edge F1 + 3 and, with no traffic for the home, rises again at edge E0 + 18. Traffic between other stops, other homes' trains and claims, and the rsv marks survive the reset of one slice. Whatever the home had taken before the reset is lost with its state. Slots sampled at edge E0 + 3 and later are handled normally, and a request sampled at E0 + 3 can be ordered (*Porlock-HA interface*, section Reset).
 
 Straps and configuration
 ------------------------
@@ -224,17 +225,18 @@ The configuration registers are read and written by CFG_RD and CFG_WR packets on
 ======  ==============  =============================================  ===========  ===================================
 number  name            field                                          reset        write
 ======  ==============  =============================================  ===========  ===================================
-0       ID              ``[4:0]`` stop_id, ``[13:8]`` ENTRIES          read only    ignored
-1       MEM_STOP        ``[4:0]``                                      0            quiet
+0       ID              ``[4:0]`` stop_id, ``[13:8]`` ENTRIES          stop_id, 32  ignored
+1       MEM_STOP        ``[4:0]``, 0 to 23                             0            quiet
 2       R_CW            ``[5:0]``, 8 to 63                             48           quiet
 3       R_CCW           ``[5:0]``, 8 to 63                             52           quiet
 4       HASH_SEL        ``[0]``                                        0            quiet
 5       ENTRY_LIMIT     ``[5:0]``, 1 to 32                             32           at once, other values ignored
 6       IDLE_DELAY      ``[7:0]``                                      16           at once
 7       ERROR_STATUS    ``[7:0]`` stray count, ``[15:8]`` protocol     0            clears both
-                        error count, both saturating
-8       ORDERED_COUNT   ``[31:0]`` requests ordered                    0            clears
-9       BOUNCED_COUNT   ``[31:0]`` candidate passes not taken          0            clears
+                        error count, both saturating at 255
+8       ORDERED_COUNT   ``[31:0]`` requests ordered, wrapping          0            clears
+9       BOUNCED_COUNT   ``[31:0]`` candidate passes not taken,         0            clears
+                        wrapping
 10      CLAIM_LIMIT     ``[5:0]``, 1 to 48                             48           at once, other values ignored
 ======  ==============  =============================================  ===========  ===================================
 
@@ -280,7 +282,7 @@ VDD         final run   final run   final run   ``make check-ir-split``
 VSS         final run   final run   final run   ``make check-ir-split``
 ==========  ==========  ==========  ==========  =====================================
 
-On the bank's ECO stage on its second route and the top's first route (spine RTL of ``fab62f4``) the drop was 0.70% in the bank and 1.67% at the top on VDD, 2.37% together, and 1.93% together on VSS.
+The present bank's sign-off read 0.69% on VDD and 0.57% on VSS. On the bank of the frozen RTL (0.70% and 0.57%) and the top's first route (spine RTL of ``fab62f4``) the drop was 1.67% at the top and 2.37% together on VDD, and 1.93% together on VSS.
 
 Standard-cell power is measured per level in the testbench's idle and workload runs by ``make power-idle check-idle-power``, and the slice's idle power must stay at most 15% of its power under the workload.
 
