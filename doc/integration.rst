@@ -197,7 +197,7 @@ On the first route of the top (spine RTL of ``fab62f4``) ``make clock-skew`` rea
 Reset
 -----
 
-``rst_n`` is asynchronous and active low, and both its edges may come at any time in the cycle. reset_ctl passes it through a two-flop synchronizer and one more register, which drives the spine's reset and a separate registered ``bank_rst`` to each bank. Let F1 be the first rising edge of ``clk`` at which ``rst_n`` is low and E0 the first at which it is high again. The spine and every bank are then in reset in cycles F1 + 2 to E0 + 1 (*Porlock-HA interface*, sections Reset and Bank reset). Every reset in the design is synchronous, because the kit's scan flop has no reset pin. Every register that holds the home's state is reset at the first edge of the internal reset, the valid bits of both response tables and the slot claims included, and the banks' root gates pass the clock while ``bank_rst`` is high. With ``scan_mode`` at 1, ``rst_n`` drives the internal reset directly.
+``rst_n`` is asynchronous and active low, and both its edges may come at any time in the cycle. reset_ctl passes it through a two-flop synchronizer and one more register, which drives the spine's reset and a separate registered ``bank_rst`` to each bank. Let F1 be the first rising edge of ``clk`` at which ``rst_n`` is low and E0 the first at which it is high again. The spine and every bank are then in reset in cycles F1 + 2 to E0 + 1 (*Porlock-HA interface*, sections Reset and Bank reset). Every reset in the design is synchronous, because the kit's scan flop has no reset pin. Every register that holds the home's state is reset at the first edge of the internal reset, the valid bits of both response tables and the slot claims included, and the banks' root gates pass the clock while ``bank_rst`` is high. Scan test bypasses the synchronizer (section Scan).
 
 ``rst_n`` must be held low for at least 320 cycles with ``clk`` running (*Porlock-HA interface*, section Reset). The logic alone would be cleared by one cycle of internal reset, which is also the minimum length of ``bank_rst``, so the length is set by the ring. It covers every beat and train that a request ordered before the reset can still cause.
 
