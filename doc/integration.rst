@@ -3,8 +3,9 @@ Porlock-HA integration notes
 
 A Porlock-HA slice is one stop of the chip's ring, and the chip places 24 of them, one per stop, joined by abutment on their west and east edges. Its ports and their behaviour are specified in *Porlock-HA interface*, and its structure, floorplan and clocking in *Porlock-HA design plan*. These notes give what the chip must provide and what it receives, and the budgets on which the hardened bank was closed.
 
-Every figure below names the run that gave it. None is from the release build yet. The present figures come from two runs:
+Every figure below names the run that gave it. None is from the release build yet. The present figures come from three runs:
 
+* the top build of this commit's RTL, routed to its final database and not yet through its ECO stage, on the views of the signed-off bank below (not yet in *Runs*);
 * the second top build, on the RTL of DR-23 to DR-26 (before DR-29) and the bank views of its day, which *Runs* lists at global route and which has since been routed to its final database, without its ECO stage;
 * the bank built again on the RTL of this commit through its ECO stage and signed off (*ha_bank sign-off on the RTL after the review fixes*).
 
@@ -74,9 +75,9 @@ dhdr       0-22    144.784       148.332    56    36
 req        40-79   148.368       154.476    98    62
 =========  ======  ============  =========  ====  ====
 
-``make check-ring-pins`` first writes the order again with the arguments that the committed file names and requires the same text, then requires every pin of the order in the abstract, as a single shape on its layer, at its height within 0.5 nm and on its edge, and no other ring pin. On abstracts written from the second top build's final database and from the tree stage of the top build of this commit's RTL it found all 1,556 pins in place. A copy of the order with the west pins of ``ring_cw_in_data[0]`` and ``ring_cw_in_data[1]`` swapped (``make check-ring-pins-bad``) fails with both pins named. The release build's abstract is to be checked by the same target.
+``make check-ring-pins`` first writes the order again with the arguments that the committed file names and requires the same text, then requires every pin of the order in the abstract, as a single shape on its layer, at its height within 0.5 nm and on its edge, and no other ring pin. On abstracts written from the final databases of the top build of this commit's RTL and of the second top build it found all 1,556 pins in place. A copy of the order with the west pins of ``ring_cw_in_data[0]`` and ``ring_cw_in_data[1]`` swapped (``make check-ring-pins-bad``) fails with both pins named. The release build's abstract is to be checked by the same target.
 
-The 30 south-edge pins are on M5 in the channel between ``u_bank2`` and ``u_bank3``, 0.192 µm apart. ``clk`` is at the centre, and the others follow outward in this order (from the same abstract).
+The 30 south-edge pins are on M5 in the channel between ``u_bank2`` and ``u_bank3``, 0.192 µm apart. ``clk`` is at the centre, and the others follow outward in this order (from the same abstracts).
 
 =============  =====================================================================================================
 side           pins, from the centre outward
@@ -143,41 +144,43 @@ Arrivals at the bank pins
 
 ``make bank-arrivals`` times the routed top with its SPEF at SS, with the four banks by the bank's slow Liberty view and the top's SDC in func and shift mode. For each bank pin it gives the outside delay as the bank's SDC would state it from this layout. For an input this is the latest (setup) or earliest (hold) arrival after the bank's mean clock arrival. For an output it is the period less the earliest required time (setup), or the mean less the latest hold required time (hold). The bank's mean clock arrival is taken as the mid of the early and late arrival at its ``clk`` pin plus the mid of the view's shortest and longest clock-tree paths (224.3 and 281.8 ps at SS in the present view). The bank's own mean lies between those two paths, so the reference can be off by up to 29 ps. The report also gives the setup slack at each pin against the bank view's own arcs, which is the timing that the top sees, and each group's latest arrival or earliest required time in ps from the edge at the ``clk`` port.
 
-The present figures come from the second top build timed against the views of the bank built again on this commit's RTL, which are not the views the top was built with. Setup at SS in func mode, with the scan groups from shift mode, in ps after the bank's mean clock arrival:
+The present figures come from the top build of this commit's RTL before its ECO stage, timed against the views of the signed-off bank, which are the views it was built with. Setup at SS in func mode, with the scan groups from shift mode, in ps after the bank's mean clock arrival:
 
 ==================  ======  =======  =======  =======  =======  ==============  ===========
 group               budget  u_bank0  u_bank1  u_bank2  u_bank3  slack at pins   final run
 ==================  ======  =======  =======  =======  =======  ==============  ===========
-xreq                350     376      369      398      420      490             
-xwake               350     215      205      230      225      405             
-xrsp_cw             350     357      369      336      336      519             
-xrsp_ccw            350     327      316      301      293      562             
-xdin_data           350     286      283      211      257      620             
-xdin_control        350     205      202      200      184      683             
-xdout_ready         600     578      598      543      579      88              
-xdout_data          761     434      462      454      472      412             
-xdout_control       761     828      764      810      787      37              
-xcred               761     479      511      531      466      377             
-cfg_in              350     325      396      317      312      189             
-cfg_error           761     343      345      355      358      432             
-bank_rst            350     452      406      354      333      119             
-bank_idle           761     202      202      205      207      693             
-scan_in (shift)     350     804      772      765      780      8,942           
-scan_out (shift)    9,650   696      684      666      676      9,100           
+xreq                350     356      389      394      440      473             
+xwake               350     179      223      215      235      400             
+xrsp_cw             350     363      399      324      335      489             
+xrsp_ccw            350     342      353      371      329      522             
+xdin_data           350     246      316      216      233      587             
+xdin_control        350     146      167      172      164      716             
+xdout_ready         600     635      569      562      574      65              
+xdout_data          761     461      436      448      450      398             
+xdout_control       761     834      755      816      774      38              
+xcred               761     493      449      457      468      392             
+cfg_in              350     308      364      381      373      121             
+cfg_error           761     389      375      346      368      421             
+bank_rst            350     385      349      359      371      193             
+bank_idle           761     246      222      205      213      648             
+scan_in (shift)     350     784      763      755      751      8,969           
+scan_out (shift)    9,650   743      694      698      690      9,058           
 ==================  ======  =======  =======  =======  =======  ==============  ===========
 
-``scan_en`` is held constant in both modes and has no figure. The final run column is to be filled from ``make bank-arrivals`` on the release build's ``build/porlock_ha/results/asap7/porlock_ha/eco/6_final.{v,spef}`` and ``build/ha_bank/views/ha_bank_slow.lib``.
+``scan_en`` is held constant in both modes and has no figure. The bank's mean clock arrival in this run is 494.2 ps after the edge at ``clk`` for ``u_bank0`` and 459.2 to 465.7 ps for the other three. The final run column is to be filled from ``make bank-arrivals`` on the release build's ``build/porlock_ha/results/asap7/porlock_ha/eco/6_final.{v,spef}`` and ``build/ha_bank/views/ha_bank_slow.lib``.
 
-In this run five groups take more of the cycle than their budget: ``xreq`` by 70 ps, ``xrsp_cw`` by 19, ``cfg_in`` by 46, ``bank_rst`` by 102 and the output ``xdout_valid`` by 67. Their pins still have setup slack against the bank view, because the bank's paths behind those pins are shorter than the budget allows for. The tightest is ``xdout_valid`` with 37 ps, on the path through the crossbar's grant and the clockwise lane's insertion select to the crossbar's beat registers. A budget is the bank's closing assumption and not a check of the top, and the flat timing of both levels (``make flat-timing``) is that check. ``scan_in`` arrives 454 ps past its budget because it comes from the south-edge pins with their 610 ps outside delay, and it has 8,942 ps of slack at the 10 ns shift clock.
+In this run seven groups take more of the cycle than their budget: ``xreq`` by 90 ps, ``xrsp_cw`` by 49, ``xrsp_ccw`` by 21, ``cfg_in`` by 31, ``bank_rst`` by 35, ``xdout_ready`` by 35 at ``u_bank0`` and the output ``xdout_valid`` by 73. Their pins still have setup slack against the bank view, because the bank's paths behind those pins are shorter than the budget allows for. The tightest are ``xdout_valid`` with 38 ps, on the path through the crossbar's grant and the clockwise lane's insertion select to the crossbar's beat registers, and ``xdout_ready`` with 65 ps. A budget is the bank's closing assumption and not a check of the top, and the flat timing of both levels (``make flat-timing``) is that check. ``scan_in`` arrives 434 ps past its budget because it comes from the south-edge pins with their 610 ps outside delay, and it has 8,969 ps of slack at the 10 ns shift clock.
 
-On the hold side every group stays at or above its minimum of 0 ps except ``xcred`` at ``u_bank1``, where the top needs ``xcred_entry[4]`` held 22 ps past the bank's mean clock arrival. The next smallest are ``bank_idle`` at 10 ps and ``xdout_data`` at 17 ps. Hold at SS is reported only, and hold across the bank edges is judged at SS and FF by flat timing.
+On the hold side the top needs ``xdout_data[3]`` of ``u_bank2`` and ``xdout_tag[3]`` of ``u_bank3`` held 2 ps past the bank's mean clock arrival, against a minimum of 0 ps. The next smallest are ``xcred`` at ``u_bank1`` and ``bank_idle`` at ``u_bank2``, both 5 ps, and every input group is at 24 ps or more. Hold at SS is reported only, and hold across the bank edges is judged at SS and FF by flat timing.
+
+The second top build, timed against the same views, gave the same groups over budget except ``xrsp_ccw`` and ``xdout_ready``, and on the hold side ``xcred`` of ``u_bank1`` at −22 ps.
 
 ``make bank-arrivals-bad`` runs the script once with a SPEF that does not exist and once with a bank SDC in which the inputs from spine registers have no delay (``tests/cases/bank_arrivals_bad.sed``). It fails both times, the second time on 1,608 pins without a budget.
 
 Clock
 -----
 
-``clk`` is the only clock. It enters on M5 at the centre of the south edge, 127.788 µm from the west corner in the second top build, and must run at 1.111 ns in normal operation and at 10 ns for scan shift. The top's tree starts at the pin and climbs the south channel, and its builder balances the spine's registers against each bank's insertion delay from the bank's Liberty view. The banks' ``clk`` pins sit at their inner corners, next to the spine centre, and each bank gates its whole tree at its root. The chip balances its clock to the ``clk`` pins of all 24 slices.
+``clk`` is the only clock. It enters on M5 at the centre of the south edge, 127.788 µm from the west corner in both top builds, and must run at 1.111 ns in normal operation and at 10 ns for scan shift. The top's tree starts at the pin and climbs the south channel, and its builder balances the spine's registers against each bank's insertion delay from the bank's Liberty view. The banks' ``clk`` pins sit at their inner corners, next to the spine centre, and each bank gates its whole tree at its root. The chip balances its clock to the ``clk`` pins of all 24 slices.
 
 The figures below are the latest arrivals of the rising edge from the ``clk`` pin, as ``make clock-skew`` prints them from the flat design of both levels with their parasitics.
 
@@ -264,7 +267,7 @@ chain  ports                       holder    flops                        output
 9      scan_in[9], scan_out[9]     spine     2,795                        yes
 =====  ==========================  ========  ===========================  ================
 
-The lengths were traced by ``make scan-chains`` in the routed databases, the bank's chains in the bank built again on this commit's RTL (3,829 scan flops, all on a chain) and the spine's in the second top build (5,589, all on a chain). Both agree with their flows' stitch logs, and the top build of this commit's RTL has the same spine chains at its tree stage. The release build's lengths are to be read by the same target. ``make scan-chains-bad`` cuts one flop's scan input in a copy of the bank's database and fails on the broken chain and the flops left off it.
+The lengths were traced by ``make scan-chains`` in the routed databases, the bank's chains in the bank built again on this commit's RTL (3,829 scan flops, all on a chain) and the spine's in the final database of the top build of this commit's RTL (5,589, all on a chain). Both agree with their flows' stitch logs, and the second top build has the same spine chains. The release build's lengths are to be read by the same target. ``make scan-chains-bad`` cuts one flop's scan input in a copy of the bank's database and fails on the broken chain and the flops left off it.
 
 With ``scan_mode`` at 1 the internal reset comes straight from ``rst_n``, so the tester controls it without the synchronizer's delay.
 
