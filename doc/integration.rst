@@ -182,20 +182,19 @@ Clock
 
 ``clk`` is the only clock. It enters on M5 at the centre of the south edge, 127.788 µm from the west corner in both top builds, and must run at 1.111 ns in normal operation and at 10 ns for scan shift. The top's tree starts at the pin and climbs the south channel, and its builder balances the spine's registers against each bank's insertion delay from the bank's Liberty view. The banks' ``clk`` pins sit at their inner corners, next to the spine centre, and each bank gates its whole tree at its root. The chip balances its clock to the ``clk`` pins of all 24 slices.
 
-The figures below are the latest arrivals of the rising edge from the ``clk`` pin, as ``make clock-skew`` prints them from the flat design of both levels with their parasitics.
+The figures below are the latest arrivals of the rising edge from the ``clk`` pin, as ``make clock-skew`` prints them from the flat design of both levels with their parasitics. The present ones come from the top build of this commit's RTL before its ECO stage, with the signed-off bank's netlist and SPEF.
 
-======================================  ==============================  ==============================  ====================
-figure                                  SS                              FF                              source
-======================================  ==============================  ==============================  ====================
-spine registers, earliest to latest     final run                       final run                       ``make clock-skew``
-banks' port registers                   final run                       final run                       ``make clock-skew``
-skew over both groups                   final run                       final run (aim 50 ps)           ``make clock-skew``
-bank view, clock-tree paths from clk    224.3 to 281.8 ps (present)     final run                       ``ha_bank_*.lib``
-bank at its own sign-off, latency       283 ps, skew 35.3 ps (present)  not reported                    bank sign-off
-slice view, clock-tree paths from clk   final run                       final run                       ``porlock_ha_*.lib``
-======================================  ==============================  ==============================  ====================
+======================================  ======================  ======================  ===========  ====================
+figure (ps)                             present, SS             present, FF             final run    source
+======================================  ======================  ======================  ===========  ====================
+spine registers, earliest to latest     429.1 to 570.9          265.8 to 355.1                       ``make clock-skew``
+banks' port registers                   488.4 to 552.1          304.8 to 351.8                       ``make clock-skew``
+skew over both groups                   141.8                   89.3 (aim 50)                        ``make clock-skew``
+bank view, clock-tree paths from clk    224.3 to 281.8          not read                             ``ha_bank_*.lib``
+slice view, clock-tree paths from clk   not written             not written                          ``porlock_ha_*.lib``
+======================================  ======================  ======================  ===========  ====================
 
-On the first route of the top (spine RTL of ``fab62f4``) ``make clock-skew`` read 282.6 to 343.9 ps at FF over the spine's 5,559 registers and the banks' 8,248 port registers, a skew of 61.3 ps.
+The earliest spine registers are the clockwise lane's input registers, whose gates the tree stage moves up the tree on purpose to meet hold at the ring inputs, and the latest are rows of the counter-clockwise response table. The skew at FF is over the 50 ps aim, so ``make clock-skew`` fails on this build. The banks' root gates were reached 235.4 to 268.1 ps after the edge at SS, ``u_bank0``'s last. The bank's own sign-off gave a clock latency of 283 ps at SS and a skew of 35.3 ps. On the first route of the top (spine RTL of ``fab62f4``) ``make clock-skew`` read 282.6 to 343.9 ps at FF over both groups, a skew of 61.3 ps.
 
 Reset
 -----
