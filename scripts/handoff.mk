@@ -87,7 +87,7 @@ scan-chains:
 	done; \
 	exit $$status
 
-# the first of the bank's databases with one flop's scan input cut
+# the first chain database, the bank's, with one flop's scan input cut
 scan-chains-bad:
 	mkdir -p $(HANDOFF_WORK)/tests
 	CHAIN_ODB=$(firstword $(CHAIN_DATABASES)) BAD_ODB=$(HANDOFF_WORK)/tests/chains_bad.odb \
