@@ -5,7 +5,7 @@ A Porlock-HA slice is one stop of the chip's ring, and the chip places 24 of the
 
 Every figure below names the run that gave it. None is from the release build yet. The present figures come from three runs:
 
-* the top build of this commit's RTL, routed to its final database and not yet through its ECO stage, on the views of the signed-off bank below (not yet in *Runs*);
+* the third top build, the first on this commit's RTL, routed to its final database and not yet through its ECO stage, on the views of the signed-off bank below (not yet in *Runs*);
 * the second top build, on the RTL of DR-23 to DR-26 (before DR-29) and the bank views of its day, which *Runs* lists at global route and which has since been routed to its final database, without its ECO stage;
 * the bank built again on the RTL of this commit through its ECO stage and signed off (*ha_bank sign-off on the RTL after the review fixes*).
 
@@ -48,7 +48,7 @@ Three targets check the hand-off and print the figures of these notes. None buil
 
 ``make ring-pins-abstract`` writes an abstract of any routed top (``RING_PINS_ODB``) for the pin check. Each target has a bad-input twin (``make bank-arrivals-bad``, ``check-ring-pins-bad``, ``scan-chains-bad``) that must fail.
 
-The hand-off also carries the buffered-read and credit-return latencies and the idle power against full load, from the testbench's latency, idle and workload runs (to be measured on the release build).
+The hand-off also carries the buffered-read and credit-return latencies and the idle power against full load, from the testbench's latency, idle and workload runs (sections Latency and Idle power).
 
 Abutment
 --------
@@ -75,7 +75,7 @@ dhdr       0-22    144.784       148.332    56    36
 req        40-79   148.368       154.476    98    62
 =========  ======  ============  =========  ====  ====
 
-``make check-ring-pins`` first writes the order again with the arguments that the committed file names and requires the same text, then requires every pin of the order in the abstract, as a single shape on its layer, at its height within 0.5 nm and on its edge, and no other ring pin. On abstracts written from the final databases of the top build of this commit's RTL and of the second top build it found all 1,556 pins in place. A copy of the order with the west pins of ``ring_cw_in_data[0]`` and ``ring_cw_in_data[1]`` swapped (``make check-ring-pins-bad``) fails with both pins named. The release build's abstract is to be checked by the same target.
+``make check-ring-pins`` first writes the order again with the arguments that the committed file names and requires the same text, then requires every pin of the order in the abstract, as a single shape on its layer, at its height within 0.5 nm and on its edge, and no other ring pin. On abstracts written from the final databases of the third top build and of the second top build it found all 1,556 pins in place. A copy of the order with the west pins of ``ring_cw_in_data[0]`` and ``ring_cw_in_data[1]`` swapped (``make check-ring-pins-bad``) fails with both pins named. The release build's abstract is to be checked by the same target.
 
 The 30 south-edge pins are on M5 in the channel between ``u_bank2`` and ``u_bank3``, 0.192 µm apart. ``clk`` is at the centre, and the others follow outward in this order (from the same abstracts).
 
@@ -92,7 +92,7 @@ One place is left empty on each side of ``clk``.
 Ring timing between slices
 --------------------------
 
-Each ring port leaves 576 ps to the path inside the slice (*Porlock-HA design plan*, section Clocks). Between two abutted slices the output path of one and the input path of the next share a single period, 1,111 − 35 = 1,076 ps, while the two budgets together allow 2 × 576 = 1,152 ps. The budgets alone therefore do not close the joint. Every ring input and output is registered next to its pin, so the paths inside should be far shorter than their budgets (their delays are to be measured from the views), and the chip's flat timing of two abutted slices is the check.
+Each ring port leaves 576 ps to the path inside the slice (*Porlock-HA design plan*, section Port budgets). Between two abutted slices the output path of one and the input path of the next share a single period, 1,111 − 35 = 1,076 ps, while the two budgets together allow 2 × 576 = 1,152 ps. The budgets alone therefore do not close the joint. Every ring input and output is registered next to its pin, so the paths inside should be far shorter than their budgets (their delays are to be measured from the views), and the chip's flat timing of two abutted slices is the check.
 
 For hold, each slice is closed with a minimum input delay of 0 ps at its own mean clock arrival. The clock skew between neighbouring slices must stay below the minimum clock-to-output delay of the ring outputs, read from the FF Liberty view.
 
@@ -144,7 +144,7 @@ Arrivals at the bank pins
 
 ``make bank-arrivals`` times the routed top with its SPEF at SS, with the four banks by the bank's slow Liberty view and the top's SDC in func and shift mode. For each bank pin it gives the outside delay as the bank's SDC would state it from this layout. For an input this is the latest (setup) or earliest (hold) arrival after the bank's mean clock arrival. For an output it is the period less the earliest required time (setup), or the mean less the latest hold required time (hold). The bank's mean clock arrival is taken as the mid of the early and late arrival at its ``clk`` pin plus the mid of the view's shortest and longest clock-tree paths (224.3 and 281.8 ps at SS in the present view). The bank's own mean lies between those two paths, so the reference can be off by up to 29 ps. The report also gives the setup slack at each pin against the bank view's own arcs, which is the timing that the top sees, and each group's latest arrival or earliest required time in ps from the edge at the ``clk`` port.
 
-The present figures come from the top build of this commit's RTL before its ECO stage, timed against the views of the signed-off bank, which are the views it was built with. Setup at SS in func mode, with the scan groups from shift mode, in ps after the bank's mean clock arrival:
+The present figures come from the third top build, before its ECO stage, timed against the views of the signed-off bank, which are the views it was built with. Setup at SS in func mode, with the scan groups from shift mode, in ps after the bank's mean clock arrival:
 
 ==================  ======  =======  =======  =======  =======  ==============  ===========
 group               budget  u_bank0  u_bank1  u_bank2  u_bank3  slack at pins   final run
@@ -182,7 +182,7 @@ Clock
 
 ``clk`` is the only clock. It enters on M5 at the centre of the south edge, 127.788 µm from the west corner in both top builds, and must run at 1.111 ns in normal operation and at 10 ns for scan shift. The top's tree starts at the pin and climbs the south channel, and its builder balances the spine's registers against each bank's insertion delay from the bank's Liberty view. The banks' ``clk`` pins sit at their inner corners, next to the spine centre, and each bank gates its whole tree at its root. The chip balances its clock to the ``clk`` pins of all 24 slices.
 
-The figures below are the latest arrivals of the rising edge from the ``clk`` pin, as ``make clock-skew`` prints them from the flat design of both levels with their parasitics. The present ones come from the top build of this commit's RTL before its ECO stage, with the signed-off bank's netlist and SPEF.
+The figures below are the latest arrivals of the rising edge from the ``clk`` pin, as ``make clock-skew`` prints them from the flat design of both levels with their parasitics. The present ones come from the third top build before its ECO stage, with the signed-off bank's netlist and SPEF.
 
 ======================================  ======================  ======================  ===========  ====================
 figure (ps)                             present, SS             present, FF             final run    source
@@ -266,7 +266,7 @@ chain  ports                       holder    flops                        output
 9      scan_in[9], scan_out[9]     spine     2,795                        yes
 =====  ==========================  ========  ===========================  ================
 
-The lengths were traced by ``make scan-chains`` in the routed databases, the bank's chains in the bank built again on this commit's RTL (3,829 scan flops, all on a chain) and the spine's in the final database of the top build of this commit's RTL (5,589, all on a chain). Both agree with their flows' stitch logs, and the second top build has the same spine chains. The release build's lengths are to be read by the same target. ``make scan-chains-bad`` cuts one flop's scan input in a copy of the bank's database and fails on the broken chain and the flops left off it.
+The lengths were traced by ``make scan-chains`` in the routed databases, the bank's chains in the bank built again on this commit's RTL (3,829 scan flops, all on a chain) and the spine's in the final database of the third top build (5,589, all on a chain). Both agree with their flows' stitch logs, and the second top build has the same spine chains. The release build's lengths are to be read by the same target. ``make scan-chains-bad`` cuts one flop's scan input in a copy of the bank's database and fails on the broken chain and the flops left off it.
 
 With ``scan_mode`` at 1 the internal reset comes straight from ``rst_n``, so the tester controls it without the synchronizer's delay.
 
@@ -286,17 +286,7 @@ VSS         final run   final run   final run   ``make check-ir-split``
 
 The present bank's sign-off read 0.69% on VDD and 0.57% on VSS. On the bank of the frozen RTL (0.70% and 0.57%) and the top's first route (spine RTL of ``fab62f4``) the drop was 1.67% at the top and 2.37% together on VDD, and 1.93% together on VSS.
 
-Standard-cell power is measured per level in the testbench's idle and workload runs by ``make power-idle check-idle-power``, and the slice's idle power must stay at most 15% of its power under the workload.
-
-==========================  ===========  =============  =====================================
-level                       idle (mW)    workload (mW)  source
-==========================  ===========  =============  =====================================
-spine (porlock_ha)          final run    final run      ``make power-idle check-idle-power``
-one bank (ha_bank)          final run    final run      ``make power-idle check-idle-power``
-slice, with four banks      final run    final run      ``make power-idle check-idle-power``
-==========================  ===========  =============  =====================================
-
-On the same two databases the slice drew 5.5 mW idle against 70.7 mW under the workload (7.8%), and a bank 0.1 mW idle and 12.2 mW under the workload, 4.5 mW of it in its clock network. The SRAMs' power in the IR analysis is the specification's 5 mW per fakeram7_64x256 and 1.5 mW per fakeregfile_32x46.
+Standard-cell power by level, idle and under the workload, is given under Idle power.
 
 Response-slot reservation
 -------------------------
@@ -308,6 +298,50 @@ Every response slot carries a 6-bit claim field (``ring_*_rsp_claim``) beside it
 A held slot carries one train per rotation, so the 24 homes together send at most one snoop per cycle in each direction. A train fills only the 12 stops before its home, and the trains of two opposite homes (H and H + 12) could share one slot in a rotation. The claim field names a single owner, so that sharing is not used, and the ring carries half the trains that its response slots could hold.
 
 A home that has been idle holds no slot, and its first snoop waits up to 48 cycles for one (the wait W in the interface specification). Nothing has to be done at chip reset. Claims left in the ring by a reset, or random after power-up, are cleared within a rotation after the last home leaves reset.
+
+Latency
+-------
+
+The ring protocol fixes two latencies. Buffered read data from any bank must leave the ring-stop output within 9 cycles of the request's ordering, without contention, and a retiring entry's credit must be usable by the sequencer within 4 cycles. Both are counted as in *Porlock-HA interface*, section Bank pipeline, and are measured by the testbench's latency run (``+test=latency``). In each bank two reads, from the stops 5 and 7 away from the home on either side, arrive behind a write-back whose beats are already in the bank. The credit is measured with ``ENTRY_LIMIT`` at 1, so the write-back's entry is the bank's only one. Every bank is measured, so the farthest from the ring pins is among them.
+
+``make latency`` runs the latency run on the RTL. ``make latency-netlist`` runs it on the final netlists of the top and the bank (``LATENCY_TOP_NETLIST`` and ``LATENCY_BANK_NETLIST``, by default those that ``make flat-timing`` reads), with the standard cells taken from their Liberty functions and the SRAM simulation models. The netlist simulation has zero delay, so it shows the netlist's cycle counts and leaves its timing to static timing analysis. Both targets print a row for each bank and fail when a bound is missed, when a bank is missing from the table, or when the run fails or times out.
+
+=====  ===============  ===============  ===============  ===============
+bank   buffered read    buffered read    credit return    credit return
+       RTL (cycles)     netlist          RTL (cycles)     netlist
+=====  ===============  ===============  ===============  ===============
+0      7                7                2                2
+1      7                7                2                2
+2      7                7                2                2
+3      7                7                2                2
+limit  9                9                4                4
+=====  ===============  ===============  ===============  ===============
+
+The RTL figures are of this commit's RTL and testbench. The netlist figures come from a trial run on a routed top of the spine before DR-29 (with the older forms of ``seq_order`` and ``xbar_ctl``), with four copies of the bank netlist of *ha_bank sign-off on the RTL after the review fixes*. They show that the netlist flow works and are not the release figures, which must come from ``make latency-netlist`` on the final build of both levels. The 2 cycles of margin on the read are the ones that the plan keeps for registers on the path to the farthest bank, and none has been needed.
+
+Idle power
+----------
+
+With the clock running and the rings empty, the slice's standard cells must draw at most 15% of their power under full load. ``make power-idle`` runs the sign-off power check on each level's final database twice, with the activity of the testbench's idle run (``+test=idle``, 800 cycles after the slice has drained) and of its workload run (``+test=workload``, a 2,000-cycle window at nearly one ordered request a cycle), each over the window that the run prints. The analysis is at TT in the func mode with extracted parasitics. ``make check-idle-power`` then adds the spine and four copies of the bank and prints the table below. A level's standard-cell power is its total less its macros and pads, so the spine's figure is the top level without its banks.
+
+==================  ======  ============  ===============  ==========
+part                copies  idle (mW)     workload (mW)    idle share
+==================  ======  ============  ===============  ==========
+spine               1       5.104         21.928           23.3%
+banks               4       0.420         48.781           0.9%
+slice                       5.524         70.710           7.8%
+==================  ======  ============  ===============  ==========
+
+The idle window runs from 468 to 1,355 ns and the workload window from 915 to 3,137 ns. The spine's figures come from the top of *porlock_ha first route and sign-off run* (spine RTL of ``fab62f4``) and the banks' from the bank of *ha_bank ECO on the routed database*, with the testbench of that time. Both databases are older than this commit's RTL, so the figures must be measured again on the final build. A trial on the bank of *ha_bank sign-off on the RTL after the review fixes* gave 0.102 mW idle and 12.137 mW under the workload for each bank, which leaves the share at 7.8% with the spine above. The spine of a later routed top (before DR-29) drew 5.148 mW idle, but its workload run fails the testbench's DR-29 check on that spine, so no share was formed from it. Each bank gates its clock at its root while it is idle, so the spine draws nearly all of the idle power, 3.3 mW of it in its clock network.
+
+The SRAMs are outside the 15% limit and their power is an estimate. The specification gives only their power at full load, 5 mW for each fakeram7_64x256 and 1.5 mW for each fakeregfile_32x46, and the sign-off power check adds that to every SRAM in both runs, beside the kit's Liberty figures. The table gives both for the bank runs above.
+
+==================  ======  ===================  =======================  ============================
+SRAM                count   Liberty, idle (mW)   Liberty, workload (mW)   specification, full load (mW)
+==================  ======  ===================  =======================  ============================
+fakeram7_64x256     4       0.516                10.374                   20.0
+fakeregfile_32x46   4       0.516                19.919                   6.0
+==================  ======  ===================  =======================  ============================
 
 Estimated figures
 -----------------
