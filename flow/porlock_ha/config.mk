@@ -88,11 +88,13 @@ export HOLD_SLACK_MARGIN = 10
 # bank's insertion delay from its Liberty view and balances the spine's registers against it.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ROOT)/flow/common/pre_cts.tcl
-# After the tree, the spine's chains are stitched again leaf by leaf, and the gates of the lanes'
-# ring input registers move up the tree by up to their hold miss plus 30 ps (see post_cts.tcl).
+# After the tree, the spine's chains are stitched again leaf by leaf.
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export TOP_CHAIN_BY_LEAF ?= 1
-export TOP_RING_EARLY ?= 30
+# The gates of the lanes' ring input registers stay where the builder put them (-1). Moved up the
+# tree by their hold miss plus 30 ps, they took those registers 92 ps ahead of the mean of the
+# port registers at SS, and sign-off's port skew (55.6 ps) failed on 556 of 1,584 of them.
+export TOP_RING_EARLY ?= -1
 export FLOW_SDC = $(SDC_FILE)
 
 # routing: M7 crosses the banks, M8 and M9 carry the supply mesh only
