@@ -187,7 +187,7 @@ Resets
 
 ``rst_n`` is asynchronous and active low. reset_ctl synchronizes it and sends a registered synchronous reset (``bank_rst``) to each bank. With ``scan_mode`` at 1 the pin drives the internal reset directly. While reset is applied the home takes nothing from the ring and inserts nothing into it. Every slot passes unchanged two cycles later, except a beat addressed to this home, which is dropped, as given in *Porlock-HA interface*, section Reset.
 
-The minimum length covers every beat and train that a request ordered before the reset can still cause. A slot already on the ring returns within a rotation (48 cycles). A read snoop needs up to 24 cycles to reach the memory stop, memory may take up to 128 cycles (the longest response the system allows) and the beats need up to 24 cycles back, so 48 + 24 + 128 + 24 = 224 cycles. The specification sets 320 cycles, 96 above that sum. The same length writes every entry of both 64-entry response tables empty.
+The minimum length covers every beat and train that a request ordered before the reset can still cause. A slot already on the ring returns within a rotation (48 cycles). A read snoop needs up to 24 cycles to reach the memory stop, memory may take up to 128 cycles (the longest response the system allows) and the beats need up to 24 cycles back, so 48 + 24 + 128 + 24 = 224 cycles. The specification sets 320 cycles, 96 above that sum. The response tables need no part of it, because their valid bits clear at the first edge of the reset.
 
 Scan
 ----
