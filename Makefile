@@ -17,6 +17,9 @@ all: ci
 -include scripts/checks.mk
 -include scripts/sim_checks.mk
 -include scripts/own_checks.mk
+-include scripts/figures.mk
+-include scripts/counts.mk
+-include scripts/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*

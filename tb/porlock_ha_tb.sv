@@ -983,11 +983,27 @@ module porlock_ha_tb;
   task automatic test_latency();
     int worst_credit;
     int worst_read;
+    int bank_read [4];
+    int bank_credit [4];
+    int readers [2];
+    int count;
+    int latency;
+    int credit;
     worst_credit = -100;
     worst_read = -100;
+    readers = '{5, -7};
     for (int bank = 0; bank < 4; bank++) begin
-      buffered_read(bank, rel(5));
-      buffered_read(bank, rel(-7));
+      bank_read[bank] = -100;
+      foreach (readers[r]) begin
+        count = model.buffered_latency.size();
+        buffered_read(bank, rel(readers[r]));
+        if (model.buffered_latency.size() == count + 1) begin
+          latency = model.buffered_latency[count];
+          $display("note bank %0d buffered read %0d cycles, reader at stop %0d", bank, latency, rel(readers[r]));
+          if (latency > bank_read[bank])
+            bank_read[bank] = latency;
+        end
+      end
     end
     foreach (model.buffered_latency[i])
       if (model.buffered_latency[i] > worst_read)
@@ -995,10 +1011,22 @@ module porlock_ha_tb;
     if (model.buffered_latency.size() != 8)
       bench_log::fail($sformatf("%0d of 8 reads were buffered reads", model.buffered_latency.size()));
     cfg_write(REG_ENTRY_LIMIT, 32'd1);
-    for (int bank = 0; bank < 4; bank++)
-      credit_return(bank, worst_credit);
+    for (int bank = 0; bank < 4; bank++) begin
+      credit = -100;
+      credit_return(bank, credit);
+      bank_credit[bank] = credit;
+      if (credit > worst_credit)
+        worst_credit = credit;
+    end
     cfg_write(REG_ENTRY_LIMIT, 32'(model.entries));
     drain();
+
+    // plain lines, not FIGURE lines, which sign-off would hold to runs/signoff.csv; a bank without a buffered read prints none
+    for (int bank = 0; bank < 4; bank++) begin
+      if (bank_read[bank] >= 0)
+        $display("bank %0d latency: buffered read %0d cycles", bank, bank_read[bank]);
+      $display("bank %0d latency: credit return %0d cycles", bank, bank_credit[bank]);
+    end
     $display("FIGURE buffered_read_cycles %0d", worst_read);
     $display("FIGURE credit_return_cycles %0d", worst_credit);
     if (worst_read > 9 || worst_read < 0)
