@@ -415,9 +415,9 @@ Each row is a run that decided something, with the record that describes it. Tim
      - not recorded
      - *porlock_ha clock tree and hold buffers*
    * - top
-     - designed clock tree on the current RTL's placement
+     - designed clock tree on the current RTL's placement, ring input gates in place
      - global route
-     - +58.2 (flow)
+     - +61.2 (flow)
      - 0 (flow)
      - +10.0 (flow)
      - 0
