@@ -31,6 +31,10 @@ proc eco_extract {tag} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(RESULTS_DIR)/eco_$tag.spef
     write_spef $spef
+    eco_parasitics $spef
+}
+
+proc eco_parasitics {spef} {
     # Without estimates the resizer times every net it changes with no wire at all (EST-0027),
     # and setup sizing read -58 ps as met. The extracted parasitics replace the estimates on
     # every other net.
@@ -136,7 +140,7 @@ proc restore_guides {net} {
 }
 
 # With ECO_INCREMENTAL at 1, only the nets whose pins changed or moved lose their wires, and the
-# repair times the nets it changes by placement estimates, the rest by extraction.
+# repair times the nets it changes by placement estimates, the rest by the input's SPEF.
 set incremental [eco_setting ECO_INCREMENTAL]
 
 # cells before the repair: master and place of each
@@ -157,11 +161,18 @@ if {$incremental} {
 remove_fillers
 global_route -start_incremental
 
-eco_extract before
+# Extraction rewrites the wires it reads: a 30 by 40 um window of the routed top showed 33,805
+# violations after it (shorts, minimum area, spacing) against 1 before. The incremental mode keeps
+# most wires, so it reads the SPEF that came with the input database (ECO_IN_SPEF).
+if {$incremental} {
+    eco_parasitics $::env(ECO_IN_SPEF)
+} else {
+    eco_extract before
+}
 eco_report before
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 1
-eco_time "extraction"
+eco_time "parasitics"
 
 # slew and load, in percent of the limits
 if {[eco_setting ECO_SLEW_MARGIN ""] ne ""} {
@@ -251,10 +262,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 eco_time "global route"
 
 if {$incremental} {
-    # The router's track assignment lays new segments along every guide it reads, on top of the
-    # wires kept: with all guides left in, its first pass read 783,046 violations at 30% on the
-    # top. Only the nets without wires keep their guides. The global router has removed the wires
-    # of every net it marked dirty, swaps in place included.
+    # Only the nets without wires keep their guides, so that track assignment takes up the
+    # touched nets alone (5,800 track wires on the top, against 301,000 with every guide). The
+    # global router has removed the wires of every net it marked dirty, swaps in place included.
     set unrouted 0
     foreach net [routed_nets $block] {
         if {[$net getWire] ne "NULL"} {
@@ -266,7 +276,8 @@ if {$incremental} {
     puts "eco: $unrouted nets to route"
 } else {
     # Detailed routing starts again from the guides with every signal wire removed. With only the
-    # touched nets' wires removed, its first pass read 753,388 violations on the bank.
+    # touched nets' wires removed, its first pass read 753,388 violations on the bank, because the
+    # extraction ahead of the repair had rewritten the wires kept.
     set destroyed 0
     foreach net [routed_nets $block] {
         incr destroyed [destroy_wire $net]
@@ -276,8 +287,10 @@ if {$incremental} {
 
 # A moved cell can leave a pin of an untouched net without access (DRT-1231), which stops
 # the router. The wires of such nets are removed as well and the route is run again.
+# ECO_ROUTE_ARGS adds options to the router, such as its last pass.
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1] [eco_setting ECO_ROUTE_ARGS ""]]
 set attempts 0
-while {[catch {tee -variable route_log {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1}} message]} {
+while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if {!$incremental || ![string match *DRT-1231* $message] || ![llength $pins] || [incr attempts] > 3} {
         error $message
