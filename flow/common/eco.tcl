@@ -122,6 +122,25 @@ proc keep_guides {net} {
     $net clearGuides
 }
 
+# clock rules (CTS_NDR_*) of the nets that keep their wires, set aside while the router runs
+proc keep_rule {net} {
+    global kept_rules
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        set kept_rules([$net getName]) $rule
+        $net setNonDefaultRule NULL
+    }
+}
+
+proc restore_rule {net} {
+    global kept_rules
+    set name [$net getName]
+    if {[info exists kept_rules($name)]} {
+        $net setNonDefaultRule $kept_rules($name)
+        unset kept_rules($name)
+    }
+}
+
 proc restore_guides {net} {
     global kept_guides
     set name [$net getName]
@@ -265,15 +284,22 @@ if {$incremental} {
     # Only the nets without wires keep their guides, so that track assignment takes up the
     # touched nets alone (5,800 track wires on the top, against 301,000 with every guide). The
     # global router has removed the wires of every net it marked dirty, swaps in place included.
+    #
+    # The kept nets also lose their clock rules until routing ends. The router relaxes a rule's
+    # double spacing at the pins only on wires that it lays itself, and the database does not keep
+    # that mark: on the kept clock roots it read about 900 spacing markers against the M1 and M2
+    # rails at their pins, which no pass could clear.
+    array set kept_rules {}
     set unrouted 0
     foreach net [routed_nets $block] {
         if {[$net getWire] ne "NULL"} {
             keep_guides $net
+            keep_rule $net
         } elseif {[llength [net_pins $net]] > 1} {
             incr unrouted
         }
     }
-    puts "eco: $unrouted nets to route"
+    puts "eco: $unrouted nets to route, clock rules of [array size kept_rules] kept nets set aside"
 } else {
     # Detailed routing starts again from the guides with every signal wire removed. With only the
     # touched nets' wires removed, its first pass read 753,388 violations on the bank, because the
@@ -287,10 +313,8 @@ if {$incremental} {
 
 # A moved cell can leave a pin of an untouched net without access (DRT-1231), which stops
 # the router. The wires of such nets are removed as well and the route is run again.
-# ECO_ROUTE_ARGS adds options to the router, such as its last pass.
-set route_args [concat [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1] [eco_setting ECO_ROUTE_ARGS ""]]
 set attempts 0
-while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+while {[catch {tee -variable route_log {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1}} message]} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if {!$incremental || ![string match *DRT-1231* $message] || ![llength $pins] || [incr attempts] > 3} {
         error $message
@@ -302,9 +326,15 @@ while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} mes
         puts "eco: $pin has no access point; wires of [$net getName] removed"
         destroy_wire $net
         restore_guides $net
+        restore_rule $net
     }
 }
 unset route_log
+if {$incremental} {
+    foreach name [array names kept_rules] {
+        restore_rule [$block findNet $name]
+    }
+}
 set drc [drt::detailed_route_num_drvs]
 puts "eco: detailed routing left $drc violations"
 eco_time "detailed route"

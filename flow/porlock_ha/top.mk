@@ -93,12 +93,11 @@ $(TOP_WORK)/final.odb: $(TOP_WORK)/route.odb $(TOP_BANK_GDS) $(ROOT)/flow/porloc
 # ECO stage on the routed top, in the variant "eco": slew repair, setup by sizing and Vt swaps,
 # hold repair, then routing of the touched nets only, where the bank's stage routes everything
 # again. Hold by 10 ps as in the flow. Slew and load by 10% of the limits, half the flow's margin,
-# so that only nets close to a limit are touched. Routing stops after its fourth pass: from the
-# third on, the router reads about 900 spacing markers between kept wires and the supply rails
-# that a check of the written database does not find, and it would spend a pass of 17 minutes on
-# them up to its 64th.
+# so that only nets close to a limit are touched. Its thread count is that of the recorded run,
+# pinned apart from NUM_CORES so that a rebuild runs as that one did.
 TOP_ECO := $(TOP_WORK)/results/asap7/porlock_ha/eco
-TOP_ECO_ORFS = $(TOP_ORFS_PLACED) FLOW_VARIANT=eco
+TOP_ECO_CORES ?= 3
+TOP_ECO_ORFS = $(TOP_ORFS_PLACED) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES)
 .PHONY: top-eco
 top-eco: $(TOP_ECO)/6_final.odb
 
@@ -107,7 +106,6 @@ $(TOP_ECO)/6_1_fill.odb: $(TOP_WORK)/final.odb $(ROOT)/flow/common/eco.tcl $(ROO
 	mkdir -p $(TOP_ECO) $(TOP_WORK)/logs/asap7/porlock_ha/eco $(TOP_WORK)/reports/asap7/porlock_ha/eco
 	$(TOP_ECO_ORFS) ECO_IN_ODB=$(TOP_WORK)/final.odb ECO_IN_SPEF=$(TOP_WORK)/final.spef ECO_INCREMENTAL=1 \
 	    ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_SETUP_MOVES=sizeup,vt_swap ECO_HOLD_MARGIN=10 \
-	    ECO_ROUTE_ARGS="-droute_end_iter 3" \
 	    RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
