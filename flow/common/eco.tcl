@@ -313,8 +313,11 @@ if {$incremental} {
 
 # A moved cell can leave a pin of an untouched net without access (DRT-1231), which stops
 # the router. The wires of such nets are removed as well and the route is run again.
+# The command is built as a list: tee runs it without substitution, and a braced command handed
+# the router the text $::env(REPORTS_DIR) as its report, which it failed to open after its last pass.
+set route [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
 set attempts 0
-while {[catch {tee -variable route_log {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1}} message]} {
+while {[catch {tee -variable route_log $route} message]} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if {!$incremental || ![string match *DRT-1231* $message] || ![llength $pins] || [incr attempts] > 3} {
         error $message
