@@ -187,7 +187,7 @@ Each row is a run that decided something, with the record that describes it. Tim
      - 29,036
      - *porlock_ha clock tree and hold buffers*
    * - top
-     - ECO on the second build's route, kept wires, clock rules set aside
+     - ECO on the second build's route (flow), kept wires, clock rules set aside
      - detailed route, failed at the marker report
      - +31.1 (before)
      - 0 (before)
