@@ -414,5 +414,15 @@ Each row is a run that decided something, with the record that describes it. Tim
      - not recorded
      - not recorded
      - *porlock_ha clock tree and hold buffers*
+   * - top
+     - ECO on the second build's route (flow), kept wires, clock rules set aside
+     - detailed route, failed at the marker report
+     - +31.1 (before)
+     - 0 (before)
+     - −6.3 (before)
+     - \-
+     - 776 (router, with the first call's markers)
+     - 29,036
+     - *porlock_ha ECO on the routed top*
 
 Two runs of the current RTL, each to be entered here with its record, have no row yet: the bank's sign-off after its rebuild through the ECO stage, and the top's build.
