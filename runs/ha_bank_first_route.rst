@@ -20,13 +20,13 @@ check         figure                                                      cause 
 ============  ==========================================================  =======================================
 ir            VDD 1.25%, VSS 1.18% (limit 1.0%) at the header SRAM        two strap pairs fed its 6 um supply bars;
                                                                           a pair now crosses every 1.35 um
-electrical    45 pins over the 320 ps slew limit, worst 386 ps at FF       90 loads behind one BUFx10, met at global
+electrical    45 pins over the 320 ps slew limit, worst 386 ps at FF      90 loads behind one BUFx10, met at global
                                                                           route; repair now keeps 20% margin
 equiv, rtl    scan_out and every scan flop's next state differ            the chains are stitched after synthesis;
                                                                           [[inserted]] now holds scan_en low
 coverage      run ``test=reset`` crashed under coverage                   null handle in the ring model's memory
                                                                           lookup, a bench fault (open)
-mutants       21 of 30 caught (limit 85%), survivors in bank_chain         the bench reaches too few chain cases
+mutants       21 of 30 caught (limit 85%), survivors in bank_chain        the bench reaches too few chain cases
                                                                           (open)
 record        no row in runs/signoff.csv                                  run with ``--record`` once closed
 ============  ==========================================================  =======================================

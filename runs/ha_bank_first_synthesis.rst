@@ -48,12 +48,12 @@ The spine's configuration decoder registers ``stop_id``, ``mem_stop`` and ``mem_
 Runs
 ----
 
-=====  =================  ==============  ===============  ===========  ========  =========
-run    outline (µm)       placed util.    projected util.  WNS (ps)     TNS (ps)  check
-=====  =================  ==============  ===============  ===========  ========  =========
-1      106.056 × 81.000   59.5%           63.5%            −105.4       −2,912    1 miss
-1, re-timed                                                −3.7         −10.4
-2      115.668 × 88.560   49.6%           52.9%            +3.9         0         0 misses
-=====  =================  ==============  ===============  ===========  ========  =========
+===========  =================  ==============  ===============  ===========  ========  =========
+run          outline (µm)       placed util.    projected util.  WNS (ps)     TNS (ps)  check
+===========  =================  ==============  ===============  ===========  ========  =========
+1            106.056 × 81.000   59.5%           63.5%            −105.4       −2,912    1 miss
+1, re-timed                                                      −3.7         −10.4
+2            115.668 × 88.560   49.6%           52.9%            +3.9         0         0 misses
+===========  =================  ==============  ===============  ===========  ========  =========
 
 Timing is at SS with 5% derates, 35 ps of setup uncertainty, ideal clocks and placement parasitics. The tree, hold repair and routing were not run. The SRAM figures rest on typical-only views and are estimates.

@@ -21,22 +21,22 @@ With a 10.8 µm channel global routing had no overflow (M2 44%, M4 26%), and det
 
 The spine's crossbar now grants from registered lane state and reaches the bank pins by 569 ps, so the bank's budget became 600 ps before sign-off. Sign-off timed the routed bank with that budget.
 
-=====================  ======================  ======================
-figure                 first route             second route
-=====================  ======================  ======================
-outline                115.668 x 88.560 µm     122.580 x 93.420 µm
-synthesized cells      23,699                  27,344
-placed cells           26,598                  30,716
-utilization            53.4%                   52.6%
-SLVT share             10.8%                   16.5%
-setup slack (SS)       +5.1 ps                 −8.5 ps (5 endpoints)
-hold slack (FF)        +5.5 ps                 +3.4 ps
-IR drop                1.25% (limit 1.0%)      0.70%
-slew                   45 pins over            none
-mutants                21 of 30                30 of 30, 19 of 20 control
+=====================  =======================  =================================
+figure                 first route              second route
+=====================  =======================  =================================
+outline                115.668 x 88.560 µm      122.580 x 93.420 µm
+synthesized cells      23,699                   27,344
+placed cells           26,598                   30,716
+utilization            53.4%                    52.6%
+SLVT share             10.8%                    16.5%
+setup slack (SS)       +5.1 ps                  −8.5 ps (5 endpoints)
+hold slack (FF)        +5.5 ps                  +3.4 ps
+IR drop                1.25% (limit 1.0%)       0.70%
+slew                   45 pins over             none
+mutants                21 of 30                 30 of 30, 19 of 20 control
 coverage               crash in ``test=reset``  lines 99.6%, branches 99.5%
-power (workload)       22.6 mW                 24.3 mW (13.5 mW SRAMs, estimate)
-clock latency, skew    217 to 263 ps (view)    281 ps, 29.6 ps
-=====================  ======================  ======================
+power (workload)       22.6 mW                  24.3 mW (13.5 mW SRAMs, estimate)
+clock latency, skew    217 to 263 ps (view)     281 ps, 29.6 ps
+=====================  =======================  =================================
 
 Sign-off gave ``SIGNOFF FAIL`` with 26 checks passed. The misses are setup on 5 endpoints from the static input cfg_mem_dir to ``u_data.pick_entry`` (−8.5 ps, TNS −33 ps), which an ECO on the routed database has not yet been run for, and ``record``, since runs/signoff.csv has no row. DRC passed with 12,116 markers in the 13 rule classes that stock blocks break too. Figures through the SRAMs are estimates, because their views are typical only.

@@ -422,6 +422,8 @@ Each row is a run that decided something, with the record that describes it. Tim
      - −6.3 (before)
      - \-
      - 776 (router, with the first call's markers)
+     - not recorded
+     - not recorded
      - 29,036
      - *porlock_ha ECO on the routed top*
    * - top

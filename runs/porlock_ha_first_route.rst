@@ -35,18 +35,18 @@ The spine's tree spreads its registers' clock arrivals from about 280 to 390 ps 
 
 Own checks on the same databases:
 
-============================  ==========================================================  ======
-check                         result                                                       status
-============================  ==========================================================  ======
-flat timing, func SS          setup −41 ps (TNS −2.9 ns), hold −17 ps                      fail
-flat timing, func FF          setup +258 ps, hold a fraction of a ps under 0               fail
-flat timing, shift SS         setup +8.66 ns, hold −4 ps                                   fail
-flat timing, shift FF         setup +9.15 ns, hold +1 ps                                   pass
-across a bank edge            hold +81 ps at SS, +25 ps at FF; setup as the worst path     \-
-scan flush                    10 chains, 20,875 scan flops, all on a chain                 pass
+============================  ============================================================  ======
+check                         result                                                        status
+============================  ============================================================  ======
+flat timing, func SS          setup −41 ps (TNS −2.9 ns), hold −17 ps                       fail
+flat timing, func FF          setup +258 ps, hold a fraction of a ps under 0                fail
+flat timing, shift SS         setup +8.66 ns, hold −4 ps                                    fail
+flat timing, shift FF         setup +9.15 ns, hold +1 ps                                    pass
+across a bank edge            hold +81 ps at SS, +25 ps at FF; setup as the worst path      \-
+scan flush                    10 chains, 20,875 scan flops, all on a chain                  pass
 layout, top                   aspect 1.026, channels 10.368 µm, SLVT 15.1% of 39,902 cells  pass
-idle power                    5.5 mW idle against 70.7 mW (7.8%)                           pass
-IR split                      VDD 0.70% + 1.67% = 2.37%, VSS 0.57% + 1.36% = 1.93%         pass
-============================  ==========================================================  ======
+idle power                    5.5 mW idle against 70.7 mW (7.8%)                            pass
+IR split                      VDD 0.70% + 1.67% = 2.37%, VSS 0.57% + 1.36% = 1.93%          pass
+============================  ============================================================  ======
 
 The flat worst setup path is the one sign-off found, 17 ps better because flat timing reads the bank's own netlist and parasitics instead of its Liberty view. The flat run first counted 1,404 drivers without parasitics: the clock tree's dummy loads, which drive no net, and the header SRAMs' unused read bits, whose nets reach no other pin. The script now leaves such drivers out and still fails on any other.

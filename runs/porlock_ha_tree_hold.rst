@@ -21,16 +21,16 @@ Fixes, in ``flow/porlock_ha/post_cts.tcl`` after the tree and before repair:
 * The spine's two chains are stitched again, leaf by leaf. The registers of each leaf net follow each other, and the leaves come in the order of their registers' mean place in the column order, so that each chain keeps its registers and its length (2,779 and 2,780).
 * The gates of the lanes' ring input registers are moved up the tree, one buffer at a time, while the move gains no more than the registers' worst ring input hold miss plus ``TOP_RING_EARLY`` (30 ps).
 
-================================================  ============  ===========  ======================  ======================
+================================================  ============  ============  ======================  ======================
 variant (tree stage, placed top of ``fab62f4``)   hold misses   hold buffers  spine arrival FF (ps)   spine arrival SS (ps)
-================================================  ============  ===========  ======================  ======================
-stock tree                                        3,544         7,115        280.0 to 344.2 (64.2)   459.4 to 558.7 (99.4)
-chains by leaf                                    1,327         3,921        \-                      \-
-chains by leaf, gates moved (no limit, +15 ps)    1,909         2,791        \-                      \-
-chains by leaf, gates moved (limit, +0 ps)        1,598         3,113        \-                      \-
-chains by leaf, gates moved (limit, +20 ps)       1,788         2,861        269.9 to 344.5 (74.7)   434.1 to 563.5 (129.4)
-new spine, full flow, gates moved (+30 ps)        2,069         1,971        284.3 to 366.6 (82.3)   457.9 to 595.3 (137.4)
-================================================  ============  ===========  ======================  ======================
+================================================  ============  ============  ======================  ======================
+stock tree                                        3,544         7,115         280.0 to 344.2 (64.2)   459.4 to 558.7 (99.4)
+chains by leaf                                    1,327         3,921         \-                      \-
+chains by leaf, gates moved (no limit, +15 ps)    1,909         2,791         \-                      \-
+chains by leaf, gates moved (limit, +0 ps)        1,598         3,113         \-                      \-
+chains by leaf, gates moved (limit, +20 ps)       1,788         2,861         269.9 to 344.5 (74.7)   434.1 to 563.5 (129.4)
+new spine, full flow, gates moved (+30 ps)        2,069         1,971         284.3 to 366.6 (82.3)   457.9 to 595.3 (137.4)
+================================================  ============  ============  ======================  ======================
 
 The last row is the top built from synthesis on the RTL of the reset and write-back fixes (before the claim-limit fix), with the flow's setup margin of 60 ps, on the same bank views. There the lanes' data input gates moved up 4 and 2 levels (107 and 65 ps) and the request input gates one level each.
 
