@@ -193,6 +193,11 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -d
 report_check_types -max_slew -max_capacitance -violators -digits 1
 eco_time "parasitics"
 
+# The stage runs outside the flow's steps, which each set the dont-use list themselves. Without it
+# hold repair took the platform's HB delay cells, and on the top one HB4xp67 of 174 ps on a ring
+# input fixed a hold miss and broke a setup path from the same input by 65 ps.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # slew and load, in percent of the limits
 if {[eco_setting ECO_SLEW_MARGIN ""] ne ""} {
     log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
