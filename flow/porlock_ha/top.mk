@@ -91,27 +91,35 @@ $(TOP_WORK)/final.odb: $(TOP_WORK)/route.odb $(TOP_BANK_GDS) $(ROOT)/flow/porloc
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_WORK)/final.spef
 	cp $(TOP_RESULTS)/6_final.odb $@
 
-# ECO stage on the routed top, in the variant "eco": slew repair, setup by sizing and Vt swaps,
-# hold repair, then detailed routing of the whole top again from the guides, as in the bank's
-# stage. Hold by 10 ps as in the flow. Slew and load by 10% of the limits, half the flow's margin,
-# so that only nets close to a limit are touched. Its thread count is pinned apart from NUM_CORES,
-# so that a rebuild runs as the recorded run did.
-# The incremental mode (TOP_ECO_INCREMENTAL = 1) keeps the untouched wires, but on the top its
-# router stopped on a kept pin without access (DRT-1231), and the second call kept the first
-# call's markers and did not converge in 64 passes.
+# ECO stage on the routed top, in the variant "eco". The default mode (swap) only swaps threshold
+# voltages, which keep each cell's outline and pins, so no wire changes: cells on hold paths within
+# 10 ps go one step slower where their setup slack allows, and slew drivers one step faster.
+# The route mode (TOP_ECO_MODE = route) repairs slew, setup by sizing and Vt swaps and hold by
+# buffers, then routes the whole top again from its guides as the bank's stage does; on the top
+# that moved the worst setup path from +52.2 to -64.6 ps. Its incremental variant
+# (TOP_ECO_INCREMENTAL = 1) keeps the untouched wires, but its router stopped on a kept pin without
+# access (DRT-1231), and the second call kept the first call's markers and did not converge in 64
+# passes. The thread count is pinned apart from NUM_CORES, so that a rebuild runs as the recorded
+# run did.
 TOP_ECO := $(TOP_WORK)/results/asap7/porlock_ha/eco
-TOP_ECO_CORES ?= 10
+TOP_ECO_CORES ?= 4
 TOP_ECO_INCREMENTAL ?= 0
+TOP_ECO_MODE ?= swap
 TOP_ECO_ORFS = $(TOP_ORFS_PLACED) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES)
 .PHONY: top-eco
 top-eco: $(TOP_ECO)/6_final.odb
 
-$(TOP_ECO)/6_1_fill.odb: $(TOP_WORK)/final.odb $(ROOT)/flow/common/eco.tcl $(ROOT)/constraints/porlock_ha.sdc \
-        $(ROOT)/flow/porlock_ha/top.mk
+$(TOP_ECO)/6_1_fill.odb: $(TOP_WORK)/final.odb $(ROOT)/flow/common/eco.tcl $(ROOT)/flow/common/eco_swap.tcl \
+        $(ROOT)/constraints/porlock_ha.sdc $(ROOT)/flow/porlock_ha/top.mk
 	mkdir -p $(TOP_ECO) $(TOP_WORK)/logs/asap7/porlock_ha/eco $(TOP_WORK)/reports/asap7/porlock_ha/eco
+ifeq ($(TOP_ECO_MODE),swap)
+	$(TOP_ECO_ORFS) ECO_IN_ODB=$(TOP_WORK)/final.odb ECO_IN_SPEF=$(TOP_WORK)/final.spef ECO_HOLD_MARGIN=10 \
+	    RUN_SCRIPT=$(ROOT)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco run
+else
 	$(TOP_ECO_ORFS) ECO_IN_ODB=$(TOP_WORK)/final.odb ECO_IN_SPEF=$(TOP_WORK)/final.spef ECO_INCREMENTAL=$(TOP_ECO_INCREMENTAL) \
 	    ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_SETUP_MOVES=sizeup,vt_swap ECO_HOLD_MARGIN=10 \
 	    RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+endif
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 

@@ -1,0 +1,145 @@
+# ECO stage by threshold-voltage swaps only: each swap keeps the cell's outline and pins, so
+# every wire of the routed database stays valid and nothing is routed again.
+# Reads ECO_IN_ODB and ECO_IN_SPEF, writes 6_1_fill.odb into this variant's results.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_IN_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(PRE_FINAL_REPORT_TCL)] && $::env(PRE_FINAL_REPORT_TCL) ne ""} {
+    source $::env(PRE_FINAL_REPORT_TCL)
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(NUM_CORES)
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_IN_SPEF)
+}
+# port budgets count from the tree's mean arrival, which the SDC measures as it is read
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set hold_margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
+
+proc eco_report {tag} {
+    puts [format "eco %s: worst setup %.1f ps, worst hold %.1f ps" $tag \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# the same cell in another threshold voltage, slower (R) or faster (SL), if there is one
+proc vt_neighbour {master direction} {
+    set name [$master getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem vt]} {
+        return "NULL"
+    }
+    set order {R L SL}
+    set index [expr {[lsearch $order $vt] + ($direction eq "slower" ? -1 : 1)}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return "NULL"
+    }
+    set other [[ord::get_db] findMaster $stem[lindex $order $index]]
+    if {$other eq "NULL" || [$other getWidth] != [$master getWidth]} {
+        return "NULL"
+    }
+    return $other
+}
+
+proc worst_setup {inst} {
+    set worst 1.0
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+eco_report before
+set swaps 0
+
+# hold: the data path's cells go one step slower where their setup slack allows
+for {set round 0} {$round < 20} {incr round} {
+    set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
+        -endpoint_path_count 1]
+    if {![llength $paths]} {
+        break
+    }
+    # a swap rebuilds the timing graph under the path objects, so their cells are read first
+    set candidates {}
+    foreach path $paths {
+        set insts {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq ""} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst $cell]
+            if {$inst ne "NULL" && ![regexp {^(DFF|SDF|DLL|ICG)} [[$inst getMaster] getName]]} {
+                lappend insts $inst
+            }
+        }
+        lappend candidates $insts
+    }
+    set progress 0
+    foreach insts $candidates {
+        foreach inst $insts {
+            set from [$inst getMaster]
+            set to [vt_neighbour $from slower]
+            if {$to eq "NULL"} {
+                continue
+            }
+            $inst swapMaster $to
+            if {[worst_setup $inst] < 0.0} {
+                $inst swapMaster $from
+                continue
+            }
+            incr swaps
+            incr progress
+            puts "eco: hold, [$inst getName] [$from getName] to [$to getName]"
+            break
+        }
+    }
+    if {!$progress} {
+        break
+    }
+}
+
+# slew: a driver over its limit goes one step faster
+set drivers {}
+foreach corner $::env(CORNERS) {
+    tee -variable report -quiet [list report_check_types -max_slew -violators -corner $corner]
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> name limit slew]} {
+            lappend drivers $name
+        }
+    }
+}
+foreach name [lsort -unique $drivers] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+        puts "eco: slew at $name has no driver to swap"
+        continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set to [vt_neighbour [$inst getMaster] faster]
+    if {$to eq "NULL"} {
+        puts "eco: slew at $name, [[$inst getMaster] getName] has no faster twin"
+        continue
+    }
+    puts "eco: slew, [$inst getName] [[$inst getMaster] getName] to [$to getName]"
+    $inst swapMaster $to
+    incr swaps
+}
+
+puts "eco: $swaps cells swapped in place"
+eco_report after
+report_check_types -max_slew -max_capacitance -violators -digits 1
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
