@@ -5,11 +5,11 @@ A Porlock-HA slice is one stop of the chip's ring, and the chip places 24 of the
 
 Every figure below names the run that gave it. None is from the release build yet. The present figures come from three runs:
 
-* the third top build, the first on this commit's RTL, routed to its final database and not yet through its ECO stage, on the views of the signed-off bank below (not yet in *Runs*);
+* the fourth top build, on this commit's RTL and the views of the signed-off bank below, with the stock tree and the ring input gates where the tree builder puts them, routed and through its ECO stage (*porlock_ha builds on the RTL after the review fixes*), whose sign-off run has not finished;
 * the second top build, on the RTL of DR-23 to DR-26 (before DR-29) and the bank views of its day, which *Runs* lists at global route and which has since been routed to its final database, without its ECO stage;
 * the bank built again on the RTL of this commit through its ECO stage and signed off (*ha_bank sign-off on the RTL after the review fixes*).
 
-Where the release build gives a figure, the table names the target that writes it, and the place stays open until that target has run on the final databases.
+The third top build had the same RTL and placement as the fourth, with the ring input gates moved up the tree and without its ECO stage. Only the south-edge pin places below still come from it. Where the release build gives a figure, the table names the target that writes it, and the place stays open until that target has run on the final databases.
 
 Hand-off views
 --------------
@@ -75,9 +75,9 @@ dhdr       0-22    144.784       148.332    56    36
 req        40-79   148.368       154.476    98    62
 =========  ======  ============  =========  ====  ====
 
-``make check-ring-pins`` first writes the order again with the arguments that the committed file names and requires the same text, then requires every pin of the order in the abstract, as a single shape on its layer, at its height within 0.5 nm and on its edge, and no other ring pin. On abstracts written from the final databases of the third top build and of the second top build it found all 1,556 pins in place. A copy of the order with the west pins of ``ring_cw_in_data[0]`` and ``ring_cw_in_data[1]`` swapped (``make check-ring-pins-bad``) fails with both pins named. The release build's abstract is to be checked by the same target.
+``make check-ring-pins`` first writes the order again with the arguments that the committed file names and requires the same text, then requires every pin of the order in the abstract, as a single shape on its layer, at its height within 0.5 nm and on its edge, and no other ring pin. On the abstract of the fourth top build (``build/porlock_ha/views/porlock_ha.lef``) it found all 1,556 pins in place, as it did before on those of the second and third top builds. A copy of the order with the west pins of ``ring_cw_in_data[0]`` and ``ring_cw_in_data[1]`` swapped (``make check-ring-pins-bad``) fails with both pins named. The release build's abstract is to be checked by the same target.
 
-The 30 south-edge pins are on M5 in the channel between ``u_bank2`` and ``u_bank3``, 0.192 µm apart. ``clk`` is at the centre, and the others follow outward in this order (from the same abstracts).
+The 30 south-edge pins are on M5 in the channel between ``u_bank2`` and ``u_bank3``, 0.192 µm apart. ``clk`` is at the centre, and the others follow outward in this order (from the abstracts of the second and third top builds).
 
 =============  =====================================================================================================
 side           pins, from the centre outward
@@ -144,57 +144,57 @@ Arrivals at the bank pins
 
 ``make bank-arrivals`` times the routed top with its SPEF at SS, with the four banks by the bank's slow Liberty view and the top's SDC in func and shift mode. For each bank pin it gives the outside delay as the bank's SDC would state it from this layout. For an input this is the latest (setup) or earliest (hold) arrival after the bank's mean clock arrival. For an output it is the period less the earliest required time (setup), or the mean less the latest hold required time (hold). The bank's mean clock arrival is taken as the mid of the early and late arrival at its ``clk`` pin plus the mid of the view's shortest and longest clock-tree paths (224.3 and 281.8 ps at SS in the present view). The bank's own mean lies between those two paths, so the reference can be off by up to 29 ps. The report also gives the setup slack at each pin against the bank view's own arcs, which is the timing that the top sees, and each group's latest arrival or earliest required time in ps from the edge at the ``clk`` port.
 
-The present figures come from the third top build, before its ECO stage, timed against the views of the signed-off bank, which are the views it was built with. Setup at SS in func mode, with the scan groups from shift mode, in ps after the bank's mean clock arrival:
+The present figures come from the fourth top build after its ECO stage (*porlock_ha builds on the RTL after the review fixes*), timed against the views of the signed-off bank, which are the views it was built with. Setup at SS in func mode, with the scan groups from shift mode, in ps after the bank's mean clock arrival:
 
 ==================  ======  =======  =======  =======  =======  ==============  ===========
 group               budget  u_bank0  u_bank1  u_bank2  u_bank3  slack at pins   final run
 ==================  ======  =======  =======  =======  =======  ==============  ===========
-xreq                350     356      389      394      440      473             
-xwake               350     179      223      215      235      400             
-xrsp_cw             350     363      399      324      335      489             
-xrsp_ccw            350     342      353      371      329      522             
-xdin_data           350     246      316      216      233      587             
-xdin_control        350     146      167      172      164      716             
-xdout_ready         600     635      569      562      574      65              
-xdout_data          761     461      436      448      450      398             
-xdout_control       761     834      755      816      774      38              
-xcred               761     493      449      457      468      392             
-cfg_in              350     308      364      381      373      121             
-cfg_error           761     389      375      346      368      421             
-bank_rst            350     385      349      359      371      193             
-bank_idle           761     246      222      205      213      648             
-scan_in (shift)     350     784      763      755      751      8,969           
-scan_out (shift)    9,650   743      694      698      690      9,058           
+xreq                350     352      389      402      434      478             
+xwake               350     179      222      216      237      398             
+xrsp_cw             350     323      359      323      336      523             
+xrsp_ccw            350     344      355      373      330      520             
+xdin_data           350     237      287      216      232      617             
+xdin_control        350     146      168      171      167      716             
+xdout_ready         600     617      566      564      581      83              
+xdout_data          761     455      435      435      452      407             
+xdout_control       761     810      747      793      759      56              
+xcred               761     489      452      443      464      402             
+cfg_in              350     313      366      397      386      106             
+cfg_error           761     385      374      345      371      423             
+bank_rst            350     380      348      357      371      198             
+bank_idle           761     244      222      205      213      652             
+scan_in (shift)     350     740      760      767      749      8,980           
+scan_out (shift)    9,650   747      693      690      691      9,049           
 ==================  ======  =======  =======  =======  =======  ==============  ===========
 
-``scan_en`` is held constant in both modes and has no figure. The bank's mean clock arrival in this run is 494.2 ps after the edge at ``clk`` for ``u_bank0`` and 459.2 to 465.7 ps for the other three. The final run column is to be filled from ``make bank-arrivals`` on the release build's ``build/porlock_ha/results/asap7/porlock_ha/eco/6_final.{v,spef}`` and ``build/ha_bank/views/ha_bank_slow.lib``.
+``scan_en`` is held constant in both modes and has no figure. The bank's mean clock arrival in this run is 493.6 ps after the edge at ``clk`` for ``u_bank0`` and 458.1 to 464.9 ps for the other three. The final run column is to be filled from ``make bank-arrivals`` on the release build's ``build/porlock_ha/results/asap7/porlock_ha/eco/6_final.{v,spef}`` and ``build/ha_bank/views/ha_bank_slow.lib``.
 
-In this run seven groups take more of the cycle than their budget: ``xreq`` by 90 ps, ``xrsp_cw`` by 49, ``xrsp_ccw`` by 21, ``cfg_in`` by 31, ``bank_rst`` by 35, ``xdout_ready`` by 35 at ``u_bank0`` and the output ``xdout_valid`` by 73. Their pins still have setup slack against the bank view, because the bank's paths behind those pins are shorter than the budget allows for. The tightest are ``xdout_valid`` with 38 ps, on the path through the crossbar's grant and the clockwise lane's insertion select to the crossbar's beat registers, and ``xdout_ready`` with 65 ps. A budget is the bank's closing assumption and not a check of the top, and the flat timing of both levels (``make flat-timing``) is that check. ``scan_in`` arrives 434 ps past its budget because it comes from the south-edge pins with their 610 ps outside delay, and it has 8,969 ps of slack at the 10 ns shift clock.
+In this run seven groups take more of the cycle than their budget: ``xreq`` by 84 ps at ``u_bank3``, ``xrsp_cw`` by 9, ``xrsp_ccw`` by 23, ``cfg_in`` by 47, ``bank_rst`` by 30, ``xdout_ready`` by 17 at ``u_bank0`` and the output ``xdout_valid`` by 49 at ``u_bank0``. Their pins still have setup slack against the bank view, because the bank's paths behind those pins are shorter than the budget allows for. The tightest are ``xdout_valid`` with 56 ps and ``xdout_ready`` with 83 ps. A budget is the bank's closing assumption and not a check of the top, and the flat timing of both levels (``make flat-timing``) is that check. ``scan_in`` arrives 417 ps past its budget because it comes from the south-edge pins with their 610 ps outside delay, and it has 8,980 ps of slack at the 10 ns shift clock. The target lists 9 rows over budget in func mode and 8 in shift mode, counting ``scan_in`` and the hold of ``xdout_data``, and still ends with exit 0, so a row over budget does not fail it.
 
-On the hold side the top needs ``xdout_data[3]`` of ``u_bank2`` and ``xdout_tag[3]`` of ``u_bank3`` held 2 ps past the bank's mean clock arrival, against a minimum of 0 ps. The next smallest are ``xcred`` at ``u_bank1`` and ``bank_idle`` at ``u_bank2``, both 5 ps, and every input group is at 24 ps or more. Hold at SS is reported only, and hold across the bank edges is judged at SS and FF by flat timing.
+On the hold side the top needs ``xdout_data[1]`` of ``u_bank2`` held 15 ps past the bank's mean clock arrival, where the budget's minimum of 0 ps promises none, so ``xdout_data`` is over its hold budget by 15 ps. The next smallest margins are ``xdout_tag[0]`` of ``u_bank3`` with 2 ps, ``bank_idle`` of ``u_bank2`` with 4 ps and ``xcred`` of ``u_bank2`` with 7 ps, and every input group has 24 ps or more. Hold at SS is reported only, and hold across the bank edges is judged at SS and FF by flat timing.
 
-The second top build, timed against the same views, gave the same groups over budget except ``xrsp_ccw`` and ``xdout_ready``, and on the hold side ``xcred`` of ``u_bank1`` at −22 ps.
+The second top build, timed against the same views, gave the same setup groups over budget except ``xrsp_ccw`` and ``xdout_ready``, and on the hold side ``xcred`` of ``u_bank1`` at −22 ps.
 
 ``make bank-arrivals-bad`` runs the script once with a SPEF that does not exist and once with a bank SDC in which the inputs from spine registers have no delay (``tests/cases/bank_arrivals_bad.sed``). It fails both times, the second time on 1,608 pins without a budget.
 
 Clock
 -----
 
-``clk`` is the only clock. It enters on M5 at the centre of the south edge, 127.788 µm from the west corner in both top builds, and must run at 1.111 ns in normal operation and at 10 ns for scan shift. The top's tree starts at the pin and climbs the south channel, and its builder balances the spine's registers against each bank's insertion delay from the bank's Liberty view. The banks' ``clk`` pins sit at their inner corners, next to the spine centre, and each bank gates its whole tree at its root. The chip balances its clock to the ``clk`` pins of all 24 slices.
+``clk`` is the only clock. It enters on M5 at the centre of the south edge, 127.788 µm from the west corner in the second and third top builds, and must run at 1.111 ns in normal operation and at 10 ns for scan shift. The top's tree starts at the pin and climbs the south channel, and its builder balances the spine's registers against each bank's insertion delay from the bank's Liberty view. The banks' ``clk`` pins sit at their inner corners, next to the spine centre, and each bank gates its whole tree at its root. The chip balances its clock to the ``clk`` pins of all 24 slices.
 
-The figures below are the latest arrivals of the rising edge from the ``clk`` pin, as ``make clock-skew`` prints them from the flat design of both levels with their parasitics. The present ones come from the third top build before its ECO stage, with the signed-off bank's netlist and SPEF.
+The figures below are the latest arrivals of the rising edge from the ``clk`` pin, as ``make clock-skew`` prints them from the flat design of both levels with their parasitics. The present ones come from the fourth top build after its ECO stage (*porlock_ha builds on the RTL after the review fixes*), with the signed-off bank's netlist and SPEF.
 
 ======================================  ======================  ======================  ===========  ====================
 figure (ps)                             present, SS             present, FF             final run    source
 ======================================  ======================  ======================  ===========  ====================
-spine registers, earliest to latest     429.1 to 570.9          265.8 to 355.1                       ``make clock-skew``
-banks' port registers                   488.4 to 552.1          304.8 to 351.8                       ``make clock-skew``
-skew over both groups                   141.8                   89.3 (aim 50)                        ``make clock-skew``
+spine registers, earliest to latest     491.1 to 570.2          298.4 to 351.8                       ``make clock-skew``
+banks' port registers                   487.7 to 551.5          304.3 to 351.3                       ``make clock-skew``
+skew over both groups                   82.6                    53.4 (aim 50)                        ``make clock-skew``
 bank view, clock-tree paths from clk    224.3 to 281.8          not read                             ``ha_bank_*.lib``
 slice view, clock-tree paths from clk   not written             not written                          ``porlock_ha_*.lib``
 ======================================  ======================  ======================  ===========  ====================
 
-The earliest spine registers are the clockwise lane's input registers, whose gates the tree stage moves up the tree on purpose to meet hold at the ring inputs, and the latest are rows of the counter-clockwise response table. The skew at FF is over the 50 ps aim, so ``make clock-skew`` fails on this build. The banks' root gates were reached 235.4 to 268.1 ps after the edge at SS, ``u_bank0``'s last. The bank's own sign-off gave a clock latency of 283 ps at SS and a skew of 35.3 ps. On the first route of the top (spine RTL of ``fab62f4``) ``make clock-skew`` read 282.6 to 343.9 ps at FF over both groups, a skew of 61.3 ps.
+The earliest spine registers at both corners are the crossbar's beat registers for ``u_bank3`` (``g_beat[3]``). The latest are a row of the counter-clockwise snoop queue at FF and a row of the counter-clockwise response table at SS. The skew at FF is over the 50 ps aim, so ``make clock-skew`` fails on this build, and it passes at SS. The banks' root gates were reached 234.2 to 267.5 ps after the edge at SS and 160.6 to 175.7 ps at FF, ``u_bank0``'s last at both corners. The ring input gates of this build stay where the tree builder puts them (*Porlock-HA design plan*, section Clocks). The bank's own sign-off gave a clock latency of 283 ps at SS and a skew of 35.3 ps. On the first route of the top (spine RTL of ``fab62f4``) ``make clock-skew`` read 282.6 to 343.9 ps at FF over both groups, a skew of 61.3 ps.
 
 Reset
 -----
@@ -266,7 +266,7 @@ chain  ports                       holder    flops                        output
 9      scan_in[9], scan_out[9]     spine     2,795                        yes
 =====  ==========================  ========  ===========================  ================
 
-The lengths were traced by ``make scan-chains`` in the routed databases, the bank's chains in the bank built again on this commit's RTL (3,829 scan flops, all on a chain) and the spine's in the final database of the third top build (5,589, all on a chain). Both agree with their flows' stitch logs, and the second top build has the same spine chains. The release build's lengths are to be read by the same target. ``make scan-chains-bad`` cuts one flop's scan input in a copy of the bank's database and fails on the broken chain and the flops left off it.
+The lengths were traced by ``make scan-chains`` in the routed databases, the bank's chains in the bank built again on this commit's RTL (3,829 scan flops, all on a chain) and the spine's in the final database of the fourth top build (5,589, all on a chain). Both agree with their flows' stitch logs, and the second top build has the same spine chains. The release build's lengths are to be read by the same target. ``make scan-chains-bad`` cuts one flop's scan input in a copy of the bank's database and fails on the broken chain and the flops left off it.
 
 With ``scan_mode`` at 1 the internal reset comes straight from ``rst_n``, so the tester controls it without the synchronizer's delay.
 
@@ -317,7 +317,7 @@ bank   buffered read    buffered read    credit return    credit return
 limit  9                9                4                4
 =====  ===============  ===============  ===============  ===============
 
-The RTL figures are of this commit's RTL and testbench. The netlist figures come from a trial run on a routed top of the spine before DR-29 (with the older forms of ``seq_order`` and ``xbar_ctl``), with four copies of the bank netlist of *ha_bank sign-off on the RTL after the review fixes*. They show that the netlist flow works and are not the release figures, which must come from ``make latency-netlist`` on the final build of both levels. The 2 cycles of margin on the read are the ones that the plan keeps for registers on the path to the farthest bank, and none has been needed.
+The RTL figures are of this commit's RTL and testbench. The netlist figures come from ``make latency-netlist`` on the final netlist of the fourth top build after its ECO stage, with four copies of the bank netlist of *ha_bank sign-off on the RTL after the review fixes*, and the target passed. The release figures must come from the same target on the release build of both levels. The 2 cycles of margin on the read are the ones that the plan keeps for registers on the path to the farthest bank, and none has been needed.
 
 Idle power
 ----------
@@ -327,19 +327,19 @@ With the clock running and the rings empty, the slice's standard cells must draw
 ==================  ======  ============  ===============  ==========
 part                copies  idle (mW)     workload (mW)    idle share
 ==================  ======  ============  ===============  ==========
-spine               1       5.104         21.928           23.3%
-banks               4       0.420         48.781           0.9%
-slice                       5.524         70.710           7.8%
+spine               1       5.101         20.145           25.3%
+banks               4       0.408         48.549           0.8%
+slice                       5.509         68.694           8.0%
 ==================  ======  ============  ===============  ==========
 
-The idle window runs from 468 to 1,355 ns and the workload window from 915 to 3,137 ns. The spine's figures come from the top of *porlock_ha first route and sign-off run* (spine RTL of ``fab62f4``) and the banks' from the bank of *ha_bank ECO on the routed database*, with the testbench of that time. Both databases are older than this commit's RTL, so the figures must be measured again on the final build. A trial on the bank of *ha_bank sign-off on the RTL after the review fixes* gave 0.102 mW idle and 12.137 mW under the workload for each bank, which leaves the share at 7.8% with the spine above. The spine of a later routed top (before DR-29) drew 5.148 mW idle, but its workload run fails the testbench's DR-29 check on that spine, so no share was formed from it. Each bank gates its clock at its root while it is idle, so the spine draws nearly all of the idle power, 3.3 mW of it in its clock network.
+The idle window runs from 468 to 1,355 ns and the workload window from 915 to 3,137 ns. The spine's figures come from the final database of the fourth top build after its ECO stage (*porlock_ha builds on the RTL after the review fixes*), and the banks' from the bank of *ha_bank sign-off on the RTL after the review fixes*, which draws 0.102 mW idle and 12.137 mW under the workload for each copy. ``make check-idle-power`` passed at 8.0% against the limit of 15%. The figures must be measured again on the release build. Each bank gates its clock at its root while it is idle, so the spine draws nearly all of the idle power. On the first routed top (spine RTL of ``fab62f4``) 3.3 mW of it was in the spine's clock network.
 
 The SRAMs are outside the 15% limit and their power is an estimate. The specification gives only their power at full load, 5 mW for each fakeram7_64x256 and 1.5 mW for each fakeregfile_32x46, and the sign-off power check adds that to every SRAM in both runs, beside the kit's Liberty figures. The table gives both for the bank runs above.
 
 ==================  ======  ===================  =======================  ============================
 SRAM                count   Liberty, idle (mW)   Liberty, workload (mW)   specification, full load (mW)
 ==================  ======  ===================  =======================  ============================
-fakeram7_64x256     4       0.516                10.374                   20.0
+fakeram7_64x256     4       0.516                10.384                   20.0
 fakeregfile_32x46   4       0.516                19.919                   6.0
 ==================  ======  ===================  =======================  ============================
 
