@@ -15,7 +15,7 @@ top        porlock_ha  1          16,000 (spine)  32,000
 partition  ha_bank     4          24,000          48,000
 =========  ==========  =========  ==============  ===================
 
-The estimates give 16,000 + 4 × 24,000 = 112,000 placed cells, of which 16,000 + 24,000 = 40,000 are unique, and 8 SRAMs. Each ``cells`` key is twice the estimate, because synthesis settings alone move the count by half. The measured counts replace the estimates in the planned size (see Cell counts), which is now about 160,000 placed cells. Nothing is padded or cut to meet it.
+The estimates give 16,000 + 4 × 24,000 = 112,000 placed cells, of which 16,000 + 24,000 = 40,000 are unique, and 8 SRAMs. Each ``cells`` key is twice the estimate, because synthesis settings alone move the count by half. The measured counts replace the estimates in the planned size (see Cell counts), which is now about 161,000 placed cells. Nothing is padded or cut to meet it.
 
 Spine units
 -----------
@@ -158,20 +158,20 @@ Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. Derates are 
 
 ``clk`` enters at the centre of the south edge (x = 127.788 µm), at the foot of the channel between ``u_bank2`` and ``u_bank3``. The flow's tree builder builds the top's tree from that pin. It climbs the channel and reaches the spine's registers and the four banks' ``clk`` pins, which sit at the banks' inner corners beside the channel. A bank pin is a sink with the bank's own insertion delay, which the builder reads from the bank's Liberty view (``min_clock_tree_path`` and ``max_clock_tree_path``), so the spine's registers are balanced against the bank's registers and not against its pin. The views of the rebuilt bank give 139.5 to 180.9 ps at FF and 224.3 to 281.8 ps at SS. Inside each bank the root gate (bank_gate) drives the bank's whole tree. It is enabled by the bank's own activity or by ``xwake``, which the spine raises in the cycle before any transfer reaches the bank's input registers.
 
-The tree stage edits the tree before hold repair. The spine's two scan chains are stitched again leaf by leaf, so that neighbours on a chain share a leaf driver. The clock gates of the lanes' ring input registers are moved up the tree, one buffer at a time, until those registers see the clock up to their worst hold miss plus 30 ps (``TOP_RING_EARLY``) earlier, because a ring input comes with no minimum delay and the registers sit one gate and two buffer levels below the mean arrival that the ring budgets count from. In the third top build the data input gates moved up 3 and 2 levels (84.6 and 60.9 ps) and the request input gates one level each (33.2 and 32.6 ps). The trunk of placed drivers and the balanced distribution in the spine that this plan first asked for have not been built, so the tree is the stock builder's with these edits.
+The tree stage edits the tree before hold repair. The spine's two scan chains are stitched again leaf by leaf, so that neighbours on a chain share a leaf driver. The clock gates of the lanes' ring input registers are left where the builder puts them (``TOP_RING_EARLY`` = −1), and hold at the ring inputs is met by hold buffers. Moving those gates up the tree by the registers' worst hold miss plus 30 ps put the ring input registers up to 92 ps ahead of the port registers' mean at SS, and sign-off's port skew (55.6 ps) failed on 556 of 1,584 port registers (*porlock_ha builds on the RTL after the review fixes*). In the fourth top build the tree stage moved no gate and inserted 4,142 hold buffers. A designed tree (``TOP_CLOCK_TREE=designed``), with a trunk of placed drivers up the south channel and a balanced distribution over the spine, is described in *porlock_ha designed clock tree* and has not yet been routed, so the tree is the stock builder's with the scan chains stitched again.
 
 The root gate delays the bank's registers against the spine's, which puts the port registers at risk of hold. Each bank is closed for hold against a launch at its own mean clock arrival, with a margin of 10 ps, because flat timing reads hold inside a bank 4 to 6 ps worse than the bank alone. Flat timing with both levels' parasitics is the final check.
 
-``make clock-skew`` measures the late clock arrival at the spine's 5,589 registers and the banks' 8,248 port registers, with both levels' extracted parasitics. On the third top build it reads the following.
+``make clock-skew`` measures the late clock arrival at the spine's 5,589 registers and the banks' 8,248 port registers, with both levels' extracted parasitics. On the fourth top build after its ECO stage (*porlock_ha builds on the RTL after the review fixes*) it reads the following.
 
 =======  ====================  =========================  =============
 corner   spine registers (ps)  bank port registers (ps)   skew (ps)
 =======  ====================  =========================  =============
-FF       265.8 to 355.1        304.8 to 351.8             89.3
-SS       429.1 to 570.9        488.4 to 552.1             141.8
+FF       298.4 to 351.8        304.3 to 351.3             53.4
+SS       491.1 to 570.2        487.7 to 551.5             82.6
 =======  ====================  =========================  =============
 
-The check fails at FF, where the aim is 50 ps. The earliest registers are those of the cw lane's ring inputs, whose gate the tree stage moves up on purpose, and the latest are in the ccw snoop queue. The banks' root gates see the clock at 161.2 to 176.1 ps at FF. On the first routed top (spine RTL of ``fab62f4``) the skew was 61.3 ps at FF. The skew and insertion delay of the final build are to be measured by ``make clock-skew`` on its databases.
+The check fails at FF, where the aim is 50 ps, and passes at SS. At FF the earliest registers are the crossbar's beat registers for ``u_bank3`` and the latest are in the ccw snoop queue. The banks' root gates see the clock at 160.6 to 175.7 ps at FF. On the first routed top (spine RTL of ``fab62f4``) the skew was 61.3 ps at FF. The skew and insertion delay of the final build are to be measured by ``make clock-skew`` on its databases.
 
 The spine gates its lane data registers by slot valid and writes the response tables' tags only when a snoop leaves. An idle slice then clocks little beyond the top's tree and the four root gates.
 
@@ -201,7 +201,7 @@ Cell counts
 
 The placed counts come from the final database. At the top every cell's name begins with its unit. In the bank only the registers, the clock gate, the SRAMs and the tie cells keep their unit in their names, and every other cell is given the unit of the nearest registers, macros or ports upstream of it. Where those are the port registers of ``ha_bank`` itself, which feed every unit, it takes the unit of the nearest ones downstream instead. On the kept-unit netlist, where the names give the answer, this rule puts 21,907 of 24,647 unnamed cells in their own unit and moves no unit of more than 500 cells by more than 14% (``u_collect`` +12%, ``u_retire`` +13%, the others within 6%). It gives ``ha_bank`` itself 210 unnamed cells, where the netlist has 488. The bank's placed counts by unit carry that error, and its register counts are exact. The cells that the flow adds are counted apart: the clock tree, repair buffers (port buffers included), hold buffers, taps with the row end caps, and fill. The hold and repair columns give the unit that each buffer serves, found by the same rule.
 
-The figures below come from the third top build, the first on the current RTL at both levels, routed but without the top's ECO stage. Its bank is the rebuild on the current RTL after the bank's ECO stage, which has been signed off (*ha_bank sign-off on the RTL after the review fixes*). Sign-off counts 27,922 synthesized cells for it, two fewer than the flat netlist's 27,924 counted here, which include the two SRAMs. The release figures are to be taken from ``make cell-counts`` on the final build.
+The figures below come from the fourth top build, on the current RTL at both levels, after the top's ECO stage (*porlock_ha builds on the RTL after the review fixes*). Its bank is the rebuild on the current RTL after the bank's ECO stage, which has been signed off (*ha_bank sign-off on the RTL after the review fixes*). Sign-off counts 27,922 synthesized cells for it, two fewer than the flat netlist's 27,924 counted here, which include the two SRAMs. The release figures are to be taken from ``make cell-counts`` on the final build.
 
 ==================  ===========  =========  ======  =====  ======
 bank unit           synthesized  registers  placed  hold   repair
@@ -224,38 +224,38 @@ placed cells                                31,071
 ==================  ===========  =========  ======  =====  ======
 spine unit          synthesized  registers  placed  hold   repair
 ==================  ===========  =========  ======  =====  ======
-u_lane_cw           4,728        785        4,322   1,340  1,398
-u_lane_ccw          4,728        785        4,322   1,112  1,401
-u_seq               2,605        143        2,454   39     26
-u_snq_cw            1,456        506        1,347   54     34
-u_snq_ccw           1,451        506        1,343   45     37
-u_rsa_cw            3,823        710        3,549   210    87
-u_rsa_ccw           3,828        710        3,572   267    99
-u_xbar              5,061        1,239      4,788   135    336
-u_cfg               1,204        193        1,109   71     59
-u_rst               13           3          9       9      32
+u_lane_cw           4,728        785        4,322   2,228  1,397
+u_lane_ccw          4,728        785        4,322   1,565  1,407
+u_seq               2,605        143        2,454   17     26
+u_snq_cw            1,456        506        1,347   55     34
+u_snq_ccw           1,451        506        1,343   43     38
+u_rsa_cw            3,823        710        3,549   208    84
+u_rsa_ccw           3,828        710        3,572   266    96
+u_xbar              5,061        1,239      4,788   102    337
+u_cfg               1,204        193        1,109   70     55
+u_rst               13           3          9       12     33
 u_idle              97           9          95      0      2
 porlock_ha itself   31           0          28      0      22
-units               29,025       5,589      26,938  3,282  3,533
+units               29,025       5,589      26,938  4,566  3,531
 clock tree                                  1,475
 taps and end caps                           2,980
-fill                                        69,345
-placed cells                                35,228
+fill                                        68,632
+placed cells                                36,510
 ==================  ===========  =========  ======  =====  ======
 
 Placed cells are counted without taps, end caps and fill, with the tree, repair and hold buffers.
 
 The second top build (spine RTL before DR-29 and the rewrite of ``seq_order`` and ``xbar_ctl``), on which the target was first run, synthesized 29,032 spine cells and placed 35,217. Its ``u_seq`` had 53 cells more and its response tables 33 (``u_rsa_cw``) and 13 (``u_rsa_ccw``) fewer, and every other unit was the same.
 
-Against the estimates. The bank synthesizes to 27,924 cells against 24,000 (+16%) and places 31,071 (+29%). The spine synthesizes to 29,025 against 16,000 (+81%) and places 35,228 (+120%). The netlists show where the cells go.
+Against the estimates. The bank synthesizes to 27,924 cells against 24,000 (+16%) and places 31,071 (+29%). The spine synthesizes to 29,025 against 16,000 (+81%) and places 36,510 (+128%). The netlists show where the cells go.
 
 * Registers. The spine holds 5,589 registers. The crossbar's four beat registers take 1,024 of them (``g_beat[].data_q``, 256 bits a bank), the lanes 2 × 785, all but 7 of them in their 389-bit input and output registers, the response tables 2 × 710 (64 rows of a 7-bit tag, the due and valid bits, and the held slots of the claims), and the snoop queues 2 × 496 in their eight places. The bank holds 3,829, of which 1,280 are the CAM's lines (32 × 40), 768 the three places of its output buffer (``skid_data`` and ``xdout_data``) and 256 the port register of ``xdin_data`` (``beat_data``).
 * Logic. ``u_chain`` is the bank's largest unit (7,017 cells on 454 registers). Every entry keeps the entry whose line a buffered read would take (rule 5), compares it each cycle with the retiring and the redirected entry, and selects that entry's line readiness out of 32, so the unit grows with the square of ``ENTRIES``. The CAM's 1,236 XOR and XNOR cells are the 32 comparators of 40 bits. A third of each lane's synthesized cells (1,501 of 4,728) are buffers and inverters, most of which placement removes.
 * History. The bank's first synthesis gave 23,146 cells. The third output buffer place, the beat swap and the protocol-model fixes took it to 27,344 (*ha_bank second route and sign-off run*), and the changes since, the write-back rules of DR-24 and DR-25 among them, to 27,924. The spine's first synthesis gave 22,949 cells. The response-slot claims took it to 27,654, the changes up to the lane pass-through of DR-23 to 29,032 (29,036 in the run table, which counts the four bank instances), and DR-29 with the rewrite of ``seq_order`` to 29,025.
 
-From synthesis to placement. In the bank, placement removes the 2,610 buffers of synthesis and replaces the two tie cells by 78, one for each pin that they tie, which leaves 25,390 cells. The flow then adds 686 port buffers and 2 scan-out buffers, 1,384 repair buffers, 435 tree cells and 3,174 hold buffers. Of the hold buffers, 1,590 serve the ports and port registers of ``ha_bank`` itself, whose inputs are closed for hold with 10 ps of margin against a launch at the mean clock arrival, and 1,335 serve ``u_data``, whose line SRAM's 264 inputs the floorplan expects to need about 1,320. In the spine, placement removes 2,112 buffers and adds 25 tie cells, and the flow adds 1,559 port buffers, 2 scan-out buffers, 1,972 other repair buffers, 1,475 tree cells and 3,282 hold buffers (2,686 at the tree stage and 596 at global routing). The lanes take 2,452 of the hold buffers.
+From synthesis to placement. In the bank, placement removes the 2,610 buffers of synthesis and replaces the two tie cells by 78, one for each pin that they tie, which leaves 25,390 cells. The flow then adds 686 port buffers and 2 scan-out buffers, 1,384 repair buffers, 435 tree cells and 3,174 hold buffers. Of the hold buffers, 1,590 serve the ports and port registers of ``ha_bank`` itself, whose inputs are closed for hold with 10 ps of margin against a launch at the mean clock arrival, and 1,335 serve ``u_data``, whose line SRAM's 264 inputs the floorplan expects to need about 1,320. In the spine, placement removes 2,112 buffers and adds 25 tie cells, and the flow adds 3,531 repair buffers (port and scan-out buffers included), 1,475 tree cells and 4,566 hold buffers, counted by name. The tree stage's log reports 4,142 hold buffers inserted there. The lanes take 3,793 of the hold buffers.
 
-Planned size. The estimates are replaced by the measured counts, rounded. A bank is about 28,000 cells synthesized and 31,100 placed, and the spine about 29,000 synthesized and 35,200 placed. The slice places 4 × 31,071 + 35,228 = 159,512 cells, about 160,000 against the 112,000 estimated, of which 31,071 + 35,228 = 66,299 are unique, and 8 SRAMs. The taps and end caps add 4 × 1,273 + 2,980 = 8,072. The synthesized counts stand at 58% of the bank's ``cells`` key and 91% of the spine's. Nothing has been padded or cut to reach these counts.
+Planned size. The estimates are replaced by the measured counts, rounded. A bank is about 28,000 cells synthesized and 31,100 placed, and the spine about 29,000 synthesized and 36,500 placed. The slice places 4 × 31,071 + 36,510 = 160,794 cells, about 161,000 against the 112,000 estimated, of which 31,071 + 36,510 = 67,581 are unique, and 8 SRAMs. The taps and end caps add 4 × 1,273 + 2,980 = 8,072. The synthesized counts stand at 58% of the bank's ``cells`` key and 91% of the spine's. Nothing has been padded or cut to reach these counts.
 
 Floorplan
 ---------
@@ -295,7 +295,7 @@ u_bank2    (0, 0)               MX           north
 u_bank3    (132.948, 0)         R180         north
 =========  ===================  ===========  ==================
 
-The spine spans y = 93.420 to 155.520 µm. Its west end holds the cw input and ccw output registers and its east end the reverse. The taps sit above and below the lanes at the banks' data pins, and the sequencer, crossbar control, response tables, configuration, reset and idle logic sit at the centre. The spine's cells (3,766 µm² synthesized in the third top build) fill about a fifth of the spine and the two channels (62.1 × 255.528 + 2 × 10.368 × 93.420 = 17,806 µm²), so the spine's size is set by its pins and horizontal tracks.
+The spine spans y = 93.420 to 155.520 µm. Its west end holds the cw input and ccw output registers and its east end the reverse. The taps sit above and below the lanes at the banks' data pins, and the sequencer, crossbar control, response tables, configuration, reset and idle logic sit at the centre. The spine's cells (3,766 µm² synthesized in the fourth top build) fill about a fifth of the spine and the two channels (62.1 × 255.528 + 2 × 10.368 × 93.420 = 17,806 µm²), so the spine's size is set by its pins and horizontal tracks.
 
 South edge. The channel between ``u_bank2`` and ``u_bank3`` carries the clock and the other 29 south-edge signals up to the spine. Their pins take every fourth M5 track (0.192 µm) on both sides of ``clk``, with one empty place on each side of it, about 6 µm of the channel's 216 tracks. The chains of each bank pair lie on that pair's side.
 
@@ -304,12 +304,12 @@ Power grid and IR
 
 ha_bank uses M1 to M6. It has rails on M1 and M2, straps on M5 (0.12 µm every 5.4 µm) and M6 (0.288 µm every 5.4 µm), M5 straps across the SRAMs' M4 supply pins, and its supply pins on M6. The header SRAM draws its current through 6 µm bars, so its straps come in pairs every 1.35 µm. The top routes signals on M1 to M7. Its M6 straps in the spine alternate every 2.7 µm and leave the ring pins' tracks free, and its M7 straps (0.544 µm, nets alternating every 5.4 µm) run over the banks and drop onto all their M6 supply pins. A mesh of M8 and M9 straps 1.6 µm wide, each rail on a 50 µm grid and VSS 25 µm from VDD, stays within the widest M8 and M9 shape that the deck allows (2 µm). The bumps are not drawn. Sign-off takes them as feed points on the M9 straps, each rail on its 50 µm grid, which is an assumption stated in *Porlock-HA integration notes*, section Power.
 
-The static drop limit of 3% per rail covers both levels, and a bank's drop adds to the top's at the bank's pins. It is split as 1.0% inside a bank and 2.0% at the top (7 mV and 14 mV at the typical 0.70 V), because the top carries the current of all four banks and the spine through the thin M9. IR analysis adds 5 mW to each fakeram7_64x256 and 1.5 mW to each fakeregfile_32x46, 6.5 mW a bank and 26 mW for the slice. The signed-off bank of the RTL before DR-23 dropped 0.70% (*ha_bank ECO on the routed database*), and the first routed top (spine RTL of ``fab62f4``) 1.67% on VDD, which ``make check-ir-split`` adds to 2.37% on VDD and 1.93% on VSS. The bank on the current RTL drops 0.69% on VDD and 0.57% on VSS (*ha_bank sign-off on the RTL after the review fixes*). No top of the current RTL has been through sign-off, so the split has not been checked on it. These figures rest on the specification's SRAM power and are estimates.
+The static drop limit of 3% per rail covers both levels, and a bank's drop adds to the top's at the bank's pins. It is split as 1.0% inside a bank and 2.0% at the top (7 mV and 14 mV at the typical 0.70 V), because the top carries the current of all four banks and the spine through the thin M9. IR analysis adds 5 mW to each fakeram7_64x256 and 1.5 mW to each fakeregfile_32x46, 6.5 mW a bank and 26 mW for the slice. The signed-off bank of the RTL before DR-23 dropped 0.70% (*ha_bank ECO on the routed database*), and the first routed top (spine RTL of ``fab62f4``) 1.67% on VDD, which ``make check-ir-split`` adds to 2.37% on VDD and 1.93% on VSS. The bank on the current RTL drops 0.69% on VDD and 0.57% on VSS (*ha_bank sign-off on the RTL after the review fixes*). The sign-off run of the fourth top build, the first top of the current RTL to go through it, has not finished, so the split has not been checked on the current RTL. These figures rest on the specification's SRAM power and are estimates.
 
 Targets
 -------
 
-The measured column takes timing and static drop from the bank's sign-off on the current RTL and the first routed top, the layout figures and cell counts from the rebuilt bank and the third top build, and the bench figures from the CI function lane, as the sections above and the README say.
+The measured column takes timing and static drop from the bank's sign-off on the current RTL and the first routed top, the layout figures, cell counts and idle power from the rebuilt bank and the fourth top build after its ECO stage (*porlock_ha builds on the RTL after the review fixes*), and the bench figures from the CI function lane, as the sections above and the README say.
 
 ====================================  ==============================  ===========================  ==========================
 target                                specification's limit           plan                         measured
@@ -321,11 +321,11 @@ south-edge budgets                    610 ps                          466 ps ins
 partition utilization                 53%                             122.580 × 93.420 µm, 53%     52.9%
 channels between partitions           at most 12 µm                   10.368 µm                    10.368 µm
 top aspect                            1.0 to 1.2                      1.026                        1.026
-placed cells                          about 112,000                   about 160,000                159,512
-SLVT share                            at most 28% of cells            LVT and RVT first            bank 17.1%, top 15.5%
+placed cells                          about 112,000                   about 161,000                160,794
+SLVT share                            at most 28% of cells            LVT and RVT first            bank 17.1%, top 15.2%
 static IR drop                        3% per rail                     1.0% bank, 2.0% top          0.69% + 1.67%
 macro power for IR                    5 mW and 1.5 mW                 26 mW a slice                input to IR
-idle standard-cell power              at most 15% of full load        gated banks                  7.8%
+idle standard-cell power              at most 15% of full load        gated banks                  8.0%
 buffered read                         at most 9 cycles                7 cycles                     7 cycles
 credit return                         at most 4 cycles                2 cycles                     2 cycles
 ordered requests and beats each way   at least 990 per 1,000 cycles   1,000 at ENTRIES = 32        1,000, 1,129, 1,005
