@@ -438,5 +438,63 @@ Each row is a run that decided something, with the record that describes it. Tim
      - not recorded
      - not recorded
      - *porlock_ha designed clock tree*
-
-Two runs of the current RTL, each to be entered here with its record, have no row yet: the bank's sign-off after its rebuild through the ECO stage, and the top's build.
+   * - bank
+     - rebuilt on the RTL of DR-24 and DR-25 through its ECO stage, whole sign-off
+     - GDS, SIGNOFF PASS
+     - +6.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 11,451
+     - 4,119
+     - 27,922
+     - *ha_bank sign-off on the RTL after the review fixes*
+   * - top
+     - third build, current RTL, ring input gates moved, whole sign-off before any ECO
+     - GDS, sign-off failed (hold, port skew)
+     - +37.8
+     - 0
+     - −7.4
+     - 0
+     - 0
+     - 63,611
+     - not recorded
+     - 29,025
+     - *porlock_ha builds on the RTL after the review fixes*
+   * - top
+     - fourth build, ring input gates in place, before the ECO (timing checks only)
+     - GDS
+     - +52.2
+     - 0
+     - −2.2
+     - 0
+     - not run
+     - 63,611
+     - not recorded
+     - 29,025
+     - *porlock_ha builds on the RTL after the review fixes*
+   * - top
+     - fourth build, ECO in its route mode (flow)
+     - GDS
+     - −64.6 (flow)
+     - not recorded
+     - +7.1 (flow)
+     - \-
+     - 0 (router)
+     - 63,611
+     - not recorded
+     - 29,025
+     - *porlock_ha builds on the RTL after the review fixes*
+   * - top
+     - fourth build, ECO by threshold-voltage swaps, whole sign-off
+     - @STAGE@
+     - @WNS@
+     - @TNS@
+     - @HOLD@
+     - 0
+     - @DRC@
+     - 63,611
+     - @AREA@
+     - 29,025
+     - *porlock_ha builds on the RTL after the review fixes*
