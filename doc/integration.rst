@@ -5,7 +5,7 @@ A Porlock-HA slice is one stop of the chip's ring, and the chip places 24 of the
 
 Every figure below names the run that gave it. None is from the release build yet. The present figures come from three runs:
 
-* the fourth top build, on this commit's RTL and the views of the signed-off bank below, with the stock tree and the ring input gates where the tree builder puts them, routed and through its ECO stage (*porlock_ha builds on the RTL after the review fixes*), whose sign-off run has not finished;
+* the fourth top build, on this commit's RTL and the views of the signed-off bank below, with the stock tree and the ring input gates where the tree builder puts them, routed and through its ECO stage, which passed a whole sign-off run (*porlock_ha builds on the RTL after the review fixes*);
 * the second top build, on the RTL of DR-23 to DR-26 (before DR-29) and the bank views of its day, which *Runs* lists at global route and which has since been routed to its final database, without its ECO stage;
 * the bank built again on the RTL of this commit through its ECO stage and signed off (*ha_bank sign-off on the RTL after the review fixes*).
 
@@ -284,7 +284,7 @@ VDD         final run   final run   final run   ``make check-ir-split``
 VSS         final run   final run   final run   ``make check-ir-split``
 ==========  ==========  ==========  ==========  =====================================
 
-The present bank's sign-off read 0.69% on VDD and 0.57% on VSS. On the bank of the frozen RTL (0.70% and 0.57%) and the top's first route (spine RTL of ``fab62f4``) the drop was 1.67% at the top and 2.37% together on VDD, and 1.93% together on VSS.
+The present bank's sign-off read 0.69% on VDD and 0.57% on VSS, and the fourth top build's 1.12% on VDD and 0.91% on VSS, which ``make check-ir-split`` adds to 1.81% on VDD and 1.48% on VSS (*porlock_ha builds on the RTL after the review fixes*). On the bank of the frozen RTL (0.70% and 0.57%) and the top's first route (spine RTL of ``fab62f4``) the drop was 1.67% at the top and 2.37% together on VDD, and 1.93% together on VSS.
 
 Standard-cell power by level, idle and under the workload, is given under Idle power.
 

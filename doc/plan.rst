@@ -171,7 +171,7 @@ FF       298.4 to 351.8        304.3 to 351.3             53.4
 SS       491.1 to 570.2        487.7 to 551.5             82.6
 =======  ====================  =========================  =============
 
-The check fails at FF, where the aim is 50 ps, and passes at SS. At FF the earliest registers are the crossbar's beat registers for ``u_bank3`` and the latest are in the ccw snoop queue. The banks' root gates see the clock at 160.6 to 175.7 ps at FF. On the first routed top (spine RTL of ``fab62f4``) the skew was 61.3 ps at FF. The skew and insertion delay of the final build are to be measured by ``make clock-skew`` on its databases.
+The check fails at FF, where the aim is 50 ps, and passes at SS. At FF the earliest registers are the crossbar's beat registers for ``u_bank3`` and the latest are in the ccw snoop queue. The banks' root gates see the clock at 160.6 to 175.7 ps at FF. On the first routed top (spine RTL of ``fab62f4``) the skew was 61.3 ps at FF.
 
 The spine gates its lane data registers by slot valid and writes the response tables' tags only when a snoop leaves. An idle slice then clocks little beyond the top's tree and the four root gates.
 
@@ -304,17 +304,17 @@ Power grid and IR
 
 ha_bank uses M1 to M6. It has rails on M1 and M2, straps on M5 (0.12 µm every 5.4 µm) and M6 (0.288 µm every 5.4 µm), M5 straps across the SRAMs' M4 supply pins, and its supply pins on M6. The header SRAM draws its current through 6 µm bars, so its straps come in pairs every 1.35 µm. The top routes signals on M1 to M7. Its M6 straps in the spine alternate every 2.7 µm and leave the ring pins' tracks free, and its M7 straps (0.544 µm, nets alternating every 5.4 µm) run over the banks and drop onto all their M6 supply pins. A mesh of M8 and M9 straps 1.6 µm wide, each rail on a 50 µm grid and VSS 25 µm from VDD, stays within the widest M8 and M9 shape that the deck allows (2 µm). The bumps are not drawn. Sign-off takes them as feed points on the M9 straps, each rail on its 50 µm grid, which is an assumption stated in *Porlock-HA integration notes*, section Power.
 
-The static drop limit of 3% per rail covers both levels, and a bank's drop adds to the top's at the bank's pins. It is split as 1.0% inside a bank and 2.0% at the top (7 mV and 14 mV at the typical 0.70 V), because the top carries the current of all four banks and the spine through the thin M9. IR analysis adds 5 mW to each fakeram7_64x256 and 1.5 mW to each fakeregfile_32x46, 6.5 mW a bank and 26 mW for the slice. The signed-off bank of the RTL before DR-23 dropped 0.70% (*ha_bank ECO on the routed database*), and the first routed top (spine RTL of ``fab62f4``) 1.67% on VDD, which ``make check-ir-split`` adds to 2.37% on VDD and 1.93% on VSS. The bank on the current RTL drops 0.69% on VDD and 0.57% on VSS (*ha_bank sign-off on the RTL after the review fixes*). The sign-off run of the fourth top build, the first top of the current RTL to go through it, has not finished, so the split has not been checked on the current RTL. These figures rest on the specification's SRAM power and are estimates.
+The static drop limit of 3% per rail covers both levels, and a bank's drop adds to the top's at the bank's pins. It is split as 1.0% inside a bank and 2.0% at the top (7 mV and 14 mV at the typical 0.70 V), because the top carries the current of all four banks and the spine through the thin M9. IR analysis adds 5 mW to each fakeram7_64x256 and 1.5 mW to each fakeregfile_32x46, 6.5 mW a bank and 26 mW for the slice. The signed-off bank of the RTL before DR-23 dropped 0.70% (*ha_bank ECO on the routed database*), and the first routed top (spine RTL of ``fab62f4``) 1.67% on VDD, which ``make check-ir-split`` adds to 2.37% on VDD and 1.93% on VSS. The bank on the current RTL drops 0.69% on VDD and 0.57% on VSS (*ha_bank sign-off on the RTL after the review fixes*). The fourth top build, the first top of the current RTL to pass sign-off, drops 1.12% on VDD and 0.91% on VSS, 1.81% and 1.48% together (*porlock_ha builds on the RTL after the review fixes*). These figures rest on the specification's SRAM power and are estimates.
 
 Targets
 -------
 
-The measured column takes timing and static drop from the bank's sign-off on the current RTL and the first routed top, the layout figures, cell counts and idle power from the rebuilt bank and the fourth top build after its ECO stage (*porlock_ha builds on the RTL after the review fixes*), and the bench figures from the CI function lane, as the sections above and the README say.
+The measured column takes timing and static drop from the sign-off runs of the bank and the fourth top build on the current RTL, the layout figures, cell counts and idle power from the rebuilt bank and the fourth top build after its ECO stage (*porlock_ha builds on the RTL after the review fixes*), and the bench figures from the CI function lane, as the sections above and the README say.
 
 ====================================  ==============================  ===========================  ==========================
 target                                specification's limit           plan                         measured
 ====================================  ==============================  ===========================  ==========================
-core clock                            900 MHz (1.111 ns), one domain  one clock, ``clk``           bank +6.7 ps, top −58.0 ps
+core clock                            900 MHz (1.111 ns), one domain  one clock, ``clk``           bank +6.7 ps, top +52.2 ps
 scan shift                            100 MHz (10 ns)                 mode shift                   met
 ring port budgets                     500 ps in and out               576 ps inside                timed at sign-off
 south-edge budgets                    610 ps                          466 ps inside                timed at sign-off
@@ -323,7 +323,7 @@ channels between partitions           at most 12 µm                   10.368 µ
 top aspect                            1.0 to 1.2                      1.026                        1.026
 placed cells                          about 112,000                   about 161,000                160,794
 SLVT share                            at most 28% of cells            LVT and RVT first            bank 17.1%, top 15.2%
-static IR drop                        3% per rail                     1.0% bank, 2.0% top          0.69% + 1.67%
+static IR drop                        3% per rail                     1.0% bank, 2.0% top          0.69% + 1.12%
 macro power for IR                    5 mW and 1.5 mW                 26 mW a slice                input to IR
 idle standard-cell power              at most 15% of full load        gated banks                  8.0%
 buffered read                         at most 9 cycles                7 cycles                     7 cycles

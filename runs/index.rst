@@ -488,13 +488,13 @@ Each row is a run that decided something, with the record that describes it. Tim
      - *porlock_ha builds on the RTL after the review fixes*
    * - top
      - fourth build, ECO by threshold-voltage swaps, whole sign-off
-     - @STAGE@
-     - @WNS@
-     - @TNS@
-     - @HOLD@
+     - GDS, SIGNOFF PASS
+     - +52.2
      - 0
-     - @DRC@
+     - +0.4
+     - 0
+     - 0
      - 63,611
-     - @AREA@
+     - 5,165
      - 29,025
      - *porlock_ha builds on the RTL after the review fixes*

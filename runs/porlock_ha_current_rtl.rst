@@ -52,3 +52,32 @@ The top's stage now swaps threshold voltages only (``flow/common/eco_swap.tcl``,
     eco after: worst setup 52.2 ps, worst hold 0.4 ps
 
 The remaining hold paths within 10 ps have no slower cell to swap, so the stage stopped there.
+
+Sign-off
+--------
+
+A whole ``signoff run signoff/porlock_ha.toml -j 6 --record`` on the ECO's result (43 minutes, DRC on 130 of 650 windows the longest part) gave::
+
+    PASS  slack        30 of 30 items passed, 131 s
+    PASS  clocks
+    PASS  drc          3 of 3 items passed, 2171 s
+    SIGNOFF PASS porlock_ha: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+and wrote the top's rows of ``runs/signoff.csv``. The project's own checks ran on the same databases.
+
+=============================================  ==================  ==================  ==================
+figure                                         third build         fourth, before ECO  fourth, after ECO
+=============================================  ==================  ==================  ==================
+hold buffers, tree stage                       2,686               4,142               4,142
+setup, func SS (sign-off)                      +37.8 ps            +52.2 ps            +52.2 ps
+hold, worst of SS and FF (sign-off)            −7.4 ps             −2.2 ps             +0.4 ps (FF)
+port skew at SS (limit 55.6 ps)                91.6 ps             passed              32.8 ps
+slew over the limit                            0                   1 pin (326.8 ps)    0
+clock skew, spine and bank ports, FF / SS      89.3 / 141.8 ps     53.4 / 82.6 ps      53.4 / 82.6 ps
+flat timing, func SS hold                      not run             −6 ps               −1 ps
+IR drop, top VDD / VSS                         not recorded        not run             1.12% / 0.91%
+=============================================  ==================  ==================  ==================
+
+Other figures of the final run: clock latency 495 ps at SS and 306 ps at FF, clock slew 32.2 ps, 0 DRC markers outside the 16 rule classes that stock blocks break too (64,622 there), standard-cell power of the spine 13.6 mW in the workload at TT, coverage 99.8% of lines and 99.5% of branches, mutants 29 of 30 and 20 of 20 (survivor 15, the bank clock gate's enable). Own checks: ``check-layout`` passed (top aspect 1.026, channels 10.368 µm, SLVT 15.2%), ``check-ir-split`` passed (1.81% VDD and 1.48% VSS together), idle power 8.0% of full load, all ten chains flush, four-state reset passes on the netlists, ``+test=latency`` gives 7 and 2 cycles in each bank on the final netlists, and ``check-ring-pins`` finds all 1,556 ring pins of the built LEF in their places.
+
+Open: flat timing misses hold by 1 ps on one endpoint at func SS, the only failure of ``make flat-timing``; clock skew stays 3.4 ps over its aim at FF; the sign-off hold margin at FF is 0.4 ps. The database was built step by step from one placement, not by ``make signoff`` from a clean checkout.

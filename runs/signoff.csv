@@ -21,26 +21,26 @@ ha_bank,setup_slack_ns,0.006716
 ha_bank,synth_cells,27922
 ha_bank,timed_endpoints,16470
 ha_bank,wire_length_um,205288
-porlock_ha,bench_beats_in_per_kcycle,1112
-porlock_ha,bench_beats_out_per_kcycle,985
+porlock_ha,bench_beats_in_per_kcycle,1129
+porlock_ha,bench_beats_out_per_kcycle,1005
 porlock_ha,bench_buffered_read_cycles,7
 porlock_ha,bench_credit_return_cycles,2
-porlock_ha,bench_cycles,3122
+porlock_ha,bench_cycles,4546
 porlock_ha,bench_idle_end_ns,1355
 porlock_ha,bench_idle_start_ns,468
-porlock_ha,bench_ordered_per_kcycle,987
+porlock_ha,bench_ordered_per_kcycle,1000
 porlock_ha,bench_workload_window_end_ns,3137
 porlock_ha,bench_workload_window_start_ns,915
-porlock_ha,cell_area_um2,5364.57
+porlock_ha,cell_area_um2,5164.98
 porlock_ha,core_area_um2,63611.1
 porlock_ha,die_area_um2,63611.1
-porlock_ha,excepted_endpoints,1946
+porlock_ha,excepted_endpoints,5612
 porlock_ha,exceptions,6
-porlock_ha,hold_slack_ns,-0.008127
+porlock_ha,hold_slack_ns,0.000398
 porlock_ha,max_delays_ns,11.111
 porlock_ha,period_ns,1.111
-porlock_ha,power_mw,18.2542
-porlock_ha,setup_slack_ns,-0.057978
-porlock_ha,synth_cells,27787
-porlock_ha,timed_endpoints,27361
-porlock_ha,wire_length_um,557381
+porlock_ha,power_mw,13.6238
+porlock_ha,setup_slack_ns,0.052166
+porlock_ha,synth_cells,29025
+porlock_ha,timed_endpoints,27481
+porlock_ha,wire_length_um,456773

@@ -6,7 +6,7 @@ Porlock-HA is the home agent of one stop of a 24-slice ring server processor. It
 
 The picture shows the routed `porlock_ha` of the build that the table below gives (255.528 x 248.94 um) without its supply mesh: the four banks as hardened blocks in the corners, the 62.1 um spine across the middle with the two ring lanes on its horizontal layers, and the south channel that carries the clock trunk and the south-edge signals. It is written by `scripts/layout_picture.tcl` from the ECO stage's database. The routed bank itself is shown in `doc/images/bank_route.png`.
 
-**Status.** The bank of this commit's RTL is signed off (`SIGNOFF PASS ha_bank`, *ha_bank sign-off on the RTL after the review fixes*). The top of this commit's RTL was built to GDS on those bank views, through its ECO stage, and its whole `signoff run` is described in *porlock_ha builds on the RTL after the review fixes*, which the table below follows. The one `make signoff` from a clean checkout that decides release 1.0 has not been run, so there is no release yet. The top's figures come from the build whose flow is this commit's with the stock tree (`TOP_CLOCK_TREE=stock`, the default), built step by step on 8 threads from one placement, not from a clean checkout.
+**Status.** Both levels of this commit's RTL have passed a whole `signoff run`: `SIGNOFF PASS ha_bank` (*ha_bank sign-off on the RTL after the review fixes*) and `SIGNOFF PASS porlock_ha` on the top's fourth build after its ECO stage (*porlock_ha builds on the RTL after the review fixes*), with the figures in `runs/signoff.csv`. Both databases were built step by step (the bank on 6 threads, the top on 8 with its ECO on 4, from one placement), not by one `make signoff` from a clean checkout, and two own checks are still open (flat timing, clock skew; see below). Release 1.0 has therefore not been named. The top's build uses this commit's flow with the stock tree (`TOP_CLOCK_TREE=stock`, the default).
 
 ## RTL freeze
 
@@ -21,11 +21,11 @@ The bank's figures come from its sign-off run on this RTL. The top's come from i
 | target | specification | measured | source |
 |---|---|---|---|
 | clock, bank | 900 MHz (1.111 ns), SS and FF, extracted | setup +6.7 ps, hold +8.6 ps | bank sign-off |
-| clock, top | 900 MHz | @TOPCLOCK@ | top sign-off |
+| clock, top | 900 MHz | setup +52.2 ps at SS (`u_rsa_cw/target[1]` to `u_rsa_cw/held[17]`), hold +0.4 ps at FF; port skew 32.8 ps of 55.6 at SS | top sign-off |
 | flat timing, both levels | SS and FF, func and shift | func SS setup +52 ps, hold -1 ps on one endpoint; func FF, shift SS and shift FF pass; across a bank edge setup +58 ps, hold +22 ps | `make flat-timing` |
 | clock skew, spine and bank port registers | aim of 50 ps at FF | 53.4 ps at FF (298.4 to 351.8 ps), 82.6 ps at SS | `make clock-skew` |
-| ordered requests | at least 990 per 1,000 cycles | @ORD@ | bench `+test=workload`, top sign-off |
-| beats in / out | at least 990 per 1,000 cycles each | @BEATS@ | bench `+test=workload` |
+| ordered requests | at least 990 per 1,000 cycles | 1,000 | bench `+test=workload`, top sign-off |
+| beats in / out | at least 990 per 1,000 cycles each | 1,129 / 1,005 | bench `+test=workload` |
 | buffered read latency | at most 9 cycles | 7 in each bank, on the RTL and on the final netlists | `make latency latency-netlist` |
 | credit return | at most 4 cycles | 2 in each bank, on the RTL and on the final netlists | `make latency latency-netlist` |
 | bank cells | 24,000 estimate | 27,922 synthesized, 31,071 placed | bank sign-off, `make cell-counts` |
@@ -35,12 +35,12 @@ The bank's figures come from its sign-off run on this RTL. The top's come from i
 | top aspect | 1.0 to 1.2 | 1.026 | `make check-layout` |
 | channels | at most 12 um | 10.368 um | `make check-layout` |
 | SLVT share | at most 28% of cells | bank 17.1%, top 15.2% | `make check-layout` |
-| static IR drop | 1.0% bank, 2.0% top, 3% together | @IR@ | sign-off, `make check-ir-split` |
+| static IR drop | 1.0% bank, 2.0% top, 3% together | bank 0.69% VDD, 0.57% VSS; top 1.12% VDD, 0.91% VSS; together 1.81% VDD, 1.48% VSS | sign-off, `make check-ir-split` |
 | idle power | at most 15% of full load | 5.5 mW idle against 68.7 mW under the workload (8.0%), standard cells of the spine and four banks | `make power-idle check-idle-power` |
 | scan | ten chains, flushed | 10 chains (1,914 and 1,915 flops in each bank, 2,794 and 2,795 in the spine) flush; all 20,905 scan flops on a chain | `make sim-scan` |
 | four-state reset | no control output unknown | pass on the RTL and on the final netlists | `make sim-reset sim-reset-netlist` |
-| coverage | 90% of lines and branches | @COV@ | sign-off |
-| mutants | 85% of 30, 70% of 20 control | @MUT@ | sign-off |
+| coverage | 90% of lines and branches | top 99.8% / 99.5%, bank 99.6% / 99.5% | sign-off |
+| mutants | 85% of 30, 70% of 20 control | top 29 of 30, 20 of 20; bank 30 of 30, 19 of 20 | sign-off |
 
 Figures that pass through the SRAMs rest on their typical-only views and are estimates, and so are the power and IR figures, which take the SRAMs' power from the specification.
 
