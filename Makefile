@@ -25,12 +25,25 @@ clean:
 	rm -rf $(BUILD)/*
 
 # every level from committed files to GDS, its whole sign-off run, and the project's own checks.
-# A failed step does not stop the later ones, and the target fails if any step did.
+# The bank's sign-off runs beside the top's build, and the simulations and own checks beside the
+# top's sign-off; each writes its own log under $(BUILD)/logs. A failed step does not stop the
+# later ones, and the target fails if any step did. SIGNOFF_RECORD=--record writes both runs'
+# figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+SIGNOFF_BANK_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 6
 signoff:
+	mkdir -p $(BUILD)/logs
 	status=0; \
 	$(MAKE) --no-print-directory bank-final bank-views BANK_CORES=$(THREADS) || status=1; \
-	signoff run signoff/ha_bank.toml -j 4 --out $(BUILD)/signoff/ha_bank || status=1; \
+	{ signoff run signoff/ha_bank.toml -j $(SIGNOFF_BANK_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ha_bank \
+	    > $(BUILD)/logs/signoff_ha_bank.log 2>&1; } & bank=$$!; \
 	$(MAKE) --no-print-directory top-final top-views NUM_CORES=$(THREADS) || status=1; \
-	signoff run signoff/porlock_ha.toml -j 4 --out $(BUILD)/signoff/porlock_ha || status=1; \
-	$(MAKE) --no-print-directory -k sim-checks own-checks || status=1; \
+	{ $(MAKE) --no-print-directory -k sim-checks own-checks > $(BUILD)/logs/own_checks.log 2>&1; } & own=$$!; \
+	signoff run signoff/porlock_ha.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/porlock_ha \
+	    > $(BUILD)/logs/signoff_porlock_ha.log 2>&1 || status=1; \
+	wait $$bank || status=1; \
+	wait $$own || status=1; \
+	for log in signoff_ha_bank signoff_porlock_ha own_checks; do \
+	    echo "== $$log"; tail -40 $(BUILD)/logs/$$log.log; done; \
 	exit $$status
