@@ -58,7 +58,9 @@ proc tree::add_driver {name x y input kind {level 0}} {
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
     lappend tree::touched [$input getName]
-    set output [odb::dbNet_create $block $name]
+    # the net takes a name of its own: a SPEF node such as clk_leaf_60:16 on a net that shares its
+    # driver's name reads as a pin of that driver, and 1,542 drivers then lost their parasitics
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     lappend nodes [list $output $x $y $kind $level]
