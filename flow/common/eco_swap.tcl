@@ -122,20 +122,38 @@ foreach corner $::env(CORNERS) {
         }
     }
 }
+# a load pin over its limit stands for its net's driver, which a port cannot replace
+set driver_pins {}
 foreach name [lsort -unique $drivers] {
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+    if {$pin ne "" && [get_property $pin direction] ne "output"} {
+        set pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    }
+    if {[llength $pin] != 1} {
         puts "eco: slew at $name has no driver to swap"
         continue
     }
+    lappend driver_pins [get_full_name $pin]
+}
+foreach name [lsort -unique $driver_pins] {
+    set pin [get_pins $name]
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set to [vt_neighbour [$inst getMaster] faster]
+    set from [$inst getMaster]
+    set to [vt_neighbour $from faster]
     if {$to eq "NULL"} {
-        puts "eco: slew at $name, [[$inst getMaster] getName] has no faster twin"
+        puts "eco: slew at $name, [$from getName] has no faster twin"
         continue
     }
-    puts "eco: slew, [$inst getName] [[$inst getMaster] getName] to [$to getName]"
+    # a faster driver takes hold slack from its loads' paths
+    set hold_before [sta::worst_slack_cmd min]
     $inst swapMaster $to
+    set hold_after [sta::worst_slack_cmd min]
+    if {$hold_after < 0.0 && $hold_after < $hold_before} {
+        $inst swapMaster $from
+        puts "eco: slew at $name, [$from getName] kept: the faster twin leaves hold at [format %.1f [expr {$hold_after * 1e12}]] ps"
+        continue
+    }
+    puts "eco: slew, [$inst getName] [$from getName] to [$to getName]"
     incr swaps
 }
 
