@@ -498,3 +498,15 @@ Each row is a run that decided something, with the record that describes it. Tim
      - 5,165
      - 29,025
      - *porlock_ha builds on the RTL after the review fixes*
+   * - top
+     - designed clock tree routed on the fourth build's placement, swap ECO (timing checks only)
+     - GDS, timing and slew failed
+     - +40.5
+     - 0
+     - −2.6
+     - 0
+     - 0 (router)
+     - 63,611
+     - not recorded
+     - 29,025
+     - *porlock_ha designed clock tree*

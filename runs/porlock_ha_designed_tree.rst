@@ -105,7 +105,33 @@ With the gates left in place the designed tree needs 15% fewer hold buffers up t
     [INFO RSZ-0032] Inserted 249 hold buffers.
     worst slack max 61.20
 
+Routed
+------
+
+The designed tree was then routed: a top built from the fourth build's placement with the signed-off bank's views and ``TOP_CLOCK_TREE = designed``, on the flow of ``22c9a7b`` at 5 threads, through ``make top-final``. The tree stage inserted 3,275 hold buffers and global route 107 more (3,382, against 4,149 for the stock tree on the same placement). Detailed routing took 1 h 57 min and ended clean.
+
+The flow's final report read +6.1 ps of setup, against +59.6 ps at global route. The cause was the tree script's names, not the wires: each driver's output net had the driver's own name, so a SPEF node such as ``clk_leaf_60:16`` read as a pin of the instance ``clk_leaf_60``, and 1,542 drivers lost their parasitics (``make clock-skew`` refused the SPEF for it). ``tree_edit.tcl`` now names the nets ``<driver>_net`` (``41c2b28``). For the figures below, a copy of the routed database had its 195 such nets renamed and was extracted again by OpenRCX in a scratch session; the flat figures use the signed-off bank's netlist and SPEF.
+
+Clock arrival from ``clk`` in ps, ``make clock-skew`` on that copy against the signed-off stock top (the spine's 5,589 registers and the banks' 8,248 port registers):
+
+=================================  ===================  ===================
+figure                             stock (signed off)   designed (routed)
+=================================  ===================  ===================
+FF, spine registers                298.4 to 351.8       256.0 to 299.2
+FF, together                       53.4 (mean 328.1)    43.2 (mean 276.8)
+SS, together                       82.6 (mean 521.9)    65.0 (mean 433.5)
+=================================  ===================  ===================
+
+The designed tree keeps the skew aim of 50 ps at FF after routing, with 51 ps less insertion.
+
+Timing of the same copy, before and after the top's swap ECO (``eco_swap.tcl`` of ``22c9a7b``, 4 threads), from ``signoff run signoff/porlock_ha.toml --only slack,electrical,clocks,parasitics -j 4``, and ``make flat-timing`` before the ECO:
+
+* Before the ECO: setup +40.5 ps at SS; hold -7.1 ps at FF on ``stop_id[4]`` to ``u_cfg/stop[4]`` (3 endpoints); slew over its limit on 13 pins at FF, worst 335.7 ps against 320 at ``u_lane_ccw/_6988_/A1``, all loads of one net driven by ``u_lane_ccw/place7524`` (``BUFx10``, 55 loads); ``clocks`` and ``parasitics`` pass, so the port registers keep sign-off's port skew. Flat timing: func SS setup +57 ps and hold +3 ps, func FF hold -6 ps, shift SS hold -6 ps, shift FF hold -9 ps; across a bank edge setup +58 ps and hold at least +37 ps.
+* The swap ECO slowed ``input823`` to ``input827`` from LVT to RVT, which took the flow's hold from -8.6 to -4.1 ps and sign-off's from -7.1 to -2.6 ps at FF (2 endpoints). It reported the slews at load pins as having no driver to swap. With the load pins taken to their driver (``cbe4f3c``), it swapped ``place7524`` to SLVT, which left the worst slew at 334.0 ps.
+
+The designed tree is therefore not signed off: the stop identifier's hold and the one lane net's slew need a buffer, which a swap cannot give, and the ECO's route mode does not converge on the top (*porlock_ha ECO on the routed top*). The stock tree stays the default for the release build.
+
 Not checked
 -----------
 
-The designed tree was not routed in detail and has no extracted figures, so neither the skew of the port registers nor the clock slew (60 ps at the typical corner) was read against sign-off's limits. The arrivals and slews rest on placement parasitics with the flow's clock wire setting. The aim of fewer than 1,000 hold buffers was missed for the reason above. The skew aim holds at the tree stage with the flow's setting, and not with the ring input gates moved.
+The figures above the section Routed rest on placement parasitics with the flow's clock wire setting. The routed figures come from a renamed and re-extracted copy, not from a build of ``41c2b28``, and no whole sign-off run was made on it (DRC, LVS, power and the function checks were not run). The aim of fewer than 1,000 hold buffers was missed for the reason above. The skew aim holds at the tree stage with the flow's setting, and not with the ring input gates moved.
