@@ -58,10 +58,103 @@ proc worst_setup {inst} {
     return $worst
 }
 
+proc worst_hold {inst} {
+    set worst 1.0
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# an endpoint's setup slack, a register pin's or an output port's
+proc endpoint_slack {name} {
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} {
+        set endpoint [get_ports $name]
+    }
+    set path [find_timing_paths -to $endpoint -path_delay max]
+    if {![llength $path]} {
+        return 1.0
+    }
+    return [get_property [lindex $path 0] slack]
+}
+
+# the data cells of a path, from its start to its end
+proc path_cells {path} {
+    set insts {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst ne "NULL" && ![regexp {^(DFF|SDF|DLL|ICG)} [[$inst getMaster] getName]]} {
+            lappend insts $inst
+        }
+    }
+    return $insts
+}
+
 eco_report before
 set swaps 0
 
-# hold: the data path's cells go one step slower where their setup slack allows
+# setup: the cells of a failing path go one step faster, slowest first, until its endpoint meets
+# the margin; a swap that takes a cell's hold below the hold margin is taken back
+set setup_margin [expr {([info exists ::env(ECO_SWAP_SETUP_MARGIN)] ? $::env(ECO_SWAP_SETUP_MARGIN) : 0) * 1e-12}]
+for {set round 0} {$round < 10} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 \
+        -endpoint_path_count 1]
+    if {![llength $paths]} {
+        break
+    }
+    set candidates {}
+    foreach path $paths {
+        lappend candidates [list [get_full_name [get_property $path endpoint]] [path_cells $path]]
+    }
+    set progress 0
+    foreach candidate $candidates {
+        lassign $candidate endpoint insts
+        # slower cells first: R, then L
+        set ordered {}
+        foreach vt {R L} {
+            foreach inst $insts {
+                if {[string match *_$vt [[$inst getMaster] getName]]} { lappend ordered $inst }
+            }
+        }
+        foreach inst $ordered {
+            if {[endpoint_slack $endpoint] >= $setup_margin} {
+                break
+            }
+            set from [$inst getMaster]
+            set to [vt_neighbour $from faster]
+            if {$to eq "NULL"} {
+                continue
+            }
+            set hold_before [worst_hold $inst]
+            $inst swapMaster $to
+            set hold_after [worst_hold $inst]
+            if {$hold_after < $hold_margin && $hold_after < $hold_before} {
+                $inst swapMaster $from
+                continue
+            }
+            incr swaps
+            incr progress
+            puts "eco: setup, [$inst getName] [$from getName] to [$to getName]"
+        }
+    }
+    if {!$progress} {
+        break
+    }
+}
+
+# hold: the data path's cells go one step slower where their setup slack keeps the setup margin
 for {set round 0} {$round < 20} {incr round} {
     set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
         -endpoint_path_count 1]
@@ -71,22 +164,7 @@ for {set round 0} {$round < 20} {incr round} {
     # a swap rebuilds the timing graph under the path objects, so their cells are read first
     set candidates {}
     foreach path $paths {
-        set insts {}
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} {
-                continue
-            }
-            set cell [get_cells -quiet -of_objects $pin]
-            if {$cell eq ""} {
-                continue
-            }
-            set inst [sta::sta_to_db_inst $cell]
-            if {$inst ne "NULL" && ![regexp {^(DFF|SDF|DLL|ICG)} [[$inst getMaster] getName]]} {
-                lappend insts $inst
-            }
-        }
-        lappend candidates $insts
+        lappend candidates [path_cells $path]
     }
     set progress 0
     foreach insts $candidates {
@@ -97,7 +175,7 @@ for {set round 0} {$round < 20} {incr round} {
                 continue
             }
             $inst swapMaster $to
-            if {[worst_setup $inst] < 0.0} {
+            if {[worst_setup $inst] < $setup_margin} {
                 $inst swapMaster $from
                 continue
             }

@@ -100,22 +100,40 @@ bank-final: bank-place
 $(BANK_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory bank-final
 
-# ECO stage on the routed bank: setup and hold repair against its extracted
-# parasitics, incremental routing of the touched nets, then the flow's own final
-# report and GDS stages in the variant "eco". Margins in ps: setup by 60, because
-# routing again from the guides moved the worst path by 12 to 33 ps (margins of 15
-# and 30 left +2.9 and -3.0 ps) and sign-off reads 3 ps less than the flow; hold by
-# 10 for flat timing, which reads hold inside a block 4 to 6 ps worse than alone.
+# ECO stage on the routed bank, in two steps.
+# 1. Variant "eco_route": setup and hold repair against its extracted parasitics, routing again
+#    from the guides, and the flow's final report. Margins in ps: setup by 60, because routing
+#    again from the guides moved the worst path by 12 to 33 ps (margins of 15 and 30 left +2.9 and
+#    -3.0 ps) and sign-off reads 3 ps less than the flow; hold by 10 for flat timing, which reads
+#    hold inside a block 4 to 6 ps worse than alone.
+# 2. Variant "eco": threshold-voltage swaps on that result (flow/common/eco_swap.tcl), which keep
+#    every wire: the cells of paths under 15 ps of setup go one step faster, where hold keeps its
+#    10 ps. Step 1 alone left a clean build at -6.6 ps; two swaps took it to +3.2 ps.
+# Then the flow's final report and GDS in "eco", which the views and sign-off read.
+BANK_ECO_ROUTE = $(BANK_WORK)/results/asap7/ha_bank/eco_route
 BANK_ECO = $(BANK_WORK)/results/asap7/ha_bank/eco
+BANK_ECO_ROUTE_ORFS = $(BANK_ORFS) FLOW_VARIANT=eco_route
 BANK_ECO_ORFS = $(BANK_ORFS) FLOW_VARIANT=eco
 .PHONY: bank-eco
 bank-eco: $(BANK_ECO)/6_final.odb
 
-$(BANK_ECO)/6_1_fill.odb: $(BANK_RESULTS)/6_final.odb $(ROOT)/flow/common/eco.tcl $(ROOT)/constraints/ha_bank.sdc \
+$(BANK_ECO_ROUTE)/6_1_fill.odb: $(BANK_RESULTS)/6_final.odb $(ROOT)/flow/common/eco.tcl $(ROOT)/constraints/ha_bank.sdc \
         $(ROOT)/flow/ha_bank/bank.mk
-	mkdir -p $(BANK_ECO) $(BANK_WORK)/logs/asap7/ha_bank/eco $(BANK_WORK)/reports/asap7/ha_bank/eco
-	$(BANK_ECO_ORFS) ECO_IN_ODB=$(BANK_RESULTS)/6_final.odb ECO_SETUP_MARGIN=60 ECO_HOLD_MARGIN=10 \
+	mkdir -p $(BANK_ECO_ROUTE) $(BANK_WORK)/logs/asap7/ha_bank/eco_route $(BANK_WORK)/reports/asap7/ha_bank/eco_route
+	$(BANK_ECO_ROUTE_ORFS) ECO_IN_ODB=$(BANK_RESULTS)/6_final.odb ECO_SETUP_MARGIN=60 ECO_HOLD_MARGIN=10 \
 	    RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(BANK_RESULTS)/6_1_fill.sdc $(BANK_ECO_ROUTE)/6_1_fill.sdc
+	cp $(BANK_RESULTS)/6_1_fill.sdc $(BANK_ECO_ROUTE)/6_final.sdc
+
+$(BANK_ECO_ROUTE)/6_final.odb: $(BANK_ECO_ROUTE)/6_1_fill.odb
+	$(BANK_ECO_ROUTE_ORFS) do-6_report
+	test -s $(BANK_ECO_ROUTE)/6_final.spef
+
+$(BANK_ECO)/6_1_fill.odb: $(BANK_ECO_ROUTE)/6_final.odb $(ROOT)/flow/common/eco_swap.tcl
+	mkdir -p $(BANK_ECO) $(BANK_WORK)/logs/asap7/ha_bank/eco $(BANK_WORK)/reports/asap7/ha_bank/eco
+	$(BANK_ECO_ORFS) ECO_IN_ODB=$(BANK_ECO_ROUTE)/6_final.odb ECO_IN_SPEF=$(BANK_ECO_ROUTE)/6_final.spef \
+	    ECO_HOLD_MARGIN=10 ECO_SWAP_SETUP_MARGIN=15 \
+	    RUN_SCRIPT=$(ROOT)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(BANK_RESULTS)/6_1_fill.sdc $(BANK_ECO)/6_1_fill.sdc
 	cp $(BANK_RESULTS)/6_1_fill.sdc $(BANK_ECO)/6_final.sdc
 
