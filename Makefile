@@ -26,7 +26,9 @@ clean:
 
 # every level from committed files to GDS, its whole sign-off run, and the project's own checks.
 # The bank's sign-off runs beside the top's build, and the simulations and own checks beside the
-# top's sign-off; each writes its own log under $(BUILD)/logs. A failed step does not stop the
+# top's sign-off; each writes its own log under $(BUILD)/logs. The IR split reads both sign-off
+# reports, so it runs last, and the top's sign-off waits for the bank's, whose report its levels
+# check reads. A failed step does not stop the
 # later ones, and the target fails if any step did. SIGNOFF_RECORD=--record writes both runs'
 # figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
@@ -39,11 +41,13 @@ signoff:
 	{ signoff run signoff/ha_bank.toml -j $(SIGNOFF_BANK_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ha_bank \
 	    > $(BUILD)/logs/signoff_ha_bank.log 2>&1; } & bank=$$!; \
 	$(MAKE) --no-print-directory top-final top-views NUM_CORES=$(THREADS) || status=1; \
-	{ $(MAKE) --no-print-directory -k sim-checks own-checks > $(BUILD)/logs/own_checks.log 2>&1; } & own=$$!; \
+	wait $$bank || status=1; \
+	{ $(MAKE) --no-print-directory -k sim-checks $(filter-out check-ir-split,$(OWN_CHECKS)) \
+	    > $(BUILD)/logs/own_checks.log 2>&1; } & own=$$!; \
 	signoff run signoff/porlock_ha.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/porlock_ha \
 	    > $(BUILD)/logs/signoff_porlock_ha.log 2>&1 || status=1; \
-	wait $$bank || status=1; \
 	wait $$own || status=1; \
+	$(MAKE) --no-print-directory check-ir-split >> $(BUILD)/logs/own_checks.log 2>&1 || status=1; \
 	for log in signoff_ha_bank signoff_porlock_ha own_checks; do \
 	    echo "== $$log"; tail -40 $(BUILD)/logs/$$log.log; done; \
 	exit $$status

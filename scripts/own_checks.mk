@@ -19,7 +19,8 @@ FLAT_SRAM_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_64x
 .PHONY: own-checks own-checks-bad check-layout check-layout-bad check-ir-split check-ir-split-bad \
     power-idle check-idle-power check-idle-power-bad flat-timing flat-timing-bad clock-skew clock-skew-bad
 
-own-checks: check-layout check-ir-split check-idle-power flat-timing clock-skew
+OWN_CHECKS = check-layout check-ir-split check-idle-power flat-timing clock-skew
+own-checks: $(OWN_CHECKS)
 own-checks-bad: check-layout-bad check-ir-split-bad check-idle-power-bad flat-timing-bad clock-skew-bad
 
 # utilization, channels, aspect and SLVT share of the routed databases
@@ -70,7 +71,7 @@ power-idle:
 	        --out $(OWN_WORK)/power/$$level-$$test || exit 1; \
 	done
 
-check-idle-power:
+check-idle-power: power-idle
 	python3 $(ROOT)/scripts/check_idle_power.py \
 	    --level $(OWN_WORK)/power/porlock_ha-idle/report.json $(OWN_WORK)/power/porlock_ha-workload/report.json 1 \
 	    --level $(OWN_WORK)/power/ha_bank-idle/report.json $(OWN_WORK)/power/ha_bank-workload/report.json 4 \
