@@ -510,3 +510,27 @@ Each row is a run that decided something, with the record that describes it. Tim
      - not recorded
      - 29,025
      - *porlock_ha designed clock tree*
+   * - bank
+     - clean-checkout ``make signoff`` at ``d12709a``, ECO by route and swaps, whole sign-off
+     - GDS, SIGNOFF PASS
+     - +3.2
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 11,451
+     - 4,117
+     - 27,922
+     - *Clean-checkout make signoff*
+   * - top
+     - clean-checkout ``make signoff`` at ``d12709a``, ECO by swaps, whole sign-off
+     - GDS, sign-off failed (hold, one clock slew, one capacitance)
+     - +26.0
+     - 0
+     - −2.8
+     - 0
+     - 0
+     - 63,611
+     - 5,200
+     - 29,025
+     - *Clean-checkout make signoff*

@@ -9,18 +9,18 @@ ha_bank,bench_idle_start_ns,468
 ha_bank,bench_ordered_per_kcycle,1000
 ha_bank,bench_workload_window_end_ns,3137
 ha_bank,bench_workload_window_start_ns,915
-ha_bank,cell_area_um2,4118.56
+ha_bank,cell_area_um2,4116.68
 ha_bank,core_area_um2,10989.5
 ha_bank,die_area_um2,11451.4
 ha_bank,excepted_endpoints,0
 ha_bank,exceptions,2
-ha_bank,hold_slack_ns,0.008562
+ha_bank,hold_slack_ns,0.008383
 ha_bank,period_ns,1.111
-ha_bank,power_mw,23.3064
-ha_bank,setup_slack_ns,0.006716
+ha_bank,power_mw,23.3015
+ha_bank,setup_slack_ns,0.003208
 ha_bank,synth_cells,27922
 ha_bank,timed_endpoints,16470
-ha_bank,wire_length_um,205288
+ha_bank,wire_length_um,205114
 porlock_ha,bench_beats_in_per_kcycle,1129
 porlock_ha,bench_beats_out_per_kcycle,1005
 porlock_ha,bench_buffered_read_cycles,7
@@ -31,16 +31,16 @@ porlock_ha,bench_idle_start_ns,468
 porlock_ha,bench_ordered_per_kcycle,1000
 porlock_ha,bench_workload_window_end_ns,3137
 porlock_ha,bench_workload_window_start_ns,915
-porlock_ha,cell_area_um2,5164.98
+porlock_ha,cell_area_um2,5199.67
 porlock_ha,core_area_um2,63611.1
 porlock_ha,die_area_um2,63611.1
 porlock_ha,excepted_endpoints,5612
 porlock_ha,exceptions,6
-porlock_ha,hold_slack_ns,0.000398
+porlock_ha,hold_slack_ns,-0.002831
 porlock_ha,max_delays_ns,11.111
 porlock_ha,period_ns,1.111
-porlock_ha,power_mw,13.6238
-porlock_ha,setup_slack_ns,0.052166
+porlock_ha,power_mw,13.7189
+porlock_ha,setup_slack_ns,0.025984
 porlock_ha,synth_cells,29025
 porlock_ha,timed_endpoints,27481
-porlock_ha,wire_length_um,456773
+porlock_ha,wire_length_um,459636
