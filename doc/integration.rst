@@ -9,6 +9,8 @@ Every figure below names the run that gave it. None is from the release build ye
 * the second top build, on the RTL of DR-23 to DR-26 (before DR-29) and the bank views of its day, which *Runs* lists at global route and which has since been routed to its final database, without its ECO stage;
 * the bank built again on the RTL of this commit through its ECO stage and signed off (*ha_bank sign-off on the RTL after the review fixes*).
 
+The clean-checkout ``make signoff`` at ``d12709a`` (*Clean-checkout make signoff*) signed off its bank and not its top, so it is no release build either. Its figures for these notes were read on its databases and lie close to the fourth build's: bank arrivals over budget on 8 port groups at func SS, the ring pins in the committed order, the same chain lengths, 7 and 2 cycles of latency in each bank on the final netlists, idle power 8.0% of full load, clock skew 58.3 ps at FF (297.3 to 355.6 ps) and 82.7 ps at SS, and static drop of 1.85% on VDD and 1.48% on VSS together. The sections below keep the fourth build's figures, which passed sign-off.
+
 The third top build had the same RTL and placement as the fourth, with the ring input gates moved up the tree and without its ECO stage. Only the south-edge pin places below still come from it. Where the release build gives a figure, the table names the target that writes it, and the place stays open until that target has run on the final databases.
 
 Hand-off views
