@@ -86,3 +86,23 @@ What it decides
 * The bank closes from a clean checkout with this flow; its margin is thin (+3.2 ps setup).
 * The top does not: release 1.0 is not named. Its three sign-off misses are open in ``signoff/pending`` with these figures, together with flat timing and clock skew, which also miss on this run.
 * The README's table gives this run's figures beside those of the fourth top build, which passed sign-off step by step.
+
+ECO route step on the run's top
+-------------------------------
+
+To find whether a routed change closes the three misses, the route mode of the top's ECO stage was run afterwards on a link to this run's routed top (``make top-eco TOP_ECO_MODE=route`` from the working tree after ``76f8a5f``, 10 threads for the route step, 4 for the swaps). That mode now runs as the bank's does: repair and routing again from the guides in the variant ``eco_route``, then the swap step on its result in ``eco``. Before the repair it looks for registers more than ``ECO_CLOCK_REACH`` (60 µm) from their clock's leaf driver and gives each a ``BUFx4_ASAP7_75t_L`` of its own beside it, fed from that leaf. Only ``u_lane_cw/beat_header[0]`` was that far (135 µm; the next were 41 to 47 µm)::
+
+    eco before: worst setup 26.0 ps, worst hold -10.3 ps
+    eco: clock reach, u_lane_cw/beat_header\[0\]$_DFF_P_/CLK 135.0 um from its driver on clknet_leaf_13_u_lane_cw\/in_data_clk
+    eco: 134 cells new, resized or moved; wires of 38260 nets removed
+    eco: detailed routing left 0 violations
+    eco: detailed route after 40.7 min
+    eco after: worst setup -21.4 ps, worst hold 3.2 ps
+
+Hold repair had put three buffers on the ring input ``ring_ccw_in_dhdr[22]``, whose path to ``u_lane_ccw/first_free`` then missed setup after routing. The swap step made those three LVT (``eco before: -28.2 ps`` as it read the routed result); its own closing report then printed ``worst setup -1156.8 ps``, a figure that the final report's fresh timing did not repeat (+12.0 ps, no slew, capacitance or fanout violator), and whose cause was not found.
+
+Sign-off on that result (``signoff run signoff/porlock_ha.toml -j 8``) passed hold, the register's clock slew and the capacitance, so the three pending rows matched nothing, and failed the port skew that the new buffer caused::
+
+    fail port_skew/func/SS/clk: 0.061443 ns (at most 0.05555), u_lane_cw/beat_header[0]$_DFF_P_/CLK at 0.5557, mean 0.4943; 1 of 1583 port registers over
+
+The register's edge now comes 61.4 ps after the mean of the port registers at SS, through the 135 µm of wire to the new buffer and the buffer itself. The next attempt feeds that buffer from the leaf driver's input net, one driver earlier (about 30 ps at SS), and keeps the buffer beside the register. The route mode stays optional (``TOP_ECO_MODE=swap`` is the default) until a run of it passes.

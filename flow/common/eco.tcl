@@ -198,6 +198,56 @@ eco_time "parasitics"
 # input fixed a hold miss and broke a setup path from the same input by 65 ps.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# A register clocked from a leaf driver far away gets a buffer of its own beside it, fed from that
+# leaf: on one clean build of the top the tree builder left u_lane_cw/beat_header[0] 120 um from
+# its leaf driver, with 104.5 ps of clock slew at TT against sign-off's 60. ECO_CLOCK_REACH is
+# the reach in um, measured from the driver's centre to the register's.
+if {[eco_setting ECO_CLOCK_REACH ""] ne ""} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {$::env(ECO_CLOCK_REACH) * $dbu}]
+    set far {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set box [[$driver getInst] getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] dx0 dy0 dx1 dy1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set box [$inst getBBox]
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            set distance [expr {abs(($x0 + $x1 - $dx0 - $dx1) / 2) + abs(($y0 + $y1 - $dy0 - $dy1) / 2)}]
+            if {$distance > $reach} {
+                lappend far [list [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]" \
+                    [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}] [expr {$distance / $dbu}]]
+            }
+        }
+    }
+    set count 0
+    foreach entry $far {
+        lassign $entry net pin x y distance
+        incr count
+        puts [format "eco: clock reach, %s %.1f um from its driver on %s" $pin $distance $net]
+        insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net [get_nets $net] -load_pins [get_pins $pin] \
+            -location [list $x $y] -buffer_name eco_clk_$count -net_name eco_clk_${count}_net
+        # the buffer's output net is a clock net too; insert_buffer may add a number to the names
+        set buffer [[ord::get_db_block] findInst eco_clk_$count]
+        if {$buffer eq "NULL"} {
+            set buffer [lindex [lsearch -all -inline -glob [lmap i [[ord::get_db_block] getInsts] { $i getName }] eco_clk_${count}*] 0]
+            set buffer [[ord::get_db_block] findInst $buffer]
+        }
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
+    }
+    puts "eco: $count registers out of their clock driver's reach"
+}
+
 # slew and load, in percent of the limits
 if {[eco_setting ECO_SLEW_MARGIN ""] ne ""} {
     log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose

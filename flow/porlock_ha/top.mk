@@ -109,17 +109,34 @@ TOP_ECO_ORFS = $(TOP_ORFS_PLACED) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES)
 .PHONY: top-eco
 top-eco: $(TOP_ECO)/6_final.odb
 
-$(TOP_ECO)/6_1_fill.odb: $(TOP_WORK)/final.odb $(ROOT)/flow/common/eco.tcl $(ROOT)/flow/common/eco_swap.tcl \
+# TOP_ECO_MODE = route: repair, clock reach and routing again from the guides in the variant
+# "eco_route" (10 threads), then the swaps on its result in "eco", as in the bank's ECO stage.
+TOP_ECO_ROUTE := $(TOP_WORK)/results/asap7/porlock_ha/eco_route
+TOP_ECO_ROUTE_CORES ?= 10
+TOP_ECO_ROUTE_ORFS = $(TOP_ORFS_PLACED) FLOW_VARIANT=eco_route NUM_CORES=$(TOP_ECO_ROUTE_CORES)
+ifeq ($(TOP_ECO_MODE),swap)
+TOP_ECO_IN := $(TOP_WORK)/final
+else
+TOP_ECO_IN := $(TOP_ECO_ROUTE)/6_final
+endif
+
+$(TOP_ECO_ROUTE)/6_final.odb: $(TOP_WORK)/final.odb $(ROOT)/flow/common/eco.tcl $(ROOT)/constraints/porlock_ha.sdc \
+        $(ROOT)/flow/porlock_ha/top.mk
+	mkdir -p $(TOP_ECO_ROUTE) $(TOP_WORK)/logs/asap7/porlock_ha/eco_route $(TOP_WORK)/reports/asap7/porlock_ha/eco_route
+	$(TOP_ECO_ROUTE_ORFS) ECO_IN_ODB=$(TOP_WORK)/final.odb ECO_IN_SPEF=$(TOP_WORK)/final.spef ECO_INCREMENTAL=$(TOP_ECO_INCREMENTAL) \
+	    ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_SETUP_MOVES=sizeup,vt_swap ECO_HOLD_MARGIN=10 \
+	    ECO_CLOCK_REACH=60 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_L \
+	    RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_ROUTE)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_ROUTE)/6_final.sdc
+	$(TOP_ECO_ROUTE_ORFS) do-6_report
+	test -s $(TOP_ECO_ROUTE)/6_final.spef
+
+$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_IN).odb $(ROOT)/flow/common/eco_swap.tcl \
         $(ROOT)/constraints/porlock_ha.sdc $(ROOT)/flow/porlock_ha/top.mk
 	mkdir -p $(TOP_ECO) $(TOP_WORK)/logs/asap7/porlock_ha/eco $(TOP_WORK)/reports/asap7/porlock_ha/eco
-ifeq ($(TOP_ECO_MODE),swap)
-	$(TOP_ECO_ORFS) ECO_IN_ODB=$(TOP_WORK)/final.odb ECO_IN_SPEF=$(TOP_WORK)/final.spef ECO_HOLD_MARGIN=10 \
+	$(TOP_ECO_ORFS) ECO_IN_ODB=$(TOP_ECO_IN).odb ECO_IN_SPEF=$(TOP_ECO_IN).spef ECO_HOLD_MARGIN=10 \
 	    RUN_SCRIPT=$(ROOT)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco run
-else
-	$(TOP_ECO_ORFS) ECO_IN_ODB=$(TOP_WORK)/final.odb ECO_IN_SPEF=$(TOP_WORK)/final.spef ECO_INCREMENTAL=$(TOP_ECO_INCREMENTAL) \
-	    ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_SETUP_MOVES=sizeup,vt_swap ECO_HOLD_MARGIN=10 \
-	    RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-endif
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 
