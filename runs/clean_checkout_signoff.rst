@@ -101,7 +101,7 @@ To find whether a routed change closes the three misses, the route mode of the t
 
 Hold repair had put three buffers on the ring input ``ring_ccw_in_dhdr[22]``, whose path to ``u_lane_ccw/first_free`` then missed setup after routing. The swap step made those three LVT (``eco before: -28.2 ps`` as it read the routed result); its own closing report then printed ``worst setup -1156.8 ps``, a figure that the final report's fresh timing did not repeat (+12.0 ps, no slew, capacitance or fanout violator), and whose cause was not found.
 
-Sign-off on that result (``signoff run signoff/porlock_ha.toml -j 8``) passed hold, the register's clock slew and the capacitance, so the three pending rows matched nothing, and failed the port skew that the new buffer caused::
+Sign-off on that result (``signoff run signoff/porlock_ha.toml -j 8``, 22 minutes) read setup +14.0 ps and hold +7.3 ps, passed the register's clock slew and the capacitance, and passed DRC, LVS, equivalence and the function checks, so the three pending rows matched nothing, and failed the port skew that the new buffer caused::
 
     fail port_skew/func/SS/clk: 0.061443 ns (at most 0.05555), u_lane_cw/beat_header[0]$_DFF_P_/CLK at 0.5557, mean 0.4943; 1 of 1583 port registers over
 

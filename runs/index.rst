@@ -534,3 +534,15 @@ Each row is a run that decided something, with the record that describes it. Tim
      - 5,200
      - 29,025
      - *Clean-checkout make signoff*
+   * - top
+     - ECO route mode with a clock buffer for the far register, on the clean run's routed top, whole sign-off
+     - GDS, sign-off failed (port skew on one register)
+     - +14.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 63,611
+     - 5,208
+     - 29,025
+     - *Clean-checkout make signoff*
