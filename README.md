@@ -48,7 +48,7 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 
 ## What is open
 
-* Release 1.0: the clean-checkout run at `d12709a` did not sign off the top. Its three sign-off misses need routed changes: a buffer on the `stop_id[4]` path (both buffers on it are RVT already), a clock buffer beside `u_lane_cw/beat_header[0]`, and a larger driver or a split at `u_lane_ccw/_5365_`. The top's ECO stage in its default swap mode cannot make them, and the fourth build, on the older bank, had none of them. The route mode (`TOP_ECO_MODE=route`) is the next attempt (*Clean-checkout make signoff*).
+* Release 1.0: the clean-checkout run at `d12709a` did not sign off the top. Its three sign-off misses need routed changes: a buffer on the `stop_id[4]` path (both buffers on it are RVT already), a clock buffer beside `u_lane_cw/beat_header[0]`, and a larger driver or a split at `u_lane_ccw/_5365_`. The top's ECO stage in its default swap mode cannot make them, and the fourth build, on the older bank, had none of them. The route mode (`TOP_ECO_MODE=route`, optional) cleared all three on that database (setup +14.0 ps, hold +7.3 ps), but the clock buffer it gave the far register put that register 61.4 ps after the port registers' mean against sign-off's 55.6 ps; feeding the buffer one driver earlier is the next attempt (*Clean-checkout make signoff*).
 * The bank closes from a clean checkout with +3.2 ps of setup, thinner than the +6.7 ps of the bank built step by step. Its ECO stage now ends with threshold-voltage swaps, because its route step alone ended at -6.6 ps once the HB delay cells were barred.
 * Flat timing misses hold by 1 to 3 ps (`signoff/pending`). On the fourth build the endpoint was the ring input `ring_ccw_in_rsp[10]`: flat timing counts its input budget from the mean clock arrival over both levels' registers, 21 ps earlier at SS than the top's own sign-off counts it, and the top's ECO does not see that difference.
 * Clock skew over the spine's registers and the banks' port registers is 58.3 ps at FF on the clean run (53.4 ps on the fourth build) against the aim of 50 ps, and hold repair at the top adds 4,517 buffers against the aim of fewer than 1,000. The designed tree (`TOP_CLOCK_TREE=designed`) reads 43.2 ps at FF after routing and 3,382 hold buffers, but misses sign-off's hold by 2.6 ps and one lane net's slew (335.7 ps against 320) after the swap ECO, so the stock tree stays the default (*porlock_ha designed clock tree*). Most hold buffers serve the ring inputs, whose minimum input delay of 0 ps against the registers' own mean arrival costs about a tenth of the insertion at every ring input register through the derates, whatever the tree.
