@@ -25,6 +25,18 @@ puts [format "hold: worst slack %.3f ns, total negative %.3f ns" [expr {$hold * 
 if {$setup < 0} { fail "setup slack is negative" }
 if {$hold < 0} { fail "hold slack is negative" }
 
+# the worst endpoints of the whole design, so that a miss names its path
+foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        fail "no $check path found"
+        continue
+    }
+    puts "$check, worst endpoints of the design:"
+    sta::set_report_path_format end
+    sta::report_path_ends $ends
+}
+
 # paths that cross a bank's edge
 set edge_pins [get_pins [lmap bank $banks { string cat $bank /* }]]
 foreach {check side} {setup max hold min} {

@@ -198,10 +198,13 @@ eco_time "parasitics"
 # input fixed a hold miss and broke a setup path from the same input by 65 ps.
 set_dont_use $::env(DONT_USE_CELLS)
 
-# A register clocked from a leaf driver far away gets a buffer of its own beside it, fed from that
-# leaf: on one clean build of the top the tree builder left u_lane_cw/beat_header[0] 120 um from
-# its leaf driver, with 104.5 ps of clock slew at TT against sign-off's 60. ECO_CLOCK_REACH is
-# the reach in um, measured from the driver's centre to the register's.
+# A register clocked from a leaf driver far away gets a buffer of its own beside it, fed from the
+# net that feeds that leaf driver: on one clean build of the top the tree builder left
+# u_lane_cw/beat_header[0] 135 um from its leaf driver, with 104.5 ps of clock slew at TT against
+# sign-off's 60. Fed from the leaf net itself, the buffer cleared the slew but put the register
+# 61.4 ps after the port registers' mean arrival at SS (sign-off's port skew allows 55.6); one
+# driver earlier, placement estimates put it 14 ps before its old arrival, not 45 ps after.
+# ECO_CLOCK_REACH is the reach in um, measured from the driver's centre to the register's.
 if {[eco_setting ECO_CLOCK_REACH ""] ne ""} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set reach [expr {$::env(ECO_CLOCK_REACH) * $dbu}]
@@ -244,6 +247,13 @@ if {[eco_setting ECO_CLOCK_REACH ""] ne ""} {
             set buffer [[ord::get_db_block] findInst $buffer]
         }
         [[$buffer findITerm Y] getNet] setSigType CLOCK
+        # insert_buffer with one load pin buffers that pin's own net: move the input one driver up
+        set leaf_driver [[[ord::get_db_block] findNet $net] getFirstOutput]
+        set feed [[[$leaf_driver getInst] findITerm A] getNet]
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $feed
+        puts [format "eco: clock reach, %s fed from %s" [$buffer getName] [$feed getName]]
     }
     puts "eco: $count registers out of their clock driver's reach"
 }

@@ -91,20 +91,24 @@ $(TOP_WORK)/final.odb: $(TOP_WORK)/route.odb $(TOP_BANK_GDS) $(ROOT)/flow/porloc
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_WORK)/final.spef
 	cp $(TOP_RESULTS)/6_final.odb $@
 
-# ECO stage on the routed top, in the variant "eco". The default mode (swap) only swaps threshold
-# voltages, which keep each cell's outline and pins, so no wire changes: cells on hold paths within
-# 10 ps go one step slower where their setup slack allows, and slew drivers one step faster.
-# The route mode (TOP_ECO_MODE = route) repairs slew, setup by sizing and Vt swaps and hold by
-# buffers, then routes the whole top again from its guides as the bank's stage does; on the top
-# that moved the worst setup path from +52.2 to -64.6 ps. Its incremental variant
+# ECO stage on the routed top, in two steps as the bank's. The default mode (TOP_ECO_MODE = route)
+# first repairs slew, setup by sizing and Vt swaps and hold by buffers, gives any register beyond
+# 60 um of its leaf clock driver a clock buffer of its own, and routes the whole top again from its
+# guides, in the variant "eco_route" (10 threads); then it swaps threshold voltages on that result
+# in the variant "eco": cells on hold paths within 10 ps go one step slower where their setup slack
+# allows, and slew drivers one step faster. On the clean-checkout top the swaps alone left a hold
+# miss of 2.8 ps on a path whose cells were all RVT already, a register's clock slew and one load;
+# the route step cleared all three. The swap mode (TOP_ECO_MODE = swap) runs the second step alone
+# on the flow's result. On the fourth top build, before the swap step existed, the route step alone
+# moved the worst setup path from +52.2 to -64.6 ps. Its incremental variant
 # (TOP_ECO_INCREMENTAL = 1) keeps the untouched wires, but its router stopped on a kept pin without
 # access (DRT-1231), and the second call kept the first call's markers and did not converge in 64
-# passes. The thread count is pinned apart from NUM_CORES, so that a rebuild runs as the recorded
-# run did.
+# passes. The thread counts are pinned apart from NUM_CORES, so that a rebuild runs as the
+# recorded run did.
 TOP_ECO := $(TOP_WORK)/results/asap7/porlock_ha/eco
 TOP_ECO_CORES ?= 4
 TOP_ECO_INCREMENTAL ?= 0
-TOP_ECO_MODE ?= swap
+TOP_ECO_MODE ?= route
 TOP_ECO_ORFS = $(TOP_ORFS_PLACED) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES)
 .PHONY: top-eco
 top-eco: $(TOP_ECO)/6_final.odb

@@ -109,7 +109,7 @@ Build targets, each rebuilding what it needs from committed files:
 | `make bank-eco` | the ECO stage on the routed bank: repair and routing again from the guides (`.../ha_bank/eco_route/`), then threshold-voltage swaps that keep every wire, its final report and GDS (`.../ha_bank/eco/6_final.*`) |
 | `make bank-views` | the bank's hand-off views from the ECO's result in `build/ha_bank/views/`: LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF, GDS, SDC |
 | `make top-place top-cts top-route top-final` | the top's stages, ending in `build/porlock_ha/final.{odb,gds,v,spef}`; `TOP_CLOCK_TREE=designed` builds the designed tree in place of the stock one |
-| `make top-eco` | the ECO stage on the routed top: threshold-voltage swaps that keep every wire (`TOP_ECO_MODE=swap`, the default; `route` first repairs, gives far registers a clock buffer and routes the whole top again from its guides in `.../porlock_ha/eco_route/`), its final report and GDS (`.../porlock_ha/eco/6_final.*`) |
+| `make top-eco` | the ECO stage on the routed top: repair, a clock buffer for each far register and routing again from the guides in `.../porlock_ha/eco_route/` (`TOP_ECO_MODE=route`, the default), then threshold-voltage swaps that keep every wire (`TOP_ECO_MODE=swap` runs these alone on the flow's result), its final report and GDS (`.../porlock_ha/eco/6_final.*`) |
 | `make top-views` | the slice's hand-off views from the ECO's result in `build/porlock_ha/views/`: LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF, GDS, SDC |
 | `make sim-checks` | scan flush of every chain and the four-state reset simulation |
 | `make own-checks` | layout, IR split, idle power, flat timing and clock skew checks on the final databases |
