@@ -105,4 +105,51 @@ Sign-off on that result (``signoff run signoff/porlock_ha.toml -j 8``, 22 minute
 
     fail port_skew/func/SS/clk: 0.061443 ns (at most 0.05555), u_lane_cw/beat_header[0]$_DFF_P_/CLK at 0.5557, mean 0.4943; 1 of 1583 port registers over
 
-The register's edge now comes 61.4 ps after the mean of the port registers at SS, through the 135 µm of wire to the new buffer and the buffer itself. The next attempt feeds that buffer from the leaf driver's input net, one driver earlier (about 30 ps at SS), and keeps the buffer beside the register. The route mode stays optional (``TOP_ECO_MODE=swap`` is the default) until a run of it passes.
+The register's edge now comes 61.4 ps after the mean of the port registers at SS, through the 135 µm of wire to the new buffer and the buffer itself. The next attempt feeds that buffer from the leaf driver's input net, one driver earlier (about 30 ps at SS), and keeps the buffer beside the register. The route mode stayed optional until a run of it passed.
+
+The buffer fed one driver earlier
+---------------------------------
+
+A probe on the same routed top (placement estimates for every net, one OpenROAD session per choice) timed the register's clock pin at SS three ways: 565.3 ps as routed, 610.3 ps behind a ``BUFx4_ASAP7_75t_L`` fed from the leaf net, and 551.4 ps behind the same buffer fed from ``clknet_1_0__leaf_u_lane_cw/in_data_clk``, the net that feeds the leaf driver (a ``BUFx8`` there gave 550.8 ps). It also showed why the first attempt could not have chosen its source: with one load pin, ``insert_buffer`` ignores ``-net`` and buffers that pin's own net. ``eco.tcl`` now inserts the buffer as before and then moves its input to the leaf driver's input net (``ad9844c``).
+
+The route step and the swaps ran again on the clean run's routed top from the working tree at ``ad9844c`` (10 threads for the route step, 4 for the swaps; the route step shared the machine with the next clean run's bank build, so its detailed route took 59 min)::
+
+    eco before: worst setup 26.0 ps, worst hold -10.3 ps
+    eco: clock reach, u_lane_cw/beat_header\[0\]$_DFF_P_/CLK 135.0 um from its driver on clknet_leaf_13_u_lane_cw\/in_data_clk
+    eco: clock reach, eco_clk_113406 fed from clknet_1_0__leaf_u_lane_cw\/in_data_clk
+    eco: 138 cells new, resized or moved; wires of 38257 nets removed
+    eco: detailed routing left 0 violations
+    eco after: worst setup -21.2 ps, worst hold 5.0 ps
+
+The swap step found the same three hold buffers on ``ring_ccw_in_dhdr[22]`` and made them LVT (``eco before: worst setup -29.0 ps``). Its closing line again read ``worst setup -1155.6 ps``. Instrumented copies of the step on the same database placed the figure: it appears after the setup section's path queries, ``report_checks`` in the same session then gives +8.1 ps on the worst path of ``clk`` and +500.1 ps on the reset's ``max_delay``, and the three swaps made directly, without those queries, give +8.1 ps from the same call. The figure comes from the timer's worst-slack call in that session, which no decision of the step reads (the setup and hold sections read endpoint and pin slacks); its cause inside the timer was not found.
+
+Sign-off on that result (``signoff run signoff/porlock_ha.toml -j 8``, 32 min beside the clean run's build) gave ``SIGNOFF PASS porlock_ha``: 30 checks passed, and frozen, antenna, rebuilt and levels do not apply at this level.
+
+=============================  ===============================================================
+item                           result
+=============================  ===============================================================
+setup                          +13.5 ps, func SS, ``ring_ccw_in_dhdr[22]`` to
+                               ``u_lane_ccw/first_free``
+hold                           +8.2 ps, func FF, ``u_xbar/xreq_line[8]`` to
+                               ``u_cfg/mem_stop[1]`` (scan input)
+port skew                      40.6 ps at SS (limit 55.6), ``u_lane_cw/out_data[67]`` early;
+                               ``u_lane_cw/beat_header[0]`` no longer the worst
+clock slew at registers        30.7 ps at TT (limit 60)
+slew, capacitance              319.4 ps of 320 at ``u_xbar/_4902_/Y`` (SS); 21.54 fF of 23.04
+                               at ``u_lane_ccw/_5283_/Y``
+cell area                      5,208.1 µm²
+=============================  ===============================================================
+
+The project's checks on that top with the run's bank (``make flat-timing clock-skew``):
+
+=============================  ===============================================================
+check                          result
+=============================  ===============================================================
+flat timing                    pass in all four sessions: hold +4 ps func SS, +6 ps func FF,
+                               +24 ps shift SS, +6 ps shift FF; setup +18 ps func SS; across a
+                               bank edge setup +33 ps and hold +15 ps
+clock skew                     fail: 56.5 ps at FF (296.0 to 352.5 ps, all in the spine), 82.0 ps
+                               at SS, against the aim of 50
+=============================  ===============================================================
+
+Flat timing's miss on the clean run had been the same strap path as sign-off's: a flat session at FF on the clean run's databases that lists the worst endpoints (as ``flat_timing.tcl`` now does) named ``stop_id[4]`` to ``u_cfg/stop[4]`` at -2.4 ps, which the route step's hold repair cleared. The route mode became the default in ``ad9844c``, and the three pending rows that it cleared were removed there.

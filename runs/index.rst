@@ -546,3 +546,15 @@ Each row is a run that decided something, with the record that describes it. Tim
      - 5,208
      - 29,025
      - *Clean-checkout make signoff*
+   * - top
+     - ECO route mode with the far register's clock buffer fed one driver earlier, on the clean run's routed top, whole sign-off
+     - GDS, SIGNOFF PASS
+     - +13.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 63,611
+     - 5,208
+     - 29,025
+     - *Clean-checkout make signoff*
