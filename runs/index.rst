@@ -558,3 +558,27 @@ Each row is a run that decided something, with the record that describes it. Tim
      - 5,208
      - 29,025
      - *Clean-checkout make signoff*
+   * - bank
+     - release 1.0, clean-checkout ``make signoff`` at ``ad9844c``, ECO by route and swaps, whole sign-off
+     - GDS, SIGNOFF PASS
+     - +3.2
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 11,451
+     - 4,117
+     - 27,922
+     - *Release 1.0 clean-checkout make signoff*
+   * - top
+     - release 1.0, clean-checkout ``make signoff`` at ``ad9844c``, ECO by route (far-register clock buffer fed one driver earlier) and swaps, whole sign-off
+     - GDS, SIGNOFF PASS
+     - +13.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 63,611
+     - 5,208
+     - 29,025
+     - *Release 1.0 clean-checkout make signoff*

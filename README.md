@@ -4,9 +4,9 @@ Porlock-HA is the home agent of one stop of a 24-slice ring server processor. It
 
 ![Routed top level](doc/images/top_route.png)
 
-The picture shows the routed `porlock_ha` of the fourth build that the table below gives (255.528 x 248.94 um) without its supply mesh: the four banks as hardened blocks in the corners, the 62.1 um spine across the middle with the two ring lanes on its horizontal layers, and the south channel that carries the clock trunk and the south-edge signals. It is written by `scripts/layout_picture.tcl` from the ECO stage's database. The routed bank itself is shown in `doc/images/bank_route.png`.
+The picture shows the routed `porlock_ha` of release 1.0 (255.528 x 248.94 um) without its supply mesh: the four banks as hardened blocks in the corners, the 62.1 um spine across the middle with the two ring lanes on its horizontal layers, and the south channel that carries the clock trunk and the south-edge signals. It is written by `scripts/layout_picture.tcl` from the ECO stage's database of the release run. The routed bank itself is shown in `doc/images/bank_route.png`.
 
-**Status.** Not signed off; release 1.0 is not named. One `make signoff` from a clean checkout of commit `d12709a` (10 threads, 2 h 49 min, record *Clean-checkout make signoff*) gave `SIGNOFF PASS ha_bank` and `SIGNOFF FAIL porlock_ha`: the top missed hold by 2.8 ps on the strap input `stop_id[4]`, clock slew on one register that the tree builder hung 135 um from its leaf driver, and capacitance by 1% on one driver. Flat timing (hold -1 to -3 ps) and clock skew (58.3 ps at FF against the aim of 50) miss too. All five stand in `signoff/pending`. An earlier top built step by step on the same RTL, the fourth build, passed a whole `signoff run` (*porlock_ha builds on the RTL after the review fixes*) with the bank then signed off; the table gives both. `runs/signoff.csv` holds the clean run's figures. The commits after `d12709a` change only documents and records.
+**Status.** Release 1.0 is commit `ad9844c`. One `make signoff` from a clean checkout of that commit (10 threads, 4 h 14 min, record *Release 1.0 clean-checkout make signoff*) gave `SIGNOFF PASS ha_bank` and `SIGNOFF PASS porlock_ha`, and flat timing across both levels passes in func and shift at SS and FF. The project's checks pass except `make clock-skew`, whose aim of 50 ps the release misses with 56.5 ps at FF, so `make signoff` ends with an error on that check alone. That aim and the aim of fewer than 1,000 hold buffers at the top (4,629) are missed after three attempts and stand in `signoff/pending`. `runs/signoff.csv` holds the release run's figures, and every figure below comes from that run. The commits after `ad9844c` change only documents and records.
 
 ## RTL freeze
 
@@ -16,46 +16,42 @@ Measured outline: the top is 255.528 x 248.94 um (63,611 um2, aspect 1.026), and
 
 ## Targets and results
 
-"Clean run" is the clean-checkout `make signoff` at `d12709a` and the project's checks run on its databases (*Clean-checkout make signoff*). "Fourth build" is the top built step by step on the same RTL, on the bank then signed off, after its ECO stage (*porlock_ha builds on the RTL after the review fixes*, *ha_bank sign-off on the RTL after the review fixes*).
+Every figure is from the release run at `ad9844c` and the project's checks run on its databases (*Release 1.0 clean-checkout make signoff*).
 
-| target | specification | clean run | fourth build | source |
-|---|---|---|---|---|
-| clock, bank | 900 MHz (1.111 ns), SS and FF, extracted | setup +3.2 ps, hold +8.4 ps, SIGNOFF PASS | setup +6.7 ps, hold +8.6 ps, SIGNOFF PASS | bank sign-off |
-| clock, top | 900 MHz | setup +26.0 ps at SS, **hold -2.8 ps** at FF (`stop_id[4]`); port skew 40.3 ps of 55.6; SIGNOFF FAIL | setup +52.2 ps, hold +0.4 ps; port skew 32.8 ps; SIGNOFF PASS | top sign-off |
-| clock slew at registers, top | 60 ps at TT | **104.5 ps** on one register | within | top sign-off |
-| capacitance, top | Liberty limits | **23.25 fF** against 23.04 on one driver | within | top sign-off |
-| flat timing, both levels | SS and FF, func and shift | **hold -3 ps** func SS, -2 ps func FF, -1 ps shift FF; setup +42 ps; bank edge setup +42 ps, hold +16 ps | **hold -1 ps** func SS; setup +52 ps; bank edge setup +58 ps, hold +22 ps | `make flat-timing` |
-| clock skew, spine and bank port registers | aim of 50 ps at FF | **58.3 ps** at FF (297.3 to 355.6 ps), 82.7 ps at SS | **53.4 ps** at FF, 82.6 ps at SS | `make clock-skew` |
-| ordered requests | at least 990 per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload`, sign-off |
-| beats in / out | at least 990 per 1,000 cycles each | 1,129 / 1,005 | 1,129 / 1,005 | bench `+test=workload` |
-| buffered read latency | at most 9 cycles | 7 in each bank, RTL and final netlists | 7 | sign-off, `make latency-netlist` |
-| credit return | at most 4 cycles | 2 in each bank, RTL and final netlists | 2 | sign-off, `make latency-netlist` |
-| bank cells | 24,000 estimate | 27,922 synthesized, 31,069 placed | 27,922, 31,071 | bank sign-off |
-| spine cells | 16,000 estimate | 29,025 synthesized, 36,950 placed | 29,025, 36,510 | `make cell-counts` |
-| hold buffers at the top | aim of fewer than 1,000 | **4,517** (4,503 at the tree stage, 14 at global route) | **4,149** | top flow |
-| bank utilization | 53% | 52.9% | 52.9% | `make check-layout` |
-| top aspect | 1.0 to 1.2 | 1.026 | 1.026 | `make check-layout` |
-| channels | at most 12 um | 10.368 um | 10.368 um | `make check-layout` |
-| SLVT share | at most 28% of cells | bank 17.1%, top 15.8% | bank 17.1%, top 15.2% | `make check-layout` |
-| static IR drop | 1.0% bank, 2.0% top, 3% together | bank 0.69% VDD, 0.57% VSS; top 1.16% VDD, 0.91% VSS; together 1.85% and 1.48% | together 1.81% and 1.48% | sign-off, `make check-ir-split` |
-| idle power | at most 15% of full load | 5.52 mW against 68.83 mW (8.0%) | 5.51 against 68.69 mW (8.0%) | `make check-idle-power` |
-| scan | ten chains, flushed | all 20,905 scan flops on 10 chains flush | same | `make sim-scan` |
-| four-state reset | no control output unknown | pass on the RTL and the final netlists | pass | `make sim-reset sim-reset-netlist` |
-| coverage | 90% of lines and branches | top 99.8% / 99.5%, bank 99.6% / 99.5% | same | sign-off |
-| mutants | 85% of 30, 70% of 20 control | top 29 of 30, 20 of 20; bank 30 of 30, 19 of 20 | same | sign-off |
+| target | specification | release 1.0 | source |
+|---|---|---|---|
+| clock, bank | 900 MHz (1.111 ns), SS and FF, extracted | setup +3.2 ps, hold +8.4 ps; port skew 19.2 ps; SIGNOFF PASS | bank sign-off |
+| clock, top | 900 MHz | setup +13.5 ps at SS, hold +8.2 ps at FF; port skew 40.6 ps of 55.6; SIGNOFF PASS | top sign-off |
+| clock slew at registers | 60 ps at TT | bank 22.1 ps, top 30.7 ps | sign-off |
+| flat timing, both levels | SS and FF, func and shift | pass: hold +4 ps func SS, +6 ps func FF, +24 ps shift SS, +6 ps shift FF; setup +18 ps; bank edge setup +33 ps, hold +15 ps | `make flat-timing` |
+| clock skew, spine and bank port registers | aim of 50 ps at FF | **56.5 ps** at FF (296.0 to 352.5 ps), 82.0 ps at SS | `make clock-skew` |
+| ordered requests | at least 990 per 1,000 cycles | 1,000 | bench `+test=workload`, sign-off |
+| beats in / out | at least 990 per 1,000 cycles each | 1,129 / 1,005 | bench `+test=workload` |
+| buffered read latency | at most 9 cycles | 7 in each bank, RTL and final netlists | sign-off, `make latency-netlist` |
+| credit return | at most 4 cycles | 2 in each bank, RTL and final netlists | sign-off, `make latency-netlist` |
+| bank cells | 24,000 estimate | 27,922 synthesized, 31,069 placed | bank sign-off, `make check-layout` |
+| spine cells | 16,000 estimate | 29,025 synthesized, 37,065 placed | `make cell-counts` |
+| hold buffers at the top | aim of fewer than 1,000 | **4,629** (4,503 at the tree stage, 14 at global route, 112 in the ECO) | top flow |
+| bank utilization | 53% | 52.9% | `make check-layout` |
+| top aspect | 1.0 to 1.2 | 1.026 | `make check-layout` |
+| channels | at most 12 um | 10.368 um | `make check-layout` |
+| SLVT share | at most 28% of cells | bank 17.1%, top 15.7% | `make check-layout` |
+| static IR drop | 1.0% bank, 2.0% top, 3% together | bank 0.69% VDD, 0.57% VSS; top 1.16% VDD, 0.91% VSS; together 1.85% and 1.48% | sign-off, `make check-ir-split` |
+| idle power | at most 15% of full load | 5.52 mW against 68.86 mW (8.0%) | `make check-idle-power` |
+| scan | ten chains, flushed | all 20,905 scan flops on 10 chains flush | `make sim-scan` |
+| four-state reset | no control output unknown | pass on the RTL and the final netlists | `make sim-reset sim-reset-netlist` |
+| coverage | 90% of lines and branches | top 99.8% / 99.5%, bank 99.6% / 99.5% | sign-off |
+| mutants | 85% of 30, 70% of 20 control | top 29 of 30, 20 of 20; bank 30 of 30, 19 of 20 | sign-off |
 
 Figures that pass through the SRAMs rest on their typical-only views and are estimates, and so are the power and IR figures, which take the SRAMs' power from the specification.
 
 ## What is open
 
-* Release 1.0: the clean-checkout run at `d12709a` did not sign off the top. Its three sign-off misses need routed changes: a buffer on the `stop_id[4]` path (both buffers on it are RVT already), a clock buffer beside `u_lane_cw/beat_header[0]`, and a larger driver or a split at `u_lane_ccw/_5365_`. The top's ECO stage in its default swap mode cannot make them, and the fourth build, on the older bank, had none of them. The route mode (`TOP_ECO_MODE=route`, optional) cleared all three on that database (setup +14.0 ps, hold +7.3 ps), but the clock buffer it gave the far register put that register 61.4 ps after the port registers' mean against sign-off's 55.6 ps; feeding the buffer one driver earlier is the next attempt (*Clean-checkout make signoff*).
-* The bank closes from a clean checkout with +3.2 ps of setup, thinner than the +6.7 ps of the bank built step by step. Its ECO stage now ends with threshold-voltage swaps, because its route step alone ended at -6.6 ps once the HB delay cells were barred.
-* Flat timing misses hold by 1 to 3 ps (`signoff/pending`). On the fourth build the endpoint was the ring input `ring_ccw_in_rsp[10]`: flat timing counts its input budget from the mean clock arrival over both levels' registers, 21 ps earlier at SS than the top's own sign-off counts it, and the top's ECO does not see that difference.
-* Clock skew over the spine's registers and the banks' port registers is 58.3 ps at FF on the clean run (53.4 ps on the fourth build) against the aim of 50 ps, and hold repair at the top adds 4,517 buffers against the aim of fewer than 1,000. The designed tree (`TOP_CLOCK_TREE=designed`) reads 43.2 ps at FF after routing and 3,382 hold buffers, but misses sign-off's hold by 2.6 ps and one lane net's slew (335.7 ps against 320) after the swap ECO, so the stock tree stays the default (*porlock_ha designed clock tree*). Most hold buffers serve the ring inputs, whose minimum input delay of 0 ps against the registers' own mean arrival costs about a tenth of the insertion at every ring input register through the derates, whatever the tree.
-* The ring input gates are no longer moved up the tree: the move saved hold buffers but broke sign-off's port skew at SS (*porlock_ha builds on the RTL after the review fixes*).
-* The top's ECO stage swaps threshold voltages only by default. Its route mode, before `eco.tcl` set the dont-use list, moved the worst setup path by 117 ps, and its incremental mode did not converge after a pin without access (*porlock_ha ECO on the routed top*). The bank signed off step by step holds 60 HB delay cells from that gap; the clean run's bank holds none.
-* Top setup is met with the flow's 60 ps margin at global route (+61.1 ps on the clean run), but routing took the clean run to +26.0 ps (the fourth build kept +52.2 ps); the select's reach across the spine was not changed.
-* The bank arrivals on the routed top exceed the bank's budgets on nine port groups (`make bank-arrivals`, *Porlock-HA integration notes*), while every bank pin keeps positive slack against the bank's timing view; flat timing is the check across the edge.
+* The bank closes from a clean checkout with +3.2 ps of setup, thinner than the +6.7 ps of the bank built step by step. Its ECO stage ends with threshold-voltage swaps, because its route step alone ended at -6.6 ps once the HB delay cells were barred.
+* The top's ECO stage routes the whole top again from its guides (47 minutes of detailed routing on the release run), because its incremental mode did not converge after a pin without access (*porlock_ha ECO on the routed top*). Its closing line after the swaps printed a worst setup of -1155.6 ps, a figure of the timer's worst-slack call in that session that `report_checks`, the final report and sign-off do not show; its cause was not found (*Clean-checkout make signoff*).
+* Top setup is met with the flow's 60 ps margin at global route (+61.1 ps), but routing took it to +26.0 ps and the ECO's hold buffers on `ring_ccw_in_dhdr[22]` to +13.5 ps at sign-off; the select's reach across the spine was not changed.
+* Clock skew over the spine's registers and the banks' port registers is 56.5 ps at FF on the release against the aim of 50 ps, and hold repair at the top adds 4,629 buffers against the aim of fewer than 1,000 (`signoff/pending`). Three attempts missed both aims: the stock tree with the banks balanced against their views (53.4 to 58.3 ps on the builds so far), the ring input gates moved up the tree, which saved hold buffers but broke sign-off's port skew at SS (*porlock_ha builds on the RTL after the review fixes*), and the designed tree (`TOP_CLOCK_TREE=designed`), which reads 43.2 ps at FF after routing and 3,382 hold buffers but misses sign-off's hold by 2.6 ps and one lane net's slew (335.7 ps against 320) after the swap ECO (*porlock_ha designed clock tree*). Most hold buffers serve the ring inputs, whose minimum input delay of 0 ps against the registers' own mean arrival costs about a tenth of the insertion at every ring input register through the derates, whatever the tree.
+* The bank arrivals on the routed top exceed the bank's budgets on 8 rows in func mode at SS and 7 in shift mode (`make bank-arrivals`, *Porlock-HA integration notes*), while every bank pin keeps positive setup slack against the bank's timing view. Flat timing is the check across the edge, and it passes.
 * The specification gives an entry's earliest retire but no latest. The bench takes a bank to retire an entry within 6 cycles of its last own condition or 3 cycles of its predecessor's retire, 4 more for a cancelled or completed UPGRADE or a cancelled write-back, after the younger requests of its line that may still need it, and one cycle later for every other entry of the bank that may retire first and every request that reaches the bank meanwhile. The window between that bound and the earliest retire is not judged. The bound is the bench's own assumption about the bank's retire pipeline.
 * The directed cases are placed for their own home stop. With another home (`+home=N`), `+test=conflict` misses its planned beat orders and `+test=latency` finds 5 of 8 buffered reads, as the bench's own `bench:` messages say. The refused-beat burst in `+test=contention` covers memory writes, not reply bursts.
 * One mutant survives at the top: the bank clock gate's enable with `bank_idle` stuck at 0, which no port of `porlock_ha` can show; `make power-idle check-idle-power` is the check that sees it. One control mutant survives at the bank level: `pick_blocked` in `bank_data` held at 0, which needs a writer that breaks rule S3 to reach.
@@ -70,7 +66,7 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 |---|---|---|
 | GDS | each level's `signoff run` (DRC on sampled windows, LVS by tracing metal to pins; the SRAMs are empty cells) | the SRAMs' layout |
 | LEF | the bank's by sign-off's `macros` check at the top (pins against Liberty and model); the top's ring pins against the committed order (`make check-ring-pins`) | the top's LEF beyond its ring pins |
-| Liberty (SS, TT, FF) | the bank's views carry the top's sign-off timing, and flat timing with both levels' parasitics gives the same picture across the bank edge (setup +58 ps, hold +22 ps) | the top's own views |
+| Liberty (SS, TT, FF) | the bank's views carry the top's sign-off timing, and flat timing with both levels' parasitics passes across the bank edge (setup +33 ps, hold +15 ps) | the top's own views |
 | netlist | sign-off's equivalence, RTL comparison and gate-level bench at each level; scan flush, four-state reset and `+test=latency` on the final netlists | |
 | SPEF | read by sign-off's timing at each level and by flat timing | against another extractor |
 | SDC | sign-off's `sdc` check at each level (periods, uncertainty, derates, budgets, drivers, loads) | |
@@ -118,4 +114,4 @@ Build targets, each rebuilding what it needs from committed files:
 | `make latency`, `make latency-netlist` | buffered read and credit return of each bank from `+test=latency`, on the RTL and on the final netlists (zero-delay gate simulation); `latency-bad`, `latency-netlist-bad` show them refusing bad inputs |
 | `make cell-counts` | cells by unit of the bank and the spine, synthesized and placed, in `build/counts/` (`make cell-counts-bad` shows it refusing a bad input) |
 | `make model` | the protocol models (outside CI, 16 to 25 minutes) |
-| `make signoff` | every level from a clean checkout to GDS, its whole `signoff run`, and the project's own checks, with logs in `build/logs/`; `THREADS` pins the flow's thread count (8 by default) and `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv`; 2 h 49 min at 10 threads on this machine, outside CI |
+| `make signoff` | every level from a clean checkout to GDS, its whole `signoff run`, and the project's own checks, with logs in `build/logs/`; `THREADS` pins the flow's thread count (8 by default) and `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv`; 4 h 14 min at 10 threads on this machine for the release run, which shared the machine for its first 1 h 40 min (2 h 49 min for the previous clean run), outside CI |
