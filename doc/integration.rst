@@ -3,15 +3,17 @@ Porlock-HA integration notes
 
 A Porlock-HA slice is one stop of the chip's ring, and the chip places 24 of them, one per stop, joined by abutment on their west and east edges. Its ports and their behaviour are specified in *Porlock-HA interface*, and its structure, floorplan and clocking in *Porlock-HA design plan*. These notes give what the chip must provide and what it receives, and the budgets on which the hardened bank was closed.
 
-Every figure below names the run that gave it. None is from the release build yet. The present figures come from three runs:
+Every figure below comes from the release run, a clean-checkout ``make signoff`` at commit ``ad9844c`` (*Release 1.0 clean-checkout make signoff*), unless the text names an older build for comparison. That run gave SIGNOFF PASS on both levels, and flat timing of both levels passed in all four sessions (func and shift, SS and FF). The clock skew at FF stays over its aim (section Clock). The hand-off targets below were run on that run's final databases and views.
 
-* the fourth top build, on this commit's RTL and the views of the signed-off bank below, with the stock tree and the ring input gates where the tree builder puts them, routed and through its ECO stage, which passed a whole sign-off run (*porlock_ha builds on the RTL after the review fixes*);
-* the second top build, on the RTL of DR-23 to DR-26 (before DR-29) and the bank views of its day, which *Runs* lists at global route and which has since been routed to its final database, without its ECO stage;
-* the bank built again on the RTL of this commit through its ECO stage and signed off (*ha_bank sign-off on the RTL after the review fixes*).
+============  ============  ==========  =========  ====================================
+check         result        setup (ps)  hold (ps)  other
+============  ============  ==========  =========  ====================================
+ha_bank       SIGNOFF PASS  +3.2        +8.4       port skew 19.2 ps at SS
+porlock_ha    SIGNOFF PASS  +13.5       +8.2       port skew 40.6 ps at SS (limit 55.6)
+flat timing   pass          +18         +4         across a bank edge setup +33, hold +15
+============  ============  ==========  =========  ====================================
 
-The clean-checkout ``make signoff`` at ``d12709a`` (*Clean-checkout make signoff*) signed off its bank and not its top, so it is no release build either. Its figures for these notes were read on its databases and lie close to the fourth build's: bank arrivals over budget on 8 port groups at func SS, the ring pins in the committed order, the same chain lengths, 7 and 2 cycles of latency in each bank on the final netlists, idle power 8.0% of full load, clock skew 58.3 ps at FF (297.3 to 355.6 ps) and 82.7 ps at SS, and static drop of 1.85% on VDD and 1.48% on VSS together. The sections below keep the fourth build's figures, which passed sign-off.
-
-The third top build had the same RTL and placement as the fourth, with the ring input gates moved up the tree and without its ECO stage. Only the south-edge pin places below still come from it. Where the release build gives a figure, the table names the target that writes it, and the place stays open until that target has run on the final databases.
+Figures of older builds are given only for comparison, most of them from the fourth top build, which passed sign-off step by step (*porlock_ha builds on the RTL after the review fixes*).
 
 Hand-off views
 --------------
@@ -77,9 +79,9 @@ dhdr       0-22    144.784       148.332    56    36
 req        40-79   148.368       154.476    98    62
 =========  ======  ============  =========  ====  ====
 
-``make check-ring-pins`` first writes the order again with the arguments that the committed file names and requires the same text, then requires every pin of the order in the abstract, as a single shape on its layer, at its height within 0.5 nm and on its edge, and no other ring pin. On the abstract of the fourth top build (``build/porlock_ha/views/porlock_ha.lef``) it found all 1,556 pins in place, as it did before on those of the second and third top builds. A copy of the order with the west pins of ``ring_cw_in_data[0]`` and ``ring_cw_in_data[1]`` swapped (``make check-ring-pins-bad``) fails with both pins named. The release build's abstract is to be checked by the same target.
+``make check-ring-pins`` first writes the order again with the arguments that the committed file names and requires the same text, then requires every pin of the order in the abstract, as a single shape on its layer, at its height within 0.5 nm and on its edge, and no other ring pin. On the release run's abstract (``build/porlock_ha/views/porlock_ha.lef``, 255.528 × 248.94 µm) it found all 1,556 pins in place and passed. A copy of the order with the west pins of ``ring_cw_in_data[0]`` and ``ring_cw_in_data[1]`` swapped (``make check-ring-pins-bad``) fails with both pins named.
 
-The 30 south-edge pins are on M5 in the channel between ``u_bank2`` and ``u_bank3``, 0.192 µm apart. ``clk`` is at the centre, and the others follow outward in this order (from the abstracts of the second and third top builds).
+The 30 south-edge pins are on M5 in the channel between ``u_bank2`` and ``u_bank3``, 0.192 µm apart. ``clk`` is at the centre, and the others follow outward in this order (from the release run's abstract).
 
 =============  =====================================================================================================
 side           pins, from the centre outward
@@ -144,59 +146,65 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Th
 Arrivals at the bank pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make bank-arrivals`` times the routed top with its SPEF at SS, with the four banks by the bank's slow Liberty view and the top's SDC in func and shift mode. For each bank pin it gives the outside delay as the bank's SDC would state it from this layout. For an input this is the latest (setup) or earliest (hold) arrival after the bank's mean clock arrival. For an output it is the period less the earliest required time (setup), or the mean less the latest hold required time (hold). The bank's mean clock arrival is taken as the mid of the early and late arrival at its ``clk`` pin plus the mid of the view's shortest and longest clock-tree paths (224.3 and 281.8 ps at SS in the present view). The bank's own mean lies between those two paths, so the reference can be off by up to 29 ps. The report also gives the setup slack at each pin against the bank view's own arcs, which is the timing that the top sees, and each group's latest arrival or earliest required time in ps from the edge at the ``clk`` port.
+``make bank-arrivals`` times the routed top with its SPEF at SS, with the four banks by the bank's slow Liberty view and the top's SDC in func and shift mode. For each bank pin it gives the outside delay as the bank's SDC would state it from this layout. For an input this is the latest (setup) or earliest (hold) arrival after the bank's mean clock arrival. For an output it is the period less the earliest required time (setup), or the mean less the latest hold required time (hold). The bank's mean clock arrival is taken as the mid of the early and late arrival at its ``clk`` pin plus the mid of the view's shortest and longest clock-tree paths (223.8 and 280.8 ps at SS in the release view). The bank's own mean lies between those two paths, so the reference can be off by up to 29 ps. The report also gives the setup slack at each pin against the bank view's own arcs, which is the timing that the top sees, and each group's latest arrival or earliest required time in ps from the edge at the ``clk`` port.
 
-The present figures come from the fourth top build after its ECO stage (*porlock_ha builds on the RTL after the review fixes*), timed against the views of the signed-off bank, which are the views it was built with. Setup at SS in func mode, with the scan groups from shift mode, in ps after the bank's mean clock arrival:
+The figures below come from ``make bank-arrivals`` on the release run's final top (``eco/6_final.v`` and ``6_final.spef``) with that run's ``ha_bank_slow.lib``. Setup at SS in func mode, with the scan groups from shift mode, in ps after the bank's mean clock arrival:
 
-==================  ======  =======  =======  =======  =======  ==============  ===========
-group               budget  u_bank0  u_bank1  u_bank2  u_bank3  slack at pins   final run
-==================  ======  =======  =======  =======  =======  ==============  ===========
-xreq                350     352      389      402      434      478             
-xwake               350     179      222      216      237      398             
-xrsp_cw             350     323      359      323      336      523             
-xrsp_ccw            350     344      355      373      330      520             
-xdin_data           350     237      287      216      232      617             
-xdin_control        350     146      168      171      167      716             
-xdout_ready         600     617      566      564      581      83              
-xdout_data          761     455      435      435      452      407             
-xdout_control       761     810      747      793      759      56              
-xcred               761     489      452      443      464      402             
-cfg_in              350     313      366      397      386      106             
-cfg_error           761     385      374      345      371      423             
-bank_rst            350     380      348      357      371      198             
-bank_idle           761     244      222      205      213      652             
-scan_in (shift)     350     740      760      767      749      8,980           
-scan_out (shift)    9,650   747      693      690      691      9,049           
-==================  ======  =======  =======  =======  =======  ==============  ===========
+==================  ======  =======  =======  =======  =======  ==============
+group               budget  u_bank0  u_bank1  u_bank2  u_bank3  slack at pins
+==================  ======  =======  =======  =======  =======  ==============
+xreq                350     346      388      390      441      464
+xwake               350     171      222      218      240      394
+xrsp_cw             350     367      409      330      357      486
+xrsp_ccw            350     321      344      338      328      540
+xdin_data           350     238      258      229      229      648
+xdin_control        350     132      206      174      202      686
+xdout_ready         600     629      607      565      558      67
+xdout_data          761     464      428      440      444      376
+xdout_control       761     831      757      847      778      17
+xcred               761     481      450      450      458      418
+cfg_in              350     333      373      403      396      97
+cfg_error           761     386      374      339      364      421
+bank_rst            350     275      311      328      318      253
+bank_idle           761     247      220      209      213      648
+scan_in (shift)     350     760      755      790      792      8,997
+scan_out (shift)    9,650   730      695      674      700      9,070
+==================  ======  =======  =======  =======  =======  ==============
 
-``scan_en`` is held constant in both modes and has no figure. The bank's mean clock arrival in this run is 493.6 ps after the edge at ``clk`` for ``u_bank0`` and 458.1 to 464.9 ps for the other three. The final run column is to be filled from ``make bank-arrivals`` on the release build's ``build/porlock_ha/results/asap7/porlock_ha/eco/6_final.{v,spef}`` and ``build/ha_bank/views/ha_bank_slow.lib``.
+``scan_en`` is held constant in both modes and has no figure. The bank's mean clock arrival is 494.3 ps after the edge at ``clk`` for ``u_bank0`` and 458.3 to 464.5 ps for the other three.
 
-In this run seven groups take more of the cycle than their budget: ``xreq`` by 84 ps at ``u_bank3``, ``xrsp_cw`` by 9, ``xrsp_ccw`` by 23, ``cfg_in`` by 47, ``bank_rst`` by 30, ``xdout_ready`` by 17 at ``u_bank0`` and the output ``xdout_valid`` by 49 at ``u_bank0``. Their pins still have setup slack against the bank view, because the bank's paths behind those pins are shorter than the budget allows for. The tightest are ``xdout_valid`` with 56 ps and ``xdout_ready`` with 83 ps. A budget is the bank's closing assumption and not a check of the top, and the flat timing of both levels (``make flat-timing``) is that check. ``scan_in`` arrives 417 ps past its budget because it comes from the south-edge pins with their 610 ps outside delay, and it has 8,980 ps of slack at the 10 ns shift clock. The target lists 9 rows over budget in func mode and 8 in shift mode, counting ``scan_in`` and the hold of ``xdout_data``, and still ends with exit 0, so a row over budget does not fail it.
+Five groups take more of the cycle than their budget in func mode: ``xreq`` by 91 ps at ``u_bank3``, ``xdout_control`` by 86 ps at ``u_bank2`` (``xdout_dir``), ``xrsp_cw`` by 59 ps at ``u_bank1``, ``cfg_in`` by 53 ps at ``u_bank2`` and ``xdout_ready`` by 29 ps at ``u_bank0``. Their pins still have setup slack against the bank view, because the bank's paths behind those pins are shorter than the budget allows for. The tightest groups are ``xdout_control`` with 17 ps and ``xdout_ready`` with 67 ps. A budget is the bank's closing assumption and not a check of the top, and the flat timing of both levels (``make flat-timing``) is that check. It passed in every session of the release run, with 33 ps of setup slack and 15 ps of hold slack at worst across a bank edge. ``scan_in`` arrives 442 ps past its budget because it comes from the south-edge pins with their 610 ps outside delay, and it has 8,997 ps of slack at the 10 ns shift clock. The target lists 8 rows over budget in func mode and 7 in shift mode, counting ``scan_in`` and the two hold rows below, and still ends with exit 0, so a row over budget does not fail it.
 
-On the hold side the top needs ``xdout_data[1]`` of ``u_bank2`` held 15 ps past the bank's mean clock arrival, where the budget's minimum of 0 ps promises none, so ``xdout_data`` is over its hold budget by 15 ps. The next smallest margins are ``xdout_tag[0]`` of ``u_bank3`` with 2 ps, ``bank_idle`` of ``u_bank2`` with 4 ps and ``xcred`` of ``u_bank2`` with 7 ps, and every input group has 24 ps or more. Hold at SS is reported only, and hold across the bank edges is judged at SS and FF by flat timing.
+On the hold side the top needs ``xdout_data[3]`` of ``u_bank2`` held 23 ps and ``xdout_tag[3]`` of ``u_bank3`` 15 ps past the bank's mean clock arrival, where the budget's minimum of 0 ps promises none, so ``xdout_data`` and ``xdout_control`` are over their hold budget by 23 and 15 ps. The next smallest margins are ``xcred`` of ``u_bank1`` with 2 ps and ``bank_idle`` of ``u_bank2`` with 8 ps, and every input group has 24 ps or more. Hold at SS is reported only, and hold across the bank edges is judged at SS and FF by flat timing.
 
-The second top build, timed against the same views, gave the same setup groups over budget except ``xrsp_ccw`` and ``xdout_ready``, and on the hold side ``xcred`` of ``u_bank1`` at −22 ps.
+The fourth top build had seven groups over budget in func mode. ``xrsp_ccw`` and ``bank_rst`` were among them and are within budget in the release run, while its worst output, ``xdout_valid``, was 49 ps over where the release run's ``xdout_dir`` is 86 ps over.
 
 ``make bank-arrivals-bad`` runs the script once with a SPEF that does not exist and once with a bank SDC in which the inputs from spine registers have no delay (``tests/cases/bank_arrivals_bad.sed``). It fails both times, the second time on 1,608 pins without a budget.
 
 Clock
 -----
 
-``clk`` is the only clock. It enters on M5 at the centre of the south edge, 127.788 µm from the west corner in the second and third top builds, and must run at 1.111 ns in normal operation and at 10 ns for scan shift. The top's tree starts at the pin and climbs the south channel, and its builder balances the spine's registers against each bank's insertion delay from the bank's Liberty view. The banks' ``clk`` pins sit at their inner corners, next to the spine centre, and each bank gates its whole tree at its root. The chip balances its clock to the ``clk`` pins of all 24 slices.
+``clk`` is the only clock. It enters on M5 at the centre of the south edge, 127.788 µm from the west corner, and must run at 1.111 ns in normal operation and at 10 ns for scan shift. The top's tree starts at the pin and climbs the south channel, and its builder balances the spine's registers against each bank's insertion delay from the bank's Liberty view. The banks' ``clk`` pins sit at their inner corners, next to the spine centre, and each bank gates its whole tree at its root. The top's ECO stage gives any register more than 60 µm from its leaf clock driver a clock buffer of its own beside it, fed from the net that feeds that leaf driver. In the release run one register, ``u_lane_cw/beat_header[0]``, got such a buffer. The chip balances its clock to the ``clk`` pins of all 24 slices.
 
-The figures below are the latest arrivals of the rising edge from the ``clk`` pin, as ``make clock-skew`` prints them from the flat design of both levels with their parasitics. The present ones come from the fourth top build after its ECO stage (*porlock_ha builds on the RTL after the review fixes*), with the signed-off bank's netlist and SPEF.
+The figures below are the latest arrivals of the rising edge from the ``clk`` pin, as ``make clock-skew`` prints them from the flat design of both levels with their parasitics, on the release run's final databases. The clock-tree paths of the views are read from that run's Liberty files.
 
-======================================  ======================  ======================  ===========  ====================
-figure (ps)                             present, SS             present, FF             final run    source
-======================================  ======================  ======================  ===========  ====================
-spine registers, earliest to latest     491.1 to 570.2          298.4 to 351.8                       ``make clock-skew``
-banks' port registers                   487.7 to 551.5          304.3 to 351.3                       ``make clock-skew``
-skew over both groups                   82.6                    53.4 (aim 50)                        ``make clock-skew``
-bank view, clock-tree paths from clk    224.3 to 281.8          not read                             ``ha_bank_*.lib``
-slice view, clock-tree paths from clk   not written             not written                          ``porlock_ha_*.lib``
-======================================  ======================  ======================  ===========  ====================
+======================================  ======================  ======================  ====================
+figure (ps)                             SS                      FF                      source
+======================================  ======================  ======================  ====================
+spine registers, earliest to latest     486.1 to 568.2          296.0 to 352.5          ``make clock-skew``
+banks' port registers                   487.6 to 551.9          304.1 to 351.8          ``make clock-skew``
+skew over both groups                   82.0                    56.5 (aim 50)           ``make clock-skew``
+banks' root gates                       234.8 to 268.8          160.2 to 176.4          ``make clock-skew``
+bank view, clock-tree paths from clk    223.8 to 280.8          139.3 to 180.5          ``ha_bank_*.lib``
+slice view, clock-tree paths from clk   167.3 to 504.9          shortest 258.7,         ``porlock_ha_*.lib``
+                                                                longest 142.3
+======================================  ======================  ======================  ====================
 
-The earliest spine registers at both corners are the crossbar's beat registers for ``u_bank3`` (``g_beat[3]``). The latest are a row of the counter-clockwise snoop queue at FF and a row of the counter-clockwise response table at SS. The skew at FF is over the 50 ps aim, so ``make clock-skew`` fails on this build, and it passes at SS. The banks' root gates were reached 234.2 to 267.5 ps after the edge at SS and 160.6 to 175.7 ps at FF, ``u_bank0``'s last at both corners. The ring input gates of this build stay where the tree builder puts them (*Porlock-HA design plan*, section Clocks). The bank's own sign-off gave a clock latency of 283 ps at SS and a skew of 35.3 ps. On the first route of the top (spine RTL of ``fab62f4``) ``make clock-skew`` read 282.6 to 343.9 ps at FF over both groups, a skew of 61.3 ps.
+The earliest spine registers at both corners are output registers of the clockwise lane (``u_lane_cw/out_data``). The latest are a row of the counter-clockwise response table at SS and the clockwise lane's beat header registers at FF. The skew at FF is over the 50 ps aim, so ``make clock-skew`` fails on the release run, and it passes at SS. This miss stays open. ``u_bank0``'s root gate is the last at both corners. The ring input gates stay where the tree builder puts them (*Porlock-HA design plan*, section Clocks). The bank's own sign-off gave a clock latency of 283 ps at SS and a skew of 34.7 ps. The top's sign-off gave a mean clock arrival of 494 ps at SS over its port registers and a port skew of 40.6 ps against 55.6 ps, with ``u_lane_cw/out_data[67]`` the earliest port register.
+
+The slice views' clock-tree paths do not agree with the flat figures. At FF the longest path is shorter than the shortest, and at SS the shortest lies 319 ps before the earliest register. Their cause has not been found, so the chip must not balance its clock on these two paths before they are checked.
+
+For comparison, the fourth top build read a skew of 53.4 ps at FF and 82.6 ps at SS, and the first route of the top (spine RTL of ``fab62f4``) 61.3 ps at FF.
 
 Reset
 -----
@@ -268,7 +276,7 @@ chain  ports                       holder    flops                        output
 9      scan_in[9], scan_out[9]     spine     2,795                        yes
 =====  ==========================  ========  ===========================  ================
 
-The lengths were traced by ``make scan-chains`` in the routed databases, the bank's chains in the bank built again on this commit's RTL (3,829 scan flops, all on a chain) and the spine's in the final database of the fourth top build (5,589, all on a chain). Both agree with their flows' stitch logs, and the second top build has the same spine chains. The release build's lengths are to be read by the same target. ``make scan-chains-bad`` cuts one flop's scan input in a copy of the bank's database and fails on the broken chain and the flops left off it.
+The lengths were traced by ``make scan-chains`` in the release run's routed databases, the bank's (3,829 scan flops, all on a chain) and the top's (5,589 spine flops, all on a chain). The scan flush simulation of that run passed on all ten chains of the slice (20,905 flops), with the same lengths. ``make scan-chains-bad`` cuts one flop's scan input in a copy of the bank's database and fails on the broken chain and the flops left off it.
 
 With ``scan_mode`` at 1 the internal reset comes straight from ``rst_n``, so the tester controls it without the synchronizer's delay.
 
@@ -279,14 +287,14 @@ The slice has one supply, VDD and VSS, which it takes on its M9 straps. The pack
 
 The 3% is split as 1.0% inside a bank and 2.0% at the top, since a bank's drop adds to the top's at the bank's supply pins. ``make check-ir-split`` adds the two levels' figures from their sign-off reports.
 
-==========  ==========  ==========  ==========  =====================================
-rail        bank        top         together    source
-==========  ==========  ==========  ==========  =====================================
-VDD         final run   final run   final run   ``make check-ir-split``
-VSS         final run   final run   final run   ``make check-ir-split``
-==========  ==========  ==========  ==========  =====================================
+==========  ==========  ==========  ==========  ==========
+rail        bank        top         together    limit
+==========  ==========  ==========  ==========  ==========
+VDD         0.694%      1.157%      1.852%      3%
+VSS         0.565%      0.911%      1.476%      3%
+==========  ==========  ==========  ==========  ==========
 
-The present bank's sign-off read 0.69% on VDD and 0.57% on VSS, and the fourth top build's 1.12% on VDD and 0.91% on VSS, which ``make check-ir-split`` adds to 1.81% on VDD and 1.48% on VSS (*porlock_ha builds on the RTL after the review fixes*). On the bank of the frozen RTL (0.70% and 0.57%) and the top's first route (spine RTL of ``fab62f4``) the drop was 1.67% at the top and 2.37% together on VDD, and 1.93% together on VSS.
+The figures come from the two sign-off runs of the release run, and ``make check-ir-split`` passed on them. On both rails the worst point lies at the header SRAM in the bank and at a clock buffer of the spine at the top. They rest on the specification's SRAM power and are estimates (section Estimated figures). For comparison, the fourth top build dropped 1.12% on VDD and 0.91% on VSS at the top, and the top's first route (spine RTL of ``fab62f4``) 1.67% on VDD, 2.37% together with its bank.
 
 Standard-cell power by level, idle and under the workload, is given under Idle power.
 
@@ -319,7 +327,7 @@ bank   buffered read    buffered read    credit return    credit return
 limit  9                9                4                4
 =====  ===============  ===============  ===============  ===============
 
-The RTL figures are of this commit's RTL and testbench. The netlist figures come from ``make latency-netlist`` on the final netlist of the fourth top build after its ECO stage, with four copies of the bank netlist of *ha_bank sign-off on the RTL after the review fixes*, and the target passed. The release figures must come from the same target on the release build of both levels. The 2 cycles of margin on the read are the ones that the plan keeps for registers on the path to the farthest bank, and none has been needed.
+The RTL figures are of this commit's RTL and testbench, and the sign-off runs of the release run recorded the same 7 and 2 cycles from the testbench. The netlist figures come from ``make latency-netlist`` on the release run's final netlists, the top's with four copies of the bank's, and the target passed. The 2 cycles of margin on the read are the ones that the plan keeps for registers on the path to the farthest bank, and none has been needed.
 
 Idle power
 ----------
@@ -329,19 +337,19 @@ With the clock running and the rings empty, the slice's standard cells must draw
 ==================  ======  ============  ===============  ==========
 part                copies  idle (mW)     workload (mW)    idle share
 ==================  ======  ============  ===============  ==========
-spine               1       5.101         20.145           25.3%
-banks               4       0.408         48.549           0.8%
-slice                       5.509         68.694           8.0%
+spine               1       5.110         20.342           25.1%
+banks               4       0.407         48.518           0.8%
+slice                       5.517         68.860           8.0%
 ==================  ======  ============  ===============  ==========
 
-The idle window runs from 468 to 1,355 ns and the workload window from 915 to 3,137 ns. The spine's figures come from the final database of the fourth top build after its ECO stage (*porlock_ha builds on the RTL after the review fixes*), and the banks' from the bank of *ha_bank sign-off on the RTL after the review fixes*, which draws 0.102 mW idle and 12.137 mW under the workload for each copy. ``make check-idle-power`` passed at 8.0% against the limit of 15%. The figures must be measured again on the release build. Each bank gates its clock at its root while it is idle, so the spine draws nearly all of the idle power. On the first routed top (spine RTL of ``fab62f4``) 3.3 mW of it was in the spine's clock network.
+The idle window runs from 468 to 1,355 ns and the workload window from 915 to 3,137 ns. The figures come from the final databases of the release run, on which ``make check-idle-power`` passed at 8.0% against the limit of 15%. Each bank draws 0.102 mW idle and 12.130 mW under the workload. Each bank gates its clock at its root while it is idle, so the spine draws nearly all of the idle power. On the first routed top (spine RTL of ``fab62f4``) 3.3 mW of it was in the spine's clock network. The fourth top build gave the same share, with 5.509 mW idle against 68.694 mW.
 
-The SRAMs are outside the 15% limit and their power is an estimate. The specification gives only their power at full load, 5 mW for each fakeram7_64x256 and 1.5 mW for each fakeregfile_32x46, and the sign-off power check adds that to every SRAM in both runs, beside the kit's Liberty figures. The table gives both for the bank runs above.
+The SRAMs are outside the 15% limit and their power is an estimate. The specification gives only their power at full load, 5 mW for each fakeram7_64x256 and 1.5 mW for each fakeregfile_32x46, and the sign-off power check adds that to every SRAM in both runs, beside the kit's Liberty figures. The table gives both for the release run's bank runs above.
 
 ==================  ======  ===================  =======================  ============================
 SRAM                count   Liberty, idle (mW)   Liberty, workload (mW)   specification, full load (mW)
 ==================  ======  ===================  =======================  ============================
-fakeram7_64x256     4       0.516                10.384                   20.0
+fakeram7_64x256     4       0.516                10.385                   20.0
 fakeregfile_32x46   4       0.516                19.919                   6.0
 ==================  ======  ===================  =======================  ============================
 

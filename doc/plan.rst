@@ -156,22 +156,24 @@ shift  10 ns     1            1              as func
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. Derates are 5% early and late on cells and nets, and 10% on the SRAMs, whose timing views are typical only.
 
-``clk`` enters at the centre of the south edge (x = 127.788 µm), at the foot of the channel between ``u_bank2`` and ``u_bank3``. The flow's tree builder builds the top's tree from that pin. It climbs the channel and reaches the spine's registers and the four banks' ``clk`` pins, which sit at the banks' inner corners beside the channel. A bank pin is a sink with the bank's own insertion delay, which the builder reads from the bank's Liberty view (``min_clock_tree_path`` and ``max_clock_tree_path``), so the spine's registers are balanced against the bank's registers and not against its pin. The views of the rebuilt bank give 139.5 to 180.9 ps at FF and 224.3 to 281.8 ps at SS. Inside each bank the root gate (bank_gate) drives the bank's whole tree. It is enabled by the bank's own activity or by ``xwake``, which the spine raises in the cycle before any transfer reaches the bank's input registers.
+``clk`` enters at the centre of the south edge (x = 127.788 µm), at the foot of the channel between ``u_bank2`` and ``u_bank3``. The flow's tree builder builds the top's tree from that pin. It climbs the channel and reaches the spine's registers and the four banks' ``clk`` pins, which sit at the banks' inner corners beside the channel. A bank pin is a sink with the bank's own insertion delay, which the builder reads from the bank's Liberty view (``min_clock_tree_path`` and ``max_clock_tree_path``), so the spine's registers are balanced against the bank's registers and not against its pin. The release run's bank views give 139.3 to 180.5 ps at FF and 223.8 to 280.8 ps at SS. Inside each bank the root gate (bank_gate) drives the bank's whole tree. It is enabled by the bank's own activity or by ``xwake``, which the spine raises in the cycle before any transfer reaches the bank's input registers.
 
-The tree stage edits the tree before hold repair. The spine's two scan chains are stitched again leaf by leaf, so that neighbours on a chain share a leaf driver. The clock gates of the lanes' ring input registers are left where the builder puts them (``TOP_RING_EARLY`` = −1), and hold at the ring inputs is met by hold buffers. Moving those gates up the tree by the registers' worst hold miss plus 30 ps put the ring input registers up to 92 ps ahead of the port registers' mean at SS, and sign-off's port skew (55.6 ps) failed on 556 of 1,584 port registers (*porlock_ha builds on the RTL after the review fixes*). In the fourth top build the tree stage moved no gate and inserted 4,142 hold buffers. A designed tree (``TOP_CLOCK_TREE=designed``), with a trunk of placed drivers up the south channel and a balanced distribution over the spine, is described in *porlock_ha designed clock tree* and has not yet been routed, so the tree is the stock builder's with the scan chains stitched again.
+The tree stage edits the tree before hold repair. The spine's two scan chains are stitched again leaf by leaf, so that neighbours on a chain share a leaf driver. The clock gates of the lanes' ring input registers are left where the builder puts them (``TOP_RING_EARLY`` = −1), and hold at the ring inputs is met by hold buffers. Moving those gates up the tree by the registers' worst hold miss plus 30 ps put the ring input registers up to 92 ps ahead of the port registers' mean at SS, and sign-off's port skew (55.6 ps) failed on 556 of 1,584 port registers (*porlock_ha builds on the RTL after the review fixes*). In the release run (*Release 1.0 clean-checkout make signoff*) the tree stage moved no gate and inserted 4,503 hold buffers. A designed tree (``TOP_CLOCK_TREE=designed``), with a trunk of placed drivers up the south channel and a balanced distribution over the spine, kept the skew aim after routing but missed sign-off's hold and one slew (*porlock_ha designed clock tree*), so the tree is the stock builder's with the scan chains stitched again.
 
-The root gate delays the bank's registers against the spine's, which puts the port registers at risk of hold. Each bank is closed for hold against a launch at its own mean clock arrival, with a margin of 10 ps, because flat timing reads hold inside a bank 4 to 6 ps worse than the bank alone. Flat timing with both levels' parasitics is the final check.
+The top's ECO stage runs on the routed top in two steps. The route step repairs slew, setup and hold, gives any register more than 60 µm from its leaf clock driver a clock buffer of its own beside it, and routes the whole top again from its guides. The swap step then changes threshold voltages on that result. The buffer is fed from the net that feeds the leaf driver, one driver earlier, because fed from the leaf net itself it put its register 61.4 ps after the port registers' mean, over sign-off's port skew of 55.6 ps (*Clean-checkout make signoff*). In the release run one register, ``u_lane_cw/beat_header[0]``, lay that far (135 µm) and got such a buffer. The top then held 4,629 hold buffers, 4,503 from the tree stage, 14 from global route and 112 from the ECO's route step.
 
-``make clock-skew`` measures the late clock arrival at the spine's 5,589 registers and the banks' 8,248 port registers, with both levels' extracted parasitics. On the fourth top build after its ECO stage (*porlock_ha builds on the RTL after the review fixes*) it reads the following.
+The root gate delays the bank's registers against the spine's, which puts the port registers at risk of hold. Each bank is closed for hold against a launch at its own mean clock arrival, with a margin of 10 ps, because flat timing reads hold inside a bank 4 to 6 ps worse than the bank alone. Flat timing with both levels' parasitics is the final check, and it passed in all four sessions of the release run.
+
+``make clock-skew`` measures the late clock arrival at the spine's 5,589 registers and the banks' 8,248 port registers, with both levels' extracted parasitics. On the release run's final databases it reads the following.
 
 =======  ====================  =========================  =============
 corner   spine registers (ps)  bank port registers (ps)   skew (ps)
 =======  ====================  =========================  =============
-FF       298.4 to 351.8        304.3 to 351.3             53.4
-SS       491.1 to 570.2        487.7 to 551.5             82.6
+FF       296.0 to 352.5        304.1 to 351.8             56.5
+SS       486.1 to 568.2        487.6 to 551.9             82.0
 =======  ====================  =========================  =============
 
-The check fails at FF, where the aim is 50 ps, and passes at SS. At FF the earliest registers are the crossbar's beat registers for ``u_bank3`` and the latest are in the ccw snoop queue. The banks' root gates see the clock at 160.6 to 175.7 ps at FF. On the first routed top (spine RTL of ``fab62f4``) the skew was 61.3 ps at FF.
+The check fails at FF, where the aim is 50 ps, and passes at SS. The miss stays open with this figure. At FF the earliest registers are output registers of the cw lane and the latest are the cw lane's beat header registers. The banks' root gates see the clock at 160.2 to 176.4 ps at FF. The fourth top build read 53.4 ps at FF, and the first routed top (spine RTL of ``fab62f4``) 61.3 ps.
 
 The spine gates its lane data registers by slot valid and writes the response tables' tags only when a snoop leaves. An idle slice then clocks little beyond the top's tree and the four root gates.
 
@@ -201,7 +203,7 @@ Cell counts
 
 The placed counts come from the final database. At the top every cell's name begins with its unit. In the bank only the registers, the clock gate, the SRAMs and the tie cells keep their unit in their names, and every other cell is given the unit of the nearest registers, macros or ports upstream of it. Where those are the port registers of ``ha_bank`` itself, which feed every unit, it takes the unit of the nearest ones downstream instead. On the kept-unit netlist, where the names give the answer, this rule puts 21,907 of 24,647 unnamed cells in their own unit and moves no unit of more than 500 cells by more than 14% (``u_collect`` +12%, ``u_retire`` +13%, the others within 6%). It gives ``ha_bank`` itself 210 unnamed cells, where the netlist has 488. The bank's placed counts by unit carry that error, and its register counts are exact. The cells that the flow adds are counted apart: the clock tree, repair buffers (port buffers included), hold buffers, taps with the row end caps, and fill. The hold and repair columns give the unit that each buffer serves, found by the same rule.
 
-The figures below come from the fourth top build, on the current RTL at both levels, after the top's ECO stage (*porlock_ha builds on the RTL after the review fixes*). Its bank is the rebuild on the current RTL after the bank's ECO stage, which has been signed off (*ha_bank sign-off on the RTL after the review fixes*). Sign-off counts 27,922 synthesized cells for it, two fewer than the flat netlist's 27,924 counted here, which include the two SRAMs. The release figures are to be taken from ``make cell-counts`` on the final build.
+The figures below come from ``make cell-counts`` on the final databases of the release run (*Release 1.0 clean-checkout make signoff*), after each level's ECO stage. Sign-off counts 27,922 synthesized cells for the bank, two fewer than the flat netlist's 27,924 counted here, which include the two SRAMs.
 
 ==================  ===========  =========  ======  =====  ======
 bank unit           synthesized  registers  placed  hold   repair
@@ -217,50 +219,51 @@ ha_bank itself      877          389        879     1,590  409
 units               28,479       3,829      25,390  3,174  2,072
 clock tree                                  435
 taps and end caps                           1,273
-fill                                        39,876
+fill                                        39,897
 placed cells                                31,071
 ==================  ===========  =========  ======  =====  ======
 
 ==================  ===========  =========  ======  =====  ======
 spine unit          synthesized  registers  placed  hold   repair
 ==================  ===========  =========  ======  =====  ======
-u_lane_cw           4,728        785        4,322   2,228  1,397
-u_lane_ccw          4,728        785        4,322   1,565  1,407
-u_seq               2,605        143        2,454   17     26
-u_snq_cw            1,456        506        1,347   55     34
-u_snq_ccw           1,451        506        1,343   43     38
-u_rsa_cw            3,823        710        3,549   208    84
-u_rsa_ccw           3,828        710        3,572   266    96
-u_xbar              5,061        1,239      4,788   102    337
-u_cfg               1,204        193        1,109   70     55
-u_rst               13           3          9       12     33
-u_idle              97           9          95      0      2
+u_lane_cw           4,728        785        4,322   2,404  1,395
+u_lane_ccw          4,728        785        4,322   1,899  1,413
+u_seq               2,605        143        2,454   15     25
+u_snq_cw            1,456        506        1,347   50     32
+u_snq_ccw           1,451        506        1,343   60     37
+u_rsa_cw            3,823        710        3,549   213    86
+u_rsa_ccw           3,828        710        3,572   241    94
+u_xbar              5,061        1,239      4,788   80     338
+u_cfg               1,204        193        1,109   146    55
+u_rst               13           3          9       16     33
+u_idle              97           9          95      9      2
 porlock_ha itself   31           0          28      0      22
-units               29,025       5,589      26,938  4,566  3,531
-clock tree                                  1,475
+units               29,025       5,589      26,938  5,133  3,532
+clock tree                                  1,461
+ECO clock buffer                            1
 taps and end caps                           2,980
-fill                                        68,632
-placed cells                                36,510
+fill                                        68,752
+placed cells                                37,065
 ==================  ===========  =========  ======  =====  ======
 
-Placed cells are counted without taps, end caps and fill, with the tree, repair and hold buffers.
+Placed cells are counted without taps, end caps and fill, with the tree, repair and hold buffers and the clock buffer that the top's ECO stage adds beside a far register (``eco_clk_113406``).
 
-The second top build (spine RTL before DR-29 and the rewrite of ``seq_order`` and ``xbar_ctl``), on which the target was first run, synthesized 29,032 spine cells and placed 35,217. Its ``u_seq`` had 53 cells more and its response tables 33 (``u_rsa_cw``) and 13 (``u_rsa_ccw``) fewer, and every other unit was the same.
+The fourth top build (*porlock_ha builds on the RTL after the review fixes*) had the same synthesized and placed counts by unit. It placed 36,510 spine cells, with 4,566 hold buffers, 3,531 repair buffers and 1,475 tree cells, and no ECO clock buffer.
 
-Against the estimates. The bank synthesizes to 27,924 cells against 24,000 (+16%) and places 31,071 (+29%). The spine synthesizes to 29,025 against 16,000 (+81%) and places 36,510 (+128%). The netlists show where the cells go.
+Against the estimates. The bank synthesizes to 27,924 cells against 24,000 (+16%) and places 31,071 (+29%). The spine synthesizes to 29,025 against 16,000 (+81%) and places 37,065 (+132%). The netlists show where the cells go.
 
 * Registers. The spine holds 5,589 registers. The crossbar's four beat registers take 1,024 of them (``g_beat[].data_q``, 256 bits a bank), the lanes 2 × 785, all but 7 of them in their 389-bit input and output registers, the response tables 2 × 710 (64 rows of a 7-bit tag, the due and valid bits, and the held slots of the claims), and the snoop queues 2 × 496 in their eight places. The bank holds 3,829, of which 1,280 are the CAM's lines (32 × 40), 768 the three places of its output buffer (``skid_data`` and ``xdout_data``) and 256 the port register of ``xdin_data`` (``beat_data``).
 * Logic. ``u_chain`` is the bank's largest unit (7,017 cells on 454 registers). Every entry keeps the entry whose line a buffered read would take (rule 5), compares it each cycle with the retiring and the redirected entry, and selects that entry's line readiness out of 32, so the unit grows with the square of ``ENTRIES``. The CAM's 1,236 XOR and XNOR cells are the 32 comparators of 40 bits. A third of each lane's synthesized cells (1,501 of 4,728) are buffers and inverters, most of which placement removes.
 * History. The bank's first synthesis gave 23,146 cells. The third output buffer place, the beat swap and the protocol-model fixes took it to 27,344 (*ha_bank second route and sign-off run*), and the changes since, the write-back rules of DR-24 and DR-25 among them, to 27,924. The spine's first synthesis gave 22,949 cells. The response-slot claims took it to 27,654, the changes up to the lane pass-through of DR-23 to 29,032 (29,036 in the run table, which counts the four bank instances), and DR-29 with the rewrite of ``seq_order`` to 29,025.
 
-From synthesis to placement. In the bank, placement removes the 2,610 buffers of synthesis and replaces the two tie cells by 78, one for each pin that they tie, which leaves 25,390 cells. The flow then adds 686 port buffers and 2 scan-out buffers, 1,384 repair buffers, 435 tree cells and 3,174 hold buffers. Of the hold buffers, 1,590 serve the ports and port registers of ``ha_bank`` itself, whose inputs are closed for hold with 10 ps of margin against a launch at the mean clock arrival, and 1,335 serve ``u_data``, whose line SRAM's 264 inputs the floorplan expects to need about 1,320. In the spine, placement removes 2,112 buffers and adds 25 tie cells, and the flow adds 3,531 repair buffers (port and scan-out buffers included), 1,475 tree cells and 4,566 hold buffers, counted by name. The tree stage's log reports 4,142 hold buffers inserted there. The lanes take 3,793 of the hold buffers.
+From synthesis to placement. In the bank, placement removes the 2,610 buffers of synthesis and replaces the two tie cells by 78, one for each pin that they tie, which leaves 25,390 cells. The flow then adds 686 port buffers and 2 scan-out buffers, 1,384 repair buffers, 435 tree cells and 3,174 hold buffers. Of the hold buffers, 1,590 serve the ports and port registers of ``ha_bank`` itself, whose inputs are closed for hold with 10 ps of margin against a launch at the mean clock arrival, and 1,335 serve ``u_data``, whose line SRAM's 264 inputs the floorplan expects to need about 1,320. In the spine, placement removes 2,112 buffers and adds 25 tie cells, and the flow adds 3,532 repair buffers (port and scan-out buffers included), 1,461 tree cells, 5,133 hold buffers and the ECO's one clock buffer, counted by name. The flow's logs report 4,503 hold buffers inserted at the tree stage, 14 at global route and 112 in the ECO's route step, 4,629 in all, so the count by name is 504 higher, and the difference has not been traced. The lanes take 4,303 of the hold buffers.
 
-Planned size. The estimates are replaced by the measured counts, rounded. A bank is about 28,000 cells synthesized and 31,100 placed, and the spine about 29,000 synthesized and 36,500 placed. The slice places 4 × 31,071 + 36,510 = 160,794 cells, about 161,000 against the 112,000 estimated, of which 31,071 + 36,510 = 67,581 are unique, and 8 SRAMs. The taps and end caps add 4 × 1,273 + 2,980 = 8,072. The synthesized counts stand at 58% of the bank's ``cells`` key and 91% of the spine's. Nothing has been padded or cut to reach these counts.
+Planned size. The estimates are replaced by the measured counts, rounded. A bank is about 28,000 cells synthesized and 31,100 placed, and the spine about 29,000 synthesized and 37,100 placed. The slice places 4 × 31,071 + 37,065 = 161,349 cells, about 161,000 against the 112,000 estimated, of which 31,071 + 37,065 = 68,136 are unique, and 8 SRAMs. The taps and end caps add 4 × 1,273 + 2,980 = 8,072. The synthesized counts stand at 58% of the bank's ``cells`` key and 91% of the spine's. Nothing has been padded or cut to reach these counts.
 
 Floorplan
 ---------
 
-Bank outline. The two SRAMs take 33.25 × 46.8 = 1,556.1 µm² (fakeram7_64x256) and 6.08 × 16.8 = 102.1 µm² (fakeregfile_32x46), 1,658 µm² in all. The bank was first sized for 24,000 cells of 0.11 to 0.13 µm² at 106 × 81 µm, and is now sized from its placed cells. Before its tree the bank placed 3,779 µm² of cells (RTL of *ha_bank second route and sign-off run*), and the tree and repair add about 10%, so at 53% utilization the core must take (1.10 × 3,779 + 1,658) / 0.53 = 10,972 µm². Near the first outline's aspect of 1.31 that is a core of 120.420 × 91.260 µm (10,990 µm², 338 rows of 0.27 µm). A margin of 1.08 µm (20 sites, four rows) round the core for pin access makes the bank 122.580 × 93.420 µm. Its width changes only in steps of 1.728 µm (32 sites, 36 M5 tracks), which keeps its pins on the top's M5 tracks in every orientation. The rebuilt bank places 4,119 µm² of cells with its tree, repair and hold buffers, and 37 µm² of taps, so its utilization is (4,119 + 37 + 1,658) / 10,990 = 52.9% (``make check-layout``).
+Bank outline. The two SRAMs take 33.25 × 46.8 = 1,556.1 µm² (fakeram7_64x256) and 6.08 × 16.8 = 102.1 µm² (fakeregfile_32x46), 1,658 µm² in all. The bank was first sized for 24,000 cells of 0.11 to 0.13 µm² at 106 × 81 µm, and is now sized from its placed cells. Before its tree the bank placed 3,779 µm² of cells (RTL of *ha_bank second route and sign-off run*), and the tree and repair add about 10%, so at 53% utilization the core must take (1.10 × 3,779 + 1,658) / 0.53 = 10,972 µm². Near the first outline's aspect of 1.31 that is a core of 120.420 × 91.260 µm (10,990 µm², 338 rows of 0.27 µm). A margin of 1.08 µm (20 sites, four rows) round the core for pin access makes the bank 122.580 × 93.420 µm. Its width changes only in steps of 1.728 µm (32 sites, 36 M5 tracks), which keeps its pins on the top's M5 tracks in every orientation. The release run's bank places 4,117 µm² of cells with its tree, repair and hold buffers, and 37 µm² of taps, so its utilization is (4,117 + 37 + 1,658) / 10,990 = 52.9% (``make check-layout``).
 
 Bank pins. Every signal pin is on M5 on the crossbar edge.
 
@@ -304,26 +307,26 @@ Power grid and IR
 
 ha_bank uses M1 to M6. It has rails on M1 and M2, straps on M5 (0.12 µm every 5.4 µm) and M6 (0.288 µm every 5.4 µm), M5 straps across the SRAMs' M4 supply pins, and its supply pins on M6. The header SRAM draws its current through 6 µm bars, so its straps come in pairs every 1.35 µm. The top routes signals on M1 to M7. Its M6 straps in the spine alternate every 2.7 µm and leave the ring pins' tracks free, and its M7 straps (0.544 µm, nets alternating every 5.4 µm) run over the banks and drop onto all their M6 supply pins. A mesh of M8 and M9 straps 1.6 µm wide, each rail on a 50 µm grid and VSS 25 µm from VDD, stays within the widest M8 and M9 shape that the deck allows (2 µm). The bumps are not drawn. Sign-off takes them as feed points on the M9 straps, each rail on its 50 µm grid, which is an assumption stated in *Porlock-HA integration notes*, section Power.
 
-The static drop limit of 3% per rail covers both levels, and a bank's drop adds to the top's at the bank's pins. It is split as 1.0% inside a bank and 2.0% at the top (7 mV and 14 mV at the typical 0.70 V), because the top carries the current of all four banks and the spine through the thin M9. IR analysis adds 5 mW to each fakeram7_64x256 and 1.5 mW to each fakeregfile_32x46, 6.5 mW a bank and 26 mW for the slice. The signed-off bank of the RTL before DR-23 dropped 0.70% (*ha_bank ECO on the routed database*), and the first routed top (spine RTL of ``fab62f4``) 1.67% on VDD, which ``make check-ir-split`` adds to 2.37% on VDD and 1.93% on VSS. The bank on the current RTL drops 0.69% on VDD and 0.57% on VSS (*ha_bank sign-off on the RTL after the review fixes*). The fourth top build, the first top of the current RTL to pass sign-off, drops 1.12% on VDD and 0.91% on VSS, 1.81% and 1.48% together (*porlock_ha builds on the RTL after the review fixes*). These figures rest on the specification's SRAM power and are estimates.
+The static drop limit of 3% per rail covers both levels, and a bank's drop adds to the top's at the bank's pins. It is split as 1.0% inside a bank and 2.0% at the top (7 mV and 14 mV at the typical 0.70 V), because the top carries the current of all four banks and the spine through the thin M9. IR analysis adds 5 mW to each fakeram7_64x256 and 1.5 mW to each fakeregfile_32x46, 6.5 mW a bank and 26 mW for the slice. In the release run (*Release 1.0 clean-checkout make signoff*) the bank drops 0.69% on VDD and 0.57% on VSS and the top 1.16% and 0.91%, which ``make check-ir-split`` adds to 1.85% on VDD and 1.48% on VSS. For comparison, the fourth top build dropped 1.12% on VDD, and the first routed top (spine RTL of ``fab62f4``) 1.67%, 2.37% together with its bank. These figures rest on the specification's SRAM power and are estimates.
 
 Targets
 -------
 
-The measured column takes timing and static drop from the sign-off runs of the bank and the fourth top build on the current RTL, the layout figures, cell counts and idle power from the rebuilt bank and the fourth top build after its ECO stage (*porlock_ha builds on the RTL after the review fixes*), and the bench figures from the CI function lane, as the sections above and the README say.
+The measured column takes every figure from the release run (*Release 1.0 clean-checkout make signoff*). Timing, static drop and the bench figures come from its sign-off runs, and the layout figures, cell counts and idle power from the project's checks on its final databases.
 
 ====================================  ==============================  ===========================  ==========================
 target                                specification's limit           plan                         measured
 ====================================  ==============================  ===========================  ==========================
-core clock                            900 MHz (1.111 ns), one domain  one clock, ``clk``           bank +6.7 ps, top +52.2 ps
+core clock                            900 MHz (1.111 ns), one domain  one clock, ``clk``           bank +3.2 ps, top +13.5 ps
 scan shift                            100 MHz (10 ns)                 mode shift                   met
 ring port budgets                     500 ps in and out               576 ps inside                timed at sign-off
 south-edge budgets                    610 ps                          466 ps inside                timed at sign-off
 partition utilization                 53%                             122.580 × 93.420 µm, 53%     52.9%
 channels between partitions           at most 12 µm                   10.368 µm                    10.368 µm
 top aspect                            1.0 to 1.2                      1.026                        1.026
-placed cells                          about 112,000                   about 161,000                160,794
-SLVT share                            at most 28% of cells            LVT and RVT first            bank 17.1%, top 15.2%
-static IR drop                        3% per rail                     1.0% bank, 2.0% top          0.69% + 1.12%
+placed cells                          about 112,000                   about 161,000                161,349
+SLVT share                            at most 28% of cells            LVT and RVT first            bank 17.1%, top 15.7%
+static IR drop                        3% per rail                     1.0% bank, 2.0% top          0.69% + 1.16%
 macro power for IR                    5 mW and 1.5 mW                 26 mW a slice                input to IR
 idle standard-cell power              at most 15% of full load        gated banks                  8.0%
 buffered read                         at most 9 cycles                7 cycles                     7 cycles

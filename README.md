@@ -31,7 +31,7 @@ Every figure is from the release run at `ad9844c` and the project's checks run o
 | credit return | at most 4 cycles | 2 in each bank, RTL and final netlists | sign-off, `make latency-netlist` |
 | bank cells | 24,000 estimate | 27,922 synthesized, 31,069 placed | bank sign-off, `make check-layout` |
 | spine cells | 16,000 estimate | 29,025 synthesized, 37,065 placed | `make cell-counts` |
-| hold buffers at the top | aim of fewer than 1,000 | **4,629** (4,503 at the tree stage, 14 at global route, 112 in the ECO) | top flow |
+| hold buffers at the top | aim of fewer than 1,000 | **4,629** by the flow's logs (4,503 at the tree stage, 14 at global route, 112 in the ECO); `make cell-counts` finds 5,133 cells with hold-buffer names, a difference not traced | top flow, `make cell-counts` |
 | bank utilization | 53% | 52.9% | `make check-layout` |
 | top aspect | 1.0 to 1.2 | 1.026 | `make check-layout` |
 | channels | at most 12 um | 10.368 um | `make check-layout` |
@@ -66,7 +66,7 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 |---|---|---|
 | GDS | each level's `signoff run` (DRC on sampled windows, LVS by tracing metal to pins; the SRAMs are empty cells) | the SRAMs' layout |
 | LEF | the bank's by sign-off's `macros` check at the top (pins against Liberty and model); the top's ring pins against the committed order (`make check-ring-pins`) | the top's LEF beyond its ring pins |
-| Liberty (SS, TT, FF) | the bank's views carry the top's sign-off timing, and flat timing with both levels' parasitics passes across the bank edge (setup +33 ps, hold +15 ps) | the top's own views |
+| Liberty (SS, TT, FF) | the bank's views carry the top's sign-off timing, and flat timing with both levels' parasitics passes across the bank edge (setup +33 ps, hold +15 ps) | the top's own views, whose clock-tree paths disagree with the flat figures (at FF the longest, 142.3 ps, is shorter than the shortest, 258.7 ps); the cause was not found |
 | netlist | sign-off's equivalence, RTL comparison and gate-level bench at each level; scan flush, four-state reset and `+test=latency` on the final netlists | |
 | SPEF | read by sign-off's timing at each level and by flat timing | against another extractor |
 | SDC | sign-off's `sdc` check at each level (periods, uncertainty, derates, budgets, drivers, loads) | |
