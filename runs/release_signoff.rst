@@ -96,3 +96,4 @@ What stays open
 * Clock skew over the spine's registers and the banks' port registers is 56.5 ps at FF against the aim of 50 ps, and the top holds 4,629 hold buffers (4,503 from the tree stage, 14 from global route, 112 from the ECO) against the aim of fewer than 1,000. Three attempts missed both aims: the stock tree with the clock wires on M5 and the banks balanced against their views (53.4 to 58.3 ps), the ring input gates moved up the tree (fewer hold buffers, but sign-off's port skew failed at SS), and the designed tree (43.2 ps and 3,382 hold buffers, but sign-off's hold and one slew failed). ``clock-skew`` stays in ``signoff/pending`` with these figures.
 * The top's ECO route step costs 47 minutes of detailed routing, because it routes the whole top again from its guides.
 * The swap step's closing figure is wrong, and its cause in the timer was not found.
+* The slice's Liberty views give clock-tree paths that disagree with the flat figures (at FF the longest, 142.3 ps, is shorter than the shortest, 258.7 ps), and ``make cell-counts`` finds 5,133 cells with hold-buffer names where the flow's logs count 4,629. Neither cause was found.

@@ -51,6 +51,8 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 * The top's ECO stage routes the whole top again from its guides (47 minutes of detailed routing on the release run), because its incremental mode did not converge after a pin without access (*porlock_ha ECO on the routed top*). Its closing line after the swaps printed a worst setup of -1155.6 ps, a figure of the timer's worst-slack call in that session that `report_checks`, the final report and sign-off do not show; its cause was not found (*Clean-checkout make signoff*).
 * Top setup is met with the flow's 60 ps margin at global route (+61.1 ps), but routing took it to +26.0 ps and the ECO's hold buffers on `ring_ccw_in_dhdr[22]` to +13.5 ps at sign-off; the select's reach across the spine was not changed.
 * Clock skew over the spine's registers and the banks' port registers is 56.5 ps at FF on the release against the aim of 50 ps, and hold repair at the top adds 4,629 buffers against the aim of fewer than 1,000 (`signoff/pending`). Three attempts missed both aims: the stock tree with the banks balanced against their views (53.4 to 58.3 ps on the builds so far), the ring input gates moved up the tree, which saved hold buffers but broke sign-off's port skew at SS (*porlock_ha builds on the RTL after the review fixes*), and the designed tree (`TOP_CLOCK_TREE=designed`), which reads 43.2 ps at FF after routing and 3,382 hold buffers but misses sign-off's hold by 2.6 ps and one lane net's slew (335.7 ps against 320) after the swap ECO (*porlock_ha designed clock tree*). Most hold buffers serve the ring inputs, whose minimum input delay of 0 ps against the registers' own mean arrival costs about a tenth of the insertion at every ring input register through the derates, whatever the tree.
+* The slice's Liberty views (`make top-views`) give clock-tree paths that disagree with the flat figures: at FF the longest (142.3 ps) is shorter than the shortest (258.7 ps), and at SS the shortest lies 319 ps before the earliest register. The cause was not found, so the chip should balance its clock on the figures of `make clock-skew` (*Porlock-HA integration notes*, section Clock).
+* The flow's logs count 4,629 hold buffers at the top, while `make cell-counts` finds 5,133 cells with hold-buffer names in the same database; the difference of 504, also seen on the previous clean run, was not traced.
 * The bank arrivals on the routed top exceed the bank's budgets on 8 rows in func mode at SS and 7 in shift mode (`make bank-arrivals`, *Porlock-HA integration notes*), while every bank pin keeps positive setup slack against the bank's timing view. Flat timing is the check across the edge, and it passes.
 * The specification gives an entry's earliest retire but no latest. The bench takes a bank to retire an entry within 6 cycles of its last own condition or 3 cycles of its predecessor's retire, 4 more for a cancelled or completed UPGRADE or a cancelled write-back, after the younger requests of its line that may still need it, and one cycle later for every other entry of the bank that may retire first and every request that reaches the bank meanwhile. The window between that bound and the earliest retire is not judged. The bound is the bench's own assumption about the bank's retire pipeline.
 * The directed cases are placed for their own home stop. With another home (`+home=N`), `+test=conflict` misses its planned beat orders and `+test=latency` finds 5 of 8 buffered reads, as the bench's own `bench:` messages say. The refused-beat burst in `+test=contention` covers memory writes, not reply bursts.
