@@ -123,7 +123,7 @@ The route step and the swaps ran again on the clean run's routed top from the wo
 
 The swap step found the same three hold buffers on ``ring_ccw_in_dhdr[22]`` and made them LVT (``eco before: worst setup -29.0 ps``). Its closing line again read ``worst setup -1155.6 ps``. Instrumented copies of the step on the same database placed the figure: it appears after the setup section's path queries, ``report_checks`` in the same session then gives +8.1 ps on the worst path of ``clk`` and +500.1 ps on the reset's ``max_delay``, and the three swaps made directly, without those queries, give +8.1 ps from the same call. The figure comes from the timer's worst-slack call in that session, which no decision of the step reads (the setup and hold sections read endpoint and pin slacks); its cause inside the timer was not found.
 
-Sign-off on that result (``signoff run signoff/porlock_ha.toml -j 8``, 32 min beside the clean run's build) gave ``SIGNOFF PASS porlock_ha``: 30 checks passed, and frozen, antenna, rebuilt and levels do not apply at this level.
+Sign-off on that result (``signoff run signoff/porlock_ha.toml -j 8``, 32 min beside the clean run's build) gave ``SIGNOFF PASS porlock_ha``: 30 checks passed, and frozen, antenna, rebuilt and levels printed N/A. The top's ``levels`` was N/A only because the bank's ``[[macro]]`` gave a ``netlist`` key (*Release 1.0 rebuilt with the levels check*).
 
 =============================  ===============================================================
 item                           result

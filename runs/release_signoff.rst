@@ -39,7 +39,7 @@ The swap step's closing line read ``worst setup -1155.6 ps``, as on the trial. T
 Sign-off
 --------
 
-Both runs ended in a pass, the bank's with 28 checks passed and the top's with 29 (``frozen``, ``antenna``, ``rebuilt`` and ``levels`` do not apply at either level, and ``record`` was written, not compared)::
+Both runs ended in a pass, the bank's with 28 checks passed and the top's with 29 (``frozen``, ``antenna``, ``rebuilt`` and ``levels`` printed N/A at both levels, and ``record`` was written, not compared)::
 
     SIGNOFF PASS ha_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS porlock_ha: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
@@ -60,6 +60,8 @@ power under the workload, TT   23.3 mW                         13.74 mW (banks b
 DRC                            0 beyond a stock block's        0 beyond a stock block's
                                classes (11,941 markers)        classes (64,552 markers)
 =============================  ==============================  ==================================
+
+At the top ``levels`` should have run. It printed N/A because the bank's ``[[macro]]`` gave a ``netlist`` key, which makes a macro a plain one, and with it the top's power analysis counted the banks at 0 mW, so the top's IR figure below leaves the banks' current out (*Release 1.0 rebuilt with the levels check*).
 
 LVS traced every net of the top's GDS to its pins (38,519 nets, no open or short), and equivalence proved all 5,589 registers and 779 outputs of the top's final netlist against its synthesized one. The bench's twelve runs passed on the RTL and on the synthesized and final netlists at both levels.
 

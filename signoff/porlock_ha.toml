@@ -52,11 +52,12 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.sv"]
 
-# the hardened partition, with the views that its flow writes (make bank-views)
+# The hardened partition, with the views that its flow writes (make bank-views). It has no
+# netlist key, which takes a SPICE netlist for LVS and would make it a plain macro: its own run's
+# report stands for its DRC and LVS, and levels checks that run against the same GDS and RTL.
 [[macro]]
 name = "ha_bank"
 lef = "build/ha_bank/views/ha_bank.lef"
 gds = "build/ha_bank/views/6_final.gds"
 lib = { slow = "build/ha_bank/views/ha_bank_slow.lib", typical = "build/ha_bank/views/ha_bank_typ.lib", fast = "build/ha_bank/views/ha_bank_fast.lib" }
-netlist = "build/ha_bank/views/6_final.v"
 report = "build/signoff/ha_bank/report.json"
