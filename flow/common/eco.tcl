@@ -52,7 +52,11 @@ proc eco_parasitics {spef} {
     }
 }
 
+# After swaps and path queries the worst-slack call read required times that the edits had
+# invalidated (-1155.6 ps on the release top, where report_checks gave +8.1), so the required
+# times are searched again first.
 proc eco_report {tag} {
+    sta::find_requireds
     puts [format "eco %s: worst setup %.1f ps, worst hold %.1f ps" $tag \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     report_tns -digits 1

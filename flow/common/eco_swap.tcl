@@ -24,7 +24,11 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set hold_margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
 
+# After swaps and path queries the worst-slack call read required times that the edits had
+# invalidated (-1155.6 ps on the release top, where report_checks gave +8.1), so the required
+# times are searched again first.
 proc eco_report {tag} {
+    sta::find_requireds
     puts [format "eco %s: worst setup %.1f ps, worst hold %.1f ps" $tag \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
@@ -223,8 +227,10 @@ foreach name [lsort -unique $driver_pins] {
         continue
     }
     # a faster driver takes hold slack from its loads' paths
+    sta::find_requireds
     set hold_before [sta::worst_slack_cmd min]
     $inst swapMaster $to
+    sta::find_requireds
     set hold_after [sta::worst_slack_cmd min]
     if {$hold_after < 0.0 && $hold_after < $hold_before} {
         $inst swapMaster $from
