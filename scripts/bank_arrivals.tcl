@@ -16,8 +16,9 @@ set groups {
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 
 # Port delays of the bank's SDC in one mode, as {direction side value kind pattern} in the order
-# set, where kind is "name" or, for all_inputs and all_outputs, the direction. The SDC is run in an
-# interpreter of its own whose commands only record, since no bank design is loaded here.
+# set, where kind is "name" or, for all_inputs and all_outputs, the direction, and the clock
+# uncertainty as {setup value hold value}. The SDC is run in an interpreter of its own whose
+# commands only record, since no bank design is loaded here.
 proc bank_delays {file mode} {
     set handle [open $file]
     set text [read $handle]
@@ -26,6 +27,7 @@ proc bank_delays {file mode} {
     $sdc eval [list set ::env(SIGNOFF_MODE) $mode]
     $sdc eval {
         set ::delays {}
+        set ::uncertainty {}
         proc get_ports {args} {
             set found {}
             foreach word $args {
@@ -54,14 +56,27 @@ proc bank_delays {file mode} {
                 foreach side $sides { lappend ::delays [list $direction $side $value {*}$port] }
             }
         }
+        proc set_clock_uncertainty {args} {
+            set sides {setup hold}
+            set values {}
+            foreach word $args {
+                switch -- $word {
+                    -setup - -hold { set sides [list [string range $word 1 end]] }
+                    default { if {[string is double -strict $word]} { lappend values $word } }
+                }
+            }
+            if {[llength $values] != 1} { error "unread set_clock_uncertainty $args" }
+            foreach side $sides { dict set ::uncertainty $side [lindex $values 0] }
+        }
         proc set_input_delay {args} { record input $args }
         proc set_output_delay {args} { record output $args }
         proc unknown {args} { return {} }
     }
     $sdc eval $text
     set delays [$sdc eval {set ::delays}]
+    set uncertainty [$sdc eval {set ::uncertainty}]
     interp delete $sdc
-    return $delays
+    return [list $delays $uncertainty]
 }
 
 # the bank's tree from its clk pin, from the view's clock tree paths (ps)
@@ -103,8 +118,11 @@ if {[catch {
     }
 
     # the bank's budgets and tree
-    set delays [bank_delays $::env(ARRIVAL_BANK_SDC) $mode]
+    lassign [bank_delays $::env(ARRIVAL_BANK_SDC) $mode] delays uncertainty
     if {![llength $delays]} { error "no port delays read from $::env(ARRIVAL_BANK_SDC)" }
+    foreach side {setup hold} {
+        if {![dict exists $uncertainty $side]} { error "no $side uncertainty in $::env(ARRIVAL_BANK_SDC)" }
+    }
     lassign [view_clock_tree $::env(ARRIVAL_BANK_LIB)] tree_min tree_max
     set internal [expr {($tree_min + $tree_max) / 2.0}]
 
@@ -184,6 +202,7 @@ puts "$title: [file tail $::env(ARRIVAL_TOP_NETLIST)] with [file tail $::env(ARR
 puts "parasitics: $unannotated drivers unannotated, $partial partially, $floating of them with no load"
 puts "clock gates held open by the mode: [llength $held_open]"
 puts [format "bank tree in the view: %.1f to %.1f ps from clk, %.1f ps taken as the mean" $tree_min $tree_max $internal]
+puts "bank uncertainty: setup [dict get $uncertainty setup] ps, hold [dict get $uncertainty hold] ps"
 
 # A figure the timer leaves unset comes back as a huge number.
 proc figure {pin property} {
@@ -219,8 +238,12 @@ foreach bank $banks {
 puts "bank mean clock arrival (ps): [join [lmap bank [dict keys $reference] { format "%s %.1f" $bank [dict get $reference $bank] }] {, }]"
 
 # Each port's figure is its outside delay as the SDC would state it from this layout: an input's
-# latest and earliest arrival after the bank's mean clock arrival, and an output's period less its
-# earliest setup required time, and its latest hold required time before the mean.
+# latest and earliest arrival after the bank's mean clock arrival, and for an output the delay at
+# which the bank's required time equals the top's. The top's required times already hold the top's
+# uncertainty and the bank's check applies its own as well, so the output figures take the bank's
+# uncertainty into account once more.
+set setup_uncertainty [dict get $uncertainty setup]
+set hold_uncertainty [dict get $uncertainty hold]
 set measured [dict create]
 set budgets [dict create]
 set directions [dict create]
@@ -253,6 +276,7 @@ foreach bank [dict keys $reference] {
         set early {}
         set slack {}
         set raw {}
+        set edges [dict create late {} early {}]
         foreach edge {rise fall} {
             set arrival_max [figure $pin arrival_max_$edge]
             set arrival_min [figure $pin arrival_min_$edge]
@@ -261,16 +285,22 @@ foreach bank [dict keys $reference] {
             if {$direction eq "input"} {
                 if {$arrival_max ne ""} {
                     lappend late [expr {$arrival_max - $mean}]
+                    dict lappend edges late $edge
                     lappend raw $arrival_max
                 }
-                if {$arrival_min ne ""} { lappend early [expr {$arrival_min - $mean}] }
+                if {$arrival_min ne ""} {
+                    lappend early [expr {$arrival_min - $mean}]
+                    dict lappend edges early $edge
+                }
             } else {
                 if {$arrival_max ne "" && $slack_max ne ""} {
-                    lappend late [expr {$mean + $period - ($arrival_max + $slack_max)}]
+                    lappend late [expr {$mean + $period - $setup_uncertainty - ($arrival_max + $slack_max)}]
+                    dict lappend edges late $edge
                     lappend raw [expr {$arrival_max + $slack_max}]
                 }
                 if {$arrival_min ne "" && $slack_min ne ""} {
-                    lappend early [expr {$mean - ($arrival_min - $slack_min)}]
+                    lappend early [expr {$mean + $hold_uncertainty - ($arrival_min - $slack_min)}]
+                    dict lappend edges early $edge
                 }
             }
             if {$slack_max ne ""} { lappend slack $slack_max }
@@ -279,9 +309,13 @@ foreach bank [dict keys $reference] {
         foreach {side values pick} [list max $late max min $early min slack $slack min raw $raw $raw_pick] {
             if {![llength $values]} continue
             set value [tcl::mathfunc::$pick {*}$values]
+            set edge ""
+            if {$side in {max min}} {
+                set edge [lindex [dict get $edges [dict get {max late min early} $side]] [lsearch -exact -real $values $value]]
+            }
             set key [list $group $bank $side]
             if {![dict exists $measured $key] || $value == [tcl::mathfunc::$pick $value [dict get $measured $key value]]} {
-                dict set measured $key [dict create value $value pin $name]
+                dict set measured $key [dict create value $value pin $name object $pin edge $edge]
             }
         }
         foreach side {max min} {
@@ -318,8 +352,8 @@ proc cell {key} {
 set rows 0
 set over {}
 foreach {side heading} {
-    max "setup, ps: latest input arrival, or period less earliest required output time, after the bank's mean clock"
-    min "hold, ps: earliest input arrival, or latest hold required output time before the bank's mean clock"
+    max "setup, ps after the bank's mean clock: latest input arrival, or period less uncertainty and earliest required output time"
+    min "hold, ps after the bank's mean clock: earliest input arrival, or uncertainty less latest hold required output time"
 } {
     puts $heading
     puts [format "  %-14s %-4s %7s %8s %8s %8s %8s %8s %8s  %s" group dir budget {*}$banks worst margin slack worst_pin]
@@ -349,6 +383,8 @@ foreach {side heading} {
             if {$worst eq "" || ($side eq "max" ? $value > $worst : $value < $worst)} {
                 set worst $value
                 set worst_pin "$bank/[dict get $measured $key pin]"
+                set worst_object [dict get $measured $key object]
+                set worst_edge [dict get $measured $key edge]
             }
         }
         if {$worst eq ""} continue
@@ -363,7 +399,16 @@ foreach {side heading} {
         puts [format "  %-14s %-4s %7.0f %8s %8s %8s %8s %8.0f %8.0f %8s  %s" $group [dict get $directions $group] \
             $limit {*}[lmap bank $banks { cell [list $group $bank $side] }] $worst $margin $slack $worst_pin]
         incr rows
-        if {$margin < 0} { lappend over "$group $side" }
+        if {$margin < 0} {
+            set late_banks [lmap bank $banks {
+                set key [list $group $bank $side]
+                if {![dict exists $measured $key]} continue
+                set value [dict get $measured $key value]
+                if {$side eq "max" ? $value <= $limit : $value >= $limit} continue
+                set bank
+            }]
+            lappend over [list $group $side $worst $limit $worst_pin $late_banks $worst_object $worst_edge]
+        }
     }
 }
 puts "slack: the worst setup slack at the group's pins against the bank view's own arcs"
@@ -380,8 +425,22 @@ foreach {group pattern} $groups {
 if {!$rows} {
     fail "the table is empty"
 }
+foreach row $over {
+    lassign $row group side worst limit worst_pin late_banks
+    fail [format "%s %s %.1f ps at %s against a budget of %.0f ps, over in %s" $group \
+        [dict get {max setup min hold} $side] $worst $worst_pin $limit [join $late_banks {, }]]
+}
+
+# worst path through each row over budget
+foreach row $over {
+    lassign $row group side worst limit worst_pin late_banks object edge
+    puts "path through $worst_pin ($edge), $group [dict get {max setup min hold} $side]"
+    report_checks -path_delay $side -${edge}_through $object -format full_clock_expanded \
+        -fields {input_pins slew cap fanout} -digits 1
+}
+
 if {[llength $failures]} {
-    puts "$title: FAIL, [llength $failures] failures"
+    puts "$title: FAIL, [llength $over] of $rows rows over budget, [expr {[llength $failures] - [llength $over]}] other failures"
     exit 1
 }
-puts "$title: $rows rows, [llength $over] over budget[expr {[llength $over] ? " ([join $over {, }])" : ""}]"
+puts "$title: $rows rows, none over budget"

@@ -27,11 +27,12 @@ bank-arrivals:
 	$(foreach mode,$(ARRIVAL_MODES), \
 	    $(call arrivals_session,$(mode),$(ARRIVAL_TOP_SPEF),$(ROOT)/constraints/ha_bank.sdc,$(HANDOFF_WORK)/arrivals_$(mode).log) \
 	        || status=1; \
-	    sed -n '/^\(setup\|hold\),/,/^slack:/{p;d}; /^\(FAIL\|bank arrivals\|parasitics\|bank \|clock gates\)/p' \
+	    sed -n '/^path through/,$${/^bank arrivals/p;d}; /^\(setup\|hold\),/,/^slack:/{p;d}; /^\(FAIL\|bank arrivals\|parasitics\|bank \|clock gates\)/p' \
 	        $(HANDOFF_WORK)/arrivals_$(mode).log;) \
 	exit $$status
 
-# a missing SPEF, and a bank SDC that sets no delay on the inputs from spine registers
+# a missing SPEF, a bank SDC that sets no delay on the inputs from spine registers, and one with
+# budgets that the top misses
 bank-arrivals-bad:
 	mkdir -p $(HANDOFF_WORK)/tests
 	! test -e $(HANDOFF_WORK)/tests/missing.spef
@@ -44,6 +45,12 @@ bank-arrivals-bad:
 	grep -q "^bank arrivals func SS: FAIL" $(HANDOFF_WORK)/tests/arrivals_bad.log
 	grep -c "^FAIL: .* has no max delay in the bank's SDC" $(HANDOFF_WORK)/tests/arrivals_bad.log
 	grep "^bank arrivals" $(HANDOFF_WORK)/tests/arrivals_bad.log
+	sed -f $(ROOT)/tests/cases/bank_arrivals_tight.sed $(ROOT)/constraints/ha_bank.sdc > $(HANDOFF_WORK)/tests/ha_bank_tight.sdc
+	! cmp -s $(ROOT)/constraints/ha_bank.sdc $(HANDOFF_WORK)/tests/ha_bank_tight.sdc
+	! $(call arrivals_session,func,$(ARRIVAL_TOP_SPEF),$(HANDOFF_WORK)/tests/ha_bank_tight.sdc,$(HANDOFF_WORK)/tests/arrivals_tight.log)
+	grep "^FAIL: xwake setup .* against a budget of 100 ps" $(HANDOFF_WORK)/tests/arrivals_tight.log
+	grep "^FAIL: bank_rst hold .* against a budget of 350 ps" $(HANDOFF_WORK)/tests/arrivals_tight.log
+	grep "^bank arrivals func SS: FAIL" $(HANDOFF_WORK)/tests/arrivals_tight.log
 
 # abstract of a routed top, written as the top's views write it
 ring-pins-abstract:
