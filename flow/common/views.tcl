@@ -18,7 +18,139 @@ set_clock_latency -source 0 [all_clocks]
 set design $::env(DESIGN_NAME)
 set corner $::env(VIEWS_CORNER)
 set out $::env(VIEWS_DIR)
-write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+set view $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $view
+
+# clock-tree paths
+# write_timing_model picks the shortest and the longest clock latency with a macro's own
+# clock-tree path added, but writes only the arrival at the chosen pin. Where a bank's clk pin is
+# chosen, the bank's own tree is lost, so the values are written again from report_clock_latency,
+# whose latency includes it. The writer sets the derates aside, and so does the report.
+unset_timing_derate
+sta::redirect_string_begin
+report_clock_latency -include_internal_latency -digits 5
+set report [sta::redirect_string_end]
+set latency [dict create]
+set pair ""
+foreach line [split $report "\n"] {
+    if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+        set pair $from,$to
+    } elseif {[regexp {^\s*(\S+)\s+(\S+) source latency$} $line -> early late]} {
+        set source [list $early $late]
+    } elseif {[regexp {^\s*(\S+)\s+(\S+) latency$} $line -> early late]} {
+        if {$pair eq "" || ![info exists source]} {
+            error "views: unread clock latency report:\n$report"
+        }
+        dict set latency $pair min [expr {$early - [lindex $source 0]}]
+        dict set latency $pair max [expr {$late - [lindex $source 1]}]
+        set pair ""
+        unset source
+    }
+}
+if {![dict size $latency]} {
+    error "views: no clock latency in the report:\n$report"
+}
+
+# clock-to-output tables
+# The writer builds each output's table from its driver's table at the external load alone. That
+# leaves out the net's own capacitance and the wire from the driver to the pin, which decide the
+# delay where an output buffer sits away from its pin. The tables are measured instead: the design
+# is timed at every load of the tables, and each entry becomes the latest arrival or the slew at
+# the pin. The parasitics are read again at every load, since the reduced wires keep the old one.
+set channel [open $view]
+set text [read $channel]
+close $channel
+set loads {}
+foreach {match body} [regexp -all -inline {index_1\("([^"]*)"\)} $text] {
+    lappend loads {*}[lmap value [split $body ,] { string trim $value }]
+}
+set loads [lsort -real -unique $loads]
+set measured [dict create]
+foreach load $loads {
+    set_load $load [all_outputs]
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+    foreach port [all_outputs] {
+        set pin [sta::get_port_pin $port]
+        foreach edge {rise fall} {
+            dict set measured [get_full_name $port] $edge $load \
+                [list [get_property $pin arrival_max_$edge] [get_property $pin slew_max_$edge]]
+        }
+    }
+}
+
+set lines {}
+set pin ""
+set type ""
+set table ""
+set axis {}
+set side ""
+set sense ""
+set edge ""
+set rewritten 0
+set replaced 0
+set largest 0.0
+foreach line [split $text "\n"] {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[regexp {^\s*timing\(\)} $line]} {
+        set type ""
+        set side ""
+        set sense ""
+        set edge ""
+    }
+    regexp {timing_type : (\w+);} $line -> type
+    regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
+    if {[regexp {^\s*index_1\("([^"]*)"\);$} $line -> body]} {
+        set axis [lmap value [split $body ,] { string trim $value }]
+    }
+    if {$type eq "rising_edge" && [llength $axis] && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head body tail]} {
+        set values [lmap value [split $body ,] { string trim $value }]
+        set rise_fall [expr {[string match *rise* $table] ? "rise" : "fall"}]
+        set column [expr {[string match cell_* $table] ? 0 : 1}]
+        set moved {}
+        foreach load $axis before $values {
+            if {![dict exists $measured $pin $rise_fall $load]} {
+                error "views: $pin was not measured at $load fF"
+            }
+            set after [lindex [dict get $measured $pin $rise_fall $load] $column]
+            if {![string is double -strict $after] || abs($after) > 1e6} {
+                error "views: $pin has no $rise_fall arrival at $load fF"
+            }
+            set largest [expr {max($largest, abs($after - $before))}]
+            lappend moved [format %.5f $after]
+        }
+        set line "$head[join $moved ,]$tail"
+        set axis {}
+        incr replaced
+    }
+
+    # clock-tree paths
+    regexp {timing_sense : (\w+);} $line -> sense
+    regexp {timing_type : (min|max)_clock_tree_path;} $line -> side
+    regexp {^\s*cell_(rise|fall)\(scalar\)} $line -> edge
+    if {$side ne "" && $edge ne "" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head old tail]} {
+        # a negative-unate path ends on the opposite edge of the one at clk
+        set from [expr {$sense eq "negative_unate" ? ($edge eq "rise" ? "fall" : "rise") : $edge}]
+        if {![dict exists $latency $from,$edge $side]} {
+            error "views: no $side clock latency from $from to $edge for the ${side}_clock_tree_path of $view"
+        }
+        set value [dict get $latency $from,$edge $side]
+        puts [format "views: %s_clock_tree_path %s %s: written %s, with the macros' own trees %.5f" \
+            $side $sense $edge $old $value]
+        set line [format "%s%.5f%s" $head $value $tail]
+        set edge ""
+        incr rewritten
+    }
+    lappend lines $line
+}
+if {!$rewritten} {
+    error "views: $view has no clock-tree path on its clock pin"
+}
+puts [format "views: %d clock-to-output tables measured at %d loads, %.2f ps from the written ones at most" \
+    $replaced [llength $loads] $largest]
+set channel [open $view w]
+puts -nonewline $channel [join $lines "\n"]
+close $channel
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }
