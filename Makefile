@@ -20,6 +20,8 @@ all: ci
 -include scripts/figures.mk
 -include scripts/counts.mk
 -include scripts/handoff.mk
+-include scripts/views_check.mk
+-include scripts/joint.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -28,12 +30,13 @@ clean:
 # The bank's sign-off runs beside the top's build, and the simulations and own checks beside the
 # top's sign-off; each writes its own log under $(BUILD)/logs. The IR split reads both sign-off
 # reports, so it runs last, and the top's sign-off waits for the bank's, whose report its levels
-# check reads. A failed step does not stop the
-# later ones, and the target fails if any step did. SIGNOFF_RECORD=--record writes both runs'
-# figures to runs/signoff.csv.
+# check reads. The bank arrivals, the slice's views and the ring joint run with the own checks. A
+# failed step does not stop the later ones, and the target fails if any step did.
+# SIGNOFF_RECORD=--record writes both runs' figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 SIGNOFF_BANK_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 6
+SIGNOFF_HANDOFF_CHECKS = bank-arrivals check-views ring-joint
 signoff:
 	mkdir -p $(BUILD)/logs
 	status=0; \
@@ -42,7 +45,7 @@ signoff:
 	    > $(BUILD)/logs/signoff_ha_bank.log 2>&1; } & bank=$$!; \
 	$(MAKE) --no-print-directory top-final top-views NUM_CORES=$(THREADS) || status=1; \
 	wait $$bank || status=1; \
-	{ $(MAKE) --no-print-directory -k sim-checks $(filter-out check-ir-split,$(OWN_CHECKS)) \
+	{ $(MAKE) --no-print-directory -k sim-checks $(filter-out check-ir-split,$(OWN_CHECKS)) $(SIGNOFF_HANDOFF_CHECKS) \
 	    > $(BUILD)/logs/own_checks.log 2>&1; } & own=$$!; \
 	signoff run signoff/porlock_ha.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/porlock_ha \
 	    > $(BUILD)/logs/signoff_porlock_ha.log 2>&1 || status=1; \
