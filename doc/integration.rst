@@ -32,7 +32,7 @@ SDC             porlock_ha, ha_bank    clocks and port budgets for the func and 
 ring pin order  porlock_ha             every ring bit with its layer and height above the south edge (``scripts/ring_pin_order.txt``)
 ==============  =====================  ===========================================================
 
-Three targets check the hand-off and print the figures of these notes. None builds anything, and each fails when one of its inputs is missing. Each input can be set on the command line to read another run's files.
+Five targets check the hand-off and print the figures of these notes. None builds anything, and each fails when one of its inputs is missing. Each input can be set on the command line to read another run's files.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +49,16 @@ Three targets check the hand-off and print the figures of these notes. None buil
    * - ``make scan-chains``
      - the ten scan chains, traced from their ports in the routed databases
      - routed databases of both levels
+   * - ``make check-views``
+     - the slice's Liberty views against flat timing of both levels at each view's corner
+     - the slice's views, final netlists and SPEF of both levels
+   * - ``make ring-joint``
+     - two slices joined by their ring pins, at SS and FF in func and shift mode (section Ring timing between slices)
+     - the slice's final netlist and SPEF, the bank's views
 
-``make ring-pins-abstract`` writes an abstract of any routed top (``RING_PINS_ODB``) for the pin check. Each target has a bad-input twin (``make bank-arrivals-bad``, ``check-ring-pins-bad``, ``scan-chains-bad``) that must fail.
+``make ring-pins-abstract`` writes an abstract of any routed top (``RING_PINS_ODB``) for the pin check. Each target has a bad-input twin (``make bank-arrivals-bad``, ``check-ring-pins-bad``, ``scan-chains-bad``, ``check-views-bad``, ``ring-joint-bad``) that must fail.
+
+The slice's Liberty views come from ``write_timing_model`` at each corner, with two corrections. The clock-tree paths are taken from the clock latency with each bank's own tree added, because the writer leaves that tree out when a bank's ``clk`` pin has the shortest or the longest latency. The clock-to-output tables are timed again at every load of the table, because the writer's tables leave out the wire between an output buffer and its pin (on the rebuilt release top they were off by -59.0 to +26.9 ps at SS). The slice views of release 1.0 were written without either correction and must not be used. ``make check-views`` compares each view with flat timing of both levels at its corner (slow with SS, typ with TT, fast with FF) in func mode, with derates, uncertainty and reconvergence pessimism off as in the views. It compares the setup and hold arcs of the 778 ring inputs, the clock-to-output delay of the 778 ring outputs at 10 fF, and the clock-tree paths with the earliest and latest arrival at any register or SRAM clock pin. A pin fails when the view and flat timing differ by more than 5 ps, which is less than the 8 ps of hold uncertainty that the chip's timing of a ring joint carries. On the rebuilt release top every arc agrees within 0.8 ps, and the check passes at FF and fails at SS and TT on the shortest clock-tree path (section Clock). The bank's views are written by the same script. Their clock-tree paths are unchanged, since the bank holds no block with a tree of its own, and their clock-to-output tables agree with the bank alone within 0.2 ps at FF. The bank views of release 1.0 were written without the correction, and 317 of their 572 clock-to-output arcs at FF lie more than 5 ps from the bank alone (-4.9 to +12.4 ps). The top was built and signed off on those views, and flat timing of both levels, which does not read them, passed.
 
 The hand-off also carries the buffered-read and credit-return latencies and the idle power against full load, from the testbench's latency, idle and workload runs (sections Latency and Idle power).
 
@@ -96,9 +104,33 @@ One place is left empty on each side of ``clk``.
 Ring timing between slices
 --------------------------
 
-Each ring port leaves 576 ps to the path inside the slice (*Porlock-HA design plan*, section Port budgets). Between two abutted slices the output path of one and the input path of the next share a single period, 1,111 − 35 = 1,076 ps, while the two budgets together allow 2 × 576 = 1,152 ps. The budgets alone therefore do not close the joint. Every ring input and output is registered next to its pin, so the paths inside should be far shorter than their budgets (their delays are to be measured from the views), and the chip's flat timing of two abutted slices is the check.
+Each ring port leaves 576 ps to the path inside the slice (*Porlock-HA design plan*, section Port budgets). Between two abutted slices the output path of one and the input path of the next share a single period, 1,111 − 35 = 1,076 ps, while the two budgets together allow 2 × 576 = 1,152 ps. The budgets alone therefore do not close the joint, and ``make ring-joint`` times it directly.
 
-For hold, each slice is closed with a minimum input delay of 0 ps at its own mean clock arrival. The clock skew between neighbouring slices must stay below the minimum clock-to-output delay of the ring outputs, read from the FF Liberty view.
+The target joins two copies of the final slice, A and B, with A's east edge against B's west edge. A's ``ring_cw_out_*`` drive B's ``ring_cw_in_*`` (the cw joint), and B's ``ring_ccw_out_*`` drive A's ``ring_ccw_in_*`` (the ccw joint), 389 bits each way. Both copies are read from the top's final netlist and SPEF, and the banks from their Liberty views, the slow view at SS and the fast view at FF. No path across the joint and no clock path to its registers enters a bank, and the target fails if a path across the joint does. A flat load of both slices (322,708 instances) gave the same joint slacks to 0.1 ps in func mode at SS and FF, but took 169 to 177 s and 4.6 GB a session against 47 to 64 s and 1.3 GB, each with 4 threads. Abutted pins meet without a wire, so each joint is the driving slice's extracted net joined to the receiving slice's by 1 mΩ, with no capacitance added.
+
+Both slices are constrained as the slice's SDC constrains one: ``clk`` at 1,111 ps in func mode and 10 ns in shift mode, 35 ps of setup and 8 ps of hold uncertainty, and 5% OCV derates on cells and wires, early and late. The clock starts at both ``clk`` pins, and B's edge is moved by the skew s (``JOINT_SKEW_PS``, 0 ps by default), which is positive when B's edge is later than A's. The two slices' clock paths share no pin, so no reconvergence credit is taken across the joint. The outer ring ports keep their 500 ps budgets and the south-edge ports their 610 ps. The target fails on a negative slack anywhere in the joined design, on a driver with loads but without parasitics, and on a missing input or an unread report.
+
+The worst slacks across the joint at s = 0 are listed below. Setup is checked at SS and hold at SS and FF. In every session each joint reaches 407 endpoints in the receiving slice.
+
+=====  ======  ==============  =============  ===============  ==============
+mode   corner  cw setup (ps)   cw hold (ps)   ccw setup (ps)   ccw hold (ps)
+=====  ======  ==============  =============  ===============  ==============
+func   SS      358.0           150.2          231.4            188.1
+func   FF                      44.4                            82.3
+shift  SS      9,247.0         150.2          9,120.4          188.1
+shift  FF                      44.4                            82.3
+=====  ======  ==============  =============  ===============  ==============
+
+The setup paths run from the sending lane's ``out_beat_valid`` through the receiving lane's free-slot logic to ``first_free`` and ``second_free``, so not every ring input is registered at its pin. The hold paths run from the sending lane's ``out_data`` registers to the receiving lane's ``west_data`` or ``east_data`` registers. The cw hold slack is the smaller because ``u_lane_cw/out_data`` are among the earliest registers of the spine's tree (section Clock). At FF they launch at 262.1 ps and B's ``u_lane_cw/west_data`` capture at 342.5 ps, while the ccw pair launches at 285.0 ps and captures at 324.5 ps.
+
+Skew between slices
+~~~~~~~~~~~~~~~~~~~
+
+Every path across the joint starts in one slice and ends in the other, so a skew moves all of their slacks one for one. When B's edge is later, cw setup and ccw hold gain the skew, and cw hold and ccw setup lose it. The joint therefore holds while B's edge comes at most 44.4 ps after A's, a limit set by cw hold at FF, and at most 82.3 ps before it, set by ccw hold at FF. ``make ring-joint`` finds both limits from its sessions at s = 0, takes them down to whole ps, and times every mode and corner again at s = +44 ps and s = −82 ps. Both pass, with 0.4 ps of cw hold slack and 0.3 ps of ccw hold slack at FF. ``make ring-joint-bad`` runs the limiting session 1 ps beyond each limit, and it fails on cw hold with −0.6 ps at +45 ps and on ccw hold with −0.7 ps at −83 ps.
+
+The chip's clock must therefore reach the ``clk`` pin of each slice no more than 44 ps after, and no more than 82 ps before, the edge at the ``clk`` pin of the slice on its west edge (stop s − 1, and stop 23 for stop 0), at both corners. The slices' own trees with their derates and the clock uncertainty are already in these limits, so the chip counts against them only its own distribution up to the ``clk`` pins, with that distribution's variation. This replaces the bound that was to be read from the ring outputs' minimum clock-to-output delay in the FF Liberty view.
+
+The figures come from ``make ring-joint`` and ``make ring-joint-bad`` on the final top of a rebuild of release 1.0 (``eco/6_final.v`` and ``6_final.spef``) with that rebuild's bank views. The flat comparison used the same databases with the bank's ``eco/6_final.v`` and ``6_final.spef``.
 
 Bank port budgets
 -----------------
@@ -146,9 +178,9 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Th
 Arrivals at the bank pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make bank-arrivals`` times the routed top with its SPEF at SS, with the four banks by the bank's slow Liberty view and the top's SDC in func and shift mode. For each bank pin it gives the outside delay as the bank's SDC would state it from this layout. For an input this is the latest (setup) or earliest (hold) arrival after the bank's mean clock arrival. For an output it is the period less the earliest required time (setup), or the mean less the latest hold required time (hold). The bank's mean clock arrival is taken as the mid of the early and late arrival at its ``clk`` pin plus the mid of the view's shortest and longest clock-tree paths (223.8 and 280.8 ps at SS in the release view). The bank's own mean lies between those two paths, so the reference can be off by up to 29 ps. The report also gives the setup slack at each pin against the bank view's own arcs, which is the timing that the top sees, and each group's latest arrival or earliest required time in ps from the edge at the ``clk`` port.
+``make bank-arrivals`` times the routed top with its SPEF at SS, with the four banks by the bank's slow Liberty view and the top's SDC in func and shift mode. For each bank pin it gives the outside delay as the bank's SDC would state it from this layout. For an input this is the latest (setup) or earliest (hold) arrival after the bank's mean clock arrival. For an output it is the period less the bank's setup uncertainty and the earliest required time (setup), or the bank's hold uncertainty less the latest hold required time (hold), since the top's required times already hold the uncertainty that the bank's own check applies again. The bank's mean clock arrival is taken as the mid of the early and late arrival at its ``clk`` pin plus the mid of the view's shortest and longest clock-tree paths (223.8 and 280.8 ps at SS in the release view). The bank's own mean lies between those two paths, so the reference can be off by up to 29 ps. The report also gives the setup slack at each pin against the bank view's own arcs, which is the timing that the top sees, and each group's latest arrival or earliest required time in ps from the edge at the ``clk`` port.
 
-The figures below come from ``make bank-arrivals`` on the release run's final top (``eco/6_final.v`` and ``6_final.spef``) with that run's ``ha_bank_slow.lib``. Setup at SS in func mode, with the scan groups from shift mode, in ps after the bank's mean clock arrival:
+The figures below come from ``make bank-arrivals`` on the final top of a rebuild of release 1.0 (``eco/6_final.v`` and ``6_final.spef``, whose input figures equal the release run's) with its ``ha_bank_slow.lib``. Setup at SS in func mode, with the scan groups from shift mode, in ps after the bank's mean clock arrival:
 
 ==================  ======  =======  =======  =======  =======  ==============
 group               budget  u_bank0  u_bank1  u_bank2  u_bank3  slack at pins
@@ -160,33 +192,66 @@ xrsp_ccw            350     321      344      338      328      540
 xdin_data           350     238      258      229      229      648
 xdin_control        350     132      206      174      202      686
 xdout_ready         600     629      607      565      558      67
-xdout_data          761     464      428      440      444      376
-xdout_control       761     831      757      847      778      17
-xcred               761     481      450      450      458      418
+xdout_data          761     429      393      405      409      376
+xdout_control       761     796      722      812      743      17
+xcred               761     446      415      415      423      418
 cfg_in              350     333      373      403      396      97
-cfg_error           761     386      374      339      364      421
+cfg_error           761     351      339      304      329      421
 bank_rst            350     275      311      328      318      253
-bank_idle           761     247      220      209      213      648
+bank_idle           761     212      185      174      178      648
 scan_in (shift)     350     760      755      790      792      8,997
-scan_out (shift)    9,650   730      695      674      700      9,070
+scan_out (shift)    9,650   695      660      639      665      9,070
 ==================  ======  =======  =======  =======  =======  ==============
 
 ``scan_en`` is held constant in both modes and has no figure. The bank's mean clock arrival is 494.3 ps after the edge at ``clk`` for ``u_bank0`` and 458.3 to 464.5 ps for the other three.
 
-Five groups take more of the cycle than their budget in func mode: ``xreq`` by 91 ps at ``u_bank3``, ``xdout_control`` by 86 ps at ``u_bank2`` (``xdout_dir``), ``xrsp_cw`` by 59 ps at ``u_bank1``, ``cfg_in`` by 53 ps at ``u_bank2`` and ``xdout_ready`` by 29 ps at ``u_bank0``. Their pins still have setup slack against the bank view, because the bank's paths behind those pins are shorter than the budget allows for. The tightest groups are ``xdout_control`` with 17 ps and ``xdout_ready`` with 67 ps. A budget is the bank's closing assumption and not a check of the top, and the flat timing of both levels (``make flat-timing``) is that check. It passed in every session of the release run, with 33 ps of setup slack and 15 ps of hold slack at worst across a bank edge. ``scan_in`` arrives 442 ps past its budget because it comes from the south-edge pins with their 610 ps outside delay, and it has 8,997 ps of slack at the 10 ns shift clock. The target lists 8 rows over budget in func mode and 7 in shift mode, counting ``scan_in`` and the two hold rows below, and still ends with exit 0, so a row over budget does not fail it.
+Five groups take more of the cycle than their budget in func mode: ``xreq`` by 91 ps at ``u_bank3``, ``xrsp_cw`` by 59 ps at ``u_bank1``, ``cfg_in`` by 53 ps at ``u_bank2``, ``xdout_control`` by 51 ps at ``u_bank2`` (``xdout_dir``) and ``xdout_ready`` by 29 ps at ``u_bank0``. ``scan_in`` arrives 441 ps past its budget in both modes. On the hold side the top needs ``xdout_data[3]`` of ``u_bank2`` held 15 ps and ``xdout_tag[3]`` of ``u_bank3`` 7 ps past the bank's mean clock arrival, where the budget's minimum of 0 ps promises none. The check fails on each of these rows, 8 of 32 in func mode and 7 of 31 in shift mode, so the bank's budgets are open (section Open budget rows). The pins still have setup slack against the bank view, and flat timing of both levels passes across every bank edge (33 ps of setup and 15 ps of hold at worst in the release run), because the bank's paths behind those pins are shorter than the budget allows for.
 
-On the hold side the top needs ``xdout_data[3]`` of ``u_bank2`` held 23 ps and ``xdout_tag[3]`` of ``u_bank3`` 15 ps past the bank's mean clock arrival, where the budget's minimum of 0 ps promises none, so ``xdout_data`` and ``xdout_control`` are over their hold budget by 23 and 15 ps. The next smallest margins are ``xcred`` of ``u_bank1`` with 2 ps and ``bank_idle`` of ``u_bank2`` with 8 ps, and every input group has 24 ps or more. Hold at SS is reported only, and hold across the bank edges is judged at SS and FF by flat timing.
+Open budget rows
+~~~~~~~~~~~~~~~~
 
-The fourth top build had seven groups over budget in func mode. ``xrsp_ccw`` and ``bank_rst`` were among them and are within budget in the release run, while its worst output, ``xdout_valid``, was 49 ps over where the release run's ``xdout_dir`` is 86 ps over.
+The paths behind the rows over budget were read on the rebuilt release top (func, SS). The spine's launching registers see the clock 60 to 95 ps after the banks' mean arrival (494.3 ps for ``u_bank0``, 458.3 to 464.5 ps for the others), and every input row pays that offset.
 
-``make bank-arrivals-bad`` runs the script once with a SPEF that does not exist and once with a bank SDC in which the inputs from spine registers have no delay (``tests/cases/bank_arrivals_bad.sed``). It fails both times, the second time on 1,608 pins without a budget.
+==================  ==========================================================  ================================
+row                 cause on the top                                            proposed closure
+==================  ==========================================================  ================================
+``xreq``            launched behind ``u_request_gate`` 95 ps after              top: a buffer for each bank's
+                    ``u_bank3``'s mean; one register drives all four banks      branch and a launch at the banks'
+                    through an INVx4 at 132 ps of slew and BUFx5 and BUFx2      mean; 350 ps stays, since every
+                    trees, 108 µm to the farthest pin                           control pin lies within 97 µm of
+                                                                                the spine centre
+``xrsp_cw``         launched behind ``u_cw_train_gate`` 84 ps after the mean,   top: buffering and the launch
+                    325 ps of INVx2 and BUFx2 over about 106 µm                 clock; 350 ps stays
+``cfg_in``          ``u_cfg/stop[0]`` sits in the south channel, and its net    top: a buffer branch of its own
+                    climbs to the configuration logic and back, about 150 µm    for the bank pins, or the
+                    for a pin 33 µm away                                        register in the spine
+``xdout_ready``     the ready gate hangs off the grant's select tree of 50      top: a low-fanout copy of the
+                    loads, about 90 µm from ``u_bank0``                         grant; 600 ps stays
+``xdout_control``   ``xdout_valid`` and ``xdout_dir`` are required early by     top: buffer the select tree;
+                    paths into ``u_xbar/g_beat[*].data_q`` through a first-tap  bank: load these pins with 25 fF
+                    insertion that a second-tap take blocks, and the top loads  in its SDC; 761 ps stays
+                    them with 23.3 fF against the budget's 10 fF
+``scan_in``         610 ps of south-edge delay, the port buffer and about       a shift-mode budget of 900 ps:
+                    106 µm of wire to the bank                                  610 ps, 70 ps of clock offset
+                                                                                and 190 ps for 170 µm of route
+hold rows           ``u_lane_ccw/out_data[3]`` captures 5 µm from the pin,      the bank promises an output
+                    with its gated clock 89 ps after the bank's mean            minimum of -35 ps, which the
+                                                                                built bank meets with 12.2 ps
+                                                                                at FF
+==================  ==========================================================  ================================
+
+None of these closures has been built. The loop from ``xdout_valid`` through the crossbar's grant to ``xdout_ready`` and the bank's output buffer enable crosses the bank edge twice in one cycle. Flat timing gives it 92.3 ps of slack at ``u_bank0``, and against the bank view the top gives it 67.4 ps, so it stays combinational. Registering ``xdout_ready`` in the bank would let a bank send one beat every two cycles, and a holding register in the spine would take 1,104 to 2,208 flops, and either costs a cycle of buffered read latency (8 against the bound of 9).
+
+The fourth top build had seven groups over budget in func mode. ``xrsp_ccw`` and ``bank_rst`` were among them and are within budget in the release run, while its worst output, ``xdout_valid``, was 49 ps over where the release run's ``xdout_dir`` is 86 ps over, both in the earlier form that counted the bank's setup uncertainty twice (51 ps over in the present form).
+
+``make bank-arrivals-bad`` runs the script with a SPEF that does not exist, with a bank SDC in which the inputs from spine registers have no delay (``tests/cases/bank_arrivals_bad.sed``), and with a bank SDC that cuts ``xwake`` to 100 ps and raises ``bank_rst``'s minimum to 350 ps (``tests/cases/bank_arrivals_tight.sed``). It fails all three times, the second on 1,608 pins without a budget and the third on those two rows.
 
 Clock
 -----
 
 ``clk`` is the only clock. It enters on M5 at the centre of the south edge, 127.788 µm from the west corner, and must run at 1.111 ns in normal operation and at 10 ns for scan shift. The top's tree starts at the pin and climbs the south channel, and its builder balances the spine's registers against each bank's insertion delay from the bank's Liberty view. The banks' ``clk`` pins sit at their inner corners, next to the spine centre, and each bank gates its whole tree at its root. The top's ECO stage gives any register more than 60 µm from its leaf clock driver a clock buffer of its own beside it, fed from the net that feeds that leaf driver. In the release run one register, ``u_lane_cw/beat_header[0]``, got such a buffer. The chip balances its clock to the ``clk`` pins of all 24 slices.
 
-The figures below are the latest arrivals of the rising edge from the ``clk`` pin, as ``make clock-skew`` prints them from the flat design of both levels with their parasitics, on the release run's final databases. The clock-tree paths of the views are read from that run's Liberty files.
+The figures below are the latest arrivals of the rising edge from the ``clk`` pin, as ``make clock-skew`` prints them from the flat design of both levels with their parasitics, on the release run's final databases. The clock-tree paths of the views are read from the Liberty files that the corrected views script wrote for a rebuild of release 1.0, whose arrivals equal the release run's.
 
 ======================================  ======================  ======================  ====================
 figure (ps)                             SS                      FF                      source
@@ -196,13 +261,12 @@ banks' port registers                   487.6 to 551.9          304.1 to 351.8  
 skew over both groups                   82.0                    56.5 (aim 50)           ``make clock-skew``
 banks' root gates                       234.8 to 268.8          160.2 to 176.4          ``make clock-skew``
 bank view, clock-tree paths from clk    223.8 to 280.8          139.3 to 180.5          ``ha_bank_*.lib``
-slice view, clock-tree paths from clk   167.3 to 504.9          shortest 258.7,         ``porlock_ha_*.lib``
-                                                                longest 142.3
+slice view, clock-tree paths from clk   391.1 to 504.9          258.7 to 322.8          ``porlock_ha_*.lib``
 ======================================  ======================  ======================  ====================
 
 The earliest spine registers at both corners are output registers of the clockwise lane (``u_lane_cw/out_data``). The latest are a row of the counter-clockwise response table at SS and the clockwise lane's beat header registers at FF. The skew at FF is over the 50 ps aim, so ``make clock-skew`` fails on the release run, and it passes at SS. This miss stays open. ``u_bank0``'s root gate is the last at both corners. The ring input gates stay where the tree builder puts them (*Porlock-HA design plan*, section Clocks). The bank's own sign-off gave a clock latency of 283 ps at SS and a skew of 34.7 ps. The top's sign-off gave a mean clock arrival of 494 ps at SS over its port registers and a port skew of 40.6 ps against 55.6 ps, with ``u_lane_cw/out_data[67]`` the earliest port register.
 
-The slice views' clock-tree paths do not agree with the flat figures. At FF the longest path is shorter than the shortest, and at SS the shortest lies 319 ps before the earliest register. Their cause has not been found, so the chip must not balance its clock on these two paths before they are checked.
+The slice views of release 1.0 gave a longest clock-tree path shorter than the shortest (142.3 and 258.7 ps at FF), because the Liberty writer leaves a bank's own tree out when a bank's ``clk`` pin has the longest latency. The views script now writes those paths with each bank's tree added (section Hand-off views). At FF they agree with flat timing. At SS and TT the shortest path is still 9.9 to 13.1 ps and 2.8 to 6.9 ps early, because the bank's view gives its tree for an ideal edge at its ``clk`` pin, while in the slice the top's tree reaches that pin with 143 to 155 ps of slew at SS. The chip should balance its clock on the figures of ``make clock-skew``.
 
 For comparison, the fourth top build read a skew of 53.4 ps at FF and 82.6 ps at SS, and the first route of the top (spine RTL of ``fab62f4``) 61.3 ps at FF.
 

@@ -160,7 +160,7 @@ Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. Derates are 
 
 The tree stage edits the tree before hold repair. The spine's two scan chains are stitched again leaf by leaf, so that neighbours on a chain share a leaf driver. The clock gates of the lanes' ring input registers are left where the builder puts them (``TOP_RING_EARLY`` = −1), and hold at the ring inputs is met by hold buffers. Moving those gates up the tree by the registers' worst hold miss plus 30 ps put the ring input registers up to 92 ps ahead of the port registers' mean at SS, and sign-off's port skew (55.6 ps) failed on 556 of 1,584 port registers (*porlock_ha builds on the RTL after the review fixes*). In the release run (*Release 1.0 clean-checkout make signoff*) the tree stage moved no gate and inserted 4,503 hold buffers. A designed tree (``TOP_CLOCK_TREE=designed``), with a trunk of placed drivers up the south channel and a balanced distribution over the spine, kept the skew aim after routing but missed sign-off's hold and one slew (*porlock_ha designed clock tree*), so the tree is the stock builder's with the scan chains stitched again.
 
-The top's ECO stage runs on the routed top in two steps. The route step repairs slew, setup and hold, gives any register more than 60 µm from its leaf clock driver a clock buffer of its own beside it, and routes the whole top again from its guides. The swap step then changes threshold voltages on that result. The buffer is fed from the net that feeds the leaf driver, one driver earlier, because fed from the leaf net itself it put its register 61.4 ps after the port registers' mean, over sign-off's port skew of 55.6 ps (*Clean-checkout make signoff*). In the release run one register, ``u_lane_cw/beat_header[0]``, lay that far (135 µm) and got such a buffer. The top then held 4,629 hold buffers, 4,503 from the tree stage, 14 from global route and 112 from the ECO's route step.
+The top's ECO stage runs on the routed top in two steps. The route step repairs slew, setup and hold, gives any register more than 60 µm from its leaf clock driver a clock buffer of its own beside it, and routes the whole top again from its guides. The swap step then changes threshold voltages on that result. The buffer is fed from the net that feeds the leaf driver, one driver earlier, because fed from the leaf net itself it put its register 61.4 ps after the port registers' mean, over sign-off's port skew of 55.6 ps (*Clean-checkout make signoff*). In the release run one register, ``u_lane_cw/beat_header[0]``, lay that far (135 µm) and got such a buffer. The top then held 5,133 hold buffers, 4,503 from the tree stage, 518 from global route and 112 from the ECO's route step (section Cell counts).
 
 The root gate delays the bank's registers against the spine's, which puts the port registers at risk of hold. Each bank is closed for hold against a launch at its own mean clock arrival, with a margin of 10 ps, because flat timing reads hold inside a bank 4 to 6 ps worse than the bank alone. Flat timing with both levels' parasitics is the final check, and it passed in all four sessions of the release run.
 
@@ -180,7 +180,7 @@ The spine gates its lane data registers by slot valid and writes the response ta
 Port budgets
 ------------
 
-A ring port has 500 ps outside the slice, so 1,111 − 500 − 35 = 576 ps are left inside it, and a south-edge port 1,111 − 610 − 35 = 466 ps. Every ring input and output is registered next to its pin, and the joint between two abutted slices is treated in *Porlock-HA integration notes*, section Ring timing between slices.
+A ring port has 500 ps outside the slice, so 1,111 − 500 − 35 = 576 ps are left inside it, and a south-edge port 1,111 − 610 − 35 = 466 ps. Every ring output and the ring input data are registered next to their pins, while the beat-valid inputs also feed the lanes' free-slot logic (``first_free``, ``second_free``). The joint between two abutted slices is timed in *Porlock-HA integration notes*, section Ring timing between slices.
 
 Between the spine and a bank every transfer leaves a register and ends in one. Of the 1,076 ps after uncertainty, 350 ps go to the spine from its register to a bank input pin and 350 ps to the bank from its registers to an output pin, which leaves the spine 726 ps for its wires to the taps and its insertion logic. ``xdout_ready`` is the one bank input that is not registered in the spine. The crossbar grants it from registered lane state and the banks' ``xdout_valid``, and the placed top reached the bank pins with it 569 ps after the clock, so it is given 600 ps, which leaves the bank 1,111 − 600 − 35 = 476 ps for the enable of its output registers. Every input has a minimum delay of 0 ps at the mean clock arrival.
 
@@ -256,7 +256,7 @@ Against the estimates. The bank synthesizes to 27,924 cells against 24,000 (+16%
 * Logic. ``u_chain`` is the bank's largest unit (7,017 cells on 454 registers). Every entry keeps the entry whose line a buffered read would take (rule 5), compares it each cycle with the retiring and the redirected entry, and selects that entry's line readiness out of 32, so the unit grows with the square of ``ENTRIES``. The CAM's 1,236 XOR and XNOR cells are the 32 comparators of 40 bits. A third of each lane's synthesized cells (1,501 of 4,728) are buffers and inverters, most of which placement removes.
 * History. The bank's first synthesis gave 23,146 cells. The third output buffer place, the beat swap and the protocol-model fixes took it to 27,344 (*ha_bank second route and sign-off run*), and the changes since, the write-back rules of DR-24 and DR-25 among them, to 27,924. The spine's first synthesis gave 22,949 cells. The response-slot claims took it to 27,654, the changes up to the lane pass-through of DR-23 to 29,032 (29,036 in the run table, which counts the four bank instances), and DR-29 with the rewrite of ``seq_order`` to 29,025.
 
-From synthesis to placement. In the bank, placement removes the 2,610 buffers of synthesis and replaces the two tie cells by 78, one for each pin that they tie, which leaves 25,390 cells. The flow then adds 686 port buffers and 2 scan-out buffers, 1,384 repair buffers, 435 tree cells and 3,174 hold buffers. Of the hold buffers, 1,590 serve the ports and port registers of ``ha_bank`` itself, whose inputs are closed for hold with 10 ps of margin against a launch at the mean clock arrival, and 1,335 serve ``u_data``, whose line SRAM's 264 inputs the floorplan expects to need about 1,320. In the spine, placement removes 2,112 buffers and adds 25 tie cells, and the flow adds 3,532 repair buffers (port and scan-out buffers included), 1,461 tree cells, 5,133 hold buffers and the ECO's one clock buffer, counted by name. The flow's logs report 4,503 hold buffers inserted at the tree stage, 14 at global route and 112 in the ECO's route step, 4,629 in all, so the count by name is 504 higher, and the difference has not been traced. The lanes take 4,303 of the hold buffers.
+From synthesis to placement. In the bank, placement removes the 2,610 buffers of synthesis and replaces the two tie cells by 78, one for each pin that they tie, which leaves 25,390 cells. The flow then adds 686 port buffers and 2 scan-out buffers, 1,384 repair buffers, 435 tree cells and 3,174 hold buffers. Of the hold buffers, 1,590 serve the ports and port registers of ``ha_bank`` itself, whose inputs are closed for hold with 10 ps of margin against a launch at the mean clock arrival, and 1,335 serve ``u_data``, whose line SRAM's 264 inputs the floorplan expects to need about 1,320. In the spine, placement removes 2,112 buffers and adds 25 tie cells, and the flow adds 3,532 repair buffers (port and scan-out buffers included), 1,461 tree cells, 5,133 hold buffers and the ECO's one clock buffer, counted by name: 4,503 at the tree stage, 518 at global route and 112 in the ECO's route step. The resizer's closing line (RSZ-0032) at global route reads 14, because its hold repair there started a second pass after 504 buffers and its count began again at zero, while the buffers of the first pass stayed. Counted in the databases of each stage of a rebuild of release 1.0, the tree stage holds 4,503 hold buffers and global route 5,021, so the count by name is the right one. The lanes take 4,303 of the hold buffers.
 
 Planned size. The estimates are replaced by the measured counts, rounded. A bank is about 28,000 cells synthesized and 31,100 placed, and the spine about 29,000 synthesized and 37,100 placed. The slice places 4 × 31,071 + 37,065 = 161,349 cells, about 161,000 against the 112,000 estimated, of which 31,071 + 37,065 = 68,136 are unique, and 8 SRAMs. The taps and end caps add 4 × 1,273 + 2,980 = 8,072. The synthesized counts stand at 58% of the bank's ``cells`` key and 91% of the spine's. Nothing has been padded or cut to reach these counts.
 

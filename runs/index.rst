@@ -582,3 +582,15 @@ Each row is a run that decided something, with the record that describes it. Tim
      - 5,208
      - 29,025
      - *Release 1.0 clean-checkout make signoff*
+   * - top
+     - designed clock tree through the route-mode ECO, on the placement and bank of the release 1.0 rebuild, whole sign-off
+     - GDS, SIGNOFF FAIL (ir, record)
+     - +2.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 63,611
+     - 5,145
+     - 29,025
+     - *porlock_ha designed tree with the route-mode ECO*

@@ -6,7 +6,7 @@ Porlock-HA is the home agent of one stop of a 24-slice ring server processor. It
 
 The picture shows the routed `porlock_ha` of release 1.0 (255.528 x 248.94 um) without its supply mesh: the four banks as hardened blocks in the corners, the 62.1 um spine across the middle with the two ring lanes on its horizontal layers, and the south channel that carries the clock trunk and the south-edge signals. It is written by `scripts/layout_picture.tcl` from the ECO stage's database of the release run. The routed bank itself is shown in `doc/images/bank_route.png`.
 
-**Status.** Release 1.0 is commit `ad9844c`. One `make signoff` from a clean checkout of that commit (10 threads, 4 h 14 min, record *Release 1.0 clean-checkout make signoff*) gave `SIGNOFF PASS ha_bank` and `SIGNOFF PASS porlock_ha`, and flat timing across both levels passes in func and shift at SS and FF. The project's checks pass except `make clock-skew`, whose aim of 50 ps the release misses with 56.5 ps at FF, so `make signoff` ends with an error on that check alone. That aim and the aim of fewer than 1,000 hold buffers at the top (4,629) are missed after three attempts and stand in `signoff/pending`. `runs/signoff.csv` holds the release run's figures, and every figure below comes from that run. The commits after `ad9844c` change only documents and records.
+**Status.** Release 1.0 is commit `ad9844c`. One `make signoff` from a clean checkout of that commit (10 threads, 4 h 14 min, record *Release 1.0 clean-checkout make signoff*) gave `SIGNOFF PASS ha_bank` and `SIGNOFF PASS porlock_ha`, and flat timing across both levels passes in func and shift at SS and FF. The project's checks pass except `make clock-skew`, whose aim of 50 ps the release misses with 56.5 ps at FF, so `make signoff` ends with an error on that check alone. That aim and the aim of fewer than 1,000 hold buffers at the top (5,133) are missed after four attempts and stand in `signoff/pending`. `runs/signoff.csv` holds the release run's figures, and every figure below comes from that run. The commits after `ad9844c` work towards release 1.1, which is not named yet, and do not change the RTL, the constraints or the flow's choices. They make the top's `levels` check run, which exposed an IR figure that release 1.0 left out (section What is open), make `make bank-arrivals` fail on any row over budget and run it with the own checks, correct the ECO steps' closing figures and the hold-buffer counts, and add checks of the slice's views and of the ring joint between two slices. Their figures come from a rebuild of release 1.0 at `7e21194`, which repeated the release run's figures at every step (*Release 1.0 rebuilt with the levels check*), and from the designed-tree top built beside it (*porlock_ha designed tree with the route-mode ECO*).
 
 ## RTL freeze
 
@@ -31,12 +31,12 @@ Every figure is from the release run at `ad9844c` and the project's checks run o
 | credit return | at most 4 cycles | 2 in each bank, RTL and final netlists | sign-off, `make latency-netlist` |
 | bank cells | 24,000 estimate | 27,922 synthesized, 31,069 placed | bank sign-off, `make check-layout` |
 | spine cells | 16,000 estimate | 29,025 synthesized, 37,065 placed | `make cell-counts` |
-| hold buffers at the top | aim of fewer than 1,000 | **4,629** by the flow's logs (4,503 at the tree stage, 14 at global route, 112 in the ECO); `make cell-counts` finds 5,133 cells with hold-buffer names, a difference not traced | top flow, `make cell-counts` |
+| hold buffers at the top | aim of fewer than 1,000 | **5,133** (4,503 at the tree stage, 518 at global route, 112 in the ECO), counted in each stage's database; the resizer's line at global route reads 14 | `make cell-counts`, rebuild |
 | bank utilization | 53% | 52.9% | `make check-layout` |
 | top aspect | 1.0 to 1.2 | 1.026 | `make check-layout` |
 | channels | at most 12 um | 10.368 um | `make check-layout` |
 | SLVT share | at most 28% of cells | bank 17.1%, top 15.7% | `make check-layout` |
-| static IR drop | 1.0% bank, 2.0% top, 3% together | bank 0.69% VDD, 0.57% VSS; top 1.16% VDD, 0.91% VSS; together 1.85% and 1.48% | sign-off, `make check-ir-split` |
+| static IR drop | 1.0% bank, 2.0% top, 3% together | bank 0.69% VDD, 0.57% VSS; top 1.16% VDD, 0.91% VSS without the banks' current; with it, as one node at each bank's centre, **4.47%** VDD and **3.82%** VSS (rebuilt release top) | sign-off, `make check-ir-split` |
 | idle power | at most 15% of full load | 5.52 mW against 68.86 mW (8.0%) | `make check-idle-power` |
 | scan | ten chains, flushed | all 20,905 scan flops on 10 chains flush | `make sim-scan` |
 | four-state reset | no control output unknown | pass on the RTL and the final netlists | `make sim-reset sim-reset-netlist` |
@@ -48,14 +48,15 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 ## What is open
 
 * The bank closes from a clean checkout with +3.2 ps of setup, thinner than the +6.7 ps of the bank built step by step. Its ECO stage ends with threshold-voltage swaps, because its route step alone ended at -6.6 ps once the HB delay cells were barred.
-* The top's ECO stage routes the whole top again from its guides (47 minutes of detailed routing on the release run), because its incremental mode did not converge after a pin without access (*porlock_ha ECO on the routed top*). Its closing line after the swaps printed a worst setup of -1155.6 ps, a figure of the timer's worst-slack call in that session that `report_checks`, the final report and sign-off do not show; its cause was not found (*Clean-checkout make signoff*).
+* The top's ECO stage routes the whole top again from its guides (47 minutes of detailed routing on the release run), because its incremental mode did not converge after a pin without access (*porlock_ha ECO on the routed top*). Its swap step's closing line used to print a worst setup of -1155.6 ps: the timer's worst-slack call read required times that the swaps had invalidated. Both ECO steps now search the required times again before that call, and the rebuilt swap step printed +8.1 ps, the worst path's slack (*Release 1.0 rebuilt with the levels check*).
 * Top setup is met with the flow's 60 ps margin at global route (+61.1 ps), but routing took it to +26.0 ps and the ECO's hold buffers on `ring_ccw_in_dhdr[22]` to +13.5 ps at sign-off; the select's reach across the spine was not changed.
-* Clock skew over the spine's registers and the banks' port registers is 56.5 ps at FF on the release against the aim of 50 ps, and hold repair at the top adds 4,629 buffers against the aim of fewer than 1,000 (`signoff/pending`). Three attempts missed both aims: the stock tree with the banks balanced against their views (53.4 to 58.3 ps on the builds so far), the ring input gates moved up the tree, which saved hold buffers but broke sign-off's port skew at SS (*porlock_ha builds on the RTL after the review fixes*), and the designed tree (`TOP_CLOCK_TREE=designed`), which reads 43.2 ps at FF after routing and 3,382 hold buffers but misses sign-off's hold by 2.6 ps and one lane net's slew (335.7 ps against 320) after the swap ECO (*porlock_ha designed clock tree*). Most hold buffers serve the ring inputs, whose minimum input delay of 0 ps against the registers' own mean arrival costs about a tenth of the insertion at every ring input register through the derates, whatever the tree.
-* The slice's Liberty views (`make top-views`) give clock-tree paths that disagree with the flat figures: at FF the longest (142.3 ps) is shorter than the shortest (258.7 ps), and at SS the shortest lies 319 ps before the earliest register. The cause was not found, so the chip should balance its clock on the figures of `make clock-skew` (*Porlock-HA integration notes*, section Clock).
-* The flow's logs count 4,629 hold buffers at the top, while `make cell-counts` finds 5,133 cells with hold-buffer names in the same database; the difference of 504, also seen on the previous clean run, was not traced.
-* The bank arrivals on the routed top exceed the bank's budgets on 8 rows in func mode at SS and 7 in shift mode (`make bank-arrivals`, *Porlock-HA integration notes*), while every bank pin keeps positive setup slack against the bank's timing view. Flat timing is the check across the edge, and it passes.
+* Clock skew over the spine's registers and the banks' port registers is 56.5 ps at FF on the release against the aim of 50 ps, and hold repair at the top adds 5,133 buffers against the aim of fewer than 1,000 (`signoff/pending`). Four attempts missed both aims: the stock tree with the banks balanced against their views (53.4 to 58.3 ps on the builds so far), the ring input gates moved up the tree, which saved hold buffers but broke sign-off's port skew at SS (*porlock_ha builds on the RTL after the review fixes*), the designed tree (`TOP_CLOCK_TREE=designed`) on a re-extracted copy, which read 43.2 ps at FF after routing but missed sign-off's hold and one slew (*porlock_ha designed clock tree*), and the designed tree built through the route-mode ECO, which met sign-off's timing (setup +2.7 ps, hold +7.6 ps) but read 59.7 ps at FF with 4,516 hold buffers, because the gates' own trees ended up to 26.8 ps off their target, and missed flat timing by 4.0 ps (*porlock_ha designed tree with the route-mode ECO*). The stock tree stays the default. Most hold buffers serve the ring inputs, whose minimum input delay of 0 ps against the registers' own mean arrival costs about a tenth of the insertion at every ring input register through the derates, whatever the tree.
+* The slice's Liberty views of release 1.0 are wrong and must not be used: the Liberty writer leaves a bank's own tree out of the clock-tree paths (142.3 ps at FF, where the longest path is 322.8 ps), and its clock-to-output tables leave out the wire between an output buffer and its pin (off by -59.0 to +26.9 ps at SS). The views script now corrects both, and `make check-views` compares each view with flat timing. On the rebuilt release top every arc agrees within 0.8 ps and FF passes, but the shortest clock-tree path is 13.1 ps early at SS and 6.9 ps early at TT against the check's 5 ps, because the bank's view gives its tree for an ideal edge at its `clk` pin (`signoff/pending`). The bank's own views had the same clock-to-output fault, up to 12.4 ps at FF, which flat timing does not read (*Porlock-HA integration notes*, section Hand-off views).
+* `make bank-arrivals` fails on the rebuilt release top: 8 of 32 rows over the bank's budgets in func mode and 7 of 31 in shift mode at SS (`xreq`, `xrsp_cw`, `cfg_in`, `xdout_ready`, `xdout_control`, `scan_in`, and two output hold rows), while every bank pin keeps setup slack against the bank's timing view and flat timing passes across every bank edge. The paths were read and a closure is proposed for each row (*Porlock-HA integration notes*, section Open budget rows), none of them built yet. The loop through `xdout_ready` stays combinational.
 * The specification gives an entry's earliest retire but no latest. The bench takes a bank to retire an entry within 6 cycles of its last own condition or 3 cycles of its predecessor's retire, 4 more for a cancelled or completed UPGRADE or a cancelled write-back, after the younger requests of its line that may still need it, and one cycle later for every other entry of the bank that may retire first and every request that reaches the bank meanwhile. The window between that bound and the earliest retire is not judged. The bound is the bench's own assumption about the bank's retire pipeline.
 * The directed cases are placed for their own home stop. With another home (`+home=N`), `+test=conflict` misses its planned beat orders and `+test=latency` finds 5 of 8 buffered reads, as the bench's own `bench:` messages say. The refused-beat burst in `+test=contention` covers memory writes, not reply bursts.
+* The top's `levels` check runs since the bank's `[[macro]]` lost its `netlist` key, which made the bank a plain macro, and it passed on the designed-tree top. With it the top's power analysis counts each bank's 23.3 mW, which release 1.0's top left out (its 1.16% of IR drop had the banks at 0 mW). Sign-off's `ir` then fails at 4.47% on VDD and 3.82% on VSS on the rebuilt release top, because it puts each bank's current on one node at the bank's centre where the bank takes it through every crossing of its M6 supply pins with the top's M7 straps. The row stands in `signoff/pending` as a fault of the command (`tool:`). No own check of the drop with the banks' current spread over their pins exists yet, so the top's IR with the banks is not known and `make check-ir-split` fails.
+* The ring joint between two slices is now timed (`make ring-joint`). On the rebuilt release top it passes with +231.4 ps of setup and +44.4 ps of hold, and it tolerates the next slice's clock up to 44 ps later or 82 ps earlier, both limits set by hold at FF (*Porlock-HA integration notes*, section Ring timing between slices). The chip's clock distribution must keep within them.
 * One mutant survives at the top: the bank clock gate's enable with `bank_idle` stuck at 0, which no port of `porlock_ha` can show; `make power-idle check-idle-power` is the check that sees it. One control mutant survives at the bank level: `pick_blocked` in `bank_data` held at 0, which needs a writer that breaks rule S3 to reach.
 * The bench reaches the retire rule of DR-26 only through reads behind open write-backs and the allocation check.
 * The response-slot claims are checked by the bench with one home and random foreign claims, and by the claims model with two adjacent homes on a ring of 3 stops (*Protocol models*). Review rows DR-30 and DR-31 are open: on a ring full of requests a home can starve when another busy home needs the same return slots, or when a busy home upstream fills the rsv slots; both need a change of the ring protocol (*Porlock-HA design review*).
@@ -68,7 +69,7 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 |---|---|---|
 | GDS | each level's `signoff run` (DRC on sampled windows, LVS by tracing metal to pins; the SRAMs are empty cells) | the SRAMs' layout |
 | LEF | the bank's by sign-off's `macros` check at the top (pins against Liberty and model); the top's ring pins against the committed order (`make check-ring-pins`) | the top's LEF beyond its ring pins |
-| Liberty (SS, TT, FF) | the bank's views carry the top's sign-off timing, and flat timing with both levels' parasitics passes across the bank edge (setup +33 ps, hold +15 ps) | the top's own views, whose clock-tree paths disagree with the flat figures (at FF the longest, 142.3 ps, is shorter than the shortest, 258.7 ps); the cause was not found |
+| Liberty (SS, TT, FF) | the bank's views carry the top's sign-off timing, and flat timing with both levels' parasitics passes across the bank edge (setup +33 ps, hold +15 ps); the slice's views against flat timing at each corner (`make check-views`): within 0.8 ps on every ring arc, the shortest clock-tree path 13.1 ps early at SS | release 1.0's views of both levels, written before the views script's corrections |
 | netlist | sign-off's equivalence, RTL comparison and gate-level bench at each level; scan flush, four-state reset and `+test=latency` on the final netlists | |
 | SPEF | read by sign-off's timing at each level and by flat timing | against another extractor |
 | SDC | sign-off's `sdc` check at each level (periods, uncertainty, derates, budgets, drivers, loads) | |
@@ -111,9 +112,10 @@ Build targets, each rebuilding what it needs from committed files:
 | `make top-views` | the slice's hand-off views from the ECO's result in `build/porlock_ha/views/`: LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF, GDS, SDC |
 | `make sim-checks` | scan flush of every chain and the four-state reset simulation |
 | `make own-checks` | layout, IR split, idle power, flat timing and clock skew checks on the final databases |
-| `make bank-arrivals check-ring-pins scan-chains` | hand-off checks in `build/handoff/`: arrivals at the bank pins of the routed top against the bank's budgets, every ring pin of the top's abstract against the committed order, and the chains' lengths in the routed databases (*Porlock-HA integration notes*) |
-| `make own-checks-bad`, `make bank-check-floorplan-bad`, `make bank-arrivals-bad check-ring-pins-bad scan-chains-bad` | each check run on a bad input, which it must refuse |
+| `make bank-arrivals check-ring-pins scan-chains` | hand-off checks in `build/handoff/`: arrivals at the bank pins of the routed top against the bank's budgets (failing on any row over budget), every ring pin of the top's abstract against the committed order, and the chains' lengths in the routed databases (*Porlock-HA integration notes*) |
+| `make check-views`, `make ring-joint` | the slice's Liberty views against flat timing of both levels at SS, TT and FF, and two slices joined by their ring pins, timed at SS and FF in func and shift mode with the skew between them at zero and at the tolerated limits |
+| `make own-checks-bad`, `make bank-check-floorplan-bad`, `make bank-arrivals-bad check-ring-pins-bad scan-chains-bad check-views-bad ring-joint-bad` | each check run on a bad input, which it must refuse |
 | `make latency`, `make latency-netlist` | buffered read and credit return of each bank from `+test=latency`, on the RTL and on the final netlists (zero-delay gate simulation); `latency-bad`, `latency-netlist-bad` show them refusing bad inputs |
 | `make cell-counts` | cells by unit of the bank and the spine, synthesized and placed, in `build/counts/` (`make cell-counts-bad` shows it refusing a bad input) |
 | `make model` | the protocol models (outside CI, 16 to 25 minutes) |
-| `make signoff` | every level from a clean checkout to GDS, its whole `signoff run`, and the project's own checks, with logs in `build/logs/`; `THREADS` pins the flow's thread count (8 by default) and `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv`; 4 h 14 min at 10 threads on this machine for the release run, which shared the machine for its first 1 h 40 min (2 h 49 min for the previous clean run), outside CI |
+| `make signoff` | every level from a clean checkout to GDS, its whole `signoff run`, and the project's own checks with the bank arrivals, the views check and the ring joint, with logs in `build/logs/`; `THREADS` pins the flow's thread count (8 by default) and `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv`; 4 h 14 min at 10 threads on this machine for the release run, which shared the machine for its first 1 h 40 min (2 h 49 min for the previous clean run), outside CI |
