@@ -358,7 +358,7 @@ VDD         0.694%      1.157%      1.852%      3%
 VSS         0.565%      0.911%      1.476%      3%
 ==========  ==========  ==========  ==========  ==========
 
-The figures come from the two sign-off runs of the release run, and ``make check-ir-split`` passed on them. On both rails the worst point lies at the header SRAM in the bank and at a clock buffer of the spine at the top. They rest on the specification's SRAM power and are estimates (section Estimated figures). For comparison, the fourth top build dropped 1.12% on VDD and 0.91% on VSS at the top, and the top's first route (spine RTL of ``fab62f4``) 1.67% on VDD, 2.37% together with its bank.
+The figures come from the two sign-off runs of the release run, and ``make check-ir-split`` passed on them. The top's figures leave the banks' current out, because its sign-off counted the banks at 0 mW. Counted with the 23.3 mW of its own run, each bank's current is put on one node at its centre, which reads 4.47% on VDD and 3.82% on VSS at the top. The drop with that current spread over the banks' supply pins has not been measured, so the split is open (*Release 1.0 rebuilt with the levels check*). On both rails the worst point lies at the header SRAM in the bank and at a clock buffer of the spine at the top. They rest on the specification's SRAM power and are estimates (section Estimated figures). For comparison, the fourth top build dropped 1.12% on VDD and 0.91% on VSS at the top, and the top's first route (spine RTL of ``fab62f4``) 1.67% on VDD, 2.37% together with its bank.
 
 Standard-cell power by level, idle and under the workload, is given under Idle power.
 

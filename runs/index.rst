@@ -594,3 +594,15 @@ Each row is a run that decided something, with the record that describes it. Tim
      - 5,145
      - 29,025
      - *porlock_ha designed tree with the route-mode ECO*
+   * - top
+     - rebuild of release 1.0 at ``7e21194`` with the bank's macro as a hardened block, whole sign-off
+     - GDS, SIGNOFF FAIL (ir, record)
+     - +13.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 63,611
+     - 5,208
+     - 29,025
+     - *Release 1.0 rebuilt with the levels check*

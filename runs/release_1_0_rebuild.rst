@@ -6,11 +6,12 @@ Release 1.0 was built again from the checkout at ``7e21194`` (its commit ``ad984
 The levels check at the top
 ---------------------------
 
-The release run's top printed ``N/A levels: no macro is a hardened block with a gds and no netlist``. The bank's ``[[macro]]`` gave ``netlist = "build/ha_bank/views/6_final.v"``, and that key takes a SPICE netlist for LVS, which makes the bank a plain macro. With the key removed, the bank's run report stands for its DRC and LVS, and ``levels`` ran and passed on the designed-tree top of *porlock_ha designed clock tree with the route-mode ECO*::
+The release run's top printed ``N/A levels: no macro is a hardened block with a gds and no netlist``. The bank's ``[[macro]]`` gave ``netlist = "build/ha_bank/views/6_final.v"``, and that key takes a SPICE netlist for LVS, which makes the bank a plain macro. With the key removed, the bank's run report stands for its DRC and LVS. A whole ``signoff run signoff/porlock_ha.toml -j 6`` on the rebuilt top (38 min) ran ``levels`` and passed it, and counted 128,146 cells over both levels (``all_levels_cells``) where the release run counted the spine's 26,906 alone::
 
     PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL porlock_ha (not signed off): 29 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt
 
-The earlier run records that say ``levels`` does not apply at the top are wrong on that point. It was not applicable only because of the key.
+Setup (+13.5 ps), hold (+8.2 ps), port skew (40.6 ps) and clock slew (30.7 ps) equal the release run's. The earlier run records that say ``levels`` does not apply at the top are wrong on that point. It was not applicable only because of the key. The two failures follow from the banks' power, which the top now counts (next section): ``ir``, and ``record`` on ``power_mw``, 106.94 mW against the 13.736 mW that release 1.0 recorded. Both stand in ``signoff/pending``.
 
 IR with the banks' current
 --------------------------

@@ -16,7 +16,7 @@ Measured outline: the top is 255.528 x 248.94 um (63,611 um2, aspect 1.026), and
 
 ## Targets and results
 
-Every figure is from the release run at `ad9844c` and the project's checks run on its databases (*Release 1.0 clean-checkout make signoff*).
+Every figure is from the release run at `ad9844c` and the project's checks run on its databases (*Release 1.0 clean-checkout make signoff*). The hold-buffer count and the IR figure with the banks' current come from the rebuild of release 1.0 at `7e21194`, whose other figures equal the release run's (*Release 1.0 rebuilt with the levels check*).
 
 | target | specification | release 1.0 | source |
 |---|---|---|---|
@@ -55,7 +55,7 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 * `make bank-arrivals` fails on the rebuilt release top: 8 of 32 rows over the bank's budgets in func mode and 7 of 31 in shift mode at SS (`xreq`, `xrsp_cw`, `cfg_in`, `xdout_ready`, `xdout_control`, `scan_in`, and two output hold rows), while every bank pin keeps setup slack against the bank's timing view and flat timing passes across every bank edge. The paths were read and a closure is proposed for each row (*Porlock-HA integration notes*, section Open budget rows), none of them built yet. The loop through `xdout_ready` stays combinational.
 * The specification gives an entry's earliest retire but no latest. The bench takes a bank to retire an entry within 6 cycles of its last own condition or 3 cycles of its predecessor's retire, 4 more for a cancelled or completed UPGRADE or a cancelled write-back, after the younger requests of its line that may still need it, and one cycle later for every other entry of the bank that may retire first and every request that reaches the bank meanwhile. The window between that bound and the earliest retire is not judged. The bound is the bench's own assumption about the bank's retire pipeline.
 * The directed cases are placed for their own home stop. With another home (`+home=N`), `+test=conflict` misses its planned beat orders and `+test=latency` finds 5 of 8 buffered reads, as the bench's own `bench:` messages say. The refused-beat burst in `+test=contention` covers memory writes, not reply bursts.
-* The top's `levels` check runs since the bank's `[[macro]]` lost its `netlist` key, which made the bank a plain macro, and it passed on the designed-tree top. With it the top's power analysis counts each bank's 23.3 mW, which release 1.0's top left out (its 1.16% of IR drop had the banks at 0 mW). Sign-off's `ir` then fails at 4.47% on VDD and 3.82% on VSS on the rebuilt release top, because it puts each bank's current on one node at the bank's centre where the bank takes it through every crossing of its M6 supply pins with the top's M7 straps. The row stands in `signoff/pending` as a fault of the command (`tool:`). No own check of the drop with the banks' current spread over their pins exists yet, so the top's IR with the banks is not known and `make check-ir-split` fails.
+* The top's `levels` check runs since the bank's `[[macro]]` lost its `netlist` key, which made the bank a plain macro, and it passed on the rebuilt release top, with 128,146 cells over both levels (`all_levels_cells`). With it the top's power analysis counts each bank's 23.3 mW, which release 1.0's top left out (its 1.16% of IR drop had the banks at 0 mW). Sign-off's `ir` then fails at 4.47% on VDD and 3.82% on VSS on the rebuilt release top, because it puts each bank's current on one node at the bank's centre where the bank takes it through every crossing of its M6 supply pins with the top's M7 straps. The row stands in `signoff/pending` as a fault of the command (`tool:`), beside sign-off's `record` of the top's power (106.94 mW with the banks, 13.736 mW recorded by release 1.0). No own check of the drop with the banks' current spread over their pins exists yet, so the top's IR with the banks is not known and `make check-ir-split` fails.
 * The ring joint between two slices is now timed (`make ring-joint`). On the rebuilt release top it passes with +231.4 ps of setup and +44.4 ps of hold, and it tolerates the next slice's clock up to 44 ps later or 82 ps earlier, both limits set by hold at FF (*Porlock-HA integration notes*, section Ring timing between slices). The chip's clock distribution must keep within them.
 * One mutant survives at the top: the bank clock gate's enable with `bank_idle` stuck at 0, which no port of `porlock_ha` can show; `make power-idle check-idle-power` is the check that sees it. One control mutant survives at the bank level: `pick_blocked` in `bank_data` held at 0, which needs a writer that breaks rule S3 to reach.
 * The bench reaches the retire rule of DR-26 only through reads behind open write-backs and the allocation check.
