@@ -307,7 +307,7 @@ Power grid and IR
 
 ha_bank uses M1 to M6. It has rails on M1 and M2, straps on M5 (0.12 µm every 5.4 µm) and M6 (0.288 µm every 5.4 µm), M5 straps across the SRAMs' M4 supply pins, and its supply pins on M6. The header SRAM draws its current through 6 µm bars, so its straps come in pairs every 1.35 µm. The top routes signals on M1 to M7. Its M6 straps in the spine alternate every 2.7 µm and leave the ring pins' tracks free, and its M7 straps (0.544 µm, nets alternating every 5.4 µm) run over the banks and drop onto all their M6 supply pins. A mesh of M8 and M9 straps 1.6 µm wide, each rail on a 50 µm grid and VSS 25 µm from VDD, stays within the widest M8 and M9 shape that the deck allows (2 µm). The bumps are not drawn. Sign-off takes them as feed points on the M9 straps, each rail on its 50 µm grid, which is an assumption stated in *Porlock-HA integration notes*, section Power.
 
-The static drop limit of 3% per rail covers both levels, and a bank's drop adds to the top's at the bank's pins. It is split as 1.0% inside a bank and 2.0% at the top (7 mV and 14 mV at the typical 0.70 V), because the top carries the current of all four banks and the spine through the thin M9. IR analysis adds 5 mW to each fakeram7_64x256 and 1.5 mW to each fakeregfile_32x46, 6.5 mW a bank and 26 mW for the slice. In the release run (*Release 1.0 clean-checkout make signoff*) the bank drops 0.69% on VDD and 0.57% on VSS and the top 1.16% and 0.91%, which ``make check-ir-split`` adds to 1.85% on VDD and 1.48% on VSS. For comparison, the fourth top build dropped 1.12% on VDD, and the first routed top (spine RTL of ``fab62f4``) 1.67%, 2.37% together with its bank. These figures rest on the specification's SRAM power and are estimates.
+The static drop limit of 3% per rail covers both levels, and a bank's drop adds to the top's at the bank's pins. It is split as 1.0% inside a bank and 2.0% at the top (7 mV and 14 mV at the typical 0.70 V), because the top carries the current of all four banks and the spine through the thin M9. IR analysis adds 5 mW to each fakeram7_64x256 and 1.5 mW to each fakeregfile_32x46, 6.5 mW a bank and 26 mW for the slice. In the release run (*Release 1.0 clean-checkout make signoff*) the bank drops 0.69% on VDD and 0.57% on VSS and the top 1.16% and 0.91%, which ``make check-ir-split`` adds to 1.85% on VDD and 1.48% on VSS. The top's figures leave the banks' current out, since that run counted the banks at 0 mW. Sign-off now counts each bank's 23.3 mW, on one node at the bank's centre, and reads 4.47% on VDD at the top, while the drop with the banks' current spread over their supply pins has not been measured (*Release 1.0 rebuilt with the levels check*). For comparison, the fourth top build dropped 1.12% on VDD, and the first routed top (spine RTL of ``fab62f4``) 1.67%, 2.37% together with its bank. These figures rest on the specification's SRAM power and are estimates.
 
 Targets
 -------
