@@ -15,89 +15,7 @@ set groups {
 }
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 
-# Port delays of the bank's SDC in one mode, as {direction side value kind pattern} in the order
-# set, where kind is "name" or, for all_inputs and all_outputs, the direction, and the clock
-# uncertainty as {setup value hold value}. The SDC is run in an interpreter of its own whose
-# commands only record, since no bank design is loaded here.
-proc bank_delays {file mode} {
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    set sdc [interp create]
-    $sdc eval [list set ::env(SIGNOFF_MODE) $mode]
-    $sdc eval {
-        set ::delays {}
-        set ::uncertainty {}
-        proc get_ports {args} {
-            set found {}
-            foreach word $args {
-                if {![string match -* $word]} { foreach pattern $word { lappend found [list name $pattern] } }
-            }
-            return $found
-        }
-        proc all_inputs {} { return {{input *}} }
-        proc all_outputs {} { return {{output *}} }
-        proc at_mean_arrival {clock} { return [list -clock $clock] }
-        proc source {file} {}
-        proc record {direction arguments} {
-            set sides {max min}
-            set values {}
-            for {set i 0} {$i < [llength $arguments]} {incr i} {
-                set word [lindex $arguments $i]
-                switch -- $word {
-                    -max - -min { set sides [list [string range $word 1 end]] }
-                    -clock - -reference_pin { incr i }
-                    -add_delay {}
-                    default { lappend values $word }
-                }
-            }
-            lassign $values value ports
-            foreach port $ports {
-                foreach side $sides { lappend ::delays [list $direction $side $value {*}$port] }
-            }
-        }
-        proc set_clock_uncertainty {args} {
-            set sides {setup hold}
-            set values {}
-            foreach word $args {
-                switch -- $word {
-                    -setup - -hold { set sides [list [string range $word 1 end]] }
-                    default { if {[string is double -strict $word]} { lappend values $word } }
-                }
-            }
-            if {[llength $values] != 1} { error "unread set_clock_uncertainty $args" }
-            foreach side $sides { dict set ::uncertainty $side [lindex $values 0] }
-        }
-        proc set_input_delay {args} { record input $args }
-        proc set_output_delay {args} { record output $args }
-        proc unknown {args} { return {} }
-    }
-    $sdc eval $text
-    set delays [$sdc eval {set ::delays}]
-    set uncertainty [$sdc eval {set ::uncertainty}]
-    interp delete $sdc
-    return [list $delays $uncertainty]
-}
-
-# the bank's tree from its clk pin, from the view's clock tree paths (ps)
-proc view_clock_tree {file} {
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
-        error "$file does not state its times in ps"
-    }
-    set found {}
-    foreach side {min max} {
-        set pattern [string cat {pin\("?clk"?\)\s*\{.*?timing_type\s*:\s*} $side \
-            {_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
-        if {![regexp $pattern $text -> value]} {
-            error "no ${side}_clock_tree_path for clk in $file"
-        }
-        lappend found $value
-    }
-    return $found
-}
+source [file join [file dirname [info script]] bank_sdc.tcl]
 
 if {![info exists ::env(SIGNOFF_MODE)]} {
     puts "FAIL: SIGNOFF_MODE names no mode"
@@ -211,17 +129,6 @@ proc figure {pin property} {
     return $value
 }
 
-# budget of a bank pin: the last delay that the bank's SDC sets on it for each side
-proc budget {name direction side} {
-    global delays
-    set found ""
-    foreach delay $delays {
-        lassign $delay delay_direction delay_side value kind pattern
-        if {$delay_side ne $side || $delay_direction ne $direction} continue
-        if {$kind eq $direction || ($kind eq "name" && [string match $pattern $name])} { set found $value }
-    }
-    return $found
-}
 
 # reference of each bank: mid of the early and late arrival at its clk pin, plus its tree
 set reference [dict create]
@@ -319,7 +226,7 @@ foreach bank [dict keys $reference] {
             }
         }
         foreach side {max min} {
-            set limit [budget $name $direction $side]
+            set limit [budget $delays $name $direction $side]
             if {$limit eq ""} {
                 fail "$bank/$name has no $side delay in the bank's SDC"
                 continue

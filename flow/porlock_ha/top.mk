@@ -25,6 +25,19 @@ TOP_ORFS_PLACED = $(TOP_ORFS) TOP_BANK_LEF=$(TOP_BANK_LEF) \
     TOP_BANK_SLOW_LIB=$(TOP_BANK_SLOW_LIB) TOP_BANK_FAST_LIB=$(TOP_BANK_FAST_LIB) TOP_BANK_TYP_LIB=$(TOP_BANK_TYP_LIB) \
     TOP_BANK_GDS=$(TOP_BANK_GDS)
 
+# The flow's stages up to routing time the banks by a copy of the slow view that carries the bank's
+# port budgets, so that repair keeps the spine's side of each budget. The final report, the ECO stage
+# and the views time the bank's own arcs.
+TOP_BANK_BUDGET_LIB := $(TOP_WORK)/ha_bank_budget_slow.lib
+TOP_ORFS_BUDGETED = $(TOP_ORFS_PLACED) TOP_BANK_SLOW_LIB=$(TOP_BANK_BUDGET_LIB)
+
+$(TOP_BANK_BUDGET_LIB): $(TOP_BANK_SLOW_LIB) $(ROOT)/flow/porlock_ha/budget_view.tcl $(ROOT)/scripts/bank_sdc.tcl \
+        $(ROOT)/constraints/ha_bank.sdc $(ROOT)/constraints/porlock_ha.sdc
+	mkdir -p $(TOP_WORK)
+	tclsh $(ROOT)/flow/porlock_ha/budget_view.tcl $(TOP_BANK_SLOW_LIB) $(ROOT)/constraints/ha_bank.sdc \
+	    $(ROOT)/constraints/porlock_ha.sdc > $@.new
+	mv $@.new $@
+
 TOP_SOURCES := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' $(ROOT)/designs/porlock_ha.json)
 TOP_FLOW_FILES := $(TOP_CONFIG) $(ROOT)/constraints/porlock_ha.sdc $(ROOT)/flow/porlock_ha/synth_blackbox.tcl
 TOP_SETTING = $(shell sed -n 's/^export $(1) = //p' $(TOP_CONFIG))
@@ -54,14 +67,14 @@ $(ROOT)/scripts/ring_pin_order.txt: $(ROOT)/scripts/ring_pin_order.tcl $(TOP_BAN
 	    $(call TOP_SETTING,TOP_M6_STRAP) > $@.new
 	mv $@.new $@
 
-$(TOP_WORK)/floorplan.odb: $(TOP_WORK)/synth.v $(TOP_BANK_VIEWS) $(ROOT)/scripts/ring_pin_order.txt \
+$(TOP_WORK)/floorplan.odb: $(TOP_WORK)/synth.v $(TOP_BANK_VIEWS) $(TOP_BANK_BUDGET_LIB) $(ROOT)/scripts/ring_pin_order.txt \
         $(addprefix $(ROOT)/flow/porlock_ha/,outline.tcl pins.tcl banks.tcl pdn.tcl scan_swap.tcl)
-	$(TOP_ORFS_PLACED) do-1_synth do-floorplan
+	$(TOP_ORFS_BUDGETED) do-1_synth do-floorplan
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 
 $(TOP_WORK)/place.odb: $(TOP_WORK)/floorplan.odb $(ROOT)/scripts/scan_stitch.tcl \
         $(addprefix $(ROOT)/flow/porlock_ha/,scan_stitch.tcl post_place.tcl)
-	$(TOP_ORFS_PLACED) do-place
+	$(TOP_ORFS_BUDGETED) do-place
 	cp $(TOP_RESULTS)/3_place.odb $@
 
 # placed timing in the flow's constraints and in each sign-off mode, and the bank port budgets (func)
@@ -77,11 +90,11 @@ $(TOP_WORK)/place_timing_func.rpt: $(TOP_WORK)/place.odb $(ROOT)/flow/porlock_ha
 $(TOP_WORK)/cts.odb: $(TOP_WORK)/place.odb $(addprefix $(ROOT)/flow/common/,pre_cts.tcl post_cts.tcl) \
         $(addprefix $(ROOT)/flow/porlock_ha/,post_cts.tcl tree_hold.tcl tree_edit.tcl tree_build.tcl tree_balance.tcl) \
         $(ROOT)/scripts/scan_stitch.tcl
-	$(TOP_ORFS_PLACED) do-cts
+	$(TOP_ORFS_BUDGETED) do-cts
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
 $(TOP_WORK)/route.odb: $(TOP_WORK)/cts.odb
-	$(TOP_ORFS_PLACED) do-route
+	$(TOP_ORFS_BUDGETED) do-route
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 $(TOP_WORK)/final.odb: $(TOP_WORK)/route.odb $(TOP_BANK_GDS) $(ROOT)/flow/porlock_ha/final_report.tcl
