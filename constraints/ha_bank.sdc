@@ -61,6 +61,13 @@ set registered [get_ports {bank_rst xwake xreq_* xrsp_* xdin_* cfg_stop_id* cfg_
 set_input_delay {*}$outside -max 350 $registered
 set_input_delay {*}$outside -min 0 $registered
 
+# scan_in comes from the slice's south-edge pins through a buffer, which in shift mode gives it
+# 610 ps of south-edge budget, 190 ps for up to 170 um of route to the farthest bank and 70 ps for
+# the banks' mean clock arrival ahead of the spine's, 870 ps in all
+if {$mode eq "shift"} {
+    set_input_delay {*}$outside -max 900 [get_ports scan_in*]
+}
+
 # xdout_ready is combinational in the spine: the crossbar grants from registered
 # lane state and the banks' xdout_valid, and the placed top reached the bank pins
 # 569 ps after the clock at the latest. The bank keeps 476 ps for the enable of
@@ -71,3 +78,11 @@ set_input_delay {*}$outside -min 0 [get_ports xdout_ready]
 # outputs to spine registers
 set_output_delay {*}$outside -max [expr {$clk_period - 350}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# The lanes capture some outputs in registers beside the bank's pins, behind clock gates whose
+# branches reach them after the bank's mean clock arrival, so sign-off holds every output for 35 ps
+# past it. The flow still repairs against 0 ps, because the bank's own output paths keep the 35 ps
+# without hold buffers.
+if {$mode ne "flow"} {
+    set_output_delay {*}$outside -min -35 [all_outputs]
+}

@@ -25,7 +25,7 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.761]
+output_ns = [-0.035, 0.761]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
