@@ -18,9 +18,12 @@ add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing [expr {$m6_step - $
 # M7 runs over the banks and crosses all their M6 supply pins; the nets alternate every 5.4 um
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.428
 
-# mesh under the bumps: each rail's straps on a 50 um grid, VSS 25 um from VDD, 1.6 um wide
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 24.2
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 24.2
+# mesh under the bumps: seven straps of each rail every 50 um, 2 um wide (the layers' widest), so
+# that every bump of the 50 um grid (VSS 25 um from VDD) lies on a strap of its net. With one strap
+# of each rail every 50 um, 1.6 um wide, the banks' current taken at their crossings with the M7
+# straps dropped 6.4% on VDD at the banks' outer corners, where no M8 strap of that net passed.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.5714 -pitch 7.1428 -offset 2.771
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.5714 -pitch 7.1428 -offset 2.771
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
