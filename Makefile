@@ -22,16 +22,18 @@ all: ci
 -include scripts/handoff.mk
 -include scripts/views_check.mk
 -include scripts/joint.mk
+-include scripts/ir_spread.mk
 
 clean:
 	rm -rf $(BUILD)/*
 
 # every level from committed files to GDS, its whole sign-off run, and the project's own checks.
 # The bank's sign-off runs beside the top's build, and the simulations and own checks beside the
-# top's sign-off; each writes its own log under $(BUILD)/logs. The IR split reads both sign-off
-# reports, so it runs last, and the top's sign-off waits for the bank's, whose report its levels
-# check reads. The bank arrivals, the slice's views and the ring joint run with the own checks. A
-# failed step does not stop the later ones, and the target fails if any step did.
+# top's sign-off; each writes its own log under $(BUILD)/logs. The IR split and the top's drop with
+# the banks' current spread over their pins read both sign-off runs, so they run last, and the
+# top's sign-off waits for the bank's, whose report its levels check reads. The bank arrivals, the
+# slice's views and the ring joint run with the own checks. A failed step does not stop the later
+# ones, and the target fails if any step did.
 # SIGNOFF_RECORD=--record writes both runs' figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 SIGNOFF_BANK_JOBS ?= 4
@@ -51,6 +53,7 @@ signoff:
 	    > $(BUILD)/logs/signoff_porlock_ha.log 2>&1 || status=1; \
 	wait $$own || status=1; \
 	$(MAKE) --no-print-directory check-ir-split >> $(BUILD)/logs/own_checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory ir-spread >> $(BUILD)/logs/own_checks.log 2>&1 || status=1; \
 	for log in signoff_ha_bank signoff_porlock_ha own_checks; do \
 	    echo "== $$log"; tail -40 $(BUILD)/logs/$$log.log; done; \
 	exit $$status
