@@ -61,10 +61,11 @@ set registered [get_ports {bank_rst xwake xreq_* xrsp_* xdin_* cfg_stop_id* cfg_
 set_input_delay {*}$outside -max 350 $registered
 set_input_delay {*}$outside -min 0 $registered
 
-# scan_in comes from the slice's south-edge pins through a buffer, which in shift mode gives it
-# 610 ps of south-edge budget, 190 ps for up to 170 um of route to the farthest bank and 70 ps for
-# the banks' mean clock arrival ahead of the spine's, 870 ps in all
-if {$mode eq "shift"} {
+# scan_in comes from the slice's south-edge pins through a buffer, which gives it 610 ps of
+# south-edge budget, 190 ps for up to 170 um of route to the farthest bank and 70 ps for the
+# banks' mean clock arrival ahead of the spine's, 870 ps in all. The flow keeps 350 ps, which
+# the bank's chain inputs meet with 774 ps to spare in func mode.
+if {$mode ne "flow"} {
     set_input_delay {*}$outside -max 900 [get_ports scan_in*]
 }
 
