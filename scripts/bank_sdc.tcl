@@ -86,7 +86,7 @@ proc bank_delays {file mode} {
     return [list $delays $uncertainty $derates $period]
 }
 
-# the bank's tree from its clk pin, from the view's clock tree paths (ps)
+# the bank's tree from its clk pin, from the view's clock tree paths for an ideal edge (ps)
 proc view_clock_tree {file} {
     set handle [open $file]
     set text [read $handle]
@@ -97,7 +97,7 @@ proc view_clock_tree {file} {
     set found {}
     foreach side {min max} {
         set pattern [string cat {pin\("?clk"?\)\s*\{.*?timing_type\s*:\s*} $side \
-            {_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
+            {_clock_tree_path\s*;\s*cell_rise\(\w+\)\s*\{\s*(?:index_1\("\s*0(?:\.0*)?\s*,[^"]*"\);\s*)?values\("\s*([0-9.]+)}]
         if {![regexp $pattern $text -> value]} {
             error "no ${side}_clock_tree_path for clk in $file"
         }

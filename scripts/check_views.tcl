@@ -257,7 +257,7 @@ foreach {side extremes} [list min $earliest max $latest] {
         lassign $extreme figure register
         if {[catch {
             compare "${side}_clock_tree_path" clk $edge \
-                [view_value clk "" ${side}_clock_tree_path positive_unate cell_$edge] $figure
+                [view_value clk "" ${side}_clock_tree_path positive_unate cell_$edge 0] $figure
             puts [format "%s_clock_tree_path %s: flat %.1f ps at %s" $side $edge $figure $register]
         } message]} {
             fail $message

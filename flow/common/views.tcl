@@ -25,31 +25,41 @@ write_timing_model -library_name ${design}_$corner $view
 # write_timing_model picks the shortest and the longest clock latency with a macro's own
 # clock-tree path added, but writes only the arrival at the chosen pin. Where a bank's clk pin is
 # chosen, the bank's own tree is lost, so the values are written again from report_clock_latency,
-# whose latency includes it. The writer sets the derates aside, and so does the report.
+# whose latency includes it. The writer sets the derates aside, and so does the report. The
+# writer also gives one value for an ideal edge at clk, while a parent's tree reaches the pin with
+# a slew of 30 to 160 ps, so each path becomes a table over the slew at clk, measured at the slews
+# below. The first is 0 ps, where the clock tree builder reads a macro's insertion delay.
 unset_timing_derate
-sta::redirect_string_begin
-report_clock_latency -include_internal_latency -digits 5
-set report [sta::redirect_string_end]
+set tree_slews {0 40 80 160 320}
 set latency [dict create]
-set pair ""
-foreach line [split $report "\n"] {
-    if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
-        set pair $from,$to
-    } elseif {[regexp {^\s*(\S+)\s+(\S+) source latency$} $line -> early late]} {
-        set source [list $early $late]
-    } elseif {[regexp {^\s*(\S+)\s+(\S+) latency$} $line -> early late]} {
-        if {$pair eq "" || ![info exists source]} {
-            error "views: unread clock latency report:\n$report"
+foreach slew $tree_slews {
+    set_input_transition $slew [get_ports clk]
+    sta::redirect_string_begin
+    report_clock_latency -include_internal_latency -digits 5
+    set report [sta::redirect_string_end]
+    set pair ""
+    set found 0
+    foreach line [split $report "\n"] {
+        if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+            set pair $from,$to
+        } elseif {[regexp {^\s*(\S+)\s+(\S+) source latency$} $line -> early late]} {
+            set source [list $early $late]
+        } elseif {[regexp {^\s*(\S+)\s+(\S+) latency$} $line -> early late]} {
+            if {$pair eq "" || ![info exists source]} {
+                error "views: unread clock latency report:\n$report"
+            }
+            dict lappend latency $pair,min [expr {$early - [lindex $source 0]}]
+            dict lappend latency $pair,max [expr {$late - [lindex $source 1]}]
+            set pair ""
+            unset source
+            incr found
         }
-        dict set latency $pair min [expr {$early - [lindex $source 0]}]
-        dict set latency $pair max [expr {$late - [lindex $source 1]}]
-        set pair ""
-        unset source
+    }
+    if {!$found} {
+        error "views: no clock latency in the report at $slew ps:\n$report"
     }
 }
-if {![dict size $latency]} {
-    error "views: no clock latency in the report:\n$report"
-}
+set_input_transition 0 [get_ports clk]
 
 # clock-to-output tables
 # The writer builds each output's table from its driver's table at the external load alone. That
@@ -87,6 +97,7 @@ set side ""
 set sense ""
 set edge ""
 set rewritten 0
+set templated 0
 set replaced 0
 set largest 0.0
 foreach line [split $text "\n"] {
@@ -127,20 +138,35 @@ foreach line [split $text "\n"] {
     regexp {timing_sense : (\w+);} $line -> sense
     regexp {timing_type : (min|max)_clock_tree_path;} $line -> side
     regexp {^\s*cell_(rise|fall)\(scalar\)} $line -> edge
+    if {$side ne "" && $edge ne "" && [regexp {^(\s*)cell_(rise|fall)\(scalar\)(.*)$} $line -> indent unused rest]} {
+        set line "${indent}cell_$edge\(clock_tree_slew\)$rest"
+    }
     if {$side ne "" && $edge ne "" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head old tail]} {
         # a negative-unate path ends on the opposite edge of the one at clk
         set from [expr {$sense eq "negative_unate" ? ($edge eq "rise" ? "fall" : "rise") : $edge}]
-        if {![dict exists $latency $from,$edge $side]} {
+        if {![dict exists $latency $from,$edge,$side]
+                || [llength [dict get $latency $from,$edge,$side]] != [llength $tree_slews]} {
             error "views: no $side clock latency from $from to $edge for the ${side}_clock_tree_path of $view"
         }
-        set value [dict get $latency $from,$edge $side]
-        puts [format "views: %s_clock_tree_path %s %s: written %s, with the macros' own trees %.5f" \
-            $side $sense $edge $old $value]
-        set line [format "%s%.5f%s" $head $value $tail]
+        set values [dict get $latency $from,$edge,$side]
+        puts [format "views: %s_clock_tree_path %s %s: written %s, with the macros' own trees %s at %s ps of slew" \
+            $side $sense $edge $old [join [lmap value $values { format %.1f $value }] ", "] [join $tree_slews ", "]]
+        lappend lines "[regsub {values.*} $head {}]index_1(\"[join [lmap slew $tree_slews { format %.1f $slew }] {, }]\");"
+        set line "$head[join [lmap value $values { format %.5f $value }] {, }]$tail"
         set edge ""
         incr rewritten
     }
+
+    # the tables' template, ahead of the first cell
+    if {[regexp {^\s*cell\s*\(} $line] && !$templated} {
+        lappend lines "  lu_table_template(clock_tree_slew) \{" "    variable_1 : input_net_transition;" \
+            "    index_1(\"[join [lmap slew $tree_slews { format %.1f $slew }] {, }]\");" "  \}"
+        set templated 1
+    }
     lappend lines $line
+}
+if {!$templated} {
+    error "views: $view has no cell group"
 }
 if {!$rewritten} {
     error "views: $view has no clock-tree path on its clock pin"

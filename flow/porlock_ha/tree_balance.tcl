@@ -21,7 +21,7 @@ foreach name $corners {
         close $channel
         if {![regexp "cell *\\(\"?$bank_master\"?\\)" $text]} continue
         foreach type {min_clock_tree_path max_clock_tree_path} {
-            set pattern [format {timing_type *: *%s;\s*cell_rise\(scalar\) *\{\s*values\("([0-9.]+)"\)} $type]
+            set pattern [format {timing_type *: *%s;\s*cell_rise\(\w+\) *\{\s*(?:index_1\("\s*0(?:\.0*)?\s*,[^"]*"\);\s*)?values\("\s*([0-9.]+)} $type]
             if {[regexp $pattern $text -> value]} {
                 lappend values $value
             }
