@@ -63,9 +63,9 @@ set_input_delay {*}$outside -min 0 $registered
 
 # scan_in comes from the slice's south-edge pins through a buffer, which gives it 610 ps of
 # south-edge budget, 190 ps for up to 170 um of route to the farthest bank and 70 ps for the
-# banks' mean clock arrival ahead of the spine's, 870 ps in all. The flow keeps 350 ps, which
-# the bank's chain inputs meet with 774 ps to spare in func mode.
-if {$mode ne "flow"} {
+# banks' mean clock arrival ahead of the spine's, 870 ps in all. Only shift mode moves data on
+# it. In func mode the chains' first flops missed 900 ps by 85 ps at SS, so func keeps 350 ps.
+if {$mode eq "shift"} {
     set_input_delay {*}$outside -max 900 [get_ports scan_in*]
 }
 
