@@ -15,6 +15,10 @@ set groups {
 }
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 
+# The chains carry data only in shift mode. In func mode scan_en holds every scan flop on D, so
+# their rows are printed there but judged in shift mode alone.
+set shift_only {scan_in scan_out}
+
 source [file join [file dirname [info script]] bank_sdc.tcl]
 
 if {![info exists ::env(SIGNOFF_MODE)]} {
@@ -306,7 +310,9 @@ foreach {side heading} {
         puts [format "  %-14s %-4s %7.0f %8s %8s %8s %8s %8.0f %8.0f %8s  %s" $group [dict get $directions $group] \
             $limit {*}[lmap bank $banks { cell [list $group $bank $side] }] $worst $margin $slack $worst_pin]
         incr rows
-        if {$margin < 0} {
+        if {$group in $shift_only && $mode ne "shift"} {
+            puts [format "  %-14s judged in shift mode only" $group]
+        } elseif {$margin < 0} {
             set late_banks [lmap bank $banks {
                 set key [list $group $bank $side]
                 if {![dict exists $measured $key]} continue
