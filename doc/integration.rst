@@ -58,7 +58,7 @@ Five targets check the hand-off and print the figures of these notes. None build
 
 ``make ring-pins-abstract`` writes an abstract of any routed top (``RING_PINS_ODB``) for the pin check. Each target has a bad-input twin (``make bank-arrivals-bad``, ``check-ring-pins-bad``, ``scan-chains-bad``, ``check-views-bad``, ``ring-joint-bad``) that must fail.
 
-The slice's Liberty views come from ``write_timing_model`` at each corner, with two corrections. The clock-tree paths are taken from the clock latency with each bank's own tree added, because the writer leaves that tree out when a bank's ``clk`` pin has the shortest or the longest latency. The clock-to-output tables are timed again at every load of the table, because the writer's tables leave out the wire between an output buffer and its pin (on the rebuilt release top they were off by -59.0 to +26.9 ps at SS). The slice views of release 1.0 were written without either correction and must not be used. ``make check-views`` compares each view with flat timing of both levels at its corner (slow with SS, typ with TT, fast with FF) in func mode, with derates, uncertainty and reconvergence pessimism off as in the views. It compares the setup and hold arcs of the 778 ring inputs, the clock-to-output delay of the 778 ring outputs at 10 fF, and the clock-tree paths with the earliest and latest arrival at any register or SRAM clock pin. A pin fails when the view and flat timing differ by more than 5 ps, which is less than the 8 ps of hold uncertainty that the chip's timing of a ring joint carries. On the rebuilt release top every arc agrees within 0.8 ps, and the check passes at FF and fails at SS and TT on the shortest clock-tree path (section Clock). The bank's views are written by the same script. Their clock-tree paths are unchanged, since the bank holds no block with a tree of its own, and their clock-to-output tables agree with the bank alone within 0.2 ps at FF. The bank views of release 1.0 were written without the correction, and 317 of their 572 clock-to-output arcs at FF lie more than 5 ps from the bank alone (-4.9 to +12.4 ps). The top was built and signed off on those views, and flat timing of both levels, which does not read them, passed.
+The slice's Liberty views come from ``write_timing_model`` at each corner, with three corrections. The clock-tree paths are taken from the clock latency with each bank's own tree added, because the writer leaves that tree out when a bank's ``clk`` pin has the shortest or the longest latency. Each path is a table over the slew at ``clk`` (0, 40, 80, 160 and 320 ps), measured at each slew, because the writer gives one value for an ideal edge, while a parent's tree reaches a ``clk`` pin with a slew of its own (30 to 160 ps at the banks' pins at SS). The clock tree builder reads a block's insertion delay at 0 ps of slew. The clock-to-output tables are timed again at every load of the table, because the writer's tables leave out the wire between an output buffer and its pin (on the rebuilt release top they were off by -59.0 to +26.9 ps at SS). The slice views of release 1.0 were written without either correction and must not be used. ``make check-views`` compares each view with flat timing of both levels at its corner (slow with SS, typ with TT, fast with FF) in func mode, with derates, uncertainty and reconvergence pessimism off as in the views. It compares the setup and hold arcs of the 778 ring inputs, the clock-to-output delay of the 778 ring outputs at 10 fF, and the clock-tree paths with the earliest and latest arrival at any register or SRAM clock pin. A pin fails when the view and flat timing differ by more than 5 ps, which is less than the 8 ps of hold uncertainty that the chip's timing of a ring joint carries. On the rebuilt release top, with views written before the paths became tables, every arc agreed within 0.8 ps, and the check passed at FF and failed at SS and TT on the shortest clock-tree path, 13.1 ps and 6.9 ps early, because the bank's view then gave its tree for an ideal edge. Slice views written from bank views with the tables meet flat timing within 1.4 ps on every clock-tree path at all three corners of the same top (section Clock). The bank's views are written by the same script. Their clock-to-output tables agree with the bank alone within 0.2 ps at FF, and at SS their shortest clock-tree path grows from 223.8 ps at an ideal edge to 239.3 ps at 160 ps of slew. The bank views of release 1.0 were written without the correction, and 317 of their 572 clock-to-output arcs at FF lie more than 5 ps from the bank alone (-4.9 to +12.4 ps). The top was built and signed off on those views, and flat timing of both levels, which does not read them, passed.
 
 The hand-off also carries the buffered-read and credit-return latencies and the idle power against full load, from the testbench's latency, idle and workload runs (sections Latency and Idle power).
 
@@ -156,24 +156,30 @@ Each bank was closed against delays at its own pins, counted from the mean clock
      - in
      - 350 / 0
      - registered in reset_ctl
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_en``
      - in
      - 350 / 0
-     - set with the registered inputs, although both come from the south-edge pins through buffers only. ``scan_en`` is constant in each mode, and ``scan_in`` matters only in shift mode at 10 ns.
+     - set with the registered inputs, although it comes from the south-edge pin through buffers only. It is constant in each sign-off mode.
+   * - ``scan_in``
+     - in
+     - 900 / 0
+     - from the south-edge pins through a buffer: the slice's south-edge budget of 610 ps, 190 ps for up to 170 µm of route to the farthest bank, and 70 ps by which the banks' mean clock arrival may lead the spine's. The bank's own flow keeps 350 ps, which its chain inputs meet with 774 ps to spare in func mode.
    * - ``xdout_ready``
      - in
      - 600 / 0
      - combinational in the spine, which grants from registered lane state and the banks' ``xdout_valid``. The placed top reached the bank pins 569 ps after the clock.
    * - ``xdout_*``, ``xcred_*``, ``cfg_error``, ``bank_idle``
      - out
-     - period − 350 / 0
-     - captured by spine registers; 761 ps in func mode and 9,650 ps in shift mode
+     - period − 350 / −35
+     - captured by spine registers; 761 ps in func mode and 9,650 ps in shift mode. The lanes capture some outputs in registers beside the bank's pins, behind clock gates whose branches reach them after the bank's mean clock arrival, and the rebuilt release top needed ``xdout_data[3]`` held 15 ps and ``xdout_tag[3]`` 7 ps past it, so the bank holds every output for 35 ps. Release 1.0's bank met that with 12.2 ps at FF. The bank's own flow repairs against 0 ps.
    * - ``scan_out``
      - out
-     - period − 350 / 0
+     - period − 350 / −35
      - leaves the slice on the south edge and matters only in shift mode
 
-Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. The hand-off timing views are written without that driver, which ``write_timing_model`` would add to every arc. The bank's sign-off configuration states the same budgets as limits: ``xdout_ready`` input 0.0 and 0.6 ns, every other port input 0.0 and 0.35 ns and output 0.0 and 0.761 ns, each with the same driver and load. The shift mode's output delay of 9,650 ps meets that limit, which asks for at least 761 ps.
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. The hand-off timing views are written without that driver, which ``write_timing_model`` would add to every arc. The bank's sign-off configuration states the budgets as limits: ``xdout_ready`` input 0.0 and 0.6 ns, every other port input 0.0 and 0.35 ns and output −0.035 and 0.761 ns, each with the same driver and load. The delays of ``scan_in`` (900 ps) and of the outputs in shift mode (9,650 ps) meet those limits, which ask for at least 350 and 761 ps.
+
+The top's flow keeps the spine's side of each budget. Up to routing it times the banks by a copy of the bank's slow view (``flow/porlock_ha/budget_view.tcl``) in which each budgeted input's setup arc asks for the pin within its budget after the bank's mean clock arrival, and each budgeted output's clock-to-output arc gives the latest arrival that its budget allows, wherever the budget is later than the bank's own arc. The mean clock arrival is the view's mid clock-tree path, as in the arrivals report below. The scan ports keep the bank's own arcs. The final report, the ECO stage, the views and sign-off time the bank's own arcs.
 
 Arrivals at the bank pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,7 +272,7 @@ slice view, clock-tree paths from clk   391.1 to 504.9          258.7 to 322.8  
 
 The earliest spine registers at both corners are output registers of the clockwise lane (``u_lane_cw/out_data``). The latest are a row of the counter-clockwise response table at SS and the clockwise lane's beat header registers at FF. The skew at FF is over the 50 ps aim, so ``make clock-skew`` fails on the release run, and it passes at SS. This miss stays open. ``u_bank0``'s root gate is the last at both corners. The ring input gates stay where the tree builder puts them (*Porlock-HA design plan*, section Clocks). The bank's own sign-off gave a clock latency of 283 ps at SS and a skew of 34.7 ps. The top's sign-off gave a mean clock arrival of 494 ps at SS over its port registers and a port skew of 40.6 ps against 55.6 ps, with ``u_lane_cw/out_data[67]`` the earliest port register.
 
-The slice views of release 1.0 gave a longest clock-tree path shorter than the shortest (142.3 and 258.7 ps at FF), because the Liberty writer leaves a bank's own tree out when a bank's ``clk`` pin has the longest latency. The views script now writes those paths with each bank's tree added (section Hand-off views). At FF they agree with flat timing. At SS and TT the shortest path is still 9.9 to 13.1 ps and 2.8 to 6.9 ps early, because the bank's view gives its tree for an ideal edge at its ``clk`` pin, while in the slice the top's tree reaches that pin with 143 to 155 ps of slew at SS. The chip should balance its clock on the figures of ``make clock-skew``.
+The slice views of release 1.0 gave a longest clock-tree path shorter than the shortest (142.3 and 258.7 ps at FF), because the Liberty writer leaves a bank's own tree out when a bank's ``clk`` pin has the longest latency. The views script now writes those paths with each bank's tree added, and as tables over the slew at ``clk`` (section Hand-off views). With the bank's tree for an ideal edge at its ``clk`` pin, the slice's shortest path was still 9.9 to 13.1 ps early at SS and 2.8 to 6.9 ps at TT. With the bank's paths as tables, the slice's paths of the rebuilt release top lie within 1.4 ps of flat timing at SS, TT and FF (402.1 against 401.0 ps for the shortest at SS, read at an ideal edge at the slice's ``clk`` pin).
 
 For comparison, the fourth top build read a skew of 53.4 ps at FF and 82.6 ps at SS, and the first route of the top (spine RTL of ``fab62f4``) 61.3 ps at FF.
 

@@ -182,7 +182,7 @@ Port budgets
 
 A ring port has 500 ps outside the slice, so 1,111 − 500 − 35 = 576 ps are left inside it, and a south-edge port 1,111 − 610 − 35 = 466 ps. Every ring output and the ring input data are registered next to their pins, while the beat-valid inputs also feed the lanes' free-slot logic (``first_free``, ``second_free``). The joint between two abutted slices is timed in *Porlock-HA integration notes*, section Ring timing between slices.
 
-Between the spine and a bank every transfer leaves a register and ends in one. Of the 1,076 ps after uncertainty, 350 ps go to the spine from its register to a bank input pin and 350 ps to the bank from its registers to an output pin, which leaves the spine 726 ps for its wires to the taps and its insertion logic. ``xdout_ready`` is the one bank input that is not registered in the spine. The crossbar grants it from registered lane state and the banks' ``xdout_valid``, and the placed top reached the bank pins with it 569 ps after the clock, so it is given 600 ps, which leaves the bank 1,111 − 600 − 35 = 476 ps for the enable of its output registers. Every input has a minimum delay of 0 ps at the mean clock arrival.
+Between the spine and a bank every transfer leaves a register and ends in one. Of the 1,076 ps after uncertainty, 350 ps go to the spine from its register to a bank input pin and 350 ps to the bank from its registers to an output pin, which leaves the spine 726 ps for its wires to the taps and its insertion logic. ``xdout_ready`` is the one bank input that is not registered in the spine. The crossbar grants it from registered lane state and the banks' ``xdout_valid``, and the placed top reached the bank pins with it 569 ps after the clock, so it is given 600 ps, which leaves the bank 1,111 − 600 − 35 = 476 ps for the enable of its output registers. Together with ``xdout_valid``'s 350 ps, this leaves the spine's path from ``xdout_valid`` through the grant to ``xdout_ready`` 250 ps. Every input has a minimum delay of 0 ps at the mean clock arrival, and every output holds for 35 ps past it, since the lanes capture some outputs in registers beside the bank's pins behind gated branches of the tree. ``scan_in`` comes straight from the south edge, so in shift mode it has 610 ps for the south edge, 190 ps for the route to the farthest bank and 70 ps for the banks' mean clock arrival ahead of the spine's, 900 ps in all. The top's flow keeps the spine's side of every budget by timing the banks up to routing with a copy of the bank's slow view that carries the budgets (*Porlock-HA integration notes*, section Bank port budgets).
 
 Resets
 ------
@@ -305,7 +305,7 @@ South edge. The channel between ``u_bank2`` and ``u_bank3`` carries the clock an
 Power grid and IR
 -----------------
 
-ha_bank uses M1 to M6. It has rails on M1 and M2, straps on M5 (0.12 µm every 5.4 µm) and M6 (0.288 µm every 5.4 µm), M5 straps across the SRAMs' M4 supply pins, and its supply pins on M6. The header SRAM draws its current through 6 µm bars, so its straps come in pairs every 1.35 µm. The top routes signals on M1 to M7. Its M6 straps in the spine alternate every 2.7 µm and leave the ring pins' tracks free, and its M7 straps (0.544 µm, nets alternating every 5.4 µm) run over the banks and drop onto all their M6 supply pins. A mesh of M8 and M9 straps 1.6 µm wide, each rail on a 50 µm grid and VSS 25 µm from VDD, stays within the widest M8 and M9 shape that the deck allows (2 µm). The bumps are not drawn. Sign-off takes them as feed points on the M9 straps, each rail on its 50 µm grid, which is an assumption stated in *Porlock-HA integration notes*, section Power.
+ha_bank uses M1 to M6. It has rails on M1 and M2, straps on M5 (0.12 µm every 5.4 µm) and M6 (0.288 µm every 5.4 µm), M5 straps across the SRAMs' M4 supply pins, and its supply pins on M6. The header SRAM draws its current through 6 µm bars, so its straps come in pairs every 1.35 µm. The top routes signals on M1 to M7. Its M6 straps in the spine alternate every 2.7 µm and leave the ring pins' tracks free, and its M7 straps (0.544 µm, nets alternating every 5.4 µm) run over the banks and drop onto all their M6 supply pins. A mesh of M8 and M9 straps 2 µm wide, the widest M8 and M9 shape that the deck allows, carries seven straps of each rail every 50 µm, placed so that every bump of each rail's 50 µm grid (VSS 25 µm from VDD) lies on a strap of its net. Release 1.0 had one strap of each rail every 50 µm, 1.6 µm wide, which left the banks' outer corners without an M8 strap of VDD (*porlock_ha static drop with the banks' current spread*). The bumps are not drawn. Sign-off takes them as feed points on the M9 straps, each rail on its 50 µm grid, which is an assumption stated in *Porlock-HA integration notes*, section Power.
 
 The static drop limit of 3% per rail covers both levels, and a bank's drop adds to the top's at the bank's pins. It is split as 1.0% inside a bank and 2.0% at the top (7 mV and 14 mV at the typical 0.70 V), because the top carries the current of all four banks and the spine through the thin M9. IR analysis adds 5 mW to each fakeram7_64x256 and 1.5 mW to each fakeregfile_32x46, 6.5 mW a bank and 26 mW for the slice. In the release run (*Release 1.0 clean-checkout make signoff*) the bank drops 0.69% on VDD and 0.57% on VSS and the top 1.16% and 0.91%, which ``make check-ir-split`` adds to 1.85% on VDD and 1.48% on VSS. The top's figures leave the banks' current out, since that run counted the banks at 0 mW. Sign-off now counts each bank's 23.3 mW, on one node at the bank's centre, and reads 4.47% on VDD at the top, while the drop with the banks' current spread over their supply pins has not been measured (*Release 1.0 rebuilt with the levels check*). For comparison, the fourth top build dropped 1.12% on VDD, and the first routed top (spine RTL of ``fab62f4``) 1.67%, 2.37% together with its bank. These figures rest on the specification's SRAM power and are estimates.
 

@@ -112,9 +112,10 @@ Build targets, each rebuilding what it needs from committed files:
 | `make top-views` | the slice's hand-off views from the ECO's result in `build/porlock_ha/views/`: LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF, GDS, SDC |
 | `make sim-checks` | scan flush of every chain and the four-state reset simulation |
 | `make own-checks` | layout, IR split, idle power, flat timing and clock skew checks on the final databases |
+| `make ir-spread` | the top's static drop with each bank's current spread over the crossings of its M6 supply pins with the top's M7 straps, from the top's sign-off folder, against 2% for the top and 3% with the bank's own drop |
 | `make bank-arrivals check-ring-pins scan-chains` | hand-off checks in `build/handoff/`: arrivals at the bank pins of the routed top against the bank's budgets (failing on any row over budget), every ring pin of the top's abstract against the committed order, and the chains' lengths in the routed databases (*Porlock-HA integration notes*) |
 | `make check-views`, `make ring-joint` | the slice's Liberty views against flat timing of both levels at SS, TT and FF, and two slices joined by their ring pins, timed at SS and FF in func and shift mode with the skew between them at zero and at the tolerated limits |
-| `make own-checks-bad`, `make bank-check-floorplan-bad`, `make bank-arrivals-bad check-ring-pins-bad scan-chains-bad check-views-bad ring-joint-bad` | each check run on a bad input, which it must refuse |
+| `make own-checks-bad`, `make ir-spread-bad`, `make bank-check-floorplan-bad`, `make bank-arrivals-bad check-ring-pins-bad scan-chains-bad check-views-bad ring-joint-bad` | each check run on a bad input, which it must refuse |
 | `make latency`, `make latency-netlist` | buffered read and credit return of each bank from `+test=latency`, on the RTL and on the final netlists (zero-delay gate simulation); `latency-bad`, `latency-netlist-bad` show them refusing bad inputs |
 | `make cell-counts` | cells by unit of the bank and the spine, synthesized and placed, in `build/counts/` (`make cell-counts-bad` shows it refusing a bad input) |
 | `make model` | the protocol models (outside CI, 16 to 25 minutes) |
