@@ -211,42 +211,41 @@ scan_out (shift)    9,650   695      660      639      665      9,070
 
 ``scan_en`` is held constant in both modes and has no figure. The bank's mean clock arrival is 494.3 ps after the edge at ``clk`` for ``u_bank0`` and 458.3 to 464.5 ps for the other three.
 
-Five groups take more of the cycle than their budget in func mode: ``xreq`` by 91 ps at ``u_bank3``, ``xrsp_cw`` by 59 ps at ``u_bank1``, ``cfg_in`` by 53 ps at ``u_bank2``, ``xdout_control`` by 51 ps at ``u_bank2`` (``xdout_dir``) and ``xdout_ready`` by 29 ps at ``u_bank0``. ``scan_in`` arrives 441 ps past its budget in both modes. On the hold side the top needs ``xdout_data[3]`` of ``u_bank2`` held 15 ps and ``xdout_tag[3]`` of ``u_bank3`` 7 ps past the bank's mean clock arrival, where the budget's minimum of 0 ps promises none. The check fails on each of these rows, 8 of 32 in func mode and 7 of 31 in shift mode, so the bank's budgets are open (section Open budget rows). The pins still have setup slack against the bank view, and flat timing of both levels passes across every bank edge (33 ps of setup and 15 ps of hold at worst in the release run), because the bank's paths behind those pins are shorter than the budget allows for.
+Five groups take more of the cycle than their budget in func mode: ``xreq`` by 91 ps at ``u_bank3``, ``xrsp_cw`` by 59 ps at ``u_bank1``, ``cfg_in`` by 53 ps at ``u_bank2``, ``xdout_control`` by 51 ps at ``u_bank2`` (``xdout_dir``) and ``xdout_ready`` by 29 ps at ``u_bank0``. ``scan_in`` arrives 441 ps past its budget in both modes. On the hold side the top needs ``xdout_data[3]`` of ``u_bank2`` held 15 ps and ``xdout_tag[3]`` of ``u_bank3`` 7 ps past the bank's mean clock arrival, where the budget's minimum of 0 ps promises none. The check fails on each of these rows, 8 of 32 in func mode and 7 of 31 in shift mode, so the bank's budgets were open (section Budget closures). The pins still have setup slack against the bank view, and flat timing of both levels passes across every bank edge (33 ps of setup and 15 ps of hold at worst in the release run), because the bank's paths behind those pins are shorter than the budget allows for.
 
-Open budget rows
-~~~~~~~~~~~~~~~~
+Budget closures
+~~~~~~~~~~~~~~~
 
 The paths behind the rows over budget were read on the rebuilt release top (func, SS). The spine's launching registers see the clock 60 to 95 ps after the banks' mean arrival (494.3 ps for ``u_bank0``, 458.3 to 464.5 ps for the others), and every input row pays that offset.
 
 ==================  ==========================================================  ================================
-row                 cause on the top                                            proposed closure
+row                 cause on the top                                            closure
 ==================  ==========================================================  ================================
-``xreq``            launched behind ``u_request_gate`` 95 ps after              top: a buffer for each bank's
-                    ``u_bank3``'s mean; one register drives all four banks      branch and a launch at the banks'
-                    through an INVx4 at 132 ps of slew and BUFx5 and BUFx2      mean; 350 ps stays, since every
-                    trees, 108 µm to the farthest pin                           control pin lies within 97 µm of
-                                                                                the spine centre
-``xrsp_cw``         launched behind ``u_cw_train_gate`` 84 ps after the mean,   top: buffering and the launch
-                    325 ps of INVx2 and BUFx2 over about 106 µm                 clock; 350 ps stays
-``cfg_in``          ``u_cfg/stop[0]`` sits in the south channel, and its net    top: a buffer branch of its own
-                    climbs to the configuration logic and back, about 150 µm    for the bank pins, or the
-                    for a pin 33 µm away                                        register in the spine
-``xdout_ready``     the ready gate hangs off the grant's select tree of 50      top: a low-fanout copy of the
-                    loads, about 90 µm from ``u_bank0``                         grant; 600 ps stays
-``xdout_control``   ``xdout_valid`` and ``xdout_dir`` are required early by     top: buffer the select tree;
-                    paths into ``u_xbar/g_beat[*].data_q`` through a first-tap  bank: load these pins with 25 fF
-                    insertion that a second-tap take blocks, and the top loads  in its SDC; 761 ps stays
+``xreq``            launched behind ``u_request_gate`` 95 ps after              top: the flow repairs against the
+                    ``u_bank3``'s mean; one register drives all four banks      budget; 350 ps stays, since every
+                    through an INVx4 at 132 ps of slew and BUFx5 and BUFx2      control pin lies within 97 µm of
+                    trees, 108 µm to the farthest pin                           the spine centre
+``xrsp_cw``         launched behind ``u_cw_train_gate`` 84 ps after the mean,   top: the flow repairs against the
+                    325 ps of INVx2 and BUFx2 over about 106 µm                 budget; 350 ps stays
+``cfg_in``          ``u_cfg/stop[0]`` sits in the south channel, and its net    top: the flow places and repairs
+                    climbs to the configuration logic and back, about 150 µm    against the budget; 350 ps stays
+                    for a pin 33 µm away
+``xdout_ready``     the ready gate hangs off the grant's select tree of 50      top: the flow repairs against the
+                    loads, about 90 µm from ``u_bank0``                         budget; 600 ps stays
+``xdout_control``   ``xdout_valid`` and ``xdout_dir`` are required early by     top: the flow repairs against the
+                    paths into ``u_xbar/g_beat[*].data_q`` through a first-tap  budget; 761 ps stays
+                    insertion that a second-tap take blocks, and the top loads
                     them with 23.3 fF against the budget's 10 fF
 ``scan_in``         610 ps of south-edge delay, the port buffer and about       a shift-mode budget of 900 ps:
                     106 µm of wire to the bank                                  610 ps, 70 ps of clock offset
-                                                                                and 190 ps for 170 µm of route
-hold rows           ``u_lane_ccw/out_data[3]`` captures 5 µm from the pin,      the bank promises an output
-                    with its gated clock 89 ps after the bank's mean            minimum of -35 ps, which the
-                                                                                built bank meets with 12.2 ps
-                                                                                at FF
+                                                                                and 190 ps for 170 µm of route;
+                                                                                func mode keeps 350 ps
+hold rows           ``u_lane_ccw/out_data[3]`` captures 5 µm from the pin,      bank: an output minimum of
+                    with its gated clock 89 ps after the bank's mean            -35 ps at sign-off, which the
+                                                                                built bank meets
 ==================  ==========================================================  ================================
 
-None of these closures has been built. The loop from ``xdout_valid`` through the crossbar's grant to ``xdout_ready`` and the bank's output buffer enable crosses the bank edge twice in one cycle. Flat timing gives it 92.3 ps of slack at ``u_bank0``, and against the bank view the top gives it 67.4 ps, so it stays combinational. Registering ``xdout_ready`` in the bank would let a bank send one beat every two cycles, and a holding register in the spine would take 1,104 to 2,208 flops, and either costs a cycle of buffered read latency (8 against the bound of 9).
+Every closure is built. In func mode ``scan_in`` keeps 350 ps, because the bank's chain inputs missed 900 ps by 84.6 ps at SS, and the arrivals report judges the scan rows in shift mode only, since ``scan_en`` holds every scan flop on D in func mode. The bank's load of 10 fF on ``xdout_valid`` and ``xdout_dir`` stays, so the bank's promise on them holds for that load and the top's 23.3 fF is timed by the bank's own tables at sign-off. A trial top built with the budget view and the rebuilt release's bank views passed every row in both modes after routing, with 30 ps to spare at ``xdout_control``, 64 ps at ``xreq`` and 13 ps of hold at ``xdout_data[3]`` past the bank's mean (*porlock_ha with the bank budgets in the flow*). The loop from ``xdout_valid`` through the crossbar's grant to ``xdout_ready`` and the bank's output buffer enable crosses the bank edge twice in one cycle. Flat timing gives it 92.3 ps of slack at ``u_bank0``, and against the bank view the top gives it 67.4 ps, so it stays combinational. Registering ``xdout_ready`` in the bank would let a bank send one beat every two cycles, and a holding register in the spine would take 1,104 to 2,208 flops, and either costs a cycle of buffered read latency (8 against the bound of 9).
 
 The fourth top build had seven groups over budget in func mode. ``xrsp_ccw`` and ``bank_rst`` were among them and are within budget in the release run, while its worst output, ``xdout_valid``, was 49 ps over where the release run's ``xdout_dir`` is 86 ps over, both in the earlier form that counted the bank's setup uncertainty twice (51 ps over in the present form).
 

@@ -6,7 +6,7 @@ Porlock-HA is the home agent of one stop of a 24-slice ring server processor. It
 
 The picture shows the routed `porlock_ha` of release 1.0 (255.528 x 248.94 um) without its supply mesh: the four banks as hardened blocks in the corners, the 62.1 um spine across the middle with the two ring lanes on its horizontal layers, and the south channel that carries the clock trunk and the south-edge signals. It is written by `scripts/layout_picture.tcl` from the ECO stage's database of the release run. The routed bank itself is shown in `doc/images/bank_route.png`.
 
-**Status.** Release 1.0 is commit `ad9844c`. One `make signoff` from a clean checkout of that commit (10 threads, 4 h 14 min, record *Release 1.0 clean-checkout make signoff*) gave `SIGNOFF PASS ha_bank` and `SIGNOFF PASS porlock_ha`, and flat timing across both levels passes in func and shift at SS and FF. The project's checks pass except `make clock-skew`, whose aim of 50 ps the release misses with 56.5 ps at FF, so `make signoff` ends with an error on that check alone. That aim and the aim of fewer than 1,000 hold buffers at the top (5,133) are missed after four attempts and stand in `signoff/pending`. `runs/signoff.csv` holds the release run's figures, and every figure below comes from that run. The commits after `ad9844c` work towards release 1.1, which is not named yet, and do not change the RTL, the constraints or the flow's choices. They make the top's `levels` check run, which exposed an IR figure that release 1.0 left out (section What is open), make `make bank-arrivals` fail on any row over budget and run it with the own checks, correct the ECO steps' closing figures and the hold-buffer counts, and add checks of the slice's views and of the ring joint between two slices. Their figures come from a rebuild of release 1.0 at `7e21194`, which repeated the release run's figures at every step (*Release 1.0 rebuilt with the levels check*), and from the designed-tree top built beside it (*porlock_ha designed tree with the route-mode ECO*).
+**Status.** Release 1.0 is commit `ad9844c`. One `make signoff` from a clean checkout of that commit (10 threads, 4 h 14 min, record *Release 1.0 clean-checkout make signoff*) gave `SIGNOFF PASS ha_bank` and `SIGNOFF PASS porlock_ha`, and flat timing across both levels passes in func and shift at SS and FF. The project's checks pass except `make clock-skew`, whose aim of 50 ps the release misses with 56.5 ps at FF, so `make signoff` ends with an error on that check alone. That aim and the aim of fewer than 1,000 hold buffers at the top (5,133) are missed after four attempts and stand in `signoff/pending`. `runs/signoff.csv` holds the release run's figures, and every figure below comes from that run. The commits after `ad9844c` work towards release 1.1, which is not named yet. They leave the RTL as it is and change the constraints and the flow where the hand-off needed it: the top's flow times the banks by their budgets up to routing, the bank promises an output minimum and a shift-mode `scan_in` budget at sign-off, the top's M8 and M9 mesh is denser, and the views' clock-tree paths are tables over the slew at `clk`. They also make the top's `levels` check run, make `make bank-arrivals` fail on any row over budget, correct the ECO steps' closing figures and the hold-buffer counts, and add checks of the slice's views, of the ring joint between two slices and of the top's drop with the banks' current spread over their pins (`make ir-spread`). Their figures come from a rebuild of release 1.0 at `7e21194`, which repeated the release run's figures at every step (*Release 1.0 rebuilt with the levels check*), from the designed-tree top built beside it (*porlock_ha designed tree with the route-mode ECO*), from a trial top with the budgets in its flow (*porlock_ha with the bank budgets in the flow*) and from floorplans of the new mesh (*porlock_ha static drop with the banks' current spread*). A clean-checkout `make signoff` of `144fbd4` for release 1.1 (10 threads) was started and had not ended when this was written, so none of its figures is given here.
 
 ## RTL freeze
 
@@ -51,11 +51,11 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 * The top's ECO stage routes the whole top again from its guides (47 minutes of detailed routing on the release run), because its incremental mode did not converge after a pin without access (*porlock_ha ECO on the routed top*). Its swap step's closing line used to print a worst setup of -1155.6 ps: the timer's worst-slack call read required times that the swaps had invalidated. Both ECO steps now search the required times again before that call, and the rebuilt swap step printed +8.1 ps, the worst path's slack (*Release 1.0 rebuilt with the levels check*).
 * Top setup is met with the flow's 60 ps margin at global route (+61.1 ps), but routing took it to +26.0 ps and the ECO's hold buffers on `ring_ccw_in_dhdr[22]` to +13.5 ps at sign-off; the select's reach across the spine was not changed.
 * Clock skew over the spine's registers and the banks' port registers is 56.5 ps at FF on the release against the aim of 50 ps, and hold repair at the top adds 5,133 buffers against the aim of fewer than 1,000 (`signoff/pending`). Four attempts missed both aims: the stock tree with the banks balanced against their views (53.4 to 58.3 ps on the builds so far), the ring input gates moved up the tree, which saved hold buffers but broke sign-off's port skew at SS (*porlock_ha builds on the RTL after the review fixes*), the designed tree (`TOP_CLOCK_TREE=designed`) on a re-extracted copy, which read 43.2 ps at FF after routing but missed sign-off's hold and one slew (*porlock_ha designed clock tree*), and the designed tree built through the route-mode ECO, which met sign-off's timing (setup +2.7 ps, hold +7.6 ps) but read 59.7 ps at FF with 4,516 hold buffers, because the gates' own trees ended up to 26.8 ps off their target, and missed flat timing by 4.0 ps (*porlock_ha designed tree with the route-mode ECO*). The stock tree stays the default. Most hold buffers serve the ring inputs, whose minimum input delay of 0 ps against the registers' own mean arrival costs about a tenth of the insertion at every ring input register through the derates, whatever the tree.
-* The slice's Liberty views of release 1.0 are wrong and must not be used: the Liberty writer leaves a bank's own tree out of the clock-tree paths (142.3 ps at FF, where the longest path is 322.8 ps), and its clock-to-output tables leave out the wire between an output buffer and its pin (off by -59.0 to +26.9 ps at SS). The views script now corrects both, and `make check-views` compares each view with flat timing. On the rebuilt release top every arc agrees within 0.8 ps and FF passes, but the shortest clock-tree path is 13.1 ps early at SS and 6.9 ps early at TT against the check's 5 ps, because the bank's view gives its tree for an ideal edge at its `clk` pin (`signoff/pending`). The bank's own views had the same clock-to-output fault, up to 12.4 ps at FF, which flat timing does not read (*Porlock-HA integration notes*, section Hand-off views).
-* `make bank-arrivals` fails on the rebuilt release top: 8 of 32 rows over the bank's budgets in func mode and 7 of 31 in shift mode at SS (`xreq`, `xrsp_cw`, `cfg_in`, `xdout_ready`, `xdout_control`, `scan_in`, and two output hold rows), while every bank pin keeps setup slack against the bank's timing view and flat timing passes across every bank edge. The paths were read and a closure is proposed for each row (*Porlock-HA integration notes*, section Open budget rows), none of them built yet. The loop through `xdout_ready` stays combinational.
+* The slice's Liberty views of release 1.0 are wrong and must not be used: the Liberty writer leaves a bank's own tree out of the clock-tree paths (142.3 ps at FF, where the longest path is 322.8 ps), and its clock-to-output tables leave out the wire between an output buffer and its pin (off by -59.0 to +26.9 ps at SS). The views script now corrects both, and `make check-views` compares each view with flat timing. On the rebuilt release top every arc agreed within 0.8 ps, but the shortest clock-tree path was 13.1 ps early at SS and 6.9 ps early at TT against the check's 5 ps, because the bank's view gave its tree for an ideal edge at its `clk` pin. The views now write each clock-tree path as a table over the slew at `clk`, and slice views of the same top written from bank views of that form pass at SS, TT and FF within 1.4 ps. The row stays in `signoff/pending` until a release run writes them. The bank's own views had the same clock-to-output fault, up to 12.4 ps at FF, which flat timing does not read (*Porlock-HA integration notes*, section Hand-off views).
+* `make bank-arrivals` failed on the rebuilt release top: 8 of 32 rows over the bank's budgets in func mode and 7 of 31 in shift mode at SS (`xreq`, `xrsp_cw`, `cfg_in`, `xdout_ready`, `xdout_control`, `scan_in`, and two output hold rows). The closures are built: the top's flow times the banks by a copy of their slow view that carries the budgets, the bank holds its outputs 35 ps past its mean clock arrival, and `scan_in` has a shift-mode budget of 900 ps (*Porlock-HA integration notes*, section Bank port budgets). A trial top built with them passed every row in both modes after routing (*porlock_ha with the bank budgets in the flow*), and the row stays in `signoff/pending` until a release run passes it after the ECO stage. The loop through `xdout_ready` stays combinational.
 * The specification gives an entry's earliest retire but no latest. The bench takes a bank to retire an entry within 6 cycles of its last own condition or 3 cycles of its predecessor's retire, 4 more for a cancelled or completed UPGRADE or a cancelled write-back, after the younger requests of its line that may still need it, and one cycle later for every other entry of the bank that may retire first and every request that reaches the bank meanwhile. The window between that bound and the earliest retire is not judged. The bound is the bench's own assumption about the bank's retire pipeline.
 * The directed cases are placed for their own home stop. With another home (`+home=N`), `+test=conflict` misses its planned beat orders and `+test=latency` finds 5 of 8 buffered reads, as the bench's own `bench:` messages say. The refused-beat burst in `+test=contention` covers memory writes, not reply bursts.
-* The top's `levels` check runs since the bank's `[[macro]]` lost its `netlist` key, which made the bank a plain macro, and it passed on the rebuilt release top, with 128,146 cells over both levels (`all_levels_cells`). With it the top's power analysis counts each bank's 23.3 mW, which release 1.0's top left out (its 1.16% of IR drop had the banks at 0 mW). Sign-off's `ir` then fails at 4.47% on VDD and 3.82% on VSS on the rebuilt release top, because it puts each bank's current on one node at the bank's centre where the bank takes it through every crossing of its M6 supply pins with the top's M7 straps. The row stands in `signoff/pending` as a fault of the command (`tool:`), beside sign-off's `record` of the top's power (106.94 mW with the banks, 13.736 mW recorded by release 1.0). No own check of the drop with the banks' current spread over their pins exists yet, so the top's IR with the banks is not known and `make check-ir-split` fails.
+* The top's `levels` check runs since the bank's `[[macro]]` lost its `netlist` key, which made the bank a plain macro, and it passed on the rebuilt release top, with 128,146 cells over both levels (`all_levels_cells`). With it the top's power analysis counts each bank's 23.3 mW, which release 1.0's top left out (its 1.16% of IR drop had the banks at 0 mW). Sign-off's `ir` then failed at 4.47% on VDD and 3.82% on VSS on the rebuilt release top. It puts each bank's current on one node tied to the middle of each of the bank's M6 supply pins, where the bank takes it through every crossing of those pins with the top's M7 straps, so the row stands in `signoff/pending` as a fault of the command (`tool:`), beside sign-off's `record` of the top's power (106.94 mW with the banks, 13.736 mW recorded by release 1.0). `make ir-spread` spreads each bank's current over those crossings and read 6.42% on VDD and 2.30% on VSS on the same top, worse on VDD, because no VDD strap of the M8 and M9 mesh passed the banks' outer corners. The mesh now has seven 2 µm straps of each rail every 50 µm, and floorplans with the banks alone read 1.29% and 0.57% spread and 1.67% on VDD with one node per bank (*porlock_ha static drop with the banks' current spread*). No routed top with the new mesh has been measured yet.
 * The ring joint between two slices is now timed (`make ring-joint`). On the rebuilt release top it passes with +231.4 ps of setup and +44.4 ps of hold, and it tolerates the next slice's clock up to 44 ps later or 82 ps earlier, both limits set by hold at FF (*Porlock-HA integration notes*, section Ring timing between slices). The chip's clock distribution must keep within them.
 * One mutant survives at the top: the bank clock gate's enable with `bank_idle` stuck at 0, which no port of `porlock_ha` can show; `make power-idle check-idle-power` is the check that sees it. One control mutant survives at the bank level: `pick_blocked` in `bank_data` held at 0, which needs a writer that breaks rule S3 to reach.
 * The bench reaches the retire rule of DR-26 only through reads behind open write-backs and the allocation check.
@@ -69,7 +69,7 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 |---|---|---|
 | GDS | each level's `signoff run` (DRC on sampled windows, LVS by tracing metal to pins; the SRAMs are empty cells) | the SRAMs' layout |
 | LEF | the bank's by sign-off's `macros` check at the top (pins against Liberty and model); the top's ring pins against the committed order (`make check-ring-pins`) | the top's LEF beyond its ring pins |
-| Liberty (SS, TT, FF) | the bank's views carry the top's sign-off timing, and flat timing with both levels' parasitics passes across the bank edge (setup +33 ps, hold +15 ps); the slice's views against flat timing at each corner (`make check-views`): within 0.8 ps on every ring arc, the shortest clock-tree path 13.1 ps early at SS | release 1.0's views of both levels, written before the views script's corrections |
+| Liberty (SS, TT, FF) | the bank's views carry the top's sign-off timing, and flat timing with both levels' parasitics passes across the bank edge (setup +33 ps, hold +15 ps); the slice's views against flat timing at each corner (`make check-views`): within 0.8 ps on every ring arc of the rebuilt release top, and within 1.4 ps on every clock-tree path once they are tables over the slew at `clk` | release 1.0's views of both levels, written before the views script's corrections |
 | netlist | sign-off's equivalence, RTL comparison and gate-level bench at each level; scan flush, four-state reset and `+test=latency` on the final netlists | |
 | SPEF | read by sign-off's timing at each level and by flat timing | against another extractor |
 | SDC | sign-off's `sdc` check at each level (periods, uncertainty, derates, budgets, drivers, loads) | |
