@@ -606,3 +606,27 @@ Each row is a run that decided something, with the record that describes it. Tim
      - 5,208
      - 29,025
      - *Release 1.0 rebuilt with the levels check*
+   * - top
+     - static drop with each bank's current spread over its crossings with the M7 straps: the rebuilt release top, and floorplans of four M8 and M9 meshes with the banks alone
+     - IR analysis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 63,611
+     - not recorded
+     - not recorded
+     - *porlock_ha static drop with the banks' current spread*
+   * - top
+     - trial with the bank budgets in the flow, on the synthesized netlist and bank views of the release 1.0 rebuild, no ECO stage
+     - route, flow's final report, bank arrivals
+     - +39.2 (flow)
+     - 0 (flow)
+     - −1.3 (flow)
+     - 0
+     - 0
+     - 63,611
+     - not recorded
+     - 29,025
+     - *porlock_ha with the bank budgets in the flow*
