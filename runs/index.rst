@@ -630,3 +630,15 @@ Each row is a run that decided something, with the record that describes it. Tim
      - not recorded
      - 29,025
      - *porlock_ha with the bank budgets in the flow*
+   * - bank
+     - release 1.1 clean-checkout run of ``144fbd4``, with the bank's new budgets at sign-off
+     - GDS, SIGNOFF PASS
+     - +3.2
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 11,451
+     - 4,117
+     - 27,922
+     - *Release 1.1 clean-checkout make signoff*

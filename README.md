@@ -6,7 +6,7 @@ Porlock-HA is the home agent of one stop of a 24-slice ring server processor. It
 
 The picture shows the routed `porlock_ha` of release 1.0 (255.528 x 248.94 um) without its supply mesh: the four banks as hardened blocks in the corners, the 62.1 um spine across the middle with the two ring lanes on its horizontal layers, and the south channel that carries the clock trunk and the south-edge signals. It is written by `scripts/layout_picture.tcl` from the ECO stage's database of the release run. The routed bank itself is shown in `doc/images/bank_route.png`.
 
-**Status.** Release 1.0 is commit `ad9844c`. One `make signoff` from a clean checkout of that commit (10 threads, 4 h 14 min, record *Release 1.0 clean-checkout make signoff*) gave `SIGNOFF PASS ha_bank` and `SIGNOFF PASS porlock_ha`, and flat timing across both levels passes in func and shift at SS and FF. The project's checks pass except `make clock-skew`, whose aim of 50 ps the release misses with 56.5 ps at FF, so `make signoff` ends with an error on that check alone. That aim and the aim of fewer than 1,000 hold buffers at the top (5,133) are missed after four attempts and stand in `signoff/pending`. `runs/signoff.csv` holds the release run's figures, and every figure below comes from that run. The commits after `ad9844c` work towards release 1.1, which is not named yet. They leave the RTL as it is and change the constraints and the flow where the hand-off needed it: the top's flow times the banks by their budgets up to routing, the bank promises an output minimum and a shift-mode `scan_in` budget at sign-off, the top's M8 and M9 mesh is denser, and the views' clock-tree paths are tables over the slew at `clk`. They also make the top's `levels` check run, make `make bank-arrivals` fail on any row over budget, correct the ECO steps' closing figures and the hold-buffer counts, and add checks of the slice's views, of the ring joint between two slices and of the top's drop with the banks' current spread over their pins (`make ir-spread`). Their figures come from a rebuild of release 1.0 at `7e21194`, which repeated the release run's figures at every step (*Release 1.0 rebuilt with the levels check*), from the designed-tree top built beside it (*porlock_ha designed tree with the route-mode ECO*), from a trial top with the budgets in its flow (*porlock_ha with the bank budgets in the flow*) and from floorplans of the new mesh (*porlock_ha static drop with the banks' current spread*). A clean-checkout `make signoff` of `144fbd4` for release 1.1 (10 threads) was started and had not ended when this was written, so none of its figures is given here.
+**Status.** Release 1.0 is commit `ad9844c`. One `make signoff` from a clean checkout of that commit (10 threads, 4 h 14 min, record *Release 1.0 clean-checkout make signoff*) gave `SIGNOFF PASS ha_bank` and `SIGNOFF PASS porlock_ha`, and flat timing across both levels passes in func and shift at SS and FF. The project's checks pass except `make clock-skew`, whose aim of 50 ps the release misses with 56.5 ps at FF, so `make signoff` ends with an error on that check alone. That aim and the aim of fewer than 1,000 hold buffers at the top (5,133) are missed after four attempts and stand in `signoff/pending`. `runs/signoff.csv` holds the release run's figures, and every figure below comes from that run. The commits after `ad9844c` work towards release 1.1, which is not named yet. They leave the RTL as it is and change the constraints and the flow where the hand-off needed it: the top's flow times the banks by their budgets up to routing, the bank promises an output minimum and a shift-mode `scan_in` budget at sign-off, the top's M8 and M9 mesh is denser, and the views' clock-tree paths are tables over the slew at `clk`. They also make the top's `levels` check run, make `make bank-arrivals` fail on any row over budget, correct the ECO steps' closing figures and the hold-buffer counts, and add checks of the slice's views, of the ring joint between two slices and of the top's drop with the banks' current spread over their pins (`make ir-spread`). Their figures come from a rebuild of release 1.0 at `7e21194`, which repeated the release run's figures at every step (*Release 1.0 rebuilt with the levels check*), from the designed-tree top built beside it (*porlock_ha designed tree with the route-mode ECO*), from a trial top with the budgets in its flow (*porlock_ha with the bank budgets in the flow*) and from floorplans of the new mesh (*porlock_ha static drop with the banks' current spread*). A clean-checkout `make signoff` of `144fbd4` for release 1.1 (10 threads) was started and had not ended when this was written. Its bank signed off (`SIGNOFF PASS ha_bank`, setup +3.2 ps, hold +8.4 ps, with the bank's new budgets), and its top was being routed after a global route without overflow (*Release 1.1 clean-checkout make signoff*). None of its top's figures is given here, and release 1.1 is not named.
 
 ## RTL freeze
 
