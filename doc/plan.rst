@@ -203,7 +203,7 @@ Cell counts
 
 The placed counts come from the final database. At the top every cell's name begins with its unit. In the bank only the registers, the clock gate, the SRAMs and the tie cells keep their unit in their names, and every other cell is given the unit of the nearest registers, macros or ports upstream of it. Where those are the port registers of ``ha_bank`` itself, which feed every unit, it takes the unit of the nearest ones downstream instead. On the kept-unit netlist, where the names give the answer, this rule puts 21,907 of 24,647 unnamed cells in their own unit and moves no unit of more than 500 cells by more than 14% (``u_collect`` +12%, ``u_retire`` +13%, the others within 6%). It gives ``ha_bank`` itself 210 unnamed cells, where the netlist has 488. The bank's placed counts by unit carry that error, and its register counts are exact. The cells that the flow adds are counted apart: the clock tree, repair buffers (port buffers included), hold buffers, taps with the row end caps, and fill. The hold and repair columns give the unit that each buffer serves, found by the same rule.
 
-The figures below come from ``make cell-counts`` on the final databases of the release run (*Release 1.0 clean-checkout make signoff*), after each level's ECO stage. Sign-off counts 27,922 synthesized cells for the bank, two fewer than the flat netlist's 27,924 counted here, which include the two SRAMs.
+The figures below come from ``make cell-counts`` on the final databases of the clean-checkout run of ``c9d86fb`` (*Release 1.1 clean-checkout make signoff*), after each level's ECO stage. The bank's counts equal release 1.0's, and the spine's synthesized and placed counts by unit too. Sign-off counts 27,922 synthesized cells for the bank, two fewer than the flat netlist's 27,924 counted here, which include the two SRAMs.
 
 ==================  ===========  =========  ======  =====  ======
 bank unit           synthesized  registers  placed  hold   repair
@@ -226,39 +226,39 @@ placed cells                                31,071
 ==================  ===========  =========  ======  =====  ======
 spine unit          synthesized  registers  placed  hold   repair
 ==================  ===========  =========  ======  =====  ======
-u_lane_cw           4,728        785        4,322   2,404  1,395
-u_lane_ccw          4,728        785        4,322   1,899  1,413
-u_seq               2,605        143        2,454   15     25
-u_snq_cw            1,456        506        1,347   50     32
-u_snq_ccw           1,451        506        1,343   60     37
-u_rsa_cw            3,823        710        3,549   213    86
-u_rsa_ccw           3,828        710        3,572   241    94
-u_xbar              5,061        1,239      4,788   80     338
-u_cfg               1,204        193        1,109   146    55
-u_rst               13           3          9       16     33
-u_idle              97           9          95      9      2
-porlock_ha itself   31           0          28      0      22
-units               29,025       5,589      26,938  5,133  3,532
-clock tree                                  1,461
+u_lane_cw           4,728        785        4,322   1,854  1,389
+u_lane_ccw          4,728        785        4,322   1,618  1,395
+u_seq               2,605        143        2,454   8      25
+u_snq_cw            1,456        506        1,347   44     32
+u_snq_ccw           1,451        506        1,343   50     35
+u_rsa_cw            3,823        710        3,549   192    80
+u_rsa_ccw           3,828        710        3,572   250    86
+u_xbar              5,061        1,239      4,788   180    500
+u_cfg               1,204        193        1,109   87     71
+u_rst               13           3          9       4      38
+u_idle              97           9          95      0      2
+porlock_ha itself   31           0          28      0      24
+units               29,025       5,589      26,938  4,287  3,677
+clock tree                                  1,464
 ECO clock buffer                            1
 taps and end caps                           2,980
-fill                                        68,752
-placed cells                                37,065
+fill                                        68,963
+placed cells                                36,367
 ==================  ===========  =========  ======  =====  ======
 
-Placed cells are counted without taps, end caps and fill, with the tree, repair and hold buffers and the clock buffer that the top's ECO stage adds beside a far register (``eco_clk_113406``).
+Placed cells are counted without taps, end caps and fill, with the tree, repair and hold buffers and the clock buffer that the top's ECO stage adds beside a far register (``eco_clk_112847``). Release 1.0's run placed 37,065 spine cells, with 5,133 hold buffers, 3,532 repair buffers and 1,461 tree cells.
 
 The fourth top build (*porlock_ha builds on the RTL after the review fixes*) had the same synthesized and placed counts by unit. It placed 36,510 spine cells, with 4,566 hold buffers, 3,531 repair buffers and 1,475 tree cells, and no ECO clock buffer.
 
-Against the estimates. The bank synthesizes to 27,924 cells against 24,000 (+16%) and places 31,071 (+29%). The spine synthesizes to 29,025 against 16,000 (+81%) and places 37,065 (+132%). The netlists show where the cells go.
+Against the estimates. The bank synthesizes to 27,924 cells against 24,000 (+16%) and places 31,071 (+29%). The spine synthesizes to 29,025 against 16,000 (+81%) and places 36,367 (+127%). The netlists show where the cells go.
 
 * Registers. The spine holds 5,589 registers. The crossbar's four beat registers take 1,024 of them (``g_beat[].data_q``, 256 bits a bank), the lanes 2 × 785, all but 7 of them in their 389-bit input and output registers, the response tables 2 × 710 (64 rows of a 7-bit tag, the due and valid bits, and the held slots of the claims), and the snoop queues 2 × 496 in their eight places. The bank holds 3,829, of which 1,280 are the CAM's lines (32 × 40), 768 the three places of its output buffer (``skid_data`` and ``xdout_data``) and 256 the port register of ``xdin_data`` (``beat_data``).
 * Logic. ``u_chain`` is the bank's largest unit (7,017 cells on 454 registers). Every entry keeps the entry whose line a buffered read would take (rule 5), compares it each cycle with the retiring and the redirected entry, and selects that entry's line readiness out of 32, so the unit grows with the square of ``ENTRIES``. The CAM's 1,236 XOR and XNOR cells are the 32 comparators of 40 bits. A third of each lane's synthesized cells (1,501 of 4,728) are buffers and inverters, most of which placement removes.
 * History. The bank's first synthesis gave 23,146 cells. The third output buffer place, the beat swap and the protocol-model fixes took it to 27,344 (*ha_bank second route and sign-off run*), and the changes since, the write-back rules of DR-24 and DR-25 among them, to 27,924. The spine's first synthesis gave 22,949 cells. The response-slot claims took it to 27,654, the changes up to the lane pass-through of DR-23 to 29,032 (29,036 in the run table, which counts the four bank instances), and DR-29 with the rewrite of ``seq_order`` to 29,025.
 
-From synthesis to placement. In the bank, placement removes the 2,610 buffers of synthesis and replaces the two tie cells by 78, one for each pin that they tie, which leaves 25,390 cells. The flow then adds 686 port buffers and 2 scan-out buffers, 1,384 repair buffers, 435 tree cells and 3,174 hold buffers. Of the hold buffers, 1,590 serve the ports and port registers of ``ha_bank`` itself, whose inputs are closed for hold with 10 ps of margin against a launch at the mean clock arrival, and 1,335 serve ``u_data``, whose line SRAM's 264 inputs the floorplan expects to need about 1,320. In the spine, placement removes 2,112 buffers and adds 25 tie cells, and the flow adds 3,532 repair buffers (port and scan-out buffers included), 1,461 tree cells, 5,133 hold buffers and the ECO's one clock buffer, counted by name: 4,503 at the tree stage, 518 at global route and 112 in the ECO's route step. The resizer's closing line (RSZ-0032) at global route reads 14, because its hold repair there started a second pass after 504 buffers and its count began again at zero, while the buffers of the first pass stayed. Counted in the databases of each stage of a rebuild of release 1.0, the tree stage holds 4,503 hold buffers and global route 5,021, so the count by name is the right one. The lanes take 4,303 of the hold buffers.
+From synthesis to placement. In the bank, placement removes the 2,610 buffers of synthesis and replaces the two tie cells by 78, one for each pin that they tie, which leaves 25,390 cells. The flow then adds 686 port buffers and 2 scan-out buffers, 1,384 repair buffers, 435 tree cells and 3,174 hold buffers. Of the hold buffers, 1,590 serve the ports and port registers of ``ha_bank`` itself, whose inputs are closed for hold with 10 ps of margin against a launch at the mean clock arrival, and 1,335 serve ``u_data``, whose line SRAM's 264 inputs the floorplan expects to need about 1,320. In the spine, placement removes 2,112 buffers and adds 25 tie cells, and the flow adds 3,677 repair buffers (port and scan-out buffers included), 1,464 tree cells, 4,287 hold buffers and the ECO's one clock buffer, counted by name in the database of each stage: 3,871 at the tree stage, 371 at global route and 45 in the ECO's route step. The resizer's closing line (RSZ-0032) at global route reads 176, because its hold repair there started a second pass after 195 buffers and its count began again at zero, while the buffers of the first pass stayed; the flow's logs therefore add to 4,092. In release 1.0's run the same restart came after 504 buffers, and the line read 14 where global route added 518, so its logs gave 4,629 where the databases held 5,133. The lanes take 3,472 of the hold buffers.
 
-Planned size. The estimates are replaced by the measured counts, rounded. A bank is about 28,000 cells synthesized and 31,100 placed, and the spine about 29,000 synthesized and 37,100 placed. The slice places 4 × 31,071 + 37,065 = 161,349 cells, about 161,000 against the 112,000 estimated, of which 31,071 + 37,065 = 68,136 are unique, and 8 SRAMs. The taps and end caps add 4 × 1,273 + 2,980 = 8,072. The synthesized counts stand at 58% of the bank's ``cells`` key and 91% of the spine's. Nothing has been padded or cut to reach these counts.
+Planned size. The estimates are replaced by the measured counts, rounded. A bank is about 28,000 cells synthesized and 31,100 placed, and the spine about 29,000 synthesized and 36,400 placed. The slice places 4 × 31,071 + 36,367 = 160,651 cells, about 161,000 against the 112,000 estimated, of which 31,071 + 36,367 = 67,438 are unique, and 8 SRAMs. The taps and end caps add 4 × 1,273 + 2,980 = 8,072. The synthesized counts stand at 58% of the bank's ``cells`` key and 91% of the spine's. Nothing has been padded or cut to reach these counts.
 
 Floorplan
 ---------
@@ -307,26 +307,26 @@ Power grid and IR
 
 ha_bank uses M1 to M6. It has rails on M1 and M2, straps on M5 (0.12 µm every 5.4 µm) and M6 (0.288 µm every 5.4 µm), M5 straps across the SRAMs' M4 supply pins, and its supply pins on M6. The header SRAM draws its current through 6 µm bars, so its straps come in pairs every 1.35 µm. The top routes signals on M1 to M7. Its M6 straps in the spine alternate every 2.7 µm and leave the ring pins' tracks free, and its M7 straps (0.544 µm, nets alternating every 5.4 µm) run over the banks and drop onto all their M6 supply pins. A mesh of M8 and M9 straps 2 µm wide, the widest M8 and M9 shape that the deck allows, carries seven straps of each rail every 50 µm, placed so that every bump of each rail's 50 µm grid (VSS 25 µm from VDD) lies on a strap of its net. Release 1.0 had one strap of each rail every 50 µm, 1.6 µm wide, which left the banks' outer corners without an M8 strap of VDD (*porlock_ha static drop with the banks' current spread*). The bumps are not drawn. Sign-off takes them as feed points on the M9 straps, each rail on its 50 µm grid, which is an assumption stated in *Porlock-HA integration notes*, section Power.
 
-The static drop limit of 3% per rail covers both levels, and a bank's drop adds to the top's at the bank's pins. It is split as 1.0% inside a bank and 2.0% at the top (7 mV and 14 mV at the typical 0.70 V), because the top carries the current of all four banks and the spine through the thin M9. IR analysis adds 5 mW to each fakeram7_64x256 and 1.5 mW to each fakeregfile_32x46, 6.5 mW a bank and 26 mW for the slice. In the release run (*Release 1.0 clean-checkout make signoff*) the bank drops 0.69% on VDD and 0.57% on VSS and the top 1.16% and 0.91%, which ``make check-ir-split`` adds to 1.85% on VDD and 1.48% on VSS. The top's figures leave the banks' current out, since that run counted the banks at 0 mW. Sign-off now counts each bank's 23.3 mW, on one node at the bank's centre, and reads 4.47% on VDD at the top, while the drop with the banks' current spread over their supply pins has not been measured (*Release 1.0 rebuilt with the levels check*). For comparison, the fourth top build dropped 1.12% on VDD, and the first routed top (spine RTL of ``fab62f4``) 1.67%, 2.37% together with its bank. These figures rest on the specification's SRAM power and are estimates.
+The static drop limit of 3% per rail covers both levels, and a bank's drop adds to the top's at the bank's pins. It is split as 1.0% inside a bank and 2.0% at the top (7 mV and 14 mV at the typical 0.70 V), because the top carries the current of all four banks and the spine through the thin M9. IR analysis adds 5 mW to each fakeram7_64x256 and 1.5 mW to each fakeregfile_32x46, 6.5 mW a bank and 26 mW for the slice. In the clean-checkout run of ``c9d86fb`` (*Release 1.1 clean-checkout make signoff*) the bank drops 0.69% on VDD and 0.57% on VSS, and the top, which counts each bank's 23.3 mW on one node a bank, 1.69% and 1.74%; ``make check-ir-split`` adds them to 2.39% on VDD and 2.31% on VSS. With each bank's current spread over the crossings of its supply pins with the M7 straps (``make ir-spread``) the top drops 1.32% on VDD and 0.66% on VSS. Release 1.0's top read 1.16% and 0.91% with the banks at 0 mW, and 4.47% on VDD with their current on one node (*Release 1.0 rebuilt with the levels check*). For comparison, the fourth top build dropped 1.12% on VDD, and the first routed top (spine RTL of ``fab62f4``) 1.67%, 2.37% together with its bank. These figures rest on the specification's SRAM power and are estimates.
 
 Targets
 -------
 
-The measured column takes every figure from the release run (*Release 1.0 clean-checkout make signoff*). Timing, static drop and the bench figures come from its sign-off runs, and the layout figures, cell counts and idle power from the project's checks on its final databases.
+The measured column takes every figure from the clean-checkout run of ``c9d86fb`` (*Release 1.1 clean-checkout make signoff*), which is not a release. Timing, static drop and the bench figures come from its sign-off runs, and the layout figures, cell counts and idle power from the project's checks on its final databases. Release 1.0's figures are in *Release 1.0 clean-checkout make signoff*.
 
 ====================================  ==============================  ===========================  ==========================
 target                                specification's limit           plan                         measured
 ====================================  ==============================  ===========================  ==========================
-core clock                            900 MHz (1.111 ns), one domain  one clock, ``clk``           bank +3.2 ps, top +13.5 ps
+core clock                            900 MHz (1.111 ns), one domain  one clock, ``clk``           bank +3.2 ps, top +42.8 ps
 scan shift                            100 MHz (10 ns)                 mode shift                   met
 ring port budgets                     500 ps in and out               576 ps inside                timed at sign-off
 south-edge budgets                    610 ps                          466 ps inside                timed at sign-off
 partition utilization                 53%                             122.580 × 93.420 µm, 53%     52.9%
 channels between partitions           at most 12 µm                   10.368 µm                    10.368 µm
 top aspect                            1.0 to 1.2                      1.026                        1.026
-placed cells                          about 112,000                   about 161,000                161,349
-SLVT share                            at most 28% of cells            LVT and RVT first            bank 17.1%, top 15.7%
-static IR drop                        3% per rail                     1.0% bank, 2.0% top          0.69% + 1.16%
+placed cells                          about 112,000                   about 161,000                160,651
+SLVT share                            at most 28% of cells            LVT and RVT first            bank 17.1%, top 18.9%
+static IR drop                        3% per rail                     1.0% bank, 2.0% top          VDD 0.69% + 1.69%, VSS 0.57% + 1.74%
 macro power for IR                    5 mW and 1.5 mW                 26 mW a slice                input to IR
 idle standard-cell power              at most 15% of full load        gated banks                  8.0%
 buffered read                         at most 9 cycles                7 cycles                     7 cycles

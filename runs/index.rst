@@ -631,7 +631,7 @@ Each row is a run that decided something, with the record that describes it. Tim
      - 29,025
      - *porlock_ha with the bank budgets in the flow*
    * - bank
-     - release 1.1 clean-checkout run of ``144fbd4``, with the bank's new budgets at sign-off
+     - clean-checkout run of ``144fbd4``, with the bank's new budgets at sign-off; the run ended in the top's detailed routing
      - GDS, SIGNOFF PASS
      - +3.2
      - 0
@@ -641,4 +641,28 @@ Each row is a run that decided something, with the record that describes it. Tim
      - 11,451
      - 4,117
      - 27,922
+     - *Release 1.1 clean-checkout make signoff*
+   * - bank
+     - clean-checkout run of ``c9d86fb``, alone on the machine
+     - GDS, SIGNOFF PASS
+     - +3.2
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 11,451
+     - 4,117
+     - 27,922
+     - *Release 1.1 clean-checkout make signoff*
+   * - top
+     - clean-checkout run of ``c9d86fb``: budget view up to routing, seven 2 µm M8 and M9 straps of each rail every 50 µm, stock tree, route-mode ECO
+     - GDS, sign-off FAIL on ``record`` alone (a stale row of ``signoff/pending``); ``make bank-arrivals`` 1 row over
+     - +42.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 63,611
+     - 5,158
+     - 29,025
      - *Release 1.1 clean-checkout make signoff*

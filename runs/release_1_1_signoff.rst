@@ -1,7 +1,7 @@
 Release 1.1 clean-checkout make signoff
 =======================================
 
-Release 1.1 is to be the commit whose clean-checkout ``make signoff THREADS=10 SIGNOFF_RECORD=--record`` gives ``SIGNOFF PASS`` at both levels with the project's checks passing or listed. Two runs were started, each from a clone of the repository with ``build/`` linked to an empty cache folder.
+Release 1.1 is to be the commit whose clean-checkout ``make signoff THREADS=10 SIGNOFF_RECORD=--record`` gives ``SIGNOFF PASS`` at both levels with the project's checks passing or listed. Three runs were started, each from a clone of the repository with ``build/`` linked to an empty cache folder. None of them gives release 1.1, which is not named.
 
 First run, stopped
 ------------------
@@ -10,21 +10,150 @@ The first run started from ``3c430e9``. While its bank was being routed, its che
 
 The bank of both runs reproduced the bank of release 1.0 exactly up to routing: ``base/6_final.v`` and ``base/5_route.odb`` have the same checksums as those of the release 1.0 rebuild at 10 threads.
 
-Second run
+Second run, ended in routing
+----------------------------
+
+The second run started from a clean clone of ``144fbd4`` at 05:04 and shared the machine with the trial top's ECO stage at 4 threads from 05:32 to 07:17. Its bank signed off (``SIGNOFF PASS ha_bank``, setup +3.2 ps, hold +8.4 ps, power 23.301 mW), and its top's tree stage (3,871 hold buffers) and global route (no overflow, 176 hold buffers) ran. It ended in the top's detailed routing, at 90% of the first pass, when every process on the machine was stopped.
+
+Third run, from ``c9d86fb``
+---------------------------
+
+The third run started from a clean clone of ``c9d86fb`` at 07:32 and ran alone. ``c9d86fb`` differs from ``144fbd4`` only in documents and ``signoff/pending``. It ended at 11:33, after 4 h 1 min, with exit status 2. The bank's ``base/6_final.v`` and every bank view except the SPEF and GDS, whose headers carry a date, have the same checksums as those of the second run, and the top's tree stage and global route inserted the same 3,871 and 176 hold buffers.
+
+Thread count 10 for every flow step, 4 for the top's swap step. The bank's sign-off ran at ``-j 4`` beside the top's build, and the top's at ``-j 6`` beside the simulations and the project's checks.
+
+=================================  ==========================================================
+step                               result
+=================================  ==========================================================
+bank, synthesis to GDS             07:32 to 08:05, 33 min; detailed route clean
+bank, ECO route step               21.5 min; 60 hold buffers; -6.6 ps setup, +8.4 ps hold (flow)
+bank, ECO swap step                2 swaps (``_41881_``, ``_41935_`` to LVT), +3.2 ps setup,
+                                   +8.4 ps hold (flow), as in release 1.0
+bank views                         08:36, the clock-tree paths as tables over the slew at ``clk``
+bank sign-off                      **SIGNOFF PASS ha_bank**, 16 min: setup +3.2 ps (func SS),
+                                   hold +8.4 ps (func FF), port skew 19.2 ps, IR 0.69% VDD and
+                                   0.57% VSS, power 23.301 mW
+top, synthesis to placement        08:36 to 08:42, 6 min, timed by the budget view
+top, tree stage                    4 min; 3,871 hold buffers; repair ended at +4.2 ps, short
+                                   of its 60 ps margin (``u_bank0/xdout_ready``)
+top, global route                  6 min; no overflow; 176 hold buffers; repair ended at
+                                   +28.7 ps, short of its margin (``u_bank0/xdout_ready``)
+top, detailed route                44 min, clean
+top, final report                  setup +48.4 ps, hold -0.6 ps (flow, the bank's own arcs)
+top, ECO route step                49.9 min, of which 48.4 min detailed routing; a clock buffer
+                                   beside ``u_lane_ccw/out_beat_header[2]`` (133.0 µm from its
+                                   leaf driver); 45 hold buffers, 4 slew buffers; detailed
+                                   route clean; setup +38.5 ps, hold +6.4 ps (flow)
+top, ECO swap step                 no swap; setup +42.7 ps, hold +5.6 ps (flow)
+top sign-off                       **SIGNOFF FAIL porlock_ha**, 32 min: 30 checks passed, among
+                                   them ``levels`` and ``ir``; ``record`` failed on a row of
+                                   ``signoff/pending`` under which nothing failed
+=================================  ==========================================================
+
+By the flow's logs the top added 4,092 hold buffers (3,871 at the tree stage, 176 at global route, 45 in the ECO). ``make cell-counts`` run on each stage's database finds 3,871 after the tree stage, 4,242 after global route and 4,287 after the ECO's route step: the resizer's hold repair at global route started a second pass after 195 buffers and its closing line (RSZ-0032) counts the second pass alone, as it did in release 1.0's run after 504 buffers. The databases' 4,287 is the count, against 5,133 for release 1.0. The swap step's closing line printed the worst path's slack, +42.7 ps, which the final report of the ECO stage also gives (+43.9 ps in its own session).
+
+Sign-off
+--------
+
+The bank passed with 28 checks. The top failed on ``record`` alone::
+
+    SIGNOFF PASS ha_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL porlock_ha (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, rebuilt
+
+``signoff/pending`` of ``c9d86fb`` held a row ``porlock_ha:record:power_mw``, written for runs that compare the top's power with the 13.736 mW that release 1.0 recorded. With ``--record`` the figures are written and not compared, so nothing failed under the row, and sign-off fails a row under which nothing fails. The row ``porlock_ha:ir`` was also left with nothing under it, since the top's ``ir`` passed (1.69% on VDD, 1.74% on VSS); sign-off notes that case without failing. Both rows are removed, with ``check-views``, ``check-ir-split`` and ``ir-spread``, which passed in this run. Every other check of the top passed. ``levels`` found the bank's own run under ``build/signoff/ha_bank`` to say PASS on the same GDS and RTL, and ``all_levels_cells`` is 128,146.
+
+=============================  ==============================  ==================================
+item                           ha_bank                         porlock_ha
+=============================  ==============================  ==================================
+setup, func SS                 +3.2 ps, ``xdout_ready`` to     +42.8 ps, ``ring_cw_in_dhdr[18]``
+                               ``u_data.skid_data[0][253]``    to ``u_lane_cw/second_free``
+hold, func and shift FF        +8.4 ps (scan path)             +5.9 ps, ``stop_id[4]`` to
+                                                               ``u_cfg/stop[4]``
+port skew, SS                  19.2 ps (limit 55.6)            47.7 ps (limit 55.6)
+clock slew at registers, TT    22.1 ps (limit 60)              30.4 ps (limit 60)
+static IR drop, VDD and VSS    0.69% and 0.57% (limit 1%)      1.69% and 1.74% (limit 2%), each
+                                                               bank's 23.3 mW counted
+coverage, lines and branches   99.6% and 99.5%                 99.8% and 99.5%
+mutants, all and control       30 of 30, 19 of 20              29 of 30, 20 of 20
+power under the workload, TT   23.3 mW                         106.96 mW (banks counted)
+DRC                            0 beyond a stock block's        0 beyond a stock block's
+                               classes (11,941 markers)        classes (115,582 markers)
+=============================  ==============================  ==================================
+
+The top's DRC markers rose from 64,552 to 115,582, all in the 17 classes that stock blocks break too, on 130 of the die's 650 windows. The denser M8 and M9 mesh covers the whole die, but which windows and classes took the difference was not read.
+
+Own checks
 ----------
 
-The second run started from a clean clone of ``144fbd4`` at 05:04 and ran alone apart from the trial top's ECO stage at 4 threads, which overlapped it from 05:32 to 07:17 and was then stopped before its end. The figures so far:
+``make signoff`` ended with an error, because ``make clock-skew`` failed against its aim and ``make bank-arrivals`` found one row over budget. Every other check passed.
 
-==========================================  =================================================
-step                                        result
-==========================================  =================================================
-bank to views                               06:18, views with the clock-tree paths as tables
-bank sign-off                               ``SIGNOFF PASS ha_bank``, setup +3.2 ps, hold +8.4 ps,
-                                            power 23.301 mW
-top tree stage                              repair ended at +4.2 ps (flow, ``u_bank0/xdout_ready``),
-                                            3,871 hold buffers
-top global route                            no overflow; repair ended at +28.7 ps (flow,
-                                            ``u_bank0/xdout_ready``), 176 hold buffers
-==========================================  =================================================
+=============================  =====================================================================
+check                          result
+=============================  =====================================================================
+scan flush                     pass: bank 3,829 flops, slice 20,905 on ten chains; the broken and
+                               bypassed chains fail as they must
+four-state reset               pass on the RTL and the final netlists; the planted fault fails
+layout                         pass: bank utilization 52.9%, SLVT 17.1% (bank) and 18.9% (top),
+                               aspect 1.026, channels 10.368 µm
+idle power                     pass: 5.481 mW idle against 68.913 mW under the workload (8.0%)
+flat timing                    pass in all four sessions: hold +7 ps func SS, +3 ps func FF,
+                               +26 ps shift SS, +5 ps shift FF; setup +49 ps func SS; across a
+                               bank edge setup +81 ps and hold +30 ps
+clock skew                     fail: 55.0 ps at FF (289.3 to 344.3 ps) against the aim of 50;
+                               85.2 ps at SS
+bank arrivals                  fail in func mode: ``xdout_control`` 765.4 ps at
+                               ``u_bank2/xdout_valid`` against 761; every other row of 32 within
+                               budget; shift mode: 31 rows, none over budget
+views against flat timing      pass at SS, TT and FF: ring arcs within 0.6 ps, clock-tree paths
+                               within 1.5 ps (the shortest at SS, falling edge)
+ring joint                     pass at skew 0 and at the limits: the next slice's clock may come
+                               up to 54 ps later or 63 ps earlier, both set by hold at FF
+IR split                       pass: 2.386% VDD and 2.309% VSS together (limit 3%)
+IR with the banks' current     pass: 1.322% VDD and 0.664% VSS at the top, 2.016% and 1.229%
+spread                         with the bank's own drop
+=============================  =====================================================================
 
-Up to global route the top added 4,047 hold buffers, against 5,021 in release 1.0. The run was in the top's detailed routing when this record was written. Its top, the top's sign-off and the project's checks follow in the next revision of this record.
+Run afterwards in the clone on the same databases, ``make check-ring-pins scan-chains latency-netlist`` passed (7 cycles of buffered read and 2 of credit return in each bank of the final netlists), and ``make ring-joint-bad`` failed as it must, on cw hold with −0.9 ps at a skew of +55 ps and on ccw hold with −0.3 ps at −64 ps. ``make cell-counts`` gave the counts of *Porlock-HA design plan*, section Cell counts, and, run on each stage's database, the hold buffers below.
+
+The row over budget
+-------------------
+
+The path runs from ``u_bank2/xdout_valid`` through the crossbar's grant and the counter-clockwise lane's insertion select to ``u_xbar/g_beat[0].data_q[1]``. Its slack against the bank's own arc is +79 ps, so sign-off, which times that arc, passes it. Against the budget, which lets the bank's output come 761 ps before the end of the cycle after the bank's mean clock arrival, the path takes 4.4 ps too many. The flow's routed top (``final.v`` and ``final.spef``, before the ECO stage) read 777.2 ps at the same pin, 16.2 ps over, and the ECO stage's routing brought it back by 12 ps. The flow times the banks by the budget view up to routing, and at global route no path had less than +28.7 ps by the flow's estimates (the worst at ``u_bank0/xdout_ready``), so this path lost at least 45 ps between those estimates and the extracted wires of detailed routing. The ECO stage timed the bank's own arcs, against which the path had 68 ps of slack, and had nothing to repair there. The trial top of *porlock_ha with the bank budgets in the flow*, which had no ECO stage, read 731 ps at ``xdout_control``.
+
+Before and after
+----------------
+
+================================  ==============================  ==============================
+figure                            release 1.0 (``ad9844c``)       run of ``c9d86fb``
+================================  ==============================  ==============================
+bank sign-off                     PASS, +3.2 / +8.4 ps            PASS, +3.2 / +8.4 ps
+top sign-off                      PASS, ``levels`` N/A            FAIL on ``record`` alone,
+                                                                  ``levels`` PASS
+top setup, func SS                +13.5 ps                        +42.8 ps
+top hold, FF                      +8.2 ps                         +5.9 ps
+port skew at the top, SS          40.6 ps                         47.7 ps
+clock skew, FF and SS             56.5 and 82.0 ps                55.0 and 85.2 ps
+top hold buffers, databases      4,503 + 518 + 112 = 5,133       3,871 + 371 + 45 = 4,287
+top IR drop, banks counted        4.47% and 3.82% (rebuilt        1.69% and 1.74%
+                                  release top; 1.16% and 0.91%
+                                  with the banks at 0 mW)
+IR with the current spread        6.42% and 2.30% (rebuilt)       1.32% and 0.66%
+bank arrivals, rows over          8 of 32 func, 7 of 31 shift     1 of 32 func, 0 of 31 shift
+slice views against flat timing   wrong clock-tree paths          pass at SS, TT and FF
+ring joint, tolerated skew        not timed at release; 44 ps     54 ps later, 63 ps earlier
+                                  later, 82 ps earlier on the
+                                  rebuilt release top
+flat timing, worst hold           +4 ps func SS                   +3 ps func FF
+top detailed route, flow and ECO  66 min (with global route)      6 + 44 min, and 48.4 min
+                                  and 47 min                      in the ECO
+whole run                         4 h 14 min, shared machine      4 h 1 min, alone
+================================  ==============================  ==============================
+
+The mesh of seven 2 µm straps of each rail every 50 µm on M8 and M9 took the top's drop with the banks' current from 4.47% to 1.69% on VDD and the spread figure from 6.42% to 1.32%. The budget view took the bank arrivals from 8 rows over to 1 in func mode, and the shift-mode budget of ``scan_in`` (900 ps, 757 ps used) and the bank's output minimum of -35 ps closed the scan and hold rows.
+
+What stays open
+---------------
+
+* ``make bank-arrivals`` fails on ``xdout_control`` by 4.4 ps (section The row over budget).
+* ``signoff/pending`` of ``c9d86fb`` held five rows under which nothing failed in this run, and one of them failed the top's sign-off.
+* Clock skew at FF is 55.0 ps against the aim of 50 ps, and the top holds 4,287 hold buffers against the aim of fewer than 1,000 (``signoff/pending``, four attempts).
