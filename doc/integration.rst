@@ -182,7 +182,7 @@ Each bank was closed against delays at its own pins, counted from the mean clock
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. The hand-off timing views are written without that driver, which ``write_timing_model`` would add to every arc. The bank's sign-off configuration states the budgets as limits: ``xdout_ready`` input 0.0 and 0.6 ns, every other port input 0.0 and 0.35 ns and output −0.035 and 0.761 ns, each with the same driver and load. The delays of ``scan_in`` (900 ps) and of the outputs in shift mode (9,650 ps) meet those limits, which ask for at least 350 and 761 ps.
 
-The top's flow keeps the spine's side of each budget. Up to routing it times the banks by a copy of the bank's slow view (``flow/porlock_ha/budget_view.tcl``) in which each budgeted input's setup arc asks for the pin within its budget after the bank's mean clock arrival, and each budgeted output's clock-to-output arc gives the latest arrival that its budget allows, wherever the budget is later than the bank's own arc. The mean clock arrival is the view's mid clock-tree path, as in the arrivals report below. The scan ports keep the bank's own arcs. The final report, the ECO stage, the views and sign-off time the bank's own arcs.
+The top's flow keeps the spine's side of each budget. Up to routing, and in the ECO stage's repair and swap steps, it times the banks by a copy of the bank's slow view (``flow/porlock_ha/budget_view.tcl``) in which each budgeted input's setup arc asks for the pin within its budget after the bank's mean clock arrival, and each budgeted output's clock-to-output arc gives the latest arrival that its budget allows, wherever the budget is later than the bank's own arc. The mean clock arrival is the view's mid clock-tree path, as in the arrivals report below. The scan ports keep the bank's own arcs. The final reports of the flow and of the ECO stage, the views and sign-off time the bank's own arcs.
 
 Arrivals at the bank pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -250,7 +250,7 @@ hold rows           ``u_lane_ccw/out_data[3]`` captures 5 µm from the pin,     
                                                                                 built bank meets
 ==================  ==========================================================  ================================
 
-Every closure is built. In func mode ``scan_in`` keeps 350 ps, because the bank's chain inputs missed 900 ps by 84.6 ps at SS, and the arrivals report judges the scan rows in shift mode only, since ``scan_en`` holds every scan flop on D in func mode. The bank's load of 10 fF on ``xdout_valid`` and ``xdout_dir`` stays, so the bank's promise on them holds for that load and the top's 23.3 fF is timed by the bank's own tables at sign-off. A trial top built with the budget view and the rebuilt release's bank views passed every row in both modes after routing, with 30 ps to spare at ``xdout_control``, 64 ps at ``xreq`` and 13 ps of hold at ``xdout_data[3]`` past the bank's mean (*porlock_ha with the bank budgets in the flow*). The loop from ``xdout_valid`` through the crossbar's grant to ``xdout_ready`` and the bank's output buffer enable crosses the bank edge twice in one cycle. Flat timing gives it 92.3 ps of slack at ``u_bank0``, and against the bank view the top gives it 67.4 ps, so it stays combinational. Registering ``xdout_ready`` in the bank would let a bank send one beat every two cycles, and a holding register in the spine would take 1,104 to 2,208 flops, and either costs a cycle of buffered read latency (8 against the bound of 9).
+Every closure is built. In func mode ``scan_in`` keeps 350 ps, because the bank's chain inputs missed 900 ps by 84.6 ps at SS, and the arrivals report judges the scan rows in shift mode only, since ``scan_en`` holds every scan flop on D in func mode. The bank's load of 10 fF on ``xdout_valid`` and ``xdout_dir`` stays, so the bank's promise on them holds for that load and the top's 23.3 fF is timed by the bank's own tables at sign-off. A trial top built with the budget view and the rebuilt release's bank views passed every row in both modes after routing, with 30 ps to spare at ``xdout_control``, 64 ps at ``xreq`` and 13 ps of hold at ``xdout_data[3]`` past the bank's mean (*porlock_ha with the bank budgets in the flow*). In the clean-checkout run of ``c9d86fb``, whose ECO stage still timed the bank's own arcs, every row held but ``xdout_control``, 4.4 ps over at ``u_bank2/xdout_valid``: the flow's routed top read 777.2 ps there, 16.2 ps over, and that ECO stage had nothing to repair, since the path had 68 ps of setup slack against the bank's own arc. The ECO stage's repair and swap steps now time the banks by the budget view as well, with 10 ps of setup margin. On a copy of that run's routed top they resized 21 cells on the path and its neighbours, and every row held in both modes, ``xdout_control`` with 11 ps to spare (*Release 1.1 clean-checkout make signoff*, section The ECO stage against the budgets). The loop from ``xdout_valid`` through the crossbar's grant to ``xdout_ready`` and the bank's output buffer enable crosses the bank edge twice in one cycle. Flat timing gives it 92.3 ps of slack at ``u_bank0``, and against the bank view the top gives it 67.4 ps, so it stays combinational. Registering ``xdout_ready`` in the bank would let a bank send one beat every two cycles, and a holding register in the spine would take 1,104 to 2,208 flops, and either costs a cycle of buffered read latency (8 against the bound of 9).
 
 The fourth top build had seven groups over budget in func mode. ``xrsp_ccw`` and ``bank_rst`` were among them and are within budget in the release run, while its worst output, ``xdout_valid``, was 49 ps over where the release run's ``xdout_dir`` is 86 ps over, both in the earlier form that counted the bank's setup uncertainty twice (51 ps over in the present form).
 

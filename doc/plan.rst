@@ -160,7 +160,7 @@ Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. Derates are 
 
 The tree stage edits the tree before hold repair. The spine's two scan chains are stitched again leaf by leaf, so that neighbours on a chain share a leaf driver. The clock gates of the lanes' ring input registers are left where the builder puts them (``TOP_RING_EARLY`` = −1), and hold at the ring inputs is met by hold buffers. Moving those gates up the tree by the registers' worst hold miss plus 30 ps put the ring input registers up to 92 ps ahead of the port registers' mean at SS, and sign-off's port skew (55.6 ps) failed on 556 of 1,584 port registers (*porlock_ha builds on the RTL after the review fixes*). In the release run (*Release 1.0 clean-checkout make signoff*) the tree stage moved no gate and inserted 4,503 hold buffers. A designed tree (``TOP_CLOCK_TREE=designed``), with a trunk of placed drivers up the south channel and a balanced distribution over the spine, kept the skew aim after routing but missed sign-off's hold and one slew (*porlock_ha designed clock tree*), so the tree is the stock builder's with the scan chains stitched again.
 
-The top's ECO stage runs on the routed top in two steps. The route step repairs slew, setup and hold, gives any register more than 60 µm from its leaf clock driver a clock buffer of its own beside it, and routes the whole top again from its guides. The swap step then changes threshold voltages on that result. The buffer is fed from the net that feeds the leaf driver, one driver earlier, because fed from the leaf net itself it put its register 61.4 ps after the port registers' mean, over sign-off's port skew of 55.6 ps (*Clean-checkout make signoff*). In the release run one register, ``u_lane_cw/beat_header[0]``, lay that far (135 µm) and got such a buffer. The top then held 5,133 hold buffers, 4,503 from the tree stage, 518 from global route and 112 from the ECO's route step (section Cell counts).
+The top's ECO stage runs on the routed top in two steps. The route step repairs slew, setup (timing the banks by the flow's budget view, so that the spine keeps its side of each bank port budget) and hold, gives any register more than 60 µm from its leaf clock driver a clock buffer of its own beside it, and routes the whole top again from its guides. The swap step then changes threshold voltages on that result. The buffer is fed from the net that feeds the leaf driver, one driver earlier, because fed from the leaf net itself it put its register 61.4 ps after the port registers' mean, over sign-off's port skew of 55.6 ps (*Clean-checkout make signoff*). In the release run one register, ``u_lane_cw/beat_header[0]``, lay that far (135 µm) and got such a buffer. The top then held 5,133 hold buffers, 4,503 from the tree stage, 518 from global route and 112 from the ECO's route step (section Cell counts).
 
 The root gate delays the bank's registers against the spine's, which puts the port registers at risk of hold. Each bank is closed for hold against a launch at its own mean clock arrival, with a margin of 10 ps, because flat timing reads hold inside a bank 4 to 6 ps worse than the bank alone. Flat timing with both levels' parasitics is the final check, and it passed in all four sessions of the release run.
 
@@ -182,7 +182,7 @@ Port budgets
 
 A ring port has 500 ps outside the slice, so 1,111 − 500 − 35 = 576 ps are left inside it, and a south-edge port 1,111 − 610 − 35 = 466 ps. Every ring output and the ring input data are registered next to their pins, while the beat-valid inputs also feed the lanes' free-slot logic (``first_free``, ``second_free``). The joint between two abutted slices is timed in *Porlock-HA integration notes*, section Ring timing between slices.
 
-Between the spine and a bank every transfer leaves a register and ends in one. Of the 1,076 ps after uncertainty, 350 ps go to the spine from its register to a bank input pin and 350 ps to the bank from its registers to an output pin, which leaves the spine 726 ps for its wires to the taps and its insertion logic. ``xdout_ready`` is the one bank input that is not registered in the spine. The crossbar grants it from registered lane state and the banks' ``xdout_valid``, and the placed top reached the bank pins with it 569 ps after the clock, so it is given 600 ps, which leaves the bank 1,111 − 600 − 35 = 476 ps for the enable of its output registers. Together with ``xdout_valid``'s 350 ps, this leaves the spine's path from ``xdout_valid`` through the grant to ``xdout_ready`` 250 ps. Every input has a minimum delay of 0 ps at the mean clock arrival, and every output holds for 35 ps past it, since the lanes capture some outputs in registers beside the bank's pins behind gated branches of the tree. ``scan_in`` comes straight from the south edge, so in shift mode it has 610 ps for the south edge, 190 ps for the route to the farthest bank and 70 ps for the banks' mean clock arrival ahead of the spine's, 900 ps in all. The top's flow keeps the spine's side of every budget by timing the banks up to routing with a copy of the bank's slow view that carries the budgets (*Porlock-HA integration notes*, section Bank port budgets).
+Between the spine and a bank every transfer leaves a register and ends in one. Of the 1,076 ps after uncertainty, 350 ps go to the spine from its register to a bank input pin and 350 ps to the bank from its registers to an output pin, which leaves the spine 726 ps for its wires to the taps and its insertion logic. ``xdout_ready`` is the one bank input that is not registered in the spine. The crossbar grants it from registered lane state and the banks' ``xdout_valid``, and the placed top reached the bank pins with it 569 ps after the clock, so it is given 600 ps, which leaves the bank 1,111 − 600 − 35 = 476 ps for the enable of its output registers. Together with ``xdout_valid``'s 350 ps, this leaves the spine's path from ``xdout_valid`` through the grant to ``xdout_ready`` 250 ps. Every input has a minimum delay of 0 ps at the mean clock arrival, and every output holds for 35 ps past it, since the lanes capture some outputs in registers beside the bank's pins behind gated branches of the tree. ``scan_in`` comes straight from the south edge, so in shift mode it has 610 ps for the south edge, 190 ps for the route to the farthest bank and 70 ps for the banks' mean clock arrival ahead of the spine's, 900 ps in all. The top's flow keeps the spine's side of every budget by timing the banks with a copy of the bank's slow view that carries the budgets, up to routing and in the ECO stage's repair and swap steps (*Porlock-HA integration notes*, section Bank port budgets).
 
 Resets
 ------

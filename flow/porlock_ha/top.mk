@@ -25,9 +25,13 @@ TOP_ORFS_PLACED = $(TOP_ORFS) TOP_BANK_LEF=$(TOP_BANK_LEF) \
     TOP_BANK_SLOW_LIB=$(TOP_BANK_SLOW_LIB) TOP_BANK_FAST_LIB=$(TOP_BANK_FAST_LIB) TOP_BANK_TYP_LIB=$(TOP_BANK_TYP_LIB) \
     TOP_BANK_GDS=$(TOP_BANK_GDS)
 
-# The flow's stages up to routing time the banks by a copy of the slow view that carries the bank's
-# port budgets, so that repair keeps the spine's side of each budget. The final report, the ECO stage
-# and the views time the bank's own arcs.
+# The flow's stages up to routing and the ECO stage's repair and swap steps time the banks by a copy
+# of the slow view that carries the bank's port budgets, so that repair keeps the spine's side of
+# each budget. The final reports, the views and sign-off time the bank's own arcs. On the
+# clean-checkout top of c9d86fb, whose ECO timed the bank's own arcs, xdout_valid of u_bank2 took
+# 777 ps of the 761 that the bank leaves to the spine after routing and 765 ps after the ECO, while
+# its path had 68 ps of setup slack against the bank's own arc; the ECO's setup repair now keeps a
+# margin of 10 ps against the budgets.
 TOP_BANK_BUDGET_LIB := $(TOP_WORK)/ha_bank_budget_slow.lib
 TOP_ORFS_BUDGETED = $(TOP_ORFS_PLACED) TOP_BANK_SLOW_LIB=$(TOP_BANK_BUDGET_LIB)
 
@@ -137,11 +141,12 @@ else
 TOP_ECO_IN := $(TOP_ECO_ROUTE)/6_final
 endif
 
-$(TOP_ECO_ROUTE)/6_final.odb: $(TOP_WORK)/final.odb $(ROOT)/flow/common/eco.tcl $(ROOT)/constraints/porlock_ha.sdc \
-        $(ROOT)/flow/porlock_ha/top.mk
+$(TOP_ECO_ROUTE)/6_final.odb: $(TOP_WORK)/final.odb $(TOP_BANK_BUDGET_LIB) $(ROOT)/flow/common/eco.tcl \
+        $(ROOT)/constraints/porlock_ha.sdc $(ROOT)/flow/porlock_ha/top.mk
 	mkdir -p $(TOP_ECO_ROUTE) $(TOP_WORK)/logs/asap7/porlock_ha/eco_route $(TOP_WORK)/reports/asap7/porlock_ha/eco_route
-	$(TOP_ECO_ROUTE_ORFS) ECO_IN_ODB=$(TOP_WORK)/final.odb ECO_IN_SPEF=$(TOP_WORK)/final.spef ECO_INCREMENTAL=$(TOP_ECO_INCREMENTAL) \
-	    ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_SETUP_MOVES=sizeup,vt_swap ECO_HOLD_MARGIN=10 \
+	$(TOP_ECO_ROUTE_ORFS) TOP_BANK_SLOW_LIB=$(TOP_BANK_BUDGET_LIB) \
+	    ECO_IN_ODB=$(TOP_WORK)/final.odb ECO_IN_SPEF=$(TOP_WORK)/final.spef ECO_INCREMENTAL=$(TOP_ECO_INCREMENTAL) \
+	    ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_SETUP_MOVES=sizeup,vt_swap ECO_HOLD_MARGIN=10 \
 	    ECO_CLOCK_REACH=60 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_L \
 	    RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_ROUTE)/6_1_fill.sdc
@@ -149,10 +154,10 @@ $(TOP_ECO_ROUTE)/6_final.odb: $(TOP_WORK)/final.odb $(ROOT)/flow/common/eco.tcl 
 	$(TOP_ECO_ROUTE_ORFS) do-6_report
 	test -s $(TOP_ECO_ROUTE)/6_final.spef
 
-$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_IN).odb $(ROOT)/flow/common/eco_swap.tcl \
+$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_IN).odb $(TOP_BANK_BUDGET_LIB) $(ROOT)/flow/common/eco_swap.tcl \
         $(ROOT)/constraints/porlock_ha.sdc $(ROOT)/flow/porlock_ha/top.mk
 	mkdir -p $(TOP_ECO) $(TOP_WORK)/logs/asap7/porlock_ha/eco $(TOP_WORK)/reports/asap7/porlock_ha/eco
-	$(TOP_ECO_ORFS) ECO_IN_ODB=$(TOP_ECO_IN).odb ECO_IN_SPEF=$(TOP_ECO_IN).spef ECO_HOLD_MARGIN=10 \
+	$(TOP_ECO_ORFS) TOP_BANK_SLOW_LIB=$(TOP_BANK_BUDGET_LIB) ECO_IN_ODB=$(TOP_ECO_IN).odb ECO_IN_SPEF=$(TOP_ECO_IN).spef ECO_HOLD_MARGIN=10 \
 	    RUN_SCRIPT=$(ROOT)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
