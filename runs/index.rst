@@ -666,3 +666,15 @@ Each row is a run that decided something, with the record that describes it. Tim
      - 5,158
      - 29,025
      - *Release 1.1 clean-checkout make signoff*
+   * - top
+     - the ECO stage against the bank budgets, on a copy of the routed top of the clean-checkout run of ``c9d86fb``
+     - ECO, views, bank arrivals (none over), SIGNOFF PASS porlock_ha (not a clean checkout)
+     - +40.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 63,611
+     - not recorded
+     - 29,025
+     - *Release 1.1 clean-checkout make signoff*

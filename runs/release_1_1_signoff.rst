@@ -120,6 +120,29 @@ The row over budget
 
 The path runs from ``u_bank2/xdout_valid`` through the crossbar's grant and the counter-clockwise lane's insertion select to ``u_xbar/g_beat[0].data_q[1]``. Its slack against the bank's own arc is +79 ps, so sign-off, which times that arc, passes it. Against the budget, which lets the bank's output come 761 ps before the end of the cycle after the bank's mean clock arrival, the path takes 4.4 ps too many. The flow's routed top (``final.v`` and ``final.spef``, before the ECO stage) read 777.2 ps at the same pin, 16.2 ps over, and the ECO stage's routing brought it back by 12 ps. The flow times the banks by the budget view up to routing, and at global route no path had less than +28.7 ps by the flow's estimates (the worst at ``u_bank0/xdout_ready``), so this path lost at least 45 ps between those estimates and the extracted wires of detailed routing. The ECO stage timed the bank's own arcs, against which the path had 68 ps of slack, and had nothing to repair there. The trial top of *porlock_ha with the bank budgets in the flow*, which had no ECO stage, read 731 ps at ``xdout_control``.
 
+The ECO stage against the budgets
+---------------------------------
+
+The ECO stage's repair and swap steps now time the banks by the same budget view as the flow up to routing, and the route step's setup repair keeps 10 ps of margin (``flow/porlock_ha/top.mk``); the final reports, the views and sign-off still time the bank's own arcs. It was tried on this run's routed top: a copy of the run's ``porlock_ha`` folder, with the run's bank views, through ``make top-eco top-views`` at the same thread counts.
+
+==================================  ==============================  ==============================
+figure                              the run's ECO (own arcs)        ECO against the budgets
+==================================  ==============================  ==============================
+setup repair                        nothing to repair               21 cells resized (18 up, 3 to
+                                                                    a faster Vt), 1 pin swap, on
+                                                                    12 endpoints
+hold buffers, clock buffer          45, 1                           45, 1
+detailed route in the route step    48.4 min, clean                 51 min, clean
+closing line of the route step      setup +38.5 ps, hold +6.4 ps    setup −3.0 ps against the
+                                    (own arcs)                      budgets, hold +6.0 ps
+swap step                           no swap                         no swap
+final report, own arcs              setup +43.9 ps                  setup +42.8 ps
+``xdout_control``, bank arrivals    765.4 ps, 4.4 ps over           750 ps, 11 ps to spare
+bank arrivals, rows over            1 of 32 func, 0 of 31 shift     none in either mode
+==================================  ==============================  ==============================
+
+At ``u_bank2/xdout_valid`` the flow's timing with the budget view reads about 14 ps more pessimistic than ``make bank-arrivals``: −29.9 ps against −16.2 ps over budget before the ECO, and −3.0 ps against +11 ps after it. Both take the bank's mean clock arrival from the view's clock-tree paths, but the budget view floors the clock-to-output arc of the view, which also grows with the slew at the bank's ``clk`` pin, while the report adds the clock's arrival at that pin. The difference was not traced further. On the trial's ECO result, ``signoff run signoff/porlock_ha.toml`` (with ``signoff/pending`` of ``6821431``, and the bank's sign-off of this run as the ``levels`` report) gave ``SIGNOFF PASS porlock_ha`` with 31 checks passed: setup +40.2 ps at SS, hold +4.6 ps at FF (``stop_id[4]``), port skew 47.7 ps, IR 1.69% and 1.74%. Flat timing passed in all four sessions (hold +3 ps at worst, setup +47 ps, across a bank edge +81 and +30 ps), ``make check-views`` passed at all three corners, and ``make clock-skew`` read 55.4 ps at FF. The trial is not a clean-checkout run: its flow stages before the ECO are the run's own.
+
 Before and after
 ----------------
 
@@ -154,6 +177,6 @@ The mesh of seven 2 µm straps of each rail every 50 µm on M8 and M9 took the t
 What stays open
 ---------------
 
-* ``make bank-arrivals`` fails on ``xdout_control`` by 4.4 ps (section The row over budget).
+* ``make bank-arrivals`` fails on ``xdout_control`` by 4.4 ps (section The row over budget). The ECO stage now repairs against the budgets, and on this run's routed top every row held (section The ECO stage against the budgets), but no clean-checkout run has been made with it.
 * ``signoff/pending`` of ``c9d86fb`` held five rows under which nothing failed in this run, and one of them failed the top's sign-off.
 * Clock skew at FF is 55.0 ps against the aim of 50 ps, and the top holds 4,287 hold buffers against the aim of fewer than 1,000 (``signoff/pending``, four attempts).

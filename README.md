@@ -56,7 +56,7 @@ Figures that pass through the SRAMs rest on their typical-only views and are est
 * Top setup at sign-off is +42.8 ps on the run of `c9d86fb` (+13.5 ps on release 1.0), but the flow's repair ended short of its 60 ps margin at the tree stage (+4.2 ps) and at global route (+28.7 ps), both on `u_bank0/xdout_ready`, which the budget view asks to arrive within 600 ps of the bank's mean clock. Top hold at sign-off is +5.9 ps at FF, on the strap `stop_id[4]`.
 * Clock skew over the spine's registers and the banks' port registers is 55.0 ps at FF on the run of `c9d86fb` (56.5 ps on release 1.0) against the aim of 50 ps, and hold repair at the top adds 4,287 buffers (4,092 by the flow's logs) against the aim of fewer than 1,000 (`signoff/pending`). Four attempts missed both aims: the stock tree with the banks balanced against their views (53.4 to 58.3 ps on the builds so far), the ring input gates moved up the tree, which saved hold buffers but broke sign-off's port skew at SS (*porlock_ha builds on the RTL after the review fixes*), the designed tree (`TOP_CLOCK_TREE=designed`) on a re-extracted copy, which read 43.2 ps at FF after routing but missed sign-off's hold and one slew (*porlock_ha designed clock tree*), and the designed tree built through the route-mode ECO, which met sign-off's timing (setup +2.7 ps, hold +7.6 ps) but read 59.7 ps at FF with 4,516 hold buffers, because the gates' own trees ended up to 26.8 ps off their target, and missed flat timing by 4.0 ps (*porlock_ha designed tree with the route-mode ECO*). The stock tree stays the default. Most hold buffers serve the ring inputs, whose minimum input delay of 0 ps against the registers' own mean arrival costs about a tenth of the insertion at every ring input register through the derates, whatever the tree.
 * The slice's Liberty views of release 1.0 are wrong and must not be used: the Liberty writer leaves a bank's own tree out of the clock-tree paths (142.3 ps at FF, where the longest path is 322.8 ps), and its clock-to-output tables leave out the wire between an output buffer and its pin (off by -59.0 to +26.9 ps at SS). The views script corrects both and writes each clock-tree path as a table over the slew at `clk`, and `make check-views` compares each view with flat timing. The views of the run of `c9d86fb` pass at SS, TT and FF, within 0.6 ps on the ring arcs and 1.5 ps on the clock-tree paths. The bank's views of release 1.0 had the same clock-to-output fault, up to 12.4 ps at FF, which flat timing does not read (*Porlock-HA integration notes*, section Hand-off views).
-* `make bank-arrivals` fails on one row of the run of `c9d86fb`: `xdout_valid` of `u_bank2` leaves the spine 765.4 ps of the cycle after the bank's mean clock arrival, where the bank's budget gives it 761 (8 rows over in func mode and 7 in shift mode on the rebuilt release top). The top's flow times the banks by a copy of their slow view that carries the budgets up to routing, the bank holds its outputs 35 ps past its mean clock arrival, and `scan_in` has a shift-mode budget of 900 ps (*Porlock-HA integration notes*, section Bank port budgets); with them every other row holds in both modes. The flow's routed top read 777.2 ps at that pin, and its ECO stage, which timed the bank's own arcs, had nothing to repair there (*Release 1.1 clean-checkout make signoff*, section The row over budget). The ECO stage's repair and swap steps now time the banks by the budget view too. Run on a copy of that routed top, they resized 21 cells and left every row within budget in both modes, `xdout_control` at 750 ps (section The ECO stage against the budgets of the same record); no clean-checkout run has been made with them yet. The loop through `xdout_ready` stays combinational.
+* `make bank-arrivals` fails on one row of the run of `c9d86fb`: `xdout_valid` of `u_bank2` leaves the spine 765.4 ps of the cycle after the bank's mean clock arrival, where the bank's budget gives it 761 (8 rows over in func mode and 7 in shift mode on the rebuilt release top). The top's flow times the banks by a copy of their slow view that carries the budgets up to routing, the bank holds its outputs 35 ps past its mean clock arrival, and `scan_in` has a shift-mode budget of 900 ps (*Porlock-HA integration notes*, section Bank port budgets); with them every other row holds in both modes. The flow's routed top read 777.2 ps at that pin, and its ECO stage, which timed the bank's own arcs, had nothing to repair there (*Release 1.1 clean-checkout make signoff*, section The row over budget). The ECO stage's repair and swap steps now time the banks by the budget view too. Run on a copy of that routed top, they resized 21 cells and left every row within budget in both modes, `xdout_control` at 750 ps, and `signoff run` on that result gave `SIGNOFF PASS porlock_ha` (setup +40.2 ps, hold +4.6 ps) with the corrected `signoff/pending` (section The ECO stage against the budgets of the same record); no clean-checkout run has been made with them yet. The loop through `xdout_ready` stays combinational.
 * The specification gives an entry's earliest retire but no latest. The bench takes a bank to retire an entry within 6 cycles of its last own condition or 3 cycles of its predecessor's retire, 4 more for a cancelled or completed UPGRADE or a cancelled write-back, after the younger requests of its line that may still need it, and one cycle later for every other entry of the bank that may retire first and every request that reaches the bank meanwhile. The window between that bound and the earliest retire is not judged. The bound is the bench's own assumption about the bank's retire pipeline.
 * The directed cases are placed for their own home stop. With another home (`+home=N`), `+test=conflict` misses its planned beat orders and `+test=latency` finds 5 of 8 buffered reads, as the bench's own `bench:` messages say. The refused-beat burst in `+test=contention` covers memory writes, not reply bursts.
 * The top's `levels` check runs since the bank's `[[macro]]` lost its `netlist` key, which made the bank a plain macro, and it passed on the run of `c9d86fb`, with 128,146 cells over both levels (`all_levels_cells`). With it the top's power analysis counts each bank's 23.3 mW (106.96 mW for the slice), which release 1.0's top left out. Sign-off's `ir` puts each bank's current on one node tied to the middle of each of the bank's M6 supply pins, where the bank takes it through every crossing of those pins with the top's M7 straps; `make ir-spread` spreads it over those crossings. With the mesh of seven 2 um straps of each rail every 50 um on M8 and M9, the run of `c9d86fb` reads 1.69% on VDD and 1.74% on VSS at sign-off and 1.32% and 0.66% spread, against 4.47% and 3.82%, and 6.42% and 2.30%, on the rebuilt release top (*porlock_ha static drop with the banks' current spread*).
