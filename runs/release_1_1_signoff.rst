@@ -80,7 +80,7 @@ DRC                            0 beyond a stock block's        0 beyond a stock 
                                classes (11,941 markers)        classes (115,582 markers)
 =============================  ==============================  ==================================
 
-The top's DRC markers rose from 64,552 to 115,582, all in the 17 classes that stock blocks break too, on 130 of the die's 650 windows. The denser M8 and M9 mesh covers the whole die, but which windows and classes took the difference was not read.
+The top's DRC markers rose from 64,552 on release 1.0 to 115,582, all in the 17 classes that stock blocks break too, on the same 130 of the die's 650 windows. Counted by rule in the marker files of this run and of the release 1.0 rebuild at ``7e21194`` (also 64,552), the rise lies in one rule: V7.M8.AUX.2, which asks a V7 cut to be exactly as wide as the M8 wire above it, went from 6,973 to 58,585 markers, and no other rule moved by more than 431. The new markers are 32 nm squares in columns about 1.95 µm tall at the 7.143 µm pitch of the M8 straps: the cuts of the V7 arrays under the 2 µm M8 straps of the denser mesh, which has more crossings with the M7 straps than the old one.
 
 Own checks
 ----------
@@ -141,7 +141,7 @@ final report, own arcs              setup +43.9 ps                  setup +42.8 
 bank arrivals, rows over            1 of 32 func, 0 of 31 shift     none in either mode
 ==================================  ==============================  ==============================
 
-At ``u_bank2/xdout_valid`` the flow's timing with the budget view reads about 14 ps more pessimistic than ``make bank-arrivals``: −29.9 ps against −16.2 ps over budget before the ECO, and −3.0 ps against +11 ps after it. Both take the bank's mean clock arrival from the view's clock-tree paths, but the budget view floors the clock-to-output arc of the view, which also grows with the slew at the bank's ``clk`` pin, while the report adds the clock's arrival at that pin. The difference was not traced further. On the trial's ECO result, ``signoff run signoff/porlock_ha.toml`` (with ``signoff/pending`` of ``6821431``, and the bank's sign-off of this run as the ``levels`` report) gave ``SIGNOFF PASS porlock_ha`` with 31 checks passed: setup +40.2 ps at SS, hold +4.6 ps at FF (``stop_id[4]``), port skew 47.7 ps, IR 1.69% and 1.74%. Flat timing passed in all four sessions (hold +3 ps at worst, setup +47 ps, across a bank edge +81 and +30 ps), ``make check-views`` passed at all three corners, and ``make clock-skew`` read 55.4 ps at FF. The trial is not a clean-checkout run: its flow stages before the ECO are the run's own.
+At ``u_bank2/xdout_valid`` the flow's timing with the budget view reads about 14 ps more pessimistic than ``make bank-arrivals``: −29.9 ps against −16.2 ps over budget before the ECO, and −3.0 ps against +11 ps after it. The worst path through that pin, timed in ``sta`` with the budget view on the trial's ECO result, shows why. The view's clock-to-output arc is the budget's, 567.3 ps, and the path starts it from the late arrival of the clock at ``u_bank2/clk``, 225.1 ps, while the budget and ``make bank-arrivals`` count from the mean of the early and late arrivals there, 211.1 ps (197.1 ps early). Both read the same required time at the pin, 789.4 ps, pessimism removal included. The budget view is thus 14.0 ps more pessimistic on an output than the budget itself, half the spread that the derates give the top's tree at the bank's ``clk`` pin, and errs on the safe side. On the trial's ECO result, ``signoff run signoff/porlock_ha.toml`` (with ``signoff/pending`` of ``6821431``, and the bank's sign-off of this run as the ``levels`` report) gave ``SIGNOFF PASS porlock_ha`` with 31 checks passed: setup +40.2 ps at SS, hold +4.6 ps at FF (``stop_id[4]``), port skew 47.7 ps, IR 1.69% and 1.74%. Flat timing passed in all four sessions (hold +3 ps at worst, setup +47 ps, across a bank edge +81 and +30 ps), ``make check-views`` passed at all three corners, and ``make clock-skew`` read 55.4 ps at FF. The trial is not a clean-checkout run: its flow stages before the ECO are the run's own.
 
 Before and after
 ----------------
