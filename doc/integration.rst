@@ -3,15 +3,15 @@ Porlock-HA integration notes
 
 A Porlock-HA slice is one stop of the chip's ring, and the chip places 24 of them, one per stop, joined by abutment on their west and east edges. Its ports and their behaviour are specified in *Porlock-HA interface*, and its structure, floorplan and clocking in *Porlock-HA design plan*. These notes give what the chip must provide and what it receives, and the budgets on which the hardened bank was closed.
 
-Release 1.0 is commit ``ad9844c`` (*Release 1.0 clean-checkout make signoff*). Every figure below comes from the clean-checkout ``make signoff`` of commit ``c9d86fb`` (*Release 1.1 clean-checkout make signoff*), unless the text names another build for comparison. That commit is not a release: its run signed off the bank, and at the top it passed every check but ``record``, which failed on a row of its open-item list under which nothing failed. Flat timing of both levels passed in all four sessions (func and shift, SS and FF). The clock skew at FF stays over its aim (section Clock), and one bank budget row is missed by 4.4 ps (section Arrivals at the bank pins). The hand-off targets below were run on that run's final databases and views.
+Release 1.1 is commit ``0848625``, and release 1.0 is ``ad9844c`` (*Release 1.0 clean-checkout make signoff*). Every figure below comes from release 1.1's clean-checkout ``make signoff`` (*Release 1.1 clean-checkout make signoff*, section Fourth run), unless the text names another build for comparison. Both levels signed off, with ``levels`` passing at the top, and flat timing of both levels passed in all four sessions (func and shift, SS and FF). Every bank budget row holds in both modes (section Arrivals at the bank pins). The clock skew at FF stays over its aim (section Clock). The hand-off targets below were run on that run's final databases and views.
 
 ============  =============================  ==========  =========  ====================================
 check         result                         setup (ps)  hold (ps)  other
 ============  =============================  ==========  =========  ====================================
 ha_bank       SIGNOFF PASS                   +3.2        +8.4       port skew 19.2 ps at SS
-porlock_ha    30 checks pass, ``record``     +42.8       +5.9       port skew 47.7 ps at SS (limit 55.6);
-              fails (SIGNOFF FAIL)                                  ``levels`` and ``ir`` pass
-flat timing   pass                           +49         +3         across a bank edge setup +81, hold +30
+porlock_ha    SIGNOFF PASS                   +40.2       +4.6       port skew 47.7 ps at SS (limit 55.6);
+                                                                    ``levels`` and ``ir`` pass
+flat timing   pass                           +47         +3         across a bank edge setup +81, hold +30
 ============  =============================  ==========  =========  ====================================
 
 Release 1.0's run gave SIGNOFF PASS on both levels, with setup +13.5 ps and hold +8.2 ps at the top, whose ``levels`` check did not run then.
@@ -61,7 +61,7 @@ Five targets check the hand-off and print the figures of these notes. None build
 
 ``make ring-pins-abstract`` writes an abstract of any routed top (``RING_PINS_ODB``) for the pin check. Each target has a bad-input twin (``make bank-arrivals-bad``, ``check-ring-pins-bad``, ``scan-chains-bad``, ``check-views-bad``, ``ring-joint-bad``) that must fail.
 
-The slice's Liberty views come from ``write_timing_model`` at each corner, with three corrections. The clock-tree paths are taken from the clock latency with each bank's own tree added, because the writer leaves that tree out when a bank's ``clk`` pin has the shortest or the longest latency. Each path is a table over the slew at ``clk`` (0, 40, 80, 160 and 320 ps), measured at each slew, because the writer gives one value for an ideal edge, while a parent's tree reaches a ``clk`` pin with a slew of its own (30 to 160 ps at the banks' pins at SS). The clock tree builder reads a block's insertion delay at 0 ps of slew. The clock-to-output tables are timed again at every load of the table, because the writer's tables leave out the wire between an output buffer and its pin (on the rebuilt release top they were off by -59.0 to +26.9 ps at SS). The slice views of release 1.0 were written without either correction and must not be used. ``make check-views`` compares each view with flat timing of both levels at its corner (slow with SS, typ with TT, fast with FF) in func mode, with derates, uncertainty and reconvergence pessimism off as in the views. It compares the setup and hold arcs of the 778 ring inputs, the clock-to-output delay of the 778 ring outputs at 10 fF, and the clock-tree paths with the earliest and latest arrival at any register or SRAM clock pin. A pin fails when the view and flat timing differ by more than 5 ps, which is less than the 8 ps of hold uncertainty that the chip's timing of a ring joint carries. On the run of ``c9d86fb`` the check passed at SS, TT and FF: the ring arcs agree within 0.6 ps and the clock-tree paths within 1.5 ps (the shortest at SS, falling edge, 426.5 ps in the view against 425.0 flat). On the rebuilt release top, with views written before the paths became tables, every arc agreed within 0.8 ps, and the check failed at SS and TT on the shortest clock-tree path, 13.1 ps and 6.9 ps early, because the bank's view then gave its tree for an ideal edge. The bank's views are written by the same script. Their clock-to-output tables agree with the bank alone within 0.2 ps at FF, and at SS their shortest clock-tree path grows from 223.8 ps at an ideal edge to 239.3 ps at 160 ps of slew. The bank views of release 1.0 were written without the correction, and 317 of their 572 clock-to-output arcs at FF lie more than 5 ps from the bank alone (-4.9 to +12.4 ps). The top was built and signed off on those views, and flat timing of both levels, which does not read them, passed.
+The slice's Liberty views come from ``write_timing_model`` at each corner, with three corrections. The clock-tree paths are taken from the clock latency with each bank's own tree added, because the writer leaves that tree out when a bank's ``clk`` pin has the shortest or the longest latency. Each path is a table over the slew at ``clk`` (0, 40, 80, 160 and 320 ps), measured at each slew, because the writer gives one value for an ideal edge, while a parent's tree reaches a ``clk`` pin with a slew of its own (30 to 160 ps at the banks' pins at SS). The clock tree builder reads a block's insertion delay at 0 ps of slew. The clock-to-output tables are timed again at every load of the table, because the writer's tables leave out the wire between an output buffer and its pin (on the rebuilt release top they were off by -59.0 to +26.9 ps at SS). The slice views of release 1.0 were written without either correction and must not be used. ``make check-views`` compares each view with flat timing of both levels at its corner (slow with SS, typ with TT, fast with FF) in func mode, with derates, uncertainty and reconvergence pessimism off as in the views. It compares the setup and hold arcs of the 778 ring inputs, the clock-to-output delay of the 778 ring outputs at 10 fF, and the clock-tree paths with the earliest and latest arrival at any register or SRAM clock pin. A pin fails when the view and flat timing differ by more than 5 ps, which is less than the 8 ps of hold uncertainty that the chip's timing of a ring joint carries. On release 1.1's run the check passed at SS, TT and FF: the ring arcs agree within 0.8 ps and the clock-tree paths within 1.5 ps (the shortest at SS, falling edge, 426.9 ps in the view against 425.4 flat). On the rebuilt release top, with views written before the paths became tables, every arc agreed within 0.8 ps, and the check failed at SS and TT on the shortest clock-tree path, 13.1 ps and 6.9 ps early, because the bank's view then gave its tree for an ideal edge. The bank's views are written by the same script. Their clock-to-output tables agree with the bank alone within 0.2 ps at FF, and at SS their shortest clock-tree path grows from 223.8 ps at an ideal edge to 239.3 ps at 160 ps of slew. The bank views of release 1.0 were written without the correction, and 317 of their 572 clock-to-output arcs at FF lie more than 5 ps from the bank alone (-4.9 to +12.4 ps). The top was built and signed off on those views, and flat timing of both levels, which does not read them, passed.
 
 The hand-off also carries the buffered-read and credit-return latencies and the idle power against full load, from the testbench's latency, idle and workload runs (sections Latency and Idle power).
 
@@ -90,7 +90,7 @@ dhdr       0-22    144.784       148.332    56    36
 req        40-79   148.368       154.476    98    62
 =========  ======  ============  =========  ====  ====
 
-``make check-ring-pins`` first writes the order again with the arguments that the committed file names and requires the same text, then requires every pin of the order in the abstract, as a single shape on its layer, at its height within 0.5 nm and on its edge, and no other ring pin. On the abstract of the clean-checkout run of ``c9d86fb`` (``build/porlock_ha/views/porlock_ha.lef``, 255.528 × 248.94 µm), as on release 1.0's, it found all 1,556 pins in place and passed. A copy of the order with the west pins of ``ring_cw_in_data[0]`` and ``ring_cw_in_data[1]`` swapped (``make check-ring-pins-bad``) fails with both pins named.
+``make check-ring-pins`` first writes the order again with the arguments that the committed file names and requires the same text, then requires every pin of the order in the abstract, as a single shape on its layer, at its height within 0.5 nm and on its edge, and no other ring pin. On the abstract of release 1.1's clean-checkout run (``build/porlock_ha/views/porlock_ha.lef``, 255.528 × 248.94 µm), as on release 1.0's, it found all 1,556 pins in place and passed. A copy of the order with the west pins of ``ring_cw_in_data[0]`` and ``ring_cw_in_data[1]`` swapped (``make check-ring-pins-bad``) fails with both pins named.
 
 The 30 south-edge pins are on M5 in the channel between ``u_bank2`` and ``u_bank3``, 0.192 µm apart. ``clk`` is at the centre, and the others follow outward in this order (from release 1.0's abstract).
 
@@ -118,22 +118,22 @@ The worst slacks across the joint at s = 0 are listed below. Setup is checked at
 =====  ======  ==============  =============  ===============  ==============
 mode   corner  cw setup (ps)   cw hold (ps)   ccw setup (ps)   ccw hold (ps)
 =====  ======  ==============  =============  ===============  ==============
-func   SS      338.1           123.0          303.2            151.6
-func   FF                      54.1                            63.7
-shift  SS      9,227.1         123.0          9,192.2          151.6
-shift  FF                      54.1                            63.7
+func   SS      334.6           124.9          304.0            150.9
+func   FF                      54.1                            64.2
+shift  SS      9,223.6         124.9          9,193.0          150.9
+shift  FF                      54.1                            64.2
 =====  ======  ==============  =============  ===============  ==============
 
-The setup paths run from the sending lane's ``out_beat_valid`` or ``out_beat_header`` registers through the receiving slice's free-slot logic to ``second_free``, so not every ring input is registered at its pin. The hold paths run from the sending lane's ``out_data`` or ``out_beat_header`` registers to the receiving lane's ``west_data``, ``east_data`` or ``beat_header`` registers. At FF the cw pair launches at 264.4 ps (``u_lane_cw/out_data[3]``) and captures at 333.6 ps (``u_lane_cw/west_data[3]``), while the ccw pair launches at 281.3 ps and captures at 320.8 ps (``out_data[228]`` and ``east_data[228]``). On the rebuilt release top, with the earlier mesh and without the budget view, the joint read 44.4 ps of cw hold and 82.3 ps of ccw hold at FF.
+The setup paths run from the sending lane's ``out_beat_valid`` or ``out_beat_header`` registers through the receiving slice's free-slot logic to ``second_free``, so not every ring input is registered at its pin. The hold paths run from the sending lane's ``out_data`` or ``out_beat_header`` registers to the receiving lane's ``west_data``, ``east_data`` or ``beat_header`` registers. At FF the cw pair launches at 265.0 ps (``u_lane_cw/out_data[3]``) and captures at 333.9 ps (``u_lane_cw/west_data[3]``), while the ccw pair launches at 281.5 ps and captures at 320.8 ps (``out_data[228]`` and ``east_data[228]``). On the rebuilt release top, with the earlier mesh and without the budget view, the joint read 44.4 ps of cw hold and 82.3 ps of ccw hold at FF.
 
 Skew between slices
 ~~~~~~~~~~~~~~~~~~~
 
-Every path across the joint starts in one slice and ends in the other, so a skew moves all of their slacks one for one. When B's edge is later, cw setup and ccw hold gain the skew, and cw hold and ccw setup lose it. The joint therefore holds while B's edge comes at most 54.1 ps after A's, a limit set by cw hold at FF, and at most 63.7 ps before it, set by ccw hold at FF. ``make ring-joint`` finds both limits from its sessions at s = 0, takes them down to whole ps, and times every mode and corner again at s = +54 ps and s = −63 ps. Both pass, with 0.1 ps of cw hold slack and 0.7 ps of ccw hold slack at FF. ``make ring-joint-bad`` runs the limiting session 1 ps beyond each limit, and it fails on cw hold with −0.9 ps at +55 ps and on ccw hold with −0.3 ps at −64 ps.
+Every path across the joint starts in one slice and ends in the other, so a skew moves all of their slacks one for one. When B's edge is later, cw setup and ccw hold gain the skew, and cw hold and ccw setup lose it. The joint therefore holds while B's edge comes at most 54.1 ps after A's, a limit set by cw hold at FF, and at most 64.2 ps before it, set by ccw hold at FF. ``make ring-joint`` finds both limits from its sessions at s = 0, takes them down to whole ps, and times every mode and corner again at s = +54 ps and s = −64 ps. Both pass, with 0.1 ps of cw hold slack and 0.2 ps of ccw hold slack at FF. ``make ring-joint-bad`` runs the limiting session 1 ps beyond each limit, and it fails on cw hold with −0.9 ps at +55 ps and on ccw hold with −0.8 ps at −65 ps.
 
-The chip's clock must therefore reach the ``clk`` pin of each slice no more than 54 ps after, and no more than 63 ps before, the edge at the ``clk`` pin of the slice on its west edge (stop s − 1, and stop 23 for stop 0), at both corners. The slices' own trees with their derates and the clock uncertainty are already in these limits, so the chip counts against them only its own distribution up to the ``clk`` pins, with that distribution's variation. This replaces the bound that was to be read from the ring outputs' minimum clock-to-output delay in the FF Liberty view.
+The chip's clock must therefore reach the ``clk`` pin of each slice no more than 54 ps after, and no more than 64 ps before, the edge at the ``clk`` pin of the slice on its west edge (stop s − 1, and stop 23 for stop 0), at both corners. The slices' own trees with their derates and the clock uncertainty are already in these limits, so the chip counts against them only its own distribution up to the ``clk`` pins, with that distribution's variation. This replaces the bound that was to be read from the ring outputs' minimum clock-to-output delay in the FF Liberty view.
 
-The figures come from ``make ring-joint`` in the clean-checkout run of ``c9d86fb``, on its final top (``eco/6_final.v`` and ``6_final.spef``) and bank views, and from ``make ring-joint-bad`` run afterwards in the same clone. The flat comparison ran on the final top of a rebuild of release 1.0 with that rebuild's bank views (the flat load with the bank's ``eco/6_final.v`` and ``6_final.spef``).
+The figures come from ``make ring-joint`` in release 1.1's clean-checkout run, on its final top (``eco/6_final.v`` and ``6_final.spef``) and bank views, and from ``make ring-joint-bad`` run afterwards in the same clone. The flat comparison ran on the final top of a rebuild of release 1.0 with that rebuild's bank views (the flat load with the bank's ``eco/6_final.v`` and ``6_final.spef``).
 
 Bank port budgets
 -----------------
@@ -189,32 +189,32 @@ Arrivals at the bank pins
 
 ``make bank-arrivals`` times the routed top with its SPEF at SS, with the four banks by the bank's slow Liberty view and the top's SDC in func and shift mode. For each bank pin it gives the outside delay as the bank's SDC would state it from this layout. For an input this is the latest (setup) or earliest (hold) arrival after the bank's mean clock arrival. For an output it is the period less the bank's setup uncertainty and the earliest required time (setup), or the bank's hold uncertainty less the latest hold required time (hold), since the top's required times already hold the uncertainty that the bank's own check applies again. The bank's mean clock arrival is taken as the mid of the early and late arrival at its ``clk`` pin plus the mid of the view's shortest and longest clock-tree paths (223.8 and 280.8 ps at SS in the release view). The bank's own mean lies between those two paths, so the reference can be off by up to 29 ps. The report also gives the setup slack at each pin against the bank view's own arcs, which is the timing that the top sees, and each group's latest arrival or earliest required time in ps from the edge at the ``clk`` port.
 
-The figures below come from ``make bank-arrivals`` in the clean-checkout run of ``c9d86fb``, on its final top (``eco/6_final.v`` and ``6_final.spef``) with its ``ha_bank_slow.lib``. Setup at SS in func mode, with the scan groups from shift mode, in ps after the bank's mean clock arrival, and in the last column the rebuilt release 1.0 top's worst figure for comparison:
+The figures below come from ``make bank-arrivals`` in release 1.1's clean-checkout run, on its final top (``eco/6_final.v`` and ``6_final.spef``) with its ``ha_bank_slow.lib``. Setup at SS in func mode, with the scan groups from shift mode, in ps after the bank's mean clock arrival, and in the last column the rebuilt release 1.0 top's worst figure for comparison:
 
 ==================  ======  =======  =======  =======  =======  ==============  ===========
 group               budget  u_bank0  u_bank1  u_bank2  u_bank3  slack at pins   release 1.0
 ==================  ======  =======  =======  =======  =======  ==============  ===========
-xreq                350     280      269      280      274      609             441
-xwake               350     196      219      198      227      408             240
-xrsp_cw             350     265      256      219      244      633             409
-xrsp_ccw            350     252      243      234      245      639             344
-xdin_data           350     235      264      246      214      618             258
-xdin_control        350     203      174      160      187      683             206
-xdout_ready         600     475      457      474      474      195             629
-xdout_data          761     400      392      407      400      405             429
-xdout_control       761     748      698      **765**  713      79              812
-xcred               761     431      432      440      453      439             446
-cfg_in              350     255      262      251      252      230             403
-cfg_error           761     326      349      332      355      436             351
-bank_rst            350     224      259      268      270      312             328
-bank_idle           761     181      200      178      188      679             212
-scan_in (shift)     900     757      741      749      743      8,993           792 (of 350)
-scan_out (shift)    9,650   670      691      659      654      9,083           695
+xreq                350     279      273      279      275      608             441
+xwake               350     196      214      198      225      410             240
+xrsp_cw             350     265      256      219      244      632             409
+xrsp_ccw            350     253      242      235      244      639             344
+xdin_data           350     235      266      250      214      616             258
+xdin_control        350     203      173      160      188      684             206
+xdout_ready         600     475      456      476      479      196             629
+xdout_data          761     401      392      408      394      405             429
+xdout_control       761     744      695      750      704      95              812
+xcred               761     431      430      435      453      439             446
+cfg_in              350     253      260      252      254      232             403
+cfg_error           761     326      348      331      355      436             351
+bank_rst            350     223      258      268      271      312             328
+bank_idle           761     182      202      179      188      677             212
+scan_in (shift)     900     756      740      749      744      8,994           792 (of 350)
+scan_out (shift)    9,650   670      691      659      653      9,083           695
 ==================  ======  =======  =======  =======  =======  ==============  ===========
 
-``scan_en`` is held constant in both modes and has no figure. The bank's mean clock arrival is 457.6 to 463.8 ps after the edge at ``clk`` (494.3 ps for ``u_bank0`` on the rebuilt release top).
+``scan_en`` is held constant in both modes and has no figure. The bank's mean clock arrival is 458.0 to 463.4 ps after the edge at ``clk`` (494.3 ps for ``u_bank0`` on the rebuilt release top).
 
-One row is over budget in func mode: ``xdout_control`` by 4.4 ps at ``u_bank2`` (``xdout_valid``, 765.4 ps). In shift mode every one of the 31 rows holds. On the hold side every row holds with at least 41 ps to spare against the outputs' minimum of −35 ps (``xdout_data`` of ``u_bank2`` needs 6 ps past the bank's mean clock arrival and ``xdout_tag`` of ``u_bank3`` 12 ps), and every input arrives at least 29 ps after the bank's mean clock arrival. The check fails on the one row. Its pin has 79 ps of setup slack against the bank view, and flat timing of both levels passes across every bank edge (81 ps of setup and 30 ps of hold at worst), because the bank's path to ``xdout_valid`` is shorter than the budget allows for.
+Every row holds in both modes: 32 in func mode and 31 in shift mode. The tightest is ``xdout_control`` with 11 ps to spare at ``u_bank2`` (``xdout_valid``, 750 ps). On the hold side every row holds with at least 40 ps to spare against the outputs' minimum of −35 ps (``xdout_data`` of ``u_bank2`` needs 5 ps past the bank's mean clock arrival and ``xdout_tag`` of ``u_bank3`` 13 ps), and every input arrives at least 30 ps after the bank's mean clock arrival. Flat timing of both levels passes across every bank edge (81 ps of setup and 30 ps of hold at worst).
 
 On the rebuilt release top the check failed on 8 of 32 rows in func mode and 7 of 31 in shift mode: ``xreq`` by 91 ps at ``u_bank3``, ``xrsp_cw`` by 59 ps, ``cfg_in`` by 53 ps, ``xdout_control`` by 51 ps, ``xdout_ready`` by 29 ps, ``scan_in`` by 441 ps against its func-mode budget of 350 ps, and the hold rows of ``xdout_data[3]`` and ``xdout_tag[3]`` by 15 and 7 ps (section Budget closures).
 
@@ -250,7 +250,7 @@ hold rows           ``u_lane_ccw/out_data[3]`` captures 5 µm from the pin,     
                                                                                 built bank meets
 ==================  ==========================================================  ================================
 
-Every closure is built. In func mode ``scan_in`` keeps 350 ps, because the bank's chain inputs missed 900 ps by 84.6 ps at SS, and the arrivals report judges the scan rows in shift mode only, since ``scan_en`` holds every scan flop on D in func mode. The bank's load of 10 fF on ``xdout_valid`` and ``xdout_dir`` stays, so the bank's promise on them holds for that load and the top's 23.3 fF is timed by the bank's own tables at sign-off. A trial top built with the budget view and the rebuilt release's bank views passed every row in both modes after routing, with 30 ps to spare at ``xdout_control``, 64 ps at ``xreq`` and 13 ps of hold at ``xdout_data[3]`` past the bank's mean (*porlock_ha with the bank budgets in the flow*). In the clean-checkout run of ``c9d86fb``, whose ECO stage still timed the bank's own arcs, every row held but ``xdout_control``, 4.4 ps over at ``u_bank2/xdout_valid``: the flow's routed top read 777.2 ps there, 16.2 ps over, and that ECO stage had nothing to repair, since the path had 68 ps of setup slack against the bank's own arc. The ECO stage's repair and swap steps now time the banks by the budget view as well, with 10 ps of setup margin. On a copy of that run's routed top they resized 21 cells on the path and its neighbours, and every row held in both modes, ``xdout_control`` with 11 ps to spare (*Release 1.1 clean-checkout make signoff*, section The ECO stage against the budgets). The loop from ``xdout_valid`` through the crossbar's grant to ``xdout_ready`` and the bank's output buffer enable crosses the bank edge twice in one cycle. Flat timing gives it 92.3 ps of slack at ``u_bank0``, and against the bank view the top gives it 67.4 ps, so it stays combinational. Registering ``xdout_ready`` in the bank would let a bank send one beat every two cycles, and a holding register in the spine would take 1,104 to 2,208 flops, and either costs a cycle of buffered read latency (8 against the bound of 9).
+Every closure is built. In func mode ``scan_in`` keeps 350 ps, because the bank's chain inputs missed 900 ps by 84.6 ps at SS, and the arrivals report judges the scan rows in shift mode only, since ``scan_en`` holds every scan flop on D in func mode. The bank's load of 10 fF on ``xdout_valid`` and ``xdout_dir`` stays, so the bank's promise on them holds for that load and the top's 23.3 fF is timed by the bank's own tables at sign-off. A trial top built with the budget view and the rebuilt release's bank views passed every row in both modes after routing, with 30 ps to spare at ``xdout_control``, 64 ps at ``xreq`` and 13 ps of hold at ``xdout_data[3]`` past the bank's mean (*porlock_ha with the bank budgets in the flow*). In the clean-checkout run of ``c9d86fb``, whose ECO stage still timed the bank's own arcs, every row held but ``xdout_control``, 4.4 ps over at ``u_bank2/xdout_valid``: the flow's routed top read 777.2 ps there, 16.2 ps over, and that ECO stage had nothing to repair, since the path had 68 ps of setup slack against the bank's own arc. The ECO stage's repair and swap steps now time the banks by the budget view as well, with 10 ps of setup margin. In release 1.1's run they resized 21 cells on the path and its neighbours, and every row held in both modes, ``xdout_control`` with 11 ps to spare. The budget view reads an output 14.0 ps later than the budget does, because the view's arc starts from the late clock arrival at the bank's ``clk`` pin (225.1 ps at ``u_bank2``) where the budget counts from the mean of the early and late arrivals (211.1 ps), so the flow repairs with that much more margin than the budget asks (*Release 1.1 clean-checkout make signoff*, section The ECO stage against the budgets). The loop from ``xdout_valid`` through the crossbar's grant to ``xdout_ready`` and the bank's output buffer enable crosses the bank edge twice in one cycle. Flat timing gives it 92.3 ps of slack at ``u_bank0``, and against the bank view the top gives it 67.4 ps, so it stays combinational. Registering ``xdout_ready`` in the bank would let a bank send one beat every two cycles, and a holding register in the spine would take 1,104 to 2,208 flops, and either costs a cycle of buffered read latency (8 against the bound of 9).
 
 The fourth top build had seven groups over budget in func mode. ``xrsp_ccw`` and ``bank_rst`` were among them and are within budget in the release run, while its worst output, ``xdout_valid``, was 49 ps over where the release run's ``xdout_dir`` is 86 ps over, both in the earlier form that counted the bank's setup uncertainty twice (51 ps over in the present form).
 
@@ -259,28 +259,28 @@ The fourth top build had seven groups over budget in func mode. ``xrsp_ccw`` and
 Clock
 -----
 
-``clk`` is the only clock. It enters on M5 at the centre of the south edge, 127.788 µm from the west corner, and must run at 1.111 ns in normal operation and at 10 ns for scan shift. The top's tree starts at the pin and climbs the south channel, and its builder balances the spine's registers against each bank's insertion delay from the bank's Liberty view. The banks' ``clk`` pins sit at their inner corners, next to the spine centre, and each bank gates its whole tree at its root. The top's ECO stage gives any register more than 60 µm from its leaf clock driver a clock buffer of its own beside it, fed from the net that feeds that leaf driver. In the run of ``c9d86fb`` one register, ``u_lane_ccw/out_beat_header[2]``, 133.0 µm from its leaf driver, got such a buffer (``u_lane_cw/beat_header[0]`` in release 1.0's run). The chip balances its clock to the ``clk`` pins of all 24 slices.
+``clk`` is the only clock. It enters on M5 at the centre of the south edge, 127.788 µm from the west corner, and must run at 1.111 ns in normal operation and at 10 ns for scan shift. The top's tree starts at the pin and climbs the south channel, and its builder balances the spine's registers against each bank's insertion delay from the bank's Liberty view. The banks' ``clk`` pins sit at their inner corners, next to the spine centre, and each bank gates its whole tree at its root. The top's ECO stage gives any register more than 60 µm from its leaf clock driver a clock buffer of its own beside it, fed from the net that feeds that leaf driver. In release 1.1's run one register, ``u_lane_ccw/out_beat_header[2]``, 133.0 µm from its leaf driver, got such a buffer (``u_lane_cw/beat_header[0]`` in release 1.0's run). The chip balances its clock to the ``clk`` pins of all 24 slices.
 
-The figures below are the latest arrivals of the rising edge from the ``clk`` pin, as ``make clock-skew`` prints them from the flat design of both levels with their parasitics, on the final databases of the run of ``c9d86fb``. The clock-tree paths of the views are read from that run's Liberty files at an ideal edge at ``clk``, rising edge. Release 1.0's figures are given for comparison.
+The figures below are the latest arrivals of the rising edge from the ``clk`` pin, as ``make clock-skew`` prints them from the flat design of both levels with their parasitics, on the final databases of release 1.1's run. The clock-tree paths of the views are read from that run's Liberty files at an ideal edge at ``clk``, rising edge. Release 1.0's figures are given for comparison.
 
 ======================================  ======================  ======================  ======================
 figure (ps)                             SS                      FF                      release 1.0, SS / FF
 ======================================  ======================  ======================  ======================
-spine registers, earliest to latest     467.3 to 552.5          289.3 to 344.3          486.1 to 568.2 /
+spine registers, earliest to latest     467.5 to 553.4          289.5 to 345.0          486.1 to 568.2 /
                                                                                         296.0 to 352.5
-banks' port registers                   482.8 to 526.3          302.9 to 340.0          487.6 to 551.9 /
+banks' port registers                   483.3 to 526.7          303.2 to 340.3          487.6 to 551.9 /
                                                                                         304.1 to 351.8
-skew over both groups                   85.2                    55.0 (aim 50)           82.0 / 56.5
-banks' root gates                       233.3 to 239.2          158.2 to 162.7          234.8 to 268.8 /
+skew over both groups                   85.9                    55.4 (aim 50)           82.0 / 56.5
+banks' root gates                       233.7 to 238.7          158.6 to 163.0          234.8 to 268.8 /
                                                                                         160.2 to 176.4
 bank view, clock-tree paths from clk    223.8 to 280.8          139.3 to 180.5          the same
-slice view, clock-tree paths from clk   387.6 to 487.9          250.3 to 313.9          not true (section
+slice view, clock-tree paths from clk   387.8 to 488.8          250.5 to 314.6          not true (section
                                                                                         Hand-off views)
 ======================================  ======================  ======================  ======================
 
-The earliest spine registers at both corners are ring input registers of the counter-clockwise lane (``u_lane_ccw/east_data``), and the latest a row of the counter-clockwise snoop queue (``u_snq_ccw/g_row[0]``). The skew at FF is over the 50 ps aim, so ``make clock-skew`` fails, and it passes at SS. This miss stays open. The banks' root gates now lie within 6 ps of each other at SS, against 34 ps in release 1.0. The ring input gates stay where the tree builder puts them (*Porlock-HA design plan*, section Clocks). The bank's own sign-off gave a clock latency of 283 ps at SS and a skew of 34.7 ps. The top's sign-off gave a mean clock arrival of 483 ps at SS over its port registers and a port skew of 47.7 ps against 55.6 ps, with ``u_lane_ccw/east_data[243]`` the earliest port register.
+The earliest spine registers at both corners are ring input registers of the counter-clockwise lane (``u_lane_ccw/east_data``), and the latest a row of the counter-clockwise snoop queue (``u_snq_ccw/g_row[0]``). The skew at FF is over the 50 ps aim, so ``make clock-skew`` fails, and it passes at SS. This miss stays open. The banks' root gates now lie within 5 ps of each other at SS, against 34 ps in release 1.0. The ring input gates stay where the tree builder puts them (*Porlock-HA design plan*, section Clocks). The bank's own sign-off gave a clock latency of 283 ps at SS and a skew of 34.7 ps. The top's sign-off gave a mean clock arrival of 483 ps at SS over its port registers and a port skew of 47.7 ps against 55.6 ps, with ``u_lane_ccw/east_data[243]`` the earliest port register.
 
-The slice views of release 1.0 gave a longest clock-tree path shorter than the shortest (142.3 and 258.7 ps at FF), because the Liberty writer leaves a bank's own tree out when a bank's ``clk`` pin has the longest latency. The views script now writes those paths with each bank's tree added, and as tables over the slew at ``clk`` (section Hand-off views). With the bank's tree for an ideal edge at its ``clk`` pin, the slice's shortest path was still 9.9 to 13.1 ps early at SS and 2.8 to 6.9 ps at TT. With the bank's paths as tables, the slice's paths lie within 1.5 ps of flat timing at SS, TT and FF on the run of ``c9d86fb`` (section Hand-off views).
+The slice views of release 1.0 gave a longest clock-tree path shorter than the shortest (142.3 and 258.7 ps at FF), because the Liberty writer leaves a bank's own tree out when a bank's ``clk`` pin has the longest latency. The views script now writes those paths with each bank's tree added, and as tables over the slew at ``clk`` (section Hand-off views). With the bank's tree for an ideal edge at its ``clk`` pin, the slice's shortest path was still 9.9 to 13.1 ps early at SS and 2.8 to 6.9 ps at TT. With the bank's paths as tables, the slice's paths lie within 1.5 ps of flat timing at SS, TT and FF on release 1.1's run (section Hand-off views).
 
 For comparison, the fourth top build read a skew of 53.4 ps at FF and 82.6 ps at SS, and the first route of the top (spine RTL of ``fab62f4``) 61.3 ps at FF.
 
@@ -354,7 +354,7 @@ chain  ports                       holder    flops                        output
 9      scan_in[9], scan_out[9]     spine     2,795                        yes
 =====  ==========================  ========  ===========================  ================
 
-The lengths were traced by ``make scan-chains`` in the routed databases of the clean-checkout run of ``c9d86fb``, the bank's (3,829 scan flops, all on a chain) and the top's (5,589 spine flops, all on a chain), as in release 1.0's. The scan flush simulation of that run passed on all ten chains of the slice (20,905 flops), with the same lengths. ``make scan-chains-bad`` cuts one flop's scan input in a copy of the bank's database and fails on the broken chain and the flops left off it.
+The lengths were traced by ``make scan-chains`` in the routed databases of release 1.1's clean-checkout run, the bank's (3,829 scan flops, all on a chain) and the top's (5,589 spine flops, all on a chain), as in release 1.0's. The scan flush simulation of that run passed on all ten chains of the slice (20,905 flops), with the same lengths. ``make scan-chains-bad`` cuts one flop's scan input in a copy of the bank's database and fails on the broken chain and the flops left off it.
 
 With ``scan_mode`` at 1 the internal reset comes straight from ``rst_n``, so the tester controls it without the synchronizer's delay.
 
@@ -369,11 +369,11 @@ The 3% is split as 1.0% inside a bank and 2.0% at the top, since a bank's drop a
 rail        bank        top, sign-off         together    top, current spread   together
 ==========  ==========  ====================  ==========  ====================  ==========
 VDD         0.694%      1.692%                2.386%      1.322%                2.016%
-VSS         0.565%      1.744%                2.309%      0.664%                1.229%
+VSS         0.565%      1.744%                2.309%      0.663%                1.228%
 limit       1.0%        2.0%                  3%          2.0%                  3%
 ==========  ==========  ====================  ==========  ====================  ==========
 
-The figures come from the two sign-off runs of the clean-checkout run of ``c9d86fb`` and from ``make check-ir-split`` and ``make ir-spread`` on them, which passed. The top counts each bank with the 23.3 mW of its own run. Its mesh has seven 2 µm straps of each rail every 50 µm on M8 and M9 (*porlock_ha static drop with the banks' current spread*). Sign-off's worst points lie at the banks' supply nodes (``u_bank1`` on VDD, ``u_bank2`` on VSS), and the spread analysis's worst VDD point at ``u_bank0``'s outer corner. In the bank the worst point lies at the header SRAM. The figures rest on the specification's SRAM power and are estimates (section Estimated figures). The top of release 1.0, with one 1.6 µm strap of each rail every 50 µm, read 1.16% on VDD and 0.91% on VSS with the banks at 0 mW, 4.47% and 3.82% with their current on one node, and 6.42% and 2.30% with it spread (rebuilt release top).
+The figures come from the two sign-off runs of release 1.1's clean-checkout run and from ``make check-ir-split`` and ``make ir-spread`` on them, which passed. The top counts each bank with the 23.3 mW of its own run. Its mesh has seven 2 µm straps of each rail every 50 µm on M8 and M9 (*porlock_ha static drop with the banks' current spread*). Sign-off's worst points lie at the banks' supply nodes (``u_bank1`` on VDD, ``u_bank2`` on VSS), and the spread analysis's worst VDD point at ``u_bank0``'s outer corner. In the bank the worst point lies at the header SRAM. The figures rest on the specification's SRAM power and are estimates (section Estimated figures). The top of release 1.0, with one 1.6 µm strap of each rail every 50 µm, read 1.16% on VDD and 0.91% on VSS with the banks at 0 mW, 4.47% and 3.82% with their current on one node, and 6.42% and 2.30% with it spread (rebuilt release top).
 
 Standard-cell power by level, idle and under the workload, is given under Idle power.
 
@@ -416,12 +416,12 @@ With the clock running and the rings empty, the slice's standard cells must draw
 ==================  ======  ============  ===============  ==========
 part                copies  idle (mW)     workload (mW)    idle share
 ==================  ======  ============  ===============  ==========
-spine               1       5.074         20.395           24.9%
+spine               1       5.073         20.399           24.9%
 banks               4       0.407         48.518           0.8%
-slice                       5.481         68.913           8.0%
+slice                       5.480         68.917           8.0%
 ==================  ======  ============  ===============  ==========
 
-The idle window runs from 468 to 1,355 ns and the workload window from 915 to 3,137 ns. The figures come from the final databases of the clean-checkout run of ``c9d86fb``, on which ``make check-idle-power`` passed at 8.0% against the limit of 15% (release 1.0: 5.517 mW idle against 68.860 mW). Each bank draws 0.102 mW idle and 12.130 mW under the workload. Each bank gates its clock at its root while it is idle, so the spine draws nearly all of the idle power. On the first routed top (spine RTL of ``fab62f4``) 3.3 mW of it was in the spine's clock network. The fourth top build gave the same share, with 5.509 mW idle against 68.694 mW.
+The idle window runs from 468 to 1,355 ns and the workload window from 915 to 3,137 ns. The figures come from the final databases of release 1.1's clean-checkout run, on which ``make check-idle-power`` passed at 8.0% against the limit of 15% (release 1.0: 5.517 mW idle against 68.860 mW). Each bank draws 0.102 mW idle and 12.130 mW under the workload. Each bank gates its clock at its root while it is idle, so the spine draws nearly all of the idle power. On the first routed top (spine RTL of ``fab62f4``) 3.3 mW of it was in the spine's clock network. The fourth top build gave the same share, with 5.509 mW idle against 68.694 mW.
 
 The SRAMs are outside the 15% limit and their power is an estimate. The specification gives only their power at full load, 5 mW for each fakeram7_64x256 and 1.5 mW for each fakeregfile_32x46, and the sign-off power check adds that to every SRAM in both runs, beside the kit's Liberty figures. The table gives both for the bank runs above.
 

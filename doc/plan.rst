@@ -203,7 +203,7 @@ Cell counts
 
 The placed counts come from the final database. At the top every cell's name begins with its unit. In the bank only the registers, the clock gate, the SRAMs and the tie cells keep their unit in their names, and every other cell is given the unit of the nearest registers, macros or ports upstream of it. Where those are the port registers of ``ha_bank`` itself, which feed every unit, it takes the unit of the nearest ones downstream instead. On the kept-unit netlist, where the names give the answer, this rule puts 21,907 of 24,647 unnamed cells in their own unit and moves no unit of more than 500 cells by more than 14% (``u_collect`` +12%, ``u_retire`` +13%, the others within 6%). It gives ``ha_bank`` itself 210 unnamed cells, where the netlist has 488. The bank's placed counts by unit carry that error, and its register counts are exact. The cells that the flow adds are counted apart: the clock tree, repair buffers (port buffers included), hold buffers, taps with the row end caps, and fill. The hold and repair columns give the unit that each buffer serves, found by the same rule.
 
-The figures below come from ``make cell-counts`` on the final databases of the clean-checkout run of ``c9d86fb`` (*Release 1.1 clean-checkout make signoff*), after each level's ECO stage. The bank's counts equal release 1.0's, and the spine's synthesized and placed counts by unit too. Sign-off counts 27,922 synthesized cells for the bank, two fewer than the flat netlist's 27,924 counted here, which include the two SRAMs.
+The figures below come from ``make cell-counts`` on the final databases of release 1.1's clean-checkout run (*Release 1.1 clean-checkout make signoff*, section Fourth run), after each level's ECO stage. The bank's counts equal release 1.0's, and the spine's synthesized and placed counts by unit too. Sign-off counts 27,922 synthesized cells for the bank, two fewer than the flat netlist's 27,924 counted here, which include the two SRAMs.
 
 ==================  ===========  =========  ======  =====  ======
 bank unit           synthesized  registers  placed  hold   repair
@@ -242,7 +242,7 @@ units               29,025       5,589      26,938  4,287  3,677
 clock tree                                  1,464
 ECO clock buffer                            1
 taps and end caps                           2,980
-fill                                        68,963
+fill                                        68,957
 placed cells                                36,367
 ==================  ===========  =========  ======  =====  ======
 
@@ -307,17 +307,17 @@ Power grid and IR
 
 ha_bank uses M1 to M6. It has rails on M1 and M2, straps on M5 (0.12 µm every 5.4 µm) and M6 (0.288 µm every 5.4 µm), M5 straps across the SRAMs' M4 supply pins, and its supply pins on M6. The header SRAM draws its current through 6 µm bars, so its straps come in pairs every 1.35 µm. The top routes signals on M1 to M7. Its M6 straps in the spine alternate every 2.7 µm and leave the ring pins' tracks free, and its M7 straps (0.544 µm, nets alternating every 5.4 µm) run over the banks and drop onto all their M6 supply pins. A mesh of M8 and M9 straps 2 µm wide, the widest M8 and M9 shape that the deck allows, carries seven straps of each rail every 50 µm, placed so that every bump of each rail's 50 µm grid (VSS 25 µm from VDD) lies on a strap of its net. Release 1.0 had one strap of each rail every 50 µm, 1.6 µm wide, which left the banks' outer corners without an M8 strap of VDD (*porlock_ha static drop with the banks' current spread*). The bumps are not drawn. Sign-off takes them as feed points on the M9 straps, each rail on its 50 µm grid, which is an assumption stated in *Porlock-HA integration notes*, section Power.
 
-The static drop limit of 3% per rail covers both levels, and a bank's drop adds to the top's at the bank's pins. It is split as 1.0% inside a bank and 2.0% at the top (7 mV and 14 mV at the typical 0.70 V), because the top carries the current of all four banks and the spine through the thin M9. IR analysis adds 5 mW to each fakeram7_64x256 and 1.5 mW to each fakeregfile_32x46, 6.5 mW a bank and 26 mW for the slice. In the clean-checkout run of ``c9d86fb`` (*Release 1.1 clean-checkout make signoff*) the bank drops 0.69% on VDD and 0.57% on VSS, and the top, which counts each bank's 23.3 mW on one node a bank, 1.69% and 1.74%; ``make check-ir-split`` adds them to 2.39% on VDD and 2.31% on VSS. With each bank's current spread over the crossings of its supply pins with the M7 straps (``make ir-spread``) the top drops 1.32% on VDD and 0.66% on VSS. Release 1.0's top read 1.16% and 0.91% with the banks at 0 mW, and 4.47% on VDD with their current on one node (*Release 1.0 rebuilt with the levels check*). For comparison, the fourth top build dropped 1.12% on VDD, and the first routed top (spine RTL of ``fab62f4``) 1.67%, 2.37% together with its bank. These figures rest on the specification's SRAM power and are estimates.
+The static drop limit of 3% per rail covers both levels, and a bank's drop adds to the top's at the bank's pins. It is split as 1.0% inside a bank and 2.0% at the top (7 mV and 14 mV at the typical 0.70 V), because the top carries the current of all four banks and the spine through the thin M9. IR analysis adds 5 mW to each fakeram7_64x256 and 1.5 mW to each fakeregfile_32x46, 6.5 mW a bank and 26 mW for the slice. In release 1.1's clean-checkout run (*Release 1.1 clean-checkout make signoff*, section Fourth run) the bank drops 0.69% on VDD and 0.57% on VSS, and the top, which counts each bank's 23.3 mW on one node a bank, 1.69% and 1.74%; ``make check-ir-split`` adds them to 2.39% on VDD and 2.31% on VSS. With each bank's current spread over the crossings of its supply pins with the M7 straps (``make ir-spread``) the top drops 1.32% on VDD and 0.66% on VSS. Release 1.0's top read 1.16% and 0.91% with the banks at 0 mW, and 4.47% on VDD with their current on one node (*Release 1.0 rebuilt with the levels check*). For comparison, the fourth top build dropped 1.12% on VDD, and the first routed top (spine RTL of ``fab62f4``) 1.67%, 2.37% together with its bank. These figures rest on the specification's SRAM power and are estimates.
 
 Targets
 -------
 
-The measured column takes every figure from the clean-checkout run of ``c9d86fb`` (*Release 1.1 clean-checkout make signoff*), which is not a release. Timing, static drop and the bench figures come from its sign-off runs, and the layout figures, cell counts and idle power from the project's checks on its final databases. Release 1.0's figures are in *Release 1.0 clean-checkout make signoff*.
+The measured column takes every figure from release 1.1's clean-checkout run of ``0848625`` (*Release 1.1 clean-checkout make signoff*, section Fourth run). Timing, static drop and the bench figures come from its sign-off runs, and the layout figures, cell counts and idle power from the project's checks on its final databases. Release 1.0's figures are in *Release 1.0 clean-checkout make signoff*.
 
 ====================================  ==============================  ===========================  ==========================
 target                                specification's limit           plan                         measured
 ====================================  ==============================  ===========================  ==========================
-core clock                            900 MHz (1.111 ns), one domain  one clock, ``clk``           bank +3.2 ps, top +42.8 ps
+core clock                            900 MHz (1.111 ns), one domain  one clock, ``clk``           bank +3.2 ps, top +40.2 ps
 scan shift                            100 MHz (10 ns)                 mode shift                   met
 ring port budgets                     500 ps in and out               576 ps inside                timed at sign-off
 south-edge budgets                    610 ps                          466 ps inside                timed at sign-off

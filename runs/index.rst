@@ -678,3 +678,27 @@ Each row is a run that decided something, with the record that describes it. Tim
      - not recorded
      - 29,025
      - *Release 1.1 clean-checkout make signoff*
+   * - bank
+     - release 1.1, clean-checkout run of ``0848625``, alone on the machine
+     - GDS, SIGNOFF PASS
+     - +3.2
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 11,451
+     - 4,117
+     - 27,922
+     - *Release 1.1 clean-checkout make signoff*
+   * - top
+     - release 1.1, clean-checkout run of ``0848625``: as the run of ``c9d86fb``, with the ECO stage's repair and swap steps against the bank budgets
+     - GDS, SIGNOFF PASS, ``levels`` PASS; ``make bank-arrivals`` none over in either mode
+     - +40.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 63,611
+     - 5,159
+     - 29,025
+     - *Release 1.1 clean-checkout make signoff*

@@ -1,7 +1,7 @@
 Release 1.1 clean-checkout make signoff
 =======================================
 
-Release 1.1 is to be the commit whose clean-checkout ``make signoff THREADS=10 SIGNOFF_RECORD=--record`` gives ``SIGNOFF PASS`` at both levels with the project's checks passing or listed. Three runs were started, each from a clone of the repository with ``build/`` linked to an empty cache folder. None of them gives release 1.1, which is not named.
+Release 1.1 is to be the commit whose clean-checkout ``make signoff THREADS=10 SIGNOFF_RECORD=--record`` gives ``SIGNOFF PASS`` at both levels with the project's checks passing or listed. Four runs were started, each from a clone of the repository with ``build/`` linked to an empty cache folder. The fourth, from ``0848625``, gives release 1.1: ``SIGNOFF PASS`` at both levels, and every project check passing but ``make clock-skew``, whose miss is listed with four attempts in ``signoff/pending``.
 
 First run, stopped
 ------------------
@@ -143,40 +143,172 @@ bank arrivals, rows over            1 of 32 func, 0 of 31 shift     none in eith
 
 At ``u_bank2/xdout_valid`` the flow's timing with the budget view reads about 14 ps more pessimistic than ``make bank-arrivals``: −29.9 ps against −16.2 ps over budget before the ECO, and −3.0 ps against +11 ps after it. The worst path through that pin, timed in ``sta`` with the budget view on the trial's ECO result, shows why. The view's clock-to-output arc is the budget's, 567.3 ps, and the path starts it from the late arrival of the clock at ``u_bank2/clk``, 225.1 ps, while the budget and ``make bank-arrivals`` count from the mean of the early and late arrivals there, 211.1 ps (197.1 ps early). Both read the same required time at the pin, 789.4 ps, pessimism removal included. The budget view is thus 14.0 ps more pessimistic on an output than the budget itself, half the spread that the derates give the top's tree at the bank's ``clk`` pin, and errs on the safe side. On the trial's ECO result, ``signoff run signoff/porlock_ha.toml`` (with ``signoff/pending`` of ``6821431``, and the bank's sign-off of this run as the ``levels`` report) gave ``SIGNOFF PASS porlock_ha`` with 31 checks passed: setup +40.2 ps at SS, hold +4.6 ps at FF (``stop_id[4]``), port skew 47.7 ps, IR 1.69% and 1.74%. Flat timing passed in all four sessions (hold +3 ps at worst, setup +47 ps, across a bank edge +81 and +30 ps), ``make check-views`` passed at all three corners, and ``make clock-skew`` read 55.4 ps at FF. The trial is not a clean-checkout run: its flow stages before the ECO are the run's own.
 
+Fourth run, from ``0848625``: release 1.1
+-----------------------------------------
+
+The fourth run started from a clean clone of ``0848625`` at 13:30 and ran alone. ``0848625`` differs from ``c9d86fb`` in the ECO stage's repair and swap steps, which time the banks by the budget view with 10 ps of setup margin (``3cb273c``), in ``signoff/pending`` and in documents. It ended at 18:02, after 4 h 2 min, with exit status 2, from ``make clock-skew`` alone. Thread counts were those of the third run.
+
+The bank and the top's flow up to its final report repeated the third run exactly: the bank's ``eco/6_final.v`` and the top's ``final.v`` have the third run's checksums, and the bank's sign-off gave the same figures. The top's ECO stage repeated the trial of section The ECO stage against the budgets exactly: its ``eco/6_final.v`` has the trial's checksum.
+
+=================================  ==========================================================
+step                               result
+=================================  ==========================================================
+bank, synthesis to GDS             13:30 to 14:02, 32 min; detailed route clean
+bank, ECO route and swap steps     to 14:31; 2 swaps to LVT; +3.2 ps setup, +8.4 ps hold
+bank views                         14:38
+bank sign-off                      **SIGNOFF PASS ha_bank**, 14:57: setup +3.2 ps (func SS),
+                                   hold +8.4 ps (func FF), port skew 19.2 ps, IR 0.69% VDD and
+                                   0.57% VSS, power 23.301 mW
+top, synthesis to global route     14:38 to 14:58; 3,871 and 176 hold buffers by the logs, as
+                                   in the third run
+top, detailed route and final      to 15:51; setup +48.4 ps (flow, the bank's own arcs)
+top, ECO route step                55.8 min, of which 54.7 min detailed routing; the clock
+                                   buffer beside ``u_lane_ccw/out_beat_header[2]``; setup
+                                   repair against the budgets from −29.9 to −3.0 ps, 45 hold
+                                   buffers, 4 slew buffers, 79 cells new, resized or moved;
+                                   detailed route clean
+top, ECO swap step                 no swap; −3.0 ps against the budgets, hold +5.0 ps (flow)
+top, final report                  setup +42.8 ps (the bank's own arcs)
+top views                          17:04
+top sign-off                       **SIGNOFF PASS porlock_ha**, 17:45, 30 checks passed
+=================================  ==========================================================
+
+Sign-off::
+
+    SIGNOFF PASS ha_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS porlock_ha: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+=============================  ==============================  ==================================
+item                           ha_bank                         porlock_ha
+=============================  ==============================  ==================================
+setup, func SS                 +3.2 ps, ``xdout_ready`` to     +40.2 ps, ``ring_cw_in_dhdr[18]``
+                               ``u_data.skid_data[0][253]``    to ``u_lane_cw/second_free``
+hold, func and shift FF        +8.4 ps (scan path)             +4.6 ps, ``ring_cw_in_req[78]``
+                                                               to ``u_lane_cw/req_payload[77]``
+port skew, SS                  19.2 ps (limit 55.6)            47.7 ps (limit 55.6)
+clock slew at registers, TT    22.1 ps (limit 60)              30.4 ps (limit 60)
+static IR drop, VDD and VSS    0.69% and 0.57% (limit 1%)      1.69% and 1.74% (limit 2%), each
+                                                               bank's 23.3 mW counted
+coverage, lines and branches   99.6% and 99.5%                 99.8% and 99.5%
+mutants, all and control       30 of 30, 19 of 20              29 of 30, 20 of 20
+power under the workload, TT   23.3 mW                         106.96 mW (banks counted)
+cells over both levels         -                               128,146 (``levels`` passes)
+DRC                            0 beyond a stock block's        0 beyond a stock block's
+                               classes (11,941 markers)        classes (115,355 markers)
+=============================  ==============================  ==================================
+
+``signoff run`` with ``--record`` wrote the figures to ``runs/signoff.csv`` and compared none, so ``record`` does not apply in this run. ``signoff/pending`` of ``0848625`` held two rows, both for the project's checks (``clock-skew`` and ``bank-arrivals``), which sign-off does not read.
+
+Own checks of the fourth run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ended with an error because ``make clock-skew`` failed against its aim. Every other check passed, ``make bank-arrivals`` among them.
+
+=============================  =====================================================================
+check                          result
+=============================  =====================================================================
+scan flush                     pass: bank 3,829 flops, slice 20,905 on ten chains; the broken and
+                               bypassed chains fail as they must
+four-state reset               pass on the RTL and the final netlists; the planted fault fails
+layout                         pass: bank utilization 52.9%, SLVT 17.1% (bank) and 18.9% (top),
+                               aspect 1.026, channels 10.368 µm
+idle power                     pass: 5.480 mW idle against 68.917 mW under the workload (8.0%)
+flat timing                    pass in all four sessions: hold +5 ps func SS, +3 ps func FF,
+                               +25 ps shift SS, +5 ps shift FF; setup +47 ps func SS; across a
+                               bank edge setup +81 ps and hold +30 ps
+clock skew                     fail: 55.4 ps at FF (289.5 to 345.0 ps) against the aim of 50;
+                               85.9 ps at SS
+bank arrivals                  pass: 32 rows in func mode and 31 in shift mode, none over budget;
+                               ``xdout_control`` 750 ps at ``u_bank2/xdout_valid`` against 761
+views against flat timing      pass at SS, TT and FF: ring arcs within 0.8 ps, clock-tree paths
+                               within 1.5 ps (the shortest at SS, falling edge)
+ring joint                     pass at skew 0 (setup +304.0 ps, hold +54.1 ps) and at the
+                               limits: the next slice's clock may come up to 54 ps later or
+                               64 ps earlier, both set by hold at FF
+IR split                       pass: 2.386% VDD and 2.309% VSS together (limit 3%)
+IR with the banks' current     pass: 1.322% VDD and 0.663% VSS at the top, 2.016% and 1.228%
+spread                         with the bank's own drop
+=============================  =====================================================================
+
+Run afterwards in the clone on the same databases, ``make check-ring-pins scan-chains latency-netlist cell-counts`` passed: all 1,556 ring pins in the abstract in their committed order, every scan flop on a chain at both levels, and 7 cycles of buffered read and 2 of credit return in each bank of the final netlists. ``make cell-counts`` gave the counts of the third run, with six fill cells fewer at the top (68,957); the top's final database holds 4,287 hold buffers (3,871 after the tree stage, 4,242 after global route, counted in each stage's database), 3,677 repair buffers and the ECO's clock buffer ``eco_clk_112847``. ``make ring-joint-bad`` failed as it must, on cw hold with −0.9 ps at a skew of +55 ps and on ccw hold with −0.8 ps at −65 ps.
+
+The README's layout picture is written from this run's ``eco/6_final.odb``.
+
 Before and after
 ----------------
 
-================================  ==============================  ==============================
-figure                            release 1.0 (``ad9844c``)       run of ``c9d86fb``
-================================  ==============================  ==============================
-bank sign-off                     PASS, +3.2 / +8.4 ps            PASS, +3.2 / +8.4 ps
-top sign-off                      PASS, ``levels`` N/A            FAIL on ``record`` alone,
-                                                                  ``levels`` PASS
-top setup, func SS                +13.5 ps                        +42.8 ps
-top hold, FF                      +8.2 ps                         +5.9 ps
-port skew at the top, SS          40.6 ps                         47.7 ps
-clock skew, FF and SS             56.5 and 82.0 ps                55.0 and 85.2 ps
-top hold buffers, databases      4,503 + 518 + 112 = 5,133       3,871 + 371 + 45 = 4,287
-top IR drop, banks counted        4.47% and 3.82% (rebuilt        1.69% and 1.74%
-                                  release top; 1.16% and 0.91%
-                                  with the banks at 0 mW)
-IR with the current spread        6.42% and 2.30% (rebuilt)       1.32% and 0.66%
-bank arrivals, rows over          8 of 32 func, 7 of 31 shift     1 of 32 func, 0 of 31 shift
-slice views against flat timing   wrong clock-tree paths          pass at SS, TT and FF
-ring joint, tolerated skew        not timed at release; 44 ps     54 ps later, 63 ps earlier
-                                  later, 82 ps earlier on the
-                                  rebuilt release top
-flat timing, worst hold           +4 ps func SS                   +3 ps func FF
-top detailed route, flow and ECO  66 min (with global route)      6 + 44 min, and 48.4 min
-                                  and 47 min                      in the ECO
-whole run                         4 h 14 min, shared machine      4 h 1 min, alone
-================================  ==============================  ==============================
+.. list-table::
+   :header-rows: 1
 
-The mesh of seven 2 µm straps of each rail every 50 µm on M8 and M9 took the top's drop with the banks' current from 4.47% to 1.69% on VDD and the spread figure from 6.42% to 1.32%. The budget view took the bank arrivals from 8 rows over to 1 in func mode, and the shift-mode budget of ``scan_in`` (900 ps, 757 ps used) and the bank's output minimum of -35 ps closed the scan and hold rows.
+   * - figure
+     - release 1.0 (``ad9844c``)
+     - run of ``c9d86fb``
+     - release 1.1 (``0848625``)
+   * - bank sign-off
+     - PASS, +3.2 / +8.4 ps
+     - PASS, +3.2 / +8.4 ps
+     - PASS, +3.2 / +8.4 ps
+   * - top sign-off
+     - PASS, ``levels`` not run
+     - FAIL on ``record`` alone, ``levels`` PASS
+     - PASS, ``levels`` PASS
+   * - top setup, func SS
+     - +13.5 ps
+     - +42.8 ps
+     - +40.2 ps
+   * - top hold, FF
+     - +8.2 ps
+     - +5.9 ps
+     - +4.6 ps
+   * - port skew at the top, SS
+     - 40.6 ps
+     - 47.7 ps
+     - 47.7 ps
+   * - clock skew, FF and SS
+     - 56.5 and 82.0 ps
+     - 55.0 and 85.2 ps
+     - 55.4 and 85.9 ps
+   * - top hold buffers, databases
+     - 4,503 + 518 + 112 = 5,133
+     - 3,871 + 371 + 45 = 4,287
+     - 3,871 + 371 + 45 = 4,287
+   * - top IR drop, banks counted
+     - 4.47% and 3.82% (rebuilt release top; 1.16% and 0.91% with the banks at 0 mW)
+     - 1.69% and 1.74%
+     - 1.69% and 1.74%
+   * - IR with the current spread
+     - 6.42% and 2.30% (rebuilt)
+     - 1.32% and 0.66%
+     - 1.32% and 0.66%
+   * - bank arrivals, rows over
+     - 8 of 32 func, 7 of 31 shift
+     - 1 of 32 func, 0 of 31 shift
+     - none of 32 func, none of 31 shift
+   * - slice views against flat timing
+     - wrong clock-tree paths
+     - pass at SS, TT and FF
+     - pass at SS, TT and FF
+   * - ring joint, tolerated skew
+     - not timed at release; 44 ps later, 82 ps earlier on the rebuilt release top
+     - 54 ps later, 63 ps earlier
+     - 54 ps later, 64 ps earlier
+   * - flat timing, worst hold
+     - +4 ps func SS
+     - +3 ps func FF
+     - +3 ps func FF
+   * - top detailed route, flow and ECO
+     - 66 min (with global route) and 47 min
+     - 6 + 44 min, and 48.4 min in the ECO
+     - 6 + 49 min, and 54.7 min in the ECO
+   * - whole run
+     - 4 h 14 min, shared machine
+     - 4 h 1 min, alone
+     - 4 h 2 min, alone
+
+The mesh of seven 2 µm straps of each rail every 50 µm on M8 and M9 took the top's drop with the banks' current from 4.47% to 1.69% on VDD and the spread figure from 6.42% to 1.32%. The budget view took the bank arrivals from 8 rows over to 1 in func mode, and the shift-mode budget of ``scan_in`` (900 ps, 757 ps used) and the bank's output minimum of -35 ps closed the scan and hold rows. The ECO stage's repair against the budgets closed the last row, ``xdout_control``, for 2.6 ps of top setup and 1.3 ps of top hold at sign-off against the run of ``c9d86fb``.
 
 What stays open
 ---------------
 
-* ``make bank-arrivals`` fails on ``xdout_control`` by 4.4 ps (section The row over budget). The ECO stage now repairs against the budgets, and on this run's routed top every row held (section The ECO stage against the budgets), but no clean-checkout run has been made with it.
-* ``signoff/pending`` of ``c9d86fb`` held five rows under which nothing failed in this run, and one of them failed the top's sign-off.
-* Clock skew at FF is 55.0 ps against the aim of 50 ps, and the top holds 4,287 hold buffers against the aim of fewer than 1,000 (``signoff/pending``, four attempts).
+* Clock skew at FF is 55.4 ps against the aim of 50 ps, and the top holds 4,287 hold buffers against the aim of fewer than 1,000 (``signoff/pending``, four attempts). Release 1.1 keeps the stock tree.
+* The budget view reads an output 14.0 ps more pessimistic than the budget, since its arc starts from the late clock arrival at the bank's ``clk`` pin (section The ECO stage against the budgets). It errs on the safe side and cost the ECO stage's repair about that much margin.
