@@ -13,6 +13,7 @@ all: ci
 
 -include flow/ha_bank/bank.mk
 -include flow/porlock_ha/top.mk
+-include flow/porlock_ha/start.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include scripts/sim_checks.mk
