@@ -45,7 +45,7 @@ Top-level ports
      - out
      - 1
      - south
-     - idle status to the power controller
+     - idle status to the power controller: 1 when the home holds no entry, transfer, snoop, expected train or response slot (`Idle status`_)
    * - ``ring_cw_in_req``, ``_rsp``, ``_rsp_claim``, ``_data``, ``_dhdr``
      - in
      - 80, 24, 6, 256, 23
@@ -656,10 +656,13 @@ Idle status
 * both snoop queues are empty
 * in each direction the train of the last snoop sent was on the ring input in an earlier cycle
 * the configuration decoder has no request in progress
+* it holds no response slot in either lane: every slot whose pass has left the input register by this cycle left it without the home's claim, so that no slot is held in the next cycle (`Response-slot claims`_)
 
 ``pwr_idle`` therefore falls at the edge that ends the cycle in which the home takes a candidate or holds a beat for itself in an input register, which is edge y + 2 for a slot on the ring input in cycle y. Pass-through traffic, and candidates that pass, do not clear it.
 
-Response-slot claims are not part of the condition. ``pwr_idle`` can therefore be 1 while the home still holds response slots, up to 96 cycles after its last waiting snoop (`Response-slot claims`_, Draining). It does not by itself allow the stop to be reset or its clock stopped. Claims pass a home in reset unchanged, so slots held when the reset starts stay out of every other home's reach until the home has left reset (section Reset).
+Latest rise. Let a be the last cycle in which one of the first five conditions fails, and s the last cycle in which a snoop queue is not empty, so s ≤ a. The home is not active from cycle s + 48 on, every train it expects has arrived by cycle s + 65 (``R_CW`` and ``R_CCW`` are at most 63), and each slot passes once in cycles s + 48 to s + 95, so the home releases its last slot by cycle s + 95 (`Response-slot claims`_, Draining) and is quiet in every cycle from max(a + 1, s + 96) on. ``pwr_idle`` is therefore 1 at the latest in cycle max(a + 1, s + 96) + ``IDLE_DELAY``, which is a + 96 + ``IDLE_DELAY`` when the last snoop leaves in cycle a. With no snoop since the home last held no slot, the bound is a + 1 + ``IDLE_DELAY``, as before the held slots were a condition. For a home that is busy up to cycle 999 with ``R_CW`` = 8 and ``CLAIM_LIMIT`` 48 and whose last snoop waits in cycle 999 (*Porlock-HA design review*, DR-32), ``pwr_idle`` stays 0 until the last of its slots is released, by cycle 1094, and is 1 at the latest in cycle 1111 with ``IDLE_DELAY`` 16.
+
+``pwr_idle`` at 1 thus tells the power controller that the home holds no entry, no transfer, no snoop, no expected train and no response slot, so the stop can be reset or its clock stopped while it is 1 without leaving a claim of its own on the ring, where claims would pass the home in reset unchanged (section Reset). A home can hold slots for up to 95 cycles after its last waiting snoop, so ``pwr_idle`` can rise up to 95 cycles later than it would with the first five conditions alone. Until release 1.1 the held slots were not a condition, and ``pwr_idle`` could be 1 while the home still held slots.
 
 Rules kept by the stops
 -----------------------

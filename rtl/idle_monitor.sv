@@ -10,6 +10,7 @@ module idle_monitor (
     input  logic       queues_empty,
     input  logic       trains_done,
     input  logic       config_busy,
+    input  logic       slots_held,
 
     output logic       pwr_idle
 );
@@ -18,7 +19,10 @@ module idle_monitor (
     logic [7:0] quiet_cycles;
     logic [7:0] quiet_next;
 
-    assign active = order_taken || beat_taken || !(&bank_idle) || transfer_pending || !queues_empty || !trains_done || config_busy;
+    // DR-32: a home that still holds response slots is not idle, since a reset would leave its
+    // claims on the ring
+    assign active = order_taken || beat_taken || !(&bank_idle) || transfer_pending || !queues_empty || !trains_done || config_busy
+                    || slots_held;
     assign quiet_next = active ? 8'd0 : (quiet_cycles == 8'hff ? 8'hff : quiet_cycles + 8'd1);
 
     always_ff @(posedge clk) begin

@@ -339,6 +339,8 @@ module porlock_ha (
     logic [5:0]  ccw_slot_claim;
     logic        ccw_claim_update;
     logic [5:0]  ccw_claim_next;
+    logic        cw_slots_held;
+    logic        ccw_slots_held;
 
     // beats
     logic [3:0]   cw_beat_want;
@@ -608,7 +610,8 @@ module porlock_ha (
         .train_entry (cw_train_entry),
         .slot_claim  (ccw_slot_claim),
         .claim_update(ccw_claim_update),
-        .claim_next  (ccw_claim_next)
+        .claim_next  (ccw_claim_next),
+        .holding     (ccw_slots_held)
     );
 
     rsp_assoc u_rsa_ccw (
@@ -629,7 +632,8 @@ module porlock_ha (
         .train_entry (ccw_train_entry),
         .slot_claim  (cw_slot_claim),
         .claim_update(cw_claim_update),
-        .claim_next  (cw_claim_next)
+        .claim_next  (cw_claim_next),
+        .holding     (cw_slots_held)
     );
 
     // a snoop leaves only in a cycle whose return slot is held
@@ -721,6 +725,7 @@ module porlock_ha (
         .queues_empty    (cw_empty && ccw_empty),
         .trains_done     (trains_done),
         .config_busy     (config_busy),
+        .slots_held      (cw_slots_held || ccw_slots_held),
         .pwr_idle        (pwr_idle)
     );
 

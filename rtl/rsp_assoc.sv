@@ -19,7 +19,8 @@ module rsp_assoc (
 
     input  logic [5:0] slot_claim,
     output logic       claim_update,
-    output logic [5:0] claim_next
+    output logic [5:0] claim_next,
+    output logic       holding
 );
 
     logic [5:0]       count;
@@ -216,5 +217,8 @@ module rsp_assoc (
 
     // a home over its limit sends nothing, so that its excess slots have no train due and are released
     assign return_held = held[target] && held_count <= claim_limit;
+
+    // the home holds a response slot of the other lane (DR-32: pwr_idle waits until none is held)
+    assign holding = held_count != 6'd0;
 
 endmodule

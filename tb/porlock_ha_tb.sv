@@ -124,6 +124,14 @@ module porlock_ha_tb;
   int claims_taken [2] = '{0, 0};
   int claim_limit_set = 0;
 
+  // idle status
+  int held_last = -1000;
+  int idle_delay_now = 16;
+  int idle_delay_old = 16;
+  int idle_delay_written = -1000;
+  int idle_delay_shortest = 16;
+  int idle_delay_longest = 16;
+
   // clock
 
   initial begin
@@ -492,24 +500,71 @@ module porlock_ha_tb;
       reset_passes[4]++;
   endfunction
 
+  // The bench sees the last failing quiet condition only through the ports, so it allows 24 cycles
+  // past the last activity that it saw. Held slots add the drain of 96 cycles after the last snoop.
+  function automatic int idle_bound();
+    int quiet_since;
+    quiet_since = last_activity();
+    return ((quiet_since + 25 > last_snoop() + 96) ? quiet_since + 25 : last_snoop() + 96) + idle_delay_longest;
+  endfunction
+
+  function automatic int last_activity();
+    return (model.last_activity > model.max_lb) ? model.last_activity : model.max_lb;
+  endfunction
+
+  function automatic int last_snoop();
+    return (model.last_snoop_out[CW] > model.last_snoop_out[CCW]) ? model.last_snoop_out[CW] : model.last_snoop_out[CCW];
+  endfunction
+
   function automatic void check_idle(int c);
     int quiet_since;
+    int held [2];
     if (took_at[(c - 1) % 4] && pwr_idle)
       bench_log::fail("pwr_idle high in the cycle after the home took a candidate or a beat");
     if (pwr_prev && !pwr_idle && !took_at[(c - 1) % 4])
       bench_log::fail("pwr_idle fell with nothing taken");
     if (!pwr_prev && pwr_idle)
       pwr_rise_cycle = c;
-    quiet_since = (model.last_activity > model.max_lb) ? model.last_activity : model.max_lb;
+
+    // a write of IDLE_DELAY applies from edge n + 2, so either value may count for a few cycles
+    if (model.reg_idle_delay != idle_delay_now) begin
+      idle_delay_old = idle_delay_now;
+      idle_delay_now = model.reg_idle_delay;
+      idle_delay_written = c;
+    end
+    idle_delay_shortest = idle_delay_now;
+    idle_delay_longest = idle_delay_now;
+    if (c <= idle_delay_written + 4) begin
+      if (idle_delay_old < idle_delay_shortest)
+        idle_delay_shortest = idle_delay_old;
+      if (idle_delay_old > idle_delay_longest)
+        idle_delay_longest = idle_delay_old;
+    end
+    if (idle_delay_shortest < 1)
+      idle_delay_shortest = 1;
+    if (idle_delay_longest < 1)
+      idle_delay_longest = 1;
+
+    for (int lane = 0; lane < 2; lane++)
+      held[lane] = held_count(lane, c);
+    if (held[CW] + held[CCW] > 0)
+      held_last = c;
+    quiet_since = last_activity();
     if (pwr_idle) begin
       if (model.busy())
         bench_log::fail($sformatf("pwr_idle high with %s open", model.outstanding()));
+      else if (held[CW] + held[CCW] > 0)
+        bench_log::fail($sformatf("pwr_idle high while the home holds %0d cw and %0d ccw response slots", held[CW],
+                                  held[CCW]));
+      else if (c < held_last + idle_delay_shortest)
+        bench_log::fail($sformatf("pwr_idle high %0d cycles after the home released its last response slot, IDLE_DELAY %0d",
+                                  c - held_last, model.reg_idle_delay));
       else if (c < quiet_since + model.reg_idle_delay - 1)
         bench_log::fail($sformatf("pwr_idle high %0d cycles after the last activity, IDLE_DELAY %0d", c - quiet_since,
                                   model.reg_idle_delay));
-    end else if (!model.busy() && c > quiet_since + model.reg_idle_delay + 24) begin
-      bench_log::fail($sformatf("pwr_idle still low %0d cycles after the last activity, IDLE_DELAY %0d",
-                                c - quiet_since, model.reg_idle_delay));
+    end else if (!model.busy() && c >= idle_bound()) begin
+      bench_log::fail($sformatf("pwr_idle still low %0d cycles after the last activity and %0d after the last snoop, IDLE_DELAY %0d",
+                                c - quiet_since, c - last_snoop(), model.reg_idle_delay));
       model.last_activity = c;
     end
   endfunction
@@ -2297,6 +2352,7 @@ module porlock_ha_tb;
   task automatic test_idle();
     stim_txn txn;
     int idle_from;
+    int quiet_from;
     drain();
     wait_cycles(40);
     if (!pwr_idle)
@@ -2329,11 +2385,67 @@ module porlock_ha_tb;
       txn = ring.request(rel(6), RD_SHARED, line_in_bank(i));
       wait_replied(txn);
       drain();
+      quiet_from = cycle;
       wait_cycles(delay + 30);
+
+      // the slots held for the request's snoops can keep the home busy for longer
+      while (cycle < idle_bound())
+        @(posedge clk);
       if (!pwr_idle)
-        bench_log::fail($sformatf("pwr_idle low %0d cycles after the slice went quiet, IDLE_DELAY %0d", delay + 30,
-                                  delay));
+        bench_log::fail($sformatf("pwr_idle low %0d cycles after the slice went quiet, IDLE_DELAY %0d",
+                                  cycle - quiet_from, delay));
     end
+    held_slots_drain();
+  endtask
+
+  // DR-32: a home busy long enough to hold every response slot of both lanes, then quiet. Trains
+  // and memory beats return within about 20 cycles of the last snoop, so that every other quiet
+  // condition holds long before the slots are released.
+  task automatic held_slots_drain();
+    int stops [4];
+    int busy_from;
+    int snoop_last;
+    int bound;
+    stops = '{rel(3), rel(-4), rel(9), rel(-10)};
+    cfg_write(REG_R_CW, 32'd8);
+    cfg_write(REG_R_CCW, 32'd8);
+    cfg_write(REG_MEM_STOP, 32'(rel(1)));
+    expect_register(REG_CLAIM_LIMIT, 32'd48);
+    ring.mem_latency = 10;
+    drain();
+
+    // a read every 6 cycles keeps a snoop waiting at least once a rotation
+    busy_from = cycle;
+    for (int i = 0; cycle < busy_from + 900; i++) begin
+      void'(ring.request(stops[i % 4], RD_SHARED, line_in_bank(i % 4)));
+      wait_cycles(6);
+    end
+    $display("bench: home %0d busy from cycle %0d to %0d holds %0d cw and %0d ccw response slots", home, busy_from,
+             cycle, held_count(CW, cycle), held_count(CCW, cycle));
+    if (held_count(CW, cycle) != ROTATION || held_count(CCW, cycle) != ROTATION)
+      bench_log::fail($sformatf("home busy for 900 cycles holds %0d cw and %0d ccw response slots, CLAIM_LIMIT 48",
+                                held_count(CW, cycle), held_count(CCW, cycle)));
+
+    drain();
+    bound = idle_bound();
+    while ((!pwr_idle || held_count(CW, cycle) + held_count(CCW, cycle) > 0) && cycle <= bound)
+      @(posedge clk);
+    snoop_last = last_snoop();
+    $display("bench: last snoop in cycle %0d, last activity seen in cycle %0d", snoop_last, last_activity());
+    $display("bench: last response slot released in cycle %0d, pwr_idle rose in cycle %0d, latest rise %0d",
+             held_last, pwr_rise_cycle, bound);
+    if (held_last > snoop_last + 95)
+      bench_log::fail($sformatf("last response slot released in cycle %0d, %0d cycles after the last snoop", held_last,
+                                held_last - snoop_last));
+    if (!pwr_idle)
+      bench_log::fail($sformatf("pwr_idle still low in cycle %0d after the held slots were released", cycle));
+    else if (pwr_rise_cycle < held_last + model.reg_idle_delay)
+      bench_log::fail($sformatf("pwr_idle rose in cycle %0d, with the last response slot released in cycle %0d",
+                                pwr_rise_cycle, held_last));
+    if (held_last < last_activity() + model.reg_idle_delay + 24)
+      bench_log::fail($sformatf("bench: last response slot released in cycle %0d, before the other conditions let pwr_idle rise",
+                                held_last));
+    ring.mem_latency = 54;
   endtask
 
   // a beat of that kind and home tag still waits at some stop
