@@ -119,8 +119,9 @@ module porlock_ha_tb;
   // passes in reset: other homes' trains and snoops, requests and beats for the home, other beats
   int reset_passes [5] = '{0, 0, 0, 0, 0};
 
-  // claims that left the home, by lane and cycle
+  // claims that left the home, and the claims of those passes at its input, by lane and cycle
   logic [5:0] claim_out_hist [2][128];
+  logic [5:0] claim_in_hist [2][128];
   int claims_taken [2] = '{0, 0};
   int claim_limit_set = 0;
 
@@ -449,6 +450,20 @@ module porlock_ha_tb;
     return held;
   endfunction
 
+  // slots of a lane whose last pass before t came with another home's claim, which passes unchanged
+  function automatic int foreign_count(int lane, int t);
+    logic [5:0] claim;
+    int held;
+    held = 0;
+    for (int i = 1; i <= ROTATION; i++)
+      if (t - i >= 0) begin
+        claim = claim_in_hist[lane][(t - i) % 128];
+        if (claim[5] && int'(claim[4:0]) < STOPS && int'(claim[4:0]) != home)
+          held++;
+      end
+    return held;
+  endfunction
+
   // the east tap is the cw lane's second, the west tap the ccw lane's
   function automatic bit at_second_tap(int lane, int bank);
     return (lane == CW) ? (bank % 2 == 1) : (bank % 2 == 0);
@@ -613,8 +628,10 @@ module porlock_ha_tb;
           if (out_slot[lane].req.rsv !== in_hist[lane][(c - 2) % 4].req.rsv)
             bench_log::fail($sformatf("%s rsv mark changed", lane_name(lane)));
       // a claim passed on from an input that the home did not handle is not its own
-      for (int lane = 0; lane < 2; lane++)
+      for (int lane = 0; lane < 2; lane++) begin
         claim_out_hist[lane][c % 128] = judged ? out_slot[lane].claim : 6'd0;
+        claim_in_hist[lane][c % 128] = (c >= 2) ? in_hist[lane][(c - 2) % 4].claim : 6'd0;
+      end
 
       // claims also pass while the home is in reset
       if (!judged && !blank)
@@ -2398,7 +2415,7 @@ module porlock_ha_tb;
     held_slots_drain();
   endtask
 
-  // DR-32: a home busy long enough to hold every response slot of both lanes, then quiet. Trains
+  // DR-32: a home busy long enough to hold every free response slot of both lanes, then quiet. Trains
   // and memory beats return within about 20 cycles of the last snoop, so that every other quiet
   // condition holds long before the slots are released.
   task automatic held_slots_drain();
@@ -2420,11 +2437,20 @@ module porlock_ha_tb;
       void'(ring.request(stops[i % 4], RD_SHARED, line_in_bank(i % 4)));
       wait_cycles(6);
     end
-    $display("bench: home %0d busy from cycle %0d to %0d holds %0d cw and %0d ccw response slots", home, busy_from,
-             cycle, held_count(CW, cycle), held_count(CCW, cycle));
-    if (held_count(CW, cycle) != ROTATION || held_count(CCW, cycle) != ROTATION)
-      bench_log::fail($sformatf("home busy for 900 cycles holds %0d cw and %0d ccw response slots, CLAIM_LIMIT 48",
-                                held_count(CW, cycle), held_count(CCW, cycle)));
+    $display("bench: home %0d busy from cycle %0d to %0d holds %0d cw and %0d ccw response slots, other homes %0d and %0d",
+             home, busy_from, cycle, held_count(CW, cycle), held_count(CCW, cycle), foreign_count(CW, cycle),
+             foreign_count(CCW, cycle));
+
+    // Claims from the random start state that name another stop stay on the ring for good, since
+    // no stop model owns them. Only the 8 blank cycles after power-up let them in.
+    for (int lane = 0; lane < 2; lane++) begin
+      if (held_count(lane, cycle) + foreign_count(lane, cycle) != ROTATION)
+        bench_log::fail($sformatf("home busy for 900 cycles holds %0d %s response slots and other homes %0d, CLAIM_LIMIT 48",
+                                  held_count(lane, cycle), lane_name(lane), foreign_count(lane, cycle)));
+      if (foreign_count(lane, cycle) > 8)
+        bench_log::fail($sformatf("bench: other homes hold %0d %s response slots", foreign_count(lane, cycle),
+                                  lane_name(lane)));
+    end
 
     drain();
     bound = idle_bound();
