@@ -206,7 +206,7 @@ Rows DR-27 on come from a review of the response-slot claim rules made after the
    * - DR-32
      - Home 7 (``R_CW`` = 8, ``CLAIM_LIMIT`` 48) is busy from cycle 100 to 999 and holds all 48 ccw slots. Its last snoop waits in cycle 999, and its slots are free again by cycle 1094 (cycle model). ``pwr_idle`` needs no live entry, empty snoop queues, no train due and an idle decoder for ``IDLE_DELAY`` (16) cycles, so it can rise near cycle 1024 while the home holds up to 48 slots of each lane. A power controller that resets the slice on ``pwr_idle`` would leave those claims on the ring, because they pass a home in reset unchanged, and other homes would wait for them.
      - medium
-     - Since release 1.2 the home is quiet only when it holds no response slot in either lane. ``rsp_assoc`` gives ``holding`` from its count of held slots, which adds no register, and ``idle_monitor`` counts it as activity. The Idle status section states the latest rise, max(a + 1, s + 96) + ``IDLE_DELAY``, which is cycle 1111 in this case. Release 1.1 stated the fault in the Idle status section and left the RTL as it was.
+     - Since release 1.2 the home is quiet only when it holds no response slot in either lane. ``rsp_assoc`` gives ``holding`` from its count of held slots, which adds no register, and ``idle_monitor`` counts it as activity. The Idle status section states the latest rise, max(a + 1, s + 96) + max(``IDLE_DELAY``, 1), which is cycle 1111 in this case. Release 1.1 stated the fault in the Idle status section and left the RTL as it was.
      - ``+test=idle`` (the case above, with ``pwr_idle`` required to stay 0 until the last slot is released and to rise by the bound), and the bench's idle check in every run; fault ``idle_held_ignored``
      - closed in release 1.2. In ``+test=idle`` home 14 holds all 48 slots of each lane after 900 busy cycles, its last snoop leaves in cycle 4008, its last slot is released in cycle 4103 (s + 95), and ``pwr_idle`` rises in cycle 4119 against the bound of 4120. On release 1.1's RTL the run fails at cycle 4053 with "pwr_idle high while the home holds 48 cw and 48 ccw response slots", and so do the fault ``idle_held_ignored`` and a copy with ``holding`` held at 0. The bench cannot see the last failing quiet condition through the ports, so it allows 24 cycles past the last activity that it sees, and it checks the release by s + 95 in this case alone.
    * - DR-33
@@ -215,5 +215,13 @@ Rows DR-27 on come from a review of the response-slot claim rules made after the
      - Wording only. The Configuration section now counts the R_CW and R_CCW values in force before the write, which is what the RTL does (the write takes effect in cycle 1062).
      - ``+test=config`` (``R_CW`` lowered from 40 to 8 under traffic, with the write required to wait for each earlier snoop plus the old R)
      - closed, wording only. ``+test=config`` passes.
+   * - DR-34
+     - Home 3 holds slots when it is reset, and one of them carries its claim on ``ring_ccw_in_rsp_claim`` in cycle E0 + 1. The slot passes unchanged in E0 + 2 as the first cycle after reset requires, and is cleared only on its next pass, leaving in E0 + 51. ``pwr_idle`` rises in E0 + 18, so a power controller that resets the slice again between E0 + 18 and E0 + 50 leaves that claim on the ring until the home has left reset once more (found in the review of the DR-32 change).
+     - low
+     - None in release 1.2. A fix needs a register that keeps ``pwr_idle`` low until every slot has passed once after reset, which a functional ECO without spare cells would add in base layers. The Idle status section states the window.
+     - none
+     - open. The window needs a second reset within 33 cycles of the first, or claims of the home's own stop left from power-up.
 
 Four further cases of the same review hold. Home 5 alone on the ring with ``R_CW`` from 8 to 63 has at most one pass of the return slot between a send and its train, and in that pass the train is due, so rule 1 keeps the slot, and the cycle model gives the specification's table of W. The specification's example of homes 1 and 0 is reproduced by the cycle model. The example's table now also shows home 0's send in cycle 49, which it had left out. A home reset while it holds slots with trains due drops those trains in reset, its claims pass unchanged so no other home takes the slots meanwhile, and from E0 + 3 it treats claims naming its own stop as free; no old train can be due after that because the minimum reset of 320 cycles exceeds the largest R plus a rotation (400 random runs of the cycle model). Two stuck homes with ``CLAIM_LIMIT`` 1 that start out holding each other's slot resolve, but slowly, because a stuck home's one slot moves on by one position per rotation (first send after about 45 rotations in the cycle model). The Stuck homes paragraph now says so.
+The RTL change for DR-32 was read against *Porlock-HA interface*, sections Idle status, Response-slot claims, Reset and Configuration, by a reviewer who had no part in it. The reviewer read ``rsp_assoc``, ``idle_monitor``, the instances of both and of ``u_idle`` in ``porlock_ha``, and the parts of ``reset_ctl``, ``clock_gate``, ``snoop_queue``, ``cfg_decode`` and ``ring_lane`` that feed them, and ran 4,500 random runs of both modules on a 48-slot claim ring of their own with ``R_CW`` from 8 to 63, ``CLAIM_LIMIT`` lowered under load, stuck periods and ``IDLE_DELAY`` from 0 to 20. In every cycle ``held_count`` equalled the number of set bits of ``held``, and each bit matched the slot's last claim. ``pwr_idle`` rose exactly at the stated bound. The review found the bound one cycle short for ``IDLE_DELAY`` 0, found the window after reset that is now DR-34, and found the section's cycle frames mixed. The Idle status section was corrected for all three. Synthesis, timing and the protocol models were not part of the review.
+

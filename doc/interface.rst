@@ -45,7 +45,7 @@ Top-level ports
      - out
      - 1
      - south
-     - idle status to the power controller: 1 when the home holds no entry, transfer, snoop, expected train or response slot (`Idle status`_)
+     - idle status to the power controller: 1 only when the home has held no entry, transfer, snoop, expected train or response slot for ``IDLE_DELAY`` cycles (`Idle status`_)
    * - ``ring_cw_in_req``, ``_rsp``, ``_rsp_claim``, ``_data``, ``_dhdr``
      - in
      - 80, 24, 6, 256, 23
@@ -656,13 +656,13 @@ Idle status
 * both snoop queues are empty
 * in each direction the train of the last snoop sent was on the ring input in an earlier cycle
 * the configuration decoder has no request in progress
-* it holds no response slot in either lane: every slot whose pass has left the input register by this cycle left it without the home's claim, so that no slot is held in the next cycle (`Response-slot claims`_)
+* it holds no response slot in either lane: every slot whose pass has left the input register by the end of this cycle, outside reset, left it without the home's claim (`Response-slot claims`_)
 
 ``pwr_idle`` therefore falls at the edge that ends the cycle in which the home takes a candidate or holds a beat for itself in an input register, which is edge y + 2 for a slot on the ring input in cycle y. Pass-through traffic, and candidates that pass, do not clear it.
 
-Latest rise. Let a be the last cycle in which one of the first five conditions fails, and s the last cycle in which a snoop queue is not empty, so s ≤ a. The home is not active from cycle s + 48 on, every train it expects has arrived by cycle s + 65 (``R_CW`` and ``R_CCW`` are at most 63), and each slot passes once in cycles s + 48 to s + 95, so the home releases its last slot by cycle s + 95 (`Response-slot claims`_, Draining) and is quiet in every cycle from max(a + 1, s + 96) on. ``pwr_idle`` is therefore 1 at the latest in cycle max(a + 1, s + 96) + ``IDLE_DELAY``, which is a + 96 + ``IDLE_DELAY`` when the last snoop leaves in cycle a. With no snoop since the home last held no slot, the bound is a + 1 + ``IDLE_DELAY``, as before the held slots were a condition. For a home that is busy up to cycle 999 with ``R_CW`` = 8 and ``CLAIM_LIMIT`` 48 and whose last snoop waits in cycle 999 (*Porlock-HA design review*, DR-32), ``pwr_idle`` stays 0 until the last of its slots is released, by cycle 1094, and is 1 at the latest in cycle 1111 with ``IDLE_DELAY`` 16.
+Latest rise. Cycles here are those of the home's registers, as in the conditions above. Let a be the last cycle in which one of the first five conditions fails, and s the last cycle in which a snoop queue is not empty, so s ≤ a, and a ≥ s + ``R_CW`` + 1 when the last snoop was clockwise (``R_CCW`` for a counter-clockwise one), because its train is expected until then. The home is active up to cycle s + 47, every train it expects is in by cycle s + 65 (``R_CW`` and ``R_CCW`` are at most 63), and each slot is in the input register once in cycles s + 48 to s + 95, so the home releases its last slot by cycle s + 95 (`Response-slot claims`_, Draining) and is quiet in every cycle from max(a + 1, s + 96) on. With D the larger of ``IDLE_DELAY`` and 1, ``pwr_idle`` is therefore 1 at the latest in cycle max(a + 1, s + 96) + D, which is s + 96 + D whenever a ≤ s + 95. A home that held no slot, or released its last one before cycle a, rises at a + 1 + D as before. Held slots can therefore delay the rise by up to 94 − R cycles (86 at most), R being the return delay of the last snoop's direction. For a home that is busy up to cycle 999 with ``R_CW`` = 8 and ``CLAIM_LIMIT`` 48 and whose last snoop leaves in cycle 999 (*Porlock-HA design review*, DR-32), ``pwr_idle`` stays 0 until the last of its slots is released, by cycle 1094, and is 1 at the latest in cycle 1111 with ``IDLE_DELAY`` 16.
 
-``pwr_idle`` at 1 thus tells the power controller that the home holds no entry, no transfer, no snoop, no expected train and no response slot, so the stop can be reset or its clock stopped while it is 1 without leaving a claim of its own on the ring, where claims would pass the home in reset unchanged (section Reset). A home can hold slots for up to 95 cycles after its last waiting snoop, so ``pwr_idle`` can rise up to 95 cycles later than it would with the first five conditions alone. Until release 1.1 the held slots were not a condition, and ``pwr_idle`` could be 1 while the home still held slots.
+``pwr_idle`` is 1 only when the home holds no entry, no transfer, no snoop, no expected train and no response slot, so the stop can be reset or its clock stopped while it is 1 without leaving a claim of its own on the ring, where claims would pass the home in reset unchanged (section Reset). One window is excepted. A slot that still carries the home's claim from before a reset passes unchanged in the first cycle after reset and is cleared only on its next pass, so up to cycle E0 + 51 such claims can be on the ring while ``pwr_idle`` is 1 from E0 + 18. A second reset inside that window leaves them on the ring until the home has left reset again (*Porlock-HA design review*, DR-34).
 
 Rules kept by the stops
 -----------------------
