@@ -5,8 +5,15 @@ patience = 3
 
 [files]
 synth = "build/porlock_ha/synth.v"
-odb = "build/porlock_ha/results/asap7/porlock_ha/eco/6_final.odb"
-gds = "build/porlock_ha/results/asap7/porlock_ha/eco/6_final.gds"
+odb = "build/porlock_ha/results/asap7/porlock_ha/feco/6_final.odb"
+gds = "build/porlock_ha/results/asap7/porlock_ha/feco/6_final.gds"
+
+# Release 1.2 is release 1.1's routed top with the functional ECO of DR-32, which adds cells in
+# free sites and routes only the touched nets
+[frozen]
+start = "build/start/build/porlock_ha/results/asap7/porlock_ha/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.2 keeps release 1.1's ports, pins, outline, clock tree and placement, and changes the logic of pwr_idle (DR-32)"
 
 # the bumps as feed points on the M9 straps, each rail on a 50 um grid over its own straps
 # (Porlock-HA integration notes, section Power), for the 255.528 x 248.94 um outline
@@ -38,6 +45,11 @@ fails = "bench:run/test=reach"
 [[fault]]
 patch = "tests/cases/credit_early.patch"
 fails = "bench:run/test=workload"
+
+# DR-32: the idle condition without the held response slots must fail the idle run
+[[fault]]
+patch = "tests/cases/idle_held_ignored.patch"
+fails = "bench:run/test=idle"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -267,16 +267,25 @@ if {[eco_setting ECO_SLEW_MARGIN ""] ne ""} {
     log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 }
 
+# a functional patch, from the script that ECO_PATCH_TCL names
+if {[eco_setting ECO_PATCH_TCL ""] ne ""} {
+    source $::env(ECO_PATCH_TCL)
+}
+
 # Rebuffering and buffer removal need whole global routes, which a reloaded routed database
 # lacks (RSZ-0074), so setup is repaired by sizing and pin swaps, or by the moves that
 # ECO_SETUP_MOVES lists.
-if {[eco_setting ECO_SETUP_MOVES ""] ne ""} {
+if {[eco_setting ECO_SETUP_MARGIN ""] eq ""} {
+    puts "eco: no setup repair"
+} elseif {[eco_setting ECO_SETUP_MOVES ""] ne ""} {
     log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) -verbose
 } else {
     log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
         -skip_gate_cloning -verbose
 }
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {[eco_setting ECO_HOLD_MARGIN ""] ne ""} {
+    log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 eco_time "repair"
 
 # Unchanged cells and those swapped in place are locked while the new and resized ones
