@@ -31,8 +31,8 @@ clean:
 # Release 1.2 from committed files: release 1.1 rebuilt from its commit (make start, about 3.5 h
 # on 10 threads, done again only when its inputs change), the functional ECO on its routed top, the
 # views, both sign-off runs and the project's own checks. The bank is release 1.1's, and its sign-off
-# runs beside the ECO. The simulations and own checks run beside the top's sign-off, each with its
-# own log under $(BUILD)/logs. The IR split and the top's drop with the banks' current spread over
+# runs beside the ECO. The views, the simulations and the own checks run beside the top's sign-off,
+# each with its own log under $(BUILD)/logs. The IR split and the top's drop with the banks' current spread over
 # their pins read both sign-off runs, so they run last, and the top's sign-off waits for the bank's,
 # whose report its levels check reads. The bank arrivals, the slice's views and the ring joint run
 # with the own checks. A failed step does not stop the later ones, and the target fails if any step
@@ -47,10 +47,11 @@ signoff:
 	$(MAKE) --no-print-directory start bank-start || exit 1; \
 	{ signoff run signoff/ha_bank.toml -j $(SIGNOFF_BANK_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ha_bank \
 	    > $(BUILD)/logs/signoff_ha_bank.log 2>&1; } & bank=$$!; \
-	$(MAKE) --no-print-directory top-synth top-feco top-views NUM_CORES=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory top-synth top-feco NUM_CORES=$(THREADS) || status=1; \
 	wait $$bank || status=1; \
-	{ $(MAKE) --no-print-directory -k sim-checks $(filter-out check-ir-split,$(OWN_CHECKS)) $(SIGNOFF_HANDOFF_CHECKS) \
-	    > $(BUILD)/logs/own_checks.log 2>&1; } & own=$$!; \
+	{ $(MAKE) --no-print-directory top-views NUM_CORES=$(THREADS) && \
+	  $(MAKE) --no-print-directory -k sim-checks $(filter-out check-ir-split,$(OWN_CHECKS)) $(SIGNOFF_HANDOFF_CHECKS); } \
+	    > $(BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/porlock_ha.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/porlock_ha \
 	    > $(BUILD)/logs/signoff_porlock_ha.log 2>&1 || status=1; \
 	wait $$own || status=1; \

@@ -332,7 +332,7 @@ number  name            field                                          reset    
 
 After reset, and before the first request, start-up code writes ``MEM_STOP``, ``R_CW`` and ``R_CCW`` to match the ring's memory stop and return times, and ``HASH_SEL`` if the hashed bank choice is wanted. A quiet write waits until every bank is empty, both snoop queues are empty and, in each direction, the return delay in force has passed since the last snoop. ``ENTRY_LIMIT`` and ``CLAIM_LIMIT`` act at once.
 
-``pwr_idle`` changes only at edges of ``clk``. A power controller on another clock must synchronize it.
+``pwr_idle`` changes only at edges of ``clk``. A power controller on another clock must synchronize it. Since release 1.2 ``pwr_idle`` at 1 means that the home holds no entry, transfer, snoop, expected train or response slot, so the power controller can reset the slice or stop its clock while it is 1. It rises at the latest ``IDLE_DELAY`` + 96 cycles after the home's last activity, because a home keeps its response slots for up to 95 cycles after its last snoop (*Porlock-HA interface*, section Idle status). In release 1.1 it could rise while the home still held slots.
 
 Scan
 ----
@@ -431,6 +431,66 @@ SRAM                count   Liberty, idle (mW)   Liberty, workload (mW)   specif
 fakeram7_64x256     4       0.516                10.385                   20.0
 fakeregfile_32x46   4       0.516                19.919                   6.0
 ==================  ======  ===================  =======================  ============================
+
+Functional ECOs and spare cells
+-------------------------------
+
+Release 1.x has no spare cells. The flow fills every free site with DECAP fill cells, and no gate is left unconnected for later use. A functional change after routing therefore places new cells in sites that fill cells held, and so changes the base layers (active, gate, M1 and the V0 contacts) as well as the metal above. Release 1.2 was made in that way on release 1.1's routed top (*Release 1.2 functional ECO*). ``make top-feco`` runs release 1.1's ECO stage on that database with the patch in place of the repair: it removes the fill, creates the patch cells, legalizes them alone with every other cell locked, routes the whole top again from release 1.1's guides with new guides for the touched nets, fills again, and ends with release 1.1's threshold-voltage swaps. Routing only the touched nets, with every other net held as fixed wiring, left corners of new wires within 20 nm of kept ones, because the detailed router does not apply the corner spacing rule against wiring that it holds fixed. The patch finds the registers that it joins by their RTL names (``u_idle/pwr_idle``, ``u_idle/quiet_cycles``, ``u_rsa_cw/held_count``, ``u_rsa_ccw/held_count``) and fails when a count does not match. Sign-off's ``frozen`` check compares the result with release 1.1's database, keeping ports, pins, pin order, outline, clock tree and placement.
+
+The next full build should carry spare cells, so that a later fix can be made in the metal layers alone. The plan for it:
+
+* After global placement, a cluster of spare gates in each 25 um square of the spine and in each quarter of each bank: two each of NAND2, NOR2, AND2 and OR2, one each of AOI22, OAI22, XOR2 and MUX2, two inverters and one BUFx4. With the spare flop below, a cluster holds 16 cells, which comes to about 420 cells in the 26 squares of the spine (1.1% of its 36,367 placed cells) and 64 in each bank (0.2% of 31,069). The south-edge group of ``u_idle``, ``u_cfg`` and ``reset_ctl``, where late control fixes land, gets a second cluster.
+* Inputs are tied through the kit's TIEHI and TIELO cells, and the outputs are left open. The gates are set ``dont_touch`` so that repair and the fill leave them in place.
+* One spare scan flop per cluster, clocked from the nearest leaf of the tree and placed before clock tree synthesis, so that the tree balances it. Such a flop is not set ``dont_touch``, because a ``dont_touch`` flop stops the tree builder.
+* A metal-only fix then rewires spare inputs and outputs on M1 and above. Its sign-off configuration keeps ``base_layers`` in ``[frozen]`` in addition to the keys of release 1.2.
+
+Building
+--------
+
+Every result is rebuilt from committed files by ``make``, under ``build/``. ``make signoff`` builds release 1.2 from a clean checkout: ``make start`` rebuilds release 1.1 from commit ``0848625`` under ``build/start/`` and checks it against release 1.1's run, ``make top-feco`` applies the functional ECO to its routed top, and both levels' sign-off runs and every project check follow. The bank is release 1.1's, taken from ``build/start/`` through a link at ``build/ha_bank``. Releases 1.0 and 1.1 build from their own commits with their own ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make start``
+     - release 1.1 rebuilt from commit ``0848625`` under ``build/start/`` on 10 threads (bank, and top through its ECO stage), checked against release 1.1's checksums in ``flow/porlock_ha/start.sha256``; done again only when the commit, the script or the checksums change
+   * - ``make top-feco``
+     - the functional ECO of release 1.2 on the start's routed top: the patch and the routing in ``.../porlock_ha/feco_route/``, with the patch's cells, places and nets in ``reports/asap7/porlock_ha/feco_route/feco.rpt``, then the swaps, final report and GDS in ``.../porlock_ha/feco/6_final.*``
+   * - ``make top-views``
+     - the slice's hand-off views from the functional ECO's result in ``build/porlock_ha/views/``: LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF, GDS, SDC
+   * - ``make bank-final``, ``make bank-eco``, ``make bank-views``
+     - the bank's full build, its ECO stage and its views, as in release 1.1 (``build/ha_bank/``)
+   * - ``make top-place top-cts top-route top-final``, ``make top-eco``
+     - the top's full build and its ECO stage, as in release 1.1, for the next full build (``TOP_CLOCK_TREE=designed`` builds the designed tree)
+   * - ``make sim-checks``
+     - scan flush of every chain and the four-state reset simulation
+   * - ``make own-checks``
+     - layout, IR split, idle power, flat timing and clock skew checks on the final databases
+   * - ``make ir-spread``
+     - the top's static drop with each bank's current spread over the crossings of its M6 supply pins with the top's M7 straps
+   * - ``make bank-arrivals check-ring-pins scan-chains check-views ring-joint``
+     - the hand-off checks of section Hand-off views
+   * - ``make latency``, ``make latency-netlist``
+     - buffered read and credit return of each bank from ``+test=latency``, on the RTL and on the final netlists
+   * - ``make cell-counts``
+     - cells by unit of the bank and the spine, synthesized and placed, in ``build/counts/``
+   * - ``make model``
+     - the protocol models (outside CI, 16 to 25 minutes)
+   * - ``make own-checks-bad``, ``make ir-spread-bad``, ``make bank-check-floorplan-bad``, and the ``-bad`` twins of the hand-off, latency and count targets
+     - each check run on a bad input, which it must refuse
+
+``THREADS`` pins the flow's thread count where a stage does not pin its own, and ``SIGNOFF_RECORD=--record`` writes the figures to ``runs/signoff.csv``. The repository holds ``rtl/`` (the spine, the bank and the SRAM models), ``tb/`` (testbench, ring model and reference model), ``model/`` (Murphi models), ``constraints/`` (SDC of both levels, the mode from ``SIGNOFF_MODE``), ``flow/`` (ORFS configuration and hooks by level), ``scripts/`` (the project's checks, scan stitching, layout picture, CI driver), ``tests/`` (scan and reset benches, bad inputs), ``signoff/`` and ``designs/`` (sign-off configuration, open items, design descriptions), ``doc/`` and ``runs/``.
+
+Verification notes
+------------------
+
+* The specification gives an entry's earliest retire but no latest. The bench takes a bank to retire an entry within 6 cycles of its last own condition or 3 cycles of its predecessor's retire, 4 more for a cancelled or completed UPGRADE or a cancelled write-back, after the younger requests of its line that may still need it, and one cycle later for every other entry of the bank that may retire first and every request that reaches the bank meanwhile. The window between that bound and the earliest retire is not judged. The bound is the bench's own assumption about the bank's retire pipeline.
+* The directed cases are placed for their own home stop. With another home (``+home=N``), ``+test=conflict`` misses its planned beat orders and ``+test=latency`` finds 5 of 8 buffered reads, as the bench's own ``bench:`` messages say. The refused-beat burst in ``+test=contention`` covers memory writes, not reply bursts.
+* One mutant survives at the top: the bank clock gate's enable with ``bank_idle`` stuck at 0, which no port of ``porlock_ha`` can show; ``make power-idle check-idle-power`` is the check that sees it. One control mutant survives at the bank level: ``pick_blocked`` in ``bank_data`` held at 0, which needs a writer that breaks rule S3 to reach.
+* The bench reaches the retire rule of DR-26 only through reads behind open write-backs and the allocation check.
+* The response-slot claims are checked by the bench with one home and random foreign claims, and by the claims model with two adjacent homes on a ring of 3 stops (*Protocol models*). Review rows DR-30 and DR-31 are open: on a ring full of requests a home can starve when another busy home needs the same return slots, or when a busy home upstream fills the rsv slots. Both need a change of the ring protocol (*Porlock-HA design review*).
 
 Estimated figures
 -----------------

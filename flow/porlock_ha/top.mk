@@ -171,13 +171,13 @@ $(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_1_fill.odb
 # ECO stage did, in two steps. The variant "feco_route" removes the fill, applies the patch
 # (feco_patch.tcl), whose new cells go into free sites beside the registers that they join with
 # every start cell locked, and routes the whole top again from release 1.1's guides, with new
-# guides for the touched nets only (10 threads); it repairs nothing. The variant "feco" then runs
+# guides for the touched nets only (12 threads); it repairs nothing. The variant "feco" then runs
 # release 1.1's swap step on that result against the bank budgets. Routing the touched nets alone
 # left corners of the new wires within 20 nm of kept wires, which the detailed router does not
 # check against wiring that it holds fixed (*Release 1.2 functional ECO*).
 TOP_FECO_ROUTE := $(TOP_WORK)/results/asap7/porlock_ha/feco_route
 TOP_FECO := $(TOP_WORK)/results/asap7/porlock_ha/feco
-TOP_FECO_ROUTE_ORFS = $(TOP_ORFS_PLACED) FLOW_VARIANT=feco_route NUM_CORES=10
+TOP_FECO_ROUTE_ORFS = $(TOP_ORFS_PLACED) FLOW_VARIANT=feco_route NUM_CORES=12
 TOP_FECO_ORFS = $(TOP_ORFS_PLACED) FLOW_VARIANT=feco NUM_CORES=4
 .PHONY: top-feco bank-start
 top-feco: $(TOP_FECO)/6_final.odb
