@@ -13,18 +13,7 @@ proc note {text} {
     puts $::report $text
 }
 
-# start state: every cell with its master and place, every net with its pins
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
+# start state: every cell with its master and place
 array set patch_before {}
 foreach inst [$block getInsts] {
     set patch_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
