@@ -11,8 +11,18 @@ export ROOT BUILD THREADS
 
 all: ci
 
--include flow/ha_bank/bank.mk
 -include flow/porlock_ha/start.mk
+
+# Release 1.2 reads release 1.1's bank from the start, by the start's own paths: build/ha_bank is
+# a link to it for sign-off, but through that path make would take the bank's own rules and build
+# the bank again whenever a shared flow script is newer than its results.
+BANK_VIEWS ?= $(START_BANK)/views
+BANK_FINAL ?= $(START_BANK)/results/asap7/ha_bank/eco/6_final
+SIM_BANK_ODB ?= $(BANK_FINAL).odb
+COUNT_BANK_ODB ?= $(BANK_FINAL).odb
+COUNT_BANK_PLACED_NETLIST ?= $(START_BANK)/results/asap7/ha_bank/base/1_2_yosys.v
+
+-include flow/ha_bank/bank.mk
 -include flow/porlock_ha/top.mk
 -include model/model.mk
 -include scripts/checks.mk
