@@ -3,15 +3,15 @@ Porlock-HA integration notes
 
 A Porlock-HA slice is one stop of the chip's ring, and the chip places 24 of them, one per stop, joined by abutment on their west and east edges. Its ports and their behaviour are specified in *Porlock-HA interface*, and its structure, floorplan and clocking in *Porlock-HA design plan*. These notes give what the chip must provide and what it receives, and the budgets on which the hardened bank was closed.
 
-Release 1.1 is commit ``0848625``, and release 1.0 is ``ad9844c`` (*Release 1.0 clean-checkout make signoff*). Every figure below comes from release 1.1's clean-checkout ``make signoff`` (*Release 1.1 clean-checkout make signoff*, section Fourth run), unless the text names another build for comparison. Both levels signed off, with ``levels`` passing at the top, and flat timing of both levels passed in all four sessions (func and shift, SS and FF). Every bank budget row holds in both modes (section Arrivals at the bank pins). The clock skew at FF stays over its aim (section Clock). The hand-off targets below were run on that run's final databases and views.
+Release 1.2 is commit ``c10650e (candidate, not named yet)``. It is release 1.1's routed top with the functional ECO of DR-32 and release 1.1's bank (*Release 1.2 functional ECO*). Release 1.1 is commit ``0848625`` and release 1.0 ``ad9844c``. The table gives release 1.2's clean-checkout ``make signoff``. The figures in the sections below come from release 1.1's clean-checkout ``make signoff`` (*Release 1.1 clean-checkout make signoff*, section Fourth run) unless the text names release 1.2, because release 1.2 changed only 14 cells and the top's wires. On release 1.2 the same hand-off targets ran again on its final databases and views, with the results given in its record: flat timing, the bank arrivals, the views check, the ring joint, the ring pins, the scan chains, the layout check and the netlist latency passed, and the clock skew stayed over its aim at 54.6 ps at FF (*Release 1.2 functional ECO*, section Sign-off).
 
 ============  =============================  ==========  =========  ====================================
 check         result                         setup (ps)  hold (ps)  other
 ============  =============================  ==========  =========  ====================================
 ha_bank       SIGNOFF PASS                   +3.2        +8.4       port skew 19.2 ps at SS
-porlock_ha    SIGNOFF PASS                   +40.2       +4.6       port skew 47.7 ps at SS (limit 55.6);
+porlock_ha    SIGNOFF PASS                   +44.5       +5.9       port skew 47.6 ps at SS; ``frozen``,
                                                                     ``levels`` and ``ir`` pass
-flat timing   pass                           +47         +3         across a bank edge setup +81, hold +30
+flat timing   pass                           +48         +3         across a bank edge setup +80, hold +30
 ============  =============================  ==========  =========  ====================================
 
 Release 1.0's run gave SIGNOFF PASS on both levels, with setup +13.5 ps and hold +8.2 ps at the top, whose ``levels`` check did not run then.
@@ -490,6 +490,8 @@ Verification notes
 * The directed cases are placed for their own home stop. With another home (``+home=N``), ``+test=conflict`` misses its planned beat orders and ``+test=latency`` finds 5 of 8 buffered reads, as the bench's own ``bench:`` messages say. The refused-beat burst in ``+test=contention`` covers memory writes, not reply bursts.
 * One mutant survives at the top: the bank clock gate's enable with ``bank_idle`` stuck at 0, which no port of ``porlock_ha`` can show; ``make power-idle check-idle-power`` is the check that sees it. One control mutant survives at the bank level: ``pick_blocked`` in ``bank_data`` held at 0, which needs a writer that breaks rule S3 to reach.
 * The bench reaches the retire rule of DR-26 only through reads behind open write-backs and the allocation check.
+* The bench's idle check sees the home's last activity only through the ports. It allows 24 cycles past the last activity that it sees before it requires ``pwr_idle``, so a rise up to 24 cycles late goes unnoticed where that term sets the bound. It takes held slots from the claims on the home's outputs, so a disagreement between the home's count and its claims shows only through the timing of ``pwr_idle``. The release of every slot by s + 95 is checked in DR-32's case of ``+test=idle`` alone, and no run resets the home right after ``pwr_idle`` rises.
+* A home that no longer treats a claim naming stops 24 to 31 as free is caught only by ``+test=idle`` from the all-ones start, which leaves such claims on the ring. ``+test=contention``, which puts such claims on the ring, passes with that fault.
 * The response-slot claims are checked by the bench with one home and random foreign claims, and by the claims model with two adjacent homes on a ring of 3 stops (*Protocol models*). Review rows DR-30 and DR-31 are open: on a ring full of requests a home can starve when another busy home needs the same return slots, or when a busy home upstream fills the rsv slots. Both need a change of the ring protocol (*Porlock-HA design review*).
 
 Estimated figures

@@ -702,3 +702,15 @@ Each row is a run that decided something, with the record that describes it. Tim
      - 5,159
      - 29,025
      - *Release 1.1 clean-checkout make signoff*
+   * - top
+     - release 1.2 candidate ``c10650e``: release 1.1's routed top with the functional ECO of DR-32 (14 cells), routed again from release 1.1's guides, then release 1.1's swap step
+     - GDS, SIGNOFF PASS; ``frozen`` PASS
+     - +44.5
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 63,611
+     - not recorded
+     - 28,992
+     - *Release 1.2 functional ECO*

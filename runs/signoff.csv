@@ -31,16 +31,16 @@ porlock_ha,bench_idle_start_ns,468
 porlock_ha,bench_ordered_per_kcycle,1000
 porlock_ha,bench_workload_window_end_ns,3137
 porlock_ha,bench_workload_window_start_ns,915
-porlock_ha,cell_area_um2,5159.13
+porlock_ha,cell_area_um2,5160.39
 porlock_ha,core_area_um2,63611.1
 porlock_ha,die_area_um2,63611.1
 porlock_ha,excepted_endpoints,5612
 porlock_ha,exceptions,6
-porlock_ha,hold_slack_ns,0.004597
+porlock_ha,hold_slack_ns,0.005888
 porlock_ha,max_delays_ns,11.111
 porlock_ha,period_ns,1.111
-porlock_ha,power_mw,106.957
-porlock_ha,setup_slack_ns,0.040198
-porlock_ha,synth_cells,29025
+porlock_ha,power_mw,106.958
+porlock_ha,setup_slack_ns,0.044474
+porlock_ha,synth_cells,28992
 porlock_ha,timed_endpoints,27481
-porlock_ha,wire_length_um,455099
+porlock_ha,wire_length_um,455222

@@ -1,0 +1,94 @@
+Release 1.2 functional ECO
+==========================
+
+Release 1.2 fixes the design review's DR-32 on release 1.1's routed top. In release 1.1 ``pwr_idle`` could rise while the home still held response slots, and a power controller that reset the slice on it would have left the home's claims on the ring. The fixed RTL counts a held slot as activity, and the change was made to release 1.1's routed database as a functional ECO, with the bank and the placement kept.
+
+The change
+----------
+
+``rsp_assoc`` gives ``holding`` when its count of held slots (``held_count``) is not 0, and ``idle_monitor`` counts either lane's ``holding`` as activity. No register is added. In the netlist, ``pwr_idle`` and ``quiet_cycles`` of ``u_idle`` are synchronous-reset flip-flops whose D input carries their whole next state, so the fixed next state is the old one ANDed with "no slot held". ``flow/porlock_ha/feco_patch.tcl`` forms "no slot held" from the QN outputs of the twelve ``held_count`` flip-flops (two AND3 per lane and one AND4) and puts an AND2 in front of each of the nine D inputs. It finds the registers by their RTL names and fails if a count differs from 1, 8, 6 and 6.
+
+The start
+---------
+
+``make start`` rebuilds release 1.1 from commit ``0848625`` under ``build/start/`` with its own ``make`` and the 10 threads of its recorded run, and compares both netlists, both databases and the bank's views with the checksums of that run (``flow/porlock_ha/start.sha256``). The release run's start came from ``make start`` in a fresh clone of commit ``821432f``, whose start stage is the one of the release commit, with an empty ``build/`` (19:00 to 23:42 on 26 December). The bank took 1 h 22 min. The top's ECO step was killed once by the kernel's out-of-memory killer at 22:21, when a trial of the functional ECO ran beside it with about 20 GB of its own, and it was resumed with the same command from that step (22:24 to 23:42). Eight of the nine checksums then matched release 1.1's run: both netlists (top ``4a332180``, bank ``238fdcc0``), both databases and the bank's LEF and Liberty views. The bank's GDS differed, because the GDS writer puts its write date in the file, so ``start.sha256`` no longer lists it. The clone then moved to the release commit, which changes neither ``start.sh`` nor the eight checksums, and its stamp was written after those eight matched again, so ``make signoff`` took the start as it was.
+
+The ECO stage
+-------------
+
+``make top-feco`` runs release 1.1's ECO stage (``flow/common/eco.tcl``) on the start's routed top in two steps, as release 1.1 did. The step in the variant ``feco_route`` removes the fill, extracts the start's parasitics, sources the patch, and routes the top again from release 1.1's guides, with new guides for the touched nets, on 12 threads. It runs no repair, since the patch touches no path that sign-off found short. The step in the variant ``feco`` runs release 1.1's threshold-voltage swaps against the bank budgets on that result, then the final report and the GDS.
+
+The patch placed its 14 cells in free sites next to the registers that they join, with every other cell locked. Each AND2 lies within 1.0 um of its register and each AND3 within 1.6 um of its three registers, measured between the cells' origins (``reports/asap7/porlock_ha/feco_route/feco.rpt``):
+
+=================  =============  =================  ==================================================
+cell               master         place (um)         joins
+=================  =============  =================  ==================================================
+feco_cw_free_0/1   AND3x1 (RVT)   132.192, 109.890   ``u_rsa_cw/held_count[0:2]``, ``[3:5]`` (QN)
+                                  132.948, 112.590
+feco_ccw_free_0/1  AND3x1 (RVT)   109.944, 109.620   ``u_rsa_ccw/held_count[0:2]``, ``[3:5]`` (QN)
+                                  109.728, 112.590
+feco_slots_free    AND4x2 (RVT)   114.750, 108.270   the four AND3 outputs; drives the nine AND2
+feco_idle_d0 to 8  AND2x2 (RVT)   112.590 to 119.880 D of ``u_idle/pwr_idle`` and ``u_idle/quiet_cycles[0:7]``
+=================  =============  =================  ==================================================
+
+The patch changed the pins of 35 nets: the twelve QN nets of ``held_count``, which gained a load each, the nine old D nets of the ``u_idle`` registers, which now end at an AND2, and the 14 new nets. No start cell moved, and the stage's own count of changed cells gives the 14 new cells alone. The routing step removed the wires of all 37,792 signal and clock nets and routed them again, so every net's wire may differ from release 1.1's, though the guides of all but the 35 touched nets are release 1.1's own.
+
+Routing
+-------
+
+The stage was first built to route only the touched nets. Every pass of the detailed router reads and may move every routed net, which took 12.6 minutes a pass on 4 threads and left 98 violations after the first, so the touched nets were routed in a session of their own, read from a DEF, in which every other net was held as special wiring with the shapes of its own wires. That routed the 35 nets in 2.5 minutes with no violation that the router reported. Sign-off's ``routing`` check on a trial of that result found six corners of the new wires within 20 nm of kept wires on M2 and M3 (rule ``CORNERSPACING CONVEXCORNER SPACING 0.02``), because the router does not apply the corner spacing rule against wiring that it holds fixed. Routing both nets of each marker again, in a fresh session for each round, moved the corners elsewhere: eight markers after the first round and eight after the second. Leaving the nets within 5 um of the touched nets as they were, with their guides, made the router move those nets too, with 183 violations a third of the way through its first pass. The stage therefore runs as release 1.1's ECO stage did, routing the whole top again from release 1.1's guides, with new guides for the touched nets only, and without repair.
+
+Sign-off
+--------
+
+The release run is ``make signoff THREADS=10 SIGNOFF_RECORD=--record`` of commit ``c10650e`` in that clone, started at 01:12 on 27 December. Its sign-off runs ended at 01:33 (bank) and 02:28 (top), and its own checks were still running when this record was written. A first run of the release commit's parent was stopped after 1 h 13 min, when make began to build the bank's ECO stage again through the link ``build/ha_bank``, because the ECO script that the bank shares with the top was newer than the start's bank. The start's bank files were not changed, and the release commit reads the bank by the start's own paths. The functional ECO of the release run is the one of the stopped run, which make took as it was: the routing step ran from 23:47 to 00:53 (detailed routing 59.4 minutes, 0 violations), and the swap step, which the stopped run had not reached, swapped one cell in the release run (``output1102`` from BUFx2 L to SL for slew).
+
+=========================  ===================================  ===================================
+figure                     release 1.2 candidate (``c10650e``)  release 1.1 (``0848625``)
+=========================  ===================================  ===================================
+ha_bank                    SIGNOFF PASS, setup +3.2, hold +8.4  the same
+porlock_ha                 SIGNOFF PASS, 31 checks              SIGNOFF PASS, 30 checks
+setup, top (ps)            +44.5                                +40.2
+hold, top (ps)             +5.9 at FF                           +4.6 at FF
+port skew (ps)             47.6                                 47.7
+clock slew (ps)            30.5                                 30.4
+IR drop, top               1.74%                                1.74%
+power (mW)                 106.96                               106.96
+cells, both levels         128,102                              128,146
+DRC stock-class markers    115,481                              115,355
+frozen                     14 added, 1 resized, 0 moved,        not applicable
+                           0 removed; 20,668 nets rerouted
+=========================  ===================================  ===================================
+
+Setup and hold moved by more than 2 ps against release 1.1 (+4.3 ps and +1.3 ps), because the whole top was routed again. Both moved toward more slack. The paths are the worst of the new route, and they were not compared one by one with release 1.1's. The one resized cell is the swap step's ``output1102``. ``frozen`` counts 20,668 nets whose wires changed, out of the 37,792 that were routed again.
+
+Project checks on the release run's databases, from ``make signoff``'s own log (``check-layout``, the scan flush) and from a second ``make`` of the timing and hand-off checks started beside it in the same clone at 01:50, with the same inputs:
+
+=====================  =========================================================================
+check                  result
+=====================  =========================================================================
+flat timing            pass: hold +6 ps func SS, +3 ps func FF, +25 ps shift SS, +5 ps shift FF;
+                       setup +48 ps; across a bank edge setup +80 ps, hold +30 ps
+clock skew             fails as in release 1.1: 54.6 ps at FF (289.6 to 344.2 ps), 84.9 ps at SS;
+                       bank port registers 37.1 ps at FF
+bank arrivals          pass: none of 32 rows over budget in func mode, none of 31 in shift mode
+slice views            pass at SS, TT and FF
+ring joint             pass; the next slice may come 52 ps later or 64 ps earlier (release 1.1:
+                       54 and 64); ``ring-joint-bad`` fails as it must
+ring pins              pass: 1,556 pins in the committed order
+scan chains, flush     pass on both levels
+layout                 pass: SLVT 18.9% top, 17.1% bank; aspect 1.026; channels 10.368 um
+latency, netlists      pass: 7 and 2 cycles
+cell counts            spine 28,992 synthesized, 36,381 placed (release 1.1: 29,025 and 36,367)
+=====================  =========================================================================
+
+The functional ECO took 1 h 18 min: 1 h 11 min for the routing step and its report (23:47 to 00:58, in the stopped run) and 7 minutes for the swap step, final report and GDS (01:12 to 01:19, in the release run), against 3 h 22 min for release 1.1's bank and top to the top's ECO stage, or 2 h 14 min for the top alone (*Release 1.1 clean-checkout make signoff*).
+
+What was not done
+-----------------
+
+* The run had not finished ``check-idle-power``, the four-state reset simulation, ``check-ir-split`` and ``ir-spread`` when this record was written, so release 1.2 is not named yet.
+* The start's stamp was written by hand after its top ECO step had been resumed and after the GDS line had left ``start.sha256``, as described under The start. A next run from a clean clone should build the start in one piece.
+* Clock skew stays over its aim, as in release 1.1 (``signoff/pending``).
+* The ECO routes the whole top again instead of the touched nets alone, for the reason given under Routing. Its setup and hold at sign-off are therefore a new route's, not release 1.1's wires with a patch.
+* DR-34, found by the review of the change, is open.
