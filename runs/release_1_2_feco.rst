@@ -20,16 +20,16 @@ The ECO stage
 
 The patch placed its 14 cells in free sites next to the registers that they join, with every other cell locked. Each AND2 lies within 1.0 um of its register and each AND3 within 1.6 um of its three registers, measured between the cells' origins (``reports/asap7/porlock_ha/feco_route/feco.rpt``):
 
-=================  =============  =================  ==================================================
-cell               master         place (um)         joins
-=================  =============  =================  ==================================================
-feco_cw_free_0/1   AND3x1 (RVT)   132.192, 109.890   ``u_rsa_cw/held_count[0:2]``, ``[3:5]`` (QN)
-                                  132.948, 112.590
-feco_ccw_free_0/1  AND3x1 (RVT)   109.944, 109.620   ``u_rsa_ccw/held_count[0:2]``, ``[3:5]`` (QN)
-                                  109.728, 112.590
-feco_slots_free    AND4x2 (RVT)   114.750, 108.270   the four AND3 outputs; drives the nine AND2
-feco_idle_d0 to 8  AND2x2 (RVT)   112.590 to 119.880 D of ``u_idle/pwr_idle`` and ``u_idle/quiet_cycles[0:7]``
-=================  =============  =================  ==================================================
+=================  ============  ==================  =========================================================
+cell               master        place (um)          joins
+=================  ============  ==================  =========================================================
+feco_cw_free_0/1   AND3x1 (RVT)  132.192, 109.890    ``u_rsa_cw/held_count[0:2]``, ``[3:5]`` (QN)
+                                 132.948, 112.590
+feco_ccw_free_0/1  AND3x1 (RVT)  109.944, 109.620    ``u_rsa_ccw/held_count[0:2]``, ``[3:5]`` (QN)
+                                 109.728, 112.590
+feco_slots_free    AND4x2 (RVT)  114.750, 108.270    the four AND3 outputs; drives the nine AND2
+feco_idle_d0 to 8  AND2x2 (RVT)  112.590 to 119.880  D of ``u_idle/pwr_idle`` and ``u_idle/quiet_cycles[0:7]``
+=================  ============  ==================  =========================================================
 
 The patch changed the pins of 35 nets: the twelve QN nets of ``held_count``, which gained a load each, the nine old D nets of the ``u_idle`` registers, which now end at an AND2, and the 14 new nets. No start cell moved, and the stage's own count of changed cells gives the 14 new cells alone. The routing step removed the wires of all 37,792 signal and clock nets and routed them again, so every net's wire may differ from release 1.1's, though the guides of all but the 35 touched nets are release 1.1's own.
 
@@ -41,7 +41,7 @@ The stage was first built to route only the touched nets. Every pass of the deta
 Sign-off
 --------
 
-The release run is ``make signoff THREADS=10 SIGNOFF_RECORD=--record`` of commit ``c10650e`` in that clone, started at 01:12 on 27 December. Its sign-off runs ended at 01:33 (bank) and 02:28 (top), and its own checks were still running when this record was written. A first run of the release commit's parent was stopped after 1 h 13 min, when make began to build the bank's ECO stage again through the link ``build/ha_bank``, because the ECO script that the bank shares with the top was newer than the start's bank. The start's bank files were not changed, and the release commit reads the bank by the start's own paths. The functional ECO of the release run is the one of the stopped run, which make took as it was: the routing step ran from 23:47 to 00:53 (detailed routing 59.4 minutes, 0 violations), and the swap step, which the stopped run had not reached, swapped one cell in the release run (``output1102`` from BUFx2 L to SL for slew).
+The release run is ``make signoff THREADS=10 SIGNOFF_RECORD=--record`` of commit ``c10650e`` in that clone, started at 01:12 on 27 December. Its sign-off runs ended at 01:33 (bank) and 02:28 (top). Its own checks had finished the scan flush, the four-state reset simulation, ``check-layout`` and ``check-idle-power`` and had begun flat timing when the machine's session ended at about 02:30 and stopped the run; ``check-ir-split`` and ``ir-spread``, which come last, were then run in the same clone with ``make check-ir-split ir-spread`` on 27 December from 02:55, on the run's two sign-off reports. A first run of the release commit's parent was stopped after 1 h 13 min, when make began to build the bank's ECO stage again through the link ``build/ha_bank``, because the ECO script that the bank shares with the top was newer than the start's bank. The start's bank files were not changed, and the release commit reads the bank by the start's own paths. The functional ECO of the release run is the one of the stopped run, which make took as it was: the routing step ran from 23:47 to 00:53 (detailed routing 59.4 minutes, 0 violations), and the swap step, which the stopped run had not reached, swapped one cell in the release run (``output1102`` from BUFx2 L to SL for slew).
 
 =========================  ===================================  ===================================
 figure                     release 1.2 candidate (``c10650e``)  release 1.1 (``0848625``)
@@ -60,7 +60,17 @@ frozen                     14 added, 1 resized, 0 moved,        not applicable
                            0 removed; 20,668 nets rerouted
 =========================  ===================================  ===================================
 
-Setup and hold moved by more than 2 ps against release 1.1 (+4.3 ps and +1.3 ps), because the whole top was routed again. Both moved toward more slack. The paths are the worst of the new route, and they were not compared one by one with release 1.1's. The one resized cell is the swap step's ``output1102``. ``frozen`` counts 20,668 nets whose wires changed, out of the 37,792 that were routed again.
+Setup and hold moved by more than 2 ps against release 1.1 (+4.3 ps and +1.3 ps), because the whole top was routed again. Both moved toward more slack, and neither path passes through a cell or net of the patch. The paths, from sign-off's ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` of both runs:
+
+=================================================================  =============  =============
+path (ps of slack)                                                 release 1.2    release 1.1
+=================================================================  =============  =============
+setup, SS: ``ring_cw_in_dhdr[18]`` to ``u_lane_cw/second_free``    +44.5 (worst)  +40.2 (worst)
+hold, FF: ``stop_id[4]`` to ``u_cfg/stop[4]``                      +5.9 (worst)   +5.8
+hold, FF: ``ring_cw_in_req[78]`` to ``u_lane_cw/req_payload[77]``  +8.4 or more   +4.6 (worst)
+=================================================================  =============  =============
+
+The setup path is the worst in both runs and gained 4.3 ps from its new wires. The hold path that was worst in release 1.1 is not among the five endpoints that release 1.2's report lists, the last of them at +8.4 ps; release 1.2's worst was +5.8 ps in release 1.1. The one resized cell is the swap step's ``output1102``. ``frozen`` counts 20,668 nets whose wires changed, out of the 37,792 that were routed again.
 
 Project checks on the release run's databases, from ``make signoff``'s own log (``check-layout``, the scan flush) and from a second ``make`` of the timing and hand-off checks started beside it in the same clone at 01:50, with the same inputs:
 
@@ -80,6 +90,10 @@ scan chains, flush     pass on both levels
 layout                 pass: SLVT 18.9% top, 17.1% bank; aspect 1.026; channels 10.368 um
 latency, netlists      pass: 7 and 2 cycles
 cell counts            spine 28,992 synthesized, 36,381 placed (release 1.1: 29,025 and 36,367)
+reset, four-state      pass on the RTL and the final netlists; the RTL with a reset removed fails
+idle power             pass: 5.479 mW idle against 68.920 mW, 8.0% (at most 15%); estimate
+IR split               pass: VDD 0.694% + 1.692% = 2.386%, VSS 0.565% + 1.744% = 2.309% (3%)
+IR spread              pass: VDD top 1.322%, with the bank 2.016%; VSS 0.663%, 1.228%; estimate
 =====================  =========================================================================
 
 The functional ECO took 1 h 18 min: 1 h 11 min for the routing step and its report (23:47 to 00:58, in the stopped run) and 7 minutes for the swap step, final report and GDS (01:12 to 01:19, in the release run), against 3 h 22 min for release 1.1's bank and top to the top's ECO stage, or 2 h 14 min for the top alone (*Release 1.1 clean-checkout make signoff*).
@@ -87,7 +101,7 @@ The functional ECO took 1 h 18 min: 1 h 11 min for the routing step and its repo
 What was not done
 -----------------
 
-* The run had not finished ``check-idle-power``, the four-state reset simulation, ``check-ir-split`` and ``ir-spread`` when this record was written, so release 1.2 is not named yet.
+* The candidate run was not one uninterrupted ``make signoff`` from an empty ``build/``: its start was resumed and stamped by hand, make stopped at the session's end before flat timing and the IR checks, and those ran in second ``make`` calls in the same clone. Release 1.2 is therefore named only from a run of its own.
 * The start's stamp was written by hand after its top ECO step had been resumed and after the GDS line had left ``start.sha256``, as described under The start. A next run from a clean clone should build the start in one piece.
 * Clock skew stays over its aim, as in release 1.1 (``signoff/pending``).
 * The ECO routes the whole top again instead of the touched nets alone, for the reason given under Routing. Its setup and hold at sign-off are therefore a new route's, not release 1.1's wires with a patch.

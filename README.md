@@ -6,7 +6,7 @@ Porlock-HA is the home agent of one stop of a 24-slice ring server processor. It
 
 The picture shows the routed `porlock_ha` of release 1.2's candidate run (255.528 x 248.94 um) without its supply mesh: the four banks in the corners, the 62.1 um spine across the middle with the two ring lanes, and the south channel with the clock trunk and the south-edge signals. `scripts/layout_picture.tcl` writes it from the functional ECO's database (`PICTURE_NETS=1 PICTURE_SUPPLY=0`, 0.25 um a pixel). The routed bank is in `doc/images/bank_route.png`.
 
-**Status.** Release 1.1 (`0848625`) is the current release, signed off at both levels (*Release 1.1 clean-checkout make signoff*). Release 1.2 is not named yet. Its candidate, commit `c10650e`, fixes DR-32 by a functional ECO on release 1.1's routed top, and its `make signoff THREADS=10 SIGNOFF_RECORD=--record` ran after `make start` had rebuilt release 1.1 in the same clone (record *Release 1.2 functional ECO*). It gave `SIGNOFF PASS ha_bank` and `SIGNOFF PASS porlock_ha` (31 checks, `frozen`, `levels` and `faults` among them; setup +44.5 ps, hold +5.9 ps). The project checks that finished passed, except `make clock-skew` (54.6 ps at FF, listed in `signoff/pending`). The idle power, the four-state reset simulation, the IR split and the IR spread had not finished, and the start was stamped by hand after a resume, so release 1.2 is named only after a clean run of its own. The figures in the column of release 1.2 come from that run, and a cell reads "not yet run" where the run had not reached the check when this commit was written.
+**Status.** Release 1.1 (`0848625`) is the current release, signed off at both levels (*Release 1.1 clean-checkout make signoff*). Release 1.2 is not named yet. Its candidate, commit `c10650e`, fixes DR-32 by a functional ECO on release 1.1's routed top, and its `make signoff THREADS=10 SIGNOFF_RECORD=--record` ran after `make start` had rebuilt release 1.1 in the same clone (record *Release 1.2 functional ECO*). It gave `SIGNOFF PASS ha_bank` and `SIGNOFF PASS porlock_ha` (31 checks, `frozen`, `levels` and `faults` among them; setup +44.5 ps, hold +5.9 ps). The project checks that finished passed, except `make clock-skew` (54.6 ps at FF, listed in `signoff/pending`). Make stopped at the session's end after the idle power and the four-state reset simulation, whose checks passed, and flat timing, clock skew, the IR split and the IR spread ran in second `make` calls in the same clone, also passing except clock skew. Since the start was also resumed and stamped by hand, release 1.2 is named only after an uninterrupted run of its own. The figures in the column of release 1.2 come from the candidate run.
 
 ## Releases
 
@@ -45,10 +45,10 @@ What changed in release 1.2, and why. In release 1.1 `pwr_idle` could rise while
 | top aspect | 1.0 to 1.2 | 1.026 | 1.026 | `make check-layout` |
 | channels | at most 12 um | 10.368 um | 10.368 um | `make check-layout` |
 | SLVT share | at most 28% of cells | bank 17.1%, top 18.9% | bank 17.1%, top 18.9% | `make check-layout` |
-| static IR drop | 1.0% bank, 2.0% top, 3% together | top, with each bank's 23.3 mW, 1.74% at worst (sign-off); split and spread not yet run | top 1.69% VDD, 1.74% VSS; together 2.39% and 2.31%; spread 1.32% and 0.66%; bank 0.69% and 0.57% | sign-off, `make check-ir-split`, `make ir-spread` |
-| idle power | at most 15% of full load | not yet run | 5.48 mW against 68.92 mW (8.0%) | `make check-idle-power` |
+| static IR drop | 1.0% bank, 2.0% top, 3% together | top 1.69% VDD, 1.74% VSS; together 2.39% and 2.31%; spread 1.32% and 0.66% | top 1.69% VDD, 1.74% VSS; together 2.39% and 2.31%; spread 1.32% and 0.66%; bank 0.69% and 0.57% | sign-off, `make check-ir-split`, `make ir-spread` |
+| idle power | at most 15% of full load | 5.48 mW against 68.92 mW (8.0%) | 5.48 mW against 68.92 mW (8.0%) | `make check-idle-power` |
 | scan | ten chains, flushed | all chains flush, bank and top | all 20,905 scan flops on 10 chains flush | `make sim-scan` |
-| four-state reset | no control output unknown | not yet run | pass on the RTL and the final netlists | `make sim-reset sim-reset-netlist` |
+| four-state reset | no control output unknown | pass on the RTL and the final netlists | pass on the RTL and the final netlists | `make sim-reset sim-reset-netlist` |
 | idle status (DR-32) | `pwr_idle` 0 while any response slot is held, 1 by the Idle status bound | passes on the RTL and in sign-off's gate-level runs of the final netlist (all 24 runs) | **fails** `+test=idle` (`pwr_idle` high with 48 slots of each lane held) | bench, gate-level bench |
 | coverage | 90% of lines and branches | top 99.8% / 99.5% | top 99.8% / 99.5%, bank 99.6% / 99.5% | sign-off |
 | mutants | 85% of 30, 70% of 20 control | top 29 of 30, 20 of 20 | top 29 of 30, 20 of 20; bank 30 of 30, 19 of 20 | sign-off |
@@ -57,7 +57,7 @@ Figures through the SRAMs rest on their typical-only views and are estimates, an
 
 ## Open items
 
-* Release 1.2 is not named: its run had not finished every project check when this commit was written (*Release 1.2 functional ECO*, section Sign-off).
+* Release 1.2 is not named: its candidate run passed, but in pieces, not as one `make signoff` from an empty `build/` (*Release 1.2 functional ECO*, section Sign-off).
 * Clock skew over the spine and bank port registers is 54.6 ps at FF against the aim of 50 ps, with 4,287 hold buffers at the top against the aim of fewer than 1,000; four attempts missed both (`signoff/pending`, *Porlock-HA integration notes*, section Clock).
 * A second reset within 33 cycles of the first can leave the home's old claims on the ring while `pwr_idle` is 1 (*Porlock-HA design review*, DR-34, open).
 * On a ring full of requests a home can starve behind another busy home (*Porlock-HA design review*, DR-30 and DR-31, open).
