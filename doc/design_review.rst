@@ -208,7 +208,7 @@ Rows DR-27 on come from a review of the response-slot claim rules made after the
      - medium
      - Since release 1.2 the home is quiet only when it holds no response slot in either lane. ``rsp_assoc`` gives ``holding`` from its count of held slots, which adds no register, and ``idle_monitor`` counts it as activity. The Idle status section states the latest rise, max(a + 1, s + 96) + max(``IDLE_DELAY``, 1), which is cycle 1111 in this case. Release 1.1 stated the fault in the Idle status section and left the RTL as it was.
      - ``+test=idle`` (the case above, with ``pwr_idle`` required to stay 0 until the last slot is released and to rise by the bound), and the bench's idle check in every run; fault ``idle_held_ignored``
-     - closed in release 1.2. In ``+test=idle`` home 14 holds all 48 slots of each lane after 900 busy cycles, its last snoop leaves in cycle 4008, its last slot is released in cycle 4103 (s + 95), and ``pwr_idle`` rises in cycle 4119 against the bound of 4120. The run also passes in sign-off's gate-level runs of release 1.2's final netlist, from three random starts and from all ones (candidate run of ``c10650e``). On release 1.1's RTL the run fails at cycle 4053 with "pwr_idle high while the home holds 48 cw and 48 ccw response slots", and so do the fault ``idle_held_ignored`` and a copy with ``holding`` held at 0. The bench cannot see the last failing quiet condition through the ports, so it allows 24 cycles past the last activity that it sees, and it checks the release by s + 95 in this case alone.
+     - closed in release 1.2. In ``+test=idle`` home 14 holds all 48 slots of each lane after 900 busy cycles, its last snoop leaves in cycle 4008, its last slot is released in cycle 4103 (s + 95), and ``pwr_idle`` rises in cycle 4119 against the bound of 4120. The run also passes in sign-off's gate-level runs of release 1.2's final netlist, from three random starts and from all ones (release run of ``731c4fb``, as in the candidate run of ``c10650e``). On release 1.1's RTL the run fails at cycle 4053 with "pwr_idle high while the home holds 48 cw and 48 ccw response slots", and so do the fault ``idle_held_ignored`` and a copy with ``holding`` held at 0. The bench cannot see the last failing quiet condition through the ports, so it allows 24 cycles past the last activity that it sees, and it checks the release by s + 95 in this case alone.
    * - DR-33
      - Home 4 runs with ``R_CW`` = 63 and ``CLAIM_LIMIT`` 48, and a quiet write sets ``R_CW`` to 8 after the last clockwise snoop left in cycle 999. Counted with the new value, the write would take effect in cycle 1007 while the last train is due in 1062, and the home would read its trains 8 cycles after each send and could release a slot before its old train arrived. The Configuration section said only that R_CW and R_CCW cycles must have passed.
      - low

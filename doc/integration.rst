@@ -3,7 +3,7 @@ Porlock-HA integration notes
 
 A Porlock-HA slice is one stop of the chip's ring, and the chip places 24 of them, one per stop, joined by abutment on their west and east edges. Its ports and their behaviour are specified in *Porlock-HA interface*, and its structure, floorplan and clocking in *Porlock-HA design plan*. These notes give what the chip must provide and what it receives, and the budgets on which the hardened bank was closed.
 
-Release 1.2 is commit ``c10650e (candidate, not named yet)``. It is release 1.1's routed top with the functional ECO of DR-32 and release 1.1's bank (*Release 1.2 functional ECO*). Release 1.1 is commit ``0848625`` and release 1.0 ``ad9844c``. The table gives release 1.2's clean-checkout ``make signoff``. The figures in the sections below come from release 1.1's clean-checkout ``make signoff`` (*Release 1.1 clean-checkout make signoff*, section Fourth run) unless the text names release 1.2, because release 1.2 changed only 14 cells and the top's wires. On release 1.2 the same hand-off targets ran again on its final databases and views, with the results given in its record: flat timing, the bank arrivals, the views check, the ring joint, the ring pins, the scan chains, the layout check and the netlist latency passed, and the clock skew stayed over its aim at 54.6 ps at FF (*Release 1.2 functional ECO*, section Sign-off).
+Release 1.2 is commit ``731c4fb``. It is release 1.1's routed top with the functional ECO of DR-32 and release 1.1's bank (*Release 1.2 functional ECO*). Release 1.1 is commit ``0848625`` and release 1.0 ``ad9844c``. The table gives release 1.2's clean-checkout ``make signoff``. The figures in the sections below come from release 1.1's clean-checkout ``make signoff`` (*Release 1.1 clean-checkout make signoff*, section Fourth run) unless the text names release 1.2, because release 1.2 changed only 14 cells and the top's wires. On release 1.2 the same hand-off targets ran again on its final databases and views, with the results given in its record: flat timing, the bank arrivals, the views check, the ring joint, the ring pins, the scan chains, the layout check and the netlist latency passed, and the clock skew stayed over its aim at 54.6 ps at FF (*Release 1.2 functional ECO*, section Release run).
 
 ============  =============================  ==========  =========  ====================================
 check         result                         setup (ps)  hold (ps)  other

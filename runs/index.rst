@@ -703,7 +703,7 @@ Each row is a run that decided something, with the record that describes it. Tim
      - 29,025
      - *Release 1.1 clean-checkout make signoff*
    * - top
-     - release 1.2 candidate ``c10650e``: release 1.1's routed top with the functional ECO of DR-32 (14 cells), routed again from release 1.1's guides, then release 1.1's swap step
+     - release 1.2 ``731c4fb`` (release run; candidate ``c10650e`` the same): release 1.1's routed top with the functional ECO of DR-32 (14 cells), routed again from release 1.1's guides, then release 1.1's swap step
      - GDS, SIGNOFF PASS; ``frozen`` PASS
      - +44.5
      - 0

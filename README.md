@@ -4,25 +4,25 @@ Porlock-HA is the home agent of one stop of a 24-slice ring server processor. It
 
 ![Routed top level](doc/images/top_route.png)
 
-The picture shows the routed `porlock_ha` of release 1.2's candidate run (255.528 x 248.94 um) without its supply mesh: the four banks in the corners, the 62.1 um spine across the middle with the two ring lanes, and the south channel with the clock trunk and the south-edge signals. `scripts/layout_picture.tcl` writes it from the functional ECO's database (`PICTURE_NETS=1 PICTURE_SUPPLY=0`, 0.25 um a pixel). The routed bank is in `doc/images/bank_route.png`.
+The picture shows the routed `porlock_ha` of release 1.2's run (255.528 x 248.94 um) without its supply mesh: the four banks in the corners, the 62.1 um spine across the middle with the two ring lanes, and the south channel with the clock trunk and the south-edge signals. `scripts/layout_picture.tcl` writes it from the functional ECO's database (`PICTURE_NETS=1 PICTURE_SUPPLY=0`, 0.25 um a pixel). The routed bank is in `doc/images/bank_route.png`.
 
-**Status.** Release 1.1 (`0848625`) is the current release, signed off at both levels (*Release 1.1 clean-checkout make signoff*). Release 1.2 is not named yet. Its candidate, commit `c10650e`, fixes DR-32 by a functional ECO on release 1.1's routed top, and its `make signoff THREADS=10 SIGNOFF_RECORD=--record` ran after `make start` had rebuilt release 1.1 in the same clone (record *Release 1.2 functional ECO*). It gave `SIGNOFF PASS ha_bank` and `SIGNOFF PASS porlock_ha` (31 checks, `frozen`, `levels` and `faults` among them; setup +44.5 ps, hold +5.9 ps). The project checks that finished passed, except `make clock-skew` (54.6 ps at FF, listed in `signoff/pending`). Make stopped at the session's end after the idle power and the four-state reset simulation, whose checks passed, and flat timing, clock skew, the IR split and the IR spread ran in second `make` calls in the same clone, also passing except clock skew. Since the start was also resumed and stamped by hand, release 1.2 is named only after an uninterrupted run of its own. The figures in the column of release 1.2 come from the candidate run.
+**Status.** Release 1.2 (`731c4fb`) is the current release. It fixes DR-32 by a functional ECO on release 1.1's routed top and keeps release 1.1's bank. Its clean-checkout `make signoff THREADS=10 SIGNOFF_RECORD=--record`, one run from an empty `build/` that first rebuilt release 1.1 (27 December, 02:46 to 09:34), gave `SIGNOFF PASS ha_bank` and `SIGNOFF PASS porlock_ha` (31 checks, `frozen`, `levels` and `faults` among them; setup +44.5 ps, hold +5.9 ps) and passed every project check except `make clock-skew`, which stays over its aim as in release 1.1 (54.6 ps at FF, listed in `signoff/pending`) (*Release 1.2 functional ECO*, section Release run). Its databases equal its candidate run's by checksum, and the figures in the column of release 1.2 come from both runs.
 
 ## Releases
 
 | release | commit | content | record |
 |---|---|---|---|
-| 1.2 (candidate) | `c10650e` | release 1.1's routed top with a functional ECO for DR-32; the bank unchanged | *Release 1.2 functional ECO* |
+| 1.2 | `731c4fb` | release 1.1's routed top with a functional ECO for DR-32; the bank unchanged | *Release 1.2 functional ECO* |
 | 1.1 | `0848625` | the top's flow and ECO timed against the bank budgets, a denser M8 and M9 mesh, corrected views | *Release 1.1 clean-checkout make signoff* |
 | 1.0 | `ad9844c` | first release | *Release 1.0 clean-checkout make signoff* |
 
-Each release builds from its own commit with `make signoff`. Release 1.2's `make signoff` first rebuilds release 1.1 from commit `0848625` under `build/start/` (`make start`, about 3 h 20 min on 10 threads alone on this machine) and checks its netlists, databases and bank views against release 1.1's run, so it needs a full clone that holds that commit.
+Each release builds from its own commit with `make signoff`. Release 1.2's `make signoff` first rebuilds release 1.1 from commit `0848625` under `build/start/` (`make start`, 4 h 15 min on 10 threads in release 1.2's run) and checks its netlists, databases and bank views against release 1.1's run, so it needs a full clone that holds that commit.
 
 What changed in release 1.2, and why. In release 1.1 `pwr_idle` could rise while the home still held response slots, up to 95 cycles after its last waiting snoop, and a power controller that reset the slice on it would have left those claims on the ring, where other homes would wait for them (*Porlock-HA design review*, DR-32). Since release 1.2 the home is idle only when it also holds no response slot in either lane, and `pwr_idle` is 1 at the latest in cycle max(a + 1, s + 96) + max(`IDLE_DELAY`, 1) after the last activity a and the last waiting snoop s (*Porlock-HA interface*, section Idle status). The RTL change adds no register. It went into release 1.1's routed top as a functional ECO (`make top-feco`): 14 new cells in free sites beside the `u_idle` and `held_count` registers, with no start cell moved, the top routed again from release 1.1's guides, and release 1.1's threshold-voltage swaps, which changed one cell. Pins, pin order, outline, clock tree and placement are release 1.1's, and the bank is release 1.1's. Release 1.x has no spare cells, so the ECO changes base layers (*Porlock-HA integration notes*, section Functional ECOs and spare cells).
 
 ## Targets and results
 
-| target | specification | release 1.2 candidate (`c10650e`) | release 1.1 (`0848625`) | source |
+| target | specification | release 1.2 (`731c4fb`) | release 1.1 (`0848625`) | source |
 |---|---|---|---|---|
 | clock, bank | 900 MHz (1.111 ns), SS and FF, extracted | setup +3.2 ps, hold +8.4 ps; port skew 19.2 ps; SIGNOFF PASS (release 1.1's bank) | setup +3.2 ps, hold +8.4 ps; port skew 19.2 ps; SIGNOFF PASS | bank sign-off |
 | clock, top | 900 MHz | setup +44.5 ps, hold +5.9 ps; port skew 47.6 ps of 55.6; SIGNOFF PASS | setup +40.2 ps, hold +4.6 ps; port skew 47.7 ps; SIGNOFF PASS | top sign-off |
@@ -57,7 +57,6 @@ Figures through the SRAMs rest on their typical-only views and are estimates, an
 
 ## Open items
 
-* Release 1.2 is not named: its candidate run passed, but in pieces, not as one `make signoff` from an empty `build/` (*Release 1.2 functional ECO*, section Sign-off).
 * Clock skew over the spine and bank port registers is 54.6 ps at FF against the aim of 50 ps, with 4,287 hold buffers at the top against the aim of fewer than 1,000; four attempts missed both (`signoff/pending`, *Porlock-HA integration notes*, section Clock).
 * A second reset within 33 cycles of the first can leave the home's old claims on the ring while `pwr_idle` is 1 (*Porlock-HA design review*, DR-34, open).
 * On a ring full of requests a home can starve behind another busy home (*Porlock-HA design review*, DR-30 and DR-31, open).
