@@ -303,7 +303,7 @@ sum                                                     224
 
 The specification sets 320 cycles, 96 above that sum. It also exceeds the longest return delay R (63 cycles) plus a rotation, so no train is due in a slot that the home held before the reset.
 
-While reset is applied the home takes nothing from the ring and inserts nothing. Every slot leaves two cycles after it arrived with all its fields unchanged, except a beat addressed to this home, which is dropped. A request for this home passes and comes back after a rotation. ``pwr_idle`` is 0 from edge F1 + 3 and, with no traffic for the home, rises again at edge E0 + 18. Traffic between other stops, other homes' trains and claims, and the rsv marks survive the reset of one slice. Whatever the home had taken before the reset is lost with its state. Slots sampled at edge E0 + 3 and later are handled normally, and a request sampled at E0 + 3 can be ordered (*Porlock-HA interface*, section Reset).
+While reset is applied the home takes nothing from the ring and inserts nothing. Every slot leaves two cycles after it arrived with all its fields unchanged, except a beat addressed to this home, which is dropped. A request for this home passes and comes back after a rotation. ``pwr_idle`` is 0 from edge F1 + 3 and, with no traffic for the home, rises again at edge E0 + 18. Traffic between other stops, other homes' trains and claims, and the rsv marks survive the reset of one slice. Whatever the home had taken before the reset is lost with its state. The home sends nothing more for a request lost in a reset, so the chip must send such a request again, or reset the slice only while no request for it is outstanding. Slots sampled at edge E0 + 3 and later are handled normally, and a request sampled at E0 + 3 can be ordered (*Porlock-HA interface*, section Reset).
 
 Straps and configuration
 ------------------------
@@ -332,7 +332,7 @@ number  name            field                                          reset    
 
 After reset, and before the first request, start-up code writes ``MEM_STOP``, ``R_CW`` and ``R_CCW`` to match the ring's memory stop and return times, and ``HASH_SEL`` if the hashed bank choice is wanted. A quiet write waits until every bank is empty, both snoop queues are empty and, in each direction, the return delay in force has passed since the last snoop. ``ENTRY_LIMIT`` and ``CLAIM_LIMIT`` act at once.
 
-``pwr_idle`` changes only at edges of ``clk``. A power controller on another clock must synchronize it. Since release 1.2 ``pwr_idle`` at 1 means that the home holds no entry, transfer, snoop, expected train or response slot, so the power controller can reset the slice or stop its clock while it is 1. It rises at the latest ``IDLE_DELAY`` + 96 cycles after the home's last activity, because a home keeps its response slots for up to 95 cycles after its last snoop (*Porlock-HA interface*, section Idle status). In release 1.1 it could rise while the home still held slots.
+``pwr_idle`` changes only at edges of ``clk``. A power controller on another clock must synchronize it. Since release 1.2 ``pwr_idle`` at 1 means that the home holds no entry, transfer, snoop, expected train or response slot. It rises at the latest ``IDLE_DELAY`` + 96 cycles after the home's last activity, because a home keeps its response slots for up to 95 cycles after its last snoop (*Porlock-HA interface*, section Idle status). In release 1.1 it could rise while the home still held slots. A reset of the slice while ``pwr_idle`` is 1 leaves no claim of the home on the ring, but still loses a request that reaches the home in the cycles before F1 + 2 (section Reset). The slice's clock may be stopped only together with the clock of every stop of the ring, because every slot of both rings passes through the slice's registers.
 
 Scan
 ----

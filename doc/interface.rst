@@ -246,6 +246,8 @@ Data slot: ``_data`` is one 256-bit beat, half of a line. ``_dhdr`` (23 bits) ro
 
 The home takes a beat when valid is 1, dest is its stop and kind is 0, 1 or 2. It gives the beat to bank ``tag[6:5]`` as entry ``tag[4:0]`` and does not check ``tag[7]``. All other beats pass through unchanged.
 
+In an empty request slot or data slot (valid 0) only the valid bit and the request slot's rsv bit are defined, and the home may change the other bits.
+
 Response-slot claims
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -392,7 +394,7 @@ Ordering
 
 In each cycle the home looks at the request slot in each lane's input register. A candidate is a valid slot with dest = ``stop_id`` and kind 1 to 6. The home orders at most one candidate per cycle. When both lanes hold a candidate, the lane that lost the last such choice wins, provided its candidate is eligible; otherwise the other lane's candidate is taken if eligible. A choice is lost by the lane whose candidate is not taken in a cycle in which both lanes hold one and one is taken. After reset the clockwise lane wins the first choice. Requests and configuration requests take part in the same choice. A candidate not taken passes through to the output and comes back after a rotation. Its pass is counted in ``BOUNCED_COUNT``.
 
-A request (kind 1 to 4) is eligible when its bank has a free entry below ``ENTRY_LIMIT``, both snoop queues have at least two free places of their eight, and no quiet configuration write is waiting. A configuration request (kind 5 or 6) is eligible when the configuration decoder has no request in progress, that is from the cycle in which the CFG_RSP of the previous one is on the ring output.
+A request (kind 1 to 4) is eligible when its bank has a free entry below ``ENTRY_LIMIT``, both snoop queues have at least two free places of their eight, and no quiet configuration write is waiting. In cycle n a queue holds the snoops of requests ordered before cycle n that have not been on the ring output in cycle n or before. A configuration request (kind 5 or 6) is eligible when the configuration decoder has no request in progress, that is from the cycle in which the CFG_RSP of the previous one is on the ring output.
 
 The bank is ``line[1:0]`` when ``HASH_SEL`` is 0, and the exclusive OR of the twenty 2-bit groups ``line[2i+1:2i]`` when it is 1. The entry is the lowest-numbered free entry of that bank. The ordering cycle is the cycle in which the request is taken from the input register. Its slot leaves the output empty, unless an insertion fills it.
 
@@ -503,24 +505,24 @@ Retire. An entry retires when nothing more can arrive for its tag and its work i
 
 A bank retires at most one entry per cycle. Retire frees the entry, releases its successor and returns a credit to the sequencer. The entry can be ordered again two cycles after the retiring edge (credit return, at most 4 by the specification). The list above gives the earliest retire. When several entries of a bank can retire, the order in which they do is free, and no latest cycle for a retire is specified.
 
-Errors. A beat or train for a free entry is dropped and counted as stray. The following are counted as protocol errors:
+Errors. A beat or train for a free entry is dropped and counted as stray. Entries ``ENTRIES`` to 31 count as free. The following are counted as protocol errors:
 
 * a beat of a kind that the entry does not expect: a memory beat for an UPGRADE or WR_BACK, a writer's beat for a read or an UPGRADE, an owner's beat for a WR_BACK (cancelled or not, rule S4), a writer's beat that arrives after its write-back is cancelled, and an owner's beat for a cancelled UPGRADE;
 * a train of a WR_BACK with OWNER in any field but the requester's own;
-* two OWNER codes in the trains of a read or an UPGRADE;
+* every train of a read or an UPGRADE that carries an OWNER code once the entry's trains hold two or more, each counted as one error;
 * code 3 in any train;
 * a write-back that is cancelled after it buffered one or more writer's beats, counted once, when it retires.
 
-A beat that is counted is dropped, and the entry goes on as if it had not arrived. An entry never waits for a beat whose arrival would be a protocol error. The protocol errors of one bank in one cycle count as one, and so do its stray beats and trains.
+A beat that reaches the bank in the cycle of the train that cancels its entry counts as arriving before that train. A beat that is counted is dropped, and the entry goes on as if it had not arrived. An entry never waits for a beat whose arrival would be a protocol error. The protocol errors of one bank in one cycle count as one, and so do its stray beats and trains.
 
-The home does not check two cases that the stop rules exclude, and counts no error for them. An owner's beat for a read, or for an UPGRADE that is not cancelled, is taken whether or not the entry's trains name an owner. When they name none, the owner's beat still replaces memory's beat of the same number in the bank, so a read that has not yet sent that beat of its reply sends the owner's data, and an UPGRADE ignores it. A second beat of the same entry, kind and beat number is taken as the first was, and its data replaces the first, except that a memory beat never replaces an owner's.
+The home does not check two cases that the stop rules exclude, and counts no error for them. An owner's beat for a read, or for an UPGRADE that is not cancelled, is taken whether or not the entry's trains name an owner. When they name none, the owner's beat still replaces memory's beat of the same number in the bank, so a read that has not yet read that beat from the line SRAM sends the owner's data, and an UPGRADE ignores it. A second beat of the same entry, kind and beat number is taken as the first was, and its data replaces the first, except that a memory beat never replaces an owner's.
 
 Data paths and sharing
 ----------------------
 
 The home takes at most one beat per bank per cycle. When both lanes bring a beat for the same bank in the same cycle, one is taken and the other passes on and comes back after a rotation. The lane that lost the last such conflict for that bank wins, and after reset the clockwise lane wins the first conflict for each bank. Beats for different banks are taken in the same cycle.
 
-The home inserts at most one beat per lane per cycle, into a data slot that is empty at the lane output (no beat there, or the beat was taken by this home in that cycle). The banks that want a lane are served in three classes. A nearly full bank comes first, then a bank at the lane's first tap (the west tap of the cw lane, the east tap of the ccw lane), then the others. Within a class each lane serves the banks in turn, starting from the bank after the last one granted in that lane, whatever its class, and from bank 0 after reset. A bank is nearly full in a cycle when the sequencer's free vector of two cycles before shows at most 8 free entries below ``ENTRY_LIMIT`` for it. The first tap goes ahead of the second because the second tap can also fill the slots whose beat it takes, and a nearly full bank goes ahead of both because its next request would otherwise soon bounce. A slot whose beat is taken at a lane's second tap (the east tap of the cw lane, the west tap of the ccw lane) can be refilled in that cycle only by a bank of that tap, because the beat bus does not run back to the first tap. The two beats of one reply leave in order, beat 0 first, in the same direction.
+The home inserts at most one beat per lane per cycle, into a data slot that is empty at the lane output (no beat there, or the beat was taken by this home in that cycle). The banks that want a lane are served in three classes. A nearly full bank comes first, then a bank at the lane's first tap (the west tap of the cw lane, the east tap of the ccw lane), then the others. Within a class each lane serves the banks in turn, starting from the bank after the last one granted in that lane, whatever its class, and from bank 0 after reset. A bank is nearly full in a cycle when the sequencer's free vector of two cycles before shows at most 8 free entries below ``ENTRY_LIMIT`` for it. The first tap goes ahead of the second because the second tap can also fill the slots whose beat it takes, and a nearly full bank goes ahead of both because its next request would otherwise soon bounce. A slot whose beat is taken at a lane's second tap (the east tap of the cw lane, the west tap of the ccw lane) can be refilled in that cycle only by a bank of that tap, the first of them in the order above, because the beat bus does not run back to the first tap. The two beats of one reply leave in order, beat 0 first, in the same direction.
 
 A bank reads its transfers (replies, COMPLETE, RETRY and MEM_WRITE) one at a time, and in one direction the beats of one transfer are never separated by another transfer of the same bank. The order in which a bank sends the transfers of different entries is free, and so is the order between banks beyond the insertion rule above. A transfer whose lane refuses its beat can be passed by a transfer of the same bank in the other direction (``xdout_ready`` in `ha_bank ports`_).
 
@@ -623,7 +625,7 @@ Timing of an access. For a request ordered in cycle n:
 
 The CFG_RSP is placed in the request slot at its lane's output in the first of these cycles in which that slot is empty and no snoop of the lane is ready to leave.
 
-A quiet write is held from cycle n + 1, and no request is ordered from then until it is applied. It is applied in the first cycle q from n + 1 on in which every entry of every bank is free in the sequencer (its credit has returned), both snoop queues are empty, and for each direction the train of the last snoop sent has been on the ring input in cycle q − 1 or earlier, counted with the R_CW or R_CCW value in force before the write. Requests arriving meanwhile pass on, are counted in ``BOUNCED_COUNT`` and come back. Requests can be ordered again from cycle q + 1.
+A quiet write is held from cycle n + 1, and no request is ordered from then until it is applied. It is applied in the first cycle q from n + 1 on in which every entry of every bank is free in the sequencer (its credit has returned), both snoop queues are empty, and for each direction the train of the last snoop sent has been on the ring input in cycle q − 1 or earlier. The train's cycle is counted from the cycle in which that snoop was on the ring output, with the R_CW or R_CCW value in force before the write, also for a snoop sent under an earlier value. Requests arriving meanwhile pass on, are counted in ``BOUNCED_COUNT`` and come back. Requests can be ordered again from cycle q + 1.
 
 Lowering ENTRY_LIMIT leaves the live entries at or above the new limit to complete and retire as usual. They are not ordered again while the limit stays below them.
 
@@ -654,15 +656,19 @@ Idle status
 * it takes no candidate, and neither lane's input register holds a beat addressed to it (kind 0 to 2)
 * no bank holds a live entry or a transfer in or out (every ``bank_idle`` is 1), and the spine sends no transfer to a bank
 * both snoop queues are empty
-* in each direction the train of the last snoop sent was on the ring input in an earlier cycle
+* in each direction the train of the last snoop sent was on the ring input in an earlier cycle, counted from the cycle in which that snoop was on the ring output with the ``R_CW`` or ``R_CCW`` value in force, also for a snoop sent under an earlier value
 * the configuration decoder has no request in progress
-* it holds no response slot in either lane: every slot whose pass has left the input register by the end of this cycle, outside reset, left it without the home's claim (`Response-slot claims`_)
+* it holds no response slot in either lane: every slot whose pass has left the input register before this cycle, outside reset, left it without the home's claim (`Response-slot claims`_)
 
 ``pwr_idle`` therefore falls at the edge that ends the cycle in which the home takes a candidate or holds a beat for itself in an input register, which is edge y + 2 for a slot on the ring input in cycle y. Pass-through traffic, and candidates that pass, do not clear it.
 
 Latest rise. Cycles here are those of the home's registers, as in the conditions above. Let a be the last cycle in which one of the first five conditions fails, and s the last cycle in which a snoop queue is not empty, so s ≤ a, and a ≥ s + ``R_CW`` + 1 when the last snoop was clockwise (``R_CCW`` for a counter-clockwise one), because its train is expected until then. The home is active up to cycle s + 47, every train it expects is in by cycle s + 65 (``R_CW`` and ``R_CCW`` are at most 63), and each slot is in the input register once in cycles s + 48 to s + 95, so the home releases its last slot by cycle s + 95 (`Response-slot claims`_, Draining) and is quiet in every cycle from max(a + 1, s + 96) on. With D the larger of ``IDLE_DELAY`` and 1, ``pwr_idle`` is therefore 1 at the latest in cycle max(a + 1, s + 96) + D, which is s + 96 + D whenever a ≤ s + 95. A home that held no slot, or released its last one before cycle a, rises at a + 1 + D as before. Held slots can therefore delay the rise by up to 94 − R cycles (86 at most), R being the return delay of the last snoop's direction. For a home that is busy up to cycle 999 with ``R_CW`` = 8 and ``CLAIM_LIMIT`` 48 and whose last snoop leaves in cycle 999 (*Porlock-HA design review*, DR-32), ``pwr_idle`` stays 0 until the last of its slots is released, by cycle 1094, and is 1 at the latest in cycle 1111 with ``IDLE_DELAY`` 16.
 
-``pwr_idle`` is 1 only when the home holds no entry, no transfer, no snoop, no expected train and no response slot, so the stop can be reset or its clock stopped while it is 1 without leaving a claim of its own on the ring, where claims would pass the home in reset unchanged (section Reset). One window is excepted. A slot that still carries the home's claim from before a reset passes unchanged in the first cycle after reset and is cleared only on its next pass, so up to cycle E0 + 51 such claims can be on the ring while ``pwr_idle`` is 1 from E0 + 18. A second reset inside that window leaves them on the ring until the home has left reset again (*Porlock-HA design review*, DR-34).
+``pwr_idle`` is 1 only when the home holds no entry, no transfer, no snoop, no expected train and no response slot, so a reset while it is 1 leaves no claim of the home on the ring, where claims would pass the home in reset unchanged (section Reset). One window is excepted. A slot that still carries the home's claim from before a reset passes unchanged in the first cycle after reset and is cleared only on its next pass, so up to cycle E0 + 51 such claims can be on the ring while ``pwr_idle`` is 1 from E0 + 18. A second reset inside that window leaves them on the ring until the home has left reset again (*Porlock-HA design review*, DR-34).
+
+A reset while ``pwr_idle`` is 1 still loses a request that reaches the home in the cycles before F1 + 2. The home takes such a request as in normal operation and loses it with its state (section Reset), and ``pwr_idle`` falls for it only at edge y + 2, too late to announce it. The home sends nothing more for a request lost in a reset. What the chip must do about it is given in *Porlock-HA integration notes*, section Reset.
+
+The slice's clock may be stopped only together with the clock of every stop of the ring. Every slot of both rings passes through the slice's registers, so a stopped clock would lose the slots arriving from upstream and present one slot repeatedly to the next stop.
 
 Rules kept by the stops
 -----------------------
@@ -709,6 +715,8 @@ A home's snoops can be delayed without bound, although the ring does not deadloc
 * A busy home fewer than 12 stops upstream fills the rsv slots that reach the home.
 
 The home cannot prevent the last two. Its requests then stay on the ring, and its requesters wait.
+
+A configuration response waits while a snoop of its lane is ready, so on a ring that stays full of requests it can wait without bound. Each snoop that leaves makes room in the snoop queues for another request to be ordered.
 
 ``ha_bank`` ports
 -----------------
@@ -771,7 +779,7 @@ A request, a train of each direction and an incoming beat each take one cycle wi
    * - ``cfg_error``
      - out
      - 2
-     - one-cycle pulses: bit 0 stray beat or train, bit 1 protocol error
+     - one-cycle pulses: bit 0 stray beat or train, bit 1 protocol error. A pulse is in cycle c + 2 for a beat or train presented in cycle c, and for the error of a cancelled write-back it comes together with the credit pulse of its retire
    * - ``bank_idle``
      - out
      - 1
@@ -798,26 +806,28 @@ Bank pipeline
      - buffered RD_SHARED
      - credit return
    * - 0
-     - ordered in the spine, snoops queued
-     - entry retires, bank credit register loaded
+     - request in the ring-stop input register, ordered
+     - entry live in the bank for the last cycle, retiring
    * - 1
-     - request in the spine's register for the bank
-     - spine free vector updated
+     - request in the spine's register for the bank (``xreq_valid``)
+     - credit in the bank's credit register (``xcred_valid``)
    * - 2
-     - bank input register; compare, link, header write; hit on a buffered line
-     - entry can be ordered again
+     - request in the bank input register, compared and linked, header written, hit on a buffered line
+     - entry free in the sequencer's free vector, can be ordered again
    * - 3
      - line SRAM read of beat 0
      - 
    * - 4
-     - beat 0 in the bank output register, beat 1 read
+     - line SRAM read of beat 1
      - 
    * - 5
-     - beat 0 into the lane output register
+     - beat 0 on ``xdout``
      - 
    * - 6
-     - beat 1 into the lane output register
+     - beat 1 on ``xdout``
      - 
+
+Each row gives what the registers hold in that cycle. Each beat enters the lane output register at the edge that ends its cycle on ``xdout``, and the retiring entry is cleared and its credit loaded at the edge that ends cycle 0. At the bank's ports, beat 0 is on ``xdout`` four cycles after ``xreq_valid``.
 
 The latency of a buffered RD_SHARED counts from the edge that loads the ordered request into the ring-stop input register to the edge that loads its last beat into the ring-stop output register: 7 cycles without contention, against 9. The credit return counts from the edge that clears the entry to the first edge that can load a request for it into the sequencer's output: 2 cycles, against 4.
 

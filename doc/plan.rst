@@ -99,29 +99,21 @@ Ordering rules
 Pipeline and latency bounds
 ---------------------------
 
-Both bounds are counted as in *Porlock-HA interface*, section Bank pipeline.
+Both bounds are counted as in *Porlock-HA interface*, section Bank pipeline, whose table gives what the registers hold in each cycle. The units that hold them are listed below.
 
-=====  ===========================================================  ===========================
-cycle  buffered read                                                unit
-=====  ===========================================================  ===========================
-0      request in the lane input register, ordered, snoops queued   ring_lane, seq_order
-1      request in the spine's register for its bank                 xbar_ctl
-2      bank input register, compare, link, header write, hit        bank_cam, bank_chain, bank_data
-3      line SRAM read of beat 0                                     bank_data
-4      beat 0 in the bank output register, beat 1 read              bank_data
-5      beat 0 into the lane output register                         ring_lane tap
-6      beat 1 into the lane output register                         ring_lane tap
-=====  ===========================================================  ===========================
+=====  ========================================  =============
+cycle  buffered read                             credit return
+=====  ========================================  =============
+0      ring_lane, seq_order                      bank_retire
+1      xbar_ctl                                  bank_retire
+2      bank_cam, bank_chain, bank_data           seq_order
+3      bank_data
+4      bank_data
+5      bank_data, ring_lane tap
+6      bank_data, ring_lane tap
+=====  ========================================  =============
 
 The reply's destination and tag are registered from the arriving request beside the header write, because a header SRAM row can be read only a cycle after it is written. The read takes 7 cycles against the bound of 9, which leaves 2 cycles for registers that placement may call for, one on the request path to the farthest bank and one on its data return.
-
-=====  ===============================================  =============
-cycle  credit return                                    unit
-=====  ===============================================  =============
-0      entry retires, bank credit register loaded       bank_retire
-1      free vector updated                              seq_order
-2      entry can be ordered again                       seq_order
-=====  ===============================================  =============
 
 The credit return takes 2 cycles against the bound of 4, which leaves 2 cycles for registers on the credit path if placement needs them.
 
