@@ -11,17 +11,6 @@ export ROOT BUILD THREADS
 
 all: ci
 
--include flow/porlock_ha/start.mk
-
-# Release 1.2 reads release 1.1's bank from the start, by the start's own paths: build/ha_bank is
-# a link to it for sign-off, but through that path make would take the bank's own rules and build
-# the bank again whenever a shared flow script is newer than its results.
-BANK_VIEWS ?= $(START_BANK)/views
-BANK_FINAL ?= $(START_BANK)/results/asap7/ha_bank/eco/6_final
-SIM_BANK_ODB ?= $(BANK_FINAL).odb
-COUNT_BANK_ODB ?= $(BANK_FINAL).odb
-COUNT_BANK_PLACED_NETLIST ?= $(START_BANK)/results/asap7/ha_bank/base/1_2_yosys.v
-
 -include flow/ha_bank/bank.mk
 -include flow/porlock_ha/top.mk
 -include model/model.mk
@@ -38,15 +27,14 @@ COUNT_BANK_PLACED_NETLIST ?= $(START_BANK)/results/asap7/ha_bank/base/1_2_yosys.
 clean:
 	rm -rf $(BUILD)/*
 
-# Release 1.2 from committed files: release 1.1 rebuilt from its commit (make start, about 3.5 h
-# on 10 threads, done again only when its inputs change), the functional ECO on its routed top, the
-# views, both sign-off runs and the project's own checks. The bank is release 1.1's, and its sign-off
-# runs beside the ECO. The views, the simulations and the own checks run beside the top's sign-off,
-# each with its own log under $(BUILD)/logs. The IR split and the top's drop with the banks' current spread over
-# their pins read both sign-off runs, so they run last, and the top's sign-off waits for the bank's,
-# whose report its levels check reads. The bank arrivals, the slice's views and the ring joint run
-# with the own checks. A failed step does not stop the later ones, and the target fails if any step
-# did. SIGNOFF_RECORD=--record writes both runs' figures to runs/signoff.csv.
+# every level from committed files to GDS, its whole sign-off run, and the project's own checks.
+# The bank's sign-off runs beside the top's build, and the simulations and own checks beside the
+# top's sign-off; each writes its own log under $(BUILD)/logs. The IR split and the top's drop with
+# the banks' current spread over their pins read both sign-off runs, so they run last, and the
+# top's sign-off waits for the bank's, whose report its levels check reads. The bank arrivals, the
+# slice's views and the ring joint run with the own checks. A failed step does not stop the later
+# ones, and the target fails if any step did.
+# SIGNOFF_RECORD=--record writes both runs' figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 SIGNOFF_BANK_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 6
@@ -54,10 +42,10 @@ SIGNOFF_HANDOFF_CHECKS = bank-arrivals check-views ring-joint
 signoff:
 	mkdir -p $(BUILD)/logs
 	status=0; \
-	$(MAKE) --no-print-directory start bank-start || exit 1; \
+	$(MAKE) --no-print-directory bank-final bank-views BANK_CORES=$(THREADS) || status=1; \
 	{ signoff run signoff/ha_bank.toml -j $(SIGNOFF_BANK_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ha_bank \
 	    > $(BUILD)/logs/signoff_ha_bank.log 2>&1; } & bank=$$!; \
-	$(MAKE) --no-print-directory top-synth top-feco NUM_CORES=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory top-eco NUM_CORES=$(THREADS) || status=1; \
 	wait $$bank || status=1; \
 	{ $(MAKE) --no-print-directory top-views NUM_CORES=$(THREADS) && \
 	  $(MAKE) --no-print-directory -k sim-checks $(filter-out check-ir-split,$(OWN_CHECKS)) $(SIGNOFF_HANDOFF_CHECKS); } \

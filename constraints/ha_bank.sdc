@@ -27,13 +27,10 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # scan_en
-# func mode is normal operation, in which scan_en is low
+# func mode is normal operation, in which scan_en is low. In shift mode it stays free, so that
+# shift, capture and its own transitions are timed at the 10 ns test cycle.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
-}
-# shift mode moves the chains, so scan_en stays high
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # port environment
@@ -61,12 +58,13 @@ set registered [get_ports {bank_rst xwake xreq_* xrsp_* xdin_* cfg_stop_id* cfg_
 set_input_delay {*}$outside -max 350 $registered
 set_input_delay {*}$outside -min 0 $registered
 
-# scan_in comes from the slice's south-edge pins through a buffer, which gives it 610 ps of
-# south-edge budget, 190 ps for up to 170 um of route to the farthest bank and 70 ps for the
-# banks' mean clock arrival ahead of the spine's, 870 ps in all. Only shift mode moves data on
-# it. In func mode the chains' first flops missed 900 ps by 85 ps at SS, so func keeps 350 ps.
+# scan_in and scan_en come from the slice's south-edge pins through buffers, and in test mode
+# bank_rst comes from rst_n through the reset mux. That gives each 610 ps of south-edge budget,
+# 190 ps for up to 170 um of route to the farthest bank and 70 ps for the banks' mean clock
+# arrival ahead of the spine's, 870 ps in all. Only shift mode moves them so. In func mode the
+# chains' first flops missed 900 ps by 85 ps at SS, so func keeps 350 ps.
 if {$mode eq "shift"} {
-    set_input_delay {*}$outside -max 900 [get_ports scan_in*]
+    set_input_delay {*}$outside -max 900 [get_ports {scan_in* scan_en bank_rst}]
 }
 
 # xdout_ready is combinational in the spine: the crossbar grants from registered

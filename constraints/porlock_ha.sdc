@@ -14,8 +14,9 @@ if {$timing_mode eq "flow"} {
     # the flow times the synchronized reset: scan_mode only switches between test sessions, and with
     # it free the bypass from rst_n to every bank register missed by 311 ps
     set_case_analysis 0 [get_ports scan_mode]
-    # scan_en stays free for hold repair on the shift paths, but it changes only in shift mode,
-    # whose 10 ns cycle sign-off times on its own; at the func cycle its 7,000 loads missed by 230 ps
+    # scan_en stays free for hold repair on the shift paths. Its setup is cut here because it changes
+    # only at the 10 ns test cycle, against which sign-off's shift mode times it; at the func cycle its
+    # 7,000 loads missed by 230 ps
     set_false_path -setup -from [get_ports scan_en]
 } elseif {$timing_mode eq "func"} {
     # func mode: scan shift and the scan reset bypass are off
@@ -23,9 +24,8 @@ if {$timing_mode eq "flow"} {
     # func mode: the synchronized reset is selected
     set_case_analysis 0 [get_ports scan_mode]
 } elseif {$timing_mode eq "shift"} {
-    # shift mode: every chain shifts
-    set_case_analysis 1 [get_ports scan_en]
-    # shift mode: rst_n drives the internal reset directly
+    # test mode at the 10 ns cycle: rst_n drives the internal reset directly, and scan_en stays free,
+    # so that shift and capture are both timed with the transitions of scan_en
     set_case_analysis 1 [get_ports scan_mode]
 }
 
@@ -68,11 +68,15 @@ set_output_delay {*}$outside -max 610 $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
 # reset
-# rst_n is asynchronous and enters through sync_2ff in reset_ctl, so it gets no south-edge budget.
-# It is timed from the pin and bounded to one period of the mode's clock. In shift mode that bound
-# holds the scan_mode path, on which rst_n drives the internal reset directly and the tester moves
-# it against the 10 ns shift clock.
-set_input_delay {*}$outside 0 [get_ports rst_n]
-set_max_delay $cycle -ignore_clock_latency -from [get_ports rst_n]
-# asynchronous input: a hold check against clk has no meaning for it
-set_false_path -hold -from [get_ports rst_n]
+if {$timing_mode eq "shift"} {
+    # with scan_mode at 1 the tester moves rst_n as a south-edge input
+    set_input_delay {*}$outside -max 610 [get_ports rst_n]
+    set_input_delay {*}$outside -min 0 [get_ports rst_n]
+} else {
+    # rst_n is asynchronous and enters through sync_2ff in reset_ctl, so it gets no south-edge budget.
+    # It is timed from the pin and bounded to one period of the clock.
+    set_input_delay {*}$outside 0 [get_ports rst_n]
+    set_max_delay $cycle -ignore_clock_latency -from [get_ports rst_n]
+    # asynchronous input: a hold check against clk has no meaning for it
+    set_false_path -hold -from [get_ports rst_n]
+}

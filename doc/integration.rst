@@ -157,12 +157,12 @@ Each bank was closed against delays at its own pins, counted from the mean clock
      - static, from the configuration registers (``stop_id`` is registered in the spine)
    * - ``bank_rst``
      - in
-     - 350 / 0
-     - registered in reset_ctl
+     - 350 / 0, shift 900 / 0
+     - registered in reset_ctl in func mode. In shift mode it comes from ``rst_n`` through the reset mux, with ``scan_in``'s budget.
    * - ``scan_en``
      - in
-     - 350 / 0
-     - set with the registered inputs, although it comes from the south-edge pin through buffers only. It is constant in each sign-off mode.
+     - 350 / 0, shift 900 / 0
+     - from the south-edge pin through buffers. It is 0 in func mode, and in shift mode it is timed with ``scan_in``'s budget.
    * - ``scan_in``
      - in
      - 900 / 0
@@ -180,7 +180,7 @@ Each bank was closed against delays at its own pins, counted from the mean clock
      - period − 350 / −35
      - leaves the slice on the south edge and matters only in shift mode
 
-Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. The hand-off timing views are written without that driver, which ``write_timing_model`` would add to every arc. The bank's sign-off configuration states the budgets as limits: ``xdout_ready`` input 0.0 and 0.6 ns, every other port input 0.0 and 0.35 ns and output −0.035 and 0.761 ns, each with the same driver and load. The delays of ``scan_in`` (900 ps) and of the outputs in shift mode (9,650 ps) meet those limits, which ask for at least 350 and 761 ps.
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. The hand-off timing views are written without that driver, which ``write_timing_model`` would add to every arc. The bank's sign-off configuration states the budgets as limits: ``xdout_ready`` input 0.0 and 0.6 ns, every other port input 0.0 and 0.35 ns and output −0.035 and 0.761 ns, each with the same driver and load. The shift-mode delays of ``scan_in``, ``scan_en`` and ``bank_rst`` (900 ps) and of the outputs (9,650 ps) meet those limits, which ask for at least 350 and 761 ps.
 
 The top's flow keeps the spine's side of each budget. Up to routing, and in the ECO stage's repair and swap steps, it times the banks by a copy of the bank's slow view (``flow/porlock_ha/budget_view.tcl``) in which each budgeted input's setup arc asks for the pin within its budget after the bank's mean clock arrival, and each budgeted output's clock-to-output arc gives the latest arrival that its budget allows, wherever the budget is later than the bank's own arc. The mean clock arrival is the view's mid clock-tree path, as in the arrivals report below. The scan ports keep the bank's own arcs. The final reports of the flow and of the ECO stage, the views and sign-off time the bank's own arcs.
 
@@ -212,7 +212,7 @@ scan_in (shift)     900     756      740      749      744      8,994           
 scan_out (shift)    9,650   670      691      659      653      9,083           695
 ==================  ======  =======  =======  =======  =======  ==============  ===========
 
-``scan_en`` is held constant in both modes and has no figure. The bank's mean clock arrival is 458.0 to 463.4 ps after the edge at ``clk`` (494.3 ps for ``u_bank0`` on the rebuilt release top).
+That run held ``scan_en`` constant in both modes, so it has no figure, and timed ``bank_rst`` in shift mode from its register. The bank's mean clock arrival is 458.0 to 463.4 ps after the edge at ``clk`` (494.3 ps for ``u_bank0`` on the rebuilt release top).
 
 Every row holds in both modes: 32 in func mode and 31 in shift mode. The tightest is ``xdout_control`` with 11 ps to spare at ``u_bank2`` (``xdout_valid``, 750 ps). On the hold side every row holds with at least 40 ps to spare against the outputs' minimum of −35 ps (``xdout_data`` of ``u_bank2`` needs 5 ps past the bank's mean clock arrival and ``xdout_tag`` of ``u_bank3`` 13 ps), and every input arrives at least 30 ps after the bank's mean clock arrival. Flat timing of both levels passes across every bank edge (81 ps of setup and 30 ps of hold at worst).
 
@@ -337,7 +337,7 @@ After reset, and before the first request, start-up code writes ``MEM_STOP``, ``
 Scan
 ----
 
-Scan uses ``scan_en``, ``scan_mode``, ``scan_in[9:0]`` and ``scan_out[9:0]`` on the south edge, shifted at 10 ns with both ``scan_en`` and ``scan_mode`` at 1. The kit's scan flop (SDFH) has only an inverted output, so every stage of a chain inverts, and a chain of odd length returns the shifted pattern inverted. Each bank holds two chains, which run from the top's ports straight to the bank's pins and back with no spine flop on the way. The spine holds chains 8 and 9.
+Scan uses ``scan_en``, ``scan_mode``, ``scan_in[9:0]`` and ``scan_out[9:0]`` on the south edge, shifted at 10 ns with both ``scan_en`` and ``scan_mode`` at 1. Sign-off's shift mode holds only ``scan_mode`` at 1, so that shift, capture, the transitions of ``scan_en`` and ``rst_n`` are all timed at the 10 ns cycle, ``scan_en`` and ``rst_n`` as south-edge inputs with 610 ps. The kit's scan flop (SDFH) has only an inverted output, so every stage of a chain inverts, and a chain of odd length returns the shifted pattern inverted. Each bank holds two chains, which run from the top's ports straight to the bank's pins and back with no spine flop on the way. The spine holds chains 8 and 9.
 
 =====  ==========================  ========  ===========================  ================
 chain  ports                       holder    flops                        output inverted

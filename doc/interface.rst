@@ -485,7 +485,7 @@ Chain search. A read (RD_SHARED or RD_OWN) can take a line that is buffered in t
    * - WR_BACK or UPGRADE not yet decided by the rows above
      - open, and the read waits until it is decided
 
-A read whose search ends, or passes the oldest entry of the chain, takes no buffered line. It waits for its predecessor to retire and uses its own beats as in the outcome table. A writer sends its beats only after answering OWNER (rule S3), so a write-back whose writer's beats are both buffered holds its line before its trains are in. If its requester's code then turns out not OWNER, the writer has broken rule S3. The write-back is cancelled and a protocol error is counted (see Errors). A read that has already replied with the writer's line keeps that reply, and a read that has not replied passes its search on to the write-back's predecessor.
+A read whose search ends, or passes the oldest entry of the chain, takes no buffered line. It waits for its predecessor to retire and uses its own beats as in the outcome table. A writer sends its beats only after answering OWNER (rule S3), so a write-back whose writer's beats are both buffered holds its line before its trains are in. If its requester's code then turns out not OWNER, the writer has broken rule S3. The write-back is cancelled and a protocol error is counted (see Errors). A read has replied once the bank has read the first beat of its reply from the line SRAM. For a cancelling train presented in cycle c, that is a first beat read in cycle c + 1 or earlier. A read that has replied with the writer's line keeps that reply, and the write-back keeps its entry and its rows of the line SRAM until the reply's second beat has been read. A read that has not replied passes its search on to the write-back's predecessor, also when the bank has already chosen it for its next reply.
 
 Buffered read. A read that takes a line replies once both beats of that line are buffered, without waiting for the line holder or its own predecessor to retire. An RD_SHARED replies at once. An RD_OWN also waits until both of its own trains are in, because DATA_OWN grants a write and only the trains show that every other copy has been invalidated. The 9-cycle bound of the specification applies to the buffered RD_SHARED.
 
@@ -524,7 +524,7 @@ The home takes at most one beat per bank per cycle. When both lanes bring a beat
 
 The home inserts at most one beat per lane per cycle, into a data slot that is empty at the lane output (no beat there, or the beat was taken by this home in that cycle). The banks that want a lane are served in three classes. A nearly full bank comes first, then a bank at the lane's first tap (the west tap of the cw lane, the east tap of the ccw lane), then the others. Within a class each lane serves the banks in turn, starting from the bank after the last one granted in that lane, whatever its class, and from bank 0 after reset. A bank is nearly full in a cycle when the sequencer's free vector of two cycles before shows at most 8 free entries below ``ENTRY_LIMIT`` for it. The first tap goes ahead of the second because the second tap can also fill the slots whose beat it takes, and a nearly full bank goes ahead of both because its next request would otherwise soon bounce. A slot whose beat is taken at a lane's second tap (the east tap of the cw lane, the west tap of the ccw lane) can be refilled in that cycle only by a bank of that tap, the first of them in the order above, because the beat bus does not run back to the first tap. The two beats of one reply leave in order, beat 0 first, in the same direction.
 
-A bank reads its transfers (replies, COMPLETE, RETRY and MEM_WRITE) one at a time, and in one direction the beats of one transfer are never separated by another transfer of the same bank. The order in which a bank sends the transfers of different entries is free, and so is the order between banks beyond the insertion rule above. A transfer whose lane refuses its beat can be passed by a transfer of the same bank in the other direction (``xdout_ready`` in `ha_bank ports`_).
+A bank reads one beat of its transfers (replies, COMPLETE, RETRY and MEM_WRITE) a cycle, and in one direction the beats of one transfer are never separated by another transfer of the same bank. The order in which a bank sends the transfers of different entries is free, and so is the order between banks beyond the insertion rule above. A transfer whose lane refuses its beat can be passed by a transfer of the same bank in the other direction, also when the bank has already read its first beat (``xdout_ready`` in `ha_bank ports`_). The bank holds up to four beats that it has read and not yet sent, at most three of them in one direction, so a lane that refuses beats leaves a place to the other, and it reads no beat for a direction that holds three.
 
 Configuration
 -------------
@@ -646,7 +646,7 @@ Traffic between other stops, other homes' trains and claims, and the rsv marks t
 
 The home holds no slot after reset, so a claim that still names its stop is free to it (rule 2 of `Response-slot claims`_) and is taken again or cleared in its first rotation. A claim whose owner is 24 to 31, such as a random value after power-up, is cleared in the same way by the first home that it reaches, so every stale claim is gone by cycle E0 + 51 of the last home to leave reset. (A slot on a home's input in cycle E0 + 1 still passes as in reset, is on the input again in E0 + 49 and leaves cleared in E0 + 51.)
 
-With ``scan_mode`` at 1, the spine's reset and every ``bank_rst`` follow ``rst_n`` directly, without the synchronizer, so the edges above do not apply. Normal operation keeps ``scan_mode`` at 0.
+With ``scan_mode`` at 1, the spine's reset and every ``bank_rst`` follow ``rst_n`` directly, without the synchronizer, so the edges above do not apply and ``rst_n`` must meet the south-edge timing of the other test inputs. Normal operation keeps ``scan_mode`` at 0.
 
 Idle status
 -----------

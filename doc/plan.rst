@@ -143,10 +143,10 @@ There is one clock, ``clk``, and two timing modes.
 mode   period    ``scan_en``  ``scan_mode``  corners
 =====  ========  ===========  =============  =========================================
 func   1.111 ns  0            0              setup at SS (0.63 V, 100 C), hold at SS and FF
-shift  10 ns     1            1              as func
+shift  10 ns     free         1              as func
 =====  ========  ===========  =============  =========================================
 
-Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. Derates are 5% early and late on cells and nets, and 10% on the SRAMs, whose timing views are typical only.
+Shift mode leaves ``scan_en`` free, so it times shift, capture and the transitions of ``scan_en`` together. In it ``rst_n`` is a south-edge input with 610 ps, since it drives the internal reset directly, and in func mode it is asynchronous. Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. Derates are 5% early and late on cells and nets, and 10% on the SRAMs, whose timing views are typical only.
 
 ``clk`` enters at the centre of the south edge (x = 127.788 µm), at the foot of the channel between ``u_bank2`` and ``u_bank3``. The flow's tree builder builds the top's tree from that pin. It climbs the channel and reaches the spine's registers and the four banks' ``clk`` pins, which sit at the banks' inner corners beside the channel. A bank pin is a sink with the bank's own insertion delay, which the builder reads from the bank's Liberty view (``min_clock_tree_path`` and ``max_clock_tree_path``), so the spine's registers are balanced against the bank's registers and not against its pin. The release run's bank views give 139.3 to 180.5 ps at FF and 223.8 to 280.8 ps at SS. Inside each bank the root gate (bank_gate) drives the bank's whole tree. It is enabled by the bank's own activity or by ``xwake``, which the spine raises in the cycle before any transfer reaches the bank's input registers.
 
@@ -174,7 +174,7 @@ Port budgets
 
 A ring port has 500 ps outside the slice, so 1,111 − 500 − 35 = 576 ps are left inside it, and a south-edge port 1,111 − 610 − 35 = 466 ps. Every ring output and the ring input data are registered next to their pins, while the beat-valid inputs also feed the lanes' free-slot logic (``first_free``, ``second_free``). The joint between two abutted slices is timed in *Porlock-HA integration notes*, section Ring timing between slices.
 
-Between the spine and a bank every transfer leaves a register and ends in one. Of the 1,076 ps after uncertainty, 350 ps go to the spine from its register to a bank input pin and 350 ps to the bank from its registers to an output pin, which leaves the spine 726 ps for its wires to the taps and its insertion logic. ``xdout_ready`` is the one bank input that is not registered in the spine. The crossbar grants it from registered lane state and the banks' ``xdout_valid``, and the placed top reached the bank pins with it 569 ps after the clock, so it is given 600 ps, which leaves the bank 1,111 − 600 − 35 = 476 ps for the enable of its output registers. Together with ``xdout_valid``'s 350 ps, this leaves the spine's path from ``xdout_valid`` through the grant to ``xdout_ready`` 250 ps. Every input has a minimum delay of 0 ps at the mean clock arrival, and every output holds for 35 ps past it, since the lanes capture some outputs in registers beside the bank's pins behind gated branches of the tree. ``scan_in`` comes straight from the south edge, so in shift mode it has 610 ps for the south edge, 190 ps for the route to the farthest bank and 70 ps for the banks' mean clock arrival ahead of the spine's, 900 ps in all. The top's flow keeps the spine's side of every budget by timing the banks with a copy of the bank's slow view that carries the budgets, up to routing and in the ECO stage's repair and swap steps (*Porlock-HA integration notes*, section Bank port budgets).
+Between the spine and a bank every transfer leaves a register and ends in one. Of the 1,076 ps after uncertainty, 350 ps go to the spine from its register to a bank input pin and 350 ps to the bank from its registers to an output pin, which leaves the spine 726 ps for its wires to the taps and its insertion logic. ``xdout_ready`` is the one bank input that is not registered in the spine. The crossbar grants it from registered lane state and the banks' ``xdout_valid``, and the placed top reached the bank pins with it 569 ps after the clock, so it is given 600 ps, which leaves the bank 1,111 − 600 − 35 = 476 ps for the enable of its output registers. Together with ``xdout_valid``'s 350 ps, this leaves the spine's path from ``xdout_valid`` through the grant to ``xdout_ready`` 250 ps. Every input has a minimum delay of 0 ps at the mean clock arrival, and every output holds for 35 ps past it, since the lanes capture some outputs in registers beside the bank's pins behind gated branches of the tree. ``scan_in`` and ``scan_en`` come straight from the south edge, and in shift mode ``bank_rst`` comes from ``rst_n`` through the reset mux, so in shift mode each has 610 ps for the south edge, 190 ps for the route to the farthest bank and 70 ps for the banks' mean clock arrival ahead of the spine's, 900 ps in all. The top's flow keeps the spine's side of every budget by timing the banks with a copy of the bank's slow view that carries the budgets, up to routing and in the ECO stage's repair and swap steps (*Porlock-HA integration notes*, section Bank port budgets).
 
 Resets
 ------

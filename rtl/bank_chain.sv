@@ -22,6 +22,8 @@ module bank_chain #(
     input  logic                    fire_valid,
     input  logic [4:0]              fire_entry,
     input  logic [4:0]              pick_entry,
+    input  logic [1:0]              hold_valid,
+    input  logic [1:0][4:0]         hold_source,
     output logic [ENTRIES-1:0]      has_predecessor,
     output logic [ENTRIES-1:0]      forward,
     output logic [ENTRIES-1:0][4:0] source,
@@ -30,7 +32,8 @@ module bank_chain #(
     output logic                    hit,
     output logic [4:0]              hit_source,
     output logic                    need_hit,
-    output logic                    cancel_pending
+    output logic                    cancel_pending,
+    output logic [ENTRIES-1:0]      pending
 );
 
     logic [ENTRIES-1:0][4:0] predecessor_entry;
@@ -39,7 +42,6 @@ module bank_chain #(
     logic [ENTRIES-1:0]      offer_valid;
     logic [ENTRIES-1:0]      offer_ready;
     logic [ENTRIES-1:0][4:0] offer_entry;
-    logic [ENTRIES-1:0]      pending;
     logic [ENTRIES-1:0]      first_pending;
     logic [ENTRIES-1:0]      redirect_match;
     logic [ENTRIES-1:0]      need;
@@ -192,7 +194,7 @@ module bank_chain #(
         end
     end
 
-    // a line holder stays while a read may still take its line
+    // a line holder stays while a read may still take its line, and while a started reply reads its rows
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
             logic reader;
@@ -202,7 +204,7 @@ module bank_chain #(
             holder = (write_back[i] || upgrade[i]) && (!determined[i] || (cancelled[i] && !redirected[i]));
             need[i] = live[i] && forward[i] && (reader || holder) && source[i] == pick_entry;
         end
-        need_hit = |need;
+        need_hit = |need || (hold_valid[0] && hold_source[0] == pick_entry) || (hold_valid[1] && hold_source[1] == pick_entry);
     end
 
 endmodule

@@ -21,6 +21,7 @@ module bank_data #(
     input  logic [ENTRIES-1:0][4:0] work_source,
     input  logic [ENTRIES-1:0]      forward_read,
     input  logic                    cancel_pending,
+    input  logic [ENTRIES-1:0]      redirect_pending,
     input  logic [4:0]              memory_stop,
     input  logic                    memory_direction,
     output logic                    xdout_valid,
@@ -35,7 +36,9 @@ module bank_data #(
     output logic [4:0]              slot_entry,
     output logic                    first_issue,
     output logic                    sent_valid,
-    output logic [4:0]              sent_entry
+    output logic [4:0]              sent_entry,
+    output logic [1:0]              hold_valid,
+    output logic [1:0][4:0]         hold_source
 );
 
     localparam logic [2:0] MEM_WRITE = 3'd3;
@@ -54,36 +57,34 @@ module bank_data #(
     logic [4:0] slot_source;
     logic [2:0] slot_kind;
     logic       slot_beat;
+    logic       slot_direction;
+    logic       slot_forwarded;
     logic       slot_zero;
     logic       slot_last;
     logic       slot_free;
+
+    // a started reply whose lane is full waits here, so that the slot can serve the other lane
+    logic       park_valid;
+    logic [4:0] park_entry;
+    logic [4:0] park_source;
+    logic [2:0] park_kind;
+    logic       park_direction;
 
     logic       inflight_valid;
     logic [2:0] inflight_kind;
     logic       inflight_beat;
     logic [4:0] inflight_entry;
     logic       inflight_last;
+    logic       inflight_direction;
 
     beat_header_t out_header;
-    beat_header_t skid_header [2];
+    beat_header_t skid_header [3];
     beat_header_t incoming_header;
     logic [1:0]   skid_count;
-    logic [255:0] skid_data [2];
+    logic [255:0] skid_data [3];
     logic [255:0] incoming_data;
     logic [255:0] line_data;
     logic [45:0]  header_data;
-
-    // issue one beat when the buffer has room and, for a line read, the line sram is free.
-    // room counts the beat in flight but not a pop in this cycle, because xdout_ready arrives late.
-    logic room;
-    logic issue;
-
-    assign room = skid_count == 2'd0 || (skid_count == 2'd1 && !inflight_valid);
-    assign issue = slot_valid && (slot_zero || !beat_valid) && room;
-    assign slot_zero = slot_kind[2] && slot_kind[1];
-    assign slot_last = slot_beat || slot_zero;
-    assign slot_free = !slot_valid || (issue && slot_last);
-    assign first_issue = issue && !slot_beat;
 
     // slow path, picked a cycle before it loads the slot
     logic [ENTRIES-1:0] work_request;
@@ -96,8 +97,82 @@ module bank_data #(
     logic [4:0]         pick_entry;
     logic [4:0]         pick_source;
     logic [2:0]         pick_kind;
+    logic               pick_direction;
+    logic               pick_forwarded;
     logic               pick_blocked;
     logic               pick_advance;
+
+    // beats of each direction in the output register, the skid and the read in flight
+    logic [2:0] skid_direction;
+    logic [2:0] lane_count [2];
+    logic [1:0] lane_open;
+
+    // Icarus cannot select a member of an array element in an assign
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            beat_header_t place;
+
+            place = skid_header[k];
+            skid_direction[k] = place.direction;
+        end
+    end
+
+    always_comb begin
+        for (int d = 0; d < 2; d++) begin
+            lane_count[d] = 3'(xdout_valid && out_header.direction == d[0]) + 3'(inflight_valid && inflight_direction == d[0]);
+            for (int k = 0; k < 3; k++)
+                lane_count[d] = lane_count[d] + 3'(2'(k) < skid_count && skid_direction[k] == d[0]);
+            lane_open[d] = lane_count[d] <= 3'd2;
+        end
+    end
+
+    // issue one beat when the buffer has room and, for a line read, the line sram is free.
+    // room counts the beat in flight but not a pop in this cycle, because xdout_ready arrives late.
+    // a direction may hold three of the four places, so a lane that refuses leaves one to the other.
+    logic room;
+    logic park_issue;
+    logic slot_issue;
+    logic slot_behind;
+    logic slot_held;
+    logic park_load;
+    logic slot_return;
+    logic issue;
+
+    assign room = 3'(skid_count) + 3'(inflight_valid) <= 3'd2;
+    assign slot_zero = slot_kind[2] && slot_kind[1];
+    assign slot_last = slot_beat || slot_zero;
+    assign park_issue = park_valid && lane_open[park_direction] && !beat_valid && room;
+    assign slot_behind = park_valid && park_direction == slot_direction;
+    assign slot_held = slot_forwarded && !slot_beat && redirect_pending[slot_source];
+    assign slot_issue = slot_valid && (slot_zero || !beat_valid) && room && lane_open[slot_direction] && !slot_behind
+        && !slot_held && !park_issue;
+    assign issue = park_issue || slot_issue;
+    assign park_load = slot_valid && slot_beat && !lane_open[slot_direction] && !park_valid;
+    assign slot_return = slot_valid && !slot_beat && !slot_issue
+        && ((!lane_open[slot_direction] && pick_valid && pick_direction != slot_direction) || slot_held);
+    assign slot_free = !slot_valid || (slot_issue && slot_last) || park_load || slot_return;
+    assign first_issue = slot_issue && !slot_beat;
+
+    // what the issued beat reads
+    logic [4:0] issue_entry;
+    logic [4:0] issue_source;
+    logic [2:0] issue_kind;
+    logic       issue_beat;
+    logic       issue_last;
+    logic       issue_direction;
+    logic       issue_zero;
+
+    assign issue_entry = park_issue ? park_entry : slot_entry;
+    assign issue_source = park_issue ? park_source : slot_source;
+    assign issue_kind = park_issue ? park_kind : slot_kind;
+    assign issue_beat = park_issue || slot_beat;
+    assign issue_last = park_issue || slot_last;
+    assign issue_direction = park_issue ? park_direction : slot_direction;
+    assign issue_zero = !park_issue && slot_zero;
+
+    // a reply that has read its first beat keeps the rows of its line until it reads its last
+    assign hold_valid = {park_valid, slot_valid && slot_beat};
+    assign hold_source = {park_source, slot_source};
 
     function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] request);
         logic [ENTRIES-1:0] below;
@@ -108,10 +183,13 @@ module bank_data #(
         return request & ~below;
     endfunction
 
-    // direction of each entry's reply, and the lane that refused the last beat
+    function automatic logic [2:0] lowest3(input logic [2:0] request);
+        return request & ~{request[1:0] | {request[0], 1'b0}, 1'b0};
+    endfunction
+
+    // direction of each entry's reply, and the lanes that refused their last beat offered
     logic [ENTRIES-1:0] reply_direction;
-    logic               stalled_valid;
-    logic               stalled_direction;
+    logic [1:0]         refused;
 
     always_ff @(posedge clk) begin
         if (arrive_valid)
@@ -120,24 +198,27 @@ module bank_data #(
 
     always_ff @(posedge clk) begin
         if (reset)
-            stalled_valid <= 1'b0;
-        else
-            stalled_valid <= xdout_valid && !xdout_ready;
-        stalled_direction <= out_header.direction;
+            refused <= '0;
+        else if (xdout_valid)
+            refused[out_header.direction] <= !xdout_ready;
     end
 
-    // round robin from the entry after the last one served, preferring the other direction while a lane refuses
+    // round robin from the entry after the last one served, preferring the directions whose lane takes beats
+    logic [ENTRIES-1:0] work_direction;
+
     always_comb begin
         logic [ENTRIES-1:0] upper;
         logic [ENTRIES-1:0] other;
         logic [ENTRIES-1:0] pool;
 
-        for (int i = 0; i < ENTRIES; i++)
+        for (int i = 0; i < ENTRIES; i++) begin
             held[i] = pick_valid && pick_entry == 5'(i);
+            work_direction[i] = work_kind[i] == MEM_WRITE ? memory_direction : reply_direction[i];
+        end
         eligible = work_request & ~held;
         for (int i = 0; i < ENTRIES; i++)
-            other[i] = eligible[i] && (work_kind[i] == MEM_WRITE ? memory_direction : reply_direction[i]) != stalled_direction;
-        pool = stalled_valid && |other ? other : eligible;
+            other[i] = eligible[i] && !refused[work_direction[i]];
+        pool = |other ? other : eligible;
         for (int i = 0; i < ENTRIES; i++)
             upper[i] = pool[i] && 5'(i) > last_pick;
         pick = lowest((|upper) ? upper : pool);
@@ -150,12 +231,16 @@ module bank_data #(
 
         pick_source = '0;
         pick_kind = '0;
+        pick_direction = 1'b0;
+        pick_forwarded = 1'b0;
         pick_blocked = 1'b0;
         for (int i = 0; i < ENTRIES; i++) begin
             if (pick_entry == 5'(i)) begin
                 pick_source = work_source[i];
                 pick_kind = work_kind[i];
-                pick_blocked = forward_read[i] && cancel_pending;
+                pick_direction = work_direction[i];
+                pick_forwarded = forward_read[i];
+                pick_blocked = (forward_read[i] && cancel_pending) || !want[i];
             end
         end
     end
@@ -196,7 +281,8 @@ module bank_data #(
             last_pick <= slot_entry;
     end
 
-    // a forwarded read picked during a redirect is dropped and picked again later
+    // a pick whose entry no longer wants, or a forwarded read picked during a redirect, is dropped
+    // and picked again later
     always_ff @(posedge clk) begin
         if (reset)
             slot_valid <= 1'b0;
@@ -204,7 +290,7 @@ module bank_data #(
             slot_valid <= hit;
         else if (slow_load)
             slot_valid <= !pick_blocked;
-        else if (issue && slot_last)
+        else if (slot_free)
             slot_valid <= 1'b0;
     end
 
@@ -214,24 +300,46 @@ module bank_data #(
             slot_source <= hit_source;
             slot_kind <= DATA_SHARED;
             slot_beat <= 1'b0;
+            slot_direction <= arrive_direction;
+            slot_forwarded <= 1'b1;
         end
         else if (slow_load) begin
             slot_entry <= pick_entry;
             slot_source <= pick_source;
             slot_kind <= pick_kind;
             slot_beat <= 1'b0;
+            slot_direction <= pick_direction;
+            slot_forwarded <= pick_forwarded;
         end
-        else if (issue) begin
+        else if (slot_issue) begin
             slot_beat <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            park_valid <= 1'b0;
+        else if (park_load)
+            park_valid <= 1'b1;
+        else if (park_issue)
+            park_valid <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (park_load) begin
+            park_entry <= slot_entry;
+            park_source <= slot_source;
+            park_kind <= slot_kind;
+            park_direction <= slot_direction;
         end
     end
 
     // line sram, incoming beats first
     sram_line_64x256 u_line (
         .clk  (clk),
-        .enable(beat_valid ? beat_write : issue && !slot_zero),
+        .enable(beat_valid ? beat_write : issue && !issue_zero),
         .write(beat_valid),
-        .addr (beat_valid ? {beat_entry, beat_number} : {slot_source, slot_beat}),
+        .addr (beat_valid ? {beat_entry, beat_number} : {issue_source, issue_beat}),
         .wdata(beat_data),
         .rdata(line_data)
     );
@@ -239,8 +347,8 @@ module bank_data #(
     // header sram, read beside every reply beat
     sram_hdr_32x46 u_header (
         .clk         (clk),
-        .read_enable (issue && slot_kind != MEM_WRITE),
-        .read_addr   (slot_entry),
+        .read_enable (issue && issue_kind != MEM_WRITE),
+        .read_addr   (issue_entry),
         .rdata       (header_data),
         .write_enable(arrive_valid),
         .write_addr  (arrive_entry),
@@ -255,10 +363,11 @@ module bank_data #(
     end
 
     always_ff @(posedge clk) begin
-        inflight_kind <= slot_kind;
-        inflight_beat <= slot_beat;
-        inflight_entry <= slot_entry;
-        inflight_last <= slot_last;
+        inflight_kind <= issue_kind;
+        inflight_beat <= issue_beat;
+        inflight_entry <= issue_entry;
+        inflight_last <= issue_last;
+        inflight_direction <= issue_direction;
     end
 
     // read data is used in the cycle after the read only
@@ -276,7 +385,7 @@ module bank_data #(
         incoming_data = inflight_kind[2] && inflight_kind[1] ? '0 : line_data;
     end
 
-    // output register and a two-place skid, ready only enables the output register
+    // output register and a three-place skid, ready only enables the output register
     logic         pop;
     logic         advance;
     logic         load;
@@ -293,24 +402,29 @@ module bank_data #(
     assign next_header = skid_count != 2'd0 ? skid_header[0] : incoming_header;
     assign next_data = skid_count != 2'd0 ? skid_data[0] : incoming_data;
 
-    // a beat the lane did not take makes way for the oldest buffered beat of the other direction.
+    // a beat the lane did not take makes way for the oldest buffered beat of the other direction,
+    // and goes to the front of the skid, behind nothing of its own direction.
     // a held beat for a busy lane would otherwise block the other lane's free slots.
-    logic         other_first;
-    logic         other_second;
+    logic [2:0]   other;
+    logic [2:0]   other_first;
     logic         swap;
     beat_header_t other_header;
     logic [255:0] other_data;
-    beat_header_t skid_first;
-    beat_header_t skid_second;
+    always_comb begin
+        for (int k = 0; k < 3; k++)
+            other[k] = 2'(k) < skid_count && skid_direction[k] != out_header.direction;
+        other_first = lowest3(other);
+        other_header = skid_header[0];
+        other_data = skid_data[0];
+        for (int k = 1; k < 3; k++) begin
+            if (other_first[k]) begin
+                other_header = skid_header[k];
+                other_data = skid_data[k];
+            end
+        end
+    end
 
-    // Icarus cannot select a member of an array element in an assign
-    assign skid_first = skid_header[0];
-    assign skid_second = skid_header[1];
-    assign other_first = skid_count != 2'd0 && skid_first.direction != out_header.direction;
-    assign other_second = skid_count == 2'd2 && !other_first && skid_second.direction != out_header.direction;
-    assign other_header = other_first ? skid_header[0] : skid_header[1];
-    assign other_data = other_first ? skid_data[0] : skid_data[1];
-    assign swap = !advance && (other_first || other_second);
+    assign swap = !advance && |other;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -328,30 +442,29 @@ module bank_data #(
         end
     end
 
+    // a push lands behind the places that stay, one place further forward on a shift
     always_ff @(posedge clk) begin
         if (load)
             xdout_data <= next_data;
         else if (swap)
             xdout_data <= other_data;
-        if (shift) begin
-            skid_header[0] <= skid_count == 2'd2 || !push ? skid_header[1] : incoming_header;
-            skid_data[0] <= skid_count == 2'd2 || !push ? skid_data[1] : incoming_data;
-        end
-        else if (push && skid_count == 2'd0) begin
-            skid_header[0] <= incoming_header;
-            skid_data[0] <= incoming_data;
-        end
-        if (push && skid_count == (shift ? 2'd2 : 2'd1)) begin
-            skid_header[1] <= incoming_header;
-            skid_data[1] <= incoming_data;
-        end
-        if (swap) begin
-            skid_header[0] <= out_header;
-            skid_data[0] <= xdout_data;
-        end
-        if (swap && other_second) begin
-            skid_header[1] <= skid_header[0];
-            skid_data[1] <= skid_data[0];
+        for (int k = 0; k < 3; k++) begin
+            if (shift && k < 2 && 2'(k + 1) < skid_count) begin
+                skid_header[k] <= skid_header[k < 2 ? k + 1 : 2];
+                skid_data[k] <= skid_data[k < 2 ? k + 1 : 2];
+            end
+            else if (push && 2'(k) == skid_count - 2'(shift)) begin
+                skid_header[k] <= incoming_header;
+                skid_data[k] <= incoming_data;
+            end
+            else if (swap && k == 0) begin
+                skid_header[k] <= out_header;
+                skid_data[k] <= xdout_data;
+            end
+            else if (swap && !(|(other_first & 3'((1 << k) - 1)))) begin
+                skid_header[k] <= skid_header[k > 0 ? k - 1 : 0];
+                skid_data[k] <= skid_data[k > 0 ? k - 1 : 0];
+            end
         end
     end
 

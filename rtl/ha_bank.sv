@@ -136,6 +136,7 @@ module ha_bank #(
     logic [4:0]              hit_source;
     logic                    need_hit;
     logic                    cancel_pending;
+    logic [ENTRIES-1:0]      redirect_pending;
 
     logic [ENTRIES-1:0]      determined;
     logic [ENTRIES-1:0]      owner_named;
@@ -148,6 +149,9 @@ module ha_bank #(
     logic                    first_issue;
     logic                    sent_valid;
     logic [4:0]              sent_entry;
+
+    logic [1:0]              hold_valid;
+    logic [1:0][4:0]         hold_source;
 
     logic [4:0]              pick_entry;
     logic                    fire_valid;
@@ -200,6 +204,8 @@ module ha_bank #(
         .fire_valid     (fire_valid),
         .fire_entry     (fire_entry),
         .pick_entry     (pick_entry),
+        .hold_valid     (hold_valid),
+        .hold_source    (hold_source),
         .has_predecessor(has_predecessor),
         .forward        (forward),
         .source         (source),
@@ -208,7 +214,8 @@ module ha_bank #(
         .hit            (hit),
         .hit_source     (hit_source),
         .need_hit       (need_hit),
-        .cancel_pending (cancel_pending)
+        .cancel_pending (cancel_pending),
+        .pending        (redirect_pending)
     );
 
     bank_collect #(.ENTRIES(ENTRIES)) u_collect (
@@ -295,6 +302,7 @@ module ha_bank #(
         .work_source     (work_source),
         .forward_read    (forward & read),
         .cancel_pending  (cancel_pending),
+        .redirect_pending(redirect_pending),
         .memory_stop     (cfg_mem_stop),
         .memory_direction(cfg_mem_dir),
         .xdout_valid     (xdout_valid),
@@ -309,7 +317,9 @@ module ha_bank #(
         .slot_entry      (slot_entry),
         .first_issue     (first_issue),
         .sent_valid      (sent_valid),
-        .sent_entry      (sent_entry)
+        .sent_entry      (sent_entry),
+        .hold_valid      (hold_valid),
+        .hold_source     (hold_source)
     );
 
     bank_retire #(.ENTRIES(ENTRIES)) u_retire (

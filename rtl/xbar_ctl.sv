@@ -81,7 +81,8 @@ module xbar_ctl (
     assign credit_valid = xcred_valid;
     assign credit_entry = xcred_entry;
 
-    // data-slot insertion in three classes, nearly full banks, the lane's first tap and the rest, each in turn.
+    // data-slot insertion in three classes, nearly full banks of either tap, the lane's first tap and the rest,
+    // each in turn.
     // the second tap also refills the slots whose beat it takes, so a slot free at both taps goes to the first.
     // ahead[o][b] says that bank o goes before bank b.
     function automatic logic [3:0][3:0] precedence(input logic [3:0] nearly_full, input logic [3:0] first_tap,
@@ -106,7 +107,7 @@ module xbar_ctl (
                 row = ahead[other];
                 if (nearly_full[other] != nearly_full[b])
                     row[b] = nearly_full[other];
-                else if (first_tap[other] != first_tap[b])
+                else if (!nearly_full[b] && first_tap[other] != first_tap[b])
                     row[b] = first_tap[other];
                 else
                     row[b] = rotation_first;

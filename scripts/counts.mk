@@ -1,7 +1,7 @@
 COUNT_WORK ?= $(BUILD)/counts
 COUNT_BANK_ODB ?= $(BUILD)/ha_bank/results/asap7/ha_bank/eco/6_final.odb
 COUNT_BANK_PLACED_NETLIST ?= $(BUILD)/ha_bank/results/asap7/ha_bank/base/1_2_yosys.v
-COUNT_TOP_ODB ?= $(BUILD)/porlock_ha/results/asap7/porlock_ha/feco/6_final.odb
+COUNT_TOP_ODB ?= $(BUILD)/porlock_ha/results/asap7/porlock_ha/eco/6_final.odb
 COUNT_TOP_NETLIST ?= $(BUILD)/porlock_ha/results/asap7/porlock_ha/base/1_2_yosys.v
 
 .PHONY: cell-counts cell-counts-bad

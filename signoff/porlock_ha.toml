@@ -5,15 +5,8 @@ patience = 3
 
 [files]
 synth = "build/porlock_ha/synth.v"
-odb = "build/porlock_ha/results/asap7/porlock_ha/feco/6_final.odb"
-gds = "build/porlock_ha/results/asap7/porlock_ha/feco/6_final.gds"
-
-# Release 1.2 is release 1.1's routed top with the functional ECO of DR-32, which adds cells in
-# free sites and routes only the touched nets
-[frozen]
-start = "build/start/build/porlock_ha/results/asap7/porlock_ha/eco/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.2 keeps release 1.1's ports, pins, outline, clock tree and placement, and changes the logic of pwr_idle (DR-32)"
+odb = "build/porlock_ha/results/asap7/porlock_ha/eco/6_final.odb"
+gds = "build/porlock_ha/results/asap7/porlock_ha/eco/6_final.gds"
 
 # the bumps as feed points on the M9 straps, each rail on a 50 um grid over its own straps
 # (Porlock-HA integration notes, section Power), for the 255.528 x 248.94 um outline
@@ -54,7 +47,8 @@ fails = "bench:run/test=idle"
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-reason = "asynchronous reset pin, synchronized by sync_2ff in reset_ctl"
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by sync_2ff in reset_ctl; in shift mode it is a timed south-edge input"
 
 [[macro]]
 name = "fakeram7_64x256"

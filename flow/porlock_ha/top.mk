@@ -166,63 +166,16 @@ $(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_1_fill.odb
 	$(TOP_ECO_ORFS) do-6_report do-gds
 	test -s $(TOP_ECO)/6_final.gds
 
-# Release 1.2: the functional ECO of DR-32 on release 1.1's routed top, which make start rebuilds
-# under $(BUILD)/start, with release 1.1's bank taken from there as it is. It runs as release 1.1's
-# ECO stage did, in two steps. The variant "feco_route" removes the fill, applies the patch
-# (feco_patch.tcl), whose new cells go into free sites beside the registers that they join with
-# every start cell locked, and routes the whole top again from release 1.1's guides, with new
-# guides for the touched nets only (12 threads); it repairs nothing. The variant "feco" then runs
-# release 1.1's swap step on that result against the bank budgets. Routing the touched nets alone
-# left corners of the new wires within 20 nm of kept wires, which the detailed router does not
-# check against wiring that it holds fixed (*Release 1.2 functional ECO*).
-TOP_FECO_ROUTE := $(TOP_WORK)/results/asap7/porlock_ha/feco_route
-TOP_FECO := $(TOP_WORK)/results/asap7/porlock_ha/feco
-TOP_FECO_ROUTE_ORFS = $(TOP_ORFS_PLACED) FLOW_VARIANT=feco_route NUM_CORES=12
-TOP_FECO_ORFS = $(TOP_ORFS_PLACED) FLOW_VARIANT=feco NUM_CORES=4
-.PHONY: top-feco bank-start
-top-feco: $(TOP_FECO)/6_final.odb
-
-$(START_TOP).odb:
-	$(MAKE) --no-print-directory start
-
-bank-start: $(START_TOP).odb
-	test -L $(BUILD)/ha_bank || ! test -e $(BUILD)/ha_bank \
-	    || { echo "$(BUILD)/ha_bank is a bank of its own; release 1.2 takes release 1.1's from the start"; exit 1; }
-	ln -sfn start/build/ha_bank $(BUILD)/ha_bank
-
-$(TOP_FECO_ROUTE)/6_final.odb: $(START_TOP).odb $(ROOT)/flow/porlock_ha/feco_patch.tcl $(ROOT)/flow/common/eco.tcl \
-        $(ROOT)/constraints/porlock_ha.sdc | bank-start
-	mkdir -p $(TOP_FECO_ROUTE) $(TOP_WORK)/logs/asap7/porlock_ha/feco_route $(TOP_WORK)/reports/asap7/porlock_ha/feco_route
-	$(TOP_FECO_ROUTE_ORFS) ECO_IN_ODB=$(START_TOP).odb ECO_IN_SPEF=$(START_TOP).spef ECO_INCREMENTAL=0 \
-	    ECO_PATCH_TCL=$(ROOT)/flow/porlock_ha/feco_patch.tcl RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco run
-	cp $(START_TOP).sdc $(TOP_FECO_ROUTE)/6_1_fill.sdc
-	cp $(START_TOP).sdc $(TOP_FECO_ROUTE)/6_final.sdc
-	$(TOP_FECO_ROUTE_ORFS) do-6_report
-	test -s $(TOP_FECO_ROUTE)/6_final.spef
-
-$(TOP_FECO)/6_1_fill.odb: $(TOP_FECO_ROUTE)/6_final.odb $(TOP_BANK_BUDGET_LIB) $(ROOT)/flow/common/eco_swap.tcl
-	mkdir -p $(TOP_FECO) $(TOP_WORK)/logs/asap7/porlock_ha/feco $(TOP_WORK)/reports/asap7/porlock_ha/feco
-	$(TOP_FECO_ORFS) TOP_BANK_SLOW_LIB=$(TOP_BANK_BUDGET_LIB) ECO_IN_ODB=$(TOP_FECO_ROUTE)/6_final.odb \
-	    ECO_IN_SPEF=$(TOP_FECO_ROUTE)/6_final.spef ECO_HOLD_MARGIN=10 RUN_SCRIPT=$(ROOT)/flow/common/eco_swap.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco run
-	cp $(START_TOP).sdc $(TOP_FECO)/6_1_fill.sdc
-	cp $(START_TOP).sdc $(TOP_FECO)/6_final.sdc
-
-$(TOP_FECO)/6_final.odb: $(TOP_FECO)/6_1_fill.odb
-	$(TOP_FECO_ORFS) do-6_report do-gds
-	test -s $(TOP_FECO)/6_final.gds
-
-# hand-off views of the slice from the functional ECO's result: LEF abstract, one Liberty per corner (each in
+# hand-off views of the slice from the ECO stage's result: LEF abstract, one Liberty per corner (each in
 # a session of its own), netlist, SPEF, GDS, SDC
 TOP_VIEWS_DIR = $(TOP_WORK)/views
 top-views: $(TOP_VIEWS_DIR)/porlock_ha_slow.lib $(TOP_VIEWS_DIR)/porlock_ha_typ.lib $(TOP_VIEWS_DIR)/porlock_ha_fast.lib
-	cp $(TOP_FECO)/6_final.v $(TOP_FECO)/6_final.spef $(TOP_FECO)/6_final.gds $(TOP_VIEWS_DIR)/
+	cp $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.spef $(TOP_ECO)/6_final.gds $(TOP_VIEWS_DIR)/
 	cp $(ROOT)/constraints/porlock_ha.sdc $(TOP_VIEWS_DIR)/
 
-$(TOP_VIEWS_DIR)/porlock_ha_%.lib: $(TOP_FECO)/6_final.odb $(ROOT)/flow/common/views.tcl
+$(TOP_VIEWS_DIR)/porlock_ha_%.lib: $(TOP_ECO)/6_final.odb $(ROOT)/flow/common/views.tcl
 	mkdir -p $(TOP_VIEWS_DIR)
-	$(TOP_FECO_ORFS) CORNERS=$* VIEWS_CORNER=$* VIEWS_DIR=$(TOP_VIEWS_DIR) \
+	$(TOP_ECO_ORFS) CORNERS=$* VIEWS_CORNER=$* VIEWS_DIR=$(TOP_VIEWS_DIR) \
 	    RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$* run > $(TOP_WORK)/views_$*.log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/views_$*.log; exit 1; }
 	test -s $@
