@@ -29,6 +29,7 @@ COUNT_BANK_PLACED_NETLIST ?= $(START_BANK)/results/asap7/ha_bank/base/1_2_yosys.
 -include scripts/sim_checks.mk
 -include scripts/own_checks.mk
 -include scripts/figures.mk
+-include scripts/ordering.mk
 -include scripts/counts.mk
 -include scripts/handoff.mk
 -include scripts/views_check.mk

@@ -2869,6 +2869,116 @@ module porlock_ha_tb;
     flood(1);
   endtask
 
+  // One request of the arrival run from a requester at the given stop, on a new line that is put
+  // in the state its kind needs. A quarter of the reads find the line owned by another stop, and
+  // every upgrade has a second sharer to invalidate.
+  function automatic stim_txn arrival_request(int stop);
+    logic [39:0] line;
+    int pick;
+    int kind;
+    line = line_in_bank($urandom_range(3));
+    pick = $urandom_range(99);
+    if (pick < 25) begin
+      kind = ($urandom_range(1) == 0) ? RD_SHARED : RD_OWN;
+      if ($urandom_range(3) == 0)
+        ring.set_owner(line, wrap(stop + 1 + $urandom_range(STOPS - 2)));
+    end else if (pick < 50) begin
+      kind = WR_BACK;
+      ring.set_owner(line, stop);
+    end else begin
+      kind = UPGRADE;
+      ring.add_sharer(line, stop);
+      ring.add_sharer(line, wrap(stop + 1 + $urandom_range(STOPS - 3)));
+    end
+    return ring.request(stop, kind, line);
+  endfunction
+
+  // Independent requesters: in every cycle each stop but the home sends a request with probability
+  // load / 23,000 (load in requests per 1,000 cycles), in the lane that it uses to reach the home,
+  // and queues it until an empty unmarked slot of that lane passes. Ordered requests are counted
+  // over a window after a warm-up, then the requests stop and everything must drain. The load is 5%
+  // above one request per cycle, so that every window offers the home at least its rate.
+  task automatic test_arrival();
+    stim_txn sent [$];
+    int load;
+    int memory;
+    int warmup;
+    int window;
+    int drain_limit;
+    int start;
+    int first_id;
+    int offered;
+    int held;
+    int backlog;
+    int backlog_peak;
+    int backlog_end;
+    int passes;
+    int unreplied;
+    int stopped;
+    int count;
+    string history;
+    if (!$value$plusargs("load=%d", load))
+      load = 1050;
+    if (!$value$plusargs("mem_latency=%d", memory))
+      memory = 54;
+    if (!$value$plusargs("warmup=%d", warmup))
+      warmup = 1000;
+    if (!$value$plusargs("window=%d", window))
+      window = 3000;
+    drain_limit = 20000;
+    watchdog_cycles = cycle + warmup + window + drain_limit + 2000;
+    cfg_write(REG_MEM_STOP, 32'(rel(12)));
+    ring.mem_latency = memory;
+    first_id = model.next_id;
+    offered = 0;
+    held = 0;
+    backlog_peak = 0;
+    start = cycle;
+    window_start = start + warmup;
+    window_end = window_start + window;
+
+    // a requester with 64 requests still to send takes no new one, so that its tags last
+    while (cycle < window_end) begin
+      for (int stop = 0; stop < STOPS; stop++)
+        if (stop != home && $urandom_range((STOPS - 1) * 1000 - 1) < load) begin
+          if (in_window(cycle))
+            offered++;
+          if (ring.queues[stop].reqs.size() >= 64)
+            held++;
+          else
+            sent.push_back(arrival_request(stop));
+        end
+      backlog = sent.size() - (model.next_id - first_id);
+      if (backlog > backlog_peak)
+        backlog_peak = backlog;
+      @(posedge clk);
+    end
+    backlog_end = sent.size() - (model.next_id - first_id);
+    passes = model.count_events(1, window_start, window_end - 1);
+    $display("arrival: seed %0d load %0d mem_latency %0d warmup %0d window %0d offered %0d ordered %0d ordered_per_kcycle %0d passes %0d backlog_end %0d backlog_peak %0d held %0d",
+             seed, load, memory, warmup, window, offered, window_ordered,
+             (window_ordered * 1000 + window / 2) / window, passes, backlog_end, backlog_peak, held);
+    history = "";
+    for (int from = start; from < window_end; from += 250)
+      history = {history, $sformatf(" %0d", model.count_events(0, from, from + 249))};
+    $display("note arrival: ordered per 250 cycles from cycle %0d:%s", start, history);
+
+    // every request must still be ordered and answered once the requesters stop
+    stopped = cycle;
+    drain(drain_limit);
+    unreplied = 0;
+    foreach (sent[i])
+      if (!sent[i].replied)
+        unreplied++;
+    if (unreplied != 0)
+      bench_log::fail($sformatf("%0d of the arrival run's %0d requests got no reply", unreplied, sent.size()));
+    $display("note arrival: %0d requests, drained %0d cycles after the requesters stopped", sent.size(),
+             cycle - stopped);
+    count = model.count_events(0, model.clear_hi[0] + 1, cycle);
+    expect_register(REG_ORDERED_COUNT, 32'(count));
+    expect_register(REG_ERROR_STATUS, 32'd0);
+  endtask
+
   initial begin
     logic [31:0] value;
     if (!$value$plusargs("test=%s", test_name))
@@ -2926,6 +3036,7 @@ module porlock_ha_tb;
       "errors": test_errors();
       "stress": test_stress();
       "contention": test_contention();
+      "arrival": test_arrival();
       default: bench_log::fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

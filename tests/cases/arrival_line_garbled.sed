@@ -1,0 +1,1 @@
+s/ ordered_per_kcycle .*$/ ordered_per_kc/
