@@ -18,6 +18,7 @@ all: ci
 -include scripts/sim_checks.mk
 -include scripts/own_checks.mk
 -include scripts/figures.mk
+-include scripts/ordering.mk
 -include scripts/counts.mk
 -include scripts/handoff.mk
 -include scripts/views_check.mk
