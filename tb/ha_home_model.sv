@@ -41,6 +41,7 @@ package ha_home_model_pkg;
     bit cancelled;
     bit writes_memory;
     home_txn holder;
+    bit withdrawn;
     int last_reader = -1;
     int own_lb;
     int held_until = -1;
@@ -855,11 +856,27 @@ package ha_home_model_pkg;
 
     // beats out of the home
 
+    // A read counts as replied with a line once its reply is loaded with it, which the ports do not
+    // show. It can have been loaded with a write-back's line before the cancel only if it reached
+    // the bank, with the line buffered, no later than the cancelling train. The train's way to the
+    // bank is not specified, so one cycle more is allowed. An RD_OWN also needs both of its own
+    // trains in before then.
+    function bit taken_before_cancel(home_txn read, home_txn writer);
+      int cancel;
+      cancel = max_int(writer.train_cycle[CW], writer.train_cycle[CCW]);
+      if (max_int(read.presented, writer.wb_last) > cancel + 1)
+        return 0;
+      if (read.kind == RD_OWN && max_int(read.train_cycle[CW], read.train_cycle[CCW]) >= cancel)
+        return 0;
+      return 1;
+    endfunction
+
     // The chain search of a read, from its predecessor towards older entries: RD_SHARED passes,
     // RD_OWN and an UPGRADE that kept its copy end it, a write-back or UPGRADE holding a line gives
     // it, a cancelled one passes. An entry that has retired passes on what it held, because
-    // memory then holds the same line.
-    function bit predict_read(home_txn txn, output logic [255:0] data [2]);
+    // memory then holds the same line. A read that may have been loaded with a cancelled
+    // write-back's line keeps it when its first beat carries it.
+    function bit predict_read(home_txn txn, output logic [255:0] data [2], input logic [255:0] offered);
       home_txn older;
       older = txn.prev;
       while (older != null) begin
@@ -871,6 +888,13 @@ package ha_home_model_pkg;
           data = older.wb_beat;
           txn.buffered = 1;
           txn.holder = older;
+          break;
+        end else if (older.kind == WR_BACK && older.wb_in[0] && older.wb_in[1] && taken_before_cancel(txn, older) &&
+                     offered == older.wb_beat[0]) begin
+          data = older.wb_beat;
+          txn.buffered = 1;
+          txn.holder = older;
+          txn.withdrawn = 1;
           break;
         end else if (!older.decided) begin
           bench_log::fail($sformatf("%s replied while its search rested on the open %s", txn.text(), older.text()));
@@ -953,18 +977,21 @@ package ha_home_model_pkg;
           end else begin
             txn.expect_data = '{256'd0, 256'd0};
           end
-        end else if (predict_read(txn, expected)) begin
+        end else if (predict_read(txn, expected, data)) begin
           txn.expect_data = expected;
 
           // the search walks past retired entries too, whose line memory then holds; a holder
-          // that could not retire before the read arrived was linked and must stay
+          // that could not retire before the read arrived was linked and must stay, and so must a
+          // cancelled one, whose line memory never got
           if (txn.holder != null)
-            if (txn.holder.complete && txn.holder.own_lb <= txn.ordered + 3)
+            if (txn.holder.complete && txn.holder.own_lb <= txn.ordered + 3 && !txn.withdrawn)
               txn.holder = null;
           if (txn.holder != null)
-            if (txn.holder.reused_at >= 0)
+            if (txn.holder.reused_at >= 0) begin
               bench_log::fail($sformatf("%s took the line of %s after its entry was ordered again in cycle %0d",
                                         txn.text(), txn.holder.text(), txn.holder.reused_at));
+              txn.holder = null;
+            end
         end else begin
           txn.expect_data = '{data, data};
         end
@@ -985,6 +1012,10 @@ package ha_home_model_pkg;
       txn.reply_seen++;
 
       // a line holder stays until every read that takes its line has replied
+      if (txn.reply_seen == txn.reply_beats && txn.holder != null)
+        if (txn.holder.reused_at >= 0)
+          bench_log::fail($sformatf("%s sent its last beat after the entry of %s, whose line it took, was ordered again in cycle %0d",
+                                    txn.text(), txn.holder.text(), txn.holder.reused_at));
       if (txn.reply_seen == txn.reply_beats && txn.holder != null) begin
         txn.holder.last_reader = max_int(txn.holder.last_reader, cycle);
         if (txn.holder.complete)
@@ -1173,9 +1204,11 @@ package ha_home_model_pkg;
         bound = max_int(bound, txn.pred.lb + 1);
       txn.lb = bound;
 
-      // a writer that sent its beats and then answered other than OWNER broke rule S3
+      // A writer that sent its beats and then answered other than OWNER broke rule S3. The bank
+      // retires the entry after the cycle in which it takes the last train, so this error is never
+      // merged with the errors of that train (code 3 in the writer's field).
       if (txn.kind == WR_BACK && txn.cancelled && (txn.wb_in[0] || txn.wb_in[1]))
-        add_event(3, bound, txn.bank);
+        add_event(3, max_int(bound, max_int(txn.train_cycle[CW], txn.train_cycle[CCW]) + 2), txn.bank);
       if (trace)
         $display("trace %0d: life %0d reply %0d of %s", cycle, bound - txn.ordered,
                  (txn.reply_last >= 0) ? txn.reply_last - txn.ordered : -1, kind_name(txn.kind));

@@ -140,6 +140,10 @@ package ha_ring_pkg;
     int pass_from[2] = '{0, 0};
     int pass_until[2] = '{0, 0};
 
+    // a passing beat of another stop in every data slot that reaches the home empty
+    int full_from[2] = '{0, 0};
+    int full_until[2] = '{0, 0};
+
     // traffic of other stops that a test places in the slot reaching the home's input in a cycle
     slot_t placed[2][int];
     logic [23:0] placed_rsp[2][int];
@@ -207,8 +211,12 @@ package ha_ring_pkg;
       return lines[line];
     endfunction
 
+    // Written as ?:, this choice gave zeros for every unwritten line under Verilator 5.046, the
+    // same value as an SRAM's unwritten rows in RTL simulation, so it stays an if.
     function logic [511:0] memory_line(logic [39:0] line);
-      return memory.exists(line) ? memory[line] : initial_line(line);
+      if (memory.exists(line))
+        return memory[line];
+      return initial_line(line);
     endfunction
 
     function int alloc_tag(int stop);
@@ -847,6 +855,15 @@ package ha_ring_pkg;
           ring[lane][id].dhdr.kind = 3'(OWNER_DATA);
           ring[lane][id].dhdr.src = 5'(stop_at(lane, 18, home));
           ring[lane][id].dhdr.dest = 5'(stop_at(lane, 1, home));
+          ring[lane][id].data = random_beat();
+        end
+        if (cycle >= full_from[lane] && cycle < full_until[lane] && !ring[lane][id].dhdr.valid) begin
+          ring[lane][id].dhdr = '0;
+          ring[lane][id].dhdr.valid = 1;
+          ring[lane][id].dhdr.kind = 3'(DATA_SHARED);
+          ring[lane][id].dhdr.src = 5'(stop_at(lane, 20, home));
+          ring[lane][id].dhdr.dest = 5'(stop_at(lane, 2, home));
+          ring[lane][id].dhdr.tag = 8'(cycle);
           ring[lane][id].data = random_beat();
         end
         if (placed[lane].exists(cycle)) begin

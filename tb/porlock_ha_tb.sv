@@ -2869,6 +2869,341 @@ module porlock_ha_tb;
     flood(1);
   endtask
 
+  // the bank of the reply or memory write that a beat from the home belongs to, or -1
+  function automatic int beat_bank(data_header_t header);
+    int key;
+    if (!header.valid || int'(header.src) != home || header.kind < MEM_WRITE)
+      return -1;
+    if (header.kind == MEM_WRITE)
+      return int'(header.tag[6:5]);
+    key = int'(header.dest) * 256 + int'(header.tag);
+    if (!model.reply_map.exists(key))
+      return -1;
+    return model.reply_map[key].bank;
+  endfunction
+
+  // One UPGRADE for each listed bank, from a sharer whose replies use the lane, so that each bank
+  // has one COMPLETE for it. The lane's data slots arrive full until every COMPLETE is decided,
+  // then empty, and the banks' COMPLETEs must leave in the given order.
+  task automatic complete_order(int lane, int banks [$], int expected [$], string turn);
+    stim_txn up [$];
+    home_txn entry;
+    logic [39:0] line;
+    int order [$];
+    int requester;
+    int start;
+    bit decided;
+    string seen;
+    string wanted;
+    ring.full_from[lane] = cycle;
+    ring.full_until[lane] = cycle + 1000;
+    foreach (banks[i]) begin
+      requester = (lane == CW) ? rel(2 + 3 * i) : rel(13 + 3 * i);
+      line = line_in_bank(banks[i]);
+      ring.add_sharer(line, requester);
+      up.push_back(ring.request(requester, UPGRADE, line));
+    end
+    foreach (up[i])
+      wait_ordered(up[i]);
+    start = cycle;
+    decided = 0;
+    while (!decided && cycle < start + 300) begin
+      @(posedge clk);
+      decided = 1;
+      foreach (up[i]) begin
+        entry = model_txn(up[i]);
+        if (entry == null)
+          decided = 0;
+        else if (!entry.decided)
+          decided = 0;
+      end
+    end
+    wait_cycles(12);
+    foreach (up[i])
+      if (up[i].replied)
+        bench_log::fail($sformatf("bench: the COMPLETE for bank %0d left while the %s lane was full", banks[i],
+                                  lane_name(lane)));
+
+    // the slots reaching the home from the next cycle on are empty
+    ring.full_until[lane] = cycle + 1;
+    start = cycle;
+    while (order.size() < banks.size() && cycle < start + 60) begin
+      @(negedge clk);
+      if (out_slot[lane].dhdr.valid && int'(out_slot[lane].dhdr.src) == home &&
+          int'(out_slot[lane].dhdr.kind) == COMPLETE)
+        order.push_back(beat_bank(out_slot[lane].dhdr));
+    end
+    seen = "";
+    wanted = "";
+    foreach (order[i])
+      seen = {seen, $sformatf(" %0d", order[i])};
+    foreach (expected[i])
+      wanted = {wanted, $sformatf(" %0d", expected[i])};
+    $display("note %s lane, turn at %s, every bank nearly full: COMPLETEs of banks%s", lane_name(lane), turn, seen);
+    if (seen != wanted)
+      bench_log::fail($sformatf("%s lane with the turn at %s and every bank nearly full inserted the COMPLETEs of banks%s, expected%s",
+                                lane_name(lane), turn, seen, wanted));
+    foreach (up[i])
+      wait_replied(up[i]);
+    drain();
+  endtask
+
+  // With ENTRY_LIMIT 3 every bank is nearly full, so the banks form one class and each lane
+  // serves them in turn from the bank after its last grant. Both turns are at bank 0 only while
+  // no beat has been granted since reset, so a run that has sent beats resets the home first.
+  task automatic lane_turns();
+    stim_txn up;
+    logic [39:0] line;
+    if (reply_count != 0 || mw_last_cycle.size() != 0)
+      apply_reset(RESET_CYCLES);
+    cfg_write(REG_ENTRY_LIMIT, 32'd3);
+    complete_order(CCW, '{0, 1, 2, 3}, '{0, 1, 2, 3}, "bank 0");
+
+    // a COMPLETE of bank 0 in the cw lane moves its turn to bank 1
+    line = line_in_bank(0);
+    ring.add_sharer(line, rel(5));
+    up = ring.request(rel(5), UPGRADE, line);
+    wait_replied(up);
+    drain();
+    complete_order(CW, '{1, 2, 3}, '{1, 2, 3}, "bank 1");
+    cfg_write(REG_ENTRY_LIMIT, 32'(model.entries));
+  endtask
+
+  // A write-back's writer sends both WB_DATA beats and then answers NONE, or answers code 3 from
+  // an owned line, so the write-back holds its line until its second train cancels it. Reads of
+  // the line are presented at the given offsets from that train (from the write-back itself when
+  // after_writer is set). A read presented up to a cycle after the train may have been loaded
+  // with the written line before the cancel and keeps it. Any other read passes the write-back
+  // and returns memory's line once its predecessor has retired. With the reply lane refused, the
+  // reads' beats wait in the bank while later reads of the bank take the free entries.
+  task automatic cancelled_holder(int bank, bit bad_code, int kinds [$], int offsets [$], bit after_writer,
+                                  bit refused = 0);
+    logic [39:0] line;
+    logic [511:0] sent;
+    logic [511:0] kept;
+    stim_txn writer;
+    stim_txn earlier;
+    stim_txn reads [$];
+    stim_txn later [$];
+    home_txn entry;
+    logic [31:0] value;
+    int writer_stop;
+    int train;
+    int at;
+    int start;
+    int reader;
+    string form;
+    string result;
+    line = line_in_bank(bank);
+    form = "NONE after its beats";
+    if (bad_code)
+      form = "code 3";
+    if (refused)
+      form = {form, ", reply lane refused"};
+    kept = ring.memory_line(line);
+    writer_stop = refused ? rel(-5) : rel(4);
+
+    // an earlier reply of the bank waits in the refused lane, so that the reads' second beats wait
+    // for the output buffer
+    if (refused) begin
+      ring.full_from[CCW] = cycle;
+      ring.full_until[CCW] = cycle + 2000;
+      earlier = ring.request(rel(-3), RD_SHARED, line_in_bank(bank));
+      wait_ordered(earlier);
+      wait_cycles(30);
+    end
+
+    if (bad_code) begin
+      ring.set_owner(line, writer_stop);
+      sent = ring.lines[line].value[writer_stop];
+    end else begin
+      sent = {random_beat(), random_beat()};
+    end
+    at = arrival_for(writer_stop, cycle + 4);
+    writer = ring.request(writer_stop, WR_BACK, line, at, 1);
+    if (bad_code)
+      writer.bad_code_stop = writer_stop;
+    if (after_writer)
+      foreach (offsets[i]) begin
+        reader = unmarked_stop(at + offsets[i], rel(-1 - i), rel(1 + i));
+        reads.push_back(ring.request(reader, kinds[i], line, at + offsets[i], 1));
+      end
+    wait_snooped(writer);
+    if (!bad_code)
+      for (int beat = 0; beat < 2; beat++)
+        ring.queue_beat(writer_stop, WB_DATA, home, writer.home_tag, beat, sent[256 * beat +: 256], cycle);
+    entry = model_txn(writer);
+    train = -1;
+    start = cycle;
+    if (entry != null) begin
+      while ((entry.snoop_out[CW] < 0 || entry.snoop_out[CCW] < 0) && cycle < start + 100)
+        @(posedge clk);
+      train = model.max_int(entry.snoop_out[CW] + entry.r_cycles[CW], entry.snoop_out[CCW] + entry.r_cycles[CCW]);
+    end
+    if (!after_writer)
+      foreach (offsets[i]) begin
+        reader = unmarked_stop(train + offsets[i], rel(-1 - i), rel(1 + i));
+        if (train + offsets[i] < arrival_for(reader, 0))
+          bench_log::fail("bench: read behind the cancelled write-back scheduled too late");
+        reads.push_back(ring.request(reader, kinds[i], line, train + offsets[i], 1));
+      end
+
+    // once the write-back may retire, reads of other lines of the bank take the free entries, and
+    // their memory beats write the rows of the entries that they take
+    if (refused) begin
+      for (int i = 0; i < 10; i++)
+        later.push_back(ring.request(rel(2 + i % 9), RD_SHARED, line_in_bank(bank),
+                                     arrival_for(rel(2 + i % 9), train + 4 + 4 * i)));
+      while (cycle < train + 120)
+        @(posedge clk);
+      ring.full_until[CCW] = cycle + 1;
+    end
+
+    foreach (reads[i])
+      wait_replied(reads[i]);
+    if (entry == null)
+      bench_log::fail("bench: the write-back with early writer's beats was not seen");
+    else if (!entry.decided || !entry.cancelled || !entry.wb_in[0] || !entry.wb_in[1] ||
+             model.max_int(entry.train_cycle[CW], entry.train_cycle[CCW]) != train ||
+             model.max_int(entry.wb_last, entry.presented) >= train)
+      bench_log::fail("bench: the write-back did not hold its line until its second train cancelled it");
+    foreach (reads[i]) begin
+      home_txn read;
+      int offset;
+      offset = reads[i].arrive_at - train;
+      read = model_txn(reads[i]);
+      if (kinds[i] == RD_OWN && read != null)
+        $display("note RD_OWN's last train %0d cycles after the cancelling one",
+                 model.max_int(read.train_cycle[CW], read.train_cycle[CCW]) - train);
+      if (reply_line(reads[i]) === sent)
+        result = "the written line";
+      else if (reply_line(reads[i]) === kept)
+        result = "memory's line";
+      else
+        result = "a line that is neither the written one nor memory's";
+      $display("note %s from stop %0d presented %0d cycles after the cancelling train (bank %0d, %s), ordered %0d, replied in %0d: %s",
+               kind_name(kinds[i]), reads[i].requester, offset, bank, form, reads[i].ordered, reads[i].replied_cycle,
+               result);
+      if (reply_line(reads[i]) !== kept && !(reply_line(reads[i]) === sent && kinds[i] == RD_SHARED && offset <= 1))
+        bench_log::fail($sformatf("%s presented %0d cycles after the cancelling train of a write-back (%s) returned %s",
+                                  kind_name(kinds[i]), offset, form, result));
+    end
+    foreach (later[i])
+      wait_replied(later[i]);
+    if (refused)
+      wait_replied(earlier);
+    drain();
+
+    // the cancel of a write-back that buffered beats counts once, code 3 once more
+    cfg_read(REG_ERROR_STATUS, value);
+    if (value[15:0] != {8'(bad_code ? 2 : 1), 8'd0})
+      bench_log::fail($sformatf("ERROR_STATUS reads stray %0d protocol %0d after a write-back cancelled with its beats in, expected 0 and %0d",
+                                value[7:0], value[15:8], bad_code ? 2 : 1));
+    cfg_write(REG_ERROR_STATUS, 32'd0);
+  endtask
+
+  // reads behind a write-back that is cancelled as a protocol error while they find, or are
+  // about to take, its buffered line
+  task automatic withdrawn_line();
+    cfg_write(REG_R_CW, 32'd40);
+    cfg_write(REG_R_CCW, 32'd40);
+
+    // two RD_SHARED two and one cycles before the cancelling train, then other offsets and forms
+    cancelled_holder(0, 0, '{RD_SHARED, RD_SHARED}, '{-2, -1}, 0);
+    cancelled_holder(0, 1, '{RD_SHARED, RD_SHARED}, '{-2, -1}, 0);
+    cancelled_holder(1, 0, '{RD_SHARED, RD_SHARED}, '{-1, 0}, 0);
+    cancelled_holder(2, 1, '{RD_SHARED, RD_SHARED}, '{0, 1}, 0);
+    cancelled_holder(3, 0, '{RD_SHARED, RD_SHARED}, '{-3, -2}, 0);
+    cancelled_holder(0, 0, '{RD_SHARED, RD_SHARED}, '{1, 2}, 0);
+    for (int offset = -2; offset <= 2; offset++)
+      cancelled_holder((offset + 4) % 4, offset % 2 != 0, '{RD_SHARED}, '{offset}, 0);
+
+    // an RD_OWN ordered just behind the write-back, whose trains come one or three cycles after its cancelling one
+    cancelled_holder(0, 0, '{RD_OWN}, '{1}, 1);
+    cancelled_holder(1, 1, '{RD_OWN}, '{3}, 1);
+    cancelled_holder(2, 0, '{RD_SHARED, RD_OWN}, '{1, 2}, 1);
+
+    // the reply lane refused from before the cancel until long after it, and memory quick
+    ring.mem_latency = 10;
+    cfg_write(REG_MEM_STOP, 32'(rel(-2)));
+    cancelled_holder(0, 0, '{RD_SHARED}, '{-1}, 0, 1);
+    cancelled_holder(0, 1, '{RD_SHARED, RD_SHARED}, '{-1, 0}, 0, 1);
+    cfg_write(REG_MEM_STOP, 32'd0);
+    cfg_write(REG_R_CW, 32'd48);
+    cfg_write(REG_R_CCW, 32'd52);
+    ring.mem_latency = 54;
+  endtask
+
+  // Every data slot of the ccw lane arrives full of other stops' beats for 2,000 cycles while
+  // reads of both reply directions wait in every bank, and memory's beats reach the home in the
+  // cw lane. A transfer may pass one whose lane refuses its beat, and the slice moves a beat per
+  // cycle each way, so nothing of the refused lane may hold back the cw replies. The cw lane is
+  // offered the same reads in both windows and must carry at least 90% of the replies of the
+  // 2,000 cycles before. The rest allows for replies in flight across a window's edge.
+  task automatic refused_lane();
+    localparam int WINDOW = 2000;
+    int counted [2][2];
+    int block_start;
+    int stop_refused;
+    int pick [2];
+    int waiting [4];
+    home_txn txn;
+    cfg_write(REG_MEM_STOP, 32'(rel(-6)));
+    drain();
+    counted = '{'{0, 0}, '{0, 0}};
+    pick = '{0, 0};
+    block_start = cycle + 400 + WINDOW;
+    stop_refused = block_start + 100;
+    ring.full_from[CCW] = block_start;
+    ring.full_until[CCW] = block_start + WINDOW;
+    while (cycle < block_start + WINDOW) begin
+      @(negedge clk);
+
+      // a read every 5 cycles for each direction, the ccw ones only until shortly after the lane is full
+      if (cycle % 5 == 0)
+        void'(ring.request(rel(1 + $urandom_range(10)), RD_SHARED, line_in_bank(pick[CW]++ % 4)));
+      if (cycle % 5 == 2 && cycle < stop_refused)
+        void'(ring.request(rel(13 + $urandom_range(10)), RD_SHARED, line_in_bank(pick[CCW]++ % 4)));
+
+      // the last beat of every reply that leaves
+      for (int lane = 0; lane < 2; lane++)
+        if (out_slot[lane].dhdr.valid && int'(out_slot[lane].dhdr.src) == home && out_slot[lane].dhdr.beat &&
+            out_slot[lane].dhdr.kind >= DATA_SHARED && out_slot[lane].dhdr.kind <= DATA_OWN &&
+            cycle >= block_start - WINDOW)
+          counted[cycle >= block_start][lane]++;
+
+      // every bank holds decided ccw replies when the lane fills
+      if (cycle == stop_refused) begin
+        waiting = '{0, 0, 0, 0};
+        foreach (model.open_txns[i]) begin
+          txn = model.open_txns[i];
+          if (txn.bank >= 0 && txn.decided && txn.reply_seen == 0 && reply_lane(txn.requester, home) == CCW)
+            waiting[txn.bank]++;
+        end
+        $display("note decided ccw replies waiting in banks 0 to 3 as the lane filled: %0d %0d %0d %0d", waiting[0],
+                 waiting[1], waiting[2], waiting[3]);
+        foreach (waiting[b])
+          if (waiting[b] == 0)
+            bench_log::fail($sformatf("bench: bank %0d held no decided ccw reply while the ccw lane refused", b));
+      end
+    end
+    $display("note replies per %0d cycles before the ccw lane filled: cw %0d ccw %0d; while it was full: cw %0d ccw %0d",
+             WINDOW, counted[0][CW], counted[0][CCW], counted[1][CW], counted[1][CCW]);
+    if (counted[0][CW] < WINDOW / 10 || counted[0][CCW] < WINDOW / 10)
+      bench_log::fail("bench: too few replies before the ccw lane filled");
+    if (counted[1][CW] * 10 < counted[0][CW] * 9)
+      bench_log::fail($sformatf("while the ccw lane refused every beat for %0d cycles the cw lane carried %0d replies, against %0d before",
+                                WINDOW, counted[1][CW], counted[0][CW]));
+    drain(6000);
+    cfg_write(REG_MEM_STOP, 32'd0);
+  endtask
+
+  task automatic test_cancel_and_lanes();
+    lane_turns();
+    withdrawn_line();
+    refused_lane();
+  endtask
+
   initial begin
     logic [31:0] value;
     if (!$value$plusargs("test=%s", test_name))
@@ -2887,6 +3222,7 @@ module porlock_ha_tb;
       "idle": home = 14;
       "errors": home = 17;
       "contention": home = 5;
+      "cancel_and_lanes", "lane_turns", "withdrawn_line", "refused_lane": home = 15;
       default: home = wrap(1 + 10 * seed);
     endcase
     void'($value$plusargs("home=%d", home));
@@ -2926,6 +3262,10 @@ module porlock_ha_tb;
       "errors": test_errors();
       "stress": test_stress();
       "contention": test_contention();
+      "cancel_and_lanes": test_cancel_and_lanes();
+      "lane_turns": lane_turns();
+      "withdrawn_line": withdrawn_line();
+      "refused_lane": refused_lane();
       default: bench_log::fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
