@@ -716,7 +716,7 @@ A home's snoops can be delayed without bound, although the ring does not deadloc
 
 The home cannot prevent the last two. Its requests then stay on the ring, and its requesters wait.
 
-A configuration response waits while a snoop of its lane is ready, so on a ring that stays full of requests it can wait without bound. Each snoop that leaves makes room in the snoop queues for another request to be ordered.
+Under requests that arrive independently in both lanes the home falls short of one order per cycle. At that rate the two snoops of each ordered request take every request slot that leaves the home empty, and when both lanes hold a candidate in one cycle, one of them passes and keeps its slot, so a snoop loses its slot and the snoop queues fill until no request is eligible. The ring then fills with the home's own requests, and the home orders two requests per rotation for each rsv position of a lane, since its snoops leave only in rsv slots. It recovers only once fewer requests than that reach it. A configuration response waits while a snoop of its lane is ready, so on a ring that stays full of requests it can wait without bound. Each snoop that leaves makes room in the snoop queues for another request to be ordered.
 
 ``ha_bank`` ports
 -----------------

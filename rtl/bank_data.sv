@@ -106,6 +106,7 @@ module bank_data #(
     logic [2:0] skid_direction;
     logic [2:0] lane_count [2];
     logic [1:0] lane_open;
+    logic [1:0] lane_idle;
 
     // Icarus cannot select a member of an array element in an assign
     always_comb begin
@@ -123,6 +124,7 @@ module bank_data #(
             for (int k = 0; k < 3; k++)
                 lane_count[d] = lane_count[d] + 3'(2'(k) < skid_count && skid_direction[k] == d[0]);
             lane_open[d] = lane_count[d] <= 3'd2;
+            lane_idle[d] = lane_count[d] == 3'd0;
         end
     end
 
@@ -203,8 +205,14 @@ module bank_data #(
             refused[out_header.direction] <= !xdout_ready;
     end
 
+    // a direction is held back while its lane refused the last beat offered and beats of it still wait
+    logic [1:0] held_back;
+
+    assign held_back = refused & ~lane_idle;
+
     // round robin from the entry after the last one served, preferring the directions whose lane takes beats
     logic [ENTRIES-1:0] work_direction;
+    logic [ENTRIES-1:0] other_work;
 
     always_comb begin
         logic [ENTRIES-1:0] upper;
@@ -217,7 +225,8 @@ module bank_data #(
         end
         eligible = work_request & ~held;
         for (int i = 0; i < ENTRIES; i++)
-            other[i] = eligible[i] && !refused[work_direction[i]];
+            other[i] = eligible[i] && !held_back[work_direction[i]];
+        other_work = other;
         pool = |other ? other : eligible;
         for (int i = 0; i < ENTRIES; i++)
             upper[i] = pool[i] && 5'(i) > last_pick;
@@ -253,7 +262,13 @@ module bank_data #(
     assign arrival_read = arrive_valid && arrive_kind == 2'd0;
     assign fast_load = arrival_read && slot_free;
     assign slow_load = slot_free && !arrival_read && pick_valid;
-    assign pick_advance = !pick_valid || slow_load;
+    // a pick that waits behind an unstarted reply of its own full direction gives way to work of the
+    // other direction
+    logic pick_refused;
+
+    assign pick_refused = pick_valid && !lane_open[pick_direction] && slot_valid && !slot_beat
+        && slot_direction == pick_direction && |other_work;
+    assign pick_advance = !pick_valid || slow_load || pick_refused;
 
     always_ff @(posedge clk) begin
         if (reset)

@@ -146,7 +146,21 @@ module xbar_ctl (
     assign cw_grant = arbitrate(xdout_valid & ~xdout_dir & cw_open, cw_ahead);
     assign ccw_grant = arbitrate(xdout_valid & xdout_dir & ccw_open, ccw_ahead);
 
-    // the order for the next cycle is registered, so that the grants see flops only
+    // the order for the next cycle is registered, so that the grants see flops only. It is worked out
+    // ahead for every bank that may be granted, and the grant only selects it, which keeps the
+    // precedence logic off the path from xdout_valid to xdout_ready.
+    function automatic logic [3:0][3:0] next_order(input logic [3:0] grant, input logic [3:0] nearly_full,
+                                                   input logic [3:0] first_tap, input logic [3:0] turn);
+        logic [3:0][3:0] order;
+
+        order = |grant ? '0 : precedence(nearly_full, first_tap, turn);
+        for (int g = 0; g < 4; g++) begin
+            if (grant[g])
+                order = order | precedence(nearly_full, first_tap, 4'(1 << ((g + 1) % 4)));
+        end
+        return order;
+    endfunction
+
     assign cw_turn_next = |cw_grant ? {cw_grant[2:0], cw_grant[3]} : cw_turn;
     assign ccw_turn_next = |ccw_grant ? {ccw_grant[2:0], ccw_grant[3]} : ccw_turn;
 
@@ -159,8 +173,8 @@ module xbar_ctl (
         end else begin
             cw_turn <= cw_turn_next;
             ccw_turn <= ccw_turn_next;
-            cw_ahead <= precedence(nearly_full, CW_FIRST_TAP, cw_turn_next);
-            ccw_ahead <= precedence(nearly_full, CCW_FIRST_TAP, ccw_turn_next);
+            cw_ahead <= next_order(cw_grant, nearly_full, CW_FIRST_TAP, cw_turn);
+            ccw_ahead <= next_order(ccw_grant, nearly_full, CCW_FIRST_TAP, ccw_turn);
         end
     end
 
