@@ -524,7 +524,7 @@ The home takes at most one beat per bank per cycle. When both lanes bring a beat
 
 The home inserts at most one beat per lane per cycle, into a data slot that is empty at the lane output (no beat there, or the beat was taken by this home in that cycle). The banks that want a lane are served in three classes. A nearly full bank comes first, then a bank at the lane's first tap (the west tap of the cw lane, the east tap of the ccw lane), then the others. Within a class each lane serves the banks in turn, starting from the bank after the last one granted in that lane, whatever its class, and from bank 0 after reset. A bank is nearly full in a cycle when the sequencer's free vector of two cycles before shows at most 8 free entries below ``ENTRY_LIMIT`` for it. The first tap goes ahead of the second because the second tap can also fill the slots whose beat it takes, and a nearly full bank goes ahead of both because its next request would otherwise soon bounce. A slot whose beat is taken at a lane's second tap (the east tap of the cw lane, the west tap of the ccw lane) can be refilled in that cycle only by a bank of that tap, the first of them in the order above, because the beat bus does not run back to the first tap. The two beats of one reply leave in order, beat 0 first, in the same direction.
 
-A bank reads one beat of its transfers (replies, COMPLETE, RETRY and MEM_WRITE) a cycle, and in one direction the beats of one transfer are never separated by another transfer of the same bank. The order in which a bank sends the transfers of different entries is free, and so is the order between banks beyond the insertion rule above. A transfer whose lane refuses its beat can be passed by a transfer of the same bank in the other direction, also when the bank has already read its first beat (``xdout_ready`` in `ha_bank ports`_). The bank holds up to four beats that it has read and not yet sent, at most three of them in one direction, so a lane that refuses beats leaves a place to the other, and it reads no beat for a direction that holds three.
+A bank reads one beat of its transfers (replies, COMPLETE, RETRY and MEM_WRITE) a cycle, and in one direction the beats of one transfer are never separated by another transfer of the same bank. The order in which a bank sends the transfers of different entries is free, and so is the order between banks beyond the insertion rule above. A transfer whose lane refuses its beat can be passed by a transfer of the same bank in the other direction, also when the bank has already read its first beat (``xdout_ready`` in `ha_bank ports`_). The bank holds up to three beats that it has read and not yet sent, at most two of them in one direction, so a lane that refuses beats leaves a place to the other. It counts a beat that the lane takes in the same cycle as gone, and it reads no beat for a direction that already holds two.
 
 Configuration
 -------------

@@ -78,10 +78,10 @@ module bank_data #(
     logic       inflight_direction;
 
     beat_header_t out_header;
-    beat_header_t skid_header [3];
+    beat_header_t skid_header [2];
     beat_header_t incoming_header;
     logic [1:0]   skid_count;
-    logic [255:0] skid_data [3];
+    logic [255:0] skid_data [2];
     logic [255:0] incoming_data;
     logic [255:0] line_data;
     logic [45:0]  header_data;
@@ -102,35 +102,39 @@ module bank_data #(
     logic               pick_blocked;
     logic               pick_advance;
 
-    // beats of each direction in the output register, the skid and the read in flight
-    logic [2:0] skid_direction;
-    logic [2:0] lane_count [2];
-    logic [1:0] lane_open;
-    logic [1:0] lane_idle;
+    // beats of each direction held after this cycle, in the output register, the skid and the read
+    // in flight. A pop in this cycle counts, so that a lane that refuses is seen before another beat
+    // for it is read; lane_idle counts without it, for the pick.
+    logic         pop;
+    logic [1:0]   skid_direction;
+    logic [2:0]   lane_count [2];
+    logic [1:0]   lane_open;
+    logic [1:0]   lane_idle;
+    beat_header_t skid_first;
+    beat_header_t skid_second;
+
+    assign pop = xdout_valid && xdout_ready;
 
     // Icarus cannot select a member of an array element in an assign
-    always_comb begin
-        for (int k = 0; k < 3; k++) begin
-            beat_header_t place;
-
-            place = skid_header[k];
-            skid_direction[k] = place.direction;
-        end
-    end
+    assign skid_first = skid_header[0];
+    assign skid_second = skid_header[1];
+    assign skid_direction = {skid_second.direction, skid_first.direction};
 
     always_comb begin
         for (int d = 0; d < 2; d++) begin
-            lane_count[d] = 3'(xdout_valid && out_header.direction == d[0]) + 3'(inflight_valid && inflight_direction == d[0]);
-            for (int k = 0; k < 3; k++)
-                lane_count[d] = lane_count[d] + 3'(2'(k) < skid_count && skid_direction[k] == d[0]);
-            lane_open[d] = lane_count[d] <= 3'd2;
-            lane_idle[d] = lane_count[d] == 3'd0;
+            logic [2:0] waiting;
+
+            waiting = 3'(inflight_valid && inflight_direction == d[0]);
+            for (int k = 0; k < 2; k++)
+                waiting = waiting + 3'(2'(k) < skid_count && skid_direction[k] == d[0]);
+            lane_idle[d] = waiting == 3'd0 && !(xdout_valid && out_header.direction == d[0]);
+            lane_count[d] = waiting + 3'(xdout_valid && !xdout_ready && out_header.direction == d[0]);
+            lane_open[d] = lane_count[d] <= 3'd1;
         end
     end
 
-    // issue one beat when the buffer has room and, for a line read, the line sram is free.
-    // room counts the beat in flight but not a pop in this cycle, because xdout_ready arrives late.
-    // a direction may hold three of the four places, so a lane that refuses leaves one to the other.
+    // issue one beat when the buffer keeps a place for it and, for a line read, the line sram is free.
+    // a direction may hold two of the three places, so a lane that refuses leaves one to the other.
     logic room;
     logic park_issue;
     logic slot_issue;
@@ -140,7 +144,7 @@ module bank_data #(
     logic slot_return;
     logic issue;
 
-    assign room = 3'(skid_count) + 3'(inflight_valid) <= 3'd2;
+    assign room = 3'(xdout_valid && !xdout_ready) + 3'(skid_count) + 3'(inflight_valid) <= 3'd2;
     assign slot_zero = slot_kind[2] && slot_kind[1];
     assign slot_last = slot_beat || slot_zero;
     assign park_issue = park_valid && lane_open[park_direction] && !beat_valid && room;
@@ -183,10 +187,6 @@ module bank_data #(
         for (int step = 1; step < ENTRIES; step = step * 2)
             below = below | (below << step);
         return request & ~below;
-    endfunction
-
-    function automatic logic [2:0] lowest3(input logic [2:0] request);
-        return request & ~{request[1:0] | {request[0], 1'b0}, 1'b0};
     endfunction
 
     // direction of each entry's reply, and the lanes that refused their last beat offered
@@ -400,8 +400,7 @@ module bank_data #(
         incoming_data = inflight_kind[2] && inflight_kind[1] ? '0 : line_data;
     end
 
-    // output register and a three-place skid, ready only enables the output register
-    logic         pop;
+    // output register and a two-place skid, ready only enables the output register
     logic         advance;
     logic         load;
     logic         shift;
@@ -409,7 +408,6 @@ module bank_data #(
     beat_header_t next_header;
     logic [255:0] next_data;
 
-    assign pop = xdout_valid && xdout_ready;
     assign advance = !xdout_valid || pop;
     assign load = advance && (skid_count != 2'd0 || inflight_valid);
     assign shift = advance && skid_count != 2'd0;
@@ -417,29 +415,19 @@ module bank_data #(
     assign next_header = skid_count != 2'd0 ? skid_header[0] : incoming_header;
     assign next_data = skid_count != 2'd0 ? skid_data[0] : incoming_data;
 
-    // a beat the lane did not take makes way for the oldest buffered beat of the other direction,
-    // and goes to the front of the skid, behind nothing of its own direction.
+    // a beat the lane did not take makes way for the oldest buffered beat of the other direction.
     // a held beat for a busy lane would otherwise block the other lane's free slots.
-    logic [2:0]   other;
-    logic [2:0]   other_first;
+    logic         other_first;
+    logic         other_second;
     logic         swap;
     beat_header_t other_header;
     logic [255:0] other_data;
-    always_comb begin
-        for (int k = 0; k < 3; k++)
-            other[k] = 2'(k) < skid_count && skid_direction[k] != out_header.direction;
-        other_first = lowest3(other);
-        other_header = skid_header[0];
-        other_data = skid_data[0];
-        for (int k = 1; k < 3; k++) begin
-            if (other_first[k]) begin
-                other_header = skid_header[k];
-                other_data = skid_data[k];
-            end
-        end
-    end
 
-    assign swap = !advance && |other;
+    assign other_first = skid_count != 2'd0 && skid_first.direction != out_header.direction;
+    assign other_second = skid_count == 2'd2 && !other_first && skid_second.direction != out_header.direction;
+    assign other_header = other_first ? skid_header[0] : skid_header[1];
+    assign other_data = other_first ? skid_data[0] : skid_data[1];
+    assign swap = !advance && (other_first || other_second);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -457,29 +445,30 @@ module bank_data #(
         end
     end
 
-    // a push lands behind the places that stay, one place further forward on a shift
     always_ff @(posedge clk) begin
         if (load)
             xdout_data <= next_data;
         else if (swap)
             xdout_data <= other_data;
-        for (int k = 0; k < 3; k++) begin
-            if (shift && k < 2 && 2'(k + 1) < skid_count) begin
-                skid_header[k] <= skid_header[k < 2 ? k + 1 : 2];
-                skid_data[k] <= skid_data[k < 2 ? k + 1 : 2];
-            end
-            else if (push && 2'(k) == skid_count - 2'(shift)) begin
-                skid_header[k] <= incoming_header;
-                skid_data[k] <= incoming_data;
-            end
-            else if (swap && k == 0) begin
-                skid_header[k] <= out_header;
-                skid_data[k] <= xdout_data;
-            end
-            else if (swap && !(|(other_first & 3'((1 << k) - 1)))) begin
-                skid_header[k] <= skid_header[k > 0 ? k - 1 : 0];
-                skid_data[k] <= skid_data[k > 0 ? k - 1 : 0];
-            end
+        if (shift) begin
+            skid_header[0] <= skid_count == 2'd2 || !push ? skid_header[1] : incoming_header;
+            skid_data[0] <= skid_count == 2'd2 || !push ? skid_data[1] : incoming_data;
+        end
+        else if (push && skid_count == 2'd0) begin
+            skid_header[0] <= incoming_header;
+            skid_data[0] <= incoming_data;
+        end
+        if (push && skid_count == (shift ? 2'd2 : 2'd1)) begin
+            skid_header[1] <= incoming_header;
+            skid_data[1] <= incoming_data;
+        end
+        if (swap) begin
+            skid_header[0] <= out_header;
+            skid_data[0] <= xdout_data;
+        end
+        if (swap && other_second) begin
+            skid_header[1] <= skid_header[0];
+            skid_data[1] <= skid_data[0];
         end
     end
 
