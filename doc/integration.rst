@@ -437,7 +437,7 @@ Functional ECOs and spare cells
 
 Release 1.x has no spare cells. The flow fills every free site with DECAP fill cells, and no gate is left unconnected for later use. A functional change after routing therefore places new cells in sites that fill cells held, and so changes the base layers (active, gate, M1 and the V0 contacts) as well as the metal above. Release 1.2 was made in that way on release 1.1's routed top (*Release 1.2 functional ECO*). ``make top-feco`` runs release 1.1's ECO stage on that database with the patch in place of the repair: it removes the fill, creates the patch cells, legalizes them alone with every other cell locked, routes the whole top again from release 1.1's guides with new guides for the touched nets, fills again, and ends with release 1.1's threshold-voltage swaps. Routing only the touched nets, with every other net held as fixed wiring, left corners of new wires within 20 nm of kept ones, because the detailed router does not apply the corner spacing rule against wiring that it holds fixed. The patch finds the registers that it joins by their RTL names (``u_idle/pwr_idle``, ``u_idle/quiet_cycles``, ``u_rsa_cw/held_count``, ``u_rsa_ccw/held_count``) and fails when a count does not match. Sign-off's ``frozen`` check compares the result with release 1.1's database, keeping ports, pins, pin order, outline, clock tree and placement.
 
-The next full build should carry spare cells, so that a later fix can be made in the metal layers alone. The plan for it:
+The present full build carries no spare cells either. A later full build should carry them, so that a later fix can be made in the metal layers alone. The plan for it:
 
 * After global placement, a cluster of spare gates in each 25 um square of the spine and in each quarter of each bank: two each of NAND2, NOR2, AND2 and OR2, one each of AOI22, OAI22, XOR2 and MUX2, two inverters and one BUFx4. With the spare flop below, a cluster holds 16 cells, which comes to about 420 cells in the 26 squares of the spine (1.1% of its 36,367 placed cells) and 64 in each bank (0.2% of 31,069). The south-edge group of ``u_idle``, ``u_cfg`` and ``reset_ctl``, where late control fixes land, gets a second cluster.
 * Inputs are tied through the kit's TIEHI and TIELO cells, and the outputs are left open. The gates are set ``dont_touch`` so that repair and the fill leave them in place.
@@ -447,23 +447,21 @@ The next full build should carry spare cells, so that a later fix can be made in
 Building
 --------
 
-Every result is rebuilt from committed files by ``make``, under ``build/``. ``make signoff`` builds release 1.2 from a clean checkout: ``make start`` rebuilds release 1.1 from commit ``0848625`` under ``build/start/`` and checks it against release 1.1's run, ``make top-feco`` applies the functional ECO to its routed top, and both levels' sign-off runs and every project check follow. The bank is release 1.1's, taken from ``build/start/`` through a link at ``build/ha_bank``. Releases 1.0 and 1.1 build from their own commits with their own ``make signoff``.
+Every result is rebuilt from committed files by ``make``, under ``build/``. ``make signoff`` builds both levels from the RTL in a clean checkout: the bank through its ECO stage and views, the top through its ECO stage and views, then both levels' sign-off runs and every project check. Releases 1.0, 1.1 and 1.2 build from their own commits with their own ``make signoff``. Release 1.2's functional ECO (``make start`` and ``make top-feco``) runs at commit ``731c4fb``; its files stay in ``flow/porlock_ha/`` (``feco.mk``, ``feco_patch.tcl``, ``start.mk``, ``start.sh``, ``start.sha256``) outside this build.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - result
-   * - ``make start``
-     - release 1.1 rebuilt from commit ``0848625`` under ``build/start/`` on 10 threads (bank, and top through its ECO stage), checked against release 1.1's checksums in ``flow/porlock_ha/start.sha256``; done again only when the commit, the script or the checksums change
-   * - ``make top-feco``
-     - the functional ECO of release 1.2 on the start's routed top: the patch and the routing in ``.../porlock_ha/feco_route/``, with the patch's cells, places and nets in ``reports/asap7/porlock_ha/feco_route/feco.rpt``, then the swaps, final report and GDS in ``.../porlock_ha/feco/6_final.*``
-   * - ``make top-views``
-     - the slice's hand-off views from the functional ECO's result in ``build/porlock_ha/views/``: LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF, GDS, SDC
    * - ``make bank-final``, ``make bank-eco``, ``make bank-views``
-     - the bank's full build, its ECO stage and its views, as in release 1.1 (``build/ha_bank/``)
+     - the bank's full build, its ECO stage and its views (``build/ha_bank/``)
    * - ``make top-place top-cts top-route top-final``, ``make top-eco``
-     - the top's full build and its ECO stage, as in release 1.1, for the next full build (``TOP_CLOCK_TREE=designed`` builds the designed tree)
+     - the top's full build and its ECO stage (``TOP_CLOCK_TREE=designed`` builds the designed tree)
+   * - ``make top-views``
+     - the slice's hand-off views from the ECO stage's result in ``build/porlock_ha/views/``: LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF, GDS, SDC
+   * - ``make ordering-arrival``
+     - ordered requests per 1,000 cycles of the bench's random-arrival run (``+test=arrival``) for seeds 1 to 4 at memory latencies of 54 and 128 cycles, held to 990
    * - ``make sim-checks``
      - scan flush of every chain and the four-state reset simulation
    * - ``make own-checks``
@@ -478,7 +476,7 @@ Every result is rebuilt from committed files by ``make``, under ``build/``. ``ma
      - cells by unit of the bank and the spine, synthesized and placed, in ``build/counts/``
    * - ``make model``
      - the protocol models (outside CI, 16 to 25 minutes)
-   * - ``make own-checks-bad``, ``make ir-spread-bad``, ``make bank-check-floorplan-bad``, and the ``-bad`` twins of the hand-off, latency and count targets
+   * - ``make own-checks-bad``, ``make ir-spread-bad``, ``make bank-check-floorplan-bad``, and the ``-bad`` twins of the hand-off, latency, ordering and count targets
      - each check run on a bad input, which it must refuse
 
 ``THREADS`` pins the flow's thread count where a stage does not pin its own, and ``SIGNOFF_RECORD=--record`` writes the figures to ``runs/signoff.csv``. The repository holds ``rtl/`` (the spine, the bank and the SRAM models), ``tb/`` (testbench, ring model and reference model), ``model/`` (Murphi models), ``constraints/`` (SDC of both levels, the mode from ``SIGNOFF_MODE``), ``flow/`` (ORFS configuration and hooks by level), ``scripts/`` (the project's checks, scan stitching, layout picture, CI driver), ``tests/`` (scan and reset benches, bad inputs), ``signoff/`` and ``designs/`` (sign-off configuration, open items, design descriptions), ``doc/`` and ``runs/``.

@@ -102,13 +102,11 @@ module bank_data #(
     logic               pick_blocked;
     logic               pick_advance;
 
-    // beats of each direction held after this cycle, in the output register, the skid and the read
-    // in flight. A pop in this cycle counts, so that a lane that refuses is seen before another beat
-    // for it is read; lane_idle counts without it, for the pick.
+    // beats of each direction waiting in the skid and in the read in flight, and whether any is
+    // held in the output register as well
     logic         pop;
     logic [1:0]   skid_direction;
-    logic [2:0]   lane_count [2];
-    logic [1:0]   lane_open;
+    logic [2:0]   waiting [2];
     logic [1:0]   lane_idle;
     beat_header_t skid_first;
     beat_header_t skid_second;
@@ -122,19 +120,17 @@ module bank_data #(
 
     always_comb begin
         for (int d = 0; d < 2; d++) begin
-            logic [2:0] waiting;
-
-            waiting = 3'(inflight_valid && inflight_direction == d[0]);
+            waiting[d] = 3'(inflight_valid && inflight_direction == d[0]);
             for (int k = 0; k < 2; k++)
-                waiting = waiting + 3'(2'(k) < skid_count && skid_direction[k] == d[0]);
-            lane_idle[d] = waiting == 3'd0 && !(xdout_valid && out_header.direction == d[0]);
-            lane_count[d] = waiting + 3'(xdout_valid && !xdout_ready && out_header.direction == d[0]);
-            lane_open[d] = lane_count[d] <= 3'd1;
+                waiting[d] = waiting[d] + 3'(2'(k) < skid_count && skid_direction[k] == d[0]);
+            lane_idle[d] = waiting[d] == 3'd0 && !(xdout_valid && out_header.direction == d[0]);
         end
     end
 
     // issue one beat when the buffer keeps a place for it and, for a line read, the line sram is free.
     // a direction may hold two of the three places, so a lane that refuses leaves one to the other.
+    // A beat that the lane takes in this cycle counts as gone, so each decision is made for both
+    // outcomes of the pop and xdout_ready picks one late.
     logic room;
     logic park_issue;
     logic slot_issue;
@@ -144,19 +140,26 @@ module bank_data #(
     logic slot_return;
     logic issue;
 
-    assign room = 3'(xdout_valid && !xdout_ready) + 3'(skid_count) + 3'(inflight_valid) <= 3'd2;
+    logic [1:0] room_if;
+    logic [1:0] park_issue_if;
+    logic [1:0] slot_issue_if;
+    logic [1:0] park_load_if;
+    logic [1:0] slot_return_if;
+    logic [1:0] slot_free_if;
+    logic [1:0] pick_refused_if;
+
     assign slot_zero = slot_kind[2] && slot_kind[1];
     assign slot_last = slot_beat || slot_zero;
-    assign park_issue = park_valid && lane_open[park_direction] && !beat_valid && room;
     assign slot_behind = park_valid && park_direction == slot_direction;
     assign slot_held = slot_forwarded && !slot_beat && redirect_pending[slot_source];
-    assign slot_issue = slot_valid && (slot_zero || !beat_valid) && room && lane_open[slot_direction] && !slot_behind
-        && !slot_held && !park_issue;
+
+    assign room = room_if[pop];
+    assign park_issue = park_issue_if[pop];
+    assign slot_issue = slot_issue_if[pop];
     assign issue = park_issue || slot_issue;
-    assign park_load = slot_valid && slot_beat && !lane_open[slot_direction] && !park_valid;
-    assign slot_return = slot_valid && !slot_beat && !slot_issue
-        && ((!lane_open[slot_direction] && pick_valid && pick_direction != slot_direction) || slot_held);
-    assign slot_free = !slot_valid || (slot_issue && slot_last) || park_load || slot_return;
+    assign park_load = park_load_if[pop];
+    assign slot_return = slot_return_if[pop];
+    assign slot_free = slot_free_if[pop];
     assign first_issue = slot_issue && !slot_beat;
 
     // what the issued beat reads
@@ -262,13 +265,36 @@ module bank_data #(
     assign arrival_read = arrive_valid && arrive_kind == 2'd0;
     assign fast_load = arrival_read && slot_free;
     assign slow_load = slot_free && !arrival_read && pick_valid;
+
     // a pick that waits behind an unstarted reply of its own full direction gives way to work of the
     // other direction
-    logic pick_refused;
+    logic       pick_refused;
+    logic [1:0] pick_advance_if;
 
-    assign pick_refused = pick_valid && !lane_open[pick_direction] && slot_valid && !slot_beat
-        && slot_direction == pick_direction && |other_work;
-    assign pick_advance = !pick_valid || slow_load || pick_refused;
+    always_comb begin
+        for (int p = 0; p < 2; p++) begin
+            logic       held_out;
+            logic [1:0] open;
+
+            held_out = xdout_valid && p == 0;
+            for (int d = 0; d < 2; d++)
+                open[d] = waiting[d] + 3'(held_out && out_header.direction == d[0]) <= 3'd1;
+            room_if[p] = 3'(held_out) + 3'(skid_count) + 3'(inflight_valid) <= 3'd2;
+            park_issue_if[p] = park_valid && open[park_direction] && !beat_valid && room_if[p];
+            slot_issue_if[p] = slot_valid && (slot_zero || !beat_valid) && room_if[p] && open[slot_direction]
+                && !slot_behind && !slot_held && !park_issue_if[p];
+            park_load_if[p] = slot_valid && slot_beat && !open[slot_direction] && !park_valid;
+            slot_return_if[p] = slot_valid && !slot_beat && !slot_issue_if[p]
+                && ((!open[slot_direction] && pick_valid && pick_direction != slot_direction) || slot_held);
+            slot_free_if[p] = !slot_valid || (slot_issue_if[p] && slot_last) || park_load_if[p] || slot_return_if[p];
+            pick_refused_if[p] = pick_valid && !open[pick_direction] && slot_valid && !slot_beat
+                && slot_direction == pick_direction && |other_work;
+            pick_advance_if[p] = !pick_valid || (slot_free_if[p] && !arrival_read) || pick_refused_if[p];
+        end
+    end
+
+    assign pick_refused = pick_refused_if[pop];
+    assign pick_advance = pick_advance_if[pop];
 
     always_ff @(posedge clk) begin
         if (reset)
