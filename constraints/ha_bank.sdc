@@ -78,6 +78,11 @@ set_input_delay {*}$outside -min 0 [get_ports xdout_ready]
 set_output_delay {*}$outside -max [expr {$clk_period - 350}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# xdout_valid and xdout_dir also start the crossbar's grant, which comes back as xdout_ready in
+# the same cycle. The bank keeps 300 ps for them, so that the spine has 300 ps for the grant: with
+# 250 ps the trial top of the refused-lane mend missed that loop by 30 ps against the budgets.
+set_output_delay {*}$outside -max [expr {$clk_period - 300}] [get_ports {xdout_valid xdout_dir}]
+
 # The lanes capture some outputs in registers beside the bank's pins, behind clock gates whose
 # branches reach them after the bank's mean clock arrival, so sign-off holds every output for 35 ps
 # past it. The flow still repairs against 0 ps, because the bank's own output paths keep the 35 ps

@@ -171,6 +171,10 @@ Each bank was closed against delays at its own pins, counted from the mean clock
      - in
      - 600 / 0
      - combinational in the spine, which grants from registered lane state and the banks' ``xdout_valid``. The placed top reached the bank pins 569 ps after the clock.
+   * - ``xdout_valid``, ``xdout_dir``
+     - out
+     - period − 300 / −35
+     - as the other outputs, and they start the crossbar's grant, which returns as ``xdout_ready`` in the same cycle, so the bank keeps 300 ps for them and the spine has 300 ps for the grant
    * - ``xdout_*``, ``xcred_*``, ``cfg_error``, ``bank_idle``
      - out
      - period − 350 / −35
