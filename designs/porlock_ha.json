@@ -59,7 +59,6 @@
       "+test=errors",
       "+test=stress +seed=1",
       "+test=stress +seed=2",
-      "+test=cancel_and_lanes",
       "+test=contention"
     ],
     "timescale": "1ns/1ps"

@@ -144,7 +144,8 @@ package ha_ring_pkg;
     int full_from[2] = '{0, 0};
     int full_until[2] = '{0, 0};
 
-    // traffic of other stops that a test places in the slot reaching the home's input in a cycle
+    // traffic of other stops that a test places in the slot reaching the home's input in a cycle;
+    // no stop fills that slot's request or data part on its way there
     slot_t placed[2][int];
     logic [23:0] placed_rsp[2][int];
 
@@ -717,7 +718,7 @@ package ha_ring_pkg;
           ring[lane][id].req.valid = 0;
       end
       if (plan[lane][id] != null && plan_stop(lane, id) == stop) begin
-        if (!ring[lane][id].req.valid && !ring[lane][id].req.rsv) begin
+        if (!ring[lane][id].req.valid && !ring[lane][id].req.rsv && !req_reserved(lane, arrival)) begin
           item = new();
           item.slot = '0;
           item.slot.valid = 1;
@@ -737,11 +738,11 @@ package ha_ring_pkg;
         plan[lane][id] = null;
       end
       outbox = queues[stop];
-      if (flood_on && !ring[lane][id].req.valid && !ring[lane][id].req.rsv && home_lane(stop, home) == lane &&
-          outbox.reqs.size() == 0)
+      if (flood_on && !ring[lane][id].req.valid && !ring[lane][id].req.rsv && !req_reserved(lane, arrival) &&
+          home_lane(stop, home) == lane && outbox.reqs.size() == 0)
         flood_request(stop);
-      if (!ring[lane][id].req.valid && !ring[lane][id].req.rsv && home_lane(stop, home) == lane &&
-          outbox.reqs.size() != 0) begin
+      if (!ring[lane][id].req.valid && !ring[lane][id].req.rsv && !req_reserved(lane, arrival) &&
+          home_lane(stop, home) == lane && outbox.reqs.size() != 0) begin
         item = outbox.reqs[0];
         if (may_insert(item, arrival)) begin
           void'(outbox.reqs.pop_front());
@@ -753,8 +754,9 @@ package ha_ring_pkg;
           end
         end
       end
+      // the reservation is tested after the draw, so that it leaves the random sequence as it was
       if (!ring[lane][id].req.valid && !ring[lane][id].req.rsv && foreign_req_rate > 0 && hop >= 2 && foreign_now(cycle) &&
-          $urandom_range(999) < foreign_req_rate) begin
+          $urandom_range(999) < foreign_req_rate && !req_reserved(lane, arrival)) begin
         foreign = '0;
         foreign.valid = 1;
         dest_hop = $urandom_range(hop - 1, 0);
@@ -779,7 +781,8 @@ package ha_ring_pkg;
         ring[lane][id].dhdr.valid = 0;
       end
       // the first beat that is ready goes, so that a memory answer still waiting holds up no other
-      if (!ring[lane][id].dhdr.valid && home_lane(stop, home) == lane && outbox.beats.size() != 0) begin
+      if (!ring[lane][id].dhdr.valid && !beat_reserved(lane, arrival) && home_lane(stop, home) == lane &&
+          outbox.beats.size() != 0) begin
         int index;
         index = -1;
         foreach (outbox.beats[i])
@@ -793,7 +796,7 @@ package ha_ring_pkg;
         end
       end
       if (!ring[lane][id].dhdr.valid && foreign_beat_rate > 0 && hop >= 2 && foreign_now(cycle) &&
-          $urandom_range(999) < foreign_beat_rate) begin
+          $urandom_range(999) < foreign_beat_rate && !beat_reserved(lane, arrival)) begin
         header = '0;
         header.valid = 1;
         dest_hop = $urandom_range(hop - 1, 0);
@@ -895,9 +898,26 @@ package ha_ring_pkg;
       return cycle >= foreign_from && cycle < foreign_until;
     endfunction
 
+    // slots that reach the home in the given cycle with a placed request or beat
+    function bit req_reserved(int lane, int arrival);
+      if (!placed[lane].exists(arrival))
+        return 0;
+      return placed[lane][arrival].req.valid;
+    endfunction
+
+    function bit beat_reserved(int lane, int arrival);
+      if (!placed[lane].exists(arrival))
+        return 0;
+      return placed[lane][arrival].dhdr.valid;
+    endfunction
+
     // A placed request or beat takes the place of random traffic of other stops but of nothing
     // that this home sends or is sent, and a request needs an unmarked slot. A placed train needs
-    // a cycle with no train of this home due.
+    // a cycle with no train of this home due. The stops leave the slot's placed parts empty on
+    // its last rotation, so that a stop's beat or request for the home that would have gone
+    // there takes a later slot. Traffic that passed the home in that slot a rotation earlier,
+    // such as a candidate not taken, still stands in the way, and so does anything put there
+    // before the test placed its traffic.
     function void place(int lane, int id, int cycle, slot_t slot);
       if (slot.req.valid) begin
         if ((ring[lane][id].req.valid && (int'(ring[lane][id].req.src) == home ||

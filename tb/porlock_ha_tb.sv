@@ -2238,6 +2238,11 @@ module porlock_ha_tb;
     slot_t slot;
     int other;
     other = 1 - lane;
+
+    // the stops keep the slot free only once it has left the home, 46 cycles before it returns
+    if (at < cycle + ROTATION)
+      bench_log::fail($sformatf("bench: traffic for cycle %0d placed too late to keep its slot free", at));
+
     slot = '0;
     slot.req.valid = 1;
     slot.req.kind = 4'(SNP_OWN);
@@ -3369,7 +3374,14 @@ module porlock_ha_tb;
       "config": test_config();
       "reset": test_reset();
       "idle": test_idle();
-      "errors": test_errors();
+      // The sections of cancel_and_lanes also run here, after a reset that lane_turns applies,
+      // so that their own run is needed only for debugging. Their cases are placed relative to
+      // the home and hold for this run's home.
+      "errors": begin
+        test_errors();
+        drain();
+        test_cancel_and_lanes();
+      end
       "stress": test_stress();
       "contention": test_contention();
       "arrival": test_arrival();

@@ -62,7 +62,7 @@ Figures through the SRAMs rest on their typical-only views and are estimates, an
 * On a ring full of requests a home can starve behind another busy home (*Porlock-HA design review*, DR-30 and DR-31, open).
 * The functional ECO routes the whole top again from release 1.1's guides, because routing only the touched nets left corners within 20 nm of kept wires (*Release 1.2 functional ECO*, section Routing).
 * The bank closes with +3.2 ps of setup after threshold-voltage swaps (*ha_bank ECO on the routed database*).
-* One mutant survives at each level, and the bench's retire bound, its placement of directed cases and its idle allowance are its own assumptions (*Porlock-HA integration notes*, section Verification notes).
+* Two mutants survive at the top and one at the bank level, and the bench's retire bound, its placement of directed cases and its idle allowance are its own assumptions (*Porlock-HA integration notes*, section Verification notes).
 * Release 1.0's Liberty views of both levels are wrong and must not be used (*Porlock-HA integration notes*, section Hand-off views).
 
 ## Tools and tests
