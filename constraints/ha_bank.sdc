@@ -58,13 +58,20 @@ set registered [get_ports {bank_rst xwake xreq_* xrsp_* xdin_* cfg_stop_id* cfg_
 set_input_delay {*}$outside -max 350 $registered
 set_input_delay {*}$outside -min 0 $registered
 
-# scan_in and scan_en come from the slice's south-edge pins through buffers, and in test mode
-# bank_rst comes from rst_n through the reset mux. That gives each 610 ps of south-edge budget,
+# scan_in comes from the slice's south-edge pins through buffers, and in test mode bank_rst comes
+# from rst_n through the reset mux. That gives each 610 ps of south-edge budget,
 # 190 ps for up to 170 um of route to the farthest bank and 70 ps for the banks' mean clock
 # arrival ahead of the spine's, 870 ps in all. Only shift mode moves them so. In func mode the
 # chains' first flops missed 900 ps by 85 ps at SS, so func keeps 350 ps.
 if {$mode eq "shift"} {
-    set_input_delay {*}$outside -max 900 [get_ports {scan_in* scan_en bank_rst}]
+    set_input_delay {*}$outside -max 900 [get_ports {scan_in* bank_rst}]
+}
+
+# scan_en reaches every scan flop of the slice, and the top buffers it for slew and hold alone,
+# since it changes only at the 10 ns test cycle. A trial top delivered it to the banks 1.5 to 2.3 ns
+# after their mean clock arrival, so the bank takes it at 3 ns, which leaves it 6.9 ns of the cycle.
+if {$mode eq "shift"} {
+    set_input_delay {*}$outside -max 3000 [get_ports scan_en]
 }
 
 # xdout_ready is combinational in the spine: the crossbar grants from registered

@@ -77,6 +77,10 @@ if {$timing_mode eq "shift"} {
     # It is timed from the pin and bounded to one period of the clock.
     set_input_delay {*}$outside 0 [get_ports rst_n]
     set_max_delay $cycle -ignore_clock_latency -from [get_ports rst_n]
-    # asynchronous input: a hold check against clk has no meaning for it
+}
+# asynchronous in func mode: a hold check against clk has no meaning for it. The flow keeps the
+# check, so that it repairs the hold that shift mode asks from the pin to the synchronizer's first
+# stage (a trial top missed it by 58 ps)
+if {$timing_mode eq "func"} {
     set_false_path -hold -from [get_ports rst_n]
 }

@@ -161,8 +161,8 @@ Each bank was closed against delays at its own pins, counted from the mean clock
      - registered in reset_ctl in func mode. In shift mode it comes from ``rst_n`` through the reset mux, with ``scan_in``'s budget.
    * - ``scan_en``
      - in
-     - 350 / 0, shift 900 / 0
-     - from the south-edge pin through buffers. It is 0 in func mode, and in shift mode it is timed with ``scan_in``'s budget.
+     - 350 / 0, shift 3,000 / 0
+     - from the south-edge pin through the top's buffers to every scan flop of the slice. It is 0 in func mode and changes only at the 10 ns test cycle, so the top buffers it for slew and hold alone, and a trial top delivered it to the banks 1.5 to 2.3 ns after their mean clock arrival.
    * - ``scan_in``
      - in
      - 900 / 0
@@ -184,7 +184,7 @@ Each bank was closed against delays at its own pins, counted from the mean clock
      - period − 350 / −35
      - leaves the slice on the south edge and matters only in shift mode
 
-Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. The hand-off timing views are written without that driver, which ``write_timing_model`` would add to every arc. The bank's sign-off configuration states the budgets as limits: ``xdout_ready`` input 0.0 and 0.6 ns, every other port input 0.0 and 0.35 ns and output −0.035 and 0.761 ns, each with the same driver and load. The shift-mode delays of ``scan_in``, ``scan_en`` and ``bank_rst`` (900 ps) and of the outputs (9,650 ps) meet those limits, which ask for at least 350 and 761 ps.
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. The hand-off timing views are written without that driver, which ``write_timing_model`` would add to every arc. The bank's sign-off configuration states the budgets as limits: ``xdout_ready`` input 0.0 and 0.6 ns, every other port input 0.0 and 0.35 ns and output −0.035 and 0.761 ns, each with the same driver and load. The shift-mode delays of ``scan_in`` and ``bank_rst`` (900 ps), of ``scan_en`` (3,000 ps) and of the outputs (9,650 and 9,700 ps) meet those limits, which ask for at least 350 and 761 ps.
 
 The top's flow keeps the spine's side of each budget. Up to routing, and in the ECO stage's repair and swap steps, it times the banks by a copy of the bank's slow view (``flow/porlock_ha/budget_view.tcl``) in which each budgeted input's setup arc asks for the pin within its budget after the bank's mean clock arrival, and each budgeted output's clock-to-output arc gives the latest arrival that its budget allows, wherever the budget is later than the bank's own arc. The mean clock arrival is the view's mid clock-tree path, as in the arrivals report below. The scan ports keep the bank's own arcs. The final reports of the flow and of the ECO stage, the views and sign-off time the bank's own arcs.
 
@@ -216,7 +216,7 @@ scan_in (shift)     900     756      740      749      744      8,994           
 scan_out (shift)    9,650   670      691      659      653      9,083           695
 ==================  ======  =======  =======  =======  =======  ==============  ===========
 
-That run held ``scan_en`` constant in both modes, so it has no figure, and timed ``bank_rst`` in shift mode from its register. The bank's mean clock arrival is 458.0 to 463.4 ps after the edge at ``clk`` (494.3 ps for ``u_bank0`` on the rebuilt release top).
+That run held ``scan_en`` constant in both modes, so it has no figure, and timed ``bank_rst`` in shift mode from its register. Its ``xdout_control`` row held ``xdout_valid`` and ``xdout_dir`` as well. The bank now keeps 300 ps for those two, and the report gives them as the group ``xdout_grant`` with a budget of 811 ps. The bank's mean clock arrival is 458.0 to 463.4 ps after the edge at ``clk`` (494.3 ps for ``u_bank0`` on the rebuilt release top).
 
 Every row holds in both modes: 32 in func mode and 31 in shift mode. The tightest is ``xdout_control`` with 11 ps to spare at ``u_bank2`` (``xdout_valid``, 750 ps). On the hold side every row holds with at least 40 ps to spare against the outputs' minimum of −35 ps (``xdout_data`` of ``u_bank2`` needs 5 ps past the bank's mean clock arrival and ``xdout_tag`` of ``u_bank3`` 13 ps), and every input arrives at least 30 ps after the bank's mean clock arrival. Flat timing of both levels passes across every bank edge (81 ps of setup and 30 ps of hold at worst).
 

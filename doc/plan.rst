@@ -174,7 +174,7 @@ Port budgets
 
 A ring port has 500 ps outside the slice, so 1,111 − 500 − 35 = 576 ps are left inside it, and a south-edge port 1,111 − 610 − 35 = 466 ps. Every ring output and the ring input data are registered next to their pins, while the beat-valid inputs also feed the lanes' free-slot logic (``first_free``, ``second_free``). The joint between two abutted slices is timed in *Porlock-HA integration notes*, section Ring timing between slices.
 
-Between the spine and a bank every transfer leaves a register and ends in one. Of the 1,076 ps after uncertainty, 350 ps go to the spine from its register to a bank input pin and 350 ps to the bank from its registers to an output pin, which leaves the spine 726 ps for its wires to the taps and its insertion logic. ``xdout_ready`` is the one bank input that is not registered in the spine. The crossbar grants it from registered lane state and the banks' ``xdout_valid``, and the placed top reached the bank pins with it 569 ps after the clock, so it is given 600 ps, which leaves the bank 1,111 − 600 − 35 = 476 ps for the enable of its output registers. The bank keeps 300 ps for ``xdout_valid`` and ``xdout_dir``, which start the grant, so the spine's path from ``xdout_valid`` through the grant to ``xdout_ready`` has 300 ps. Every input has a minimum delay of 0 ps at the mean clock arrival, and every output holds for 35 ps past it, since the lanes capture some outputs in registers beside the bank's pins behind gated branches of the tree. ``scan_in`` and ``scan_en`` come straight from the south edge, and in shift mode ``bank_rst`` comes from ``rst_n`` through the reset mux, so in shift mode each has 610 ps for the south edge, 190 ps for the route to the farthest bank and 70 ps for the banks' mean clock arrival ahead of the spine's, 900 ps in all. The top's flow keeps the spine's side of every budget by timing the banks with a copy of the bank's slow view that carries the budgets, up to routing and in the ECO stage's repair and swap steps (*Porlock-HA integration notes*, section Bank port budgets).
+Between the spine and a bank every transfer leaves a register and ends in one. Of the 1,076 ps after uncertainty, 350 ps go to the spine from its register to a bank input pin and 350 ps to the bank from its registers to an output pin, which leaves the spine 726 ps for its wires to the taps and its insertion logic. ``xdout_ready`` is the one bank input that is not registered in the spine. The crossbar grants it from registered lane state and the banks' ``xdout_valid``, and the placed top reached the bank pins with it 569 ps after the clock, so it is given 600 ps, which leaves the bank 1,111 − 600 − 35 = 476 ps for the enable of its output registers. The bank keeps 300 ps for ``xdout_valid`` and ``xdout_dir``, which start the grant, so the spine's path from ``xdout_valid`` through the grant to ``xdout_ready`` has 300 ps. Every input has a minimum delay of 0 ps at the mean clock arrival, and every output holds for 35 ps past it, since the lanes capture some outputs in registers beside the bank's pins behind gated branches of the tree. ``scan_in`` comes straight from the south edge, and in shift mode ``bank_rst`` comes from ``rst_n`` through the reset mux, so in shift mode each has 610 ps for the south edge, 190 ps for the route to the farthest bank and 70 ps for the banks' mean clock arrival ahead of the spine's, 900 ps in all. ``scan_en`` reaches every scan flop of the slice through a tree that the top buffers for slew and hold alone, and the bank takes it at 3,000 ps in shift mode. The top's flow keeps the spine's side of every budget by timing the banks with a copy of the bank's slow view that carries the budgets, up to routing and in the ECO stage's repair and swap steps (*Porlock-HA integration notes*, section Bank port budgets).
 
 Resets
 ------

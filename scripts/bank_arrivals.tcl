@@ -9,7 +9,7 @@ proc fail {message} {
 set groups {
     xreq {^xreq_} xwake {^xwake$} xrsp_cw {^xrsp_cw_} xrsp_ccw {^xrsp_ccw_}
     xdin_data {^xdin_data} xdin_control {^xdin_(valid|entry|beat|kind)(\[|$)} xdout_ready {^xdout_ready$}
-    xdout_data {^xdout_data} xdout_control {^xdout_(valid|dest|tag|kind|beat|dir)(\[|$)}
+    xdout_data {^xdout_data} xdout_grant {^xdout_(valid|dir)$} xdout_control {^xdout_(dest|tag|kind|beat)(\[|$)}
     xcred {^xcred_} cfg_in {^cfg_(stop_id|mem_stop|mem_dir)} cfg_error {^cfg_error} bank_rst {^bank_rst$}
     bank_idle {^bank_idle$} scan_en {^scan_en$} scan_in {^scan_in} scan_out {^scan_out}
 }
