@@ -714,3 +714,27 @@ Each row is a run that decided something, with the record that describes it. Tim
      - not recorded
      - 28,992
      - *Release 1.2 functional ECO*
+   * - bank
+     - trial of ``2e2c149``: the bank and crossbar mends with a third skid place, 10 threads
+     - GDS; sign-off passed every layout and timing check, the bench checks failed on ``+test=reset``
+     - +8.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 11,451
+     - 4,425
+     - 29,789
+     - *Bank and crossbar mends: trial and candidate builds*
+   * - top
+     - trial on that bank, crossbar of ``2e2c149``, 10 threads
+     - GDS; sign-off's slack failed shift hold from ``rst_n`` (−57.7 ps), ``make bank-arrivals`` failed
+     - −30.2 (flow, budget view)
+     - not recorded
+     - +8.1 (flow)
+     - 0
+     - not run
+     - 63,611
+     - not recorded
+     - not recorded
+     - *Bank and crossbar mends: trial and candidate builds*

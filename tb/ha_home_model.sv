@@ -43,6 +43,7 @@ package ha_home_model_pkg;
     home_txn holder;
     bit withdrawn;
     int last_reader = -1;
+    int second_read_from = -1;
     int own_lb;
     int held_until = -1;
     int retire_by = 1 << 30;
@@ -166,6 +167,9 @@ package ha_home_model_pkg;
     int slot_missed_idle[2];
     int slot_offered[2];
 
+    // ring output cycles of the last two beats of each bank in each lane, latest first
+    int bank_beats_out[4][2][2];
+
     function new(int home_stop);
       home = home_stop;
       reset_state(0);
@@ -189,6 +193,8 @@ package ha_home_model_pkg;
         clear_hi[i] = -1000;
       end
       error_seen.delete();
+      foreach (bank_beats_out[b, l, k])
+        bank_beats_out[b][l][k] = -1000;
       foreach (slot_txn[b, e])
         slot_txn[b][e] = null;
       last_of_line.delete();
@@ -986,12 +992,22 @@ package ha_home_model_pkg;
           if (txn.holder != null)
             if (txn.holder.complete && txn.holder.own_lb <= txn.ordered + 3 && !txn.withdrawn)
               txn.holder = null;
-          if (txn.holder != null)
-            if (txn.holder.reused_at >= 0) begin
-              bench_log::fail($sformatf("%s took the line of %s after its entry was ordered again in cycle %0d",
-                                        txn.text(), txn.holder.text(), txn.holder.reused_at));
+          if (txn.holder != null && txn.withdrawn) begin
+            txn.second_read_from = earliest_second_read(txn, lane);
+            if (txn.holder.reused_at >= 0 && txn.holder.reused_at <= txn.second_read_from) begin
+              bench_log::fail($sformatf("%s took the line of %s, whose entry was ordered again in cycle %0d, before the bank could have read the second beat (cycle %0d at the earliest)",
+                                        txn.text(), txn.holder.text(), txn.holder.reused_at, txn.second_read_from));
               txn.holder = null;
+            end else begin
+              txn.holder.last_reader = max_int(txn.holder.last_reader, txn.second_read_from);
+              if (txn.holder.complete)
+                raise_bound(txn.holder, txn.second_read_from);
             end
+          end else if (txn.holder != null && txn.holder.reused_at >= 0) begin
+            bench_log::fail($sformatf("%s took the line of %s after its entry was ordered again in cycle %0d",
+                                      txn.text(), txn.holder.text(), txn.holder.reused_at));
+            txn.holder = null;
+          end
         end else begin
           txn.expect_data = '{data, data};
         end
@@ -1011,12 +1027,13 @@ package ha_home_model_pkg;
         bench_log::fail($sformatf("%s reply beat %0d carries wrong data", txn.text(), beat));
       txn.reply_seen++;
 
-      // a line holder stays until every read that takes its line has replied
-      if (txn.reply_seen == txn.reply_beats && txn.holder != null)
+      // a line holder stays until every read that takes its line has replied, and a cancelled
+      // one only until the bank has read the second beat of the read's reply
+      if (txn.reply_seen == txn.reply_beats && txn.holder != null && !txn.withdrawn)
         if (txn.holder.reused_at >= 0)
           bench_log::fail($sformatf("%s sent its last beat after the entry of %s, whose line it took, was ordered again in cycle %0d",
                                     txn.text(), txn.holder.text(), txn.holder.reused_at));
-      if (txn.reply_seen == txn.reply_beats && txn.holder != null) begin
+      if (txn.reply_seen == txn.reply_beats && txn.holder != null && !txn.withdrawn) begin
         txn.holder.last_reader = max_int(txn.holder.last_reader, cycle);
         if (txn.holder.complete)
           raise_bound(txn.holder, cycle);
@@ -1028,6 +1045,24 @@ package ha_home_model_pkg;
       end
       update_complete(txn, cycle);
       return txn.bank;
+    endfunction
+
+    function void beat_out(int bank, int lane, int cycle);
+      bank_beats_out[bank][lane][1] = bank_beats_out[bank][lane][0];
+      bank_beats_out[bank][lane][0] = cycle;
+    endfunction
+
+    // The earliest cycle in which the bank can have read the second beat of a read's reply, which
+    // the ports do not show. The first beat is read after the read has reached the bank and the
+    // line is in. A beat on the ring output in cycle c was taken in cycle c - 1, the beats of one
+    // lane leave in the order read, and no beat is read while two earlier beats of its lane wait.
+    // The first beat is therefore read no earlier than the cycle in which the lane took the beat
+    // two ahead of it, and the second no earlier than the one in which it took the beat just ahead.
+    function int earliest_second_read(home_txn read, int lane);
+      int first;
+      first = max_int(read.ordered + 3, read.holder.wb_last + 3);
+      first = max_int(first, bank_beats_out[read.bank][lane][1] - 1);
+      return max_int(first + 1, bank_beats_out[read.bank][lane][0] - 1);
     endfunction
 
     // a holder that retires later holds back its complete successors, which retire after it

@@ -388,6 +388,8 @@ module porlock_ha_tb;
             refill_bank = model.reply_out(lane, slot_out[lane].dhdr, slot_out[lane].data, c);
             reply_count++;
           end
+          if (refill_bank >= 0)
+            model.beat_out(refill_bank, lane, c);
 
           // the beat bus of the second tap does not run back to the first
           if (beat_taken[lane] && refill_bank >= 0 && at_second_tap(lane, bank[lane]) &&
@@ -2805,14 +2807,28 @@ module porlock_ha_tb;
   // beat arriving for the bank, the beats read behind a refused one must fill every free slot
   // until the last has left. Six is as many as an idle home's snoop queues take in a row, and
   // refusals five slots apart let the output buffer drain, which is where a late refill shows.
-  task automatic refused_burst(int bank, int lane);
+  // Held write-backs in the lowest entries move the burst up to entries below to below + 5, so
+  // that each entry also becomes ready while its bank reads another transfer.
+  task automatic refused_burst(int bank, int lane, int below = 0);
     stim_txn writers [$];
+    stim_txn fillers [$];
+    home_txn entry;
     int arrival [6];
     logic [39:0] line;
     int first;
     int start;
     cfg_write(REG_MEM_STOP, 32'(rel((lane == CW) ? 6 : -6)));
     drain();
+    for (int i = 0; i < below; i++)
+      fillers.push_back(held_filler(bank, rel(2 + i % 8)));
+    foreach (fillers[i]) begin
+      wait_snooped(fillers[i]);
+      entry = model_txn(fillers[i]);
+      if (entry != null)
+        if (entry.bank != bank || entry.entry >= below)
+          bench_log::fail($sformatf("bench: held write-back %0d below the burst took bank %0d entry %0d", i,
+                                    entry.bank, entry.entry));
+    end
 
     // one writer, so that its beats reach the bank in one lane and never meet
     first = arrival_for(rel(-1), cycle + 8);
@@ -2848,10 +2864,18 @@ module porlock_ha_tb;
       bench_log::fail($sformatf("bank %0d left %0d %s data slots empty with MEM_WRITE beats waiting", bank, burst_gaps,
                                 lane_name(lane)));
     burst_bank = -1;
-    foreach (writers[i])
+    foreach (writers[i]) begin
       if (writers[i].ordered != arrival[i] + 1)
         bench_log::fail($sformatf("bench: write-back %0d of the burst was ordered in cycle %0d, not %0d", i,
                                   writers[i].ordered, arrival[i] + 1));
+      entry = model_txn(writers[i]);
+      if (entry != null)
+        if (entry.entry != below + i)
+          bench_log::fail($sformatf("bench: write-back %0d of the burst took entry %0d, not %0d", i, entry.entry,
+                                    below + i));
+    end
+    foreach (fillers[i])
+      ring.release_beats(fillers[i], cycle);
     drain();
   endtask
 
@@ -2867,6 +2891,13 @@ module porlock_ha_tb;
       refused_burst(bank, CW);
       refused_burst(bank, CCW);
     end
+
+    // The same bursts higher up, five entries apart and the last at the top entry. Every entry
+    // but entry 0 then follows another write-back of its burst, whose beats the bank is still
+    // reading when it becomes ready.
+    for (int bank = 0; bank < 4; bank++)
+      for (int below = 5; below < model.entries - 6 + 5; below += 5)
+        refused_burst(bank, (below % 10 == 0) ? CW : CCW, (below < model.entries - 6) ? below : model.entries - 6);
     flood(48);
 
     // with one return slot a lane, the slot seldom matches a marked request slot, so the home
@@ -3089,10 +3120,14 @@ module porlock_ha_tb;
   // the line are presented at the given offsets from that train (from the write-back itself when
   // after_writer is set). A read presented up to a cycle after the train may have been loaded
   // with the written line before the cancel and keeps it. Any other read passes the write-back
-  // and returns memory's line once its predecessor has retired. With the reply lane refused, the
-  // reads' beats wait in the bank while later reads of the bank take the free entries.
+  // and returns memory's line once its predecessor has retired. With the ccw lane refused, the
+  // reads' beats wait in the bank while later reads of the bank take the free entries. In form 1
+  // an earlier ccw reply of the bank fills that direction first, and in form 2 the reads are in
+  // the ccw direction themselves and nothing is ahead of them. In form 3 they are in the ccw
+  // direction behind an earlier COMPLETE of the bank, so that a read's second beat cannot be read
+  // until the lane takes beats again, and the write-back must keep its entry until then.
   task automatic cancelled_holder(int bank, bit bad_code, int kinds [$], int offsets [$], bit after_writer,
-                                  bit refused = 0);
+                                  int refused = 0);
     logic [39:0] line;
     logic [511:0] sent;
     logic [511:0] kept;
@@ -3113,17 +3148,33 @@ module porlock_ha_tb;
     form = "NONE after its beats";
     if (bad_code)
       form = "code 3";
-    if (refused)
+    if (refused == 1)
       form = {form, ", reply lane refused"};
+    if (refused == 2)
+      form = {form, ", own reply lane refused"};
+    if (refused == 3)
+      form = {form, ", own reply lane refused behind a COMPLETE"};
     kept = ring.memory_line(line);
     writer_stop = refused ? rel(-5) : rel(4);
 
-    // an earlier reply of the bank waits in the refused lane, so that the reads' second beats wait
-    // for the output buffer
     if (refused) begin
       ring.full_from[CCW] = cycle;
       ring.full_until[CCW] = cycle + 2000;
+    end
+
+    // an earlier reply of the bank waits in the refused lane, so that the reads' second beats wait
+    // for the output buffer
+    if (refused == 1) begin
       earlier = ring.request(rel(-3), RD_SHARED, line_in_bank(bank));
+      wait_ordered(earlier);
+      wait_cycles(30);
+    end
+    // an earlier COMPLETE takes one of the two places of the refused direction
+    if (refused == 3) begin
+      logic [39:0] shared_line;
+      shared_line = line_in_bank(bank);
+      ring.add_sharer(shared_line, rel(-7));
+      earlier = ring.request(rel(-7), UPGRADE, shared_line);
       wait_ordered(earlier);
       wait_cycles(30);
     end
@@ -3157,7 +3208,7 @@ module porlock_ha_tb;
     end
     if (!after_writer)
       foreach (offsets[i]) begin
-        reader = unmarked_stop(train + offsets[i], rel(-1 - i), rel(1 + i));
+        reader = unmarked_stop(train + offsets[i], rel(-1 - i), (refused >= 2) ? rel(-3 - i) : rel(1 + i));
         if (train + offsets[i] < arrival_for(reader, 0))
           bench_log::fail("bench: read behind the cancelled write-back scheduled too late");
         reads.push_back(ring.request(reader, kinds[i], line, train + offsets[i], 1));
@@ -3205,7 +3256,7 @@ module porlock_ha_tb;
     end
     foreach (later[i])
       wait_replied(later[i]);
-    if (refused)
+    if (earlier != null)
       wait_replied(earlier);
     drain();
 
@@ -3243,6 +3294,10 @@ module porlock_ha_tb;
     cfg_write(REG_MEM_STOP, 32'(rel(-2)));
     cancelled_holder(0, 0, '{RD_SHARED}, '{-1}, 0, 1);
     cancelled_holder(0, 1, '{RD_SHARED, RD_SHARED}, '{-1, 0}, 0, 1);
+    cancelled_holder(0, 0, '{RD_SHARED}, '{-2}, 0, 2);
+    cancelled_holder(1, 1, '{RD_SHARED}, '{-1}, 0, 2);
+    cancelled_holder(2, 0, '{RD_SHARED}, '{-2}, 0, 3);
+    cancelled_holder(3, 1, '{RD_SHARED}, '{-2}, 0, 3);
     cfg_write(REG_MEM_STOP, 32'd0);
     cfg_write(REG_R_CW, 32'd48);
     cfg_write(REG_R_CCW, 32'd52);

@@ -1,12 +1,12 @@
 # Porlock-HA
 
-Porlock-HA is the home agent of one stop of a 24-slice ring server processor. It takes the requests for its own address range off two counter-rotating rings, orders one per cycle, snoops every other stop, tracks each request in one of four tracker banks and returns the line. It is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts and the project's own Tcl hooks, as a top level `porlock_ha` (the spine) holding four copies of the hardened partition `ha_bank`.
+Porlock-HA is the home agent of one stop of a 24-slice ring server processor. It takes the requests for its own address range off two counter-rotating rings, orders up to one per cycle, snoops every other stop, tracks each request in one of four tracker banks and returns the line. It is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts and the project's own Tcl hooks, as a top level `porlock_ha` (the spine) holding four copies of the hardened partition `ha_bank`.
 
 ![Routed top level](doc/images/top_route.png)
 
 The picture shows the routed `porlock_ha` of release 1.2's run (255.528 x 248.94 um) without its supply mesh: the four banks in the corners, the 62.1 um spine across the middle with the two ring lanes, and the south channel with the clock trunk and the south-edge signals. `scripts/layout_picture.tcl` writes it from the functional ECO's database (`PICTURE_NETS=1 PICTURE_SUPPLY=0`, 0.25 um a pixel). The routed bank is in `doc/images/bank_route.png`.
 
-**Status.** Release 1.2 (`731c4fb`) is the current release. It fixes DR-32 by a functional ECO on release 1.1's routed top and keeps release 1.1's bank. Its clean-checkout `make signoff THREADS=10 SIGNOFF_RECORD=--record`, one run from an empty `build/` that first rebuilt release 1.1 (27 December, 02:46 to 09:34), gave `SIGNOFF PASS ha_bank` and `SIGNOFF PASS porlock_ha` (31 checks, `frozen`, `levels` and `faults` among them; setup +44.5 ps, hold +5.9 ps) and passed every project check except `make clock-skew`, which stays over its aim as in release 1.1 (54.6 ps at FF, listed in `signoff/pending`) (*Release 1.2 functional ECO*, section Release run). Its databases equal its candidate run's by checksum, and the figures in the column of release 1.2 come from both runs.
+**Status.** Release 1.2 (`731c4fb`) is the current release. It fixes DR-32 by a functional ECO on release 1.1's routed top and keeps release 1.1's bank, and its clean-checkout `make signoff` gave `SIGNOFF PASS` at both levels (*Release 1.2 functional ECO*, section Release run). The RTL of this commit mends three faults of release 1.2: a read behind a write-back cancelled as a protocol error could be answered from rows that held no beat, a lane that refused beats stopped the bank's transfers in the other direction, and nearly full banks at the two taps of a lane did not take turns. Its sign-off shift mode times `rst_n` and `scan_en` as south-edge inputs at both levels. That RTL is not in a release yet. `make signoff` now builds both levels from it, and its trial builds and first clean-checkout run are in *Bank and crossbar mends: trial and candidate builds*. Under requests that arrive at random the slice orders 250 per 1,000 cycles against the specification's 990, a listed miss.
 
 ## Releases
 
@@ -34,7 +34,7 @@ What changed in release 1.2, and why. In release 1.1 `pwr_idle` could rise while
 | bank port budgets | every row within budget, func and shift | none of 32 rows over in func mode, none of 31 in shift mode | none over in either mode | `make bank-arrivals` |
 | slice views | agree with flat timing | pass at SS, TT and FF | within 0.8 ps (ring arcs) and 1.5 ps (tree paths) | `make check-views` |
 | ring joint | timed, with the tolerated skew | passes; the next slice's clock may come up to 52 ps later or 64 ps earlier | passes; 54 ps late, 64 ps early tolerated | `make ring-joint` |
-| ordered requests | at least 990 per 1,000 cycles | 1,000 | 1,000 | bench `+test=workload`, sign-off |
+| ordered requests | at least 990 per 1,000 cycles | 1,000 on the workload's planned traffic, in which the two lanes never offer a candidate in the same cycle | 1,000 on the same traffic | bench `+test=workload`, sign-off |
 | beats in / out | at least 990 per 1,000 cycles each | 1,129 / 1,005 | 1,129 / 1,005 | bench `+test=workload` |
 | buffered read latency | at most 9 cycles | 7 in each bank, RTL and final netlists | 7 in each bank, RTL and final netlists | sign-off, `make latency-netlist` |
 | credit return | at most 4 cycles | 2 in each bank, RTL and final netlists | 2 in each bank, RTL and final netlists | sign-off, `make latency-netlist` |
@@ -55,18 +55,33 @@ What changed in release 1.2, and why. In release 1.1 `pwr_idle` could rise while
 
 Figures through the SRAMs rest on their typical-only views and are estimates, and so are the power and IR figures, which take the SRAMs' power from the specification.
 
+## This commit
+
+The RTL and bench of this commit, from sign-off's bench runs, the bench's random-arrival run and the trial builds:
+
+| target | specification | this commit | source |
+|---|---|---|---|
+| ordered requests, planned traffic | at least 990 per 1,000 cycles | 995 | bench `+test=workload`, sign-off's bench |
+| ordered requests, random arrival | at least 990 per 1,000 cycles | **250** on all 8 runs (seeds 1 to 4, memory at 54 and 128 cycles): every other stop requests at random, 1.05 requests per cycle in all, each in the lane of its shorter way | `make ordering-arrival` |
+| beats in / out | at least 990 per 1,000 cycles each | 1,123 / 1,000 | bench `+test=workload` |
+| buffered read latency, credit return | at most 9 and 4 cycles | 7 and 2 | bench `+test=latency` |
+| a lane refused for 2,000 cycles | the other direction keeps moving | 401 cw replies during the refusal against 401 before (release 1.2: 6) | bench `+test=errors` |
+| bank utilization | 53% | trial bank with a third skid place 55.7%, so the mend was rewritten without it | *Bank and crossbar mends*, section Trial bank |
+
 ## Open items
 
-* Clock skew over the spine and bank port registers is 54.6 ps at FF against the aim of 50 ps, with 4,287 hold buffers at the top against the aim of fewer than 1,000; four attempts missed both (`signoff/pending`, *Porlock-HA integration notes*, section Clock).
+* Under requests that arrive at random in both lanes the home orders 250 per 1,000 cycles against the specification's 990: when both lanes offer a candidate in one cycle, one passes and keeps its slot, the snoop queues fill and the home falls to two orders per rotation for each rsv position of a lane (`signoff/pending`, *Porlock-HA interface*, section Deadlock freedom).
+* The mends are not yet in a signed-off layout (*Bank and crossbar mends*, section What was not done).
+* On the trial top the arrivals report read two bank output hold rows of `u_bank1` past the bank's promise of 35 ps, by 1.0 and 9.0 ps (*Bank and crossbar mends*, section Trial top).
+* Clock skew over the spine and bank port registers is 54.6 ps at FF against the aim of 50 ps, with 4,287 hold buffers at the top against the aim of fewer than 1,000; four attempts missed both (release 1.2, `signoff/pending`, *Porlock-HA integration notes*, section Clock).
+* Release 1.2's functional ECO routes the whole top again from release 1.1's guides, because routing only the touched nets left corners within 20 nm of kept wires (*Release 1.2 functional ECO*, section Routing), and its bank closes with +3.2 ps of setup after threshold-voltage swaps (*ha_bank ECO on the routed database*).
 * A second reset within 33 cycles of the first can leave the home's old claims on the ring while `pwr_idle` is 1 (*Porlock-HA design review*, DR-34, open).
 * On a ring full of requests a home can starve behind another busy home (*Porlock-HA design review*, DR-30 and DR-31, open).
-* The functional ECO routes the whole top again from release 1.1's guides, because routing only the touched nets left corners within 20 nm of kept wires (*Release 1.2 functional ECO*, section Routing).
-* The bank closes with +3.2 ps of setup after threshold-voltage swaps (*ha_bank ECO on the routed database*).
-* Two mutants survive at the top and one at the bank level, and the bench's retire bound, its placement of directed cases and its idle allowance are its own assumptions (*Porlock-HA integration notes*, section Verification notes).
+* One mutant survives at the top, and the bank level's mutant check was last run on an earlier bench; the bench's retire bound, its placement of directed cases and its idle allowance are its own assumptions (*Porlock-HA integration notes*, section Verification notes).
 * Release 1.0's Liberty views of both levels are wrong and must not be used (*Porlock-HA integration notes*, section Hand-off views).
 
 ## Tools and tests
 
 The project needs the tools installed on this machine: `signoff` (the sign-off command), Yosys with slang, OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), KLayout, Verilator, Icarus Verilog and the ASAP7 kit; `make model` also needs rumur. `build/` holds every result and may be a link to a cache folder.
 
-The test command is `make ci` (run by `.ci/run`): `signoff lock`, the bench, coverage and mutants through `signoff run`, the bank's flow through placement with its floorplan and scan checks, and `signoff run --early` on the placed bank and on the top's synthesized netlist. `make signoff` builds release 1.2 from a clean checkout with both sign-off runs and every project check, and logs under `build/logs/`. *Porlock-HA integration notes*, section Building, lists every target.
+The test command is `make ci` (run by `.ci/run`): `signoff lock`, the bench, coverage and mutants through `signoff run`, the bank's flow through placement with its floorplan and scan checks, and `signoff run --early` on the placed bank and on the top's synthesized netlist. `make signoff` builds both levels from the RTL in a clean checkout, with both sign-off runs and every project check, and logs under `build/logs/`. Release 1.2's functional ECO (`make start`, `make top-feco`) runs at `731c4fb`, and its files stay in `flow/porlock_ha/` outside this build. *Porlock-HA integration notes*, section Building, lists every target.
