@@ -492,7 +492,10 @@ Verification notes
 * The directed cases are placed for their own home stop. With another home (``+home=N``), ``+test=conflict`` misses its planned beat orders and ``+test=latency`` finds 5 of 8 buffered reads, as the bench's own ``bench:`` messages say. The refused-beat burst in ``+test=contention`` covers memory writes, not reply bursts.
 * ``+test=errors`` also runs the sections of ``+test=cancel_and_lanes`` (the turns of nearly full banks, reads behind a write-back cancelled as a protocol error, and a lane that refuses beats) after a reset, at its own home, where they pass with the same read outcomes and lane orders as at stop 15. ``+test=cancel_and_lanes`` and its sections ``+test=lane_turns``, ``+test=withdrawn_line`` and ``+test=refused_lane`` still run alone and are not in the sign-off list.
 * Traffic that ``+test=reset`` places in the slots sampled at F1 + 2, F1 + 3, E0 + 2 and E0 + 3 is kept free of the ring model's requests and beats for that slot's last rotation only. A candidate that the home passed, or a beat that lost a bank conflict, in the same slot a rotation earlier still stops the placement, and the run then fails with ``bench could not place``. The exact arrival of a single request is not kept free in this way, and with ``+seed=3`` ``+test=errors`` fails on it (``bench could not place RD_OWN from stop 13 for cycle 3370``, the read of DR-26), as it did before the sections above were added to it.
-* One mutant survives at the top on this commit's RTL and bench: the bank clock gate's enable with ``bank_idle`` stuck at 0, which no port of ``porlock_ha`` can show; ``make power-idle check-idle-power`` is the check that sees it. The control mutant that inverted the comparison by which ``want`` in ``bank_entry`` leaves out the entry already in the reply slot is caught by ``+test=contention``, whose refused bursts now start above held write-backs in the lowest entries. The bank level's mutant check was not run on this commit's bench. Its last run left one control survivor, ``pick_blocked`` in ``bank_data`` held at 0, which needs a writer that breaks rule S3 to reach.
+* ``+test=contention`` runs the refused-beat burst of each bank in entries 0 to 5 in both lanes, and again behind held write-backs in entries 5 to 10, 10 to 15, 15 to 20, 20 to 25, 25 to 30 and 26 to 31. Every entry but entry 0 thus becomes ready while its bank still reads an earlier write-back of the burst, so an entry that waits for an empty reply slot leaves data slots empty. Entry 0 is always the first of its burst and is not covered in this way.
+* A read that took a write-back's line before the write-back was cancelled keeps the write-back's entry only until the bank has read the reply's second beat (*Porlock-HA interface*, Tracker banks, Chain search). The ports do not show that read, so the bench bounds it from below: the first beat is read no earlier than the cycle after the read reaches the bank and after the written line is in, and neither beat is read while two earlier beats of its lane from that bank wait. An earlier reuse of the write-back's entry fails. The bound can lie a few cycles before the real read, so a bank that frees the write-back after the first beat is caught only where the second beat waits behind a beat of its lane. The two cases of ``withdrawn_line`` with a COMPLETE ahead of the read in the refused lane are of that kind, and there the early release also shows in the reply's data.
+* One mutant survives at the top on this commit's RTL and bench, the bank clock gate's enable with ``bank_idle`` stuck at 0, which no port of ``porlock_ha`` can show. ``make power-idle check-idle-power`` is the check that sees it. The inverted comparison in ``want`` of ``bank_entry`` (entry 18 of bank 2) and the inverted slot condition in ``pick_advance_if`` of ``bank_data`` (bank 1) are caught by the bursts of ``+test=contention``, with 2 and 1 empty data slots.
+* Two mutants survive at the bank level. ``held[18]`` in ``bank_data`` stuck at 0 lets the pick choose again the entry that it has just loaded into the reply slot, which costs one cycle of reads. In the bursts the output buffer holds beats for the refused slots and hides that cycle. ``work_kind[i] == MEM_WRITE`` stuck at 0 in ``work_direction`` counts a memory write's beats in the writer's reply direction for the places of each direction. No run refuses the memory stop's lane while write-backs from the other side wait behind replies of the other direction. Both readings come from the RTL and were not simulated.
 * The bench reaches the retire rule of DR-26 only through reads behind open write-backs and the allocation check.
 * The bench's idle check sees the home's last activity only through the ports. It allows 24 cycles past the last activity that it sees before it requires ``pwr_idle``, so a rise up to 24 cycles late goes unnoticed where that term sets the bound. It takes held slots from the claims on the home's outputs, so a disagreement between the home's count and its claims shows only through the timing of ``pwr_idle``. The release of every slot by s + 95 is checked in DR-32's case of ``+test=idle`` alone, and no run resets the home right after ``pwr_idle`` rises.
 * A home that no longer treats a claim naming stops 24 to 31 as free is caught only by ``+test=idle`` from the all-ones start, which leaves such claims on the ring. ``+test=contention``, which puts such claims on the ring, passes with that fault.

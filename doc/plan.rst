@@ -132,7 +132,7 @@ ENTRIES  bounce rate  ordered per 1,000 cycles
 32       0.04%        1,000
 =======  ===========  ===========================
 
-ENTRIES is therefore 28 to 32, and 32 is used. Its cost in cells is given under Cell counts. With a memory at the longest response the system allows (128 cycles), a read lives 24 + 128 + 24 + 3 = 179 cycles, the mix 0.25 × 179 + 0.75 × 55 ≈ 86 and 0.25 × 86 = 21.5 entries are live, and 32 entries would bounce 0.8% for lack of bank space. These figures count bank space alone and hold for traffic in which the two lanes never offer a candidate in the same cycle, which is how the testbench's workload run plans its requests. Requests that arrive independently in both lanes meet a tighter limit in the snoop queues. When both lanes hold a candidate in one cycle, one of them passes and keeps its request slot, so the snoop that would have used it has none, and at one order per cycle that slot is never made up. The queues then fill, the ring fills with the home's own requests and the home orders two requests per rotation for each rsv position of a lane (*Porlock-HA interface*, section Deadlock freedom). The testbench's random-arrival run, with every other stop requesting at random in the lane of its shorter way at 1.05 requests per cycle in all, orders 250 per 1,000 cycles with a memory of 54 or of 128 cycles, and its ordering collapsed on some seeds from 0.7 requests per cycle.
+ENTRIES is therefore 28 to 32, and 32 is used. Its cost in cells is given under Cell counts. With a memory at the longest response the system allows (128 cycles), a read lives 24 + 128 + 24 + 3 = 179 cycles, the mix 0.25 × 179 + 0.75 × 55 ≈ 86 and 0.25 × 86 = 21.5 entries are live, and 32 entries would bounce 0.8% for lack of bank space. These figures count bank space alone and hold for traffic in which the two lanes never offer a candidate in the same cycle, which is how the testbench's workload run plans its requests. Requests that arrive independently in both lanes meet a tighter limit in the snoop queues. When both lanes hold a candidate in one cycle, one of them passes and keeps its request slot, so the snoop that would have used it has none, and at one order per cycle that slot is never made up. The queues then fill, the ring fills with the home's own requests and the home orders two requests per rotation for each rsv position of a lane (*Porlock-HA interface*, section Deadlock freedom). The testbench's random-arrival run, with every other stop requesting at random in the lane of its shorter way at 1.05 requests per cycle in all, ordered 250 per 1,000 cycles on release 1.2's RTL with a memory of 54 or of 128 cycles, and its ordering collapsed on some seeds from 0.7 requests per cycle.
 
 Clocks
 ------
@@ -323,5 +323,5 @@ macro power for IR                    5 mW and 1.5 mW                 26 mW a sl
 idle standard-cell power              at most 15% of full load        gated banks                  8.0%
 buffered read                         at most 9 cycles                7 cycles                     7 cycles
 credit return                         at most 4 cycles                2 cycles                     2 cycles
-ordered requests and beats each way   at least 990 per 1,000 cycles   1,000 at ENTRIES = 32        995, 1,120, 990 on planned traffic; 250 ordered under random arrival, missed
+ordered requests and beats each way   at least 990 per 1,000 cycles   1,000 at ENTRIES = 32        995, 1,123, 1,000 on planned traffic; 250 ordered under random arrival (release 1.2's RTL), missed
 ====================================  ==============================  ===========================  ==========================

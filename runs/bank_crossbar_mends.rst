@@ -75,7 +75,7 @@ power                    23.302 mW               23.489 mW
 static IR drop           0.69%                   0.69%
 =======================  ======================  ==============================
 
-The top's tree stage ended its repair at +12.6 ps against the budget view (``u_bank3/xdout_ready``), where the trial top had −39.2 ps.
+The top's tree stage ended its repair at +12.6 ps against the budget view (``u_bank3/xdout_ready``), where the trial top had −39.2 ps, and its routed top read +6.8 ps of setup and −8.1 ps of hold by the flow before the ECO stage, which was running at 22:44 when this record was written. The top's sign-off and the project checks had not run.
 
 What was not done
 -----------------

@@ -6,7 +6,7 @@ Porlock-HA is the home agent of one stop of a 24-slice ring server processor. It
 
 The picture shows the routed `porlock_ha` of release 1.2's run (255.528 x 248.94 um) without its supply mesh: the four banks in the corners, the 62.1 um spine across the middle with the two ring lanes, and the south channel with the clock trunk and the south-edge signals. `scripts/layout_picture.tcl` writes it from the functional ECO's database (`PICTURE_NETS=1 PICTURE_SUPPLY=0`, 0.25 um a pixel). The routed bank is in `doc/images/bank_route.png`.
 
-**Status.** Release 1.2 (`731c4fb`) is the current release. It fixes DR-32 by a functional ECO on release 1.1's routed top and keeps release 1.1's bank, and its clean-checkout `make signoff` gave `SIGNOFF PASS` at both levels (*Release 1.2 functional ECO*, section Release run). The RTL of this commit mends three faults of release 1.2: a read behind a write-back cancelled as a protocol error could be answered from rows that held no beat, a lane that refused beats stopped the bank's transfers in the other direction, and nearly full banks at the two taps of a lane did not take turns. Its sign-off shift mode times `rst_n` and `scan_en` as south-edge inputs at both levels. That RTL is not in a release yet. `make signoff` now builds both levels from it, and its trial builds and first clean-checkout run are in *Bank and crossbar mends: trial and candidate builds*. Under requests that arrive at random the slice orders 250 per 1,000 cycles against the specification's 990, a listed miss.
+**Status.** Release 1.2 (`731c4fb`) is the current release. It fixes DR-32 by a functional ECO on release 1.1's routed top and keeps release 1.1's bank, and its clean-checkout `make signoff` gave `SIGNOFF PASS` at both levels (*Release 1.2 functional ECO*, section Release run). The RTL of this commit mends three faults of release 1.2: a read behind a write-back cancelled as a protocol error could be answered from rows that held no beat, a lane that refused beats stopped the bank's transfers in the other direction, and nearly full banks at the two taps of a lane did not take turns. Its sign-off shift mode times `rst_n` and `scan_en` as south-edge inputs at both levels. That RTL is not in a release yet. `make signoff` now builds both levels from it, and its trial builds and first clean-checkout run are in *Bank and crossbar mends: trial and candidate builds*. Under requests that arrive at random the slice ordered 250 per 1,000 cycles on release 1.2's RTL against the specification's 990, a listed miss.
 
 ## Releases
 
@@ -62,11 +62,11 @@ The RTL and bench of this commit, from sign-off's bench runs, the bench's random
 | target | specification | this commit | source |
 |---|---|---|---|
 | ordered requests, planned traffic | at least 990 per 1,000 cycles | 995 | bench `+test=workload`, sign-off's bench |
-| ordered requests, random arrival | at least 990 per 1,000 cycles | **250** on all 8 runs (seeds 1 to 4, memory at 54 and 128 cycles): every other stop requests at random, 1.05 requests per cycle in all, each in the lane of its shorter way | `make ordering-arrival` |
+| ordered requests, random arrival | at least 990 per 1,000 cycles | **250** on all 8 runs (seeds 1 to 4, memory at 54 and 128 cycles) on release 1.2's RTL, not yet run on this commit's: every other stop requests at random, 1.05 requests per cycle in all, each in the lane of its shorter way | `make ordering-arrival` |
 | beats in / out | at least 990 per 1,000 cycles each | 1,123 / 1,000 | bench `+test=workload` |
 | buffered read latency, credit return | at most 9 and 4 cycles | 7 and 2 | bench `+test=latency` |
 | a lane refused for 2,000 cycles | the other direction keeps moving | 401 cw replies during the refusal against 401 before (release 1.2: 6) | bench `+test=errors` |
-| bank utilization | 53% | trial bank with a third skid place 55.7%, so the mend was rewritten without it | *Bank and crossbar mends*, section Trial bank |
+| bank utilization | 53% | 52.8% in the candidate run of `b915850` (a trial bank with a third skid place had 55.7%) | *Bank and crossbar mends*, sections Trial bank and Candidate run |
 
 ## Open items
 
@@ -77,7 +77,7 @@ The RTL and bench of this commit, from sign-off's bench runs, the bench's random
 * Release 1.2's functional ECO routes the whole top again from release 1.1's guides, because routing only the touched nets left corners within 20 nm of kept wires (*Release 1.2 functional ECO*, section Routing), and its bank closes with +3.2 ps of setup after threshold-voltage swaps (*ha_bank ECO on the routed database*).
 * A second reset within 33 cycles of the first can leave the home's old claims on the ring while `pwr_idle` is 1 (*Porlock-HA design review*, DR-34, open).
 * On a ring full of requests a home can starve behind another busy home (*Porlock-HA design review*, DR-30 and DR-31, open).
-* One mutant survives at the top, and the bank level's mutant check was last run on an earlier bench; the bench's retire bound, its placement of directed cases and its idle allowance are its own assumptions (*Porlock-HA integration notes*, section Verification notes).
+* One mutant survives at the top and two at the bank level, on this commit's bench; the bench's retire bound, its placement of directed cases and its idle allowance are its own assumptions (*Porlock-HA integration notes*, section Verification notes).
 * Release 1.0's Liberty views of both levels are wrong and must not be used (*Porlock-HA integration notes*, section Hand-off views).
 
 ## Tools and tests
