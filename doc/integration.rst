@@ -491,11 +491,12 @@ Verification notes
 * The specification gives an entry's earliest retire but no latest. The bench takes a bank to retire an entry within 6 cycles of its last own condition or 3 cycles of its predecessor's retire, 4 more for a cancelled or completed UPGRADE or a cancelled write-back, after the younger requests of its line that may still need it, and one cycle later for every other entry of the bank that may retire first and every request that reaches the bank meanwhile. The window between that bound and the earliest retire is not judged. The bound is the bench's own assumption about the bank's retire pipeline.
 * The directed cases are placed for their own home stop. With another home (``+home=N``), ``+test=conflict`` misses its planned beat orders and ``+test=latency`` finds 5 of 8 buffered reads, as the bench's own ``bench:`` messages say. The refused-beat burst in ``+test=contention`` covers memory writes, not reply bursts.
 * ``+test=errors`` also runs the sections of ``+test=cancel_and_lanes`` (the turns of nearly full banks, reads behind a write-back cancelled as a protocol error, and a lane that refuses beats) after a reset, at its own home, where they pass with the same read outcomes and lane orders as at stop 15. ``+test=cancel_and_lanes`` and its sections ``+test=lane_turns``, ``+test=withdrawn_line`` and ``+test=refused_lane`` still run alone and are not in the sign-off list.
+* In ``+test=errors`` and ``+test=cancel_and_lanes`` the refused-lane section runs twice. The second time its windows are 1,000 cycles long, because the model reports an entry that stays open for 3,000 cycles. Entries 0 to 11 of bank 0 then hold write-backs from stops on the cw side, whose writers' beats are kept back until the ccw lane has been full for 150 cycles. Their MEM_WRITE beats go to the memory stop in the refused ccw lane while their writers' replies would go cw, and the cw lane must still carry 90% of the replies of the window before.
 * Traffic that ``+test=reset`` places in the slots sampled at F1 + 2, F1 + 3, E0 + 2 and E0 + 3 is kept free of the ring model's requests and beats for that slot's last rotation only. A candidate that the home passed, or a beat that lost a bank conflict, in the same slot a rotation earlier still stops the placement, and the run then fails with ``bench could not place``. The exact arrival of a single request is not kept free in this way, and with ``+seed=3`` ``+test=errors`` fails on it (``bench could not place RD_OWN from stop 13 for cycle 3370``, the read of DR-26), as it did before the sections above were added to it.
-* ``+test=contention`` runs the refused-beat burst of each bank in entries 0 to 5 in both lanes, and again behind held write-backs in entries 5 to 10, 10 to 15, 15 to 20, 20 to 25, 25 to 30 and 26 to 31. Every entry but entry 0 thus becomes ready while its bank still reads an earlier write-back of the burst, so an entry that waits for an empty reply slot leaves data slots empty. Entry 0 is always the first of its burst and is not covered in this way.
+* ``+test=contention`` runs the refused-beat burst of each bank in entries 0 to 5 in both lanes, and again behind held write-backs in entries 5 to 10, 10 to 15, 15 to 20, 20 to 25, 25 to 30 and 26 to 31. Every entry but entry 0 thus becomes ready while its bank still reads an earlier write-back of the burst, so an entry that waits for an empty reply slot leaves data slots empty. Entry 0 is always the first of its burst and is not covered in this way. The seven bursts of each bank then run once more with no passing beat, those above entry 0 in the lane that their refused run did not use, so the lane takes every beat and the output buffer holds none in reserve. The specification does not say how soon a bank reads its next ready transfer, and the bench assumes that a bank whose transfers are ready and whose lane takes every beat reads a beat in every cycle, so that no free slot of the lane stays empty between the first and the last beat of a burst.
 * A read that took a write-back's line before the write-back was cancelled keeps the write-back's entry only until the bank has read the reply's second beat (*Porlock-HA interface*, Tracker banks, Chain search). The ports do not show that read, so the bench bounds it from below: the first beat is read no earlier than the cycle after the read reaches the bank and after the written line is in, and neither beat is read while two earlier beats of its lane from that bank wait. An earlier reuse of the write-back's entry fails. The bound can lie a few cycles before the real read, so a bank that frees the write-back after the first beat is caught only where the second beat waits behind a beat of its lane. The two cases of ``withdrawn_line`` with a COMPLETE ahead of the read in the refused lane are of that kind, and there the early release also shows in the reply's data.
-* One mutant survives at the top on this commit's RTL and bench, the bank clock gate's enable with ``bank_idle`` stuck at 0, which no port of ``porlock_ha`` can show. ``make power-idle check-idle-power`` is the check that sees it. The inverted comparison in ``want`` of ``bank_entry`` (entry 18 of bank 2) and the inverted slot condition in ``pick_advance_if`` of ``bank_data`` (bank 1) are caught by the bursts of ``+test=contention``, with 2 and 1 empty data slots.
-* Two mutants survive at the bank level. ``held[18]`` in ``bank_data`` stuck at 0 lets the pick choose again the entry that it has just loaded into the reply slot, which costs one cycle of reads. In the bursts the output buffer holds beats for the refused slots and hides that cycle. ``work_kind[i] == MEM_WRITE`` stuck at 0 in ``work_direction`` counts a memory write's beats in the writer's reply direction for the places of each direction. No run refuses the memory stop's lane while write-backs from the other side wait behind replies of the other direction. Both readings come from the RTL and were not simulated.
+* One mutant survives at the top on this commit's RTL and bench (``signoff run signoff/porlock_ha.toml --only bench,coverage,mutants``), the bank clock gate's enable with ``bank_idle`` stuck at 0 in ``u_bank3``, which no port of ``porlock_ha`` can show. ``make power-idle check-idle-power`` is the check that sees it. The inverted comparison in ``want`` of ``bank_entry`` (bank 2) and the inverted slot condition in ``pick_advance_if`` of ``bank_data`` (bank 1) are caught by the bursts of ``+test=contention``.
+* No mutant survives at the bank level on this bench (``signoff run signoff/ha_bank.toml --only mutants``). ``held[18]`` in ``bank_data`` stuck at 0 lets the pick choose again the entry that it has just loaded into the reply slot, which costs one cycle of reads. The cw burst in entries 15 to 20 without passing beats shows that cycle as one empty data slot in ``+test=contention``, where the refused bursts hide it behind the beats that the output buffer holds. ``work_kind[i] == MEM_WRITE`` stuck at 0 for entry 8 counts that entry's memory write in its writer's reply direction. Its beats then take the third place of the output buffer behind the ccw beats that wait there, and the bank's cw replies stop until the ccw lane takes a beat. In the second refused-lane section of ``+test=errors`` the cw lane carried 162 replies against 203 in the window before, where the unchanged RTL gives 199.
 * The bench reaches the retire rule of DR-26 only through reads behind open write-backs and the allocation check.
 * The bench's idle check sees the home's last activity only through the ports. It allows 24 cycles past the last activity that it sees before it requires ``pwr_idle``, so a rise up to 24 cycles late goes unnoticed where that term sets the bound. It takes held slots from the claims on the home's outputs, so a disagreement between the home's count and its claims shows only through the timing of ``pwr_idle``. The release of every slot by s + 95 is checked in DR-32's case of ``+test=idle`` alone, and no run resets the home right after ``pwr_idle`` rises.
 * A home that no longer treats a claim naming stops 24 to 31 as free is caught only by ``+test=idle`` from the all-ones start, which leaves such claims on the ring. ``+test=contention``, which puts such claims on the ring, passes with that fault.

@@ -2809,7 +2809,9 @@ module porlock_ha_tb;
   // refusals five slots apart let the output buffer drain, which is where a late refill shows.
   // Held write-backs in the lowest entries move the burst up to entries below to below + 5, so
   // that each entry also becomes ready while its bank reads another transfer.
-  task automatic refused_burst(int bank, int lane, int below = 0);
+  // Without passing beats the lane takes every beat, so the buffer holds none in reserve and a
+  // cycle in which the bank reads nothing shows as an empty slot.
+  task automatic refused_burst(int bank, int lane, int below = 0, bit passing = 1);
     stim_txn writers [$];
     stim_txn fillers [$];
     home_txn entry;
@@ -2845,19 +2847,22 @@ module porlock_ha_tb;
     burst_started = 0;
     burst_gaps = 0;
     burst_passing = 0;
-    ring.pass_from[lane] = first;
-    ring.pass_until[lane] = first + 400;
+    if (passing) begin
+      ring.pass_from[lane] = first;
+      ring.pass_until[lane] = first + 400;
+    end
     start = cycle;
     while (burst_left > 0 && cycle < start + 400)
       @(posedge clk);
     ring.pass_until[lane] = 0;
-    $display("note bank %0d %s burst: %0d of 12 beats out, %0d slots passing or taken by others, %0d left empty",
-             bank, lane_name(lane), 12 - burst_left, burst_passing, burst_gaps);
+    $display("note bank %0d %s burst%s: %0d of 12 beats out, %0d slots passing or taken by others, %0d left empty",
+             bank, lane_name(lane), passing ? "" : " without passing beats", 12 - burst_left, burst_passing,
+             burst_gaps);
     if (burst_left > 0)
       bench_log::fail($sformatf("bank %0d sent %0d of 12 MEM_WRITE beats in 400 cycles", bank, 12 - burst_left));
     else if (burst_beats_in != 0)
       bench_log::fail($sformatf("bench: %0d beats reached bank %0d during its burst", burst_beats_in, bank));
-    else if (burst_passing < 2)
+    else if (passing && burst_passing < 2)
       bench_log::fail($sformatf("bench: only %0d of bank %0d's offers in the %s lane met a passing beat", burst_passing,
                                 bank, lane_name(lane)));
     if (burst_gaps != 0)
@@ -2898,6 +2903,11 @@ module porlock_ha_tb;
     for (int bank = 0; bank < 4; bank++)
       for (int below = 5; below < model.entries - 6 + 5; below += 5)
         refused_burst(bank, (below % 10 == 0) ? CW : CCW, (below < model.entries - 6) ? below : model.entries - 6);
+
+    // the same entries again with every slot of the lane free
+    for (int bank = 0; bank < 4; bank++)
+      for (int below = 0; below < model.entries - 6 + 5; below += 5)
+        refused_burst(bank, (below % 10 == 0) ? CCW : CW, (below < model.entries - 6) ? below : model.entries - 6, 0);
     flood(48);
 
     // with one return slot a lane, the slot seldom matches a marked request slot, so the home
@@ -3304,29 +3314,45 @@ module porlock_ha_tb;
     ring.mem_latency = 54;
   endtask
 
-  // Every data slot of the ccw lane arrives full of other stops' beats for 2,000 cycles while
+  // Every data slot of the ccw lane arrives full of other stops' beats for a window of cycles while
   // reads of both reply directions wait in every bank, and memory's beats reach the home in the
   // cw lane. A transfer may pass one whose lane refuses its beat, and the slice moves a beat per
   // cycle each way, so nothing of the refused lane may hold back the cw replies. The cw lane is
   // offered the same reads in both windows and must carry at least 90% of the replies of the
-  // 2,000 cycles before. The rest allows for replies in flight across a window's edge.
-  task automatic refused_lane();
-    localparam int WINDOW = 2000;
+  // window before. The rest allows for replies in flight across a window's edge.
+  // Held write-backs from the cw side can take the lowest entries of bank 0, with their writers'
+  // beats kept back until the ccw lane has been full for 150 cycles. Their MEM_WRITE beats go to
+  // the memory stop in the refused lane although the writers' replies would go cw, and become
+  // ready behind the ccw replies that already wait in the bank. They must wait in the ccw places
+  // of the bank's buffer and leave the cw replies alone. The model flags an entry open for 3,000
+  // cycles, so these runs use a shorter window.
+  task automatic refused_lane(int window = 2000, int held = 0);
     int counted [2][2];
     int block_start;
     int stop_refused;
     int pick [2];
     int waiting [4];
+    stim_txn writers [$];
     home_txn txn;
     cfg_write(REG_MEM_STOP, 32'(rel(-6)));
     drain();
+    for (int i = 0; i < held; i++)
+      writers.push_back(held_filler(0, rel(2 + i % 8)));
+    foreach (writers[i]) begin
+      wait_snooped(writers[i]);
+      txn = model_txn(writers[i]);
+      if (txn != null)
+        if (txn.bank != 0 || txn.entry >= held)
+          bench_log::fail($sformatf("bench: held write-back %0d of the refused lane took bank %0d entry %0d", i,
+                                    txn.bank, txn.entry));
+    end
     counted = '{'{0, 0}, '{0, 0}};
     pick = '{0, 0};
-    block_start = cycle + 400 + WINDOW;
+    block_start = cycle + 400 + window;
     stop_refused = block_start + 100;
     ring.full_from[CCW] = block_start;
-    ring.full_until[CCW] = block_start + WINDOW;
-    while (cycle < block_start + WINDOW) begin
+    ring.full_until[CCW] = block_start + window;
+    while (cycle < block_start + window) begin
       @(negedge clk);
 
       // a read every 5 cycles for each direction, the ccw ones only until shortly after the lane is full
@@ -3335,11 +3361,15 @@ module porlock_ha_tb;
       if (cycle % 5 == 2 && cycle < stop_refused)
         void'(ring.request(rel(13 + $urandom_range(10)), RD_SHARED, line_in_bank(pick[CCW]++ % 4)));
 
+      if (cycle == block_start + 150)
+        foreach (writers[i])
+          ring.release_beats(writers[i], cycle);
+
       // the last beat of every reply that leaves
       for (int lane = 0; lane < 2; lane++)
         if (out_slot[lane].dhdr.valid && int'(out_slot[lane].dhdr.src) == home && out_slot[lane].dhdr.beat &&
             out_slot[lane].dhdr.kind >= DATA_SHARED && out_slot[lane].dhdr.kind <= DATA_OWN &&
-            cycle >= block_start - WINDOW)
+            cycle >= block_start - window)
           counted[cycle >= block_start][lane]++;
 
       // every bank holds decided ccw replies when the lane fills
@@ -3357,13 +3387,13 @@ module porlock_ha_tb;
             bench_log::fail($sformatf("bench: bank %0d held no decided ccw reply while the ccw lane refused", b));
       end
     end
-    $display("note replies per %0d cycles before the ccw lane filled: cw %0d ccw %0d; while it was full: cw %0d ccw %0d",
-             WINDOW, counted[0][CW], counted[0][CCW], counted[1][CW], counted[1][CCW]);
-    if (counted[0][CW] < WINDOW / 10 || counted[0][CCW] < WINDOW / 10)
+    $display("note replies per %0d cycles before the ccw lane filled: cw %0d ccw %0d; while it was full: cw %0d ccw %0d; held write-backs in bank 0: %0d",
+             window, counted[0][CW], counted[0][CCW], counted[1][CW], counted[1][CCW], held);
+    if (counted[0][CW] < window / 10 || counted[0][CCW] < window / 10)
       bench_log::fail("bench: too few replies before the ccw lane filled");
     if (counted[1][CW] * 10 < counted[0][CW] * 9)
       bench_log::fail($sformatf("while the ccw lane refused every beat for %0d cycles the cw lane carried %0d replies, against %0d before",
-                                WINDOW, counted[1][CW], counted[0][CW]));
+                                window, counted[1][CW], counted[0][CW]));
     drain(6000);
     cfg_write(REG_MEM_STOP, 32'd0);
   endtask
@@ -3372,6 +3402,7 @@ module porlock_ha_tb;
     lane_turns();
     withdrawn_line();
     refused_lane();
+    refused_lane(1000, 12);
   endtask
 
   initial begin
