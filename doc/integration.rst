@@ -3,15 +3,15 @@ Porlock-HA integration notes
 
 A Porlock-HA slice is one stop of the chip's ring, and the chip places 24 of them, one per stop, joined by abutment on their west and east edges. Its ports and their behaviour are specified in *Porlock-HA interface*, and its structure, floorplan and clocking in *Porlock-HA design plan*. These notes give what the chip must provide and what it receives, and the budgets on which the hardened bank was closed.
 
-Release 1.2 is commit ``731c4fb``. It is release 1.1's routed top with the functional ECO of DR-32 and release 1.1's bank (*Release 1.2 functional ECO*). Release 1.1 is commit ``0848625`` and release 1.0 ``ad9844c``. The table gives release 1.2's clean-checkout ``make signoff``. The figures in the sections below come from release 1.1's clean-checkout ``make signoff`` (*Release 1.1 clean-checkout make signoff*, section Fourth run) unless the text names release 1.2, because release 1.2 changed only 14 cells and the top's wires. On release 1.2 the same hand-off targets ran again on its final databases and views, with the results given in its record: flat timing, the bank arrivals, the views check, the ring joint, the ring pins, the scan chains, the layout check and the netlist latency passed, and the clock skew stayed over its aim at 54.6 ps at FF (*Release 1.2 functional ECO*, section Release run).
+Release 1.3 is commit ``f004d03``. Both levels were built again from its RTL and constraints, and the table gives its clean-checkout ``make signoff`` (*Release 1.3 clean-checkout make signoff*). Release 1.2 is commit ``731c4fb``, release 1.1 ``0848625`` and release 1.0 ``ad9844c``. The figures in the sections below come from release 1.1's clean-checkout ``make signoff`` (*Release 1.1 clean-checkout make signoff*, section Fourth run) unless the text names release 1.3, and they describe the method and the margins of a build of the same floorplan and budgets. Release 1.3's own figures for every hand-off target are in its record.
 
 ============  =============================  ==========  =========  ====================================
 check         result                         setup (ps)  hold (ps)  other
 ============  =============================  ==========  =========  ====================================
-ha_bank       SIGNOFF PASS                   +3.2        +8.4       port skew 19.2 ps at SS
-porlock_ha    SIGNOFF PASS                   +44.5       +5.9       port skew 47.6 ps at SS; ``frozen``,
-                                                                    ``levels`` and ``ir`` pass
-flat timing   pass                           +48         +3         across a bank edge setup +80, hold +30
+ha_bank       SIGNOFF PASS                   +17.0       +7.5       port skew 20.8 ps at SS
+porlock_ha    SIGNOFF PASS                   +4.6        +2.6       port skew 26.3 ps at SS; ``levels``
+                                                                    and ``ir`` pass
+flat timing   pass                           +5          +4         across a bank edge setup +44, hold +26
 ============  =============================  ==========  =========  ====================================
 
 Release 1.0's run gave SIGNOFF PASS on both levels, with setup +13.5 ps and hold +8.2 ps at the top, whose ``levels`` check did not run then.
@@ -220,6 +220,8 @@ That run held ``scan_en`` constant in both modes, so it has no figure, and timed
 
 Every row holds in both modes: 32 in func mode and 31 in shift mode. The tightest is ``xdout_control`` with 11 ps to spare at ``u_bank2`` (``xdout_valid``, 750 ps). On the hold side every row holds with at least 40 ps to spare against the outputs' minimum of −35 ps (``xdout_data`` of ``u_bank2`` needs 5 ps past the bank's mean clock arrival and ``xdout_tag`` of ``u_bank3`` 13 ps), and every input arrives at least 30 ps after the bank's mean clock arrival. Flat timing of both levels passes across every bank edge (81 ps of setup and 30 ps of hold at worst).
 
+On release 1.3's final top every row of func mode holds (34 rows, ``xdout_grant`` the tightest with 23 ps to spare at ``u_bank2/xdout_dir``), and so do the hold rows of ``u_bank1`` that a trial top had read past the bank's promise. In shift mode ``bank_rst`` arrives 949 to 973 ps after the banks' mean clock arrival against the bank's 900 ps. It comes from ``rst_n`` through ``reset_ctl``'s reset mux in the spine, a longer way than ``scan_in``'s, whose 900 ps hold with 136 ps to spare. The bank's own arcs leave that input 8,397 ps of setup slack in the 10 ns shift cycle, and flat timing passes, but the row is over its budget and stays open (``signoff/pending``).
+
 On the rebuilt release top the check failed on 8 of 32 rows in func mode and 7 of 31 in shift mode: ``xreq`` by 91 ps at ``u_bank3``, ``xrsp_cw`` by 59 ps, ``cfg_in`` by 53 ps, ``xdout_control`` by 51 ps, ``xdout_ready`` by 29 ps, ``scan_in`` by 441 ps against its func-mode budget of 350 ps, and the hold rows of ``xdout_data[3]`` and ``xdout_tag[3]`` by 15 and 7 ps (section Budget closures).
 
 Budget closures
@@ -282,7 +284,7 @@ slice view, clock-tree paths from clk   387.8 to 488.8          250.5 to 314.6  
                                                                                         Hand-off views)
 ======================================  ======================  ======================  ======================
 
-The earliest spine registers at both corners are ring input registers of the counter-clockwise lane (``u_lane_ccw/east_data``), and the latest a row of the counter-clockwise snoop queue (``u_snq_ccw/g_row[0]``). The skew at FF is over the 50 ps aim, so ``make clock-skew`` fails, and it passes at SS. This miss stays open. The banks' root gates now lie within 5 ps of each other at SS, against 34 ps in release 1.0. The ring input gates stay where the tree builder puts them (*Porlock-HA design plan*, section Clocks). The bank's own sign-off gave a clock latency of 283 ps at SS and a skew of 34.7 ps. The top's sign-off gave a mean clock arrival of 483 ps at SS over its port registers and a port skew of 47.7 ps against 55.6 ps, with ``u_lane_ccw/east_data[243]`` the earliest port register.
+The earliest spine registers at both corners are ring input registers of the counter-clockwise lane (``u_lane_ccw/east_data``), and the latest a row of the counter-clockwise snoop queue (``u_snq_ccw/g_row[0]``). The skew at FF is over the 50 ps aim in that run, so ``make clock-skew`` failed there. On release 1.3's final databases the check passes: 41.7 ps at FF (287.0 to 328.7 ps) and 54.6 ps at SS over the spine's registers, with the bank port registers within 33.9 ps at FF, and the top's tree stage inserted 3,680 hold buffers (*Release 1.3 clean-checkout make signoff*). The banks' root gates now lie within 5 ps of each other at SS, against 34 ps in release 1.0. The ring input gates stay where the tree builder puts them (*Porlock-HA design plan*, section Clocks). The bank's own sign-off gave a clock latency of 283 ps at SS and a skew of 34.7 ps. The top's sign-off gave a mean clock arrival of 483 ps at SS over its port registers and a port skew of 47.7 ps against 55.6 ps, with ``u_lane_ccw/east_data[243]`` the earliest port register.
 
 The slice views of release 1.0 gave a longest clock-tree path shorter than the shortest (142.3 and 258.7 ps at FF), because the Liberty writer leaves a bank's own tree out when a bank's ``clk`` pin has the longest latency. The views script now writes those paths with each bank's tree added, and as tables over the slew at ``clk`` (section Hand-off views). With the bank's tree for an ideal edge at its ``clk`` pin, the slice's shortest path was still 9.9 to 13.1 ps early at SS and 2.8 to 6.9 ps at TT. With the bank's paths as tables, the slice's paths lie within 1.5 ps of flat timing at SS, TT and FF on release 1.1's run (section Hand-off views).
 

@@ -132,7 +132,7 @@ ENTRIES  bounce rate  ordered per 1,000 cycles
 32       0.04%        1,000
 =======  ===========  ===========================
 
-ENTRIES is therefore 28 to 32, and 32 is used. Its cost in cells is given under Cell counts. With a memory at the longest response the system allows (128 cycles), a read lives 24 + 128 + 24 + 3 = 179 cycles, the mix 0.25 × 179 + 0.75 × 55 ≈ 86 and 0.25 × 86 = 21.5 entries are live, and 32 entries would bounce 0.8% for lack of bank space. These figures count bank space alone and hold for traffic in which the two lanes never offer a candidate in the same cycle, which is how the testbench's workload run plans its requests. Requests that arrive independently in both lanes meet a tighter limit in the snoop queues. When both lanes hold a candidate in one cycle, one of them passes and keeps its request slot, so the snoop that would have used it has none, and at one order per cycle that slot is never made up. The queues then fill, the ring fills with the home's own requests and the home orders two requests per rotation for each rsv position of a lane (*Porlock-HA interface*, section Deadlock freedom). The testbench's random-arrival run, with every other stop requesting at random in the lane of its shorter way at 1.05 requests per cycle in all, ordered 250 per 1,000 cycles on release 1.2's RTL with a memory of 54 or of 128 cycles, and its ordering collapsed on some seeds from 0.7 requests per cycle.
+ENTRIES is therefore 28 to 32, and 32 is used. Its cost in cells is given under Cell counts. With a memory at the longest response the system allows (128 cycles), a read lives 24 + 128 + 24 + 3 = 179 cycles, the mix 0.25 × 179 + 0.75 × 55 ≈ 86 and 0.25 × 86 = 21.5 entries are live, and 32 entries would bounce 0.8% for lack of bank space. These figures count bank space alone and hold for traffic in which the two lanes never offer a candidate in the same cycle, which is how the testbench's workload run plans its requests. Requests that arrive independently in both lanes meet a tighter limit in the snoop queues. When both lanes hold a candidate in one cycle, one of them passes and keeps its request slot, so the snoop that would have used it has none, and at one order per cycle that slot is never made up. The queues then fill, the ring fills with the home's own requests and the home orders two requests per rotation for each rsv position of a lane (*Porlock-HA interface*, section Deadlock freedom). The testbench's random-arrival run, with every other stop requesting at random in the lane of its shorter way at 1.05 requests per cycle in all, ordered 250 per 1,000 cycles on release 1.3's RTL, as on release 1.2's, with a memory of 54 or of 128 cycles, and its ordering collapsed on some seeds from 0.7 requests per cycle.
 
 Clocks
 ------
@@ -304,24 +304,24 @@ The static drop limit of 3% per rail covers both levels, and a bank's drop adds 
 Targets
 -------
 
-The measured column takes every figure from release 1.1's clean-checkout run of ``0848625`` (*Release 1.1 clean-checkout make signoff*, section Fourth run). Timing, static drop and the bench figures come from its sign-off runs, and the layout figures, cell counts and idle power from the project's checks on its final databases. Release 1.0's figures are in *Release 1.0 clean-checkout make signoff*.
+The measured column takes every figure from release 1.3's clean-checkout run of ``f004d03`` (*Release 1.3 clean-checkout make signoff*). Timing, static drop and the bench figures come from its sign-off runs, and the layout figures, cell counts and idle power from the project's checks on its final databases. Earlier releases' figures are in their records.
 
 ====================================  ==============================  ===========================  ==========================
 target                                specification's limit           plan                         measured
 ====================================  ==============================  ===========================  ==========================
-core clock                            900 MHz (1.111 ns), one domain  one clock, ``clk``           bank +3.2 ps, top +40.2 ps
+core clock                            900 MHz (1.111 ns), one domain  one clock, ``clk``           bank +17.0 ps, top +4.6 ps
 scan shift                            100 MHz (10 ns)                 mode shift                   met
 ring port budgets                     500 ps in and out               576 ps inside                timed at sign-off
 south-edge budgets                    610 ps                          466 ps inside                timed at sign-off
-partition utilization                 53%                             122.580 × 93.420 µm, 53%     52.9%
+partition utilization                 53%                             122.580 × 93.420 µm, 53%     52.8%
 channels between partitions           at most 12 µm                   10.368 µm                    10.368 µm
 top aspect                            1.0 to 1.2                      1.026                        1.026
-placed cells                          about 112,000                   about 161,000                160,651
-SLVT share                            at most 28% of cells            LVT and RVT first            bank 17.1%, top 18.9%
-static IR drop                        3% per rail                     1.0% bank, 2.0% top          VDD 0.69% + 1.69%, VSS 0.57% + 1.74%
+placed cells                          about 112,000                   about 161,000                159,204
+SLVT share                            at most 28% of cells            LVT and RVT first            bank 14.4%, top 15.9%
+static IR drop                        3% per rail                     1.0% bank, 2.0% top          VDD 0.69% + 1.71%, VSS 0.56% + 1.76%
 macro power for IR                    5 mW and 1.5 mW                 26 mW a slice                input to IR
-idle standard-cell power              at most 15% of full load        gated banks                  8.0%
+idle standard-cell power              at most 15% of full load        gated banks                  7.6%
 buffered read                         at most 9 cycles                7 cycles                     7 cycles
 credit return                         at most 4 cycles                2 cycles                     2 cycles
-ordered requests and beats each way   at least 990 per 1,000 cycles   1,000 at ENTRIES = 32        995, 1,123, 1,000 on planned traffic; 250 ordered under random arrival (release 1.2's RTL), missed
+ordered requests and beats each way   at least 990 per 1,000 cycles   1,000 at ENTRIES = 32        995, 1,123, 1,000 on planned traffic; 250 ordered under random arrival, missed
 ====================================  ==============================  ===========================  ==========================

@@ -80,4 +80,4 @@ The top's tree stage ended its repair at +12.6 ps against the budget view (``u_b
 What was not done
 -----------------
 
-No clean-checkout run of this record's last commit has been made. The candidate run below is of ``b915850``, before the flow kept ``rst_n``'s hold check and before the arrivals report's new group, so its top misses that hold in shift mode and its arrivals report mixes budgets, and its sign-off bench is the one of that commit. No ECO or spare-cell work was done, and the hold rows of ``u_bank1`` are open.
+No ECO or spare-cell work was done. The candidate run of ``b915850`` came before the flow kept ``rst_n``'s hold check and before the arrivals report's new group, and its top's sign-off was not run. The clean-checkout run of ``f004d03``, which follows it, gives release 1.3 (*Release 1.3 clean-checkout make signoff*). Its bank reproduced the candidate bank, and on its top the hold rows of ``u_bank1`` hold.

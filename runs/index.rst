@@ -738,3 +738,27 @@ Each row is a run that decided something, with the record that describes it. Tim
      - not recorded
      - not recorded
      - *Bank and crossbar mends: trial and candidate builds*
+   * - bank
+     - release 1.3 ``f004d03`` (release run), 10 threads
+     - GDS; SIGNOFF PASS
+     - +17.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 11,451
+     - 4,108
+     - 27,348
+     - *Release 1.3 clean-checkout make signoff*
+   * - top
+     - release 1.3 ``f004d03`` (release run) on that bank, 10 threads
+     - GDS; SIGNOFF PASS
+     - +4.6
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 63,611
+     - 5,153
+     - 29,166
+     - *Release 1.3 clean-checkout make signoff*

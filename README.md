@@ -4,80 +4,75 @@ Porlock-HA is the home agent of one stop of a 24-slice ring server processor. It
 
 ![Routed top level](doc/images/top_route.png)
 
-The picture shows the routed `porlock_ha` of release 1.2's run (255.528 x 248.94 um) without its supply mesh: the four banks in the corners, the 62.1 um spine across the middle with the two ring lanes, and the south channel with the clock trunk and the south-edge signals. `scripts/layout_picture.tcl` writes it from the functional ECO's database (`PICTURE_NETS=1 PICTURE_SUPPLY=0`, 0.25 um a pixel). The routed bank is in `doc/images/bank_route.png`.
+The picture shows the routed `porlock_ha` of release 1.3's run (255.528 x 248.94 um) without its supply mesh: the four banks in the corners, the 62.1 um spine across the middle with the two ring lanes, and the south channel with the clock trunk and the south-edge signals. `scripts/layout_picture.tcl` writes it from the ECO stage's database (`PICTURE_NETS=1 PICTURE_SUPPLY=0`, 0.25 um a pixel). The routed bank of the same run is in `doc/images/bank_route.png` (0.12 um a pixel).
 
-**Status.** Release 1.2 (`731c4fb`) is the current release. It fixes DR-32 by a functional ECO on release 1.1's routed top and keeps release 1.1's bank, and its clean-checkout `make signoff` gave `SIGNOFF PASS` at both levels (*Release 1.2 functional ECO*, section Release run). The RTL of this commit mends three faults of release 1.2: a read behind a write-back cancelled as a protocol error could be answered from rows that held no beat, a lane that refused beats stopped the bank's transfers in the other direction, and nearly full banks at the two taps of a lane did not take turns. Its sign-off shift mode times `rst_n` and `scan_en` as south-edge inputs at both levels. That RTL is not in a release yet. `make signoff` now builds both levels from it, and its trial builds and first clean-checkout run are in *Bank and crossbar mends: trial and candidate builds*. Under requests that arrive at random the slice ordered 250 per 1,000 cycles on release 1.2's RTL against the specification's 990, a listed miss.
+**Status.** Release 1.3 (`f004d03`) is the current release. Both levels were built again from the RTL, and its clean-checkout `make signoff` gave `SIGNOFF PASS` at both levels (*Release 1.3 clean-checkout make signoff*). It mends three faults of release 1.2's RTL and times `rst_n` and `scan_en` as south-edge inputs in the sign-off shift mode at both levels. Of the project's own checks on its databases, `make bank-arrivals` fails on one shift-mode row (`bank_rst` reaches the banks at 973 ps against their 900 ps) and `make ordering-arrival` on its listed miss, and every other check passes, the clock skew among them for the first time (41.7 ps at FF). Under requests that arrive at random the slice orders 250 per 1,000 cycles against the specification's 990, a listed miss. This commit adds two bench cases after the release, with which no bank-level mutant survives, and the documents and run record of the release.
 
 ## Releases
 
 | release | commit | content | record |
 |---|---|---|---|
+| 1.3 | `f004d03` | both levels built again from mended RTL: reads behind a cancelled write-back, a refused lane, nearly full banks in turn; `rst_n` and `scan_en` timed in shift mode | *Release 1.3 clean-checkout make signoff* |
 | 1.2 | `731c4fb` | release 1.1's routed top with a functional ECO for DR-32; the bank unchanged | *Release 1.2 functional ECO* |
 | 1.1 | `0848625` | the top's flow and ECO timed against the bank budgets, a denser M8 and M9 mesh, corrected views | *Release 1.1 clean-checkout make signoff* |
 | 1.0 | `ad9844c` | first release | *Release 1.0 clean-checkout make signoff* |
 
-Each release builds from its own commit with `make signoff`. Release 1.2's `make signoff` first rebuilds release 1.1 from commit `0848625` under `build/start/` (`make start`, 4 h 15 min on 10 threads in release 1.2's run) and checks its netlists, databases and bank views against release 1.1's run, so it needs a full clone that holds that commit.
+Each release builds from its own commit with `make signoff`. Release 1.2's `make signoff` first rebuilds release 1.1 from commit `0848625` under `build/start/` and so needs a full clone that holds that commit. Release 1.2's functional ECO files stay in `flow/porlock_ha/` (`feco.mk`, outside this build) and run at `731c4fb`.
 
-What changed in release 1.2, and why. In release 1.1 `pwr_idle` could rise while the home still held response slots, up to 95 cycles after its last waiting snoop, and a power controller that reset the slice on it would have left those claims on the ring, where other homes would wait for them (*Porlock-HA design review*, DR-32). Since release 1.2 the home is idle only when it also holds no response slot in either lane, and `pwr_idle` is 1 at the latest in cycle max(a + 1, s + 96) + max(`IDLE_DELAY`, 1) after the last activity a and the last waiting snoop s (*Porlock-HA interface*, section Idle status). The RTL change adds no register. It went into release 1.1's routed top as a functional ECO (`make top-feco`): 14 new cells in free sites beside the `u_idle` and `held_count` registers, with no start cell moved, the top routed again from release 1.1's guides, and release 1.1's threshold-voltage swaps, which changed one cell. Pins, pin order, outline, clock tree and placement are release 1.1's, and the bank is release 1.1's. Release 1.x has no spare cells, so the ECO changes base layers (*Porlock-HA integration notes*, section Functional ECOs and spare cells).
+What changed in release 1.3, and why. Three faults of release 1.2's RTL are mended (*Porlock-HA interface*, sections Chain search and Data paths and sharing). A read behind a write-back that was cancelled as a protocol error could be answered from rows of the line SRAM that held no beat, because the bank loaded a pick whose entry no longer wanted, and because a read that had taken the writer's line could lose its holder before reading both beats. A read now counts as having replied with the writer's line once its first beat is read, and the bank keeps the holder until the second beat is read. A lane that refused beats stopped the bank's transfers in the other direction, because the output buffer and the reply slot filled with beats of the refused lane. A direction now holds at most two of the buffer's three places, and a started reply of a full direction waits in a register of its own. Nearly full banks at a lane's two taps did not take turns, because the crossbar ordered them by tap before the rotation. In the constraints, the shift mode at both levels now times `rst_n` with its 610 ps and hold check, and `scan_en` with its 610 ps, where neither was timed in any mode. The RTL change reaches both levels, so both were built again from the RTL. The outlines and the ring pin order are those of release 1.2.
 
 ## Targets and results
 
-| target | specification | release 1.2 (`731c4fb`) | release 1.1 (`0848625`) | source |
+| target | specification | release 1.3 (`f004d03`) | release 1.2 (`731c4fb`) | source |
 |---|---|---|---|---|
-| clock, bank | 900 MHz (1.111 ns), SS and FF, extracted | setup +3.2 ps, hold +8.4 ps; port skew 19.2 ps; SIGNOFF PASS (release 1.1's bank) | setup +3.2 ps, hold +8.4 ps; port skew 19.2 ps; SIGNOFF PASS | bank sign-off |
-| clock, top | 900 MHz | setup +44.5 ps, hold +5.9 ps; port skew 47.6 ps of 55.6; SIGNOFF PASS | setup +40.2 ps, hold +4.6 ps; port skew 47.7 ps; SIGNOFF PASS | top sign-off |
-| functional ECO | release 1.1 kept: ports, pins, pin order, outline, clock tree, placement | `frozen` passes: 14 cells added, 1 resized, none moved or removed; 20,668 nets routed again | not applicable | top sign-off (`frozen`), ECO report |
-| hardened bank at the top | the bank's own run passes on the same GDS and RTL | `levels` passes; 128,102 cells over both levels | `levels` passes; 128,146 cells over both levels | top sign-off |
-| clock slew at registers | 60 ps at TT | bank 22.1 ps, top 30.5 ps | bank 22.1 ps, top 30.4 ps | sign-off |
-| flat timing, both levels | SS and FF, func and shift | pass: hold +6 ps func SS, +3 ps func FF, +25 ps shift SS, +5 ps shift FF; setup +48 ps; bank edge setup +80 ps, hold +30 ps | pass: hold +3 ps at worst, setup +47 ps | `make flat-timing` |
-| clock skew, spine and bank port registers | aim of 50 ps at FF | **54.6 ps** at FF (289.6 to 344.2 ps), 84.9 ps at SS | **55.4 ps** at FF, 85.9 ps at SS | `make clock-skew` |
-| bank port budgets | every row within budget, func and shift | none of 32 rows over in func mode, none of 31 in shift mode | none over in either mode | `make bank-arrivals` |
-| slice views | agree with flat timing | pass at SS, TT and FF | within 0.8 ps (ring arcs) and 1.5 ps (tree paths) | `make check-views` |
-| ring joint | timed, with the tolerated skew | passes; the next slice's clock may come up to 52 ps later or 64 ps earlier | passes; 54 ps late, 64 ps early tolerated | `make ring-joint` |
-| ordered requests | at least 990 per 1,000 cycles | 1,000 on the workload's planned traffic, in which the two lanes never offer a candidate in the same cycle | 1,000 on the same traffic | bench `+test=workload`, sign-off |
-| beats in / out | at least 990 per 1,000 cycles each | 1,129 / 1,005 | 1,129 / 1,005 | bench `+test=workload` |
-| buffered read latency | at most 9 cycles | 7 in each bank, RTL and final netlists | 7 in each bank, RTL and final netlists | sign-off, `make latency-netlist` |
-| credit return | at most 4 cycles | 2 in each bank, RTL and final netlists | 2 in each bank, RTL and final netlists | sign-off, `make latency-netlist` |
-| bank cells | 24,000 estimate | the same bank | 27,922 synthesized, 31,069 placed | bank sign-off, `make check-layout` |
-| spine cells | 16,000 estimate | 28,992 synthesized, 36,381 placed | 29,025 synthesized, 36,367 placed | sign-off, `make cell-counts` |
-| hold buffers at the top | aim of fewer than 1,000 | the same 4,287 (no repair in the ECO) | **4,287** in the databases | flow logs, `make cell-counts` |
-| bank utilization | 53% | 52.9% | 52.9% | `make check-layout` |
-| top aspect | 1.0 to 1.2 | 1.026 | 1.026 | `make check-layout` |
-| channels | at most 12 um | 10.368 um | 10.368 um | `make check-layout` |
-| SLVT share | at most 28% of cells | bank 17.1%, top 18.9% | bank 17.1%, top 18.9% | `make check-layout` |
-| static IR drop | 1.0% bank, 2.0% top, 3% together | top 1.69% VDD, 1.74% VSS; together 2.39% and 2.31%; spread 1.32% and 0.66% | top 1.69% VDD, 1.74% VSS; together 2.39% and 2.31%; spread 1.32% and 0.66%; bank 0.69% and 0.57% | sign-off, `make check-ir-split`, `make ir-spread` |
-| idle power | at most 15% of full load | 5.48 mW against 68.92 mW (8.0%) | 5.48 mW against 68.92 mW (8.0%) | `make check-idle-power` |
-| scan | ten chains, flushed | all chains flush, bank and top | all 20,905 scan flops on 10 chains flush | `make sim-scan` |
-| four-state reset | no control output unknown | pass on the RTL and the final netlists | pass on the RTL and the final netlists | `make sim-reset sim-reset-netlist` |
-| idle status (DR-32) | `pwr_idle` 0 while any response slot is held, 1 by the Idle status bound | passes on the RTL and in sign-off's gate-level runs of the final netlist (all 24 runs) | **fails** `+test=idle` (`pwr_idle` high with 48 slots of each lane held) | bench, gate-level bench |
-| coverage | 90% of lines and branches | top 99.8% / 99.5% | top 99.8% / 99.5%, bank 99.6% / 99.5% | sign-off |
-| mutants | 85% of 30, 70% of 20 control | top 29 of 30, 20 of 20 | top 29 of 30, 20 of 20; bank 30 of 30, 19 of 20 | sign-off |
+| clock, bank | 900 MHz (1.111 ns), SS and FF, extracted | setup +17.0 ps, hold +7.5 ps; port skew 20.8 ps; SIGNOFF PASS | setup +3.2 ps, hold +8.4 ps; port skew 19.2 ps; SIGNOFF PASS (release 1.1's bank) | bank sign-off |
+| clock, top | 900 MHz | setup +4.6 ps, hold +2.6 ps; port skew 26.3 ps of 55.6; SIGNOFF PASS | setup +44.5 ps, hold +5.9 ps; port skew 47.6 ps; SIGNOFF PASS | top sign-off |
+| hardened bank at the top | the bank's own run passes on the same GDS and RTL | `levels` passes; 126,712 cells over both levels | `levels` passes; 128,102 cells | top sign-off |
+| clock slew at registers | 60 ps at TT | bank 22.1 ps, top 32.0 ps | bank 22.1 ps, top 30.5 ps | sign-off |
+| flat timing, both levels | SS and FF, func and shift | pass: hold +15 ps func SS, +4 ps func FF, +15 ps shift SS, +4 ps shift FF; setup +5 ps; bank edge setup +44 ps, hold +26 ps | pass: hold +3 ps at worst, setup +48 ps | `make flat-timing` |
+| clock skew, spine and bank port registers | aim of 50 ps at FF | 41.7 ps at FF (287.0 to 328.7 ps), 54.6 ps at SS; passes | **54.6 ps** at FF, 84.9 ps at SS | `make clock-skew` |
+| bank port budgets | every row within budget, func and shift | **fails** in shift mode: `bank_rst` 973 ps at `u_bank1` against 900; the other 35 rows of shift mode and all 34 of func mode within budget | none over in either mode | `make bank-arrivals` |
+| slice views | agree with flat timing | pass at SS, TT and FF: ring arcs within 0.5 ps, clock-tree paths within 0.8 ps | pass at SS, TT and FF | `make check-views` |
+| ring joint | timed, with the tolerated skew | passes; the next slice's clock may come up to 60 ps later or 67 ps earlier | passes; 52 ps late, 64 ps early tolerated | `make ring-joint` |
+| ordered requests | at least 990 per 1,000 cycles | **250** under random arrival (all 8 runs); 995 on the workload's planned traffic | **250** under random arrival; 1,000 on planned traffic | `make ordering-arrival`; bench `+test=workload`, sign-off |
+| beats in / out | at least 990 per 1,000 cycles each | 1,123 / 1,000 | 1,129 / 1,005 | bench `+test=workload` |
+| buffered read latency | at most 9 cycles | 7 in each bank, RTL (`make latency-netlist` not run) | 7 in each bank, RTL and final netlists | sign-off |
+| credit return | at most 4 cycles | 2 in each bank, RTL (`make latency-netlist` not run) | 2 in each bank, RTL and final netlists | sign-off |
+| a lane refused for 2,000 cycles | the other direction keeps moving | 401 cw replies during the refusal against 401 before | 6 against 401 | bench `+test=errors` |
+| bank cells | 24,000 estimate | 27,348 synthesized, 30,725 placed | 27,922 synthesized, 31,069 placed | bank sign-off |
+| spine cells | 16,000 estimate | 29,166 synthesized, 36,304 placed at the top | 28,992 synthesized, 36,381 placed | sign-off, `make check-layout` |
+| hold buffers at the top | aim of fewer than 1,000 | **3,774** by the flow's logs (3,680 at the tree stage, 2 at global route, 92 in the ECO) | **4,287** in the databases | flow logs |
+| bank utilization | 53% | 52.8% | 52.9% | `make check-layout` |
+| top aspect, channels | 1.0 to 1.2, at most 12 um | 1.026, 10.368 um | 1.026, 10.368 um | `make check-layout` |
+| SLVT share | at most 28% of cells | bank 14.4%, top 15.9% | bank 17.1%, top 18.9% | `make check-layout` |
+| static IR drop | 1.0% bank, 2.0% top, 3% together | bank 0.69% VDD, 0.56% VSS; top 1.71% and 1.76%; together 2.40% and 2.33%; spread 1.34% and 1.11% | top 1.69% VDD, 1.74% VSS; together 2.39% and 2.31% | sign-off, `make check-ir-split`, `make ir-spread` |
+| idle power | at most 15% of full load | 5.57 mW against 73.43 mW (7.6%) | 5.48 mW against 68.92 mW (8.0%) | `make check-idle-power` |
+| scan | ten chains, flushed | all chains flush, bank and top | all chains flush | `make sim-scan` |
+| four-state reset | no control output unknown | pass on the RTL and the final netlists | pass | `make sim-reset sim-reset-netlist` |
+| idle status (DR-32) | `pwr_idle` 0 while any response slot is held | passes on the RTL and in sign-off's gate-level runs (all 24) | passes | bench, gate-level bench |
+| coverage | 90% of lines and branches | top 99.8% / 99.5%, bank 99.6% / 99.5% | top 99.8% / 99.5% | sign-off |
+| mutants | 85% of 30, 70% of 20 control | top 29 of 30, 20 of 20; bank 29 of 30, 19 of 20 | top 29 of 30, 20 of 20 | sign-off |
 
-Figures through the SRAMs rest on their typical-only views and are estimates, and so are the power and IR figures, which take the SRAMs' power from the specification.
+Figures through the SRAMs rest on their typical-only views and are estimates, and so are the power and IR figures, which take the SRAMs' power from the specification. The workload's planned traffic puts the home at stop 7 and the memory 12 stops away. The cw requesters sit 12 to 23 stops clockwise of the home and the ccw requesters 1 to 11, and the bench plans one request for every slot other than an rsv slot that reaches the home in its lane's half of the cycles (cw slots in odd cycles, ccw slots in even ones), so the two lanes never offer a candidate in the same cycle. The random-arrival run lets every other stop request at random in any cycle, in the lane of its shorter way, 1.05 requests per cycle in all (25% reads, 25% write-backs, 50% upgrades).
 
-## This commit
+## After the release
 
-The RTL and bench of this commit, from sign-off's bench runs, the bench's random-arrival run and the trial builds:
+This commit's bench adds two cases after release 1.3 (`3a00cbc`): each bank's write-back bursts run once more with no passing beat, and the refused-lane section runs again with write-backs whose memory writes go out in the refused lane. Its runs were made on this commit with `signoff run` and `--only`:
 
 | target | specification | this commit | source |
 |---|---|---|---|
-| ordered requests, planned traffic | at least 990 per 1,000 cycles | 995 | bench `+test=workload`, sign-off's bench |
-| ordered requests, random arrival | at least 990 per 1,000 cycles | **250** on all 8 runs (seeds 1 to 4, memory at 54 and 128 cycles) on release 1.2's RTL, not yet run on this commit's: every other stop requests at random, 1.05 requests per cycle in all, each in the lane of its shorter way | `make ordering-arrival` |
-| beats in / out | at least 990 per 1,000 cycles each | 1,123 / 1,000 | bench `+test=workload` |
-| buffered read latency, credit return | at most 9 and 4 cycles | 7 and 2 | bench `+test=latency` |
-| a lane refused for 2,000 cycles | the other direction keeps moving | 401 cw replies during the refusal against 401 before (release 1.2: 6) | bench `+test=errors` |
-| bank utilization | 53% | 52.8% in the candidate run of `b915850` (a trial bank with a third skid place had 55.7%) | *Bank and crossbar mends*, sections Trial bank and Candidate run |
+| mutants, bank | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | `signoff run signoff/ha_bank.toml --only mutants` |
+| mutants, top | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | `signoff run signoff/porlock_ha.toml --only bench,coverage,mutants` |
+| bench, coverage | every run passes; 90% | 12 runs pass in 12.6 s; 99.8% / 99.5% | the same run |
 
 ## Open items
 
 * Under requests that arrive at random in both lanes the home orders 250 per 1,000 cycles against the specification's 990: when both lanes offer a candidate in one cycle, one passes and keeps its slot, the snoop queues fill and the home falls to two orders per rotation for each rsv position of a lane (`signoff/pending`, *Porlock-HA interface*, section Deadlock freedom).
-* The mends are not yet in a signed-off layout (*Bank and crossbar mends*, section What was not done).
-* On the trial top the arrivals report read two bank output hold rows of `u_bank1` past the bank's promise of 35 ps, by 1.0 and 9.0 ps (*Bank and crossbar mends*, section Trial top).
-* Clock skew over the spine and bank port registers is 54.6 ps at FF against the aim of 50 ps, with 4,287 hold buffers at the top against the aim of fewer than 1,000; four attempts missed both (release 1.2, `signoff/pending`, *Porlock-HA integration notes*, section Clock).
-* Release 1.2's functional ECO routes the whole top again from release 1.1's guides, because routing only the touched nets left corners within 20 nm of kept wires (*Release 1.2 functional ECO*, section Routing), and its bank closes with +3.2 ps of setup after threshold-voltage swaps (*ha_bank ECO on the routed database*).
+* In shift mode `bank_rst` reaches the banks up to 973 ps after their mean clock arrival against the 900 ps of the bank's SDC, so `make bank-arrivals` fails on that row. The bank's own arcs leave the input 8.4 ns of slack in the 10 ns shift cycle and flat timing passes (`signoff/pending`, *Porlock-HA integration notes*, section Arrivals at the bank pins).
+* The top has 3,774 hold buffers against the aim of fewer than 1,000, and closes with +4.6 ps of setup and +2.6 ps of hold at sign-off. `make latency-netlist` and `make cell-counts` were not run on release 1.3 (*Release 1.3 clean-checkout make signoff*, section What was not done).
 * A second reset within 33 cycles of the first can leave the home's old claims on the ring while `pwr_idle` is 1 (*Porlock-HA design review*, DR-34, open).
 * On a ring full of requests a home can starve behind another busy home (*Porlock-HA design review*, DR-30 and DR-31, open).
-* One mutant survives at the top and two at the bank level, on this commit's bench; the bench's retire bound, its placement of directed cases and its idle allowance are its own assumptions (*Porlock-HA integration notes*, section Verification notes).
+* One mutant survives at the top, the bank clock gate's enable, which no port shows; the bench's retire bound, its read-rate bound in bursts, its placement of directed cases and its idle allowance are its own assumptions (*Porlock-HA integration notes*, section Verification notes).
 * Release 1.0's Liberty views of both levels are wrong and must not be used (*Porlock-HA integration notes*, section Hand-off views).
 
 ## Tools and tests
