@@ -57,9 +57,9 @@ Figures through the SRAMs rest on their typical-only views and are estimates, an
 
 ## After the release
 
-This commit's bench adds two cases after release 1.3 (`3a00cbc`): each bank's write-back bursts run once more with no passing beat, and the refused-lane section runs again with write-backs whose memory writes go out in the refused lane. Its runs were made on this commit with `signoff run` and `--only`:
+This commit's bench adds two cases after release 1.3 (`3a00cbc`): each bank's write-back bursts run once more with no passing beat, and the refused-lane section runs again with write-backs whose memory writes go out in the refused lane. Its runs were made on `3a00cbc`, whose RTL and bench this commit keeps, with `signoff run` and `--only`:
 
-| target | specification | this commit | source |
+| target | specification | `3a00cbc` | source |
 |---|---|---|---|
 | mutants, bank | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | `signoff run signoff/ha_bank.toml --only mutants` |
 | mutants, top | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | `signoff run signoff/porlock_ha.toml --only bench,coverage,mutants` |
