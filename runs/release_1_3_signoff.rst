@@ -68,7 +68,7 @@ The bank's survivors were ``held[18]`` of ``bank_data`` stuck at 0 and the MEM_W
 Own checks
 ----------
 
-The simulations and the project's checks run one after another beside the top's sign-off. The scan flush, the four-state reset simulations, ``make ordering-arrival``, ``make check-layout`` and ``make check-idle-power`` ran within the run. ``make flat-timing clock-skew bank-arrivals check-views ring-joint check-ir-split ir-spread`` follow there one after another and had not all ended when this record was written. The same targets, with ``make check-ring-pins scan-chains``, were run on the run's final databases in a second clone of ``f004d03`` whose ``build/`` held hard links to the run's files, and the table gives their results for those targets.
+The simulations and the project's checks run one after another beside the top's sign-off. The scan flush, the four-state reset simulations, ``make ordering-arrival``, ``make check-layout`` and ``make check-idle-power`` ran within the run. ``make flat-timing clock-skew bank-arrivals check-views ring-joint check-ir-split ir-spread`` followed there one after another. The same targets, with ``make check-ring-pins scan-chains``, were also run on the run's final databases in a second clone of ``f004d03`` whose ``build/`` held hard links to the run's files, before the run's own had ended, and gave the same figures. The run ended at 04:58, after 5 h 18 min, with ``make signoff`` failing as it must while a project check fails: ``make bank-arrivals`` and ``make ordering-arrival`` failed, and every other check passed.
 
 =============================  =====================================================================
 check                          result
@@ -92,8 +92,8 @@ bank arrivals                  **fail** in shift mode: ``bank_rst`` 949 to 973 p
                                mode within budget, ``xdout_grant`` the tightest (23 ps to spare)
 views against flat timing      pass at SS, TT and FF: ring arcs within 0.5 ps, clock-tree paths
                                within 0.8 ps
-ring joint                     pass: the next slice's clock may come up to 60 ps later or 67 ps
-                               earlier, both set by hold at FF
+ring joint                     pass in func and shift mode: the next slice's clock may come up to
+                               60 ps later or 67 ps earlier, both set by hold at FF
 IR split                       pass: 2.399% VDD and 2.325% VSS together (limit 3%)
 IR with the banks' current     pass: 1.339% VDD and 1.109% VSS at the top, 2.032% and 1.673%
 spread                         with the bank's own drop
