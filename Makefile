@@ -49,7 +49,7 @@ signoff:
 	$(MAKE) --no-print-directory top-eco NUM_CORES=$(THREADS) || status=1; \
 	wait $$bank || status=1; \
 	{ $(MAKE) --no-print-directory top-views NUM_CORES=$(THREADS) && \
-	  $(MAKE) --no-print-directory -k sim-checks ordering-arrival $(filter-out check-ir-split,$(OWN_CHECKS)) $(SIGNOFF_HANDOFF_CHECKS); } \
+	  $(MAKE) --no-print-directory -k sim-checks ordering-arrival ordering-planned $(filter-out check-ir-split,$(OWN_CHECKS)) $(SIGNOFF_HANDOFF_CHECKS); } \
 	    > $(BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/porlock_ha.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/porlock_ha \
 	    > $(BUILD)/logs/signoff_porlock_ha.log 2>&1 || status=1; \

@@ -157,10 +157,20 @@ package ha_ring_pkg;
     int workload_dropped;
     int workload_banks = 4'b1111;
     bit workload_both_lanes;
+    bit workload_random_banks;
     pool_list up_pool[4][2];
     pool_list wb_pool[4][2];
     pool_list owned_pool[4];
     logic [37:0] fresh_line;
+
+    // Cycle in which the home can order the request of each slot open to the workload, and of
+    // each planned request put on the ring. That is one cycle after the slot reaches the home's
+    // input, the cycle in which the bench counts a request taken there as ordered.
+    int planned_cycles[$];
+    int inserted_cycles[$];
+
+    // slots for which at least one bank had no line
+    int missed_cycles[$];
 
     // random traffic on a few lines
     int stress_rate;
@@ -731,6 +741,7 @@ package ha_ring_pkg;
           ring[lane][id].req.rsv = rsv_of(lane, id);
           plan[lane][id].inserted = cycle;
           requests_inserted++;
+          inserted_cycles.push_back(arrival + 1);
         end else begin
           workload_dropped++;
           plan_dropped(plan[lane][id]);
@@ -1160,28 +1171,52 @@ package ha_ring_pkg;
       return (lane == reply_lane(mem_stop, home)) ? heavy[count % 10] : light[count % 10];
     endfunction
 
+    function int random_bank();
+      int open[$];
+      for (int bank = 0; bank < 4; bank++)
+        if (workload_banks[bank])
+          open.push_back(bank);
+      return open[$urandom_range(open.size() - 1)];
+    endfunction
+
     function void workload_plan(int lane, int id, int cycle);
+      int turn;
       int bank;
+      bit missed;
       stim_txn txn;
       if (!workload_both_lanes && (cycle % 2) != ((lane == CW) ? 1 : 0))
         return;
       if (rsv_of(lane, id) || plan[lane][id] != null)
         return;
+
+      // the slot leaving the home now is back at its input ROTATION - 2 cycles later
+      planned_cycles.push_back(cycle + ROTATION - 1);
+      missed = 0;
+
+      // The kind follows the lane's count and its bank in turn even where the bank is drawn at
+      // random, so each lane sends the same kinds in the same order either way.
       for (int tries = 0; tries < 4; tries++) begin
-        bank = lane_count[lane] % 4;
-        if (workload_banks[bank]) begin
-          txn = workload_txn(bank, lane, workload_pattern(lane, lane_count[lane] / 4 + bank), cycle);
+        turn = lane_count[lane] % 4;
+        if (workload_banks[turn]) begin
+          if (workload_random_banks)
+            bank = random_bank();
+          else
+            bank = turn;
+          txn = workload_txn(bank, lane, workload_pattern(lane, lane_count[lane] / 4 + turn), cycle);
           lane_count[lane]++;
           workload_count++;
           if (txn != null) begin
             plan[lane][id] = txn;
-            return;
+            break;
           end
           workload_missed++;
+          missed = 1;
         end else begin
           lane_count[lane]++;
         end
       end
+      if (missed)
+        missed_cycles.push_back(cycle + ROTATION - 1);
     endfunction
 
     function void flood_request(int stop);

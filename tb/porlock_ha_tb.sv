@@ -91,9 +91,12 @@ module porlock_ha_tb;
   int window_start = -1;
   int window_end = -1;
   int window_ordered = 0;
+  int window_kinds [5] = '{0, 0, 0, 0, 0};
   int window_beats_in = 0;
   int window_beats_out = 0;
   int window_idle_slots [2] = '{0, 0};
+  int window_bank_full = 0;
+  int window_queue_full = 0;
   int mw_last_cycle[int];
   int reply_count = 0;
   int cfg_accesses = 0;
@@ -233,8 +236,10 @@ module porlock_ha_tb;
             bench_log::fail($sformatf("%s candidate %s ordered with every entry of bank %0d held", lane_name(lane),
                                       req_text(slot_in[lane].req), bank[lane]));
           void'(model.take_request(lane, slot_in[lane].req, order));
-          if (in_window(order))
+          if (in_window(order)) begin
             window_ordered++;
+            window_kinds[int'(slot_in[lane].req.kind)]++;
+          end
         end else begin
           void'(model.take_config(lane, slot_in[lane].req, order));
         end
@@ -248,12 +253,17 @@ module porlock_ha_tb;
             bench_log::fail($sformatf("%s candidate %s passed with an entry of its bank free", lane_name(lane),
                                       req_text(slot_in[lane].req)));
           else if (model.quiet_write != null || (order >= model.last_config + 3 &&
-                                                  model.possibly_free(bank[lane], order) <= 0))
+                                                  model.possibly_free(bank[lane], order) <= 0)) begin
             model.judged[2]++;
-          else if (model.snoop_fifo[CW].items.size() > 5 || model.snoop_fifo[CCW].items.size() > 5)
+            if (in_window(order) && model.quiet_write == null)
+              window_bank_full++;
+          end else if (model.snoop_fifo[CW].items.size() > 5 || model.snoop_fifo[CCW].items.size() > 5) begin
             model.judged[3]++;
-          else
+            if (in_window(order))
+              window_queue_full++;
+          end else begin
             model.judged[4]++;
+          end
         end
       end
     end
@@ -821,16 +831,38 @@ module porlock_ha_tb;
   // runs
 
   task automatic test_workload();
+    int memory;
+    int warmup;
+    int window;
     int start;
+    int planned;
+    int inserted;
+    int missed;
+    int pool_lines;
     logic [31:0] value;
+    if (!$value$plusargs("mem_latency=%d", memory))
+      memory = ring.mem_latency;
+    if (!$value$plusargs("warmup=%d", warmup))
+      warmup = 400;
+    if (!$value$plusargs("window=%d", window))
+      window = 2000;
+    ring.workload_random_banks = $test$plusargs("random_banks");
     cfg_write(REG_MEM_STOP, 32'(rel(12)));
-    ring.fill_pools(240);
+    ring.mem_latency = memory;
+
+    // Lines return to an upgrade pool only after a shared read, and the lane that carries no reads
+    // takes 7 upgrade lines per bank every 80 cycles, so the pools are sized for the whole run.
+    // 240 lines cover the default 2,400 cycles, and shorter runs keep them.
+    pool_lines = (240 * (warmup + window) + 2399) / 2400;
+    if (pool_lines < 240)
+      pool_lines = 240;
+    ring.fill_pools(pool_lines);
     model.keep_log = 1;
     ring.workload_on = 1;
     start = cycle;
-    window_start = start + 400;
-    window_end = window_start + 2000;
-    wait_cycles(2400);
+    window_start = start + warmup;
+    window_end = window_start + window;
+    wait_cycles(warmup + window);
 
     // DR-29: CLAIM_LIMIT lowered while the home sends at full rate, after the measured window
     cfg_write(REG_CLAIM_LIMIT, 32'd2);
@@ -854,6 +886,27 @@ module porlock_ha_tb;
              window_idle_slots[CCW]);
     model.timing_report(window_start, window_end);
     cfg_read(REG_ORDERED_COUNT, value);
+
+    // Slots and requests are placed in the window by the cycle in which the home can order them,
+    // as ordered requests are. A refusal with the bank full counts only as such, even with a snoop
+    // queue nearly full, and one that the model cannot attribute counts in neither.
+    planned = 0;
+    foreach (ring.planned_cycles[i])
+      if (in_window(ring.planned_cycles[i]))
+        planned++;
+    inserted = 0;
+    foreach (ring.inserted_cycles[i])
+      if (in_window(ring.inserted_cycles[i]))
+        inserted++;
+    missed = 0;
+    foreach (ring.missed_cycles[i])
+      if (in_window(ring.missed_cycles[i]))
+        missed++;
+    $display("planned: seed %0d mem_latency %0d warmup %0d window %0d slots %0d offered %0d ordered %0d ordered_per_kcycle %0d bank_full %0d queue_full %0d no_line %0d reads %0d upgrades %0d write_backs %0d random_banks %0d",
+             seed, memory, warmup, window, planned, inserted, window_ordered,
+             (window_ordered * 1000 + window / 2) / window, window_bank_full, window_queue_full, missed,
+             window_kinds[RD_SHARED] + window_kinds[RD_OWN], window_kinds[UPGRADE], window_kinds[WR_BACK],
+             ring.workload_random_banks);
   endtask
 
   // buffered read: a read linked behind a write-back whose beats are already in the bank

@@ -1,1 +1,2 @@
 /^arrival:/d
+/^planned:/d

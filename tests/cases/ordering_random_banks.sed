@@ -1,0 +1,1 @@
+s/ random_banks 0$/ random_banks 1/
