@@ -468,6 +468,8 @@ Every result is rebuilt from committed files by ``make``, under ``build/``. ``ma
      - the slice's hand-off views from the ECO stage's result in ``build/porlock_ha/views/``: LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF, GDS, SDC
    * - ``make ordering-arrival``
      - ordered requests per 1,000 cycles of the bench's random-arrival run (``+test=arrival``) for seeds 1 to 4 at memory latencies of 54 and 128 cycles, held to 990
+   * - ``make ordering-planned``
+     - ordered requests per 1,000 cycles of the bench's workload run (``+test=workload``) on its planned traffic, 1,000 cycles of warm-up and 3,000 measured, for seeds 1 to 8 at memory latencies of 54 and 128 cycles, with the requests sent to the banks in turn and, with ``+random_banks``, each to a bank at random; held to 990, and failed where a run leaves the planned mix or finds no line for a planned slot
    * - ``make sim-checks``
      - scan flush of every chain and the four-state reset simulation
    * - ``make own-checks``
@@ -500,6 +502,7 @@ Verification notes
 * One mutant survives at the top on this commit's RTL and bench (``signoff run signoff/porlock_ha.toml --only bench,coverage,mutants``), the bank clock gate's enable with ``bank_idle`` stuck at 0 in ``u_bank3``, which no port of ``porlock_ha`` can show. ``make power-idle check-idle-power`` is the check that sees it. The inverted comparison in ``want`` of ``bank_entry`` (bank 2) and the inverted slot condition in ``pick_advance_if`` of ``bank_data`` (bank 1) are caught by the bursts of ``+test=contention``.
 * No mutant survives at the bank level on this bench (``signoff run signoff/ha_bank.toml --only mutants``). ``held[18]`` in ``bank_data`` stuck at 0 lets the pick choose again the entry that it has just loaded into the reply slot, which costs one cycle of reads. The cw burst in entries 15 to 20 without passing beats shows that cycle as one empty data slot in ``+test=contention``, where the refused bursts hide it behind the beats that the output buffer holds. ``work_kind[i] == MEM_WRITE`` stuck at 0 for entry 8 counts that entry's memory write in its writer's reply direction. Its beats then take the third place of the output buffer behind the ccw beats that wait there, and the bank's cw replies stop until the ccw lane takes a beat. In the second refused-lane section of ``+test=errors`` the cw lane carried 162 replies against 203 in the window before, where the unchanged RTL gives 199.
 * The bench reaches the retire rule of DR-26 only through reads behind open write-backs and the allocation check.
+* The workload run sends its planned requests to the banks in turn unless ``+random_banks`` is given, and sign-off's run uses the turn. Its line pools hold ⌈240 × (warm-up + window) / 2,400⌉ lines, at least 240. The pool of upgradable lines of the lane that carries no reads gets no line back, so with ``+random_banks`` one bank's pool can run dry soon after a 3,000-cycle window (in four of the 16 runs of ``make ordering-planned``, in the 160 cycles after the window), and a longer window may leave the planned traffic. ``make ordering-planned`` fails a run whose window found no line for a planned slot.
 * The bench's idle check sees the home's last activity only through the ports. It allows 24 cycles past the last activity that it sees before it requires ``pwr_idle``, so a rise up to 24 cycles late goes unnoticed where that term sets the bound. It takes held slots from the claims on the home's outputs, so a disagreement between the home's count and its claims shows only through the timing of ``pwr_idle``. The release of every slot by s + 95 is checked in DR-32's case of ``+test=idle`` alone, and no run resets the home right after ``pwr_idle`` rises.
 * A home that no longer treats a claim naming stops 24 to 31 as free is caught only by ``+test=idle`` from the all-ones start, which leaves such claims on the ring. ``+test=contention``, which puts such claims on the ring, passes with that fault.
 * The response-slot claims are checked by the bench with one home and random foreign claims, and by the claims model with two adjacent homes on a ring of 3 stops (*Protocol models*). Review rows DR-30 and DR-31 are open: on a ring full of requests a home can starve when another busy home needs the same return slots, or when a busy home upstream fills the rsv slots. Both need a change of the ring protocol (*Porlock-HA design review*).

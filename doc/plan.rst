@@ -132,7 +132,7 @@ ENTRIES  bounce rate  ordered per 1,000 cycles
 32       0.04%        1,000
 =======  ===========  ===========================
 
-ENTRIES is therefore 28 to 32, and 32 is used. Its cost in cells is given under Cell counts. With a memory at the longest response the system allows (128 cycles), a read lives 24 + 128 + 24 + 3 = 179 cycles, the mix 0.25 × 179 + 0.75 × 55 ≈ 86 and 0.25 × 86 = 21.5 entries are live, and 32 entries would bounce 0.8% for lack of bank space. These figures count bank space alone and hold for traffic in which the two lanes never offer a candidate in the same cycle, which is how the testbench's workload run plans its requests. Requests that arrive independently in both lanes meet a tighter limit in the snoop queues. When both lanes hold a candidate in one cycle, one of them passes and keeps its request slot, so the snoop that would have used it has none, and at one order per cycle that slot is never made up. The queues then fill, the ring fills with the home's own requests and the home orders two requests per rotation for each rsv position of a lane (*Porlock-HA interface*, section Deadlock freedom). The testbench's random-arrival run, with every other stop requesting at random in the lane of its shorter way at 1.05 requests per cycle in all, ordered 250 per 1,000 cycles on release 1.3's RTL, as on release 1.2's, with a memory of 54 or of 128 cycles, and its ordering collapsed on some seeds from 0.7 requests per cycle.
+ENTRIES is therefore 28 to 32, and 32 is used. Its cost in cells is given under Cell counts. With a memory at the longest response the system allows (128 cycles), a read lives 24 + 128 + 24 + 3 = 179 cycles, the mix 0.25 × 179 + 0.75 × 55 ≈ 86 and 0.25 × 86 = 21.5 entries are live, and 32 entries would bounce 0.8% for lack of bank space. These figures count bank space alone and hold for traffic in which the two lanes never offer a candidate in the same cycle and in which neither output lane has a data slot to fill in every cycle, which is how the testbench's workload run plans its requests. ``make ordering-planned`` measures them on that traffic (seeds 1 to 8, 1,000 cycles of warm-up and 3,000 measured, on release 1.3's RTL with the bench of ``ce56288``). With the memory at 128 cycles an entry lives from its order to its earliest retire a mean of 197 cycles for a read, 71 for an upgrade and 81 for a write-back, since a reply's first beat or COMPLETE leaves about 17 cycles after the entry's last input. That is 0.25 × 197 + 0.5 × 71 + 0.25 × 81 ≈ 105 cycles and about 26 live entries a bank, against the 21.5 above. Where the requests go to the banks in turn, as the sign-off bench run sends them, each bank receives every fourth request of a lane and the slice orders 992 to 1,000 per 1,000 cycles. Where each request goes to a bank at random, as an address stream reaches them, 111 to 141 candidates of the window are bounced and the slice orders 953 to 963 per 1,000 cycles, which misses the specification's 990 at that latency; with the memory at 54 cycles it orders 984 to 998, below 990 on one seed of 8. Requests that arrive independently in both lanes meet a tighter limit in the snoop queues. When both lanes hold a candidate in one cycle, one of them passes and keeps its request slot, so the snoop that would have used it has none, and at one order per cycle that slot is never made up. The queues then fill, the ring fills with the home's own requests and the home orders two requests per rotation for each rsv position of a lane (*Porlock-HA interface*, section Deadlock freedom). The testbench's random-arrival run, with every other stop requesting at random in the lane of its shorter way at 1.05 requests per cycle in all, ordered 250 per 1,000 cycles on release 1.3's RTL, as on release 1.2's, with a memory of 54 or of 128 cycles, and its ordering collapsed on some seeds from 0.7 requests per cycle.
 
 Clocks
 ------
@@ -304,7 +304,7 @@ The static drop limit of 3% per rail covers both levels, and a bank's drop adds 
 Targets
 -------
 
-The measured column takes every figure from release 1.3's clean-checkout run of ``f004d03`` (*Release 1.3 clean-checkout make signoff*). Timing, static drop and the bench figures come from its sign-off runs, and the layout figures, cell counts and idle power from the project's checks on its final databases. Earlier releases' figures are in their records.
+The measured column takes every figure from release 1.3's clean-checkout run of ``f004d03`` (*Release 1.3 clean-checkout make signoff*). Timing, static drop and the bench figures come from its sign-off runs, and the layout figures, cell counts and idle power from the project's checks on its final databases. The ordering figures at a memory of 128 cycles come from ``make ordering-planned`` on release 1.3's RTL with the bench of ``ce56288`` (section Entry count). Earlier releases' figures are in their records.
 
 ====================================  ==============================  ===========================  ==========================
 target                                specification's limit           plan                         measured
@@ -323,5 +323,5 @@ macro power for IR                    5 mW and 1.5 mW                 26 mW a sl
 idle standard-cell power              at most 15% of full load        gated banks                  7.6%
 buffered read                         at most 9 cycles                7 cycles                     7 cycles
 credit return                         at most 4 cycles                2 cycles                     2 cycles
-ordered requests and beats each way   at least 990 per 1,000 cycles   1,000 at ENTRIES = 32        995, 1,123, 1,000 on planned traffic; 250 ordered under random arrival, missed
+ordered requests and beats each way   at least 990 per 1,000 cycles   1,000 at ENTRIES = 32        995, 1,123, 1,000 on planned traffic; ordered at memory 128 on planned traffic, 992 to 1,000 with banks in turn and 953 to 963 with banks at random, missed; 250 ordered under random arrival, missed
 ====================================  ==============================  ===========================  ==========================

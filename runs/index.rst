@@ -762,3 +762,5 @@ Each row is a run that decided something, with the record that describes it. Tim
      - 5,153
      - 29,166
      - *Release 1.3 clean-checkout make signoff*
+
+Simulation runs that decided something are recorded beside these: *Ordering on the planned traffic at a memory of 128 cycles* (``make ordering-planned``, the ordering target on the workload's planned traffic with the banks in turn and at random).

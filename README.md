@@ -6,7 +6,7 @@ Porlock-HA is the home agent of one stop of a 24-slice ring server processor. It
 
 The picture shows the routed `porlock_ha` of release 1.3's run (255.528 x 248.94 um) without its supply mesh: the four banks in the corners, the 62.1 um spine across the middle with the two ring lanes, and the south channel with the clock trunk and the south-edge signals. `scripts/layout_picture.tcl` writes it from the ECO stage's database (`PICTURE_NETS=1 PICTURE_SUPPLY=0`, 0.25 um a pixel). The routed bank of the same run is in `doc/images/bank_route.png` (0.12 um a pixel).
 
-**Status.** Release 1.3 (`f004d03`) is the current release. Both levels were built again from the RTL, and its clean-checkout `make signoff` gave `SIGNOFF PASS` at both levels (*Release 1.3 clean-checkout make signoff*). It mends three faults of release 1.2's RTL and times `rst_n` and `scan_en` as south-edge inputs in the sign-off shift mode at both levels. Of the project's own checks on its databases, `make bank-arrivals` fails on one shift-mode row (`bank_rst` reaches the banks at 973 ps against their 900 ps) and `make ordering-arrival` on its listed miss, and every other check passes, the clock skew among them for the first time (41.7 ps at FF). Under requests that arrive at random the slice orders 250 per 1,000 cycles against the specification's 990, a listed miss. This commit adds two bench cases after the release, with which no bank-level mutant survives, and the documents and run record of the release.
+**Status.** Release 1.3 (`f004d03`) is the current release. Both levels were built again from the RTL, and its clean-checkout `make signoff` gave `SIGNOFF PASS` at both levels (*Release 1.3 clean-checkout make signoff*). It mends three faults of release 1.2's RTL and times `rst_n` and `scan_en` as south-edge inputs in the sign-off shift mode at both levels. Of the project's own checks on its databases, `make bank-arrivals` fails on one shift-mode row (`bank_rst` reaches the banks at 973 ps against their 900 ps) and `make ordering-arrival` on its listed miss, and every other check passes, the clock skew among them for the first time (41.7 ps at FF). Under requests that arrive at random the slice orders 250 per 1,000 cycles against the specification's 990, a listed miss. On the workload's planned traffic with the memory at 128 cycles it orders 992 to 1,000 per 1,000 cycles where the requests go to the banks in turn, and 953 to 963 where each goes to a bank at random, also a listed miss (`make ordering-planned` on release 1.3's RTL). After the release the bench gained two cases, with which no bank-level mutant survives, and a longer workload run at either memory latency, which `make ordering-planned` holds to the target.
 
 ## Releases
 
@@ -34,7 +34,7 @@ What changed in release 1.3, and why. Three faults of release 1.2's RTL are mend
 | bank port budgets | every row within budget, func and shift | **fails** in shift mode: `bank_rst` 973 ps at `u_bank1` against 900; the other 35 rows of shift mode and all 34 of func mode within budget | none over in either mode | `make bank-arrivals` |
 | slice views | agree with flat timing | pass at SS, TT and FF: ring arcs within 0.5 ps, clock-tree paths within 0.8 ps | pass at SS, TT and FF | `make check-views` |
 | ring joint | timed, with the tolerated skew | passes; the next slice's clock may come up to 60 ps later or 67 ps earlier | passes; 52 ps late, 64 ps early tolerated | `make ring-joint` |
-| ordered requests | at least 990 per 1,000 cycles | **250** under random arrival (all 8 runs); 995 on the workload's planned traffic | **250** under random arrival; 1,000 on planned traffic | `make ordering-arrival`; bench `+test=workload`, sign-off |
+| ordered requests | at least 990 per 1,000 cycles | **250** under random arrival (all 8 runs); 995 on the workload's planned traffic; at memory 128 on planned traffic 992 to 1,000 with banks in turn, **953 to 963** with banks at random (`ce56288`'s bench) | **250** under random arrival; 1,000 on planned traffic | `make ordering-arrival`; bench `+test=workload`, sign-off; `make ordering-planned` |
 | beats in / out | at least 990 per 1,000 cycles each | 1,123 / 1,000 | 1,129 / 1,005 | bench `+test=workload` |
 | buffered read latency | at most 9 cycles | 7 in each bank, RTL (`make latency-netlist` not run) | 7 in each bank, RTL and final netlists | sign-off |
 | credit return | at most 4 cycles | 2 in each bank, RTL (`make latency-netlist` not run) | 2 in each bank, RTL and final netlists | sign-off |
@@ -53,21 +53,23 @@ What changed in release 1.3, and why. Three faults of release 1.2's RTL are mend
 | coverage | 90% of lines and branches | top 99.8% / 99.5%, bank 99.6% / 99.5% | top 99.8% / 99.5% | sign-off |
 | mutants | 85% of 30, 70% of 20 control | top 29 of 30, 20 of 20; bank 29 of 30, 19 of 20 | top 29 of 30, 20 of 20 | sign-off |
 
-Figures through the SRAMs rest on their typical-only views and are estimates, and so are the power and IR figures, which take the SRAMs' power from the specification. The workload's planned traffic puts the home at stop 7 and the memory 12 stops away. The cw requesters sit 12 to 23 stops clockwise of the home and the ccw requesters 1 to 11, and the bench plans one request for every slot other than an rsv slot that reaches the home in its lane's half of the cycles (cw slots in odd cycles, ccw slots in even ones), so the two lanes never offer a candidate in the same cycle. The random-arrival run lets every other stop request at random in any cycle, in the lane of its shorter way, 1.05 requests per cycle in all (25% reads, 25% write-backs, 50% upgrades).
+Figures through the SRAMs rest on their typical-only views and are estimates, and so are the power and IR figures, which take the SRAMs' power from the specification. The workload's planned traffic puts the home at stop 7 and the memory 12 stops away, so the home's memory writes leave counter-clockwise. The cw requesters sit 12 to 23 stops clockwise of the home and the ccw requesters 1 to 11, and the bench plans one request for every slot other than an rsv slot that reaches the home in its lane's half of the cycles (cw slots in odd cycles, ccw slots in even ones), so the two lanes never offer a candidate in the same cycle. The ring's rsv slots lie in the other lane's half of the cycles, so every cycle has a planned slot. The ccw requesters send all the reads (half of their requests, with 30% upgrades and 20% write-backs), and the cw requesters, whose replies share the memory writes' lane, send upgrades (70%) and write-backs (30%) alone: 25% reads, 25% write-backs and 50% upgrades in all, and neither output lane has a data slot to fill in every cycle. The requests go to the four banks in turn, so each bank receives every fourth request of a lane; `make ordering-planned` runs the same traffic for 1,000 cycles of warm-up and 3,000 measured, with the banks in turn and, with `+random_banks`, each request to a bank at random. The random-arrival run lets every other stop request at random in any cycle, in the lane of its shorter way, 1.05 requests per cycle in all (25% reads, 25% write-backs, 50% upgrades).
 
 ## After the release
 
-This commit's bench adds two cases after release 1.3 (`3a00cbc`): each bank's write-back bursts run once more with no passing beat, and the refused-lane section runs again with write-backs whose memory writes go out in the refused lane. Its runs were made on `3a00cbc`, whose RTL and bench this commit keeps, with `signoff run` and `--only`:
+Two commits after release 1.3 change only the bench and the project's checks, and this commit keeps their RTL and bench. `3a00cbc` adds two cases: each bank's write-back bursts run once more with no passing beat, and the refused-lane section runs again with write-backs whose memory writes go out in the refused lane. Its mutant, bench and coverage runs were made on `3a00cbc` with `signoff run` and `--only`. `ce56288` lets the workload run take its memory latency, warm-up and window, sizes its line pools to the run, sends each request to a bank at random under `+random_banks`, and adds `make ordering-planned`, which was run on `ce56288`. With no plusargs the workload run is the same as before, and sign-off's bench runs are unchanged.
 
-| target | specification | `3a00cbc` | source |
+| target | specification | result | source |
 |---|---|---|---|
-| mutants, bank | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | `signoff run signoff/ha_bank.toml --only mutants` |
-| mutants, top | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | `signoff run signoff/porlock_ha.toml --only bench,coverage,mutants` |
+| mutants, bank | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | `signoff run signoff/ha_bank.toml --only mutants` on `3a00cbc` |
+| mutants, top | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | `signoff run signoff/porlock_ha.toml --only bench,coverage,mutants` on `3a00cbc` |
 | bench, coverage | every run passes; 90% | 12 runs pass in 12.6 s; 99.8% / 99.5% | the same run |
+| ordered requests, planned traffic, 3,000 cycles | at least 990 per 1,000 cycles | banks in turn: 994 to 1,000 at memory 54, 992 to 1,000 at 128; banks at random: 984 to 998 at 54 (seed 4 below), **953 to 963** at 128 | `make ordering-planned` on `ce56288`, seeds 1 to 8 |
 
 ## Open items
 
 * Under requests that arrive at random in both lanes the home orders 250 per 1,000 cycles against the specification's 990: when both lanes offer a candidate in one cycle, one passes and keeps its slot, the snoop queues fill and the home falls to two orders per rotation for each rsv position of a lane (`signoff/pending`, *Porlock-HA interface*, section Deadlock freedom).
+* On the workload's planned traffic with the memory at 128 cycles and each request sent to a bank at random, the home orders 953 to 963 per 1,000 cycles against the specification's 990 (984 to 998 at 54 cycles). An entry lives a mean of 197 cycles for a read, 71 for an upgrade and 81 for a write-back to its earliest retire, so about 26 entries of a bank are live, and a bank that receives several requests close together is full. With the banks in turn the same traffic gives 992 to 1,000 (`signoff/pending`, *Porlock-HA design plan*, section Entry count).
 * In shift mode `bank_rst` reaches the banks up to 973 ps after their mean clock arrival against the 900 ps of the bank's SDC, so `make bank-arrivals` fails on that row. The bank's own arcs leave the input 8.4 ns of slack in the 10 ns shift cycle and flat timing passes (`signoff/pending`, *Porlock-HA integration notes*, section Arrivals at the bank pins).
 * The top has 3,774 hold buffers against the aim of fewer than 1,000, and closes with +4.6 ps of setup and +2.6 ps of hold at sign-off. `make latency-netlist` and `make cell-counts` were not run on release 1.3 (*Release 1.3 clean-checkout make signoff*, section What was not done).
 * A second reset within 33 cycles of the first can leave the home's old claims on the ring while `pwr_idle` is 1 (*Porlock-HA design review*, DR-34, open).
